@@ -146,3 +146,117 @@ a reset of core alone          the trailer of the open step is sent after the
 a reset of one side of a       both pointers are cleared before either side
 crossing FIFO                  resumes, and the peer sees not ready
 ============================== ================================================
+
+Host protocol
+-------------
+
+The host reaches the registers and the snapshots over UDP on the gigabit
+host port. Each node answers on its own MAC and IPv4 address. A node built
+with ``NODE_ID`` n (0 to 239) has the MAC address 02:42:48:41:00:n and, after
+reset, the IPv4 address 10.66.0.(n + 10), which the host can change through
+the ``node_ip`` register. The port answers ARP requests for that address and
+takes UDP datagrams to port 18498 (0x4842). Replies go to the MAC, IP and UDP
+port that the request came from, from port 18498.
+
+The port takes Ethernet II frames without a VLAN tag, and IPv4 packets
+without options or fragments. The IPv4 header checksum is checked on receive
+and set on transmit. The UDP checksum is ignored on receive and sent as zero.
+
+========================================= ==========================================
+Frame                                     Outcome
+========================================= ==========================================
+to another unicast MAC address            ignored, not counted
+shorter than 64 bytes with its FCS        dropped, counted as a runt
+longer than 1,518 bytes with its FCS      dropped, counted as long
+bad FCS, or RX_ER asserted in the frame   dropped, counted as bad FCS
+IPv4 with options, fragments or a bad     dropped, counted as an IPv4 header error
+header checksum
+IPv4 to another address, or not UDP to    dropped silently
+port 18498
+arriving while the receive FIFO is full   dropped whole, counted as a FIFO drop
+========================================= ==========================================
+
+Requests and replies
+~~~~~~~~~~~~~~~~~~~~
+
+Every field is big-endian. A request is one UDP datagram with this payload.
+
+======= ==================================================================
+Bytes   Field
+======= ==================================================================
+0       opcode: 0x01 read, 0x02 write, 0x03 burst read, 0x04 burst write,
+        0x05 statistics read, 0x06 snapshot request
+1       zero
+2-3     tag, chosen by the host
+4-5     word count: 1 for read and write, 1 to 256 for bursts, 0 for a
+        statistics read, 3 for a snapshot request
+6-7     zero
+8-11    byte address, a multiple of 4, ignored by statistics read and
+        snapshot request
+12-     write data, one 32-bit word after another (write and burst write),
+        or the snapshot control, cell range low and cell range high words
+======= ==================================================================
+
+The reply has the same header and carries read data after it.
+
+======= ==================================================================
+Bytes   Field
+======= ==================================================================
+0       the request's opcode with bit 7 set
+1       status: 0 done, 1 bus error, 2 malformed request, 3 snapshot busy
+2-3     tag of the request
+4-5     words done before the end or the first bus error
+6-7     zero
+8-11    address of the request
+12-     read data (read, burst read and statistics read)
+======= ==================================================================
+
+A burst moves its address up by 4 for each word and stops at its first bus
+error, so the word count of the reply points at the failing word. A request
+with an unknown opcode, a word count outside its range, a payload shorter
+than its word count needs, or an unaligned address is not executed and is
+answered with status 2. A statistics read returns the per-face counter block
+from 0x1000 to 0x117F (96 words) in address order, and each counter is
+sampled when its word is read.
+
+A snapshot request writes the cell range low word to 0x0084, the cell range
+high word to 0x0088 and then the control word to 0x0080. The control write
+starts the snapshot, and the reply comes when the snapshot has been accepted,
+not when it has been sent. A plain write to 0x0080 starts a snapshot as well,
+and its stream goes to the writer with that request's tag.
+
+Lost replies
+~~~~~~~~~~~~
+
+The port keeps the opcode, tag, source IP address and UDP port of the last
+request it executed, and that request's whole reply. A request that matches
+all four is not executed again. Its stored reply is sent again instead. Any
+other request is executed. A host that resends a request whose reply was
+lost therefore keeps its tag, and a host that polls one register must change
+the tag each time to get a fresh value. This makes a resent write, counter
+clear or snapshot request take effect exactly once.
+
+Snapshot datagrams
+~~~~~~~~~~~~~~~~~~
+
+A snapshot streams to the host that requested it as data datagrams and one
+end datagram. Register replies can go out between them.
+
+======= ==================================================================
+Bytes   Field
+======= ==================================================================
+0       0x86 data, 0x87 end
+1       end: outcome (0 complete, 1 bank reopened before the read ended,
+        2 aborted, 3 no closed step), data: zero
+2-3     tag of the snapshot request
+4-5     records in this datagram, at most 100 (end: zero)
+6-7     datagram sequence number within the snapshot, from 0
+8-9     step number
+10-11   zero
+12-15   end: atom records sent in the whole snapshot, data: zero
+16-     records, 14 bytes each, the 108-bit record right-aligned in 112 bits
+======= ==================================================================
+
+A snapshot request while another snapshot is streaming is answered with
+status 3 and changes nothing. The records, their order and the outcome of
+each snapshot kind are given in the snapshot section below.
