@@ -65,44 +65,226 @@ write-back after a core reset  dropped until the next step begin, the open
 Registers
 ---------
 
-The registers sit in the ctrl clock domain at 32-bit byte addresses and are
-reached by the host port. Until the host port is built, each register holds
-its reset value. An access to an address that is not listed, or a write to a
-read-only register, completes with an error status. A register access into a
-domain whose clock is stopped or held in reset completes with an error status
-after a bounded time.
+The host port is the master of a 32-bit register bus in the ctrl clock
+domain. Addresses are byte addresses of 32-bit words, 16 bits wide, with bits
+1 and 0 zero. The host has one request outstanding at a time, and every
+request gets exactly one response, with an error flag. A request completes
+with an error when its address is not listed below, when it writes a
+read-only register, or when core does not answer it within 1,024 ctrl cycles.
+A read that fails returns zero, and a write that fails changes nothing.
 
-======= ================= ====== ============ ===========================================
+The registers at 0x0000 to 0x007F and 0x00C0 to 0x00FF are in ctrl and answer
+in one ctrl cycle. Every other listed address is in core and is reached
+through the register bridge, a request and acknowledge handshake that carries
+a request tag each way. The bridge answers a core request in about 6 ctrl
+cycles and 10 core cycles. When core is held in reset, the bridge answers
+with an error after 1,024 ctrl cycles and ignores an answer that arrives
+later. A request that core had not taken before its reset is dropped by core
+and is never carried out later. Accesses to 0x0080 to 0x00BF are passed on to
+the snapshot unit, whose registers are described in "Snapshots" below.
+
+Bits not named in a table read as zero and are ignored on write. The access
+codes are RO (read only, a write fails), RW (read and write) and W1 (write a 1
+to a bit to act on it, reads zero).
+
+Control registers
+~~~~~~~~~~~~~~~~~
+
+These are in the ctrl domain and are reset with ctrl, which happens only when
+PLL_C loses lock.
+
+======= ============== ====== ============ ================================================
+Address Register       Access Reset        Function
+======= ============== ====== ============ ================================================
+0x0000  identity       RO     0x48414C4F   reads "HALO"
+0x0004  build          RO     BUILD_ID     the top level's BUILD_ID parameter, the short
+                                           commit hash of a flow build and 0 in simulation
+0x0008  width_next     RW     838,861      bits 23:0, halo width R for step width_step,
+                                           1 to L/2 - 1
+0x000C  width_step     RW     0            bits 15:0, step at whose begin width_next is
+                                           applied
+0x0010  width_armed    RW     0            bit 0, 1 applies width_next at the begin of
+                                           step width_step. Hardware clears it when that
+                                           step's begin reaches ctrl
+0x0014  width_active   RO     838,861      bits 23:0, the width of the newest step whose
+                                           begin has reached ctrl
+0x0018  watchdog_time  RW     200          bits 15:0, µs from a step's begin to the forced
+                                           close of every face still open
+0x001C  starve_limit   RW     4,096        bits 19:0, core cycles without send credit
+                                           before a filter drops its face's records
+0x0020  reset_hold     RW     0            bits 4:0, 1 holds core, cd_rx, sclk_l, sclk_r
+                                           and rgmii in reset (bits 0 to 4)
+0x0024  link_enable    RW     0x3F         bits 5:0, one per face. 0 holds the face's link
+                                           port in training-off with link_up low
+0x0028  link_retrain   W1     0            bits 5:0, a 1 forces one retrain of the face.
+                                           Ignored for a face whose link_enable is 0
+0x002C  clock_status   RO                  bit 0 PLL_C locked, bits 1 and 2 torus
+                                           reference present left and right, bits 3 and 4
+                                           link clocks up left and right, bits 13 to 8
+                                           cable present per face
+0x0030  step_status    RO     0            bits 15:0 open step, bit 16 trailer pending
+0x0034  link_status    RO     0            bits 5:0 link up per face, bits 13:8 peer ready
+                                           per face
+0x0038  timeouts       RO     0            bits 15:0, faces closed by the watchdog,
+                                           wrapping. Not cleared by counter_clear
+0x003C  counter_clear  W1     0            bit 0 clears the host counters and every core
+                                           counter (the write is passed on to core_clear)
+0x0040  phy_control    RW     0            bit 0, 1 holds the PHY in reset (phy_reset_n
+                                           low), in addition to the power-on hold
+0x0044  mdio_command   RW     0            bits 15:0 write data, bits 20:16 PHY register,
+                                           bits 25:21 PHY address, bit 28 read (1) or
+                                           write (0). A write starts the MDIO
+                                           transaction and fails while mdio_status bit 31
+                                           is set
+0x0048  mdio_status    RO     0            bits 15:0 data of the last read transaction,
+                                           bit 31 busy
+======= ============== ====== ============ ================================================
+
+The status levels of clock_status and link_status come from other domains
+and pass a two-flop synchronizer, so they follow their source by 2 to 3 ctrl
+cycles.
+
+Host port counters and node address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are in the ctrl domain. Each counter is 32 bits wide, wraps, and counts
+a one-cycle pulse of the host port (the pulse name is given for each). They
+are reset with ctrl and cleared by counter_clear.
+
+======= ======================= ====== ============= ========================================
+Address Register                Access Reset         Function
+======= ======================= ====== ============= ========================================
+0x00C0  host_frames_received    RO     0             frames with a good FCS
+                                                     (host_stat_frame_received)
+0x00C4  host_bad_fcs            RO     0             frames dropped for a bad FCS or RX_ER
+                                                     (host_stat_bad_fcs)
+0x00C8  host_runts              RO     0             frames under 64 bytes with the FCS
+                                                     (host_stat_runt)
+0x00CC  host_long_frames        RO     0             frames over 1,518 bytes with the FCS
+                                                     (host_stat_long)
+0x00D0  host_fifo_drops         RO     0             frames dropped for a full receive FIFO
+                                                     (host_stat_fifo_drop)
+0x00D4  host_ip_errors          RO     0             IPv4 header errors
+                                                     (host_stat_ip_error)
+0x00D8  host_arp_replies        RO     0             ARP requests answered
+                                                     (host_stat_arp_reply)
+0x00DC  host_requests_executed  RO     0             register requests executed
+                                                     (host_stat_request_executed)
+0x00E0  host_requests_resent    RO     0             requests answered from the stored reply
+                                                     (host_stat_request_resent)
+0x00F0  node_mac_high           RO     0x00000242    bits 15:0, MAC bytes 0 and 1
+0x00F4  node_mac_low            RO     0x484100nn    MAC bytes 2 to 5, nn is NODE_ID
+0x00F8  node_ip                 RW     10.66.0.m     IPv4 address, m is NODE_ID + 10
+                                       (0x0A4200mm)
+======= ======================= ====== ============= ========================================
+
+Addresses 0x00E4 to 0x00EC and 0x00FC are not listed and fail.
+
+Core status and counters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are in core, in core_registers, and are reset with core (a PLL_C loss
+of lock or reset_hold bit 0). Every counter is 32 bits wide and wraps, except
+records_sent and records_received, which are 48 bits wide and read as a
+pair of words. Each counts a one-cycle pulse of a core unit, which
+core_registers registers once on entry, so a counter moves two core cycles
+after the event.
+
+======= ================= ====== ============ ==========================================
 Address Register          Access Reset        Function
-======= ================= ====== ============ ===========================================
-0x00    identity          RO     0x48414C4F   reads "HALO"
-0x04    width_next        RW     838,861      halo width R for the step given by
-                                              width_step, 1 to L/2 - 1
-0x08    width_step        RW     0            step number at which width_next becomes
-                                              active
-0x0C    width_armed       RW     0            1 makes the change take effect at the
-                                              begin of step width_step, cleared by
-                                              hardware when it has
-0x10    watchdog_time     RW     200          µs from a step's begin to the forced close
-                                              of every face still open
-0x14    starve_limit      RW     4,096        core cycles without send credit before a
-                                              filter drops its face's records
-0x18    reset_hold        RW     0            holds core, cd_rx, sclk_l, sclk_r and
-                                              rgmii in reset, bits 0 to 4
-0x1C    clock_status      RO                  bit 0 PLL_C locked, bits 1 and 2 torus
-                                              reference present left and right, bits 3
-                                              and 4 link clocks up left and right, bits
-                                              8 to 13 cable present per face
-0x20    step_status       RO                  bits 15 to 0 open step, bit 16 trailer
-                                              pending
-0x24    link_status       RO                  bits 5 to 0 link up per face, bits 13 to 8
-                                              peer ready per face
-0x28    timeouts          RO     0            faces closed by the watchdog
-======= ================= ====== ============ ===========================================
+======= ================= ====== ============ ==========================================
+0x0100  core_status       RO     0            bit 0 compute bus slot alignment locked
+0x0104  core_clear        W1     0            bit 0 clears every core counter and latch
+0x0108  width_in_use      RO     838,861      bits 23:0, the width of the newest step
+                                              begun in the home store
+0x010C  step_log_head     RO     0            bits 15:0, step log entries written since
+                                              core reset, wrapping. The newest entry is
+                                              entry (head - 1) mod 16
+0x0110  ecc_corrected     RO     0            home store words corrected
+                                              (stat_corrected)
+0x0114  ecc_uncorrectable RO     0            home store words not correctable
+                                              (stat_uncorrectable)
+0x0118  home_dropped      RO     0            write-back records dropped by the home
+                                              store (stat_home_dropped)
+0x011C  slot_errors       RO     0            compute bus lock losses and slots dropped
+                                              without lock (stat_slot_error)
+0x0120  event_drops       RO     0            output port events lost (stat_event_drop)
+======= ================= ====== ============ ==========================================
 
-The link statistics, the step log of broken steps, the filter and store
-counters and the snapshot buffer are reached through the register bus unit,
-which is not built yet.
+Other addresses from 0x0124 to 0x01FF fail.
+
+Per-face counters
+~~~~~~~~~~~~~~~~~
+
+The counters of face f (0 to 5) are at 0x1000 + f·0x40 plus the offset in the
+table. Every word of 0x1000 to 0x117F can be read, so a statistics read of the
+whole block never fails while core runs. Addresses from 0x1180 to 0x1FFF fail.
+
+====== ======================== ====== ========================================
+Offset Register                 Access Function
+====== ======================== ====== ========================================
+0x00   frames_sent              RO     link frames sent (stat_frame_sent)
+0x04   frames_received          RO     link frames received with a good CRC
+                                       (stat_frame_received)
+0x08   crc_errors               RO     link frames with a bad CRC (stat_crc_error)
+0x0C   retransmits              RO     link retransmissions (stat_retransmit)
+0x10   retrains                 RO     link retrains (stat_retrain)
+0x14   credit_stalls            RO     core cycles with a record waiting for send
+                                       credit while the link is up
+                                       (stat_credit_stall)
+0x18   records_sent_low         RO     bits 31:0 of the 48-bit records sent count
+                                       (stat_record_sent). The read latches bits
+                                       47:32
+0x1C   records_sent_high        RO     bits 15:0, the latched bits 47:32
+0x20   records_received_low     RO     bits 31:0 of the 48-bit records received
+                                       count (stat_record_received). The read
+                                       latches bits 47:32
+0x24   records_received_high    RO     bits 15:0, the latched bits 47:32
+0x28   filter_dropped           RO     records taken and dropped by the face's
+                                       filter (stat_filter_dropped)
+0x2C   overflow_drops           RO     records dropped for a full receive bank
+                                       (stat_overflow_drop)
+0x30   broken_steps             RO     receive banks closed broken (stat_broken)
+0x34   protocol_errors          RO     receive protocol errors
+                                       (stat_protocol_error)
+0x38   face_status              RO     bit 0 link up, bit 1 peer ready, bit 2
+                                       filter dropping
+0x3C   reserved                 RO     reads zero
+====== ======================== ====== ========================================
+
+Every counter and latch is 0 after a core reset. Each 48-bit counter has its
+own latch, so you read the low word and then the high word of one counter to
+get one consistent 48-bit value.
+
+Step log
+~~~~~~~~
+
+The output port reports each trailer it sends, and core_registers keeps the
+last 16 reports in a ring of 16 entries of 8 words. Entry e (0 to 15) is at
+0x0200 + e·0x20. Entries are written in order from entry 0 after a core
+reset, one entry per trailer, and the oldest is overwritten. A core reset
+marks every entry empty but does not clear its other words.
+
+==== ============ ========================================================
+Word Bits         Field
+==== ============ ========================================================
+0    15:0         step number
+0    31:16        halo records sent for the step
+1    31:0         trailer status bits 31:0
+2    9:0          trailer status bits 41:32
+3    19:0         core cycles from the step's begin to the trailer
+                  leaving the output port, saturating at 1,048,575
+4    15:0, 31:16  close-record count of face 0 and face 1
+5    15:0, 31:16  close-record count of face 2 and face 3
+6    15:0, 31:16  close-record count of face 4 and face 5
+7    15:0         sequence number, the value of step_log_head before the
+                  entry was written
+7    31           valid, 0 for an entry not written since the core reset
+==== ============ ========================================================
+
+A face closed by the supervisor has a close-record count of 0. To read the
+newest entry, read step_log_head, then the entry at (head - 1) mod 16, and
+check that word 7 holds head - 1.
 
 Requests that meet
 ------------------
@@ -113,10 +295,70 @@ Requests                       Outcome
 two faces close in one cycle   both are recorded in that cycle. The output
                                port sends the trailer once every face has
                                closed, whatever the order of the closes
-a write to halo_width_next     takes effect only at the armed step's begin.
-during a step                  The open step keeps its width. A node that
-                               applies a different width from a neighbor marks
-                               that face incomplete
+a write to width_next without  changes neither the open step nor any later
+arming, during a step          step. The open step keeps the width it had at
+                               its begin, and width_next waits for
+                               width_armed. A reset of core alone with no
+                               change armed resumes with width_next
+width_armed set while a step   the change applies at the begin of step
+is open                        width_step when the armed settings reach core
+                               before that begin. They reach core within 8
+                               ctrl cycles of the write's response. If the
+                               begin comes first, that step keeps its old
+                               width, width_armed is still cleared, and
+                               width_active shows the width used. If step
+                               width_step has already begun, the change waits
+                               until a step of that number begins again after
+                               the step number wraps. Arm for a step at least
+                               two after the open step, and read width_active
+                               after that step has begun
+a host write and the hardware  the host write wins. Hardware clears
+clearing width_armed in one    width_armed in the same cycle only if the write
+cycle                          does not set it
+a counter cleared in a core    the counter takes the value 1, so no event is
+cycle in which it counts       lost. The same holds for the host counters in
+                               ctrl
+counter_clear while a counter  the host counters clear when the write reaches
+keeps counting                 ctrl, and the core counters 5 to 10 ctrl cycles
+                               later when the passed-on write reaches core.
+                               Events between the two are counted by the core
+                               counters after the clear
+a 48-bit counter whose halves  the read of the low word latches the high word
+change between the reads of    in the same core cycle, and the read of the high
+its two words                  word returns the latched value, so the pair is
+                               consistent. A later read of the same low word
+                               replaces the latched value. A high word read
+                               without a low word before it returns the value
+                               latched by the last low word read, or 0 after a
+                               core reset or clear
+an access to core while core   the bridge answers with an error after 1,024
+is held in reset               ctrl cycles. A write is not carried out, then or
+                               later, and an answer that comes later is
+                               ignored. counter_clear still clears the host
+                               counters and answers with the error
+an access while PLL_C is       ctrl is held in reset with core, so the host
+unlocked                       port gets no response. Ctrl registers return to
+                               their reset values when PLL_C locks again
+a step log entry written while the entry is written in one core cycle, so each
+it is read                     word read returns the old or the new entry. The
+                               words of one entry read in separate requests
+                               can come from two entries if the entry is
+                               overwritten between them, which its sequence
+                               number in word 7 shows. Read word 7 first and
+                               last, and read again if it changed
+link_enable cleared while a    the face's link goes down at once, as for a
+step is open                   link drop: the face is broken for every step not
+                               yet closed on it, its filter drops its records
+                               and the trailer is sent. Setting link_enable
+                               again starts training, and the face rejoins
+                               with the first bank opened after the link is up
+a forced retrain during a      the link goes down for the retrain, with the
+step                           outcome of a link drop on that face. A retrain
+                               request for a disabled face is ignored, and a
+                               request during training is handled as the link
+                               document describes for a retrain
+an MDIO command while a        the write fails and the running transaction
+transaction runs               continues
 a record for a step two ahead  dropped, counted as a protocol error, and the
 of the oldest open bank        face's oldest open step ends incomplete if that
                                face has not yet closed it
@@ -142,7 +384,9 @@ records of several faces for   the output port serves the faces round robin.
 the output port                The order between faces is free, and within a
                                face it is the arrival order
 a reset of core alone          the trailer of the open step is sent after the
-                               reset with bits 28 and 0 set
+                               reset with bits 28 and 0 set. Every core
+                               counter, latch and step log entry restarts
+                               empty
 a reset of one side of a       both pointers are cleared before either side
 crossing FIFO                  resumes, and the peer sees not ready
 ============================== ================================================
