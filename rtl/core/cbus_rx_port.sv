@@ -14,7 +14,7 @@ module cbus_rx_port
   output logic                     out_valid,
   output record_t                  out_record,
   output logic                     aligned,
-  output logic [15:0]              slot_error_count
+  output logic                     stat_slot_error
 );
 
   // Capture in the I/O registers
@@ -37,7 +37,7 @@ module cbus_rx_port
   record_t     push_record;
   logic        lock_lost;
   logic        dropped;
-  logic [15:0] error_count;
+  logic [3:0]  error_count;
 
   assign idle_now = beat_valid && beat[0] == SYNC_BEAT0 && beat[1] == SYNC_BEAT1
                     && beat[2] == SYNC_BEAT2;
@@ -97,11 +97,13 @@ module cbus_rx_port
   end
 
   // Count lock losses and slots dropped without lock
+  // The count has no reset, so a reset of cd_rx never moves it by more than
+  // one and core never sees a false step.
+  initial error_count = '0;
+
   always_ff @(posedge cd_rx_clk)
-    if (cd_rx_rst)
-      error_count <= '0;
-    else if ((lock_lost || dropped) && error_count != 16'hFFFF)
-      error_count <= error_count + 16'd1;
+    if ((lock_lost || dropped) && !cd_rx_rst)
+      error_count <= error_count + 4'd1;
 
   // Cross into core
   logic fifo_ready;
@@ -121,20 +123,35 @@ module cbus_rx_port
   // Report lock and errors in core
   sync_bit lock_sync (.clk(clk), .d(locked), .q(aligned));
 
-  logic [15:0] error_gray, error_gray_core, error_bin_core;
+  // Carry the error count in Gray code and pulse once for each step of it
+  // Slots without lock are dropped at most once every three cd_rx cycles,
+  // and a lock loss adds one error before the lock can return. Core takes
+  // one a cycle, so it owes only a few and the 4-bit count cannot lap.
+  logic [3:0] error_gray, error_gray_core, error_bin_core, error_taken;
+
+  initial error_gray = '0;
 
   always_ff @(posedge cd_rx_clk)
     error_gray <= error_count ^ (error_count >> 1);
 
-  for (genvar i = 0; i < 16; i++) begin : g_error_sync
+  for (genvar i = 0; i < 4; i++) begin : g_error_sync
     sync_bit error_bit_sync (.clk(clk), .d(error_gray[i]), .q(error_gray_core[i]));
   end
 
   always_comb
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < 4; i++)
       error_bin_core[i] = ^(error_gray_core >> i);
 
+  // A reset of core alone takes the count as it stands, so it pulses only
+  // for errors after the reset.
   always_ff @(posedge clk)
-    slot_error_count <= error_bin_core;
+    if (rst) begin
+      error_taken     <= error_bin_core;
+      stat_slot_error <= 1'b0;
+    end else begin
+      stat_slot_error <= error_taken != error_bin_core;
+      if (error_taken != error_bin_core)
+        error_taken <= error_taken + 4'd1;
+    end
 
 endmodule

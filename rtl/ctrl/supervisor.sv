@@ -44,7 +44,10 @@ module supervisor
   input  logic [STEP_W-1:0]       width_step,
   input  logic                    width_armed,
   input  logic [STARVE_W-1:0]     starve_limit,
+  input  logic [FACES-1:0]        link_enable_setting,
+  input  logic [FACES-1:0]        link_retrain_request,
   output logic                    width_applied,
+  output logic [COORD_W-1:0]      width_active,
   output logic                    reference_present_l,
   output logic                    reference_present_r,
   output logic                    link_clocks_up_l,
@@ -53,9 +56,14 @@ module supervisor
   output logic                    trailer_pending,
   output logic [15:0]             timeout_count,
 
+  // link ports, ctrl domain
+  output logic [FACES-1:0]        link_enable,
+  output logic [FACES-1:0]        link_retrain,
+
   // core step events and controls
   input  logic                    step_begin,
   input  logic [STEP_W-1:0]       step_number,
+  input  logic [COORD_W-1:0]      step_width,
   input  logic                    trailer_sent,
   input  logic [STEP_W-1:0]       trailer_step,
   output logic                    step_open,
@@ -103,6 +111,7 @@ module supervisor
   // Step events from core
   logic                begin_pending, trailer_event_pending;
   logic [STEP_W-1:0]   begin_number, trailer_number;
+  logic [COORD_W-1:0]  begin_width, begin_seen_width;
   logic                begin_ready, trailer_ready;
   logic                begin_seen, trailer_seen;
   logic [STEP_W-1:0]   begin_seen_step, trailer_seen_step;
@@ -113,11 +122,13 @@ module supervisor
       begin_pending         <= 1'b0;
       trailer_event_pending <= 1'b0;
       begin_number          <= '0;
+      begin_width           <= COORD_W'(HALO_WIDTH_DEFAULT);
       trailer_number        <= '0;
     end else begin
       if (step_begin) begin
         begin_pending <= 1'b1;
         begin_number  <= step_number;
+        begin_width   <= step_width;
       end else if (begin_ready) begin
         begin_pending <= 1'b0;
       end
@@ -129,10 +140,11 @@ module supervisor
       end
     end
 
-  event_crossing #(.WIDTH(STEP_W)) begin_crossing (
+  event_crossing #(.WIDTH(STEP_W + COORD_W)) begin_crossing (
     .src_clk(core_clk), .src_rst(core_rst),
-    .src_valid(begin_pending), .src_data(begin_number), .src_ready(begin_ready),
-    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(begin_seen), .dst_data(begin_seen_step)
+    .src_valid(begin_pending), .src_data({begin_width, begin_number}), .src_ready(begin_ready),
+    .dst_clk(ctrl_clk), .dst_rst(ctrl_rst), .dst_valid(begin_seen),
+    .dst_data({begin_seen_width, begin_seen_step})
   );
 
   event_crossing #(.WIDTH(STEP_W)) trailer_crossing (
@@ -177,8 +189,11 @@ module supervisor
       timeout_count        <= '0;
       recover_needed       <= 1'b0;
       width_applied        <= 1'b0;
+      width_active         <= COORD_W'(HALO_WIDTH_DEFAULT);
     end else begin
       width_applied <= begin_seen && width_armed && begin_seen_step == width_step;
+      if (begin_seen)
+        width_active <= begin_seen_width;
 
       if (timeout_pending && timeout_launch_ready)
         timeout_pending <= 1'b0;
@@ -216,6 +231,18 @@ module supervisor
         recover_needed <= 1'b1;
       else if (!core_held && recover_launch_ready)
         recover_needed <= 1'b0;
+    end
+
+  // Link enables and forced retrains
+  // A retrain request for a disabled face is dropped, because that port is
+  // held in training-off anyway.
+  always_ff @(posedge ctrl_clk)
+    if (ctrl_rst) begin
+      link_enable  <= '1;
+      link_retrain <= '0;
+    end else begin
+      link_enable  <= link_enable_setting;
+      link_retrain <= link_retrain_request & link_enable_setting;
     end
 
   // Controls into core
