@@ -1,0 +1,150 @@
+// RGMII receive MAC
+
+module host_mac_rx #(
+  parameter logic [47:0] NODE_MAC = 48'h0242_4841_0000
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // pins as captured on both edges
+  input  logic [3:0]  rise_data,
+  input  logic [3:0]  fall_data,
+  input  logic        rise_ctl,
+  input  logic        fall_ctl,
+
+  // frame FIFO write side
+  output logic        fifo_valid,
+  output logic [7:0]  fifo_data,
+  output logic        fifo_commit,
+  output logic [15:0] fifo_length,
+  output logic        fifo_abort,
+  input  logic        fifo_overflow,
+
+  // frame outcomes, one pulse per frame at most
+  output logic        event_received,
+  output logic        event_bad_fcs,
+  output logic        event_runt,
+  output logic        event_long,
+  output logic        event_fifo_drop
+);
+
+  localparam int MIN_FRAME = 64;
+  localparam int MAX_FRAME = 1518;
+
+  // Assemble the byte
+  // The rising edge carries bits 3:0 and RX_DV, the falling edge bits 7:4
+  // and RX_DV xor RX_ER.
+  logic [7:0] rx_byte;
+  logic       rx_dv, rx_er;
+
+  always_ff @(posedge clk) begin
+    rx_byte <= {fall_data, rise_data};
+    rx_dv   <= rise_ctl;
+    rx_er   <= rise_ctl ^ fall_ctl;
+  end
+
+  // Frame state
+  typedef enum logic [1:0] {
+    WAIT_IDLE,
+    PREAMBLE,
+    FRAME
+  } state_t;
+
+  state_t      state;
+  logic [31:0] crc, crc_next;
+  logic [10:0] count;
+  logic        too_long, had_error, to_node, to_broadcast;
+  logic        frame_end;
+
+  host_crc_step crc_step (.crc(crc), .data(rx_byte), .next(crc_next));
+
+  assign frame_end = state == FRAME && !rx_dv;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state        <= WAIT_IDLE;
+      crc          <= '1;
+      count        <= '0;
+      too_long     <= 1'b0;
+      had_error    <= 1'b0;
+      to_node      <= 1'b1;
+      to_broadcast <= 1'b1;
+    end else begin
+      case (state)
+        // wait for the gap, so a frame is never entered in its middle
+        WAIT_IDLE:
+          if (!rx_dv) state <= PREAMBLE;
+
+        // preamble bytes, then the SFD
+        PREAMBLE:
+          if (rx_dv) begin
+            if (rx_byte == 8'hD5) state <= FRAME;
+            else if (rx_byte != 8'h55) state <= WAIT_IDLE;
+          end
+
+        // frame bytes until RX_DV falls
+        FRAME:
+          if (!rx_dv) begin
+            state <= PREAMBLE;
+          end
+
+        default: state <= WAIT_IDLE;
+      endcase
+
+      // check the frame as it passes
+      if (state == FRAME && rx_dv) begin
+        crc <= crc_next;
+        if (count == 11'(MAX_FRAME)) too_long <= 1'b1;
+        else count <= count + 1'b1;
+        if (rx_er) had_error <= 1'b1;
+        if (count < 11'd6) begin
+          if (rx_byte != NODE_MAC[8 * (5 - count[2:0]) +: 8]) to_node <= 1'b0;
+          if (rx_byte != 8'hFF) to_broadcast <= 1'b0;
+        end
+      end
+
+      // start afresh after each frame
+      if (state != FRAME) begin
+        crc          <= '1;
+        count        <= '0;
+        too_long     <= 1'b0;
+        had_error    <= 1'b0;
+        to_node      <= 1'b1;
+        to_broadcast <= 1'b1;
+      end
+    end
+
+  // Write the frame into the FIFO
+  // Writing stops at the long limit, and the FIFO keeps the FCS bytes after
+  // the length it is given.
+  logic good_frame, addressed;
+
+  assign fifo_valid  = state == FRAME && rx_dv && !too_long;
+  assign fifo_data   = rx_byte;
+  assign fifo_length = 16'(count - 11'd4);
+
+  assign good_frame  = !had_error && !too_long && count >= 11'(MIN_FRAME) && crc == 32'hDEBB20E3;
+  assign addressed   = to_node || to_broadcast;
+  assign fifo_commit = frame_end && good_frame && addressed && !fifo_overflow;
+  assign fifo_abort  = frame_end && !fifo_commit;
+
+  // Count the outcome
+  // Runt and long come first, then RX_ER and the FCS, so a short fragment
+  // is a runt whatever its FCS.
+  always_ff @(posedge clk)
+    if (rst) begin
+      event_received  <= 1'b0;
+      event_bad_fcs   <= 1'b0;
+      event_runt      <= 1'b0;
+      event_long      <= 1'b0;
+      event_fifo_drop <= 1'b0;
+    end else begin
+      event_runt      <= frame_end && count < 11'(MIN_FRAME);
+      event_long      <= frame_end && count >= 11'(MIN_FRAME) && too_long;
+      event_bad_fcs   <= frame_end && count >= 11'(MIN_FRAME) && !too_long
+                         && (had_error || crc != 32'hDEBB20E3);
+      event_fifo_drop <= frame_end && good_frame && addressed && fifo_overflow;
+      event_received  <= fifo_commit;
+    end
+
+endmodule

@@ -1,0 +1,355 @@
+// RGMII transmit MAC
+
+module host_mac_tx #(
+  parameter logic [47:0] NODE_MAC = 48'h0242_4841_0000
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // reply from ctrl, held while reply_request is high
+  input  logic        reply_request,
+  output logic        reply_acknowledge,
+  input  logic        reply_arp,
+  input  logic        reply_scratch,
+  input  logic [47:0] reply_mac,
+  input  logic [31:0] reply_ip,
+  input  logic [15:0] reply_port,
+  input  logic [31:0] reply_source_ip,
+  input  logic [10:0] reply_length,
+  output logic [8:0]  reply_read_address,
+  input  logic [31:0] reply_read_data,
+
+  // snapshot datagram
+  input  logic        datagram_valid,
+  output logic        datagram_done,
+  input  logic [47:0] datagram_mac,
+  input  logic [31:0] datagram_ip,
+  input  logic [15:0] datagram_port,
+  input  logic [31:0] datagram_source_ip,
+  input  logic [10:0] datagram_length,
+  output logic [10:0] datagram_read_address,
+  input  logic [7:0]  datagram_read_data,
+
+  // to the DDR output registers
+  output logic [3:0]  tx_data_rise,
+  output logic [3:0]  tx_data_fall,
+  output logic        tx_ctl
+);
+
+  localparam logic [15:0] UDP_PORT     = 16'h4842;
+  localparam int          HEADER_BYTES = 42;
+  localparam int          GAP_BYTES    = 12;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PREPARE,
+    SEND,
+    GAP
+  } state_t;
+
+  typedef enum logic [2:0] {
+    PHASE_PREAMBLE,
+    PHASE_HEADER,
+    PHASE_BODY,
+    PHASE_PAD,
+    PHASE_FCS
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    ENTRY_IDLE,
+    ENTRY_RAW,
+    ENTRY_DATA,
+    ENTRY_FCS
+  } entry_t;
+
+  state_t state;
+  phase_t phase;
+
+  logic reply_seen;
+
+  sync_bit reply_sync (.clk(clk), .d(reply_request), .q(reply_seen));
+
+  // Frame fields
+  logic        arp, from_snapshot;
+  logic [47:0] target_mac;
+  logic [31:0] target_ip, source_ip;
+  logic [15:0] target_port;
+  logic [10:0] payload_length, pad_length, phase_left;
+  logic [15:0] identification, ip_length, udp_length;
+  logic [19:0] checksum_sum;
+  logic [15:0] checksum;
+  logic [3:0]  prepare_step;
+  logic [335:0] header_shift, header_load;
+
+  assign ip_length  = 16'd28 + 16'(payload_length);
+  assign udp_length = 16'd8 + 16'(payload_length);
+
+  // checksum words, one a cycle
+  logic [15:0] checksum_word;
+
+  always_comb
+    case (prepare_step)
+      4'd0:    checksum_word = 16'h4500;
+      4'd1:    checksum_word = ip_length;
+      4'd2:    checksum_word = identification;
+      4'd3:    checksum_word = 16'h4000;
+      4'd4:    checksum_word = 16'h4011;
+      4'd5:    checksum_word = source_ip[31:16];
+      4'd6:    checksum_word = source_ip[15:0];
+      4'd7:    checksum_word = target_ip[31:16];
+      4'd8:    checksum_word = target_ip[15:0];
+      default: checksum_word = 16'h0000;
+    endcase
+
+  always_comb
+    if (arp)
+      header_load = {target_mac, NODE_MAC, 16'h0806, 16'h0001, 16'h0800, 8'h06, 8'h04,
+                     16'h0002, NODE_MAC, source_ip, target_mac, target_ip};
+    else
+      header_load = {target_mac, NODE_MAC, 16'h0800, 8'h45, 8'h00, ip_length, identification,
+                     16'h4000, 8'h40, 8'h11, checksum, source_ip, target_ip,
+                     UDP_PORT, target_port, udp_length, 16'h0000};
+
+  // Entry generator
+  entry_t      entry;
+  logic [7:0]  entry_byte;
+  logic        entry_memory;
+  logic [1:0]  entry_fcs;
+  logic [10:0] body_address;
+
+  always_comb begin
+    entry        = ENTRY_IDLE;
+    entry_byte   = 8'h00;
+    entry_memory = 1'b0;
+    entry_fcs    = 2'(3'd4 - 3'(phase_left));
+    if (state == SEND)
+      case (phase)
+        PHASE_PREAMBLE: begin
+          entry      = ENTRY_RAW;
+          entry_byte = phase_left == 11'd1 ? 8'hD5 : 8'h55;
+        end
+        PHASE_HEADER: begin
+          entry      = ENTRY_DATA;
+          entry_byte = header_shift[335:328];
+        end
+        PHASE_BODY: begin
+          entry        = ENTRY_DATA;
+          entry_memory = 1'b1;
+        end
+        PHASE_PAD:   entry = ENTRY_DATA;
+        default:     entry = ENTRY_FCS;
+      endcase
+  end
+
+  assign reply_read_address    = body_address[10:2];
+  assign datagram_read_address = body_address;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state             <= IDLE;
+      phase             <= PHASE_PREAMBLE;
+      phase_left        <= '0;
+      reply_acknowledge <= 1'b0;
+      datagram_done     <= 1'b0;
+      arp               <= 1'b0;
+      from_snapshot     <= 1'b0;
+      target_mac        <= '0;
+      target_ip         <= '0;
+      target_port       <= '0;
+      source_ip         <= '0;
+      payload_length    <= '0;
+      pad_length        <= '0;
+      identification    <= '0;
+      checksum_sum      <= '0;
+      checksum          <= '0;
+      prepare_step      <= '0;
+      header_shift      <= '0;
+      body_address      <= '0;
+    end else begin
+      datagram_done <= 1'b0;
+      if (!reply_seen) reply_acknowledge <= 1'b0;
+
+      case (state)
+        // replies go ahead of snapshot datagrams
+        IDLE: begin
+          prepare_step <= '0;
+          checksum_sum <= '0;
+          if (reply_seen && !reply_acknowledge) begin
+            arp            <= reply_arp;
+            from_snapshot  <= 1'b0;
+            target_mac     <= reply_mac;
+            target_ip      <= reply_ip;
+            target_port    <= reply_port;
+            source_ip      <= reply_source_ip;
+            payload_length <= reply_length;
+            body_address   <= reply_scratch ? 11'd1536 : 11'd0;
+            state          <= PREPARE;
+          end else if (datagram_valid) begin
+            arp            <= 1'b0;
+            from_snapshot  <= 1'b1;
+            target_mac     <= datagram_mac;
+            target_ip      <= datagram_ip;
+            target_port    <= datagram_port;
+            source_ip      <= datagram_source_ip;
+            payload_length <= datagram_length;
+            body_address   <= '0;
+            state          <= PREPARE;
+          end
+        end
+
+        // sum the IPv4 header, then load it
+        PREPARE: begin
+          prepare_step <= prepare_step + 1'b1;
+          pad_length   <= payload_length < 11'd18 ? 11'd18 - payload_length : 11'd0;
+          if (prepare_step <= 4'd8)
+            checksum_sum <= checksum_sum + 20'(checksum_word);
+          else if (prepare_step == 4'd9)
+            checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
+          else if (prepare_step == 4'd10)
+            checksum <= ~(checksum_sum[15:0] + 16'(checksum_sum[16]));
+          else begin
+            header_shift <= header_load;
+            phase        <= PHASE_PREAMBLE;
+            phase_left   <= 11'd8;
+            state        <= SEND;
+          end
+        end
+
+        SEND: begin
+          phase_left <= phase_left - 1'b1;
+          case (phase)
+            PHASE_PREAMBLE:
+              if (phase_left == 11'd1) begin
+                phase      <= PHASE_HEADER;
+                phase_left <= 11'(HEADER_BYTES);
+              end
+            PHASE_HEADER: begin
+              header_shift <= header_shift << 8;
+              if (phase_left == 11'd1) begin
+                if (payload_length != 11'd0) begin
+                  phase      <= PHASE_BODY;
+                  phase_left <= payload_length;
+                end else if (pad_length != 11'd0) begin
+                  phase      <= PHASE_PAD;
+                  phase_left <= pad_length;
+                end else begin
+                  phase      <= PHASE_FCS;
+                  phase_left <= 11'd4;
+                end
+              end
+            end
+            PHASE_BODY: begin
+              body_address <= body_address + 1'b1;
+              if (phase_left == 11'd1) begin
+                if (pad_length != 11'd0) begin
+                  phase      <= PHASE_PAD;
+                  phase_left <= pad_length;
+                end else begin
+                  phase      <= PHASE_FCS;
+                  phase_left <= 11'd4;
+                end
+              end
+            end
+            PHASE_PAD:
+              if (phase_left == 11'd1) begin
+                phase      <= PHASE_FCS;
+                phase_left <= 11'd4;
+              end
+            default:
+              if (phase_left == 11'd1) begin
+                phase_left <= 11'(GAP_BYTES);
+                state      <= GAP;
+                if (from_snapshot) datagram_done <= 1'b1;
+                else reply_acknowledge <= 1'b1;
+                if (!arp) identification <= identification + 1'b1;
+              end
+          endcase
+        end
+
+        // inter-frame gap
+        GAP: begin
+          phase_left <= phase_left - 1'b1;
+          if (phase_left == 11'd1) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // Memory byte, one cycle after its address
+  entry_t     memory_entry, fcs_entry;
+  logic [7:0] held_byte, data_byte;
+  logic       held_memory;
+  logic [1:0] held_lane, held_fcs;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      memory_entry <= ENTRY_IDLE;
+      held_byte    <= '0;
+      held_memory  <= 1'b0;
+      held_lane    <= '0;
+      held_fcs     <= '0;
+    end else begin
+      memory_entry <= entry;
+      held_byte    <= entry_byte;
+      held_memory  <= entry_memory;
+      held_lane    <= body_address[1:0];
+      held_fcs     <= entry_fcs;
+    end
+
+  always_comb
+    if (!held_memory)       data_byte = held_byte;
+    else if (from_snapshot) data_byte = datagram_read_data;
+    else
+      case (held_lane)
+        2'd0:    data_byte = reply_read_data[31:24];
+        2'd1:    data_byte = reply_read_data[23:16];
+        2'd2:    data_byte = reply_read_data[15:8];
+        default: data_byte = reply_read_data[7:0];
+      endcase
+
+  // CRC and output byte
+  logic [7:0]  stage_byte, out_byte;
+  logic [1:0]  stage_fcs;
+  logic [31:0] crc, crc_next;
+  logic        out_enable;
+
+  host_crc_step crc_step (.crc(crc), .data(stage_byte), .next(crc_next));
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      fcs_entry  <= ENTRY_IDLE;
+      stage_byte <= '0;
+      stage_fcs  <= '0;
+    end else begin
+      fcs_entry  <= memory_entry;
+      stage_byte <= data_byte;
+      stage_fcs  <= held_fcs;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      crc        <= '1;
+      out_byte   <= '0;
+      out_enable <= 1'b0;
+    end else begin
+      out_enable <= fcs_entry != ENTRY_IDLE;
+      case (fcs_entry)
+        ENTRY_DATA: begin
+          crc      <= crc_next;
+          out_byte <= stage_byte;
+        end
+        ENTRY_FCS:  out_byte <= ~crc[8 * stage_fcs +: 8];
+        ENTRY_RAW: begin
+          crc      <= '1;
+          out_byte <= stage_byte;
+        end
+        default:    out_byte <= 8'h00;
+      endcase
+    end
+
+  assign tx_data_rise = out_byte[3:0];
+  assign tx_data_fall = out_byte[7:4];
+  assign tx_ctl       = out_enable;
+
+endmodule
