@@ -242,6 +242,12 @@ module register_block
   // Reads, and an error for an unknown address or a write to a status register
   logic [31:0] read_word;
   logic        known, writable;
+  logic        host_counter_hit;
+  logic [3:0]  host_index;
+
+  assign host_index       = bus_address[5:2];
+  assign host_counter_hit = bus_address[15:6] == 10'h003 && host_index < 4'(HOST_COUNTERS)
+                            && bus_address[1:0] == 2'd0;
 
   always_comb begin
     read_word = '0;
@@ -290,10 +296,9 @@ module register_block
       default: begin
         known    = 1'b0;
         writable = 1'b0;
-        if (bus_address[15:6] == 10'h003 && bus_address[5:2] < 4'(HOST_COUNTERS)
-            && bus_address[1:0] == 2'd0) begin
+        if (host_counter_hit) begin
           known     = 1'b1;
-          read_word = host_count[bus_address[5:2]];
+          read_word = host_count[host_index];
         end
       end
     endcase

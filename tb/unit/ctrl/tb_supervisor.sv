@@ -49,18 +49,35 @@ module tb_supervisor;
   logic [15:0]         timeout_count;
   logic                step_begin = 1'b0, trailer_sent = 1'b0;
   logic [STEP_W-1:0]   step_number = '0, trailer_step = '0;
+  logic [COORD_W-1:0]  step_width = COORD_W'(HALO_WIDTH_DEFAULT), width_active;
+  logic [FACES-1:0]    link_enable_setting, link_retrain_request, link_enable, link_retrain;
   logic                step_open, timeout, recover;
   logic [STEP_W-1:0]   step_open_number, timeout_step, recover_step;
 
   supervisor dut (.rgmii_rx_clk(rgmii_rxc), .*);
 
   logic              bus_request = 1'b0, bus_write = 1'b0;
-  logic [7:0]        bus_address = '0;
+  logic [15:0]       bus_address = '0;
   logic [31:0]       bus_write_data = '0;
   logic              bus_response, bus_error, all_links_up;
   logic [31:0]       bus_read_data;
   logic [FACES-1:0]  cable_present_n = 6'b110101;
   logic [FACES-1:0]  link_up = '0, peer_ready = '0;
+
+  // core registers are not reached here, so the bridge never answers
+  logic              bridge_request, bridge_write;
+  logic [15:0]       bridge_address;
+  logic [31:0]       bridge_write_data;
+  logic              bridge_response = 1'b0, bridge_error = 1'b0;
+  logic [31:0]       bridge_read_data = '0;
+  logic              host_stat_frame_received = 1'b0, host_stat_bad_fcs = 1'b0, host_stat_runt = 1'b0;
+  logic              host_stat_long = 1'b0, host_stat_fifo_drop = 1'b0, host_stat_ip_error = 1'b0;
+  logic              host_stat_arp_reply = 1'b0, host_stat_request_executed = 1'b0;
+  logic              host_stat_request_resent = 1'b0;
+  logic              mdio_start, mdio_read, mdio_busy = 1'b0, phy_reset_request;
+  logic [4:0]        mdio_phy, mdio_register;
+  logic [15:0]       mdio_write_data, mdio_read_data = '0;
+  logic [31:0]       node_ip;
 
   register_block registers (.clk(ctrl_clk), .rst(ctrl_rst), .*);
 
@@ -77,7 +94,7 @@ module tb_supervisor;
 
   // Register access, driven and sampled on the falling edge to stay clear of
   // the design's rising edges
-  task automatic write_register(input logic [7:0] address, input logic [31:0] data);
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     @(negedge ctrl_clk);
     bus_request    = 1'b1;
     bus_write      = 1'b1;
@@ -89,7 +106,7 @@ module tb_supervisor;
     @(negedge ctrl_clk);
   endtask
 
-  task automatic read_register(input logic [7:0] address, output logic [31:0] data, output logic error);
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data, output logic error);
     @(negedge ctrl_clk);
     bus_request = 1'b1;
     bus_write   = 1'b0;
@@ -105,10 +122,11 @@ module tb_supervisor;
   endtask
 
   // Core step events
-  task automatic begin_step(input logic [STEP_W-1:0] step);
+  task automatic begin_step(input logic [STEP_W-1:0] step, input logic [COORD_W-1:0] width);
     @(negedge core_clk);
     step_begin  = 1'b1;
     step_number = step;
+    step_width  = width;
     @(negedge core_clk);
     step_begin  = 1'b0;
   endtask
@@ -148,6 +166,18 @@ module tb_supervisor;
   always @(posedge rgmii_tx_rst) rgmii_resets++;
   always @(posedge ctrl_rst)     ctrl_resets++;
 
+  // Count retrain pulses per face, and catch one held longer than a cycle
+  int retrain_pulses [FACES];
+  bit retrain_long;
+  logic [FACES-1:0] retrain_last = '0;
+
+  always @(posedge ctrl_clk) begin
+    for (int face = 0; face < FACES; face++)
+      if (link_retrain[face]) retrain_pulses[face]++;
+    if (|(link_retrain & retrain_last)) retrain_long = 1;
+    retrain_last <= link_retrain;
+  end
+
   // sclk rate over 10 us
   int sclk_l_edges = 0;
   always @(posedge sclk_l) sclk_l_edges++;
@@ -156,9 +186,9 @@ module tb_supervisor;
   task automatic hold_alone(input int bit_index, input string name);
     int counts_before [6];
     counts_before = '{core_resets, cd_rx_resets, sclk_l_resets, sclk_r_resets, rgmii_resets, ctrl_resets};
-    write_register(8'h18, 32'(1 << bit_index));
+    write_register(16'h0020, 32'(1 << bit_index));
     #2_000_000;
-    write_register(8'h18, 32'h0);
+    write_register(16'h0020, 32'h0);
     #2_000_000;
     check(core_resets   - counts_before[0] == int'(bit_index == HOLD_CORE),   $sformatf("%s hold: core reset count", name));
     check(cd_rx_resets  - counts_before[1] == int'(bit_index == HOLD_CD_RX),  $sformatf("%s hold: cd_rx reset count", name));
@@ -200,39 +230,83 @@ module tb_supervisor;
           $sformatf("sclk_l runs at 150 MHz (%0d edges in 10 us)", sclk_l_edges - edges_start));
 
     // registers
-    read_register(8'h00, word, error);
+    read_register(16'h0000, word, error);
     check(word == 32'h4841_4C4F && !error, "identity register");
-    read_register(8'h04, word, error);
+    read_register(16'h0008, word, error);
     check(word == 32'(HALO_WIDTH_DEFAULT), "halo_width_next reset value 838,861");
-    read_register(8'h14, word, error);
+    read_register(16'h0014, word, error);
+    check(word == 32'(HALO_WIDTH_DEFAULT) && width_active == COORD_W'(HALO_WIDTH_DEFAULT),
+          "width_active reset value 838,861");
+    read_register(16'h001C, word, error);
     check(word == 32'(STARVE_LIMIT_DEFAULT), "starve_limit reset value");
-    read_register(8'h1C, word, error);
+    read_register(16'h002C, word, error);
     check(word[4:0] == 5'b11111 && word[13:8] == 6'b001010, $sformatf("clock status %h", word));
-    read_register(8'h7C, word, error);
+    read_register(16'h007C, word, error);
     check(error, "unknown address answers with an error");
-    write_register(8'h1C, 32'h0);
-    read_register(8'h1C, word, error);
+    write_register(16'h002C, 32'h0);
+    read_register(16'h002C, word, error);
     check(word[0], "a write to a status register changes nothing");
     check(core_starve_limit == STARVE_W'(STARVE_LIMIT_DEFAULT) && core_width_next == COORD_W'(HALO_WIDTH_DEFAULT),
           "core copies hold the reset values");
 
+    // link enables and forced retrains
+    read_register(16'h0024, word, error);
+    check(word == 32'h3F && !error && link_enable == 6'h3F, "link_enable resets to every face enabled");
+    write_register(16'h0024, 32'h2D);
+    read_register(16'h0024, word, error);
+    check(word == 32'h2D && link_enable == 6'h2D, "link_enable follows its register");
+    for (int face = 0; face < FACES; face++) retrain_pulses[face] = 0;
+    retrain_long = 0;
+    write_register(16'h0028, 32'h3F);
+    #200_000;
+    check(retrain_pulses[0] == 1 && retrain_pulses[1] == 0 && retrain_pulses[2] == 1
+          && retrain_pulses[3] == 1 && retrain_pulses[4] == 0 && retrain_pulses[5] == 1 && !retrain_long,
+          "a retrain write pulses each enabled face once for one cycle");
+    read_register(16'h0028, word, error);
+    check(word == 32'd0 && !error, "link_retrain reads zero");
+    write_register(16'h0024, 32'h3F);
+
     // width staging
-    write_register(8'h04, 32'd500_000);
-    write_register(8'h08, 32'd3);
-    write_register(8'h0C, 32'd1);
+    write_register(16'h0008, 32'd500_000);
+    write_register(16'h000C, 32'd3);
+    write_register(16'h0010, 32'd1);
     #1_000_000;
     check(core_width_next == 24'd500_000 && core_width_step == 16'd3 && core_width_armed,
           "width settings reach core");
-    begin_step(16'd3);
+    begin_step(16'd3, 24'd500_000);
     #1_000_000;
-    read_register(8'h0C, word, error);
+    read_register(16'h0010, word, error);
     check(word == 32'd0 && !core_width_armed, "armed clears when its step begins");
+    read_register(16'h0014, word, error);
+    check(word == 32'd500_000, "width_active shows the width of the step begun");
     send_trailer(16'd3);
     #1_000_000;
 
+    // An unarmed write during an open step leaves width_active alone, and an
+    // arm for a step already begun waits for that step number again.
+    begin_step(16'd4, 24'd500_000);
+    #500_000;
+    write_register(16'h0008, 32'd600_000);
+    write_register(16'h000C, 32'd4);
+    #500_000;
+    check(!core_width_armed && core_width_next == 24'd600_000, "unarmed width reaches core unarmed");
+    write_register(16'h0010, 32'd1);
+    send_trailer(16'd4);
+    #1_000_000;
+    begin_step(16'd5, 24'd500_000);
+    #1_000_000;
+    read_register(16'h0010, word, error);
+    check(word == 32'd1 && core_width_armed, "an arm for a step already begun stays armed");
+    read_register(16'h0014, word, error);
+    check(word == 32'd500_000, "width_active keeps the width in use");
+    write_register(16'h0010, 32'd0);
+    write_register(16'h0008, 32'd500_000);
+    send_trailer(16'd5);
+    #1_000_000;
+
     // watchdog
-    write_register(8'h10, 32'd10);
-    begin_step(16'd5);
+    write_register(16'h0018, 32'd10);
+    begin_step(16'd5, 24'd500_000);
     start_time = $time;
     check(step_open && step_open_number == 16'd5, "core sees step 5 open");
     #12_000_000;
@@ -243,20 +317,20 @@ module tb_supervisor;
     #1_000_000;
     check(!trailer_pending && !step_open, "trailer closes step 5");
 
-    begin_step(16'd6);
+    begin_step(16'd6, 24'd500_000);
     #3_000_000;
     send_trailer(16'd6);
     #10_000_000;
     check(timeouts_seen == 1, "no watchdog close for a step whose trailer came in time");
 
     // core reset with a trailer owed
-    begin_step(16'd7);
+    begin_step(16'd7, 24'd500_000);
     #1_000_000;
-    write_register(8'h18, 32'(1 << HOLD_CORE));
+    write_register(16'h0020, 32'(1 << HOLD_CORE));
     #1_000_000;
     check(core_rst && !sclk_l_rst && !cd_rx_rst && !ctrl_rst, "core held in reset alone");
     check(trailer_pending && open_step == 16'd7, "ctrl keeps step 7 and its owed trailer");
-    write_register(8'h18, 32'h0);
+    write_register(16'h0020, 32'h0);
     `WAIT_UNTIL(!core_rst, 1_000_000, "core leaves reset");
     #1_000_000;
     check(recovers_seen == 1 && last_recover_step == 16'd7, "recover for step 7 after the core reset");
@@ -280,7 +354,7 @@ module tb_supervisor;
     `WAIT_UNTIL(link_pll_reset_l, 1_000_000, "left link PLL held in reset");
     check(sclk_l_rst, "sclk_l in reset while the reference is missing");
     check(!core_rst && !ctrl_rst && !sclk_r_rst && reference_present_r, "core, ctrl and the right side keep running");
-    begin_step(16'd8);
+    begin_step(16'd8, 24'd500_000);
     #1_000_000;
     check(step_open, "core still opens steps without the reference");
     send_trailer(16'd8);
