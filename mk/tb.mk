@@ -2,10 +2,11 @@
 
 TB_DIR       := $(BUILD)/testbench
 TB_JOBS      ?= 6
-TB_SV        := tb/top/tb_clock.sv tb/top/link_channel.sv tb/top/cd_device.sv
+TB_SV        := tb/top/tb_clock.sv tb/top/link_channel.sv tb/top/cd_device.sv tb/top/host_phy.sv
 TB_CPP        = $(addprefix $(CURDIR)/,tb/top/tb_main.cpp tb/top/tb_harness.cpp tb/top/tb_case.cpp \
-                  $(MODEL_SOURCES))
-TB_HEADERS    = tb/top/tb_harness.hpp tb/top/tb_case.hpp $(MODEL_HEADERS)
+                  tb/top/tb_host.cpp tb/top/tb_loopback_node.cpp $(MODEL_SOURCES))
+TB_HEADERS    = tb/top/tb_harness.hpp tb/top/tb_case.hpp tb/top/tb_host.hpp tb/top/tb_loopback_node.hpp \
+                $(MODEL_HEADERS)
 TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --prefix Vtb_top -j $(TB_JOBS) \
                 -Itb/top -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -I$(CURDIR)/tb/top"
@@ -22,7 +23,10 @@ $(TB_DIR)/selftest/Vtb_top: $(TB_SV) tb/top/tb_selftest.sv $(TB_CPP) $(TB_HEADER
 	  { tail -40 $(TB_DIR)/selftest.log; exit 1; }
 
 tb-selftest: $(TB_DIR)/selftest/Vtb_top
-	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/selftest-logs tests/cases/tb/selftest/loopback.case
+	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/selftest-logs tests/cases/tb/selftest/loopback.case \
+	  tests/cases/tb/selftest/host_loopback.case
+	python3 tb/top/run_planted.py --selftest --binary $< --cases tests/cases/tb/selftest \
+	  --work-dir $(TB_DIR)/selftest-planted --jobs $(TB_JOBS)
 	@echo "tb-selftest: the planted corruption must be reported"
 	@$< --case tests/cases/tb/selftest/planted_flip.case >$(TB_DIR)/selftest-logs/planted_flip.log 2>&1; \
 	  status=$$?; tail -1 $(TB_DIR)/selftest-logs/planted_flip.log; \
@@ -31,7 +35,7 @@ tb-selftest: $(TB_DIR)/selftest/Vtb_top
 	  else echo "tb-selftest: planted corruption not caught (exit $$status)"; exit 1; fi
 
 # torus of real top levels, three nodes for CI and eight for full size
-TB_TOP_SV := $(TB_SV) tb/top/tb_top.sv tb/top/reset_taps.svh tb/top/link_probes.svh
+TB_TOP_SV := $(TB_SV) tb/top/tb_top.sv tb/top/reset_taps.svh tb/top/link_probes.svh tb/top/home_taps.svh
 
 $(TB_DIR)/nodes%/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES) $(SIM_MODELS)
 	@echo "tb: building the $* node testbench"

@@ -20,6 +20,13 @@ PLANTED = [
     ("home_checksum", "plant_close_count 1", r"FAIL node \d face \S+ step 1 .*count \d+ checksum \S+, model"),
 ]
 
+# host model checks against the self-test's node model
+PLANTED_SELFTEST = [
+    ("host_loopback", "plant_node fcs", r"FAIL host 0: frame of 64 bytes from the node: bad FCS"),
+    ("host_loopback", "plant_node silent", r"FAIL host 0: no reply to tag 2 within 150 us"),
+    ("host_loopback", "plant_node data", r"FAIL host 0: reply tag 2: .*word 0 at 0000 is 48414c4e, expected 48414c4f"),
+]
+
 
 def run(binary, case_dir, work_dir, index, case, line, pattern):
     name = f"{index}_{case}"
@@ -41,23 +48,25 @@ def main():
     parser.add_argument("--cases", default="tests/cases/tb/ci")
     parser.add_argument("--work-dir", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--selftest", action="store_true", help="plant faults in the self-test's node model")
     args = parser.parse_args()
+    planted = PLANTED_SELFTEST if args.selftest else PLANTED
 
     if not os.access(args.binary, os.X_OK):
         sys.exit(f"testbench binary missing: {args.binary}")
     os.makedirs(args.work_dir, exist_ok=True)
-    print(f"running {len(PLANTED)} planted bad inputs with {args.jobs} jobs", flush=True)
+    print(f"running {len(planted)} planted bad inputs with {args.jobs} jobs", flush=True)
 
     missed = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run, args.binary, args.cases, args.work_dir, index, *entry)
-                   for index, entry in enumerate(PLANTED)]
+                   for index, entry in enumerate(planted)]
         for future in concurrent.futures.as_completed(futures):
             case, line, caught, code, log_path = future.result()
             verdict = "caught" if caught else "MISSED"
             print(f"{verdict:6} {case} with '{line}' (exit {code}), log {log_path}", flush=True)
             missed += not caught
-    print(f"{len(PLANTED) - missed} caught, {missed} missed")
+    print(f"{len(planted) - missed} caught, {missed} missed")
     sys.exit(1 if missed else 0)
 
 

@@ -10,7 +10,8 @@
 namespace tb {
 
 const char* domain_name(int domain) {
-  static const char* names[DOMAINS] = {"core", "ctrl", "sclk_l", "sclk_r", "cd_rx", "rgmii"};
+  static const char* names[DOMAINS] = {"core",  "ctrl",  "sclk_l",   "sclk_r",
+                                       "cd_rx", "rgmii", "rgmii_rx", "rgmii_tx"};
   return domain >= 0 && domain < DOMAINS ? names[domain] : "unknown";
 }
 
@@ -43,6 +44,12 @@ long long to_integer(const Line& line, const std::string& text) {
   } catch (const std::exception&) {
   }
   line.fail("not an integer: " + text);
+}
+
+// register names of the host model, or a number
+long long to_register(const Line& line, const std::string& text) {
+  if (long long address = register_address(text); address >= 0) return address;
+  return to_integer(line, text);
 }
 
 halo::Torus to_torus(const Line& line, const std::string& text) {
@@ -103,8 +110,12 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
         event.anchor = Anchor::CLOSE;
       else if (value == "trailers")
         event.anchor = Anchor::TRAILERS;
+      else if (value == "rx_frame")
+        event.anchor = Anchor::RX_FRAME;
+      else if (value == "tx_frame")
+        event.anchor = Anchor::TX_FRAME;
       else
-        line.fail("after must be begin, close or trailers");
+        line.fail("after must be begin, close, trailers, rx_frame or tx_frame");
     else if (key == "at")
       event.at_us = to_real(line, value);
     else if (key == "for")
@@ -119,6 +130,10 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
       event.fault = HomeFault::FLIP;
     else if (key == "fault" && value == "drop")
       event.fault = HomeFault::DROP;
+    else if (key == "fault" && value == "ecc")
+      event.fault = HomeFault::ECC;
+    else if (key == "fault" && value == "align")
+      event.fault = HomeFault::ALIGN;
     else if (key == "fault")
       line.fail("unknown home fault: " + value);
     else
@@ -128,7 +143,132 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
   if (event.for_us <= 0.0) line.fail("event duration must be positive");
   if (event.kind == EventKind::HOME && (!event.model || event.anchor != Anchor::BEGIN))
     line.fail("a home fault needs model=1 and no anchor");
+  if ((event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) &&
+      event.kind != EventKind::RESET)
+    line.fail("only a reset can be timed from a host frame");
   return event;
+}
+
+std::vector<std::optional<uint32_t>> to_words(const Line& line, const std::string& text) {
+  std::vector<std::optional<uint32_t>> words;
+  std::size_t start = 0;
+  while (start <= text.size()) {
+    std::size_t comma = text.find(',', start);
+    std::string item = text.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+    if (item == "*")
+      words.push_back(std::nullopt);
+    else
+      words.push_back(uint32_t(to_integer(line, item)));
+    if (comma == std::string::npos) break;
+    start = comma + 1;
+  }
+  return words;
+}
+
+// host action: host node=N step=S at=T OPERATION key=value ...
+HostAction to_host(const Line& line, const std::vector<std::string>& words) {
+  static const std::map<std::string, HostOp> operations = {
+      {"read", HostOp::READ},         {"write", HostOp::WRITE},
+      {"burst", HostOp::BURST_READ},  {"burst_write", HostOp::BURST_WRITE},
+      {"statistics", HostOp::STATISTICS}, {"snapshot", HostOp::SNAPSHOT},
+      {"resend", HostOp::RESEND},     {"arp", HostOp::ARP},
+  };
+  static const std::map<std::string, FrameFault> faults = {
+      {"bad_fcs", FrameFault::BAD_FCS},     {"rx_error", FrameFault::RX_ERROR},
+      {"runt", FrameFault::RUNT},           {"long", FrameFault::LONG},
+      {"other_mac", FrameFault::OTHER_MAC}, {"ip_checksum", FrameFault::IP_CHECKSUM},
+      {"ip_options", FrameFault::IP_OPTIONS},
+  };
+  HostAction action;
+  bool have_operation = false;
+  bool have_address = false;
+  for (std::size_t i = 1; i < words.size(); ++i) {
+    std::size_t equals = words[i].find('=');
+    if (equals == std::string::npos) {
+      auto found = operations.find(words[i]);
+      if (found == operations.end() || have_operation) line.fail("unknown or second host operation: " + words[i]);
+      action.op = found->second;
+      have_operation = true;
+      continue;
+    }
+    std::string key = words[i].substr(0, equals);
+    std::string value = words[i].substr(equals + 1);
+    if (key == "node")
+      action.node = int(to_integer(line, value));
+    else if (key == "step")
+      action.step = int(to_integer(line, value));
+    else if (key == "at")
+      action.at_us = to_real(line, value);
+    else if (key == "after" && (value == "begin" || value == "trailers"))
+      action.after_trailers = value == "trailers";
+    else if (key == "address") {
+      action.address = uint32_t(to_register(line, value));
+      have_address = true;
+    } else if (key == "count")
+      action.count = int(to_integer(line, value));
+    else if (key == "data") {
+      for (const auto& word : to_words(line, value)) {
+        if (!word) line.fail("write data cannot be *");
+        action.data.push_back(*word);
+      }
+    } else if (key == "tag")
+      action.tag = int(to_integer(line, value)) & 0xFFFF;
+    else if (key == "frame") {
+      auto found = faults.find(value);
+      if (found == faults.end()) line.fail("unknown frame fault: " + value);
+      action.fault = found->second;
+      action.expect_silence = true;
+    } else if (key == "udp_checksum")
+      action.udp_checksum = uint16_t(to_integer(line, value));
+    else if (key == "release")
+      action.release_event = int(to_integer(line, value));
+    else if (key == "status")
+      action.status = value == "any" ? -1 : int(to_integer(line, value));
+    else if (key == "expect")
+      action.expect = to_words(line, value);
+    else if (key == "mask")
+      action.mask = uint32_t(to_integer(line, value));
+    else if (key == "delta")
+      action.delta = to_integer(line, value);
+    else if (key == "silent")
+      action.expect_silence = to_integer(line, value) != 0;
+    else if (key == "within")
+      action.within_us = to_real(line, value);
+    else if (key == "quiet")
+      action.quiet_us = to_real(line, value);
+    else if (key == "snapshot") {
+      if (value == "halo")
+        action.judge = SnapshotJudge::HALO;
+      else if (value == "home")
+        action.judge = SnapshotJudge::HOME;
+      else if (value == "face")
+        action.judge = SnapshotJudge::FACE;
+      else if (value == "none")
+        action.judge = SnapshotJudge::NONE;
+      else
+        line.fail("snapshot judge must be halo, home, face or none");
+    } else if (key == "face")
+      action.face = int(to_integer(line, value));
+    else if (key == "outcome")
+      action.outcome = value == "any" ? -1 : int(to_integer(line, value));
+    else if (key == "stream_within")
+      action.stream_within_us = to_real(line, value);
+    else
+      line.fail("unknown host option: " + key);
+  }
+  if (!have_operation) line.fail("host line needs an operation");
+  if (action.face < 0 || action.face >= halo::FACES) line.fail("face out of range");
+  bool needs_address = action.op == HostOp::READ || action.op == HostOp::WRITE ||
+                       action.op == HostOp::BURST_READ || action.op == HostOp::BURST_WRITE;
+  if (needs_address && !have_address) line.fail("host operation needs an address");
+  if (action.op == HostOp::WRITE && action.data.size() != 1) line.fail("write takes one data word");
+  if (action.op == HostOp::BURST_WRITE && action.data.empty()) line.fail("burst_write needs data");
+  if (action.op == HostOp::SNAPSHOT && action.data.size() != 3)
+    line.fail("snapshot takes data=control,low,high");
+  if (action.op == HostOp::BURST_READ && (action.count < 1 || action.count > 256) && action.status == 0)
+    line.fail("burst count must be 1 to 256 unless a status other than 0 is expected");
+  if (action.op == HostOp::READ) action.count = 1;
+  return action;
 }
 
 ClusterSpec to_cluster(const Line& line, const std::vector<std::string>& words) {
@@ -190,6 +330,10 @@ Case load_case(const std::string& path) {
       Event event = to_event(line, words);
       event.text = text;
       result.events.push_back(event);
+    } else if (key == "host") {
+      HostAction action = to_host(line, words);
+      action.text = text;
+      result.host_actions.push_back(action);
     } else if (key == "cluster") {
       ClusterSpec cluster = to_cluster(line, words);
       cluster.text = text;
@@ -199,6 +343,11 @@ Case load_case(const std::string& path) {
       result.plant_halo_drop = int(to_integer(line, words[1]));
       if (result.plant_halo_drop < 0 || result.plant_halo_drop >= halo::FACES)
         line.fail("face out of range");
+    } else if (key == "plant_node") {
+      need(1);
+      if (words[1] != "fcs" && words[1] != "silent" && words[1] != "data")
+        line.fail("plant_node must be fcs, silent or data");
+      result.plant_node = words[1];
     } else if (key == "plant_close_clear") {
       need(1);
       result.plant_close_clear = uint32_t(to_integer(line, words[1]));
@@ -275,6 +424,15 @@ Case load_case(const std::string& path) {
       throw std::runtime_error(path + ": event node out of range: " + event.text);
     if (event.step < 0 || event.step >= result.steps)
       throw std::runtime_error(path + ": event step out of range: " + event.text);
+  }
+  for (const HostAction& action : result.host_actions) {
+    if (action.node < 0 || action.node >= result.torus.nodes())
+      throw std::runtime_error(path + ": host node out of range: " + action.text);
+    if (action.step < 0 || action.step >= result.steps)
+      throw std::runtime_error(path + ": host step out of range: " + action.text);
+    if (action.release_event >= int(result.events.size()) ||
+        (action.release_event >= 0 && result.events[action.release_event].kind != EventKind::RESET))
+      throw std::runtime_error(path + ": release must name a reset event by its index: " + action.text);
   }
   for (const ClusterSpec& cluster : result.clusters) {
     if (cluster.node < 0 || cluster.node >= result.torus.nodes())

@@ -7,15 +7,16 @@
 #include <vector>
 
 #include "halo_model.hpp"
+#include "tb_host.hpp"
 
 namespace tb {
 
 enum class EventKind { DROP, REFERENCE, RESET, HOME };
-enum class HomeFault { FLIP, DROP };
-enum class Anchor { BEGIN, CLOSE, TRAILERS };
+enum class HomeFault { FLIP, DROP, ECC, ALIGN };
+enum class Anchor { BEGIN, CLOSE, TRAILERS, RX_FRAME, TX_FRAME };
 
 // reset domains, in the order of reset_taps.svh; RGMII holds rgmii_rx and rgmii_tx
-enum Domain { CORE, CTRL, SCLK_L, SCLK_R, CD_RX, RGMII, DOMAINS };
+enum Domain { CORE, CTRL, SCLK_L, SCLK_R, CD_RX, RGMII, RGMII_RX, RGMII_TX, DOMAINS };
 const char* domain_name(int domain);
 
 struct Event {
@@ -78,8 +79,10 @@ struct Case {
   int plant_halo_drop = -1;         // must fail: lose the first record a step from this face
   uint32_t plant_close_clear = 0;   // must fail: close record bits cleared before checking
   int plant_close_count = 0;        // must fail: added to every close record's count
+  std::string plant_node;           // self-test: fcs, silent or data, a fault of the node model
   std::vector<Event> events;
   std::vector<ClusterSpec> clusters;
+  std::vector<HostAction> host_actions;
 };
 
 // throws std::runtime_error with the file and line on any unparsed input

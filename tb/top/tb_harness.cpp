@@ -78,6 +78,10 @@ void Harness::load(const std::string& path, std::optional<uint64_t> seed) {
   dropped_.assign(nodes, {});
   reset_.assign(nodes, {});
   events_.assign(case_.events.size(), EventState{});
+  hosts_.assign(nodes, HostNode{});
+  loopback_node_.plant(case_.plant_node == "fcs", case_.plant_node == "silent", case_.plant_node == "data");
+  for (int i = 0; i < int(case_.host_actions.size()); ++i)
+    hosts_[case_.host_actions[i].node].actions.push_back(i);
   plan_steps();
 
   note(format("case %s: torus %s, %d steps of %d to %d atoms, %s order, seed %llu",
@@ -85,6 +89,16 @@ void Harness::load(const std::string& path, std::optional<uint64_t> seed) {
               case_.atoms_max, halo::order_name(case_.order), (unsigned long long)case_.seed));
   for (const Event& event : case_.events) note("event:" + event.text.substr(5));
   for (const ClusterSpec& cluster : case_.clusters) note("population:" + cluster.text.substr(7));
+  for (const HostAction& action : case_.host_actions) note("host:" + action.text.substr(4));
+
+  // the frame and header checksums against their published examples
+  if (!case_.host_actions.empty()) {
+    std::string problem = net::checksum_self_check();
+    if (problem.empty())
+      pass("host model: CRC-32 and IPv4 header checksum give their known answers");
+    else
+      fail("host model: " + problem);
+  }
 }
 
 void Harness::plan_steps() {
@@ -135,6 +149,7 @@ void Harness::plan_steps() {
     rx_[node].trailer_seen.assign(case_.steps, false);
     rx_[node].trailer_ps.assign(case_.steps, -1);
     rx_[node].latency_us.assign(case_.steps, -1.0);
+    rx_[node].delivered.assign(case_.steps, {});
     for (FaceProbe& probe : probes_[node]) {
       probe.atoms.assign(case_.steps, 0);
       probe.first_ps.assign(case_.steps, -1);
@@ -200,7 +215,22 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
 
   halo::Record original = written[chosen];
   halo::HomeFault fault{event.node, 0};
-  if (event.fault == HomeFault::FLIP) {
+  if (event.fault == HomeFault::ECC) {
+    // two index bits of the stored word, so SECDED sees a double error and
+    // passes the atom on as stored
+    chosen = int(written.size() / 2);
+    original = written[chosen];
+    written[chosen].index ^= 3u;
+    fault.status = halo::HOME_ECC;
+    ecc_plants_.push_back({event.node, event.step, chosen, false, false});
+  } else if (event.fault == HomeFault::ALIGN) {
+    // a broken idle slot after the middle atom, then idle slots until the port relocks
+    chosen = int(written.size() / 2);
+    original = written[chosen];
+    tx_[event.node].align_step = event.step;
+    tx_[event.node].align_after = chosen;
+    fault.status = halo::HOME_BUS_ALIGN;
+  } else if (event.fault == HomeFault::FLIP) {
     written[chosen].x = halo::sign_extend(uint32_t(written[chosen].x) ^ (1u << 21), halo::COORD_BITS);
     fault.status = halo::HOME_CHECKSUM;
   } else {
@@ -212,9 +242,19 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
   plan.stored[event.node] = written;
   plan.faults.home.push_back(fault);
   plan.faces_checked = true;
-  note(format("node %d step %u: write-back %s %s", event.node, plan.number,
-              event.fault == HomeFault::FLIP ? "flips x bit 21 of" : "drops",
+  static const char* actions[] = {"flips x bit 21 of", "drops", "has two bits flipped in the store of",
+                                  "sends a broken idle slot after"};
+  note(format("node %d step %u: write-back %s %s", event.node, plan.number, actions[int(event.fault)],
               halo::to_string(original).c_str()));
+}
+
+// the compute bus idle slot with its last bit inverted
+halo::Words broken_idle_slot() {
+  halo::Words words{};
+  halo::set_bits(words, 72, 36, 0x05A3C96E1ull);
+  halo::set_bits(words, 36, 36, 0xC3A5F00Full);
+  halo::set_bits(words, 0, 36, 0x61E2D4B78ull ^ 1u);
+  return words;
 }
 
 int Harness::neighbor(int node, int face) const { return case_.torus.neighbor(node, face); }
@@ -234,11 +274,9 @@ void Harness::clock_config(int node, int role, double* ppm, double* wander_ppm,
   *wander_ppm = case_.wander_ppm;
   *wander_period_us = case_.wander_period_us * uniform(random, 0.8, 1.2);
   *phase_ps = uniform(random, 0.0, 8000.0);
-  note(format("node %d %s clock offset %+.1f ppm", node,
-              role == 0   ? "local oscillator"
-              : role == 1 ? "compute device"
-              : role == 2 ? "PHY"
-                          : "self-test", *ppm));
+  static const char* roles[] = {"local oscillator", "compute device", "PHY", "self-test",
+                                "self-test node"};
+  note(format("node %d %s clock offset %+.1f ppm", node, roles[std::min(role, 4)], *ppm));
 }
 
 void Harness::channel_config(int node, int face, double* delay_ps, double* skew0, double* skew1,
@@ -299,6 +337,16 @@ bool Harness::control(int64_t now_ps) {
           last = std::max(last, rx_[node].trailer_ps[event.step]);
         }
         if (all) anchor_ps = double(last);
+      } else if (event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) {
+        const HostNode& host = hosts_[event.node];
+        const std::vector<int64_t>& starts =
+            event.anchor == Anchor::RX_FRAME ? host.frame_starts : host.reply_starts;
+        double from = (case_.begin_us + event.step * case_.period_us) * PS_PER_US;
+        for (int64_t start : starts)
+          if (double(start) >= from) {
+            anchor_ps = double(start);
+            break;
+          }
       } else {
         int peer = neighbor(event.node, event.face);
         int64_t near = probes_[event.node][event.face].close_ps[event.step];
@@ -309,6 +357,17 @@ bool Harness::control(int64_t now_ps) {
       state.started = true;
       state.start_ps = double(now_ps);
       note("event starts:" + event.text.substr(5));
+
+      // a reset timed from a host frame must hit that frame
+      if (event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) {
+        const HostNode& host = hosts_[event.node];
+        bool inside = event.anchor == Anchor::RX_FRAME ? host.sending : host.receiving;
+        std::string where = event.anchor == Anchor::RX_FRAME ? "host frame" : "reply frame";
+        if (inside)
+          note("the reset hits a " + where + " in mid-frame");
+        else
+          fail("event missed the " + where + " it should hit:" + event.text.substr(5));
+      }
 
       // a drop meant to come before the close must find the close missing
       if (event.kind == EventKind::DROP && event.anchor == Anchor::BEGIN && event.model &&
@@ -353,7 +412,8 @@ bool Harness::control(int64_t now_ps) {
     next_report_ps_ = now_ps + int64_t(25.0 * PS_PER_US);
   }
 
-  bool done = true;
+  host_poll(now_ps);
+  bool done = host_done();
   for (const DeviceRx& rx : rx_)
     done = done && std::all_of(rx.trailer_seen.begin(), rx.trailer_seen.end(), [](bool b) { return b; });
   if (done) return true;
@@ -384,6 +444,8 @@ bool Harness::device_next(int node, int64_t now_ps, halo::Words& slot) {
       note(format("node %d: planted a flipped x bit in atom %d", node, case_.plant_flip));
     }
     tx.slots.push_back(halo::pack_control(plan.end[node]));
+    if (tx.align_step == tx.step && tx.align_after >= 0)
+      tx.slots.insert(tx.slots.begin() + 2 + tx.align_after, broken_idle_slot());
 
     // a home fault starts with its node's write-back
     for (std::size_t i = 0; i < case_.events.size(); ++i) {
@@ -408,6 +470,10 @@ bool Harness::device_next(int node, int64_t now_ps, halo::Words& slot) {
   slot = tx.slots.front();
   tx.slots.pop_front();
   tx.idle_run = 0;
+  if (slot == broken_idle_slot()) {
+    tx.stall = 4;
+    note(format("node %d: broken idle slot sent", node));
+  }
   if (halo::kind_of(slot) == halo::KIND_ATOM && case_.stall_probability > 0.0 &&
       uniform(random_, 0.0, 1.0) < case_.stall_probability)
     tx.stall = 1 + int(random_() % uint64_t(std::max(1, case_.stall_max)));
@@ -532,6 +598,7 @@ void Harness::link_record(int node, int face, int64_t now_ps, const halo::Words&
       halo::Control close = halo::unpack_control(record);
       close.status &= ~case_.plant_close_clear;
       close.count = (close.count + uint32_t(case_.plant_close_count)) & 0xFFFF;
+      step_widths(plans_[step]);
       if (plans_[step].faces_checked) check_close(node, face, step, close);
     }
     current[key] = -1;
@@ -584,11 +651,20 @@ bool Harness::watchdog_bound(StepPlan& plan, int node, int face) {
 
 // checking
 const std::vector<halo::NodeResult>& Harness::faulted_relay(StepPlan& plan) {
-  if (!plan.faulted) {
-    std::vector<int32_t> widths(case_.torus.nodes(), halo::WIDTH_DEFAULT);
-    plan.faulted = halo::relay(case_.torus, widths, plan.stored, plan.faults, plan.number);
-  }
+  if (!plan.faulted)
+    plan.faulted = halo::relay(case_.torus, step_widths(plan), plan.stored, plan.faults, plan.number);
   return *plan.faulted;
+}
+
+// The clean relay has banks without limit, so it is the whole halo and a
+// bound for a step whose bank overflowed.
+const std::vector<halo::NodeResult>& Harness::clean_relay(StepPlan& plan) {
+  if (!plan.clean) {
+    halo::Faults lossless;
+    lossless.bank_capacity = ~std::size_t(0);
+    plan.clean = halo::relay(case_.torus, step_widths(plan), plan.stored, lossless, plan.number);
+  }
+  return *plan.clean;
 }
 
 // The incomplete bit and width of every close record must match the model. The
@@ -627,9 +703,11 @@ void Harness::check_close(int node, int face, int step, const halo::Control& clo
 
 void Harness::check_relay_once(StepPlan& plan) {
   if (relay_checked_) return;
-  relay_checked_ = true;
   const int nodes = case_.torus.nodes();
-  auto brute = halo::brute_force(case_.torus, halo::WIDTH_DEFAULT, plan.stored);
+  const std::vector<int32_t>& widths = step_widths(plan);
+  if (std::any_of(widths.begin(), widths.end(), [&](int32_t w) { return w != widths[0]; })) return;
+  relay_checked_ = true;
+  auto brute = halo::brute_force(case_.torus, widths[0], plan.stored);
   int bad = 0;
   for (int node = 0; node < nodes; ++node) {
     halo::Comparison comparison = halo::compare(brute[node], (*plan.clean)[node].halo);
@@ -639,8 +717,8 @@ void Harness::check_relay_once(StepPlan& plan) {
                   comparison.summary().c_str()));
     }
   }
-  std::string text = format("reference model: relay equals brute force on all %d nodes of step %u",
-                            nodes, plan.number);
+  std::string text = format("reference model: relay equals brute force on all %d nodes of step %u "
+                            "at width %d", nodes, plan.number, widths[0]);
   if (bad)
     fail(format("reference model: relay differs from brute force on %d of %d nodes", bad, nodes));
   else
@@ -650,17 +728,8 @@ void Harness::check_relay_once(StepPlan& plan) {
 void Harness::check_trailer(int node, int step, const halo::Trailer& trailer, int64_t now_ps) {
   StepPlan& plan = plans_[step];
   DeviceRx& rx = rx_[node];
-  const int nodes = case_.torus.nodes();
-  std::vector<int32_t> widths(nodes, halo::WIDTH_DEFAULT);
-  // The clean relay has banks without limit, so it is the whole halo and a
-  // bound for a step whose bank overflowed.
-  if (!plan.clean) {
-    halo::Faults lossless;
-    lossless.bank_capacity = ~std::size_t(0);
-    plan.clean = halo::relay(case_.torus, widths, plan.stored, lossless, plan.number);
-  }
+  const halo::NodeResult& clean = clean_relay(plan)[node];
   check_relay_once(plan);
-  const halo::NodeResult& clean = (*plan.clean)[node];
 
   rx.trailer_seen[step] = true;
   rx.trailer_ps[step] = now_ps;
@@ -670,6 +739,7 @@ void Harness::check_trailer(int node, int step, const halo::Trailer& trailer, in
 
   std::vector<std::string> errors;
   const std::vector<halo::Record>& atoms = rx.atoms;
+  rx.delivered[step] = atoms;
   // A core reset clears the output port's count and checksum, so a trailer
   // with the core-reset bit is judged by its status and records alone.
   bool core_reset = (trailer.status >> halo::TRAILER_CORE_RESET) & 1u;
@@ -900,10 +970,41 @@ int Harness::finish(bool finished) {
       fail(text + ", expected all three above zero");
   }
 
+  host_finish();
+  for (const EccPlant& plant : ecc_plants_)
+    if (!plant.done) fail(format("node %d step %d: the store corruption was never placed", plant.node, plant.step));
+
   for (const std::string& failure : failures_) std::printf("failed: %s\n", failure.c_str());
   std::printf("%s: %d passed, %d failed\n", case_.name.c_str(), passed_, failed_);
   std::fflush(stdout);
   return failed_ ? 1 : 0;
+}
+
+}  // namespace tb
+
+namespace tb {
+
+// the stored word of one atom that the home store tap corrupts after its write
+bool Harness::ecc_target(int node, int* address, halo::Words& mask) {
+  for (EccPlant& plant : ecc_plants_) {
+    if (plant.node != node || plant.handed || tx_[node].first_beat_ps[plant.step] < 0) continue;
+    plant.handed = true;
+    *address = int((plans_[plant.step].number & 1u) << 11) | plant.atom;
+    mask = {};
+    halo::set_bits(mask, 12, 2, 3);
+    return true;
+  }
+  return false;
+}
+
+void Harness::ecc_planted(int node, int64_t now_ps, int address) {
+  now_ps_ = std::max(now_ps_, now_ps);
+  for (EccPlant& plant : ecc_plants_)
+    if (plant.node == node && !plant.done) {
+      plant.done = true;
+      note(format("node %d: two bits flipped in the stored word at %03x", node, address));
+      return;
+    }
 }
 
 }  // namespace tb

@@ -12,6 +12,8 @@
 
 #include "halo_model.hpp"
 #include "tb_case.hpp"
+#include "tb_host.hpp"
+#include "tb_loopback_node.hpp"
 
 namespace tb {
 
@@ -31,6 +33,7 @@ struct StepPlan {
   std::optional<std::vector<halo::NodeResult>> clean;
   std::optional<std::vector<halo::NodeResult>> faulted;
   std::vector<std::array<bool, halo::FACES>> bound;  // faces held open until the watchdog
+  std::vector<int32_t> widths;                       // per node, fixed at the first use
 };
 
 struct DeviceTx {
@@ -41,6 +44,8 @@ struct DeviceTx {
   bool writing = false;
   std::vector<double> begin_ps;        // scheduled step begin per step
   std::vector<int64_t> first_beat_ps;  // first beat of the step begin slot
+  int align_step = -1;                 // step whose write-back carries a broken idle slot
+  int align_after = -1;                // after this atom
 };
 
 struct DeviceRx {
@@ -53,6 +58,7 @@ struct DeviceRx {
   std::vector<bool> trailer_seen;
   std::vector<int64_t> trailer_ps;
   std::vector<double> latency_us;
+  std::vector<std::vector<halo::Record>> delivered;  // per step
   bool locked = false;
 };
 
@@ -95,6 +101,14 @@ class Harness {
   void link_state(int node, int64_t now_ps, uint32_t up, uint32_t ready);
   void selftest_channel(int64_t bits, int64_t errors, int64_t flips);
 
+  // host model
+  uint16_t host_send(int node, int64_t now_ps);
+  void host_receive(int node, int64_t now_ps, uint16_t symbol);
+  void reset_released(int node, int domain, int64_t now_ps);
+  bool ecc_target(int node, int* address, halo::Words& mask);
+  void ecc_planted(int node, int64_t now_ps, int address);
+  LoopbackNode& loopback_node() { return loopback_node_; }
+
  private:
   void plan_steps();
   void check_relay_once(StepPlan& plan);
@@ -104,6 +118,30 @@ class Harness {
   const std::vector<halo::NodeResult>& faulted_relay(StepPlan& plan);
   void check_close(int node, int face, int step, const halo::Control& close);
   int step_of(uint32_t number) const;
+  const std::vector<halo::NodeResult>& clean_relay(StepPlan& plan);
+  const std::vector<int32_t>& step_widths(StepPlan& plan);
+
+  // host model, in tb_host.cpp
+  Bytes host_request(const HostAction& action, uint16_t tag) const;
+  Bytes host_frame(const HostAction& action, uint16_t tag) const;
+  uint16_t host_port(int node) const;
+  void host_queue(HostNode& host, const Bytes& frame, int error_at);
+  int64_t host_action_time(const HostAction& action) const;
+  void host_start(int node, int64_t now_ps);
+  void host_arm_deadline(HostNode& host, const HostAction& action, int64_t now_ps);
+  bool tx_reset_near(int node, int64_t now_ps) const;
+  void host_frame_received(int node, int64_t now_ps, const std::vector<uint16_t>& symbols);
+  void host_arp_reply(int node, int64_t now_ps, const Bytes& frame);
+  void host_complete(int node, int64_t now_ps);
+  void host_reply(int node, int64_t now_ps, const Bytes& payload);
+  void host_written(int node, uint32_t address, uint32_t value, int64_t now_ps);
+  void host_snapshot_datagram(int node, int64_t now_ps, const Bytes& payload);
+  void host_snapshot_end(int node, int64_t now_ps, SnapshotStream& stream, uint32_t outcome,
+                         uint32_t total);
+  std::vector<halo::Record> snapshot_expected(const HostAction& action, int node, int step);
+  void host_poll(int64_t now_ps);
+  bool host_done() const;
+  void host_finish();
   void pass(const std::string& text);
   void fail(const std::string& text);
   void note(const std::string& text) const;
@@ -129,8 +167,20 @@ class Harness {
   int passed_ = 0;
   int failed_ = 0;
   std::vector<std::string> failures_;
+  std::vector<HostNode> hosts_;
+  std::vector<WidthArm> arms_;
+  struct EccPlant {
+    int node = 0;
+    int step = 0;
+    int atom = 0;        // index in the write-back
+    bool handed = false;  // given to the tap
+    bool done = false;
+  };
+  std::vector<EccPlant> ecc_plants_;
+  LoopbackNode loopback_node_;
 };
 
 Harness& harness();
+halo::Words broken_idle_slot();
 
 }  // namespace tb

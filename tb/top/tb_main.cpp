@@ -82,6 +82,31 @@ void tb_link_state(int node, long long now_ps, int up, int ready) {
   tb::harness().link_state(node, now_ps, uint32_t(up), uint32_t(ready));
 }
 
+int tb_host_send(int node, long long now_ps) { return tb::harness().host_send(node, now_ps); }
+
+void tb_host_receive(int node, long long now_ps, int symbol) {
+  tb::harness().host_receive(node, now_ps, uint16_t(symbol));
+}
+
+void tb_reset_released(int node, int domain, long long now_ps) {
+  tb::harness().reset_released(node, domain, now_ps);
+}
+
+int tb_ecc_target(int node, int* address, svBitVecVal* mask) {
+  halo::Words words{};
+  bool armed = tb::harness().ecc_target(node, address, words);
+  for (int i = 0; i < 4; ++i) mask[i] = words[i];
+  return armed ? 1 : 0;
+}
+
+void tb_ecc_planted(int node, long long now_ps, int address) {
+  tb::harness().ecc_planted(node, now_ps, address);
+}
+
+void tb_selftest_node_receive(int symbol) { tb::harness().loopback_node().receive(uint16_t(symbol)); }
+
+int tb_selftest_node_send() { return tb::harness().loopback_node().send(); }
+
 void tb_selftest_channel(long long bits, long long errors, long long flips) {
   tb::harness().selftest_channel(bits, errors, flips);
 }

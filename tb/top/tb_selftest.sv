@@ -5,6 +5,8 @@ module tb_selftest;
   import "DPI-C" function int tb_link_dropped(input int node, input int face);
   import "DPI-C" function void tb_selftest_channel(input longint bits, input longint errors,
                                                    input longint flips);
+  import "DPI-C" function void tb_selftest_node_receive(input int symbol);
+  import "DPI-C" function int tb_selftest_node_send();
 
   localparam longint CONTROL_PERIOD_PS = 20000;
   localparam real    HALF_UI_PS = 1.0e12 / 1200.0e6;
@@ -91,4 +93,58 @@ module tb_selftest;
   end
 
   final tb_selftest_channel(bits, errors, channel.flips_applied);
+
+  // host PHY model against a small node model with its own transmit clock
+  logic       phy_clk;
+  logic       node_clk;
+  logic       rgmii_rxc;
+  logic [3:0] rgmii_rxd;
+  logic       rgmii_rx_ctl;
+  logic       rgmii_txc = 1'b0;
+  logic [3:0] rgmii_txd = 4'h0;
+  logic       rgmii_tx_ctl = 1'b0;
+
+  tb_clock #(.NODE(0), .ROLE(2), .FREQ_HZ(125.0e6)) phy_oscillator (
+    .enable(1'b1), .clk(phy_clk));
+  tb_clock #(.NODE(0), .ROLE(4), .FREQ_HZ(125.0e6)) node_oscillator (
+    .enable(1'b1), .clk(node_clk));
+
+  host_phy #(.NODE(0)) host (
+    .clk    (phy_clk),
+    .active (1'b1),
+    .rxc    (rgmii_rxc),
+    .rxd    (rgmii_rxd),
+    .rx_ctl (rgmii_rx_ctl),
+    .txc    (rgmii_txc),
+    .txd    (rgmii_txd),
+    .tx_ctl (rgmii_tx_ctl)
+  );
+
+  // capture both edges of the receive clock, as IDDRX1F does
+  logic [3:0] node_low = 4'h0;
+  logic       node_valid = 1'b0;
+
+  always @(posedge rgmii_rxc) begin
+    node_low   = rgmii_rxd;
+    node_valid = rgmii_rx_ctl;
+  end
+
+  always @(negedge rgmii_rxc)
+    tb_selftest_node_receive({22'd0, rgmii_rx_ctl ^ node_valid, node_valid, rgmii_rxd, node_low});
+
+  // launch data and clock together, as ODDRX1F does
+  int node_symbol = 0;
+
+  always @(posedge node_clk) begin
+    node_symbol  = tb_selftest_node_send();
+    rgmii_txc    = 1'b1;
+    rgmii_txd    = node_symbol[3:0];
+    rgmii_tx_ctl = node_symbol[8];
+  end
+
+  always @(negedge node_clk) begin
+    rgmii_txc    = 1'b0;
+    rgmii_txd    = node_symbol[7:4];
+    rgmii_tx_ctl = node_symbol[8] ^ node_symbol[9];
+  end
 endmodule
