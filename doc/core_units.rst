@@ -219,7 +219,7 @@ Per step every reader sees the begin record (step number only), the step's
 atoms in arrival order, and an end record that carries the records stored,
 their checksum, the width of the received close record (0 when none
 arrived) and the reader status. A reader follows the write pointer and
-can pass on an atom five cycles after it is written. A bank frees in the cycle
+can pass on an atom six cycles after it is written. A bank frees in the cycle
 after the last reader has taken its end record.
 
 Opening and closing
@@ -254,12 +254,12 @@ close record                      bank closed, status bit 4 if its incomplete
 ``timeout`` for the bank's step   bank closes with bit 3
 ``timeout`` for a pending step    the step opens closed with bit 3 when its
                                   bank frees
-atom with the bank full           dropped, counted in ``overflow_count``, bit 2
+atom with the bank full           dropped, ``stat_overflow_drop`` pulses, bit 2
 begin record for a step two or    dropped with every record until the next
-more ahead of the oldest held     begin, ``protocol_error`` pulses, and the
+more ahead of the oldest held     begin, ``stat_protocol_error`` pulses, and the
 bank                              oldest bank gets bit 6 if it has not closed
 begin with no end before it       the abandoned step's bank gets bit 6
-atom or end outside a begin and   dropped, ``protocol_error`` pulses, the
+atom or end outside a begin and   dropped, ``stat_protocol_error`` pulses, the
 end pair                          oldest unclosed bank gets bit 6. Records
                                   after a link comes up are ignored without an
                                   error until its first begin
@@ -268,7 +268,68 @@ or already freed
 ================================= ============================================
 
 ``link_ready`` is high whenever the buffer is out of reset, so a full bank
-never stalls the link. ``broken_count`` counts banks closed by a link drop.
+never stalls the link.
+
+Statistics and bank state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer keeps no counters. It gives one-cycle pulses, registered, for
+the counters of the core registers, and shows the state of both banks.
+
+========================= ===== =================================================
+Port                      Width Behaviour
+========================= ===== =================================================
+``stat_overflow_drop``    1     an atom dropped for a full bank
+``stat_broken``           1     a bank closed broken by a link drop. A drop that
+                                breaks both banks gives two pulses in
+                                consecutive cycles
+``stat_protocol_error``   1     a protocol error of the table above
+``bank_step``             2 × 16 step held by each bank, 0 after reset
+``bank_fill``             2 × 11 records stored in each bank, at most 1,024
+``bank_closed``           2     the bank's step has closed on this face (close
+                                record, timeout or link drop). It stays high
+                                after the bank frees, until the bank reopens
+``bank_opened``           2     one cycle, in the first cycle in which
+                                ``bank_step`` shows the new step and
+                                ``bank_fill`` is 0
+========================= ===== =================================================
+
+A bank's records and bins stay in place after the bank frees, until
+``bank_opened`` pulses for it. ``bank_fill`` counts a record in the cycle
+after it is written into the memory, so a snapshot read of any address below
+``bank_fill`` returns a stored record.
+
+Snapshot read port
+~~~~~~~~~~~~~~~~~~
+
+The snapshot unit reads stored records through its own request port on the
+record memory. A request is taken in a cycle in which no reader uses the
+memory. While ``snap_read_valid`` is high and not taken for five cycles, the
+readers are held off the memory for one cycle, so a request that is held
+high is taken within eight cycles, and a port that keeps its request high
+gets at least one read in every eight cycles.
+
+======================== ===== ==================================================
+Port                     Width Behaviour
+======================== ===== ==================================================
+``snap_read_valid``      1     a request, held until taken
+``snap_read_bank``       1     bank, the step's parity
+``snap_read_address``    10    the record's place in the bank, from 0 in
+                               arrival order, the same numbering as the bin
+                               port's atom pointers
+``snap_read_ready``      1     the request is taken in this cycle. It depends
+                               on registers only
+``snap_data_valid``      1     exactly three cycles after each taken request
+``snap_data_record``     108   the stored record, valid with
+                               ``snap_data_valid``
+======================== ===== ==================================================
+
+Answers come in request order, because the latency is fixed. The port reads
+whatever the memory holds, so a request at or beyond ``bank_fill`` returns an
+old or undefined record, and a request whose bank opens again
+(``bank_opened``) before its answer can return a record of the new step. The
+snapshot unit must check both. The inputs default to low, so a buffer
+without a snapshot unit needs no connection.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -299,11 +360,19 @@ Reader timing
 ~~~~~~~~~~~~~
 
 Each reader has a two-record output queue. Atom reads share the one memory
-port round robin, take three cycles from grant to queue, and are issued only
+port round robin, take four cycles from grant to queue (grant register,
+address register, memory word, fabric copy of the word), and are issued only
 when the queue and the reads in flight have room, so no record is lost or
-reordered. A reader alone gets an atom every second cycle at best. The link
-brings about one record in ten cycles and a z filter merges at most one
-record a cycle from all its sources, so this rate is ample.
+reordered. A reader alone gets one atom in three cycles at best. The link
+brings about one record in ten cycles and the compute bus takes one record
+in three cycles from all six faces, so this rate is ample.
+
+The grant is registered before the memory address is chosen. The block RAMs
+of a buffer spread over a large part of the die, so the address register is
+placed among them, and the round robin, which reads every reader's queue and
+credit, sits with the readers. The address then comes from the registered
+grant and from a copy of each reader's index taken at its grant, through one
+multiplexer.
 
 Cell bins
 ~~~~~~~~~
@@ -334,19 +403,23 @@ insertion are held in fabric registers before use, because the block RAM
 outputs are too slow to feed logic at 133 MHz.
 
 ``bin_complete`` has one bit a bank. It is high once the bank has closed and
-every stored atom is in its bin, and it falls when the bank frees, which also
-abandons the bank's bins. The bins can therefore be read only while a reader
-still holds the bank.
+every stored atom is in its bin, and it stays high until the bank opens
+again. It falls in the cycle after the ``bank_opened`` pulse, and the clear
+of the bank's cell table starts in the same cycle. A bank that frees before
+its bins are complete (a reader that takes the end before the engine has
+caught up) stops binning and never raises the flag, so you then read its
+records through the snapshot read port.
 
 ================ ====== =======================================================
 Port             Dir    Behaviour
 ================ ====== =======================================================
-``bin_request``  in     one read a cycle, defaults to low when unconnected
+``bin_request``  in     one read a cycle, every cycle if you want,
+                        defaults to low when unconnected
 ``bin_walk``     in     low to look up cell ``bin_address``, high to follow
                         the list from atom ``bin_address``
 ``bin_bank``     in     bank, which is the step's parity
 ``bin_address``  in     cell number or atom pointer
-``bin_valid``    out    the answer, four cycles after the request
+``bin_valid``    out    the answer, exactly four cycles after the request
 ``bin_pointer``  out    the newest atom of the cell, or the next atom in
                         the list
 ``bin_count``    out    the atoms in the cell, zero for a walk and for a cell
@@ -355,12 +428,36 @@ Port             Dir    Behaviour
 ================ ====== =======================================================
 
 An atom pointer is the atom's place in its bank, counted from zero in the
-order in which the readers see the atoms. The link of the last atom of a list
-is undefined, so you end a walk after ``bin_count`` atoms. A lookup takes the
-cell table's read port ahead of the engine, which waits for it.
+order in which the readers see the atoms, which is also the snapshot read
+address of the atom. The link of the last atom of a list is undefined, so
+you end a walk after ``bin_count`` atoms. A lookup takes the cell table's
+read port ahead of the engine, which waits for it, so lookups never wait.
 
-No unit reads the bins yet. Where the read port is left unconnected,
-synthesis removes the bins with their memories.
+Requests are answered in order, one a cycle with no gap, and a walk step
+can be issued in the cycle its pointer arrives, so a list of n atoms takes
+4n cycles from its lookup to its last pointer. Answers are meant for bins
+whose ``bin_complete`` bit is high. An answer is stale if ``bank_opened``
+pulsed for its bank between the request and the answer, and a lookup of an
+incomplete bank can miss atoms.
+
+The cell index along each axis is the coordinate c divided by L/8 and
+rounded down, after an offset, then clamped to the cells of that axis:
+
+============== ================= =========
+Axis           Index             Cells
+============== ================= =========
+face axis, +   (c - L) / (L/8)   4
+face axis, -   (c + L/2) / (L/8) 4
+earlier axis   (c + L/2) / (L/8) 16
+later axis     c / (L/8)         8
+============== ================= =========
+
+For example a +y face (face 3) has cell number x × 32 + y × 8 + z with x
+from 0 to 15, y from 0 to 3 and z from 0 to 7. A cell number at or beyond
+the face's cells gives a count of zero.
+
+Where the bin port is left unconnected, synthesis removes the bins with
+their memories.
 
 Output scheduler
 ----------------

@@ -47,9 +47,8 @@ peer_ready      in     the neighbor's core reports ready
 starve_limit    in     core cycles the queue head may wait without send_ready
                        before drop mode, all ones disables the bound
 dropping        out    filter is in drop mode
-sent_count      out    atom records sent since reset, wrapping at 2^16
-dropped_count   out    atom records that passed the rule but were dropped
-                       since reset, wrapping at 2^16
+stat_filter_    out    one cycle for each atom record that passed the rule
+dropped                but was dropped, registered
 =============== ====== =======================================================
 
 Because home_ready never depends on home_valid, the home store can qualify
@@ -211,16 +210,22 @@ which every face shares. The filter enters drop mode when any of these holds:
 
 In drop mode the filter still takes every record of the open step, with
 home_ready high except after the home step end, and still passes atoms
-through the rule. Atoms that pass are counted in dropped_count and not
-written. An atom at the head of the queue is removed at one a cycle without
-send_valid and counted in the same way. Step begin and close records are
-still written and are offered to the link port while link_up and peer_ready
-are high, and the atoms behind such a record wait until the link port takes
-it. While link_up or peer_ready is low, begin and close records are removed
-from the head too, so a close sent while the link is down is simply lost, and
-the receiver's link-down handling closes the face as broken. If the queue is
-full in drop mode, a begin or close record is lost instead of stalling the
-inputs.
+through the rule. Atoms that pass are not written, and each gives a
+``stat_filter_dropped`` pulse. An atom at the head of the queue is removed at
+one a cycle without send_valid and gives a pulse in the same way. Step begin
+and close records are still written and are offered to the link port while
+link_up and peer_ready are high, and the atoms behind such a record wait
+until the link port takes it. While link_up or peer_ready is low, begin and
+close records are removed from the head too, so a close sent while the link
+is down is simply lost, and the receiver's link-down handling closes the
+face as broken. If the queue is full in drop mode, a begin or close record
+is lost instead of stalling the inputs.
+
+An atom removed at the head and an atom dropped at the queue write can meet
+in one cycle. The second drop then waits in a count and pulses in a later
+cycle, so no drop is lost. Only atoms written before drop mode began can be
+removed at the head, so the count stays below the queue depth (512) plus the
+seven pipeline stages, and it fits its 11 bits.
 
 The filter leaves drop mode only when it takes a home step begin record with
 link_up and peer_ready high and the starvation count not above
@@ -372,12 +377,13 @@ testbench from the specification, and every atom is also checked against
   0 to 8 on every filter, at exactly its planned offset, and every cause
   leaves at least one close that only step_dropped can mark and at least one
   complete close queued before drop mode,
-* sent_count equals the atoms sent in every cycle,
-* dropped_count rises by at most 2 a cycle, only within 8 cycles of drop
-  mode, and at every close received lies between the atoms missing up to
-  that step and that number plus the atoms of later steps taken so far,
-* sent_count and dropped_count match what was sent and what was lost at the
-  end of each run,
+* the drop count (the ``stat_filter_dropped`` pulses so far plus the drops
+  still waiting for their pulse) rises by at most 2 a cycle, only within 8
+  cycles of drop mode, and at every close received lies between the atoms
+  missing up to that step and that number plus the atoms of later steps
+  taken so far,
+* the pulses match what was lost at the end of each run, with no drop left
+  waiting,
 * no port is ready or valid in reset, and the filters recover from a reset
   in mid-traffic, taken while every filter is in drop mode, with their
   inputs valid in the first cycle after it.

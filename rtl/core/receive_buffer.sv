@@ -26,10 +26,24 @@ module receive_buffer
   output record_t                  read_record [READERS],
   input  logic [READERS-1:0]       read_ready,
 
-  // statistics
-  output logic [15:0]              overflow_count,
-  output logic [15:0]              broken_count,
-  output logic                     protocol_error,
+  // statistics pulses
+  output logic                     stat_overflow_drop,
+  output logic                     stat_broken,
+  output logic                     stat_protocol_error,
+
+  // bank state
+  output logic [STEP_W-1:0]        bank_step   [2],
+  output logic [10:0]              bank_fill   [2],
+  output logic [1:0]               bank_closed,
+  output logic [1:0]               bank_opened,
+
+  // snapshot reads
+  input  logic                     snap_read_valid = 1'b0,
+  input  logic                     snap_read_bank = 1'b0,
+  input  logic [9:0]               snap_read_address = '0,
+  output logic                     snap_read_ready,
+  output logic                     snap_data_valid,
+  output record_t                  snap_data_record,
 
   // cell bins, a lookup when bin_walk is low and a list step when high
   input  logic                     bin_request = 1'b0,
@@ -57,9 +71,6 @@ module receive_buffer
 
   // Bank state
   logic [1:0]              bank_busy;
-  logic [1:0]              bank_closed;
-  logic [STEP_W-1:0]       bank_step   [2];
-  logic [FILL_W-1:0]       bank_fill   [2];
   logic [SUM_W-1:0]        bank_sum    [2];
   logic [COORD_W-1:0]      bank_width  [2];
   logic [6:1]              bank_status [2];
@@ -296,6 +307,7 @@ module receive_buffer
       for (int b = 0; b < 2; b++) begin
         bank_done[b] <= '0;
         bank_fill[b] <= '0;
+        bank_step[b] <= '0;
       end
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -398,18 +410,24 @@ module receive_buffer
     end
   end
 
-  // Statistics
+  // Statistics and bank events
+  // A link drop can break both banks in one cycle. The second pulse follows
+  // a cycle later, when neither bank can break again.
+  logic broken_second;
+
   always_ff @(posedge clk)
     if (rst) begin
-      overflow_count <= '0;
-      broken_count   <= '0;
-      protocol_error <= 1'b0;
+      stat_overflow_drop  <= 1'b0;
+      stat_broken         <= 1'b0;
+      stat_protocol_error <= 1'b0;
+      bank_opened         <= '0;
+      broken_second       <= 1'b0;
     end else begin
-      protocol_error <= protocol_event;
-      if (|link_overflow && overflow_count != 16'hFFFF)
-        overflow_count <= overflow_count + 16'd1;
-      if (|broken_close && broken_count != 16'hFFFF)
-        broken_count <= broken_count + 16'd1;
+      stat_overflow_drop  <= |link_overflow;
+      stat_broken         <= |broken_close || broken_second;
+      broken_second       <= &broken_close;
+      stat_protocol_error <= protocol_event;
+      bank_opened         <= open_now;
     end
 
   // Readers
@@ -426,6 +444,7 @@ module receive_buffer
   read_phase_t             reader_phase [READERS];
   logic                    reader_bank  [READERS];
   logic [FILL_W-1:0]       reader_index [READERS];
+  logic [BANK_LOG2:0]      issue_address [READERS];
   logic [1:0]              queue_count  [READERS];
   logic [1:0]              in_flight    [READERS];
   record_t                 queue_head   [READERS];
@@ -437,13 +456,21 @@ module receive_buffer
   logic [READER_W-1:0]     last_grant;
   logic                    granted;
   logic [READERS-1:0]      more;
+  logic                    hold_readers;
+  logic [READERS-1:0]      issue_grant;
+  logic                    issue_valid;
+  logic [READER_W-1:0]     issue_owner;
+  logic                    snap_take;
   logic                    address_valid;
+  logic                    address_snap;
   logic [READER_W-1:0]     address_owner;
   logic [BANK_LOG2:0]      address;
   logic                    read_valid_q;
+  logic                    read_snap;
   logic [READER_W-1:0]     read_owner;
   record_t                 memory_read;
   logic                    memory_valid;
+  logic                    memory_snap;
   logic [READER_W-1:0]     memory_owner;
   record_t                 memory_word;
 
@@ -453,7 +480,8 @@ module receive_buffer
     for (int r = 0; r < READERS; r++)
       request[r] = reader_phase[r] == READ_ATOMS
                    && more[r]
-                   && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
+                   && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2
+                   && !hold_readers;
 
     // first requester after the last grant, else the first of all
     grant       = '0;
@@ -472,23 +500,62 @@ module receive_buffer
     if (granted) grant[grant_index] = 1'b1;
   end
 
-  // Read in three stages: register the address, the word as it leaves the
-  // memory, and the word again ahead of the reader queues
+  // Leave the memory to the snapshot port after it has waited five cycles,
+  // so that it gets a read in every eight cycles at least. The hold comes
+  // from registers, so the port stays off the grant path.
+  logic [2:0] snap_wait;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      snap_wait    <= '0;
+      hold_readers <= 1'b0;
+    end else begin
+      snap_wait    <= snap_read_valid && !snap_take ? snap_wait + 3'd1 : '0;
+      hold_readers <= snap_read_valid && !snap_take && snap_wait == 3'd5;
+    end
+
+  // Read in four stages: register the grant, the address, the word as it
+  // leaves the memory, and the word again ahead of the reader queues. The
+  // address is chosen from registers only, because the memory's block RAMs
+  // spread over a large part of the die and the grant logic cannot reach
+  // them in the same cycle.
+  assign snap_read_ready = !issue_valid && !rst;
+  assign snap_take       = snap_read_valid && snap_read_ready;
+
   always_ff @(posedge clk) begin
-    address       <= {reader_bank[grant_index], reader_index[grant_index][BANK_LOG2-1:0]};
-    address_owner <= grant_index;
-    address_valid <= granted && !rst;
-    memory_read   <= memory[address];
-    read_owner    <= address_owner;
-    read_valid_q  <= address_valid && !rst;
-    memory_word   <= memory_read;
-    memory_owner  <= read_owner;
-    memory_valid  <= read_valid_q && !rst;
+    issue_grant <= grant;
+    issue_owner <= grant_index;
+    issue_valid <= granted && !rst;
     if (rst)
       last_grant <= '0;
     else if (granted)
       last_grant <= grant_index;
   end
+
+  always_ff @(posedge clk) begin
+    logic [BANK_LOG2:0] issued;
+
+    issued = '0;
+    for (int r = 0; r < READERS; r++)
+      issued = issued | ({(BANK_LOG2 + 1){issue_grant[r]}} & issue_address[r]);
+    address       <= issue_valid ? issued : {snap_read_bank, snap_read_address};
+    address_owner <= issue_owner;
+    address_snap  <= !issue_valid;
+    address_valid <= (issue_valid || snap_take) && !rst;
+
+    memory_read   <= memory[address];
+    read_owner    <= address_owner;
+    read_snap     <= address_snap;
+    read_valid_q  <= address_valid && !rst;
+
+    memory_word   <= memory_read;
+    memory_owner  <= read_owner;
+    memory_snap   <= read_snap;
+    memory_valid  <= read_valid_q && !rst;
+  end
+
+  assign snap_data_valid  = memory_valid && memory_snap;
+  assign snap_data_record = memory_word;
 
   for (genvar r = 0; r < READERS; r++) begin : g_reader
     logic    take;
@@ -503,7 +570,7 @@ module receive_buffer
     assign bank_now    = reader_bank[r];
     assign take        = read_valid[r] && read_ready[r];
     assign room        = 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
-    assign from_memory = memory_valid && memory_owner == READER_W'(r);
+    assign from_memory = memory_valid && !memory_snap && memory_owner == READER_W'(r);
 
     // Keep "index short of the fill" as a register, formed for both grant
     // outcomes before the grant is known. A write in the same cycle is seen
@@ -584,8 +651,10 @@ module receive_buffer
               reader_index[r] <= '0;
             end
           READ_ATOMS:
-            if (grant[r])
-              reader_index[r] <= reader_index[r] + FILL_W'(1);
+            if (grant[r]) begin
+              reader_index[r]  <= reader_index[r] + FILL_W'(1);
+              issue_address[r] <= {bank_now, reader_index[r][BANK_LOG2-1:0]};
+            end
             else if (control_issue)
               reader_phase[r] <= READ_WAIT;
           default:

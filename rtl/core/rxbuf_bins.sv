@@ -105,7 +105,8 @@ module rxbuf_bins
   typedef enum logic [1:0] {
     BANK_IDLE,
     BANK_CLEAR,
-    BANK_INSERT
+    BANK_INSERT,
+    BANK_KEPT
   } bank_phase_t;
 
   bank_phase_t        phase        [2];
@@ -133,11 +134,15 @@ module rxbuf_bins
     end
 
   // A timeout can close a bank in the cycle of its last atom, so the close
-  // counts a cycle late, once the pending flag has seen that atom.
+  // counts a cycle late, once the pending flag has seen that atom. Bins
+  // complete at the free are kept until the bank opens again.
+  logic [1:0] complete_now;
+
   always_comb
-    for (int b = 0; b < 2; b++)
-      bin_complete[b] = phase[b] == BANK_INSERT && bank_closed[b] && closed_before[b]
-                        && !pending[b] && !freed[b];
+    for (int b = 0; b < 2; b++) begin
+      complete_now[b] = phase[b] == BANK_INSERT && bank_closed[b] && closed_before[b] && !pending[b];
+      bin_complete[b] = complete_now[b] || phase[b] == BANK_KEPT;
+    end
 
   // Insert engine
   // One insertion at a time: read the atom's cell, read the cell's entry,
@@ -262,7 +267,7 @@ module rxbuf_bins
           clear_index[b]  <= '0;
           insert_index[b] <= '0;
         end else if (freed[b]) begin
-          phase[b] <= BANK_IDLE;
+          phase[b] <= complete_now[b] ? BANK_KEPT : BANK_IDLE;
         end
       if (engine != ENGINE_PICK && freed[engine_bank])
         engine <= ENGINE_PICK;

@@ -29,10 +29,9 @@ module stage_filter
   // settings
   input  logic [19:0]              starve_limit,
 
-  // statistics
+  // drop state and statistics pulse
   output logic                     dropping,
-  output logic [15:0]              sent_count,
-  output logic [15:0]              dropped_count
+  output logic                     stat_filter_dropped
 );
 
   localparam int AXIS       = FACE / 2;
@@ -620,8 +619,6 @@ module stage_filter
       read_count     <= '0;
       read_sum       <= '0;
       read_discarded <= 1'b0;
-      sent_count     <= '0;
-      dropped_count  <= '0;
     end else begin
       term_valid <= sent_atom;
       if (head_pop && head_control) begin
@@ -636,10 +633,25 @@ module stage_filter
         if (discarded_atom)
           read_discarded <= 1'b1;
       end
-      sent_count    <= sent_count + 16'(sent_atom);
-      dropped_count <= dropped_count + 16'(discarded_atom) + 16'(write_drop);
     end
   end
+
+  // Pulse once a dropped record
+  // An atom can be discarded at the queue head in the cycle that another is
+  // dropped at the queue write, so the second waits in a count. Both need
+  // drop mode, which writes no atom, so the count stays below the queue
+  // depth and the pipeline length together.
+  logic [FILL_W-1:0] drops_waiting;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      drops_waiting       <= '0;
+      stat_filter_dropped <= 1'b0;
+    end else begin
+      drops_waiting       <= drops_waiting + FILL_W'(discarded_atom) + FILL_W'(write_drop)
+                             - FILL_W'(drops_waiting != '0 || discarded_atom || write_drop);
+      stat_filter_dropped <= drops_waiting != '0 || discarded_atom || write_drop;
+    end
 
   // Starvation
   logic [19:0] starve_count;

@@ -16,8 +16,13 @@ module tb_receive_buffer;
   logic [STEP_W-1:0] step_open_number = '0, timeout_step = '0;
   logic [READERS-1:0] read_valid, read_ready = '0, nudge = '0;
   record_t read_record [READERS];
-  logic [15:0] overflow_count, broken_count;
-  logic protocol_error;
+  logic stat_overflow_drop, stat_broken, stat_protocol_error;
+  logic [STEP_W-1:0] bank_step [2];
+  logic [10:0] bank_fill [2];
+  logic [1:0] bank_closed, bank_opened;
+  logic snap_read_valid = 0, snap_read_bank = 0, snap_read_ready, snap_data_valid;
+  logic [9:0] snap_read_address = '0;
+  record_t snap_data_record;
   logic bin_request = 0, bin_walk = 0, bin_bank = 0;
   logic [9:0] bin_address = '0;
   logic bin_valid;
@@ -153,8 +158,30 @@ module tb_receive_buffer;
     end
   end
 
-  always @(posedge clk)
-    if (protocol_error) protocol_errors++;
+  // bin_complete falls only in the cycle after bank_opened, and always then
+  logic [1:0] complete_before = '0, opened_before = '0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      if (!rst && complete_before[b] && !bin_complete[b] && !opened_before[b]) begin
+        $display("ERROR: bank %0d bins fell without an open at %t", b, $time);
+        errors++;
+      end else if (!rst && opened_before[b] && bin_complete[b]) begin
+        $display("ERROR: bank %0d bins still complete after its open at %t", b, $time);
+        errors++;
+      end
+    complete_before <= rst ? 2'b00 : bin_complete;
+    opened_before   <= bank_opened;
+  end
+
+  // count the statistics pulses
+  int unsigned overflow_count = 0, broken_count = 0;
+
+  always @(posedge clk) begin
+    if (stat_protocol_error) protocol_errors++;
+    if (stat_overflow_drop) overflow_count++;
+    if (stat_broken) broken_count++;
+  end
 
   task automatic drain(input string name);
     int waited;
@@ -559,10 +586,13 @@ module tb_receive_buffer;
     walk_bins(1);
     density[0] = 80;
     drain("cell bins");
-    if (bin_complete != 2'b00) begin
-      $display("ERROR: bins still complete after the banks freed, %b", bin_complete);
+
+    // the bins stay complete and readable after the free
+    if (bin_complete != 2'b11) begin
+      $display("ERROR: bins not kept after the banks freed, %b", bin_complete);
       errors++;
     end
+    walk_bins(0);
 
     // A timeout for a pending step still gives it one timed-out end, and a
     // timeout for another step leaves it alone, at every offset to the free

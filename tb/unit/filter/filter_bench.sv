@@ -23,8 +23,8 @@ module filter_bench
   input  logic [119:0]        starve_limit,
 
   output logic [5:0]          dropping,
-  output logic [95:0]         sent_count,
   output logic [95:0]         dropped_count,
+  output logic [5:0]          drops_waiting,
 
   // internal probes for the drop window coverage
   output logic [5:0]          probe_close_issue,
@@ -60,10 +60,24 @@ module filter_bench
       .link_up       (link_up[f]),
       .peer_ready    (peer_ready[f]),
       .starve_limit  (starve_limit[f * 20 +: 20]),
-      .dropping      (dropping[f]),
-      .sent_count    (sent_count[f * 16 +: 16]),
-      .dropped_count (dropped_count[f * 16 +: 16])
+      .dropping            (dropping[f]),
+      .stat_filter_dropped (dropped_pulse)
     );
+
+    // Count the drop pulses. Adding the drops still waiting for their
+    // pulse gives the count of every drop up to the cycle before, which
+    // the test checks against its model.
+    logic        dropped_pulse;
+    logic [15:0] pulses;
+
+    always_ff @(posedge clk)
+      if (rst)
+        pulses <= '0;
+      else
+        pulses <= pulses + 16'(dropped_pulse);
+
+    assign dropped_count[f * 16 +: 16] = pulses + 16'(dropped_pulse) + 16'(filter.drops_waiting);
+    assign drops_waiting[f]            = filter.drops_waiting != '0;
 
     assign probe_close_issue[f] = filter.close_issue;
     assign probe_final_begin[f] = filter.final_valid && rec_kind(filter.final_record) == KIND_BEGIN;

@@ -21,8 +21,7 @@ module filter_ooc_ports
   input  logic               peer_ready,
   input  logic [19:0]        starve_limit,
   output logic               dropping,
-  output logic [15:0]        sent_count,
-  output logic [15:0]        dropped_count
+  output logic               stat_filter_dropped
 );
 
   logic               home_valid_q, home_ready_d;
@@ -32,8 +31,7 @@ module filter_ooc_ports
   logic               send_valid_d, send_ready_q, link_up_q, peer_ready_q;
   record_t            send_record_d;
   logic [19:0]        starve_limit_q;
-  logic               dropping_d;
-  logic [15:0]        sent_count_d, dropped_count_d;
+  logic               dropping_d, dropped_d;
 
   // register every port so that the paths to and from them are timed
   always_ff @(posedge clk) begin
@@ -49,9 +47,8 @@ module filter_ooc_ports
     source_ready    <= source_ready_d;
     send_valid      <= send_valid_d;
     send_record     <= send_record_d;
-    dropping        <= dropping_d;
-    sent_count      <= sent_count_d;
-    dropped_count   <= dropped_count_d;
+    dropping            <= dropping_d;
+    stat_filter_dropped <= dropped_d;
   end
 
   stage_filter #(
@@ -72,9 +69,8 @@ module filter_ooc_ports
     .link_up       (link_up_q),
     .peer_ready    (peer_ready_q),
     .starve_limit  (starve_limit_q),
-    .dropping      (dropping_d),
-    .sent_count    (sent_count_d),
-    .dropped_count (dropped_count_d)
+    .dropping            (dropping_d),
+    .stat_filter_dropped (dropped_d)
   );
 
 endmodule

@@ -685,13 +685,11 @@ static bool run(Vfilter_bench* top, std::vector<Face>& faces, uint64_t max_cycle
       uint32_t limit = f.last_limit;
       f.last_limit = uint32_t(get(top->starve_limit.data(), n * 20, 20));
 
-      // Compare the statistics every cycle. sent_count is exact. An atom
-      // dropped at the queue write was taken at most 8 cycles earlier, and
-      // the drop then counts if the filter was dropping at its take.
-      uint32_t sent_count = uint32_t(get(top->sent_count.data(), n * 16, 16));
+      // Compare the drop count every cycle. The bench adds the drops that
+      // wait for their pulse to the pulses seen. An atom dropped at the
+      // queue write was taken at most 8 cycles earlier, and the drop then
+      // counts if the filter was dropping at its take.
       uint32_t dropped_count = uint32_t(get(top->dropped_count.data(), n * 16, 16));
-      if (sent_count != (f.sent & 0xffff))
-        FAIL("face %d: sent_count %u, %" PRIu64 " atoms seen", n, sent_count, f.sent);
       uint32_t dropped_step = (dropped_count - f.last_dropped_count) & 0xffff;
       if (dropped_step > 2) FAIL("face %d: dropped_count rose by %u in one cycle", n, dropped_step);
       if (dropped_step && (f.last_drop_cycle == NEVER || cycle > f.last_drop_cycle + 8))
@@ -1106,10 +1104,9 @@ static void final_checks(Vfilter_bench* top, std::vector<Face>& faces, bool dire
         FAIL("face %d: step %u sent %zu of %zu atoms (R %" PRId64 ")", n, s.number,
              s.received.size(), s.expected.size(), s.width);
     }
-    uint32_t sent_count = uint32_t(get(top->sent_count.data(), n * 16, 16));
     uint32_t dropped_count = uint32_t(get(top->dropped_count.data(), n * 16, 16));
-    if (sent_count != (f.sent & 0xffff))
-      FAIL("face %d: sent_count %u, %" PRIu64 " atoms seen", n, sent_count, f.sent);
+    if ((top->drops_waiting >> n) & 1)
+      FAIL("face %d: drops still wait for their stat_filter_dropped pulse at the end", n);
     if (dropped_count != ((expected_total - received_total) & 0xffff))
       FAIL("face %d: dropped_count %u, %" PRIu64 " atoms missing", n, dropped_count,
            expected_total - received_total);

@@ -15,8 +15,8 @@ module filter_xcheck;
   record_t     send_record;
   logic        send_ready;
   logic        dropping;
-  logic [15:0] sent_count;
-  logic [15:0] dropped_count;
+  logic        stat_filter_dropped;
+  int          sent_count = 0;
   int          errors = 0;
   int          taken = 0;
 
@@ -35,9 +35,8 @@ module filter_xcheck;
     .link_up       (1'b1),
     .peer_ready    (1'b1),
     .starve_limit  (20'd40),
-    .dropping      (dropping),
-    .sent_count    (sent_count),
-    .dropped_count (dropped_count)
+    .dropping            (dropping),
+    .stat_filter_dropped (stat_filter_dropped)
   );
 
   always #5 clk = !clk;
@@ -78,16 +77,18 @@ module filter_xcheck;
       source_valid = cycle > 20 ? 4'hf : 4'h0;
       #1;
       if ($isunknown(home_ready) || $isunknown(source_ready) || $isunknown(send_valid)
-          || $isunknown(dropping) || $isunknown(sent_count) || $isunknown(dropped_count)) begin
+          || $isunknown(dropping) || $isunknown(stat_filter_dropped)) begin
         errors++;
         if (errors < 10)
-          $display("filter xcheck: ERROR cycle %0d: unknown output, home_ready %b source_ready %b send_valid %b dropping %b sent %b dropped %b",
-                   cycle, home_ready, source_ready, send_valid, dropping, sent_count, dropped_count);
+          $display("filter xcheck: ERROR cycle %0d: unknown output, home_ready %b source_ready %b send_valid %b dropping %b dropped %b",
+                   cycle, home_ready, source_ready, send_valid, dropping, stat_filter_dropped);
       end
       if (send_valid && $isunknown(send_record[KIND_MSB -: 2])) begin
         errors++;
         $display("filter xcheck: ERROR cycle %0d: unknown record kind on send", cycle);
       end
+      if (send_valid && send_ready && rec_kind(send_record) == KIND_ATOM)
+        sent_count++;
       @(posedge clk);
       if (home_valid && home_ready)
         taken++;
@@ -96,7 +97,7 @@ module filter_xcheck;
           source_record[i] = make_control(KIND_BEGIN, 16'd8, '0, '0, 24'd838861, '0);
     end
 
-    if (sent_count !== 16'd8) begin
+    if (sent_count != 8) begin
       errors++;
       $display("filter xcheck: ERROR sent_count %0d, expected 8", sent_count);
     end
