@@ -1,6 +1,6 @@
 # Torus link port: unit testbench, planted fault and out-of-context timing
 
-LINK_BUILD  := $(BUILD)/link2
+LINK_BUILD  := $(BUILD)/link-s2
 LINK_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1
 LINK_MODELS := sim/ecp5/IDDRX2F.v sim/ecp5/ODDRX2F.v sim/ecp5/DELAYF.v \
                sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v

@@ -158,7 +158,7 @@ module link_port
   );
 
   // Hold 64 records, the receive FIFO slots times the records in a frame
-  async_fifo #(.WIDTH(REC_W + 1), .DEPTH_LOG2(6)) u_rx_fifo (
+  link_rx_fifo #(.WIDTH(REC_W + 1), .DEPTH_LOG2(6)) u_rx_fifo (
     .wr_clk   (sclk),
     .wr_rst   (sclk_rst),
     .wr_valid (deliver_valid),

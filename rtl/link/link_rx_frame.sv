@@ -96,7 +96,6 @@ module link_rx_frame #(
               else                    phase <= HUNT;
             end
           HEAD: begin
-            header <= header_next;
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3) begin
               byte_index <= '0;
@@ -115,7 +114,6 @@ module link_rx_frame #(
             if (body_left == 8'd1) phase <= CHECK;
           end
           CHECK: begin
-            received_crc <= {received_crc[23:0], beat};
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3) begin
               phase <= NEXT;
@@ -128,37 +126,62 @@ module link_rx_frame #(
       end
     end
 
+  // Shift in the header and the received CRC
+  always_ff @(posedge clk) begin
+    if (phase == HEAD)  header <= header_next;
+    if (phase == CHECK) received_crc <= {received_crc[23:0], beat};
+  end
+
   always_ff @(posedge clk)
     if (phase == SYNC1)
       crc <= '1;
     else if (phase == HEAD || phase == BODY)
       crc <= crc_next;
 
+  // Count nibbles of the record being gathered
+  logic [4:0] nibbles;
+  logic       take_even, take_odd;
+
+  assign take_even = phase == BODY && nibbles == 5'd26;
+  assign take_odd  = phase == BODY && nibbles == 5'd25;
+
+  always_ff @(posedge clk)
+    if (phase != BODY)  nibbles <= '0;
+    else if (take_even) nibbles <= 5'd1;
+    else if (take_odd)  nibbles <= 5'd0;
+    else                nibbles <= nibbles + 5'd2;
+
   // Gear beats into records
+  // The record path runs a cycle behind the frame state, from flops only,
+  // and its wide registers have no reset and no enable. They can then be
+  // placed next to the receive FIFO, away from the frame state, without a
+  // decode in the same cycle as the long route. gather shifts in every
+  // beat, and a record takes its last 13 beats and a nibble of the next.
+  logic         record_take, record_odd;
+  logic [7:0]   beat_late;
   logic [103:0] gather;
-  logic [4:0]   nibbles;
   logic [3:0]   record_count;
 
-  always_ff @(posedge clk) begin
-    record_valid <= 1'b0;
-    if (record_valid) record_count <= record_count + 4'd1;
-    if (phase != BODY && phase != CHECK) record_count <= '0;
-    if (phase != BODY) begin
-      nibbles <= '0;
-    end else if (nibbles == 5'd26) begin
-      record <= {gather, beat[7:4]};
-      record_valid <= 1'b1;
-      gather <= {100'b0, beat[3:0]};
-      nibbles <= 5'd1;
-    end else if (nibbles == 5'd25) begin
-      record <= {gather[99:0], beat};
-      record_valid <= 1'b1;
-      nibbles <= 5'd0;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      record_take <= 1'b0;
+      record_valid <= 1'b0;
     end else begin
-      gather <= {gather[95:0], beat};
-      nibbles <= nibbles + 5'd2;
+      record_take <= take_even || take_odd;
+      record_valid <= record_take;
     end
+
+  always_ff @(posedge clk) begin
+    record_odd <= take_odd;
+    beat_late <= beat;
+    gather <= {gather[95:0], beat_late};
+    record <= record_odd ? {gather[99:0], beat_late} : {gather, beat_late[7:4]};
   end
+
+  // Count records of the frame for the last flag
+  always_ff @(posedge clk)
+    if (phase != BODY && phase != CHECK) record_count <= '0;
+    else if (record_valid)               record_count <= record_count + 4'd1;
 
   // Declare framing lost after a long time without a good frame
   logic [10:0] quiet;
