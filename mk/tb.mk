@@ -12,7 +12,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
                 -Itb/top -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -I$(CURDIR)/tb/top"
 TB_RUN        = python3 tb/top/run_cases.py --expected tests/cases/tb/expected_failures.txt --jobs $(TB_JOBS)
 
-.PHONY: tb-selftest tb-build tb-test tb-planted tb-full tb-full-build tb-faceswap
+.PHONY: tb-selftest tb-host-port tb-build tb-test tb-planted tb-full tb-full-build tb-faceswap
 
 # harness pieces without the design
 $(TB_DIR)/selftest/Vtb_top: $(TB_SV) tb/top/tb_selftest.sv $(TB_CPP) $(TB_HEADERS)
@@ -33,6 +33,19 @@ tb-selftest: $(TB_DIR)/selftest/Vtb_top
 	  if [ $$status -eq 1 ] && grep -q "FAIL node 0 step 0 .*1 misses, 1 extras" $(TB_DIR)/selftest-logs/planted_flip.log; \
 	  then echo "tb-selftest: planted corruption caught"; \
 	  else echo "tb-selftest: planted corruption not caught (exit $$status)"; exit 1; fi
+
+# the host model against host_port alone
+TB_HOST_RTL = rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/host/*.sv))
+
+$(TB_DIR)/host_port/Vtb_top: $(TB_SV) tb/top/tb_host_port.sv $(TB_CPP) $(TB_HEADERS) $(TB_HOST_RTL) $(SIM_MODELS)
+	@echo "tb: building the host port bench"
+	mkdir -p $(TB_DIR)
+	$(TB_VERILATOR) --Mdir $(TB_DIR)/host_port --top-module tb_host_port \
+	  $(SIM_MODELS) $(TB_HOST_RTL) $(TB_SV) tb/top/tb_host_port.sv $(TB_CPP) \
+	  >$(TB_DIR)/host_port.log 2>&1 || { tail -40 $(TB_DIR)/host_port.log; exit 1; }
+
+tb-host-port: $(TB_DIR)/host_port/Vtb_top
+	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/host-port-logs tests/cases/tb/selftest/host_port.case
 
 # torus of real top levels, three nodes for CI and eight for full size
 TB_TOP_SV := $(TB_SV) tb/top/tb_top.sv tb/top/reset_taps.svh tb/top/link_probes.svh tb/top/home_taps.svh

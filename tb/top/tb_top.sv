@@ -16,9 +16,15 @@ module tb_top #(
                                               input longint flips);
   import "DPI-C" function void tb_link_state(input int node, input longint now_ps, input int up,
                                              input int ready);
+  import "DPI-C" function void tb_reset_released(input int node, input int domain,
+                                                 input longint now_ps);
+  import "DPI-C" function int tb_ecc_target(input int node, output int address,
+                                            output bit [127:0] mask);
+  import "DPI-C" function void tb_ecc_planted(input int node, input longint now_ps,
+                                              input int address);
 
   localparam int FACES = 6;
-  localparam int DOMAINS = 6;
+  localparam int DOMAINS = 8;
   localparam longint CONTROL_PERIOD_PS = 20000;
 
   // run state
@@ -85,6 +91,9 @@ module tb_top #(
     logic [35:0] cd_rx_data;
     logic        cd_tx_clk;
     logic [35:0] cd_tx_data;
+    logic        rgmii_rxc;
+    logic [3:0]  rgmii_rxd;
+    logic        rgmii_rx_ctl;
     logic [3:0]  rgmii_txd;
     logic        rgmii_txc;
     logic        rgmii_tx_ctl;
@@ -103,7 +112,7 @@ module tb_top #(
     assign torus_ref = torus_reference & reference_enable[n];
 
     // node under test
-    halo_top dut (
+    halo_top #(.NODE_ID(n)) dut (
       .torus_ref_l     (torus_ref),
       .torus_ref_r     (torus_ref),
       .local_osc       (local_osc),
@@ -116,9 +125,9 @@ module tb_top #(
       .cd_rx_data      (cd_rx_data),
       .cd_tx_clk       (cd_tx_clk),
       .cd_tx_data      (cd_tx_data),
-      .rgmii_rxc       (phy_clk),
-      .rgmii_rxd       (4'h0),
-      .rgmii_rx_ctl    (1'b0),
+      .rgmii_rxc       (rgmii_rxc),
+      .rgmii_rxd       (rgmii_rxd),
+      .rgmii_rx_ctl    (rgmii_rx_ctl),
       .rgmii_txc       (rgmii_txc),
       .rgmii_txd       (rgmii_txd),
       .rgmii_tx_ctl    (rgmii_tx_ctl),
@@ -136,6 +145,18 @@ module tb_top #(
       .bus_data    (cd_rx_data),
       .return_clk  (cd_tx_clk),
       .return_data (cd_tx_data)
+    );
+
+    // host behind the node's PHY
+    host_phy #(.NODE(n)) host (
+      .clk    (phy_clk),
+      .active (node_active[n]),
+      .rxc    (rgmii_rxc),
+      .rxd    (rgmii_rxd),
+      .rx_ctl (rgmii_rx_ctl),
+      .txc    (rgmii_txc),
+      .txd    (rgmii_txd),
+      .tx_ctl (rgmii_tx_ctl)
     );
 
     // links from the neighbors
@@ -164,8 +185,9 @@ module tb_top #(
                          int'(dut.g_face[f].u_link.retrain_count), channel.flips_applied);
     end
 
-    // domain resets and link probes
+    // domain resets, link probes and the home store tap
     `include "reset_taps.svh"
     `include "link_probes.svh"
+    `include "home_taps.svh"
   end
 endmodule
