@@ -29,27 +29,58 @@ module output_port
 
   // trailer issued
   output logic                     trailer_sent,
-  output logic [STEP_W-1:0]        trailer_step
+  output logic [STEP_W-1:0]        trailer_step,
+
+  // step log, one report a trailer
+  output logic                     log_valid,
+  output logic [STEP_W-1:0]        log_step,
+  output logic [TRAILER_STATUS_W-1:0] log_status,
+  output logic [FACES-1:0][COUNT_W-1:0] log_face_count,
+  output logic [COUNT_W-1:0]       log_halo_count,
+  output logic [19:0]              log_latency,
+
+  // statistics
+  output logic                     stat_event_drop
 );
 
-  localparam int EVENTS = 4;
-  localparam int EVENT_W = 1 + STEP_W + COORD_W + STATUS_W;
+  localparam int EVENTS    = 4;
+  localparam int EVENT_W   = 1 + STEP_W + COORD_W + STATUS_W;
+  localparam int LATENCY_W = $bits(log_latency);
 
   // Queue the home step events
-  logic [EVENT_W-1:0] event_queue [EVENTS];
-  logic [1:0]         event_head, event_tail;
-  logic [2:0]         event_count;
-  logic               event_pop;
-  logic               event_is_end;
-  logic [STEP_W-1:0]  event_step;
-  logic [COORD_W-1:0] event_width;
-  logic [STATUS_W-1:0] event_status;
+  logic [EVENT_W-1:0]   event_queue [EVENTS];
+  logic [LATENCY_W-1:0] event_age   [EVENTS];
+  logic [1:0]           event_head, event_tail;
+  logic [2:0]           event_count;
+  logic                 event_push, event_drop;
+  logic                 event_pop;
+  logic                 event_is_end;
+  logic [STEP_W-1:0]    event_step;
+  logic [COORD_W-1:0]   event_width;
+  logic [STATUS_W-1:0]  event_status;
+  logic                 lost_pending;
+  logic [STEP_W-1:0]    lost_step;
+  logic [LATENCY_W-1:0] lost_age;
 
   assign {event_is_end, event_step, event_width, event_status} = event_queue[event_head];
 
+  // Refuse every event from the first drop until the lost step's trailer is
+  // out. The queue then drains whole steps, and the lost trailer keeps its
+  // place after them.
+  assign event_push = (step_begin || step_end) && event_count != 3'(EVENTS) && !lost_pending;
+  assign event_drop = (step_begin || step_end) && !event_push;
+
   always_ff @(posedge clk)
-    if ((step_begin || step_end) && event_count != 3'(EVENTS))
+    if (event_push)
       event_queue[event_tail] <= {step_end, step_number, step_width, home_status};
+
+  // age each entry from its step_begin cycle, saturating
+  always_ff @(posedge clk)
+    for (int e = 0; e < EVENTS; e++)
+      if (event_push && event_tail == 2'(e))
+        event_age[e] <= LATENCY_W'(1);
+      else if (event_age[e] != '1)
+        event_age[e] <= event_age[e] + LATENCY_W'(1);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -57,12 +88,11 @@ module output_port
       event_tail  <= '0;
       event_count <= '0;
     end else begin
-      if ((step_begin || step_end) && event_count != 3'(EVENTS))
+      if (event_push)
         event_tail <= event_tail + 2'd1;
       if (event_pop)
         event_head <= event_head + 2'd1;
-      event_count <= event_count + 3'((step_begin || step_end) && event_count != 3'(EVENTS))
-                     - 3'(event_pop);
+      event_count <= event_count + 3'(event_push) - 3'(event_pop);
     end
 
   // Step state
@@ -83,13 +113,14 @@ module output_port
   logic [SUM_W-1:0]    sent_sum;
   logic                recover_pending;
   logic [STEP_W-1:0]   recover_number;
+  logic [FACES-1:0][COUNT_W-1:0] face_count;
 
   logic                load;
   logic                room;
   record_t             load_record;
   logic                load_atom;
   logic [2:0]          sum_busy;
-  logic                send_begin, send_trailer, send_recover;
+  logic                send_begin, send_trailer, send_recover, send_lost;
   logic                pick_valid;
   logic                control_held;
   logic [FACES-1:0]    control_held_grant;
@@ -260,6 +291,8 @@ module output_port
   assign send_recover  = state == OUT_IDLE && recover_pending && room;
   assign send_begin    = state == OUT_IDLE && !recover_pending && room && event_count != '0
                          && !event_is_end;
+  assign send_lost     = state == OUT_IDLE && !recover_pending && room && event_count == '0
+                         && lost_pending;
   assign send_trailer  = state == OUT_RUN && home_ended && &face_ended && room && sum_busy == '0
                          && !control_valid && !control_held && !pick_valid && !grant_valid;
 
@@ -271,6 +304,10 @@ module output_port
       load        = 1'b1;
       load_record = make_trailer(recover_number, '0, '0,
                                  42'((1 << TS_CORE_RESET) | (1 << TS_INCOMPLETE)));
+    end else if (send_lost) begin
+      load        = 1'b1;
+      load_record = make_trailer(lost_step, '0, '0,
+                                 42'((1 << TS_PROTOCOL) | (1 << TS_INCOMPLETE)));
     end else if (send_begin) begin
       load        = 1'b1;
       load_record = make_control(KIND_BEGIN, event_step, '0, '0, event_width, '0);
@@ -346,12 +383,19 @@ module output_port
     end
   end
 
+  // A broken or timed-out face was closed by the supervisor, not by a close
+  // record, so it logs no count
+  logic supervisor_close;
+
+  assign supervisor_close = rec_status(control_taken)[1] || rec_status(control_taken)[3];
+
   // Track the step
   always_ff @(posedge clk) begin
     trailer_sent <= 1'b0;
     if (rst) begin
       state           <= OUT_IDLE;
       recover_pending <= 1'b0;
+      lost_pending    <= 1'b0;
       last_face       <= '0;
       last_control    <= '0;
       home_ended      <= 1'b0;
@@ -373,6 +417,20 @@ module output_port
         recover_pending <= 1'b0;
         trailer_sent    <= 1'b1;
         trailer_step    <= recover_number;
+        face_count      <= '0;
+      end
+
+      if (send_lost) begin
+        lost_pending <= 1'b0;
+        trailer_sent <= 1'b1;
+        trailer_step <= lost_step;
+        face_count   <= '0;
+      end
+
+      // a begin dropped as the lost trailer goes out starts the next one
+      if (event_drop && !step_end) begin
+        lost_pending <= 1'b1;
+        lost_step    <= step_number;
       end
 
       if (send_begin) begin
@@ -383,6 +441,7 @@ module output_port
         face_begun     <= '0;
         face_ended     <= '0;
         face_flush     <= '0;
+        face_count     <= '0;
         trailer_status <= '0;
         sent_count     <= '0;
         sent_sum       <= '0;
@@ -409,8 +468,10 @@ module output_port
             KIND_END:
               if (face_flush[control_face])
                 face_flush[control_face] <= 1'b0;
-              else if (face_begun[control_face] && control_current)
+              else if (face_begun[control_face] && control_current) begin
                 face_ended[control_face] <= 1'b1;
+                face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
+              end
             default: ;
           endcase
 
@@ -423,6 +484,48 @@ module output_port
           trailer_step <= current_step;
         end
       end
+    end
+  end
+
+  // Time the step being sent
+  // The age comes from the queue entry or the lost begin, so a step that
+  // waited behind another one is timed from its own step_begin.
+  logic [LATENCY_W-1:0] step_age;
+  logic                 step_timed;
+  logic                 trailer_leaving;
+
+  always_ff @(posedge clk) begin
+    if (event_drop && !step_end)
+      lost_age <= LATENCY_W'(1);
+    else if (lost_age != '1)
+      lost_age <= lost_age + LATENCY_W'(1);
+
+    if (send_begin)
+      step_age <= event_age[event_head] + LATENCY_W'(event_age[event_head] != '1);
+    else if (send_lost)
+      step_age <= lost_age + LATENCY_W'(lost_age != '1);
+    else if (step_age != '1)
+      step_age <= step_age + LATENCY_W'(1);
+
+    // a recovered step began before the reset, so its time is unknown
+    if (rst || send_recover)
+      step_timed <= 1'b0;
+    else if (send_begin || send_lost)
+      step_timed <= 1'b1;
+  end
+
+  // Report each trailer as it leaves
+  assign trailer_leaving = out_valid && out_ready && rec_kind(out_record) == KIND_END;
+
+  always_ff @(posedge clk) begin
+    log_valid       <= trailer_leaving && !rst;
+    stat_event_drop <= event_drop && !rst;
+    if (trailer_leaving) begin
+      log_step       <= rec_step(out_record);
+      log_status     <= out_record[TRAILER_STATUS_W-1:0];
+      log_face_count <= face_count;
+      log_halo_count <= rec_count(out_record);
+      log_latency    <= step_timed ? step_age : '0;
     end
   end
 

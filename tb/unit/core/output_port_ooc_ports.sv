@@ -19,7 +19,14 @@ module output_port_ooc_ports
   output record_t             out_record,
   input  logic                out_ready,
   output logic                trailer_sent,
-  output logic [STEP_W-1:0]   trailer_step
+  output logic [STEP_W-1:0]   trailer_step,
+  output logic                log_valid,
+  output logic [STEP_W-1:0]   log_step,
+  output logic [TRAILER_STATUS_W-1:0] log_status,
+  output logic [FACES-1:0][COUNT_W-1:0] log_face_count,
+  output logic [COUNT_W-1:0]  log_halo_count,
+  output logic [19:0]         log_latency,
+  output logic                stat_event_drop
 );
 
   logic [FACES-1:0]    face_valid_q, face_ready_d;
@@ -30,6 +37,12 @@ module output_port_ooc_ports
   logic [STATUS_W-1:0] home_status_q;
   logic                out_valid_d, trailer_sent_d;
   record_t             out_record_d;
+  logic                log_valid_d, stat_event_drop_d;
+  logic [STEP_W-1:0]   log_step_d;
+  logic [TRAILER_STATUS_W-1:0] log_status_d;
+  logic [FACES-1:0][COUNT_W-1:0] log_face_count_d;
+  logic [COUNT_W-1:0]  log_halo_count_d;
+  logic [19:0]         log_latency_d;
 
   // register every port so that the paths to and from them are timed
   always_ff @(posedge clk) begin
@@ -48,6 +61,13 @@ module output_port_ooc_ports
     out_record     <= out_record_d;
     trailer_sent   <= trailer_sent_d;
     trailer_step   <= trailer_step_d;
+    log_valid      <= log_valid_d;
+    log_step       <= log_step_d;
+    log_status     <= log_status_d;
+    log_face_count <= log_face_count_d;
+    log_halo_count <= log_halo_count_d;
+    log_latency    <= log_latency_d;
+    stat_event_drop <= stat_event_drop_d;
   end
 
   output_port port (
@@ -57,7 +77,10 @@ module output_port_ooc_ports
     .step_width(step_width_q), .home_status(home_status_q),
     .recover(recover_q), .recover_step(recover_step_q),
     .out_valid(out_valid_d), .out_record(out_record_d), .out_ready(out_ready_q),
-    .trailer_sent(trailer_sent_d), .trailer_step(trailer_step_d)
+    .trailer_sent(trailer_sent_d), .trailer_step(trailer_step_d),
+    .log_valid(log_valid_d), .log_step(log_step_d), .log_status(log_status_d),
+    .log_face_count(log_face_count_d), .log_halo_count(log_halo_count_d),
+    .log_latency(log_latency_d), .stat_event_drop(stat_event_drop_d)
   );
 
 endmodule

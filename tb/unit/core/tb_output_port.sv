@@ -18,16 +18,28 @@ module tb_output_port;
   record_t out_record;
   logic trailer_sent;
   logic [STEP_W-1:0] trailer_step;
+  logic log_valid;
+  logic [STEP_W-1:0] log_step;
+  logic [TRAILER_STATUS_W-1:0] log_status;
+  logic [FACES-1:0][COUNT_W-1:0] log_face_count;
+  logic [COUNT_W-1:0] log_halo_count;
+  logic [19:0] log_latency;
+  logic stat_event_drop;
 
   output_port dut (.*);
 
   always #5 clk = ~clk;
+
+  localparam int EVENTS = 4;
+  localparam int LATENCY_MAX = (1 << 20) - 1;
+  localparam logic [41:0] LOST_STATUS = 42'((1 << TS_PROTOCOL) | (1 << TS_INCOMPLETE));
 
   // Face streams and expected atoms as rings, one per face
   localparam int RING = 4096;
   record_t face_stream [FACES][RING];
   int unsigned face_head [FACES], face_tail [FACES];
   record_t face_expect [FACES][RING];
+  int expect_step [FACES][RING];
   int unsigned expect_head [FACES], expect_tail [FACES];
   record_t control_expect [$];
   int unsigned face_density = 70, out_density = 100;
@@ -36,8 +48,31 @@ module tb_output_port;
   int unsigned step_atoms [int];
   int unsigned trailer_pulses = 0;
 
+  // Per-step facts for the step log and the drop checks
+  int unsigned face_close_count [int];  // keyed by step * FACES + face
+  longint unsigned begin_cycle [int];
+  bit trailer_done [int];
+  bit begin_dropped [int];
+  bit end_dropped [int];
+  bit begin_accepted [int];
+  longint unsigned cycle = 0;
+
+  // Checker modes: storm checks control records against the drop flags
+  // instead of control_expect, protocol asserts that no event is refused
+  bit storm = 0, protocol = 0;
+  int storm_open = -1;
+  int unsigned drops = 0, lost_trailers = 0, logs = 0;
+  int unsigned queue_peak = 0, protocol_events = 0;
+
   always @(posedge clk)
-    if (trailer_sent) trailer_pulses++;
+    if (trailer_sent) begin
+      trailer_pulses++;
+      if (!out_valid || rec_kind(out_record) != KIND_END || rec_step(out_record) != trailer_step) begin
+        $display("ERROR: trailer_sent for step %0d without that trailer in the output register",
+                 trailer_step);
+        errors++;
+      end
+    end
   logic [FACES-1:0] face_gate = '0;
 
   function automatic record_t make_atom(input int face, input int index);
@@ -68,15 +103,158 @@ module tb_output_port;
     out_ready <= $urandom_range(99) < out_density;
   end
 
+  // Check the step log entry of every trailer, one cycle after it leaves
+  typedef struct {
+    int              step;
+    logic [41:0]     status;
+    int unsigned     halo_count;
+    int unsigned     face_count [FACES];
+    int unsigned     latency;
+    longint unsigned due;
+  } log_entry_t;
+
+  log_entry_t log_expect [$];
+
+  task automatic check_log();
+    log_entry_t want;
+    if (log_expect.size() == 0) begin
+      $display("ERROR: log_valid for step %0d with no trailer sent", log_step);
+      errors++;
+      return;
+    end
+    want = log_expect.pop_front();
+    logs++;
+    if (want.due != cycle)
+      begin $display("ERROR: log of step %0d %0d cycles after its trailer", want.step,
+                     cycle - want.due + 1); errors++; end
+    if (int'(log_step) != want.step || log_status !== want.status
+        || int'(log_halo_count) != want.halo_count) begin
+      $display("ERROR: log step %0d status %h halo %0d, expected step %0d status %h halo %0d",
+               log_step, log_status, log_halo_count, want.step, want.status, want.halo_count);
+      errors++;
+    end
+    if (int'(log_latency) != want.latency) begin
+      $display("ERROR: log latency of step %0d is %0d, expected %0d", want.step, log_latency,
+               want.latency);
+      errors++;
+    end
+    for (int f = 0; f < FACES; f++)
+      if (int'(log_face_count[f]) != want.face_count[f]) begin
+        $display("ERROR: log face %0d count of step %0d is %0d, expected %0d", f, want.step,
+                 log_face_count[f], want.face_count[f]);
+        errors++;
+      end
+  endtask
+
+  // expect a log for the trailer leaving now
+  task automatic log_trailer(input record_t r, input bit timed, input bit lost);
+    log_entry_t e;
+    int step;
+    step         = int'(rec_step(r));
+    e.step       = step;
+    e.status     = r[41:0];
+    e.halo_count = rec_count(r);
+    e.due        = cycle + 1;
+    e.latency    = 0;
+    if (timed) begin
+      if (!begin_cycle.exists(step)) begin
+        $display("ERROR: trailer of step %0d, which never began", step);
+        errors++;
+      end else begin
+        e.latency = int'(cycle - begin_cycle[step] > LATENCY_MAX ? LATENCY_MAX
+                                                                  : cycle - begin_cycle[step]);
+      end
+    end
+    for (int f = 0; f < FACES; f++)
+      e.face_count[f] = (timed && !lost && face_close_count.exists(step * FACES + f))
+                        ? face_close_count[step * FACES + f] : 0;
+    log_expect.push_back(e);
+  endtask
+
+  // Classify each home event by the drop pulse of the next cycle, and assert
+  // that under the bus protocol no event finds the queue full
+  bit prev_event = 0, prev_is_end = 0;
+  int prev_step = 0;
+
+  always @(posedge clk) begin
+    if (stat_event_drop && !prev_event) begin
+      $display("ERROR: stat_event_drop without a home event");
+      errors++;
+    end
+    if (prev_event && !rst) begin
+      if (stat_event_drop) begin
+        drops++;
+        if (prev_is_end) end_dropped[prev_step] = 1;
+        else             begin_dropped[prev_step] = 1;
+      end else if (!prev_is_end) begin
+        begin_accepted[prev_step] = 1;
+      end
+    end
+    prev_event  = (step_begin || step_end) && !rst;
+    prev_is_end = step_end;
+    prev_step   = int'(step_number);
+
+    if (step_begin) begin_cycle[int'(step_number)] = cycle;
+
+    if (protocol && (step_begin || step_end)) begin
+      protocol_events++;
+      if (dut.event_count == 3'(EVENTS) || dut.lost_pending) begin
+        $display("ERROR: bound broken, home event of step %0d found the event queue full",
+                 step_number);
+        errors++;
+      end
+    end
+    if (protocol && int'(dut.event_count) > queue_peak) queue_peak = dut.event_count;
+  end
+
   // Check the output
   logic [SUM_W-1:0] seen_sum = '0;
   int unsigned seen_count = 0;
 
+  function automatic bit atom_lost(input int face);
+    return expect_head[face] != expect_tail[face]
+           && begin_dropped.exists(expect_step[face][expect_head[face] % RING]);
+  endfunction
+
+  task automatic check_storm_control();
+    int step;
+    step = int'(rec_step(out_record));
+    if (rec_kind(out_record) == KIND_BEGIN) begin
+      if (!begin_accepted.exists(step) || storm_open != -1) begin
+        $display("ERROR: storm: begin of step %0d not expected", step);
+        errors++;
+      end
+      storm_open = step;
+    end else if (storm_open == step) begin
+      if (out_record[41:0] !== '0 || rec_count(out_record) != COUNT_W'(seen_count)
+          || rec_sum(out_record) != seen_sum || seen_count != step_atoms[step]) begin
+        $display("ERROR: storm: trailer %h after %0d atoms, expected %0d", out_record,
+                 seen_count, step_atoms[step]);
+        errors++;
+      end
+      log_trailer(out_record, 1, 0);
+      storm_open = -1;
+    end else begin
+      if (out_record[41:0] !== LOST_STATUS || rec_count(out_record) != '0
+          || rec_sum(out_record) != '0 || seen_count != 0 || storm_open != -1
+          || !begin_dropped.exists(step)) begin
+        $display("ERROR: storm: trailer %h is neither its step's own nor a lost step's",
+                 out_record);
+        errors++;
+      end
+      log_trailer(out_record, 1, 1);
+      lost_trailers++;
+    end
+  endtask
+
   always @(posedge clk) begin
+    if (log_valid) check_log();
     if (!rst && out_valid && out_ready) begin
       if (rec_kind(out_record) == KIND_ATOM) begin
         int face;
         face = int'(out_record[INDEX_LSB + 16 +: 3]);
+        // atoms of a step whose begin was dropped are flushed, never sent
+        while (face < FACES && atom_lost(face)) expect_head[face]++;
         if (face >= FACES || expect_head[face] == expect_tail[face]) begin
           $display("ERROR: unexpected atom %h", out_record);
           errors++;
@@ -91,6 +269,14 @@ module tb_output_port;
         atoms_seen++;
         seen_count++;
         seen_sum += rec_sum_term(out_record);
+      end else if (storm) begin
+        check_storm_control();
+        if (rec_kind(out_record) == KIND_END) begin
+          trailer_done[int'(rec_step(out_record))] = 1;
+          trailers++;
+        end
+        seen_count = 0;
+        seen_sum = '0;
       end else begin
         if (control_expect.size() == 0) begin
           $display("ERROR: unexpected control record %h", out_record);
@@ -114,6 +300,9 @@ module tb_output_port;
                        seen_count, step_atoms[step]);
               errors++;
             end
+            // a recovery trailer has no begin of its own, so no time
+            log_trailer(out_record, !out_record[TS_CORE_RESET], 0);
+            trailer_done[step] = 1;
             trailers++;
           end
           seen_count = 0;
@@ -122,6 +311,8 @@ module tb_output_port;
       end
     end
   end
+
+  always @(posedge clk) cycle <= cycle + 1;
 
   // Count cycles in which an atom waits while the output register or the
   // pick register could take it
@@ -162,20 +353,23 @@ module tb_output_port;
     face_push(face, make_control(KIND_BEGIN, STEP_W'(step), '0, '0, '0, '0));
     if (!step_atoms.exists(step)) step_atoms[step] = 0;
     step_atoms[step] += atoms;
+    // a face closed as broken or timed out logs no count
+    face_close_count[step * FACES + face] = (status & 'h0A) != 0 ? 0 : atoms;
     for (int i = 0; i < atoms; i++) begin
       atom = make_atom(face, i);
       face_push(face, atom);
       face_expect[face][expect_tail[face] % RING] = atom;
+      expect_step[face][expect_tail[face] % RING] = step;
       expect_tail[face]++;
     end
     face_push(face, make_control(KIND_END, STEP_W'(step), COUNT_W'(atoms), '0,
                                  COORD_W'(end_width), STATUS_W'(status)));
   endtask
 
-  task automatic wait_trailers(input string name, input int count);
+  task automatic wait_trailers(input string name, input int count, input int limit = 50000);
     int waited;
     waited = 0;
-    while (trailers < count && waited < 50000) begin
+    while (trailers < count && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -189,11 +383,38 @@ module tb_output_port;
       control_expect.delete();
     end
     repeat (5) @(posedge clk);
-    $display("output-port: %s done, %0d atoms, %0d trailers, %0d errors", name, atoms_seen,
-             trailers, errors);
+    $display("output-port: %s done, %0d atoms, %0d trailers, %0d logs, %0d errors", name,
+             atoms_seen, trailers, logs, errors);
   endtask
 
   localparam int W = 838861;
+
+  // Steps that keep the bus protocol: the device begins a step only after
+  // the trailer of the step two before it has left the port. Faces close
+  // late and out of step, so the port runs behind the device.
+  int faces_pushed = 0;
+
+  task automatic protocol_steps(input int first, input int count, input bit burst);
+    for (int m = first; m < first + count; m++) begin
+      if (!burst)
+        while (m - 2 >= first && !trailer_done.exists(m - 2)) @(posedge clk);
+      repeat ($urandom_range(0, 3)) @(posedge clk);
+      control_expect.push_back(make_control(KIND_BEGIN, STEP_W'(m), '0, '0, COORD_W'(W), '0));
+      control_expect.push_back(trailer(m, '0));
+      home_event(0, m, W, 0);
+      fork
+        automatic int step = m;
+        begin
+          while (faces_pushed != step - 1) @(posedge clk);
+          repeat ($urandom_range(0, 400)) @(posedge clk);
+          for (int f = 0; f < FACES; f++) face_step(f, step, $urandom_range(0, 12), W, 0);
+          faces_pushed = step;
+        end
+      join_none
+      repeat ($urandom_range(0, 40)) @(posedge clk);
+      home_event(1, m, W, 0);
+    end
+  endtask
 
   initial begin
     $display("output-port: start");
@@ -288,8 +509,95 @@ module tb_output_port;
       errors++;
     end
 
+    // steps that keep the bus protocol never find the event queue full,
+    // with slow faces and a slow bus. The burst plant breaks the protocol.
+    out_density = 70;
+    face_density = 80;
+    faces_pushed = 199;
+    protocol = 1;
+    protocol_steps(200, 60, $test$plusargs("burst_protocol"));
+    wait_trailers("steps under the bus protocol", 66, 200000);
+    protocol = 0;
+    $display("output-port: %0d home events under the protocol, queue peak %0d of %0d",
+             protocol_events, queue_peak, EVENTS);
+    if (drops != 0) begin
+      $display("ERROR: bound broken, %0d events dropped under the protocol", drops);
+      errors++;
+    end
+
+    // a device that sends steps faster than the port drains them: the
+    // first step's faces close late, so the queue fills and drops
+    begin
+      int first, last, begun, base_trailers;
+      first = 300;
+      last  = 339;
+      base_trailers = trailers;
+      storm = 1;
+      for (int m = first; m <= last; m++) begin
+        home_event(0, m, W, 0);
+        repeat ($urandom_range(0, 6)) @(posedge clk);
+        home_event(1, m, W, 0);
+        repeat ($urandom_range(0, 6)) @(posedge clk);
+        if (m == first + 20) begin
+          for (int s = first; s <= m; s++)
+            for (int f = 0; f < FACES; f++) face_step(f, s, $urandom_range(0, 3), W, 0);
+          begun = m;
+        end
+      end
+      for (int s = begun + 1; s <= last; s++)
+        for (int f = 0; f < FACES; f++) face_step(f, s, $urandom_range(0, 3), W, 0);
+      repeat (5000) @(posedge clk);
+      storm = 0;
+
+      // every step has its own trailer, or its begin was flagged dropped
+      for (int s = first; s <= last; s++)
+        if (!trailer_done.exists(s) && !begin_dropped.exists(s)) begin
+          $display("ERROR: storm: step %0d got no trailer and no drop was flagged", s);
+          errors++;
+        end
+      if (!trailer_done.exists(last)) begin
+        $display("ERROR: storm: the newest step %0d is still without a trailer", last);
+        errors++;
+      end
+      foreach (end_dropped[s])
+        if (!begin_dropped.exists(s)) begin
+          $display("ERROR: storm: end of step %0d dropped after its begin was queued", s);
+          errors++;
+        end
+      if (drops == 0 || lost_trailers == 0) begin
+        $display("ERROR: storm: %0d drops and %0d lost trailers, the queue never filled", drops,
+                 lost_trailers);
+        errors++;
+      end
+      $display("output-port: storm of %0d steps done, %0d events dropped, %0d trailers, %0d of them lost-step trailers, %0d errors",
+               last - first + 1, drops, trailers - base_trailers, lost_trailers, errors);
+    end
+
+    // a step open longer than the log's latency field saturates it, and
+    // the stale faces of the storm's lost steps are flushed before it
+    control_expect.push_back(make_control(KIND_BEGIN, 16'd400, '0, '0, COORD_W'(W), '0));
+    control_expect.push_back(trailer(400, 42'(1 << (TS_TIMEOUT_LSB + 2) | 1)));
+    home_event(0, 400, W, 0);
+    home_event(1, 400, W, 0);
+    for (int f = 0; f < FACES; f++) if (f != 2) face_step(f, 400, 4, W, 0);
+    repeat (LATENCY_MAX + 100) @(posedge clk);
+    face_step(2, 400, 4, W, 'h09);
+    wait_trailers("saturated latency", trailers + 1);
+
+    repeat (10) @(posedge clk);
+    if (trailer_pulses != trailers || logs != trailers || log_expect.size() != 0) begin
+      $display("ERROR: %0d trailers, %0d trailer_sent pulses, %0d logs", trailers,
+               trailer_pulses, logs);
+      errors++;
+    end
+    if (idle_with_work != 0) begin
+      $display("ERROR: output idle for %0d cycles with atoms waiting", idle_with_work);
+      errors++;
+    end
+
     if (errors != 0) $fatal(1, "output-port: FAIL, %0d errors", errors);
-    $display("output-port: PASS, %0d atoms, %0d trailers", atoms_seen, trailers);
+    $display("output-port: PASS, %0d atoms, %0d trailers, %0d logs, %0d drops", atoms_seen,
+             trailers, logs, drops);
     $finish;
   end
 
