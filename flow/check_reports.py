@@ -77,18 +77,33 @@ def parse_log(path):
             raise ValueError(f"unparsed line in {path}: {line}")
         final[match.group(1)] = float(match.group(2))
     luts = re.search(r"Total LUT4s: +(\d+)/", text)
-    hold = [line for line in lines if "Hold/min time violation" in line]
     derived = {}
     for match in re.finditer(r"Derived frequency constraint of ([0-9.]+) MHz for net (\S+)", text):
         derived[match.group(2)] = float(match.group(1))
+
+    # nextpnr analyses hold after routing and prints only the violations, so the
+    # timing report after routing must be there for a clean hold result to count.
+    routed_at = [index for index, line in enumerate(lines)
+                 if "Routing complete" in line or re.search(r"Router[12] time", line)]
+    after_route = lines[routed_at[-1] + 1:] if routed_at else []
+    timing_report = any("Critical path report for" in line for line in after_route)
+    hold_count = None
+    for line in after_route:
+        match = re.search(r"(\d+) Hold/min time violations", line)
+        if match:
+            hold_count = int(match.group(1))
+        elif "Hold/min time violation" in line and "violation for" not in line:
+            raise ValueError(f"unparsed line in {path}: {line}")
+    hold = [line for line in after_route if "Hold/min time violation for" in line]
     return {
         "fmax": final,
         "luts": int(luts.group(1)) if luts else None,
         "hold": hold,
+        "hold_count": hold_count,
+        "timing_report": timing_report,
         "derived": derived,
         "finished": "Program finished normally" in text,
-        "routed": any("Routing complete" in line or "Router1 time" in line or "Router2 time" in line
-                      for line in lines),
+        "routed": bool(routed_at),
         "excerpt": [line for line in lines if re.search(r"Max frequency|Total LUT4s|Hold/min|^ERROR|"
                                                         r"Device utilisation|TRELLIS_COMB:|TRELLIS_FF:|"
                                                         r"DP16KD:|MULT18X18D:|TRELLIS_IO:", line)],
@@ -118,6 +133,8 @@ def main():
         failures.append("log does not end with 'Program finished normally'")
     if not log["routed"]:
         failures.append("log shows no completed routing")
+    elif not log["timing_report"]:
+        failures.append("log has no timing report after routing, so hold is unknown")
     if log["luts"] is None:
         failures.append("log has no LUT4 total")
     utilization = report.get("utilization", {})
@@ -194,11 +211,18 @@ def main():
         print(f"  {domain:<12} {total:6.2f} {routing:6.2f}  {start_cell}  ->  {end_cell}")
 
     # hold
-    if log["hold"]:
-        failures.append(f"{len(log['hold'])} hold violation lines")
-        hold_text = "; ".join(log["hold"][:3])
+    count, listed = log["hold_count"], len(log["hold"])
+    if count is None and listed:
+        failures.append(f"{listed} hold violation lines without nextpnr's count of them")
+    elif count is not None and listed != min(count, 10):
+        failures.append(f"nextpnr counts {count} hold violations but lists {listed}")
+    if count or listed:
+        failures.append(f"{count or listed} hold violations")
+        hold_text = "; ".join(line.replace("ERROR: ", "") for line in log["hold"][:3])
+    elif log["timing_report"]:
+        hold_text = "no hold violation in nextpnr's timing report after routing"
     else:
-        hold_text = "no hold or min-delay violation reported by nextpnr"
+        hold_text = "unknown, no timing report after routing"
     print(f"check: hold: {hold_text}")
 
     verdict = "FAILED" if failures else "passed"

@@ -69,7 +69,7 @@ for seed in "${seeds[@]}"; do
       --log "$outdir/seed$seed/route.log" --excerpt "$outdir/seed$seed/excerpt.md" \
       --label "seed $seed" || status=$?
     echo "full: crossing bounds of seed $seed"
-    python3 scripts/crossing_check.py "$outdir/seed$seed/report.json" \
+    python3 scripts/crossing_check.py "$outdir/seed$seed/report.json" "$outdir/seed$seed/routed.json" \
       > "$outdir/seed$seed/crossings.txt" 2>&1 || status=$?
     cat "$outdir/seed$seed/crossings.txt"
   else

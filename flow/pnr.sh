@@ -3,6 +3,8 @@
 #
 # usage: flow/pnr.sh pack|route OUTDIR NETLIST.json LPF [SEED]
 # PNR_OPTIONS adds options to nextpnr-ecp5 in route mode (default --placer static).
+# PNR_FLOORPLAN names the script run before placement in route mode (default
+# flow/floorplan.py, none when empty).
 # Exit status is 0 when the run completes and meets timing, 2 when it completes
 # with a timing miss and 1 on any other failure.
 set -euo pipefail
@@ -18,6 +20,7 @@ mkdir -p "$outdir"
 
 # set the options of each mode
 device=(--85k --package CABGA554 --speed 8 --lpf "$constraints")
+inputs=("$0" "$netlist" "$constraints")
 case "$mode" in
   pack)
     options=(--pack-only)
@@ -25,8 +28,16 @@ case "$mode" in
     ;;
   route)
     read -r -a options <<< "${PNR_OPTIONS:---placer static}"
-    options+=(--seed "$seed" --write "$outdir/routed.json" --textcfg "$outdir/halo_top.config")
+    options+=(--seed "$seed" --detailed-timing-report --write "$outdir/routed.json" --textcfg "$outdir/halo_top.config")
     outputs=("$outdir/report.json" "$outdir/routed.json" "$outdir/halo_top.config")
+    floorplan="${PNR_FLOORPLAN-$(dirname "$0")/floorplan.py}"
+    if [[ -n "$floorplan" ]]; then
+      [[ -f "$floorplan" ]] || { echo "route: missing floorplan $floorplan" >&2; exit 1; }
+      options+=(--pre-place "$floorplan")
+      inputs+=("$floorplan")
+      export FLOORPLAN_SUMMARY="$outdir/floorplan.txt"
+      outputs+=("$FLOORPLAN_SUMMARY")
+    fi
     ;;
   *)
     echo "pnr: unknown mode $mode" >&2
@@ -35,7 +46,7 @@ case "$mode" in
 esac
 
 # skip when neither the netlist, the constraints nor the settings changed
-hash=$(inputs_hash "$0" "$netlist" "$constraints" -- "$(nextpnr-ecp5 --version 2>&1)" "${device[*]}" "${options[*]}")
+hash=$(inputs_hash "${inputs[@]}" -- "$(nextpnr-ecp5 --version 2>&1)" "${device[*]}" "${options[*]}")
 if stage_current "$outdir/$mode.stamp" "$hash" "${outputs[@]}" && [[ -f "$outdir/$mode.status" ]]; then
   echo "$mode: up to date in $outdir (status $(cat "$outdir/$mode.status"))"
   exit "$(cat "$outdir/$mode.status")"
@@ -46,7 +57,7 @@ echo "$mode: nextpnr-ecp5 ${options[*]} on $netlist"
 start=$SECONDS
 status=0
 nextpnr-ecp5 "${device[@]}" --json "$netlist" "${options[@]}" \
-  --report "$outdir/report.json" -l "$outdir/$mode.log" -q >/dev/null 2>&1 || status=$?
+  --report "$outdir/report.json" -l "$outdir/$mode.log" -q > "$outdir/$mode.out" 2>&1 || status=$?
 echo "$mode: nextpnr finished in $(elapsed $start) with status $status"
 echo "$((SECONDS - start))" > "$outdir/$mode.seconds"
 
@@ -66,6 +77,7 @@ for output in "${outputs[@]}"; do
   [[ -s "$output" ]] || { echo "$mode: nextpnr wrote no $output" >&2; exit 1; }
 done
 grep -E 'Max frequency for clock|Hold/min time violation' "$outdir/$mode.log" | tail -n 20 | sed 's/^/  /' || true
+[[ ! -f "$outdir/floorplan.txt" ]] || sed 's/^/  floorplan /' "$outdir/floorplan.txt"
 
 result=0
 [[ -z "$errors" ]] || result=2

@@ -11,7 +11,7 @@ DOMAINS = [
     ("core", r"(^|[.$])core(_clk)?$"),
     ("ctrl", r"(^|[.$])ctrl(_clk)?$"),
     ("rgmii_tx", r"(^|[.$])rgmii_tx(_clk)?$"),
-    ("rgmii_rx", r"(^|[.$])rgmii_rxc(\$TRELLIS_IO_IN)?$"),
+    ("rgmii_rx", r"(^|[.$])rgmii_(rxc|rx_clk)(\$TRELLIS_IO_IN)?$"),
     ("cd_rx", r"(^|[.$])cd_rx_clk(\$TRELLIS_IO_IN)?$"),
     ("sclk_l", r"(^|[.$])sclk_l$"),
     ("sclk_r", r"(^|[.$])sclk_r$"),
@@ -21,12 +21,13 @@ DOMAINS = [
     ("torus_ref_r", r"(^|[.$])torus_ref_r(\$TRELLIS_IO_IN)?$"),
 ]
 
-# Bound on the routed delay of every path between two domains, in ns. Each is
-# the tightest bound of the crossings between that pair in the clock and
-# reset plan, so the worst path of the pair must meet it. A crossing FIFO
-# carries its read pointer back to the write side, so both directions are
-# listed. None marks a pair whose only crossings are reset requests, which
-# assert asynchronously and need no bound.
+# Bound on the routed delay into the first capturing flop of every crossing
+# between two domains, in ns. Each is the tightest bound of the crossings
+# between that pair in the clock and reset plan. A crossing FIFO carries its
+# read pointer back to the write side, so both directions are listed. The
+# asynchronous assertion of a reset into a reset synchronizer needs no bound
+# and is recognized from the netlist, so a pair that carries only reset
+# requests has no entry.
 BOUNDS = {
     ("cd_rx", "core"): 10.0,
     ("core", "cd_rx"): 10.0,
@@ -38,11 +39,17 @@ BOUNDS = {
     ("ctrl", "core"): 10.0,
     ("torus_ref_l", "ctrl"): 20.0,
     ("torus_ref_r", "ctrl"): 20.0,
-    ("ctrl", "cd_rx"): None,
-    ("ctrl", "sclk_l"): None,
-    ("ctrl", "sclk_r"): None,
-    ("ctrl", "rgmii_tx"): None,
-    ("ctrl", "rgmii_rx"): None,
+}
+
+# Register cells and the ports that carry their clock
+CLOCK_PORTS = {
+    "TRELLIS_FF": ("CLK",),
+    "DP16KD": ("CLKA", "CLKB"),
+    "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"),
+    "ALU54B": ("CLK0", "CLK1", "CLK2", "CLK3"),
+    "IOLOGIC": ("CLK", "SCLK", "ECLK"),
+    "SIOLOGIC": ("CLK", "SCLK"),
+    "TRELLIS_RAMW": ("WCK",),
 }
 
 
@@ -55,57 +62,240 @@ def domain_of(clock):
     return None
 
 
+class Netlist:
+    """Drivers, clocks and reset synchronizer stages of a routed netlist."""
+
+    def __init__(self, path):
+        netlist = json.load(open(path))
+        tops = [module for module in netlist["modules"].values() if module.get("attributes", {}).get("top")]
+        if len(tops) != 1:
+            raise ValueError("no single top module")
+        self.cells = tops[0]["cells"]
+        self.net_name = {}
+        for name, net in tops[0]["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int) and (bit not in self.net_name or name.startswith("$glbnet$")):
+                    self.net_name[bit] = name
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell.get("port_directions", {}).get(port) == "output":
+                    for bit in bits:
+                        self.driver[bit] = (name, port)
+        self.launch_cache = {}
+        self.stage_cache = {}
+
+    def bit(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def clock_domains(self, cell):
+        kind = self.cells[cell]["type"]
+        ports = CLOCK_PORTS.get(kind, ())
+        if kind == "TRELLIS_COMB":
+            ports = ("WCK",)
+        domains = set()
+        for port in ports:
+            bit = self.bit(cell, port)
+            if bit is not None:
+                domains.add(domain_of(self.net_name.get(bit, "")) or f"unknown clock {self.net_name.get(bit, bit)}")
+        return domains
+
+    def launch_domains(self, bit, depth=0):
+        """Clock domains of the registers whose outputs reach this bit through logic."""
+        if bit in self.launch_cache:
+            return self.launch_cache[bit]
+        self.launch_cache[bit] = set()
+        result = set()
+        if bit in self.driver and depth < 64:
+            cell, port = self.driver[bit]
+            kind = self.cells[cell]["type"]
+            clocks = self.clock_domains(cell)
+            if kind == "TRELLIS_COMB":
+                result |= clocks
+                for other, bits in self.cells[cell]["connections"].items():
+                    direction = self.cells[cell].get("port_directions", {}).get(other)
+                    if direction == "input" and other != "WCK":
+                        for source in bits:
+                            if isinstance(source, int):
+                                result |= self.launch_domains(source, depth + 1)
+            elif kind == "DP16KD" and port.startswith(("DOA", "DOB")):
+                clock = self.bit(cell, "CLKA" if port.startswith("DOA") else "CLKB")
+                result.add(domain_of(self.net_name.get(clock, "")) or f"unknown clock {clock}")
+            elif clocks:
+                result |= clocks
+            elif kind == "TRELLIS_IO":
+                result.add("pin")
+        self.launch_cache[bit] = result
+        return result
+
+    def is_constant(self, bit):
+        if bit not in self.driver:
+            return True
+        cell, _ = self.driver[bit]
+        entry = self.cells[cell]
+        inputs = [bits for port, bits in entry["connections"].items()
+                  if entry.get("port_directions", {}).get(port) == "input" and bits]
+        return entry["type"] == "TRELLIS_COMB" and not inputs
+
+    def is_reset_stage(self, cell, depth=0):
+        """A flop with an asynchronous set or reset fed by a constant or by an earlier stage of its own chain."""
+        if cell in self.stage_cache:
+            return self.stage_cache[cell]
+        entry = self.cells[cell]
+        result = False
+        if entry["type"] == "TRELLIS_FF" and entry["parameters"].get("SRMODE", "").strip() == "ASYNC" and depth < 8:
+            data = self.bit(cell, "M")
+            if data is None:
+                data = self.bit(cell, "DI")
+            if data is None or self.is_constant(data):
+                result = True
+            elif data in self.driver:
+                source, port = self.driver[data]
+                same_chain = (port == "Q" and self.cells[source]["type"] == "TRELLIS_FF"
+                              and self.bit(source, "LSR") == self.bit(cell, "LSR")
+                              and self.bit(source, "CLK") == self.bit(cell, "CLK"))
+                result = same_chain and self.is_reset_stage(source, depth + 1)
+        self.stage_cache[cell] = result
+        return result
+
+    def is_async_reset_pin(self, cell, port):
+        entry = self.cells[cell]
+        return (port == "LSR" and entry["type"] == "TRELLIS_FF"
+                and entry["parameters"].get("SRMODE", "").strip() == "ASYNC")
+
+
+def check_detailed(report, netlist):
+    """Check every crossing endpoint of the detailed net timings."""
+    endpoints = {}
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            key = (endpoint["cell"], endpoint["port"], endpoint["event"])
+            endpoints[key] = max(endpoints.get(key, 0.0), endpoint["delay"][1])
+
+    pairs = {}
+    errors = []
+    for (cell, port, event), delay in sorted(endpoints.items()):
+        if "<async>" in event:
+            continue
+        capture = domain_of(event)
+        if capture is None:
+            errors.append(f"unknown clock '{event}' at {cell}.{port}")
+            continue
+        if cell not in netlist.cells:
+            errors.append(f"endpoint {cell}.{port} is not in the netlist")
+            continue
+        bit = netlist.bit(cell, port)
+        launches = netlist.launch_domains(bit) if bit is not None else set()
+        foreign = {domain for domain in launches if domain not in (capture, "pin")}
+        if not foreign:
+            continue
+        # A distributed RAM read mixes its write clock with the read address, and
+        # nextpnr does not say which delay belongs to which, so the longer is taken.
+        if netlist.is_async_reset_pin(cell, port):
+            kind = "reset" if netlist.is_reset_stage(cell) else "bad reset"
+        else:
+            kind = "data"
+        for launch in sorted(foreign):
+            entry = pairs.setdefault((launch, capture), {"data": [], "reset": [], "bad reset": []})
+            entry[kind].append((delay, f"{cell}.{port}"))
+
+    checked = 0
+    for (launch, capture), entry in sorted(pairs.items()):
+        resets = entry["reset"]
+        if resets:
+            worst = max(resets)
+            print(f"crossing_check: ok {launch} -> {capture} {len(resets)} reset assertions into "
+                  f"synchronizers, worst {worst[0]:.2f} ns at {worst[1]}, no bound")
+        for delay, where in entry["bad reset"]:
+            errors.append(f"{launch} -> {capture} asynchronous reset into {where} ({delay:.2f} ns), "
+                          f"which is not a reset synchronizer")
+        paths = entry["data"]
+        if not paths:
+            continue
+        checked += 1
+        worst = max(paths)
+        if (launch, capture) not in BOUNDS:
+            errors.append(f"{launch} -> {capture} ({worst[0]:.2f} ns) is not a listed crossing, at {worst[1]}")
+            continue
+        bound = BOUNDS[(launch, capture)]
+        over = [path for path in paths if path[0] > bound]
+        if over:
+            errors.append(f"{launch} -> {capture} {len(over)} of {len(paths)} endpoints exceed {bound:.2f} ns, "
+                          f"worst {worst[0]:.2f} ns at {worst[1]}")
+        else:
+            print(f"crossing_check: ok {launch} -> {capture} {len(paths)} endpoints, worst {worst[0]:.2f} ns "
+                  f"within {bound:.2f} ns, at {worst[1]}")
+    return checked, errors
+
+
+def check_worst_paths(report, netlist):
+    """Check the worst path of each pair, when the report has no detailed net timings."""
+    errors = []
+    checked = 0
+    for path in report["critical_paths"]:
+        source, target = path["from"], path["to"]
+        if "<async>" in (source, target):
+            continue
+        launch, capture = domain_of(source), domain_of(target)
+        if launch is None or capture is None:
+            errors.append(f"unknown clock in '{source}' -> '{target}'")
+            continue
+        if launch == capture:
+            continue
+        delay = sum(step["delay"] for step in path["path"])
+        checked += 1
+        if (launch, capture) not in BOUNDS:
+            errors.append(f"{launch} -> {capture} ({delay:.2f} ns) is not a listed crossing")
+            continue
+        end = path["path"][-1]["to"]
+        if end["port"] == "LSR":
+            # A reset assertion hides the data paths of the pair behind it
+            errors.append(f"{launch} -> {capture} worst path ({delay:.2f} ns) ends at the reset of "
+                          f"{end['cell']}, so its data paths are not in the report")
+            continue
+        bound = BOUNDS[(launch, capture)]
+        if delay > bound:
+            errors.append(f"{launch} -> {capture} worst path {delay:.2f} ns exceeds {bound:.2f} ns")
+        else:
+            print(f"crossing_check: ok {launch} -> {capture} worst path {delay:.2f} ns within {bound:.2f} ns")
+    return checked, errors
+
+
 def main():
     parser = argparse.ArgumentParser(description="check routed clock crossings against their bounds")
     parser.add_argument("report", help="nextpnr --report JSON of a routed design")
+    parser.add_argument("netlist", nargs="?", help="nextpnr --write JSON of the same run")
     args = parser.parse_args()
 
     try:
         with open(args.report) as handle:
-            paths = json.load(handle)["critical_paths"]
+            report = json.load(handle)
+        if not report["critical_paths"]:
+            raise ValueError("the report has no paths")
+        netlist = Netlist(args.netlist) if args.netlist else None
     except (OSError, ValueError, KeyError) as error:
-        print(f"crossing_check: FAILED: cannot read {args.report}: {error}", file=sys.stderr)
-        return 1
-    if not paths:
-        print("crossing_check: FAILED: the report has no paths", file=sys.stderr)
+        print(f"crossing_check: FAILED: cannot read the reports: {error}", file=sys.stderr)
         return 1
 
-    failures = 0
-    checked = 0
-    for path in paths:
-        source, target = path["from"], path["to"]
-        if "<async>" in (source, target):
-            continue
-        source_domain, target_domain = domain_of(source), domain_of(target)
-        if source_domain is None or target_domain is None:
-            print(f"crossing_check: error: unknown clock in '{source}' -> '{target}'")
-            failures += 1
-            continue
-        if source_domain == target_domain:
-            continue
-        delay = sum(step["delay"] for step in path["path"])
-        checked += 1
-        if (source_domain, target_domain) not in BOUNDS:
-            print(f"crossing_check: error: {source_domain} -> {target_domain} ({delay:.2f} ns) "
-                  f"is not a listed crossing")
-            failures += 1
-            continue
-        bound = BOUNDS[(source_domain, target_domain)]
-        if bound is None:
-            print(f"crossing_check: ok {source_domain} -> {target_domain} worst path "
-                  f"{delay:.2f} ns, reset requests only, no bound")
-        elif delay > bound:
-            print(f"crossing_check: error: {source_domain} -> {target_domain} worst path "
-                  f"{delay:.2f} ns exceeds {bound:.2f} ns")
-            failures += 1
-        else:
-            print(f"crossing_check: ok {source_domain} -> {target_domain} worst path "
-                  f"{delay:.2f} ns within {bound:.2f} ns")
+    # Every endpoint needs the detailed report and the netlist, or else only the worst paths are seen
+    if "detailed_net_timings" in report and netlist is not None:
+        print(f"crossing_check: every crossing endpoint of {args.report}")
+        checked, errors = check_detailed(report, netlist)
+    else:
+        print(f"crossing_check: worst path of each pair in {args.report} (no detailed net timings or netlist)")
+        checked, errors = check_worst_paths(report, netlist)
 
-    if failures:
-        print(f"crossing_check: FAILED, {failures} of {checked} domain pairs", file=sys.stderr)
+    for error in errors:
+        print(f"crossing_check: error: {error}")
+    if errors:
+        print(f"crossing_check: FAILED, {len(errors)} errors, {checked} domain pairs with data crossings",
+              file=sys.stderr)
         return 1
-    print(f"crossing_check: passed, {checked} domain pairs")
+    if not checked:
+        print("crossing_check: FAILED, no data crossing found", file=sys.stderr)
+        return 1
+    print(f"crossing_check: passed, {checked} domain pairs with data crossings")
     return 0
 
 
