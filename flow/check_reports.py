@@ -226,6 +226,9 @@ def main():
     print(f"check: hold: {hold_text}")
 
     verdict = "FAILED" if failures else "passed"
+    fmax_text = " ".join(f"{domain} {achieved}" for domain, achieved, _, _, _ in clock_rows)
+    hold_word = "hold failed" if count or listed else ("hold clean" if log["timing_report"] else "hold unknown")
+    print(f"check: summary {fmax_text}, {hold_word}, {verdict}")
     for failure in failures:
         print(f"check: {failure}")
     print(f"check: {verdict}")

@@ -67,7 +67,8 @@ for seed in "${seeds[@]}"; do
     echo "full: checking seed $seed"
     python3 "$flow/check_reports.py" --report "$outdir/seed$seed/report.json" \
       --log "$outdir/seed$seed/route.log" --excerpt "$outdir/seed$seed/excerpt.md" \
-      --label "seed $seed" || status=$?
+      --label "seed $seed" > "$outdir/seed$seed/check.txt" 2>&1 || status=$?
+    cat "$outdir/seed$seed/check.txt"
     echo "full: crossing bounds of seed $seed"
     python3 scripts/crossing_check.py "$outdir/seed$seed/report.json" "$outdir/seed$seed/routed.json" \
       > "$outdir/seed$seed/crossings.txt" 2>&1 || status=$?
@@ -81,8 +82,10 @@ done
 
 # draw the committed seed's placement
 if [[ -f "$outdir/seed$committed/routed.json" ]]; then
+  floorplan_option=()
+  [[ ! -f "$outdir/seed$committed/floorplan.txt" ]] || floorplan_option=(--floorplan "$outdir/seed$committed/floorplan.txt")
   python3 scripts/placement_png.py "$outdir/seed$committed/routed.json" "$outdir/placement.png" \
-    | tee "$outdir/placement.txt"
+    "${floorplan_option[@]}" | tee "$outdir/placement.txt"
 fi
 
 # decide: the committed seed and one other must pass
@@ -91,6 +94,7 @@ summary="$outdir/summary.txt"
   echo "full: commit $commit, run time $(elapsed $start)"
   for seed in "${seeds[@]}"; do
     echo "full: seed $seed route status ${route_status[$seed]}, check status ${check_status[$seed]}, route time $(cat "$outdir/seed$seed/route.seconds" 2>/dev/null || echo unknown) s"
+    grep -h "^check: summary" "$outdir/seed$seed/check.txt" 2>/dev/null | sed "s/^check: summary/full: seed $seed/" || true
   done
   echo "full: ecppack status $bitstream_status"
 } | tee "$summary"

@@ -245,14 +245,14 @@ def check_worst_paths(report, netlist):
             continue
         delay = sum(step["delay"] for step in path["path"])
         checked += 1
-        if (launch, capture) not in BOUNDS:
-            errors.append(f"{launch} -> {capture} ({delay:.2f} ns) is not a listed crossing")
-            continue
         end = path["path"][-1]["to"]
         if end["port"] == "LSR":
             # A reset assertion hides the data paths of the pair behind it
             errors.append(f"{launch} -> {capture} worst path ({delay:.2f} ns) ends at the reset of "
                           f"{end['cell']}, so its data paths are not in the report")
+            continue
+        if (launch, capture) not in BOUNDS:
+            errors.append(f"{launch} -> {capture} ({delay:.2f} ns) is not a listed crossing")
             continue
         bound = BOUNDS[(launch, capture)]
         if delay > bound:
