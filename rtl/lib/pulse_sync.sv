@@ -32,4 +32,15 @@ module pulse_sync #(
 
   assign dst_pulse = (dst_level != dst_last) && !dst_rst;
 
+`ifndef SYNTHESIS
+  // Stop on a pulse sent before the destination has taken the previous one,
+  // because the two would merge. The check reads the destination flop from
+  // the source clock, which only a simulation can do.
+  always @(posedge src_clk)
+    if (src_pulse && !src_rst && dst_last != src_toggle) begin
+      $display("ERROR: %m: pulse sent before the destination took the previous one");
+      $fatal(1, "pulse_sync: pulses closer than the crossing allows");
+    end
+`endif
+
 endmodule

@@ -47,6 +47,19 @@ module tb_pulse_sync;
     #17 dst_rst = 0;
     repeat (5) @(posedge dst_clk);
 
+    // planted bad input: two pulses one source cycle apart, which the
+    // crossing's own check must stop
+    if ($test$plusargs("close_pulses")) begin
+      $display("pulse-sync: sending two pulses one source cycle apart");
+      @(negedge src_clk) src_pulse = 1;
+      @(negedge src_clk) src_pulse = 0;
+      @(negedge src_clk) src_pulse = 1;
+      @(negedge src_clk) src_pulse = 0;
+      sent += 2;
+      repeat (10) @(posedge dst_clk);
+      check("close pulses");
+    end
+
     // an odd count leaves the toggle high for the resets below
     send_pulses(201);
     check("spaced pulses");
