@@ -213,6 +213,10 @@ module core_registers
     log_entry <= {log_halo_count, log_step, log_latency, log_status, log_face_count};
   end
 
+  initial
+    for (int entry = 0; entry < LOG_ENTRIES; entry++)
+      log_memory[entry] = '0;
+
   always_ff @(posedge clk)
     if (log_take)
       log_memory[log_head[3:0]] <= {log_entry, log_head};
