@@ -45,7 +45,8 @@ $(TB_DIR)/host_port/Vtb_top: $(TB_SV) tb/top/tb_host_port.sv $(TB_CPP) $(TB_HEAD
 	  >$(TB_DIR)/host_port.log 2>&1 || { tail -40 $(TB_DIR)/host_port.log; exit 1; }
 
 tb-host-port: $(TB_DIR)/host_port/Vtb_top
-	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/host-port-logs tests/cases/tb/selftest/host_port.case
+	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/host-port-logs tests/cases/tb/selftest/host_port.case \
+	  tests/cases/tb/selftest/host_port_resets.case
 
 # torus of real top levels, three nodes for CI and eight for full size
 TB_TOP_SV := $(TB_SV) tb/top/tb_top.sv tb/top/reset_taps.svh tb/top/link_probes.svh tb/top/home_taps.svh
@@ -90,4 +91,4 @@ tb-faceswap: $(TB_DIR)/faceswap/Vtb_top
 	  then echo "tb-faceswap: the planted face swap was caught"; \
 	  else echo "tb-faceswap: the planted face swap was not caught (exit $$status)"; exit 1; fi
 
-TEST_TARGETS += tb-selftest tb-test
+TEST_TARGETS += tb-selftest tb-host-port tb-test

@@ -103,6 +103,8 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
       event.domain = to_domain(line, value);
     else if (key == "step")
       event.step = int(to_integer(line, value));
+    else if (key == "action")
+      event.action = int(to_integer(line, value));
     else if (key == "after")
       if (value == "begin")
         event.anchor = Anchor::BEGIN;
@@ -144,8 +146,8 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
   if (event.kind == EventKind::HOME && (!event.model || event.anchor != Anchor::BEGIN))
     line.fail("a home fault needs model=1 and no anchor");
   if ((event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) &&
-      event.kind != EventKind::RESET)
-    line.fail("only a reset can be timed from a host frame");
+      (event.kind != EventKind::RESET || event.action < 0))
+    line.fail("only a reset can be timed from a host frame, and it needs action=");
   return event;
 }
 
@@ -222,6 +224,8 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       action.udp_checksum = uint16_t(to_integer(line, value));
     else if (key == "release")
       action.release_event = int(to_integer(line, value));
+    else if (key == "release_gap")
+      action.release_gap = int(to_integer(line, value));
     else if (key == "status")
       action.status = value == "any" ? -1 : int(to_integer(line, value));
     else if (key == "expect")
@@ -232,6 +236,8 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       action.delta = to_integer(line, value);
     else if (key == "silent")
       action.expect_silence = to_integer(line, value) != 0;
+    else if (key == "nowait")
+      action.no_wait = to_integer(line, value) != 0;
     else if (key == "within")
       action.within_us = to_real(line, value);
     else if (key == "quiet")
@@ -425,6 +431,10 @@ Case load_case(const std::string& path) {
     if (event.step < 0 || event.step >= result.steps)
       throw std::runtime_error(path + ": event step out of range: " + event.text);
   }
+  for (const Event& event : result.events)
+    if (event.action >= int(result.host_actions.size()) ||
+        (event.action >= 0 && result.host_actions[event.action].node != event.node))
+      throw std::runtime_error(path + ": action must name a host line of the event's node: " + event.text);
   for (const HostAction& action : result.host_actions) {
     if (action.node < 0 || action.node >= result.torus.nodes())
       throw std::runtime_error(path + ": host node out of range: " + action.text);

@@ -25,6 +25,7 @@ struct Event {
   int face = 0;
   int domain = CORE;
   int step = 0;              // step index the time counts from
+  int action = -1;           // host line whose frame a frame anchor names
   Anchor anchor = Anchor::BEGIN;
   double at_us = 0.0;
   double for_us = 1.0;

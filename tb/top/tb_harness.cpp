@@ -192,6 +192,10 @@ void Harness::plan_steps() {
       plan.judge = Judge::MODEL;
       plan.faults.drops.push_back({event.node, event.face, true, 0});
     }
+    // a reset timed from a host frame loosens its own step unless it stays in the host port
+    if ((event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) &&
+        event.domain != RGMII_RX && event.domain != RGMII_TX)
+      loosen(event.step);
     if (event.anchor == Anchor::CLOSE && event.kind != EventKind::DROP)
       throw std::runtime_error("only a drop can be timed from the close: " + event.text);
     for (int later = first_later; later <= event.step + event.settle; ++later) loosen(later);
@@ -339,14 +343,10 @@ bool Harness::control(int64_t now_ps) {
         if (all) anchor_ps = double(last);
       } else if (event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) {
         const HostNode& host = hosts_[event.node];
-        const std::vector<int64_t>& starts =
-            event.anchor == Anchor::RX_FRAME ? host.frame_starts : host.reply_starts;
-        double from = (case_.begin_us + event.step * case_.period_us) * PS_PER_US;
-        for (int64_t start : starts)
-          if (double(start) >= from) {
-            anchor_ps = double(start);
-            break;
-          }
+        const std::map<int, int64_t>& starts =
+            event.anchor == Anchor::RX_FRAME ? host.request_start : host.reply_start;
+        auto found = starts.find(event.action);
+        if (found != starts.end()) anchor_ps = double(found->second);
       } else {
         int peer = neighbor(event.node, event.face);
         int64_t near = probes_[event.node][event.face].close_ps[event.step];

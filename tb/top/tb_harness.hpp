@@ -125,9 +125,9 @@ class Harness {
   Bytes host_request(const HostAction& action, uint16_t tag) const;
   Bytes host_frame(const HostAction& action, uint16_t tag) const;
   uint16_t host_port(int node) const;
-  void host_queue(HostNode& host, const Bytes& frame, int error_at);
+  void host_queue(HostNode& host, const Bytes& frame, int error_at, int owner);
   int64_t host_action_time(const HostAction& action) const;
-  void host_start(int node, int64_t now_ps);
+  void host_start(int node, int64_t now_ps, bool at_release);
   void host_arm_deadline(HostNode& host, const HostAction& action, int64_t now_ps);
   bool tx_reset_near(int node, int64_t now_ps) const;
   void host_frame_received(int node, int64_t now_ps, const std::vector<uint16_t>& symbols);

@@ -349,7 +349,8 @@ Bytes Harness::host_frame(const HostAction& action, uint16_t tag) const {
 
 uint16_t Harness::host_port(int node) const { return uint16_t(0xC000 + node); }
 
-void Harness::host_queue(HostNode& host, const Bytes& frame, int error_at) {
+void Harness::host_queue(HostNode& host, const Bytes& frame, int error_at, int owner) {
+  host.frame_owners.push_back(owner);
   for (int i = 0; i < net::PREAMBLE; ++i) host.wire.push_back(SYMBOL_VALID | 0x55);
   host.wire.push_back(SYMBOL_VALID | 0xD5);
   for (std::size_t i = 0; i < frame.size(); ++i)
@@ -369,16 +370,16 @@ int64_t Harness::host_action_time(const HostAction& action) const {
 }
 
 // start the node's next action when its time has come and the last one is done
-void Harness::host_start(int node, int64_t now_ps) {
+void Harness::host_start(int node, int64_t now_ps, bool at_release) {
   HostNode& host = hosts_[node];
-  if (host.awaiting || host.next >= host.actions.size() || host.release_event >= 0) return;
+  if (host.awaiting || host.next >= host.actions.size()) return;
   const int index = host.actions[host.next];
   const HostAction& action = case_.host_actions[index];
   int64_t due = host_action_time(action);
   if (due < 0 || now_ps < due) return;
 
-  // a frame timed to a reset waits for the reset to begin
-  if (action.release_event >= 0 && !events_[action.release_event].started) return;
+  // a frame timed to a reset goes out in the first cycle after the release
+  if (action.release_event >= 0 && !at_release) return;
   ++host.next;
   host.current = index;
 
@@ -387,6 +388,7 @@ void Harness::host_start(int node, int64_t now_ps) {
   if (action.op == HostOp::RESEND) {
     if (host.last_request < 0) {
       fail(format("host %d: resend without an earlier request: %s", node, action.text.c_str()));
+      host.current = -1;
       return;
     }
     frame = host.last_frame;
@@ -402,20 +404,15 @@ void Harness::host_start(int node, int64_t now_ps) {
   }
   host.current_tag = tag;
   host.awaiting = true;
-  host.cut = false;
   int error_at = action.fault == FrameFault::RX_ERROR ? int(frame.size() / 2) : -1;
-  if (action.release_event >= 0) {
-    host.release_event = action.release_event;
-    host.release_frame = frame;
-    host.release_error_at = error_at;
-    note(format("host %d: tag %u waits for the end of the %s reset: %s", node, tag,
-                domain_name(case_.events[action.release_event].domain), action.text.c_str()));
-    return;
-  }
-  host_queue(host, frame, error_at);
+  if (at_release)
+    for (int i = 0; i < action.release_gap; ++i) host.wire.push_back(0);
+  host_queue(host, frame, error_at, index);
   host.sent_ps = now_ps;
   host_arm_deadline(host, action, now_ps);
-  note(format("host %d: sends tag %u, %zu bytes: %s", node, tag, frame.size(), action.text.c_str()));
+  note(format("host %d: sends tag %u, %zu bytes%s: %s", node, tag, frame.size(),
+              at_release ? " in the first cycle after the release" : "", action.text.c_str()));
+  if (action.no_wait) host_complete(node, now_ps);
 }
 
 void Harness::host_arm_deadline(HostNode& host, const HostAction& action, int64_t now_ps) {
@@ -429,22 +426,25 @@ void Harness::reset_released(int node, int domain, int64_t now_ps) {
   note(format("node %d: %s reset released", node, domain_name(domain)));
   if (node >= int(hosts_.size())) return;
   HostNode& host = hosts_[node];
-  if (host.release_event < 0 || case_.events[host.release_event].domain != domain) return;
+  if (host.awaiting || host.next >= host.actions.size()) return;
+  const HostAction& action = case_.host_actions[host.actions[host.next]];
+  if (action.release_event < 0 || case_.events[action.release_event].domain != domain ||
+      case_.events[action.release_event].node != node || !events_[action.release_event].started)
+    return;
 
   // A reset of rgmii_rx loses the frame on the wire, so the host cuts it and
   // puts the next frame's first byte into the first cycle after the release.
-  bool cut = false;
-  if (domain == RGMII_RX && !host.wire.empty()) {
-    bool in_frame = host.wire.front() & SYMBOL_VALID;
-    host.wire.clear();
-    cut = in_frame;
+  if (!host.wire.empty()) {
+    if (domain == RGMII_RX) {
+      host.wire.clear();
+      host.frame_owners.clear();
+      host.sending = false;
+      note(format("host %d: frame on the wire cut at the rgmii_rx release", node));
+    } else {
+      note(format("host %d: the frame on the wire goes on past the release", node));
+    }
   }
-  if (cut) note(format("host %d: frame on the wire cut at the rgmii_rx release", node));
-  host_queue(host, host.release_frame, host.release_error_at);
-  host.release_event = -1;
-  host.sent_ps = now_ps;
-  host_arm_deadline(host, case_.host_actions[host.current], now_ps);
-  note(format("host %d: sends tag %u in the first cycle after the release", node, host.current_tag));
+  host_start(node, now_ps, true);
 }
 
 // next symbol on the node's receive pins, called on every rising edge of the PHY clock
@@ -452,13 +452,18 @@ uint16_t Harness::host_send(int node, int64_t now_ps) {
   now_ps_ = std::max(now_ps_, now_ps);
   if (node >= int(hosts_.size())) return 0;
   HostNode& host = hosts_[node];
-  if (host.wire.empty()) host_start(node, now_ps);
+  if (host.wire.empty()) host_start(node, now_ps, false);
   if (host.wire.empty()) return 0;
   uint16_t symbol = host.wire.front();
   host.wire.pop_front();
   if ((symbol & SYMBOL_VALID) && !host.sending) {
     host.sending = true;
-    host.frame_starts.push_back(now_ps);
+    if (!host.frame_owners.empty()) {
+      int owner = host.frame_owners.front();
+      host.frame_owners.pop_front();
+      if (!host.request_start.count(owner)) host.request_start[owner] = now_ps;
+      host.replied_action = owner;
+    }
   }
   if (!(symbol & SYMBOL_VALID)) host.sending = false;
   return symbol;
@@ -470,7 +475,10 @@ void Harness::host_receive(int node, int64_t now_ps, uint16_t symbol) {
   if (node >= int(hosts_.size())) return;
   HostNode& host = hosts_[node];
   if (symbol & (SYMBOL_VALID | SYMBOL_ERROR)) {
-    if (!host.receiving) host.reply_starts.push_back(now_ps);
+    if (!host.receiving && host.replied_action >= 0) {
+      host.reply_start[host.replied_action] = now_ps;
+      host.replied_action = -1;
+    }
     host.receiving = true;
     host.symbols.push_back(symbol);
     return;
@@ -504,6 +512,9 @@ void Harness::host_frame_received(int node, int64_t now_ps, const std::vector<ui
       ++host.frames_dropped_on_reset;
       if (host.awaiting && host.current >= 0) {
         note(format("host %d: reply to tag %u lost in the reset", node, host.current_tag));
+        host.lost_action = host.current;
+        host.lost_tag = host.current_tag;
+        host.lost_sent_ps = host.sent_ps;
         host_complete(node, now_ps);
       }
     } else {
@@ -600,17 +611,22 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
   const uint32_t count = net::get16(payload, 4);
   const uint32_t address = net::get32(payload, 8);
 
-  if (!host.awaiting || tag != host.current_tag) {
+  // The port may send a reply that a transmit reset cut once more after the
+  // reset. It is judged as that request's reply.
+  const bool late = !(host.awaiting && tag == host.current_tag) && tag == host.lost_tag;
+  if (!late && (!host.awaiting || tag != host.current_tag)) {
     fail(format("host %d: reply %02x to tag %u, not waited for", node, op, tag));
     return;
   }
-  const int index = host.current;
+  const int index = late ? host.lost_action : host.current;
   const HostAction& sent = case_.host_actions[index];
   const HostAction& action = sent.op == HostOp::RESEND ? case_.host_actions[host.last_request] : sent;
-  const double latency = double(now_ps - host.sent_ps) / PS_PER_US;
+  const double latency = double(now_ps - (late ? host.lost_sent_ps : host.sent_ps)) / PS_PER_US;
   std::string text = format("host %d: %s tag %u: status %u, %u words, %.1f us", node,
+                            late ? "reply sent again after the reset to" :
                             sent.op == HostOp::RESEND ? "resent" : "reply", tag, status, count,
                             latency);
+  if (late) host.lost_tag = -1;
   std::vector<std::string> errors;
 
   if (sent.expect_silence) errors.push_back("a reply to a frame that must be dropped");
@@ -701,7 +717,7 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
     for (const std::string& error : errors) all += "; " + error;
     fail(text + all + " [" + sent.text + "]");
   }
-  host_complete(node, now_ps);
+  if (!late) host_complete(node, now_ps);
 }
 
 void Harness::host_written(int node, uint32_t address, uint32_t value, int64_t now_ps) {

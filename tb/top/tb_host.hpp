@@ -111,6 +111,7 @@ struct HostAction {
   FrameFault fault = FrameFault::NONE;
   uint16_t udp_checksum = 0;
   int release_event = -1;      // send in the first receive cycle after this event's reset
+  int release_gap = 0;         // idle bytes before that frame
 
   // expected reply
   int status = 0;  // -1: any
@@ -118,6 +119,7 @@ struct HostAction {
   uint32_t mask = 0xFFFFFFFFu;
   std::optional<int64_t> delta;  // against the last value read from the same address
   bool expect_silence = false;   // the frame must not be answered
+  bool no_wait = false;          // the next action follows at once, and no reply may come
   double within_us = 150.0;
   double quiet_us = 20.0;
 
@@ -147,16 +149,14 @@ struct HostNode {
   std::deque<uint16_t> wire;
   bool sending = false;
   bool cut = false;
-  int release_event = -1;       // a frame is waiting for this reset to end
-  Bytes release_frame;
-  int64_t frame_start_ps = -1;  // first preamble byte of the latest frame
-  std::vector<int64_t> frame_starts;
+  std::deque<int> frame_owners;          // action of each frame queued on the wire
+  std::map<int, int64_t> request_start;  // by action, first preamble byte on the wire
+  std::map<int, int64_t> reply_start;    // by action, the node's first frame after it
 
   // node to host
   std::vector<uint16_t> symbols;
   bool receiving = false;
-  std::vector<int64_t> reply_starts;
-  int64_t reply_start_ps = -1;
+  int replied_action = -1;  // action sent last, whose reply start is not yet known
 
   // actions in time order, one outstanding at a time
   std::vector<int> actions;
@@ -171,12 +171,14 @@ struct HostNode {
   int last_request = -1;  // action whose frame a resend repeats
   Bytes last_frame;
   uint16_t last_tag = 0;
-  int release_error_at = -1;
   std::map<uint16_t, Bytes> replies;  // last reply payload by tag
   std::map<uint32_t, uint32_t> last_read;
   std::map<uint32_t, uint32_t> written;  // ctrl registers as last written
   std::map<uint16_t, SnapshotStream> streams;
   int frames_dropped_on_reset = 0;
+  int lost_action = -1;  // action whose reply a transmit reset cut
+  int lost_tag = -1;
+  int64_t lost_sent_ps = -1;
 };
 
 // the armed width of one node, from the write that armed it

@@ -4,8 +4,14 @@
 // the register bus, before the port joins the top level.
 module tb_host_port;
   import "DPI-C" function int tb_control(input longint now_ps);
+  import "DPI-C" function int tb_reset_held(input int node, input int domain);
+  import "DPI-C" function void tb_reset_released(input int node, input int domain,
+                                                 input longint now_ps);
 
   localparam longint CONTROL_PERIOD_PS = 20000;
+
+  // ctrl, rgmii_rx and rgmii_tx resets of the case script
+  logic hold_ctrl = 1'b0, hold_rx = 1'b0, hold_tx = 1'b0;
 
   initial begin
     #1;
@@ -13,6 +19,9 @@ module tb_host_port;
       #(CONTROL_PERIOD_PS);
       if (tb_control($time) != 0)
         $finish;
+      hold_ctrl = tb_reset_held(0, 1) != 0;
+      hold_rx   = tb_reset_held(0, 6) != 0;
+      hold_tx   = tb_reset_held(0, 7) != 0;
     end
   end
 
@@ -47,8 +56,27 @@ module tb_host_port;
   initial begin
     #200000;
     @(negedge ctrl_clk) ctrl_rst = 1'b0;
-    @(negedge phy_clk) rx_rst = 1'b0;
+    @(negedge rgmii_rxc) rx_rst = 1'b0;
     @(negedge tx_clk) tx_rst = 1'b0;
+  end
+
+  // assert at once, release on a falling edge of the domain's clock
+  always @(posedge hold_ctrl) ctrl_rst = 1'b1;
+  always @(negedge hold_ctrl) begin
+    @(negedge ctrl_clk) ctrl_rst = 1'b0;
+    tb_reset_released(0, 1, $time);
+  end
+
+  always @(posedge hold_rx) rx_rst = 1'b1;
+  always @(negedge hold_rx) begin
+    @(negedge rgmii_rxc) rx_rst = 1'b0;
+    tb_reset_released(0, 6, $time);
+  end
+
+  always @(posedge hold_tx) tx_rst = 1'b1;
+  always @(negedge hold_tx) begin
+    @(negedge tx_clk) tx_rst = 1'b0;
+    tb_reset_released(0, 7, $time);
   end
 
   // host and port
