@@ -53,7 +53,7 @@ module host_mac_rx #(
   state_t      state;
   logic [31:0] crc, crc_next;
   logic [10:0] count;
-  logic        too_long, had_error, to_node, to_broadcast;
+  logic        too_long, long_enough, had_error, to_node, to_broadcast;
   logic        frame_end;
 
   host_crc_step crc_step (.crc(crc), .data(rx_byte), .next(crc_next));
@@ -66,6 +66,7 @@ module host_mac_rx #(
       crc          <= '1;
       count        <= '0;
       too_long     <= 1'b0;
+      long_enough  <= 1'b0;
       had_error    <= 1'b0;
       to_node      <= 1'b1;
       to_broadcast <= 1'b1;
@@ -94,6 +95,7 @@ module host_mac_rx #(
       // check the frame as it passes
       if (state == FRAME && rx_dv) begin
         crc <= crc_next;
+        if (count == 11'(MIN_FRAME - 1)) long_enough <= 1'b1;
         if (count == 11'(MAX_FRAME)) too_long <= 1'b1;
         else count <= count + 1'b1;
         if (rx_er) had_error <= 1'b1;
@@ -108,6 +110,7 @@ module host_mac_rx #(
         crc          <= '1;
         count        <= '0;
         too_long     <= 1'b0;
+        long_enough  <= 1'b0;
         had_error    <= 1'b0;
         to_node      <= 1'b1;
         to_broadcast <= 1'b1;
@@ -123,7 +126,7 @@ module host_mac_rx #(
   assign fifo_data   = rx_byte;
   assign fifo_length = 16'(count - 11'd4);
 
-  assign good_frame  = !had_error && !too_long && count >= 11'(MIN_FRAME) && crc == 32'hDEBB20E3;
+  assign good_frame  = !had_error && !too_long && long_enough && crc == 32'hDEBB20E3;
   assign addressed   = to_node || to_broadcast;
   assign fifo_commit = frame_end && good_frame && addressed && !fifo_overflow;
   assign fifo_abort  = frame_end && !fifo_commit;
@@ -139,9 +142,9 @@ module host_mac_rx #(
       event_long      <= 1'b0;
       event_fifo_drop <= 1'b0;
     end else begin
-      event_runt      <= frame_end && count < 11'(MIN_FRAME);
-      event_long      <= frame_end && count >= 11'(MIN_FRAME) && too_long;
-      event_bad_fcs   <= frame_end && count >= 11'(MIN_FRAME) && !too_long
+      event_runt      <= frame_end && !long_enough;
+      event_long      <= frame_end && too_long;
+      event_bad_fcs   <= frame_end && long_enough && !too_long
                          && (had_error || crc != 32'hDEBB20E3);
       event_fifo_drop <= frame_end && good_frame && addressed && fifo_overflow;
       event_received  <= fifo_commit;

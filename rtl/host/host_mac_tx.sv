@@ -81,23 +81,20 @@ module host_mac_tx #(
   logic [3:0]  prepare_step;
   logic [335:0] header_shift, header_load;
 
-  assign ip_length  = 16'd28 + 16'(payload_length);
-  assign udp_length = 16'd8 + 16'(payload_length);
-
   // checksum words, one a cycle
   logic [15:0] checksum_word;
 
   always_comb
     case (prepare_step)
-      4'd0:    checksum_word = 16'h4500;
-      4'd1:    checksum_word = ip_length;
-      4'd2:    checksum_word = identification;
-      4'd3:    checksum_word = 16'h4000;
-      4'd4:    checksum_word = 16'h4011;
-      4'd5:    checksum_word = source_ip[31:16];
-      4'd6:    checksum_word = source_ip[15:0];
-      4'd7:    checksum_word = target_ip[31:16];
-      4'd8:    checksum_word = target_ip[15:0];
+      4'd1:    checksum_word = 16'h4500;
+      4'd2:    checksum_word = ip_length;
+      4'd3:    checksum_word = identification;
+      4'd4:    checksum_word = 16'h4000;
+      4'd5:    checksum_word = 16'h4011;
+      4'd6:    checksum_word = source_ip[31:16];
+      4'd7:    checksum_word = source_ip[15:0];
+      4'd8:    checksum_word = target_ip[31:16];
+      4'd9:    checksum_word = target_ip[15:0];
       default: checksum_word = 16'h0000;
     endcase
 
@@ -160,6 +157,8 @@ module host_mac_tx #(
       payload_length    <= '0;
       pad_length        <= '0;
       identification    <= '0;
+      ip_length         <= '0;
+      udp_length        <= '0;
       checksum_sum      <= '0;
       checksum          <= '0;
       prepare_step      <= '0;
@@ -197,15 +196,17 @@ module host_mac_tx #(
           end
         end
 
-        // sum the IPv4 header, then load it
+        // size the frame, sum the IPv4 header, then load it
         PREPARE: begin
           prepare_step <= prepare_step + 1'b1;
+          ip_length    <= 16'd28 + 16'(payload_length);
+          udp_length   <= 16'd8 + 16'(payload_length);
           pad_length   <= payload_length < 11'd18 ? 11'd18 - payload_length : 11'd0;
-          if (prepare_step <= 4'd8)
+          if (prepare_step <= 4'd9)
             checksum_sum <= checksum_sum + 20'(checksum_word);
-          else if (prepare_step == 4'd9)
-            checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
           else if (prepare_step == 4'd10)
+            checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
+          else if (prepare_step == 4'd11)
             checksum <= ~(checksum_sum[15:0] + 16'(checksum_sum[16]));
           else begin
             header_shift <= header_load;
@@ -276,36 +277,54 @@ module host_mac_tx #(
       endcase
     end
 
-  // Memory byte, one cycle after its address
-  entry_t     memory_entry, fcs_entry;
-  logic [7:0] held_byte, data_byte;
-  logic       held_memory;
-  logic [1:0] held_lane, held_fcs;
+  // Memory byte, two cycles after its address
+  // The block RAM outputs are registered once in the fabric before any
+  // logic, because their clock-to-output alone is about 4.2 ns.
+  entry_t      read_entry, memory_entry, fcs_entry;
+  logic [7:0]  read_byte, held_byte, data_byte, snapshot_byte;
+  logic        read_memory, held_memory;
+  logic [1:0]  read_lane, held_lane, read_fcs, held_fcs;
+  logic [31:0] reply_word;
 
   always_ff @(posedge clk)
     if (rst) begin
+      read_entry   <= ENTRY_IDLE;
       memory_entry <= ENTRY_IDLE;
+      read_byte    <= '0;
       held_byte    <= '0;
+      read_memory  <= 1'b0;
       held_memory  <= 1'b0;
+      read_lane    <= '0;
       held_lane    <= '0;
+      read_fcs     <= '0;
       held_fcs     <= '0;
     end else begin
-      memory_entry <= entry;
-      held_byte    <= entry_byte;
-      held_memory  <= entry_memory;
-      held_lane    <= body_address[1:0];
-      held_fcs     <= entry_fcs;
+      read_entry   <= entry;
+      read_byte    <= entry_byte;
+      read_memory  <= entry_memory;
+      read_lane    <= body_address[1:0];
+      read_fcs     <= entry_fcs;
+      memory_entry <= read_entry;
+      held_byte    <= read_byte;
+      held_memory  <= read_memory;
+      held_lane    <= read_lane;
+      held_fcs     <= read_fcs;
     end
+
+  always_ff @(posedge clk) begin
+    reply_word    <= reply_read_data;
+    snapshot_byte <= datagram_read_data;
+  end
 
   always_comb
     if (!held_memory)       data_byte = held_byte;
-    else if (from_snapshot) data_byte = datagram_read_data;
+    else if (from_snapshot) data_byte = snapshot_byte;
     else
       case (held_lane)
-        2'd0:    data_byte = reply_read_data[31:24];
-        2'd1:    data_byte = reply_read_data[23:16];
-        2'd2:    data_byte = reply_read_data[15:8];
-        default: data_byte = reply_read_data[7:0];
+        2'd0:    data_byte = reply_word[31:24];
+        2'd1:    data_byte = reply_word[23:16];
+        2'd2:    data_byte = reply_word[15:8];
+        default: data_byte = reply_word[7:0];
       endcase
 
   // CRC and output byte

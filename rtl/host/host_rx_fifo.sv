@@ -82,8 +82,19 @@ module host_rx_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk)
-    if (mem_we) mem[mem_waddr] <= mem_wdata;
+  // Register the write port, so the frame checks and the address choice
+  // are a cycle ahead of the block RAM. The read side sees an entry at
+  // least three write cycles after its write.
+  logic                  mem_we_held;
+  logic [DEPTH_LOG2-1:0] mem_waddr_held;
+  logic [7:0]            mem_wdata_held;
+
+  always_ff @(posedge wr_clk) begin
+    mem_we_held    <= mem_we;
+    mem_waddr_held <= mem_waddr;
+    mem_wdata_held <= mem_wdata;
+    if (mem_we_held) mem[mem_waddr_held] <= mem_wdata_held;
+  end
 
   always_ff @(posedge wr_clk or posedge wr_clear)
     if (wr_clear) begin
