@@ -10,7 +10,7 @@ LINK_TB     := tb/unit/link/pair_channel.sv tb/unit/link/tb_link.sv
 LINK_RUNS   := 1 2 3
 LINK_SCENARIOS := $(sort $(wildcard tests/cases/protocol/link_*.txt))
 
-.PHONY: link-test link-models link-fault ooc-link
+.PHONY: link-test link-models link-fault link-stat-fault ooc-link
 
 # ECP5 models alone, in Icarus and in Verilator
 link-models:
@@ -96,6 +96,28 @@ link-fault:
 	    echo "link-fault: the testbench caught the planted fault"; \
 	  else \
 	    echo "link-fault: the planted fault went unnoticed"; exit 1; \
+	  fi
+
+# Planted fault: core jumps to the crossing count instead of stepping after
+# it, so link events that arrive together merge into one pulse. The
+# statistics checks of the testbench must fail.
+link-stat-fault:
+	@rm -rf $(LINK_BUILD)/stat-fault && mkdir -p $(LINK_BUILD)/stat-fault
+	@cp rtl/link/*.sv $(LINK_BUILD)/stat-fault/
+	@sed -i 's/seen\[e\] <= seen\[e\] + 3'"'"'d1;/seen[e] <= core_count[e];/' $(LINK_BUILD)/stat-fault/link_events.sv
+	@! cmp -s rtl/link/link_events.sv $(LINK_BUILD)/stat-fault/link_events.sv \
+	  || { echo "link-stat-fault: the fault was not planted"; exit 1; }
+	@echo "link-stat-fault: building with events that merge in the crossing"
+	@verilator $(LINK_VFLAGS) --top-module tb_link -Mdir $(LINK_BUILD)/stat-fault/obj -o sim \
+	  $(LINK_MODELS) $(LINK_RAM) rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
+	  $(LINK_BUILD)/stat-fault/link_*.sv $(LINK_TB) >$(LINK_BUILD)/stat-fault/build.log 2>&1 \
+	  || { tail -20 $(LINK_BUILD)/stat-fault/build.log; exit 1; }
+	@$(LINK_BUILD)/stat-fault/obj/sim +verilator+seed+1 +skew_seed=1 >$(LINK_BUILD)/stat-fault/run.log 2>&1; \
+	  status=$$?; grep "^tb_link" $(LINK_BUILD)/stat-fault/run.log | head -30; \
+	  if [ $$status -ne 0 ] && grep -q "tb_link: FAIL" $(LINK_BUILD)/stat-fault/run.log; then \
+	    echo "link-stat-fault: the testbench caught the planted fault"; \
+	  else \
+	    echo "link-stat-fault: the planted fault went unnoticed"; exit 1; \
 	  fi
 
 # Out-of-context timing, sclk at 200 MHz and core at 133 MHz, seeds 1 to 3.

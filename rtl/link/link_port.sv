@@ -16,6 +16,11 @@ module link_port
   input  logic [1:0]               rx_data,
   input  logic                     rx_clk,
 
+  // host control, ctrl domain
+  input  logic                     ctrl_clk,
+  input  logic                     enable,
+  input  logic                     retrain,
+
   // core side
   input  logic                     clk,
   input  logic                     rst,
@@ -28,10 +33,15 @@ module link_port
   output logic                     link_up,
   output logic                     peer_ready,
 
-  // statistics, core domain
-  output logic [15:0]              crc_error_count,
-  output logic [15:0]              retransmit_count,
-  output logic [15:0]              retrain_count
+  // statistics, one-cycle pulses in core
+  output logic                     stat_frame_sent,
+  output logic                     stat_frame_received,
+  output logic                     stat_crc_error,
+  output logic                     stat_retransmit,
+  output logic                     stat_retrain,
+  output logic                     stat_credit_stall,
+  output logic                     stat_record_sent,
+  output logic                     stat_record_received
 );
 
   // Resets seen in the link clock
@@ -44,6 +54,20 @@ module link_port
   assign core_reset_level = !core_active;
 
   sync_bit #(.STAGES(2)) u_core_reset (.clk(sclk), .d(core_reset_level), .q(core_reset));
+
+  // Host enable and forced retrain in the link clock
+  logic enabled, retrain_force;
+
+  sync_bit #(.STAGES(2)) u_enable_sync (.clk(sclk), .d(enable), .q(enabled));
+
+  pulse_sync u_retrain_sync (
+    .src_clk   (ctrl_clk),
+    .src_rst   (1'b0),
+    .src_pulse (retrain),
+    .dst_clk   (sclk),
+    .dst_rst   (sclk_rst),
+    .dst_pulse (retrain_force)
+  );
 
   // Gearing and delays
   logic [2:0][3:0] tx_word, rx_word;
@@ -79,6 +103,8 @@ module link_port
   link_train u_train (
     .clk             (sclk),
     .rst             (sclk_rst),
+    .enable          (enabled),
+    .retrain_force   (retrain_force),
     .rx_word         (rx_word),
     .tap             (tap),
     .tap_settled     (tap_settled),
@@ -241,31 +267,37 @@ module link_port
   sync_bit #(.STAGES(2)) u_up_sync    (.clk(clk), .d(up),                     .q(link_up));
   sync_bit #(.STAGES(2)) u_ready_sync (.clk(clk), .d(up && peer_ready_link), .q(peer_ready));
 
-  // Statistics in core
-  logic [2:0] event_link, event_core;
+  // Statistics
+  // Link events cross as counts, so none merge. The record and stall events
+  // are core signals registered once.
+  logic       frame_received;
+  logic [4:0] link_event, core_event;
 
-  assign event_link = {retrain_event, retransmit, crc_error};
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) frame_received <= 1'b0;
+    else          frame_received <= frame_end && frame_ok && frame_mode;
 
-  for (genvar i = 0; i < 3; i++) begin : g_event
-    pulse_sync u_event (
-      .src_clk   (sclk),
-      .src_rst   (1'b0),
-      .src_pulse (event_link[i]),
-      .dst_clk   (clk),
-      .dst_rst   (1'b0),
-      .dst_pulse (event_core[i])
-    );
-  end
+  assign link_event = {retrain_event, retransmit, crc_error, frame_received, frame_start};
+
+  link_events #(.EVENTS(5)) u_events (
+    .sclk       (sclk),
+    .link_event (link_event),
+    .clk        (clk),
+    .rst        (rst),
+    .core_event (core_event)
+  );
+
+  assign {stat_retrain, stat_retransmit, stat_crc_error, stat_frame_received, stat_frame_sent} = core_event;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      crc_error_count <= '0;
-      retransmit_count <= '0;
-      retrain_count <= '0;
+      stat_credit_stall <= 1'b0;
+      stat_record_sent <= 1'b0;
+      stat_record_received <= 1'b0;
     end else begin
-      if (event_core[0] && crc_error_count != 16'hFFFF) crc_error_count <= crc_error_count + 16'd1;
-      if (event_core[1] && retransmit_count != 16'hFFFF) retransmit_count <= retransmit_count + 16'd1;
-      if (event_core[2] && retrain_count != 16'hFFFF) retrain_count <= retrain_count + 16'd1;
+      stat_credit_stall <= tx_valid && !tx_ready && link_up;
+      stat_record_sent <= tx_valid && tx_ready;
+      stat_record_received <= rx_valid && rx_ready;
     end
 
   logic unused;

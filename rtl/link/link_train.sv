@@ -11,6 +11,10 @@ module link_train #(
   input  logic            clk,
   input  logic            rst,
 
+  // host control, held low keeps the receiver in START
+  input  logic            enable,
+  input  logic            retrain_force,
+
   // delays and received words, pairs 0 and 1 data, pair 2 clock
   input  logic [2:0][3:0] rx_word,
   input  logic [2:0][6:0] tap,
@@ -223,6 +227,13 @@ module link_train #(
     skew_words <= (skew <= 4'd3) ? 2'(skew) : 2'(4'd0 - skew);
   end
 
+  // Take a forced retrain only while enabled
+  logic forced;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) forced <= 1'b0;
+    else     forced <= retrain_force && enable;
+
   // Judge the taps from a flop. A written target holds this off for three
   // cycles, which covers the flop and the first MOVE pulse.
   always_ff @(posedge clk)
@@ -294,7 +305,7 @@ module link_train #(
           frame_mode <= 1'b0;
           aligned <= 1'b0;
           found <= '0;
-          state <= SCAN;
+          if (enable) state <= SCAN;
         end
 
         // step every tap and judge it over one window
@@ -444,6 +455,13 @@ module link_train #(
 
         default: state <= START;
       endcase
+
+      // restart on a forced retrain, and stay in START while disabled
+      if (forced && state != START) begin
+        retrain_event <= 1'b1;
+        state <= START;
+      end
+      if (!enable) state <= START;
 
       // follow drift while aligned
       if ((state == WAIT_PEER || state == FRAME) && clock_target_move) begin

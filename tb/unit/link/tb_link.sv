@@ -24,6 +24,12 @@ module tb_link;
   always #5000 clk_a = ~clk_a;
   always #4990 clk_b = ~clk_b;
 
+  // Control clocks, 50 MHz
+  logic ctrl_a = 1'b0, ctrl_b = 1'b0;
+
+  always #10000 ctrl_a = ~ctrl_a;
+  always #10030 ctrl_b = ~ctrl_b;
+
   ECLKSYNCB u_sync_a (.ECLKI(pll_a), .STOP(1'b0), .ECLKO(eclk_a));
   ECLKSYNCB u_sync_b (.ECLKI(pll_b), .STOP(1'b0), .ECLKO(eclk_b));
   CLKDIVF #(.DIV("2.0")) u_div_a (.CLKI(eclk_a), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk_a));
@@ -40,26 +46,123 @@ module tb_link;
   logic       b_tx_valid, b_tx_ready, b_rx_valid, b_rx_ready;
   record_t    a_tx_record, a_rx_record, b_tx_record, b_rx_record;
   logic       a_link_up, a_peer_ready, b_link_up, b_peer_ready;
-  logic [15:0] a_crc_errors, a_retransmits, a_retrains;
-  logic [15:0] b_crc_errors, b_retransmits, b_retrains;
+  logic       enable_a = 1'b1, enable_b = 1'b1, retrain_a = 1'b0, retrain_b = 1'b0;
+  logic [7:0] a_stat, b_stat;
 
   link_port #(.FACE(1)) u_a (
     .eclk(eclk_a), .sclk(sclk_a), .sclk_rst(sclk_rst_a),
     .tx_data(a_tx_data), .tx_clk(a_tx_clk), .rx_data(a_rx_data), .rx_clk(a_rx_clk),
+    .ctrl_clk(ctrl_a), .enable(enable_a), .retrain(retrain_a),
     .clk(clk_a), .rst(rst_a),
     .tx_valid(a_tx_valid), .tx_record(a_tx_record), .tx_ready(a_tx_ready),
     .rx_valid(a_rx_valid), .rx_record(a_rx_record), .rx_ready(a_rx_ready),
     .link_up(a_link_up), .peer_ready(a_peer_ready),
-    .crc_error_count(a_crc_errors), .retransmit_count(a_retransmits), .retrain_count(a_retrains));
+    .stat_frame_sent(a_stat[0]), .stat_frame_received(a_stat[1]), .stat_crc_error(a_stat[2]),
+    .stat_retransmit(a_stat[3]), .stat_retrain(a_stat[4]), .stat_credit_stall(a_stat[5]),
+    .stat_record_sent(a_stat[6]), .stat_record_received(a_stat[7]));
 
   link_port #(.FACE(0)) u_b (
     .eclk(eclk_b), .sclk(sclk_b), .sclk_rst(sclk_rst_b),
     .tx_data(b_tx_data), .tx_clk(b_tx_clk), .rx_data(b_rx_data), .rx_clk(b_rx_clk),
+    .ctrl_clk(ctrl_b), .enable(enable_b), .retrain(retrain_b),
     .clk(clk_b), .rst(rst_b),
     .tx_valid(b_tx_valid), .tx_record(b_tx_record), .tx_ready(b_tx_ready),
     .rx_valid(b_rx_valid), .rx_record(b_rx_record), .rx_ready(b_rx_ready),
     .link_up(b_link_up), .peer_ready(b_peer_ready),
-    .crc_error_count(b_crc_errors), .retransmit_count(b_retransmits), .retrain_count(b_retrains));
+    .stat_frame_sent(b_stat[0]), .stat_frame_received(b_stat[1]), .stat_crc_error(b_stat[2]),
+    .stat_retransmit(b_stat[3]), .stat_retrain(b_stat[4]), .stat_credit_stall(b_stat[5]),
+    .stat_record_sent(b_stat[6]), .stat_record_received(b_stat[7]));
+
+  // Statistics pulses
+  // The testbench counts every port's link-side events and core pulses. In
+  // every core cycle the pulses must equal the steps that core has taken
+  // after the link-side count, and that count may run at most five steps
+  // ahead of core, two short of wrapping the 3-bit crossing count. A core
+  // reset passes no event and moves core to the count at once, so the match
+  // starts again two cycles after the reset. At the end, with both ports
+  // disabled and quiet, port A's pulses must equal its link-side events.
+  localparam int LINK_EVENTS = 5;
+
+  int a_stats [8], b_stats [8];
+  int a_events [LINK_EVENTS], b_events [LINK_EVENTS];
+  int a_steps [LINK_EVENTS], b_steps [LINK_EVENTS];
+  int a_base [LINK_EVENTS], b_base [LINK_EVENTS];
+  int a_settle = 2, b_settle = 2;
+  int a_in_flight = 0, b_in_flight = 0;
+  int stat_errors = 0;
+  int a_stall_cycles = 0, b_stall_cycles = 0;
+  int a_crc_errors, a_retransmits, a_retrains;
+  int b_crc_errors, b_retransmits, b_retrains;
+
+  assign a_crc_errors = a_stats[2];
+  assign a_retransmits = a_stats[3];
+  assign a_retrains = a_stats[4];
+  assign b_crc_errors = b_stats[2];
+  assign b_retransmits = b_stats[3];
+  assign b_retrains = b_stats[4];
+
+  always @(posedge sclk_a) begin
+    if (u_a.u_tx_frame.frame_start) a_events[0]++;
+    if (u_a.u_rx_frame.frame_end && u_a.u_rx_frame.frame_ok && u_a.frame_mode) a_events[1]++;
+    if (u_a.u_protocol.crc_error) a_events[2]++;
+    if (u_a.u_protocol.retransmit) a_events[3]++;
+    if (u_a.u_train.retrain_event) a_events[4]++;
+  end
+
+  always @(posedge sclk_b) begin
+    if (u_b.u_tx_frame.frame_start) b_events[0]++;
+    if (u_b.u_rx_frame.frame_end && u_b.u_rx_frame.frame_ok && u_b.frame_mode) b_events[1]++;
+    if (u_b.u_protocol.crc_error) b_events[2]++;
+    if (u_b.u_protocol.retransmit) b_events[3]++;
+    if (u_b.u_train.retrain_event) b_events[4]++;
+  end
+
+  task automatic check_stats(string side, ref int stats [8], ref int steps [LINK_EVENTS],
+                             ref int base [LINK_EVENTS], ref int settle, ref int in_flight,
+                             input logic [LINK_EVENTS-1:0][2:0] count,
+                             input logic [LINK_EVENTS-1:0][2:0] seen,
+                             input logic [LINK_EVENTS-1:0][2:0] seen_before,
+                             input logic reset);
+    if (reset) settle = 2;
+    for (int e = 0; e < LINK_EVENTS; e++) begin
+      int ahead;
+      steps[e] += int'(3'(seen[e] - seen_before[e]));
+      ahead = int'(3'(count[e] - seen[e]));
+      if (ahead > in_flight) in_flight = ahead;
+      if (ahead > 5) begin
+        if (stat_errors < 5) $display("tb_link: FAIL %s event %0d count %0d ahead of core", side, e, ahead);
+        stat_errors++;
+      end
+      if (settle > 0) begin
+        base[e] = steps[e] - stats[e];
+      end else if (stats[e] + base[e] != steps[e]) begin
+        if (stat_errors < 5)
+          $display("tb_link: FAIL %s event %0d: %0d core pulses for %0d steps at %0t",
+                   side, e, stats[e], steps[e] - base[e], $time);
+        stat_errors++;
+        base[e] = steps[e] - stats[e];
+      end
+    end
+    if (!reset && settle > 0) settle--;
+  endtask
+
+  logic [LINK_EVENTS-1:0][2:0] a_seen_before = '0, b_seen_before = '0;
+
+  always @(posedge clk_a) begin
+    for (int i = 0; i < 8; i++) if (a_stat[i]) a_stats[i]++;
+    if (a_tx_valid && !a_tx_ready && a_link_up && !rst_a) a_stall_cycles++;
+    check_stats("A", a_stats, a_steps, a_base, a_settle, a_in_flight,
+                u_a.u_events.link_count, u_a.u_events.seen, a_seen_before, rst_a);
+    a_seen_before = u_a.u_events.seen;
+  end
+
+  always @(posedge clk_b) begin
+    for (int i = 0; i < 8; i++) if (b_stat[i]) b_stats[i]++;
+    if (b_tx_valid && !b_tx_ready && b_link_up && !rst_b) b_stall_cycles++;
+    check_stats("B", b_stats, b_steps, b_base, b_settle, b_in_flight,
+                u_b.u_events.link_count, u_b.u_events.seen, b_seen_before, rst_b);
+    b_seen_before = u_b.u_events.seen;
+  end
 
   // Channel: per-pair skew, common drift, jitter, bit flips and drops
   int  skew_ab [3] = '{0, 700, 300};
@@ -428,6 +531,7 @@ module tb_link;
                real'(handshake_time) / 1.0e6);
       expect_count("training restart time above the handshake", handshake_time != 0 && handshake_time < 16_000_000);
     end
+    expect_count("statistics crossing", stat_errors == 0);
     expect_count("every record delivered when no retrain happened",
                  (got_b == sent_a && gaps_b == 0) || a_retrains != 0 || b_retrains != 0);
     if (errors != 0) $fatal(1, "tb_link: FAIL, %0d errors", errors);
@@ -442,7 +546,9 @@ module tb_link;
   int  crc_before_a, retransmit_before_b, count_before_a;
   int  wide_jitter_ps = 150;
   real rate_ab, rate_ba;
-  bit  saw_not_ready;
+  bit  saw_not_ready, held_in_start, saw_up;
+  int  events_before;
+  int  frames_sent_a, frames_sent_b, frames_got_a, frames_got_b;
   int  skew_seed;
   string scenario_file;
 
@@ -596,15 +702,107 @@ module tb_link;
     run_for(10_000_000);
     allow_gaps = 0;
 
-    // clean run to the end
+    // burst of link events closer than the synchronizer resolves
+    retransmit_before = a_retransmits;
+    events_before = a_events[3];
+    @(negedge sclk_a);
+    force u_a.u_protocol.retransmit = 1'b1;
+    repeat (3) @(negedge sclk_a);
+    release u_a.u_protocol.retransmit;
+    #1_000_000;
+    $display("tb_link: burst of %0d retransmit events at A in consecutive sclk cycles, %0d core pulses",
+             a_events[3] - events_before, a_retransmits - retransmit_before);
+    expect_count("one core pulse for each event of the burst",
+                 a_events[3] - events_before >= 3 && a_retransmits - retransmit_before == a_events[3] - events_before);
+
+    // disable A, which must stay in START with its link down
+    allow_gaps = 1;
+    retrains_a = a_retrains;
+    retrains_b = b_retrains;
+    enable_a = 0;
+    held_in_start = 1;
+    saw_up = 0;
+    for (int wait_step = 0; wait_step < 120; wait_step++) begin
+      #1_000_000;
+      if (wait_step >= 2 && (u_a.u_train.state != 3'd0 || u_a.frame_mode)) held_in_start = 0;
+      if (wait_step >= 2 && (a_link_up || a_peer_ready)) saw_up = 1;
+      if (wait_step == 60) begin
+        @(posedge ctrl_a) retrain_a <= 1'b1;
+        @(posedge ctrl_a) retrain_a <= 1'b0;
+      end
+    end
+    $display("tb_link: A disabled for 120 us, held in START %0d, link up seen %0d, B link up %0d, retrains A %0d B %0d",
+             held_in_start, saw_up, b_link_up, a_retrains - retrains_a, b_retrains - retrains_b);
+    expect_count("disabled port held in START without training", held_in_start);
+    expect_count("disabled port never up", !saw_up);
+    expect_count("peer down while A is disabled", !b_link_up);
+    expect_count("no retrain counted at A while disabled, a forced one included", a_retrains == retrains_a);
+    expect_count("peer retrains when A is disabled", b_retrains != retrains_b);
+    enable_a = 1;
+    wait_up("relock after enable", 500_000_000, took);
+    expect_count("relock after enable within 500 us", took <= 500_000_000);
+    run_for(20_000_000);
+    allow_gaps = 0;
+
+    // force one retrain at A from the ctrl domain
+    allow_gaps = 1;
+    retrains_a = a_retrains;
+    retrains_b = b_retrains;
+    @(posedge ctrl_a) retrain_a <= 1'b1;
+    @(posedge ctrl_a) retrain_a <= 1'b0;
+    #5_000_000;
+    expect_count("link down after a forced retrain", !a_link_up);
+    wait_up("relock after a forced retrain", 500_000_000, took);
+    expect_count("relock after a forced retrain within 500 us", took <= 500_000_000);
+    $display("tb_link: forced retrain, retrains A %0d B %0d", a_retrains - retrains_a, b_retrains - retrains_b);
+    expect_count("exactly one retrain at A for one forced retrain", a_retrains == retrains_a + 1);
+    expect_count("peer retrains after a forced retrain", b_retrains != retrains_b);
+    run_for(20_000_000);
+    allow_gaps = 0;
+
+    // clean run, where every frame that one port sends the other receives
+    frames_sent_a = a_stats[0];
+    frames_sent_b = b_stats[0];
+    frames_got_a = a_stats[1];
+    frames_got_b = b_stats[1];
     count_before = got_b;
     run_for(30_000_000);
     expect_count("clean run after all faults", got_b > count_before + 100);
+    $display("tb_link: clean run, frames A to B %0d sent %0d received, B to A %0d sent %0d received",
+             a_stats[0] - frames_sent_a, b_stats[1] - frames_got_b,
+             b_stats[0] - frames_sent_b, a_stats[1] - frames_got_a);
+    expect_count("frames sent by A received by B within two in flight",
+                 (a_stats[0] - frames_sent_a) - (b_stats[1] - frames_got_b) inside {[-2:2]});
+    expect_count("frames sent by B received by A within two in flight",
+                 (b_stats[0] - frames_sent_b) - (a_stats[1] - frames_got_a) inside {[-2:2]});
 
+    // stop, disable both ports and compare every count once all is quiet
+    traffic = 0;
+    #2_000_000;
+    enable_a = 0;
+    enable_b = 0;
+    #20_000_000;
     $display("tb_link: A to B %0d records, %0d gaps, B to A %0d records, %0d gaps",
              got_b, gaps_b, got_a, gaps_a);
-    $display("tb_link: counters A crc %0d retransmit %0d retrain %0d, B crc %0d retransmit %0d retrain %0d",
-             a_crc_errors, a_retransmits, a_retrains, b_crc_errors, b_retransmits, b_retrains);
+    $display("tb_link: pulses at A: frames sent %0d received %0d, crc %0d, retransmit %0d, retrain %0d, stall %0d, records sent %0d received %0d",
+             a_stats[0], a_stats[1], a_stats[2], a_stats[3], a_stats[4], a_stats[5], a_stats[6], a_stats[7]);
+    $display("tb_link: pulses at B: frames sent %0d received %0d, crc %0d, retransmit %0d, retrain %0d, stall %0d, records sent %0d received %0d",
+             b_stats[0], b_stats[1], b_stats[2], b_stats[3], b_stats[4], b_stats[5], b_stats[6], b_stats[7]);
+    $display("tb_link: link events at A: %0d %0d %0d %0d %0d, at most %0d and %0d steps in flight at A and B",
+             a_events[0], a_events[1], a_events[2], a_events[3], a_events[4], a_in_flight, b_in_flight);
+    for (int e = 0; e < LINK_EVENTS; e++)
+      expect_count($sformatf("A's pulses of link event %0d equal its events", e), a_stats[e] == a_events[e]);
+    expect_count("A's record pulses equal the records sent and received", a_stats[6] == sent_a && a_stats[7] == got_a);
+    // B's core was reset once in mid-traffic, which can take a pulse of
+    // the last cycle before the reset with it
+    $display("tb_link: B sent %0d received %0d stalled %0d, pulses %0d %0d %0d",
+             sent_b, got_b, b_stall_cycles, b_stats[6], b_stats[7], b_stats[5]);
+    expect_count("B's record and stall pulses within one of its own counts",
+                 b_stats[6] - sent_b inside {[-1:0]} && b_stats[7] - got_b inside {[-1:0]}
+                 && b_stats[5] - b_stall_cycles inside {[-1:0]});
+    expect_count("A's stall pulses equal the stalled cycles", a_stats[5] == a_stall_cycles);
+    expect_count("statistics crossing", stat_errors == 0);
+
     if (errors == 0) begin
       $display("tb_link: PASS");
       $finish;

@@ -4,7 +4,7 @@
 module tb_link_xcheck;
   import halo_pkg::*;
 
-  reg pll = 1'b0, clk = 1'b0;
+  reg pll = 1'b0, clk = 1'b0, ctrl_clk = 1'b0;
   reg divider_reset = 1'b1, sclk_rst = 1'b1, rst = 1'b1;
   wire eclk, sclk;
   wire [1:0] tx_data;
@@ -13,12 +13,13 @@ module tb_link_xcheck;
   reg  rx_clk;
   wire tx_ready, rx_valid, link_up, peer_ready;
   record_t rx_record;
-  wire [15:0] crc_errors, retransmits, retrains;
+  wire [7:0] stats;
   integer unknown = 0;
   integer checked = 0;
 
   always #1667 pll = ~pll;
   always #5000 clk = ~clk;
+  always #10000 ctrl_clk = ~ctrl_clk;
 
   ECLKSYNCB u_sync (.ECLKI(pll), .STOP(1'b0), .ECLKO(eclk));
   CLKDIVF #(.DIV("2.0")) u_div (.CLKI(eclk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(sclk));
@@ -30,17 +31,20 @@ module tb_link_xcheck;
   link_port #(.FACE(0)) u_port (
     .eclk(eclk), .sclk(sclk), .sclk_rst(sclk_rst),
     .tx_data(tx_data), .tx_clk(tx_clk), .rx_data(rx_data), .rx_clk(rx_clk),
+    .ctrl_clk(ctrl_clk), .enable(1'b1), .retrain(1'b0),
     .clk(clk), .rst(rst),
     .tx_valid(1'b0), .tx_record('0), .tx_ready(tx_ready),
     .rx_valid(rx_valid), .rx_record(rx_record), .rx_ready(1'b1),
     .link_up(link_up), .peer_ready(peer_ready),
-    .crc_error_count(crc_errors), .retransmit_count(retransmits), .retrain_count(retrains));
+    .stat_frame_sent(stats[0]), .stat_frame_received(stats[1]), .stat_crc_error(stats[2]),
+    .stat_retransmit(stats[3]), .stat_retrain(stats[4]), .stat_credit_stall(stats[5]),
+    .stat_record_sent(stats[6]), .stat_record_received(stats[7]));
 
   // check the control outputs in every core cycle after both resets
   always @(posedge clk)
     if (!rst && !sclk_rst) begin
       checked = checked + 1;
-      if (^{tx_ready, rx_valid, link_up, peer_ready, crc_errors, retransmits, retrains} === 1'bx) begin
+      if (^{tx_ready, rx_valid, link_up, peer_ready, stats} === 1'bx) begin
         if (unknown < 5) $display("tb_link_xcheck: unknown control output at %0t", $time);
         unknown = unknown + 1;
       end
