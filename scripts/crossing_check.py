@@ -47,8 +47,8 @@ CLOCK_PORTS = {
     "DP16KD": ("CLKA", "CLKB"),
     "MULT18X18D": ("CLK0", "CLK1", "CLK2", "CLK3"),
     "ALU54B": ("CLK0", "CLK1", "CLK2", "CLK3"),
-    "IOLOGIC": ("CLK", "SCLK", "ECLK"),
-    "SIOLOGIC": ("CLK", "SCLK"),
+    "IOLOGIC": ("CLK",),
+    "SIOLOGIC": ("CLK",),
     "TRELLIS_RAMW": ("WCK",),
 }
 
@@ -101,33 +101,48 @@ class Netlist:
                 domains.add(domain_of(self.net_name.get(bit, "")) or f"unknown clock {self.net_name.get(bit, bit)}")
         return domains
 
-    def launch_domains(self, bit, depth=0):
+    def sources(self, bit):
+        """Launch clocks of the cell driving a bit, and the bits that its logic passes on."""
+        if bit not in self.driver:
+            return set(), []
+        cell, port = self.driver[bit]
+        kind = self.cells[cell]["type"]
+        clocks = self.clock_domains(cell)
+        if kind == "TRELLIS_IO":
+            return {"pin"}, []
+        if kind == "DP16KD" and port.startswith(("DOA", "DOB")):
+            clock = self.bit(cell, "CLKA" if port.startswith("DOA") else "CLKB")
+            return {domain_of(self.net_name.get(clock, "")) or f"unknown clock {clock}"}, []
+        if clocks and kind != "TRELLIS_COMB":
+            return clocks, []
+
+        # Logic, or a distributed RAM read, whose memory belongs to its write clock
+        inputs = []
+        for other, bits in self.cells[cell]["connections"].items():
+            if self.cells[cell].get("port_directions", {}).get(other) == "input" and other != "WCK":
+                inputs += [source for source in bits if isinstance(source, int)]
+        return clocks, inputs
+
+    def launch_domains(self, bit):
         """Clock domains of the registers whose outputs reach this bit through logic."""
-        if bit in self.launch_cache:
-            return self.launch_cache[bit]
-        self.launch_cache[bit] = set()
-        result = set()
-        if bit in self.driver and depth < 64:
-            cell, port = self.driver[bit]
-            kind = self.cells[cell]["type"]
-            clocks = self.clock_domains(cell)
-            if kind == "TRELLIS_COMB":
-                result |= clocks
-                for other, bits in self.cells[cell]["connections"].items():
-                    direction = self.cells[cell].get("port_directions", {}).get(other)
-                    if direction == "input" and other != "WCK":
-                        for source in bits:
-                            if isinstance(source, int):
-                                result |= self.launch_domains(source, depth + 1)
-            elif kind == "DP16KD" and port.startswith(("DOA", "DOB")):
-                clock = self.bit(cell, "CLKA" if port.startswith("DOA") else "CLKB")
-                result.add(domain_of(self.net_name.get(clock, "")) or f"unknown clock {clock}")
-            elif clocks:
-                result |= clocks
-            elif kind == "TRELLIS_IO":
-                result.add("pin")
-        self.launch_cache[bit] = result
-        return result
+        stack, visiting = [(bit, False)], set()
+        while stack:
+            node, expanded = stack.pop()
+            if node in self.launch_cache:
+                continue
+            clocks, inputs = self.sources(node)
+            if expanded:
+                result = set(clocks)
+                for source in inputs:
+                    result |= self.launch_cache.get(source, set())
+                self.launch_cache[node] = result
+                visiting.discard(node)
+            elif node not in visiting:
+                visiting.add(node)
+                stack.append((node, True))
+                stack += [(source, False) for source in inputs
+                          if source not in self.launch_cache and source not in visiting]
+        return self.launch_cache[bit]
 
     def is_constant(self, bit):
         if bit not in self.driver:
