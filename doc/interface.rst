@@ -76,12 +76,17 @@ A read that fails returns zero, and a write that fails changes nothing.
 The registers at 0x0000 to 0x007F and 0x00C0 to 0x00FF are in ctrl and answer
 in one ctrl cycle. Every other listed address is in core and is reached
 through the register bridge, a request and acknowledge handshake that carries
-a request tag each way. The bridge answers a core request in about 6 ctrl
-cycles and 10 core cycles. When core is held in reset, the bridge answers
-with an error after 1,024 ctrl cycles and ignores an answer that arrives
-later. A request that core had not taken before its reset is dropped by core
-and is never carried out later. Accesses to 0x0080 to 0x00BF are passed on to
-the snapshot unit, whose registers are described in "Snapshots" below.
+a request tag each way. A core register read takes 9 ctrl cycles from request
+to response with ctrl at 50 MHz and core at 100 MHz (register testbench,
+``make ctrl-test`` at commit 3b7bb15). When core does not answer, the bridge
+answers with an error 1,024 ctrl cycles after it took the request, which is
+1,026 ctrl cycles after the request on the bus, and it ignores an answer that
+arrives later. A request that core had not taken before a core reset is
+dropped by core and is never carried out later. The snapshot unit must answer
+within 1,024 ctrl cycles, and core_registers gives up on it after 4,096 core
+cycles so that later requests are served. Accesses to 0x0080 to 0x00BF are
+passed on to the snapshot unit, whose registers are described in "Snapshots"
+below.
 
 Bits not named in a table read as zero and are ignored on write. The access
 codes are RO (read only, a write fails), RW (read and write) and W1 (write a 1
@@ -135,7 +140,9 @@ Address Register       Access Reset        Function
                                            bits 25:21 PHY address, bit 28 read (1) or
                                            write (0). A write starts the MDIO
                                            transaction and fails while mdio_status bit 31
-                                           is set
+                                           is set. The host port raises mdio_busy within
+                                           2 ctrl cycles of mdio_start and holds it until
+                                           the read data is valid
 0x0048  mdio_status    RO     0            bits 15:0 data of the last read transaction,
                                            bit 31 busy
 ======= ============== ====== ============ ================================================
@@ -302,8 +309,9 @@ arming, during a step          step. The open step keeps the width it had at
                                change armed resumes with width_next
 width_armed set while a step   the change applies at the begin of step
 is open                        width_step when the armed settings reach core
-                               before that begin. They reach core within 8
-                               ctrl cycles of the write's response. If the
+                               before that begin. They reach core within 16
+                               ctrl cycles of the write's response, one
+                               settings handshake of the supervisor. If the
                                begin comes first, that step keeps its old
                                width, width_armed is still cleared, and
                                width_active shows the width used. If step
