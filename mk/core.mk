@@ -9,6 +9,7 @@ CORE_MODELS := sim/ecp5/IFS1P3BX.v sim/ecp5/ODDRX1F.v
 tb_async_fifo_SOURCES     :=
 tb_pulse_sync_SOURCES     :=
 tb_home_store_SOURCES     := rtl/core/store_secded.sv rtl/core/home_store.sv
+tb_snapshot_unit_SOURCES  := rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
 tb_receive_buffer_SOURCES := rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv
 tb_output_port_SOURCES    := rtl/core/output_port.sv
 tb_cbus_SOURCES           := $(CORE_MODELS) rtl/core/cbus_rx_port.sv rtl/core/cbus_tx_port.sv
@@ -28,6 +29,7 @@ endef
 # Lint every unit in each configuration the top level uses, and elaborate
 # it with slang, which the synthesis flow reads it with.
 CORE_LINT := home_store:store_secded.sv,home_store.sv output_port:output_port.sv \
+             snapshot_unit:snapshot_stream.sv,snapshot_unit.sv \
              cbus_rx_port:cbus_rx_port.sv cbus_tx_port:cbus_tx_port.sv \
              receive_buffer/1:rxbuf_bins.sv,receive_buffer.sv receive_buffer/3:rxbuf_bins.sv,receive_buffer.sv \
              receive_buffer/5:rxbuf_bins.sv,receive_buffer.sv
@@ -47,12 +49,18 @@ core-lint:
 	@echo "core-lint: passed"
 
 # One build target a testbench, so that make -j builds them side by side
-CORE_BENCHES := tb_async_fifo tb_pulse_sync tb_home_store tb_receive_buffer tb_receive_buffer_1 \
-                tb_receive_buffer_5 tb_output_port tb_cbus
+CORE_BENCHES := tb_async_fifo tb_pulse_sync tb_home_store tb_home_store_tag tb_receive_buffer \
+                tb_receive_buffer_1 tb_receive_buffer_5 tb_output_port tb_cbus
 tb_receive_buffer_1_TOP    := tb_receive_buffer
 tb_receive_buffer_1_PARAMS := -GREADERS=1 -GFACE=5
 tb_receive_buffer_5_TOP    := tb_receive_buffer
 tb_receive_buffer_5_PARAMS := -GREADERS=5 -GFACE=0
+# A two-bit index tag wraps after four opens, which the scrubber must cover.
+# The define stands in for -G, and the split is off, because Verilator 5.046
+# splits this bench's forks into functions that do not compile.
+tb_home_store_tag_TOP      := tb_home_store
+tb_home_store_tag_PARAMS   := +define+INDEX_TAG_W=2 --output-split-cfuncs 0
+tb_home_store_tag_ARGS     := +tag_wrap_only
 
 define core_bench_rule
 $(CORE_BUILD)/$(1)/sim: rtl/halo_pkg.sv $(CORE_LIB) $($(or $($(1)_TOP),$(1))_SOURCES) \
@@ -71,13 +79,14 @@ lib-test: $(CORE_BUILD)/tb_async_fifo/sim $(CORE_BUILD)/tb_pulse_sync/sim
 	@$(CORE_BUILD)/tb_pulse_sync/sim >$(CORE_BUILD)/tb_pulse_sync.log 2>&1; \
 	  status=$$?; grep -v '^- ' $(CORE_BUILD)/tb_pulse_sync.log; test $$status -eq 0
 
-CORE_UNIT_BENCHES := tb_home_store tb_receive_buffer tb_receive_buffer_1 tb_receive_buffer_5 \
-                     tb_output_port tb_cbus
+CORE_UNIT_BENCHES := tb_home_store tb_home_store_tag tb_receive_buffer tb_receive_buffer_1 \
+                     tb_receive_buffer_5 tb_output_port tb_cbus
 
 core-test: core-lint lib-test $(foreach bench,$(CORE_UNIT_BENCHES),$(CORE_BUILD)/$(bench)/sim)
-	@for test in $(CORE_UNIT_BENCHES); do \
-	  echo "core-test: running $$test"; \
-	  $(CORE_BUILD)/$$test/sim >$(CORE_BUILD)/$$test.log 2>&1; \
+	@for entry in $(foreach bench,$(CORE_UNIT_BENCHES),$(bench):$($(bench)_ARGS)); do \
+	  test=$${entry%%:*}; args=$${entry#*:}; \
+	  echo "core-test: running $$test $$args"; \
+	  $(CORE_BUILD)/$$test/sim $$args >$(CORE_BUILD)/$$test.log 2>&1; \
 	  status=$$?; grep -v '^- ' $(CORE_BUILD)/$$test.log; test $$status -eq 0 || exit 1; \
 	done
 	@echo "core-test: all unit testbenches passed"

@@ -2,7 +2,9 @@
 
 module home_store
   import halo_pkg::*;
-(
+#(
+  parameter int INDEX_TAG_W = 12
+) (
   input  logic                     clk,
   input  logic                     rst,
 
@@ -29,9 +31,31 @@ module home_store
   output logic [STATUS_W-1:0]      home_status,
 
   // statistics
-  output logic [15:0]              corrected_count,
-  output logic [15:0]              uncorrectable_count,
-  output logic [15:0]              dropped_count
+  output logic                     stat_corrected,
+  output logic                     stat_uncorrectable,
+  output logic                     stat_home_dropped,
+
+  // snapshot read port
+  input  logic                     snap_read_valid = 1'b0,
+  input  logic                     snap_read_bank = 1'b0,
+  input  logic [10:0]              snap_read_address = '0,
+  output logic                     snap_read_ready,
+  output logic                     snap_data_valid,
+  output record_t                  snap_data_record,
+  output logic [STEP_W-1:0]        bank_step [2],
+  output logic [11:0]              bank_fill [2],
+  output logic [1:0]               bank_closed,
+  output logic [1:0]               bank_opened,
+
+  // cell index, a lookup when cell_walk is low and a list step when high
+  input  logic                     cell_request = 1'b0,
+  input  logic                     cell_walk = 1'b0,
+  input  logic                     cell_bank = 1'b0,
+  input  logic [10:0]              cell_address = '0,
+  output logic                     cell_ready,
+  output logic                     cell_valid,
+  output logic [10:0]              cell_pointer,
+  output logic [11:0]              cell_count
 );
 
   localparam int BANK_LOG2 = 11;
@@ -41,30 +65,46 @@ module home_store
   localparam int WORD_W    = REC_W + CHECK_W + 1;
   localparam int QUEUE     = 8;
   localparam int ORDER     = 4;
+  localparam int CELL_W    = 9;
+  localparam int TAG_W     = INDEX_TAG_W;
+  localparam int ENTRY_W   = TAG_W + BANK_LOG2 + FILL_W;
+
+  // A lost step merged with a break in the step numbers, which the output
+  // port carries to trailer bit 29
+  localparam int HS_PROTOCOL = 5;
 
   // Bank state
   logic [1:0]              bank_busy;
   logic [1:0]              bank_written;
-  logic [FILL_W-1:0]       bank_fill   [2];
   logic [COUNT_W-1:0]      bank_count  [2];
   logic [SUM_W-1:0]        bank_sum    [2];
   logic [STATUS_W-1:0]     bank_status [2];
 
-  // Steps in the order they began, head first. A lost step is one whose
-  // bank was still held, and it is broadcast as an empty, incomplete step.
-  logic [ORDER-1:0]        order_lost;
+  assign bank_closed = bank_written;
+
+  // Steps in the order they began, head first. Every entry holds a bank. A
+  // step whose bank was still held is lost, and it is counted on the newest
+  // entry and broadcast after that entry's step as an empty, incomplete step
+  // numbered on from it. An entry stays after its bank frees only while its
+  // lost steps go out, so at most three entries are ever held. A lost step
+  // whose number does not follow marks the entry, and that lost step and
+  // every later one of the entry carry home status bit 5.
   logic [ORDER-1:0]        order_bank;
+  logic [ORDER-1:0]        order_break;
   logic [STEP_W-1:0]       order_step  [ORDER];
+  logic [STEP_W-1:0]       order_lost  [ORDER];
+  logic [STEP_W-1:0]       order_break_at [ORDER];
   logic [2:0]              order_count;
   logic                    read_bank;
   logic                    read_lost;
+  logic [STEP_W-1:0]       lost_step;
+  logic [STEP_W-1:0]       lost_done;
   logic [STEP_W-1:0]       read_step;
   logic                    bank_release;
   logic                    step_release;
 
   assign read_bank = order_bank[0];
-  assign read_lost = order_lost[0];
-  assign read_step = order_step[0];
+  assign read_step = read_lost ? lost_step : order_step[0];
 
   // Storage, one array a bank, so each bank's block RAM output is
   // registered before the banks are selected
@@ -102,6 +142,8 @@ module home_store
   logic                    order_push;
   logic                    order_room;
   logic [1:0]              order_slot;
+  logic [1:0]              tail_slot;
+  logic [1:0]              tail;
   logic                    drop_pulse;
   kind_t                   take_kind;
   logic                    new_bank;
@@ -121,8 +163,10 @@ module home_store
   assign open_bank     = open_request && order_room && (!bank_busy[new_bank]
                          || (bank_release && read_bank == new_bank));
   assign open_lost     = open_request && order_room && !open_bank;
-  assign order_push    = open_bank || open_lost;
+  assign order_push    = open_bank;
   assign order_slot    = 2'(step_release ? order_count - 3'd1 : order_count);
+  assign tail          = 2'(order_count - 3'd1);
+  assign tail_slot     = order_slot - 2'd1;
 
   always_ff @(posedge clk)
     if (write_enable) begin
@@ -133,7 +177,8 @@ module home_store
     end
 
   always_ff @(posedge clk) begin
-    drop_pulse <= 1'b0;
+    drop_pulse  <= 1'b0;
+    bank_opened <= '0;
 
     if (rst) begin
       writing          <= 1'b0;
@@ -145,8 +190,8 @@ module home_store
       bank_busy        <= '0;
       bank_written     <= '0;
       order_count      <= '0;
-      order_lost       <= '0;
       order_bank       <= '0;
+      order_break      <= '0;
     end else begin
       if (writing && !bus_aligned)
         write_misaligned <= 1'b1;
@@ -176,6 +221,8 @@ module home_store
               bank_busy[new_bank]    <= 1'b1;
               bank_written[new_bank] <= 1'b0;
               bank_fill[new_bank]    <= '0;
+              bank_step[new_bank]    <= rec_step(take_record);
+              bank_opened[new_bank]  <= 1'b1;
             end else begin
               drop_pulse <= 1'b1;
             end
@@ -218,23 +265,36 @@ module home_store
 
       // keep the step order, allowing a release and a begin in one cycle
       if (step_release) begin
-        order_lost[ORDER-2:0] <= order_lost[ORDER-1:1];
-        order_bank[ORDER-2:0] <= order_bank[ORDER-1:1];
+        order_bank[ORDER-2:0]  <= order_bank[ORDER-1:1];
+        order_break[ORDER-2:0] <= order_break[ORDER-1:1];
       end
       if (order_push) begin
-        order_lost[order_slot] <= open_lost;
-        order_bank[order_slot] <= new_bank;
+        order_bank[order_slot]  <= new_bank;
+        order_break[order_slot] <= 1'b0;
       end
+      // a lost step whose number does not follow the entry's marks it
+      if (open_lost && rec_step(take_record) != order_step[tail] + order_lost[tail] + STEP_W'(1))
+        order_break[tail_slot] <= 1'b1;
       order_count <= order_count + 3'(order_push) - 3'(step_release);
     end
   end
 
   always_ff @(posedge clk) begin
     if (step_release)
-      for (int i = 0; i < ORDER - 1; i++)
-        order_step[i] <= order_step[i + 1];
-    if (order_push)
+      for (int i = 0; i < ORDER - 1; i++) begin
+        order_step[i]     <= order_step[i + 1];
+        order_lost[i]     <= order_lost[i + 1];
+        order_break_at[i] <= order_break_at[i + 1];
+      end
+    if (order_push) begin
       order_step[order_slot] <= rec_step(take_record);
+      order_lost[order_slot] <= '0;
+    end
+    if (open_lost) begin
+      order_lost[tail_slot] <= order_lost[tail] + STEP_W'(1);
+      if (!order_break[tail])
+        order_break_at[tail_slot] <= order_lost[tail] + STEP_W'(1);
+    end
   end
 
   // Read side
@@ -259,18 +319,22 @@ module home_store
   logic                    bcast_take;
   logic                    bank_ready;
   logic [COORD_W-1:0]      begin_width;
+  logic [STEP_W-1:0]       lost_next;
+  logic                    lost_flagged;
 
   assign bank_ready  = order_count != 3'd0 && (read_lost || bank_busy[read_bank]);
   assign credit      = 4'(queue_count) + 4'(in_flight) < 4'(QUEUE);
   assign begin_width = width_step_armed && width_step == read_step ? width_next : active_width;
+  assign lost_next   = read_lost ? lost_done + STEP_W'(1) : '0;
+  assign lost_flagged = order_break[0] && lost_next >= order_break_at[0];
 
   always_comb begin
     issue        = 1'b0;
     issue_atom   = 1'b0;
     // free the bank the cycle after its end record, from the phase alone,
     // which keeps the write side's open check short
-    step_release = read_phase == READ_RELEASE;
-    bank_release = step_release && !read_lost;
+    bank_release = read_phase == READ_RELEASE && !read_lost;
+    step_release = read_phase == READ_RELEASE && lost_next == order_lost[0];
     issue_record = make_control(KIND_BEGIN, read_step, '0, '0, begin_width, '0);
     if (credit && bank_ready) begin
       case (read_phase)
@@ -279,7 +343,8 @@ module home_store
           if (read_lost) begin
             issue        = 1'b1;
             issue_record = make_control(KIND_END, read_step, '0, '0, active_width,
-                                        STATUS_W'((1 << HS_INCOMPLETE) | (1 << HS_COUNT)));
+                                        STATUS_W'((1 << HS_INCOMPLETE) | (1 << HS_COUNT)
+                                                  | (int'(lost_flagged) << HS_PROTOCOL)));
           end else if (read_index != bank_fill[read_bank]) begin
             issue      = 1'b1;
             issue_atom = 1'b1;
@@ -297,11 +362,22 @@ module home_store
     if (rst) begin
       read_phase   <= READ_BEGIN;
       read_index   <= '0;
+      read_lost    <= 1'b0;
+      lost_done    <= '0;
       // Resume with the host's applied width, which ctrl still holds as the
       // next width unless a later change is armed.
       active_width <= width_step_armed ? COORD_W'(HALO_WIDTH_DEFAULT) : width_next;
     end else if (read_phase == READ_RELEASE) begin
+      // go on with the entry's lost steps, or take the next entry
       read_phase <= READ_BEGIN;
+      if (step_release) begin
+        read_lost <= 1'b0;
+        lost_done <= '0;
+      end else begin
+        read_lost <= 1'b1;
+        lost_done <= lost_next;
+        lost_step <= order_step[0] + lost_next + STEP_W'(1);
+      end
     end else if (issue) begin
       if (read_phase == READ_BEGIN) begin
         read_phase   <= READ_ATOMS;
@@ -314,6 +390,18 @@ module home_store
       end
     end
 
+  // Snapshot reads take a bank's memory port only while the bank is free,
+  // and the broadcast reads a busy bank only, so the two never meet.
+  logic                    snap_take;
+  logic [BANK_LOG2-1:0]    even_address, odd_address;
+
+  assign snap_read_ready = !rst && !bank_busy[snap_read_bank];
+  assign snap_take       = snap_read_valid && snap_read_ready;
+  assign even_address    = snap_take && !snap_read_bank ? snap_read_address
+                                                        : read_index[BANK_LOG2-1:0];
+  assign odd_address     = snap_take && snap_read_bank ? snap_read_address
+                                                       : read_index[BANK_LOG2-1:0];
+
   // Pipeline stage 1: memory read
   logic              stage1_valid, stage1_atom;
   record_t           stage1_control;
@@ -321,8 +409,8 @@ module home_store
   logic              stage1_bank;
 
   always_ff @(posedge clk) begin
-    stage1_even <= memory_even[read_index[BANK_LOG2-1:0]];
-    stage1_odd  <= memory_odd[read_index[BANK_LOG2-1:0]];
+    stage1_even <= memory_even[even_address];
+    stage1_odd  <= memory_odd[odd_address];
     stage1_bank <= read_bank;
   end
 
@@ -401,18 +489,18 @@ module home_store
 
   always_ff @(posedge clk)
     if (rst) begin
-      step_ecc_failed     <= 1'b0;
-      corrected_count     <= '0;
-      uncorrectable_count <= '0;
-    end else if (stage3_valid) begin
-      if (!stage3_atom)
-        step_ecc_failed <= 1'b0;
-      else if (double_error)
-        step_ecc_failed <= 1'b1;
-      if (stage3_atom && single_error && corrected_count != 16'hFFFF)
-        corrected_count <= corrected_count + 16'd1;
-      if (stage3_atom && double_error && uncorrectable_count != 16'hFFFF)
-        uncorrectable_count <= uncorrectable_count + 16'd1;
+      step_ecc_failed    <= 1'b0;
+      stat_corrected     <= 1'b0;
+      stat_uncorrectable <= 1'b0;
+    end else begin
+      stat_corrected     <= stage3_valid && stage3_atom && single_error;
+      stat_uncorrectable <= stage3_valid && stage3_atom && double_error;
+      if (stage3_valid) begin
+        if (!stage3_atom)
+          step_ecc_failed <= 1'b0;
+        else if (double_error)
+          step_ecc_failed <= 1'b1;
+      end
     end
 
   // Broadcast queue
@@ -462,11 +550,181 @@ module home_store
     end
   end
 
-  // Count dropped write-back records
+  assign stat_home_dropped = drop_pulse;
+
+  // Snapshot reads: bank select, syndrome and correction, as on the
+  // broadcast path, from the shared fabric copies of the memory words
+  logic              snap1_valid, snap1_bank, snap2_valid, snap2_bank;
+  logic              snap3_valid, snap4_valid;
+  logic [WORD_W-1:0] snap3_word;
+  record_t           snap4_record;
+  logic [CHECK_W-1:0] snap_syndrome, snap4_syndrome;
+  logic              snap_parity_error, snap4_parity_error;
+  record_t           snap_corrected;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              snap_single, snap_double;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  store_secded_syndrome #(.DATA_W(REC_W)) snap_syndrome_check (
+    .data(snap3_word[REC_W-1:0]), .check(snap3_word[REC_W +: CHECK_W]),
+    .parity(snap3_word[WORD_W-1]), .syndrome(snap_syndrome), .parity_error(snap_parity_error)
+  );
+
+  store_secded_correct #(.DATA_W(REC_W)) snap_correct (
+    .data(snap4_record), .syndrome(snap4_syndrome), .parity_error(snap4_parity_error),
+    .corrected(snap_corrected), .single_error(snap_single), .double_error(snap_double)
+  );
+
+  always_ff @(posedge clk) begin
+    snap1_valid        <= snap_take;
+    snap1_bank         <= snap_read_bank;
+    snap2_valid        <= snap1_valid && !rst;
+    snap2_bank         <= snap1_bank;
+    snap3_valid        <= snap2_valid && !rst;
+    snap3_word         <= snap2_bank ? held_odd : held_even;
+    snap4_valid        <= snap3_valid && !rst;
+    snap4_record       <= snap3_word[REC_W-1:0];
+    snap4_syndrome     <= snap_syndrome;
+    snap4_parity_error <= snap_parity_error;
+    snap_data_valid    <= snap4_valid && !rst;
+    snap_data_record   <= snap_corrected;
+  end
+
+  // Cell index
+  // Each bank keeps, per cell of L/8, the newest atom and the count, and per
+  // atom the next older atom of its cell. An entry is current only when its
+  // tag equals the bank's tag, which moves on at every open, so an open needs
+  // no clear. A scrubber rewrites stale entries as empty in idle cycles, so
+  // a tag cannot come round again to an entry written 4,096 opens earlier.
+  // The tags keep their value through a reset for the same reason.
+  logic [ENTRY_W-1:0]      cell_table [2 << CELL_W];
+  logic [BANK_LOG2-1:0]    cell_next  [2 * BANK_SIZE];
+  /* verilator lint_off PROCASSINIT */
+  logic [TAG_W-1:0]        index_tag  [2] = '{default: '0};
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (!rst && open_bank)
+      index_tag[new_bank] <= index_tag[new_bank] + TAG_W'(1);
+
+  typedef enum logic [1:0] {
+    OP_SCRUB,
+    OP_INSERT,
+    OP_LOOKUP,
+    OP_WALK
+  } index_op_t;
+
+  // Pick this cycle's operation. Inserts come with the write, and lookups
+  // wait while a record is in the input register.
+  index_op_t               op0_kind;
+  logic [CELL_W:0]         op0_key;
+  logic [TAG_W-1:0]        op0_tag;
+  logic [CELL_W:0]         scrub_key;
+  logic [CELL_W-1:0]       take_cell;
+
+  assign take_cell  = {take_record[X_LSB + BOX_LOG2 - 1 -: 3], take_record[Y_LSB + BOX_LOG2 - 1 -: 3],
+                       take_record[Z_LSB + BOX_LOG2 - 1 -: 3]};
+  assign cell_ready = !take_valid;
+
+  always_comb begin
+    op0_kind = OP_SCRUB;
+    op0_key  = scrub_key;
+    if (write_enable) begin
+      op0_kind = OP_INSERT;
+      op0_key  = {write_bank, take_cell};
+    end else if (cell_request && cell_ready) begin
+      op0_kind = cell_walk ? OP_WALK : OP_LOOKUP;
+      op0_key  = {cell_bank, cell_address[CELL_W-1:0]};
+    end
+    op0_tag = index_tag[op0_key[CELL_W]];
+  end
+
   always_ff @(posedge clk)
     if (rst)
-      dropped_count <= '0;
-    else if (drop_pulse && dropped_count != 16'hFFFF)
-      dropped_count <= dropped_count + 16'd1;
+      scrub_key <= '0;
+    else if (op0_kind == OP_SCRUB)
+      scrub_key <= scrub_key + 1'b1;
+
+  // Stage 1: read the entry and the list link
+  index_op_t               op1_kind, op2_kind;
+  logic                    op1_valid, op2_valid;
+  logic [CELL_W:0]         op1_key, op2_key;
+  logic [TAG_W-1:0]        op1_tag, op2_tag;
+  logic [BANK_LOG2-1:0]    op1_atom, op2_atom;
+  logic [ENTRY_W-1:0]      table_word, table_held;
+  logic [BANK_LOG2-1:0]    next_word, next_held;
+  logic [BANK_LOG2:0]      next_address;
+
+  assign next_address = {cell_bank, cell_address};
+
+  always_ff @(posedge clk) begin
+    table_word <= cell_table[op0_key];
+    next_word  <= cell_next[next_address];
+    op1_valid  <= !rst;
+    op1_kind   <= op0_kind;
+    op1_key    <= op0_key;
+    op1_tag    <= op0_tag;
+    op1_atom   <= write_address[BANK_LOG2-1:0];
+  end
+
+  // Stage 2: hold the words in fabric, and match the entry against the two
+  // writes that the read did not see
+  logic                    write_last;
+  logic [CELL_W:0]         last_key;
+  logic [ENTRY_W-1:0]      last_entry, prior_entry;
+  logic                    match_last, match_prior;
+  logic                    op2_writes;
+
+  assign op2_writes = op2_valid && (op2_kind == OP_INSERT || op2_kind == OP_SCRUB);
+
+  always_ff @(posedge clk) begin
+    table_held  <= table_word;
+    next_held   <= next_word;
+    op2_valid   <= op1_valid && !rst;
+    op2_kind    <= op1_kind;
+    op2_key     <= op1_key;
+    op2_tag     <= op1_tag;
+    op2_atom    <= op1_atom;
+    match_last  <= op2_writes && op2_key == op1_key;
+    match_prior <= write_last && last_key == op1_key;
+  end
+
+  // Stage 3: update the entry
+  logic [ENTRY_W-1:0]      base, entry_new;
+  logic [TAG_W-1:0]        base_tag;
+  logic [BANK_LOG2-1:0]    base_head;
+  logic [FILL_W-1:0]       base_count;
+  logic                    current;
+
+  assign base    = match_last ? last_entry : match_prior ? prior_entry : table_held;
+  assign {base_tag, base_head, base_count} = base;
+  assign current = base_tag == op2_tag;
+
+  always_comb
+    if (op2_kind == OP_INSERT)
+      entry_new = {op2_tag, op2_atom, current ? base_count + FILL_W'(1) : FILL_W'(1)};
+    else
+      entry_new = current ? base : {op2_tag, BANK_LOG2'(0), FILL_W'(0)};
+
+  always_ff @(posedge clk) begin
+    if (op2_writes)
+      cell_table[op2_key] <= entry_new;
+    if (op2_valid && op2_kind == OP_INSERT)
+      cell_next[{op2_key[CELL_W], op2_atom}] <= base_head;
+  end
+
+  always_ff @(posedge clk) begin
+    write_last  <= op2_writes && !rst;
+    last_key    <= op2_key;
+    last_entry  <= entry_new;
+    prior_entry <= last_entry;
+  end
+
+  // Answer a lookup or a list step three cycles after the request
+  always_ff @(posedge clk) begin
+    cell_valid   <= op2_valid && (op2_kind == OP_LOOKUP || op2_kind == OP_WALK) && !rst;
+    cell_pointer <= op2_kind == OP_WALK ? next_held : base_head;
+    cell_count   <= op2_kind == OP_LOOKUP && current ? base_count : '0;
+  end
 
 endmodule

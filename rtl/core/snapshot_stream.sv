@@ -1,0 +1,128 @@
+// Snapshot buffer and output stage
+
+module snapshot_stream
+  import halo_pkg::*;
+#(
+  parameter int DEPTH_LOG2 = 10
+) (
+  // core side
+  input  logic    clk,
+  input  logic    rst,
+  input  logic    in_valid,
+  input  record_t in_record,
+  output logic    in_ready,
+  output logic    delivered,
+  output logic    tx_down,
+
+  // rgmii_tx side, whose reset also asserts the buffer's reset synchronizers
+  input  logic    tx_clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic    tx_rst,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic    snap_valid,
+  output record_t snap_record,
+  input  logic    snap_ready
+);
+
+  localparam logic [1:0] OUTCOME_ABORTED = 2'd2;
+
+  // Snapshot buffer
+  logic    buffer_valid;
+  record_t buffer_record;
+  logic    buffer_ready;
+
+  async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(DEPTH_LOG2)) buffer (
+    .wr_clk(clk), .wr_rst(rst), .wr_valid(in_valid), .wr_data(in_record), .wr_ready(in_ready),
+    .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(buffer_valid), .rd_data(buffer_record),
+    .rd_ready(buffer_ready)
+  );
+
+  // Resets seen by the other side
+  logic core_down;
+
+  reset_sync core_reset_tx (.clk(tx_clk), .arst(rst),    .rst(core_down));
+  reset_sync tx_reset_core (.clk(clk),    .arst(tx_rst), .rst(tx_down));
+
+  // Output stage
+  // The buffer word is held in a fabric register before any logic, because
+  // the block RAM output is slow. A core reset empties the buffer, so a
+  // snapshot whose begin has gone out is closed here with an aborted end
+  // that counts the atoms sent. After its own reset the stage drops records
+  // until the next begin.
+  logic              hold_valid;
+  record_t           hold_record;
+  logic              stream_open;
+  logic              skip;
+  logic              close_pending;
+  logic [STEP_W-1:0] open_step;
+  logic [COUNT_W-1:0] sent;
+  logic              out_free;
+  logic              move;
+  logic              end_sent;
+  logic              out_end;
+  kind_t             hold_kind;
+
+  assign hold_kind    = rec_kind(hold_record);
+  assign out_free     = !snap_valid || snap_ready;
+  assign buffer_ready = !hold_valid && !close_pending && !core_down;
+  assign move         = hold_valid && out_free;
+
+  always_ff @(posedge tx_clk) begin
+    end_sent <= snap_valid && snap_ready && out_end && !tx_rst;
+    if (tx_rst) begin
+      hold_valid    <= 1'b0;
+      snap_valid    <= 1'b0;
+      stream_open   <= 1'b0;
+      skip          <= 1'b1;
+      close_pending <= 1'b0;
+      sent          <= '0;
+    end else begin
+      if (snap_valid && snap_ready)
+        snap_valid <= 1'b0;
+
+      if (buffer_valid && buffer_ready) begin
+        hold_valid  <= 1'b1;
+        hold_record <= buffer_record;
+      end
+
+      if (core_down)
+        close_pending <= 1'b1;
+
+      if (move) begin
+        hold_valid <= 1'b0;
+        if (!skip || hold_kind == KIND_BEGIN) begin
+          snap_valid  <= 1'b1;
+          snap_record <= hold_record;
+          out_end     <= hold_kind == KIND_END;
+          skip        <= 1'b0;
+          case (hold_kind)
+            KIND_BEGIN: begin
+              stream_open <= 1'b1;
+              open_step   <= rec_step(hold_record);
+              sent        <= '0;
+            end
+            KIND_ATOM: sent <= sent + COUNT_W'(1);
+            KIND_END: stream_open <= 1'b0;
+            default: ;
+          endcase
+        end
+      end else if (close_pending && !core_down && !hold_valid && out_free) begin
+        close_pending <= 1'b0;
+        if (stream_open) begin
+          stream_open <= 1'b0;
+          snap_valid  <= 1'b1;
+          out_end     <= 1'b0;
+          snap_record <= make_control(KIND_END, open_step, sent, '0, '0,
+                                      STATUS_W'(OUTCOME_ABORTED));
+        end
+      end
+    end
+  end
+
+  // Tell core when an end from the buffer has been taken
+  pulse_sync end_crossing (
+    .src_clk(tx_clk), .src_rst(tx_rst), .src_pulse(end_sent),
+    .dst_clk(clk), .dst_rst(rst), .dst_pulse(delivered)
+  );
+
+endmodule

@@ -1,0 +1,697 @@
+// Snapshot unit
+
+module snapshot_unit
+  import halo_pkg::*;
+(
+  // Both resets also reach the buffer's reset synchronizers as asynchronous
+  // assertions, which is intended.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     tx_clk,
+  input  logic                     tx_rst,
+  /* verilator lint_on SYNCASYNCNET */
+
+  // register port
+  input  logic                     snap_bus_request,
+  input  logic                     snap_bus_write,
+  input  logic [5:0]               snap_bus_address,
+  input  logic [31:0]              snap_bus_write_data,
+  output logic                     snap_bus_response,
+  output logic [31:0]              snap_bus_read_data,
+  output logic                     snap_bus_error,
+
+  // step events
+  input  logic                     trailer_sent,
+  input  logic [STEP_W-1:0]        trailer_step,
+  input  logic                     step_begin,
+  input  logic [STEP_W-1:0]        step_number,
+
+  // home store
+  output logic                     home_read_valid,
+  output logic                     home_read_bank,
+  output logic [10:0]              home_read_address,
+  input  logic                     home_read_ready,
+  input  logic                     home_data_valid,
+  input  record_t                  home_data_record,
+  input  logic [STEP_W-1:0]        home_bank_step [2],
+  input  logic [11:0]              home_bank_fill [2],
+  input  logic [1:0]               home_bank_closed,
+  input  logic [1:0]               home_bank_opened,
+  output logic                     home_cell_request,
+  output logic                     home_cell_walk,
+  output logic                     home_cell_bank,
+  output logic [10:0]              home_cell_address,
+  input  logic                     home_cell_ready,
+  input  logic                     home_cell_valid,
+  input  logic [10:0]              home_cell_pointer,
+  input  logic [11:0]              home_cell_count,
+
+  // receive buffers, one port a face
+  output logic [FACES-1:0]         rx_read_valid,
+  output logic [FACES-1:0]         rx_read_bank,
+  output logic [9:0]               rx_read_address [FACES],
+  input  logic [FACES-1:0]         rx_read_ready,
+  input  logic [FACES-1:0]         rx_data_valid,
+  input  record_t                  rx_data_record [FACES],
+  input  logic [STEP_W-1:0]        rx_bank_step [FACES][2],
+  input  logic [10:0]              rx_bank_fill [FACES][2],
+  input  logic [1:0]               rx_bank_closed [FACES],
+  input  logic [1:0]               rx_bank_opened [FACES],
+  output logic [FACES-1:0]         rx_bin_request,
+  output logic [FACES-1:0]         rx_bin_walk,
+  output logic [FACES-1:0]         rx_bin_bank,
+  output logic [9:0]               rx_bin_address [FACES],
+  input  logic [FACES-1:0]         rx_bin_valid,
+  input  logic [9:0]               rx_bin_pointer [FACES],
+  input  logic [10:0]              rx_bin_count [FACES],
+  input  logic [1:0]               rx_bin_complete [FACES],
+
+  // snapshot stream, rgmii_tx domain
+  output logic                     snap_valid,
+  output record_t                  snap_record,
+  input  logic                     snap_ready
+);
+
+  localparam int QUEUE    = 8;
+  localparam int SOURCES  = FACES + 1;
+  localparam int HOME     = FACES;
+
+  // snapshot kinds
+  localparam logic [2:0] SNAP_HOME       = 3'd0;
+  localparam logic [2:0] SNAP_FACE       = 3'd1;
+  localparam logic [2:0] SNAP_HALO       = 3'd2;
+  localparam logic [2:0] SNAP_HOME_CELLS = 3'd3;
+  localparam logic [2:0] SNAP_HALO_CELLS = 3'd4;
+
+  // outcomes
+  localparam logic [1:0] OUTCOME_COMPLETE = 2'd0;
+  localparam logic [1:0] OUTCOME_REOPENED = 2'd1;
+  localparam logic [1:0] OUTCOME_ABORTED  = 2'd2;
+  localparam logic [1:0] OUTCOME_NO_STEP  = 2'd3;
+
+  // register word addresses
+  localparam logic [3:0] REG_CONTROL = 4'h0;
+  localparam logic [3:0] REG_LOW     = 4'h1;
+  localparam logic [3:0] REG_HIGH    = 4'h2;
+  localparam logic [3:0] REG_STATUS  = 4'h3;
+  localparam logic [3:0] REG_COUNT   = 4'h4;
+  localparam logic [3:0] REG_CLOSED  = 4'h5;
+  localparam logic [3:0] REG_ABORT   = 4'h6;
+  localparam logic [3:0] REG_BEGUN   = 4'h7;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    WAIT_STEP,
+    SEND_BEGIN,
+    PICK,
+    LINEAR,
+    CELL_LOOKUP,
+    CELL_ANSWER,
+    CELL_ATOM,
+    CELL_WALK,
+    DRAIN,
+    SEND_END,
+    DELIVER
+  } phase_t;
+
+  phase_t              phase;
+  logic                busy;
+
+  assign busy = phase != IDLE;
+
+  // Step events
+  logic                closed_valid, begun_valid;
+  logic [STEP_W-1:0]   closed_step, begun_step;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      closed_valid <= 1'b0;
+      begun_valid  <= 1'b0;
+      closed_step  <= '0;
+      begun_step   <= '0;
+    end else begin
+      if (trailer_sent) begin
+        closed_valid <= 1'b1;
+        closed_step  <= trailer_step;
+      end
+      if (step_begin) begin
+        begun_valid <= 1'b1;
+        begun_step  <= step_number;
+      end
+    end
+
+  // Registers
+  logic [2:0]          control_kind;
+  logic [2:0]          control_face;
+  logic                control_next;
+  logic [11:0]         range_low, range_high;
+  logic [1:0]          last_outcome;
+  logic                ended;
+  logic [COUNT_W-1:0]  atoms;
+  logic [STEP_W-1:0]   step;
+  logic                start;
+  logic                abort;
+  logic [3:0]          word;
+  logic                bad_control;
+
+  assign word        = snap_bus_address[5:2];
+  assign bad_control = snap_bus_write_data[2:0] > SNAP_HALO_CELLS
+                       || (snap_bus_write_data[2:0] == SNAP_FACE && snap_bus_write_data[6:4] >= 3'(FACES));
+  assign start       = snap_bus_request && snap_bus_write && word == REG_CONTROL && !busy && !bad_control;
+  assign abort       = snap_bus_request && snap_bus_write && word == REG_ABORT && snap_bus_write_data[0];
+
+  always_ff @(posedge clk) begin
+    snap_bus_response  <= snap_bus_request && !rst;
+    snap_bus_read_data <= '0;
+    snap_bus_error     <= 1'b0;
+    if (rst) begin
+      control_kind <= '0;
+      control_face <= '0;
+      control_next <= 1'b0;
+      range_low    <= '0;
+      range_high   <= '0;
+    end else if (snap_bus_request) begin
+      case (word)
+        REG_CONTROL:
+          if (snap_bus_write) begin
+            if (busy || bad_control)
+              snap_bus_error <= 1'b1;
+            else begin
+              control_kind <= snap_bus_write_data[2:0];
+              control_face <= snap_bus_write_data[6:4];
+              control_next <= snap_bus_write_data[8];
+            end
+          end else
+            snap_bus_read_data <= 32'({control_next, 1'b0, control_face, 1'b0, control_kind});
+        REG_LOW:
+          if (snap_bus_write) range_low <= snap_bus_write_data[11:0];
+          else snap_bus_read_data <= 32'(range_low);
+        REG_HIGH:
+          if (snap_bus_write) range_high <= snap_bus_write_data[11:0];
+          else snap_bus_read_data <= 32'(range_high);
+        REG_STATUS:
+          if (snap_bus_write) snap_bus_error <= 1'b1;
+          else snap_bus_read_data <= {step, 11'd0, ended, last_outcome, phase == WAIT_STEP, busy};
+        REG_COUNT:
+          if (snap_bus_write) snap_bus_error <= 1'b1;
+          else snap_bus_read_data <= 32'(atoms);
+        REG_CLOSED:
+          if (snap_bus_write) snap_bus_error <= 1'b1;
+          else snap_bus_read_data <= 32'({closed_valid, closed_step});
+        REG_ABORT:
+          if (!snap_bus_write) snap_bus_read_data <= '0;
+        REG_BEGUN:
+          if (snap_bus_write) snap_bus_error <= 1'b1;
+          else snap_bus_read_data <= 32'({begun_valid, begun_step});
+        default: snap_bus_error <= 1'b1;
+      endcase
+    end
+  end
+
+  // Source views, the home store as source 6
+  logic [STEP_W-1:0]   source_step   [SOURCES];
+  logic [11:0]         source_fill   [SOURCES];
+  logic [SOURCES-1:0]  source_closed;
+  logic [SOURCES-1:0]  source_opened;
+  logic                bank;
+
+  always_comb begin
+    for (int f = 0; f < FACES; f++) begin
+      source_step[f]   = rx_bank_step[f][bank];
+      source_fill[f]   = 12'(rx_bank_fill[f][bank]);
+      source_closed[f] = rx_bank_closed[f][bank];
+      source_opened[f] = rx_bank_opened[f][bank];
+    end
+    source_step[HOME]   = home_bank_step[bank];
+    source_fill[HOME]   = home_bank_fill[bank];
+    source_closed[HOME] = home_bank_closed[bank];
+    source_opened[HOME] = home_bank_opened[bank];
+  end
+
+  // Bins are used only once complete. They stay readable after the bank
+  // frees, until it opens again.
+  logic [1:0]          bins_ready [FACES];
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < FACES; f++)
+      if (rst)
+        bins_ready[f] <= '0;
+      else
+        bins_ready[f] <= (bins_ready[f] | rx_bin_complete[f]) & ~rx_bank_opened[f];
+
+  // Cell extent of each source along each axis, in cells of L/8 counted
+  // from -L/2, so the home box holds cells 4 to 11
+  function automatic logic [7:0] extent(input logic [2:0] source, input int axis);
+    int source_axis;
+    source_axis = int'(source) / 2;
+    if (source == 3'(HOME))
+      return {4'd4, 4'd11};
+    else if (axis == source_axis)
+      return source[0] ? {4'd12, 4'd15} : {4'd0, 4'd3};
+    else if (axis < source_axis)
+      return {4'd0, 4'd15};
+    else
+      return {4'd4, 4'd11};
+  endfunction
+
+  // Engine state
+  logic [SOURCES-1:0]  pending;
+  logic [2:0]          source;
+  logic                filter;
+  logic [1:0]          outcome;
+  logic                stop;
+  logic [11:0]         index;
+  logic [11:0]         fill;
+  logic [3:0]          cell_low  [3];
+  logic [3:0]          cell_high [3];
+  logic [3:0]          walk_cell [3];
+  logic [3:0]          filter_low  [3];
+  logic [3:0]          filter_high [3];
+  logic [11:0]         work_low, work_high;
+  logic [10:0]         pointer;
+  logic [11:0]         remaining;
+  logic                read_valid;
+  logic [10:0]         read_address;
+  logic                read_taken;
+  logic                lookup_valid;
+  logic                lookup_walk;
+  logic [10:0]         lookup_address;
+  logic                lookup_taken;
+  logic                answer_valid;
+  logic [10:0]         answer_pointer;
+  logic [11:0]         answer_count;
+  logic [3:0]          in_flight;
+  logic [3:0]          queue_count;
+  logic                credit;
+  logic                control_push;
+  record_t             control_record;
+  logic                delivered;
+  logic                tx_down;
+  logic                tx_lost;
+  logic                atom_push;
+
+  // Request ports
+  always_comb begin
+    home_read_valid   = read_valid && source == 3'(HOME);
+    home_read_bank    = bank;
+    home_read_address = read_address;
+    home_cell_request = lookup_valid && source == 3'(HOME);
+    home_cell_walk    = lookup_walk;
+    home_cell_bank    = bank;
+    home_cell_address = lookup_address;
+    for (int f = 0; f < FACES; f++) begin
+      rx_read_valid[f]   = read_valid && source == 3'(f);
+      rx_read_bank[f]    = bank;
+      rx_read_address[f] = read_address[9:0];
+      rx_bin_request[f]  = lookup_valid && source == 3'(f);
+      rx_bin_walk[f]     = lookup_walk;
+      rx_bin_bank[f]     = bank;
+      rx_bin_address[f]  = lookup_address[9:0];
+    end
+    if (source == 3'(HOME)) begin
+      read_taken     = read_valid && home_read_ready;
+      lookup_taken   = lookup_valid && home_cell_ready;
+      answer_valid   = home_cell_valid;
+      answer_pointer = home_cell_pointer;
+      answer_count   = home_cell_count;
+    end else begin
+      read_taken     = read_valid && rx_read_ready[source];
+      lookup_taken   = lookup_valid;
+      answer_valid   = rx_bin_valid[source];
+      answer_pointer = 11'(rx_bin_pointer[source]);
+      answer_count   = 12'(rx_bin_count[source]);
+    end
+  end
+
+  // Room for the request being made and every record still to come back
+  assign credit = 5'(queue_count) + 5'(in_flight) + 5'(read_valid) < 5'(QUEUE);
+
+  // Cell number of the walk position, laid out as the source numbers its cells
+  logic [10:0] cell_number;
+
+  always_comb
+    if (source == 3'(HOME))
+      cell_number = 11'({walk_cell[0][2:0], walk_cell[1][2:0], walk_cell[2][2:0]});
+    else
+      case (source[2:1])
+        2'd0:    cell_number = 11'({walk_cell[0][1:0], walk_cell[1][2:0], walk_cell[2][2:0]});
+        2'd1:    cell_number = 11'({walk_cell[0][3:0], walk_cell[1][1:0], walk_cell[2][2:0]});
+        default: cell_number = 11'({walk_cell[0][3:0], walk_cell[1][3:0], walk_cell[2][1:0]});
+      endcase
+
+  // Next cell of the walk, z fastest
+  logic        cell_last;
+  logic [3:0]  cell_step [3];
+
+  always_comb begin
+    cell_step = walk_cell;
+    cell_last = 1'b0;
+    if (walk_cell[2] != cell_high[2])
+      cell_step[2] = walk_cell[2] + 4'd1;
+    else begin
+      cell_step[2] = cell_low[2];
+      if (walk_cell[1] != cell_high[1])
+        cell_step[1] = walk_cell[1] + 4'd1;
+      else begin
+        cell_step[1] = cell_low[1];
+        if (walk_cell[0] != cell_high[0])
+          cell_step[0] = walk_cell[0] + 4'd1;
+        else
+          cell_last = 1'b1;
+      end
+    end
+  end
+
+  // Pick the next source to read, lowest number first
+  logic [2:0]          next_source;
+  logic                holds, ahead, empty_range;
+  logic [STEP_W-1:0]   step_gap;
+  logic [3:0]          local_low [3];
+  logic [3:0]          local_high [3];
+
+  always_comb begin
+    next_source = '0;
+    for (int s = SOURCES - 1; s >= 0; s--)
+      if (pending[s]) next_source = 3'(s);
+    step_gap    = source_step[next_source] - step;
+    holds       = step_gap == '0 && source_closed[next_source];
+    ahead       = step_gap != '0 && !step_gap[STEP_W-1];
+    empty_range = 1'b0;
+    for (int a = 0; a < 3; a++) begin
+      logic [3:0] low, high, want_low, want_high;
+      {low, high} = extent(next_source, a);
+      want_low    = work_low[4*a +: 4];
+      want_high   = work_high[4*a +: 4];
+      if (want_low > high || want_high < low || want_low > want_high)
+        empty_range = 1'b1;
+      local_low[a]  = (want_low > low ? want_low : low) - low;
+      local_high[a] = (want_high < high ? want_high : high) - low;
+    end
+  end
+
+  // Engine
+  // A reset of the rgmii_tx side ends the snapshot as an abort. Its records
+  // are then discarded, and the end is not waited for.
+  always_ff @(posedge clk) begin
+    control_push <= 1'b0;
+    if (rst) begin
+      phase        <= IDLE;
+      pending      <= '0;
+      read_valid   <= 1'b0;
+      lookup_valid <= 1'b0;
+      stop         <= 1'b0;
+      tx_lost      <= 1'b0;
+      ended        <= 1'b0;
+      last_outcome <= '0;
+      atoms        <= '0;
+      step         <= '0;
+      bank         <= 1'b0;
+    end else begin
+      if (read_taken)
+        read_valid <= 1'b0;
+      if (lookup_taken)
+        lookup_valid <= 1'b0;
+      if (tx_down && busy)
+        tx_lost <= 1'b1;
+
+      // end early on an abort or a reopened bank
+      if (busy && phase != SEND_END && phase != DELIVER && phase != DRAIN) begin
+        if (abort || tx_down) begin
+          stop    <= 1'b1;
+          outcome <= OUTCOME_ABORTED;
+          pending <= '0;
+          if (phase == WAIT_STEP) begin
+            step  <= '0;
+            phase <= SEND_BEGIN;
+          end
+        end else if (phase != WAIT_STEP && |(pending & source_opened)) begin
+          stop    <= 1'b1;
+          outcome <= OUTCOME_REOPENED;
+          pending <= '0;
+        end
+      end
+
+      case (phase)
+        IDLE:
+          if (start) begin
+            work_low  <= range_low;
+            work_high <= range_high;
+            atoms     <= '0;
+            stop      <= 1'b0;
+            tx_lost   <= 1'b0;
+            outcome   <= OUTCOME_COMPLETE;
+            case (snap_bus_write_data[2:0])
+              SNAP_HOME, SNAP_HOME_CELLS: pending <= SOURCES'(1 << HOME);
+              SNAP_FACE:                  pending <= SOURCES'(1 << snap_bus_write_data[6:4]);
+              default:                    pending <= SOURCES'((1 << FACES) - 1);
+            endcase
+            if (snap_bus_write_data[8]) begin
+              phase <= WAIT_STEP;
+            end else begin
+              phase <= SEND_BEGIN;
+              if (trailer_sent || closed_valid) begin
+                step <= trailer_sent ? trailer_step : closed_step;
+                bank <= trailer_sent ? trailer_step[0] : closed_step[0];
+              end else begin
+                step    <= '0;
+                pending <= '0;
+                outcome <= OUTCOME_NO_STEP;
+              end
+            end
+          end
+
+        WAIT_STEP:
+          if (trailer_sent) begin
+            step  <= trailer_step;
+            bank  <= trailer_step[0];
+            phase <= SEND_BEGIN;
+          end
+
+        SEND_BEGIN:
+          if (queue_count != 4'(QUEUE) && !control_push) begin
+            control_push   <= 1'b1;
+            control_record <= make_control(KIND_BEGIN, step,
+                                           COUNT_W'({control_next, 1'b0, control_face, 1'b0, control_kind}),
+                                           SUM_W'({work_high, work_low}), '0, '0);
+            phase          <= PICK;
+          end
+
+        PICK:
+          if (pending == '0 || stop) begin
+            phase <= DRAIN;
+          end else if (!holds) begin
+            // A bank that has moved on to a later step was reopened, and a
+            // bank that never held the step gives no atoms.
+            pending[next_source] <= 1'b0;
+            if (ahead) begin
+              stop    <= 1'b1;
+              outcome <= OUTCOME_REOPENED;
+              pending <= '0;
+            end
+          end else if ((control_kind == SNAP_HOME_CELLS || control_kind == SNAP_HALO_CELLS)
+                       && empty_range) begin
+            pending[next_source] <= 1'b0;
+          end else begin
+            source <= next_source;
+            fill   <= source_fill[next_source];
+            index  <= '0;
+            filter <= 1'b0;
+            for (int a = 0; a < 3; a++) begin
+              cell_low[a]    <= local_low[a];
+              cell_high[a]   <= local_high[a];
+              walk_cell[a]        <= local_low[a];
+              filter_low[a]  <= work_low[4*a +: 4];
+              filter_high[a] <= work_high[4*a +: 4];
+            end
+            if (control_kind == SNAP_HOME_CELLS
+                || (control_kind == SNAP_HALO_CELLS && bins_ready[next_source][bank])) begin
+              phase <= CELL_LOOKUP;
+            end else begin
+              filter <= control_kind == SNAP_HALO_CELLS;
+              phase  <= LINEAR;
+            end
+          end
+
+        LINEAR:
+          if (stop) begin
+            phase <= DRAIN;
+          end else if (index != fill) begin
+            if ((!read_valid || read_taken) && credit) begin
+              read_valid   <= 1'b1;
+              read_address <= index[10:0];
+              index        <= index + 12'd1;
+            end
+          end else if (!read_valid && in_flight == '0) begin
+            pending[source] <= 1'b0;
+            phase           <= PICK;
+          end
+
+        CELL_LOOKUP:
+          if (stop) begin
+            phase <= DRAIN;
+          end else if (!lookup_valid) begin
+            lookup_valid   <= 1'b1;
+            lookup_walk    <= 1'b0;
+            lookup_address <= cell_number;
+            phase          <= CELL_ANSWER;
+          end
+
+        CELL_ANSWER:
+          if (answer_valid && !lookup_valid) begin
+            pointer <= answer_pointer;
+            if (!lookup_walk)
+              remaining <= answer_count;
+            if (stop)
+              phase <= DRAIN;
+            else if (lookup_walk || answer_count != '0)
+              phase <= CELL_ATOM;
+            else if (cell_last)
+              phase <= CELL_WALK;
+            else begin
+              walk_cell <= cell_step;
+              phase <= CELL_LOOKUP;
+            end
+          end
+
+        // Read the atom and, unless it is the cell's last, ask for the next
+        CELL_ATOM:
+          if (stop) begin
+            phase <= DRAIN;
+          end else if ((!read_valid || read_taken) && credit) begin
+            read_valid   <= 1'b1;
+            read_address <= pointer;
+            remaining    <= remaining - 12'd1;
+            if (remaining != 12'd1) begin
+              lookup_valid   <= 1'b1;
+              lookup_walk    <= 1'b1;
+              lookup_address <= pointer;
+              phase          <= CELL_ANSWER;
+            end else if (!cell_last) begin
+              walk_cell <= cell_step;
+              phase <= CELL_LOOKUP;
+            end else begin
+              phase <= CELL_WALK;
+            end
+          end
+
+        // The walk has ended, wait for the last reads
+        CELL_WALK:
+          if (!read_valid && in_flight == '0) begin
+            pending[source] <= 1'b0;
+            phase           <= PICK;
+          end
+
+        DRAIN:
+          if (!read_valid && !lookup_valid && in_flight == '0)
+            phase <= SEND_END;
+
+        SEND_END:
+          if (queue_count != 4'(QUEUE) && !control_push) begin
+            control_push   <= 1'b1;
+            control_record <= make_control(KIND_END, step, atoms, '0, '0, STATUS_W'(outcome));
+            last_outcome   <= outcome;
+            ended          <= 1'b1;
+            phase          <= DELIVER;
+          end
+
+        default:
+          if (delivered || tx_lost)
+            phase <= IDLE;
+      endcase
+
+      if (atom_push)
+        atoms <= atoms + COUNT_W'(1);
+    end
+  end
+
+  // Answers
+  // Every read comes back in order from the current source. The filter of a
+  // halo cell range read without bins keeps the atoms whose cell, as the
+  // bins would place it, lies in the range.
+  logic    data_valid;
+  record_t data_record;
+  logic    atom_valid;
+  record_t atom_record;
+  logic    atom_keep;
+
+  always_comb
+    if (source == 3'(HOME)) begin
+      data_valid  = home_data_valid;
+      data_record = home_data_record;
+    end else begin
+      data_valid  = rx_data_valid[source];
+      data_record = rx_data_record[source];
+    end
+
+  always_ff @(posedge clk) begin
+    atom_valid  <= data_valid && !rst;
+    atom_record <= data_record;
+  end
+
+  always_comb begin
+    atom_keep = !stop;
+    for (int a = 0; a < 3; a++) begin
+      logic [COORD_W-1:0] coordinate;
+      logic signed [6:0]  number;
+      logic [3:0]         low, high, number_cell;
+      coordinate  = rec_coord(atom_record, a);
+      number      = {{2{coordinate[COORD_W-1]}}, coordinate[COORD_W-1:BOX_LOG2-3]} + 7'sd4;
+      {low, high} = extent(source, a);
+      if (number < $signed({3'b000, low}))
+        number_cell = low;
+      else if (number > $signed({3'b000, high}))
+        number_cell = high;
+      else
+        number_cell = number[3:0];
+      if (filter && (number_cell < filter_low[a] || number_cell > filter_high[a]))
+        atom_keep = 1'b0;
+    end
+  end
+
+  assign atom_push = atom_valid && atom_keep;
+
+  always_ff @(posedge clk)
+    if (rst)
+      in_flight <= '0;
+    else
+      in_flight <= in_flight + 4'(read_taken) - 4'(atom_valid);
+
+  // Queue into the snapshot buffer
+  record_t          queue [QUEUE];
+  logic [2:0]       queue_head, queue_tail;
+  logic             queue_push;
+  record_t          queue_record;
+  logic             buffer_ready;
+  logic             queue_pop;
+
+  assign queue_push   = control_push || atom_push;
+  assign queue_record = control_push ? control_record : atom_record;
+  assign queue_pop    = queue_count != '0 && (buffer_ready || tx_down);
+
+  always_ff @(posedge clk)
+    if (queue_push) queue[queue_tail] <= queue_record;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) queue_tail <= queue_tail + 3'd1;
+      if (queue_pop)  queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+    end
+
+  logic unused;
+  assign unused = ^{snap_bus_address[1:0], snap_bus_write_data[31:12]};
+
+  snapshot_stream stream (
+    .clk, .rst,
+    .in_valid(queue_count != '0), .in_record(queue[queue_head]), .in_ready(buffer_ready),
+    .delivered, .tx_down,
+    .tx_clk, .tx_rst,
+    .snap_valid, .snap_record, .snap_ready
+  );
+
+endmodule
