@@ -47,23 +47,27 @@ module host_mac_rx #(
   typedef enum logic [1:0] {
     WAIT_IDLE,
     PREAMBLE,
-    FRAME
+    FRAME,
+    CLOSE
   } state_t;
 
   state_t      state;
   logic [31:0] crc, crc_next;
   logic [10:0] count;
   logic        too_long, long_enough, had_error, to_node, to_broadcast;
-  logic        frame_end;
+  logic        frame_end, crc_good;
 
   host_crc_step crc_step (.crc(crc), .data(rx_byte), .next(crc_next));
 
-  assign frame_end = state == FRAME && !rx_dv;
+  // The frame is judged in the cycle after RX_DV falls, from registered
+  // checks, and a new preamble is looked for only after that.
+  assign frame_end = state == CLOSE;
 
   always_ff @(posedge clk)
     if (rst) begin
       state        <= WAIT_IDLE;
       crc          <= '1;
+      crc_good     <= 1'b0;
       count        <= '0;
       too_long     <= 1'b0;
       long_enough  <= 1'b0;
@@ -85,9 +89,9 @@ module host_mac_rx #(
 
         // frame bytes until RX_DV falls
         FRAME:
-          if (!rx_dv) begin
-            state <= PREAMBLE;
-          end
+          if (!rx_dv) state <= CLOSE;
+
+        CLOSE: state <= PREAMBLE;
 
         default: state <= WAIT_IDLE;
       endcase
@@ -104,6 +108,8 @@ module host_mac_rx #(
           if (rx_byte != 8'hFF) to_broadcast <= 1'b0;
         end
       end
+
+      crc_good <= crc == 32'hDEBB20E3;
 
       // start afresh after each frame
       if (state != FRAME) begin
@@ -126,7 +132,7 @@ module host_mac_rx #(
   assign fifo_data   = rx_byte;
   assign fifo_length = 16'(count - 11'd4);
 
-  assign good_frame  = !had_error && !too_long && long_enough && crc == 32'hDEBB20E3;
+  assign good_frame  = !had_error && !too_long && long_enough && crc_good;
   assign addressed   = to_node || to_broadcast;
   assign fifo_commit = frame_end && good_frame && addressed && !fifo_overflow;
   assign fifo_abort  = frame_end && !fifo_commit;
@@ -145,7 +151,7 @@ module host_mac_rx #(
       event_runt      <= frame_end && !long_enough;
       event_long      <= frame_end && too_long;
       event_bad_fcs   <= frame_end && long_enough && !too_long
-                         && (had_error || crc != 32'hDEBB20E3);
+                         && (had_error || !crc_good);
       event_fifo_drop <= frame_end && good_frame && addressed && fifo_overflow;
       event_received  <= fifo_commit;
     end

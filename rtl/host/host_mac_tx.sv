@@ -27,8 +27,8 @@ module host_mac_tx #(
   input  logic [15:0] datagram_port,
   input  logic [31:0] datagram_source_ip,
   input  logic [10:0] datagram_length,
-  output logic [10:0] datagram_read_address,
-  input  logic [7:0]  datagram_read_data,
+  output logic [8:0]  datagram_read_address,
+  input  logic [31:0] datagram_read_data,
 
   // to the DDR output registers
   output logic [3:0]  tx_data_rise,
@@ -77,6 +77,7 @@ module host_mac_tx #(
   logic [10:0] payload_length, pad_length, phase_left;
   logic [15:0] identification, ip_length, udp_length;
   logic [19:0] checksum_sum;
+  logic [15:0] checksum_term;
   logic [15:0] checksum;
   logic [3:0]  prepare_step;
   logic [335:0] header_shift, header_load;
@@ -139,7 +140,7 @@ module host_mac_tx #(
   end
 
   assign reply_read_address    = body_address[10:2];
-  assign datagram_read_address = body_address;
+  assign datagram_read_address = body_address[10:2];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -160,6 +161,7 @@ module host_mac_tx #(
       ip_length         <= '0;
       udp_length        <= '0;
       checksum_sum      <= '0;
+      checksum_term     <= '0;
       checksum          <= '0;
       prepare_step      <= '0;
       header_shift      <= '0;
@@ -171,8 +173,9 @@ module host_mac_tx #(
       case (state)
         // replies go ahead of snapshot datagrams
         IDLE: begin
-          prepare_step <= '0;
-          checksum_sum <= '0;
+          prepare_step  <= '0;
+          checksum_sum  <= '0;
+          checksum_term <= '0;
           if (reply_seen && !reply_acknowledge) begin
             arp            <= reply_arp;
             from_snapshot  <= 1'b0;
@@ -202,11 +205,12 @@ module host_mac_tx #(
           ip_length    <= 16'd28 + 16'(payload_length);
           udp_length   <= 16'd8 + 16'(payload_length);
           pad_length   <= payload_length < 11'd18 ? 11'd18 - payload_length : 11'd0;
-          if (prepare_step <= 4'd9)
-            checksum_sum <= checksum_sum + 20'(checksum_word);
-          else if (prepare_step == 4'd10)
-            checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
+          checksum_term <= checksum_word;
+          if (prepare_step <= 4'd10)
+            checksum_sum <= checksum_sum + 20'(checksum_term);
           else if (prepare_step == 4'd11)
+            checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
+          else if (prepare_step == 4'd12)
             checksum <= ~(checksum_sum[15:0] + 16'(checksum_sum[16]));
           else begin
             header_shift <= header_load;
@@ -278,13 +282,13 @@ module host_mac_tx #(
     end
 
   // Memory byte, two cycles after its address
-  // The block RAM outputs are registered once in the fabric before any
-  // logic, because their clock-to-output alone is about 4.2 ns.
+  // Both memories have their output register on, so their words need no
+  // further register before the byte select.
   entry_t      read_entry, memory_entry, fcs_entry;
-  logic [7:0]  read_byte, held_byte, data_byte, snapshot_byte;
+  logic [7:0]  read_byte, held_byte, data_byte;
   logic        read_memory, held_memory;
   logic [1:0]  read_lane, held_lane, read_fcs, held_fcs;
-  logic [31:0] reply_word;
+  logic [31:0] memory_word;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -311,20 +315,17 @@ module host_mac_tx #(
       held_fcs     <= read_fcs;
     end
 
-  always_ff @(posedge clk) begin
-    reply_word    <= reply_read_data;
-    snapshot_byte <= datagram_read_data;
-  end
+  assign memory_word = from_snapshot ? datagram_read_data : reply_read_data;
 
   always_comb
-    if (!held_memory)       data_byte = held_byte;
-    else if (from_snapshot) data_byte = snapshot_byte;
+    if (!held_memory)
+      data_byte = held_byte;
     else
       case (held_lane)
-        2'd0:    data_byte = reply_word[31:24];
-        2'd1:    data_byte = reply_word[23:16];
-        2'd2:    data_byte = reply_word[15:8];
-        default: data_byte = reply_word[7:0];
+        2'd0:    data_byte = memory_word[31:24];
+        2'd1:    data_byte = memory_word[23:16];
+        2'd2:    data_byte = memory_word[15:8];
+        default: data_byte = memory_word[7:0];
       endcase
 
   // CRC and output byte

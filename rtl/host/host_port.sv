@@ -198,7 +198,7 @@ module host_port
     .stat_request_resent   (host_stat_request_resent)
   );
 
-  host_reply_ram u_reply_ram (
+  host_word_ram u_reply_ram (
     .write_clk     (ctrl_clk),
     .write_enable  (reply_we),
     .write_address (reply_waddr),
@@ -213,8 +213,9 @@ module host_port
   logic [47:0] datagram_mac;
   logic [31:0] datagram_ip, datagram_source_ip;
   logic [15:0] datagram_port;
-  logic [10:0] datagram_length, datagram_read_address;
-  logic [7:0]  datagram_read_data;
+  logic [10:0] datagram_length;
+  logic [8:0]  datagram_read_address;
+  logic [31:0] datagram_read_data;
 
   host_snapshot u_snapshot (
     .clk                (rgmii_tx_clk),

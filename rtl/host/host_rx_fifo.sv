@@ -3,7 +3,8 @@
 module host_rx_fifo #(
   parameter int DEPTH_LOG2 = 11
 ) (
-  // write side, one frame at a time
+  // write side, one frame at a time, with no byte in the two cycles from
+  // wr_commit on
   input  logic        wr_clk,
   input  logic        wr_rst,
   input  logic        wr_valid,
@@ -69,7 +70,9 @@ module host_rx_fifo #(
     mem_we    = 1'b0;
     mem_waddr = spec_ptr[DEPTH_LOG2-1:0];
     mem_wdata = wr_data;
-    if (wr_commit) begin
+    if (wr_valid) begin
+      mem_we    = room && !wr_overflow;
+    end else if (wr_commit) begin
       mem_we    = 1'b1;
       mem_waddr = commit_ptr[DEPTH_LOG2-1:0];
       mem_wdata = wr_length[15:8];
@@ -77,8 +80,6 @@ module host_rx_fifo #(
       mem_we    = 1'b1;
       mem_waddr = commit_ptr[DEPTH_LOG2-1:0] + 1'b1;
       mem_wdata = length_low;
-    end else if (wr_valid && room && !wr_overflow) begin
-      mem_we    = 1'b1;
     end
   end
 
@@ -115,7 +116,7 @@ module host_rx_fifo #(
         rd_bin_wsync[bit_index] <= ^(rd_gray_wsync >> bit_index);
 
       // take a byte or mark the frame overflowed
-      if (wr_valid && !wr_commit && !length_pending && !wr_overflow) begin
+      if (wr_valid && !wr_overflow) begin
         if (room) spec_ptr    <= spec_ptr + 1'b1;
         else      wr_overflow <= 1'b1;
       end

@@ -28,8 +28,8 @@ module host_snapshot
   output logic [15:0] datagram_port,
   output logic [31:0] datagram_source_ip,
   output logic [10:0] datagram_length,
-  input  logic [10:0] read_address,
-  output logic [7:0]  read_data
+  input  logic [8:0]  read_address,
+  output logic [31:0] read_data
 );
 
   localparam int RECORDS_MAX = 100;
@@ -37,9 +37,10 @@ module host_snapshot
   // The end record's outcome is taken from its two lowest status bits
   localparam int OUTCOME_LSB = 0;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     SERIAL,
+    FLUSH,
     HEADER,
     READY
   } state_t;
@@ -57,20 +58,26 @@ module host_snapshot
 
   sync_bit arm_sync (.clk(clk), .d(arm_request), .q(arm_seen));
 
-  // Datagram buffer
-  logic [7:0]  buffer [2048];
+  // Datagram buffer, one 32-bit word for every four bytes
   logic        write_enable;
-  logic [10:0] write_address;
-  logic [7:0]  write_data;
+  logic [8:0]  write_address;
+  logic [31:0] write_data;
 
-  always_ff @(posedge clk) begin
-    if (write_enable) buffer[write_address] <= write_data;
-    read_data <= buffer[read_address];
-  end
+  host_word_ram u_buffer (
+    .write_clk     (clk),
+    .write_enable  (write_enable),
+    .write_address (write_address),
+    .write_data    (write_data),
+    .read_clk      (clk),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
 
   // Snapshot state
   logic [111:0] record_shift;
-  logic [3:0]   byte_left, header_index;
+  logic [23:0]  word_shift;
+  logic [3:0]   byte_left;
+  logic [1:0]   header_index;
   logic [10:0]  record_address;
   logic [6:0]   fill;
   logic [15:0]  tag, step, sequence_number;
@@ -88,33 +95,35 @@ module host_snapshot
       default:    snap_ready = state == IDLE;
     endcase
 
-  // header bytes
+  // Buffer writes
+  // Records follow the 16-byte header without gaps, so a word is written
+  // after every fourth byte and the last part word when the datagram closes.
   always_comb begin
     write_enable  = 1'b0;
-    write_address = record_address;
-    write_data    = record_shift[111:104];
-    if (state == SERIAL) begin
-      write_enable = 1'b1;
-    end else if (state == HEADER) begin
-      write_enable  = 1'b1;
-      write_address = 11'(header_index);
-      case (header_index)
-        4'd0:    write_data = end_datagram ? 8'h87 : 8'h86;
-        4'd1:    write_data = end_datagram ? 8'(outcome) : 8'h00;
-        4'd2:    write_data = tag[15:8];
-        4'd3:    write_data = tag[7:0];
-        4'd5:    write_data = end_datagram ? 8'h00 : 8'(fill);
-        4'd6:    write_data = sequence_number[15:8];
-        4'd7:    write_data = sequence_number[7:0];
-        4'd8:    write_data = step[15:8];
-        4'd9:    write_data = step[7:0];
-        4'd12:   write_data = end_datagram ? total[31:24] : 8'h00;
-        4'd13:   write_data = end_datagram ? total[23:16] : 8'h00;
-        4'd14:   write_data = end_datagram ? total[15:8]  : 8'h00;
-        4'd15:   write_data = end_datagram ? total[7:0]   : 8'h00;
-        default: write_data = 8'h00;
-      endcase
-    end
+    write_address = record_address[10:2];
+    write_data    = {word_shift, record_shift[111:104]};
+    case (state)
+      SERIAL: write_enable = record_address[1:0] == 2'd3;
+      FLUSH: begin
+        write_enable = record_address[1:0] != 2'd0;
+        case (record_address[1:0])
+          2'd1:    write_data = {word_shift[7:0], 24'h0};
+          2'd2:    write_data = {word_shift[15:0], 16'h0};
+          default: write_data = {word_shift, 8'h0};
+        endcase
+      end
+      HEADER: begin
+        write_enable  = 1'b1;
+        write_address = 9'(header_index);
+        case (header_index)
+          2'd0:    write_data = {end_datagram ? 8'h87 : 8'h86, end_datagram ? 8'(outcome) : 8'h00, tag};
+          2'd1:    write_data = {end_datagram ? 16'h0 : 16'(fill), sequence_number};
+          2'd2:    write_data = {step, 16'h0};
+          default: write_data = end_datagram ? total : 32'h0;
+        endcase
+      end
+      default: ;
+    endcase
   end
 
   assign datagram_length = record_address;
@@ -135,6 +144,7 @@ module host_snapshot
       datagram_port      <= '0;
       datagram_source_ip <= '0;
       record_shift       <= '0;
+      word_shift         <= '0;
       byte_left          <= '0;
       header_index       <= '0;
       record_address     <= 11'd16;
@@ -187,7 +197,7 @@ module host_snapshot
                   outcome      <= snap_record[OUTCOME_LSB +: 2];
                   end_datagram <= 1'b1;
                   header_index <= '0;
-                  state        <= HEADER;
+                  state        <= FLUSH;
                 end
               default: ;
             endcase
@@ -195,12 +205,13 @@ module host_snapshot
             // close the records so far before the end datagram
             end_datagram <= 1'b0;
             header_index <= '0;
-            state        <= HEADER;
+            state        <= FLUSH;
           end
 
         // one byte a cycle into the buffer
         SERIAL: begin
           record_shift   <= record_shift << 8;
+          word_shift     <= {word_shift[15:0], record_shift[111:104]};
           record_address <= record_address + 1'b1;
           byte_left      <= byte_left - 1'b1;
           if (byte_left == 4'd1) begin
@@ -209,16 +220,18 @@ module host_snapshot
             if (fill == 7'(RECORDS_MAX - 1)) begin
               end_datagram <= 1'b0;
               header_index <= '0;
-              state        <= HEADER;
+              state        <= FLUSH;
             end else begin
               state <= IDLE;
             end
           end
         end
 
+        FLUSH: state <= HEADER;
+
         HEADER: begin
           header_index <= header_index + 1'b1;
-          if (header_index == 4'd15) begin
+          if (header_index == 2'd3) begin
             datagram_valid <= 1'b1;
             state          <= READY;
           end

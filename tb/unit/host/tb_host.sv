@@ -948,7 +948,7 @@ module tb_host;
     $display("tb_host: FIFO overflow checked, %0d frames answered, %0d dropped", replies, count_fifo_drop);
 
     // snapshot streaming with register replies in between
-    snapshot_atoms    = 250;
+    snapshot_atoms    = 251;
     snapshot_outcome  = 0;
     snapshot_stall    = 3;
     snapshot_delay_us = 2;
@@ -965,7 +965,7 @@ module tb_host;
         #8us;
       end
     fork
-      check_snapshot(16'h0901, 250, 0, "snapshot");
+      check_snapshot(16'h0901, 251, 0, "snapshot");
       begin
         if (plant != "interleave")
           for (int i = 0; i < 6; i++) begin
@@ -982,10 +982,10 @@ module tb_host;
     expect_received += 1 + (plant == "interleave" ? 0 : 6);
     expect_executed += 1 + (plant == "interleave" ? 0 : 6);
     check_counters("snapshot");
-    $display("tb_host: snapshot of 250 records checked, %0d replies in between", between);
+    $display("tb_host: snapshot of 251 records checked, %0d replies in between", between);
 
     // busy snapshot, then a snapshot started by a plain write
-    snapshot_atoms    = 30;
+    snapshot_atoms    = 33;
     snapshot_outcome  = 1;
     snapshot_delay_us = 20;
     snapshot_stall    = 0;
@@ -997,8 +997,8 @@ module tb_host;
     wait_reply(payload, "busy");
     check(payload.size() >= 12 && payload[1] == 8'd3, "busy", "a snapshot request while one streams is not answered busy");
     check_header(payload, 8'h06, plant == "busy" ? 8'd0 : 8'd3, 16'h0A02, plant == "busy" ? 16'd3 : 16'd2, 32'h0, "busy");
-    check_snapshot(16'h0A01, 30, 1, "snapshot by a write");
-    if (plant == "busy") check_snapshot(16'h0A02, 30, 1, "second snapshot");
+    check_snapshot(16'h0A01, 33, 1, "snapshot by a write");
+    if (plant == "busy") check_snapshot(16'h0A02, 33, 1, "second snapshot");
     expect_received += 2;
     expect_executed += 2;
     check_counters("busy snapshot");
