@@ -74,11 +74,12 @@ module output_port
     if (event_push)
       event_queue[event_tail] <= {step_end, step_number, step_width, home_status};
 
-  // age each entry from its step_begin cycle, saturating
+  // Age each entry from its step_begin cycle, saturating. The age runs one
+  // ahead, so a begin taken from the queue needs no adder on its way.
   always_ff @(posedge clk)
     for (int e = 0; e < EVENTS; e++)
       if (event_push && event_tail == 2'(e))
-        event_age[e] <= LATENCY_W'(1);
+        event_age[e] <= LATENCY_W'(2);
       else if (event_age[e] != '1)
         event_age[e] <= event_age[e] + LATENCY_W'(1);
 
@@ -496,14 +497,14 @@ module output_port
 
   always_ff @(posedge clk) begin
     if (event_drop && !step_end)
-      lost_age <= LATENCY_W'(1);
+      lost_age <= LATENCY_W'(2);
     else if (lost_age != '1)
       lost_age <= lost_age + LATENCY_W'(1);
 
     if (send_begin)
-      step_age <= event_age[event_head] + LATENCY_W'(event_age[event_head] != '1);
+      step_age <= event_age[event_head];
     else if (send_lost)
-      step_age <= lost_age + LATENCY_W'(lost_age != '1);
+      step_age <= lost_age;
     else if (step_age != '1)
       step_age <= step_age + LATENCY_W'(1);
 

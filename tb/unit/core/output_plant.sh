@@ -20,7 +20,7 @@ status=0
 
 # name | testbench | file | sed expression | plusarg | message the run must print
 plants=(
-  "log-latency|tb_output_port|rtl/core/output_port.sv|s/step_age <= event_age\[event_head\] + LATENCY_W'(event_age\[event_head\] != '1);/step_age <= LATENCY_W'(1);/||ERROR: log latency of step"
+  "log-latency|tb_output_port|rtl/core/output_port.sv|s/step_age <= event_age\[event_head\];/step_age <= LATENCY_W'(1);/||ERROR: log latency of step"
   "log-face-count|tb_output_port|rtl/core/output_port.sv|s/face_count\[control_face\] <= supervisor_close ? '0 : rec_count(control_taken);/face_count[control_face] <= rec_count(control_taken);/||ERROR: log face 1 count of step 2 is 10"
   "silent-drop|tb_output_port|rtl/core/output_port.sv|s/stat_event_drop <= event_drop \&\& !rst;/stat_event_drop <= 1'b0;/||got no trailer and no drop was flagged"
   "no-lost-trailer|tb_output_port|rtl/core/output_port.sv|s/\&\& lost_pending;/\&\& 1'b0;/||is still without a trailer"

@@ -416,6 +416,54 @@ module tb_output_port;
     end
   endtask
 
+  // Steps sent without regard to trailers. Faces of the steps up to
+  // late_until arrive only when that step begins.
+  task automatic storm_steps(input string name, input int first, input int last,
+                             input int late_until, input int gap);
+    int unsigned base_trailers, base_drops, base_lost;
+    base_trailers = trailers;
+    base_drops    = drops;
+    base_lost     = lost_trailers;
+    storm = 1;
+    for (int m = first; m <= last; m++) begin
+      home_event(0, m, W, 0);
+      if (m == late_until)
+        for (int s = first; s <= m; s++)
+          for (int f = 0; f < FACES; f++) face_step(f, s, $urandom_range(0, 3), W, 0);
+      else if (m > late_until)
+        for (int f = 0; f < FACES; f++) face_step(f, m, $urandom_range(0, 3), W, 0);
+      repeat ($urandom_range(0, gap)) @(posedge clk);
+      home_event(1, m, W, 0);
+      repeat ($urandom_range(0, gap)) @(posedge clk);
+    end
+    repeat (5000) @(posedge clk);
+    storm = 0;
+
+    // every step has its own trailer, or its begin was flagged dropped
+    for (int s = first; s <= last; s++)
+      if (!trailer_done.exists(s) && !begin_dropped.exists(s)) begin
+        $display("ERROR: %s: step %0d got no trailer and no drop was flagged", name, s);
+        errors++;
+      end
+    if (!trailer_done.exists(last)) begin
+      $display("ERROR: %s: the newest step %0d is still without a trailer", name, last);
+      errors++;
+    end
+    foreach (end_dropped[s])
+      if (!begin_dropped.exists(s)) begin
+        $display("ERROR: %s: end of step %0d dropped after its begin was queued", name, s);
+        errors++;
+      end
+    if (drops == base_drops || lost_trailers == base_lost) begin
+      $display("ERROR: %s: %0d drops and %0d lost trailers, the queue never filled", name,
+               drops - base_drops, lost_trailers - base_lost);
+      errors++;
+    end
+    $display("output-port: %s of %0d steps done, %0d events dropped, %0d trailers, %0d of them for lost steps, %0d errors",
+             name, last - first + 1, drops - base_drops, trailers - base_trailers,
+             lost_trailers - base_lost, errors);
+  endtask
+
   initial begin
     $display("output-port: start");
     repeat (4) @(posedge clk);
@@ -525,53 +573,12 @@ module tb_output_port;
       errors++;
     end
 
-    // a device that sends steps faster than the port drains them: the
-    // first step's faces close late, so the queue fills and drops
-    begin
-      int first, last, begun, base_trailers;
-      first = 300;
-      last  = 339;
-      base_trailers = trailers;
-      storm = 1;
-      for (int m = first; m <= last; m++) begin
-        home_event(0, m, W, 0);
-        repeat ($urandom_range(0, 6)) @(posedge clk);
-        home_event(1, m, W, 0);
-        repeat ($urandom_range(0, 6)) @(posedge clk);
-        if (m == first + 20) begin
-          for (int s = first; s <= m; s++)
-            for (int f = 0; f < FACES; f++) face_step(f, s, $urandom_range(0, 3), W, 0);
-          begun = m;
-        end
-      end
-      for (int s = begun + 1; s <= last; s++)
-        for (int f = 0; f < FACES; f++) face_step(f, s, $urandom_range(0, 3), W, 0);
-      repeat (5000) @(posedge clk);
-      storm = 0;
-
-      // every step has its own trailer, or its begin was flagged dropped
-      for (int s = first; s <= last; s++)
-        if (!trailer_done.exists(s) && !begin_dropped.exists(s)) begin
-          $display("ERROR: storm: step %0d got no trailer and no drop was flagged", s);
-          errors++;
-        end
-      if (!trailer_done.exists(last)) begin
-        $display("ERROR: storm: the newest step %0d is still without a trailer", last);
-        errors++;
-      end
-      foreach (end_dropped[s])
-        if (!begin_dropped.exists(s)) begin
-          $display("ERROR: storm: end of step %0d dropped after its begin was queued", s);
-          errors++;
-        end
-      if (drops == 0 || lost_trailers == 0) begin
-        $display("ERROR: storm: %0d drops and %0d lost trailers, the queue never filled", drops,
-                 lost_trailers);
-        errors++;
-      end
-      $display("output-port: storm of %0d steps done, %0d events dropped, %0d trailers, %0d of them lost-step trailers, %0d errors",
-               last - first + 1, drops, trailers - base_trailers, lost_trailers, errors);
-    end
+    // a device that sends steps faster than the port drains them: in the
+    // first storm the first step's faces close late, so the queue fills at
+    // once, and in the second every step's faces come with its begin, so
+    // the port falls behind now and then
+    storm_steps("first storm", 300, 339, 320, 6);
+    storm_steps("second storm", 340, 399, 339, 60);
 
     // a step open longer than the log's latency field saturates it, and
     // the stale faces of the storm's lost steps are flushed before it
