@@ -1,6 +1,9 @@
 // Halo relay top level
 
-module halo_top (
+module halo_top #(
+  parameter logic [31:0] BUILD_ID = 32'd0,
+  parameter int          NODE_ID  = 0
+) (
   // reference clocks
   input  logic        torus_ref_l,
   input  logic        torus_ref_r,
@@ -83,6 +86,8 @@ module halo_top (
   logic [STEP_W-1:0]   open_step;
   logic                trailer_pending;
   logic [15:0]         timeout_count;
+  logic [FACES-1:0]    link_enable_setting, link_retrain_request, link_enable, link_retrain;
+  logic [COORD_W-1:0]  width_active;
 
   logic                step_begin, step_end;
   logic [STEP_W-1:0]   step_number;
@@ -125,7 +130,10 @@ module halo_top (
     .width_step          (width_step),
     .width_armed         (width_armed),
     .starve_limit        (starve_limit),
+    .link_enable_setting (link_enable_setting),
+    .link_retrain_request(link_retrain_request),
     .width_applied       (width_applied),
+    .width_active        (width_active),
     .reference_present_l (reference_present_l),
     .reference_present_r (reference_present_r),
     .link_clocks_up_l    (link_clocks_up_l),
@@ -133,8 +141,11 @@ module halo_top (
     .open_step           (open_step),
     .trailer_pending     (trailer_pending),
     .timeout_count       (timeout_count),
+    .link_enable         (link_enable),
+    .link_retrain        (link_retrain),
     .step_begin          (step_begin),
     .step_number         (step_number),
+    .step_width          (step_width),
     .trailer_sent        (trailer_sent),
     .trailer_step        (trailer_step),
     .step_open           (step_open),
@@ -150,77 +161,166 @@ module halo_top (
   );
 
   logic              bus_request, bus_write, bus_response, bus_error;
-  logic [7:0]        bus_address;
+  logic [15:0]       bus_address;
   logic [31:0]       bus_write_data, bus_read_data;
+  logic              bridge_request, bridge_write, bridge_response, bridge_error;
+  logic [15:0]       bridge_address;
+  logic [31:0]       bridge_write_data, bridge_read_data;
   logic [FACES-1:0]  link_up, peer_ready;
   logic              all_links_up;
 
-  register_block u_registers (
-    .clk                 (ctrl_clk),
-    .rst                 (ctrl_rst),
-    .bus_request         (bus_request),
-    .bus_write           (bus_write),
-    .bus_address         (bus_address),
-    .bus_write_data      (bus_write_data),
-    .bus_response        (bus_response),
-    .bus_read_data       (bus_read_data),
-    .bus_error           (bus_error),
-    .width_next          (width_next),
-    .width_step          (width_step),
-    .width_armed         (width_armed),
-    .watchdog_time       (watchdog_time),
-    .starve_limit        (starve_limit),
-    .reset_hold          (reset_hold),
-    .width_applied       (width_applied),
-    .core_lock           (core_lock),
-    .reference_present_l (reference_present_l),
-    .reference_present_r (reference_present_r),
-    .link_clocks_up_l    (link_clocks_up_l),
-    .link_clocks_up_r    (link_clocks_up_r),
-    .open_step           (open_step),
-    .trailer_pending     (trailer_pending),
-    .timeout_count       (timeout_count),
-    .cable_present_n     (cable_present_n),
-    .link_up             (link_up),
-    .peer_ready          (peer_ready),
-    .all_links_up        (all_links_up)
+  logic              host_stat_frame_received, host_stat_bad_fcs, host_stat_runt, host_stat_long;
+  logic              host_stat_fifo_drop, host_stat_ipv4_error, host_stat_arp_answered;
+  logic              host_stat_request_executed, host_stat_request_resent;
+  logic              mdio_start, mdio_read, mdio_busy, phy_reset_request;
+  logic [4:0]        mdio_phy, mdio_register;
+  logic [15:0]       mdio_write_data, mdio_read_data;
+  logic [31:0]       node_ip;
+  logic [47:0]       node_mac;
+
+  register_block #(.BUILD_ID(BUILD_ID), .NODE_ID(NODE_ID)) u_registers (
+    .clk                        (ctrl_clk),
+    .rst                        (ctrl_rst),
+    .bus_request                (bus_request),
+    .bus_write                  (bus_write),
+    .bus_address                (bus_address),
+    .bus_write_data             (bus_write_data),
+    .bus_response               (bus_response),
+    .bus_read_data              (bus_read_data),
+    .bus_error                  (bus_error),
+    .bridge_request             (bridge_request),
+    .bridge_write               (bridge_write),
+    .bridge_address             (bridge_address),
+    .bridge_write_data          (bridge_write_data),
+    .bridge_response            (bridge_response),
+    .bridge_read_data           (bridge_read_data),
+    .bridge_error               (bridge_error),
+    .width_next                 (width_next),
+    .width_step                 (width_step),
+    .width_armed                (width_armed),
+    .watchdog_time              (watchdog_time),
+    .starve_limit               (starve_limit),
+    .reset_hold                 (reset_hold),
+    .link_enable_setting        (link_enable_setting),
+    .link_retrain_request       (link_retrain_request),
+    .width_applied              (width_applied),
+    .width_active               (width_active),
+    .core_lock                  (core_lock),
+    .reference_present_l        (reference_present_l),
+    .reference_present_r        (reference_present_r),
+    .link_clocks_up_l           (link_clocks_up_l),
+    .link_clocks_up_r           (link_clocks_up_r),
+    .open_step                  (open_step),
+    .trailer_pending            (trailer_pending),
+    .timeout_count              (timeout_count),
+    .cable_present_n            (cable_present_n),
+    .link_up                    (link_up),
+    .peer_ready                 (peer_ready),
+    .all_links_up               (all_links_up),
+    .host_stat_frame_received   (host_stat_frame_received),
+    .host_stat_bad_fcs          (host_stat_bad_fcs),
+    .host_stat_runt             (host_stat_runt),
+    .host_stat_long             (host_stat_long),
+    .host_stat_fifo_drop        (host_stat_fifo_drop),
+    .host_stat_ip_error         (host_stat_ipv4_error),
+    .host_stat_arp_reply        (host_stat_arp_answered),
+    .host_stat_request_executed (host_stat_request_executed),
+    .host_stat_request_resent   (host_stat_request_resent),
+    .mdio_start                 (mdio_start),
+    .mdio_read                  (mdio_read),
+    .mdio_phy                   (mdio_phy),
+    .mdio_register              (mdio_register),
+    .mdio_write_data            (mdio_write_data),
+    .mdio_busy                  (mdio_busy),
+    .mdio_read_data             (mdio_read_data),
+    .phy_reset_request          (phy_reset_request),
+    .node_ip                    (node_ip)
+  );
+
+  // Register bridge into core
+  logic        core_bus_request, core_bus_write, core_bus_response, core_bus_error;
+  logic [15:0] core_bus_address;
+  logic [31:0] core_bus_write_data, core_bus_read_data;
+
+  register_bridge u_bridge (
+    .ctrl_clk            (ctrl_clk),
+    .ctrl_rst            (ctrl_rst),
+    .bus_request         (bridge_request),
+    .bus_write           (bridge_write),
+    .bus_address         (bridge_address),
+    .bus_write_data      (bridge_write_data),
+    .bus_response        (bridge_response),
+    .bus_read_data       (bridge_read_data),
+    .bus_error           (bridge_error),
+    .core_clk            (core_clk),
+    .core_rst            (core_rst),
+    .core_bus_request    (core_bus_request),
+    .core_bus_write      (core_bus_write),
+    .core_bus_address    (core_bus_address),
+    .core_bus_write_data (core_bus_write_data),
+    .core_bus_response   (core_bus_response),
+    .core_bus_read_data  (core_bus_read_data),
+    .core_bus_error      (core_bus_error)
   );
 
   // Host port
-  logic mdio_out, mdio_enable;
+  logic    mdio_out, mdio_enable;
+  logic    snap_valid, snap_ready;
+  record_t snap_record;
 
-  host_port u_host (
-    .ctrl_clk       (ctrl_clk),
-    .ctrl_rst       (ctrl_rst),
-    .rgmii_rx_clk   (rgmii_rxc),
-    .rgmii_rx_rst   (rgmii_rx_rst),
-    .rgmii_rxd      (rgmii_rxd),
-    .rgmii_rx_ctl   (rgmii_rx_ctl),
-    .rgmii_tx_clk   (rgmii_tx_clk),
-    .rgmii_tx_rst   (rgmii_tx_rst),
-    .rgmii_txc      (rgmii_txc),
-    .rgmii_txd      (rgmii_txd),
-    .rgmii_tx_ctl   (rgmii_tx_ctl),
-    .phy_mdc        (phy_mdc),
-    .mdio_out       (mdio_out),
-    .mdio_enable    (mdio_enable),
-    .mdio_in        (phy_mdio),
-    .phy_reset_n    (phy_reset_n),
-    .bus_request    (bus_request),
-    .bus_write      (bus_write),
-    .bus_address    (bus_address),
-    .bus_write_data (bus_write_data),
-    .bus_response   (bus_response),
-    .bus_read_data  (bus_read_data),
-    .bus_error      (bus_error)
+  host_port #(.NODE_ID(NODE_ID)) u_host (
+    .ctrl_clk                   (ctrl_clk),
+    .ctrl_rst                   (ctrl_rst),
+    .rgmii_rx_clk               (rgmii_rxc),
+    .rgmii_rx_rst               (rgmii_rx_rst),
+    .rgmii_rxd                  (rgmii_rxd),
+    .rgmii_rx_ctl               (rgmii_rx_ctl),
+    .rgmii_tx_clk               (rgmii_tx_clk),
+    .rgmii_tx_rst               (rgmii_tx_rst),
+    .rgmii_txc                  (rgmii_txc),
+    .rgmii_txd                  (rgmii_txd),
+    .rgmii_tx_ctl               (rgmii_tx_ctl),
+    .phy_mdc                    (phy_mdc),
+    .mdio_out                   (mdio_out),
+    .mdio_enable                (mdio_enable),
+    .mdio_in                    (phy_mdio),
+    .phy_reset_n                (phy_reset_n),
+    .mdio_start                 (mdio_start),
+    .mdio_read                  (mdio_read),
+    .mdio_phy                   (mdio_phy),
+    .mdio_register              (mdio_register),
+    .mdio_write_data            (mdio_write_data),
+    .mdio_busy                  (mdio_busy),
+    .mdio_read_data             (mdio_read_data),
+    .phy_reset_request          (phy_reset_request),
+    .node_ip                    (node_ip),
+    .node_mac                   (node_mac),
+    .bus_request                (bus_request),
+    .bus_write                  (bus_write),
+    .bus_address                (bus_address),
+    .bus_write_data             (bus_write_data),
+    .bus_response               (bus_response),
+    .bus_read_data              (bus_read_data),
+    .bus_error                  (bus_error),
+    .snap_valid                 (snap_valid),
+    .snap_record                (snap_record),
+    .snap_ready                 (snap_ready),
+    .host_stat_frame_received   (host_stat_frame_received),
+    .host_stat_bad_fcs          (host_stat_bad_fcs),
+    .host_stat_runt             (host_stat_runt),
+    .host_stat_long             (host_stat_long),
+    .host_stat_fifo_drop        (host_stat_fifo_drop),
+    .host_stat_ipv4_error       (host_stat_ipv4_error),
+    .host_stat_arp_answered     (host_stat_arp_answered),
+    .host_stat_request_executed (host_stat_request_executed),
+    .host_stat_request_resent   (host_stat_request_resent)
   );
 
   assign phy_mdio = mdio_enable ? mdio_out : 1'bz;
 
   // Compute bus input and home store
-  logic       home_in_valid, bus_aligned;
+  logic       home_in_valid, bus_aligned, stat_slot_error;
   record_t    home_in_record;
-  logic [15:0] slot_error_count;
 
   cbus_rx_port u_cbus_rx (
     .cd_rx_clk        (cd_rx_clk),
@@ -231,13 +331,27 @@ module halo_top (
     .out_valid        (home_in_valid),
     .out_record       (home_in_record),
     .aligned          (bus_aligned),
-    .slot_error_count (slot_error_count)
+    .stat_slot_error  (stat_slot_error)
   );
 
   logic             bcast_valid;
   record_t          bcast_record;
   logic [FACES-1:0] bcast_ready;
-  logic [15:0]      corrected_count, uncorrectable_count, home_dropped_count;
+  logic             stat_corrected, stat_uncorrectable, stat_home_dropped;
+
+  // home store snapshot and cell index ports
+  logic              home_read_valid, home_read_bank, home_read_ready;
+  logic [10:0]       home_read_address;
+  logic              home_data_valid;
+  record_t           home_data_record;
+  logic [STEP_W-1:0] home_bank_step [2];
+  logic [11:0]       home_bank_fill [2];
+  logic [1:0]        home_bank_closed, home_bank_opened;
+  logic              home_cell_request, home_cell_walk, home_cell_bank, home_cell_ready;
+  logic [10:0]       home_cell_address;
+  logic              home_cell_valid;
+  logic [10:0]       home_cell_pointer;
+  logic [11:0]       home_cell_count;
 
   home_store u_home (
     .clk                 (core_clk),
@@ -256,9 +370,27 @@ module halo_top (
     .step_number         (step_number),
     .step_width          (step_width),
     .home_status         (home_status),
-    .corrected_count     (corrected_count),
-    .uncorrectable_count (uncorrectable_count),
-    .dropped_count       (home_dropped_count)
+    .stat_corrected      (stat_corrected),
+    .stat_uncorrectable  (stat_uncorrectable),
+    .stat_home_dropped   (stat_home_dropped),
+    .snap_read_valid     (home_read_valid),
+    .snap_read_bank      (home_read_bank),
+    .snap_read_address   (home_read_address),
+    .snap_read_ready     (home_read_ready),
+    .snap_data_valid     (home_data_valid),
+    .snap_data_record    (home_data_record),
+    .bank_step           (home_bank_step),
+    .bank_fill           (home_bank_fill),
+    .bank_closed         (home_bank_closed),
+    .bank_opened         (home_bank_opened),
+    .cell_request        (home_cell_request),
+    .cell_walk           (home_cell_walk),
+    .cell_bank           (home_cell_bank),
+    .cell_address        (home_cell_address),
+    .cell_ready          (home_cell_ready),
+    .cell_valid          (home_cell_valid),
+    .cell_pointer        (home_cell_pointer),
+    .cell_count          (home_cell_count)
   );
 
   // Receive buffer readers of the filters
@@ -289,7 +421,25 @@ module halo_top (
   logic    [FACES-1:0] face_valid, face_ready;
   record_t             face_record [FACES];
 
-  logic [FACES-1:0] face_statistics;
+  // statistics pulses and levels of the faces
+  logic [FACES-1:0] stat_frame_sent, stat_frame_received, stat_crc_error, stat_retransmit;
+  logic [FACES-1:0] stat_retrain, stat_credit_stall, stat_record_sent, stat_record_received;
+  logic [FACES-1:0] stat_filter_dropped, stat_overflow_drop, stat_broken, stat_protocol_error;
+  logic [FACES-1:0] filter_dropping;
+
+  // receive buffer snapshot and bin ports
+  logic [FACES-1:0]  rx_read_valid, rx_read_bank, rx_read_ready, rx_data_valid;
+  logic [9:0]        rx_read_address [FACES];
+  record_t           rx_data_record [FACES];
+  logic [STEP_W-1:0] rx_bank_step [FACES][2];
+  logic [10:0]       rx_bank_fill [FACES][2];
+  logic [1:0]        rx_bank_closed [FACES];
+  logic [1:0]        rx_bank_opened [FACES];
+  logic [FACES-1:0]  rx_bin_request, rx_bin_walk, rx_bin_bank, rx_bin_valid;
+  logic [9:0]        rx_bin_address [FACES];
+  logic [9:0]        rx_bin_pointer [FACES];
+  logic [10:0]       rx_bin_count [FACES];
+  logic [1:0]        rx_bin_complete [FACES];
 
   // Unit boundaries carry a stream slice each, so that no valid, record or
   // ready path runs from one unit into another in a single core cycle.
@@ -304,14 +454,6 @@ module halo_top (
     localparam int SOURCES = face < 2 ? 0 : face < 4 ? 2 : 4;
     localparam int READERS    = filter_readers(face) + 1;
     localparam int FIRST_SINK = 2 * (face / 2 + 1);
-
-    logic        filter_dropping, protocol_error;
-    logic [15:0] filter_sent, filter_dropped, crc_errors, retransmits, retrains;
-    logic [15:0] overflows, broken_steps;
-    logic        bin_valid;
-    logic [9:0]  bin_pointer;
-    logic [10:0] bin_count;
-    logic [1:0]  bin_complete;
 
     // Reset copies of the face
     // Each copy keeps the asynchronous assertion and adds one cycle to the
@@ -414,9 +556,8 @@ module halo_top (
       .link_up       (link_up[face]),
       .peer_ready    (peer_ready[face]),
       .starve_limit  (face_starve_limit),
-      .dropping      (filter_dropping),
-      .sent_count    (filter_sent),
-      .dropped_count (filter_dropped)
+      .dropping            (filter_dropping[face]),
+      .stat_filter_dropped (stat_filter_dropped[face])
     );
 
     // send slice
@@ -440,6 +581,9 @@ module halo_top (
       .tx_clk           (link_tx_clk[face]),
       .rx_data          (link_rx_data[face*2 +: 2]),
       .rx_clk           (link_rx_clk[face]),
+      .ctrl_clk         (ctrl_clk),
+      .enable           (link_enable[face]),
+      .retrain          (link_retrain[face]),
       .clk              (core_clk),
       .rst              (link_core_rst),
       .tx_valid         (send_valid[face]),
@@ -450,9 +594,14 @@ module halo_top (
       .rx_ready         (receive_ready[face]),
       .link_up          (link_up[face]),
       .peer_ready       (peer_ready[face]),
-      .crc_error_count  (crc_errors),
-      .retransmit_count (retransmits),
-      .retrain_count    (retrains)
+      .stat_frame_sent      (stat_frame_sent[face]),
+      .stat_frame_received  (stat_frame_received[face]),
+      .stat_crc_error       (stat_crc_error[face]),
+      .stat_retransmit      (stat_retransmit[face]),
+      .stat_retrain         (stat_retrain[face]),
+      .stat_credit_stall    (stat_credit_stall[face]),
+      .stat_record_sent     (stat_record_sent[face]),
+      .stat_record_received (stat_record_received[face])
     );
 
     // Receive slice
@@ -497,17 +646,27 @@ module halo_top (
       .read_valid       (buffer_valid),
       .read_record      (buffer_record),
       .read_ready       (buffer_ready),
-      .overflow_count   (overflows),
-      .broken_count     (broken_steps),
-      .protocol_error   (protocol_error),
-      .bin_request      (1'b0),
-      .bin_walk         (1'b0),
-      .bin_bank         (1'b0),
-      .bin_address      (10'd0),
-      .bin_valid        (bin_valid),
-      .bin_pointer      (bin_pointer),
-      .bin_count        (bin_count),
-      .bin_complete     (bin_complete)
+      .stat_overflow_drop  (stat_overflow_drop[face]),
+      .stat_broken         (stat_broken[face]),
+      .stat_protocol_error (stat_protocol_error[face]),
+      .bank_step           (rx_bank_step[face]),
+      .bank_fill           (rx_bank_fill[face]),
+      .bank_closed         (rx_bank_closed[face]),
+      .bank_opened         (rx_bank_opened[face]),
+      .snap_read_valid     (rx_read_valid[face]),
+      .snap_read_bank      (rx_read_bank[face]),
+      .snap_read_address   (rx_read_address[face]),
+      .snap_read_ready     (rx_read_ready[face]),
+      .snap_data_valid     (rx_data_valid[face]),
+      .snap_data_record    (rx_data_record[face]),
+      .bin_request         (rx_bin_request[face]),
+      .bin_walk            (rx_bin_walk[face]),
+      .bin_bank            (rx_bin_bank[face]),
+      .bin_address         (rx_bin_address[face]),
+      .bin_valid           (rx_bin_valid[face]),
+      .bin_pointer         (rx_bin_pointer[face]),
+      .bin_count           (rx_bin_count[face]),
+      .bin_complete        (rx_bin_complete[face])
     );
 
     // reader slices
@@ -533,15 +692,16 @@ module halo_top (
     assign face_valid[face]      = read_valid[READERS-1];
     assign face_record[face]     = read_record[READERS-1];
     assign read_ready[READERS-1] = face_ready[face];
-
-    // Statistics and the bin port wait for the counter, register bus and
-    // snapshot unit
-    assign face_statistics[face] = ^{filter_dropping, filter_sent, filter_dropped, crc_errors,
-                                     retransmits, retrains, overflows, broken_steps, protocol_error,
-                                     bin_valid, bin_pointer, bin_count, bin_complete};
   end
 
   // Output port and compute bus output
+  logic                              log_valid, stat_event_drop;
+  logic [STEP_W-1:0]                 log_step;
+  logic [TRAILER_STATUS_W-1:0]       log_status;
+  logic [FACES-1:0][COUNT_W-1:0]     log_face_count;
+  logic [COUNT_W-1:0]                log_halo_count;
+  logic [19:0]                       log_latency;
+
   logic    out_valid, out_ready;
   record_t out_record;
   logic    bus_valid, bus_ready;
@@ -563,8 +723,15 @@ module halo_top (
     .out_valid    (out_valid),
     .out_record   (out_record),
     .out_ready    (out_ready),
-    .trailer_sent (trailer_sent),
-    .trailer_step (trailer_step)
+    .trailer_sent    (trailer_sent),
+    .trailer_step    (trailer_step),
+    .log_valid       (log_valid),
+    .log_step        (log_step),
+    .log_status      (log_status),
+    .log_face_count  (log_face_count),
+    .log_halo_count  (log_halo_count),
+    .log_latency     (log_latency),
+    .stat_event_drop (stat_event_drop)
   );
 
   stream_slice u_bus_slice (
@@ -603,10 +770,120 @@ module halo_top (
                      heartbeat[24]};
     end
 
-  // Statistics wait for the counter and register bus unit
-  logic unused_statistics;
+  // Core registers and counters
+  logic        snap_bus_request, snap_bus_write, snap_bus_response, snap_bus_error;
+  logic [5:0]  snap_bus_address;
+  logic [31:0] snap_bus_write_data, snap_bus_read_data;
 
-  assign unused_statistics = ^{slot_error_count, corrected_count, uncorrectable_count, home_dropped_count,
-                               face_statistics};
+  core_registers u_core_registers (
+    .clk                  (core_clk),
+    .rst                  (core_rst),
+    .core_bus_request     (core_bus_request),
+    .core_bus_write       (core_bus_write),
+    .core_bus_address     (core_bus_address),
+    .core_bus_write_data  (core_bus_write_data),
+    .core_bus_response    (core_bus_response),
+    .core_bus_read_data   (core_bus_read_data),
+    .core_bus_error       (core_bus_error),
+    .snap_bus_request     (snap_bus_request),
+    .snap_bus_write       (snap_bus_write),
+    .snap_bus_address     (snap_bus_address),
+    .snap_bus_write_data  (snap_bus_write_data),
+    .snap_bus_response    (snap_bus_response),
+    .snap_bus_read_data   (snap_bus_read_data),
+    .snap_bus_error       (snap_bus_error),
+    .stat_frame_sent      (stat_frame_sent),
+    .stat_frame_received  (stat_frame_received),
+    .stat_crc_error       (stat_crc_error),
+    .stat_retransmit      (stat_retransmit),
+    .stat_retrain         (stat_retrain),
+    .stat_credit_stall    (stat_credit_stall),
+    .stat_record_sent     (stat_record_sent),
+    .stat_record_received (stat_record_received),
+    .stat_filter_dropped  (stat_filter_dropped),
+    .stat_overflow_drop   (stat_overflow_drop),
+    .stat_broken          (stat_broken),
+    .stat_protocol_error  (stat_protocol_error),
+    .stat_corrected       (stat_corrected),
+    .stat_uncorrectable   (stat_uncorrectable),
+    .stat_home_dropped    (stat_home_dropped),
+    .stat_slot_error      (stat_slot_error),
+    .stat_event_drop      (stat_event_drop),
+    .link_up              (link_up),
+    .peer_ready           (peer_ready),
+    .dropping             (filter_dropping),
+    .aligned              (bus_aligned),
+    .step_begin           (step_begin),
+    .step_width           (step_width),
+    .log_valid            (log_valid),
+    .log_step             (log_step),
+    .log_status           (log_status),
+    .log_face_count       (log_face_count),
+    .log_halo_count       (log_halo_count),
+    .log_latency          (log_latency)
+  );
+
+  // Snapshot unit and its buffer into rgmii_tx
+  snapshot_unit u_snapshot (
+    .clk                 (core_clk),
+    .rst                 (core_rst),
+    .tx_clk              (rgmii_tx_clk),
+    .tx_rst              (rgmii_tx_rst),
+    .snap_bus_request    (snap_bus_request),
+    .snap_bus_write      (snap_bus_write),
+    .snap_bus_address    (snap_bus_address),
+    .snap_bus_write_data (snap_bus_write_data),
+    .snap_bus_response   (snap_bus_response),
+    .snap_bus_read_data  (snap_bus_read_data),
+    .snap_bus_error      (snap_bus_error),
+    .trailer_sent        (trailer_sent),
+    .trailer_step        (trailer_step),
+    .step_begin          (step_begin),
+    .step_number         (step_number),
+    .home_read_valid     (home_read_valid),
+    .home_read_bank      (home_read_bank),
+    .home_read_address   (home_read_address),
+    .home_read_ready     (home_read_ready),
+    .home_data_valid     (home_data_valid),
+    .home_data_record    (home_data_record),
+    .home_bank_step      (home_bank_step),
+    .home_bank_fill      (home_bank_fill),
+    .home_bank_closed    (home_bank_closed),
+    .home_bank_opened    (home_bank_opened),
+    .home_cell_request   (home_cell_request),
+    .home_cell_walk      (home_cell_walk),
+    .home_cell_bank      (home_cell_bank),
+    .home_cell_address   (home_cell_address),
+    .home_cell_ready     (home_cell_ready),
+    .home_cell_valid     (home_cell_valid),
+    .home_cell_pointer   (home_cell_pointer),
+    .home_cell_count     (home_cell_count),
+    .rx_read_valid       (rx_read_valid),
+    .rx_read_bank        (rx_read_bank),
+    .rx_read_address     (rx_read_address),
+    .rx_read_ready       (rx_read_ready),
+    .rx_data_valid       (rx_data_valid),
+    .rx_data_record      (rx_data_record),
+    .rx_bank_step        (rx_bank_step),
+    .rx_bank_fill        (rx_bank_fill),
+    .rx_bank_closed      (rx_bank_closed),
+    .rx_bank_opened      (rx_bank_opened),
+    .rx_bin_request      (rx_bin_request),
+    .rx_bin_walk         (rx_bin_walk),
+    .rx_bin_bank         (rx_bin_bank),
+    .rx_bin_address      (rx_bin_address),
+    .rx_bin_valid        (rx_bin_valid),
+    .rx_bin_pointer      (rx_bin_pointer),
+    .rx_bin_count        (rx_bin_count),
+    .rx_bin_complete     (rx_bin_complete),
+    .snap_valid          (snap_valid),
+    .snap_record         (snap_record),
+    .snap_ready          (snap_ready)
+  );
+
+  // Node MAC is read back from the host port only in simulation
+  logic unused_node_mac;
+
+  assign unused_node_mac = ^node_mac;
 
 endmodule
