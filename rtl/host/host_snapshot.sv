@@ -84,16 +84,42 @@ module host_snapshot
   logic [31:0]  total;
   logic [1:0]   outcome;
   logic         active, end_datagram;
-  kind_t        kind;
 
-  assign kind = rec_kind(snap_record);
+  // Input register
+  // A record waits here with its kind decoded, so the stream's ready is a
+  // register and the packer decides from registers only.
+  record_t held_record;
+  logic    held_valid, held_begin, held_atom, held_end, take;
+  kind_t   kind;
 
-  always_comb
-    case (kind)
-      KIND_BEGIN: snap_ready = state == IDLE && armed;
-      KIND_END:   snap_ready = state == IDLE && fill == 7'd0;
-      default:    snap_ready = state == IDLE;
-    endcase
+  assign kind       = rec_kind(snap_record);
+  assign snap_ready = !held_valid;
+
+  always_comb begin
+    take = 1'b0;
+    if (state == IDLE && held_valid) begin
+      if (held_begin)     take = armed;
+      else if (held_end)  take = fill == 7'd0;
+      else                take = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      held_valid  <= 1'b0;
+      held_record <= '0;
+      held_begin  <= 1'b0;
+      held_atom   <= 1'b0;
+      held_end    <= 1'b0;
+    end else if (!held_valid) begin
+      held_valid  <= snap_valid;
+      held_record <= snap_record;
+      held_begin  <= kind == KIND_BEGIN;
+      held_atom   <= kind == KIND_ATOM;
+      held_end    <= kind == KIND_END;
+    end else if (take) begin
+      held_valid <= 1'b0;
+    end
 
   // Buffer writes
   // Records follow the 16-byte header without gaps, so a word is written
@@ -172,36 +198,29 @@ module host_snapshot
 
       case (state)
         IDLE:
-          if (snap_valid && snap_ready) begin
-            case (kind)
-              KIND_BEGIN: begin
-                datagram_mac       <= pending_mac;
-                datagram_ip        <= pending_ip;
-                datagram_port      <= pending_port;
-                datagram_source_ip <= pending_source_ip;
-                tag                <= pending_tag;
-                armed              <= arm_seen && !arm_acknowledge;
-                step               <= rec_step(snap_record);
-                sequence_number    <= '0;
-                total              <= '0;
-                active             <= 1'b1;
-              end
-              KIND_ATOM:
-                if (active) begin
-                  record_shift <= 112'(snap_record);
-                  byte_left    <= 4'd14;
-                  state        <= SERIAL;
-                end
-              KIND_END:
-                if (active) begin
-                  outcome      <= snap_record[OUTCOME_LSB +: 2];
-                  end_datagram <= 1'b1;
-                  header_index <= '0;
-                  state        <= FLUSH;
-                end
-              default: ;
-            endcase
-          end else if (snap_valid && kind == KIND_END && fill != 7'd0) begin
+          if (take) begin
+            if (held_begin) begin
+              datagram_mac       <= pending_mac;
+              datagram_ip        <= pending_ip;
+              datagram_port      <= pending_port;
+              datagram_source_ip <= pending_source_ip;
+              tag                <= pending_tag;
+              armed              <= arm_seen && !arm_acknowledge;
+              step               <= rec_step(held_record);
+              sequence_number    <= '0;
+              total              <= '0;
+              active             <= 1'b1;
+            end else if (held_atom && active) begin
+              record_shift <= 112'(held_record);
+              byte_left    <= 4'd14;
+              state        <= SERIAL;
+            end else if (held_end && active) begin
+              outcome      <= held_record[OUTCOME_LSB +: 2];
+              end_datagram <= 1'b1;
+              header_index <= '0;
+              state        <= FLUSH;
+            end
+          end else if (held_valid && held_end && fill != 7'd0) begin
             // close the records so far before the end datagram
             end_datagram <= 1'b0;
             header_index <= '0;

@@ -523,8 +523,10 @@ module tb_host;
       #1ns;
     end while (!taken);
     snap_valid = 1'b0;
-    if (snapshot_stall != 0 && ($urandom % 4) == 0)
+    if (snapshot_stall != 0 && ($urandom % 4) == 0) begin
       repeat ($urandom % snapshot_stall) @(posedge rgmii_tx_clk);
+      #1ns;
+    end
   endtask
 
   initial begin
@@ -591,7 +593,7 @@ module tb_host;
           expected = record_index < snapshot_sent.size() ? snapshot_sent[record_index] : '0;
           if (plant == "snapshot" && record_index == 37) expected[5] ^= 1'b1;
           check(seen == expected && frame[58 + 14 * i][7:4] == 4'h0, "snapshot",
-                $sformatf("%s: record %0d differs", name, record_index));
+                $sformatf("%s: record %0d differs: %h, expected %h", name, record_index, seen, expected));
           record_index++;
         end
       end
