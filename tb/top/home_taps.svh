@@ -1,11 +1,13 @@
 // Home store tap
 
-// Flip two bits of one stored home word in the falling edge after its write,
-// before the broadcast reader can fetch it, so that SECDED sees a double error.
-// The stored word is 116 bits: record, seven check bits and the parity bit.
+// Flip two check bits of one home word as it is written, so that the
+// broadcast reader finds a double error in the stored word and passes the
+// atom on unchanged. The force covers exactly the cycle of the write.
 logic        ecc_armed = 1'b0;
 int          ecc_address = 0;
 bit [127:0]  ecc_mask = '0;
+logic [6:0]  ecc_check;
+int          ecc_written = 0;
 
 initial begin
   #1;
@@ -16,13 +18,13 @@ initial begin
   end
 end
 
-always @(posedge dut.core_clk)
+always @(negedge dut.core_clk)
   if (ecc_armed && dut.u_home.write_enable && 32'(dut.u_home.write_address) == ecc_address) begin
     ecc_armed = 1'b0;
+    ecc_written = ecc_address;
+    ecc_check = dut.u_home.write_check ^ ecc_mask[6:0];
+    force dut.u_home.write_check = ecc_check;
     @(negedge dut.core_clk);
-    if (ecc_address[11])
-      dut.u_home.memory_odd[ecc_address[10:0]] = dut.u_home.memory_odd[ecc_address[10:0]] ^ ecc_mask[115:0];
-    else
-      dut.u_home.memory_even[ecc_address[10:0]] = dut.u_home.memory_even[ecc_address[10:0]] ^ ecc_mask[115:0];
-    tb_ecc_planted(n, $time, ecc_address);
+    release dut.u_home.write_check;
+    tb_ecc_planted(n, $time, ecc_written);
   end

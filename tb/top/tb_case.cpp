@@ -236,6 +236,8 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       action.delta = to_integer(line, value);
     else if (key == "silent")
       action.expect_silence = to_integer(line, value) != 0;
+    else if (key == "probes")
+      action.probes = to_integer(line, value) != 0;
     else if (key == "nowait")
       action.no_wait = to_integer(line, value) != 0;
     else if (key == "within")
@@ -354,6 +356,12 @@ Case load_case(const std::string& path) {
       if (words[1] != "fcs" && words[1] != "silent" && words[1] != "data")
         line.fail("plant_node must be fcs, silent or data");
       result.plant_node = words[1];
+    } else if (key == "plant_host") {
+      need(1);
+      if (words[1] != "reply_data" && words[1] != "snapshot_drop" && words[1] != "probes" &&
+          words[1] != "widths")
+        line.fail("plant_host must be reply_data, snapshot_drop, probes or widths");
+      result.plant_host = words[1];
     } else if (key == "plant_close_clear") {
       need(1);
       result.plant_close_clear = uint32_t(to_integer(line, words[1]));
@@ -377,8 +385,13 @@ Case load_case(const std::string& path) {
           result.atoms_max > halo::HOME_CAPACITY)
         line.fail("atom counts out of range");
     } else if (key == "order") {
-      need(1);
+      if (words.size() != 2 && words.size() != 3) line.fail("order takes an order and, for face_last, a face");
       result.order = to_order(line, words[1]);
+      if (words.size() == 3) {
+        if (result.order != halo::Order::FACE_LAST) line.fail("only face_last takes a face");
+        result.order_face = int(to_integer(line, words[2]));
+        if (result.order_face < 0 || result.order_face >= halo::FACES) line.fail("face out of range");
+      }
     } else if (key == "first_step") {
       need(1);
       result.first_step = uint32_t(to_integer(line, words[1])) & 0xFFFF;

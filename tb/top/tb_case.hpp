@@ -54,6 +54,7 @@ struct Case {
   int atoms_min = 64;
   int atoms_max = 64;
   halo::Order order = halo::Order::RANDOM;
+  int order_face = 0;  // face whose slab face_last writes last
   uint32_t first_step = 1;
   double begin_us = 40.0;
   double period_us = 30.0;
@@ -81,6 +82,7 @@ struct Case {
   uint32_t plant_close_clear = 0;   // must fail: close record bits cleared before checking
   int plant_close_count = 0;        // must fail: added to every close record's count
   std::string plant_node;           // self-test: fcs, silent or data, a fault of the node model
+  std::string plant_host;           // must fail: reply_data, snapshot_drop, probes or widths
   std::vector<Event> events;
   std::vector<ClusterSpec> clusters;
   std::vector<HostAction> host_actions;

@@ -84,9 +84,11 @@ void Harness::load(const std::string& path, std::optional<uint64_t> seed) {
     hosts_[case_.host_actions[i].node].actions.push_back(i);
   plan_steps();
 
+  std::string order = halo::order_name(case_.order);
+  if (case_.order == halo::Order::FACE_LAST) order += format(" (%s slab)", halo::face_name(case_.order_face));
   note(format("case %s: torus %s, %d steps of %d to %d atoms, %s order, seed %llu",
               case_.name.c_str(), case_.torus.name().c_str(), case_.steps, case_.atoms_min,
-              case_.atoms_max, halo::order_name(case_.order), (unsigned long long)case_.seed));
+              case_.atoms_max, order.c_str(), (unsigned long long)case_.seed));
   for (const Event& event : case_.events) note("event:" + event.text.substr(5));
   for (const ClusterSpec& cluster : case_.clusters) note("population:" + cluster.text.substr(7));
   for (const HostAction& action : case_.host_actions) note("host:" + action.text.substr(4));
@@ -130,7 +132,7 @@ void Harness::plan_steps() {
     plan.end.resize(nodes);
     for (int node = 0; node < nodes; ++node) {
       uint64_t order_seed = mix(case_.seed ^ (uint64_t(step) << 20) ^ uint64_t(node));
-      plan.written[node] = halo::write_order(plan.home[node], case_.order, order_seed);
+      plan.written[node] = halo::write_order(plan.home[node], case_.order, order_seed, case_.order_face);
       plan.end[node].kind = halo::KIND_END;
       plan.end[node].step = plan.number;
       plan.end[node].count = uint32_t(plan.home[node].size());
@@ -220,11 +222,10 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
   halo::Record original = written[chosen];
   halo::HomeFault fault{event.node, 0};
   if (event.fault == HomeFault::ECC) {
-    // two index bits of the stored word, so SECDED sees a double error and
-    // passes the atom on as stored
+    // two check bits of the stored word, so SECDED sees a double error and
+    // passes the atom on unchanged
     chosen = int(written.size() / 2);
     original = written[chosen];
-    written[chosen].index ^= 3u;
     fault.status = halo::HOME_ECC;
     ecc_plants_.push_back({event.node, event.step, chosen, false, false});
   } else if (event.fault == HomeFault::ALIGN) {
@@ -246,7 +247,7 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
   plan.stored[event.node] = written;
   plan.faults.home.push_back(fault);
   plan.faces_checked = true;
-  static const char* actions[] = {"flips x bit 21 of", "drops", "has two bits flipped in the store of",
+  static const char* actions[] = {"flips x bit 21 of", "drops", "has two check bits flipped in the store of",
                                   "sends a broken idle slot after"};
   note(format("node %d step %u: write-back %s %s", event.node, plan.number, actions[int(event.fault)],
               halo::to_string(original).c_str()));
@@ -585,6 +586,7 @@ void Harness::device_alignment(int node, int64_t now_ps, bool locked, const halo
 void Harness::link_record(int node, int face, int64_t now_ps, const halo::Words& record) {
   link_probes_seen_ = true;
   FaceProbe& probe = probes_[node][face];
+  ++probe.records;
   static std::vector<int> current;
   const std::size_t key = std::size_t(node) * halo::FACES + std::size_t(face);
   if (current.size() <= key) current.resize(key + 1, -1);
@@ -986,12 +988,14 @@ namespace tb {
 
 // the stored word of one atom that the home store tap corrupts after its write
 bool Harness::ecc_target(int node, int* address, halo::Words& mask) {
+  *address = -1;
+  mask = {};
   for (EccPlant& plant : ecc_plants_) {
     if (plant.node != node || plant.handed || tx_[node].first_beat_ps[plant.step] < 0) continue;
     plant.handed = true;
     *address = int((plans_[plant.step].number & 1u) << 11) | plant.atom;
     mask = {};
-    halo::set_bits(mask, 12, 2, 3);
+    halo::set_bits(mask, 0, 7, 0x41);
     return true;
   }
   return false;
@@ -1000,9 +1004,10 @@ bool Harness::ecc_target(int node, int* address, halo::Words& mask) {
 void Harness::ecc_planted(int node, int64_t now_ps, int address) {
   now_ps_ = std::max(now_ps_, now_ps);
   for (EccPlant& plant : ecc_plants_)
-    if (plant.node == node && !plant.done) {
+    if (plant.node == node && plant.handed && !plant.done) {
       plant.done = true;
-      note(format("node %d: two bits flipped in the stored word at %03x", node, address));
+      note(format("node %d step %d: two check bits flipped in the home word written at %03x", node,
+                  plant.step, address));
       return;
     }
 }

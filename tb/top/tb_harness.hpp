@@ -63,6 +63,7 @@ struct DeviceRx {
 };
 
 struct FaceProbe {
+  int64_t records = 0;  // every record handed to core, control records too
   std::vector<int> atoms;
   std::vector<int64_t> first_ps;
   std::vector<int64_t> last_ps;

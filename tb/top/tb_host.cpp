@@ -396,7 +396,7 @@ void Harness::host_start(int node, int64_t now_ps, bool at_release) {
   } else {
     tag = action.tag >= 0 ? uint16_t(action.tag) : host.next_tag++;
     frame = host_frame(action, tag);
-    if (action.op != HostOp::ARP) {
+    if (action.op != HostOp::ARP && action.fault == FrameFault::NONE) {
       host.last_request = index;
       host.last_frame = frame;
       host.last_tag = tag;
@@ -668,6 +668,11 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
   std::string values;
   for (uint32_t i = 0; i < words; ++i) {
     uint32_t value = net::get32(payload, 12 + 4 * i);
+    if (i == 0 && case_.plant_host == "reply_data" && !host.planted) {
+      host.planted = true;
+      value ^= 1u;
+      note(format("host %d: planted flip of bit 0 in the first word of tag %u", node, tag));
+    }
     uint32_t word_address = action.op == HostOp::STATISTICS ? 0x1000 + 4 * i : action.address + 4 * i;
     if (i < 8) values += format(" %08x", value);
     if (i < action.expect.size() && action.expect[i] &&
@@ -685,6 +690,23 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
     if (sent.op != HostOp::RESEND) host.last_read[word_address] = value;
   }
   if (!values.empty()) text += ", data" + values + (words > 8 ? " ..." : "");
+
+  // records counted by each face against what the link probes saw
+  if (action.op == HostOp::STATISTICS && action.probes && words == 96) {
+    if (!link_probes_seen_) errors.push_back("the link probes saw no record");
+    for (int face = 0; face < halo::FACES; ++face) {
+      uint32_t sent = net::get32(payload, 12 + 0x40 * face + 0x18);
+      uint32_t received = net::get32(payload, 12 + 0x40 * face + 0x20);
+      int64_t planted = case_.plant_host == "probes" ? 1 : 0;
+      int64_t probe_received = probes_[node][face].records + planted;
+      int64_t probe_sent = probes_[neighbor(node, face)][halo::face_opposite(face)].records;
+      if (int64_t(received) != probe_received || int64_t(sent) != probe_sent)
+        errors.push_back(format("face %s counts %u sent and %u received, probes %lld and %lld",
+                                halo::face_name(face), sent, received, (long long)probe_sent,
+                                (long long)probe_received));
+    }
+    text += ", record counters equal the link probes";
+  }
 
   // remember what the node's ctrl registers hold, for the width arming
   if (status == 0 && sent.op != HostOp::RESEND &&
@@ -788,6 +810,11 @@ void Harness::host_snapshot_datagram(int node, int64_t now_ps, const Bytes& payl
 
   stream.ended = true;
   if (records != 0) fail(format("host %d: snapshot end datagram with %u records", node, records));
+  if (case_.plant_host == "snapshot_drop" && !stream.atoms.empty()) {
+    note(format("host %d: planted loss of snapshot record %s", node,
+                halo::to_string(stream.atoms.front()).c_str()));
+    stream.atoms.erase(stream.atoms.begin());
+  }
   host_snapshot_end(node, now_ps, stream, outcome, total);
 }
 
@@ -890,7 +917,7 @@ const std::vector<int32_t>& Harness::step_widths(StepPlan& plan) {
   const int step = step_of(plan.number);
   constexpr int64_t MARGIN_PS = int64_t(2.0 * PS_PER_US);
   std::vector<int32_t> widths(nodes, halo::WIDTH_DEFAULT);
-  for (int node = 0; node < nodes; ++node) {
+  for (int node = 0; node < nodes && case_.plant_host != "widths"; ++node) {
     int64_t consumed = -1;
     for (int s = 0; s <= step; ++s) {
       int64_t begin = tx_[node].first_beat_ps[s];

@@ -120,6 +120,7 @@ struct HostAction {
   std::optional<int64_t> delta;  // against the last value read from the same address
   bool expect_silence = false;   // the frame must not be answered
   bool no_wait = false;          // the next action follows at once, and no reply may come
+  bool probes = false;           // statistics: record counters against the link probes
   double within_us = 150.0;
   double quiet_us = 20.0;
 
@@ -176,6 +177,7 @@ struct HostNode {
   std::map<uint32_t, uint32_t> written;  // ctrl registers as last written
   std::map<uint16_t, SnapshotStream> streams;
   int frames_dropped_on_reset = 0;
+  bool planted = false;
   int lost_action = -1;  // action whose reply a transmit reset cut
   int lost_tag = -1;
   int64_t lost_sent_ps = -1;
