@@ -50,7 +50,7 @@ core-lint:
 
 # One build target a testbench, so that make -j builds them side by side
 CORE_BENCHES := tb_async_fifo tb_pulse_sync tb_home_store tb_home_store_tag tb_receive_buffer \
-                tb_receive_buffer_1 tb_receive_buffer_5 tb_output_port tb_cbus
+                tb_receive_buffer_1 tb_receive_buffer_5 tb_output_port tb_cbus tb_snapshot_unit
 tb_receive_buffer_1_TOP    := tb_receive_buffer
 tb_receive_buffer_1_PARAMS := -GREADERS=1 -GFACE=5
 tb_receive_buffer_5_TOP    := tb_receive_buffer
@@ -81,7 +81,7 @@ lib-test: $(CORE_BUILD)/tb_async_fifo/sim $(CORE_BUILD)/tb_pulse_sync/sim
 	  status=$$?; grep -v '^- ' $(CORE_BUILD)/tb_pulse_sync.log; test $$status -eq 0
 
 CORE_UNIT_BENCHES := tb_home_store tb_home_store_tag tb_receive_buffer tb_receive_buffer_1 \
-                     tb_receive_buffer_5 tb_output_port tb_cbus
+                     tb_receive_buffer_5 tb_output_port tb_cbus tb_snapshot_unit
 
 core-test: core-lint lib-test $(foreach bench,$(CORE_UNIT_BENCHES),$(CORE_BUILD)/$(bench)/sim)
 	@for entry in $(foreach bench,$(CORE_UNIT_BENCHES),$(bench):$($(bench)_ARGS)); do \

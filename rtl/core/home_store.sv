@@ -143,7 +143,9 @@ module home_store
   logic                    order_room;
   logic [1:0]              order_slot;
   logic [1:0]              tail_slot;
-  logic [1:0]              tail;
+  logic [STEP_W-1:0]       tail_next;
+  logic [STEP_W-1:0]       tail_lost;
+  logic                    tail_break;
   logic                    drop_pulse;
   kind_t                   take_kind;
   logic                    new_bank;
@@ -165,7 +167,6 @@ module home_store
   assign open_lost     = open_request && order_room && !open_bank;
   assign order_push    = open_bank;
   assign order_slot    = 2'(step_release ? order_count - 3'd1 : order_count);
-  assign tail          = 2'(order_count - 3'd1);
   assign tail_slot     = order_slot - 2'd1;
 
   always_ff @(posedge clk)
@@ -273,7 +274,7 @@ module home_store
         order_break[order_slot] <= 1'b0;
       end
       // a lost step whose number does not follow the entry's marks it
-      if (open_lost && rec_step(take_record) != order_step[tail] + order_lost[tail] + STEP_W'(1))
+      if (open_lost && rec_step(take_record) != tail_next)
         order_break[tail_slot] <= 1'b1;
       order_count <= order_count + 3'(order_push) - 3'(step_release);
     end
@@ -291,11 +292,25 @@ module home_store
       order_lost[order_slot] <= '0;
     end
     if (open_lost) begin
-      order_lost[tail_slot] <= order_lost[tail] + STEP_W'(1);
-      if (!order_break[tail])
-        order_break_at[tail_slot] <= order_lost[tail] + STEP_W'(1);
+      order_lost[tail_slot] <= tail_lost + STEP_W'(1);
+      if (!tail_break)
+        order_break_at[tail_slot] <= tail_lost + STEP_W'(1);
     end
   end
+
+  // Keep the newest entry's next step number and lost count in registers,
+  // off the order's multiplexers
+  always_ff @(posedge clk)
+    if (order_push) begin
+      tail_next  <= rec_step(take_record) + STEP_W'(1);
+      tail_lost  <= '0;
+      tail_break <= 1'b0;
+    end else if (open_lost) begin
+      tail_next  <= tail_next + STEP_W'(1);
+      tail_lost  <= tail_lost + STEP_W'(1);
+      if (rec_step(take_record) != tail_next)
+        tail_break <= 1'b1;
+    end
 
   // Read side
   // The reader follows the write pointer of the oldest open bank. Items go

@@ -624,8 +624,10 @@ module snapshot_unit
       data_record = rx_data_record[source];
     end
 
+  // An answer with no read in flight belongs to a read cut off by a reset,
+  // and is ignored.
   always_ff @(posedge clk) begin
-    atom_valid  <= data_valid && !rst;
+    atom_valid  <= data_valid && in_flight != '0 && !rst;
     atom_record <= data_record;
   end
 
