@@ -120,7 +120,8 @@ link-stat-fault:
 	    echo "link-stat-fault: the planted fault went unnoticed"; exit 1; \
 	  fi
 
-# Out-of-context timing, sclk at 200 MHz and core at 133 MHz, seeds 1 to 3.
+# Out-of-context timing a third above each clock, sclk at 200 MHz, core at
+# 133 MHz and ctrl at 66.7 MHz, seeds 1 to 3.
 # The I/O cells cannot be placed out of context, so the gearing is replaced
 # by its fabric stand-in and everything else is the real port.
 LINK_OOC_FILES := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
@@ -130,7 +131,7 @@ LINK_OOC_FILES := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) \
 ooc-link:
 	@mkdir -p $(LINK_BUILD)/ooc
 	@for seed in 1 2 3; do \
-	  ( scripts/ooc.sh --clock sclk=200 --clock clk=133 link_port $(LINK_BUILD)/ooc/seed$$seed 200 $$seed \
+	  ( scripts/ooc.sh --clock sclk=200 --clock clk=133 --clock ctrl_clk=66.7 link_port $(LINK_BUILD)/ooc/seed$$seed 200 $$seed \
 	      $(LINK_OOC_FILES) >$(LINK_BUILD)/ooc/seed$$seed.log 2>&1; \
 	    echo $$? >$(LINK_BUILD)/ooc/seed$$seed.status ) & \
 	done; wait
@@ -139,4 +140,4 @@ ooc-link:
 	  test "$$(cat $(LINK_BUILD)/ooc/seed$$seed.status)" = 0 || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "ooc-link: FAILED, a clock missed its target or a run failed"; exit 1; fi; \
-	echo "ooc-link: every seed met 200 MHz on sclk and 133 MHz on core"
+	echo "ooc-link: every seed met 200 MHz on sclk, 133 MHz on core and 66.7 MHz on ctrl"

@@ -324,15 +324,28 @@ module link_protocol #(
       end
     end
 
+  // Take the acknowledge's distance from base with the header, and the
+  // window's size in every cycle, a cycle ahead of the compares. base moves
+  // only when a frame is applied, which is never in the cycle after a frame
+  // end, or when the session drops, and a frame compared after a drop is
+  // taken by no rule that reads the result. next can grow by one append in
+  // that cycle, but a frame appended then cannot have been acknowledged.
+  logic [5:0] rx_ack_ahead, window_ahead;
+
+  always_ff @(posedge clk) begin
+    if (frame_end && frame_mode) rx_ack_ahead <= 6'(rx_header[17:12] - base);
+    window_ahead <= 6'(next - base);
+  end
+
   // Compare with this session and with a new one
   logic [1:0] ack_ok, limit_ok, behind, seq_match;
   logic       ack_moves;
 
   always_ff @(posedge clk)
     if (rx_checking) begin
-      ack_ok[0]    <= 6'(rx_ack - base) <= 6'(next - base);
+      ack_ok[0]    <= rx_ack_ahead <= window_ahead;
       limit_ok[0]  <= 6'(rx_limit - next) <= 6'(SLOTS);
-      behind[0]    <= 6'(pointer - base) < 6'(rx_ack - base);
+      behind[0]    <= 6'(pointer - base) < rx_ack_ahead;
       seq_match[0] <= rx_seq == expected;
       ack_moves    <= rx_ack != base;
       ack_ok[1]    <= rx_ack == 6'd0;

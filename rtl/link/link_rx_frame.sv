@@ -50,12 +50,20 @@ module link_rx_frame #(
   phase_t      phase;
   logic [1:0]  byte_index;
   logic [7:0]  body_left;
-  logic [31:0] crc, crc_next;
+  logic [31:0] crc;
   logic [31:0] received_crc;
   logic        header_valid;
   logic [3:0]  records;
 
-  link_crc u_crc (.crc(crc), .data(beat), .next(crc_next));
+  // The CRC runs a cycle behind the beats. It is linear, so the beat's term
+  // is formed from the beat into a flop and the register's own term is
+  // added a cycle later, which halves the logic in front of the register.
+  // The last body beat is in by the first CRC beat, long before the check.
+  logic [31:0] crc_data, crc_shift, data_term;
+  logic        crc_start, crc_step;
+
+  link_crc u_crc_data  (.crc('0),  .data(beat),  .next(data_term));
+  link_crc u_crc_shift (.crc(crc), .data(8'h00), .next(crc_shift));
 
   // Check a header as its last byte arrives
   logic [31:0] header_next;
@@ -132,11 +140,15 @@ module link_rx_frame #(
     if (phase == CHECK) received_crc <= {received_crc[23:0], beat};
   end
 
-  always_ff @(posedge clk)
-    if (phase == SYNC1)
+  always_ff @(posedge clk) begin
+    crc_data <= data_term;
+    crc_start <= phase == SYNC1;
+    crc_step <= phase == HEAD || phase == BODY;
+    if (crc_start)
       crc <= '1;
-    else if (phase == HEAD || phase == BODY)
-      crc <= crc_next;
+    else if (crc_step)
+      crc <= crc_shift ^ crc_data;
+  end
 
   // Count nibbles of the record being gathered
   logic [4:0] nibbles;

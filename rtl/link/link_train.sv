@@ -165,7 +165,7 @@ module link_train #(
   logic             last_tap;
   logic [1:0]       wider;
   logic             nearer;
-  logic             at_hold, at_size, at_compare, at_keep;
+  logic             at_hold, at_size, at_compare;
 
   function automatic logic [7:0] distance_to_middle(input logic [6:0] value);
     return (value >= 7'd64) ? 8'(value - 7'd64) : 8'(7'd64 - value);
@@ -240,6 +240,18 @@ module link_train #(
     taps_ready <= !tap_load && &tap_settled && hold_off == 2'd0 && state != CHOOSE
                   && !(state == SCAN && timer == STEP_KEEP);
 
+  // Decide a cycle ahead that the keep step of a tap runs, which is the
+  // cycle that taps_ready is high and the timer reaches STEP_KEEP in SCAN,
+  // so that the wide enables of the step start at one flop. A cycle that
+  // leaves SCAN by a forced retrain or a disable is excluded, so keep_step
+  // implies SCAN.
+  logic keep_step;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) keep_step <= 1'b0;
+    else     keep_step <= taps_ready && timer == STEP_KEEP - 8'd1 && state == SCAN
+                          && !tap_load && &tap_settled && hold_off == 2'd0 && enable && !forced;
+
   // Decode the steps from the timer's next value, so that the wide enables
   // of a step start at flops. In SCAN the timer moves only while taps_ready
   // is high, and it enters SCAN from START at zero.
@@ -247,7 +259,6 @@ module link_train #(
     at_hold    <= state == SCAN && (taps_ready ? timer == STEP_HOLD - 8'd1 : timer == STEP_HOLD);
     at_size    <= state == SCAN && (taps_ready ? timer == STEP_SIZE - 8'd1 : timer == STEP_SIZE);
     at_compare <= state == SCAN && (taps_ready ? timer == STEP_COMPARE - 8'd1 : timer == STEP_COMPARE);
-    at_keep    <= state == SCAN && (taps_ready ? timer == STEP_KEEP - 8'd1 : timer == STEP_KEEP);
   end
   assign clock_lost = flat_count >= 6'(CLOCK_LOSS);
 
@@ -343,42 +354,6 @@ module link_train #(
                         && candidate_distance < edge_distance;
             end
 
-            // keep the widest run and the edge nearest the middle
-            if (at_keep) begin
-              timer <= '0;
-              for (int lane = 0; lane < 2; lane++) begin
-                if (wider[lane]) begin
-                  best_width[lane] <= run_width[lane];
-                  best_wide[lane] <= run_width[lane] >= 8'(MIN_EYE);
-                  best_center[lane] <= run_center[lane];
-                end
-                if (!extend[lane]) begin
-                  run_open[lane] <= held_good[lane];
-                  run_start[lane] <= scan_tap;
-                  run_origin[lane] <= previous_tap;
-                  run_offset[lane] <= held_offset[lane];
-                end
-              end
-
-              if (held_class != 2'd0) begin
-                if (nearer) begin
-                  edge_found <= 1'b1;
-                  edge_tap <= candidate;
-                  edge_distance <= candidate_distance;
-                  edge_low_a <= last_class == 2'd1;
-                end
-                last_class <= held_class;
-                last_class_tap <= scan_tap;
-              end
-
-              if (last_tap) begin
-                state <= CHOOSE;
-              end else begin
-                scan_tap <= scan_tap + 7'd1;
-                tap_target <= {3{scan_tap + 7'd1}};
-                hold_off <= 2'd3;
-              end
-            end
           end
         end
 
@@ -455,6 +430,43 @@ module link_train #(
 
         default: state <= START;
       endcase
+
+      // keep the widest run and the edge nearest the middle
+      if (keep_step) begin
+        timer <= '0;
+        for (int lane = 0; lane < 2; lane++) begin
+          if (wider[lane]) begin
+            best_width[lane] <= run_width[lane];
+            best_wide[lane] <= run_width[lane] >= 8'(MIN_EYE);
+            best_center[lane] <= run_center[lane];
+          end
+          if (!extend[lane]) begin
+            run_open[lane] <= held_good[lane];
+            run_start[lane] <= scan_tap;
+            run_origin[lane] <= previous_tap;
+            run_offset[lane] <= held_offset[lane];
+          end
+        end
+
+        if (held_class != 2'd0) begin
+          if (nearer) begin
+            edge_found <= 1'b1;
+            edge_tap <= candidate;
+            edge_distance <= candidate_distance;
+            edge_low_a <= last_class == 2'd1;
+          end
+          last_class <= held_class;
+          last_class_tap <= scan_tap;
+        end
+
+        if (last_tap) begin
+          state <= CHOOSE;
+        end else begin
+          scan_tap <= scan_tap + 7'd1;
+          tap_target <= {3{scan_tap + 7'd1}};
+          hold_off <= 2'd3;
+        end
+      end
 
       // restart on a forced retrain, and stay in START while disabled
       if (forced && state != START) begin
