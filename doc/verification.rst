@@ -2,12 +2,12 @@ Top-level verification
 ======================
 
 The top-level testbench builds a torus of real ``halo_top`` instances in
-Verilator, drives every node from its own compute device model, joins the
-nodes with channel models, and checks every node's halo and trailer against
-the reference model (:doc:`reference_model`). It is written from the
-specification. It touches the design only at the top-level ports, except for
-the reset taps and link probes described under `Reaching inside the top
-level`_.
+Verilator, drives every node from its own compute device model and its own
+host, joins the nodes with channel models, and checks every node's halo and
+trailer against the reference model (:doc:`reference_model`). It is written
+from the specification. It touches the design only at the top-level ports,
+except for the reset taps, link probes and home store tap described under
+`Reaching inside the top level`_.
 
 Structure
 ---------
@@ -27,13 +27,18 @@ tb/top/tb_top.sv          torus top, clocks, link wiring, case script polling
 tb/top/tb_clock.sv        oscillator with a fixed offset and a slow wander
 tb/top/link_channel.sv    channel model of one link direction
 tb/top/cd_device.sv       compute bus pins of the compute device model
+tb/top/host_phy.sv        RGMII pins of the host's PHY
 tb/top/reset_taps.svh     per-domain reset taps into ``halo_top``
 tb/top/link_probes.svh    link receive probes and link state reports
+tb/top/home_taps.svh      home store tap that plants a double ECC error
 tb/top/tb_harness.cpp     compute device model, event script, checking
+tb/top/tb_host.cpp        host model: frames, register protocol, snapshots
 tb/top/tb_case.cpp        case file parser
 tb/top/tb_main.cpp        Verilator main loop and DPI functions
 tb/top/run_cases.py       case runner and expected-failure handling
 tb/top/tb_selftest.sv     self-test top for the harness pieces
+tb/top/tb_loopback_node.cpp small node model that answers the self-test's host
+tb/top/tb_host_port.sv    bench of the host model against ``host_port`` alone
 tb/top/plant_face_swap.py writes the face-swapped copy of ``halo_top``
 tb/top/run_planted.py     planted bad inputs for the fault cases' checks
 tests/cases/tb/           case files and the expected-failure list
@@ -88,6 +93,74 @@ The receiving side samples ``cd_tx_data`` on the rising edge of
 phase, and loses lock on a slot that begins with kind 0 and is not an exact
 idle slot. It collects the step begin, the halo atoms and the trailer. A
 loss of lock is a failure except within 2 µs of a reset of that node's core.
+
+Host model
+~~~~~~~~~~
+
+Every node has a host behind its own PHY model. The PHY has its own 125 MHz
+oscillator with the offset and wander of the other clocks. It models the
+internal delay of an RGMII-ID PHY in both directions. RXD and RX_CTL change
+on the edges of the PHY's clock, and RGMII_RXC reaches the FPGA a quarter
+period (2 ns) later, so the FPGA samples the middle of each half cycle. On
+the transmit side the PHY samples TXD and TX_CTL 2 ns after each edge of
+RGMII_TXC, which the FPGA launches edge-aligned with the data. Bits 3:0 and
+the valid bit travel on the rising half, bits 7:4 and valid xor error on the
+falling half. The PHY's reset pin (``phy_reset_n``) is not modelled, because
+the 10 ms power-on hold is far longer than any case.
+
+The host has the MAC address 02:10:20:30:40:01, the IPv4 address 10.66.0.1
+and UDP port 0xC000 + n towards node n. Node n answers on
+02:42:48:41:00:n and 10.66.0.(n + 10). The host builds every frame itself:
+preamble and SFD, Ethernet II header, IPv4 header with its checksum, UDP
+header with a zero checksum, the request of :doc:`interface`, padding to 60
+bytes and the FCS, then a gap of 12 bytes. The CRC-32 and the IPv4 header
+checksum are checked against their published examples at the start of every
+case with a host line.
+
+Every frame from a node is checked for its preamble, FCS, error symbols,
+length (64 to 1,518 bytes), the MAC, IPv4 and UDP addresses and ports of the
+reply rule, a good IPv4 header checksum, a zero UDP checksum and consistent
+lengths. A reply must carry the request's opcode with bit 7 set, its tag,
+its address, bytes 6 and 7 zero, the expected status and a word count and
+payload length that agree with each other. The reply to a snapshot request
+also has opcode 0x86, so it is told from a data datagram by its length of 12
+bytes.
+
+The host sends its requests one at a time in the order of the case file. A
+request goes out at its time or when the previous one is finished, and a
+request is finished by its reply, by its time-out (a failure) or, for a
+frame that must be dropped, by a quiet time without a reply. A resend
+repeats the last request frame without a planted fault, byte for byte, and
+its reply must equal the first reply byte for byte. A reply that arrives for
+a request that is not waiting is a failure, except one reply to the request
+whose reply a reset of the transmit side cut, which the port may send again
+and which is then judged as that request's reply.
+
+A request that starts a snapshot (opcode 0x06, or a write to 0x0080 that
+succeeds) opens a stream for its tag. The data datagrams must carry
+consecutive sequence numbers from 0, one step number, byte 1 and bytes 10 to
+15 zero, and at most 100 records of 14 bytes each. The end datagram must
+give the number of atom records received. A datagram for a tag without an
+open stream is a failure, so a snapshot request that runs twice is caught. A
+stream that has not ended within its time limit is a failure. A snapshot
+with outcome 0 must hold exactly the model's records of its step as a
+multiset: the home atoms as stored, one face's received records, or the
+node's whole halo. For a step judged exact the model is the fault-free
+relay, for any other step the relay with the step's faults. A snapshot that
+ended with another outcome must hold a subset of them without duplicates.
+
+The host model also knows the halo width that each node applies to each
+step. It records every successful write that sets ``width_armed`` with the
+``width_next`` and ``width_step`` values last written to that node. An armed
+width applies to the step of that number on that node when its reply came at
+least 2 µs before the node's first write-back beat of the step, and not when
+the request was sent after that beat. An arming between the two fails the
+case, because the outcome is then left to the design. A later arming replaces
+an earlier one that has not applied. A step in which every node uses the
+same width is judged with that width. A step whose widths differ between
+nodes is judged by the model, which marks the faces between them incomplete
+with trailer bit 31. The close records of every step with a width other than
+L/5 are compared with the model, width included.
 
 Checking
 ~~~~~~~~
@@ -168,9 +241,10 @@ is judged by the model whether or not a bank overflows.
 Reaching inside the top level
 -----------------------------
 
-Three things cannot be done from the pins. ``tb/top/reset_taps.svh`` and
-``tb/top/link_probes.svh`` hold the paths into ``halo_top`` that they use,
-and the link statistics are read at the end of the run in ``tb_top.sv``.
+Four things cannot be done from the pins. ``tb/top/reset_taps.svh``,
+``tb/top/link_probes.svh`` and ``tb/top/home_taps.svh`` hold the paths into
+``halo_top`` that they use, and the link statistics are read at the end of
+the run in ``tb_top.sv``.
 
 Domain resets go through the reset_hold bits of the supervisor, which are
 forced on the ``reset_hold`` net exactly as a host write would set them. The
@@ -178,9 +252,24 @@ reset is then asserted at once and released by the domain's own synchronizer
 while traffic continues, so the first cycle after the reset carries traffic
 on every port that has any. The bit for the RGMII domains resets rgmii_rx
 and rgmii_tx together. ctrl has no hold bit, so ``ctrl_rst`` is forced and
-released on a falling edge of ``ctrl_clk``. Each tap forces the idle value
-before its release, because a released variable keeps its forced value until
-its driver next assigns it, which for a register can be never.
+released on a falling edge of ``ctrl_clk``. rgmii_rx and rgmii_tx alone are
+reset the same way, through ``rgmii_rx_rst`` released on a falling edge of
+``rgmii_rxc`` and ``rgmii_tx_rst`` on a falling edge of ``rgmii_tx_clk``. Each
+tap forces the idle value before its release, because a released variable
+keeps its forced value until its driver next assigns it, which for a
+register can be never. The ctrl, rgmii_rx and rgmii_tx taps report the
+release time to the host model, which can put a request's first byte into
+the first receive cycle after it.
+
+The home store tap plants an uncorrectable error in one stored word. On the
+falling clock edge before the home store writes the chosen atom
+(``write_enable`` with ``write_address`` equal to the bank and index) it
+forces two of the seven check bits of the word being written
+(``write_check``) inverted for exactly that write. The stored word then has
+a double error, and the broadcast reader must flag it and pass the atom on
+unchanged. Inverting two data bits after the write was tried first, but a
+corruption placed after the write can race the broadcast reader, which
+follows the write pointer, so the tap changes the word as it is written.
 
 Link probes watch the handshake at the core side of each link port
 (``rx_valid``, ``rx_ready``, ``rx_record`` of ``g_face[f].u_link``). They time
@@ -198,8 +287,7 @@ Cases
 
 The case files are in ``tests/cases/tb/ci/`` (``make tb-test``) and
 ``tests/cases/tb/full/`` (``make tb-full``). R is the register's reset value
-(L/5) in every case, because the host port that would change it is not built.
-The CI cases write 40 to 120 atoms a node a step with random stalls and
+(L/5) unless a case's host arms another width. The CI cases write 40 to 120 atoms a node a step with random stalls and
 start their first step at 120 µs, after every link of the three-node torus
 is up (101.4 µs at commit 20e5374). Their step period is 25 to 60 µs, except
 in core_reset and core_reset_output, whose period of 205 µs exceeds the
@@ -237,10 +325,15 @@ owed_trailer        3 × 1 × 1 core of node 1 reset with steps 40 µs apart, th
 reference_loss      3 × 1 × 1 torus reference of node 1 stopped for 40 µs during   DR-3
                               the write-back, every trailer within the 200 µs
                               watchdog time and flagged as the model gives it,
-                              exact again after relock
-reset_ctrl          3 × 1 × 1 ctrl reset alone on node 0 in mid-traffic, which     DR-4
-                              retrains all six links, later steps exact or
-                              flagged, last step exact
+                              exact again after relock. The host reads ctrl and
+                              core registers of node 1 and its statistics while
+                              the reference is gone (clock_status bits 1 to 4
+                              low) and after the relock (high)
+reset_ctrl          3 × 1 × 1 ctrl reset alone on node 0 while a host request     DR-4
+                              arrives, which retrains all six links, later steps
+                              exact or flagged, last step exact. The cut
+                              request gets no reply, the request behind it is
+                              answered from reset values
 reset_sclk_l,       3 × 1 × 1 one side's link domain reset alone on node 0         DR-4
 reset_sclk_r
 reset_cd_rx         3 × 1 × 1 compute bus capture reset alone on node 0            DR-4
@@ -288,31 +381,64 @@ No row of the design review covers overflow. bank_overflow checks the rule of
 the product requirements that a node that overflows reports it and never
 delivers a partial halo as complete.
 
-Host-port cases, not built
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Host cases
+~~~~~~~~~~
 
-These two cases are in the test plan and have no case file, because the host
-port that writes the width and reads snapshots is not built. Both follow the
-outcomes that :doc:`interface` gives for requests that meet.
+These cases drive the host port of each node and judge every reply by the
+request and reply rules of :doc:`interface`. Their steps are judged as in the
+other cases. ``host_port`` and ``host_port_resets`` in
+``tests/cases/tb/selftest/`` run the host model against ``host_port`` alone
+(``make tb-host-port``), with a register file in place of the register bus.
 
-================= ========= ====================================================== ==========
-Case              Torus     What it will check                                     Review row
-================= ========= ====================================================== ==========
-width_mid_step    3 × 1 × 1 the host writes ``width_next`` from L/10 to L/5 and      R-1
-                            arms it halfway through node 1's write-back. The open
-                            step keeps L/10 on every node and is exact, the
-                            armed step is exact at L/5. A second run arms the
-                            change for different steps on different nodes, and
-                            each face whose close record carries a width other
-                            than the receiver's is incomplete with trailer
-                            bit 31
-snapshot_reopen   1 × 1 × 1 the host reads a snapshot of a whole halo slower than    R-4
-                            the step period, so the next step reopens the bank
-                            before the read ends. The reply carries the closed
-                            step's number and ends with an error status, and no
-                            record of the new step is returned under the old
-                            number
-================= ========= ====================================================== ==========
+=================== ========= ==================================================== ==========
+Case                Torus     What it checks                                       Review row
+=================== ========= ==================================================== ==========
+host_registers      3 × 1 × 1 ARP and reads on each node's own MAC and IP, reads,  \-
+                              writes and bursts of ctrl and core registers,
+                              refused writes, unlisted addresses, an unaligned
+                              address and a burst of 257 (status 1 and 2), a
+                              resent read answered from the stored reply and
+                              not executed (host_requests_executed moves by 1),
+                              a resent counter clear that does not clear a bad
+                              frame counted after it, bad FCS, RX_ER, runt,
+                              long, bad IPv4 checksum, IPv4 options and another
+                              MAC dropped and counted where the table says, a
+                              UDP checksum ignored, statistics whose record
+                              counts equal the link probes
+width_change        3 × 1 × 1 nodes 0 and 2 arm L/10 for step 4 and node 1 for    R-1
+                              step 5, one node at a time while steps run, so
+                              step 4 is judged by the model with each node's
+                              width (faces between different widths
+                              incomplete, trailer bit 31) and steps 5 and 6 are
+                              exact at L/10. Every node then arms 600,000 for
+                              step 7, and a width written to node 2 during
+                              step 7 without arming changes neither step 7 nor
+                              step 8. width_active, width_in_use and
+                              width_armed are read back
+core_reset_host     1 × 1 × 1 core held in reset for 60 µs mid-step while the     DR-3
+                              host reads: core registers and the statistics
+                              answer with status 1 within the bridge time,
+                              ctrl registers answer, the core counters restart
+                              at zero after the reset. The watchdog is set to
+                              50 µs through the host first
+reset_rgmii_rx      1 × 1 × 1 rgmii_rx reset alone while a long request          DR-4
+                              arrives. The cut request gets no reply, and a
+                              request whose first byte is in the first cycle
+                              after the release must be answered and counted
+reset_rgmii_tx      1 × 1 × 1 rgmii_tx reset alone while a 96-word reply         DR-4
+                              leaves, a request in the first receive cycle
+                              after the release is answered, a statistics read
+                              and its resend agree byte for byte
+home_faults         3 × 1 × 1 an uncorrectable home ECC error on node 1 (trailer R-2
+                              bit 27) and a loss of compute bus alignment on
+                              node 0 (trailer bit 30), each judged by the model
+                              with the close records compared, and the
+                              ecc_uncorrectable and slot_errors counters
+=================== ========= ==================================================== ==========
+
+reset_rgmii keeps both RGMII domains on their shared hold bit. The host
+cases add the register side of DR-3 and R-1 and the single RGMII domain
+resets of DR-4, which the earlier cases could not reach.
 
 Expected failures
 -----------------
@@ -350,7 +476,10 @@ You build and run the three groups with make:
 Target           What it does
 ================ =================================================================
 tb-selftest      builds the harness without the design, loops the compute device
-                 model back on itself and sends a PRBS through one channel
+                 model back on itself, sends a PRBS through one channel, runs
+                 the host model against a small node model, and requires each
+                 of three faults planted in that node model (a bad FCS, a lost
+                 reply, a wrong read word) to fail its check
 tb-test          builds the three-node torus and runs every CI case, six at a
                  time (``TB_JOBS``, default 6, sets both the build jobs and the
                  cases run at once)
@@ -359,6 +488,8 @@ tb-planted       runs eight CI fault cases with a planted bad input each
                  changed, a delivered record lost), and requires each to fail
                  with its own check's message. Not part of CI (about 75 s)
 tb-full          builds the eight-node torus and runs the full-size cases
+tb-host-port     builds the host model against ``host_port`` alone and runs
+                 ``host_port`` and ``host_port_resets`` (part of CI, about 25 s)
 tb-faceswap      builds the three-node torus on a copy of ``halo_top`` whose -x
                  and +x link ports take each other's transmit stream, and
                  requires torus_3x1x1 to fail
@@ -384,7 +515,8 @@ Key                  Meaning                                          Default
 torus                shape, such as 3x1x1                             1x1x1
 steps                steps in the case                                3
 atoms                home atoms a node a step, or a range             64
-order                random, x_slowest, z_slowest or face_last        random
+order                random, x_slowest, z_slowest or face_last, and   random, 0
+                     for face_last the face whose slab goes last
 first_step           number of the first step                         1
 begin_us, period_us  first step begin and step period                 40, 30
 limit_us             simulated time limit                             400
@@ -403,22 +535,94 @@ loopback, plant_flip self-test only: read back the write-back, and    0, none
                      corrupt one atom of the first step
 event                a drop, reference loss, reset or home fault      none
                      (below)
+host                 a host request and its expected reply (below)    none
 cluster              a clustered population (below)                   none
 plant_status_clear,  must fail: clear these trailer bits or close     0, 0,
 plant_close_clear,   record bits, add to every close record's         0, none
 plant_close_count,   count, or lose the first record a step from
 plant_halo_drop      this face, before checking
+plant_host           must fail: flip bit 0 of each node's first read  none
+                     word (reply_data), lose a snapshot's first
+                     record (snapshot_drop), add 1 to the probes'
+                     record counts (probes), or ignore every width
+                     arming (widths)
+plant_node           self-test only: the node model sends a bad FCS,  none
+                     loses its first reply, or flips a read word
 ==================== ================================================ ==========
 
 An event line reads ``event <drop|reference|reset> key=value ...`` with the
 keys ``node``, ``face`` (drop), ``domain`` (reset: core, ctrl, sclk_l, sclk_r,
-cd_rx, rgmii), ``step``, ``after`` (begin, close or trailers),
+cd_rx, rgmii, rgmii_rx, rgmii_tx), ``step``, ``after`` (begin, close,
+trailers, rx_frame or tx_frame), ``action`` (a host line, for the last two),
 ``at`` and ``for`` in µs, ``model`` (1 gives the fault to the reference
 model), ``settle`` and ``trailer_within`` (µs). A home fault reads
 ``event home node=N step=S fault=<flip|drop> model=1`` and takes no time.
 
 A cluster line reads ``cluster node=N step=S face=F count=C extent=E``, with
 the extent in coordinate units (L = 4,194,304).
+
+Host lines
+~~~~~~~~~~
+
+A host line reads ``host node=N step=S at=T OPERATION key=value ...``. The
+time is T µs after the scheduled begin of step S, or after the last trailer
+of step S on any node with ``after=trailers``. T may be negative.
+
+============== ================================================================
+Operation      Request
+============== ================================================================
+read           one word at ``address``
+write          one word of ``data`` at ``address``
+burst          ``count`` words from ``address``
+burst_write    the words of ``data`` (comma-separated) from ``address``
+statistics     the per-face counter block
+snapshot       ``data=control,low,high``
+resend         the last request frame without a planted fault, same tag
+arp            an ARP request for the node's address
+============== ================================================================
+
+An address is a number or a register name of :doc:`interface`, such as
+``width_armed`` or ``host_bad_fcs``.
+
+================ ==============================================================
+Key              Meaning
+================ ==============================================================
+status           expected reply status (default 0), ``any`` for none
+expect           expected read words, comma-separated, ``*`` for any
+mask             bits of every expected word that are compared
+delta            the first read word minus the last value read from the same
+                 address
+tag              the request's tag instead of the node's next one
+frame            a frame the node must drop: bad_fcs, rx_error, runt, long,
+                 other_mac, ip_checksum or ip_options. No reply may come
+                 within ``quiet`` µs (default 20)
+udp_checksum     a UDP checksum to send instead of zero
+within           reply time limit in µs (default 150)
+nowait           the next request follows at once, and no reply may come
+release          the number of a reset event. The frame goes out so that its
+                 first preamble byte is in the first cycle after that reset
+                 ends (for rgmii_rx, the frame on the wire is cut)
+release_gap      idle bytes before that frame
+probes           a statistics read compares every face's 48-bit record counts
+                 (low words) with the records the link probes saw
+snapshot         halo, home, face (with ``face=F``) or none, the model the
+                 stream is judged by
+outcome          expected outcome of the end datagram (default 0), ``any``
+stream_within    time limit for the whole stream in µs (default 600)
+================ ==============================================================
+
+A reset event can be timed from a host frame with ``action=K after=rx_frame``
+(the first preamble byte of host line K's request at the node's pins,
+counting host lines from 0) or ``after=tx_frame`` (the node's first frame
+after that request). Such a reset must hit the frame in mid-frame, or the
+case fails. The reset domains rgmii_rx and rgmii_tx reset one RGMII domain
+alone.
+
+``event home node=N step=S fault=ecc model=1`` flips two check bits of one
+home word of the step as it is written (the atom in the middle of the
+write-back), and ``fault=align`` sends an idle slot with its last bit
+inverted after that atom, followed by four idle slots. The model gets home
+status bits 3 or 4.
 
 Results
 -------
