@@ -512,3 +512,172 @@ Bytes   Field
 A snapshot request while another snapshot is streaming is answered with
 status 3 and changes nothing. The records, their order and the outcome of
 each snapshot kind are given in the snapshot section below.
+
+Snapshots
+---------
+
+The snapshot unit in core copies the atoms of one closed step to the host. A
+step is closed once its trailer has gone to the compute device. The unit then
+reads the step's bank in the home store or in the six receive buffers, and
+streams the records through the snapshot buffer, an asynchronous FIFO of
+1,024 records into the rgmii_tx domain, to the host port, which packs them
+into the snapshot datagrams described above. The unit reads a bank only in
+cycles that the broadcast and the receive buffer readers leave free, so a
+snapshot never slows the compute bus or a link.
+
+You start a snapshot by writing the control register. With the wait bit
+clear, the unit reads the newest step whose trailer has been sent. With the
+wait bit set, it waits for the next trailer and reads that step. The record
+stream of a snapshot is a begin record, the atom records, and an end record
+that gives the outcome.
+
+Registers
+~~~~~~~~~
+
+The registers are in core and are reset with core. Their values after a core
+reset are given in the table. Any other address from 0x0080 to 0x00BF answers
+with an error.
+
+======= ===== ====== ===== ====== ===================================================
+Address Width Access Reset Domain Function
+======= ===== ====== ===== ====== ===================================================
+0x0080  9     RW     0     core   control. Bits 2:0 snapshot kind, bits 6:4 face
+                                  (kind 1 only), bit 8 wait for the next step to
+                                  close. A write starts a snapshot. It fails, and
+                                  changes nothing, while a snapshot is running, for a
+                                  kind above 4 and for kind 1 with a face above 5.
+                                  Reads return the last accepted value
+0x0084  12    RW     0     core   cell range low. Bits 3:0 x, bits 7:4 y, bits 11:8
+                                  z, the lowest cell of the range on each axis
+0x0088  12    RW     0     core   cell range high, the highest cell on each axis,
+                                  same fields as cell range low
+0x008C  32    RO     0     core   status. Bit 0 running, bit 1 waiting for a step to
+                                  close, bits 3:2 outcome of the last snapshot,
+                                  bit 4 a snapshot has ended since the core reset,
+                                  bits 31:16 step of the running or last snapshot
+0x0090  16    RO     0     core   atom records sent so far by the running or last
+                                  snapshot
+0x0094  17    RO     0     core   bits 15:0 step of the newest trailer, bit 16 set
+                                  once a trailer has been sent since the core reset
+0x0098  1     W1     0     core   abort. A 1 in bit 0 ends a waiting or reading
+                                  snapshot with outcome 2
+0x009C  17    RO     0     core   bits 15:0 step of the newest step begin on the
+                                  home broadcast, bit 16 set once a step has begun
+                                  since the core reset
+======= ===== ====== ===== ====== ===================================================
+
+A snapshot is running from the accepted control write until the host port has
+taken its end record, plus 3 core cycles for that news to cross back into
+core. The cell range registers can be written at any time. Each snapshot
+uses the values they held at its control write.
+
+Kinds
+~~~~~
+
+Cells are L/8 wide on every axis and are numbered from -L/2, so cell n covers
+[(n - 4)·L/8, (n - 3)·L/8) and the home box holds cells 4 to 11. A range
+includes both of its ends, and a range whose low cell is above its high cell
+on any axis is empty. A received atom is placed in the cell in which its
+face's bins hold it. The bins of a face cover cells 0 to 3 (face - on its
+axis) or 12 to 15 (face +) on the face's own axis, 0 to 15 on an earlier
+axis, and 4 to 11 on a later axis, and an atom outside that extent counts in
+the nearest edge cell.
+
+==== ===================== =========================================== ==========================================
+Kind Name                  Atom records                                Order
+==== ===================== =========================================== ==========================================
+0    home positions        every atom stored in the step's home bank   write-back order
+1    one face              every atom stored for the step on face f    arrival order
+2    whole halo            every atom stored on faces 0 to 5           face 0 to face 5, arrival order in a face
+3    home cell range       home atoms in the range, from the home      cells with z fastest, then y, then x, and
+                           store's cell index                          in a cell from the newest atom to the
+                                                                       oldest
+4    halo cell range       received atoms in the range, from each      face 0 to face 5, and in a face as kind 3.
+                           face's bins                                 A face whose bins were not complete is
+                                                                       read in arrival order through a cell
+                                                                       filter
+==== ===================== =========================================== ==========================================
+
+Home atom records come through the store's error correction, so a
+single-bit error is corrected. A bank that does not hold the step, such as
+the home bank of a step that was lost for a held bank, gives no atoms and
+leaves the outcome unchanged. A face's bins count as complete when the
+receive buffer has shown them complete since the bank last opened.
+
+Records
+~~~~~~~
+
+Atom records are the stored records, unchanged. The begin and end records
+use the control layout of the specification, with these fields. Every bit
+not listed is zero.
+
+======= ========== ============================================================
+Record  Bits       Field
+======= ========== ============================================================
+begin   107:106    2
+begin   105:90     step number
+begin   76:74      snapshot kind (count field bits 2:0)
+begin   80:78      face of kind 1 (count field bits 6:4)
+begin   82         wait bit of the control write (count field bit 8)
+begin   53:42      cell range low (checksum field bits 11:0)
+begin   65:54      cell range high (checksum field bits 23:12)
+end     107:106    3
+end     105:90     step number
+end     89:74      atom records sent
+end     1:0        outcome
+======= ========== ============================================================
+
+The step number is zero when no step was chosen, which happens for outcome
+3 and for a waiting snapshot that is aborted.
+
+====== ======================================================================
+Outcome Meaning
+====== ======================================================================
+0      complete
+1      a bank still to be read was opened for a later step before the read
+       ended. The atoms sent before the end are records of the step
+2      aborted: by the abort register, a core reset or an rgmii_tx reset
+3      no closed step: the wait bit was clear and no trailer has been sent
+       since the core reset
+====== ======================================================================
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+================================= ==============================================
+Requests                          Outcome
+================================= ==============================================
+a snapshot whose bank reopens     a bank that already holds a later step when the
+                                  unit comes to it ends the snapshot at once with
+                                  outcome 1. A bank that opens while it is read,
+                                  or while an earlier bank is read, stops the
+                                  read within two core cycles, the records still
+                                  in flight are dropped, and the end has outcome
+                                  1. A bank that reopens after its records have
+                                  all been read does not matter
+a snapshot with no step closed    with the wait bit clear, the unit sends a begin
+yet                               record and an end record with outcome 3 and no
+                                  atoms. With the wait bit set, it waits for the
+                                  first trailer
+a control write during a core     core does not answer, so the bridge answers
+reset                             with an error after 1,024 ctrl cycles and no
+                                  snapshot starts. A snapshot request from the
+                                  host gets status 3
+a core reset during a snapshot    the unit forgets the snapshot and the buffer is
+                                  emptied. If the begin record has gone to the
+                                  host port, the buffer's output stage ends the
+                                  stream itself with outcome 2 and the count of
+                                  the atoms it sent. After the reset the closed
+                                  step is unknown, so a snapshot without the
+                                  wait bit gets outcome 3 until the next trailer
+an rgmii_tx reset during a        the unit stops reading and is free again.
+snapshot                          The records of that snapshot are dropped, and
+                                  the host port sees no end record for it
+a control write while a snapshot  the write fails and changes nothing. The
+runs                              running snapshot goes on
+a trailer in the cycle of a       the snapshot reads the step of that trailer
+control write without the wait
+bit
+abort while no snapshot runs, or  no effect. An abort reaches a snapshot only
+after its last record was read    while it waits or reads
+================================= ==============================================
