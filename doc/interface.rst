@@ -630,16 +630,16 @@ end     1:0        outcome
 The step number is zero when no step was chosen, which happens for outcome
 3 and for a waiting snapshot that is aborted.
 
-====== ======================================================================
+======= =====================================================================
 Outcome Meaning
-====== ======================================================================
-0      complete
-1      a bank still to be read was opened for a later step before the read
-       ended. The atoms sent before the end are records of the step
-2      aborted: by the abort register, a core reset or an rgmii_tx reset
-3      no closed step: the wait bit was clear and no trailer has been sent
-       since the core reset
-====== ======================================================================
+======= =====================================================================
+0       complete
+1       a bank still to be read was opened for a later step before the read
+        ended. The atoms sent before the end are records of the step
+2       aborted: by the abort register, a core reset or an rgmii_tx reset
+3       no closed step: the wait bit was clear and no trailer has been sent
+        since the core reset
+======= =====================================================================
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
