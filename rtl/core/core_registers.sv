@@ -64,38 +64,39 @@ module core_registers
   input  logic [19:0]                  log_latency
 );
 
-  // per-face counter slots, the two 48-bit counters kept apart
-  localparam int FACE_COUNTERS = 10;
-  localparam int WIDE_COUNTERS = 2;
-  localparam int CORE_COUNTERS = 5;
-  localparam int LOG_ENTRIES   = 16;
-  localparam int LOG_W         = 16 + 16 + TRAILER_STATUS_W + 20 + FACES * 16 + 16;
-  localparam int SNAP_TIMER_W  = $clog2(SNAP_TIMEOUT_CYCLES);
+  // Counters are numbered {group, event}. Groups 0 to 5 are the faces with
+  // 12 events each, and group 6 holds the 5 core events.
+  localparam int FACE_EVENTS = 12;
+  localparam int CORE_EVENTS = 5;
+  localparam int GROUPS      = FACES + 1;
+  localparam int LOG_ENTRIES = 16;
+  localparam int LOG_W       = 16 + 16 + TRAILER_STATUS_W + 20 + FACES * 16 + 16;
+  localparam int SNAP_TIMER_W = $clog2(SNAP_TIMEOUT_CYCLES);
 
   localparam logic [15:0] ADDR_CORE_STATUS  = 16'h0100;
   localparam logic [15:0] ADDR_CORE_CLEAR   = 16'h0104;
   localparam logic [15:0] ADDR_WIDTH_IN_USE = 16'h0108;
   localparam logic [15:0] ADDR_LOG_HEAD     = 16'h010C;
 
+  function automatic bit counter_exists(input int group, input int event_index);
+    return group < FACES ? event_index < FACE_EVENTS : event_index < CORE_EVENTS;
+  endfunction
+
   // Register every event once on entry
   // The pulses come from units all over the die, so each gets one flop
   // here and the counter adds from that flop.
-  logic [FACES-1:0][FACE_COUNTERS-1:0] face_event;
-  logic [FACES-1:0][WIDE_COUNTERS-1:0] wide_event;
-  logic [CORE_COUNTERS-1:0]            core_event;
-  logic [FACES-1:0]                    link_up_seen, peer_ready_seen, dropping_seen;
-  logic                                aligned_seen;
+  logic [FACE_EVENTS-1:0] group_event [GROUPS];
+  logic [FACES-1:0]       link_up_seen, peer_ready_seen, dropping_seen;
+  logic                   aligned_seen;
 
   always_ff @(posedge clk) begin
-    for (int face = 0; face < FACES; face++) begin
-      face_event[face] <= {stat_protocol_error[face], stat_broken[face], stat_overflow_drop[face],
-                           stat_filter_dropped[face], stat_credit_stall[face], stat_retrain[face],
-                           stat_retransmit[face], stat_crc_error[face], stat_frame_received[face],
-                           stat_frame_sent[face]};
-      wide_event[face] <= {stat_record_received[face], stat_record_sent[face]};
-    end
-    core_event      <= {stat_event_drop, stat_slot_error, stat_home_dropped, stat_uncorrectable,
-                        stat_corrected};
+    for (int face = 0; face < FACES; face++)
+      group_event[face] <= {stat_protocol_error[face], stat_broken[face], stat_overflow_drop[face],
+                            stat_filter_dropped[face], stat_record_received[face], stat_record_sent[face],
+                            stat_credit_stall[face], stat_retrain[face], stat_retransmit[face],
+                            stat_crc_error[face], stat_frame_received[face], stat_frame_sent[face]};
+    group_event[FACES] <= FACE_EVENTS'({stat_event_drop, stat_slot_error, stat_home_dropped,
+                                        stat_uncorrectable, stat_corrected});
     link_up_seen    <= link_up;
     peer_ready_seen <= peer_ready;
     dropping_seen   <= dropping;
@@ -126,7 +127,10 @@ module core_registers
   logic       in_snap, in_core, in_log, in_face;
   logic [2:0] face_index;
   logic [3:0] face_word;
+  logic [5:0] core_word;
   logic       aligned_address;
+  logic       counter_read, counter_low;
+  logic [6:0] counter_slot;
 
   assign aligned_address = request_address[1:0] == 2'd0;
   assign in_snap    = request_address[15:6] == 10'h002;
@@ -135,58 +139,194 @@ module core_registers
   assign in_face    = request_address[15:9] == 7'h08 && request_address[8:6] < 3'(FACES) && aligned_address;
   assign face_index = request_address[8:6];
   assign face_word  = request_address[5:2];
+  assign core_word  = request_address[7:2];
+
+  // face words 0 to 13 and core words 4 to 8 are counters, the odd ones of
+  // face words 6 to 9 being the latched high words
+  always_comb begin
+    counter_read = 1'b0;
+    counter_low  = 1'b0;
+    counter_slot = '0;
+    if (in_face) begin
+      counter_slot[6:4] = face_index;
+      case (face_word)
+        4'h6, 4'h8: begin
+          counter_read = 1'b1;
+          counter_low  = 1'b1;
+          counter_slot[3:0] = face_word == 4'h6 ? 4'd6 : 4'd7;
+        end
+        4'h7, 4'h9, 4'hE, 4'hF: ;
+        default: begin
+          counter_read      = 1'b1;
+          counter_slot[3:0] = face_word < 4'h6 ? face_word : face_word - 4'd2;
+        end
+      endcase
+    end else if (in_core && core_word >= 6'h04) begin
+      counter_read = 1'b1;
+      counter_slot = {3'(FACES), 4'(core_word - 6'h04)};
+    end
+  end
 
   // Counter clear
-  // Each face gets its own copy of the clear, to keep the fan-out short.
-  logic                clear_request;
-  logic                core_clear;
-  logic [FACES-1:0]    face_clear;
+  logic clear_request, clear_now;
 
   assign clear_request = request_valid && request_write && request_address == ADDR_CORE_CLEAR
                          && request_data[0];
 
   always_ff @(posedge clk)
+    clear_now <= clear_request && !rst;
+
+  // Counter store
+  // Each counter is a 48-bit word in block RAM plus an 8-bit count of the
+  // events since the scanner last added them in. The scanner takes one
+  // counter every other cycle, so it visits each of the 77 counters every
+  // 154 cycles and the 8-bit count cannot overflow. A host read takes the
+  // other cycles and adds the RAM word and the count of the same instant. A
+  // clear zeroes every count and marks every RAM word stale in one cycle,
+  // and a counter that counts in the clear cycle takes 1.
+  logic                   scan_phase;
+  logic [2:0]             scan_group;
+  logic [3:0]             scan_event;
+  logic [7:0]             pending [GROUPS][16];
+  logic [127:0]           stale;
+
+  always_ff @(posedge clk)
     if (rst) begin
-      core_clear <= 1'b0;
-      face_clear <= '0;
+      scan_phase <= 1'b0;
+      scan_group <= '0;
+      scan_event <= '0;
     end else begin
-      core_clear <= clear_request;
-      face_clear <= {FACES{clear_request}};
+      scan_phase <= !scan_phase;
+      if (!scan_phase) begin
+        if (scan_group == 3'(FACES) && scan_event == 4'(CORE_EVENTS - 1)) begin
+          scan_group <= '0;
+          scan_event <= '0;
+        end else if (scan_group != 3'(FACES) && scan_event == 4'(FACE_EVENTS - 1)) begin
+          scan_group <= scan_group + 3'd1;
+          scan_event <= '0;
+        end else begin
+          scan_event <= scan_event + 4'd1;
+        end
+      end
     end
 
-  // Counters
-  // A counter that counts in the clear cycle takes 1, so no event is lost.
-  logic [31:0] face_count [FACES][FACE_COUNTERS];
-  logic [47:0] wide_count [FACES][WIDE_COUNTERS];
-  logic [15:0] wide_latch [FACES][WIDE_COUNTERS];
-  logic [31:0] core_count [CORE_COUNTERS];
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    for (genvar event_index = 0; event_index < 16; event_index++) begin : g_event
+      if (counter_exists(group, event_index)) begin : g_count
+        logic take;
 
-  for (genvar face = 0; face < FACES; face++) begin : g_face
-    for (genvar counter = 0; counter < FACE_COUNTERS; counter++) begin : g_counter
-      always_ff @(posedge clk)
-        if (rst)
-          face_count[face][counter] <= '0;
-        else
-          face_count[face][counter] <= (face_clear[face] ? 32'd0 : face_count[face][counter])
-                                       + 32'(face_event[face][counter]);
-    end
+        assign take = !scan_phase && scan_group == 3'(group) && scan_event == 4'(event_index);
 
-    for (genvar counter = 0; counter < WIDE_COUNTERS; counter++) begin : g_wide
-      always_ff @(posedge clk)
-        if (rst)
-          wide_count[face][counter] <= '0;
-        else
-          wide_count[face][counter] <= (face_clear[face] ? 48'd0 : wide_count[face][counter])
-                                       + 48'(wide_event[face][counter]);
+        always_ff @(posedge clk)
+          if (rst)
+            pending[group][event_index] <= '0;
+          else
+            pending[group][event_index] <= (clear_now || take ? 8'd0 : pending[group][event_index])
+                                           + 8'(group_event[group][event_index]);
+      end else begin : g_none
+        always_ff @(posedge clk)
+          pending[group][event_index] <= '0;
+      end
     end
   end
 
-  for (genvar counter = 0; counter < CORE_COUNTERS; counter++) begin : g_core_counter
-    always_ff @(posedge clk)
-      if (rst)
-        core_count[counter] <= '0;
-      else
-        core_count[counter] <= (core_clear ? 32'd0 : core_count[counter]) + 32'(core_event[counter]);
+  // Host read waiting for its cycle
+  logic       host_wait, host_low, host_issue;
+  logic [6:0] host_slot;
+
+  // Port pipeline, shared by the scanner (even cycles) and the host (odd)
+  logic [6:0]  port_slot;
+  logic        port_valid;
+  logic        op1_valid, op1_scan, op1_low, op1_stale;
+  logic [6:0]  op1_slot;
+  logic [7:0]  op1_count;
+  logic        op2_valid, op2_scan, op2_low, op2_stale;
+  logic [6:0]  op2_slot;
+  logic [7:0]  op2_count;
+  logic [47:0] op2_word;
+  logic [47:0] counter_sum;
+  logic        counter_write;
+  logic [47:0] counter_memory [128];
+  logic [47:0] memory_word;
+
+  // A host read waits while the scanner has taken the same counter's count
+  // but not yet written its sum, which it does two cycles later.
+  assign host_issue = scan_phase && host_wait && !(op1_valid && op1_scan && op1_slot == host_slot);
+  assign port_slot  = scan_phase ? host_slot : {scan_group, scan_event};
+  assign port_valid = scan_phase ? host_issue : 1'b1;
+
+  assign counter_sum   = (op2_stale ? 48'd0 : op2_word) + 48'(op2_count);
+  assign counter_write = op2_valid && op2_scan && !clear_now;
+
+  always_ff @(posedge clk)
+    memory_word <= counter_memory[port_slot];
+
+  always_ff @(posedge clk)
+    if (counter_write)
+      counter_memory[op2_slot] <= counter_sum;
+
+  // A scanner sum that a clear overtakes is dropped, and the word stays stale.
+  always_ff @(posedge clk)
+    if (rst) begin
+      op1_valid <= 1'b0;
+      op2_valid <= 1'b0;
+      stale     <= '1;
+    end else begin
+      op1_valid <= port_valid && !(clear_now && !scan_phase);
+      op2_valid <= op1_valid && !(clear_now && op1_scan);
+      if (clear_now)
+        stale <= '1;
+      else if (counter_write)
+        stale[op2_slot] <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    op1_scan  <= !scan_phase;
+    op1_low   <= host_low;
+    op1_slot  <= port_slot;
+    op1_count <= pending[port_slot[6:4]][port_slot[3:0]];
+    op1_stale <= stale[port_slot];
+    op2_scan  <= op1_scan;
+    op2_low   <= op1_low;
+    op2_slot  <= op1_slot;
+    op2_count <= op1_count;
+    op2_stale <= op1_stale;
+    op2_word  <= memory_word;
+  end
+
+  // Host counter reads and the latched high words
+  logic        host_done;
+  logic [31:0] host_word;
+  logic [15:0] wide_latch [FACES][2];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      host_wait <= 1'b0;
+      host_low  <= 1'b0;
+      host_slot <= '0;
+      host_done <= 1'b0;
+      host_word <= '0;
+    end else begin
+      host_done <= op2_valid && !op2_scan;
+      if (op2_valid && !op2_scan)
+        host_word <= counter_sum[31:0];
+      if (request_valid && !request_write && counter_read) begin
+        host_wait <= 1'b1;
+        host_low  <= counter_low;
+        host_slot <= counter_slot;
+      end else if (host_issue) begin
+        host_wait <= 1'b0;
+      end
+    end
+
+  for (genvar face = 0; face < FACES; face++) begin : g_latch
+    for (genvar wide = 0; wide < 2; wide++) begin : g_wide
+      always_ff @(posedge clk)
+        if (rst || clear_now)
+          wide_latch[face][wide] <= '0;
+        else if (op2_valid && !op2_scan && op2_low && op2_slot == {3'(face), 4'(6 + wide)})
+          wide_latch[face][wide] <= counter_sum[47:32];
+    end
   end
 
   // Width in use
@@ -231,92 +371,58 @@ module core_registers
     end
 
   // Read stage
-  // Pick the word of every face, the core word and the log word, and latch
-  // a 48-bit counter's high bits when its low word is read.
-  logic [31:0] face_read [FACES];
-  logic [31:0] core_read, log_read;
-  logic        read_valid, read_write, read_snap, read_known;
-  logic        read_face, read_log;
-  logic [2:0]  read_face_index;
+  // Answer every read but a counter's one cycle after the request.
+  logic [31:0]      other_read;
+  logic             read_valid, read_write, read_snap, read_counter, read_known;
   logic [LOG_W-1:0] log_word_entry;
 
   assign log_word_entry = log_memory[request_address[8:5]];
 
   always_ff @(posedge clk)
     if (rst) begin
-      read_valid      <= 1'b0;
-      read_write      <= 1'b0;
-      read_snap       <= 1'b0;
-      read_known      <= 1'b0;
-      read_face       <= 1'b0;
-      read_log        <= 1'b0;
-      read_face_index <= '0;
+      read_valid   <= 1'b0;
+      read_write   <= 1'b0;
+      read_snap    <= 1'b0;
+      read_counter <= 1'b0;
+      read_known   <= 1'b0;
     end else begin
-      read_valid      <= request_valid;
-      read_write      <= request_write;
-      read_snap       <= in_snap;
-      read_face       <= in_face;
-      read_log        <= in_log;
-      read_face_index <= face_index;
-      read_known      <= request_write ? request_address == ADDR_CORE_CLEAR
-                                       : in_core || in_log || in_face;
+      read_valid   <= request_valid;
+      read_write   <= request_write;
+      read_snap    <= in_snap;
+      read_counter <= !request_write && counter_read;
+      read_known   <= request_write ? request_address == ADDR_CORE_CLEAR
+                                    : in_core || in_log || in_face;
     end
-
-  for (genvar face = 0; face < FACES; face++) begin : g_face_read
-    always_ff @(posedge clk) begin
-      case (face_word)
-        4'h6:    face_read[face] <= wide_count[face][0][31:0];
-        4'h7:    face_read[face] <= 32'(wide_latch[face][0]);
-        4'h8:    face_read[face] <= wide_count[face][1][31:0];
-        4'h9:    face_read[face] <= 32'(wide_latch[face][1]);
-        4'hA:    face_read[face] <= face_count[face][6];
-        4'hB:    face_read[face] <= face_count[face][7];
-        4'hC:    face_read[face] <= face_count[face][8];
-        4'hD:    face_read[face] <= face_count[face][9];
-        4'hE:    face_read[face] <= {29'd0, dropping_seen[face], peer_ready_seen[face], link_up_seen[face]};
-        4'hF:    face_read[face] <= '0;
-        4'h0:    face_read[face] <= face_count[face][0];
-        4'h1:    face_read[face] <= face_count[face][1];
-        4'h2:    face_read[face] <= face_count[face][2];
-        4'h3:    face_read[face] <= face_count[face][3];
-        4'h4:    face_read[face] <= face_count[face][4];
-        default: face_read[face] <= face_count[face][5];
-      endcase
-    end
-
-    for (genvar counter = 0; counter < WIDE_COUNTERS; counter++) begin : g_latch
-      always_ff @(posedge clk)
-        if (rst || face_clear[face])
-          wide_latch[face][counter] <= '0;
-        else if (request_valid && !request_write && in_face && face_index == 3'(face)
-                 && face_word == 4'(6 + 2 * counter))
-          wide_latch[face][counter] <= wide_count[face][counter][47:32];
-    end
-  end
 
   always_ff @(posedge clk) begin
-    case (request_address[7:2])
-      6'h00:   core_read <= {31'd0, aligned_seen};
-      6'h02:   core_read <= 32'(width_in_use);
-      6'h03:   core_read <= 32'(log_head);
-      6'h04:   core_read <= core_count[0];
-      6'h05:   core_read <= core_count[1];
-      6'h06:   core_read <= core_count[2];
-      6'h07:   core_read <= core_count[3];
-      6'h08:   core_read <= core_count[4];
-      default: core_read <= '0;
-    endcase
-
-    case (request_address[4:2])
-      3'd0:    log_read <= log_word_entry[LOG_W-1 -: 32];
-      3'd1:    log_read <= log_word_entry[16 + FACES*16 + 31 -: 32];
-      3'd2:    log_read <= 32'(log_word_entry[16 + FACES*16 + TRAILER_STATUS_W - 1 -: 10]);
-      3'd3:    log_read <= 32'(log_word_entry[16 + FACES*16 + TRAILER_STATUS_W +: 20]);
-      3'd4:    log_read <= log_word_entry[16 +: 32];
-      3'd5:    log_read <= log_word_entry[48 +: 32];
-      3'd6:    log_read <= log_word_entry[80 +: 32];
-      default: log_read <= {log_filled[request_address[8:5]], 15'd0, log_word_entry[15:0]};
-    endcase
+    other_read <= '0;
+    if (in_face) begin
+      case (face_word)
+        4'h7:    other_read <= 32'(wide_latch[face_index][0]);
+        4'h9:    other_read <= 32'(wide_latch[face_index][1]);
+        4'hE:    other_read <= {29'd0, dropping_seen[face_index], peer_ready_seen[face_index],
+                                link_up_seen[face_index]};
+        default: ;
+      endcase
+    end else if (in_log) begin
+      case (request_address[4:2])
+        3'd0:    other_read <= log_word_entry[LOG_W-1 -: 32];
+        3'd1:    other_read <= log_word_entry[16 + FACES*16 + 31 -: 32];
+        3'd2:    other_read <= 32'(log_word_entry[16 + FACES*16 + TRAILER_STATUS_W - 1 -: 10]);
+        3'd3:    other_read <= 32'(log_word_entry[16 + FACES*16 + TRAILER_STATUS_W +: 20]);
+        3'd4:    other_read <= log_word_entry[16 +: 32];
+        3'd5:    other_read <= log_word_entry[48 +: 32];
+        3'd6:    other_read <= log_word_entry[80 +: 32];
+        default: other_read <= {log_filled[request_address[8:5]], 15'd0, log_word_entry[15:0]};
+      endcase
+    end else begin
+      case (core_word)
+        6'h00:   other_read <= {31'd0, aligned_seen};
+        6'h02:   other_read <= 32'(width_in_use);
+        6'h03:   other_read <= 32'(log_head);
+        default: ;
+      endcase
+    end
   end
 
   // Forward the snapshot registers, with a limit on the answer
@@ -369,13 +475,14 @@ module core_registers
       core_bus_error     <= 1'b0;
     end else begin
       core_bus_response <= 1'b0;
-      if (read_valid && !read_snap) begin
+      if (read_valid && !read_snap && !read_counter) begin
         core_bus_response  <= 1'b1;
         core_bus_error     <= !read_known;
-        core_bus_read_data <= !read_known || read_write ? 32'd0
-                            : read_face ? face_read[read_face_index]
-                            : read_log  ? log_read
-                            : core_read;
+        core_bus_read_data <= !read_known || read_write ? 32'd0 : other_read;
+      end else if (host_done) begin
+        core_bus_response  <= 1'b1;
+        core_bus_error     <= 1'b0;
+        core_bus_read_data <= host_word;
       end else if (snap_answer) begin
         core_bus_response  <= 1'b1;
         core_bus_error     <= snap_answer_error;

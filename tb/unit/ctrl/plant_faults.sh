@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Planted faults in the register units
 #
-# usage: tb/unit/ctrl/plant_faults.sh BUILD_DIR
+# usage: tb/unit/ctrl/plant_faults.sh BUILD_DIR [FAULT...]
 # Each fault is applied by sed to a copy of one RTL file, the testbench is
 # built on the copy with Icarus, and it must fail with the named check.
 # Three faults run side by side. Exit status is 1 when a fault does not
 # apply, a build fails, or a testbench passes the fault or misses the check.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-build="${1:?usage: $0 BUILD_DIR}"
+build="${1:?usage: $0 BUILD_DIR [FAULT...]}"
+shift
+chosen=("$@")
 mkdir -p "$build"
 
 for tool in iverilog vvp sed; do
@@ -27,8 +29,9 @@ faults=(
   "answer-tag#rtl/ctrl/register_bridge.sv#s/if (answer_edge \&\& answer_tag == request_tag) begin/if (answer_edge) begin/#tb_registers#the next request gets its own answer"
   "timeout-early#rtl/ctrl/register_bridge.sv#s/timer == TIMER_W'(TIMEOUT_CYCLES - 2)/timer == TIMER_W'(TIMEOUT_CYCLES - 40)/#tb_registers#timeout after"
   "stale-request#rtl/ctrl/register_bridge.sv#0,/request_seen        <= request_level;/s//request_seen        <= 1'b0;/#tb_registers#the failed write is not done after the reset"
-  "clear-loses-event#rtl/core/core_registers.sv#s/(face_clear\[face\] ? 32'd0 : face_count\[face\]\[counter\])/(face_clear[face] ? 32'd0 - 32'(face_event[face][counter]) : face_count[face][counter])/#tb_registers#after a clear while every input counts"
-  "live-high-word#rtl/core/core_registers.sv#s/4'h7:    face_read\[face\] <= 32'(wide_latch\[face\]\[0\]);/4'h7:    face_read[face] <= 32'(wide_count[face][0][47:32]);/#tb_registers#high word is the latched 0"
+  "clear-loses-event#rtl/core/core_registers.sv#s/(clear_now || take ? 8'd0 : pending\[group\]\[event_index\])/(clear_now ? 8'd0 - 8'(group_event[group][event_index]) : take ? 8'd0 : pending[group][event_index])/#tb_registers#after a clear while every input counts"
+  "live-high-word#rtl/core/core_registers.sv#s/else if (op2_valid \&\& !op2_scan \&\& op2_low \&\& op2_slot/else if (op2_valid \&\& (op2_low || op2_scan) \&\& op2_slot/#tb_registers#high word is the latched 0"
+  "scanner-race#rtl/core/core_registers.sv#s/ \&\& !(op1_valid \&\& op1_scan \&\& op1_slot == host_slot);/;/#tb_registers#reads of a counting counter rise every time"
   "log-ring-of-8#rtl/core/core_registers.sv#s/log_memory\[log_head\[3:0\]\] <= /log_memory[{1'b0, log_head[2:0]}] <= /#tb_registers#the ring holds the last 16 reports"
   "snap-address#rtl/core/core_registers.sv#s/snap_bus_address    <= request_address\[5:0\];/snap_bus_address    <= {1'b0, request_address[4:0]};/#tb_registers#last snapshot address forwarded"
   "mdio-busy-gap#rtl/ctrl/register_block.sv#s/assign mdio_started = mdio_busy || start_shift != '0;/assign mdio_started = mdio_busy;/#tb_registers#mdio_status busy right after the command"
@@ -77,6 +80,17 @@ plant() {
   grep -m 3 "FAIL" "$dir/run.log" | sed "s/^/plant: $name:   /"
   echo "plant: $name caught"
 }
+
+# keep the named faults only, when some are named
+if ((${#chosen[@]})); then
+  kept=()
+  for entry in "${faults[@]}"; do
+    for name in "${chosen[@]}"; do
+      [[ "${entry%%#*}" == "$name" ]] && kept+=("$entry")
+    done
+  done
+  faults=("${kept[@]}")
+fi
 
 status=0
 pids=()

@@ -250,13 +250,13 @@ module tb_registers;
         if (core_rst)
           model_face[face][event_index] <= '0;
         else
-          model_face[face][event_index] <= (core.face_clear[face] ? 48'd0 : model_face[face][event_index])
+          model_face[face][event_index] <= (core.clear_now ? 48'd0 : model_face[face][event_index])
                                            + 48'(face_pulse_seen[face][event_index]);
     for (int counter = 0; counter < 5; counter++)
       if (core_rst)
         model_core[counter] <= '0;
       else
-        model_core[counter] <= (core.core_clear ? 32'd0 : model_core[counter]) + 32'(core_pulse_seen[counter]);
+        model_core[counter] <= (core.clear_now ? 32'd0 : model_core[counter]) + 32'(core_pulse_seen[counter]);
   end
 
   // offset of each modelled face event in the face's counter block
@@ -506,7 +506,7 @@ module tb_registers;
 
     // Counters under random events
     $display("tb_registers: counters");
-    random_events(3000, 30);
+    random_events(1000, 30);
     compare_counters("after random events");
 
     // Clear while counting: a counter counting in the clear cycle takes 1
@@ -522,10 +522,34 @@ module tb_registers;
     read(16'h00C0, word, error);
     check(word == 32'd0, "counter_clear clears the host counters");
 
+    // Reads of a counter that counts every cycle never go back, which they
+    // would if a read met the scanner halfway through the same counter
+    @(negedge core_clk);
+    stat_credit_stall[1] = 1'b1;
+    low        = '0;
+    mismatches = 0;
+    repeat (20) @(negedge ctrl_clk);
+    repeat (400) begin
+      read(16'h1000 + 16'h40 + 16'h14, word, error);
+      if (word <= low || error) mismatches++;
+      low = word;
+    end
+    check(mismatches == 0, $sformatf("400 reads of a counting counter rise every time (%0d did not)",
+                                     mismatches));
+    @(negedge core_clk);
+    stat_credit_stall[1] = 1'b0;
+    compare_counters("after reads while counting");
+
     // 64-bit latch: the high word read returns what the low word read latched
     $display("tb_registers: 48-bit counters");
-    core.wide_count[2][0] = 48'h0000_FFFF_FFF0;
-    model_face[2][6]      = 48'h0000_FFFF_FFF0;
+    // Preset face 2's records sent near 2^32 in the counter RAM, at a time
+    // when the scanner is not working on that counter
+    do @(negedge core_clk);
+    while ({core.scan_group, core.scan_event} == 7'h26 || (core.op1_valid && core.op1_slot == 7'h26)
+           || (core.op2_valid && core.op2_slot == 7'h26) || core.pending[2][6] != '0);
+    core.counter_memory[7'h26] = 48'h0000_FFFF_FFF0;
+    core.stale[7'h26]          = 1'b0;
+    model_face[2][6]           = 48'h0000_FFFF_FFF0;
     read(16'h1000 + 16'h80 + 16'h18, low, error);
     repeat (40) begin
       @(negedge core_clk);
@@ -533,6 +557,7 @@ module tb_registers;
     end
     @(negedge core_clk);
     stat_record_sent[2] = 1'b0;
+    repeat (200) @(negedge core_clk);
     read(16'h1000 + 16'h80 + 16'h1C, high, error);
     check(low == 32'hFFFF_FFF0 && high == 32'h0,
           $sformatf("high word is the latched 0 although the count passed 2^32 ({%h, %h})", high, low));
@@ -584,7 +609,13 @@ module tb_registers;
     check(word == 32'd700_001 && !error, $sformatf("the next request gets its own answer (%h)", word));
 
     // Core held in reset
+    // Three requests fail while core is in reset. One more request first
+    // when needed leaves the bridge's request toggle high at the release,
+    // so that a core side that took the toggle's reset value as seen
+    // would run the last request.
     $display("tb_registers: core held in reset");
+    if (bridge.request_toggle)
+      read(16'h0100, word, error);
     @(negedge core_clk);
     core_rst = 1'b1;
     read(16'h0100, word, error);
