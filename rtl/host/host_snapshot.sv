@@ -59,15 +59,24 @@ module host_snapshot
   sync_bit arm_sync (.clk(clk), .d(arm_request), .q(arm_seen));
 
   // Datagram buffer, one 32-bit word for every four bytes
-  logic        write_enable;
-  logic [8:0]  write_address;
-  logic [31:0] write_data;
+  // The write port is registered, because the word choice is several
+  // levels deep. The transmitter reads a datagram only many cycles after
+  // datagram_valid rises, so the late last write is never missed.
+  logic        write_enable, buffer_enable;
+  logic [8:0]  write_address, buffer_address;
+  logic [31:0] write_data, buffer_data;
+
+  always_ff @(posedge clk) begin
+    buffer_enable  <= write_enable;
+    buffer_address <= write_address;
+    buffer_data    <= write_data;
+  end
 
   host_word_ram u_buffer (
     .write_clk     (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_data),
+    .write_enable  (buffer_enable),
+    .write_address (buffer_address),
+    .write_data    (buffer_data),
     .read_clk      (clk),
     .read_address  (read_address),
     .read_data     (read_data)
@@ -83,7 +92,7 @@ module host_snapshot
   logic [15:0]  tag, step, sequence_number;
   logic [31:0]  total;
   logic [1:0]   outcome;
-  logic         active, end_datagram;
+  logic         active, end_datagram, fill_empty;
 
   // Input register
   // A record waits here with its kind decoded, so the stream's ready is a
@@ -99,7 +108,7 @@ module host_snapshot
     take = 1'b0;
     if (state == IDLE && held_valid) begin
       if (held_begin)     take = armed;
-      else if (held_end)  take = fill == 7'd0;
+      else if (held_end)  take = fill_empty;
       else                take = 1'b1;
     end
   end
@@ -175,6 +184,7 @@ module host_snapshot
       header_index       <= '0;
       record_address     <= 11'd16;
       fill               <= '0;
+      fill_empty         <= 1'b1;
       tag                <= '0;
       step               <= '0;
       sequence_number    <= '0;
@@ -183,6 +193,10 @@ module host_snapshot
       active             <= 1'b0;
       end_datagram       <= 1'b0;
     end else begin
+      // Load the record outside SERIAL, so the load needs no decision
+      if (state == SERIAL) record_shift <= record_shift << 8;
+      else                 record_shift <= 112'(held_record);
+
       // take a destination
       if (arm_seen && !arm_acknowledge) begin
         pending_mac       <= arm_mac;
@@ -211,7 +225,6 @@ module host_snapshot
               total              <= '0;
               active             <= 1'b1;
             end else if (held_atom && active) begin
-              record_shift <= 112'(held_record);
               byte_left    <= 4'd14;
               state        <= SERIAL;
             end else if (held_end && active) begin
@@ -220,7 +233,7 @@ module host_snapshot
               header_index <= '0;
               state        <= FLUSH;
             end
-          end else if (held_valid && held_end && fill != 7'd0) begin
+          end else if (held_valid && held_end && !fill_empty) begin
             // close the records so far before the end datagram
             end_datagram <= 1'b0;
             header_index <= '0;
@@ -229,13 +242,13 @@ module host_snapshot
 
         // one byte a cycle into the buffer
         SERIAL: begin
-          record_shift   <= record_shift << 8;
           word_shift     <= {word_shift[15:0], record_shift[111:104]};
           record_address <= record_address + 1'b1;
           byte_left      <= byte_left - 1'b1;
           if (byte_left == 4'd1) begin
-            fill  <= fill + 1'b1;
-            total <= total + 1'b1;
+            fill       <= fill + 1'b1;
+            fill_empty <= 1'b0;
+            total      <= total + 1'b1;
             if (fill == 7'(RECORDS_MAX - 1)) begin
               end_datagram <= 1'b0;
               header_index <= '0;
@@ -261,6 +274,7 @@ module host_snapshot
             datagram_valid  <= 1'b0;
             sequence_number <= sequence_number + 1'b1;
             fill            <= '0;
+            fill_empty      <= 1'b1;
             record_address  <= 11'd16;
             if (end_datagram) active <= 1'b0;
             state <= IDLE;
