@@ -98,7 +98,7 @@ module home_store
   logic                    read_bank;
   logic                    read_lost;
   logic [STEP_W-1:0]       lost_step;
-  logic [STEP_W-1:0]       lost_done;
+  logic [STEP_W-1:0]       lost_index;
   logic [STEP_W-1:0]       read_step;
   logic                    bank_release;
   logic                    step_release;
@@ -161,7 +161,9 @@ module home_store
                          && bank_fill[write_bank] != FILL_W'(BANK_SIZE);
   assign write_address = {write_bank, bank_fill[write_bank][BANK_LOG2-1:0]};
   assign open_request  = take_valid && take_kind == KIND_BEGIN;
-  assign order_room    = order_count != 3'(ORDER) || step_release;
+  // The order never holds more than three entries, so the room check stays
+  // off the reader's release.
+  assign order_room    = order_count != 3'(ORDER);
   assign open_bank     = open_request && order_room && (!bank_busy[new_bank]
                          || (bank_release && read_bank == new_bank));
   assign open_lost     = open_request && order_room && !open_bank;
@@ -334,14 +336,12 @@ module home_store
   logic                    bcast_take;
   logic                    bank_ready;
   logic [COORD_W-1:0]      begin_width;
-  logic [STEP_W-1:0]       lost_next;
   logic                    lost_flagged;
 
   assign bank_ready  = order_count != 3'd0 && (read_lost || bank_busy[read_bank]);
   assign credit      = 4'(queue_count) + 4'(in_flight) < 4'(QUEUE);
   assign begin_width = width_step_armed && width_step == read_step ? width_next : active_width;
-  assign lost_next   = read_lost ? lost_done + STEP_W'(1) : '0;
-  assign lost_flagged = order_break[0] && lost_next >= order_break_at[0];
+  assign lost_flagged = order_break[0] && lost_index >= order_break_at[0];
 
   always_comb begin
     issue        = 1'b0;
@@ -349,7 +349,7 @@ module home_store
     // free the bank the cycle after its end record, from the phase alone,
     // which keeps the write side's open check short
     bank_release = read_phase == READ_RELEASE && !read_lost;
-    step_release = read_phase == READ_RELEASE && lost_next == order_lost[0];
+    step_release = read_phase == READ_RELEASE && lost_index == order_lost[0];
     issue_record = make_control(KIND_BEGIN, read_step, '0, '0, begin_width, '0);
     if (credit && bank_ready) begin
       case (read_phase)
@@ -378,7 +378,7 @@ module home_store
       read_phase   <= READ_BEGIN;
       read_index   <= '0;
       read_lost    <= 1'b0;
-      lost_done    <= '0;
+      lost_index   <= '0;
       // Resume with the host's applied width, which ctrl still holds as the
       // next width unless a later change is armed.
       active_width <= width_step_armed ? COORD_W'(HALO_WIDTH_DEFAULT) : width_next;
@@ -386,12 +386,12 @@ module home_store
       // go on with the entry's lost steps, or take the next entry
       read_phase <= READ_BEGIN;
       if (step_release) begin
-        read_lost <= 1'b0;
-        lost_done <= '0;
+        read_lost  <= 1'b0;
+        lost_index <= '0;
       end else begin
-        read_lost <= 1'b1;
-        lost_done <= lost_next;
-        lost_step <= order_step[0] + lost_next + STEP_W'(1);
+        read_lost  <= 1'b1;
+        lost_index <= lost_index + STEP_W'(1);
+        lost_step  <= read_lost ? lost_step + STEP_W'(1) : order_step[0] + STEP_W'(1);
       end
     end else if (issue) begin
       if (read_phase == READ_BEGIN) begin
