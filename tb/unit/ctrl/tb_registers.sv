@@ -380,7 +380,7 @@ module tb_registers;
   logic [15:0] bad_core [6]    = '{16'h0124, 16'h01FC, 16'h1180, 16'h1FFC, 16'h0202, 16'h1001};
   logic [31:0] word, high, low;
   logic        error;
-  int          writes_before, mismatches;
+  int          writes_before, mismatches, slowest;
 
   initial begin
     $display("tb_registers: reset");
@@ -482,6 +482,12 @@ module tb_registers;
     $display("tb_registers: core registers through the bridge");
     read(16'h0100, word, error);
     check(word == 32'h1 && !error, $sformatf("core_status through the bridge in %0d cycles", last_latency));
+    slowest = 0;
+    for (int i = 0; i < 16; i++) begin
+      read(16'h1000 + 16'(i * 4), word, error);
+      if (last_latency > slowest) slowest = last_latency;
+    end
+    check(slowest <= 12, $sformatf("counter reads through the bridge in at most %0d cycles", slowest));
     @(negedge core_clk);
     step_begin = 1'b1;
     step_width = 24'd700_001;
