@@ -76,9 +76,9 @@ A read that fails returns zero, and a write that fails changes nothing.
 The registers at 0x0000 to 0x007F and 0x00C0 to 0x00FF are in ctrl and answer
 in one ctrl cycle. Every other listed address is in core and is reached
 through the register bridge, a request and acknowledge handshake that carries
-a request tag each way. A core register read takes 9 ctrl cycles from request
-to response with ctrl at 50 MHz and core at 100 MHz (register testbench,
-``make ctrl-test`` at commit 3b7bb15). When core does not answer, the bridge
+a request tag each way. With ctrl at 50 MHz and core at 100 MHz, a core
+register read takes 9 ctrl cycles from request to response, and a counter
+read at most 12 (register testbench, ``make ctrl-test`` at commit 4b4f821). When core does not answer, the bridge
 answers with an error 1,024 ctrl cycles after it took the request, which is
 1,026 ctrl cycles after the request on the bus, and it ignores an answer that
 arrives later. A request that core had not taken before a core reset is
