@@ -63,3 +63,23 @@ ctrl-fault:
 	tb/unit/ctrl/plant_faults.sh $(CTRL_BUILD)/plant
 
 TEST_TARGETS += ctrl-fault
+
+# Out-of-context timing with registered ports: the register block and the
+# bridge with ctrl at 67 MHz and core at 133 MHz, and the core registers at
+# 133 MHz, each on seeds 1 to 3, three runs at a time
+CTRL_SEEDS ?= 1 2 3
+CTRL_OOC_FILES := $(CTRL_LIB) $(CTRL_REGISTER_FILES) tb/unit/ctrl/registers_ooc_ports.sv
+
+ooc-ctrl:
+	@mkdir -p $(CTRL_BUILD)/ooc
+	@rm -f $(CTRL_BUILD)/ooc/*_ooc_ports_*.log
+	@for seed in $(CTRL_SEEDS); do \
+	  echo "register_path_ooc_ports $$seed --clock ctrl_clk=67 --clock core_clk=133"; \
+	  echo "core_registers_ooc_ports $$seed --clock clk=133"; \
+	done | xargs -P 3 -L 1 sh -c 'scripts/ooc.sh $$2 $$3 $$4 $$5 $$0 $(CTRL_BUILD)/ooc/$$0_$$1 133 $$1 \
+	  $(CTRL_OOC_FILES) > $(CTRL_BUILD)/ooc/$$0_$$1.log 2>&1; echo "exit $$?" >> $(CTRL_BUILD)/ooc/$$0_$$1.log'
+	@status=0; for log in $(CTRL_BUILD)/ooc/*_ooc_ports_*.log; do \
+	  echo "ooc-ctrl: $$(basename $$log .log)"; grep -E "TRELLIS_COMB|TRELLIS_FF|DP16KD|MHz  target" $$log; \
+	  grep -q "^exit 0$$" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ooc-ctrl: FAILED"; exit 1; fi; echo "ooc-ctrl: passed"
