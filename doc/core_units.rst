@@ -469,10 +469,10 @@ across faces, then the trailer. The trailer is sent only after the home
 store's step end and the end record of every face have been taken.
 
 The step events wait in a queue of four (two steps). The scheduler takes
-the current step's end event as soon as it arrives, so the queue fills only
-when the broadcast runs three steps ahead of the step being sent. An event
-that finds the queue full is dropped without a flag, and its step then gets
-no trailer.
+the current step's end event as soon as it arrives, and the next step's
+begin event in the cycle that the trailer leaves. A compute device that
+keeps the bus rule below never fills the queue, and one that does not gets
+a flagged trailer instead of a missing one (see Lost steps).
 
 Atoms move in a four-cycle pipeline (grant, take, hold, output register).
 The bus takes one record every three cycles, and the pipeline can supply one
@@ -495,7 +495,7 @@ Trailer bits Source
 19 + f       reader status bits 4 to 6 of face f, or a close width that
              differs from the step's width
 25, 26, 27   home status bits 1, 2 and 3
-29           reader status bit 6 of any face
+29           reader status bit 6 of any face, or a lost step
 30           home status bit 4
 31           a close width differs from the step's width
 ============ =================================================================
@@ -506,6 +506,140 @@ because those have no close record.
 After a core reset, a ``recover`` pulse makes the scheduler send a trailer
 for ``recover_step`` with bits 28 and 0 set, count and checksum zero, before
 any later step. It sends no begin record for that step.
+
+Event queue bound
+~~~~~~~~~~~~~~~~~
+
+The bound rests on one rule of the compute bus: the device begins step
+n + 2 only after it has received the trailer of step n. A device that needs
+the halo of step n to compute step n + 1 keeps a stricter rule, and this one
+still lets the device begin a step while the previous trailer is owed.
+
+While the scheduler sends step n, the device has therefore begun at most
+step n + 1, so the queue holds the begin and end events of step n + 1 and,
+for one cycle before the scheduler takes it, the end event of step n. That
+is three entries of four. The begin event of step n + 1 leaves the queue in
+the cycle that the trailer of step n leaves the port, which is before the
+device can receive that trailer, so a begin of step n + 2 never meets it.
+The home store gives one begin and one end event for every step begin on
+the bus, in order, and no event can precede the record that caused it, so
+the bound does not depend on the store's latency.
+
+The output port testbench asserts the bound. It drives 60 steps that keep
+the rule, with the device beginning each step as soon as the rule allows,
+faces that close 0 to 400 cycles late and a bus that takes a record in 70 %
+of cycles, and it fails if any home event finds the queue full or a lost
+step pending. At commit 61c6ee5 (``make output-test OUTPUT_SEEDS="1 2 3
+4"``) each seed ran 120 home events under the rule with a peak occupancy of
+2 of 4.
+
+Lost steps
+~~~~~~~~~~
+
+A device that breaks the rule, for example by sending step begins at any
+rate while a face is slow to close, can fill the queue. The event that finds
+the queue full is refused and ``stat_event_drop`` pulses for one cycle. From
+then on every event is refused, each with its own pulse, until the trailer
+of the lost step has been sent.
+
+The steps already in the queue are sent as usual. When the queue is empty,
+the scheduler sends a trailer for the newest refused begin with bits 29 and
+0 set, count and checksum zero, and no begin record, like the recovery
+trailer. The faces' records of that step are flushed when a later step
+starts. Every step that the device began therefore gets either its own
+trailer or a ``stat_event_drop`` pulse for its begin, and the newest step
+always gets a trailer. Steps refused while a lost trailer is pending share
+that trailer and get none of their own, and the trailer carries the newest
+of their numbers.
+
+An end event is refused only when the begin of its step was refused too.
+That relies on the home store giving each step's begin and then its end,
+one step after another.
+
+Step log port
+~~~~~~~~~~~~~
+
+The port reports every trailer, including recovery and lost-step trailers,
+in the cycle after the trailer leaves (``out_valid`` and ``out_ready``). The
+values hold until the next report.
+
+=================== ====== ====================================================
+Port                Width  Content
+=================== ====== ====================================================
+``log_valid``       1      one-cycle pulse a trailer
+``log_step``        16     step number of the trailer
+``log_status``      42     trailer status, bits 41:0 of the trailer
+``log_face_count``  6 × 16 count of each face's step end record, 0 for a face
+                           closed as broken or timed out, indexed by face
+``log_halo_count``  16     halo atom records sent for the step
+``log_latency``     20     core cycles from the step's ``step_begin`` pulse to
+                           the cycle the trailer leaves, saturating at
+                           1,048,575 (10.5 ms)
+``stat_event_drop`` 1      one-cycle pulse for each home step event refused
+=================== ====== ====================================================
+
+A face's step end record counts the records the receive buffer stored for
+the step. That equals the neighbor's close-record count unless reader
+status bit 5 is set for the face. A step that waited in the queue behind
+another is timed from its own ``step_begin``, because each queue entry keeps
+its age. A recovery trailer logs a latency of 0 and face counts of 0, since
+its begin came before the reset. A lost-step trailer is timed from the
+newest refused begin and logs face counts of 0.
+
+Checks
+~~~~~~
+
+``tb_output_port`` checks every log report against the trailer it follows,
+the face close records, the halo count and the cycle count from the
+testbench's own ``step_begin``. Besides the cases in Verification below, it
+runs the 60 steps under the bus rule, two storms of steps sent faster than
+the port drains them, and a step kept open for more than 2^20 cycles to
+saturate the latency. In the first storm (40 steps) the first step's faces
+close late, so the queue fills at once. In the second (60 steps) every
+step's faces come with its begin, so the port drains and refuses in turn.
+In both, every step must have its own trailer or a drop pulse for its
+begin, every dropped end must follow a dropped begin, and the newest step
+must get a trailer. ``make core-test`` runs it with the default seed and
+``make output-test`` with seeds 2, 3 and 4. In the run at commit 61c6ee5 named above, the storms
+refused 78 to 182 events a seed, and every seed passed with 79 to 130
+trailers and as many log reports.
+
+``make output-plant`` runs each new check on a planted bad input and
+requires the run to fail with that check's message. An RTL fault is planted
+by sed in a copy of ``output_port.sv``.
+
+=================== =================================== ========================
+Plant               Bad input                           Check that must fail
+=================== =================================== ========================
+``log-latency``     each step timed from its queue pop  log latency
+``log-face-count``  faces closed as broken or timed     log face counts
+                    out log their count
+``silent-drop``     ``stat_event_drop`` held low        a drop pulse for every
+                                                        step without a trailer
+``no-lost-trailer`` the lost-step trailer never sent    the newest step's
+                                                        trailer
+``protocol-burst``  ``+burst_protocol``, steps begun    the queue bound
+                    without waiting for trailers
+``close-pulses``    ``tb_pulse_sync +close_pulses``,    the crossing's own
+                    two pulses one source cycle apart   simulation check
+=================== =================================== ========================
+
+At commit 61c6ee5 (``make output-plant``) every plant was caught, for
+example:
+
+.. code-block:: text
+
+   output-plant:   ERROR: log latency of step 1 is 2261, expected 2262
+   output-plant:   ERROR: first storm: step 303 got no trailer and no drop was flagged
+   output-plant:   ERROR: bound broken, home event of step 203 found the event queue full
+   output-plant:   ERROR: tb_pulse_sync.dut: pulse sent before the destination took the previous one
+
+Out of context at commit 61c6ee5 the scheduler's wrapper, which now also
+registers the log ports, took 1,757 LUT4, 2,040 FF and 13 DPR16X4 and
+reached 153.2, 136.8 and 147.8 MHz on seeds 1, 2 and 3 against 133 MHz
+(``make ooc-core CORE_OOC_UNITS=output_port_ooc_ports CORE_SEED=1``, 2 and
+3). A first version that added one to the age of a popped begin on its way
+to the step timer reached 123.6 MHz on seed 1.
 
 Sizes
 -----

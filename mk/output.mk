@@ -15,13 +15,13 @@ $(OUTPUT_BUILD)/tb_output_port/sim: rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.
 	  >$(OUTPUT_BUILD)/tb_output_port.build.log 2>&1 \
 	  || { tail -20 $(OUTPUT_BUILD)/tb_output_port.build.log; exit 1; }
 
-# The core tests run seed 1, and these seeds draw other face, bus and
+# The core tests run the default seed, and these draw other face, bus and
 # home event timings
 output-test: $(OUTPUT_BUILD)/tb_output_port/sim
 	@for seed in $(OUTPUT_SEEDS); do \
 	  echo "output-test: seed $$seed"; \
 	  $< +verilator+seed+$$seed >$(OUTPUT_BUILD)/seed$$seed.log 2>&1; \
-	  status=$$?; grep -v '^- ' $(OUTPUT_BUILD)/seed$$seed.log | tail -4; \
+	  status=$$?; grep -v '^- ' $(OUTPUT_BUILD)/seed$$seed.log | tail -5; \
 	  test $$status -eq 0 || exit 1; \
 	done
 	@echo "output-test: passed"
