@@ -166,6 +166,12 @@ module tb_host;
     put32(data, value[31:0]);
   endfunction
 
+  function automatic bytes_t part(input bytes_t data, input int first, input int last);
+    bytes_t result;
+    for (int i = first; i <= last && i < data.size(); i++) result.push_back(data[i]);
+    return result;
+  endfunction
+
   function automatic logic [15:0] get16(input bytes_t data, input int at);
     return {data[at], data[at + 1]};
   endfunction
@@ -303,19 +309,20 @@ module tb_host;
     if (plant == "tx_preamble" && frames_out == 2) raw[0] = 8'h54;
     if (plant == "tx_gap" && frames_out == 3) gap = 11;
     if (plant == "tx_fcs" && frames_out == 2) raw[20] ^= 8'h01;
-    if (plant == "tx_length" && frames_out == 2) raw = raw[0:raw.size() - 12];
+    if (plant == "tx_length" && frames_out == 2) raw = part(raw, 0, raw.size() - 12);
     frames_out++;
     check(frames_out == 1 || gap >= 12, "tx_gap", $sformatf("gap of %0d bytes before frame %0d", gap, frames_out));
     preamble_ok = raw.size() > 8 && raw[7] == 8'hD5;
     for (int i = 0; i < 7 && i < raw.size(); i++) preamble_ok &= raw[i] == 8'h55;
     check(preamble_ok, "tx_preamble", $sformatf("frame %0d has a bad preamble or SFD", frames_out));
-    frame = raw[8:$];
+    frame = part(raw, 8, raw.size() - 1);
     check(frame.size() >= 64, "tx_length", $sformatf("frame %0d is %0d bytes", frames_out, frame.size()));
     if (frame.size() < 18) return;
-    fcs = crc32(frame[0:frame.size() - 5]);
-    check({frame[$], frame[$ - 1], frame[$ - 2], frame[$ - 3]} == fcs, "tx_fcs",
+    fcs = crc32(part(frame, 0, frame.size() - 5));
+    check({frame[frame.size() - 1], frame[frame.size() - 2], frame[frame.size() - 3],
+           frame[frame.size() - 4]} == fcs, "tx_fcs",
           $sformatf("frame %0d has a bad FCS", frames_out));
-    frame = frame[0:frame.size() - 5];
+    frame = part(frame, 0, frame.size() - 5);
     check(get48(frame, 6) == NODE_MAC, "reply_frame", "source MAC is not the node's");
     if (get16(frame, 12) == 16'h0806) begin
       arp_replies.push_back(frame);
@@ -612,6 +619,19 @@ module tb_host;
 
   assign mdio_in = mdio_enable ? mdio_out : (phy_drive ? phy_bit : 1'b1);
 
+  // Drive one read bit 200 ns after the rising edge, without holding up
+  // the sampling loop
+  task automatic phy_answer(input int index, input logic [4:0] register);
+    fork
+      begin
+        #200ns;
+        phy_drive = index != 32;
+        phy_bit   = index == 15 ? 1'b0 : phy_registers[register][(31 - index) & 15];
+        if (plant == "mdio" && index == 20) phy_bit = ~phy_bit;
+      end
+    join_none
+  endtask
+
   always @(posedge ctrl_clk)
     check(!(mdio_enable && phy_drive), "mdio", $sformatf("master and PHY drive MDIO together at %0t, PHY bit %0d, master bit %0d", $time, phy_index, dut.u_mdio.bit_index));
 
@@ -638,17 +658,8 @@ module tb_host;
         end
 
         // read: the turnaround zero, then the data, each after a rising edge
-        if (phy_index >= 15 && phy_index <= 32 && phy_command[11:10] == 2'b10) begin
-          automatic int index = phy_index;
-          fork
-            begin
-              #200ns;
-              phy_drive = index != 32;
-              phy_bit   = index == 15 ? 1'b0 : phy_registers[phy_command[4:0]][(31 - index) & 15];
-              if (plant == "mdio" && index == 20) phy_bit = ~phy_bit;
-            end
-          join_none
-        end
+        if (phy_index >= 15 && phy_index <= 32 && phy_command[11:10] == 2'b10)
+          phy_answer(phy_index, phy_command[4:0]);
 
         // write: the data after the turnaround
         if (phy_index >= 17 && phy_command[11:10] == 2'b01) phy_data = {phy_data[14:0], line};
