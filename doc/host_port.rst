@@ -1,0 +1,399 @@
+Gigabit host port
+=================
+
+The host port (``rtl/host/host_port.sv``) connects the node to the host over
+a gigabit Ethernet PHY on RGMII. It answers ARP for the node's IPv4
+address, carries the register protocol of the interface section "Host
+protocol" over UDP port 18498, streams snapshots to the host that asked for
+them, and drives the PHY's MDIO and reset pins. The protocol itself is
+specified in that section and is not repeated here.
+
+The port runs in three clocks. The receive MAC runs on the PHY's receive
+clock (rgmii_rx, 125 MHz, ball A12), the transmit MAC and the snapshot
+packer on rgmii_tx (125 MHz from PLL_C), and the protocol engine, the
+register bus master and the MDIO master on ctrl (50 MHz). Received frames
+reach ctrl through a frame FIFO, and replies reach the transmitter through
+a dual-clock reply memory and a four-phase handshake.
+
+Ports
+-----
+
+============================ ====== ========== =============================================
+Port                         Dir    Clock      Use
+============================ ====== ========== =============================================
+ctrl_clk, ctrl_rst           in     ctrl       engine, bus master, MDIO, counters
+rgmii_rx_clk, rgmii_rx_rst   in     rgmii_rx   RXC from the PHY and its reset
+rgmii_rxd[3:0], rgmii_rx_ctl in     rgmii_rx   RGMII receive pins
+rgmii_tx_clk, rgmii_tx_rst   in     rgmii_tx   transmit clock from PLL_C and its reset
+rgmii_txc                    out    rgmii_tx   forwarded TXC, edge-aligned
+rgmii_txd[3:0], rgmii_tx_ctl out    rgmii_tx   RGMII transmit pins
+phy_mdc                      out    ctrl       MDC, 2.08 MHz
+mdio_out, mdio_enable        out    ctrl       MDIO drive, the top level makes the tristate
+mdio_in                      in     (none)     MDIO pin, synchronized inside
+phy_reset_n                  out    ctrl       PHY reset, low for the power-on hold
+mdio_start                   in     ctrl       one-cycle pulse, starts a frame
+mdio_read                    in     ctrl       1 read, 0 write
+mdio_phy[4:0]                in     ctrl       PHY address
+mdio_register[4:0]           in     ctrl       register address
+mdio_write_data[15:0]        in     ctrl       data of a write
+mdio_busy                    out    ctrl       high from mdio_start to the frame's end
+mdio_read_data[15:0]         out    ctrl       data of the last read, valid when not busy
+phy_reset_request            in     ctrl       level, holds the PHY in reset
+node_ip[31:0]                in     ctrl       node IPv4 address, from the registers
+node_mac[47:0]               out    (constant) 02:42:48:41:00:NODE_ID, for the registers
+bus_request, bus_write       out    ctrl       register bus master, one request at a time
+bus_address[15:0]            out    ctrl       byte address
+bus_write_data[31:0]         out    ctrl       write data
+bus_response, bus_error      in     ctrl       one response for each request
+bus_read_data[31:0]          in     ctrl       read data
+snap_valid, snap_ready       in/out rgmii_tx   snapshot stream, snap_ready is a register
+snap_record                  in     rgmii_tx   108-bit record
+host_stat_*                  out    ctrl       counter events, one cycle each (see Counters)
+============================ ====== ========== =============================================
+
+The parameters are ``NODE_ID`` (0 to 239), ``PHY_RESET_CYCLES`` (ctrl
+cycles of the power-on PHY reset, 500,000 for 10 ms) and ``MDC_HALF_PERIOD``
+(ctrl cycles of each MDC half, 12).
+
+================ ============== ======================================================================
+Module           Clock          Function
+================ ============== ======================================================================
+host_rgmii_io    both RGMII     IDDRX1F and ODDRX1F of the eleven RGMII pins
+host_mac_rx      rgmii_rx       byte assembly, preamble and SFD, FCS and length checks, address filter
+host_rx_fifo     rgmii_rx, ctrl frame FIFO of 2,048 bytes with commit and discard
+host_engine      ctrl           ARP, IPv4 and UDP checks, requests, bus master, stored reply
+host_word_ram    two clocks     512 words of 32 bits on one PDPW16KD, output register on
+host_snapshot    rgmii_tx       snapshot records into data and end datagrams
+host_mac_tx      rgmii_tx       frame choice, headers, IPv4 checksum, preamble, padding, FCS, gap
+host_mdio        ctrl           MDIO frames
+host_event_count rgmii_rx, ctrl counter event crossing by Gray count
+host_crc_step    none           CRC-32 of one byte
+================ ============== ======================================================================
+
+Receive
+-------
+
+Each RGMII pin is captured by an IDDRX1F on RXC without an added delay.
+The rising edge gives RXD bits 3:0 and RX_DV, the falling edge RXD bits 7:4
+and RX_DV xor RX_ER, and the pair is registered as one byte a cycle.
+
+The receive MAC waits for RX_DV to be low before it looks for a preamble, so
+it never starts in the middle of a frame. It accepts any number of 0x55
+bytes and then 0xD5. Every byte after the SFD is counted, run through the
+CRC and written into the frame FIFO. The first six bytes are compared with
+the node's MAC address and with the broadcast address. In the cycle after
+RX_DV falls the frame is judged from registered checks, in this order:
+
+============================================= =========================== ===========
+Frame                                         Outcome                     Counter
+============================================= =========================== ===========
+shorter than 64 bytes with its FCS            discarded                   runt
+longer than 1,518 bytes with its FCS          discarded                   long
+RX_ER in any byte, or CRC residue not         discarded                   bad FCS
+0xDEBB20E3
+to another unicast address                    discarded                   none
+good, but the FIFO filled during it           discarded                   FIFO drop
+good                                          committed to the FIFO       frames received
+============================================= =========================== ===========
+
+A long frame stops being written at byte 1,518. After the judging cycle the
+MAC looks for the next preamble, so a frame that starts less than two
+cycles after the previous one ends is lost. The standard gap is 12 bytes.
+
+Frame FIFO
+~~~~~~~~~~
+
+The FIFO holds 2,048 bytes in one block RAM. Each frame is stored as its
+length (two bytes, without the FCS) followed by its bytes and its FCS. The
+write side writes bytes at a speculative pointer that starts two places past
+the committed pointer. A good frame writes its length into the two reserved
+places in the two cycles after its end and then moves the committed pointer
+to the speculative one. A discarded or overflowed frame only moves the
+speculative pointer back. The reader therefore never sees part of a frame,
+and a frame that does not fit is dropped whole and counted.
+
+The committed pointer can jump by a whole frame, so it is not sent across
+as it is. A published copy follows it one entry a cycle, and its Gray code
+crosses to ctrl through two flops. A frame of n bytes adds n + 2 entries and
+takes at least n + 20 cycles on the wire, so the published copy keeps up at
+line rate. The read pointer crosses back in Gray code the same way. Either
+reset clears both sides, as in the library FIFO.
+
+Protocol engine
+---------------
+
+The engine reads the FIFO one byte a ctrl cycle. It keeps the first 42
+bytes of each frame (Ethernet and IPv4 and UDP headers, or Ethernet and
+ARP), sums the IPv4 header as it passes, and decides:
+
+* An ARP request for ``node_ip`` is answered with an ARP reply and counted.
+* An IPv4 frame whose version and header length are not 4 and 5, whose
+  total length is below 20 or beyond the frame, which has MF set or a
+  fragment offset, or whose header checksum is wrong is dropped and counted
+  as an IPv4 header error. DF and the reserved flag are ignored.
+* An IPv4 frame to another address, of another protocol or to another UDP
+  port is dropped silently.
+* A UDP datagram to port 18498 is a request. Its UDP length must be at
+  least 8 and fit in the IPv4 total length, or the request is malformed.
+
+The request header (12 bytes) is then compared with the last executed
+request. Equal opcode, tag, source address and source port send the stored
+reply again without any bus access. Otherwise the request is checked
+(opcode, word count, payload length, address alignment) and executed. A
+request that fails the check is answered with status 2 from a scratch area
+of the reply memory, so the stored reply is kept. A snapshot request whose
+control write is refused is stored with status 3, like any executed request.
+
+Reads write each word into the reply memory as it arrives. Writes take
+their word from the FIFO just before each bus access, so a burst write
+never holds more than one word. The statistics read is a burst of 96 reads
+from 0x1000. A burst stops at its first bus error, and a word address above
+0xFFFF counts as a bus error without a bus access. The engine has no bus
+time-out of its own and relies on the register bus answering every request.
+
+When the reply header is written the engine hands the reply to the
+transmitter and waits until the frame has left, so the reply memory is
+never rewritten under the transmitter. Frames keep arriving into the FIFO
+meanwhile.
+
+Snapshot hand-over
+~~~~~~~~~~~~~~~~~~
+
+After a successful write to the snapshot control register (0x0080, from a
+snapshot request or a plain write), the engine passes the requester's MAC,
+IP address, UDP port and tag to the snapshot packer and waits for the
+acknowledge before it replies. The packer keeps them as the pending
+destination, and the next begin record on the stream takes it. A begin
+record that arrives before its destination waits on the stream. A refused
+control write passes nothing, so a snapshot that has started but whose
+begin record has not yet arrived keeps its own requester.
+
+Transmit
+--------
+
+The transmitter sends a reply when the engine offers one and otherwise the
+next snapshot datagram, so replies go out between datagrams. For each frame
+it captures the destination, sums the IPv4 header over 13 cycles (length,
+identification, flags with DF set, TTL 64, UDP, both addresses), loads the
+42 header bytes into a shift register and sends:
+
+=============== ==================================================
+Part            Bytes
+=============== ==================================================
+preamble, SFD   7 of 0x55, then 0xD5
+header          42, Ethernet, IPv4 and UDP, or Ethernet and ARP
+payload         from the reply memory or the snapshot buffer
+padding         zeros up to 60 bytes without the FCS
+FCS             4
+gap             12 idle cycles, then the 13-cycle sum of the next frame
+=============== ==================================================
+
+The UDP checksum is sent as zero. The identification field counts IPv4
+frames. The byte stream passes a three-stage pipeline (address, block RAM
+output register, CRC) before the ODDRX1F registers. TXD bits 3:0 and TX_EN
+leave on the rising half of TXC and bits 7:4 and TX_EN xor TX_ER (always
+TX_EN) on the falling half. TXC is an ODDRX1F with D0 high and D1 low, so it
+leaves edge-aligned with the data.
+
+Snapshot datagrams
+~~~~~~~~~~~~~~~~~~
+
+The packer takes the stream through a one-record input register, so
+``snap_ready`` is a register and the stream moves at most one record every
+other cycle. A begin record takes the pending destination and the step
+number. Atom records are written 14 bytes each, one byte a cycle, after a
+16-byte header place in a 512-word buffer. At 100 records, or at the end
+record with at least one record waiting, the data datagram is closed: its
+last part word and its header are written and it is offered to the
+transmitter. The end record then gives an end datagram with the outcome
+from its two lowest status bits and the count of atom records sent. An atom
+or end record with no begin before it is dropped.
+
+The buffer holds one datagram, so filling and sending alternate. A datagram
+of 100 records takes about 1,400 cycles to fill and 1,490 to send, so a
+snapshot streams at about 4.3 M records/s (about 0.8 ms for a halo of 3,298
+records).
+
+MDIO and PHY reset
+------------------
+
+``phy_reset_n`` is low from ctrl reset until ``PHY_RESET_CYCLES`` ctrl cycles
+have passed, and low again while ``phy_reset_request`` is high. An MDIO frame
+is 32 preamble ones, start, opcode, PHY and register address, turnaround and
+16 data bits, MSB first. MDC is low for the first half of each bit and high
+for the second (2.08 MHz with the default). The master changes MDIO as MDC
+falls. For a read it releases MDIO from the turnaround on and samples each
+data bit just before MDC rises, 460 ns after the previous rising edge,
+against the 300 ns that a PHY may take to drive it. ``mdio_start`` while busy
+is ignored.
+
+Counters
+--------
+
+Each counter event is a one-cycle pulse in ctrl, counted in the registers.
+
+============================== =========== ================================
+Output                         Source      Event
+============================== =========== ================================
+host_stat_frame_received       rgmii_rx    frame committed to the FIFO
+host_stat_bad_fcs              rgmii_rx    bad FCS or RX_ER
+host_stat_runt                 rgmii_rx    runt
+host_stat_long                 rgmii_rx    long frame
+host_stat_fifo_drop            rgmii_rx    good frame dropped for a full FIFO
+host_stat_ipv4_error           ctrl        IPv4 header error
+host_stat_arp_answered         ctrl        ARP reply queued
+host_stat_request_executed     ctrl        request executed and stored
+host_stat_request_resent       ctrl        stored reply sent again
+============================== =========== ================================
+
+The receive events cross without merging. Each has a 4-bit counter in
+rgmii_rx whose Gray code crosses through two flops a bit. The ctrl side
+gives one pulse a cycle while its own copy trails the crossed count. A
+frame gives at most one event and frames end at least three rgmii_rx
+cycles apart (24 ns), so each counter rises at most 42 M times a second
+against 50 M pulses a second in ctrl, and the 15 events of headroom are
+never used up. Neither count is reset, so a reset of either side alone
+loses nothing that the other side had counted.
+
+Clock crossings
+---------------
+
+===================================== ========= ========= ======================= ======================
+Crossing                              From      To        Method                  Bound
+===================================== ========= ========= ======================= ======================
+frame FIFO published pointer          rgmii_rx  ctrl      Gray, two flops         8 ns (rgmii_rx)
+frame FIFO read pointer               ctrl      rgmii_rx  Gray, two flops         8 ns (rgmii_rx)
+frame FIFO memory                     rgmii_rx  ctrl      block RAM, two clocks   none in the fabric
+receive counter events, ×5            rgmii_rx  ctrl      Gray count, two flops   8 ns (rgmii_rx)
+reply word and request                ctrl      rgmii_tx  four-phase handshake    8 ns (rgmii_tx) on
+                                                          with held word          the held word
+reply memory                          ctrl      rgmii_tx  block RAM, two clocks   none in the fabric
+reply acknowledge                     rgmii_tx  ctrl      two flops               none
+snapshot destination and request      ctrl      rgmii_tx  four-phase handshake    8 ns (rgmii_tx) on
+                                                          with held word          the held word
+snapshot acknowledge                  rgmii_tx  ctrl      two flops               none
+===================================== ========= ========= ======================= ======================
+
+The held words are written before their request rises and are taken at
+least two destination cycles after the synchronized request rises, so a
+bound of one destination period keeps a full cycle of margin. The engine
+starts a new handshake only after the old acknowledge has fallen. A reset
+of the transmitter alone drops its acknowledge, and the reply or
+destination still requested is taken again after the reset. rgmii_rx and
+rgmii_tx have no path between them.
+
+RGMII timing
+------------
+
+Both directions rely on the PHY's internal delays (RGMII-ID). The PHY
+delays RXC against RXD and RX_CTL so that the data is centered on RXC at
+its pins, and it delays TXC inside itself, so the FPGA sends TXC and TXD
+edge-aligned. Neither the FPGA nor the board adds a delay. Every PHY figure
+below is assumed from the RGMII v2.0 integrated-delay figures, because no
+PHY data sheet has been chosen. The FPGA figures are also assumed, because
+the device data sheet's DDR I/O tables are not on this machine, and they
+must be replaced by the GDDRX1 rows of the data sheet for the -8 grade. The
+board figure is a layout rule to be met.
+
+Receive, each half period of 4.0 ns:
+
+=========================================== ========== =========================
+Item                                        Value      Source
+=========================================== ========== =========================
+PHY data valid before RXC at its pins       1.2 ns     assumed (PHY, RGMII v2.0)
+PHY data valid after RXC at its pins        1.2 ns     assumed (PHY, RGMII v2.0)
+board skew between RXC and RXD, RX_CTL      ±0.1 ns    assumed (layout rule)
+IDDRX1F setup at the pins, RXC on a PCLK    0.5 ns     assumed (FPGA)
+pin and primary clock
+IDDRX1F hold at the pins                    0.5 ns     assumed (FPGA)
+setup margin, 1.2 - 0.1 - 0.5               0.6 ns
+hold margin, 1.2 - 0.1 - 0.5                0.6 ns
+=========================================== ========== =========================
+
+Transmit, each half period of 4.0 ns:
+
+=========================================== ========== =========================
+Item                                        Value      Source
+=========================================== ========== =========================
+skew the PHY accepts between TXC and TXD    ±0.5 ns    assumed (PHY, RGMII v2.0
+at its pins, internal delay on                         TskewT)
+ODDRX1F skew between TXC and TXD pins,      ±0.2 ns    assumed (FPGA)
+same bank and clock
+board skew between TXC and TXD, TX_CTL      ±0.1 ns    assumed (layout rule)
+margin, 0.5 - 0.2 - 0.1                     ±0.2 ns
+=========================================== ========== =========================
+
+The receive capture depends on the clock insertion delay from the PCLK
+ball to the IDDRX1F being inside the data sheet's centered-interface
+figures, which nextpnr does not check for these pins. The PHY's internal
+delays must be enabled by its strapping or through MDIO before traffic.
+
+Resources
+---------
+
+The whole port, placed out of context at commit bb7940a (``make
+ooc-host``), takes 3,657 LUT4 (carry cells counted as two), 2,970 flip-flops
+and 3 EBR. The requirements estimate 3,500 LUT4 and 4 EBR for the port, so
+the logic is 4.5 % over its estimate. The parts below come from synthesizing
+each module alone with ``synth_ecp5`` at the same commit, so they add up to
+slightly more than the whole.
+
+================================ ======= ======= =====
+Part                             LUT4    FF      EBR
+================================ ======= ======= =====
+protocol engine                  1,415   1,083   0
+transmit MAC                     1,183   699     0
+snapshot packer and buffer       450     681     1
+receive frame FIFO               280     193     1
+receive MAC                      144     68      0
+MDIO master                      129     99      0
+counter crossings, 5             115     100     0
+reply memory                     0       0       1
+================================ ======= ======= =====
+
+Each EBR is one block of 18 kbit: the frame FIFO is
+2,048 × 8, and the reply memory and the snapshot buffer are 512 × 32 on a
+PDPW16KD. The reply memory keeps the stored reply in words 0 to 258 and the
+scratch reply of a malformed request in words 384 to 386.
+
+Timing
+------
+
+At commit bb7940a, ``make ooc-host`` met every target on seeds 1 to 3:
+rgmii_rx 193.7 to 238.2 MHz and rgmii_tx 182.6 to 191.2 MHz against
+167 MHz, and ctrl 122.4 to 127.8 MHz against 67 MHz. The DDR cells are
+replaced by fabric flops in that run, and the RGMII pins are covered only
+by the budget above. The out-of-context timing run record gives each
+seed's worst path.
+
+Verification
+------------
+
+``make host-test`` runs ``tb/unit/host/tb_host.sv`` in Verilator with the
+IDDRX1F, ODDRX1F and PDPW16KD models. The testbench drives RGMII as a PHY
+with its own delay would, monitors the transmit pins, and has its own frame
+builder and checker, a register bus responder with random latency, a
+snapshot stream source with random stalls and an MDIO PHY model. It runs,
+in order: the PHY reset hold and request, ARP for the node and for another
+address, a single write and read, 64-word bursts, a 256-word burst read, a
+burst that meets a bus error at its third word, a statistics read, a resent
+write answered from the stored reply without a bus access, malformed
+requests that leave the stored reply in place, a bad FCS, RX_ER, a runt, a
+long frame, a bad IPv4 checksum, a frame to another MAC, to another IP
+address and to another port, ten requests back to back at line rate, eight
+burst writes that overflow the FIFO, a snapshot of 251 records with six
+burst reads during it, a busy snapshot, a snapshot started by a plain
+write, and MDIO write and reads. Every transmitted frame is checked for its
+preamble, FCS, length and gap, and every reply for its addresses, ports and
+IPv4 checksum. The counters are compared after each stage.
+
+``make host-planted`` runs the same testbench once for each check with a
+bad input planted for it and requires that check to fail. ``make
+host-fault`` builds the port with a resent request executed again and
+requires the testbench to fail. Both planted runs are recorded with their
+results in the host unit run record.
+
+Not covered: a four-state run, a reset of one domain alone during traffic,
+the IDDRX1F and ODDRX1F models against the real cells (their edge and
+latency conventions are choices of the models), and the PHY side of the
+RGMII timing above.

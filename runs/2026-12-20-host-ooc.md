@@ -1,0 +1,89 @@
+# Out-of-context timing of the host port
+
+Command `make ooc-host`: `scripts/ooc.sh --clock rgmii_rx_clk=167 --clock
+rgmii_tx_clk=167 --clock ctrl_clk=67 host_port build/host-s2/ooc/seedN 167 N
+...` for seeds 1 to 3 side by side. The targets are a third above each
+clock: 167 MHz for both RGMII clocks (125 MHz) and 67 MHz for ctrl (50 MHz).
+nextpnr cannot place IDDRX1F and ODDRX1F out of context, so `host_rgmii_io`
+is replaced by `tb/unit/host/host_rgmii_io_fabric.sv`, which takes each
+receive edge in a fabric flop and folds both transmit halves into one flop.
+Paths through the DDR cells themselves and the unit's ports are not timed.
+
+## Result, commit bb7940a
+
+| Seed | rgmii_rx (167) | rgmii_tx (167) | ctrl (67) | Worst rgmii_tx path | Logic / routing |
+|---|---|---|---|---|---|
+| 1 | 238.21 MHz | 190.04 MHz | 122.38 MHz | snapshot datagram length into the buffer write register | 1.76 / 3.50 ns |
+| 2 | 201.57 MHz | 182.55 MHz | 127.76 MHz | prepare step into the header shift register load | 1.12 / 4.36 ns |
+| 3 | 193.72 MHz | 191.24 MHz | 125.39 MHz | snapshot state into the header word index | 1.48 / 3.75 ns |
+
+Every clock meets its target on every seed, and `ooc.sh` returned 0 on
+all three. Utilization is the same on every seed: 3,657 TRELLIS_COMB
+(carry cells included), 2,970 TRELLIS_FF, 3 DP16KD (the receive frame FIFO
+inferred, the reply memory and the snapshot buffer as PDPW16KD with the
+output register on), no LUTRAM, no multiplier.
+
+The worst rgmii_rx paths run from the frame checks (`to_node`,
+`crc_good`) into the FIFO's speculative pointer, 4.2 to 5.2 ns. The worst
+ctrl paths are the frame FIFO's block RAM output (4.26 ns clock to output,
+no output register) into the engine's byte count, 7.8 to 8.2 ns of the
+14.9 ns period.
+
+## Before and after
+
+| Run | Tree | rgmii_rx seeds 1 / 2 / 3 | rgmii_tx seeds 1 / 2 / 3 | Change |
+|---|---|---|---|---|
+| 1 | 8c1c4f8 | 180.54 / 171.79 / 166.17 | 133.28 / 130.09 / 133.30 | first build, inferred block RAMs |
+| 2 | a9ee4f1 without the lengths | 171.35 / 194.21 / 179.15 | 150.58 / 149.01 / 157.46 | a fabric register after each block RAM read, FIFO write port registered, minimum length from a flag |
+| 3 | a9ee4f1 | 163.16 / 187.06 / 176.71 | 165.59 / 153.19 / 163.77 | IPv4 and UDP lengths registered before the checksum |
+| 4 | 39134e9 | 217.72 / 204.58 / 188.43 | 153.35 / 152.39 / 157.06 | reply and snapshot buffers on PDPW16KD with OUTREG, frame judged a cycle after its end, checksum terms registered |
+| 5 | f02c360 | 217.63 / 201.98 / 221.14 | 171.44 / 139.88 / 166.03 | snapshot stream through a one-record input register |
+| 6 | bb7940a | 238.21 / 201.57 / 193.72 | 190.04 / 182.55 / 191.24 | snapshot buffer write port registered, record shifter loaded outside its serial state, empty flag |
+
+ctrl met 67 MHz in every run (117.9 to 130.7 MHz). Run 2 was measured on
+an uncommitted state, a9ee4f1 without the registered lengths. Runs 4 and 5
+were measured on the RTL that was then committed as 39134e9 (before a
+lint-only change in that commit) and f02c360.
+
+## Causes and fixes
+
+Run 1 ended every rgmii_tx seed in a block RAM read:
+
+```
+clk-to-q 4.26 u_reply_ram.memory.0.0.DOB12 -> u_mac_tx.stage_byte, 2.06 ns logic, 3.48 ns routing
+```
+
+yosys maps the inferred memories with REGMODE NOREG, whose 4.26 ns clock
+to output leaves too little of a 6.0 ns period. A fabric register right
+after the RAM (run 2) still left 5.9 to 6.5 ns on that one route. The reply
+memory and the snapshot buffer were then moved onto an instantiated
+PDPW16KD with REGMODE OUTREG (`host_word_ram`), the form the link port's
+replay buffer uses, and the snapshot buffer became 32 bits wide with a
+word written every fourth byte. The receive frame FIFO keeps its inferred
+RAM, because its read side runs on ctrl.
+
+Runs 3 to 5 moved the worst path to the snapshot packer's stream handshake,
+where `fill`, the record kind and `snap_valid` decided the enable of about
+150 flops:
+
+```
+clk-to-q 0.40 u_snapshot.fill -> ... snap_ready ... -> u_snapshot.datagram_valid, 6 LUT levels, 4.4 ns routing
+```
+
+The record now waits in an input register with its kind decoded, and
+`snap_ready` is that register's empty flag. The record shifter loads from
+the input register in every cycle outside its serial state, the
+datagram's empty state is a flag, and the buffer's write port is
+registered (run 6).
+
+On the receive side, the frame end used to feed the CRC compare, the
+commit and the FIFO's write address mux in one cycle (6.0 ns on seed 3 of
+run 1). The frame is now judged in the cycle after RX_DV falls from a
+registered CRC compare, and the FIFO's write port is registered.
+
+## Not checked
+
+The DDR cells, the RGMII pins and the crossings between the three clocks
+are not timed out of context. The crossings and their bounds are listed in
+the host port section, and the crossing check does not yet list the host
+port's pairs.
