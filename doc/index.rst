@@ -14,6 +14,7 @@ the design and how it is tested.
    filter
    core_units
    link
+   host_port
    protocol_models
    clocks_resets
    pinout
