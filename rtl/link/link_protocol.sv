@@ -65,6 +65,7 @@ module link_protocol #(
   // sender
   logic [5:0]  base, next, pointer, limit;
   logic [2:0]  replays;
+  logic        at_limit;
   logic [10:0] replay_timer;
   logic [3:0]  slot_count [SLOTS];
 
@@ -355,8 +356,12 @@ module link_protocol #(
     end
 
   // Decide, training rules 13 to 15 and rules 3 to 5
-  logic got_ts1, got_ts2, open_session, handled, rx_error, accept, want_nak;
-  logic rewind, go_back_request, progress;
+  // The state read here is the state of the apply cycle. Only an applied
+  // frame, a training restart, a replay timeout or a change of frame_mode
+  // can change it, the first three never in the cycle before an apply,
+  // and a frame_mode that falls then stops the apply.
+  logic got_ts1, ts1_in_up, got_ts2, open_session, handled, accept, want_nak;
+  logic rewind, go_back_request, progress, apply_error;
 
   always_ff @(posedge clk)
     if (rx_deciding) begin
@@ -368,15 +373,16 @@ module link_protocol #(
       taking = good && (rx_type == TYPE_DATA || rx_type == TYPE_IDLE) && (state == UP || state == SYNC);
       failing = taking && !(ack_ok[opening] && limit_ok[opening]);
       got_ts1 <= good && rx_type == TYPE_TS1;
+      ts1_in_up <= good && rx_type == TYPE_TS1 && state == UP;
       got_ts2 <= good && rx_type == TYPE_TS2 && rx_echo == own_id && state == TRAIN;
       open_session <= opening;
       handled <= taking && !failing;
-      rx_error <= failing;
       accept <= taking && !failing && rx_type == TYPE_DATA && seq_match[opening];
       want_nak <= taking && !failing && rx_type == TYPE_DATA && !seq_match[opening] && nak == NAK_NONE && !opening;
       // combine the apply terms here, so that the apply starts at flops
       rewind <= taking && !failing && (behind[opening] || rx_retx);
       go_back_request <= taking && !failing && rx_retx;
+      apply_error <= failing || (taking && rx_retx && at_limit);
       progress <= taking && !failing && (opening ? rx_ack != 6'd0 : ack_moves);
     end
 
@@ -429,6 +435,7 @@ module link_protocol #(
       limit <= '0;
       peer_ready <= 1'b0;
       replays <= '0;
+      at_limit <= 1'b0;
       replay_timer <= '0;
       timeout_pending <= 1'b0;
       select_pending <= 1'b0;
@@ -449,7 +456,7 @@ module link_protocol #(
       crc_error <= frame_end && !frame_ok && frame_mode;
       retransmit <= 1'b0;
       apply = rx_applying;
-      error = apply && rx_error;
+      error = (apply && apply_error) || (timeout_pending && timeout_clear && at_limit);
       go_back = 1'b0;
 
       // send, rules 1 and 2
@@ -474,7 +481,7 @@ module link_protocol #(
 
       // training frames
       if (apply && got_ts1) begin
-        if (state == UP) drop_session();
+        if (ts1_in_up) drop_session();
         if (state != TRAIN) begin_training();
         ts2_pending <= 1'b1;
         echo_id <= rx_id;
@@ -505,6 +512,7 @@ module link_protocol #(
         replay_timer <= '0;
         timeout_pending <= 1'b0;
         replays <= '0;
+        at_limit <= 1'b0;
       end else if (replay_timer == 11'(REPLAY_TIMEOUT)) begin
         replay_timer <= '0;
         timeout_pending <= pointer != base;
@@ -518,8 +526,10 @@ module link_protocol #(
       end
       if (go_back) begin
         retransmit <= 1'b1;
-        if (replays == 3'(REPLAY_LIMIT)) error = 1'b1;
-        else                             replays <= replays + 3'd1;
+        if (!at_limit) begin
+          replays <= replays + 3'd1;
+          at_limit <= replays == 3'(REPLAY_LIMIT - 1);
+        end
       end
 
       // receiver, rules 3, 4 and 9
@@ -587,6 +597,7 @@ module link_protocol #(
     limit <= '0;
     peer_ready <= 1'b0;
     replays <= '0;
+    at_limit <= 1'b0;
     replay_timer <= '0;
     timeout_pending <= 1'b0;
     expected <= '0;

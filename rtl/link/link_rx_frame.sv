@@ -47,11 +47,20 @@ module link_rx_frame #(
     endcase
   endfunction
 
+  // Take the beat into a flop beside the framer, so that the route from the
+  // training block has a cycle to itself. Framing then runs a cycle behind
+  // the aligned flag, which only delays the first hunt.
+  logic [7:0] rx_beat;
+
+  always_ff @(posedge clk)
+    rx_beat <= beat;
+
   phase_t      phase;
   logic [1:0]  byte_index;
   logic [7:0]  body_left;
   logic [31:0] crc;
-  logic [31:0] received_crc;
+  logic [15:0] received_crc;
+  logic        crc_high_ok;
   logic        header_valid;
   logic [3:0]  records;
 
@@ -62,12 +71,12 @@ module link_rx_frame #(
   logic [31:0] crc_data, crc_shift, data_term;
   logic        crc_start, crc_step;
 
-  link_crc u_crc_data  (.crc('0),  .data(beat),  .next(data_term));
+  link_crc u_crc_data  (.crc('0),  .data(rx_beat), .next(data_term));
   link_crc u_crc_shift (.crc(crc), .data(8'h00), .next(crc_shift));
 
   // Check a header as its last byte arrives
   logic [31:0] header_next;
-  assign header_next = {header[23:0], beat};
+  assign header_next = {header[23:0], rx_beat};
 
   always_comb begin
     case (header_next[31:28])
@@ -93,14 +102,14 @@ module link_rx_frame #(
       end else begin
         case (phase)
           HUNT, NEXT:
-            if (beat == SYNC[15:8]) phase <= SYNC1;
+            if (rx_beat == SYNC[15:8]) phase <= SYNC1;
             else                    phase <= HUNT;
           SYNC1:
-            if (beat == SYNC[7:0]) begin
+            if (rx_beat == SYNC[7:0]) begin
               phase <= HEAD;
               byte_index <= '0;
             end else begin
-              if (beat == SYNC[15:8]) phase <= SYNC1;
+              if (rx_beat == SYNC[15:8]) phase <= SYNC1;
               else                    phase <= HUNT;
             end
           HEAD: begin
@@ -126,7 +135,7 @@ module link_rx_frame #(
             if (byte_index == 2'd3) begin
               phase <= NEXT;
               frame_end <= 1'b1;
-              frame_ok <= {received_crc[23:0], beat} == ~crc;
+              frame_ok <= crc_high_ok && rx_beat == ~crc[7:0];
             end
           end
           default: phase <= HUNT;
@@ -134,10 +143,12 @@ module link_rx_frame #(
       end
     end
 
-  // Shift in the header and the received CRC
+  // Shift in the header and the received CRC, and compare its first three
+  // bytes a beat ahead of the last
   always_ff @(posedge clk) begin
     if (phase == HEAD)  header <= header_next;
-    if (phase == CHECK) received_crc <= {received_crc[23:0], beat};
+    if (phase == CHECK) received_crc <= {received_crc[7:0], rx_beat};
+    crc_high_ok <= {received_crc, rx_beat} == ~crc[31:8];
   end
 
   always_ff @(posedge clk) begin
@@ -185,7 +196,7 @@ module link_rx_frame #(
 
   always_ff @(posedge clk) begin
     record_odd <= take_odd;
-    beat_late <= beat;
+    beat_late <= rx_beat;
     gather <= {gather[95:0], beat_late};
     record <= record_odd ? {gather[99:0], beat_late} : {gather, beat_late[7:4]};
   end
@@ -212,8 +223,5 @@ module link_rx_frame #(
     end
 
   assign record_last = record_count + 4'd1 == records;
-
-  logic unused;
-  assign unused = ^received_crc[31:24];
 
 endmodule
