@@ -74,7 +74,8 @@ read-only register, or when core does not answer it within 1,024 ctrl cycles.
 A read that fails returns zero, and a write that fails changes nothing.
 
 The registers at 0x0000 to 0x007F and 0x00C0 to 0x00FF are in ctrl and answer
-in one ctrl cycle. Every other listed address is in core and is reached
+in one ctrl cycle, except a counter_clear write with bit 0 set, which answers
+when core has cleared its counters. Every other listed address is in core and is reached
 through the register bridge, a request and acknowledge handshake that carries
 a request tag each way. With ctrl at 50 MHz and core at 100 MHz, a core
 register read takes 9 ctrl cycles from request to response, and a counter
