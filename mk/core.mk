@@ -145,3 +145,29 @@ core-fault:
 	tb/unit/core/plant_faults.sh $(CORE_BUILD)/plant
 
 TEST_TARGETS += core-fault
+
+# Plant the faults of the home store and snapshot checks, one build each, so
+# this takes several minutes and is not part of make test
+snapshot-fault:
+	tb/unit/core/home_snapshot_faults.sh $(CORE_BUILD)/snapshot-plant
+
+# Synthesized cost of the home cell index, the store's snapshot port and the
+# snapshot unit
+snapshot-cost:
+	tb/unit/core/home_snapshot_cost.sh $(CORE_BUILD)/snapshot-cost
+
+# Out-of-context timing of the home store at 133 MHz and of the snapshot unit
+# at 133 MHz core and 167 MHz rgmii_tx, one seed, both in port wrappers
+SNAP_SEED ?= 1
+SNAP_OOC  := $(CORE_BUILD)/ooc-snapshot
+snapshot_unit_ooc_ports_FILES := rtl/lib/async_fifo.sv rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv \
+                                 rtl/lib/pulse_sync.sv rtl/core/snapshot_stream.sv \
+                                 rtl/core/snapshot_unit.sv tb/unit/core/snapshot_unit_ooc_ports.sv
+
+ooc-snapshot:
+	scripts/ooc.sh home_store_ooc_ports $(SNAP_OOC)/home_store_$(SNAP_SEED) 133 $(SNAP_SEED) \
+	  rtl/halo_pkg.sv $(home_store_ooc_ports_FILES)
+	scripts/ooc.sh --clock clk=133 --clock tx_clk=167 snapshot_unit_ooc_ports \
+	  $(SNAP_OOC)/snapshot_unit_$(SNAP_SEED) 133 $(SNAP_SEED) rtl/halo_pkg.sv $(snapshot_unit_ooc_ports_FILES)
+
+.PHONY: snapshot-fault snapshot-cost ooc-snapshot

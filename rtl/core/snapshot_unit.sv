@@ -105,6 +105,8 @@ module snapshot_unit
     WAIT_STEP,
     SEND_BEGIN,
     PICK,
+    LOAD,
+    CHOOSE,
     LINEAR,
     CELL_LOOKUP,
     CELL_ANSWER,
@@ -262,6 +264,7 @@ module snapshot_unit
   logic [1:0]          outcome;
   logic                stop;
   logic [11:0]         index;
+  logic                index_end;
   logic [11:0]         fill;
   logic [3:0]          cell_low  [3];
   logic [3:0]          cell_high [3];
@@ -363,32 +366,41 @@ module snapshot_unit
     end
   end
 
-  // Pick the next source to read, lowest number first
+  // Pick the next source to read, lowest number first. The choice is made
+  // over three cycles (pick, load, choose), each from registers, to keep the
+  // step compare and the range arithmetic off the source multiplexers.
   logic [2:0]          next_source;
-  logic                holds, ahead, empty_range;
-  logic [STEP_W-1:0]   step_gap;
-  logic [3:0]          local_low [3];
-  logic [3:0]          local_high [3];
+  logic [STEP_W-1:0]   pick_gap;
+  logic                pick_closed;
+  logic                pick_bins;
+  logic                pick_empty;
+  logic                holds, ahead;
+  logic                load_empty;
+  logic [3:0]          load_low [3];
+  logic [3:0]          load_high [3];
 
   always_comb begin
     next_source = '0;
     for (int s = SOURCES - 1; s >= 0; s--)
       if (pending[s]) next_source = 3'(s);
-    step_gap    = source_step[next_source] - step;
-    holds       = step_gap == '0 && source_closed[next_source];
-    ahead       = step_gap != '0 && !step_gap[STEP_W-1];
-    empty_range = 1'b0;
+  end
+
+  always_comb begin
+    load_empty = 1'b0;
     for (int a = 0; a < 3; a++) begin
       logic [3:0] low, high, want_low, want_high;
-      {low, high} = extent(next_source, a);
+      {low, high} = extent(source, a);
       want_low    = work_low[4*a +: 4];
       want_high   = work_high[4*a +: 4];
       if (want_low > high || want_high < low || want_low > want_high)
-        empty_range = 1'b1;
-      local_low[a]  = (want_low > low ? want_low : low) - low;
-      local_high[a] = (want_high < high ? want_high : high) - low;
+        load_empty = 1'b1;
+      load_low[a]  = (want_low > low ? want_low : low) - low;
+      load_high[a] = (want_high < high ? want_high : high) - low;
     end
   end
+
+  assign holds = pick_gap == '0 && pick_closed;
+  assign ahead = pick_gap != '0 && !pick_gap[STEP_W-1];
 
   // Engine
   // A reset of the rgmii_tx side ends the snapshot as an abort. Its records
@@ -480,47 +492,64 @@ module snapshot_unit
         PICK:
           if (pending == '0 || stop) begin
             phase <= DRAIN;
+          end else begin
+            source <= next_source;
+            phase  <= LOAD;
+          end
+
+        LOAD: begin
+          pick_gap    <= source_step[source] - step;
+          pick_closed <= source_closed[source];
+          pick_bins   <= source != 3'(HOME) && bins_ready[source][bank];
+          pick_empty  <= load_empty;
+          fill        <= source_fill[source];
+          index       <= '0;
+          index_end   <= source_fill[source] == '0;
+          for (int a = 0; a < 3; a++) begin
+            cell_low[a]    <= load_low[a];
+            cell_high[a]   <= load_high[a];
+            walk_cell[a]   <= load_low[a];
+            filter_low[a]  <= work_low[4*a +: 4];
+            filter_high[a] <= work_high[4*a +: 4];
+          end
+          phase <= CHOOSE;
+        end
+
+        CHOOSE:
+          if (stop) begin
+            phase <= DRAIN;
           end else if (!holds) begin
             // A bank that has moved on to a later step was reopened, and a
             // bank that never held the step gives no atoms.
-            pending[next_source] <= 1'b0;
+            pending[source] <= 1'b0;
+            phase           <= PICK;
             if (ahead) begin
               stop    <= 1'b1;
               outcome <= OUTCOME_REOPENED;
               pending <= '0;
             end
           end else if ((control_kind == SNAP_HOME_CELLS || control_kind == SNAP_HALO_CELLS)
-                       && empty_range) begin
-            pending[next_source] <= 1'b0;
-          end else begin
-            source <= next_source;
-            fill   <= source_fill[next_source];
-            index  <= '0;
+                       && pick_empty) begin
+            pending[source] <= 1'b0;
+            phase           <= PICK;
+          end else if (control_kind == SNAP_HOME_CELLS
+                       || (control_kind == SNAP_HALO_CELLS && pick_bins)) begin
             filter <= 1'b0;
-            for (int a = 0; a < 3; a++) begin
-              cell_low[a]    <= local_low[a];
-              cell_high[a]   <= local_high[a];
-              walk_cell[a]        <= local_low[a];
-              filter_low[a]  <= work_low[4*a +: 4];
-              filter_high[a] <= work_high[4*a +: 4];
-            end
-            if (control_kind == SNAP_HOME_CELLS
-                || (control_kind == SNAP_HALO_CELLS && bins_ready[next_source][bank])) begin
-              phase <= CELL_LOOKUP;
-            end else begin
-              filter <= control_kind == SNAP_HALO_CELLS;
-              phase  <= LINEAR;
-            end
+            phase  <= CELL_LOOKUP;
+          end else begin
+            filter <= control_kind == SNAP_HALO_CELLS;
+            phase  <= LINEAR;
           end
 
         LINEAR:
           if (stop) begin
             phase <= DRAIN;
-          end else if (index != fill) begin
+          end else if (!index_end) begin
             if ((!read_valid || read_taken) && credit) begin
               read_valid   <= 1'b1;
               read_address <= index[10:0];
               index        <= index + 12'd1;
+              index_end    <= index + 12'd1 == fill;
             end
           end else if (!read_valid && in_flight == '0) begin
             pending[source] <= 1'b0;
@@ -651,13 +680,21 @@ module snapshot_unit
     end
   end
 
-  assign atom_push = atom_valid && atom_keep;
+  // Register the filter's decision ahead of the queue
+  logic    keep_valid;
+  record_t keep_record;
+
+  always_ff @(posedge clk) begin
+    keep_valid  <= atom_valid && !rst;
+    atom_push   <= atom_valid && atom_keep && !rst;
+    keep_record <= atom_record;
+  end
 
   always_ff @(posedge clk)
     if (rst)
       in_flight <= '0;
     else
-      in_flight <= in_flight + 4'(read_taken) - 4'(atom_valid);
+      in_flight <= in_flight + 4'(read_taken) - 4'(keep_valid);
 
   // Queue into the snapshot buffer
   record_t          queue [QUEUE];
@@ -668,7 +705,7 @@ module snapshot_unit
   logic             queue_pop;
 
   assign queue_push   = control_push || atom_push;
-  assign queue_record = control_push ? control_record : atom_record;
+  assign queue_record = control_push ? control_record : keep_record;
   assign queue_pop    = queue_count != '0 && (buffer_ready || tx_down);
 
   always_ff @(posedge clk)
