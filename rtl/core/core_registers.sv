@@ -220,9 +220,10 @@ module core_registers
         always_ff @(posedge clk)
           if (rst)
             pending[group][event_index] <= '0;
+          else if (clear_now || take)
+            pending[group][event_index] <= 8'(group_event[group][event_index]);
           else
-            pending[group][event_index] <= (clear_now || take ? 8'd0 : pending[group][event_index])
-                                           + 8'(group_event[group][event_index]);
+            pending[group][event_index] <= pending[group][event_index] + 8'(group_event[group][event_index]);
       end else begin : g_none
         always_ff @(posedge clk)
           pending[group][event_index] <= '0;

@@ -29,7 +29,7 @@ faults=(
   "answer-tag#rtl/ctrl/register_bridge.sv#s/if (answer_edge \&\& answer_tag == request_tag) begin/if (answer_edge) begin/#tb_registers#the next request gets its own answer"
   "timeout-early#rtl/ctrl/register_bridge.sv#s/timer == TIMER_W'(TIMEOUT_CYCLES - 2)/timer == TIMER_W'(TIMEOUT_CYCLES - 40)/#tb_registers#timeout after"
   "stale-request#rtl/ctrl/register_bridge.sv#0,/request_seen        <= request_level;/s//request_seen        <= 1'b0;/#tb_registers#the failed write is not done after the reset"
-  "clear-loses-event#rtl/core/core_registers.sv#s/(clear_now || take ? 8'd0 : pending\[group\]\[event_index\])/(clear_now ? 8'd0 - 8'(group_event[group][event_index]) : take ? 8'd0 : pending[group][event_index])/#tb_registers#after a clear while every input counts"
+  "clear-loses-event#rtl/core/core_registers.sv#s/pending\[group\]\[event_index\] <= 8'(group_event\[group\]\[event_index\]);/pending[group][event_index] <= take ? 8'(group_event[group][event_index]) : 8'd0;/#tb_registers#after a clear while every input counts"
   "live-high-word#rtl/core/core_registers.sv#s/else if (op2_valid \&\& !op2_scan \&\& op2_low \&\& op2_slot/else if (op2_valid \&\& (op2_low || op2_scan) \&\& op2_slot/#tb_registers#high word is the latched 0"
   "scanner-race#rtl/core/core_registers.sv#s/ \&\& !(op1_valid \&\& op1_scan \&\& op1_slot == host_slot);/;/#tb_registers#reads of a counting counter rise every time"
   "log-ring-of-8#rtl/core/core_registers.sv#s/log_memory\[log_head\[3:0\]\] <= /log_memory[{1'b0, log_head[2:0]}] <= /#tb_registers#the ring holds the last 16 reports"
