@@ -111,7 +111,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="nextpnr --write JSON")
     parser.add_argument("png", help="picture to write")
-    parser.add_argument("--floorplan", help="floorplan summary of the run, whose regions are outlined")
+    parser.add_argument("--floorplan", help="floorplan summary of the run, whose rectangles are outlined")
     args = parser.parse_args()
 
     print(f"placement: reading {args.routed}")
@@ -154,7 +154,7 @@ def main():
         column, row = spot_of(site, element)
         die[y * TILE + row, x * TILE + column] = colours[unit]
 
-    # outline the floorplan regions
+    # outline the floorplan rectangles
     regions = 0
     if args.floorplan:
         for line in open(args.floorplan):
@@ -177,14 +177,14 @@ def main():
     x, y = die.shape[1] + 12, 12
     legend = [(label, colour) for label, colour, _ in UNITS] + [OTHER]
     if regions:
-        legend.append(("floorplan region", OUTLINE))
+        legend.append(("floorplan", OUTLINE))
     for label, colour in legend:
         image[y:y + 14, x:x + 14] = colour
         draw_text(image, x + 22, y, label, TEXT, 2)
         y += 24
 
     write_png(args.png, image)
-    print(f"placement: {len(placed)} placed cells, {unplaced} without a BEL, {regions} regions, written to {args.png}")
+    print(f"placement: {len(placed)} placed cells, {unplaced} without a BEL, {regions} floorplan rectangles, written to {args.png}")
     print("placement: legend (unit, cells, colour)")
     for label, colour in legend:
         red, green, blue = colour
