@@ -1,6 +1,6 @@
 # Register units: unit tests, planted faults and out-of-context timing
 
-Commit: fa75e6d. Commands: `make ctrl-test`, `make ctrl-fault`,
+Commit: 0a1f2bf. Commands: `make ctrl-test`, `make ctrl-fault`,
 `make supervisor` and `make ooc-ctrl` (Verilator 5.046, Icarus, yosys with
 read_slang, nextpnr-ecp5). The units are `register_block`, `register_bridge`,
 `core_registers`, the supervisor's link enable, forced retrain and active
@@ -42,7 +42,8 @@ the recovery fault of the existing target is still caught.
 
 `make ctrl-fault` builds the testbench in Icarus on a copy of one RTL file
 with one fault each and requires that it fail on the named check. Every
-fault was caught (61 s, three at a time):
+fault was caught (61 s, three at a time, at fa75e6d, and the changed
+clear-loses-event fault again at 0a1f2bf):
 
 | Fault | File | First failing check |
 |---|---|---|
@@ -72,7 +73,10 @@ LUTs). The counters now sit in two DP16KD as 48-bit words, with an 8-bit
 count of new events per counter in fabric that a scanner adds into the RAM
 word of one counter every other cycle. A host read uses the other cycles and
 adds the RAM word and the count of the same instant, and waits two cycles if
-the scanner is halfway through the same counter.
+the scanner is halfway through the same counter. Loading a count with the
+new event on a take or a clear, instead of adding the event to a muxed
+zero, lets the count flops use their synchronous reset and saved another
+444 LUTs (commit 0a1f2bf).
 
 `make ooc-ctrl`, each unit in a wrapper that registers every port, seeds 1
 to 3. The fabric counter rows are `scripts/ooc.sh` on commit 3b7bb15 with
@@ -86,13 +90,16 @@ the same wrapper.
 | core_registers, 133 MHz | RAM (fa75e6d) | 1 | 142.57 | 3,642 | 2,107 | 2 | 52 |
 | | | 2 | 144.68 | | | | |
 | | | 3 | 143.72 | | | | |
+| core_registers, 133 MHz | RAM, loaded counts (0a1f2bf) | 1 | 146.91 | 3,198 | 2,107 | 2 | 52 |
+| | | 2 | 146.58 | | | | |
+| | | 3 | 146.41 | | | | |
 | register block and bridge, ctrl 67 and core 133 MHz | | 1 | ctrl 164.12, core 250.50 | 1,800 | 1,210 | 0 | 0 |
 | | | 2 | ctrl 158.25, core 243.96 | | | | |
 | | | 3 | ctrl 153.37, core 240.38 | | | | |
 
-The LUT RAM is the step log (52 TRELLIS_RAMW). The RAM version's critical
-path runs from the scanner phase through the port slot select and the
-pending count mux to `op1_count` (7.01 ns, 1.61 ns logic and 5.40 ns
+The LUT RAM is the step log (52 TRELLIS_RAMW). The critical path of the
+last version runs from the host read's counter number through the port slot
+select and the count mux to `op1_count` (6.81 ns, 1.49 ns logic and 5.32 ns
 routing on seed 1). The register block's runs from the registered bus
 address through the read decode to `bus_read_data` (6.09 ns).
 
@@ -105,7 +112,7 @@ so the bound is one period of the receiving clock (15 ns for ctrl at 67 MHz,
 
 ## Not checked here
 
-- The budget is still missed: 3,642 plus 1,800 LUTs for the two units
+- The budget is still missed: 3,198 plus 1,800 LUTs for the two units
   against 2,500 for the line that also holds the snapshot buffer.
 - Host writes that meet width_applied in one cycle, a step log entry written
   while it is read, and link_enable or a retrain during a step are given in
