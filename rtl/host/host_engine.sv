@@ -9,6 +9,7 @@ module host_engine (
   input  logic        rx_valid,
   input  logic [7:0]  rx_data,
   output logic        rx_ready,
+  input  logic        rx_flush,
 
   // register bus
   output logic        bus_request,
@@ -104,10 +105,11 @@ module host_engine (
   logic [15:0]  remaining, frame_length;
   logic [6:0]   index;
   logic [19:0]  checksum;
-  logic         take, length_high_done;
+  logic         take, length_high_done, frame_lost, reading;
 
-  assign rx_ready = state == LENGTH || state == HEADER || state == REQUEST
+  assign reading  = state == LENGTH || state == HEADER || state == REQUEST
                     || state == TAKE || state == SKIP;
+  assign rx_ready = reading && !frame_lost;
   assign take     = rx_valid && rx_ready;
 
   function automatic logic [7:0] header_byte(input int position);
@@ -236,6 +238,7 @@ module host_engine (
       index                 <= '0;
       checksum              <= '0;
       length_high_done      <= 1'b0;
+      frame_lost            <= 1'b0;
       bus_request           <= 1'b0;
       bus_write             <= 1'b0;
       bus_address           <= '0;
@@ -286,7 +289,15 @@ module host_engine (
       // count the frame's bytes
       if (take && state != LENGTH) remaining <= remaining - 1'b1;
 
-      case (state)
+      // A FIFO clear loses the rest of the frame. Reading stops at the next
+      // byte it needs, so a request that still needs bytes ends without a
+      // reply, and one whose bytes are all in hand finishes and replies.
+      if (rx_flush && state != IDLE) frame_lost <= 1'b1;
+
+      if (frame_lost && reading) begin
+        frame_lost <= 1'b0;
+        state      <= IDLE;
+      end else case (state)
         IDLE:
           if (rx_valid) begin
             length_high_done <= 1'b0;

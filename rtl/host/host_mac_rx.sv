@@ -18,6 +18,7 @@ module host_mac_rx #(
   output logic        fifo_commit,
   output logic [15:0] fifo_length,
   output logic        fifo_abort,
+  output logic        fifo_start,
   input  logic        fifo_overflow,
 
   // frame outcomes, one pulse per frame at most
@@ -128,6 +129,7 @@ module host_mac_rx #(
   // the length it is given.
   logic good_frame, addressed;
 
+  assign fifo_start  = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
   assign fifo_valid  = state == FRAME && rx_dv && !too_long;
   assign fifo_data   = rx_byte;
   assign fifo_length = 16'(count - 11'd4);

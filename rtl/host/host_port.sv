@@ -92,11 +92,11 @@ module host_port
   );
 
   // Receive MAC and frame FIFO
-  logic        fifo_valid, fifo_commit, fifo_abort, fifo_overflow;
+  logic        fifo_valid, fifo_commit, fifo_abort, fifo_start, fifo_overflow;
   logic [7:0]  fifo_data;
   logic [15:0] fifo_length;
   logic        event_received, event_bad_fcs, event_runt, event_long, event_fifo_drop;
-  logic        rx_valid, rx_ready;
+  logic        rx_valid, rx_ready, rx_flush;
   logic [7:0]  rx_data;
 
   host_mac_rx #(.NODE_MAC(NODE_MAC)) u_mac_rx (
@@ -111,6 +111,7 @@ module host_port
     .fifo_commit     (fifo_commit),
     .fifo_length     (fifo_length),
     .fifo_abort      (fifo_abort),
+    .fifo_start      (fifo_start),
     .fifo_overflow   (fifo_overflow),
     .event_received  (event_received),
     .event_bad_fcs   (event_bad_fcs),
@@ -127,12 +128,14 @@ module host_port
     .wr_commit   (fifo_commit),
     .wr_length   (fifo_length),
     .wr_abort    (fifo_abort),
+    .wr_start    (fifo_start),
     .wr_overflow (fifo_overflow),
     .rd_clk      (ctrl_clk),
     .rd_rst      (ctrl_rst),
     .rd_valid    (rx_valid),
     .rd_data     (rx_data),
-    .rd_ready    (rx_ready)
+    .rd_ready    (rx_ready),
+    .rd_flush    (rx_flush)
   );
 
   // Receive counters into ctrl
@@ -166,6 +169,7 @@ module host_port
     .rx_valid              (rx_valid),
     .rx_data               (rx_data),
     .rx_ready              (rx_ready),
+    .rx_flush              (rx_flush),
     .bus_request           (bus_request),
     .bus_write             (bus_write),
     .bus_address           (bus_address),

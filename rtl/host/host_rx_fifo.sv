@@ -12,6 +12,7 @@ module host_rx_fifo #(
   input  logic        wr_commit,
   input  logic [15:0] wr_length,
   input  logic        wr_abort,
+  input  logic        wr_start,
   output logic        wr_overflow,
 
   // read side, each frame as its 16-bit length then its bytes
@@ -19,7 +20,8 @@ module host_rx_fifo #(
   input  logic        rd_rst,
   output logic        rd_valid,
   output logic [7:0]  rd_data,
-  input  logic        rd_ready
+  input  logic        rd_ready,
+  output logic        rd_flush
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -105,7 +107,7 @@ module host_rx_fifo #(
       publish_gray   <= '0;
       length_low     <= '0;
       length_pending <= 1'b0;
-      wr_overflow    <= 1'b0;
+      wr_overflow    <= 1'b1;
       rd_gray_meta   <= '0;
       rd_gray_wsync  <= '0;
       rd_bin_wsync   <= '0;
@@ -114,6 +116,10 @@ module host_rx_fifo #(
       rd_gray_wsync <= rd_gray_meta;
       for (int bit_index = 0; bit_index < PW; bit_index++)
         rd_bin_wsync[bit_index] <= ^(rd_gray_wsync >> bit_index);
+
+      // A clear marks the frame in progress overflowed, so its tail is never
+      // committed, and the next SFD starts afresh.
+      if (wr_start) wr_overflow <= 1'b0;
 
       // take a byte or mark the frame overflowed
       if (wr_valid && !wr_overflow) begin
@@ -144,6 +150,9 @@ module host_rx_fifo #(
     end
 
   // Read side
+
+  // The reader drops any frame it is in while the FIFO is cleared
+  assign rd_flush = rd_hold;
 
   assign rd_fire  = rd_valid && rd_ready;
   assign rd_load  = !rd_valid || rd_ready;

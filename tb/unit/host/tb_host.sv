@@ -1017,6 +1017,59 @@ module tb_host;
     check_counters("busy snapshot");
     $display("tb_host: busy snapshot and snapshot by a plain write checked");
 
+    // receive domain reset alone while a burst write is read from the FIFO
+    writes = bus_writes;
+    words.delete();
+    for (int i = 0; i < 200; i++) words.push_back(32'hDD00_0000 + 32'(i));
+    send_request(8'h04, 16'h0B01, 16'd200, 32'h0000_6000, words);
+    wait (bus_writes >= writes + 50);
+    @(posedge rgmii_rx_clk);
+    rgmii_rx_rst = plant != "domain_reset";
+    repeat (10) @(posedge rgmii_rx_clk);
+    rgmii_rx_rst = 1'b0;
+    accesses = bus_writes;
+    #10us;
+    check(bus_writes <= accesses + 1 && udp_replies.size() == 0, "domain_reset",
+          "the burst write went on after the receive reset");
+    send_request(8'h01, 16'h0B02, 16'd1, 32'h0000_0024, none);
+    wait_reply(payload, "domain_reset");
+    check_header(payload, 8'h01, 8'd0, 16'h0B02, 16'd1, 32'h24, "read after a receive reset");
+    expect_received += 2;
+    expect_executed += 1 + int'(plant == "domain_reset");
+    udp_replies.delete();
+    check_counters("receive reset");
+
+    // ctrl reset alone while a frame arrives
+    writes = bus_writes;
+    count_fifo_drop = 0;
+    words.delete();
+    for (int i = 0; i < 200; i++) words.push_back(32'hEE00_0000 + 32'(i));
+    send_request(8'h04, 16'h0C01, 16'd200, 32'h0000_7000, words);
+    #3us;
+    @(posedge ctrl_clk);
+    #1ns;
+    ctrl_rst = 1'b1;
+    repeat (5) @(posedge ctrl_clk);
+    #1ns;
+    ctrl_rst = 1'b0;
+    wait_sent();
+    #20us;
+    check(bus_writes == writes && udp_replies.size() == 0, "domain_reset",
+          "the frame cut by the ctrl reset reached the bus or was answered");
+    send_request(8'h01, 16'h0C02, 16'd1, 32'h0000_0024, none);
+    wait_reply(payload, "domain_reset");
+    check_header(payload, 8'h01, 8'd0, 16'h0C02, 16'd1, 32'h24, "read after a ctrl reset");
+    send_request(8'h01, 16'h0C02, 16'd1, 32'h0000_0024, none);
+    wait_reply(payload, "domain_reset");
+    check_header(payload, 8'h01, 8'd0, 16'h0C02, 16'd1, 32'h24, "resent read after a ctrl reset");
+    expect_received += 2;
+    expect_executed++;
+    expect_resent++;
+    check(count_fifo_drop == 1, "domain_reset",
+          $sformatf("%0d FIFO drops for the frame cut by the ctrl reset", count_fifo_drop));
+    check_counters("ctrl reset");
+    $display("tb_host: receive reset and ctrl reset during frames checked");
+
     // MDIO
     mdio_access(1'b0, 5'd9, 16'hA5C3);
     check(phy_registers[9] == 16'hA5C3, "mdio", $sformatf("PHY register 9 holds %h after a write of A5C3", phy_registers[9]));
