@@ -271,6 +271,8 @@ module snapshot_unit
   logic [3:0]          walk_cell [3];
   logic [3:0]          filter_low  [3];
   logic [3:0]          filter_high [3];
+  logic [3:0]          extent_low [3];
+  logic [3:0]          extent_high [3];
   logic [11:0]         work_low, work_high;
   logic [10:0]         pointer;
   logic [11:0]         remaining;
@@ -511,6 +513,7 @@ module snapshot_unit
             walk_cell[a]   <= load_low[a];
             filter_low[a]  <= work_low[4*a +: 4];
             filter_high[a] <= work_high[4*a +: 4];
+            {extent_low[a], extent_high[a]} <= extent(source, a);
           end
           phase <= CHOOSE;
         end
@@ -665,14 +668,13 @@ module snapshot_unit
     for (int a = 0; a < 3; a++) begin
       logic [COORD_W-1:0] coordinate;
       logic signed [6:0]  number;
-      logic [3:0]         low, high, number_cell;
+      logic [3:0]         number_cell;
       coordinate  = rec_coord(atom_record, a);
       number      = {{2{coordinate[COORD_W-1]}}, coordinate[COORD_W-1:BOX_LOG2-3]} + 7'sd4;
-      {low, high} = extent(source, a);
-      if (number < $signed({3'b000, low}))
-        number_cell = low;
-      else if (number > $signed({3'b000, high}))
-        number_cell = high;
+      if (number < $signed({3'b000, extent_low[a]}))
+        number_cell = extent_low[a];
+      else if (number > $signed({3'b000, extent_high[a]}))
+        number_cell = extent_high[a];
       else
         number_cell = number[3:0];
       if (filter && (number_cell < filter_low[a] || number_cell > filter_high[a]))
