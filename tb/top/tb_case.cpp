@@ -245,18 +245,13 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
     else if (key == "quiet")
       action.quiet_us = to_real(line, value);
     else if (key == "snapshot") {
-      if (value == "halo")
-        action.judge = SnapshotJudge::HALO;
-      else if (value == "home")
-        action.judge = SnapshotJudge::HOME;
-      else if (value == "face")
-        action.judge = SnapshotJudge::FACE;
+      if (value == "model")
+        action.judge = SnapshotJudge::MODEL;
       else if (value == "none")
         action.judge = SnapshotJudge::NONE;
       else
-        line.fail("snapshot judge must be halo, home, face or none");
-    } else if (key == "face")
-      action.face = int(to_integer(line, value));
+        line.fail("snapshot must be model or none");
+    }
     else if (key == "outcome")
       action.outcome = value == "any" ? -1 : int(to_integer(line, value));
     else if (key == "stream_within")
@@ -265,7 +260,6 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       line.fail("unknown host option: " + key);
   }
   if (!have_operation) line.fail("host line needs an operation");
-  if (action.face < 0 || action.face >= halo::FACES) line.fail("face out of range");
   bool needs_address = action.op == HostOp::READ || action.op == HostOp::WRITE ||
                        action.op == HostOp::BURST_READ || action.op == HostOp::BURST_WRITE;
   if (needs_address && !have_address) line.fail("host operation needs an address");

@@ -47,6 +47,8 @@ double wall_seconds() {
 
 const double wall_start = wall_seconds();
 
+}  // namespace
+
 // face that delivered a halo record, the last axis on which it lies outside the box
 int delivering_face(const halo::Record& record) {
   for (int axis = 2; axis >= 0; --axis) {
@@ -56,8 +58,6 @@ int delivering_face(const halo::Record& record) {
   }
   return -1;
 }
-
-}  // namespace
 
 Harness& harness() {
   static Harness instance;

@@ -139,7 +139,7 @@ class Harness {
   void host_snapshot_datagram(int node, int64_t now_ps, const Bytes& payload);
   void host_snapshot_end(int node, int64_t now_ps, SnapshotStream& stream, uint32_t outcome,
                          uint32_t total);
-  std::vector<halo::Record> snapshot_expected(const HostAction& action, int node, int step);
+  std::vector<halo::Record> snapshot_expected(const SnapshotStream& stream, int node, int step);
   void host_poll(int64_t now_ps);
   bool host_done() const;
   void host_finish();
@@ -183,5 +183,6 @@ class Harness {
 
 Harness& harness();
 halo::Words broken_idle_slot();
+int delivering_face(const halo::Record& record);
 
 }  // namespace tb

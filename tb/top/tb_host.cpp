@@ -727,6 +727,15 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
     stream = SnapshotStream{};
     stream.action = index;
     stream.tag = tag;
+    if (action.op == HostOp::SNAPSHOT) {
+      stream.control = action.data[0];
+      stream.low = action.data[1];
+      stream.high = action.data[2];
+    } else {
+      stream.control = action.data[(REGISTER_SNAPSHOT_CONTROL - action.address) / 4];
+      stream.low = host.written.count(0x0084) ? host.written[0x0084] : 0;
+      stream.high = host.written.count(0x0088) ? host.written[0x0088] : 0;
+    }
     stream.start_ps = now_ps;
     stream.deadline_ps = now_ps + int64_t(action.stream_within_us * PS_PER_US);
     text += ", stream expected";
@@ -834,20 +843,31 @@ void Harness::host_snapshot_end(int node, int64_t now_ps, SnapshotStream& stream
 
   // a complete snapshot must hold exactly the model's records of its step
   int step = step_of(stream.step);
-  if (outcome == 0 && action.judge != SnapshotJudge::NONE) {
+  const uint32_t kind = stream.control & 7u;
+  if (action.judge != SnapshotJudge::NONE && (outcome == 0 || outcome == 1)) {
     if (step < 0) {
       errors.push_back(format("step %u is not a step of the case", stream.step));
     } else {
-      std::vector<halo::Record> expected = snapshot_expected(action, node, step);
-      halo::Comparison comparison = halo::compare(expected, stream.atoms);
-      text += format(", %zu expected", expected.size());
-      if (!comparison.ok()) errors.push_back("records " + comparison.summary());
+      std::vector<halo::Record> expected = snapshot_expected(stream, node, step);
+      halo::Comparison comparison = outcome == 0 ? halo::compare(expected, stream.atoms)
+                                                 : halo::compare_subset(expected, stream.atoms);
+      text += format(", kind %u, %zu in the model", kind, expected.size());
+      if (!comparison.ok())
+        errors.push_back(std::string(outcome == 0 ? "records " : "partial records ") +
+                         comparison.summary());
+
+      // home atoms come in write-back order, a whole halo face by face
+      if (kind == 0 && outcome == 0 && comparison.ok() && stream.atoms != expected)
+        errors.push_back("home atoms out of write-back order");
+      if (kind == 2)
+        for (std::size_t i = 1; i < stream.atoms.size(); ++i)
+          if (delivering_face(stream.atoms[i]) < delivering_face(stream.atoms[i - 1])) {
+            errors.push_back(format("record %zu of face %s after face %s", i,
+                                    halo::face_name(delivering_face(stream.atoms[i])),
+                                    halo::face_name(delivering_face(stream.atoms[i - 1]))));
+            break;
+          }
     }
-  } else if (step >= 0 && action.judge != SnapshotJudge::NONE) {
-    // an unfinished snapshot may stop early, but what it sent must be right
-    std::vector<halo::Record> expected = snapshot_expected(action, node, step);
-    halo::Comparison comparison = halo::compare_subset(expected, stream.atoms);
-    if (!comparison.ok()) errors.push_back("partial records " + comparison.summary());
   }
   if (errors.empty()) {
     pass(text);
@@ -858,13 +878,62 @@ void Harness::host_snapshot_end(int node, int64_t now_ps, SnapshotStream& stream
   }
 }
 
-std::vector<halo::Record> Harness::snapshot_expected(const HostAction& action, int node, int step) {
+// cell of a coordinate, L/8 wide and numbered from -L/2
+static int snapshot_cell(int32_t coordinate) {
+  int64_t width = halo::BOX_EDGE / 8;
+  int64_t shifted = int64_t(coordinate) + 4 * width;
+  return int(shifted >= 0 ? shifted / width : -((-shifted + width - 1) / width));
+}
+
+static bool in_range(const std::array<int, 3>& cell, uint32_t low, uint32_t high) {
+  for (int axis = 0; axis < 3; ++axis) {
+    int from = int((low >> (4 * axis)) & 15u);
+    int to = int((high >> (4 * axis)) & 15u);
+    if (cell[axis] < from || cell[axis] > to) return false;
+  }
+  return true;
+}
+
+std::vector<halo::Record> Harness::snapshot_expected(const SnapshotStream& stream, int node, int step) {
   StepPlan& plan = plans_[step];
-  if (action.judge == SnapshotJudge::HOME) return plan.stored[node];
-  const halo::NodeResult& expected =
+  const uint32_t kind = stream.control & 7u;
+  const int face = int((stream.control >> 4) & 7u);
+  if (kind == 0) return plan.written[node];
+  std::vector<halo::Record> result;
+  if (kind == 3) {
+    for (const halo::Record& atom : plan.written[node]) {
+      std::array<int, 3> cell{snapshot_cell(atom.x), snapshot_cell(atom.y), snapshot_cell(atom.z)};
+      if (in_range(cell, stream.low, stream.high)) result.push_back(atom);
+    }
+    return result;
+  }
+  // A step with faults is compared with what the node delivered, which the
+  // trailer check has already judged against the model.
+  halo::NodeResult expected =
       plan.judge == Judge::EXACT ? clean_relay(plan)[node] : faulted_relay(plan)[node];
-  if (action.judge == SnapshotJudge::HALO) return expected.halo;
-  return expected.received[action.face].records;
+  if (plan.judge != Judge::EXACT && rx_[node].trailer_seen[step]) {
+    for (halo::ReceivedFace& received : expected.received) received.records.clear();
+    for (const halo::Record& atom : rx_[node].delivered[step])
+      if (int f = delivering_face(atom); f >= 0) expected.received[f].records.push_back(atom);
+    expected.halo = rx_[node].delivered[step];
+  }
+  if (kind == 1) return face < halo::FACES ? expected.received[face].records : result;
+  if (kind == 2) return expected.halo;
+
+  // received atoms in the cell of their face's bins, clamped to the bins' extent
+  for (int f = 0; f < halo::FACES; ++f) {
+    const int axis = halo::face_axis(f);
+    for (const halo::Record& atom : expected.received[f].records) {
+      std::array<int, 3> cell{};
+      for (int b = 0; b < 3; ++b) {
+        int low = b < axis ? 0 : b > axis ? 4 : (f & 1) ? 12 : 0;
+        int high = b < axis ? 15 : b > axis ? 11 : (f & 1) ? 15 : 3;
+        cell[b] = std::clamp(snapshot_cell(atom.coord(b)), low, high);
+      }
+      if (in_range(cell, stream.low, stream.high)) result.push_back(atom);
+    }
+  }
+  return result;
 }
 
 // reply deadlines and stream deadlines

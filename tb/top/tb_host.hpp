@@ -96,7 +96,7 @@ enum : uint16_t { SYMBOL_VALID = 0x100, SYMBOL_ERROR = 0x200 };
 
 enum class HostOp { READ, WRITE, BURST_READ, BURST_WRITE, STATISTICS, SNAPSHOT, RESEND, ARP };
 enum class FrameFault { NONE, BAD_FCS, RX_ERROR, RUNT, LONG, OTHER_MAC, IP_CHECKSUM, IP_OPTIONS };
-enum class SnapshotJudge { NONE, HALO, HOME, FACE };
+enum class SnapshotJudge { NONE, MODEL };
 
 struct HostAction {
   int node = 0;
@@ -125,8 +125,7 @@ struct HostAction {
   double quiet_us = 20.0;
 
   // snapshot stream
-  SnapshotJudge judge = SnapshotJudge::NONE;
-  int face = 0;
+  SnapshotJudge judge = SnapshotJudge::MODEL;  // by the kind of the control word
   int outcome = 0;  // -1: any
   double stream_within_us = 600.0;
   std::string text;
@@ -135,6 +134,9 @@ struct HostAction {
 struct SnapshotStream {
   int action = -1;
   uint16_t tag = 0;
+  uint32_t control = 0;
+  uint32_t low = 0;
+  uint32_t high = 0;
   int next_sequence = 0;
   uint32_t step = 0;
   bool step_known = false;

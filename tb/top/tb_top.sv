@@ -177,12 +177,20 @@ module tb_top #(
       assign link_rx_data[2 * f + 1] = channel_out[1];
       assign link_rx_clk[f]          = channel_out[2];
 
-      // report link statistics at the end of the run
+      // count the link's statistics pulses and report them at the end of the run
+      int crc_errors = 0;
+      int retransmits = 0;
+      int retrains = 0;
+
+      always @(posedge dut.core_clk) begin
+        if (dut.g_face[f].u_link.stat_crc_error) crc_errors++;
+        if (dut.g_face[f].u_link.stat_retransmit) retransmits++;
+        if (dut.g_face[f].u_link.stat_retrain) retrains++;
+      end
+
       final
         if (node_active[n])
-          tb_link_counts(n, f, int'(dut.g_face[f].u_link.crc_error_count),
-                         int'(dut.g_face[f].u_link.retransmit_count),
-                         int'(dut.g_face[f].u_link.retrain_count), channel.flips_applied);
+          tb_link_counts(n, f, crc_errors, retransmits, retrains, channel.flips_applied);
     end
 
     // domain resets, link probes and the home store tap
