@@ -34,6 +34,7 @@ faults=(
   "scanner-race#rtl/core/core_registers.sv#s/ \&\& !(op1_valid \&\& op1_scan \&\& op1_slot == host_slot);/;/#tb_registers#reads of a counting counter rise every time"
   "log-ring-of-8#rtl/core/core_registers.sv#s/log_memory\[log_head\[3:0\]\] <= /log_memory[{1'b0, log_head[2:0]}] <= /#tb_registers#the ring holds the last 16 reports"
   "snap-address#rtl/core/core_registers.sv#s/snap_bus_address    <= request_address\[5:0\];/snap_bus_address    <= {1'b0, request_address[4:0]};/#tb_registers#last snapshot address forwarded"
+  "armed-write-loses#rtl/ctrl/register_block.sv#s/ADDR_WIDTH_ARMED: width_armed         <= bus_write_data\[0\];/ADDR_WIDTH_ARMED: width_armed         <= bus_write_data[0] \&\& !width_applied;/#tb_registers#wins over the hardware clear"
   "mdio-busy-gap#rtl/ctrl/register_block.sv#s/assign mdio_started = mdio_busy || start_shift != '0;/assign mdio_started = mdio_busy;/#tb_registers#mdio_status busy right after the command"
   "retrain-disabled#rtl/ctrl/supervisor.sv#s/link_retrain <= link_retrain_request \& link_enable_setting;/link_retrain <= link_retrain_request;/#tb_supervisor#a retrain write pulses each enabled face once"
   "width-requested#rtl/ctrl/supervisor.sv#s/width_active <= begin_seen_width;/width_active <= width_next;/#tb_supervisor#width_active keeps the width in use"

@@ -441,6 +441,26 @@ module tb_registers;
     write(16'h0024, 32'h0C, error);
     check(link_enable_setting == 6'h0C, "link_enable write");
 
+    // The hardware clear of width_armed alone, and a host write that sets it
+    // in the same cycle, which wins
+    write(16'h0010, 32'h1, error);
+    @(negedge ctrl_clk);
+    width_applied = 1'b1;
+    @(negedge ctrl_clk);
+    width_applied = 1'b0;
+    check(!width_armed, "width_applied clears width_armed");
+    fork
+      write(16'h0010, 32'h1, error);
+      begin
+        @(negedge ctrl_clk);
+        width_applied = 1'b1;
+        @(negedge ctrl_clk);
+        width_applied = 1'b0;
+      end
+    join
+    check(width_armed, "a host write setting width_armed wins over the hardware clear in its cycle");
+    write(16'h0010, 32'h0, error);
+
     // MDIO
     $display("tb_registers: MDIO");
     write(16'h0044, {3'd0, 1'b0, 2'd0, 5'd3, 5'd9, 16'hBEEF}, error);
