@@ -1,6 +1,6 @@
 # Register units: unit tests, planted faults and out-of-context timing
 
-Commit: 0a1f2bf. Commands: `make ctrl-test`, `make ctrl-fault`,
+Commit: c391649. Commands: `make ctrl-test`, `make ctrl-fault`,
 `make supervisor` and `make ooc-ctrl` (Verilator 5.046, Icarus, yosys with
 read_slang, nextpnr-ecp5). The units are `register_block`, `register_bridge`,
 `core_registers`, the supervisor's link enable, forced retrain and active
@@ -10,7 +10,7 @@ width, and the slot error pulse of `cbus_rx_port`.
 
 `tb_registers` runs the register block, the bridge and the core registers
 with ctrl at 50 MHz and core at 100.14 MHz, so the two clocks drift. It
-checks 62 items, in Verilator and in Icarus, and both pass:
+checks 64 items, in Verilator and in Icarus, and both pass:
 
     tb_registers: ok   core_status through the bridge in 9 cycles
     tb_registers: ok   counter reads through the bridge in at most 12 cycles
@@ -21,7 +21,8 @@ checks 62 items, in Verilator and in Icarus, and both pass:
     tb_registers: ok   timeout after 1026 ctrl cycles
     tb_registers: ok   the next request gets its own answer (000aae61)
     tb_registers: ok   the failed write is not done after the reset
-    tb_registers: PASSED (62 checks)
+    tb_registers: ok   a host write setting width_armed wins over the hardware clear in its cycle
+    tb_registers: PASSED (64 checks)
 
 The counter model follows every pulse that the testbench drives and takes
 the clear cycle from the core registers, so it checks the value a clear
@@ -42,8 +43,9 @@ the recovery fault of the existing target is still caught.
 
 `make ctrl-fault` builds the testbench in Icarus on a copy of one RTL file
 with one fault each and requires that it fail on the named check. Every
-fault was caught (61 s, three at a time, at fa75e6d, and the changed
-clear-loses-event fault again at 0a1f2bf):
+fault was caught (61 s, three at a time, at fa75e6d, with the changed
+clear-loses-event fault again at 0a1f2bf and the armed-write-loses fault
+added at c391649):
 
 | Fault | File | First failing check |
 |---|---|---|
@@ -55,6 +57,7 @@ clear-loses-event fault again at 0a1f2bf):
 | scanner-race: a read does not wait for the scanner | core_registers | 400 reads of a counting counter rise every time (6 did not) |
 | log-ring-of-8: the step log wraps after 8 | core_registers | the ring holds the last 16 reports after a wrap |
 | snap-address: address bit 5 is lost | core_registers | last snapshot address forwarded |
+| armed-write-loses: the hardware clear beats the host write | register_block | a host write setting width_armed wins over the hardware clear in its cycle |
 | mdio-busy-gap: busy only from the host port | register_block | mdio_status busy right after the command |
 | retrain-disabled: retrain not masked by enable | supervisor | a retrain write pulses each enabled face once for one cycle |
 | width-requested: width_active takes width_next | supervisor | width_active keeps the width in use |
@@ -114,9 +117,8 @@ so the bound is one period of the receiving clock (15 ns for ctrl at 67 MHz,
 
 - The budget is still missed: 3,198 plus 1,800 LUTs for the two units
   against 2,500 for the line that also holds the snapshot buffer.
-- Host writes that meet width_applied in one cycle, a step log entry written
-  while it is read, and link_enable or a retrain during a step are given in
-  the interface document but not tested here. The last two belong to the
+- A step log entry written while it is read, and link_enable or a retrain
+  during a step, are given in the interface document but not tested here. The last two belong to the
   link port and the receive buffer.
 - The timing is out of context. The statistics pulses reach core_registers
   from every unit of the die and are registered once on entry, which only
