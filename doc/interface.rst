@@ -75,19 +75,19 @@ A read that fails returns zero, and a write that fails changes nothing.
 
 The registers at 0x0000 to 0x007F and 0x00C0 to 0x00FF are in ctrl and answer
 in one ctrl cycle, except a counter_clear write with bit 0 set, which answers
-when core has cleared its counters. Every other listed address is in core and is reached
-through the register bridge, a request and acknowledge handshake that carries
-a request tag each way. With ctrl at 50 MHz and core at 100 MHz, a core
-register read takes 9 ctrl cycles from request to response, and a counter
-read at most 12 (register testbench, ``make ctrl-test`` at commit 4b4f821). When core does not answer, the bridge
-answers with an error 1,024 ctrl cycles after it took the request, which is
-1,026 ctrl cycles after the request on the bus, and it ignores an answer that
-arrives later. A request that core had not taken before a core reset is
-dropped by core and is never carried out later. The snapshot unit must answer
-within 1,024 ctrl cycles, and core_registers gives up on it after 4,096 core
-cycles so that later requests are served. Accesses to 0x0080 to 0x00BF are
-passed on to the snapshot unit, whose registers are described in "Snapshots"
-below.
+when core has cleared its counters. Every other listed address is in core and
+is reached through the register bridge, a request and acknowledge handshake
+that carries a request tag each way. With ctrl at 50 MHz and core at 100 MHz,
+a core register read takes 9 ctrl cycles from request to response, and a
+counter read at most 12 (register testbench, ``make ctrl-test`` at commit
+4b4f821). When core does not answer, the bridge answers with an error 1,024
+ctrl cycles after it took the request, which is 1,026 ctrl cycles after the
+request on the bus, and it ignores an answer that arrives later. A request
+that core had not taken before a core reset is dropped by core and is never
+carried out later. The snapshot unit must answer within 1,024 ctrl cycles, and
+core_registers gives up on it after 4,096 core cycles so that later requests
+are served. Accesses to 0x0080 to 0x00BF are passed on to the snapshot unit,
+whose registers are described in "Snapshots" below.
 
 Bits not named in a table read as zero and are ignored on write. The access
 codes are RO (read only, a write fails), RW (read and write) and W1 (write a 1
