@@ -210,6 +210,14 @@ module host_snapshot
         arm_acknowledge <= 1'b0;
       end
 
+      // An end record taken with no records waiting gives the end
+      // datagram, and one that waits closes the data datagram first.
+      if (state == IDLE) begin
+        outcome      <= held_record[OUTCOME_LSB +: 2];
+        end_datagram <= fill_empty;
+      end
+      if (state == FLUSH) header_index <= '0;
+
       case (state)
         IDLE:
           if (take) begin
@@ -228,16 +236,11 @@ module host_snapshot
               byte_left    <= 4'd14;
               state        <= SERIAL;
             end else if (held_end && active) begin
-              outcome      <= held_record[OUTCOME_LSB +: 2];
-              end_datagram <= 1'b1;
-              header_index <= '0;
-              state        <= FLUSH;
+              state <= FLUSH;
             end
           end else if (held_valid && held_end && !fill_empty) begin
             // close the records so far before the end datagram
-            end_datagram <= 1'b0;
-            header_index <= '0;
-            state        <= FLUSH;
+            state <= FLUSH;
           end
 
         // one byte a cycle into the buffer
@@ -251,7 +254,6 @@ module host_snapshot
             total      <= total + 1'b1;
             if (fill == 7'(RECORDS_MAX - 1)) begin
               end_datagram <= 1'b0;
-              header_index <= '0;
               state        <= FLUSH;
             end else begin
               state <= IDLE;
