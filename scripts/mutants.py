@@ -241,10 +241,10 @@ def run(args):
         if row["verdict"] != "live":
             print(f"mutants: {row['id']} {row['file']}:{row['line']} listed as {row['verdict']}")
     print(f"mutants: {caught} caught, {missed} missed or timed out, {gone} gone")
-    if missed or caught < 3 or kinds != {"constraints", "design"}:
-        print("mutants: FAILED (every live fault must be caught, at least three, "
-              "one of them in the constraints)")
-        print(f"{caught} passed, {missed + max(0, 3 - caught)} failed")
+    if missed or gone or caught < 3 or kinds != {"constraints", "design"}:
+        print("mutants: FAILED (every live fault must be caught and its line found, at least "
+              "three, one of them in the constraints)")
+        print(f"{caught} passed, {missed + gone + max(0, 3 - caught)} failed")
         sys.exit(1)
     print(f"{caught} passed, 0 failed")
 

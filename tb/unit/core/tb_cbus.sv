@@ -21,7 +21,11 @@ module tb_cbus;
   logic [35:0] cd_rx_data;
   logic out_valid, aligned;
   record_t out_record;
-  logic [15:0] slot_error_count;
+  logic stat_slot_error;
+  logic [15:0] slot_error_count = '0;
+
+  // count the slot error pulses
+  always @(posedge clk) if (stat_slot_error) slot_error_count <= slot_error_count + 16'd1;
 
   logic cd_tx_clk;
   logic [35:0] cd_tx_data;
@@ -32,7 +36,7 @@ module tb_cbus;
   assign cd_rx_data = loopback ? cd_tx_data : sender_data;
 
   cbus_rx_port rx (.cd_rx_clk, .cd_rx_data, .cd_rx_rst(bus_rst), .clk, .rst, .out_valid,
-                   .out_record, .aligned, .slot_error_count);
+                   .out_record, .aligned, .stat_slot_error);
 
   cbus_tx_port tx (.clk(tx_clk), .rst(tx_rst), .in_valid, .in_record, .in_ready, .cd_tx_clk,
                    .cd_tx_data);
