@@ -96,9 +96,10 @@ good, but the FIFO filled during it           discarded                   FIFO d
 good                                          committed to the FIFO       frames received
 ============================================= =========================== ===========
 
-A long frame stops being written at byte 1,518. After the judging cycle the
-MAC looks for the next preamble, so a frame that starts less than two
-cycles after the previous one ends is lost. The standard gap is 12 bytes.
+A long frame stops being written at byte 1,518. The MAC looks for the next
+preamble only after the judging cycle, so an SFD in that cycle is missed
+and its frame is lost. With the standard gap of 12 bytes and a preamble
+before the SFD this cannot happen.
 
 Frame FIFO
 ~~~~~~~~~~
@@ -117,7 +118,13 @@ as it is. A published copy follows it one entry a cycle, and its Gray code
 crosses to ctrl through two flops. A frame of n bytes adds n + 2 entries and
 takes at least n + 20 cycles on the wire, so the published copy keeps up at
 line rate. The read pointer crosses back in Gray code the same way. Either
-reset clears both sides, as in the library FIFO.
+reset clears both sides, as in the library FIFO. A clear also marks the
+frame being written as overflowed, so the tail of a frame cut by a ctrl
+reset is dropped (and counted as a FIFO drop) instead of being committed
+under the whole frame's length. The next SFD starts afresh. On the read
+side the clear tells the engine, which stops reading the frame it was in
+at the next byte it needs. A request that still needs bytes then ends
+without a reply, and one whose bytes were all read finishes and replies.
 
 Protocol engine
 ---------------
@@ -383,7 +390,8 @@ long frame, a bad IPv4 checksum, a frame to another MAC, to another IP
 address and to another port, ten requests back to back at line rate, eight
 burst writes that overflow the FIFO, a snapshot of 251 records with six
 burst reads during it, a busy snapshot, a snapshot started by a plain
-write, and MDIO write and reads. Every transmitted frame is checked for its
+write, a receive reset while a burst write is read from the FIFO, a ctrl
+reset while a frame arrives, and MDIO write and reads. Every transmitted frame is checked for its
 preamble, FCS, length and gap, and every reply for its addresses, ports and
 IPv4 checksum. The counters are compared after each stage.
 
@@ -393,7 +401,7 @@ host-fault`` builds the port with a resent request executed again and
 requires the testbench to fail. Both planted runs are recorded with their
 results in the host unit run record.
 
-Not covered: a four-state run, a reset of one domain alone during traffic,
-the IDDRX1F and ODDRX1F models against the real cells (their edge and
+Not covered: a four-state run, a reset of rgmii_tx alone during a frame or
+a snapshot, the IDDRX1F and ODDRX1F models against the real cells (their edge and
 latency conventions are choices of the models), and the PHY side of the
 RGMII timing above.

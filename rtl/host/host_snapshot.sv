@@ -92,7 +92,7 @@ module host_snapshot
   logic [15:0]  tag, step, sequence_number;
   logic [31:0]  total;
   logic [1:0]   outcome;
-  logic         active, end_datagram, fill_empty;
+  logic         active, end_datagram, fill_empty, copy_pending;
 
   // Input register
   // A record waits here with its kind decoded, so the stream's ready is a
@@ -167,6 +167,7 @@ module host_snapshot
     if (rst) begin
       state              <= IDLE;
       armed              <= 1'b0;
+      copy_pending       <= 1'b0;
       arm_acknowledge    <= 1'b0;
       pending_mac        <= '0;
       pending_ip         <= '0;
@@ -197,8 +198,18 @@ module host_snapshot
       if (state == SERIAL) record_shift <= record_shift << 8;
       else                 record_shift <= 112'(held_record);
 
-      // take a destination
-      if (arm_seen && !arm_acknowledge) begin
+      // Take a destination, but not while a begin record is about to use
+      // the pending one or is copying it, so the copy needs no decision
+      copy_pending <= take && held_begin;
+      if (copy_pending) begin
+        datagram_mac       <= pending_mac;
+        datagram_ip        <= pending_ip;
+        datagram_port      <= pending_port;
+        datagram_source_ip <= pending_source_ip;
+        tag                <= pending_tag;
+      end
+
+      if (arm_seen && !arm_acknowledge && !copy_pending && !(held_valid && held_begin && armed)) begin
         pending_mac       <= arm_mac;
         pending_ip        <= arm_ip;
         pending_port      <= arm_port;
@@ -222,12 +233,7 @@ module host_snapshot
         IDLE:
           if (take) begin
             if (held_begin) begin
-              datagram_mac       <= pending_mac;
-              datagram_ip        <= pending_ip;
-              datagram_port      <= pending_port;
-              datagram_source_ip <= pending_source_ip;
-              tag                <= pending_tag;
-              armed              <= arm_seen && !arm_acknowledge;
+              armed              <= 1'b0;
               step               <= rec_step(held_record);
               sequence_number    <= '0;
               total              <= '0;
