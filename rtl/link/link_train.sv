@@ -227,12 +227,18 @@ module link_train #(
     skew_words <= (skew <= 4'd3) ? 2'(skew) : 2'(4'd0 - skew);
   end
 
-  // Take a forced retrain only while enabled
-  logic forced;
+  // Restart from one flop on a forced retrain or while disabled. A forced
+  // retrain counts only while enabled.
+  logic restart, forced;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) forced <= 1'b0;
-    else     forced <= retrain_force && enable;
+    if (rst) begin
+      restart <= 1'b0;
+      forced <= 1'b0;
+    end else begin
+      restart <= retrain_force || !enable;
+      forced <= retrain_force && enable;
+    end
 
   // Judge the taps from a flop. A written target holds this off for three
   // cycles, which covers the flop and the first MOVE pulse.
@@ -243,14 +249,13 @@ module link_train #(
   // Decide a cycle ahead that the keep step of a tap runs, which is the
   // cycle that taps_ready is high and the timer reaches STEP_KEEP in SCAN,
   // so that the wide enables of the step start at one flop. A cycle that
-  // leaves SCAN by a forced retrain or a disable is excluded, so keep_step
-  // implies SCAN.
+  // leaves SCAN by a restart is excluded, so keep_step implies SCAN.
   logic keep_step;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) keep_step <= 1'b0;
     else     keep_step <= taps_ready && timer == STEP_KEEP - 8'd1 && state == SCAN
-                          && !tap_load && &tap_settled && hold_off == 2'd0 && enable && !forced;
+                          && !tap_load && &tap_settled && hold_off == 2'd0 && !restart;
 
   // Decode the steps from the timer's next value, so that the wide enables
   // of a step start at flops. In SCAN the timer moves only while taps_ready
@@ -469,11 +474,8 @@ module link_train #(
       end
 
       // restart on a forced retrain, and stay in START while disabled
-      if (forced && state != START) begin
-        retrain_event <= 1'b1;
-        state <= START;
-      end
-      if (!enable) state <= START;
+      if (forced && state != START) retrain_event <= 1'b1;
+      if (restart) state <= START;
 
       // follow drift while aligned
       if ((state == WAIT_PEER || state == FRAME) && clock_target_move) begin
