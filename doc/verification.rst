@@ -354,14 +354,24 @@ bank_overflow       3 × 1 × 1 node 0 writes 1,100 atoms within 0.1 L of its +x
                               z faces, fed from it, close incomplete, node 1
                               delivers a full bank from -x and no duplicate,
                               nodes 0 and 2 end complete, next step exact
-dense_random_2x2x2  2 × 2 × 2 2,048 atoms a node in random order, no stalls,       DR-1, DR-6
-                              latency against 150 µs, link record rates
-dense_x_slowest\_   2 × 2 × 2 the same with x-slowest cell order                   DR-1, DR-6
-2x2x2
-dense_z_slowest\_   2 × 2 × 2 the same with z-slowest cell order                   DR-1, DR-6
-2x2x2
-dense_face_last\_   2 × 2 × 2 the same with the -x face slab written last          DR-1, DR-6
-2x2x2
+dense_random_2x2x2  2 × 2 × 2 2,048 atoms a node in random order, no stalls,       DR-1, DR-6,
+                              four steps 250 µs apart, latency against 150 µs,     R-4
+                              link record rates. Node 0 takes a whole-halo
+                              snapshot of step 1 that must end with outcome 1
+                              when step 3 reopens its banks, and after the last
+                              step a whole-halo snapshot that must equal the
+                              model record by record. Statistics of node 1
+                              against the link probes
+dense_x_slowest\_   2 × 2 × 2 the same with x-slowest cell order, without the      DR-1, DR-6,
+2x2x2                         snapshot after the last step                         R-4
+dense_z_slowest\_   2 × 2 × 2 the same with z-slowest cell order                   DR-1, DR-6,
+2x2x2                                                                              R-4
+dense_face_last\_   2 × 2 × 2 the same with the -x face slab written last          DR-1, DR-6,
+2x2x2                                                                              R-4
+dense_py_last\_     2 × 2 × 2 the same with the +y face slab written last          DR-1, DR-6,
+2x2x2                                                                              R-4
+dense_pz_last\_     2 × 2 × 2 the same with the +z face slab written last          DR-1, DR-6,
+2x2x2                                                                              R-4
 core_reset_5x1x1    5 × 1 × 1 core of node 2 held in reset mid-step, nodes 0 and   DR-2
                               4 draw nothing from it and must end the step
                               complete
@@ -434,7 +444,26 @@ home_faults         3 × 1 × 1 an uncorrectable home ECC error on node 1 (trail
                               node 0 (trailer bit 30), each judged by the model
                               with the close records compared, and the
                               ecc_uncorrectable and slot_errors counters
+snapshot_halo       3 × 1 × 1 every snapshot kind against the model: the whole   \-
+                              halo of a step taken with the wait bit, one face,
+                              the home atoms in write-back order, a home cell
+                              range and a halo cell range, and a snapshot
+                              started by a plain write to the control register.
+                              A resent snapshot request is answered from the
+                              stored reply and streams once, a request while a
+                              snapshot runs gets status 3, and the status
+                              register shows the end
+snapshot_reopen     1 × 1 × 1 a whole halo of about 1,600 records read with the  R-4
+                              wait bit, steps 60 µs apart. Step 4 reopens the
+                              banks of step 2 before the host port has taken
+                              the records beyond the 1,024-record buffer, so
+                              the stream must end with outcome 1 and hold only
+                              records of step 2
 =================== ========= ==================================================== ==========
+
+reference_loss and core_reset_host also request a snapshot, during the
+reference loss (outcome 0, compared with what the node delivered in that
+step) and during the core reset (status 3).
 
 reset_rgmii keeps both RGMII domains on their shared hold bit. The host
 cases add the register side of DR-3 and R-1 and the single RGMII domain
