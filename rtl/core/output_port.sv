@@ -218,7 +218,8 @@ module output_port
     logic [6:1]  status;
     logic        width_differs;
 
-    status        = rec_status(r)[6:1];
+    // shift rather than select bits, which Icarus does not take on a call
+    status        = 6'(rec_status(r) >> 1);
     width_differs = !status[1] && !status[3] && rec_width(r) != width;
     bits = '0;
     bits[TS_BROKEN_LSB + face]   = status[1];
@@ -388,7 +389,7 @@ module output_port
   // record, so it logs no count
   logic supervisor_close;
 
-  assign supervisor_close = rec_status(control_taken)[1] || rec_status(control_taken)[3];
+  assign supervisor_close = (rec_status(control_taken) & STATUS_W'('b1010)) != '0;
 
   // Track the step
   always_ff @(posedge clk) begin
