@@ -9,10 +9,11 @@ with sequence numbers, credits and go-back-N retransmission, and hands them
 to core through clock-crossing FIFOs. It retrains by itself when the link
 breaks.
 
-The port runs in three clocks. The side's edge clock ``eclk`` (300 MHz)
+The port runs in four clocks. The side's edge clock ``eclk`` (300 MHz)
 drives only the gearing cells, the side's geared clock ``sclk`` (150 MHz)
-runs all link logic, and core ``clk`` (100 MHz) runs the record interfaces
-and the statistics.
+runs all link logic, core ``clk`` (100 MHz) runs the record interfaces
+and the statistics, and ``ctrl_clk`` (50 MHz) clocks only the forced
+retrain request on its way into the port.
 
 ================== ====== ========= ==============================================
 Port               Dir    Clock     Use
@@ -24,6 +25,9 @@ tx_data[1:0]       out    eclk      data pairs, one signal a pair
 tx_clk             out    eclk      forwarded clock pair, 1010 pattern
 rx_data[1:0]       in     (none)    received data pairs
 rx_clk             in     (none)    received clock pair, sampled as data
+ctrl_clk           in     ctrl      control clock, used by the retrain crossing only
+enable             in     ctrl      level, low holds the port down and untrained
+retrain            in     ctrl      one-cycle pulse, forces one retrain
 clk, rst           in     clk       core clock and its reset
 tx_valid/ready     in/out clk       records to send
 tx_record          in     clk       108-bit record
@@ -31,12 +35,10 @@ rx_valid/ready     out/in clk       records received
 rx_record          out    clk       108-bit record
 link_up            out    clk       link in UP, synchronized
 peer_ready         out    clk       link in UP and the peer's core out of reset
-crc_error_count    out    clk       frames that failed their CRC, saturating
-retransmit_count   out    clk       go-back-N replays, saturating
-retrain_count      out    clk       retrains after the link was framed
+stat_*             out    clk       one-cycle statistics pulses, see Statistics
 ================== ====== ========= ==============================================
 
-The port list is unchanged from the unit interfaces. The submodules are:
+The submodules are:
 
 =============== =============================================================
 Module          Function
@@ -50,6 +52,8 @@ link_rx_frame   frame hunter, record gearbox, CRC-32 check, loss of framing
 link_crc        CRC-32 of one byte
 link_protocol   link states, sequence, acknowledge, credit, replay buffer,
                 receive staging
+link_rx_fifo    receive crossing FIFO with a write register
+link_events     link events counted into core
 =============== =============================================================
 
 Physical layer
@@ -193,6 +197,40 @@ A receiver hunts for the sync pair, follows the frame by its header, and
 expects the next sync right after the CRC. When no frame has passed its CRC
 for 1,200 sclk cycles (8 µs) while framed, it declares loss of framing.
 
+Receive path
+~~~~~~~~~~~~
+
+In the whole design the placer puts each receive FIFO's four block RAMs
+wherever EBR sites are free, up to 70 rows from the link's pins, and the
+wide record path follows the RAMs. The receive path is therefore built so
+that every net on the long route starts at a flop:
+
+* The framer takes each beat into a flop and runs its frame state from it.
+  The CRC runs a cycle behind the beats. Because the CRC is linear, the
+  beat's term is formed into a flop and added to the register's own term a
+  cycle later. The first three received CRC bytes are compared a beat
+  ahead of the last.
+* ``gather`` is a 104-bit shift register that takes every beat. It has no
+  reset and no enable. An even record is the last 13 beats and the high
+  nibble of the next, an odd record starts with a low nibble and ends with
+  a whole beat. ``record`` is loaded in every cycle through a two-way
+  select, whose select flop and ``record_valid`` run a cycle behind the
+  frame state.
+* ``link_rx_fifo`` has the pointers, flags and reset of ``async_fifo``, but
+  writes its memory a cycle after the push from a write register (data,
+  address and write enable). Only the write enable has a reset. The write
+  pointer is passed to the read side in the cycle of the memory write, so a
+  word is never announced before it is stored. The full flag compares the
+  pointer of the next push, so it is conservative by one cycle.
+
+The changes add three sclk cycles (20 ns) to the receive latency. In the
+synthesized port every write-side pin of the four DP16KD of the receive
+FIFO is driven by a flop, and the flops of ``gather``, ``record`` and the
+write register have neither CE nor LSR. Before the change, all 104
+``gather`` flops had a CE and 100 of them an LSR, every ``record`` flop had
+a CE, and each RAM's write enable came from a LUT
+(``runs/2026-12-20-link-framer-timing.md``).
+
 Frame efficiency
 ~~~~~~~~~~~~~~~~
 
@@ -317,9 +355,77 @@ TS1, TS2, first IDLE              1 µs         a few short frames
 total                             116 µs       against 500 µs
 ================================= ============ =================================
 
-On commit ee5ac66 (``make link-test``) the testbench relocks in 38 µs after a
-20 µs drop of both directions and in 65 to 66 µs after a drift past the tap
-range, and the first bring-up takes 58 µs.
+On commit cd9de82 (``make link-test``) the testbench relocks in 37.7 µs
+after a 20 µs drop of both directions, in 64.3 to 65.0 µs after a drift past
+the tap range, in 65.4 to 65.8 µs after the replay limit and in 60.4 to
+60.9 µs after a forced retrain, and the first bring-up takes 57.7 to
+58.0 µs.
+
+Host control
+------------
+
+``enable`` and ``retrain`` come from the ctrl registers ``link_enable`` and
+``link_retrain``, one bit a face.
+
+``enable`` is synchronized into sclk by two flops. While it is low, the
+receiver is held in START with its taps at zero and does not scan, the
+transmitter sends training blocks with the aligned flag clear, and the
+protocol stays in TRAIN. ``link_up`` and ``peer_ready`` stay low, so the
+face's filter drops its records as for a down link, and records that core
+offers are taken and dropped. The peer loses framing within 8 µs and
+retrains, but it cannot come up. When ``enable`` rises, the port trains
+from START as at power-up, which takes about 58 µs. Taking a port down
+with ``enable`` does not count as a retrain.
+
+``retrain`` is a one-cycle pulse, carried into sclk by ``pulse_sync``. While
+the port is enabled, it sends the receiver from any state but START back to
+START, which drops the session when the link was framed, and
+``stat_retrain`` pulses once. The peer then loses framing and retrains as
+well. A pulse while the port is disabled is ignored, and two pulses less
+than three sclk cycles apart give one retrain.
+
+Statistics
+----------
+
+The port counts nothing itself. Each output below is a registered
+one-cycle pulse in core, and the counters are kept by the core registers.
+
+======================== =====================================================
+Output                   Event
+======================== =====================================================
+stat_frame_sent          a frame of any type started while framed
+stat_frame_received      a frame with a good CRC received while framed
+stat_crc_error           a frame whose CRC failed while framed
+stat_retransmit          a go-back-N replay, after a retransmit request or a
+                         replay timeout
+stat_retrain             the receiver left FRAME for loss of clock, loss of
+                         framing, the replay limit, a protocol error or drift
+                         past the tap range, or a forced retrain restarted
+                         the training
+stat_credit_stall        a core cycle with tx_valid high and tx_ready low
+                         while link_up is high
+stat_record_sent         a core cycle with tx_valid and tx_ready high
+stat_record_received     a core cycle with rx_valid and rx_ready high
+======================== =====================================================
+
+The first five events happen in sclk. ``link_events`` advances a 3-bit
+count for each of them in sclk and carries the count in Gray code through
+a two-flop synchronizer a bit. Core follows each count one step a cycle and
+gives one pulse a step, so events that arrive closer together than the
+synchronizer can resolve are passed on one by one. A count would lose
+events only with eight of one kind in flight. Frames come at most once in
+10 sclk cycles (6.7 core cycles), and a replay timeout can follow an
+applied retransmit request by one cycle, so one or two are in flight in
+normal operation. The testbench forces four retransmit events into four
+consecutive sclk cycles and sees four pulses, with at most four steps in
+flight. The link-side counts are never reset, so a reset of either side
+alone makes no event. Events during a core reset are not passed on, and a
+pulse due in the last core cycle before a reset is lost.
+
+Frame counts include TS1, TS2, FILL and IDLE frames. An idle link sends a
+10-beat IDLE frame every 10 sclk cycles (15 M frames/s), so a 32-bit frame
+counter wraps in 286 s on an idle link, and the host must read it more
+often than that to follow it.
 
 Clock crossings
 ---------------
@@ -328,24 +434,31 @@ Clock crossings
 No.  Signal                       From   To     Kind
 ==== ============================ ====== ====== ====================================
 1    records to send              clk    sclk   async FIFO, Gray pointers, 16 × 108
-2    records received, last flag  sclk   clk    async FIFO, Gray pointers, 64 × 109
+2    records received, last flag  sclk   clk    async FIFO with a write register,
+                                                Gray pointers, 64 × 109
 3    frame tokens                 clk    sclk   async FIFO, Gray pointers, 16 × 1
 4    core reset                   clk    sclk   flop, then two-flop synchronizer
 5    link up, peer ready          sclk   clk    two-flop synchronizer each
-6    CRC error, retransmit and    sclk   clk    toggle through a two-flop
-     retrain events                             synchronizer (``pulse_sync``)
+6    frame sent, frame received,  sclk   clk    3-bit Gray count of each event,
+     CRC error, retransmit,                     two-flop synchronizer a bit
+     retrain events                             (``link_events``)
+7    enable                       ctrl   sclk   two-flop synchronizer
+8    forced retrain               ctrl   sclk   toggle through a two-flop
+                                                synchronizer (``pulse_sync``)
 ==== ============================ ====== ====== ====================================
 
-The three FIFOs are ``async_fifo``, which is reset as a unit: either side's
-reset clears both pointers and neither side moves data until both sides are
-out of reset. The token push is registered, and core reads a record only
-while the token FIFO had room in the previous cycle and no push is pending.
-The link side pops a token in every cycle, so the FIFO never holds more than
-a few and a one-cycle-old room check is safe. Events closer than three
-core cycles would merge in crossing 6, and the port makes at most one of
-each kind per frame (at least 10 sclk cycles). The link also uses ``eclk``
-and ``sclk`` together in the gearing cells, where CLKDIVF keeps them in
-phase.
+FIFOs 1 and 3 are ``async_fifo`` and FIFO 2 is ``link_rx_fifo``. Each is
+reset as a unit: either side's reset clears both pointers and neither side
+moves data until both sides are out of reset. The token push is registered,
+and core reads a record only while the token FIFO had room in the previous
+cycle and no push is pending. The link side pops a token in every cycle, so
+the FIFO never holds more than a few and a one-cycle-old room check is
+safe. The Gray counts of crossing 6 change one bit at a time, so their bits
+must reach core within one sclk period of each other, which is the same
+6.67 ns bound as the FIFO pointers. Crossing 6 carries counts, so events
+never merge (see Statistics). Crossing 8 merges two requests less than
+three sclk cycles apart into one retrain. The link also uses ``eclk`` and
+``sclk`` together in the gearing cells, where CLKDIVF keeps them in phase.
 
 ECP5 simulation models
 ----------------------
@@ -379,7 +492,7 @@ the flow reads DP16KD from ``cells_sim.v`` with ``read_verilog -lib``, and
 Verification
 ------------
 
-``make link-test`` (in CI, 77 to 108 s on this machine under load) runs
+``make link-test`` (in CI, 94 to 119 s on this machine under load) runs
 the model loopback and the replay RAM model test in Icarus and in
 Verilator, checks that the RAM model refuses REGMODE NOREG, then runs two
 ports back to back through a channel model that skews each pair, drifts the
@@ -400,7 +513,26 @@ at both cores:
 * a 20 µs drop of both directions, relocked within 500 µs,
 * every DATA frame lost until the replay limit takes the link down, then a
   relock within 500 µs,
-* not ready at the peer while one core is held in reset, with the link up.
+* not ready at the peer while one core is held in reset, with the link up,
+* four retransmit events in four consecutive sclk cycles passed on as four
+  core pulses,
+* ``enable`` low for 120 µs holding the port in START with its link down,
+  counting no retrain and ignoring a forced retrain, the peer going down,
+  and a relock within 500 µs of ``enable`` rising,
+* a forced retrain taking the link down, counting exactly one retrain at
+  the port, and relocking within 500 µs,
+* frames sent by one port equal to frames received with a good CRC by the
+  other, within two in flight, over 30 µs without faults.
+
+Throughout every run the testbench counts each port's link-side events
+itself and checks in every core cycle that the pulses equal the steps that
+core has taken after the crossing counts, and that no count runs more than
+five steps ahead of core. At the end both ports are disabled, and once the
+links are quiet the first port's pulses must equal its link-side events
+exactly, and each port's record and stall pulses must equal the
+testbench's own counts of handshakes and stalled cycles (within one for the
+port whose core was reset in mid-traffic, since a reset can take the last
+cycle's pulse with it).
 
 It then replays every ``tests/cases/protocol/link_*.txt`` scenario at port
 level. A frame that the scenario loses is corrupted on the wire as the port
@@ -417,42 +549,56 @@ output must be known in every core cycle after reset.
 
 ``make link-fault`` plants a receiver that accepts any sequence number and
 must see the testbench fail (``runs/2026-12-20-link-planted-fault.md``).
+``make link-stat-fault`` plants a core side of ``link_events`` that jumps to
+the crossing count instead of stepping after it, so that events arriving
+together merge, and must see the testbench fail
+(``runs/2026-12-20-link-statistics.md``).
 
 ``make ooc-link`` (not in CI) times the port out of context with sclk at
-200 MHz and core at 133 MHz, seeds 1 to 3. The gearing cells cannot be
-placed out of context, so a fabric stand-in (``tb/unit/link/link_phy_fabric.sv``)
-takes the place of ``link_phy``, with the real tap controllers.
+200 MHz, core at 133 MHz and ctrl at 66.7 MHz, seeds 1 to 3 side by side.
+The gearing cells cannot be placed out of context, so a fabric stand-in
+(``tb/unit/link/link_phy_fabric.sv``) takes the place of ``link_phy``, with
+the real tap controllers.
 
 Timing
 ------
 
-``make ooc-link`` on commit b53b982 gives:
+``make ooc-link`` on commit cd9de82 gives:
 
-==== ============= ============= =========================================
-Seed sclk          clk           Critical sclk path
-==== ============= ============= =========================================
-1    211.06 MHz    210.61 MHz    protocol ``behind`` into ``ack_ok``
-2    204.33 MHz    190.59 MHz    protocol ``behind`` into ``ack_ok``
-3    211.95 MHz    210.35 MHz    framer ``frame_ok`` decode into training
-==== ============= ============= =========================================
+==== =========== =========== =========== ======================================
+Seed sclk        clk         ctrl_clk    Critical sclk path
+==== =========== =========== =========== ======================================
+1    205.97 MHz  181.42 MHz  968.99 MHz  tap target into a tap controller's
+                                         step
+2    216.26 MHz  195.05 MHz  1154.73 MHz transmit framer phase into the replay
+                                         buffer's read address
+3    223.81 MHz  210.35 MHz  1154.73 MHz protocol ``pointer`` into the frame
+                                         header's reset
+==== =========== =========== =========== ======================================
 
-Both clocks meet their targets (200 MHz on sclk, 133 MHz on core) on every
-seed, and seeds 4 and 5 reach 208.38 and 206.36 MHz on sclk. Seed 2 clears
-200 MHz by only 2 %, and a seed moves by 20 to 30 MHz with placement alone.
-The core path on every seed runs from the receive FIFO's block RAM output
-(4.10 ns, no output register) through one LUT into ``token_push``. At commit
-45b172d, before the crossing FIFOs got registered flags and a registered
-read address, sclk reached 160.82, 164.31 and 180.18 MHz, limited by the
-FIFOs' pointer logic. The replay buffer's output register removed the
-4.26 ns RAM path of earlier runs. Each port uses about 2,921 LUTs and 1,993
-flops. The runs are in ``runs/2026-12-20-ooc-link.md`` and
-``runs/2026-12-20-lib-fifo-timing.md``.
+Every clock meets its target (200 MHz on sclk, 133 MHz on core and
+66.7 MHz on ctrl) on every seed, and seeds 4 and 5 reach 217.16 and
+209.86 MHz on sclk. The worst seed clears 200 MHz by 3.0 %, while a seed
+moves by 20 to 30 MHz with placement alone. The core path on every seed
+runs from the receive FIFO's block RAM output (4.10 ns, no output register)
+through one LUT into the token push. Each port uses about 2,946 LUTs and
+2,194 flops. Before the receive path change and the statistics (commit
+b53b982), sclk reached 211.06, 204.33 and 211.95 MHz. The runs are in
+``runs/2026-12-20-link-framer-timing.md``, and the earlier ones in
+``runs/2026-12-20-ooc-link.md`` and ``runs/2026-12-20-lib-fifo-timing.md``.
 
 Known limitations
 -----------------
 
-* The link logic clears 200 MHz out of context by only 2 % on one seed (see
-  Timing).
+* The link logic clears 200 MHz out of context by 3.0 % on its worst seed
+  (see Timing), less than placement alone moves a seed.
+* The receive path change has not yet been placed and routed in the whole
+  device. Out of context the RAMs sit next to the port, so the run there
+  cannot show the effect of a distant RAM.
+* A frame counter wraps in 286 s on an idle link, because IDLE frames are
+  counted.
+* Events during a core reset are not counted, and a reset can take the
+  pulse of the cycle before it.
 * The replay buffer is an instantiated PDPW16KD, and its model covers only
   the mode used. The read latency and the address layout follow the yosys
   cell library and the nextpnr packer, not a silicon measurement.

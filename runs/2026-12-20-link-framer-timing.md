@@ -1,0 +1,159 @@
+# Link receive framer and out-of-context timing
+
+The whole-device closure runs missed 150 MHz on sclk_l and sclk_r
+(135.19 and 145.52 MHz at best on cc9229c) on paths inside a link port's
+receive framer. The placer had put the four DP16KD of a receive crossing
+FIFO in an EBR row 50 to 70 rows from the link's pins, the 108-bit record
+path followed them, and the framer's state (`phase`, `frame_ok`,
+`nibbles`) reached the CE and LSR pins of `gather` through two long routes
+and three to five LUTs in one cycle:
+
+```
+routing 4.18 6.01 Net ...u_rx_frame.record_count_..._LUT4_D_Z[0] (107,21) -> (58,69)
+routing 2.51 8.71 Net ...u_rx_frame..._LUT4_D_1_Z (58,69) -> (93,84)
+                  Sink g_face[1].u_link.u_rx_frame.gather_TRELLIS_FF_Q_91.LSR
+```
+
+## Fix, commit fd78a61
+
+* `gather` shifts in every beat, with no reset and no enable, and a record
+  is taken from its last 13 beats through a two-way select. `record` loads
+  in every cycle, and the select and `record_valid` come from flops a cycle
+  behind the frame state.
+* The receive FIFO is now `rtl/link/link_rx_fifo.sv`. It keeps the
+  pointers, registered flags and unit reset of `async_fifo`, and writes its
+  memory a cycle after the push from a write register (data, address and
+  write enable). Only the write enable has a reset. The write pointer is
+  passed to the read side in the cycle of the memory write, so the read
+  side never sees a word before it is stored.
+
+The synthesized port (`scripts/ooc.sh` netlist, seed 1) was read with a
+one-off script that lists the drivers of the RAMs' write pins and the CE
+and LSR pins of the record path's flops. Before the fix (0c6e7cd), each of
+the three full RAMs had four write pins driven by LUTs, all 104 `gather`
+flops had a CE and 100 of them an LSR, and all 108 `record` flops had a CE.
+After it (cd9de82):
+
+```
+u_rx_fifo.mem.0.0 port A {'TRELLIS_FF': 28, 'constant': 11}
+u_rx_fifo.mem.0.3 port A {'TRELLIS_FF': 8, 'constant': 31}
+u_rx_frame.gather: 104 flops, CE {'none': 104}, LSR {'constant 0': 104}
+u_rx_frame.record: 108 flops, CE {'none': 108}, LSR {'constant 0': 108}
+u_rx_fifo.write_data: 109 flops, CE {'none': 109}, LSR {'constant 0': 109}
+u_rx_fifo.write_enable: 1 flops, CE {'none': 1}, LSR {'net': 1}
+```
+
+The read port (core) still has one LUT-driven pin, the read enable, as
+before. The fix adds three sclk cycles (20 ns) to the receive latency.
+
+## Out-of-context timing
+
+Command `make ooc-link`: `scripts/ooc.sh --clock sclk=200 --clock clk=133
+--clock ctrl_clk=66.7 link_port ... 200 SEED`, seeds 1 to 3 side by side,
+nextpnr-ecp5 0.11 with the heap placer. The ctrl clock was added with the
+`retrain` input (commit fc76f81). Seeds 4 and 5 were run with the same
+script by hand on the same trees. Fmax in MHz:
+
+| Tree | sclk seeds 1 / 2 / 3 | core seeds 1 / 2 / 3 | sclk seeds 4 / 5 | Change |
+|---|---|---|---|---|
+| 0c6e7cd | 211.06 / 204.33 / 211.95 | 210.61 / 190.59 / 210.35 | not run | starting point, link RTL as b53b982 |
+| fd78a61 | 210.17 / 206.31 / 185.08 | 178.95 / 201.90 / 185.56 | not run | framer and write register |
+| fc76f81 | 205.59 / 196.39 / 193.80 | 165.29 / 181.23 / 162.05 | not run | statistics, enable, retrain |
+| working tree | 203.83 / 214.04 / 208.03 | 175.75 / 193.27 / 160.88 | not run | receive CRC a cycle behind, keep step decided a cycle ahead, acknowledge distance with the header |
+| ff65db5 | 212.99 / 210.93 / 212.77 | 181.69 / 184.54 / 193.27 | not run | window size a cycle ahead |
+| working tree | 214.18 / 206.83 / 219.88 | 181.42 / 160.36 / 162.05 | not run | last CRC byte compared alone |
+| working tree | 212.40 / 196.23 / 198.65 | 174.79 / 174.95 / 181.42 | not run | TS1 drop decided a cycle ahead |
+| working tree | 201.78 / 185.98 / 208.20 | 181.69 / 166.39 / 181.69 | not run | beat into a framer flop |
+| e5de343 | 207.51 / 210.53 / 208.59 | 177.59 / 174.70 / 182.02 | 196.81 / 219.01 | replay-limit error decided a cycle ahead |
+| working tree | 199.80 / 203.75 / 197.16 | 188.39 / 175.87 / 169.18 | 215.19 / 197.94 | one restart flop in training, one session drop flop (dropped) |
+| cd9de82 | 205.97 / 216.26 / 223.81 | 181.42 / 195.05 / 210.35 | 217.16 / 209.86 | one restart flop in training |
+| working tree | 206.31 / 213.58 / 215.10 | 191.75 / 173.61 / 173.70 | 203.00 / 204.37 | vote limit from a flop (dropped) |
+
+"Working tree" rows were uncommitted states between the commits around
+them. The two rows marked dropped were set back, because the five seeds
+together came out lower than without them. ctrl_clk reached 968.99 MHz or
+more on every seed, since only the retrain toggle runs on it.
+
+## Result, commit cd9de82
+
+| Seed | sclk (200) | core (133) | ctrl (66.7) | Limiting sclk path | Logic / routing |
+|---|---|---|---|---|---|
+| 1 | 205.97 | 181.42 | 968.99 | tap target into a tap controller's step (`link_tap`) | 1.32 / 3.53 ns |
+| 2 | 216.26 | 195.05 | 1154.73 | transmit framer `phase` into the replay buffer's read address | 1.11 / 3.52 ns |
+| 3 | 223.81 | 210.35 | 1154.73 | protocol `pointer` into the frame header's reset (`tx_header` LSR) | 1.40 / 3.07 ns |
+| 4 | 217.16 | 166.11 | not read | not read | |
+| 5 | 209.86 | 172.92 | not read | not read | |
+
+Every clock meets its target on seeds 1 to 5. On every seed the core path
+runs from the receive FIFO's block RAM output (4.10 ns, no output register)
+through one LUT into the token push, as before. The port uses 2,946
+TRELLIS_COMB, 2,194 TRELLIS_FF, 5 DP16KD and 56 TRELLIS_RAMW, against 2,921,
+1,993, 5 and 56 at 0c6e7cd. The 201 added flops are the write register,
+the framer's delay stages and the statistics counts.
+
+The worst of seeds 1 to 3 went from 204.33 to 205.97 MHz and their mean
+from 209.1 to 215.3 MHz. The worst seed clears 200 MHz by 3.0 %, which is
+less than the 20 to 30 MHz that placement alone moves a seed, so the margin
+is still thin. The remaining paths have 1.1 to 1.4 ns of logic and 3.1 to
+3.5 ns of routing and lie in four different blocks, and each change above
+moved every seed by up to 10 MHz in either direction.
+
+## Causes and fixes on the way
+
+* fd78a61, seed 3: training block, the eye scan's `nearer` verdict into the
+  enables of the edge registers, five LUT levels. The keep step of a tap is
+  now decided a cycle ahead into one flop (`keep_step`), and its actions
+  run from that flop outside the state case.
+* fc76f81, seed 2: the receive CRC, beat to `crc` through five LUT levels.
+  The CRC is linear, so the beat's term is formed into a flop and added to
+  the register's own term a cycle later. The CRC is final three cycles
+  before the compare, so the lag costs nothing.
+* fc76f81, seed 1, and the next tree, seeds 1 and 2: protocol compare
+  stage, `ack - base` and `next - base` before the compare, three carry
+  chains. The acknowledge's distance from `base` is taken with the header
+  at the frame end, and the window size `next - base` in every cycle, both
+  a cycle before the compares. `base` moves only when a frame is applied,
+  never in the cycle after a frame end, or when the session drops, and no
+  rule reads the compare of a frame that follows a drop. An append in that
+  cycle only adds a frame that the peer cannot have acknowledged.
+* ff65db5, seed 2: the received CRC compared in all four bytes after the
+  last beat. The first three bytes are now compared a beat earlier.
+* The next tree, all three seeds: the protocol `state` decoded as UP into
+  the session drop of an applied TS1, and on into `pointer`. The drop is
+  decided with the frame (`ts1_in_up`).
+* The two trees before e5de343: the beat from the training block's flops
+  into the framer's state with a long route (one seed), and the apply
+  stage's error (`apply && rx_error`, or a go-back at the replay limit)
+  into the session registers (four seeds). The beat now enters the framer
+  through a flop. The error that an applied frame will cause is decided
+  with the frame (`apply_error`), and the replay limit is a flop
+  (`at_limit`) that follows `replays` exactly.
+* e5de343, seed 1: the new `enable` and forced retrain terms in the
+  training state's next value. One flop (`restart`) now holds START for
+  both (cd9de82).
+
+The decide stage reads the state of the apply cycle, because only an
+applied frame, a training restart, a replay timeout or a change of frame
+mode can change the state, the first three never in the cycle before an
+apply, and a frame mode that falls then stops the apply. Each received
+frame's effects are therefore applied in the same cycles as before and,
+wherever a rule reads them, from the same values, so the order of events
+that the Murphi pipeline model allows is unchanged. The model was not run
+again.
+`make link-test` passed on fd78a61, fc76f81, ff65db5, e5de343 and cd9de82
+(see `runs/2026-12-20-link-statistics.md`), and `make link-fault` still
+caught its planted fault on e5de343.
+
+## What was not checked
+
+* The whole device was not placed and routed with the fix, so the sclk
+  figures of the closure record still stand until the next full run.
+* An out-of-context run with the receive FIFO's RAMs pinned 100 columns and
+  50 rows from region-constrained pin-side logic was tried and dropped. The
+  packer merges region-constrained LUTs with unconstrained flops into one
+  slice and the placer then moved the whole port next to the RAMs, so the
+  result said nothing about the whole device. The claim that the RAMs can
+  sit anywhere rests on the netlist reading above: every net into the RAMs'
+  write pins starts at a flop with no logic in front of the RAM.
+* nextpnr prints one path per clock, so only the worst path of each seed
+  was read.
