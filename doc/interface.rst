@@ -48,6 +48,12 @@ of the step's parity, and the step end record closes the write-back. The
 output direction sends, for each step in step order, the step begin record,
 the halo atom records and the trailer.
 
+The compute device begins step n + 2 only after it has received the trailer
+of step n. With that rule the output port never holds more than three steps'
+events, and every step gets its own trailer. A device that breaks the rule
+still gets a trailer for every step it waits on, but not one per step, as the
+last row below says.
+
 ============================== ================================================
 Situation                      Outcome
 ============================== ================================================
@@ -60,6 +66,12 @@ step begin while a step is     the open write-back ends as incomplete (count
 being written                  mismatch) and the new step opens
 write-back after a core reset  dropped until the next step begin, the open
                                step's trailer has bits 28 and 0 set
+step begin while the output    the step is refused and counted in event_drops.
+port already holds three       Steps queued before it are delivered normally.
+steps' events                  Then one lost-step trailer is sent for the
+                               newest refused step, with bits 29 and 0 set,
+                               count and checksum 0 and no begin record. Every
+                               step refused before that trailer shares it
 ============================== ================================================
 
 Registers
