@@ -170,8 +170,10 @@ After a successful write to the snapshot control register (0x0080, from a
 snapshot request or a plain write), the engine passes the requester's MAC,
 IP address, UDP port and tag to the snapshot packer and waits for the
 acknowledge before it replies. The packer keeps them as the pending
-destination, and the next begin record on the stream takes it. A begin
-record that arrives before its destination waits on the stream. A refused
+destination, and the next begin record on the stream takes it and copies
+it a cycle later. A begin record that arrives before its destination waits
+on the stream, and a destination offered while a begin record is about to
+take the pending one waits for that copy. A refused
 control write passes nothing, so a snapshot that has started but whose
 begin record has not yet arrived keeps its own requester.
 
@@ -338,21 +340,21 @@ delays must be enabled by its strapping or through MDIO before traffic.
 Resources
 ---------
 
-The whole port, placed out of context at commit bb7940a (``make
-ooc-host``), takes 3,657 LUT4 (carry cells counted as two), 2,970 flip-flops
+The whole port, placed out of context at commit f6f9a35 (``make
+ooc-host``), takes 3,653 LUT4 (carry cells counted as two), 2,960 flip-flops
 and 3 EBR. The requirements estimate 3,500 LUT4 and 4 EBR for the port, so
-the logic is 4.5 % over its estimate. The parts below come from synthesizing
+the logic is 4.4 % over its estimate. The parts below come from synthesizing
 each module alone with ``synth_ecp5`` at the same commit, so they add up to
 slightly more than the whole.
 
 ================================ ======= ======= =====
 Part                             LUT4    FF      EBR
 ================================ ======= ======= =====
-protocol engine                  1,415   1,083   0
+protocol engine                  1,355   1,072   0
 transmit MAC                     1,183   699     0
-snapshot packer and buffer       450     681     1
-receive frame FIFO               280     193     1
-receive MAC                      144     68      0
+snapshot packer and buffer       446     682     1
+receive frame FIFO               276     193     1
+receive MAC                      142     68      0
 MDIO master                      129     99      0
 counter crossings, 5             115     100     0
 reply memory                     0       0       1
@@ -366,9 +368,9 @@ scratch reply of a malformed request in words 384 to 386.
 Timing
 ------
 
-At commit bb7940a, ``make ooc-host`` met every target on seeds 1 to 3:
-rgmii_rx 193.7 to 238.2 MHz and rgmii_tx 182.6 to 191.2 MHz against
-167 MHz, and ctrl 122.4 to 127.8 MHz against 67 MHz. The DDR cells are
+At commit f6f9a35, ``make ooc-host`` met every target on seeds 1 to 3:
+rgmii_rx 204.1 to 222.0 MHz and rgmii_tx 187.7 to 195.9 MHz against
+167 MHz, and ctrl 121.5 to 125.7 MHz against 67 MHz. The DDR cells are
 replaced by fabric flops in that run, and the RGMII pins are covered only
 by the budget above. The out-of-context timing run record gives each
 seed's worst path.

@@ -9,25 +9,25 @@ is replaced by `tb/unit/host/host_rgmii_io_fabric.sv`, which takes each
 receive edge in a fabric flop and folds both transmit halves into one flop.
 Paths through the DDR cells themselves and the unit's ports are not timed.
 
-## Result, commit bb7940a
+## Result, commit f6f9a35
 
 | Seed | rgmii_rx (167) | rgmii_tx (167) | ctrl (67) | Worst rgmii_tx path | Logic / routing |
 |---|---|---|---|---|---|
-| 1 | 238.21 MHz | 190.04 MHz | 122.38 MHz | snapshot datagram length into the buffer write register | 1.76 / 3.50 ns |
-| 2 | 201.57 MHz | 182.55 MHz | 127.76 MHz | prepare step into the header shift register load | 1.12 / 4.36 ns |
-| 3 | 193.72 MHz | 191.24 MHz | 125.39 MHz | snapshot state into the header word index | 1.48 / 3.75 ns |
+| 1 | 221.98 MHz | 195.85 MHz | 122.14 MHz | prepare step into the header shift register load | 1.12 / 3.99 ns |
+| 2 | 204.08 MHz | 187.65 MHz | 121.46 MHz | snapshot datagram length into the buffer write register | 1.60 / 3.73 ns |
+| 3 | 214.64 MHz | 189.07 MHz | 125.69 MHz | payload length into the phase counter | 1.48 / 3.81 ns |
 
 Every clock meets its target on every seed, and `ooc.sh` returned 0 on
-all three. Utilization is the same on every seed: 3,657 TRELLIS_COMB
-(carry cells included), 2,970 TRELLIS_FF, 3 DP16KD (the receive frame FIFO
+all three. Utilization is the same on every seed: 3,653 TRELLIS_COMB
+(carry cells included), 2,960 TRELLIS_FF, 3 DP16KD (the receive frame FIFO
 inferred, the reply memory and the snapshot buffer as PDPW16KD with the
 output register on), no LUTRAM, no multiplier.
 
-The worst rgmii_rx paths run from the frame checks (`to_node`,
-`crc_good`) into the FIFO's speculative pointer, 4.2 to 5.2 ns. The worst
-ctrl paths are the frame FIFO's block RAM output (4.26 ns clock to output,
-no output register) into the engine's byte count, 7.8 to 8.2 ns of the
-14.9 ns period.
+The worst rgmii_rx paths run from the frame checks (`had_error`,
+`to_broadcast`) into the FIFO's speculative pointer, 4.5 to 4.9 ns. The
+worst ctrl paths are the frame FIFO's block RAM output (4.26 ns clock to
+output, no output register) into the engine's byte count, 8.0 to 8.2 ns of
+the 14.9 ns period.
 
 ## Before and after
 
@@ -39,6 +39,9 @@ no output register) into the engine's byte count, 7.8 to 8.2 ns of the
 | 4 | 39134e9 | 217.72 / 204.58 / 188.43 | 153.35 / 152.39 / 157.06 | reply and snapshot buffers on PDPW16KD with OUTREG, frame judged a cycle after its end, checksum terms registered |
 | 5 | f02c360 | 217.63 / 201.98 / 221.14 | 171.44 / 139.88 / 166.03 | snapshot stream through a one-record input register |
 | 6 | bb7940a | 238.21 / 201.57 / 193.72 | 190.04 / 182.55 / 191.24 | snapshot buffer write port registered, record shifter loaded outside its serial state, empty flag |
+| 7 | 4f06dc0 | 218.34 / 207.30 / 228.10 | 183.12 / 153.82 / 181.55 | frame dropped on a FIFO clear, engine told of the clear (no change in rgmii_tx logic) |
+| 8 | 208d6e1 | 205.72 / 205.89 / 211.86 | 184.40 / 162.18 / 172.32 | snapshot header index and end choice set outside the handshake |
+| 9 | f6f9a35 | 221.98 / 204.08 / 214.64 | 195.85 / 187.65 / 189.07 | snapshot destination copied a cycle after its begin record |
 
 ctrl met 67 MHz in every run (117.9 to 130.7 MHz). Run 2 was measured on
 an uncommitted state, a9ee4f1 without the registered lengths. Runs 4 and 5
@@ -75,6 +78,19 @@ The record now waits in an input register with its kind decoded, and
 the input register in every cycle outside its serial state, the
 datagram's empty state is a flag, and the buffer's write port is
 registered (run 6).
+
+Run 7 changed no rgmii_tx logic and still lost seed 2 (153.82 MHz) on the
+same handshake, through the destination registers:
+
+```
+clk-to-q 0.40 u_snapshot.held_begin -> armed -> ... -> u_snapshot.state, 1.42 ns logic, 4.74 ns routing
+```
+
+The begin record's take enabled about 150 destination flops. The
+destination is now copied in the cycle after the take from a flop of its
+own, and a new destination waits while a begin record is about to use the
+pending one (runs 8 and 9). Placement alone moves a seed by 20 to 30 MHz
+here, so the 20 MHz of margin left on seed 2 is not large.
 
 On the receive side, the frame end used to feed the CRC compare, the
 commit and the FIFO's write address mux in one cycle (6.0 ns on seed 3 of

@@ -1,8 +1,9 @@
 # Host port unit testbench and its planted inputs
 
-Commands, at commit 1ee1905 from an empty `build/host-s2/tb`:
+Commands, on the host files of commit f6f9a35 from an empty
+`build/host-s2/tb`:
 
-    make host-test host-planted     # in CI, 1 min 15 s in all, 3 cores for the build
+    make host-test host-planted     # in CI, 1 min 14 s in all, 3 cores for the build
     make host-fault                 # outside CI, 42 s
 
 `make host-test` lints `host_port` with `verilator -Wall`, elaborates it
@@ -22,6 +23,7 @@ tb_host: 10 back-to-back frames at line rate checked
 tb_host: FIFO overflow checked, 3 frames answered, 5 dropped
 tb_host: snapshot of 251 records checked, 4 replies in between
 tb_host: busy snapshot and snapshot by a plain write checked
+tb_host: receive reset and ctrl reset during frames checked
 tb_host: MDIO write and read checked
 tb_host: PASS
 ```
@@ -30,12 +32,13 @@ tb_host: PASS
 
 `make host-planted` reruns the same binary once for each check name with
 `+plant=<name>`, which spoils one input or observation that only that check
-looks at, and requires a `FAIL <name>` line and no `PASS`. All 23 were
+looks at, and requires a `FAIL <name>` line and no `PASS`. All 24 were
 caught:
 
 | Check | Planted bad input | First failure line |
 |---|---|---|
 | phy_reset | `phy_reset_request` held high from reset | PHY still in reset after its hold |
+| domain_reset | the receive reset left out | the burst write went on after the receive reset |
 | arp_reply | one byte of the ARP reply flipped | ARP reply fields |
 | reply_missing | the first write sent to UDP port 18499 | write: no reply |
 | reply_header | the tag of the write reply flipped | write: got op 82 status 0 tag 0100 ... |
@@ -71,7 +74,8 @@ planted again.
 ## Planted fault
 
 `make host-fault` copies `rtl/host/` and makes `resent` constant zero in the
-engine, so a resent request is executed again. The testbench failed:
+engine, so a resent request is executed again. The testbench failed (42 s
+with the build):
 
 ```
 tb_host: FAIL resend: resent request made 1 bus accesses
@@ -79,6 +83,26 @@ tb_host: FAIL resend: resent write was executed again
 tb_host: FAIL counters: resend: executed 11, expected 10
 host-fault: the testbench caught the planted fault
 ```
+
+## Reset of one side of the frame FIFO
+
+The first RTL cleared the frame FIFO on either reset but left the frame
+in progress alone on both sides. A receive reset while the engine was
+reading a burst write's data left the engine counting down the old frame's
+bytes in the new frames, so every later frame boundary was wrong. The
+reset stages were added to the testbench, and on a copy of 4f06dc0 with
+the two changes below taken out again by `sed` (the clear leaves the
+overflow mark low, and the engine ignores the FIFO's flush) they failed:
+
+```
+tb_host: FAIL reply_missing: domain_reset: no reply
+tb_host: FAIL reply_header: read after a receive reset: reply payload of 0 bytes
+tb_host: FAIL counters: receive reset: executed 32, expected 33
+```
+
+In 4f06dc0 a clear marks the frame being written as overflowed, the next
+SFD clears that mark, and the FIFO tells the engine, which stops reading
+the cut frame. The same stages pass there.
 
 ## Faults found while the testbench was brought up
 
@@ -99,6 +123,7 @@ All three were faults of the testbench and were fixed there.
 
 A four-state run: Icarus 13 does not compile the testbench (queues of
 queues, `ref` arguments), and a separate four-state testbench was not
-written. A reset of one domain alone during traffic is not in the sequence.
+written. A reset of rgmii_tx alone during a frame or a snapshot is not in
+the sequence.
 The DDR models follow the edge order of the RGMII standard, and their
 latency is a choice of the models.
