@@ -219,8 +219,8 @@ Per step every reader sees the begin record (step number only), the step's
 atoms in arrival order, and an end record that carries the records stored,
 their checksum, the width of the received close record (0 when none
 arrived) and the reader status. A reader follows the write pointer and
-can pass on an atom six cycles after it is written. A bank frees in the cycle
-after the last reader has taken its end record.
+can offer an atom eight cycles after the atom arrives on ``link_valid``. A
+bank frees in the cycle after the last reader has taken its end record.
 
 Opening and closing
 ~~~~~~~~~~~~~~~~~~~
@@ -295,9 +295,10 @@ Port                      Width Behaviour
 ========================= ===== =================================================
 
 A bank's records and bins stay in place after the bank frees, until
-``bank_opened`` pulses for it. ``bank_fill`` counts a record in the cycle
-after it is written into the memory, so a snapshot read of any address below
-``bank_fill`` returns a stored record.
+``bank_opened`` pulses for it. A record is written into the memory at the end
+of the first cycle in which ``bank_fill`` counts it, and a snapshot request
+taken in that cycle reads the memory a cycle later, so a read of any address
+below ``bank_fill`` returns a stored record.
 
 Snapshot read port
 ~~~~~~~~~~~~~~~~~~

@@ -112,3 +112,30 @@ ooc-filter: $(FILTER_RTL) $(FILTER_TB)/filter_ooc_ports.sv scripts/ooc.sh
 	done; \
 	if [ $$status -ne 0 ]; then echo "ooc-filter: FAILED, 133 MHz not met on every run, see $(FILTER_OOC)"; exit 1; fi; \
 	echo "ooc-filter: passed"
+
+# Planted faults of the receive buffer testbench's checks of the snapshot
+# port, the bank state, the statistics pulses and the kept bins. Each run
+# changes what the checks see of one output and must fail with the named
+# check's message.
+RXBUF_PLANTS := snap_record:snapshot.read.of.bank snap_lost:not.answered \
+                snap_hold:waited.*more.than.8 opened_pulse:bank_opened.pulses.for \
+                bank_state:took.the.end.of.step overflow_pulse:overflow_count \
+                broken_pulse:stat_broken.pulses.for.two bins_kept:bins.fell.without \
+                bin_pointer:snapshot.read.of.pointer
+
+.PHONY: rxbuf-planted
+
+rxbuf-planted: $(CORE_BUILD)/tb_receive_buffer/sim
+	@for entry in $(RXBUF_PLANTS); do \
+	  plant=$${entry%%:*}; message=$${entry#*:}; log=$(CORE_BUILD)/rxbuf_plant_$$plant.log; \
+	  echo "rxbuf-planted: running $$plant"; \
+	  if timeout 120 $(CORE_BUILD)/tb_receive_buffer/sim +plant=$$plant > $$log 2>&1; then \
+	    echo "rxbuf-planted: FAILED, the testbench passed the planted $$plant"; exit 1; \
+	  fi; \
+	  grep -q "^ERROR: .*$$message" $$log \
+	    || { echo "rxbuf-planted: FAILED, $$plant did not fail its own check, log $$log"; exit 1; }; \
+	  echo "rxbuf-planted: $$plant caught, $$(grep -m1 "^ERROR: .*$$message" $$log | cut -c1-100)"; \
+	done
+	@echo "rxbuf-planted: passed, every planted fault was caught"
+
+TEST_TARGETS += rxbuf-planted

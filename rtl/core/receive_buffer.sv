@@ -84,7 +84,9 @@ module receive_buffer
   logic [REC_W-1:0]        memory [2 * BANK_SIZE];
 
   // Register the link record and the step controls
-  logic                    take_valid;
+  logic                    take_begin, take_atom, take_end;
+  logic                    take_timeout_match;
+  logic                    open_timeout_match;
   record_t                 take_record;
   logic [SUM_W-1:0]        take_term;
   logic                    open_valid;
@@ -93,10 +95,11 @@ module receive_buffer
   logic [STEP_W-1:0]       timeout_number;
 
   always_ff @(posedge clk) begin
-    open_valid     <= step_open && !rst;
-    open_number    <= step_open_number;
-    timeout_valid  <= timeout && !rst;
-    timeout_number <= timeout_step;
+    open_valid         <= step_open && !rst;
+    open_number        <= step_open_number;
+    timeout_valid      <= timeout && !rst;
+    timeout_number     <= timeout_step;
+    open_timeout_match <= step_open_number == timeout_step;
   end
 
   assign link_ready = !rst;
@@ -104,7 +107,10 @@ module receive_buffer
   always_ff @(posedge clk) begin
     take_record <= link_record;
     take_term   <= rec_sum_term(link_record);
-    take_valid  <= link_valid && !rst;
+    take_begin  <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN;
+    take_atom   <= link_valid && !rst && rec_kind(link_record) == KIND_ATOM;
+    take_end    <= link_valid && !rst && rec_kind(link_record) == KIND_END;
+    take_timeout_match <= rec_step(link_record) == timeout_step;
   end
 
   // Stream state of the link
@@ -141,7 +147,6 @@ module receive_buffer
     endcase
 
   // Decode the link record
-  kind_t                   take_kind;
   logic [STEP_W-1:0]       take_step;
   logic                    take_bank;
   logic                    two_ahead;
@@ -156,12 +161,11 @@ module receive_buffer
   logic [1:0]              open_now;
   logic [READERS-1:0]      done_set [2];
 
-  assign take_kind = rec_kind(take_record);
   assign take_step = rec_step(take_record);
   assign take_bank = take_step[0];
-  assign is_begin  = take_valid && link_up && take_kind == KIND_BEGIN;
-  assign is_atom   = take_valid && link_up && take_kind == KIND_ATOM;
-  assign is_end    = take_valid && link_up && take_kind == KIND_END;
+  assign is_begin  = take_begin && link_up;
+  assign is_atom   = take_atom && link_up;
+  assign is_end    = take_end && link_up;
   // A begin two or more ahead of any busy bank is two ahead of the oldest.
   // The comparison is made as the record is registered, against every step
   // the bank can hold after that edge, so no subtraction sits on the path
@@ -171,7 +175,7 @@ module receive_buffer
   function automatic logic two_or_more(input logic [STEP_W-1:0] later, input logic [STEP_W-1:0] earlier);
     logic [STEP_W-1:0] gap;
     gap = later - earlier;
-    return gap >= STEP_W'(2) && !gap[STEP_W-1];
+    return !gap[STEP_W-1] && |gap[STEP_W-2:1];
   endfunction
 
   always_ff @(posedge clk)
@@ -188,16 +192,36 @@ module receive_buffer
 
   assign two_ahead = is_begin && |(bank_busy & far_ahead);
 
-  // Match the incoming steps against the step each bank last served, as the
-  // bank will show it after this edge
-  logic [1:0] link_recent, home_recent;
+  // Match the incoming steps against the pending step as it will be after
+  // this edge, for both outcomes of a new pending open
+  logic [1:0] take_pend_match, open_pend_match, timeout_pend_match;
 
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
-      link_recent[b] <= free_now[b] ? rec_step(link_record) == bank_step[b]
-                                    : last_valid[b] && rec_step(link_record) == last_step[b];
-      home_recent[b] <= free_now[b] ? step_open_number == bank_step[b]
-                                    : last_valid[b] && step_open_number == last_step[b];
+      take_pend_match[b]    <= home_pend[b] ? rec_step(link_record) == open_number
+                                            : rec_step(link_record) == pend_step[b];
+      open_pend_match[b]    <= home_pend[b] ? step_open_number == open_number
+                                            : step_open_number == pend_step[b];
+      timeout_pend_match[b] <= home_pend[b] ? timeout_step == open_number
+                                            : timeout_step == pend_step[b];
+    end
+
+  // Match the incoming steps against the step each bank last served, as the
+  // bank will show it after this edge, and keep only a begin or open of a
+  // new step for the bank of its parity. The open decode then starts from
+  // one flop a bank.
+  logic [1:0] begin_fresh, home_fresh;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 2; b++) begin
+      logic link_recent, home_recent;
+      link_recent = free_now[b] ? rec_step(link_record) == bank_step[b]
+                                : last_valid[b] && rec_step(link_record) == last_step[b];
+      home_recent = free_now[b] ? step_open_number == bank_step[b]
+                                : last_valid[b] && step_open_number == last_step[b];
+      begin_fresh[b] <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN
+                        && rec_step(link_record)[0] == b[0] && !link_recent;
+      home_fresh[b]  <= step_open && !rst && step_open_number[0] == b[0] && !home_recent;
     end
 
   always_comb begin
@@ -228,9 +252,8 @@ module receive_buffer
         protocol_event = 1'b1;
         if (!bank_closed[oldest_bank])
           protocol_mark[oldest_bank] = 1'b1;
-      end else if (!bank_busy[take_bank]) begin
-        link_open[take_bank] = !link_recent[take_bank];
-      end else if (bank_step[take_bank] == take_step && !bank_closed[take_bank]) begin
+      end else if (bank_busy[take_bank] && bank_step[take_bank] == take_step
+                   && !bank_closed[take_bank]) begin
         link_join[take_bank] = 1'b1;
       end
     end
@@ -258,19 +281,17 @@ module receive_buffer
     end
 
     for (int b = 0; b < 2; b++) begin
-      // open from the home store, or hold the open until the bank frees
-      if (open_valid && open_number[0] == b[0]) begin
-        if (!bank_busy[b] && !link_open[b])
-          home_open[b] = !home_recent[b];
-        else if (bank_busy[b] && bank_step[b] != open_number)
-          home_pend[b] = 1'b1;
-      end
+      // open from the link, from the home store, or hold the home open
+      // until the bank frees
+      link_open[b] = begin_fresh[b] && link_up && !bank_busy[b] && !(|(bank_busy & far_ahead));
+      home_open[b] = home_fresh[b] && !bank_busy[b] && !link_open[b];
+      home_pend[b] = open_valid && open_number[0] == b[0] && bank_busy[b] && bank_step[b] != open_number;
       pend_open[b] = pend_valid[b] && !bank_busy[b] && !link_open[b] && !home_open[b];
 
       if (timeout_valid && timeout_number[0] == b[0]) begin
         if (bank_busy[b] && !bank_closed[b] && bank_step[b] == timeout_number && !link_close[b])
           timeout_close[b] = 1'b1;
-        if (pend_valid[b] && pend_step[b] == timeout_number)
+        if (pend_valid[b] && timeout_pend_match[b])
           timeout_pend[b] = 1'b1;
       end
 
@@ -278,11 +299,11 @@ module receive_buffer
       // while pending, opens closed. The watchdog sends its timeout once, so
       // it must not be lost in the cycle in which the bank is not yet busy.
       if (link_open[b])
-        open_timeout[b] = timeout_valid && take_step == timeout_number
-                          || pend_timeout[b] && take_step == pend_step[b];
+        open_timeout[b] = timeout_valid && take_timeout_match
+                          || pend_timeout[b] && take_pend_match[b];
       else if (home_open[b])
-        open_timeout[b] = timeout_valid && open_number == timeout_number
-                          || pend_timeout[b] && open_number == pend_step[b];
+        open_timeout[b] = timeout_valid && open_timeout_match
+                          || pend_timeout[b] && open_pend_match[b];
       else
         open_timeout[b] = timeout_pend[b] || pend_timeout[b];
 
@@ -337,8 +358,8 @@ module receive_buffer
                           : home_open[b] ? open_number : pend_step[b];
           bank_closed[b] <= open_timeout[b];
           bank_status[b] <= open_timeout[b] ? 6'(1 << (RS_TIMEOUT - 1)) : '0;
-          if (pend_open[b] || (pend_valid[b] && (link_open[b] ? take_step : open_number)
-                                                  == pend_step[b])) begin
+          if (pend_open[b] || (pend_valid[b] && (link_open[b] ? take_pend_match[b]
+                                                                : open_pend_match[b]))) begin
             pend_valid[b]   <= 1'b0;
             pend_timeout[b] <= 1'b0;
           end
@@ -373,9 +394,21 @@ module receive_buffer
   end
 
   // Store atoms
-  always_ff @(posedge clk)
-    if (|link_write)
-      memory[{stream_bank, bank_fill[stream_bank][BANK_LOG2-1:0]}] <= take_record;
+  // The write goes to the memory a cycle after the decision, from
+  // registers, because the memory's block RAMs spread over the die. The
+  // readers and the snapshot port act on the fill a cycle later, so none
+  // reads a place before its record is written.
+  logic               store_valid;
+  logic [BANK_LOG2:0] store_address;
+  record_t            store_record;
+
+  always_ff @(posedge clk) begin
+    store_valid   <= |link_write;
+    store_address <= {stream_bank, bank_fill[stream_bank][BANK_LOG2-1:0]};
+    store_record  <= take_record;
+    if (store_valid)
+      memory[store_address] <= store_record;
+  end
 
   // Bin the stored atoms by cell
   rxbuf_bins #(.FACE(FACE)) binning (
@@ -453,7 +486,6 @@ module receive_buffer
   logic [READERS-1:0]      request;
   logic [READERS-1:0]      grant;
   logic [READER_W-1:0]     grant_index;
-  logic [READER_W-1:0]     last_grant;
   logic                    granted;
   logic [READERS-1:0]      more;
   logic                    hold_readers;
@@ -475,29 +507,28 @@ module receive_buffer
   record_t                 memory_word;
 
   // pick one reader a cycle for the memory port
+  // The readers after the last grant are kept as a mask, and a hold for
+  // the snapshot port masks the result, so both stay off the request terms.
+  logic [READERS-1:0] after_last;
+
   always_comb begin
+    logic [READERS-1:0] first_after, first_any;
+
     request = '0;
     for (int r = 0; r < READERS; r++)
       request[r] = reader_phase[r] == READ_ATOMS
                    && more[r]
-                   && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2
-                   && !hold_readers;
+                   && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
 
     // first requester after the last grant, else the first of all
-    grant       = '0;
-    grant_index = last_grant;
-    granted     = 1'b0;
+    first_after = request & after_last & ~((request & after_last) - 1'b1);
+    first_any   = request & ~(request - 1'b1);
+    grant       = hold_readers ? '0 : |(request & after_last) ? first_after : first_any;
+    granted     = |grant;
+    grant_index = '0;
     for (int r = 0; r < READERS; r++)
-      if (!granted && request[r] && READER_W'(r) > last_grant) begin
-        granted     = 1'b1;
+      if (grant[r])
         grant_index = READER_W'(r);
-      end
-    for (int r = 0; r < READERS; r++)
-      if (!granted && request[r]) begin
-        granted     = 1'b1;
-        grant_index = READER_W'(r);
-      end
-    if (granted) grant[grant_index] = 1'b1;
   end
 
   // Leave the memory to the snapshot port after it has waited five cycles,
@@ -527,9 +558,9 @@ module receive_buffer
     issue_owner <= grant_index;
     issue_valid <= granted && !rst;
     if (rst)
-      last_grant <= '0;
+      after_last <= '1 << 1;
     else if (granted)
-      last_grant <= grant_index;
+      after_last <= ~((grant << 1) - 1'b1);
   end
 
   always_ff @(posedge clk) begin

@@ -37,7 +37,6 @@ module stage_filter
   localparam int AXIS       = FACE / 2;
   localparam bit POSITIVE   = FACE % 2 == 1;
   localparam int SOURCE_N   = SOURCES > 0 ? SOURCES : 1;
-  localparam int PICK_W     = SOURCE_N > 1 ? $clog2(SOURCE_N) : 1;
   localparam int DEPTH      = 512;
   localparam int FILL_W     = 11;
   localparam int TERMS      = AXIS + 1;
@@ -120,10 +119,8 @@ module stage_filter
   // idle cycle when the granted source has gone quiet.
   generate
     if (SOURCES > 0) begin : g_sources
-      logic [PICK_W-1:0]   grant_index;
-      logic [PICK_W-1:0]   next_index;
       logic [SOURCES-1:0]  grant;
-      logic [SOURCES-1:0]  next_open;
+      logic [SOURCES-1:0]  next_grant;
 
       for (genvar i = 0; i < SOURCES; i++) begin : g_kind
         assign source_atom[i] = rec_kind(source_record[i]) == KIND_ATOM;
@@ -135,44 +132,55 @@ module stage_filter
 
       // Find the next grant for both outcomes of this cycle and pick one
       // late, so that the home handshake reaches the grant through one
-      // multiplexer only.
+      // multiplexer only. The search runs on the one-hot grant and keeps
+      // each candidate's terms apart, which holds the merge to a few LUT
+      // levels.
+      // sources searched before source i when source g holds the grant
+      function automatic logic [SOURCES-1:0] ahead_of(input int g, input int i);
+        logic [SOURCES-1:0] mask;
+        mask = '0;
+        for (int k = 1; k < SOURCES; k++)
+          if ((g + k) % SOURCES == i)
+            break;
+          else
+            mask[(g + k) % SOURCES] = 1'b1;
+        return mask;
+      endfunction
+
       always_comb begin
-        logic               found_after;
-        logic [PICK_W-1:0]  after_index;
-        logic [SOURCES-1:0] after_open;
+        logic [SOURCES-1:0] open_now;
+        logic [SOURCES-1:0] eligible;
+        logic [SOURCES-1:0] after_grant;
+        logic               granted_end;
+        logic               granted_waits;
 
-        next_open = step_open ? ~source_ended : '1;
+        open_now    = step_open ? ~source_ended : '1;
+        granted_end = |(grant & source_end);
 
-        after_open = next_open;
-        if (source_end[grant_index])
-          after_open[grant_index] = 1'b0;
-        found_after = 1'b0;
-        after_index = grant_index;
-        for (int k = 1; k <= SOURCES; k++) begin
-          logic [PICK_W-1:0] candidate;
-          candidate = PICK_W'((int'(grant_index) + k) % SOURCES);
-          if (!found_after && source_valid[candidate] && after_open[candidate]) begin
-            found_after = 1'b1;
-            after_index = candidate;
-          end
-        end
+        // a granted source that has just ended is no candidate
+        for (int i = 0; i < SOURCES; i++)
+          eligible[i] = source_valid[i] && open_now[i] && !(grant[i] && granted_end);
 
-        if (|source_take)
-          next_index = after_index;
-        else if (source_valid[grant_index] && next_open[grant_index])
-          next_index = grant_index;
+        // first eligible source after the granted one, itself last
+        after_grant = '0;
+        for (int i = 0; i < SOURCES; i++)
+          for (int g = 0; g < SOURCES; g++)
+            if (grant[g] && eligible[i] && (eligible & ahead_of(g, i)) == '0)
+              after_grant[i] = 1'b1;
+
+        granted_waits = |(grant & source_valid & open_now);
+
+        if (|source_take || !granted_waits)
+          next_grant = |after_grant ? after_grant : grant;
         else
-          next_index = after_index;
+          next_grant = grant;
       end
 
       always_ff @(posedge clk)
-        if (rst) begin
-          grant_index <= '0;
-          grant       <= SOURCES'(1);
-        end else begin
-          grant_index <= next_index;
-          grant       <= SOURCES'(1) << next_index;
-        end
+        if (rst)
+          grant <= SOURCES'(1);
+        else
+          grant <= next_grant;
 
       // select the granted record
       always_comb begin

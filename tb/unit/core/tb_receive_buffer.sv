@@ -41,8 +41,24 @@ module tb_receive_buffer;
   int unsigned head [READERS], tail [READERS];
   int unsigned errors = 0, checked = 0, protocol_errors = 0;
   int unsigned density [READERS];
+  int unsigned ends_checked = 0;
   int width = 838861;
   logic [31:0] last_stored_sum;
+
+  // Planted faults, one for each check of the snapshot port, the bank state,
+  // the statistics pulses and the bins kept after a free. Each changes what
+  // the checks see of one output, and the run must then fail. The checks
+  // read the outputs through the seen_ copies below.
+  string plant = "";
+
+  initial begin
+    void'($value$plusargs("plant=%s", plant));
+    if (plant != "") $display("receive-buffer: planted fault %s", plant);
+  end
+
+  // Records of the newest step stored in each bank, for the snapshot reads
+  record_t bank_model [2][1024];
+  int model_step [2] = '{-1, -1};
 
   // status bits a reader reports
   localparam int BROKEN   = 1 << 1;
@@ -118,6 +134,7 @@ module tb_receive_buffer;
     sum_all = 0;
     sum_stored = 0;
     announce(step);
+    model_step[step % 2] = step;
     send(make_control(KIND_BEGIN, STEP_W'(step), '0, '0, COORD_W'(width), '0));
     for (int i = 0; i < atoms; i++) begin
       atom = make_atom(step * 2048 + i);
@@ -125,6 +142,7 @@ module tb_receive_buffer;
       if (i < stored) begin
         sum_stored += rec_sum_term(atom);
         expect_all(atom);
+        bank_model[step % 2][i] = atom;
       end
       send(atom);
     end
@@ -152,6 +170,20 @@ module tb_receive_buffer;
             errors++;
           end
           checked++;
+
+          // the bank still holds the step as its end is taken
+          if (rec_kind(read_record[r]) == KIND_END) begin
+            int b, fill;
+            b = int'(rec_step(read_record[r])) % 2;
+            ends_checked++;
+            fill = int'(bank_fill[b]) + (plant == "bank_state" && ends_checked == 3 ? 1 : 0);
+            if (bank_step[b] != rec_step(read_record[r]) || fill != int'(rec_count(read_record[r]))
+                || !bank_closed[b]) begin
+              $display("ERROR: reader %0d took the end of step %0d, bank %0d shows step %0d, fill %0d, closed %b",
+                       r, rec_step(read_record[r]), b, bank_step[b], fill, bank_closed[b]);
+              errors++;
+            end
+          end
         end
       end
       read_ready[r] <= nudge[r] || $urandom_range(99) < density[r];
@@ -163,15 +195,32 @@ module tb_receive_buffer;
 
   always @(posedge clk) begin
     for (int b = 0; b < 2; b++)
-      if (!rst && complete_before[b] && !bin_complete[b] && !opened_before[b]) begin
+      if (!rst && complete_before[b] && !seen_complete[b] && !opened_before[b]) begin
         $display("ERROR: bank %0d bins fell without an open at %t", b, $time);
         errors++;
-      end else if (!rst && opened_before[b] && bin_complete[b]) begin
+      end else if (!rst && opened_before[b] && seen_complete[b]) begin
         $display("ERROR: bank %0d bins still complete after its open at %t", b, $time);
         errors++;
       end
-    complete_before <= rst ? 2'b00 : bin_complete;
+    complete_before <= rst ? 2'b00 : seen_complete;
     opened_before   <= bank_opened;
+  end
+
+  // Outputs as the checks see them, each with its planted fault
+  logic [1:0] seen_opened, seen_complete;
+  logic       seen_overflow, seen_broken, seen_ready;
+  bit         drop_complete = 0;
+
+  always_comb begin
+    seen_opened   = bank_opened;
+    seen_complete = drop_complete ? 2'b00 : bin_complete;
+    seen_overflow = stat_overflow_drop;
+    seen_broken   = stat_broken;
+    seen_ready    = snap_read_ready;
+    if (plant == "opened_pulse" && opened_total[0] + opened_total[1] == 3) seen_opened = 2'b00;
+    if (plant == "overflow_pulse" && overflow_count == 0) seen_overflow = 1'b0;
+    if (plant == "broken_pulse" && broken_count == 2) seen_broken = 1'b0;
+    if (plant == "snap_hold" && snap_taken == 500 && snap_wait < 9) seen_ready = 1'b0;
   end
 
   // count the statistics pulses
@@ -179,8 +228,8 @@ module tb_receive_buffer;
 
   always @(posedge clk) begin
     if (stat_protocol_error) protocol_errors++;
-    if (stat_overflow_drop) overflow_count++;
-    if (stat_broken) broken_count++;
+    if (seen_overflow) overflow_count++;
+    if (seen_broken) broken_count++;
   end
 
   task automatic drain(input string name);
@@ -207,6 +256,124 @@ module tb_receive_buffer;
 
   task automatic set_density(input int value);
     for (int r = 0; r < READERS; r++) density[r] = value;
+  endtask
+
+  // Snapshot reads
+  // Every taken request is kept in order with its bank's open count. An
+  // answer must come exactly three cycles after its request and is compared
+  // with the model unless its bank reopened in between, which the snapshot
+  // unit has to catch itself.
+  localparam int SNAP_RING = 64;
+  logic           snap_ring_bank [SNAP_RING];
+  int             snap_ring_address [SNAP_RING];
+  int unsigned    snap_ring_opened [SNAP_RING];
+  longint         snap_ring_cycle [SNAP_RING];
+  bit             snap_ring_known [SNAP_RING];
+  int unsigned    snap_head = 0, snap_tail = 0;
+  int unsigned    snap_taken = 0, snap_answers = 0, snap_checked = 0, snap_stale = 0;
+  int unsigned    opened_total [2] = '{0, 0};
+  int             snap_wait = 0, snap_wait_max = 0;
+  longint         cycle = 0;
+  record_t        snap_last;
+  bit             snap_noise = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // bank opens, each with a fresh step and an empty bank
+    for (int b = 0; b < 2; b++)
+      if (!rst && seen_opened[b]) begin
+        opened_total[b]++;
+        if (bank_fill[b] != 0 || bank_step[b][0] != b[0] || !announced.exists(int'(bank_step[b]))) begin
+          $display("ERROR: bank %0d opened with step %0d and fill %0d", b, bank_step[b], bank_fill[b]);
+          errors++;
+        end
+      end
+
+    // requests
+    if (!rst && snap_read_valid) begin
+      snap_wait++;
+      if (snap_wait > snap_wait_max) snap_wait_max = snap_wait;
+      if (seen_ready) begin
+        snap_ring_bank[snap_tail % SNAP_RING]    = snap_read_bank;
+        snap_ring_address[snap_tail % SNAP_RING] = int'(snap_read_address);
+        snap_ring_opened[snap_tail % SNAP_RING]  = opened_total[snap_read_bank];
+        snap_ring_cycle[snap_tail % SNAP_RING]   = cycle;
+        snap_ring_known[snap_tail % SNAP_RING]   = model_step[snap_read_bank] == int'(bank_step[snap_read_bank])
+                                                   && int'(snap_read_address) < int'(bank_fill[snap_read_bank]);
+        snap_tail++;
+        snap_taken++;
+        snap_wait = 0;
+      end
+    end
+
+    // answers, in request order
+    if (!rst && snap_data_valid && !(plant == "snap_lost" && snap_answers == 50)) begin
+      record_t seen;
+      int unsigned slot;
+      seen = snap_data_record;
+      if (plant == "snap_record" && snap_checked == 100) seen[0] = !seen[0];
+      snap_answers++;
+      snap_last = seen;
+      slot = snap_head % SNAP_RING;
+      if (snap_head == snap_tail) begin
+        $display("ERROR: snapshot answer without a request at %t", $time);
+        errors++;
+      end else begin
+        snap_head++;
+        if (cycle - snap_ring_cycle[slot] != 3) begin
+          $display("ERROR: snapshot answer %0d cycles after its request", cycle - snap_ring_cycle[slot]);
+          errors++;
+        end
+        if (snap_ring_opened[slot] != opened_total[snap_ring_bank[slot]]) begin
+          snap_stale++;
+        end else if (snap_ring_known[slot]) begin
+          snap_checked++;
+          if (seen !== bank_model[snap_ring_bank[slot]][snap_ring_address[slot]]) begin
+            $display("ERROR: snapshot read of bank %0d address %0d gave %h, expected %h at %t",
+                     snap_ring_bank[slot], snap_ring_address[slot], seen,
+                     bank_model[snap_ring_bank[slot]][snap_ring_address[slot]], $time);
+            errors++;
+          end
+        end
+      end
+    end
+    if (rst) begin
+      snap_head = snap_tail;
+      snap_wait = 0;
+    end
+  end
+
+  // Random requests, held until taken, mostly below the bank's fill
+  always @(negedge clk)
+    if (snap_noise && (!snap_read_valid || snap_wait == 0)) begin
+      bit bank;
+      bank = 1'($urandom_range(1));
+      snap_read_valid   = $urandom_range(9) != 0;
+      snap_read_bank    = bank;
+      snap_read_address = bank_fill[bank] != 0 && $urandom_range(7) != 0
+                          ? 10'($urandom_range(int'(bank_fill[bank]) - 1)) : 10'($urandom);
+    end
+
+  task automatic snap_read(input bit bank, input int address, output record_t r);
+    int unsigned taken_before, answers_before;
+    taken_before = snap_taken;
+    answers_before = snap_answers;
+    @(negedge clk);
+    snap_read_valid   = 1;
+    snap_read_bank    = bank;
+    snap_read_address = 10'(address);
+    while (snap_taken == taken_before) @(negedge clk);
+    snap_read_valid = 0;
+    for (int waited = 0; snap_answers == answers_before; waited++) begin
+      if (waited == 20) begin
+        $display("ERROR: snapshot read of bank %0d address %0d not answered", bank, address);
+        errors++;
+        break;
+      end
+      @(negedge clk);
+    end
+    r = snap_last;
   endtask
 
   // Cell bins
@@ -298,11 +465,13 @@ module tb_receive_buffer;
     sum = 0;
     bin_size[step % 2] = 0;
     announce(step);
+    model_step[step % 2] = step;
     send(make_control(KIND_BEGIN, STEP_W'(step), '0, '0, COORD_W'(width), '0));
     for (int i = 0; i < atoms; i++) begin
       atom = make_face_atom(step * 2048 + i, i % 50 == 7);
       sum += rec_sum_term(atom);
       expect_all(atom);
+      bank_model[step % 2][bin_size[step % 2]] = atom;
       bin_atoms[step % 2][bin_size[step % 2]++] = atom;
       send(atom);
     end
@@ -337,6 +506,17 @@ module tb_receive_buffer;
           $display("ERROR: bank %0d: atom %0d in cell %0d, expected %0d", bank, pointer,
                    cell_number, model_cell(bin_atoms[bank][pointer]));
           bad++;
+        end
+
+        // fetch the atom as the snapshot unit does, by its pointer
+        begin
+          record_t fetched;
+          snap_read(bank[0], plant == "bin_pointer" && total == 17 ? pointer ^ 1 : pointer, fetched);
+          if (fetched !== bin_atoms[bank][pointer] || model_cell(fetched) != cell_number) begin
+            $display("ERROR: bank %0d cell %0d: snapshot read of pointer %0d gave %h, expected %h",
+                     bank, cell_number, pointer, fetched, bin_atoms[bank][pointer]);
+            bad++;
+          end
         end
         total++;
         if (k + 1 < count) begin
@@ -486,6 +666,10 @@ module tb_receive_buffer;
     link_up = 1;
     set_density(80);
     drain("drop after close");
+    if (broken_count != 1) begin
+      $display("ERROR: %0d stat_broken pulses, expected 1", broken_count);
+      errors++;
+    end
 
     // a face whose neighbor never sends gets a begin and a timed-out end
     open_step(7);
@@ -588,7 +772,13 @@ module tb_receive_buffer;
     drain("cell bins");
 
     // the bins stay complete and readable after the free
-    if (bin_complete != 2'b11) begin
+    if (plant == "bins_kept") begin
+      @(negedge clk);
+      drop_complete = 1;
+      @(negedge clk);
+      drop_complete = 0;
+    end
+    if (seen_complete != 2'b11) begin
       $display("ERROR: bins not kept after the banks freed, %b", bin_complete);
       errors++;
     end
@@ -605,6 +795,94 @@ module tb_receive_buffer;
       if (offset >= 2) pending_round(-1, 2, offset);
     end
     drain("timeouts around a pending step");
+
+    // Snapshot reads among busy readers: a backlog of two steps held by
+    // stopped readers, then all readers and random snapshot requests at
+    // once, and a third step that reopens the first bank under the reads
+    begin
+      int first;
+      int unsigned compared_before;
+      first = round_step;
+      compared_before = snap_checked;
+      set_density(0);
+      open_step(first);
+      link_step(first, 700, 700);
+      open_step(first + 1);
+      link_step(first + 1, 500, 500);
+      snap_noise = 1;
+      repeat (200) @(posedge clk);
+      set_density(100);
+      drain("snapshot reads, two steps of backlog");
+      open_step(first + 2);
+      link_step(first + 2, 300, 300);
+      drain("snapshot reads, first bank reopened");
+      set_density(80);
+      open_step(first + 3);
+      link_step(first + 3, 400, 400);
+      drain("snapshot reads, readers at random");
+      snap_noise = 0;
+      @(negedge clk);
+      snap_read_valid = 0;
+      repeat (10) @(posedge clk);
+      $display("receive-buffer: %0d snapshot reads, %0d compared here, %0d stale after a reopen, longest wait %0d cycles",
+               snap_taken, snap_checked - compared_before, snap_stale, snap_wait_max);
+      if (snap_checked - compared_before < 500 || snap_stale == 0) begin
+        $display("ERROR: too few snapshot reads compared (%0d) or none stale (%0d)",
+                 snap_checked - compared_before, snap_stale);
+        errors++;
+      end
+      if (snap_wait_max > 8) begin
+        $display("ERROR: a snapshot request waited %0d cycles, more than 8", snap_wait_max);
+        errors++;
+      end
+      round_step = first + 4;
+    end
+
+    // A link drop with both banks open and unclosed breaks both in one
+    // cycle, which must give two stat_broken pulses
+    begin
+      int first;
+      int unsigned broken_before;
+      record_t atom;
+      logic [31:0] sum;
+      first = round_step;
+      broken_before = broken_count;
+      sum = 0;
+      open_step(first);
+      announced[first + 1] = 1;
+      open_step(first + 1, 0);
+      send(make_control(KIND_BEGIN, STEP_W'(first), '0, '0, COORD_W'(width), '0));
+      for (int i = 0; i < 5; i++) begin
+        atom = make_atom(first * 2048 + i);
+        sum += rec_sum_term(atom);
+        expect_all(atom);
+        send(atom);
+      end
+      repeat (20) @(posedge clk);
+      link_up = 0;
+      expect_all(reader_end(first, 5, sum, 0, BROKEN));
+      expect_all(make_control(KIND_BEGIN, STEP_W'(first + 1), '0, '0, '0, '0));
+      expect_all(reader_end(first + 1, 0, 0, 0, BROKEN));
+      repeat (5) @(posedge clk);
+      link_up = 1;
+      drain("link drop with both banks open");
+      if (broken_count - broken_before != 2) begin
+        $display("ERROR: %0d stat_broken pulses for two broken banks", broken_count - broken_before);
+        errors++;
+      end
+      round_step = first + 2;
+    end
+
+    // every step opened its bank once, and every snapshot read was answered
+    if (opened_total[0] + opened_total[1] != announced.num()) begin
+      $display("ERROR: %0d bank_opened pulses for %0d steps", opened_total[0] + opened_total[1],
+               announced.num());
+      errors++;
+    end
+    if (snap_head != snap_tail) begin
+      $display("ERROR: %0d snapshot reads never answered", snap_tail - snap_head);
+      errors++;
+    end
 
     if (errors != 0) $fatal(1, "receive-buffer: FAIL, %0d errors", errors);
     $display("receive-buffer: PASS, %0d records checked", checked);
