@@ -143,11 +143,16 @@ consecutive sequence numbers from 0, one step number, byte 1 and bytes 10 to
 give the number of atom records received. A datagram for a tag without an
 open stream is a failure, so a snapshot request that runs twice is caught. A
 stream that has not ended within its time limit is a failure. A snapshot
-with outcome 0 must hold exactly the model's records of its step as a
-multiset: the home atoms as stored, one face's received records, or the
-node's whole halo. For a step judged exact the model is the fault-free
-relay, for any other step the relay with the step's faults. A snapshot that
-ended with another outcome must hold a subset of them without duplicates.
+with outcome 0 must hold exactly the records of its step that its kind
+selects (see "Snapshots" in :doc:`interface`) as a multiset: the home atoms
+as written back and in that order (kind 0), one face's received records
+(kind 1), the node's whole halo with the faces in order (kind 2), or the
+home or received atoms of a cell range (kinds 3 and 4, with each received
+atom in the cell of its face's bins). For a step judged exact the records
+come from the fault-free relay. For any other step they are the records
+that the node delivered to its compute device, which the trailer check has
+judged against the model. A snapshot with outcome 1 must hold a subset of
+them without duplicates.
 
 The host model also knows the halo width that each node applies to each
 step. It records every successful write that sets ``width_armed`` with the
@@ -287,12 +292,15 @@ Cases
 
 The case files are in ``tests/cases/tb/ci/`` (``make tb-test``) and
 ``tests/cases/tb/full/`` (``make tb-full``). R is the register's reset value
-(L/5) unless a case's host arms another width. The CI cases write 40 to 120 atoms a node a step with random stalls and
-start their first step at 120 µs, after every link of the three-node torus
-is up (101.4 µs at commit 20e5374). Their step period is 25 to 60 µs, except
-in core_reset and core_reset_output, whose period of 205 µs exceeds the
-200 µs watchdog time as in the product, and in bank_overflow, whose 1,100
-records take 110 µs on one link at 10 M records/s.
+(L/5) unless a case's host arms another width. The CI cases write 40 to
+120 atoms a node a step with random stalls and start their first step at
+120 µs, after every link of the three-node torus is up (101.4 µs at commit
+20e5374). Their step period is 25 to 60 µs, except in core_reset and
+core_reset_output, whose period of 205 µs exceeds the 200 µs watchdog time
+as in the product, in core_reset_host, whose host sets the watchdog to
+50 µs for a period of 70 µs, and in bank_overflow, whose 1,100 records take
+110 µs on one link at 10 M records/s. snapshot_reopen writes 1,000 atoms a
+step on one node.
 
 =================== ========= ==================================================== ==========
 Case                Torus     What it checks                                       Review row
@@ -512,10 +520,12 @@ tb-selftest      builds the harness without the design, loops the compute device
 tb-test          builds the three-node torus and runs every CI case, six at a
                  time (``TB_JOBS``, default 6, sets both the build jobs and the
                  cases run at once)
-tb-planted       runs eight CI fault cases with a planted bad input each
-                 (a trailer or close record bit cleared, a close count
-                 changed, a delivered record lost), and requires each to fail
-                 with its own check's message. Not part of CI (about 75 s)
+tb-planted       runs 14 CI fault and host cases with a planted bad input
+                 each (a trailer or close record bit cleared, a close count
+                 changed, a delivered record lost, a read word flipped, a
+                 snapshot record lost, a probe count changed, the width
+                 arming ignored), and requires each to fail with its own
+                 check's message. Not part of CI (8 min on a loaded machine)
 tb-full          builds the eight-node torus and runs the full-size cases
 tb-host-port     builds the host model against ``host_port`` alone and runs
                  ``host_port`` and ``host_port_resets`` (part of CI, about 25 s)
@@ -634,8 +644,8 @@ release          the number of a reset event. The frame goes out so that its
 release_gap      idle bytes before that frame
 probes           a statistics read compares every face's 48-bit record counts
                  (low words) with the records the link probes saw
-snapshot         halo, home, face (with ``face=F``) or none, the model the
-                 stream is judged by
+snapshot         ``none`` leaves the stream's records unjudged. By default
+                 they are judged by the kind in the control word
 outcome          expected outcome of the end datagram (default 0), ``any``
 stream_within    time limit for the whole stream in µs (default 600)
 ================ ==============================================================
