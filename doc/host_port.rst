@@ -393,7 +393,8 @@ address and to another port, ten requests back to back at line rate, eight
 burst writes that overflow the FIFO, a snapshot of 251 records with six
 burst reads during it, a busy snapshot, a snapshot started by a plain
 write, a receive reset while a burst write is read from the FIFO, a ctrl
-reset while a frame arrives, and MDIO write and reads. Every transmitted frame is checked for its
+reset while a frame arrives, a transmit reset in the middle of a reply
+(which is then sent again whole), and MDIO write and reads. Every transmitted frame is checked for its
 preamble, FCS, length and gap, and every reply for its addresses, ports and
 IPv4 checksum. The counters are compared after each stage.
 
@@ -403,7 +404,7 @@ host-fault`` builds the port with a resent request executed again and
 requires the testbench to fail. Both planted runs are recorded with their
 results in the host unit run record.
 
-Not covered: a four-state run, a reset of rgmii_tx alone during a frame or
-a snapshot, the IDDRX1F and ODDRX1F models against the real cells (their edge and
+Not covered: a four-state run, a reset of rgmii_tx alone during a
+snapshot, the IDDRX1F and ODDRX1F models against the real cells (their edge and
 latency conventions are choices of the models), and the PHY side of the
 RGMII timing above.

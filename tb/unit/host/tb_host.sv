@@ -300,12 +300,18 @@ module tb_host;
   // its edge, as the PHY's delay would place it.
   bytes_t arp_replies[$], udp_replies[$], datagrams[$];
   int     datagram_order[$], reply_order[$], frames_out;
-  int     stray_frames;
+  int     stray_frames, cut_frames;
+
+  bit tx_cut;
 
   task automatic take_frame(input bytes_t raw, input int gap);
     bytes_t frame;
     logic [31:0] fcs;
     bit preamble_ok;
+    if (tx_cut) begin
+      cut_frames++;
+      return;
+    end
     if (plant == "tx_preamble" && frames_out == 2) raw[0] = 8'h54;
     if (plant == "tx_gap" && frames_out == 3) gap = 11;
     if (plant == "tx_fcs" && frames_out == 2) raw[20] ^= 8'h01;
@@ -1068,7 +1074,31 @@ module tb_host;
     check(count_fifo_drop == 1, "domain_reset",
           $sformatf("%0d FIFO drops for the frame cut by the ctrl reset", count_fifo_drop));
     check_counters("ctrl reset");
-    $display("tb_host: receive reset and ctrl reset during frames checked");
+    // transmit reset alone while a reply leaves
+    log_start = bus_log_data.size();
+    send_request(8'h03, 16'h0D01, 16'd200, 32'h0000_2000, none);
+    wait (dut.u_engine.state == dut.u_engine.SEND && rgmii_tx_ctl);
+    #2us;
+    @(posedge rgmii_tx_clk);
+    #1ns;
+    tx_cut       = 1'b1;
+    rgmii_tx_rst = plant != "domain_reset";
+    repeat (10) @(posedge rgmii_tx_clk);
+    #1ns;
+    rgmii_tx_rst = 1'b0;
+    repeat (4) @(posedge rgmii_tx_clk);
+    tx_cut = 1'b0;
+    wait_reply(payload, "domain_reset");
+    check_header(payload, 8'h03, 8'd0, 16'h0D01, 16'd200, 32'h2000, "reply cut by a transmit reset");
+    for (int i = 0; i < 200; i++)
+      check(log_start + i < bus_log_data.size() && reply_word_ok(payload, i, bus_log_data[log_start + i]),
+            "read_data", $sformatf("word %0d of the reply sent again", i));
+    check(cut_frames == int'(plant != "domain_reset"), "domain_reset",
+          $sformatf("%0d frames cut by the transmit reset", cut_frames));
+    expect_received++;
+    expect_executed++;
+    check_counters("transmit reset");
+    $display("tb_host: receive, ctrl and transmit resets during frames checked");
 
     // MDIO
     mdio_access(1'b0, 5'd9, 16'hA5C3);

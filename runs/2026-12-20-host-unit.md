@@ -23,7 +23,7 @@ tb_host: 10 back-to-back frames at line rate checked
 tb_host: FIFO overflow checked, 3 frames answered, 5 dropped
 tb_host: snapshot of 251 records checked, 4 replies in between
 tb_host: busy snapshot and snapshot by a plain write checked
-tb_host: receive reset and ctrl reset during frames checked
+tb_host: receive, ctrl and transmit resets during frames checked
 tb_host: MDIO write and read checked
 tb_host: PASS
 ```
@@ -123,7 +123,7 @@ All three were faults of the testbench and were fixed there.
 
 A four-state run: Icarus 13 does not compile the testbench (queues of
 queues, `ref` arguments), and a separate four-state testbench was not
-written. A reset of rgmii_tx alone during a frame or a snapshot is not in
-the sequence.
+written. A reset of rgmii_tx alone during a snapshot is not in the
+sequence.
 The DDR models follow the edge order of the RGMII standard, and their
 latency is a choice of the models.
