@@ -166,18 +166,19 @@ def crossing(workdir, report, netlist):
 def slow_pointer(report, netlist):
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
-            if "wr_gray_meta" in endpoint["cell"]:
+            if "gray_meta" in endpoint["cell"] and endpoint["port"] in ("M", "DI") and net["event"] != endpoint["event"]:
                 endpoint["delay"][1] = 7.25
                 return report, netlist
 
 
 def reset_into_data_flop(report, netlist):
-    # Feed the first stage of the read side's hold synchronizer from a data flop
+    # Feed the first stage of a hold synchronizer from a data flop
     cells = next(module for module in netlist["modules"].values() if module["attributes"].get("top"))["cells"]
-    stage = next(cell for name, cell in cells.items()
-                 if "rd_hold_sync.chain" in name and cell["type"] == "TRELLIS_FF")
-    data = next(cell for name, cell in cells.items() if name.startswith("crossing.rd_data_TRELLIS_FF_Q"))
-    stage["connections"]["M"] = data["connections"]["Q"]
+    stage = next(cell for name, cell in sorted(cells.items())
+                 if name.endswith("hold_sync.chain_TRELLIS_FF_Q") and cell["type"] == "TRELLIS_FF")
+    data = next(cell for name, cell in sorted(cells.items()) if name.startswith("crossing.rd_data_TRELLIS_FF_Q"))
+    port = "M" if stage["connections"].get("M") else "DI"
+    stage["connections"][port] = data["connections"]["Q"]
     return report, netlist
 
 
@@ -197,7 +198,7 @@ def worst_paths_only(report, netlist):
 
 
 CROSSING_BROKEN = [
-    ("pointer bit over its bound", slow_pointer, "core -> sclk_l 1 of"),
+    ("pointer bit over its bound", slow_pointer, "endpoints exceed 6.67 ns, worst 7.25 ns"),
     ("reset into a flop that is not a synchronizer", reset_into_data_flop, "which is not a reset synchronizer"),
     ("crossing not in the plan", unlisted_pair, "core -> rgmii_tx"),
     ("worst path of each pair only", worst_paths_only, "so its data paths are not in the report"),
@@ -221,7 +222,7 @@ def real_runs(workdir):
     else:
         print("check-selftest: real hold violation: refused (1 hold violations)")
 
-    # a crossing FIFO between core and sclk_l must pass, and each broken copy fail
+    # crossing FIFOs between core and sclk_l must pass, and each broken copy fail
     sources = [os.path.join("rtl/lib", name) for name in ("reset_sync.sv", "sync_bit.sv", "async_fifo.sv")]
     clocks = os.path.join(workdir, "crossing_clocks.py")
     with open(clocks, "w") as out:
@@ -231,12 +232,13 @@ def real_runs(workdir):
     report = json.load(open(os.path.join(outdir, "report.json")))
     netlist = json.load(open(os.path.join(outdir, "routed.json")))
     status, output = crossing(workdir, report, netlist)
-    if status != 0 or "core -> sclk_l 2 reset assertions" not in output:
+    # The block RAM FIFO's read data belong to core, so sclk_l to core has only the two FIFOs' pointers
+    if status != 0 or "core -> sclk_l 2 reset assertions" not in output or "sclk_l -> core 12 endpoints" not in output:
         print(output)
-        print("check-selftest: crossing FIFO: refused, or its reset assertions not recognized")
+        print("check-selftest: crossing FIFOs: refused, or their resets or block RAM outputs taken for crossings")
         failures += 1
     else:
-        print("check-selftest: crossing FIFO: accepted, reset assertions recognized")
+        print("check-selftest: crossing FIFOs: accepted, reset assertions and block RAM read port recognized")
     for name, mutate, expect in CROSSING_BROKEN:
         status, output = crossing(workdir, *mutate(json.loads(json.dumps(report)), json.loads(json.dumps(netlist))))
         if status == 0 or expect not in output:

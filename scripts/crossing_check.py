@@ -111,7 +111,10 @@ class Netlist:
         if kind == "TRELLIS_IO":
             return {"pin"}, []
         if kind == "DP16KD" and port.startswith(("DOA", "DOB")):
-            clock = self.bit(cell, "CLKA" if port.startswith("DOA") else "CLKB")
+            # At 36 bits the block RAM is pseudo dual port, and both output halves belong to the read port B
+            widths = [self.cells[cell]["parameters"].get(name, "18") for name in ("DATA_WIDTH_A", "DATA_WIDTH_B")]
+            wide = any(int(width, 2 if set(width) <= {"0", "1"} else 10) == 36 for width in widths)
+            clock = self.bit(cell, "CLKA" if port.startswith("DOA") and not wide else "CLKB")
             return {domain_of(self.net_name.get(clock, "")) or f"unknown clock {clock}"}, []
         if clocks and kind != "TRELLIS_COMB":
             return clocks, []
