@@ -17,8 +17,12 @@ synth          yes   Synthesizes ``halo_top`` from the RTL file set and lists
                      its cells.
 pack           yes   Packs the synthesized netlist against the pin plan.
 check-selftest yes   Runs the report check on a good report and a good
-                     variant, and on eleven broken copies, each of which
-                     must be refused for its own reason.
+                     variant, and on thirteen broken copies, each of which
+                     must be refused for its own reason. It then routes two
+                     small units, one with a hold violation, which the report
+                     check must refuse, and one with a crossing FIFO, which
+                     the crossing check must accept, and four broken copies
+                     of the latter, which it must refuse.
 ooc-selftest   yes   Runs ``scripts/ooc.sh`` on a two-clock test unit, then
                      with a clock name that the unit lacks, which must fail.
 full           no    Synthesizes a commit, places and routes it on four
@@ -68,19 +72,25 @@ result. It then runs these stages:
 
 #. Synthesis as above.
 #. ``flow/pnr.sh route`` on the committed seed (1) and on seeds 2, 3 and 4,
-   side by side, one nextpnr process and one core each.
+   side by side, one nextpnr process and one core each. nextpnr runs
+   ``flow/floorplan.py`` before placement (see :doc:`floorplan`), which
+   fixes the block RAMs of the link ports and receive buffers, and it
+   writes the detailed net timings into its report.
 #. ``ecppack`` of the committed seed's routed configuration into
    ``build/flow/full/halo_top.bit``.
 #. ``flow/check_reports.py`` on each seed's report and log, and
-   ``scripts/crossing_check.py`` on each seed's report, which compares the
-   routed delay between every pair of clock domains with the bound of the
-   listed crossings.
-#. ``scripts/placement_png.py`` on the committed seed's routed netlist.
+   ``scripts/crossing_check.py`` on each seed's report and routed netlist,
+   which compares the routed delay into every capturing flop of a clock
+   crossing with the bound of the listed crossings.
+#. ``scripts/placement_png.py`` on the committed seed's routed netlist, with
+   the fixed block RAMs of the floorplan outlined.
 
 The target passes only when the committed seed and at least one other seed
 pass both checks and the bitstream packs. ``build/flow/full/summary.txt``
-lists the status and the routing time of every seed, and each seed's
-``excerpt.md`` holds the tables that a run record needs.
+lists the status, the routing time, the Fmax of every clock and the hold
+result of every seed, and each seed's ``excerpt.md`` holds the tables that a
+run record needs. ``PNR_FLOORPLAN=`` (empty) routes without the floorplan,
+and ``BUILD=build/<folder>`` moves the whole run out of ``build/flow``.
 
 Each stage stores a hash of its inputs (the file names and contents, the
 script, the tool version and the options) next to its outputs and is skipped
@@ -125,14 +135,15 @@ Report check
 of these holds:
 
 * the report lacks its ``utilization``, ``fmax`` or ``critical_paths``
-  section, or the log lacks the LUT4 total, the end of routing or the line
-  that nextpnr ends a normal run with,
+  section, or the log lacks the LUT4 total, the end of routing, the timing
+  report after routing or the line that nextpnr ends a normal run with,
 * a clock of the table above has no Fmax, or a clock outside the table has
   one,
 * a clock misses its target, or nextpnr timed it at another frequency,
 * the log and the report give a clock different figures,
-* a ``Max frequency`` line cannot be parsed,
-* the log has a hold (min-delay) violation.
+* a ``Max frequency`` or hold line cannot be parsed,
+* the timing report after routing has a hold violation, or its count of
+  hold violations does not match the violations it lists.
 
 It prints the utilization (LUT4, FF, EBR, MULT18X18D, I/O, IOLOGIC, PLL), the
 Fmax of every clock against its target, the critical path of each clock and
@@ -145,11 +156,49 @@ when the log shows the 300 MHz constraint that nextpnr derived for it, and
 it lists the clock as not timed. The timing of the gearing itself must come
 from the interface timing budget.
 
-nextpnr-ecp5 0.11 prints a hold violation when it finds one and prints
-nothing when it finds none, so a clean hold result is the absence of those
-lines. nextpnr does not analyse hold inside the I/O logic (the IDDRX2F and
-ODDRX2F gearing on the edge clocks), which must be covered by the interface
-timing budgets instead.
+nextpnr-ecp5 0.11 analyses hold after routing on every register input whose
+launching and capturing clocks are the same or related, and it prints a
+count line (``N Hold/min time violations``) and one ``ERROR`` block for each
+of the ten worst only when it finds a violation. It prints no hold slack at
+all when there is none, so the check cannot give a positive hold figure. It
+reports hold as clean only when the timing report after routing is present
+in the log, and it fails when that report is missing. nextpnr takes the
+delay of a global clock net as zero, so hold on the global clocks reduces
+to the clock-to-output, routing and hold times of each path. nextpnr does
+not analyse hold inside the I/O logic (the IDDRX2F and ODDRX2F gearing on
+the edge clocks), which must be covered by the interface timing budgets
+instead.
+
+Crossing check
+--------------
+
+``scripts/crossing_check.py REPORT.json ROUTED.json`` checks every clock
+crossing of a routed run. For every register input in the detailed net
+timings of the report, it follows the logic in front of the input back to
+the registers that launch it and takes their clocks from the routed
+netlist. An input reached from a clock other than its own is a crossing
+endpoint, and its routed delay (clock to output, logic and routing, up to the
+capturing pin) must be within the bound of the domain pair, which is the
+tightest bound of that pair in the clock and reset plan. A pair that is not
+listed fails the check.
+
+The asynchronous assertion of a reset into a reset synchronizer needs no
+bound, because the synchronizer releases it on its own clock. The check
+recognizes such an endpoint from the netlist. It is the asynchronous set or
+reset of a flop whose data input is a constant or the output of an earlier
+flop of the same chain, on the same clock and the same reset. An
+asynchronous reset from another domain into any other flop fails the check.
+
+A distributed RAM read mixes the write clock of its memory with the read
+address on the capturing flop, and nextpnr does not say which of the two
+arrival times belongs to which clock, so the check holds the longer one to
+the bound.
+
+Without the detailed net timings or the netlist, the check falls back on
+the one path per domain pair that nextpnr lists, and it fails a pair whose
+listed path ends at a reset, because that path hides the data crossings of
+the pair.
+
 
 Out-of-context timing of a unit
 -------------------------------
@@ -198,12 +247,18 @@ logic beside a pin.
 Placement picture
 -----------------
 
-``scripts/placement_png.py ROUTED.json OUT.png`` draws one pixel for every
-placed cell of the routed netlist, from its ``NEXTPNR_BEL`` attribute. Each
-tile of the 127 × 96 grid is four by four pixels, row 0 at the top. Cells are
-coloured by the first ``u_`` instance in their name with generate indices
-removed, so the six filters share one colour, and the script prints the
-legend.
+``scripts/placement_png.py ROUTED.json OUT.png [--floorplan PLAN]`` draws
+one pixel for every placed cell of the routed netlist, from its
+``NEXTPNR_BEL`` attribute. Each tile of the 127 × 96 grid is four by four
+pixels, row 0 at the top, and the picture is drawn at twice that size. Cells
+are coloured by unit: one colour for the link port of each face, one each for
+the receive buffers, the filters, the home store, the output port, the host
+port (everything under ``u_host``), the registers, the snapshot unit, the
+clocks and supervisor, the compute bus ports and the stream slices, and grey
+for the rest. The legend is drawn beside the die and printed with the cell
+count of each unit. ``--floorplan`` outlines the rectangles listed in the
+floorplan summary that ``flow/pnr.sh`` writes beside a routed run (one line
+each, a name and the corners x0 y0 x1 y1).
 
 Settings and their reasons
 --------------------------
@@ -211,9 +266,16 @@ Settings and their reasons
 ========= ================================= =================================
 Stage     Setting                           Reason
 ========= ================================= =================================
-synth     ``synth_ecp5`` defaults           See the -nowidelut trial below.
+synth     ``synth_ecp5`` defaults           -nowidelut saved only 0.8 % of the
+                                            LUT4 (first full place and route
+                                            record, wide LUTs).
 pack      no ``--lpf-allow-unconstrained``  Every port must have its pin.
-route     ``--placer static``               See the placer trial below.
+route     ``--placer static``               16 % less wire than heap in 62 %
+                                            of its time (flow trials on the
+                                            partial top level).
+route     ``--pre-place flow/floorplan.py`` See :doc:`floorplan`.
+route     ``--detailed-timing-report``      The crossing check needs every
+                                            endpoint, not one path per pair.
 route     seeds 1 (committed), 2, 3, 4      One committed seed and three
                                             others must be reported.
 route     no ``--timing-allow-fail``        A timing miss must fail the run.

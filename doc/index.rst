@@ -22,4 +22,5 @@ the design and how it is tested.
    reference_model
    verification
    flow
+   floorplan
    design_review

@@ -1,0 +1,84 @@
+Floorplan
+=========
+
+The block RAMs of each link port are placed on the block RAM sites nearest
+its bank, and those of the face's receive buffer on the next sites inward in
+the same row. nextpnr's static placer keeps every fixed cell where it is and
+pulls the logic around it to it, so each link port's receive FIFO, framer and
+protocol stay beside the link pins, and each buffer's read logic gathers
+around its own twelve block RAMs. ``flow/floorplan.py`` does this before
+placement (nextpnr's ``--pre-place``) by giving each of these block RAMs a
+``BEL`` attribute. Every other cell, including the other block RAMs, is
+placed freely.
+
+Block RAM rows
+--------------
+
+The die has block RAM rows 22, 46, 70 and 82, each with 52 sites from column
+4 to column 120. Faces 0, 2 and 4 are on bank 6 (left edge) and faces 1, 3
+and 5 on bank 3 (right edge). Each pair of faces uses the row beside its
+link pins:
+
+===== ========= ============== =========================================
+Faces Link pins Block RAM row  Sites, left face and right face
+===== ========= ============== =========================================
+0, 1  47 to 53  46             link port x 4 to 13 and x 111 to 120,
+                               buffer x 15 to 40 and x 84 to 109
+2, 3  71 to 77  70             the same
+4, 5  83 to 89  82             the same
+===== ========= ============== =========================================
+
+A link port has five block RAMs (four in its receive FIFO and one in its
+protocol) and a receive buffer twelve, so each side of a row gives 17 of its
+26 sites to the face, and 18 sites stay free in the middle of each of these
+rows. Row 22 and the free sites take the filters' 18 and the home store's 26
+block RAMs. The script takes the counts from the netlist, fills each side
+from the bank inward, and stops the run when a face's RAMs do not fit on its
+side of its row. Each run writes the sites that it used to ``floorplan.txt``
+beside its report, and ``flow/pnr.sh`` prints them.
+
+Reasons
+-------
+
+The top-level closure runs showed two placements that the floorplan removes:
+
+* Every sclk path of every seed ran inside a link port's receive framer. The
+  receive FIFO's block RAMs were placed wherever EBR sites were free, 50 to
+  70 rows from the link's pins, and the framer's ``gather`` register went
+  with them, so the framer's reset and enable crossed the die at 150 MHz.
+* Every core path of the later runs lay inside one receive buffer, from its
+  read arbitration to the memory address, with up to 11.2 ns of routing,
+  because the buffer's block RAMs and its read logic were spread over half
+  the die.
+
+Rectangular regions (``ctx.createRectangularRegion`` and
+``ctx.constrainCellToRegion``) were tried first, sized from the cell counts
+of each link port and buffer at a fill of 0.70. The static placer does not
+see regions while it spreads the cells, and its strict legaliser then looks
+for a site in the region of each cell by random tries around the cell's
+spread position. On the netlist of commit cc9229c it was still legalising
+after 17 minutes on two seeds, where the whole place and route of an
+unconstrained seed takes 21 to 28 minutes, and the heap placer with the same
+regions did not finish its second iteration in 23 minutes, so the regions
+were dropped.
+
+Placement
+---------
+
+.. image:: floorplan.png
+   :alt: Placement of the image with the fixed block RAM runs outlined
+
+The picture is a generated file, drawn by ``scripts/placement_png.py`` with
+``--floorplan`` from the routed netlist of seed 3 of the floorplan trial on
+the netlist of commit cc9229c, routed at flow commit 8877eea. Each tile is
+four by four pixels, row 0 at the top, and the white outlines mark the fixed
+block RAM runs of each face.
+
+Results
+-------
+
+On the netlist of commit cc9229c, the floorplan raised core from 88.07 to
+101.81 MHz and sclk_l from 107.86 to 150.88 MHz on seed 1, and core from 76.34
+to 110.46 MHz and sclk_l from 135.19 to 151.17 MHz on seed 3. sclk_r rose
+from 111.19 to 136.76 and from 145.52 to 147.51 MHz and still misses 150 MHz.
+The floorplan trial record gives the figures and the paths that remain.
