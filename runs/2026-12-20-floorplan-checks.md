@@ -58,34 +58,43 @@ crossing_check: error: core -> sclk_l worst path (6.63 ns) ends at the reset of
 crossing_check: FAILED, 8 errors, 12 domain pairs with data crossings
 ```
 
-`make check-selftest` (commit a56db3c) routes a small unit with one crossing
-FIFO from core_clk to sclk_l and a level synchronizer
-(`tests/cases/flow/crossing_unit.sv`, out of context, 5 s), then checks it
-and four broken copies of its report or netlist:
+`make check-selftest` (commit 99874d2, 22 s) routes a small unit
+(`tests/cases/flow/crossing_unit.sv`, out of context) with a crossing FIFO
+from core_clk to sclk_l in distributed RAM, one back to core_clk deep enough
+for block RAM and a level synchronizer, then checks it and four broken
+copies of its report or netlist:
 
 ```
-check-selftest: crossing FIFO: accepted, reset assertions recognized
-check-selftest: crossing, pointer bit over its bound: refused (core -> sclk_l 1 of)
+check-selftest: crossing FIFOs: accepted, reset assertions and block RAM read port recognized
+check-selftest: crossing, pointer bit over its bound: refused (endpoints exceed 6.67 ns, worst 7.25 ns)
 check-selftest: crossing, reset into a flop that is not a synchronizer: refused (which is not a reset synchronizer)
 check-selftest: crossing, crossing not in the plan: refused (core -> rgmii_tx)
 check-selftest: crossing, worst path of each pair only: refused (so its data paths are not in the report)
+check-selftest: passed
 ```
 
 On the good unit the check reports:
 
 ```
-crossing_check: ok core -> sclk_l 2 reset assertions into synchronizers, worst 1.59 ns at crossing.rd_hold_sync.chain_TRELLIS_FF_Q.LSR, no bound
-crossing_check: ok core -> sclk_l 114 endpoints, worst 2.19 ns within 6.67 ns, at crossing.rd_data_TRELLIS_FF_Q_19.DI
-crossing_check: ok sclk_l -> core 2 reset assertions into synchronizers, worst 1.55 ns at crossing.wr_hold_sync.chain_TRELLIS_FF_Q.LSR, no bound
-crossing_check: ok sclk_l -> core 5 endpoints, worst 1.18 ns within 6.67 ns, at crossing.rd_gray_meta_TRELLIS_FF_Q_1.M
+crossing_check: ok core -> sclk_l 2 reset assertions into synchronizers, worst 1.54 ns at return_crossing.wr_hold_sync.chain_TRELLIS_FF_Q.LSR, no bound
+crossing_check: ok core -> sclk_l 121 endpoints, worst 2.08 ns within 6.67 ns, at crossing.rd_data_TRELLIS_FF_Q_86.DI
+crossing_check: ok sclk_l -> core 2 reset assertions into synchronizers, worst 1.43 ns at return_crossing.rd_hold_sync.chain_TRELLIS_FF_Q.LSR, no bound
+crossing_check: ok sclk_l -> core 12 endpoints, worst 1.18 ns within 6.67 ns, at crossing.rd_gray_meta_TRELLIS_FF_Q_1.M
 crossing_check: passed, 2 domain pairs with data crossings
 ```
 
-The 114 endpoints are the five write pointer bits, the level and the 108
-read data flops behind the distributed RAM, whose read mixes the write clock
-with the read address. `make pins-pnr` still needs the check to refuse the
-stub's rgmii_tx to ctrl path as not listed, which it does on the stub report
-of the closure runs.
+Into sclk_l, the 121 endpoints are the first FIFO's five write pointer bits,
+its 108 read data flops behind the distributed RAM (whose read mixes the
+write clock with the read address), the level and the second FIFO's seven
+read pointer bits. Into core, the 12 are the first FIFO's five read pointer
+bits and the second's seven write pointer bits. At 36 bits a block RAM is
+pseudo dual port and both halves of its output belong to the read port; a
+first version of the check took one half from the write clock, counted 108
+core flops behind the link's receive FIFO as sclk crossings and failed them
+at up to 7.22 ns on the floorplan trial, so the self-test now requires
+exactly these 12. `make pins-pnr` still needs the check to refuse the stub's
+rgmii_tx to ctrl path as not listed, which it does on the stub report of the
+closure runs (run by hand, the target itself was not run).
 
 ## Hold
 
