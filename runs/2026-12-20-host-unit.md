@@ -1,9 +1,8 @@
 # Host port unit testbench and its planted inputs
 
-Commands, on the host files of commit f6f9a35 from an empty
-`build/host-s2/tb`:
+Commands, at commit 04a9422 from an empty `build/host-s2/tb`:
 
-    make host-test host-planted     # in CI, 1 min 14 s in all, 3 cores for the build
+    make host-test host-planted     # in CI, 1 min 18 s in all, 3 cores for the build
     make host-fault                 # outside CI, 42 s
 
 `make host-test` lints `host_port` with `verilator -Wall`, elaborates it
