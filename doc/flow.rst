@@ -288,15 +288,16 @@ Run times
 
 These times come from ``make full`` at commit ae78045 and from ``make
 synth`` and ``make pack`` on the working tree of the same hour, while other
-jobs shared the machine. The run record of the first full place and route
-holds the figures of each seed.
+jobs shared the machine, except the self-test's, which is from commit
+99874d2. The run record of the first full place and route holds the figures
+of each seed.
 
 =================== ======================================================
 Target              Time on the image with every unit except the host MAC
 =================== ======================================================
 synth               4 min 37 s to 5 min 20 s, one core
 pack                about 15 s for each of its two packs, one core
-check-selftest      about 1 s
+check-selftest      about 22 s, one core (two small units are routed)
 ooc-selftest        about 9 s
 full                synthesis, then 22 to 50 minutes of place and route
                     per seed with four seeds side by side
