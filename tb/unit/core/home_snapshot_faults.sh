@@ -29,7 +29,7 @@ faults=(
   "reopen-ignored|rtl/core/snapshot_unit.sv|s/end else if (phase != WAIT_STEP \&\& .(pending \& source_opened)) begin/end else if (1'b0) begin/|tb_snapshot_unit||"
   "moved-on|rtl/core/snapshot_unit.sv|s/assign ahead = pick_gap != '0 \&\& !pick_gap\[STEP_W-1\];/assign ahead = 1'b0;/|tb_snapshot_unit||"
   "no-step|rtl/core/snapshot_unit.sv|s/if (trailer_sent .. closed_valid) begin/if (1'b1) begin/|tb_snapshot_unit||"
-  "busy-start|rtl/core/snapshot_unit.sv|s/word == REG_CONTROL \&\& !busy \&\& !bad_control;/word == REG_CONTROL \&\& !bad_control;/|tb_snapshot_unit||"
+  "busy-start|rtl/core/snapshot_unit.sv|s/            if (busy .. bad_control)$/            if (bad_control)/|tb_snapshot_unit||"
   "cell-filter|rtl/core/snapshot_unit.sv|s/if (filter \&\& (number_cell/if (1'b0 \&\& (number_cell/|tb_snapshot_unit||"
   "reset-end|rtl/core/snapshot_stream.sv|s/        if (stream_open) begin/        if (1'b0) begin/|tb_snapshot_unit||"
 )

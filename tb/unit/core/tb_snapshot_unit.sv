@@ -592,24 +592,25 @@ module tb_snapshot_unit;
     write_register(8'h18, 32'h1, 0);
     check_stream("abort while waiting", SNAP_HOME, 0, 0, none, 2);
 
-    // a bank reopened before the read ends: face 5 opens for step 13 while
-    // the faces before it are read
+    // a bank reopened before the read ends: face 0 opens for step 13 while
+    // it is read. Its memory keeps the old records, as a receive buffer's
+    // does until the link writes.
     ready_density = 15;
     write_register(8'h00, 32'(SNAP_HALO), 0);
-    repeat (300) @(posedge clk);
+    repeat (100) @(posedge clk);
     @(negedge clk);
-    opened[5][1] = 1'b1;
-    held_step[5][1] = 16'd13;
-    closed[5][1] = 1'b0;
+    opened[0][1] = 1'b1;
+    held_step[0][1] = 16'd13;
+    closed[0][1] = 1'b0;
     @(negedge clk);
-    opened[5][1] = 1'b0;
+    opened[0][1] = 1'b0;
     expected_atoms(SNAP_HALO, 0, 11, all_low, all_high, atoms);
     check_stream("bank reopened", SNAP_HALO, 0, 11, atoms, 1, 1);
     ready_density = 60;
 
     // a bank that has moved on before the request
-    write_register(8'h00, 32'(SNAP_FACE | (5 << 4)), 0);
-    check_stream("bank moved on", SNAP_FACE, 5, 11, none, 1);
+    write_register(8'h00, 32'(SNAP_FACE), 0);
+    check_stream("bank moved on", SNAP_FACE, 0, 11, none, 1);
 
     // core reset in mid-read: the output stage ends the snapshot itself
     stream_density = 3;
@@ -629,7 +630,8 @@ module tb_snapshot_unit;
     // after a reset of rgmii_tx the unit is free again
     trailer(11);
     stream_density = 0;
-    write_register(8'h00, 32'(SNAP_HALO), 0);
+    ready_density = 5;
+    write_register(8'h00, 32'(SNAP_HOME), 0);
     repeat (300) @(posedge clk);
     @(negedge tx_clk);
     tx_rst = 1;
@@ -637,6 +639,7 @@ module tb_snapshot_unit;
     tx_rst = 0;
     stream.delete();
     stream_density = 60;
+    ready_density = 60;
     repeat (50) @(posedge clk);
     expect_read(8'h0C, 32'h0000_0008, 32'h0000_000F);
     snapshot("after an rgmii_tx reset", SNAP_FACE, 2, 11, all_low, all_high);
