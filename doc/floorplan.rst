@@ -32,10 +32,11 @@ A link port has five block RAMs (four in its receive FIFO and one in its
 protocol) and a receive buffer twelve, so each side of a row gives 17 of its
 26 sites to the face, and 18 sites stay free in the middle of each of these
 rows. Row 22 and the free sites take the filters' 18 and the home store's 26
-block RAMs. The script takes the counts from the netlist, fills each side
-from the bank inward, and stops the run when a face's RAMs do not fit on its
-side of its row. Each run writes the sites that it used to ``floorplan.txt``
-beside its report, and ``flow/pnr.sh`` prints them.
+block RAMs. The script takes the counts from the netlist and fills each row
+from both banks inward. A face whose RAMs outgrow its side of the row goes on
+past the middle, and the script says so in its output, and it stops the run
+only when the row is full. Each run writes the sites that it used to
+``floorplan.txt`` beside its report, and ``flow/pnr.sh`` prints them.
 
 Reasons
 -------

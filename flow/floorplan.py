@@ -44,26 +44,29 @@ if sorted({face for face, _ in rams}) != list(range(6)):
     raise RuntimeError(f"floorplan: expected block RAMs in the link ports and receive buffers of faces 0 to 5, "
                        f"found {sorted(rams)}")
 
-# Put each face's RAMs on its side of its row, the link port's nearest the bank
+# Put each face's RAMs on its row from its bank inward, the link port's nearest the bank
 summary = []
+taken = set()
 for face in range(6):
     row = RAM_ROWS[face]
-    if face in LEFT_FACES:
-        free = sorted(site for site in sites[row] if site[0] < MIDDLE)
-    else:
-        free = sorted((site for site in sites[row] if site[0] >= MIDDLE), reverse=True)
+    free = sorted(sites[row], reverse=face not in LEFT_FACES)
     for unit in ("u_link", "u_buffer"):
         names = sorted(rams.get((face, unit), []))
+        free = [site for site in free if site[1] not in taken]
         if len(names) > len(free):
             raise RuntimeError(f"floorplan: face {face} {unit} has {len(names)} block RAMs, "
-                               f"and row {row} has {len(free)} sites left on its side")
-        taken, free = free[:len(names)], free[len(names):]
-        for name, (x, bel) in zip(names, taken):
+                               f"and row {row} has {len(free)} sites left")
+        columns = []
+        for name, (x, bel) in zip(names, free):
             cells[name].setAttr("BEL", bel)
-        columns = [x for x, _ in taken]
+            taken.add(bel)
+            columns.append(x)
         if columns:
             summary.append(f"face{face}_{unit[2:]} {min(columns)} {row} {max(columns)} {row} {len(names)}")
             report(f"face {face} {unit:8s} {len(names):2d} block RAMs on row {row}, x {min(columns)} to {max(columns)}")
+        crossed = [x for x in columns if (x >= MIDDLE) == (face in LEFT_FACES)]
+        if crossed:
+            report(f"face {face} {unit} takes {len(crossed)} sites past the middle of row {row}")
 
 # Keep the plan beside the run's reports
 path = os.environ.get("FLOORPLAN_SUMMARY")
