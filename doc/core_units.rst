@@ -121,7 +121,9 @@ Home store
 
 The store has two banks of 2,048 records, one per step parity. Each record is
 stored with seven Hamming check bits and an overall parity bit (116 bits), so
-a single-bit error is corrected and a double-bit error is detected.
+a single-bit error is corrected and a double-bit error is detected. Each bank
+also keeps a cell index of its atoms, and a snapshot read port lets the
+snapshot unit read a bank that the broadcast has finished with.
 
 Write side
 ~~~~~~~~~~
@@ -129,25 +131,23 @@ Write side
 A step begin record opens the bank of its parity, an atom is written at the
 bank's write pointer, and the step end record closes the write-back and
 compares the compute device's count and checksum with those of the received
-atoms. The table gives the outcome of each unusual input.
+atoms. The table gives the outcome of each unusual input. A dropped record
+gives a one-cycle ``stat_home_dropped`` pulse.
 
 ================================ ==============================================
 Input                            Outcome
 ================================ ==============================================
-atom with a coordinate outside   dropped and counted in ``dropped_count``, home
-[0, L)                           status bit 0 set, bits 1 and 2 as the counts
-                                 and checksum compare
-atom after 2,048 in one step     dropped and counted, home status bit 0 set
-atom or step end outside a step  dropped and counted
+atom with a coordinate outside   dropped, home status bit 0 set, bits 1 and 2
+[0, L)                           as the counts and checksum compare
+atom after 2,048 in one step     dropped, home status bit 0 set
+atom or step end outside a step  dropped
 step begin inside a write-back   the open step ends with count and checksum of
                                  what arrived, status bits 1 and 0, and the new
                                  step opens
-step begin for a bank still      the step is lost. Its atoms and end are
-being broadcast                  dropped and counted, and it is broadcast in
-                                 its turn as a begin and an end with count and
-                                 checksum zero and home status bits 1 and 0
-step begin with four steps       dropped and counted with the whole step, and
-waiting to be broadcast          no begin or end is broadcast for it
+step begin for a bank still      the step is lost. Its begin, atoms and end are
+being broadcast                  dropped, and it is broadcast in its turn as a
+                                 begin and an end with count and checksum zero
+                                 and home status bits 1 and 0
 ``bus_aligned`` low while a step the step's status bit 4 and bit 0
 is open
 ================================ ==============================================
@@ -159,11 +159,35 @@ those of the atoms as the store received them, out-of-range atoms included,
 so they differ from the compute device's values exactly when bit 1 or bit 2
 is set.
 
-A lost step still reaches the output scheduler, so the compute device gets a
-trailer for it with bits 25 and 0 set. The step order that the reader follows
-holds four steps (the two banks and up to two lost steps), and only a begin
-that finds it full loses its trailer. That needs the broadcast to be held by
-the filters for two whole steps.
+Lost steps
+~~~~~~~~~~
+
+The reader follows a step order with one entry for each step that opened a
+bank. A lost step takes no entry of its own. It is counted on the newest
+entry and broadcast after that entry's step, numbered on from it, so the
+lost steps after step n go out as n + 1, n + 2 and so on. An entry stays
+after its bank frees only while its lost steps go out.
+
+Every entry except the head holds a bank that is still busy, and a bank
+belongs to one entry at a time, so the order never holds more than three
+entries: the head and one for each bank. It has four places, so no step
+begin is ever refused, and every step begin on the compute bus gives exactly
+one begin and one end on the broadcast, in the order of the bus. The output
+port's event queue bound relies on this. ``tb_home_store`` asserts in every
+cycle that the order holds at most three entries and that no begin finds it
+full, and one of its cases fills it to three.
+
+A lost step's number is computed, so it equals the compute device's number
+only when the device numbers its steps one apart. A lost step whose number
+does not follow marks its entry, and that lost step and every later one of
+the entry get home status bit 5 on their end record. The output port is to
+carry bit 5 to trailer bit 29. The compute device then gets a trailer for
+every step it began, with bits 25 and 0 set, and bit 29 where the number may
+differ from its own.
+
+Lost steps need a device that begins step n + 2 before the broadcast of
+step n has ended, which the compute bus rule of the event queue bound below
+excludes. The store handles them for a device that breaks the rule.
 
 Broadcast reader
 ~~~~~~~~~~~~~~~~
@@ -182,9 +206,9 @@ bank can arrive in that same cycle and still open it.
 The filters' ready depends on their registers only, so there is no
 combinational loop, and every filter takes each record exactly once.
 
-A corrected single-bit error counts in ``corrected_count``. A double-bit
-error counts in ``uncorrectable_count``, passes the atom on unchanged, and
-sets home status bits 3 and 0 on the step's end record.
+A corrected single-bit error pulses ``stat_corrected``. A double-bit error
+pulses ``stat_uncorrectable``, passes the atom on unchanged, and sets home
+status bits 3 and 0 on the step's end record.
 
 The active width changes at the begin record of the step whose number equals
 ``width_step`` while ``width_step_armed`` is high, and it is copied into the
@@ -198,7 +222,120 @@ filters take the begin or end record, with ``step_number``, ``step_width``
 and, on ``step_end``, ``home_status``. A core reset leaves the store outside
 any step, so write-back records are dropped until the next step begin.
 
-The per-cell index for snapshots is not built, because no port reads it yet.
+Cell index
+~~~~~~~~~~
+
+The index divides the home box into 8 × 8 × 8 cells of L/8. The cell number
+of an atom is its x, y and z coordinate bits 21:19 side by side, x in bits
+8:6. Each bank has a table of 512 entries, each holding the cell's newest
+atom, its atom count and a tag, and a link memory that holds for each atom
+the next older atom of its cell. An atom is inserted in the cycle it is
+written: the entry is read, held in a fabric register, and written back with
+the new atom at its head while the old head goes into the atom's link. One
+operation starts every cycle. The read misses the two writes still in the
+pipeline, so the entry is taken from those writes when they hold the same
+cell. A bank's index is complete three cycles after its last atom is
+written, long before the step's trailer.
+
+An entry counts as empty unless its tag equals its bank's tag, which moves
+on at every open of the bank, so an open needs no clear and the atoms of a
+step can follow its begin at once. In every cycle without an insert or a
+lookup, a scrubber reads one entry of the two banks in turn and rewrites it
+as empty if its tag is stale. A bank opens at most once in two records (its
+begin and the record that closed the step before), so its 12-bit tag
+returns to a value only after 8,192 records, about 24,000 cycles, while the
+scrubber passes every entry within about 1,600 cycles with records arriving
+one in three cycles. The tags keep their values through a core
+reset for the same reason. ``tb_home_store_tag`` builds the store with a
+2-bit tag and opens one bank five times, each step in its own x slab, with
+time between for the scrubber, and checks that only the last step's atoms
+show in the index.
+
+==================== ===== ===== ================================================
+Port                 Dir   Width Behaviour
+==================== ===== ===== ================================================
+``cell_request``     in    1     a request, taken when ``cell_ready`` is high
+``cell_walk``        in    1     low to look up cell ``cell_address[8:0]``, high
+                                 for the atom after atom ``cell_address`` in its
+                                 cell's list
+``cell_bank``        in    1     bank, the step's parity
+``cell_address``     in    11    cell number or atom address
+``cell_ready``       out   1     low while a record is in the store's input
+                                 register. It depends on registers only
+``cell_valid``       out   1     exactly three cycles after a taken request
+``cell_pointer``     out   11    the cell's newest atom, or the next older atom
+``cell_count``       out   12    atoms in the cell, zero for a list step
+==================== ===== ===== ================================================
+
+A list runs from the newest atom of the cell to the oldest, and the link of
+the oldest is undefined, so you end a walk after ``cell_count`` atoms.
+Records arrive at most one a cycle, in bursts no longer than the compute
+bus input FIFO, so a request waits only as long as such a burst.
+
+Snapshot read port
+~~~~~~~~~~~~~~~~~~
+
+Each bank's memory has its own read address. The snapshot port takes a
+bank's read address only while the bank is free, and the broadcast reads
+only a busy bank, so the two never meet and the broadcast's timing and
+order are unchanged. A bank frees when the broadcast has issued its end
+record and stays readable until a step begin opens it again. The word read
+passes the broadcast's fabric copy of the memory output and then its own
+bank select, syndrome and correction registers, so a single-bit error is
+corrected here as well. These corrections give no ``stat_corrected`` pulse.
+
+===================== ===== ======= ============================================
+Port                  Dir   Width   Behaviour
+===================== ===== ======= ============================================
+``snap_read_valid``   in    1       a request, held until taken
+``snap_read_bank``    in    1       bank, the step's parity
+``snap_read_address`` in    11      atom address, from 0 in write-back order
+``snap_read_ready``   out   1       the bank is free, so the request is taken
+                                    in this cycle. Registers only
+``snap_data_valid``   out   1       exactly five cycles after a taken request
+``snap_data_record``  out   108     the corrected record
+``bank_step``         out   2 × 16  the step that last opened each bank, kept
+                                    through a core reset
+``bank_fill``         out   2 × 12  atoms written into each bank
+``bank_closed``       out   2       the bank's write-back has ended, by its
+                                    step end or by a later begin
+``bank_opened``       out   2       one cycle, the first in which
+                                    ``bank_step`` and ``bank_fill`` show the
+                                    new step
+===================== ===== ======= ============================================
+
+The snapshot inputs default to low, so a store without a snapshot unit needs
+no connection.
+
+Cost
+~~~~
+
+``make snapshot-cost`` synthesizes the store alone (``synth_ecp5``, no port
+wrapper) whole and in two copies, one whose cell index gives no answers and
+one whose snapshot port takes no request, so that synthesis removes that
+part. The figures are from commit 8f4d2c5.
+
+========================= ====== ===== ======
+Part                      LUT4   FF    DP16KD
+========================= ====== ===== ======
+home store, whole         2,512  2,285 31
+cell index                373    285   5
+snapshot read port        592    347   0
+========================= ====== ===== ======
+
+The cell index's LUT4 go to the entry update (the forwarding multiplexers,
+the tag compare and the count increment), the choice of operation and the
+scrubber. Its five EBR are the table and the links of the sizes below. The
+snapshot port's LUT4 are almost all its own syndrome and correction of 108
+data bits and its bank select. The product requirements estimate the store
+with ECC and cell index at 2,500 LUT4 and 28 EBR. The store takes 2,512 LUT4
+and 31 EBR, so the EBR go beyond the estimate by three, the cell links.
+
+Out of context at 133 MHz, in its port wrapper, the store reaches 143.7,
+141.4 and 136.8 MHz on seeds 1 to 3 (``make ooc-snapshot SNAP_SEED=1``, 2
+and 3, commit 73b0b9a), against 145.7, 153.9 and 149.9 MHz before the index
+and the port. The broadcast path is unchanged apart from a two-input select
+on each bank's read address.
 
 Receive buffer
 --------------
@@ -642,6 +779,133 @@ reached 153.2, 136.8 and 147.8 MHz on seeds 1, 2 and 3 against 133 MHz
 3). A first version that added one to the age of a popped begin on its way
 to the step timer reached 123.6 MHz on seed 1.
 
+Snapshot unit
+-------------
+
+The snapshot unit reads the banks of a closed step for the host, as the
+snapshot section of :doc:`interface` describes. It runs in core, and its
+records cross into the rgmii_tx domain through the snapshot buffer.
+
+Reading
+~~~~~~~
+
+A snapshot reads its sources one at a time, faces 0 to 5 for the halo kinds
+and the home store for the home kinds. For each source the unit first checks
+the bank of the step's parity. A bank that holds the step and is closed is
+read. A bank that holds a later step has been reopened, which ends the
+snapshot with outcome 1, and a bank that holds an earlier step never held
+this one and gives no atoms.
+
+A whole-bank read requests addresses 0 to ``bank_fill`` - 1. A cell read
+looks up each cell of the range in the source's cell index or bins, then
+requests each atom of the cell and, in the same cycle, the next atom of the
+list. Halo cells are read through the bins only when the face's bins have
+shown ``bin_complete`` since the bank last opened. Otherwise the whole bank
+is read and a filter keeps the atoms whose cell lies in the range, placed as
+the bins would place them. A face's bins can miss completion when its bank
+frees before the bin engine has caught up after the clear at its open.
+
+Requests are held until taken. Answers come back in request order after a
+fixed latency, and each passes one register and the filter into an
+eight-record queue. A request is made only while the queue, the reads in
+flight and the waiting request fit in eight, so the queue never overflows
+and the reads pause while the snapshot buffer is full. An answer that comes
+with no read in flight belongs to a read cut off by a reset and is ignored.
+
+The ``bank_opened`` pulses of the sources still to be read, the current one
+included, are watched from the begin record on. A pulse stops the requests
+in the next cycle and drops the answers still in flight, and the end record
+gets outcome 1. A receive buffer answers three cycles after the request and
+writes a reopened bank only after the pulse, so the answers that are kept
+were read before the bank changed.
+
+Snapshot buffer
+~~~~~~~~~~~~~~~
+
+The buffer is an ``async_fifo`` of 1,024 records from core into rgmii_tx,
+held in six DP16KD as 1,024 × 18. Its output word goes into a fabric
+register before any logic, because the block RAM output is slow, and from
+there into the output register that drives ``snap_record``. The stage moves
+at most one record every second rgmii_tx cycle, while the host port takes a
+record in no less than 14 byte times, so the stage never limits the stream.
+
+A core reset empties the buffer. If the begin record of the snapshot has
+already gone out, the output stage ends the stream itself with an end record
+of outcome 2 that carries the step of that begin and the number of atoms it
+sent. After a reset of its own, the stage drops records until the next
+begin. The host port's taking of an end record from the buffer crosses back
+into core, and the snapshot stops running then.
+
+============================ =============== ==================================
+Crossing                     Cell            Carries
+============================ =============== ==================================
+snapshot buffer              ``async_fifo``  records, core to rgmii_tx
+core reset into rgmii_tx     ``reset_sync``  the output stage's stream close
+rgmii_tx reset into core     ``reset_sync``  abort, and the queue's discard
+end record taken             ``pulse_sync``  one pulse a snapshot, so never
+                                             two within three core cycles
+============================ =============== ==================================
+
+Ports
+~~~~~
+
+The unit has the clocks and resets of core (``clk``, ``rst``) and rgmii_tx
+(``tx_clk``, ``tx_rst``). Every other port is in core except the stream.
+
+======================== ===== ============ ======================================
+Port                     Dir   Width        Connects to
+======================== ===== ============ ======================================
+``snap_bus_*``           both  bus, 6-bit   core registers, the register bus shape
+                                            with addresses 0x00 to 0x3F. The
+                                            response comes one cycle after the
+                                            request
+``trailer_sent``,        in    1, 16        output port, the trailer's cycle and
+``trailer_step``                            step
+``step_begin``,          in    1, 16        home store step events
+``step_number``
+``home_read_*``,         both  as the port  home store snapshot read port
+``home_data_*``,
+``home_bank_*``
+``home_cell_*``          both  as the port  home store cell index
+``rx_read_*``,           both  6 × the port receive buffers' snapshot read ports,
+``rx_data_*``,                              face f in element f
+``rx_bank_*``
+``rx_bin_*``             both  6 × the port receive buffers' bin ports
+``snap_valid``,          both  1, 108, 1    host port, in rgmii_tx
+``snap_record``,
+``snap_ready``
+======================== ===== ============ ======================================
+
+Cost and timing
+~~~~~~~~~~~~~~~
+
+At commit 8f4d2c5 ``make snapshot-cost`` gives the unit 1,954 LUT4, 1,039
+FF, 6 DP16KD and 27 DPR16X4 (the eight-record queue). Of these, the buffer
+with its output stage takes 135 LUT4, 393 FF and the six DP16KD. The answer
+multiplexer over seven sources of 108 bits takes about 560 LUT4, the
+difference to a copy that takes every face's answer from the home store
+(1,391 LUT4). The rest is the engine, the cell walk, the filter and the
+registers. The product requirements estimate the register bus, counters and
+snapshot buffer together at 2,500 LUT4 and 8 EBR.
+
+The unit is timed in a wrapper that registers every port, each in its own
+clock, with core at 133 MHz and rgmii_tx at 167 MHz, a third above the
+clocks' 100 and 125 MHz (``make ooc-snapshot SNAP_SEED=1``, 2 and 3, commit
+8f4d2c5).
+
+========= ======== ======== ========
+Clock     Seed 1   Seed 2   Seed 3
+========= ======== ======== ========
+core      149.3    144.7    145.9
+rgmii_tx  170.7    167.6    171.4
+========= ======== ======== ========
+
+Fmax is in MHz. The rgmii_tx clock's worst path is the buffer's block RAM
+output, 4.26 ns from clock to data, into the fabric register, so its margin
+depends on how near the register is placed. At commit 73b0b9a, whose
+rgmii_tx side is the same, seeds 2 and 3 missed 167 MHz at 164.4 and
+166.9 MHz on this path.
+
 Sizes
 -----
 
@@ -650,7 +914,12 @@ Quantity                     Derivation                               Size
 ============================ ======================================== =========
 home bank                    2,048 records × 116 bits, DP16KD as      13 EBR
                              2,048 × 9, ⌈116 / 9⌉
-home store                   two banks                                26 EBR
+home cell table              2 × 512 cells × 35 bits (12-bit tag,     2 EBR
+                             newest atom, 12-bit count), DP16KD as
+                             1,024 × 18
+home cell links              2 × 2,048 links of 11 bits, DP16KD as    3 EBR
+                             4,096 × 4
+home store                   two banks and their cell index           31 EBR
 receive bank                 1,024 records × 108 bits, DP16KD as      6 EBR
                              1,024 × 18
 receive buffer               two banks                                12 EBR
@@ -666,6 +935,12 @@ broadcast queue              six cycles from issue to the queue plus  8 records
                              two, so a broadcast at full rate never
                              waits for credit
 reader output queue          one record queued and one in flight      2 records
+snapshot buffer              1,024 records × 108 bits, DP16KD as      6 EBR
+                             1,024 × 18
+snapshot queue               the home store's five-cycle answer plus  8 records
+                             two answer registers and one waiting
+                             request, so a read a cycle never waits
+                             for credit
 ============================ ======================================== =========
 
 The receive bank holds 1,024 records, 46 % above the 701 of a uniformly dense
@@ -699,8 +974,18 @@ Testbench               Cases
 ``tb_home_store``       a full 2,048-atom step with a slow broadcast, count,
                         checksum, range and alignment faults, width staging,
                         one double and two single ECC errors, a begin inside a
-                        write-back, a begin for a held bank, a full step
-                        order, a reset in mid-step
+                        write-back, a begin for a held bank, five lost steps
+                        after two held banks with one off the numbering, lost
+                        steps behind two reopened banks that fill the step
+                        order to three entries, a reset in mid-step, the cell
+                        index of a scattered 600-atom step and of a 1,500-atom
+                        step written at one atom a cycle into eight cells,
+                        each checked cell by cell against a model, snapshot
+                        reads of a bank at rest, with a corrected bit, and
+                        during the other bank's write-back, and five opens of
+                        one bank for the tag wrap
+``tb_home_store_tag``   the tag wrap alone, on a store built with a 2-bit tag
+                        (``+tag_wrap_only``)
 ``tb_receive_buffer``   1, 3 and 5 readers, steps opened by home first and by the
                         link first, count mismatch and incomplete close, a link
                         drop before and after the close, a timeout of a step the
@@ -720,6 +1005,14 @@ Testbench               Cases
                         port looped back into the input port, and the output
                         port reset in each beat of a record slot for 1 to 6
                         cycles with a record offered in the first cycle after
+``tb_snapshot_unit``    models of the home store's and six receive buffers'
+                        ports with random ready, each kind on a step with bins
+                        complete on three faces, cell ranges inside, across
+                        and outside the extents, no closed step, a start while
+                        busy, a snapshot waiting for the next step, an abort
+                        while waiting, a bank reopened during a halo read, a
+                        bank moved on before the request, a core reset while
+                        reading and an rgmii_tx reset while streaming
 ======================= =========================================================
 
 ``make core-fault`` plants eight faults in copies of the RTL and requires
@@ -733,6 +1026,17 @@ mutants`` also holds a receive buffer fault, a timeout that marks a pending
 step of another number, which the receive buffer testbench catches in its
 pending-step rounds. That run and the fault those rounds found in the RTL
 are in the run record of the pending-step timeouts.
+
+``make snapshot-fault`` plants twelve faults in copies of the home store and
+the snapshot unit, one for each of their new checks, and requires the
+testbench to fail on each: index forwarding of the older write lost, no
+scrubber, a snapshot read that takes both banks' read address, no
+correction on the snapshot path, no mark for a lost step off the numbering,
+a step order of three places, a reopened bank ignored, a bank moved on
+taken as never held, a snapshot with no closed step that reads anyway, a
+start while busy accepted, no cell filter, and no stream close after a core
+reset. It builds one testbench a fault, so it is not part of ``make test``.
+The run is in the run record of the snapshot unit.
 
 The receive buffer testbench runs with three readers on face 2, one reader
 on face 5 and five readers on face 0.
