@@ -1058,7 +1058,7 @@ ooc-core CORE_OOC_UNITS=receive_buffer_ooc_ports CORE_SEED=1``, 2 and 3).
 ======================= ======== ====== ====== ======= ======= ======= =======
 Unit                    LUT4     FF     DP16KD DPR16X4 Seed 1  Seed 2  Seed 3
 ======================= ======== ====== ====== ======= ======= ======= =======
-home store              1,477    1,843  26     39      145.7   153.9   149.9
+home store              2,512    2,285  31     39      143.7   141.4   136.8
 receive buffer, 5       3,200    3,592  16     0       140.7   142.2   145.0
 readers, face 0
 output scheduler        1,429    1,406  0      13      142.2   147.6   146.0
@@ -1070,7 +1070,11 @@ bus output port         109      150    0      0       326.3   383.4   358.0
 ======================= ======== ====== ====== ======= ======= ======= =======
 
 Fmax is in MHz, and every unit meets 133 MHz on all three seeds. The
-flip-flop counts of the wrapped units include the wrapper's port registers.
+flip-flop counts of the wrapped units include the wrapper's port registers,
+except those of the home store, which are of the store alone. The store's
+row is from ``make ooc-snapshot SNAP_SEED=1``, 2 and 3 at commit 73b0b9a and
+``make snapshot-cost`` at commit 8f4d2c5, which hold the same store. The
+snapshot unit's timing is in its own section.
 Synthesized in the same wrapper at commit 32f1cd7, the receive buffer took
 2,271 LUT4 with three readers (face 2) and 1,528 with one (face 4), so the
 six buffers take
