@@ -173,7 +173,10 @@ acknowledge before it replies. The packer keeps them as the pending
 destination, and the next begin record on the stream takes it and copies
 it a cycle later. A begin record that arrives before its destination waits
 on the stream, and a destination offered while a begin record is about to
-take the pending one waits for that copy. A refused
+take the pending one waits for that copy. A ctrl reset between an accepted
+control write and its hand-over leaves that snapshot's begin record
+waiting, and the next requester whose control write is accepted then
+receives it. A refused
 control write passes nothing, so a snapshot that has started but whose
 begin record has not yet arrived keeps its own requester.
 
