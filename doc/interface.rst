@@ -510,7 +510,7 @@ end datagram. Register replies can go out between them.
 ======= ==================================================================
 Bytes   Field
 ======= ==================================================================
-0       0x86 data, 0x87 end
+0       0x90 data, 0x91 end
 1       end: outcome (0 complete, 1 bank reopened before the read ended,
         2 aborted, 3 no closed step), data: zero
 2-3     tag of the snapshot request

@@ -122,9 +122,7 @@ length (64 to 1,518 bytes), the MAC, IPv4 and UDP addresses and ports of the
 reply rule, a good IPv4 header checksum, a zero UDP checksum and consistent
 lengths. A reply must carry the request's opcode with bit 7 set, its tag,
 its address, bytes 6 and 7 zero, the expected status and a word count and
-payload length that agree with each other. The reply to a snapshot request
-also has opcode 0x86, so it is told from a data datagram by its length of 12
-bytes.
+payload length that agree with each other.
 
 The host sends its requests one at a time in the order of the case file. A
 request goes out at its time or when the previous one is finished, and a

@@ -151,7 +151,7 @@ module host_snapshot
         write_enable  = 1'b1;
         write_address = 9'(header_index);
         case (header_index)
-          2'd0:    write_data = {end_datagram ? 8'h87 : 8'h86, end_datagram ? 8'(outcome) : 8'h00, tag};
+          2'd0:    write_data = {end_datagram ? 8'h91 : 8'h90, end_datagram ? 8'(outcome) : 8'h00, tag};
           2'd1:    write_data = {end_datagram ? 16'h0 : 16'(fill), sequence_number};
           2'd2:    write_data = {step, 16'h0};
           default: write_data = end_datagram ? total : 32'h0;

@@ -184,7 +184,7 @@ void LoopbackNode::stream(uint16_t tag, uint32_t count, uint16_t host_port) {
   while (sent < count) {
     uint32_t records = std::min<uint32_t>(100, count - sent);
     Bytes payload;
-    payload.push_back(0x86);
+    payload.push_back(0x90);
     payload.push_back(0);
     net::put16(payload, tag);
     net::put16(payload, records);
@@ -210,7 +210,7 @@ void LoopbackNode::stream(uint16_t tag, uint32_t count, uint16_t host_port) {
     snapshot_.push_back(udp(payload, host_port));
   }
   Bytes end;
-  end.push_back(0x87);
+  end.push_back(0x91);
   end.push_back(0);
   net::put16(end, tag);
   net::put16(end, 0);

@@ -333,9 +333,7 @@ module tb_host;
     if (get16(frame, 12) == 16'h0806) begin
       arp_replies.push_back(frame);
     end else if (get16(frame, 12) == 16'h0800 && frame.size() > 42
-                 && (frame[42] == 8'h87 || (frame[42] == 8'h86 && get16(frame, 38) != 16'd20))) begin
-      // A snapshot request's reply also starts with 0x86 and is told apart
-      // by its length of 12 bytes.
+                 && (frame[42] == 8'h91 || frame[42] == 8'h90)) begin
       datagrams.push_back(frame);
       datagram_order.push_back(frames_out);
     end else if (get16(frame, 12) == 16'h0800) begin
@@ -591,7 +589,7 @@ module tb_host;
       check(int'(get16(frame, 38)) == 8 + 16 + 14 * records, "snapshot",
             $sformatf("%s: datagram %0d length %0d for %0d records", name, sequence_number,
                       get16(frame, 38), records));
-      if (frame[42] == 8'h87) begin
+      if (frame[42] == 8'h91) begin
         ended = 1'b1;
         check(records == 0 && frame[43] == 8'(outcome) && get32(frame, 54) == 32'(atoms)
               && record_index == atoms, "snapshot",
