@@ -405,13 +405,16 @@ void Harness::host_start(int node, int64_t now_ps, bool at_release) {
   host.current_tag = tag;
   host.awaiting = true;
   int error_at = action.fault == FrameFault::RX_ERROR ? int(frame.size() / 2) : -1;
+  const bool wire_empty = host.wire.empty();
   if (at_release)
     for (int i = 0; i < action.release_gap; ++i) host.wire.push_back(0);
   host_queue(host, frame, error_at, index);
   host.sent_ps = now_ps;
   host_arm_deadline(host, action, now_ps);
-  note(format("host %d: sends tag %u, %zu bytes%s: %s", node, tag, frame.size(),
-              at_release ? " in the first cycle after the release" : "", action.text.c_str()));
+  const char* when = !at_release ? "" : wire_empty ? " in the first cycle after the release"
+                                                  : " behind the frame on the wire";
+  note(format("host %d: sends tag %u, %zu bytes%s: %s", node, tag, frame.size(), when,
+              action.text.c_str()));
   if (action.no_wait) host_complete(node, now_ps);
 }
 
@@ -566,10 +569,8 @@ void Harness::host_frame_received(int node, int64_t now_ps, const std::vector<ui
     return;
   }
 
-  // The reply to a snapshot request has opcode 0x86 too, so only its
-  // length of 12 bytes tells it from a data datagram.
   const Bytes& payload = datagram->payload;
-  if ((payload[0] == 0x86 && payload.size() != 12) || payload[0] == 0x87)
+  if (payload[0] == 0x90 || payload[0] == 0x91)
     host_snapshot_datagram(node, now_ps, payload);
   else
     host_reply(node, now_ps, payload);
@@ -770,7 +771,7 @@ void Harness::host_written(int node, uint32_t address, uint32_t value, int64_t n
 // a snapshot data or end datagram
 void Harness::host_snapshot_datagram(int node, int64_t now_ps, const Bytes& payload) {
   HostNode& host = hosts_[node];
-  const bool end = payload[0] == 0x87;
+  const bool end = payload[0] == 0x91;
   const uint32_t outcome = payload[1];
   const uint16_t tag = uint16_t(net::get16(payload, 2));
   const uint32_t records = net::get16(payload, 4);
