@@ -24,6 +24,14 @@ module link_events #(
     link_gray = '0;
   end
 
+  // Take the count as it is through a reset and one cycle after, from a
+  // flop, so that the reset itself is used only asynchronously
+  logic in_reset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) in_reset <= 1'b1;
+    else     in_reset <= 1'b0;
+
   for (genvar e = 0; e < EVENTS; e++) begin : g_event
     logic [2:0] count_next;
 
@@ -47,12 +55,12 @@ module link_events #(
 
     // Step after the count, taking it as it is while core is in reset
     always_ff @(posedge clk)
-      if (rst)                           seen[e] <= core_count[e];
+      if (in_reset)                      seen[e] <= core_count[e];
       else if (seen[e] != core_count[e]) seen[e] <= seen[e] + 3'd1;
 
     always_ff @(posedge clk or posedge rst)
       if (rst) core_event[e] <= 1'b0;
-      else     core_event[e] <= seen[e] != core_count[e];
+      else     core_event[e] <= !in_reset && seen[e] != core_count[e];
   end
 
 endmodule

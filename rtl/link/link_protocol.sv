@@ -338,6 +338,19 @@ module link_protocol #(
     window_ahead <= 6'(next - base);
   end
 
+  // Take the pointer's distance from base a cycle ahead as well. In that
+  // cycle the pointer moves only by a select, which adds one, so a pointer
+  // that was behind the acknowledge is then at most equal to it and the
+  // rewind leaves it as it is, or by a replay timeout, which sets it to
+  // base and is marked by timed_out.
+  logic [5:0] pointer_ahead;
+  logic       timed_out;
+
+  always_ff @(posedge clk) begin
+    pointer_ahead <= 6'(pointer - base);
+    timed_out <= timeout_pending && timeout_clear;
+  end
+
   // Compare with this session and with a new one
   logic [1:0] ack_ok, limit_ok, behind, seq_match;
   logic       ack_moves;
@@ -346,7 +359,7 @@ module link_protocol #(
     if (rx_checking) begin
       ack_ok[0]    <= rx_ack_ahead <= window_ahead;
       limit_ok[0]  <= 6'(rx_limit - next) <= 6'(SLOTS);
-      behind[0]    <= 6'(pointer - base) < rx_ack_ahead;
+      behind[0]    <= timed_out ? rx_ack_ahead != 6'd0 : pointer_ahead < rx_ack_ahead;
       seq_match[0] <= rx_seq == expected;
       ack_moves    <= rx_ack != base;
       ack_ok[1]    <= rx_ack == 6'd0;
