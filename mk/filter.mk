@@ -139,3 +139,57 @@ rxbuf-planted: $(CORE_BUILD)/tb_receive_buffer/sim
 	@echo "rxbuf-planted: passed, every planted fault was caught"
 
 TEST_TARGETS += rxbuf-planted
+
+# Out-of-context timing of the x receive buffer (READERS = 5, the largest)
+# with its bins, through scripts/ooc.sh on seeds 1, 2 and 3 side by side.
+# The wrapper registers every port. Fails unless every seed meets 133 MHz.
+RXBUF_OOC := $(FILTER_BUILD)/ooc-rxbuf
+RXBUF_OOC_FILES := rtl/halo_pkg.sv rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv \
+                   tb/unit/core/receive_buffer_ooc_ports.sv
+
+.PHONY: ooc-rxbuf
+
+ooc-rxbuf: $(RXBUF_OOC_FILES) scripts/ooc.sh
+	@rm -rf $(RXBUF_OOC)
+	@mkdir -p $(RXBUF_OOC)
+	@echo "ooc-rxbuf: x receive buffer with bins on seeds 1, 2 and 3"
+	@for seed in 1 2 3; do \
+	  out=$(RXBUF_OOC)/seed$$seed; mkdir -p $$out; \
+	  ( scripts/ooc.sh -P FACE=0 -P READERS=5 receive_buffer_ooc_ports $$out 133 $$seed $(RXBUF_OOC_FILES) \
+	      > $$out/run.log 2>&1; echo $$? > $$out/status ) & \
+	done; wait
+	@status=0; for seed in 1 2 3; do \
+	  out=$(RXBUF_OOC)/seed$$seed; \
+	  if [ $$seed = 1 ]; then echo "ooc-rxbuf: utilization"; \
+	    sed -n '/^ooc: utilization/,/^ooc: clocks/p' $$out/run.log | grep -v "^ooc:"; fi; \
+	  result=$$(sed -n '/^ooc: clocks/,$$p' $$out/run.log | grep "MHz" | head -1); \
+	  echo "ooc-rxbuf: seed $$seed, exit $$(cat $$out/status 2>/dev/null || echo none):$$result"; \
+	  [ "$$(cat $$out/status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ooc-rxbuf: FAILED, 133 MHz not met on every seed, see $(RXBUF_OOC)"; exit 1; fi; \
+	echo "ooc-rxbuf: passed"
+
+# Cells of one receive buffer for each face kind, with and without its bins,
+# and of the x buffer with one and three readers, from synth_ecp5 of the
+# registered wrapper. The differences give the cost of a reader and of the
+# bins.
+RXBUF_COST := $(FILTER_BUILD)/rxbuf-cost
+RXBUF_COST_CASES := x5-bins:0:5:1 x5:0:5:0 x3:0:3:0 x1:0:1:0 y3-bins:2:3:1 y3:2:3:0 z1-bins:4:1:1 z1:4:1:0
+
+.PHONY: rxbuf-cost
+
+rxbuf-cost: $(RXBUF_OOC_FILES)
+	@mkdir -p $(RXBUF_COST)
+	@echo "rxbuf-cost: synthesizing $(words $(RXBUF_COST_CASES)) cases, three at a time"
+	@printf '%s\n' $(RXBUF_COST_CASES) | xargs -P 3 -I{} sh -c 'case={}; name=$${case%%:*}; rest=$${case#*:}; \
+	  face=$${rest%%:*}; rest=$${rest#*:}; readers=$${rest%%:*}; bins=$${rest#*:}; \
+	  yosys -q -l $(RXBUF_COST)/$$name.log -p "read_slang --top receive_buffer_ooc_ports -G FACE=$$face \
+	    -G READERS=$$readers -G BINS=$$bins $(RXBUF_OOC_FILES)" \
+	    -p "synth_ecp5 -top receive_buffer_ooc_ports" -p "tee -q -o $(RXBUF_COST)/$$name.stat stat" >/dev/null 2>&1 \
+	  || echo "rxbuf-cost: synthesis of $$name failed"'
+	@printf 'rxbuf-cost: %-8s %6s %6s %6s %6s\n' case LUT4 CCU2C FF DP16KD
+	@status=0; for entry in $(RXBUF_COST_CASES); do name=$${entry%%:*}; \
+	  cells() { grep -E "^ +[0-9]+ +$$1$$" $(RXBUF_COST)/$$name.stat | awk '{print $$1}'; }; \
+	  lut=$$(cells LUT4); [ -n "$$lut" ] || { echo "rxbuf-cost: no LUT4 count for $$name"; status=1; continue; }; \
+	  printf 'rxbuf-cost: %-8s %6s %6s %6s %6s\n' $$name $$lut "$$(cells CCU2C)" "$$(cells TRELLIS_FF)" "$$(cells DP16KD)"; \
+	done; exit $$status

@@ -18,6 +18,10 @@ module filter_queue #(
 
   localparam int ADDR_W = $clog2(DEPTH);
 
+  // Synthesis adds no collision logic on the memory, because a read
+  // needs a stored record and a write needs a free place, so both never
+  // meet at one address.
+  (* no_rw_check *)
   logic [WIDTH-1:0]  memory [DEPTH];
   logic [ADDR_W-1:0] write_address;
   logic [ADDR_W-1:0] read_address;

@@ -81,6 +81,10 @@ module receive_buffer
   logic [1:0]              pend_timeout;
   logic [STEP_W-1:0]       pend_step   [2];
 
+  // Synthesis adds no collision logic on this memory. A reader or a
+  // snapshot read of a place below the fill comes cycles after its write,
+  // and a read that meets a write is of an undefined place anyway.
+  (* no_rw_check *)
   logic [REC_W-1:0]        memory [2 * BANK_SIZE];
 
   // Register the link record and the step controls

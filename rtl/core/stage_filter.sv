@@ -130,50 +130,41 @@ module stage_filter
       assign source_take = step_open && accepting && !home_take
                            ? grant & source_valid & ~source_ended : '0;
 
-      // Find the next grant for both outcomes of this cycle and pick one
-      // late, so that the home handshake reaches the grant through one
-      // multiplexer only. The search runs on the one-hot grant and keeps
-      // each candidate's terms apart, which holds the merge to a few LUT
-      // levels.
       // sources searched before source i when source g holds the grant
       function automatic logic [SOURCES-1:0] ahead_of(input int g, input int i);
         logic [SOURCES-1:0] mask;
-        mask = '0;
+        int                 distance;
+        mask     = '0;
+        distance = (i - g + SOURCES) % SOURCES;
         for (int k = 1; k < SOURCES; k++)
-          if ((g + k) % SOURCES == i)
-            break;
-          else
+          if (k < distance)
             mask[(g + k) % SOURCES] = 1'b1;
         return mask;
       endfunction
 
+      // Find the next grant for both outcomes of this cycle and pick one
+      // late, so that the home handshake reaches the grant through one
+      // multiplexer only. The search runs on the one-hot grant and leaves
+      // out the granted source, which could only keep the grant where it is.
       always_comb begin
         logic [SOURCES-1:0] open_now;
         logic [SOURCES-1:0] eligible;
         logic [SOURCES-1:0] after_grant;
-        logic               granted_end;
-        logic               granted_waits;
+        logic               moves;
 
-        open_now    = step_open ? ~source_ended : '1;
-        granted_end = |(grant & source_end);
+        open_now = step_open ? ~source_ended : '1;
+        eligible = source_valid & open_now;
 
-        // a granted source that has just ended is no candidate
-        for (int i = 0; i < SOURCES; i++)
-          eligible[i] = source_valid[i] && open_now[i] && !(grant[i] && granted_end);
-
-        // first eligible source after the granted one, itself last
+        // first eligible source after the granted one
         after_grant = '0;
         for (int i = 0; i < SOURCES; i++)
           for (int g = 0; g < SOURCES; g++)
-            if (grant[g] && eligible[i] && (eligible & ahead_of(g, i)) == '0)
+            if (g != i && grant[g] && eligible[i] && (eligible & ahead_of(g, i)) == '0)
               after_grant[i] = 1'b1;
 
-        granted_waits = |(grant & source_valid & open_now);
-
-        if (|source_take || !granted_waits)
-          next_grant = |after_grant ? after_grant : grant;
-        else
-          next_grant = grant;
+        // move on after a take or when the granted source waits no longer
+        moves      = |source_take || !(|(grant & eligible));
+        next_grant = moves && |after_grant ? after_grant : grant;
       end
 
       always_ff @(posedge clk)

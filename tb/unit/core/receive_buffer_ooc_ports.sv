@@ -4,7 +4,8 @@ module receive_buffer_ooc_ports
   import halo_pkg::*;
 #(
   parameter int FACE    = 0,
-  parameter int READERS = 5
+  parameter int READERS = 5,
+  parameter bit BINS    = 1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -59,7 +60,8 @@ module receive_buffer_ooc_ports
   logic [10:0]        bin_count_d;
   logic [1:0]         bin_complete_d;
 
-  // register every port so that the paths to and from them are timed
+  // Register every port so that the paths to and from them are timed. With
+  // BINS low the bin outputs are left unused, so synthesis removes the bins.
   always_ff @(posedge clk) begin
     link_valid_q        <= link_valid;
     link_record_q       <= link_record;
@@ -89,10 +91,10 @@ module receive_buffer_ooc_ports
     bin_walk_q          <= bin_walk;
     bin_bank_q          <= bin_bank;
     bin_address_q       <= bin_address;
-    bin_valid           <= bin_valid_d;
-    bin_pointer         <= bin_pointer_d;
-    bin_count           <= bin_count_d;
-    bin_complete        <= bin_complete_d;
+    bin_valid           <= bin_valid_d && BINS;
+    bin_pointer         <= BINS ? bin_pointer_d : '0;
+    bin_count           <= BINS ? bin_count_d : '0;
+    bin_complete        <= BINS ? bin_complete_d : '0;
   end
 
   receive_buffer #(.FACE(FACE), .READERS(READERS)) buffer (
