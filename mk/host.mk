@@ -7,9 +7,9 @@ HOST_RTL    := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcar
 HOST_TB     := tb/unit/host/tb_host.sv
 HOST_PLANTS := phy_reset arp_reply domain_reset reply_missing reply_header read_data bus resend dropped_frame \
                counters line_rate fifo snapshot interleave busy mdio tx_preamble tx_gap tx_fcs \
-               tx_length tx_error reply_frame ip_checksum timeout
+               tx_length tx_error reply_frame ip_checksum snapshot_rate timeout
 
-.PHONY: host-lint host-test host-planted host-fault ooc-host
+.PHONY: host-lint host-test host-planted host-fault host-rate-fault ooc-host
 
 # Lint the port as the top level reads it, and elaborate it with slang
 host-lint:
@@ -71,6 +71,24 @@ host-fault:
 	  if grep -q "^tb_host: FAIL resend" $(HOST_BUILD)/fault/run.log; then \
 	    echo "host-fault: the testbench caught the planted fault"; \
 	  else echo "host-fault: the planted fault went unnoticed"; exit 1; fi
+
+# Planted fault: the packer fills its next buffer only after the other one
+# has been sent, as with a single buffer. The rate check must fail.
+host-rate-fault:
+	@rm -rf $(HOST_BUILD)/rate-fault && mkdir -p $(HOST_BUILD)/rate-fault
+	@cp rtl/host/*.sv $(HOST_BUILD)/rate-fault/
+	@sed -i 's/else                take = 1'"'"'b1;/else                take = !datagram_valid;/' $(HOST_BUILD)/rate-fault/host_snapshot.sv
+	@! cmp -s rtl/host/host_snapshot.sv $(HOST_BUILD)/rate-fault/host_snapshot.sv \
+	  || { echo "host-rate-fault: the fault was not planted"; exit 1; }
+	@echo "host-rate-fault: building with each buffer filled only after the other was sent"
+	@verilator $(HOST_VFLAGS) --top-module tb_host -Mdir $(HOST_BUILD)/rate-fault/obj -o sim \
+	  $(HOST_MODELS) rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(HOST_BUILD)/rate-fault/*.sv \
+	  $(HOST_TB) >$(HOST_BUILD)/rate-fault/build.log 2>&1 || { tail -20 $(HOST_BUILD)/rate-fault/build.log; exit 1; }
+	@$(HOST_BUILD)/rate-fault/obj/sim >$(HOST_BUILD)/rate-fault/run.log 2>&1; \
+	  grep -E "^tb_host: (FAIL|snapshot rate|whole halo)" $(HOST_BUILD)/rate-fault/run.log | head -5; \
+	  if grep -q "^tb_host: FAIL snapshot_rate" $(HOST_BUILD)/rate-fault/run.log; then \
+	    echo "host-rate-fault: the testbench caught the planted fault"; \
+	  else echo "host-rate-fault: the planted fault went unnoticed"; exit 1; fi
 
 # Out-of-context timing, a third above each clock, seeds 1 to 3. The DDR
 # I/O cells cannot be placed out of context, so they are replaced by their

@@ -42,7 +42,7 @@ module host_snapshot
     SERIAL,
     FLUSH,
     HEADER,
-    READY
+    HANDOVER
   } state_t;
 
   state_t state;
@@ -58,29 +58,44 @@ module host_snapshot
 
   sync_bit arm_sync (.clk(clk), .d(arm_request), .q(arm_seen));
 
-  // Datagram buffer, one 32-bit word for every four bytes
-  // The write port is registered, because the word choice is several
-  // levels deep. The transmitter reads a datagram only many cycles after
-  // datagram_valid rises, so the late last write is never missed.
-  logic        write_enable, buffer_enable;
+  // Datagram buffers, one 32-bit word for every four bytes
+  // One buffer fills while the transmitter sends the other. The write port
+  // is registered, because the word choice is several levels deep. The
+  // transmitter reads a datagram only many cycles after datagram_valid
+  // rises, so the late last write is never missed.
+  logic        write_enable, buffer_enable, fill_select, buffer_select, send_select;
   logic [8:0]  write_address, buffer_address;
   logic [31:0] write_data, buffer_data;
+  logic [31:0] read_data_even, read_data_odd;
 
   always_ff @(posedge clk) begin
     buffer_enable  <= write_enable;
+    buffer_select  <= fill_select;
     buffer_address <= write_address;
     buffer_data    <= write_data;
   end
 
-  host_word_ram u_buffer (
+  host_word_ram u_buffer_even (
     .write_clk     (clk),
-    .write_enable  (buffer_enable),
+    .write_enable  (buffer_enable && !buffer_select),
     .write_address (buffer_address),
     .write_data    (buffer_data),
     .read_clk      (clk),
     .read_address  (read_address),
-    .read_data     (read_data)
+    .read_data     (read_data_even)
   );
+
+  host_word_ram u_buffer_odd (
+    .write_clk     (clk),
+    .write_enable  (buffer_enable && buffer_select),
+    .write_address (buffer_address),
+    .write_data    (buffer_data),
+    .read_clk      (clk),
+    .read_address  (read_address),
+    .read_data     (read_data_odd)
+  );
+
+  assign read_data = send_select ? read_data_odd : read_data_even;
 
   // Snapshot state
   logic [111:0] record_shift;
@@ -104,10 +119,13 @@ module host_snapshot
   assign kind       = rec_kind(snap_record);
   assign snap_ready = !held_valid;
 
+  // Take a record
+  // A begin record waits until the last datagram before it has been sent,
+  // because the destination registers feed the transmitter directly.
   always_comb begin
     take = 1'b0;
     if (state == IDLE && held_valid) begin
-      if (held_begin)     take = armed;
+      if (held_begin)     take = armed && !datagram_valid;
       else if (held_end)  take = fill_empty;
       else                take = 1'b1;
     end
@@ -161,8 +179,6 @@ module host_snapshot
     endcase
   end
 
-  assign datagram_length = record_address;
-
   always_ff @(posedge clk)
     if (rst) begin
       state              <= IDLE;
@@ -179,6 +195,9 @@ module host_snapshot
       datagram_ip        <= '0;
       datagram_port      <= '0;
       datagram_source_ip <= '0;
+      datagram_length    <= '0;
+      fill_select        <= 1'b0;
+      send_select        <= 1'b0;
       record_shift       <= '0;
       word_shift         <= '0;
       byte_left          <= '0;
@@ -220,6 +239,9 @@ module host_snapshot
       end else if (!arm_seen) begin
         arm_acknowledge <= 1'b0;
       end
+
+      // free the send slot
+      if (datagram_done) datagram_valid <= 1'b0;
 
       // An end record taken with no records waiting gives the end
       // datagram, and one that waits closes the data datagram first.
@@ -271,15 +293,16 @@ module host_snapshot
 
         HEADER: begin
           header_index <= header_index + 1'b1;
-          if (header_index == 2'd3) begin
-            datagram_valid <= 1'b1;
-            state          <= READY;
-          end
+          if (header_index == 2'd3) state <= HANDOVER;
         end
 
-        READY:
-          if (datagram_done) begin
-            datagram_valid  <= 1'b0;
+        // offer the closed buffer once the other one has been sent
+        HANDOVER:
+          if (!datagram_valid) begin
+            datagram_valid  <= 1'b1;
+            datagram_length <= record_address;
+            send_select     <= fill_select;
+            fill_select     <= !fill_select;
             sequence_number <= sequence_number + 1'b1;
             fill            <= '0;
             fill_empty      <= 1'b1;

@@ -300,6 +300,8 @@ module tb_host;
   // its edge, as the PHY's delay would place it.
   bytes_t arp_replies[$], udp_replies[$], datagrams[$];
   int     datagram_order[$], reply_order[$], frames_out;
+  realtime datagram_end[$];
+  int      datagram_records[$];
   int     stray_frames, cut_frames;
 
   bit tx_cut;
@@ -336,6 +338,8 @@ module tb_host;
                  && (frame[42] == 8'h91 || frame[42] == 8'h90)) begin
       datagrams.push_back(frame);
       datagram_order.push_back(frames_out);
+      datagram_end.push_back($realtime);
+      datagram_records.push_back(frame[42] == 8'h90 ? int'(get16(frame, 46)) : 0);
     end else if (get16(frame, 12) == 16'h0800) begin
       udp_replies.push_back(frame);
       reply_order.push_back(frames_out);
@@ -510,6 +514,7 @@ module tb_host;
   int       snapshot_atoms = 0, snapshot_outcome = 0, snapshot_delay_us = 5;
   int       snapshot_stall = 0;
   record_t  snapshot_sent[$];
+  realtime  snapshot_taken[$];
   logic [15:0] snapshot_step = 16'd700;
 
   function automatic record_t control_record(input kind_t kind, input logic [15:0] step,
@@ -534,6 +539,11 @@ module tb_host;
       #1ns;
     end while (!taken);
     snap_valid = 1'b0;
+    snapshot_taken.push_back($realtime);
+    if (plant == "snapshot_rate" && snapshot_atoms > 1000) begin
+      repeat (20) @(posedge rgmii_tx_clk);
+      #1ns;
+    end
     if (snapshot_stall != 0 && ($urandom % 4) == 0) begin
       repeat ($urandom % snapshot_stall) @(posedge rgmii_tx_clk);
       #1ns;
@@ -548,6 +558,7 @@ module tb_host;
       @(posedge rgmii_tx_clk);
       #1ns;
       snapshot_sent.delete();
+      snapshot_taken.delete();
       stream_record(control_record(KIND_BEGIN, snapshot_step, 16'd2, 2'd0));
       for (int i = 0; i < snapshot_atoms; i++) begin
         atom = {KIND_ATOM, 106'({$urandom, $urandom, $urandom, $urandom})};
@@ -610,6 +621,38 @@ module tb_host;
       end
       sequence_number++;
     end
+  endtask
+
+  // Snapshot rate
+  // The rate is taken between the ends of the first and the last data
+  // datagram on the wire, so the first datagram's fill and the end
+  // datagram do not count. The bank read is taken to end when all but
+  // the snapshot unit's buffer of records have been taken.
+  localparam int  HALO_RECORDS       = 3298;
+  localparam int  SNAPSHOT_BUFFER    = 1024;
+  localparam real RATE_BOUND         = 8.0;
+
+  task automatic measure_snapshot_rate();
+    int      last, records;
+    real     rate;
+    realtime span, bank_read, whole;
+    last = datagram_records.size() - 2;
+    if (last < 1 || snapshot_taken.size() != HALO_RECORDS + 2) begin
+      check(1'b0, "snapshot_rate", $sformatf("%0d datagrams and %0d records taken, too few to measure",
+                                            datagram_records.size(), snapshot_taken.size()));
+      return;
+    end
+    records = 0;
+    for (int i = 1; i <= last; i++) records += datagram_records[i];
+    span      = datagram_end[last] - datagram_end[0];
+    rate      = 1.0e3 * real'(records) / span;
+    bank_read = snapshot_taken[HALO_RECORDS - SNAPSHOT_BUFFER] - snapshot_taken[0];
+    whole     = datagram_end[$] - snapshot_taken[0];
+    $display("tb_host: snapshot rate %.3f M records/s, %0d records in %.2f us", rate, records, span / 1.0e3);
+    $display("tb_host: whole halo of %0d records sent in %.2f us, all but %0d taken after %.2f us",
+             HALO_RECORDS, whole / 1.0e3, SNAPSHOT_BUFFER, bank_read / 1.0e3);
+    check(records >= 1000 && rate >= RATE_BOUND, "snapshot_rate",
+          $sformatf("%.3f M records/s over %0d records, bound %.1f", rate, records, RATE_BOUND));
   endtask
 
   // MDIO PHY model
@@ -1020,6 +1063,22 @@ module tb_host;
     expect_executed += 2;
     check_counters("busy snapshot");
     $display("tb_host: busy snapshot and snapshot by a plain write checked");
+
+    // whole-halo snapshot from a stream that never stalls
+    snapshot_atoms    = HALO_RECORDS;
+    snapshot_outcome  = 0;
+    snapshot_delay_us = 2;
+    snapshot_stall    = 0;
+    datagram_end.delete();
+    datagram_records.delete();
+    send_request(8'h02, 16'h0A11, 16'd1, 32'h0000_0080, '{32'h0000_0044});
+    wait_reply(payload, "snapshot_rate");
+    check_header(payload, 8'h02, 8'd0, 16'h0A11, 16'd1, 32'h80, "whole-halo snapshot");
+    check_snapshot(16'h0A11, HALO_RECORDS, 0, "whole-halo snapshot");
+    measure_snapshot_rate();
+    expect_received++;
+    expect_executed++;
+    check_counters("whole-halo snapshot");
 
     // receive domain reset alone while a burst write is read from the FIFO
     writes = bus_writes;
