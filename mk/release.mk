@@ -3,14 +3,19 @@
 RELEASE_DIR  := $(BUILD)/release
 RELEASE_JOBS ?= 3
 
+# This fragment is read before rtl.mk, tb.mk and top.mk, so prerequisites
+# name their files by pattern and recipes defer the other fragments' lists.
+RELEASE_RTL_DEPS := $(wildcard rtl/*.sv rtl/*/*.sv sim/ecp5/*.v)
+RELEASE_TB_DEPS  := $(wildcard tb/top/* model/*.cpp model/*.hpp)
+
 .PHONY: coverage coverage-build four-state netlist-smoke
 
 # three-node torus with line coverage, from the same options as tb-build
 COVERAGE_DIR       := $(RELEASE_DIR)/coverage
 COVERAGE_VERILATOR  = $(subst -j $(TB_JOBS),-j $(RELEASE_JOBS),$(TB_VERILATOR)) --coverage-line
 
-$(COVERAGE_DIR)/nodes3/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES) $(SIM_MODELS) \
-                                tb/release/coverage_writer.sv tb/release/coverage_writer.cpp
+$(COVERAGE_DIR)/nodes3/Vtb_top: $(RELEASE_RTL_DEPS) $(RELEASE_TB_DEPS) tb/release/coverage_writer.sv \
+                                tb/release/coverage_writer.cpp
 	@echo "coverage: building the three node testbench with line coverage"
 	mkdir -p $(COVERAGE_DIR)
 	$(COVERAGE_VERILATOR) --Mdir $(COVERAGE_DIR)/nodes3 --top-module tb_top -GNODES=3 \
@@ -20,10 +25,43 @@ $(COVERAGE_DIR)/nodes3/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES
 
 coverage-build: $(COVERAGE_DIR)/nodes3/Vtb_top
 
-# run the CI cases, merge, and judge the RTL lines against 90 %
-coverage: $(COVERAGE_DIR)/nodes3/Vtb_top
+# Unit testbenches rebuilt with line coverage, from the sources and run
+# arguments that their own fragments give: bench name, top module, sources
+# and options, run arguments
+COVERAGE_UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+                       -Wno-PINCONNECTEMPTY -CFLAGS -O1 --coverage-line
+COVERAGE_UNITS :=
+
+define unit_coverage
+COVERAGE_UNITS += $(COVERAGE_DIR)/units/$(1).dat
+$(COVERAGE_DIR)/units/$(1).dat: $(RELEASE_RTL_DEPS) $(wildcard tb/unit/*/*)
+	@mkdir -p $(COVERAGE_DIR)/units
+	@echo "coverage: building $(1) with line coverage"
+	@verilator $(COVERAGE_UNIT_FLAGS) -j $(RELEASE_JOBS) --top-module $(2) -Mdir $(COVERAGE_DIR)/units/$(1) -o sim \
+	  $(3) >$(COVERAGE_DIR)/units/$(1).build.log 2>&1 || { tail -20 $(COVERAGE_DIR)/units/$(1).build.log; exit 1; }
+	@echo "coverage: running $(1)"
+	@rm -f $$@
+	@$(COVERAGE_DIR)/units/$(1)/sim $(4) +verilator+coverage+file+$$@ >$(COVERAGE_DIR)/units/$(1).log 2>&1 || \
+	  { tail -20 $(COVERAGE_DIR)/units/$(1).log; echo "coverage: $(1) failed"; exit 1; }
+	@test -f $$@ || { echo "coverage: $(1) wrote no coverage file"; exit 1; }
+endef
+
+CORE_BENCH_SOURCES = rtl/halo_pkg.sv $$(CORE_LIB) $$($(1)_SOURCES) tb/unit/core/$(1).sv
+$(foreach bench,tb_async_fifo tb_pulse_sync tb_receive_buffer tb_output_port tb_cbus tb_snapshot_unit,\
+  $(eval $(call unit_coverage,$(bench),$(bench),$(call CORE_BENCH_SOURCES,$(bench)))))
+$(eval $(call unit_coverage,tb_home_store,tb_home_store,$$(tb_home_store_PARAMS) $(call CORE_BENCH_SOURCES,tb_home_store)))
+$(eval $(call unit_coverage,tb_host,tb_host,$$(HOST_MODELS) $$(HOST_RTL) $$(HOST_TB)))
+$(eval $(call unit_coverage,tb_registers,tb_registers,$$(CTRL_LIB) $$(CTRL_REGISTER_FILES) tb/unit/ctrl/tb_registers.sv))
+$(eval $(call unit_coverage,tb_supervisor,tb_supervisor,-Wno-INITIALDLY -Wno-IMPLICITSTATIC $$(SUPERVISOR_FILES) \
+  rtl/ctrl/supervisor.sv tb/unit/ctrl/tb_supervisor.sv))
+$(eval $(call unit_coverage,tb_link,tb_link,$$(LINK_MODELS) $$(LINK_RAM) $$(LINK_RTL) $$(LINK_TB),+verilator+seed+1 +skew_seed=1))
+
+# Run the CI cases, merge them with the unit testbenches, and judge the RTL
+# lines that the top-level testbench alone reaches against 90 %
+coverage: $(COVERAGE_DIR)/nodes3/Vtb_top $(COVERAGE_UNITS)
 	python3 tb/release/coverage_run.py --binary $< --out-dir $(COVERAGE_DIR)/ci --jobs $(RELEASE_JOBS) \
-	  --exclude tb/release/coverage_exclusions.txt --rtl $(RTL_FILES) -- $(sort $(wildcard tests/cases/tb/ci/*.case))
+	  --exclude tb/release/coverage_exclusions.txt --extra $(COVERAGE_UNITS) --rtl $(RTL_FILES) \
+	  -- $(sort $(wildcard tests/cases/tb/ci/*.case))
 
 # Four-state run of the whole top level in Icarus. four-state judges the RTL
 # as written. four-state-rewritten runs the same testbench on a copy with the
@@ -70,3 +108,39 @@ four-state-rewritten:
 	@echo "four-state-rewritten: passed, and the planted fault was caught"
 
 TEST_TARGETS += four-state-rewritten
+
+# Synthesize with the flow's own script, write the netlist as Verilog, and
+# run one looped-back case of the torus testbench on it. The ECP5 cell models
+# and the generic tristate buffer come from the installed yosys, and the
+# project's models fill in the clock and I/O primitives that yosys leaves as
+# black boxes.
+NETLIST_DIR    := $(RELEASE_DIR)/netlist-smoke
+NETLIST_CASE   ?= tests/cases/tb/ci/loop_1x1x1.case
+YOSYS_SHARE     = $(shell yosys-config --datdir)
+YOSYS_ECP5      = $(YOSYS_SHARE)/ecp5
+NETLIST_MODELS  = $(filter-out sim/ecp5/IFS1P3BX.v,$(SIM_MODELS))
+NETLIST_VERILATOR = $(subst -j $(TB_JOBS),-j $(RELEASE_JOBS),$(TB_VERILATOR)) -Wno-MULTIDRIVEN
+
+$(NETLIST_DIR)/synth/halo_top.json: $(RELEASE_RTL_DEPS) flow/synth.sh flow/common.sh
+	flow/synth.sh $(NETLIST_DIR)/synth $(RTL_FILES)
+
+$(NETLIST_DIR)/halo_top_netlist.v: $(NETLIST_DIR)/synth/halo_top.json
+	@echo "netlist-smoke: writing the netlist as Verilog"
+	yosys -q -p "read_json $<" -p "write_verilog -noattr $@"
+
+$(NETLIST_DIR)/MULT18X18D.v: tb/release/mult_model.py
+	@mkdir -p $(@D)
+	python3 $< $@
+
+$(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/halo_top_netlist.v $(NETLIST_DIR)/MULT18X18D.v $(RELEASE_TB_DEPS) \
+                            tb/release/netlist_top.sv
+	@test -f $(YOSYS_ECP5)/cells_sim.v -a -f $(YOSYS_SHARE)/simcells.v || \
+	  { echo "netlist-smoke: no cells_sim.v or simcells.v under $(YOSYS_SHARE)"; exit 1; }
+	@echo "netlist-smoke: building the one node testbench on the netlist"
+	$(NETLIST_VERILATOR) --Mdir $(NETLIST_DIR)/obj --top-module netlist_top -GNODES=1 \
+	  -I$(YOSYS_ECP5) $(YOSYS_ECP5)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(NETLIST_MODELS) $(NETLIST_DIR)/MULT18X18D.v \
+	  $(NETLIST_DIR)/halo_top_netlist.v $(TB_SV) tb/release/netlist_top.sv $(TB_CPP) \
+	  >$(NETLIST_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_DIR)/build.log; exit 1; }
+
+netlist-smoke: $(NETLIST_DIR)/obj/Vtb_top
+	$(TB_RUN) --binary $< --log-dir $(NETLIST_DIR)/logs --timeout 7200 $(NETLIST_CASE)

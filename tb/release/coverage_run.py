@@ -115,58 +115,81 @@ def main():
     for extra in args.extra:
         if not os.path.exists(extra):
             sys.exit(f"coverage: missing coverage file {extra}")
-        data_files.append(extra)
 
     # merge for verilator_coverage's own annotation
-    merged = os.path.join(args.out_dir, "merged.dat")
-    subprocess.run(["verilator_coverage", "--write", merged] + sorted(data_files), check=True)
+    top_merged = os.path.join(args.out_dir, "top.dat")
+    all_merged = os.path.join(args.out_dir, "merged.dat")
+    subprocess.run(["verilator_coverage", "--write", top_merged] + sorted(data_files), check=True)
+    subprocess.run(["verilator_coverage", "--write", all_merged, top_merged] + args.extra, check=True)
     subprocess.run(["verilator_coverage", "--annotate", os.path.join(args.out_dir, "annotated"),
-                    "--annotate-min", "1", merged], check=True, stdout=subprocess.DEVNULL)
+                    "--annotate-min", "1", top_merged], check=True, stdout=subprocess.DEVNULL)
 
-    # a line counts when a point that spans it was hit in any instance
     rtl = {os.path.normpath(path) for path in args.rtl}
-    coverable = collections.defaultdict(set)
-    hit = collections.defaultdict(set)
-    for path, comment, lines, count in parse_points(merged):
-        path = os.path.normpath(os.path.relpath(path)) if os.path.isabs(path) else os.path.normpath(path)
-        if path not in rtl:
-            continue
-        coverable[path] |= lines
-        if count > 0:
-            hit[path] |= lines
+    exclusions = read_exclusions(args.exclude)
+    for path, first, last, reason in exclusions:
+        print(f"coverage: excluded {path}:{first}-{last}, {reason}")
+    top = line_sets(top_merged, rtl, exclusions)
+    merged = line_sets(all_merged, rtl, exclusions)
 
-    # listed exclusions only
-    excluded = collections.defaultdict(set)
-    for path, first, last, reason in read_exclusions(args.exclude):
-        lines = set(range(first, last + 1)) & coverable[path]
-        excluded[path] |= lines
-        print(f"coverage: excluded {path}:{first}-{last} ({len(lines)} lines), {reason}")
-
-    print(f"{'File':44} {'Lines':>7} {'Hit':>7} {'Percent':>8}")
-    total_lines = total_hit = 0
+    print(f"{'File':36} {'Lines':>6} {'Top-level':>16} {'With unit benches':>18}")
+    totals = [0, 0, 0]
     report = []
     for path in sorted(rtl):
-        lines = coverable[path] - excluded[path]
-        lines_hit = (hit[path] & lines) - excluded[path]
-        missed = sorted(lines - lines_hit)
-        total_lines += len(lines)
-        total_hit += len(lines_hit)
-        percent = 100.0 * len(lines_hit) / len(lines) if lines else 0.0
-        print(f"{path:44} {len(lines):7} {len(lines_hit):7} {percent:7.1f}%")
+        lines, top_hit = top[path]
+        _, all_hit = merged[path]
+        totals[0] += len(lines)
+        totals[1] += len(top_hit)
+        totals[2] += len(all_hit)
+        print(f"{path:36} {len(lines):6} {len(top_hit):7} {percent(top_hit, lines):>8} "
+              f"{len(all_hit):8} {percent(all_hit, lines):>9}")
         if not lines:
             report.append(f"{path}: no line coverage points")
-        report.append(f"{path}: missed {compress(missed)}")
+        else:
+            report.append(f"{path}: top-level missed {compress(sorted(lines - top_hit))}")
+            report.append(f"{path}: with units missed {compress(sorted(lines - all_hit))}")
     with open(os.path.join(args.out_dir, "missed.txt"), "w") as listing:
         listing.write("\n".join(report) + "\n")
-    if total_lines == 0:
+    if totals[0] == 0:
         sys.exit("coverage: no RTL line coverage points found")
-    percent = 100.0 * total_hit / total_lines
-    print(f"{'total':44} {total_lines:7} {total_hit:7} {percent:7.1f}%")
+    top_percent = 100.0 * totals[1] / totals[0]
+    all_percent = 100.0 * totals[2] / totals[0]
+    print(f"{'total':36} {totals[0]:6} {totals[1]:7} {top_percent:7.1f}% {totals[2]:8} {all_percent:8.1f}%")
     print(f"coverage: missed lines listed in {os.path.join(args.out_dir, 'missed.txt')}")
-    if percent < args.target:
-        print(f"coverage: {percent:.1f}% of RTL lines is below the {args.target:.0f}% target")
+    print(f"coverage: with the unit testbenches {all_percent:.1f}%")
+    if top_percent < args.target:
+        print(f"coverage: the top-level testbench reaches {top_percent:.1f}% of RTL lines, "
+              f"below the {args.target:.0f}% target")
         sys.exit(1)
-    print(f"coverage: {percent:.1f}% of RTL lines, target {args.target:.0f}% met")
+    print(f"coverage: the top-level testbench reaches {top_percent:.1f}% of RTL lines, "
+          f"target {args.target:.0f}% met")
+
+
+def line_sets(path, rtl, exclusions):
+    """Coverable and hit lines of every RTL file, less the listed exclusions.
+
+    A line counts as hit when a point that spans it was hit in any instance.
+    """
+    coverable = collections.defaultdict(set)
+    hit = collections.defaultdict(set)
+    for name, comment, lines, count in parse_points(path):
+        name = os.path.normpath(os.path.relpath(name) if os.path.isabs(name) else name)
+        if name not in rtl:
+            continue
+        coverable[name] |= lines
+        if count > 0:
+            hit[name] |= lines
+    result = {}
+    for name in rtl:
+        lines = set(coverable[name])
+        for excluded, first, last, reason in exclusions:
+            if excluded == name:
+                lines -= set(range(first, last + 1))
+        result[name] = (lines, hit[name] & lines)
+    return result
+
+
+def percent(part, whole):
+    return f"{100.0 * len(part) / len(whole):.1f}%" if whole else "-"
 
 
 def compress(numbers):

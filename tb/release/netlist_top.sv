@@ -1,0 +1,164 @@
+// Netlist smoke test top
+
+// The synthesized halo_top keeps only its ports, so this top has the torus
+// testbench's clocks, channels, compute device and host models but none of
+// the reset taps, link probes and home store tap that reach inside the RTL.
+// A case with domain resets, close-timed drops or home faults cannot run on it.
+module netlist_top #(
+  parameter int NODES = 1
+);
+  import "DPI-C" function int tb_nodes();
+  import "DPI-C" function int tb_neighbor(input int node, input int face);
+  import "DPI-C" function int tb_control(input longint now_ps);
+  import "DPI-C" function int tb_reference_enabled(input int node);
+  import "DPI-C" function int tb_link_dropped(input int node, input int face);
+
+  localparam int FACES = 6;
+  localparam longint CONTROL_PERIOD_PS = 20000;
+
+  // run state
+  int   active_nodes = 0;
+  logic node_active [NODES];
+  logic reference_enable [NODES];
+  logic link_drop [NODES][FACES];
+  int   source_node [NODES][FACES];
+
+  logic [2:0] tx_pairs [NODES][FACES];
+
+  initial begin
+    active_nodes = tb_nodes();
+    if (active_nodes > NODES) begin
+      $display("netlist_top: case needs %0d nodes, build has %0d", active_nodes, NODES);
+      $fatal(1);
+    end
+    for (int n = 0; n < NODES; n++) begin
+      node_active[n] = n < active_nodes;
+      reference_enable[n] = n < active_nodes;
+      for (int f = 0; f < FACES; f++) begin
+        link_drop[n][f] = 1'b0;
+        source_node[n][f] = (n < active_nodes) ? tb_neighbor(n, f) : n;
+      end
+    end
+  end
+
+  // poll the case script
+  initial begin
+    #1;
+    forever begin
+      #(CONTROL_PERIOD_PS);
+      if (tb_control($time) != 0)
+        $finish;
+      for (int n = 0; n < active_nodes; n++) begin
+        reference_enable[n] = tb_reference_enabled(n) != 0;
+        for (int f = 0; f < FACES; f++)
+          link_drop[n][f] = tb_link_dropped(n, f) != 0;
+      end
+    end
+  end
+
+  // torus reference, shared by every node
+  logic torus_reference;
+  tb_clock #(.NODE(-1), .ROLE(0), .FREQ_HZ(25.0e6)) reference_clock (
+    .enable(1'b1), .clk(torus_reference));
+
+  for (genvar n = 0; n < NODES; n++) begin : node
+    logic        local_osc;
+    logic        device_clk;
+    logic        phy_clk;
+    logic        torus_ref;
+    logic [11:0] link_tx_data;
+    logic [5:0]  link_tx_clk;
+    logic [11:0] link_rx_data;
+    logic [5:0]  link_rx_clk;
+    logic        cd_rx_clk;
+    logic [35:0] cd_rx_data;
+    logic        cd_tx_clk;
+    logic [35:0] cd_tx_data;
+    logic        rgmii_rxc;
+    logic [3:0]  rgmii_rxd;
+    logic        rgmii_rx_ctl;
+    logic [3:0]  rgmii_txd;
+    logic        rgmii_txc;
+    logic        rgmii_tx_ctl;
+    logic        phy_mdc;
+    wire         phy_mdio;
+    logic        phy_reset_n;
+    logic [3:0]  led_n;
+
+    // clocks
+    tb_clock #(.NODE(n), .ROLE(0), .FREQ_HZ(25.0e6)) oscillator (
+      .enable(node_active[n]), .clk(local_osc));
+    tb_clock #(.NODE(n), .ROLE(1), .FREQ_HZ(100.0e6)) device_oscillator (
+      .enable(node_active[n]), .clk(device_clk));
+    tb_clock #(.NODE(n), .ROLE(2), .FREQ_HZ(125.0e6)) phy_oscillator (
+      .enable(node_active[n]), .clk(phy_clk));
+    assign torus_ref = torus_reference & reference_enable[n];
+
+    // synthesized node, built for NODE_ID 0
+    halo_top dut (
+      .torus_ref_l     (torus_ref),
+      .torus_ref_r     (torus_ref),
+      .local_osc       (local_osc),
+      .link_tx_data    (link_tx_data),
+      .link_tx_clk     (link_tx_clk),
+      .link_rx_data    (link_rx_data),
+      .link_rx_clk     (link_rx_clk),
+      .cable_present_n (6'b000000),
+      .cd_rx_clk       (cd_rx_clk),
+      .cd_rx_data      (cd_rx_data),
+      .cd_tx_clk       (cd_tx_clk),
+      .cd_tx_data      (cd_tx_data),
+      .rgmii_rxc       (rgmii_rxc),
+      .rgmii_rxd       (rgmii_rxd),
+      .rgmii_rx_ctl    (rgmii_rx_ctl),
+      .rgmii_txc       (rgmii_txc),
+      .rgmii_txd       (rgmii_txd),
+      .rgmii_tx_ctl    (rgmii_tx_ctl),
+      .phy_mdc         (phy_mdc),
+      .phy_mdio        (phy_mdio),
+      .phy_reset_n     (phy_reset_n),
+      .led_n           (led_n)
+    );
+
+    // compute device
+    cd_device #(.NODE(n)) device (
+      .clk         (device_clk),
+      .active      (node_active[n]),
+      .bus_clk     (cd_rx_clk),
+      .bus_data    (cd_rx_data),
+      .return_clk  (cd_tx_clk),
+      .return_data (cd_tx_data)
+    );
+
+    // host behind the node's PHY
+    host_phy #(.NODE(n)) host (
+      .clk    (phy_clk),
+      .active (node_active[n]),
+      .rxc    (rgmii_rxc),
+      .rxd    (rgmii_rxd),
+      .rx_ctl (rgmii_rx_ctl),
+      .txc    (rgmii_txc),
+      .txd    (rgmii_txd),
+      .tx_ctl (rgmii_tx_ctl)
+    );
+
+    // links from the neighbors
+    for (genvar f = 0; f < FACES; f++) begin : face
+      logic [2:0] channel_in;
+      logic [2:0] channel_out;
+
+      assign tx_pairs[n][f] = {link_tx_clk[f], link_tx_data[2 * f + 1], link_tx_data[2 * f]};
+      assign channel_in = tx_pairs[source_node[n][f]][f ^ 1];
+
+      link_channel #(.NODE(n), .FACE(f)) channel (
+        .in   (channel_in),
+        .drop (link_drop[n][f]),
+        .out  (channel_out)
+      );
+
+      assign link_rx_data[2 * f]     = channel_out[0];
+      assign link_rx_data[2 * f + 1] = channel_out[1];
+      assign link_rx_clk[f]          = channel_out[2];
+    end
+  end
+endmodule
