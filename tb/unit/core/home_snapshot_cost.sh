@@ -5,8 +5,9 @@
 # The home store is synthesized whole and in two copies, one whose cell index
 # gives no answers and one whose snapshot port takes no request, so synthesis
 # removes that part. The differences are the parts' costs. The snapshot unit
-# is synthesized whole and its buffer with the output stage alone. Exit status
-# is 1 when a copy does not apply or a synthesis fails.
+# is synthesized whole, with one answer input only, and its buffer with the
+# output stage alone. Exit status is 1 when a copy does not apply or a
+# synthesis fails.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 build="${1:?usage: $0 BUILD_DIR}"
@@ -48,13 +49,26 @@ for entry in "${variants[@]}"; do
   fi
 done
 
-for top in snapshot_unit snapshot_stream; do
-  echo "cost: synthesizing $top"
-  if ! yosys -q -l "$build/$top.log" -p "read_slang --top $top rtl/halo_pkg.sv \
+# The snapshot unit whole, without its answer multiplexer (every face answer
+# taken from the home store), and its buffer with the output stage alone
+sed 's/      data_record = rx_data_record\[source\];/      data_record = home_data_record;/' \
+  rtl/core/snapshot_unit.sv >"$build/snapshot_unit_one_answer.sv"
+if cmp -s rtl/core/snapshot_unit.sv "$build/snapshot_unit_one_answer.sv"; then
+  echo "cost: the one-answer copy did not apply"
+  status=1
+fi
+for entry in snapshot_unit:rtl/core/snapshot_unit.sv \
+             snapshot_unit_one_answer:$build/snapshot_unit_one_answer.sv \
+             snapshot_stream:rtl/core/snapshot_unit.sv; do
+  name=${entry%%:*}
+  unit=${entry#*:}
+  top=${name%_one_answer}
+  echo "cost: synthesizing $name"
+  if ! yosys -q -l "$build/$name.log" -p "read_slang --top $top rtl/halo_pkg.sv \
        rtl/lib/async_fifo.sv rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv rtl/lib/pulse_sync.sv \
-       rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv; synth_ecp5 -top $top; \
-       tee -q -o $build/$top.stat stat" >/dev/null; then
-    echo "cost: synthesis of $top failed"
+       rtl/core/snapshot_stream.sv $unit; synth_ecp5 -top $top; \
+       tee -q -o $build/$name.stat stat" >/dev/null; then
+    echo "cost: synthesis of $name failed"
     status=1
   fi
 done
@@ -67,7 +81,7 @@ for name in whole no-index no-snapshot-port; do
   printf 'cost: %-26s %7s %7s %7s %7s\n' "home store $name" "$(count "$stat" LUT4)" \
     "$(count "$stat" TRELLIS_FF)" "$(count "$stat" DP16KD)" "$(count "$stat" TRELLIS_DPR16X4)"
 done
-for top in snapshot_unit snapshot_stream; do
+for top in snapshot_unit snapshot_unit_one_answer snapshot_stream; do
   stat="$build/$top.stat"
   [[ -f "$stat" ]] || continue
   printf 'cost: %-26s %7s %7s %7s %7s\n' "$top" "$(count "$stat" LUT4)" \
