@@ -413,23 +413,23 @@ Statistics and bank state
 The buffer keeps no counters. It gives one-cycle pulses, registered, for
 the counters of the core registers, and shows the state of both banks.
 
-========================= ===== =================================================
-Port                      Width Behaviour
-========================= ===== =================================================
-``stat_overflow_drop``    1     an atom dropped for a full bank
-``stat_broken``           1     a bank closed broken by a link drop. A drop that
-                                breaks both banks gives two pulses in
-                                consecutive cycles
-``stat_protocol_error``   1     a protocol error of the table above
+========================= ====== =================================================
+Port                      Width  Behaviour
+========================= ====== =================================================
+``stat_overflow_drop``    1      an atom dropped for a full bank
+``stat_broken``           1      a bank closed broken by a link drop. A drop that
+                                 breaks both banks gives two pulses in
+                                 consecutive cycles
+``stat_protocol_error``   1      a protocol error of the table above
 ``bank_step``             2 × 16 step held by each bank, 0 after reset
 ``bank_fill``             2 × 11 records stored in each bank, at most 1,024
-``bank_closed``           2     the bank's step has closed on this face (close
-                                record, timeout or link drop). It stays high
-                                after the bank frees, until the bank reopens
-``bank_opened``           2     one cycle, in the first cycle in which
-                                ``bank_step`` shows the new step and
-                                ``bank_fill`` is 0
-========================= ===== =================================================
+``bank_closed``           2      the bank's step has closed on this face (close
+                                 record, timeout or link drop). It stays high
+                                 after the bank frees, until the bank reopens
+``bank_opened``           2      one cycle, in the first cycle in which
+                                 ``bank_step`` shows the new step and
+                                 ``bank_fill`` is 0
+========================= ====== =================================================
 
 A bank's records and bins stay in place after the bank frees, until
 ``bank_opened`` pulses for it. A record is written into the memory at the end
@@ -596,6 +596,52 @@ the face's cells gives a count of zero.
 
 Where the bin port is left unconnected, synthesis removes the bins with
 their memories.
+
+Resources
+~~~~~~~~~
+
+``make rxbuf-cost`` synthesizes the registered wrapper of one buffer with
+``synth_ecp5`` for each face kind, with and without its bins, and the x
+buffer with one, three and five readers. The figures below are from commit
+33459bd and include the wrapper's port registers.
+
+========= ======= ======= ===== ====== ======
+Buffer    Readers LUT4    CCU2C FF     DP16KD
+========= ======= ======= ===== ====== ======
+x, bins   5       2,948   209   3,576  16
+x         5       2,754   175   3,365  12
+x         3       2,018   157   2,457  12
+x         1       1,245   145   1,545  12
+y, bins   3       2,157   192   2,672  17
+y         3       2,003   157   2,457  12
+z, bins   1       1,375   180   1,761  19
+z         1       1,227   145   1,545  12
+========= ======= ======= ===== ====== ======
+
+A reader costs (2,754 - 1,245) / 4 = 377 LUT4 and 455 FF. Almost all of it
+is its 108-bit record path, three multiplexers a bit wide: the begin or end
+record chosen from the registers of the reader's bank, the queue input
+chosen between that record and the memory word, and the head of the
+two-record queue chosen between the input and the second entry. The rest of
+a buffer, about 870 LUT4 (the one-reader figure less one reader), is shared.
+A reading of the net names in the netlist puts about 500 LUT4 of it in the
+step comparisons of the link decode (the begin, open, timeout and pending
+matches, each formed against the value a register will hold after the edge,
+and the two-steps-ahead test), about 240 in the checksum of the link's atoms
+(the four-term sum of a record and the stream and bank sums), and the rest
+in the bank registers, the stream state and the read pipeline. That split is
+approximate, because synthesis names a LUT after one of the nets it feeds.
+
+The bins cost 194, 154 and 148 LUT4 with 34 or 35 CCU2C, about 215 FF,
+and 4, 5 and 7 DP16KD on an x, y and z buffer. The six buffers therefore
+take 2 × (2,948 + 2,157 + 1,375) = 12,960 LUT4, of which 18 readers take
+about 6,790, the shared logic of six buffers about 5,200 and the bins 992,
+and 104 DP16KD, of which the bins take 32. The product requirements'
+estimate of 5,400 LUT4 covers about the shared logic alone, so it leaves no
+room for a record path of each reader. At commit 5f6a337 the same six
+buffers took 14,644 LUT4. The difference is mainly the collision logic that
+synthesis had put on the record memory and the bin memories, which no read
+needs (see the run record of the receive buffer timing).
 
 Output scheduler
 ----------------
@@ -996,7 +1042,16 @@ Testbench               Cases
                         a timeout for a pending step, for the step before it
                         and for a later one in each of five cycles around the
                         bank's free, and a link begin of the pending step in
-                        the same five cycles with and without a timeout
+                        the same five cycles with and without a timeout,
+                        random snapshot reads among readers draining two
+                        steps of backlog and while a bank reopens (every
+                        answer three cycles after its request and in order,
+                        no request waiting more than eight cycles), the bank
+                        state at every end a reader takes and at every
+                        ``bank_opened`` pulse, the statistics pulses, bins
+                        kept after the free, every bin walked again with
+                        each atom fetched through the snapshot port, and a
+                        link drop that breaks both banks in one cycle
 ``tb_output_port``      a full-rate step with an idle-cycle check, every face
                         fault and a home fault in one trailer, a late face, a
                         face one step ahead, a stale step, the recovery trailer
@@ -1039,7 +1094,14 @@ reset. It builds one testbench a fault, so it is not part of ``make test``.
 The run is in the run record of the snapshot unit.
 
 The receive buffer testbench runs with three readers on face 2, one reader
-on face 5 and five readers on face 0.
+on face 5 and five readers on face 0. ``make rxbuf-planted`` runs it nine
+more times, each with one planted fault (``+plant=``) that changes what the
+checks see of one output: a snapshot record bit, a lost snapshot answer, a
+request held too long, a lost ``bank_opened`` pulse, a wrong fill at a
+step end, lost ``stat_overflow_drop`` and second ``stat_broken`` pulses,
+``bin_complete`` low for a cycle after the free, and a bin pointer off by
+one. It requires each run to fail with the message of the check concerned.
+The runs are in the run record of the receive buffer's planted faults.
 
 Out-of-context timing
 ---------------------
@@ -1052,14 +1114,14 @@ every port, because nextpnr does not time paths from or to unregistered
 ports out of context. The bus ports are timed bare with their I/O cells read
 as simulation models, so their pin timing is not covered here. The figures
 below are from commit 32f1cd7 (``make ooc-core CORE_SEED=1``, 2 and 3),
-except those of the receive buffer, which are from commit 499c8d7 (``make
-ooc-core CORE_OOC_UNITS=receive_buffer_ooc_ports CORE_SEED=1``, 2 and 3).
+except those of the receive buffer, which are from commit 33459bd (``make
+ooc-rxbuf``, seeds 1, 2 and 3 side by side).
 
 ======================= ======== ====== ====== ======= ======= ======= =======
 Unit                    LUT4     FF     DP16KD DPR16X4 Seed 1  Seed 2  Seed 3
 ======================= ======== ====== ====== ======= ======= ======= =======
 home store              2,512    2,285  31     39      143.7   141.4   136.8
-receive buffer, 5       3,200    3,592  16     0       140.7   142.2   145.0
+receive buffer, 5       2,948    3,576  16     0       141.7   141.6   147.5
 readers, face 0
 output scheduler        1,429    1,406  0      13      142.2   147.6   146.0
 bus input port, bus     127      428    0      27      193.8   205.0   198.0
@@ -1075,12 +1137,11 @@ except those of the home store, which are of the store alone. The store's
 row is from ``make ooc-snapshot SNAP_SEED=1``, 2 and 3 at commit 73b0b9a and
 ``make snapshot-cost`` at commit 8f4d2c5, which hold the same store. The
 snapshot unit's timing is in its own section.
-Synthesized in the same wrapper at commit 32f1cd7, the receive buffer took
-2,271 LUT4 with three readers (face 2) and 1,528 with one (face 4), so the
-six buffers take
-about 13,900 LUT4 with their bins, well above the product requirements'
-estimate of 5,400. The receive buffer has the least margin. Its worst paths
-are in the step decode, the readers' end records and the readers' memory
-requests (``far_ahead``, ``bank_closed`` to ``control_record``,
-``queue_count`` to ``more``), with four fifths of the delay in routing. The history of these figures is
-in the run record of the core out-of-context timing.
+The receive buffer's cost is derived under `Resources`_ above. Its worst paths
+out of context run from a reader's queue count through the read grant into
+the "index short of fill" flag, inside the bin engine, and from
+``bank_closed`` into a reader's end record (6.8 to 7.1 ns, four fifths of
+it routing). No path of the read grant or the link decode reaches a block
+RAM pin, which on the whole device were the paths that missed. The history
+of these figures is in the run records of the core out-of-context timing
+and of the receive buffer timing.

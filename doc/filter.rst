@@ -28,28 +28,28 @@ reads the -x and +x buffers as sources 0 and 1, and a z filter reads the -x,
 Ports
 -----
 
-=============== ====== =======================================================
-Port            Dir    Function
-=============== ====== =======================================================
-home_valid      in     home broadcast record valid
-home_record     in     home broadcast record
-home_ready      out    filter takes the home record. Depends on registers
-                       only, never on home_valid
-source_valid    in     one bit per source
-source_record   in     one record per source
-source_ready    out    one bit per source, at most one set. Depends on
-                       source_valid and home_valid
-send_valid      out    record for the link port valid
-send_record     out    record for the link port
-send_ready      in     link port takes the record
-link_up         in     link of this face is up
-peer_ready      in     the neighbor's core reports ready
-starve_limit    in     core cycles the queue head may wait without send_ready
-                       before drop mode, all ones disables the bound
-dropping        out    filter is in drop mode
-stat_filter_    out    one cycle for each atom record that passed the rule
-dropped                but was dropped, registered
-=============== ====== =======================================================
+==================== ====== =======================================================
+Port                 Dir    Function
+==================== ====== =======================================================
+home_valid           in     home broadcast record valid
+home_record          in     home broadcast record
+home_ready           out    filter takes the home record. Depends on registers
+                            only, never on home_valid
+source_valid         in     one bit per source
+source_record        in     one record per source
+source_ready         out    one bit per source, at most one set. Depends on
+                            source_valid and home_valid
+send_valid           out    record for the link port valid
+send_record          out    record for the link port
+send_ready           in     link port takes the record
+link_up              in     link of this face is up
+peer_ready           in     the neighbor's core reports ready
+starve_limit         in     core cycles the queue head may wait without send_ready
+                            before drop mode, all ones disables the bound
+dropping             out    filter is in drop mode
+stat_filter_dropped  out    one cycle for each atom record that passed the rule
+                            but was dropped, registered
+==================== ====== =======================================================
 
 Because home_ready never depends on home_valid, the home store can qualify
 its broadcast valid with the ready of all six filters without a
@@ -266,7 +266,7 @@ Resources and timing
 
 The z filter (FACE = 5, SOURCES = 4) was synthesized with ``synth_ecp5`` and
 placed and routed out of context at 133 MHz on seeds 1, 2 and 3 by
-``scripts/ooc.sh`` (commit e64a098, ``make ooc-filter``), once bare and
+``scripts/ooc.sh`` (commit 33459bd, ``make ooc-filter``), once bare and
 once inside a wrapper
 (``tb/unit/filter/filter_ooc_ports.sv``) that registers every port. Out of
 context nextpnr does not time paths from or to unregistered ports, so only
@@ -276,31 +276,38 @@ send_ready.
 ============ =========== ========== ======== ======== ===========
 Filter       LUT4 cells  CCU2C      FF       DP16KD   MULT18X18D
 ============ =========== ========== ======== ======== ===========
-x (FACE 1)   596         125        1,382    3        0
-y (FACE 3)   840         216        1,749    3        6
-z (FACE 5)   1,165       253        1,907    3        9
+x (FACE 1)   500         115        1,135    3        0
+y (FACE 3)   737         206        1,502    3        6
+z (FACE 5)   973         243        1,658    3        9
 ============ =========== ========== ======== ======== ===========
 
 The x and y rows are from ``synth_ecp5`` alone on the same commit. nextpnr
-reports 1,765 TRELLIS_COMB for the bare z filter. The LUT4 count moves by
+reports 1,590 TRELLIS_COMB for the bare z filter. The LUT4 count moves by
 several hundred between small changes of the RTL, so treat it as a rough
-figure.
+figure. The send queue's memory carries ``no_rw_check``, because a read
+needs a stored record and a write a free place, so they never meet at one
+address. Without it synthesis adds a flop copy of the write data and a LUT
+on every read bit, 173 LUT4 and 227 FF on the z filter.
 
 ====== ========== ============ ==============================================
 Seed   Ports      Fmax (MHz)   Critical path
 ====== ========== ============ ==============================================
-1      bare       164.31       send queue block RAM output to the head
-2      bare       161.81       send queue block RAM output to the head
-3      bare       163.29       send queue block RAM output to the head
-1      registered 161.16       send queue block RAM output to the head
-2      registered 154.94       send queue block RAM output to the head
-3      registered 153.52       send queue block RAM output to the head
+1      bare       166.22       distance into a square multiplier
+2      bare       168.89       distance into a square multiplier
+3      bare       171.59       send queue block RAM output to the head
+1      registered 164.34       stage 1 record through the periodic shift
+2      registered 172.24       distance into a square multiplier
+3      registered 168.52       queue reservation into the room flag
 ====== ========== ============ ==============================================
 
-Every path now ends at the head register, behind the 4.1 to 4.3 ns clock to
-output of the DP16KD, which yosys maps without its output register.
+The multipliers take 3.07 ns of their path and the block RAM 4.26 ns clock
+to output, which yosys maps without its output register. The next source
+grant is searched on the one-hot grant without the granted source and
+takes six cells in series (LUT4 and PFUMX) from any register, where the
+search by index took nine.
 
-The history of the timing fixes is in ``runs/2026-12-20-ooc-filter.md``.
+The history of the timing fixes is in the run records of the filter
+out-of-context timing and of the filter source merge.
 
 Verification
 ------------

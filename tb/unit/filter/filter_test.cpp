@@ -216,6 +216,7 @@ struct Face {
   int injected_steps = 0, room_stalls = 0;
   // running statistics checks
   uint32_t last_limit = 40, last_dropped_count = 0;
+  uint64_t waiting_cycles = 0;
   uint64_t last_drop_cycle = NEVER;
   // steps whose begin record has not yet reached the queue write
   std::deque<int> final_order;
@@ -695,6 +696,7 @@ static bool run(Vfilter_bench* top, std::vector<Face>& faces, uint64_t max_cycle
       if (dropped_step && (f.last_drop_cycle == NEVER || cycle > f.last_drop_cycle + 8))
         FAIL("face %d: dropped_count rose with no drop mode in the last 8 cycles", n);
       f.last_dropped_count = dropped_count;
+      if ((top->drops_waiting >> n) & 1) f.waiting_cycles++;
       if (dropping) f.last_drop_cycle = cycle;
 
       // drop mode entry, against the starve_limit of the cycle before
@@ -1112,8 +1114,8 @@ static void final_checks(Vfilter_bench* top, std::vector<Face>& faces, bool dire
            expected_total - received_total);
     std::printf("filter test: face %d, %d clean steps, %d drop steps, %d incomplete closes, "
                 "%" PRIu64 " of %" PRIu64 " atoms sent, %d stalls on a full queue, latency at least %" PRIu64
-                " cycles\n", n, clean, affected, incomplete, received_total, expected_total, f.room_stalls,
-                f.min_latency);
+                " cycles, %" PRIu64 " cycles with a drop pulse waiting\n", n, clean, affected, incomplete,
+                received_total, expected_total, f.room_stalls, f.min_latency, f.waiting_cycles);
     if (directed) {
       window_checks(n, f);
       continue;
