@@ -1004,7 +1004,8 @@ testbenches in ``tb/unit/core``. Each testbench is self-checking, reports
 its progress and ends with a non-zero status on any error. From a clean
 build folder at commit 499c8d7 the target took 116 s with ``make -j3`` on
 the shared build machine under a load of about 14, almost all of it in
-compiling the testbenches.
+compiling the testbenches. At commit 280f079, with the three home store and
+snapshot builds added, it took 227 s under a load of about 30.
 
 ======================= =========================================================
 Testbench               Cases
