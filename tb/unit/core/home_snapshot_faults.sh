@@ -32,6 +32,7 @@ faults=(
   "busy-start|rtl/core/snapshot_unit.sv|s/            if (busy .. bad_control)$/            if (bad_control)/|tb_snapshot_unit||"
   "cell-filter|rtl/core/snapshot_unit.sv|s/if (filter \&\& (number_cell/if (1'b0 \&\& (number_cell/|tb_snapshot_unit||"
   "reset-end|rtl/core/snapshot_stream.sv|s/        if (stream_open) begin/        if (1'b0) begin/|tb_snapshot_unit||"
+  "cell-ready|rtl/core/home_store.sv|s/assign cell_ready = !take_valid;/assign cell_ready = 1'b1;/|tb_snapshot_home||"
 )
 
 for entry in "${faults[@]}"; do
@@ -52,6 +53,7 @@ for entry in "${faults[@]}"; do
   # build the testbench on the copy
   case "$bench" in
     tb_home_store) units=("${home[@]}") ;;
+    tb_snapshot_home) units=("${home[@]}" "${snapshot[@]}") ;;
     *) units=("${snapshot[@]}") ;;
   esac
   sources=()

@@ -48,8 +48,10 @@ faults ran at commit 8f4d2c5 (`make snapshot-fault`, 13 min 27 s, all six
 caught). The snapshot unit faults ran first in that run, where two were
 missed, and again at 65d48d7 after the testbench and the plant were changed
 (`tb/unit/core/home_snapshot_faults.sh BUILD reopen-ignored moved-on no-step
-busy-start cell-filter reset-end`, all six caught). The unplanted
-testbenches pass at both commits.
+busy-start cell-filter reset-end`, all six caught). The last fault belongs
+to `tb_snapshot_home`, which runs the snapshot unit on the real home store,
+and ran alone when that testbench was added (`... cell-ready`, 22 s). The
+unplanted testbenches pass at each of these commits.
 
 | Fault | Testbench | First error line | Result |
 |---|---|---|---|
@@ -65,6 +67,7 @@ testbenches pass at both commits.
 | `busy-start`, a control write while running answered without error | `tb_snapshot_unit` | `write of 0x00000000 to 0x00 answered error 0` | missed at 8f4d2c5, caught at 65d48d7 |
 | `cell-filter`, no cell filter for faces without complete bins | `tb_snapshot_unit` | `halo cells, a block: 575 atoms, expected 263` | caught |
 | `reset-end`, no stream close after a core reset | `tb_snapshot_unit` | `core reset: no end record, 15 records` | caught |
+| `cell-ready`, a cell index lookup taken in a cycle of an insert | `tb_snapshot_home` | `home cells during a write-back: no end record` | caught |
 
 At 8f4d2c5 the testbench passed two faults. `reopen-ignored` passed because
 the reopened bank was face 5, which had not been reached yet, and the source
@@ -125,8 +128,8 @@ read latency of two.
 ## Not checked
 
 The snapshot unit was tested against models of the home store and receive
-buffer ports, written to the ports' documented timing, and not against the
-units themselves. The top level with all units was not simulated here. The
+buffer ports, written to the ports' documented timing, and on the real home
+store, but not on a real receive buffer. The top level with all units was not simulated here. The
 12-bit index tag was not run through a wrap; the wrap was run with a 2-bit
 tag. The halo cell read through the bins and through the filter were both
 run, but the choice between them depends on the bins having completed,
