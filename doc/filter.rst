@@ -409,7 +409,11 @@ filter-test filter-fault filter-xcheck`` on a shared machine (load average
 12 to 30). The eight seeds take about 4 s of that. Seven further faults tried by hand
 are listed in ``runs/2026-12-20-filter-planted-fault.md``, and the drop
 window faults in ``runs/2026-12-20-filter-drop-window.md``. The project's planted-fault table
-(``make mutants``) also runs filter-test on two faults of the filter.
+(``make mutants``) also runs filter-test on two faults of the filter. A
+filter whose drop pulse loses the second of two drops in one cycle fails
+the drop count check, as the run record of the receive buffer and filter
+planted faults shows. The test reports the cycles in which a drop waits
+for its pulse, 2 to 18 a face on seed 1.
 
 Starve limits above 2,047 are tried only in the direction that must not
 enter drop mode, because a stall that long would lengthen the run. The
