@@ -355,7 +355,7 @@ TS1, TS2, first IDLE              1 µs         a few short frames
 total                             116 µs       against 500 µs
 ================================= ============ =================================
 
-On commit cd9de82 (``make link-test``) the testbench relocks in 37.7 µs
+On commit 580372f (``make link-test``) the testbench relocks in 37.7 µs
 after a 20 µs drop of both directions, in 64.3 to 65.0 µs after a drift past
 the tap range, in 65.4 to 65.8 µs after the replay limit and in 60.4 to
 60.9 µs after a forced retrain, and the first bring-up takes 57.7 to
@@ -492,7 +492,7 @@ the flow reads DP16KD from ``cells_sim.v`` with ``read_verilog -lib``, and
 Verification
 ------------
 
-``make link-test`` (in CI, 94 to 119 s on this machine under load) runs
+``make link-test`` (in CI, 94 to 113 s on this machine under load) runs
 the model loopback and the replay RAM model test in Icarus and in
 Verilator, checks that the RAM model refuses REGMODE NOREG, then runs two
 ports back to back through a channel model that skews each pair, drifts the
@@ -563,35 +563,36 @@ the real tap controllers.
 Timing
 ------
 
-``make ooc-link`` on commit cd9de82 gives:
+``make ooc-link`` on commit 580372f gives:
 
 ==== =========== =========== =========== ======================================
 Seed sclk        clk         ctrl_clk    Critical sclk path
 ==== =========== =========== =========== ======================================
-1    205.97 MHz  181.42 MHz  968.99 MHz  tap target into a tap controller's
-                                         step
-2    216.26 MHz  195.05 MHz  1154.73 MHz transmit framer phase into the replay
-                                         buffer's read address
-3    223.81 MHz  210.35 MHz  1154.73 MHz protocol ``pointer`` into the frame
-                                         header's reset
+1    213.63 MHz  160.38 MHz  1154.73 MHz protocol training restart timer, its
+                                         12-bit compare into the restart
+2    214.13 MHz  174.79 MHz  968.99 MHz  the same
+3    213.22 MHz  167.62 MHz  1154.73 MHz the same
 ==== =========== =========== =========== ======================================
 
 Every clock meets its target (200 MHz on sclk, 133 MHz on core and
-66.7 MHz on ctrl) on every seed, and seeds 4 and 5 reach 217.16 and
-209.86 MHz on sclk. The worst seed clears 200 MHz by 3.0 %, while a seed
-moves by 20 to 30 MHz with placement alone. The core path on every seed
-runs from the receive FIFO's block RAM output (4.10 ns, no output register)
-through one LUT into the token push. Each port uses about 2,946 LUTs and
-2,194 flops. Before the receive path change and the statistics (commit
-b53b982), sclk reached 211.06, 204.33 and 211.95 MHz. The runs are in
+66.7 MHz on ctrl) on every seed, and seeds 4 and 5 reach 211.82 and
+217.25 MHz on sclk. The worst seed clears 200 MHz by 6.6 %. A small
+change anywhere in the port has moved a seed by up to 25 MHz in either
+direction, so the margin should be read as a few percent. The core
+path on every seed runs from the receive FIFO's block RAM output (4.10 ns,
+no output register) through one LUT into the token push. Each port uses
+about 2,960 LUTs and 2,202 flops. Before the receive path change and the
+statistics (commit b53b982), sclk reached 211.06, 204.33 and 211.95 MHz and
+core 210.61, 190.59 and 210.35 MHz. The runs are in
 ``runs/2026-12-20-link-framer-timing.md``, and the earlier ones in
 ``runs/2026-12-20-ooc-link.md`` and ``runs/2026-12-20-lib-fifo-timing.md``.
 
 Known limitations
 -----------------
 
-* The link logic clears 200 MHz out of context by 3.0 % on its worst seed
-  (see Timing), less than placement alone moves a seed.
+* The link logic clears 200 MHz out of context by 6.6 % on its worst seed
+  (see Timing), and a small change in the port has moved a seed by up to
+  25 MHz.
 * The receive path change has not yet been placed and routed in the whole
   device. Out of context the RAMs sit next to the port, so the run there
   cannot show the effect of a distant RAM.

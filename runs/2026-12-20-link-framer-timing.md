@@ -32,7 +32,7 @@ one-off script that lists the drivers of the RAMs' write pins and the CE
 and LSR pins of the record path's flops. Before the fix (0c6e7cd), each of
 the three full RAMs had four write pins driven by LUTs, all 104 `gather`
 flops had a CE and 100 of them an LSR, and all 108 `record` flops had a CE.
-After it (cd9de82):
+After it (580372f):
 
 ```
 u_rx_fifo.mem.0.0 port A {'TRELLIS_FF': 28, 'constant': 11}
@@ -68,35 +68,71 @@ script by hand on the same trees. Fmax in MHz:
 | working tree | 199.80 / 203.75 / 197.16 | 188.39 / 175.87 / 169.18 | 215.19 / 197.94 | one restart flop in training, one session drop flop (dropped) |
 | cd9de82 | 205.97 / 216.26 / 223.81 | 181.42 / 195.05 / 210.35 | 217.16 / 209.86 | one restart flop in training |
 | working tree | 206.31 / 213.58 / 215.10 | 191.75 / 173.61 / 173.70 | 203.00 / 204.37 | vote limit from a flop (dropped) |
+| working tree | 200.32 / 191.53 / 217.91 | 198.49 / 182.02 / 191.98 | 216.83 / 206.36 | statistics counts follow a reset flop, which lint requires |
+| working tree | 209.56 / 208.29 / 199.32 | 174.34 / 174.13 / 198.61 | 194.82 / 202.96 | header put together a cycle after frame_start (wrong, dropped) |
+| 580372f | 213.63 / 214.13 / 213.22 | 160.38 / 174.79 / 167.62 | 211.82 / 217.25 | pointer distance a cycle before the compare |
+| working tree | 213.54 / 213.63 / 208.99 | 181.23 / 181.42 / 179.69 | 201.49 / 202.55 | restart timer's limit from a flop (dropped) |
+| working tree | 216.64 / 205.21 / 200.64 | 165.18 / 198.37 / 193.27 | 218.48 / 216.40 | and the vote limit from a flop (dropped) |
 
 "Working tree" rows were uncommitted states between the commits around
-them. The two rows marked dropped were set back, because the five seeds
-together came out lower than without them. ctrl_clk reached 968.99 MHz or
-more on every seed, since only the retrain toggle runs on it.
+them. The rows marked dropped, except the header change, were set back
+because the five seeds together came out lower than without them, although
+each removed the compare that limited the seeds before it. On 580372f the
+training restart timer's compare (`restart_timer < RESTART_TIME`, a 12-bit
+carry chain) limits seeds 1 to 3, and taking it from a flop moved the limit
+to the training block's drift tracker on four seeds instead.
 
-## Result, commit cd9de82
+The header change was set back because it was wrong: the transmit framer
+reads the header in the cycle after frame_start, and `make link-test`
+failed on that tree with lost and repeated records (run 1, 8 errors). Its
+timing figures are listed only to show the spread. cd9de82 failed
+`make lint`, because `link_events` used the core reset both as an
+asynchronous reset and as a synchronous load (SYNCASYNCNET). The fix
+touched only core logic and still moved seed 2 by 25 MHz. ctrl_clk reached
+968.99 MHz or more on every seed, since only the retrain toggle runs on
+it.
+
+## Result, commit 580372f
 
 | Seed | sclk (200) | core (133) | ctrl (66.7) | Limiting sclk path | Logic / routing |
 |---|---|---|---|---|---|
-| 1 | 205.97 | 181.42 | 968.99 | tap target into a tap controller's step (`link_tap`) | 1.32 / 3.53 ns |
-| 2 | 216.26 | 195.05 | 1154.73 | transmit framer `phase` into the replay buffer's read address | 1.11 / 3.52 ns |
-| 3 | 223.81 | 210.35 | 1154.73 | protocol `pointer` into the frame header's reset (`tx_header` LSR) | 1.40 / 3.07 ns |
-| 4 | 217.16 | 166.11 | not read | not read | |
-| 5 | 209.86 | 172.92 | not read | not read | |
+| 1 | 213.63 | 160.38 | 1154.73 | protocol training restart timer, its 12-bit compare into the restart | 1.73 / 2.95 ns |
+| 2 | 214.13 | 174.79 | 968.99 | the same | 1.92 / 2.75 ns |
+| 3 | 213.22 | 167.62 | 1154.73 | the same | 1.87 / 2.82 ns |
+| 4 | 211.82 | 174.67 | not read | not traced to its source | 1.29 / 3.43 ns |
+| 5 | 217.25 | 176.40 | not read | not traced to its source | 1.92 / 2.68 ns |
 
 Every clock meets its target on seeds 1 to 5. On every seed the core path
 runs from the receive FIFO's block RAM output (4.10 ns, no output register)
-through one LUT into the token push, as before. The port uses 2,946
-TRELLIS_COMB, 2,194 TRELLIS_FF, 5 DP16KD and 56 TRELLIS_RAMW, against 2,921,
-1,993, 5 and 56 at 0c6e7cd. The 201 added flops are the write register,
-the framer's delay stages and the statistics counts.
+through one LUT into the token push, as before:
 
-The worst of seeds 1 to 3 went from 204.33 to 205.97 MHz and their mean
-from 209.1 to 215.3 MHz. The worst seed clears 200 MHz by 3.0 %, which is
-less than the 20 to 30 MHz that placement alone moves a seed, so the margin
-is still thin. The remaining paths have 1.1 to 1.4 ns of logic and 3.1 to
-3.5 ns of routing and lie in four different blocks, and each change above
-moved every seed by up to 10 MHz in either direction.
+```
+clk-to-q 4.10 4.10 u_rx_fifo.mem.0.3.DOA0
+setup    0.00 6.24 token_ready_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1.DI
+4.28 ns logic, 1.96 ns routing
+```
+
+The port uses 2,960 TRELLIS_COMB, 2,202 TRELLIS_FF, 5 DP16KD and 56
+TRELLIS_RAMW, against 2,921, 1,993, 5 and 56 at 0c6e7cd. The 209 added
+flops are the write register, the framer's delay stages, the early
+compares and the statistics counts.
+
+| | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|
+| sclk before, 0c6e7cd | 211.06 | 204.33 | 211.95 | 208.38 | 206.36 |
+| sclk after, 580372f | 213.63 | 214.13 | 213.22 | 211.82 | 217.25 |
+| core before, 0c6e7cd | 210.61 | 190.59 | 210.35 | not read | not read |
+| core after, 580372f | 160.38 | 174.79 | 167.62 | 174.67 | 176.40 |
+
+Seeds 4 and 5 before are the figures of b53b982 in the link chapter of the
+documentation (same link RTL), not rerun. The worst of seeds 1 to 3 rose
+from 204.33 to 213.22 MHz (6.6 % over 200 MHz), and the worst of all five
+to 211.82 MHz. The five seeds now lie within 5.4 MHz of each other, against
+the 20 to 30 MHz that earlier runs of one netlist spread over, but that
+spread was seen on other netlists and the margin should still be read as a
+few percent, not more. Core fell by 16 to 50 MHz and still clears 133 MHz
+by 20 % or more. Its path is unchanged, and the loss comes from placement
+of the larger port.
 
 ## Causes and fixes on the way
 
@@ -131,6 +167,13 @@ moved every seed by up to 10 MHz in either direction.
 * e5de343, seed 1: the new `enable` and forced retrain terms in the
   training state's next value. One flop (`restart`) now holds START for
   both (cd9de82).
+* The tree after the lint fix, seed 2: the protocol's `behind` compare,
+  `pointer - base` and `ack - base` before the compare. The pointer's
+  distance is now taken a cycle ahead (580372f). In that cycle the pointer
+  moves only by a select, which adds one, so a pointer that was behind the
+  acknowledge is then at most equal to it and the rewind leaves it as it
+  is, or by a replay timeout, which sets it to base and is marked by a flop
+  (`timed_out`).
 
 The decide stage reads the state of the apply cycle, because only an
 applied frame, a training restart, a replay timeout or a change of frame
@@ -140,9 +183,10 @@ frame's effects are therefore applied in the same cycles as before and,
 wherever a rule reads them, from the same values, so the order of events
 that the Murphi pipeline model allows is unchanged. The model was not run
 again.
-`make link-test` passed on fd78a61, fc76f81, ff65db5, e5de343 and cd9de82
-(see `runs/2026-12-20-link-statistics.md`), and `make link-fault` still
-caught its planted fault on e5de343.
+`make link-test` passed on fd78a61, fc76f81, ff65db5, e5de343, cd9de82 and
+580372f (see `runs/2026-12-20-link-statistics.md`), `make lint` passed on
+580372f, and `make link-fault` still caught its planted fault on e5de343
+and 580372f.
 
 ## What was not checked
 

@@ -9,11 +9,11 @@ inputs `ctrl_clk`, `enable` and `retrain`. The five sclk events cross in
 a cycle, so events never merge. The earlier `pulse_sync` crossing merged
 events less than three core cycles apart.
 
-## Unit testbench, commit cd9de82
+## Unit testbench, commit 580372f
 
-Command `make link-test`, 94 s on this machine while other jobs ran. The
-three runs and the eight scenarios passed, as they did on fc76f81, ff65db5
-and e5de343. Lines of run 1:
+Command `make link-test`, 105 s on this machine while other jobs ran. The
+three runs and the eight scenarios passed, as they did on fc76f81, ff65db5,
+e5de343 and cd9de82 (the same figures on cd9de82). Lines of run 1:
 
 ```
 tb_link: burst of 4 retransmit events at A in consecutive sclk cycles, 4 core pulses
@@ -57,8 +57,8 @@ the core side of `link_events` jump to the synchronized count
 (`seen[e] <= core_count[e]`) instead of stepping after it, so that events
 that arrive together give one pulse, and runs the testbench with seed 1
 and skew draw 1. It passes only when the testbench fails. Output on
-cd9de82 (the tree of fc76f81 failed the same checks, with 17 pulses for 18
-steps):
+cd9de82 and again on 580372f (the tree of fc76f81 failed the same checks,
+with 17 pulses for 18 steps):
 
 ```
 tb_link: FAIL A event 3: 19 core pulses for 20 steps at 817205000
