@@ -1004,7 +1004,7 @@ testbenches in ``tb/unit/core``. Each testbench is self-checking, reports
 its progress and ends with a non-zero status on any error. From a clean
 build folder at commit 499c8d7 the target took 116 s with ``make -j3`` on
 the shared build machine under a load of about 14, almost all of it in
-compiling the testbenches. At commit 280f079, with three of the four home store and
+compiling the testbenches. At commit 280f079, with three of the five home store and
 snapshot builds added, it took 227 s under a load of about 30.
 
 ======================= =========================================================
@@ -1074,6 +1074,12 @@ Testbench               Cases
                         while the next step is written at one record a cycle,
                         and its bank reopened during a read held up by a full
                         buffer
+``tb_snapshot_receive``  the snapshot unit on a real +y receive buffer: one face,
+                        whole halo and cell ranges of a 400-atom step whose
+                        reader waits for complete bins, cell ranges of a
+                        1,000-atom step freed before its bins completed, which
+                        go through the filter, and the bank reopened by a later
+                        step's open during a read
 ======================= =========================================================
 
 ``make core-fault`` plants eight faults in copies of the RTL and requires
@@ -1088,7 +1094,7 @@ step of another number, which the receive buffer testbench catches in its
 pending-step rounds. That run and the fault those rounds found in the RTL
 are in the run record of the pending-step timeouts.
 
-``make snapshot-fault`` plants thirteen faults in copies of the home store
+``make snapshot-fault`` plants fourteen faults in copies of the home store
 and the snapshot unit, one for each of their new checks, and requires the
 testbench to fail on each: index forwarding of the older write lost, no
 scrubber, a snapshot read that takes both banks' read address, no
@@ -1096,7 +1102,8 @@ correction on the snapshot path, no mark for a lost step off the numbering,
 a step order of three places, a reopened bank ignored, a bank moved on
 taken as never held, a snapshot with no closed step that reads anyway, a
 start while busy accepted, no cell filter, no stream close after a core
-reset, and a cell index lookup taken in a cycle of an insert. It builds one testbench a fault, so it is not part of ``make test``.
+reset, a cell index lookup taken in a cycle of an insert, and bins read
+whether or not they completed. It builds one testbench a fault, so it is not part of ``make test``.
 The run is in the run record of the snapshot unit.
 
 The receive buffer testbench runs with three readers on face 2, one reader

@@ -12,6 +12,8 @@ tb_home_store_SOURCES     := rtl/core/store_secded.sv rtl/core/home_store.sv
 tb_snapshot_unit_SOURCES  := rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
 tb_snapshot_home_SOURCES  := rtl/core/store_secded.sv rtl/core/home_store.sv \
                              rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
+tb_snapshot_receive_SOURCES := rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv \
+                               rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
 tb_receive_buffer_SOURCES := rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv
 tb_output_port_SOURCES    := rtl/core/output_port.sv
 tb_cbus_SOURCES           := $(CORE_MODELS) rtl/core/cbus_rx_port.sv rtl/core/cbus_tx_port.sv
@@ -53,7 +55,7 @@ core-lint:
 # One build target a testbench, so that make -j builds them side by side
 CORE_BENCHES := tb_async_fifo tb_pulse_sync tb_home_store tb_home_store_tag tb_receive_buffer \
                 tb_receive_buffer_1 tb_receive_buffer_5 tb_output_port tb_cbus tb_snapshot_unit \
-                tb_snapshot_home
+                tb_snapshot_home tb_snapshot_receive
 tb_receive_buffer_1_TOP    := tb_receive_buffer
 tb_receive_buffer_1_PARAMS := -GREADERS=1 -GFACE=5
 tb_receive_buffer_5_TOP    := tb_receive_buffer
@@ -84,7 +86,8 @@ lib-test: $(CORE_BUILD)/tb_async_fifo/sim $(CORE_BUILD)/tb_pulse_sync/sim
 	  status=$$?; grep -v '^- ' $(CORE_BUILD)/tb_pulse_sync.log; test $$status -eq 0
 
 CORE_UNIT_BENCHES := tb_home_store tb_home_store_tag tb_receive_buffer tb_receive_buffer_1 \
-                     tb_receive_buffer_5 tb_output_port tb_cbus tb_snapshot_unit tb_snapshot_home
+                     tb_receive_buffer_5 tb_output_port tb_cbus tb_snapshot_unit tb_snapshot_home \
+                     tb_snapshot_receive
 
 core-test: core-lint lib-test $(foreach bench,$(CORE_UNIT_BENCHES),$(CORE_BUILD)/$(bench)/sim)
 	@for entry in $(foreach bench,$(CORE_UNIT_BENCHES),$(bench):$($(bench)_ARGS)); do \

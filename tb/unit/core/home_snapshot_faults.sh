@@ -16,6 +16,7 @@ library=(rtl/halo_pkg.sv rtl/lib/async_fifo.sv rtl/lib/pulse_sync.sv rtl/lib/res
          rtl/lib/sync_bit.sv)
 home=(rtl/core/store_secded.sv rtl/core/home_store.sv)
 snapshot=(rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv)
+receive=(rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv)
 status=0
 
 # name | file | sed expression | testbench | build options | run arguments
@@ -33,6 +34,7 @@ faults=(
   "cell-filter|rtl/core/snapshot_unit.sv|s/if (filter \&\& (number_cell/if (1'b0 \&\& (number_cell/|tb_snapshot_unit||"
   "reset-end|rtl/core/snapshot_stream.sv|s/        if (stream_open) begin/        if (1'b0) begin/|tb_snapshot_unit||"
   "cell-ready|rtl/core/home_store.sv|s/assign cell_ready = !take_valid;/assign cell_ready = 1'b1;/|tb_snapshot_home||"
+  "bins-unchecked|rtl/core/snapshot_unit.sv|s/pick_bins   <= source != 3'(HOME) \&\& bins_ready\[source\]\[bank\];/pick_bins   <= source != 3'(HOME);/|tb_snapshot_receive||"
 )
 
 for entry in "${faults[@]}"; do
@@ -54,6 +56,7 @@ for entry in "${faults[@]}"; do
   case "$bench" in
     tb_home_store) units=("${home[@]}") ;;
     tb_snapshot_home) units=("${home[@]}" "${snapshot[@]}") ;;
+    tb_snapshot_receive) units=("${receive[@]}" "${snapshot[@]}") ;;
     *) units=("${snapshot[@]}") ;;
   esac
   sources=()

@@ -48,9 +48,11 @@ faults ran at commit 8f4d2c5 (`make snapshot-fault`, 13 min 27 s, all six
 caught). The snapshot unit faults ran first in that run, where two were
 missed, and again at 65d48d7 after the testbench and the plant were changed
 (`tb/unit/core/home_snapshot_faults.sh BUILD reopen-ignored moved-on no-step
-busy-start cell-filter reset-end`, all six caught). The last fault belongs
-to `tb_snapshot_home`, which runs the snapshot unit on the real home store,
-and ran alone when that testbench was added (`... cell-ready`, 22 s). The
+busy-start cell-filter reset-end`, all six caught). The last two faults
+belong to `tb_snapshot_home` and `tb_snapshot_receive`, which run the
+snapshot unit on the real home store and on a real +y receive buffer, and
+each ran alone when its testbench was added (`... cell-ready`, 22 s, and
+`... bins-unchecked`, 19 s). The
 unplanted testbenches pass at each of these commits.
 
 | Fault | Testbench | First error line | Result |
@@ -68,6 +70,7 @@ unplanted testbenches pass at each of these commits.
 | `cell-filter`, no cell filter for faces without complete bins | `tb_snapshot_unit` | `halo cells, a block: 575 atoms, expected 263` | caught |
 | `reset-end`, no stream close after a core reset | `tb_snapshot_unit` | `core reset: no end record, 15 records` | caught |
 | `cell-ready`, a cell index lookup taken in a cycle of an insert | `tb_snapshot_home` | `home cells during a write-back: no end record` | caught |
+| `bins-unchecked`, bins read whether or not they completed | `tb_snapshot_receive` | `halo cells of step 2 through the filter: end step 2 count 997 ...` | caught |
 
 At 8f4d2c5 the testbench passed two faults. `reopen-ignored` passed because
 the reopened bank was face 5, which had not been reached yet, and the source
@@ -128,8 +131,12 @@ read latency of two.
 ## Not checked
 
 The snapshot unit was tested against models of the home store and receive
-buffer ports, written to the ports' documented timing, and on the real home
-store, but not on a real receive buffer. The top level with all units was not simulated here. The
+buffer ports, written to the ports' documented timing, on the real home
+store and on one real receive buffer (face 3, one reader), not on the other
+face kinds. With the receive buffer test's link, one atom in 4 to 11
+cycles, a bank whose reader takes the end at once frees before its bins
+complete, because the bin engine inserts one atom in seven cycles, so a halo
+cell snapshot of such a step goes through the filter in arrival order. The top level with all units was not simulated here. The
 12-bit index tag was not run through a wrap; the wrap was run with a 2-bit
 tag. The halo cell read through the bins and through the filter were both
 run, but the choice between them depends on the bins having completed,
