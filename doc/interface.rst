@@ -534,9 +534,11 @@ step is closed once its trailer has gone to the compute device. The unit then
 reads the step's bank in the home store or in the six receive buffers, and
 streams the records through the snapshot buffer, an asynchronous FIFO of
 1,024 records into the rgmii_tx domain, to the host port, which packs them
-into the snapshot datagrams described above. The unit reads a bank only in
-cycles that the broadcast and the receive buffer readers leave free, so a
-snapshot never slows the compute bus or a link.
+into the snapshot datagrams described above. The unit reads a home bank
+only while the broadcast has finished with it, so the broadcast never waits
+for a snapshot. A receive buffer serves snapshot reads in cycles its readers
+leave the memory free, and takes at most one cycle in eight from readers
+that keep it busy.
 
 You start a snapshot by writing the control register. With the wait bit
 clear, the unit reads the newest step whose trailer has been sent. With the
