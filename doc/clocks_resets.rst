@@ -227,32 +227,11 @@ previous step at once.
 Supervisor registers
 --------------------
 
-The registers are 32 bits wide at byte addresses in the ctrl domain. An
-access to an unknown address, or a write to a read-only register, answers
-with an error.
-
-======= ================== ====== ============ ================================
-Address Register           Access Reset        Content
-======= ================== ====== ============ ================================
-0x00    identity           RO     0x48414C4F   fixed pattern
-0x04    halo_width_next    RW     838,861      bits 23:0
-0x08    halo_width_step    RW     0            bits 15:0
-0x0C    halo_width_armed   RW     0            bit 0, cleared when the step
-                                               begins
-0x10    watchdog_time      RW     200          bits 15:0, microseconds
-0x14    starve_limit       RW     4,096        bits 19:0, core cycles
-0x18    reset_hold         RW     0            bits 4:0 as in the reset table
-0x1C    clock_status       RO                  bit 0 PLL_C locked, bits 1 and 2
-                                               left and right reference
-                                               present, bits 3 and 4 left and
-                                               right link clocks running,
-                                               bits 13:8 cable present per face
-0x20    step_status        RO     0            bits 15:0 open step, bit 16
-                                               trailer pending
-0x24    link_status        RO     0            bits 5:0 link up, bits 13:8 peer
-                                               ready, per face
-0x28    watchdog_closes    RO     0            bits 15:0
-======= ================== ====== ============ ================================
+The supervisor's settings and status are registers of the ctrl domain. Their
+addresses, reset values and the outcome of a host write that meets a step
+are given in :doc:`interface`. The supervisor takes the link enable and
+forced retrain bits from there and passes them to each link port, which
+synchronizes them into its own sclk.
 
 Clock crossings
 ---------------
@@ -270,20 +249,23 @@ No.  Signal                      From      To        Kind                       
 1    compute bus records         cd_rx     core      async FIFO, Gray pointers,    pointer bits 10 ns (core),
                                                      16 records                    memory to read register 10 ns
 2    slot alignment lock         cd_rx     core      two-flop synchronizer         none
-3    slot error count            cd_rx     core      Gray code, one two-flop       10 ns (core) on every bit
+3    slot error events           cd_rx     core      Gray count, one two-flop      10 ns (core) on every bit
                                                      synchronizer per bit
 4    link transmit records, ×6   core      sclk      async FIFO, Gray pointers,    6.67 ns (sclk) on pointer and
                                                      16 records                    memory paths
 5    link receive records, ×6    sclk      core      async FIFO, Gray pointers,    6.67 ns (sclk) on pointer and
-                                                     64 records                    memory paths
+                                                     64 records, written through   memory paths
+                                                     a write register
 6    link receive tokens, ×6     core      sclk      async FIFO, Gray pointers,    6.67 ns (sclk) on pointer and
                                                      16 entries of one bit         memory paths
 7    core reset seen by the      core      sclk      two-flop synchronizer         none
      link, ×6
 8    link up, peer ready, ×6     sclk      core      two-flop synchronizer         none
-9    CRC error, retransmit and   sclk      core      toggle through a two-flop     none
-     retrain events, ×6                              synchronizer
-10   step begin and its number   core      ctrl      four-phase handshake, 16 bits 20 ns (ctrl) on the held word
+9    frame, CRC error,           sclk      core      3-bit Gray count a kind,      6.67 ns (sclk) on every bit
+     retransmit and retrain                          two flops a bit
+     events, ×6
+10   step begin, its number and  core      ctrl      four-phase handshake          20 ns (ctrl) on the held word
+     width
 11   trailer sent and its step   core      ctrl      four-phase handshake, 16 bits 20 ns (ctrl) on the held word
 12   watchdog close              ctrl      core      four-phase handshake, 16 bits 10 ns (core) on the held word
 13   recover request             ctrl      core      four-phase handshake, 16 bits 10 ns (core) on the held word
@@ -299,12 +281,40 @@ No.  Signal                      From      To        Kind                       
 21   edge clock stop, divider    ctrl      eclk      ECLKSYNCB and CLKDIVF         none
      reset, link PLL reset                           inputs, applied while the
                                                      edge clock is stopped
-22   host receive to registers   rgmii_rx  ctrl      not built                     to be set with the host port
-23   registers to host transmit  ctrl      rgmii_tx  not built                     to be set with the host port
+22   host frame FIFO pointers    rgmii_rx  ctrl      Gray pointers both ways,      8 ns (rgmii_rx) on pointer bits
+                                 and back            block RAM between clocks
+23   host receive counter        rgmii_rx  ctrl      Gray count a kind, two flops  8 ns (rgmii_rx) on every bit
+     events, ×5                                      a bit
+24   host reply and snapshot     ctrl      rgmii_tx  four-phase handshake with     8 ns (rgmii_tx) on the held word
+     destination                                     held word, block RAM reply
+25   host reply and snapshot     rgmii_tx  ctrl      two-flop synchronizer         none
+     acknowledges
+26   register bridge request     ctrl      core      request and acknowledge       10 ns (core) on the held word
+                                                     handshake with a tag and a
+                                                     held word
+27   register bridge answer      core      ctrl      request and acknowledge       20 ns (ctrl) on the held word
+                                                     handshake with a tag and a
+                                                     held word
+28   snapshot buffer, 1,024      core      rgmii_tx  async FIFO, Gray pointers     8 ns (rgmii_tx) on pointer bits
+     records                                         both ways, block RAM          both ways
+29   snapshot delivered          rgmii_tx  core      pulse synchronizer            none
+30   link enable, ×6             ctrl      sclk      two-flop synchronizer         none
+31   forced retrain, ×6          ctrl      sclk      pulse synchronizer            none
 ==== =========================== ========= ========= ============================= =================================
 
 Each crossing FIFO also carries its read pointer back to the write side,
 under the same bound as its write pointer.
+
+A pulse synchronizer passes a toggle through two flops, so two source pulses
+closer than three destination cycles merge into one. It is used twice. A
+forced retrain (31) comes from a host register write, and writes to one
+register are microseconds apart. The snapshot delivered pulse (29) is sent
+once a snapshot, and the snapshot unit starts no new snapshot before it has
+taken the previous one. In simulation every pulse synchronizer stops the run
+with an error naming its instance when a source pulse comes before the
+destination has taken the previous one, so every testbench run checks the
+spacing of both uses. Two writes to link_retrain while sclk is stopped would
+trip that check in simulation, and in the device they give one retrain.
 
 Crossings 4 to 9 belong to the link port and were read from its RTL
 (``rtl/link/link_port.sv``). The link
