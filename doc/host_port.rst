@@ -63,7 +63,7 @@ host_mac_rx      rgmii_rx       byte assembly, preamble and SFD, FCS and length 
 host_rx_fifo     rgmii_rx, ctrl frame FIFO of 2,048 bytes with commit and discard
 host_engine      ctrl           ARP, IPv4 and UDP checks, requests, bus master, stored reply
 host_word_ram    two clocks     512 words of 32 bits on one PDPW16KD, output register on
-host_snapshot    rgmii_tx       snapshot records into data and end datagrams
+host_snapshot    rgmii_tx       snapshot records into data and end datagrams, two buffers
 host_mac_tx      rgmii_tx       frame choice, headers, IPv4 checksum, preamble, padding, FCS, gap
 host_mdio        ctrl           MDIO frames
 host_event_count rgmii_rx, ctrl counter event crossing by Gray count
@@ -214,17 +214,60 @@ The packer takes the stream through a one-record input register, so
 ``snap_ready`` is a register and the stream moves at most one record every
 other cycle. A begin record takes the pending destination and the step
 number. Atom records are written 14 bytes each, one byte a cycle, after a
-16-byte header place in a 512-word buffer. At 100 records, or at the end
-record with at least one record waiting, the data datagram is closed: its
-last part word and its header are written and it is offered to the
-transmitter. The end record then gives an end datagram with the outcome
-from its two lowest status bits and the count of atom records sent. An atom
-or end record with no begin before it is dropped.
+16-byte header place in one of two 512-word buffers. At 100 records, or at
+the end record with at least one record waiting, the data datagram is
+closed: its last part word and its header are written, and it is offered to
+the transmitter as soon as the other buffer has been sent. The packer then
+fills the other buffer while the transmitter sends this one. The end record
+gives an end datagram with the outcome from its two lowest status bits and
+the count of atom records sent. An atom or end record with no begin before
+it is dropped.
 
-The buffer holds one datagram, so filling and sending alternate. A datagram
-of 100 records takes about 1,400 cycles to fill and 1,490 to send, so a
-snapshot streams at about 4.3 M records/s (about 0.8 ms for a halo of 3,298
-records).
+The destination registers feed the transmitter directly, so a begin record
+waits until the last datagram of the snapshot before it has been sent. This
+delays a snapshot that follows another by at most one datagram (12 µs).
+
+Snapshot rate
+~~~~~~~~~~~~~
+
+The packer takes a record in one cycle and writes its 14 bytes in the next
+14. Closing a datagram takes one cycle for the last part word, four for the
+header and one to hand it over, so a full datagram takes 100 × 15 + 6 =
+1,506 rgmii_tx cycles to fill. The transmitter takes 1,497 cycles to send
+it:
+
+================================ ======
+Step                             Cycles
+================================ ======
+choice of frame                  1
+header sum and load              14
+preamble and SFD                 8
+Ethernet, IPv4 and UDP header    42
+datagram header and 100 records  1,416
+FCS                              4
+gap                              12
+total                            1,497
+================================ ======
+
+The packer is therefore the slower side, and a snapshot streams at 100
+records in 1,506 cycles of 8 ns, 8.30 M records/s. The line itself carries
+at most 8.43 M records/s, because 100 records take 1,482 byte times with
+the preamble, headers, FCS and the standard gap, so the stream reaches
+98.5 % of the line rate. A reply sent between two datagrams delays the
+stream by its own frame time.
+
+A whole halo of a uniformly dense node (3,298 records) fills 33 data
+datagrams and an end datagram, and it leaves 410 µs after its begin record
+is taken. The snapshot unit holds 1,024 records in its own buffer, so it
+finishes reading the receive banks once the packer has taken all but the
+last 1,024, which is 273.7 µs after the begin record. A snapshot that starts
+at a step's trailer, 100 to 125 µs into the step, therefore finishes its
+bank read 374 to 399 µs into the step, at least 101 µs before the banks
+reopen at the begin of step n + 2 (500 µs). To meet the reopen from the
+later start, the packer must take those 2,274 records in 375 µs, so the
+stream needs at least 6.06 M records/s. The unit testbench at commit
+73880a1 (``make host-test``) measured 8.301 M records/s and the two times
+above. They leave out the snapshot unit's own reading and latency.
 
 MDIO and PHY reset
 ------------------
@@ -343,19 +386,19 @@ delays must be enabled by its strapping or through MDIO before traffic.
 Resources
 ---------
 
-The whole port, placed out of context at commit f6f9a35 (``make
-ooc-host``), takes 3,653 LUT4 (carry cells counted as two), 2,960 flip-flops
-and 3 EBR. The requirements estimate 3,500 LUT4 and 4 EBR for the port, so
-the logic is 4.4 % over its estimate. The parts below come from synthesizing
-each module alone with ``synth_ecp5`` at the same commit, so they add up to
-slightly more than the whole.
+The whole port, placed out of context at commit 73880a1 (``make
+ooc-host``), takes 3,713 LUT4 (carry cells counted as two), 2,974 flip-flops
+and 4 EBR. The requirements estimate 3,500 LUT4 and 4 EBR for the port, so
+the logic is 6.1 % over its estimate. The parts below come from synthesizing
+each module alone with ``synth_ecp5``, at commit f6f9a35 and for the
+snapshot packer at 73880a1, so they add up to slightly more than the whole.
 
 ================================ ======= ======= =====
 Part                             LUT4    FF      EBR
 ================================ ======= ======= =====
 protocol engine                  1,355   1,072   0
 transmit MAC                     1,183   699     0
-snapshot packer and buffer       446     682     1
+snapshot packer and buffers      475     696     2
 receive frame FIFO               276     193     1
 receive MAC                      142     68      0
 MDIO master                      129     99      0
@@ -364,16 +407,22 @@ reply memory                     0       0       1
 ================================ ======= ======= =====
 
 Each EBR is one block of 18 kbit: the frame FIFO is
-2,048 × 8, and the reply memory and the snapshot buffer are 512 × 32 on a
+2,048 × 8, and the reply memory and each snapshot buffer are 512 × 32 on a
 PDPW16KD. The reply memory keeps the stored reply in words 0 to 258 and the
 scratch reply of a malformed request in words 384 to 386.
+
+The second snapshot buffer costs one EBR, 25 LUT4 and 14 flip-flops, from
+the packer synthesized alone at commits b83f882 (450 LUT4, 682 flip-flops)
+and 73880a1. Placed out of context on seed 1, the whole port went from
+3,705 to 3,713 LUT4, from 2,960 to 2,974 flip-flops and from 3 to 4 EBR
+between the same two commits.
 
 Timing
 ------
 
-At commit f6f9a35, ``make ooc-host`` met every target on seeds 1 to 3:
-rgmii_rx 204.1 to 222.0 MHz and rgmii_tx 187.7 to 195.9 MHz against
-167 MHz, and ctrl 121.5 to 125.7 MHz against 67 MHz. The DDR cells are
+At commit 73880a1, ``make ooc-host`` met every target on seeds 1 to 3:
+rgmii_rx 204.8 to 224.4 MHz and rgmii_tx 170.0 to 192.0 MHz against
+167 MHz, and ctrl 120.5 to 125.4 MHz against 67 MHz. The DDR cells are
 replaced by fabric flops in that run, and the RGMII pins are covered only
 by the budget above. The out-of-context timing run record gives each
 seed's worst path.
@@ -395,17 +444,28 @@ long frame, a bad IPv4 checksum, a frame to another MAC, to another IP
 address and to another port, ten requests back to back at line rate, eight
 burst writes that overflow the FIFO, a snapshot of 251 records with six
 burst reads during it, a busy snapshot, a snapshot started by a plain
-write, a receive reset while a burst write is read from the FIFO, a ctrl
+write, a whole-halo snapshot of 3,298 records from a stream that never
+stalls, a receive reset while a burst write is read from the FIFO, a ctrl
 reset while a frame arrives, a transmit reset in the middle of a reply
 (which is then sent again whole), and MDIO write and reads. Every transmitted frame is checked for its
 preamble, FCS, length and gap, and every reply for its addresses, ports and
 IPv4 checksum. The counters are compared after each stage.
 
+The whole-halo snapshot also measures the stream rate, as the records of
+every data datagram but the first divided by the time between the ends of
+the first and the last data datagram on the wire. The check fails below
+8.0 M records/s, which is the line rate of 8.43 M records/s less 5 %. A
+packer with a single buffer (4.2 M records/s) or one that fills a record
+in more than 15 cycles fails it. The testbench prints the rate, the time
+the whole halo takes and the time until all but 1,024 records are taken.
+
 ``make host-planted`` runs the same testbench once for each check with a
 bad input planted for it and requires that check to fail. ``make
 host-fault`` builds the port with a resent request executed again and
-requires the testbench to fail. Both planted runs are recorded with their
-results in the host unit run record.
+requires the testbench to fail, and ``make host-rate-fault`` builds it with
+each snapshot buffer filled only after the other has been sent and requires
+the rate check to fail. The planted runs are recorded with their results
+in the host unit run record and in the snapshot rate run record.
 
 Not covered: a four-state run, a reset of rgmii_tx alone during a
 snapshot, the IDDRX1F and ODDRX1F models against the real cells (their edge and

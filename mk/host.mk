@@ -39,9 +39,11 @@ host-test: host-lint $(HOST_BUILD)/tb/sim
 
 # Every check must fail on its own planted bad input
 host-planted: $(HOST_BUILD)/tb/sim
-	@mkdir -p $(HOST_BUILD)/planted
+	@rm -rf $(HOST_BUILD)/planted && mkdir -p $(HOST_BUILD)/planted
+	@echo "host-planted: running $(words $(HOST_PLANTS)) planted inputs, three at a time"
+	@printf '%s\n' $(HOST_PLANTS) | xargs -P 3 -I{} \
+	  sh -c '$(HOST_BUILD)/tb/sim +plant={} >$(HOST_BUILD)/planted/{}.log 2>&1 || true'
 	@missed=0; for plant in $(HOST_PLANTS); do \
-	  $(HOST_BUILD)/tb/sim +plant=$$plant >$(HOST_BUILD)/planted/$$plant.log 2>&1; \
 	  if grep -q "^tb_host: FAIL $$plant" $(HOST_BUILD)/planted/$$plant.log \
 	     && ! grep -q "^tb_host: PASS" $(HOST_BUILD)/planted/$$plant.log; then \
 	    echo "host-planted: $$plant caught: $$(grep -m1 "^tb_host: FAIL $$plant" $(HOST_BUILD)/planted/$$plant.log | cut -c1-100)"; \
