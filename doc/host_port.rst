@@ -257,7 +257,7 @@ the preamble, headers, FCS and the standard gap, so the stream reaches
 stream by its own frame time.
 
 A whole halo of a uniformly dense node (3,298 records) fills 33 data
-datagrams and an end datagram, and it leaves 410 µs after its begin record
+datagrams and an end datagram, and its end datagram is sent 410 µs after its begin record
 is taken. The snapshot unit holds 1,024 records in its own buffer, so it
 finishes reading the receive banks once the packer has taken all but the
 last 1,024, which is 273.7 µs after the begin record. A snapshot that starts

@@ -42,8 +42,13 @@ the 14.9 ns period.
 | 7 | 4f06dc0 | 218.34 / 207.30 / 228.10 | 183.12 / 153.82 / 181.55 | frame dropped on a FIFO clear, engine told of the clear (no change in rgmii_tx logic) |
 | 8 | 208d6e1 | 205.72 / 205.89 / 211.86 | 184.40 / 162.18 / 172.32 | snapshot header index and end choice set outside the handshake |
 | 9 | f6f9a35 | 221.98 / 204.08 / 214.64 | 195.85 / 187.65 / 189.07 | snapshot destination copied a cycle after its begin record |
+| 10 | 73880a1 | 224.42 / 206.91 / 204.79 | 187.27 / 170.01 / 192.01 | second snapshot buffer, one fills while the other is sent |
 
-ctrl met 67 MHz in every run (117.9 to 130.7 MHz). Run 2 was measured on
+ctrl met 67 MHz in every run (117.9 to 130.7 MHz). Run 10 takes 3,713
+TRELLIS_COMB, 2,974 TRELLIS_FF and 4 DP16KD, and its worst rgmii_tx paths
+are in the transmit MAC (prepare step, phase counter), not in the packer.
+Seed 2 of run 10 keeps only 3 MHz of margin, so the next change in
+rgmii_tx logic must be checked on all three seeds. Run 2 was measured on
 an uncommitted state, a9ee4f1 without the registered lengths. Runs 4 and 5
 were measured on the RTL that was then committed as 39134e9 (before a
 lint-only change in that commit) and f02c360.

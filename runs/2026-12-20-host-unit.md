@@ -1,13 +1,18 @@
 # Host port unit testbench and its planted inputs
 
-Commands, at commit 04a9422 from an empty `build/host-s2/tb`:
+Commands, at commit 4fc25c6 from an empty build folder:
 
-    make host-test host-planted     # in CI, 1 min 18 s in all, 3 cores for the build
-    make host-fault                 # outside CI, 42 s
+    make host-test host-planted     # in CI, 1 min 28 s in all, 3 cores
+    make host-fault                 # outside CI, 42 s at 04a9422
+    make host-rate-fault            # outside CI, 62 s
+
+The same two CI targets took 1 min 18 s at 04a9422 and 1 min 48 s at
+b83f882 on the shared machine, before the planted runs went three at a
+time.
 
 `make host-test` lints `host_port` with `verilator -Wall`, elaborates it
 with `read_slang`, builds `tb/unit/host/tb_host.sv` in Verilator 5.046 with
-the IDDRX1F, ODDRX1F and PDPW16KD models and runs it (2 s). The run passed:
+the IDDRX1F, ODDRX1F and PDPW16KD models and runs it (2.5 s). The run passed:
 
 ```
 tb_host: PHY reset hold and request checked
@@ -22,6 +27,8 @@ tb_host: 10 back-to-back frames at line rate checked
 tb_host: FIFO overflow checked, 3 frames answered, 5 dropped
 tb_host: snapshot of 251 records checked, 4 replies in between
 tb_host: busy snapshot and snapshot by a plain write checked
+tb_host: snapshot rate 8.301 M records/s, 3198 records in 385.24 us
+tb_host: whole halo of 3298 records sent in 410.02 us, all but 1024 taken after 273.73 us
 tb_host: receive, ctrl and transmit resets during frames checked
 tb_host: MDIO write and read checked
 tb_host: PASS
@@ -30,9 +37,9 @@ tb_host: PASS
 ## Planted inputs
 
 `make host-planted` reruns the same binary once for each check name with
-`+plant=<name>`, which spoils one input or observation that only that check
-looks at, and requires a `FAIL <name>` line and no `PASS`. All 24 were
-caught:
+`+plant=<name>`, three at a time, which spoils one input or observation
+that only that check looks at, and requires a `FAIL <name>` line and no
+`PASS`. All 25 were caught:
 
 | Check | Planted bad input | First failure line |
 |---|---|---|
@@ -59,6 +66,7 @@ caught:
 | tx_error | TX_CTL of one half byte inverted | TX_CTL differs between the halves of a byte |
 | reply_frame | destination MAC of the datagrams flipped | datagram: destination MAC is not the host's |
 | ip_checksum | checksum byte of the replies flipped | reply: bad IPv4 header or checksum |
+| snapshot_rate | stream source pauses 20 cycles after each whole-halo record | 5.954 M records/s over 3198 records, bound 8.0 |
 | timeout | the watchdog set to 1 ms | the sequence did not finish |
 
 Some check names cover several conditions, and only one condition of each
@@ -82,6 +90,10 @@ tb_host: FAIL resend: resent write was executed again
 tb_host: FAIL counters: resend: executed 11, expected 10
 host-fault: the testbench caught the planted fault
 ```
+
+`make host-rate-fault` gives the packer the order of a single buffer, and
+the rate check failed at 4.178 M records/s. Its run is in the snapshot rate
+run record.
 
 ## Reset of one side of the frame FIFO
 
