@@ -257,10 +257,11 @@ the preamble, headers, FCS and the standard gap, so the stream reaches
 stream by its own frame time.
 
 A whole halo of a uniformly dense node (3,298 records) fills 33 data
-datagrams and an end datagram, and its end datagram is sent 410 µs after its begin record
-is taken. The snapshot unit holds 1,024 records in its own buffer, so it
-finishes reading the receive banks once the packer has taken all but the
-last 1,024, which is 273.7 µs after the begin record. A snapshot that starts
+datagrams and an end datagram, and the end datagram is sent 410 µs after
+the begin record is taken. The snapshot unit holds 1,024 records in its own
+buffer, so it finishes reading the receive banks once the packer has taken
+all but the last 1,024, which is 273.7 µs after the begin record. A
+snapshot that starts
 at a step's trailer, 100 to 125 µs into the step, therefore finishes its
 bank read 374 to 399 µs into the step, at least 101 µs before the banks
 reopen at the begin of step n + 2 (500 µs). To meet the reopen from the
