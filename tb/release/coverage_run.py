@@ -14,19 +14,21 @@ SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed$")
 POINT = re.compile(r"^C '(.*)' (\d+)$")
 
 
-def run_case(binary, case, out_dir, timeout):
+def run_case(binary, case, out_dir, timeout, reuse):
     name = os.path.splitext(os.path.basename(case))[0]
     log_path = os.path.join(out_dir, name + ".log")
     data_path = os.path.join(out_dir, name + ".dat")
-    if os.path.exists(data_path):
-        os.remove(data_path)
     start = time.monotonic()
-    try:
-        with open(log_path, "w") as log:
-            code = subprocess.run([binary, "--case", case, "+verilator+coverage+file+" + data_path],
-                                  stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
-    except subprocess.TimeoutExpired:
-        code = None
+    code = "reused"
+    if not (reuse and os.path.exists(data_path) and os.path.exists(log_path)):
+        if os.path.exists(data_path):
+            os.remove(data_path)
+        try:
+            with open(log_path, "w") as log:
+                code = subprocess.run([binary, "--case", case, "+verilator+coverage+file+" + data_path],
+                                      stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = None
     elapsed = time.monotonic() - start
     summary = None
     for line in reversed(open(log_path, errors="replace").read().splitlines()):
@@ -38,7 +40,10 @@ def run_case(binary, case, out_dir, timeout):
 
 
 def parse_points(path):
-    """Yield (file, comment, lines, count) for each line coverage point."""
+    """Yield (file, comment, lines, count) for each line or branch point.
+
+    An implicit else has no lines of its own, so it adds none.
+    """
     with open(path, errors="replace") as data:
         for text in data:
             match = POINT.match(text.rstrip("\n"))
@@ -50,10 +55,11 @@ def parse_points(path):
             for item in match.group(1).split("\x01")[1:]:
                 key, _, value = item.partition("\x02")
                 fields[key] = value
-            if not fields.get("page", "").startswith("v_line/"):
+            # line and branch points both name the lines of their block
+            if not fields.get("page", "").startswith(("v_line/", "v_branch/")):
                 continue
             lines = set()
-            for part in fields.get("S", fields.get("l", "")).split(","):
+            for part in fields.get("S", "").split(","):
                 if "-" in part:
                     first, last = part.split("-")
                     lines.update(range(int(first), int(last) + 1))
@@ -89,6 +95,8 @@ def main():
     parser.add_argument("--extra", nargs="*", default=[], help="coverage files of other benches")
     parser.add_argument("--exclude", default="", help="listed line ranges that do not count")
     parser.add_argument("--target", type=float, default=90.0)
+    parser.add_argument("--reuse", action="store_true",
+                        help="keep a case's coverage file and log from an earlier run")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -98,9 +106,9 @@ def main():
 
     # run every case with its own coverage file
     print(f"coverage: running {len(args.cases)} cases with {args.jobs} jobs in {args.out_dir}", flush=True)
-    data_files, broken = [], []
+    data_files, broken, failing = [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_case, args.binary, case, args.out_dir, args.timeout)
+        futures = [pool.submit(run_case, args.binary, case, args.out_dir, args.timeout, args.reuse)
                    for case in args.cases]
         for future in concurrent.futures.as_completed(futures):
             name, code, summary, elapsed, data_path = future.result()
@@ -110,6 +118,10 @@ def main():
                 data_files.append(data_path)
             else:
                 broken.append(name)
+            if code not in (0, "reused") or not summary or summary[1] > 0:
+                failing.append(name)
+    if failing:
+        print(f"coverage: cases with failed checks, counted all the same: {', '.join(sorted(failing))}")
     if broken:
         sys.exit(f"coverage: no coverage file from {', '.join(sorted(broken))}")
     for extra in args.extra:
