@@ -167,6 +167,9 @@ def main():
     all_percent = 100.0 * totals[2] / totals[0]
     print(f"{'total':36} {totals[0]:6} {totals[1]:7} {top_percent:7.1f}% {totals[2]:8} {all_percent:8.1f}%")
     print(f"coverage: missed lines listed in {os.path.join(args.out_dir, 'missed.txt')}")
+    empty = [path for path in sorted(rtl) if not merged[path][0]]
+    if empty:
+        print(f"coverage: Verilator gave no line points to {', '.join(empty)}, so they are outside the figure")
     print(f"coverage: with the unit testbenches {all_percent:.1f}%")
     if top_percent < args.target:
         print(f"coverage: the top-level testbench reaches {top_percent:.1f}% of RTL lines, "
