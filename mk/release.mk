@@ -115,7 +115,7 @@ TEST_TARGETS += four-state-rewritten
 # project's models fill in the clock and I/O primitives that yosys leaves as
 # black boxes.
 NETLIST_DIR    := $(RELEASE_DIR)/netlist-smoke
-NETLIST_CASE   ?= tests/cases/tb/ci/loop_1x1x1.case
+NETLIST_CASE   ?= tests/cases/release/netlist_smoke.case
 YOSYS_SHARE     = $(shell yosys-config --datdir)
 YOSYS_ECP5      = $(YOSYS_SHARE)/ecp5
 NETLIST_MODELS  = $(filter-out sim/ecp5/IFS1P3BX.v,$(SIM_MODELS))
