@@ -21,7 +21,7 @@ check-selftest yes   Runs the report check on a good report and a good
                      must be refused for its own reason. It then routes two
                      small units, one with a hold violation, which the report
                      check must refuse, and one with a crossing FIFO, which
-                     the crossing check must accept, and four broken copies
+                     the crossing check must accept, and five broken copies
                      of the latter, which it must refuse.
 ooc-selftest   yes   Runs ``scripts/ooc.sh`` on a two-clock test unit, then
                      with a clock name that the unit lacks, which must fail.
@@ -182,6 +182,11 @@ capturing pin) must be within the bound of the domain pair, which is the
 tightest bound of that pair in the clock and reset plan. A pair that is not
 listed fails the check.
 
+A pair whose crossings are all two-flop synchronizers has no bound in the
+plan (rgmii_tx to ctrl, and ctrl to sclk_l and sclk_r), and each of its
+endpoints must then be the first flop of a synchronizer, a flop whose output
+feeds only data inputs of flops on its own clock.
+
 The asynchronous assertion of a reset into a reset synchronizer needs no
 bound, because the synchronizer releases it on its own clock. The check
 recognizes such an endpoint from the netlist. It is the asynchronous set or
@@ -197,7 +202,8 @@ the bound.
 Without the detailed net timings or the netlist, the check falls back on
 the one path per domain pair that nextpnr lists, and it fails a pair whose
 listed path ends at a reset, because that path hides the data crossings of
-the pair.
+the pair, and a pair without a bound, because only the netlist can show its
+synchronizers.
 
 
 Out-of-context timing of a unit

@@ -185,10 +185,21 @@ def reset_into_data_flop(report, netlist):
 def unlisted_pair(report, netlist):
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
-            endpoint["event"] = endpoint["event"].replace("sclk_l", "rgmii_tx_clk")
-        net["event"] = net["event"].replace("sclk_l", "rgmii_tx_clk")
+            endpoint["event"] = endpoint["event"].replace("sclk_l", "rgmii_rxc")
+        net["event"] = net["event"].replace("sclk_l", "rgmii_rxc")
     module = next(module for module in netlist["modules"].values() if module["attributes"].get("top"))
-    module["netnames"]["rgmii_tx_clk"] = module["netnames"].pop("sclk_l")
+    module["netnames"]["rgmii_rxc"] = module["netnames"].pop("sclk_l")
+    return report, netlist
+
+
+def data_into_sync_pair(report, netlist):
+    # Move the core side to ctrl, whose crossings into sclk_l are synchronizers only
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            endpoint["event"] = endpoint["event"].replace("core_clk", "ctrl_clk")
+        net["event"] = net["event"].replace("core_clk", "ctrl_clk")
+    module = next(module for module in netlist["modules"].values() if module["attributes"].get("top"))
+    module["netnames"]["ctrl_clk"] = module["netnames"].pop("core_clk")
     return report, netlist
 
 
@@ -200,7 +211,8 @@ def worst_paths_only(report, netlist):
 CROSSING_BROKEN = [
     ("pointer bit over its bound", slow_pointer, "endpoints exceed 6.67 ns, worst 7.25 ns"),
     ("reset into a flop that is not a synchronizer", reset_into_data_flop, "which is not a reset synchronizer"),
-    ("crossing not in the plan", unlisted_pair, "core -> rgmii_tx"),
+    ("crossing not in the plan", unlisted_pair, "core -> rgmii_rx"),
+    ("data into a pair of synchronizers only", data_into_sync_pair, "is not the first flop of a synchronizer"),
     ("worst path of each pair only", worst_paths_only, "so its data paths are not in the report"),
 ]
 

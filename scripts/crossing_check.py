@@ -24,10 +24,11 @@ DOMAINS = [
 # Bound on the routed delay into the first capturing flop of every crossing
 # between two domains, in ns. Each is the tightest bound of the crossings
 # between that pair in the clock and reset plan. A crossing FIFO carries its
-# read pointer back to the write side, so both directions are listed. The
-# asynchronous assertion of a reset into a reset synchronizer needs no bound
-# and is recognized from the netlist, so a pair that carries only reset
-# requests has no entry.
+# read pointer back to the write side, so both directions are listed. None
+# marks a pair whose crossings are all two-flop synchronizers, and each of its
+# endpoints must then be the first flop of one. The asynchronous assertion of
+# a reset into a reset synchronizer needs no bound and is recognized from the
+# netlist, so a pair that carries only reset requests has no entry.
 BOUNDS = {
     ("cd_rx", "core"): 10.0,
     ("core", "cd_rx"): 10.0,
@@ -39,6 +40,14 @@ BOUNDS = {
     ("ctrl", "core"): 10.0,
     ("torus_ref_l", "ctrl"): 20.0,
     ("torus_ref_r", "ctrl"): 20.0,
+    ("rgmii_rx", "ctrl"): 8.0,
+    ("ctrl", "rgmii_rx"): 8.0,
+    ("ctrl", "rgmii_tx"): 8.0,
+    ("core", "rgmii_tx"): 8.0,
+    ("rgmii_tx", "core"): 8.0,
+    ("rgmii_tx", "ctrl"): None,
+    ("ctrl", "sclk_l"): None,
+    ("ctrl", "sclk_r"): None,
 }
 
 # Register cells and the ports that carry their clock
@@ -77,11 +86,15 @@ class Netlist:
                 if isinstance(bit, int) and (bit not in self.net_name or name.startswith("$glbnet$")):
                     self.net_name[bit] = name
         self.driver = {}
+        self.users = {}
         for name, cell in self.cells.items():
             for port, bits in cell["connections"].items():
-                if cell.get("port_directions", {}).get(port) == "output":
-                    for bit in bits:
+                direction = cell.get("port_directions", {}).get(port)
+                for bit in bits:
+                    if direction == "output":
                         self.driver[bit] = (name, port)
+                    elif direction == "input":
+                        self.users.setdefault(bit, []).append((name, port))
         self.launch_cache = {}
         self.stage_cache = {}
 
@@ -177,6 +190,15 @@ class Netlist:
         self.stage_cache[cell] = result
         return result
 
+    def is_sync_stage(self, cell, port):
+        """The data input of a flop whose output feeds only the data inputs of flops on its own clock."""
+        entry = self.cells[cell]
+        if entry["type"] != "TRELLIS_FF" or port not in ("M", "DI"):
+            return False
+        users = self.users.get(self.bit(cell, "Q"), [])
+        return bool(users) and all(self.cells[user]["type"] == "TRELLIS_FF" and user_port in ("M", "DI")
+                                   and self.bit(user, "CLK") == self.bit(cell, "CLK") for user, user_port in users)
+
     def is_async_reset_pin(self, cell, port):
         entry = self.cells[cell]
         return (port == "LSR" and entry["type"] == "TRELLIS_FF"
@@ -237,6 +259,15 @@ def check_detailed(report, netlist):
             errors.append(f"{launch} -> {capture} ({worst[0]:.2f} ns) is not a listed crossing, at {worst[1]}")
             continue
         bound = BOUNDS[(launch, capture)]
+        if bound is None:
+            loose = [path for path in paths if not netlist.is_sync_stage(*path[1].rsplit(".", 1))]
+            for delay, where in loose:
+                errors.append(f"{launch} -> {capture} has no bound, and {where} ({delay:.2f} ns) is not the "
+                              f"first flop of a synchronizer")
+            if not loose:
+                print(f"crossing_check: ok {launch} -> {capture} {len(paths)} endpoints, each the first flop "
+                      f"of a synchronizer, no bound")
+            continue
         over = [path for path in paths if path[0] > bound]
         if over:
             errors.append(f"{launch} -> {capture} {len(over)} of {len(paths)} endpoints exceed {bound:.2f} ns, "
@@ -273,6 +304,10 @@ def check_worst_paths(report, netlist):
             errors.append(f"{launch} -> {capture} ({delay:.2f} ns) is not a listed crossing")
             continue
         bound = BOUNDS[(launch, capture)]
+        if bound is None:
+            errors.append(f"{launch} -> {capture} ({delay:.2f} ns) is not a listed crossing with a bound, "
+                          f"and only the netlist can show that it ends in a synchronizer")
+            continue
         if delay > bound:
             errors.append(f"{launch} -> {capture} worst path {delay:.2f} ns exceeds {bound:.2f} ns")
         else:
