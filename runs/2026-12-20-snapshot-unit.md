@@ -53,7 +53,14 @@ belong to `tb_snapshot_home` and `tb_snapshot_receive`, which run the
 snapshot unit on the real home store and on a real +y receive buffer, and
 each ran alone when its testbench was added (`... cell-ready`, 22 s, and
 `... bins-unchecked`, 19 s). The
-unplanted testbenches pass at each of these commits.
+unplanted testbenches pass at each of these commits. A full
+`make snapshot-fault` at commit ddea431 then caught all fourteen faults in
+17 min 33 s:
+
+    plant: reset-end caught
+    plant: cell-ready caught
+    plant: bins-unchecked caught
+    plant: every fault caught
 
 | Fault | Testbench | First error line | Result |
 |---|---|---|---|
