@@ -102,6 +102,17 @@ seed 3  6.78 ns  bank_closed -> reader_phase -> control_record LSR, 1.40 ns logi
 No remaining path runs from the arbitration or the link decode into a block
 RAM pin, and the worst paths end at flops beside the reader logic.
 
+## Top-level testbench
+
+`make tb-test TB_JOBS=3` on the working tree at a1351fb, which held other
+units' uncommitted changes as well, ran 28 cases: 26 passed, among them
+`snapshot_halo` and `snapshot_reopen`, which read the receive buffers
+through the snapshot read port and the bins. `reset_rgmii_rx` failed as
+listed in the expected failures, and `core_reset_host` failed on a
+snapshot request sent while core was in reset, which was answered with
+status 0 instead of 3. That request goes through the register bridge and
+the snapshot unit's register port, not through a receive buffer.
+
 ## Not checked
 
 The whole device was not placed and routed with these changes, so whether
