@@ -90,7 +90,10 @@ pass both checks and the bitstream packs. ``build/flow/full/summary.txt``
 lists the status, the routing time, the Fmax of every clock and the hold
 result of every seed, and each seed's ``excerpt.md`` holds the tables that a
 run record needs. ``PNR_FLOORPLAN=`` (empty) routes without the floorplan,
-and ``BUILD=build/<folder>`` moves the whole run out of ``build/flow``.
+and ``BUILD=build/<folder>`` moves the whole run out of ``build/flow``. Each
+nextpnr run is stopped after ``PNR_TIMEOUT`` seconds (5,400 by default),
+which fails that seed, so that one seed stuck in placement cannot hold up an
+unattended run.
 
 Each stage stores a hash of its inputs (the file names and contents, the
 script, the tool version and the options) next to its outputs and is skipped

@@ -4,7 +4,8 @@
 # usage: flow/pnr.sh pack|route OUTDIR NETLIST.json LPF [SEED]
 # PNR_OPTIONS adds options to nextpnr-ecp5 in route mode (default --placer static).
 # PNR_FLOORPLAN names the script run before placement in route mode (default
-# flow/floorplan.py, none when empty).
+# flow/floorplan.py, none when empty). PNR_TIMEOUT limits each nextpnr run
+# (default 5400 s).
 # Exit status is 0 when the run completes and meets timing, 2 when it completes
 # with a timing miss and 1 on any other failure.
 set -euo pipefail
@@ -15,7 +16,9 @@ outdir="$2"
 netlist="$3"
 constraints="$4"
 seed="${5:-1}"
-command -v nextpnr-ecp5 >/dev/null || { echo "$mode: missing tool nextpnr-ecp5" >&2; exit 1; }
+for tool in nextpnr-ecp5 timeout; do
+  command -v "$tool" >/dev/null || { echo "$mode: missing tool $tool" >&2; exit 1; }
+done
 mkdir -p "$outdir"
 
 # set the options of each mode
@@ -56,10 +59,15 @@ rm -f "$outdir/$mode.stamp" "$outdir/$mode.status" "${outputs[@]}"
 echo "$mode: nextpnr-ecp5 ${options[*]} on $netlist"
 start=$SECONDS
 status=0
-nextpnr-ecp5 "${device[@]}" --json "$netlist" "${options[@]}" \
+timeout_seconds="${PNR_TIMEOUT:-5400}"
+timeout "$timeout_seconds" nextpnr-ecp5 "${device[@]}" --json "$netlist" "${options[@]}" \
   --report "$outdir/report.json" -l "$outdir/$mode.log" -q > "$outdir/$mode.out" 2>&1 || status=$?
 echo "$mode: nextpnr finished in $(elapsed $start) with status $status"
 echo "$((SECONDS - start))" > "$outdir/$mode.seconds"
+if ((status == 124)); then
+  echo "$mode: nextpnr timed out after $timeout_seconds s, see $outdir/$mode.log" >&2
+  exit 1
+fi
 
 # accept a non-zero status only when timing failures are its sole errors
 errors=$(grep -E '^ERROR' "$outdir/$mode.log" || true)
