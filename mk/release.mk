@@ -119,7 +119,11 @@ NETLIST_CASE   ?= tests/cases/release/netlist_smoke.case
 YOSYS_SHARE     = $(shell yosys-config --datdir)
 YOSYS_ECP5      = $(YOSYS_SHARE)/ecp5
 NETLIST_MODELS  = $(filter-out sim/ecp5/IFS1P3BX.v,$(SIM_MODELS))
-NETLIST_VERILATOR = $(subst -j $(TB_JOBS),-j $(RELEASE_JOBS),$(TB_VERILATOR)) -Wno-MULTIDRIVEN
+
+# The netlist gives about 400 MB of C++, which takes hours at -Os in one
+# group. Each file is compiled on its own without optimization instead.
+NETLIST_VERILATOR = $(subst -j $(TB_JOBS),-j $(RELEASE_JOBS),$(TB_VERILATOR)) -Wno-MULTIDRIVEN \
+                    --output-groups 0 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 
 $(NETLIST_DIR)/synth/halo_top.json: $(RELEASE_RTL_DEPS) flow/synth.sh flow/common.sh
 	flow/synth.sh $(NETLIST_DIR)/synth $(RTL_FILES)
