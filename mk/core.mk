@@ -60,12 +60,9 @@ tb_receive_buffer_1_TOP    := tb_receive_buffer
 tb_receive_buffer_1_PARAMS := -GREADERS=1 -GFACE=5
 tb_receive_buffer_5_TOP    := tb_receive_buffer
 tb_receive_buffer_5_PARAMS := -GREADERS=5 -GFACE=0
-# Verilator 5.046 splits the home store bench's forks into functions that do
-# not compile, so its function split is off, and a define stands in for -G.
-# A two-bit index tag wraps after four opens, which the scrubber must cover.
-tb_home_store_PARAMS       := --output-split-cfuncs 0
+# A two-bit index tag wraps after four opens, which the scrubber must cover
 tb_home_store_tag_TOP      := tb_home_store
-tb_home_store_tag_PARAMS   := +define+INDEX_TAG_W=2 --output-split-cfuncs 0
+tb_home_store_tag_PARAMS   := -GTAG_W=2
 tb_home_store_tag_ARGS     := +tag_wrap_only
 
 define core_bench_rule

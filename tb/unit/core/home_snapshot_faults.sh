@@ -11,7 +11,7 @@ build="${1:?usage: $0 BUILD_DIR [NAME...]}"
 shift
 mkdir -p "$build"
 
-flags=(--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --output-split-cfuncs 0)
+flags=(--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1)
 library=(rtl/halo_pkg.sv rtl/lib/async_fifo.sv rtl/lib/pulse_sync.sv rtl/lib/reset_sync.sv
          rtl/lib/sync_bit.sv)
 home=(rtl/core/store_secded.sv rtl/core/home_store.sv)
@@ -22,7 +22,7 @@ status=0
 # name | file | sed expression | testbench | build options | run arguments
 faults=(
   "index-forward|rtl/core/home_store.sv|s/match_prior <= write_last \&\& last_key == op1_key;/match_prior <= 1'b0;/|tb_home_store||"
-  "index-scrub|rtl/core/home_store.sv|s/else if (op0_kind == OP_SCRUB)/else if (1'b0)/|tb_home_store|+define+INDEX_TAG_W=2|+tag_wrap_only"
+  "index-scrub|rtl/core/home_store.sv|s/else if (op0_kind == OP_SCRUB)/else if (1'b0)/|tb_home_store|-GTAG_W=2|+tag_wrap_only"
   "snap-bank|rtl/core/home_store.sv|s/assign odd_address     = snap_take \&\& snap_read_bank ?/assign odd_address     = snap_take ?/|tb_home_store||"
   "snap-ecc|rtl/core/home_store.sv|s/snap_data_record   <= snap_corrected;/snap_data_record   <= snap4_record;/|tb_home_store||"
   "lost-break|rtl/core/home_store.sv|s/if (open_lost \&\& rec_step(take_record) != tail_next)/if (1'b0)/|tb_home_store||"

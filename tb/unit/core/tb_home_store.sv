@@ -2,12 +2,8 @@
 
 `timescale 1ns/1ps
 
-`ifndef INDEX_TAG_W
-`define INDEX_TAG_W 12
-`endif
-
 module tb_home_store #(
-  parameter int TAG_W = `INDEX_TAG_W
+  parameter int TAG_W = 12
 );
   import halo_pkg::*;
 
@@ -310,6 +306,110 @@ module tb_home_store #(
     $display("home-store: %s done, %0d records checked, %0d errors", name, checked, errors);
   endtask
 
+  // Side processes, started by events so that the main sequence needs no
+  // fork, which Verilator 5.046 can split into functions that do not compile
+  event align_kick, reset_kick, read_kick;
+  bit   read_finished;
+  record_t read_atoms [$];
+
+  initial forever begin
+    @(align_kick);
+    repeat (20) @(posedge clk);
+    bus_aligned = 0;
+    repeat (3) @(posedge clk);
+    bus_aligned = 1;
+  end
+
+  initial forever begin
+    @(reset_kick);
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    rst = 1;
+    @(negedge clk);
+    rst = 0;
+  end
+
+  initial forever begin
+    @(read_kick);
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    snap_read_bank = 1;
+    snap_read_valid = 0;
+    #1;
+    if (snap_read_ready) begin
+      $display("ERROR: snapshot port ready for bank 1 during its write-back");
+      errors++;
+    end
+    check_snapshot("bank 0 during a write-back", 0, read_atoms);
+    check_index("bank 0 during a write-back", 0, read_atoms);
+    read_finished = 1;
+  end
+
+  // Lose the bus alignment in mid-step
+  task automatic alignment_loss();
+    -> align_kick;
+    write_step(6, 20, HALO_WIDTH_DEFAULT, -1, 0, 0, (1 << HS_BUS_ALIGN) | (1 << HS_INCOMPLETE));
+    drain("alignment loss");
+  endtask
+
+  // Reset in mid-step, then write at once. The applied width survives the
+  // reset, because no change is armed.
+  task automatic reset_mid_step();
+    -> reset_kick;
+    write_step(25, 300, 500000);
+    expected.delete();
+    expected_mask.delete();
+    repeat (20) @(posedge clk);
+    write_step(26, 8, 500000);
+    drain("reset in mid-step");
+  endtask
+
+  // Check the cell index and the snapshot port, at rest and during the
+  // other bank's write-back
+  task automatic index_and_snapshot();
+    record_t even_atoms [$], odd_atoms [$];
+    int opened_before [2];
+
+    ready_density = 90;
+    write_step(30, 600, 500000);
+    drain("step for the cell index");
+    even_atoms = step_atoms;
+    if (bank_step[0] != 16'd30 || bank_fill[0] != 12'd600 || !bank_closed[0]) begin
+      $display("ERROR: bank 0 shows step %0d, fill %0d, closed %0b", bank_step[0], bank_fill[0],
+               bank_closed[0]);
+      errors++;
+    end
+    check_index("scattered step", 0, even_atoms);
+
+    // a single-bit error is corrected on the snapshot path as well
+    dut.memory_even[5][40] = ~dut.memory_even[5][40];
+    check_snapshot("bank at rest", 0, even_atoms);
+
+    // Read bank 0 while step 31 is written into bank 1 at one atom a
+    // cycle, gathered into eight cells so that inserts meet in the index
+    opened_before = opened_count;
+    position_mask = 24'h0FFFFF;
+    gap_low = 1;
+    gap_high = 1;
+    read_atoms = even_atoms;
+    read_finished = 0;
+    -> read_kick;
+    write_step(31, 1500, 500000);
+    while (!read_finished) @(posedge clk);
+    odd_atoms = step_atoms;
+    gap_low = 2;
+    gap_high = 4;
+    position_mask = COORD_W'(BOX_EDGE - 1);
+    drain("step written during snapshot reads");
+    check_index("back-to-back inserts", 1, odd_atoms);
+    check_snapshot("bank 1 at rest", 1, odd_atoms);
+    if (opened_count[1] != opened_before[1] + 1 || opened_count[0] != opened_before[0]) begin
+      $display("ERROR: bank_opened pulsed %0d and %0d times, expected 0 and 1",
+               opened_count[0] - opened_before[0], opened_count[1] - opened_before[1]);
+      errors++;
+    end
+  endtask
+
   // Open bank 0 once more than its tag can count, each step in its own
   // x slab, with time between for the scrubber. Only the last step's cells
   // may show atoms.
@@ -360,16 +460,7 @@ module tb_home_store #(
       errors++;
     end
 
-    fork
-      write_step(6, 20, HALO_WIDTH_DEFAULT, -1, 0, 0, (1 << HS_BUS_ALIGN) | (1 << HS_INCOMPLETE));
-      begin
-        repeat (20) @(posedge clk);
-        bus_aligned = 0;
-        repeat (3) @(posedge clk);
-        bus_aligned = 1;
-      end
-    join
-    drain("alignment loss");
+    alignment_loss();
 
     // width staging takes effect at the armed step only
     width_next = 24'd500000;
@@ -507,79 +598,9 @@ module tb_home_store #(
       errors++;
     end
 
-    // reset in mid-step, then write at once
-    fork
-      write_step(25, 300, 500000);
-      begin
-        repeat (200) @(posedge clk);
-        @(negedge clk);
-        rst = 1;
-        @(negedge clk);
-        rst = 0;
-      end
-    join
-    expected.delete();
-    expected_mask.delete();
-    repeat (20) @(posedge clk);
-    // the applied width survives the reset, because no change is armed
-    write_step(26, 8, 500000);
-    drain("reset in mid-step");
+    reset_mid_step();
 
-    // Cell index and snapshot reads
-    ready_density = 90;
-    begin
-      record_t even_atoms [$], odd_atoms [$];
-      int opened_before [2];
-
-      write_step(30, 600, 500000);
-      drain("step for the cell index");
-      even_atoms = step_atoms;
-      if (bank_step[0] != 16'd30 || bank_fill[0] != 12'd600 || !bank_closed[0]) begin
-        $display("ERROR: bank 0 shows step %0d, fill %0d, closed %0b", bank_step[0], bank_fill[0],
-                 bank_closed[0]);
-        errors++;
-      end
-      check_index("scattered step", 0, even_atoms);
-
-      // a single-bit error is corrected on the snapshot path as well
-      dut.memory_even[5][40] = ~dut.memory_even[5][40];
-      check_snapshot("bank at rest", 0, even_atoms);
-
-      // Read bank 0 while step 31 is written into bank 1 at one atom a
-      // cycle, gathered into eight cells so that inserts meet in the index
-      opened_before = opened_count;
-      position_mask = 24'h0FFFFF;
-      gap_low = 1;
-      gap_high = 1;
-      fork
-        write_step(31, 1500, 500000);
-        begin
-          repeat (40) @(posedge clk);
-          @(negedge clk);
-          snap_read_bank = 1;
-          snap_read_valid = 0;
-          #1;
-          if (snap_read_ready) begin
-            $display("ERROR: snapshot port ready for bank 1 during its write-back");
-            errors++;
-          end
-          check_snapshot("bank 0 during a write-back", 0, even_atoms);
-          check_index("bank 0 during a write-back", 0, even_atoms);
-        end
-      join
-      odd_atoms = step_atoms;
-      gap_low = 2;
-      gap_high = 4;
-      position_mask = COORD_W'(BOX_EDGE - 1);
-      drain("step written during snapshot reads");
-      check_index("back-to-back inserts", 1, odd_atoms);
-      check_snapshot("bank 1 at rest", 1, odd_atoms);
-      if (opened_count[1] != opened_before[1] + 1 || opened_count[0] != opened_before[0]) begin
-        $display("ERROR: bank_opened pulsed %0d and %0d times, expected 0 and 1",
-                 opened_count[0] - opened_before[0], opened_count[1] - opened_before[1]);
-        errors++;
-      end
-    end
+    index_and_snapshot();
 
     tag_wrap();
 
