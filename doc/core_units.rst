@@ -1005,7 +1005,8 @@ its progress and ends with a non-zero status on any error. From a clean
 build folder at commit 499c8d7 the target took 116 s with ``make -j3`` on
 the shared build machine under a load of about 14, almost all of it in
 compiling the testbenches. At commit 280f079, with three of the five home store and
-snapshot builds added, it took 227 s under a load of about 30.
+snapshot builds added, it took 227 s under a load of about 30, and at commit
+ddea431, with all five, 384 s under a load of about 34.
 
 ======================= =========================================================
 Testbench               Cases
