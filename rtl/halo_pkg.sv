@@ -67,6 +67,7 @@ package halo_pkg;
   localparam int HS_SUM            = 2;
   localparam int HS_ECC            = 3;
   localparam int HS_BUS_ALIGN      = 4;
+  localparam int HS_PROTOCOL       = 5;  // a lost step merged with a break in the step numbers
 
   // compute bus idle slot
   localparam logic [35:0] SYNC_BEAT0 = 36'h0_5A3C_96E1;

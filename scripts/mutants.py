@@ -19,6 +19,9 @@ FIELDS = ["id", "file", "line", "operator", "check", "verdict", "original", "mut
 # check target of each file group, first match wins
 CHECKS = [
     (r"^rtl/core/(stage_filter|filter_[a-z_]+)\.sv$", "filter-test"),
+    (r"^rtl/core/core_registers\.sv$", "ctrl-test"),
+    (r"^rtl/ctrl/register_(block|bridge)\.sv$", "ctrl-test"),
+    (r"^rtl/host/[a-z_]+\.sv$", "host-test"),
     (r"^rtl/core/[a-z_]+\.sv$", "core-test"),
     (r"^rtl/lib/[a-z_]+\.sv$", "lib-test"),
     (r"^rtl/link/[a-z_]+\.sv$", "link-test"),

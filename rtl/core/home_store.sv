@@ -69,10 +69,6 @@ module home_store
   localparam int TAG_W     = INDEX_TAG_W;
   localparam int ENTRY_W   = TAG_W + BANK_LOG2 + FILL_W;
 
-  // A lost step merged with a break in the step numbers, which the output
-  // port carries to trailer bit 29
-  localparam int HS_PROTOCOL = 5;
-
   // Bank state
   logic [1:0]              bank_busy;
   logic [1:0]              bank_written;

@@ -238,6 +238,7 @@ module output_port
     bits[TS_HOME_SUM]   = status[HS_SUM];
     bits[TS_HOME_ECC]   = status[HS_ECC];
     bits[TS_BUS_ALIGN]  = status[HS_BUS_ALIGN];
+    bits[TS_PROTOCOL]   = status[HS_PROTOCOL];
     bits[TS_INCOMPLETE] = status[HS_INCOMPLETE];
     return bits;
   endfunction
