@@ -757,15 +757,78 @@ With the -x and +x transmit streams swapped in a copy of the top level
 (``make tb-faceswap``), torus_3x1x1 reports 34 to 88 misses and 46 to 88
 extras a node in every step, and loop_1x1x1 still passes.
 
+Host cases on the integrated top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first runs with the host port were made on a shared machine with a load
+average of 30 to 40 on 15 cores, from an export of commit 962b868 (top level
+9d408de) with the testbench of commit 982b04b, so their wall times are not
+comparable with those above. The record of the development runs (Top-level
+testbench with the host model) gives the commands and log lines.
+
+All 28 CI cases and the self-test passed except two, which are listed. In
+reset_rgmii_rx a request whose first preamble byte is in the first rgmii_rx
+cycle after a reset of rgmii_rx alone is neither answered nor counted, and
+one idle byte before it is enough. The host port bench shows the same in
+host_port_resets. In core_reset_host a snapshot request while core is held
+in reset is answered with status 1, because the write of the cell range low
+register fails first, where "Snapshots" in :doc:`interface` gives status 3.
+``make tb-planted`` caught all 14 planted inputs. The same result came from
+``make tb-selftest tb-host-port tb-test`` on a clean export of commit
+dc722c8, in 17 min on the loaded machine (41 min of CPU time).
+
+============ =========================================== =====================
+Review row   Case and result                             Trailer or reply
+============ =========================================== =====================
+R-1          width_change, 47 checks, step 4 judged by   ``00081f80001`` on
+             the model with widths 419,430, 838,861 and  node 1, bit 31 and the
+             419,430                                     faces between widths
+DR-3         reference_loss with host lines, 25 checks,  snapshot of 7 records,
+             and core_reset_host, 16 of 17 checks        core reads status 1
+                                                         after 23.3 µs, ctrl
+                                                         reads in 2.8 µs, the
+                                                         snapshot request
+                                                         status 1 (listed)
+R-4          snapshot_reopen, 8 checks                   outcome 1 after 1,335
+                                                         of 1,665 records
+DR-4         reset_ctrl, reset_rgmii_tx pass,            reset_rgmii_rx listed
+             reset_rgmii_rx fails
+R-2          home_faults, 21 checks                      ``00009e00001`` (bit
+                                                         27), ``00041e00001``
+                                                         (bit 30)
+============ =========================================== =====================
+
+Full-size cases, from the same export on the eight-node build (8.5 min
+build with four jobs), six dense cases at once on the loaded machine, each
+about 46 min and dense_random_2x2x2 76 min: all passed every check. Latency from the first write-back beat
+to the last trailer beat over four steps and eight nodes, against 150 µs:
+
+===================== ================ ==========================================
+Case                  Latency          Bottleneck link record rate
+===================== ================ ==========================================
+dense_random_2x2x2    96.7 to 102.8 µs +z faces 9.8 to 10.1 M/s (node 0)
+dense_x_slowest_2x2x2 97.2 to 103.5 µs
+dense_z_slowest_2x2x2 117.0 to 125.2 µs
+dense_face_last_2x2x2 96.9 to 102.8 µs -x faces 8.3 to 8.5 M/s (node 0)
+dense_py_last_2x2x2   102.4 to 107.3 µs +y faces 9.9 to 10.1 M/s (node 0)
+dense_pz_last_2x2x2   116.8 to 125.2 µs +z faces 10.1 M/s (node 0)
+===================== ================ ==========================================
+
+In every dense case node 0's whole-halo snapshot of step 1 ended with outcome
+1 after 2,635 to 2,735 of 3,289 records, because the host port streams about
+4.3 M records/s and step 3 reopened the banks after about 750 µs. A whole
+halo of a uniformly dense node can therefore be read only while no step
+runs. After the last step of dense_random_2x2x2 node 0's whole-halo snapshot
+of step 4 (3,303 records in 35 datagrams, 791 µs) equalled the model record
+by record. Node 1's statistics matched the link probes on every face.
+
 What was not run or is not checked:
 
-* host register access and snapshots, and any width other than L/5, because
-  the host port is not built,
-* home ECC errors (trailer bit 27) and a loss of compute bus alignment
-  (bit 30),
-* rgmii_rx and rgmii_tx reset one at a time, and an access at the RGMII port
-  in the first cycle after its reset,
 * a 3 × 3 × 3 torus at full size, which needs 27 instances,
+* the PHY's reset pin and MDIO in the top-level testbench,
+* a snapshot with a core reset or an rgmii_tx reset during its stream,
+* the CI target's wall time on a quiet machine after the host cases were
+  added,
 * line coverage of the RTL,
 * the testbench on the synthesized netlist.
 
