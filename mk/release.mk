@@ -58,8 +58,11 @@ $(eval $(call unit_coverage,tb_link,tb_link,$$(LINK_MODELS) $$(LINK_RAM) $$(LINK
 
 # Run the CI cases, merge them with the unit testbenches, and judge the RTL
 # lines that the top-level testbench alone reaches against 90 %
+# COVERAGE_OPTIONS=--reuse keeps the case results of an earlier run.
+COVERAGE_OPTIONS ?=
+
 coverage: $(COVERAGE_DIR)/nodes3/Vtb_top $(COVERAGE_UNITS)
-	python3 tb/release/coverage_run.py --binary $< --out-dir $(COVERAGE_DIR)/ci --jobs $(RELEASE_JOBS) \
+	python3 tb/release/coverage_run.py --binary $< --out-dir $(COVERAGE_DIR)/ci --jobs $(RELEASE_JOBS) $(COVERAGE_OPTIONS) \
 	  --exclude tb/release/coverage_exclusions.txt --extra $(COVERAGE_UNITS) --rtl $(RTL_FILES) \
 	  -- $(sort $(wildcard tests/cases/tb/ci/*.case))
 
