@@ -659,7 +659,10 @@ alone.
 home word of the step as it is written (the atom in the middle of the
 write-back), and ``fault=align`` sends an idle slot with its last bit
 inverted after that atom, followed by four idle slots. The model gets home
-status bits 3 or 4.
+status bits 3 or 4. ``fault=ecc_data`` inverts two data bits (atom index bits
+0 and 1) of that stored word on the falling edge after its write, and the
+model relays the atom with those bits inverted. It is not used by a case
+(see the results below).
 
 Results
 -------
@@ -821,6 +824,14 @@ halo of a uniformly dense node can therefore be read only while no step
 runs. After the last step of dense_random_2x2x2 node 0's whole-halo snapshot
 of step 4 (3,303 records in 35 datagrams, 791 µs) equalled the model record
 by record. Node 1's statistics matched the link probes on every face.
+
+With ``fault=ecc_data`` in place of ``fault=ecc`` in home_faults, on a
+clean export of commit 84e1bf7, node 1's step ended with trailer
+``00005e00001`` (bit 26, home checksum) where the model gives
+``00009e00001`` (bit 27), and ecc_uncorrectable read 0. The store's check
+and correction modules flag every double error of two adjacent data bits
+when they are driven alone, so why the stored word's error was not seen was
+not found. The data-bit tap was kept out of the cases for that reason.
 
 What was not run or is not checked:
 

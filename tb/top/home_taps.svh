@@ -22,9 +22,18 @@ always @(negedge dut.core_clk)
   if (ecc_armed && dut.u_home.write_enable && 32'(dut.u_home.write_address) == ecc_address) begin
     ecc_armed = 1'b0;
     ecc_written = ecc_address;
-    ecc_check = dut.u_home.write_check ^ ecc_mask[6:0];
-    force dut.u_home.write_check = ecc_check;
-    @(negedge dut.core_clk);
-    release dut.u_home.write_check;
+    if (ecc_mask[6:0] != 7'd0) begin
+      ecc_check = dut.u_home.write_check ^ ecc_mask[6:0];
+      force dut.u_home.write_check = ecc_check;
+      @(negedge dut.core_clk);
+      release dut.u_home.write_check;
+    end else begin
+      // invert data bits of the stored word once the write has landed
+      @(negedge dut.core_clk);
+      if (ecc_written[11])
+        dut.u_home.memory_odd[ecc_written[10:0]] = dut.u_home.memory_odd[ecc_written[10:0]] ^ ecc_mask[115:0];
+      else
+        dut.u_home.memory_even[ecc_written[10:0]] = dut.u_home.memory_even[ecc_written[10:0]] ^ ecc_mask[115:0];
+    end
     tb_ecc_planted(n, $time, ecc_written);
   end

@@ -136,6 +136,8 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
       event.fault = HomeFault::ECC;
     else if (key == "fault" && value == "align")
       event.fault = HomeFault::ALIGN;
+    else if (key == "fault" && value == "ecc_data")
+      event.fault = HomeFault::ECC_DATA;
     else if (key == "fault")
       line.fail("unknown home fault: " + value);
     else

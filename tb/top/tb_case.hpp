@@ -12,7 +12,7 @@
 namespace tb {
 
 enum class EventKind { DROP, REFERENCE, RESET, HOME };
-enum class HomeFault { FLIP, DROP, ECC, ALIGN };
+enum class HomeFault { FLIP, DROP, ECC, ALIGN, ECC_DATA };
 enum class Anchor { BEGIN, CLOSE, TRAILERS, RX_FRAME, TX_FRAME };
 
 // reset domains, in the order of reset_taps.svh; RGMII holds rgmii_rx and rgmii_tx

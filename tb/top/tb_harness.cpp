@@ -227,7 +227,15 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
     chosen = int(written.size() / 2);
     original = written[chosen];
     fault.status = halo::HOME_ECC;
-    ecc_plants_.push_back({event.node, event.step, chosen, false, false});
+    ecc_plants_.push_back({event.node, event.step, chosen, false, false, false});
+  } else if (event.fault == HomeFault::ECC_DATA) {
+    // two index bits of the stored word, inverted after the write, which the
+    // broadcast must pass on as stored
+    chosen = int(written.size() / 2);
+    original = written[chosen];
+    written[chosen].index ^= 3u;
+    fault.status = halo::HOME_ECC;
+    ecc_plants_.push_back({event.node, event.step, chosen, true, false, false});
   } else if (event.fault == HomeFault::ALIGN) {
     // a broken idle slot after the middle atom, then idle slots until the port relocks
     chosen = int(written.size() / 2);
@@ -248,7 +256,8 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
   plan.faults.home.push_back(fault);
   plan.faces_checked = true;
   static const char* actions[] = {"flips x bit 21 of", "drops", "has two check bits flipped in the store of",
-                                  "sends a broken idle slot after"};
+                                  "sends a broken idle slot after",
+                                  "has two data bits flipped after the store of"};
   note(format("node %d step %u: write-back %s %s", event.node, plan.number, actions[int(event.fault)],
               halo::to_string(original).c_str()));
 }
@@ -995,7 +1004,10 @@ bool Harness::ecc_target(int node, int* address, halo::Words& mask) {
     plant.handed = true;
     *address = int((plans_[plant.step].number & 1u) << 11) | plant.atom;
     mask = {};
-    halo::set_bits(mask, 0, 7, 0x41);
+    if (plant.data)
+      halo::set_bits(mask, 12, 2, 3);
+    else
+      halo::set_bits(mask, 0, 7, 0x41);
     return true;
   }
   return false;
@@ -1006,8 +1018,8 @@ void Harness::ecc_planted(int node, int64_t now_ps, int address) {
   for (EccPlant& plant : ecc_plants_)
     if (plant.node == node && plant.handed && !plant.done) {
       plant.done = true;
-      note(format("node %d step %d: two check bits flipped in the home word written at %03x", node,
-                  plant.step, address));
+      note(format("node %d step %d: two %s bits flipped in the home word written at %03x", node,
+                  plant.step, plant.data ? "data" : "check", address));
       return;
     }
 }

@@ -174,6 +174,7 @@ class Harness {
     int node = 0;
     int step = 0;
     int atom = 0;        // index in the write-back
+    bool data = false;    // two data bits after the write instead of two check bits
     bool handed = false;  // given to the tap
     bool done = false;
   };

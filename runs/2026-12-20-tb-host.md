@@ -151,7 +151,22 @@ at once on the loaded machine): 6 passed, 0 failed.
 
 core_reset_5x1x1 and home_checksum_5x1x1 were not run in this round.
 
+## Data-bit ECC tap on the integrated top level
+
+The data-bit tap is kept as `fault=ecc_data`. On a clean export of commit
+84e1bf7 with home_faults changed to use it:
+
+    node 1 step 1: two data bits flipped in the home word written at 02e
+    FAIL node 1 step 1 (2): incomplete 00005e00001, 175 records, subset of 175 ... [model 00009e00001]
+    FAIL host 1: reply tag 2: ... word 0 at 0114 is 00000000, expected 00000001
+
+Trailer bit 26 (home checksum) came instead of bit 27, and the
+uncorrectable count stayed 0, while the close records matched a model that
+relays the atom with the two bits inverted. The store's encode, syndrome
+and correct modules, driven alone in a small Verilator probe, flag all 107
+double errors of two adjacent data bits. The cause was not found, so the
+CI case uses the check-bit tap, which gives bit 27 as the model does.
+
 ## Not run
 
-The CI target was not timed on a quiet machine. The data-bit ECC tap was not
-run on the integrated top level.
+The CI target was not timed on a quiet machine.
