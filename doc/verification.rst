@@ -825,10 +825,10 @@ runs. After the last step of dense_random_2x2x2 node 0's whole-halo snapshot
 of step 4 (3,303 records in 35 datagrams, 791 µs) equalled the model record
 by record. Node 1's statistics matched the link probes on every face.
 
-With ``fault=ecc_data`` in place of ``fault=ecc`` in home_faults, on a
-clean export of commit 84e1bf7, node 1's step ended with trailer
-``00005e00001`` (bit 26, home checksum) where the model gives
-``00009e00001`` (bit 27), and ecc_uncorrectable read 0. The store's check
+With ``fault=ecc_data`` in place of ``fault=ecc`` in home_faults, on an
+export of commit 84e1bf7 with the testbench files of 01ae6fc, node 1's step
+ended with trailer ``00005e00001`` (bit 26, home checksum) where the model
+gives ``00009e00001`` (bit 27), and ecc_uncorrectable read 0. The store's check
 and correction modules flag every double error of two adjacent data bits
 when they are driven alone, so why the stored word's error was not seen was
 not found. The data-bit tap was kept out of the cases for that reason.

@@ -153,8 +153,8 @@ core_reset_5x1x1 and home_checksum_5x1x1 were not run in this round.
 
 ## Data-bit ECC tap on the integrated top level
 
-The data-bit tap is kept as `fault=ecc_data`. On a clean export of commit
-84e1bf7 with home_faults changed to use it:
+The data-bit tap is kept as `fault=ecc_data`. On an export of commit 84e1bf7
+with the testbench files of 01ae6fc and home_faults changed to use it:
 
     node 1 step 1: two data bits flipped in the home word written at 02e
     FAIL node 1 step 1 (2): incomplete 00005e00001, 175 records, subset of 175 ... [model 00009e00001]
