@@ -113,16 +113,18 @@ and UDP port 0xC000 + n towards node n. Node n answers on
 02:42:48:41:00:n and 10.66.0.(n + 10). The host builds every frame itself:
 preamble and SFD, Ethernet II header, IPv4 header with its checksum, UDP
 header with a zero checksum, the request of :doc:`interface`, padding to 60
-bytes and the FCS, then a gap of 12 bytes. The CRC-32 and the IPv4 header
-checksum are checked against their published examples at the start of every
-case with a host line.
+bytes and the FCS, then a gap of 12 bytes. The CRC-32 (of "123456789") and
+the IPv4 header checksum (of a common textbook header) are checked against
+their known answers at the start of every case with a host line.
 
 Every frame from a node is checked for its preamble, FCS, error symbols,
 length (64 to 1,518 bytes), the MAC, IPv4 and UDP addresses and ports of the
 reply rule, a good IPv4 header checksum, a zero UDP checksum and consistent
 lengths. A reply must carry the request's opcode with bit 7 set, its tag,
 its address, bytes 6 and 7 zero, the expected status and a word count and
-payload length that agree with each other.
+payload length that agree with each other. The reply to a snapshot request
+has opcode 0x86 like a snapshot data datagram, so the host tells it by its
+length of 12 bytes.
 
 The host sends its requests one at a time in the order of the case file. A
 request goes out at its time or when the previous one is finished, and a

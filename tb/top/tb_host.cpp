@@ -113,8 +113,8 @@ Bytes arp(uint16_t operation, const Mac& sender_mac, uint32_t sender_ip, const M
   return packet;
 }
 
-// CRC-32 of "123456789" and the IPv4 header example of RFC 1071's usual
-// illustration (45 00 00 73 ... c0 a8 00 c7, checksum b861)
+// CRC-32 of "123456789" and a common textbook IPv4 header
+// (45 00 00 73 ... c0 a8 00 c7, checksum b861)
 std::string checksum_self_check() {
   const char* digits = "123456789";
   uint32_t crc = crc32(reinterpret_cast<const uint8_t*>(digits), 9);
