@@ -20,29 +20,29 @@ cost almost no simulation time. The C++ harness parses the case, generates the h
 atoms, runs the compute device models, judges every trailer and reports.
 The two halves talk through DPI functions.
 
-========================= ==================================================
-File                      Contents
-========================= ==================================================
-tb/top/tb_top.sv          torus top, clocks, link wiring, case script polling
-tb/top/tb_clock.sv        oscillator with a fixed offset and a slow wander
-tb/top/link_channel.sv    channel model of one link direction
-tb/top/cd_device.sv       compute bus pins of the compute device model
-tb/top/host_phy.sv        RGMII pins of the host's PHY
-tb/top/reset_taps.svh     per-domain reset taps into ``halo_top``
-tb/top/link_probes.svh    link receive probes and link state reports
-tb/top/home_taps.svh      home store tap that plants a double ECC error
-tb/top/tb_harness.cpp     compute device model, event script, checking
-tb/top/tb_host.cpp        host model: frames, register protocol, snapshots
-tb/top/tb_case.cpp        case file parser
-tb/top/tb_main.cpp        Verilator main loop and DPI functions
-tb/top/run_cases.py       case runner and expected-failure handling
-tb/top/tb_selftest.sv     self-test top for the harness pieces
+=========================== ==================================================
+File                        Contents
+=========================== ==================================================
+tb/top/tb_top.sv            torus top, clocks, link wiring, case script polling
+tb/top/tb_clock.sv          oscillator with a fixed offset and a slow wander
+tb/top/link_channel.sv      channel model of one link direction
+tb/top/cd_device.sv         compute bus pins of the compute device model
+tb/top/host_phy.sv          RGMII pins of the host's PHY
+tb/top/reset_taps.svh       per-domain reset taps into ``halo_top``
+tb/top/link_probes.svh      link receive probes and link state reports
+tb/top/home_taps.svh        home store tap that plants a double ECC error
+tb/top/tb_harness.cpp       compute device model, event script, checking
+tb/top/tb_host.cpp          host model: frames, register protocol, snapshots
+tb/top/tb_case.cpp          case file parser
+tb/top/tb_main.cpp          Verilator main loop and DPI functions
+tb/top/run_cases.py         case runner and expected-failure handling
+tb/top/tb_selftest.sv       self-test top for the harness pieces
 tb/top/tb_loopback_node.cpp small node model that answers the self-test's host
-tb/top/tb_host_port.sv    bench of the host model against ``host_port`` alone
-tb/top/plant_face_swap.py writes the face-swapped copy of ``halo_top``
-tb/top/run_planted.py     planted bad inputs for the fault cases' checks
-tests/cases/tb/           case files and the expected-failure list
-========================= ==================================================
+tb/top/tb_host_port.sv      bench of the host model against ``host_port`` alone
+tb/top/plant_face_swap.py   writes the face-swapped copy of ``halo_top``
+tb/top/run_planted.py       planted bad inputs for the fault cases' checks
+tests/cases/tb/             case files and the expected-failure list
+=========================== ==================================================
 
 Clocks
 ~~~~~~
@@ -337,7 +337,7 @@ reference_loss      3 × 1 × 1 torus reference of node 1 stopped for 40 µs dur
                               core registers of node 1 and its statistics while
                               the reference is gone (clock_status bits 1 to 4
                               low) and after the relock (high)
-reset_ctrl          3 × 1 × 1 ctrl reset alone on node 0 while a host request     DR-4
+reset_ctrl          3 × 1 × 1 ctrl reset alone on node 0 while a host request      DR-4
                               arrives, which retrains all six links, later steps
                               exact or flagged, last step exact. The cut
                               request gets no reply, the request behind it is
@@ -383,7 +383,7 @@ dense_pz_last\_     2 × 2 × 2 the same with the +z face slab written last     
 core_reset_5x1x1    5 × 1 × 1 core of node 2 held in reset mid-step, nodes 0 and   DR-2
                               4 draw nothing from it and must end the step
                               complete
-home_checksum\_     5 × 1 × 1 home_checksum on node 2, nodes 0 and 4 must end the   R-2
+home_checksum\_     5 × 1 × 1 home_checksum on node 2, nodes 0 and 4 must end the  R-2
 5x1x1                         step complete with the exact halo
 =================== ========= ==================================================== ==========
 
@@ -423,7 +423,7 @@ host_registers      3 × 1 × 1 ARP and reads on each node's own MAC and IP, rea
                               MAC dropped and counted where the table says, a
                               UDP checksum ignored, statistics whose record
                               counts equal the link probes
-width_change        3 × 1 × 1 nodes 0 and 2 arm L/10 for step 4 and node 1 for    R-1
+width_change        3 × 1 × 1 nodes 0 and 2 arm L/10 for step 4 and node 1 for     R-1
                               step 5, one node at a time while steps run, so
                               step 4 is judged by the model with each node's
                               width (faces between different widths
@@ -433,26 +433,26 @@ width_change        3 × 1 × 1 nodes 0 and 2 arm L/10 for step 4 and node 1 for
                               step 7 without arming changes neither step 7 nor
                               step 8. width_active, width_in_use and
                               width_armed are read back
-core_reset_host     1 × 1 × 1 core held in reset for 60 µs mid-step while the     DR-3
+core_reset_host     1 × 1 × 1 core held in reset for 60 µs mid-step while the      DR-3
                               host reads: core registers and the statistics
                               answer with status 1 within the bridge time,
                               ctrl registers answer, the core counters restart
                               at zero after the reset. The watchdog is set to
                               50 µs through the host first
-reset_rgmii_rx      1 × 1 × 1 rgmii_rx reset alone while a long request          DR-4
+reset_rgmii_rx      1 × 1 × 1 rgmii_rx reset alone while a long request            DR-4
                               arrives. The cut request gets no reply, and a
                               request whose first byte is in the first cycle
                               after the release must be answered and counted
-reset_rgmii_tx      1 × 1 × 1 rgmii_tx reset alone while a 96-word reply         DR-4
+reset_rgmii_tx      1 × 1 × 1 rgmii_tx reset alone while a 96-word reply           DR-4
                               leaves, a request in the first receive cycle
                               after the release is answered, a statistics read
                               and its resend agree byte for byte
-home_faults         3 × 1 × 1 an uncorrectable home ECC error on node 1 (trailer R-2
+home_faults         3 × 1 × 1 an uncorrectable home ECC error on node 1 (trailer   R-2
                               bit 27) and a loss of compute bus alignment on
                               node 0 (trailer bit 30), each judged by the model
                               with the close records compared, and the
                               ecc_uncorrectable and slot_errors counters
-snapshot_halo       3 × 1 × 1 every snapshot kind against the model: the whole   \-
+snapshot_halo       3 × 1 × 1 every snapshot kind against the model: the whole     \-
                               halo of a step taken with the wait bit, one face,
                               the home atoms in write-back order, a home cell
                               range and a halo cell range, and a snapshot
@@ -461,7 +461,7 @@ snapshot_halo       3 × 1 × 1 every snapshot kind against the model: the whole
                               stored reply and streams once, a request while a
                               snapshot runs gets status 3, and the status
                               register shows the end
-snapshot_reopen     1 × 1 × 1 a whole halo of about 1,600 records read with the  R-4
+snapshot_reopen     1 × 1 × 1 a whole halo of about 1,600 records read with the    R-4
                               wait bit, steps 60 µs apart. Step 4 reopens the
                               banks of step 2 before the host port has taken
                               the records beyond the 1,024-record buffer, so
@@ -808,16 +808,16 @@ build with four jobs), six dense cases at once on the loaded machine, each
 about 46 min and dense_random_2x2x2 76 min: all passed every check. Latency from the first write-back beat
 to the last trailer beat over four steps and eight nodes, against 150 µs:
 
-===================== ================ ==========================================
-Case                  Latency          Bottleneck link record rate
-===================== ================ ==========================================
-dense_random_2x2x2    96.7 to 102.8 µs +z faces 9.8 to 10.1 M/s (node 0)
+===================== ================= ==========================================
+Case                  Latency           Bottleneck link record rate
+===================== ================= ==========================================
+dense_random_2x2x2    96.7 to 102.8 µs  +z faces 9.8 to 10.1 M/s (node 0)
 dense_x_slowest_2x2x2 97.2 to 103.5 µs
 dense_z_slowest_2x2x2 117.0 to 125.2 µs
-dense_face_last_2x2x2 96.9 to 102.8 µs -x faces 8.3 to 8.5 M/s (node 0)
+dense_face_last_2x2x2 96.9 to 102.8 µs  -x faces 8.3 to 8.5 M/s (node 0)
 dense_py_last_2x2x2   102.4 to 107.3 µs +y faces 9.9 to 10.1 M/s (node 0)
 dense_pz_last_2x2x2   116.8 to 125.2 µs +z faces 10.1 M/s (node 0)
-===================== ================ ==========================================
+===================== ================= ==========================================
 
 In every dense case node 0's whole-halo snapshot of step 1 ended with outcome
 1 after 2,635 to 2,735 of 3,289 records, because the host port streams about
