@@ -57,14 +57,12 @@ REWRITES = [
      r"begin walk_cell[0] <= cell_step[0]; walk_cell[1] <= cell_step[1]; walk_cell[2] <= cell_step[2]; end",
      "whole unpacked array assignment"),
     ("rtl/core/stage_filter.sv",
-     r"mask = '0;\n(\s*)for \(int k = 1; k < SOURCES; k\+\+\)\n\s*if \(\(g \+ k\) % SOURCES == i\)\n\s*break;\n"
-     r"\s*else\n\s*mask\[\(g \+ k\) % SOURCES\] = 1'b1;",
-     r"mask = '0;\n\1for (int k = 1; k < SOURCES; k++)\n"
-     r"\1  if (!found) begin if ((g + k) % SOURCES == i) found = 1'b1; else mask[(g + k) % SOURCES] = 1'b1; end",
-     "internal error on break inside a function loop"),
-    ("rtl/core/stage_filter.sv",
-     r"(function automatic logic \[SOURCES-1:0\] ahead_of\(input int g, input int i\);\n\s*logic \[SOURCES-1:0\] mask;)",
-     r"\1\n        logic found;\n        found = 1'b0;",
+     r"(function automatic logic \[SOURCES-1:0\] ahead_of\(input int g, input int i\);\n"
+     r"(\s*)logic \[SOURCES-1:0\] mask;\n)"
+     r"(\s*)mask = '0;\n(\s*)for \(int k = 1; k < SOURCES; k\+\+\)\n\s*if \(\(g \+ k\) % SOURCES == i\)\n"
+     r"\s*break;\n\s*else\n\s*mask\[\(g \+ k\) % SOURCES\] = 1'b1;",
+     r"\1\2logic found;\n\3found = 1'b0;\n\3mask = '0;\n\4for (int k = 1; k < SOURCES; k++)\n"
+     r"\4  if (!found) begin if ((g + k) % SOURCES == i) found = 1'b1; else mask[(g + k) % SOURCES] = 1'b1; end",
      "internal error on break inside a function loop"),
     ("rtl/top/halo_top.sv",
      r"\.bank_step(\s+)\(rx_bank_step\[face\]\),\n(\s*)\.bank_fill(\s+)\(rx_bank_fill\[face\]\),",

@@ -154,7 +154,7 @@ Behind these, once each was rewritten in a copy, Icarus also rejected:
 | halo_top.sv:652, 653 | a slice of an unpacked array on a port |
 
 `make four-state` therefore fails. `tb/release/icarus_rewrite.py` writes a
-copy with each of the 16 constructs rewritten into an equivalent form, and
+copy with each of these constructs rewritten into an equivalent form, and
 on that copy the check passed:
 
     four_state: resets released at 44450000 ps
@@ -167,7 +167,9 @@ copy, and the check failed as it must:
     four_state: FAIL 46450000 ps led_n is X (4 bits)
     four_state: FAILED, 1 unknown values
 
-The target takes about 1 min and is in CI. Two earlier bad inputs were
+The target takes about 1 min and is in CI. At commit 33459bd the filter's
+function no longer has the `break`, so its rewrite is skipped there, and the
+target passed on that tree as well (14 of 15 rewrites applied). Two earlier bad inputs were
 tried by hand and were not caught, which shows what the check cannot see.
 With the compute bus data pins left floating, nothing watched went unknown,
 because the slot aligner never locks on unknown data and an `if` on an
