@@ -167,9 +167,10 @@ copy, and the check failed as it must:
     four_state: FAIL 46450000 ps led_n is X (4 bits)
     four_state: FAILED, 1 unknown values
 
-The target takes about 1 min and is in CI. At commit 33459bd the filter's
-function no longer has the `break`, so its rewrite is skipped there, and the
-target passed on that tree as well (14 of 15 rewrites applied). Two earlier bad inputs were
+The target takes about 1 min and is in CI. Since commit 33459bd the
+filter's function has no `break`, so its rewrite is skipped, and the target
+passed on the checkout at eb16d35 as well (14 of 15 rewrites applied, RTL
+without uncommitted changes). Two earlier bad inputs were
 tried by hand and were not caught, which shows what the check cannot see.
 With the compute bus data pins left floating, nothing watched went unknown,
 because the slot aligner never locks on unknown data and an `if` on an
