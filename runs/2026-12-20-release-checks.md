@@ -210,8 +210,16 @@ step 1 began, and step 1 never got a trailer. The output port itself worked
 `tests/cases/release/netlist_status.case`, asks for ARP and register reads
 over the host port of the netlist. The netlist never answered the ARP
 request, so neither the host port nor the register reads could tell whether
-the links came up. The same smoke case passed on the RTL of 2f12f10 with
-3 checks.
+the links came up.
+
+Both cases pass on the RTL of the same commit 9beb0f5, built with
+`make build/testbench/nodes3/Vtb_top TB_JOBS=1` in the export, so the
+netlist does not behave as its RTL:
+
+| Case | RTL of 9beb0f5 | Netlist of 9beb0f5 |
+|---|---|---|
+| netlist_smoke | 3 passed, trailers complete with 120 and 93 records, latency 5.3 and 5.0 µs | 1 passed, 2 failed |
+| netlist_status | 10 passed, clock_status 0x3F1F, link_status 0x3F3F | ARP and all five reads unanswered |
 
 The cause was not found. The netlist has no internal names, and a rebuild
 with probes costs about 50 minutes. What was checked and what was not:
@@ -224,8 +232,9 @@ with probes costs about 50 minutes. What was checked and what was not:
   paths of different depth, for example the gearing's clocks through the
   ECLKSYNCB and CLKDIVF models against flip-flops whose model adds a
   continuous assign on the clock, were not looked for.
-- The RTL of 9beb0f5 was not run on this case, so a fault of the design at
-  that commit is not ruled out.
+- Whether synthesis or the simulation of the netlist is at fault. An
+  equivalence check of a failing unit, for example the host port alone,
+  against its RTL would tell the two apart.
 
 ## Not run or unchecked
 
