@@ -83,3 +83,16 @@ On the netlist of commit cc9229c, the floorplan raised core from 88.07 to
 to 110.46 MHz and sclk_l from 135.19 to 151.17 MHz on seed 3. sclk_r rose
 from 111.19 to 136.76 and from 145.52 to 147.51 MHz and still misses 150 MHz.
 The floorplan trial record gives the figures and the paths that remain.
+
+On commit 5b09f6e, with the host port, the snapshot unit and buffers of 16 to
+19 block RAMs, the image fills 75 % of the LUTs and 93 % of the block RAMs.
+Two of four seeds routed (core 83.79 and 64.69 MHz, sclk_l 126.37 and 147.30,
+sclk_r 142.94 and 140.49), and the full run record with the floorplan gives
+their paths. The worst core path of seed 3 crosses the die twice through the
+output port's pick, which is combinational between the read slices of all
+faces, because the read slices of faces 4 and 5 now sit at the bottom of the
+die. That path must be registered in the output port.
+
+The other two seeds stalled in the static placer's legalisation, and so did
+the same two seeds without the floorplan, so at this fill you should expect
+some seeds of a full run to be stopped by ``PNR_TIMEOUT``.
