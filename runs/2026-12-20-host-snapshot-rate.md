@@ -112,6 +112,29 @@ testbench (2.5 s against 1.9 s), and `host-planted` now runs its 25
 planted inputs three at a time. With one `bogus` plant added to the list
 `host-planted` reported `bogus NOT caught` and failed.
 
+## Top level
+
+On the working tree at ba4939d, which held other units' uncommitted
+changes as well, `make tb-host-port` passed as before (`host_port_resets`
+failed as listed in the expected failures). `make tb-test TB_JOBS=3` ran 28
+cases: 26 passed, among them `snapshot_halo` and `snapshot_reopen`,
+`reset_rgmii_rx` failed as listed, and `core_reset_host` failed on a
+snapshot request answered with status 0 instead of 3, as it already did
+before this change (receive buffer timing run record). Two full-size cases
+were run on eight nodes, and both failed only on the whole-halo snapshot's
+expected outcome:
+
+```
+FAIL  dense_face_last_2x2x2 (36 passed, 1 failed, 1664 s)
+      failed: host 0: snapshot tag 1 of step 1: outcome 0, 3289 atoms in 34 datagrams, 503.7 us, kind 2, 3289 in the model; outcome 0, expected 1
+FAIL  dense_x_slowest_2x2x2 (36 passed, 1 failed, 1615 s)
+      failed: host 0: snapshot tag 1 of step 1: outcome 0, 3289 atoms in 34 datagrams, 504.0 us, kind 2, 3289 in the model; outcome 0, expected 1
+```
+
+The snapshot now ends before the banks reopen and holds every record of
+the model, while these cases still expect the reopen (outcome 1) of the
+slower stream. The other four full-size dense cases were not run.
+
 ## Not checked
 
 The stream rate with replies between the datagrams was not measured, and
