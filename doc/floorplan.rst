@@ -6,7 +6,7 @@ its bank, and those of the face's receive buffer on the next sites inward in
 the same row. nextpnr's static placer keeps every fixed cell where it is and
 pulls the logic around it to it, so each link port's receive FIFO, framer and
 protocol stay beside the link pins, and each buffer's read logic gathers
-around its own twelve block RAMs. ``flow/floorplan.py`` does this before
+around its own block RAMs. ``flow/floorplan.py`` does this before
 placement (nextpnr's ``--pre-place``) by giving each of these block RAMs a
 ``BEL`` attribute. Every other cell, including the other block RAMs, is
 placed freely.
@@ -19,24 +19,27 @@ The die has block RAM rows 22, 46, 70 and 82, each with 52 sites from column
 and 5 on bank 3 (right edge). Each pair of faces uses the row beside its
 link pins:
 
-===== ========= ============== =========================================
-Faces Link pins Block RAM row  Sites, left face and right face
-===== ========= ============== =========================================
+===== ========= ============== ============================================
+Faces Link pins Block RAM row  Sites at commit 5b09f6e, left and right face
+===== ========= ============== ============================================
 0, 1  47 to 53  46             link port x 4 to 13 and x 111 to 120,
-                               buffer x 15 to 40 and x 84 to 109
-2, 3  71 to 77  70             the same
-4, 5  83 to 89  82             the same
-===== ========= ============== =========================================
+                               buffer (16) x 15 to 49 and x 75 to 109
+2, 3  71 to 77  70             link port as above,
+                               buffer (17) x 15 to 51 and x 73 to 109
+4, 5  83 to 89  82             link port as above,
+                               buffer (19) x 15 to 55 and x 69 to 109
+===== ========= ============== ============================================
 
 A link port has five block RAMs (four in its receive FIFO and one in its
-protocol) and a receive buffer twelve, so each side of a row gives 17 of its
-26 sites to the face, and 18 sites stay free in the middle of each of these
-rows. Row 22 and the free sites take the filters' 18 and the home store's 26
-block RAMs. The script takes the counts from the netlist and fills each row
-from both banks inward. A face whose RAMs outgrow its side of the row goes on
-past the middle, and the script says so in its output, and it stops the run
-only when the row is full. Each run writes the sites that it used to
-``floorplan.txt`` beside its report, and ``flow/pnr.sh`` prints them.
+protocol). A receive buffer had twelve at commit cc9229c and has 16 to 19 at
+5b09f6e, so the faces take 42 to 48 of the 52 sites of their row, and row 22
+and the rest take the other 60 block RAMs (filters, home store, host port
+and snapshot unit). The script takes the counts from the netlist and fills
+each row from both banks inward, the link port first. A face whose RAMs
+outgrow its half of the row goes on past the middle, and the script says so
+in its output, and it stops the run only when the row is full. Each run
+writes the sites that it used to ``floorplan.txt`` beside its report, and
+``flow/pnr.sh`` prints them.
 
 Reasons
 -------
