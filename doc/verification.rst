@@ -805,7 +805,8 @@ R-2          home_faults, 21 checks                      ``00009e00001`` (bit
 
 Full-size cases, from the same export on the eight-node build (8.5 min
 build with four jobs), six dense cases at once on the loaded machine, each
-about 46 min and dense_random_2x2x2 76 min: all passed every check. Latency from the first write-back beat
+about 46 min and dense_random_2x2x2 76 min: all passed every check, and so
+did core_reset_5x1x1 and home_checksum_5x1x1 on the same binary. Latency from the first write-back beat
 to the last trailer beat over four steps and eight nodes, against 150 µs:
 
 ===================== ================= ==========================================

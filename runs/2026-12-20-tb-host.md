@@ -149,7 +149,10 @@ at once on the loaded machine): 6 passed, 0 failed.
     PASS host 0: snapshot tag 1 of step 1: outcome 1, 2735 atoms in 29 datagrams, 750.2 us, kind 2, 3289 in the model
     PASS host 0: snapshot tag 2 of step 4: outcome 0, 3303 atoms in 35 datagrams, 790.9 us, kind 2, 3303 in the model
 
-core_reset_5x1x1 and home_checksum_5x1x1 were not run in this round.
+On the same binary core_reset_5x1x1 (16 checks, 807 s) and
+home_checksum_5x1x1 (17 checks, 319 s) passed as well, so every case of
+`tests/cases/tb/full/` passed. `make tb-full` itself was not run from a clean
+export.
 
 ## Data-bit ECC tap on the integrated top level
 
