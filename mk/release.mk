@@ -116,7 +116,8 @@ TEST_TARGETS += four-state-rewritten
 # run one looped-back case of the torus testbench on it. The ECP5 cell models
 # and the generic tristate buffer come from the installed yosys, and the
 # project's models fill in the clock and I/O primitives that yosys leaves as
-# black boxes.
+# black boxes. The DP16KD of cells_sim.v drives no output, so a written model
+# is read first, and Verilator keeps the first of two modules of one name.
 NETLIST_DIR    := $(RELEASE_DIR)/netlist-smoke
 NETLIST_CASE   ?= tests/cases/release/netlist_smoke.case
 YOSYS_SHARE     = $(shell yosys-config --datdir)
@@ -139,13 +140,19 @@ $(NETLIST_DIR)/MULT18X18D.v: tb/release/mult_model.py
 	@mkdir -p $(@D)
 	python3 $< $@
 
-$(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/halo_top_netlist.v $(NETLIST_DIR)/MULT18X18D.v $(RELEASE_TB_DEPS) \
+$(NETLIST_DIR)/DP16KD.v: tb/release/bram_model.py
+	@mkdir -p $(@D)
+	python3 $< $@
+
+$(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/halo_top_netlist.v $(NETLIST_DIR)/MULT18X18D.v $(NETLIST_DIR)/DP16KD.v \
+                            $(RELEASE_TB_DEPS) \
                             tb/release/netlist_top.sv
 	@test -f $(YOSYS_ECP5)/cells_sim.v -a -f $(YOSYS_SHARE)/simcells.v || \
 	  { echo "netlist-smoke: no cells_sim.v or simcells.v under $(YOSYS_SHARE)"; exit 1; }
 	@echo "netlist-smoke: building the one node testbench on the netlist"
 	$(NETLIST_VERILATOR) --Mdir $(NETLIST_DIR)/obj --top-module netlist_top -GNODES=1 \
-	  -I$(YOSYS_ECP5) $(YOSYS_ECP5)/cells_sim.v $(YOSYS_SHARE)/simcells.v $(NETLIST_MODELS) $(NETLIST_DIR)/MULT18X18D.v \
+	  -I$(YOSYS_ECP5) $(NETLIST_DIR)/DP16KD.v $(YOSYS_ECP5)/cells_sim.v $(YOSYS_SHARE)/simcells.v \
+	  $(NETLIST_MODELS) $(NETLIST_DIR)/MULT18X18D.v \
 	  $(NETLIST_DIR)/halo_top_netlist.v $(TB_SV) tb/release/netlist_top.sv $(TB_CPP) \
 	  >$(NETLIST_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_DIR)/build.log; exit 1; }
 
