@@ -4,7 +4,8 @@ Three release checks of the product requirements were run for the first
 time: line coverage of the RTL by the top-level testbench, a four-state run
 of the whole top level in Icarus, and the testbench's smoke test on the
 synthesized netlist. Coverage met its target. The four-state check cannot
-run on the RTL as written, and the netlist smoke test failed.
+run on the RTL as written, and the netlist smoke test failed because the
+installed yosys library has no working block RAM model.
 
 | Check | Target | Result |
 |---|---|---|
@@ -12,7 +13,7 @@ run on the RTL as written, and the netlist smoke test failed.
 | Line coverage with the unit testbenches | none | 97.2 % (4,245 of 4,368) |
 | Four-state run of `halo_top` (Icarus 13) | no unknown control output after reset | not run: Icarus rejects five RTL files and `halo_top` |
 | The same on a copy with the rejected constructs rewritten | | passed, planted fault caught |
-| Smoke test on the synthesized netlist | the case passes | failed: no face closes, no host reply |
+| Smoke test on the synthesized netlist | the case passes | failed: no face closes, no host reply. Cause found (the yosys DP16KD model is empty), whole netlist not rerun |
 
 The design, testbench and cases were those of commit 2f12f10, exported with
 `git archive`. The coverage cases ran with the release scripts of 2f12f10,
@@ -221,23 +222,42 @@ netlist does not behave as its RTL:
 | netlist_smoke | 3 passed, trailers complete with 120 and 93 records, latency 5.3 and 5.0 µs | 1 passed, 2 failed |
 | netlist_status | 10 passed, clock_status 0x3F1F, link_status 0x3F3F | ARP and all five reads unanswered |
 
-The cause was not found. The netlist has no internal names, and a rebuild
-with probes costs about 50 minutes. What was checked and what was not:
+### Cause
 
-- The synthesis log has no warning other than 78 "asynchronous load value
-  missing" from read_slang, all for temporaries of an `always_ff` in
-  link_train.sv:271 and link_protocol.sv:423, which hold no state.
-- The yosys models (LUT4, TRELLIS_FF, CCU2C, PFUMX, L6MUX21, DP16KD,
-  TRELLIS_DPR16X4) were taken as they are. Zero-delay races between clock
-  paths of different depth, for example the gearing's clocks through the
-  ECLKSYNCB and CLKDIVF models against flip-flops whose model adds a
-  continuous assign on the clock, were not looked for.
-- Whether synthesis or the simulation of the netlist is at fault. An
-  equivalence check of a failing unit, for example the host port alone,
-  against its RTL would tell the two apart.
+The host port alone was synthesized the same way (read_slang with
+NODE_ID 0 and PHY_RESET_CYCLES 100, synth_ecp5, 23 s) and run on the host
+port bench of the torus testbench (`tests/cases/tb/selftest/host_port.case`,
+with the parameter override taken out of a copy of `tb_host_port.sv`).
+It failed the same way: probes showed the resets ending and one frame
+counted as received for each request, and then neither a bus request nor a
+transmitted frame. Its received frames go through a 9-bit block RAM that
+synthesis inferred as a DP16KD, and the DP16KD of the installed
+`cells_sim.v` declares its ports and parameters and nothing else, so its
+outputs are never driven. Every inferred block RAM of the image (186
+DP16KD) read unknown in the netlist run.
+
+`tb/release/bram_model.py` now writes a DP16KD model for the modes that
+synth_ecp5 uses (equal widths on both ports, byte enables on the low address
+bits, port A writing and port B reading at 36), read ahead of `cells_sim.v`.
+With it the host port netlist passed:
+
+| Host port netlist, host_port case | Result |
+|---|---|
+| with the DP16KD of `cells_sim.v` | ARP and every request unanswered |
+| with the written DP16KD model | 30 passed, 0 failed |
+
+The whole netlist was not built again with the model, which takes about
+50 minutes, so the smoke test of the image stays failed and unproven until
+that run. Only the 9-bit mode of the model was exercised. The 4, 18 and 36
+bit modes, which the image also uses, were not checked.
+
+The synthesis log has no warning other than 78 "asynchronous load value
+missing" from read_slang, all for temporaries of an `always_ff` in
+link_train.sv:271 and link_protocol.sv:423, which hold no state.
 
 ## Not run or unchecked
 
 - The four-state check of the RTL as written, until Icarus compiles it.
-- The cause of the netlist failure, and the netlist on any other case.
+- The smoke test of the whole netlist with the DP16KD model, and the
+  netlist on any other case.
 - Toggle, branch-arm and expression coverage. Only lines were counted.
