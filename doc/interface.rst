@@ -677,7 +677,9 @@ yet                               record and an end record with outcome 3 and no
 a control write during a core     core does not answer, so the bridge answers
 reset                             with an error after 1,024 ctrl cycles and no
                                   snapshot starts. A snapshot request from the
-                                  host gets status 3
+                                  host gets status 1 with a word count of 0,
+                                  because its first write, to cell range low,
+                                  fails the same way
 a core reset during a snapshot    the unit forgets the snapshot and the buffer is
                                   emptied. If the begin record has gone to the
                                   host port, the buffer's output stage ends the

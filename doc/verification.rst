@@ -122,9 +122,8 @@ length (64 to 1,518 bytes), the MAC, IPv4 and UDP addresses and ports of the
 reply rule, a good IPv4 header checksum, a zero UDP checksum and consistent
 lengths. A reply must carry the request's opcode with bit 7 set, its tag,
 its address, bytes 6 and 7 zero, the expected status and a word count and
-payload length that agree with each other. The reply to a snapshot request
-has opcode 0x86 like a snapshot data datagram, so the host tells it by its
-length of 12 bytes.
+payload length that agree with each other. Snapshot data and end datagrams
+have their own opcodes (0x90 and 0x91), so they are never taken for replies.
 
 The host sends its requests one at a time in the order of the case file. A
 request goes out at its time or when the previous one is finished, and a
@@ -365,8 +364,8 @@ bank_overflow       3 × 1 × 1 node 0 writes 1,100 atoms within 0.1 L of its +x
 dense_random_2x2x2  2 × 2 × 2 2,048 atoms a node in random order, no stalls,       DR-1, DR-6,
                               four steps 250 µs apart, latency against 150 µs,     R-4
                               link record rates. Node 0 takes a whole-halo
-                              snapshot of step 1 that must end with outcome 1
-                              when step 3 reopens its banks, and after the last
+                              snapshot of step 1 that must end complete before
+                              step 3 reopens its banks, and after the last
                               step a whole-halo snapshot that must equal the
                               model record by record. Statistics of node 1
                               against the link probes
