@@ -523,7 +523,9 @@ Bytes   Field
 ======= ==================================================================
 
 A snapshot request while another snapshot is streaming is answered with
-status 3 and changes nothing. The records, their order and the outcome of
+status 3 and does not disturb the running snapshot, although its cell range
+words are written. A reply that a reset of rgmii_tx alone cuts off is sent
+again, whole, after the reset. The records, their order and the outcome of
 each snapshot kind are given in the snapshot section below.
 
 Snapshots
