@@ -158,3 +158,36 @@ $(NETLIST_DIR)/obj/Vtb_top: $(NETLIST_DIR)/halo_top_netlist.v $(NETLIST_DIR)/MUL
 
 netlist-smoke: $(NETLIST_DIR)/obj/Vtb_top
 	$(TB_RUN) --binary $< --log-dir $(NETLIST_DIR)/logs --timeout 7200 $(NETLIST_CASE)
+
+# Check the DP16KD model against the RTL memories that synth_ecp5 maps onto
+# it, then once more with the empty DP16KD of cells_sim.v read first, which
+# must fail
+BRAM_CHECK_DIR := $(RELEASE_DIR)/bram-check
+BRAM_CHECK_BUILD = verilator --binary --timing -j $(RELEASE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module bram_check_tb -I$(YOSYS_ECP5) -o sim
+
+.PHONY: bram-model-check
+bram-model-check: $(NETLIST_DIR)/DP16KD.v
+	@mkdir -p $(BRAM_CHECK_DIR)
+	@echo "bram-model-check: synthesizing the check memories"
+	yosys -q -p "read_verilog tb/release/bram_check_rams.v" -p "synth_ecp5 -top bram_check_rams" \
+	  -p "rename bram_check_rams bram_check_netlist" -p "write_verilog -noattr $(BRAM_CHECK_DIR)/netlist.v"
+	@test "$$(grep -c '^  DP16KD' $(BRAM_CHECK_DIR)/netlist.v)" -eq 4 || \
+	  { echo "bram-model-check: expected four DP16KD in the netlist"; exit 1; }
+	@echo "bram-model-check: the written model"
+	@$(BRAM_CHECK_BUILD) -Mdir $(BRAM_CHECK_DIR)/model $(NETLIST_DIR)/DP16KD.v $(YOSYS_ECP5)/cells_sim.v \
+	  tb/release/bram_check_rams.v $(BRAM_CHECK_DIR)/netlist.v tb/release/bram_check_tb.sv \
+	  > $(BRAM_CHECK_DIR)/model.build.log 2>&1 || { tail -20 $(BRAM_CHECK_DIR)/model.build.log; exit 1; }
+	@$(BRAM_CHECK_DIR)/model/sim > $(BRAM_CHECK_DIR)/model.log 2>&1; grep "^bram_check" $(BRAM_CHECK_DIR)/model.log
+	@grep -q "^bram_check: PASSED" $(BRAM_CHECK_DIR)/model.log
+	@echo "bram-model-check: planted fault, the empty DP16KD of cells_sim.v"
+	@$(BRAM_CHECK_BUILD) -Mdir $(BRAM_CHECK_DIR)/empty $(YOSYS_ECP5)/cells_sim.v $(NETLIST_DIR)/DP16KD.v \
+	  tb/release/bram_check_rams.v $(BRAM_CHECK_DIR)/netlist.v tb/release/bram_check_tb.sv \
+	  > $(BRAM_CHECK_DIR)/empty.build.log 2>&1 || { tail -20 $(BRAM_CHECK_DIR)/empty.build.log; exit 1; }
+	@$(BRAM_CHECK_DIR)/empty/sim > $(BRAM_CHECK_DIR)/empty.log 2>&1; grep "^bram_check" $(BRAM_CHECK_DIR)/empty.log | tail -2
+	@if grep -q "^bram_check: PASSED" $(BRAM_CHECK_DIR)/empty.log; then \
+	  echo "bram-model-check: the empty model was not caught"; exit 1; fi
+	@grep -q "^bram_check: FAILED" $(BRAM_CHECK_DIR)/empty.log
+	@echo "bram-model-check: passed, and the empty model was caught"
+
+TEST_TARGETS += bram-model-check

@@ -22,8 +22,6 @@ def port_block(port):
     p = port
     return f"""
   // port {p}
-  wire [17:0] di{p.lower()} = {{{', '.join(bits('DI' + p, 18))}}};
-  wire [13:0] ad{p.lower()} = {{{', '.join(bits('AD' + p, 14))}}};
   reg  [35:0] read_{p.lower()};
   reg  [35:0] out_{p.lower()};
   reg  [35:0] held_{p.lower()};
@@ -117,6 +115,11 @@ def main():
               "      default: byte_enables = 15;",
               "    endcase",
               "  endfunction",
+              "",
+              f"  wire [17:0] dia = {{{', '.join(bits('DIA', 18))}}};",
+              f"  wire [13:0] ada = {{{', '.join(bits('ADA', 14))}}};",
+              f"  wire [17:0] dib = {{{', '.join(bits('DIB', 18))}}};",
+              f"  wire [13:0] adb = {{{', '.join(bits('ADB', 14))}}};",
               "",
               "  // at 36 port A writes both halves",
               "  wire [35:0] write_word_a = DATA_WIDTH_A == 36 ? {dib, dia} : {18'd0, dia};",
