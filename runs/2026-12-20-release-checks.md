@@ -246,10 +246,25 @@ With it the host port netlist passed:
 | with the DP16KD of `cells_sim.v` | ARP and every request unanswered |
 | with the written DP16KD model | 30 passed, 0 failed |
 
+`make bram-model-check` (23 s, in CI) synthesizes a 36, an 18, a 9 and a
+4 bit memory, each onto one DP16KD, and compares the netlist with the RTL
+for 19,995 cycles of random traffic over 64 words:
+
+    bram_check: PASSED, 19995 cycles of four block RAM widths
+
+With the empty DP16KD of `cells_sim.v` read first instead, it failed as it
+must:
+
+    bram_check: FAIL cycle 25 rtl 7d396754a 00000 14a 0 netlist 000000000 00000 000 0
+    bram_check: FAILED, 19916 mismatching cycles
+
+Byte enables narrower than a word, an output register and a read on the
+writing port are not exercised by it. In Icarus the same comparison shows
+377 cycles in which the RTL memory reads unknown from a word never written
+while the model reads zero, so the check runs in Verilator only.
+
 The whole netlist was not built again with the model, which takes about
-50 minutes, so the smoke test of the image stays failed and unproven until
-that run. Only the 9-bit mode of the model was exercised. The 4, 18 and 36
-bit modes, which the image also uses, were not checked.
+50 minutes, so the smoke test of the image stays failed until that run.
 
 The synthesis log has no warning other than 78 "asynchronous load value
 missing" from read_slang, all for temporaries of an `always_ff` in
