@@ -11,7 +11,7 @@ installed yosys library has no working block RAM model.
 |---|---|---|
 | Line coverage, top-level testbench alone | 90 % of RTL lines | 93.1 % (4,067 of 4,368), met |
 | Line coverage with the unit testbenches | none | 97.2 % (4,245 of 4,368) |
-| Four-state run of `halo_top` (Icarus 13) | no unknown control output after reset | not run: Icarus rejects five RTL files and `halo_top` |
+| Four-state run of `halo_top` (Icarus 13) | no unknown control output after reset | not run: Icarus rejects six RTL files and `halo_top` (five files since 33459bd) |
 | The same on a copy with the rejected constructs rewritten | | passed, planted fault caught |
 | Smoke test on the synthesized netlist | the case passes | failed: no face closes, no host reply. Cause found (the yosys DP16KD model is empty), whole netlist not rerun |
 
