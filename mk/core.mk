@@ -97,6 +97,13 @@ core-test: core-lint lib-test $(foreach bench,$(CORE_UNIT_BENCHES),$(CORE_BUILD)
 
 TEST_TARGETS += core-test
 
+# One unit testbench alone, so that a planted fault in one unit is judged
+# by its own bench in a few minutes
+core-bench-%: $(CORE_BUILD)/%/sim
+	@echo "core-bench: running $* $($*_ARGS)"
+	@$(CORE_BUILD)/$*/sim $($*_ARGS) >$(CORE_BUILD)/$*.log 2>&1; \
+	  status=$$?; grep -v '^- ' $(CORE_BUILD)/$*.log | tail -20; test $$status -eq 0
+
 # Out-of-context timing of each core unit at 133 MHz, one seed. The store,
 # the receive buffer and the scheduler sit in wrappers that register every
 # port, because nextpnr does not time paths from or to unregistered ports.

@@ -225,7 +225,8 @@ def run(args):
         sys.exit("mutants: the table is empty")
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
-    selected = [row for row in rows if row["verdict"] == "live"]
+    selected = [row for row in rows if row["verdict"] == "live"
+                and (not args.ids or row["id"] in args.ids.split(","))]
     print(f"mutants: running {len(selected)} planted faults, {args.jobs} at a time")
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda row: run_one(row, build, args.timeout), selected))
@@ -263,6 +264,7 @@ def main():
     running.add_argument("--build", default=os.path.join(ROOT, "build", "mutants"))
     running.add_argument("--jobs", type=int, default=4)
     running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--ids", default="", help="comma-separated row ids, all live rows if empty")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 

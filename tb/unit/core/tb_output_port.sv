@@ -30,6 +30,12 @@ module tb_output_port;
 
   always #5 clk = ~clk;
 
+  // stop a run that hangs on a refused record
+  initial begin
+    #200ms;
+    $fatal(1, "output-port: FAIL, no end after 200 ms of simulated time");
+  end
+
   localparam int EVENTS = 4;
   localparam int LATENCY_MAX = (1 << 20) - 1;
   localparam logic [41:0] LOST_STATUS = 42'((1 << TS_PROTOCOL) | (1 << TS_INCOMPLETE));
