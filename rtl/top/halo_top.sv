@@ -632,6 +632,15 @@ module halo_top #(
     logic [READERS-1:0] read_valid, read_ready;
     record_t            read_record [READERS];
 
+    // bank state, copied element by element into the snapshot unit's arrays
+    logic [STEP_W-1:0] buffer_bank_step [2];
+    logic [10:0]       buffer_bank_fill [2];
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank_state
+      assign rx_bank_step[face][bank] = buffer_bank_step[bank];
+      assign rx_bank_fill[face][bank] = buffer_bank_fill[bank];
+    end
+
     receive_buffer #(.FACE(face), .READERS(READERS)) u_buffer (
       .clk              (core_clk),
       .rst              (face_rst),
@@ -649,8 +658,8 @@ module halo_top #(
       .stat_overflow_drop  (stat_overflow_drop[face]),
       .stat_broken         (stat_broken[face]),
       .stat_protocol_error (stat_protocol_error[face]),
-      .bank_step           (rx_bank_step[face]),
-      .bank_fill           (rx_bank_fill[face]),
+      .bank_step           (buffer_bank_step),
+      .bank_fill           (buffer_bank_fill),
       .bank_closed         (rx_bank_closed[face]),
       .bank_opened         (rx_bank_opened[face]),
       .snap_read_valid     (rx_read_valid[face]),
