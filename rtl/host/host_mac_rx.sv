@@ -45,7 +45,8 @@ module host_mac_rx #(
   end
 
   // Frame state
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    RESUME,
     WAIT_IDLE,
     PREAMBLE,
     FRAME,
@@ -56,7 +57,8 @@ module host_mac_rx #(
   logic [31:0] crc, crc_next;
   logic [10:0] count;
   logic        too_long, long_enough, had_error, to_node, to_broadcast;
-  logic        frame_end, crc_good;
+  logic        frame_end, crc_good, sfd;
+  logic [1:0]  preamble_run;
 
   host_crc_step crc_step (.crc(crc), .data(rx_byte), .next(crc_next));
 
@@ -64,9 +66,18 @@ module host_mac_rx #(
   // checks, and a new preamble is looked for only after that.
   assign frame_end = state == CLOSE;
 
+  // After a reset the MAC hunts for a preamble without waiting for a gap,
+  // because the next frame may start in the first cycle after the release,
+  // behind bytes of a cut frame still in the capture registers. It then
+  // needs two 0x55 bytes before the SFD, and the FCS rejects a cut frame's
+  // tail that happens to hold the pattern.
+  assign sfd = rx_dv && rx_byte == 8'hD5
+               && (state == PREAMBLE || (state == RESUME && preamble_run == 2'd2));
+
   always_ff @(posedge clk)
     if (rst) begin
-      state        <= WAIT_IDLE;
+      state        <= RESUME;
+      preamble_run <= '0;
       crc          <= '1;
       crc_good     <= 1'b0;
       count        <= '0;
@@ -76,7 +87,19 @@ module host_mac_rx #(
       to_node      <= 1'b1;
       to_broadcast <= 1'b1;
     end else begin
+      // count preamble bytes in a row
+      if (rx_dv && rx_byte == 8'h55) begin
+        if (preamble_run != 2'd2) preamble_run <= preamble_run + 1'b1;
+      end else begin
+        preamble_run <= '0;
+      end
+
       case (state)
+        // hunt through whatever follows a reset
+        RESUME:
+          if (!rx_dv) state <= PREAMBLE;
+          else if (sfd) state <= FRAME;
+
         // wait for the gap, so a frame is never entered in its middle
         WAIT_IDLE:
           if (!rx_dv) state <= PREAMBLE;
@@ -84,7 +107,7 @@ module host_mac_rx #(
         // preamble bytes, then the SFD
         PREAMBLE:
           if (rx_dv) begin
-            if (rx_byte == 8'hD5) state <= FRAME;
+            if (sfd) state <= FRAME;
             else if (rx_byte != 8'h55) state <= WAIT_IDLE;
           end
 
@@ -129,7 +152,7 @@ module host_mac_rx #(
   // the length it is given.
   logic good_frame, addressed;
 
-  assign fifo_start  = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
+  assign fifo_start  = sfd;
   assign fifo_valid  = state == FRAME && rx_dv && !too_long;
   assign fifo_data   = rx_byte;
   assign fifo_length = 16'(count - 11'd4);

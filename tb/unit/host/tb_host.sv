@@ -1102,6 +1102,62 @@ module tb_host;
     udp_replies.delete();
     check_counters("receive reset");
 
+    // receive reset in mid-frame, then a request in the first cycle after the release
+    writes = bus_writes;
+    count_fifo_drop = 0;
+    words.delete();
+    for (int i = 0; i < 200; i++) words.push_back(32'hAB00_0000 + 32'(i));
+    send_request(8'h04, 16'h0B11, 16'd200, 32'h0000_6800, words);
+    wait (rx_symbols.size() < 400);
+    @(posedge rgmii_rx_clk);
+    #1ns;
+    rgmii_rx_rst = 1'b1;
+    repeat (4) @(posedge rgmii_rx_clk);
+    @(negedge rgmii_rx_clk);
+    rgmii_rx_rst = 1'b0;
+    rx_symbols.delete();
+    send_frame(udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(8'h01, 16'h0B12, 16'd1, 32'h24, none)),
+               12, plant != "rx_release");
+    wait_reply(payload, "rx_release");
+    check(payload.size() >= 12 && get16(payload, 2) == 16'h0B12, "rx_release",
+          "the request in the first cycle after the receive reset was not answered");
+    check_header(payload, 8'h01, 8'd0, 16'h0B12, 16'd1, 32'h24, "read in the first cycle after a receive reset");
+    check(bus_writes == writes, "rx_release", "the frame cut by the receive reset reached the bus");
+    expect_received++;
+    expect_executed++;
+    expect_bad_fcs += int'(plant == "rx_release");
+    check_counters("request at the receive release");
+
+    // The cut frame goes on past the release and holds a false SFD, so its
+    // tail is hunted as a frame and must fail its FCS.
+    writes = bus_writes;
+    words.delete();
+    for (int i = 0; i < 200; i++) words.push_back(i == 150 ? 32'h5555_55D5 : 32'hAC00_0000 + 32'(i));
+    send_request(8'h04, 16'h0B13, 16'd200, 32'h0000_6800, words);
+    wait (rx_symbols.size() < 600);
+    @(posedge rgmii_rx_clk);
+    #1ns;
+    rgmii_rx_rst = 1'b1;
+    repeat (4) @(posedge rgmii_rx_clk);
+    @(negedge rgmii_rx_clk);
+    rgmii_rx_rst = 1'b0;
+    if (plant == "rx_tail") begin
+      rx_symbols.delete();
+      send_request(8'h01, 16'h0B14, 16'd1, 32'h0000_0024, none);
+      repeat (5) void'(rx_symbols.pop_front());
+    end
+    wait_sent();
+    expect_no_reply("rx_tail");
+    check(bus_writes == writes, "rx_tail", "the tail of the frame cut by the receive reset reached the bus");
+    send_request(8'h01, 16'h0B15, 16'd1, 32'h0000_0024, none);
+    wait_reply(payload, "rx_tail");
+    check_header(payload, 8'h01, 8'd0, 16'h0B15, 16'd1, 32'h24, "read after a cut frame's tail");
+    expect_bad_fcs++;
+    expect_received++;
+    expect_executed++;
+    check_counters("tail of a frame cut by a receive reset");
+    $display("tb_host: request in the first cycle after a receive reset and a cut frame's tail checked");
+
     // ctrl reset alone while a frame arrives
     writes = bus_writes;
     count_fifo_drop = 0;
