@@ -213,7 +213,8 @@ module receive_buffer
   // Match the incoming steps against the step each bank last served, as the
   // bank will show it after this edge, and keep only a begin or open of a
   // new step for the bank of its parity. The open decode then starts from
-  // one flop a bank.
+  // one flop a bank. The parity is masked out of rec_step, because Icarus
+  // refuses a bit select on a function call.
   logic [1:0] begin_fresh, home_fresh;
 
   always_ff @(posedge clk)
@@ -224,7 +225,7 @@ module receive_buffer
       home_recent = free_now[b] ? step_open_number == bank_step[b]
                                 : last_valid[b] && step_open_number == last_step[b];
       begin_fresh[b] <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN
-                        && rec_step(link_record)[0] == b[0] && !link_recent;
+                        && (rec_step(link_record) & STEP_W'(1)) == STEP_W'(b[0]) && !link_recent;
       home_fresh[b]  <= step_open && !rst && step_open_number[0] == b[0] && !home_recent;
     end
 
@@ -379,7 +380,8 @@ module receive_buffer
           if (link_close[b]) begin
             bank_closed[b] <= 1'b1;
             bank_width[b]  <= rec_width(take_record);
-            if (rec_status(take_record)[CLOSE_INCOMPLETE])
+            // Mask the bit, because Icarus refuses a select on a function call
+            if ((rec_status(take_record) & STATUS_W'(1 << CLOSE_INCOMPLETE)) != '0)
               bank_status[b][RS_CLOSE] <= 1'b1;
             if (stream_count != rec_count(take_record) || stream_sum != rec_sum(take_record))
               bank_status[b][RS_MISMATCH] <= 1'b1;
@@ -432,7 +434,7 @@ module receive_buffer
     end else begin
       if (is_begin) begin
         link_synced  <= 1'b1;
-        stream       <= |(link_open | link_join) ? STREAM_OPEN : STREAM_SKIP;
+        stream       <= stream_t'(|(link_open | link_join) ? STREAM_OPEN : STREAM_SKIP);
         stream_bank  <= take_bank;
         stream_step  <= take_step;
         stream_count <= '0;
