@@ -270,7 +270,7 @@ module rxbuf_bins
           clear_index[b]  <= '0;
           insert_index[b] <= '0;
         end else if (freed[b]) begin
-          phase[b] <= complete_now[b] ? BANK_KEPT : BANK_IDLE;
+          phase[b] <= bank_phase_t'(complete_now[b] ? BANK_KEPT : BANK_IDLE);
         end
       if (engine != ENGINE_PICK && freed[engine_bank])
         engine <= ENGINE_PICK;
