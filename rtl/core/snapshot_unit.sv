@@ -346,11 +346,14 @@ module snapshot_unit
       endcase
 
   // Next cell of the walk, z fastest
+  // The cell arrays are copied element by element, because Icarus refuses
+  // an assignment of a whole unpacked array.
   logic        cell_last;
   logic [3:0]  cell_step [3];
 
   always_comb begin
-    cell_step = walk_cell;
+    for (int a = 0; a < 3; a++)
+      cell_step[a] = walk_cell[a];
     cell_last = 1'b0;
     if (walk_cell[2] != cell_high[2])
       cell_step[2] = walk_cell[2] + 4'd1;
@@ -581,7 +584,8 @@ module snapshot_unit
             else if (cell_last)
               phase <= CELL_WALK;
             else begin
-              walk_cell <= cell_step;
+              for (int a = 0; a < 3; a++)
+                walk_cell[a] <= cell_step[a];
               phase <= CELL_LOOKUP;
             end
           end
@@ -600,7 +604,8 @@ module snapshot_unit
               lookup_address <= pointer;
               phase          <= CELL_ANSWER;
             end else if (!cell_last) begin
-              walk_cell <= cell_step;
+              for (int a = 0; a < 3; a++)
+                walk_cell[a] <= cell_step[a];
               phase <= CELL_LOOKUP;
             end else begin
               phase <= CELL_WALK;
