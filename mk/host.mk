@@ -7,7 +7,7 @@ HOST_RTL    := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcar
 HOST_TB     := tb/unit/host/tb_host.sv
 HOST_PLANTS := phy_reset arp_reply domain_reset reply_missing reply_header read_data bus resend dropped_frame \
                counters line_rate fifo snapshot interleave busy mdio tx_preamble tx_gap tx_fcs \
-               tx_length tx_error reply_frame ip_checksum snapshot_rate rx_release rx_tail timeout
+               tx_length tx_error reply_frame ip_checksum snapshot_rate rx_release rx_tail tx_snapshot timeout
 
 .PHONY: host-lint host-test host-planted host-fault host-rate-fault ooc-host
 

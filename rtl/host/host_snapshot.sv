@@ -107,7 +107,20 @@ module host_snapshot
   logic [15:0]  tag, step, sequence_number;
   logic [31:0]  total;
   logic [1:0]   outcome;
-  logic         active, end_datagram, fill_empty, copy_pending;
+  logic         active, end_datagram, end_sent, fill_empty, copy_pending, cut;
+  logic [6:0]   send_fill;
+
+  // Snapshot kept through a reset
+  // The open flag and the counts of datagrams that have left whole have no
+  // reset, nor have the destination, tag and step, so that a snapshot cut
+  // by an rgmii_tx reset still gets its end datagram, with outcome 2.
+  /* verilator lint_off PROCASSINIT */
+  logic         open = 1'b0;
+  logic [31:0]  sent_total = '0;
+  logic [15:0]  sent_sequence = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign cut = open && !active;
 
   // Input register
   // A record waits here with its kind decoded, so the stream's ready is a
@@ -117,14 +130,14 @@ module host_snapshot
   kind_t   kind;
 
   assign kind       = rec_kind(snap_record);
-  assign snap_ready = !held_valid;
+  assign snap_ready = !held_valid && !rst;
 
   // Take a record
   // A begin record waits until the last datagram before it has been sent,
   // because the destination registers feed the transmitter directly.
   always_comb begin
     take = 1'b0;
-    if (state == IDLE && held_valid) begin
+    if (state == IDLE && held_valid && !cut) begin
       if (held_begin)     take = armed && !datagram_valid;
       else if (held_end)  take = fill_empty;
       else                take = 1'b1;
@@ -191,10 +204,6 @@ module host_snapshot
       pending_port       <= '0;
       pending_tag        <= '0;
       datagram_valid     <= 1'b0;
-      datagram_mac       <= '0;
-      datagram_ip        <= '0;
-      datagram_port      <= '0;
-      datagram_source_ip <= '0;
       datagram_length    <= '0;
       fill_select        <= 1'b0;
       send_select        <= 1'b0;
@@ -205,13 +214,13 @@ module host_snapshot
       record_address     <= 11'd16;
       fill               <= '0;
       fill_empty         <= 1'b1;
-      tag                <= '0;
-      step               <= '0;
       sequence_number    <= '0;
       total              <= '0;
       outcome            <= '0;
       active             <= 1'b0;
       end_datagram       <= 1'b0;
+      end_sent           <= 1'b0;
+      send_fill          <= '0;
     end else begin
       // Load the record outside SERIAL, so the load needs no decision
       if (state == SERIAL) record_shift <= record_shift << 8;
@@ -221,6 +230,9 @@ module host_snapshot
       // the pending one or is copying it, so the copy needs no decision
       copy_pending <= take && held_begin;
       if (copy_pending) begin
+        open               <= 1'b1;
+        sent_total         <= '0;
+        sent_sequence      <= '0;
         datagram_mac       <= pending_mac;
         datagram_ip        <= pending_ip;
         datagram_port      <= pending_port;
@@ -240,8 +252,13 @@ module host_snapshot
         arm_acknowledge <= 1'b0;
       end
 
-      // free the send slot
-      if (datagram_done) datagram_valid <= 1'b0;
+      // free the send slot and count what has left whole
+      if (datagram_done) begin
+        datagram_valid <= 1'b0;
+        sent_total     <= sent_total + 32'(send_fill);
+        sent_sequence  <= sent_sequence + 1'b1;
+        if (end_sent) open <= 1'b0;
+      end
 
       // An end record taken with no records waiting gives the end
       // datagram, and one that waits closes the data datagram first.
@@ -252,8 +269,18 @@ module host_snapshot
       if (state == FLUSH) header_index <= '0;
 
       case (state)
+        // end a snapshot cut by a reset
         IDLE:
-          if (take) begin
+          if (cut) begin
+            if (!datagram_valid) begin
+              end_datagram    <= 1'b1;
+              outcome         <= 2'd2;
+              total           <= sent_total;
+              sequence_number <= sent_sequence;
+              active          <= 1'b1;
+              state           <= FLUSH;
+            end
+          end else if (take) begin
             if (held_begin) begin
               armed              <= 1'b0;
               step               <= rec_step(held_record);
@@ -301,6 +328,8 @@ module host_snapshot
           if (!datagram_valid) begin
             datagram_valid  <= 1'b1;
             datagram_length <= record_address;
+            send_fill       <= end_datagram ? 7'd0 : fill;
+            end_sent        <= end_datagram;
             send_select     <= fill_select;
             fill_select     <= !fill_select;
             sequence_number <= sequence_number + 1'b1;

@@ -513,6 +513,7 @@ module tb_host;
   // Snapshot stream source
   int       snapshot_atoms = 0, snapshot_outcome = 0, snapshot_delay_us = 5;
   int       snapshot_stall = 0;
+  bit       snapshot_cut = 1'b0;
   record_t  snapshot_sent[$];
   realtime  snapshot_taken[$];
   logic [15:0] snapshot_step = 16'd700;
@@ -560,12 +561,15 @@ module tb_host;
       snapshot_sent.delete();
       snapshot_taken.delete();
       stream_record(control_record(KIND_BEGIN, snapshot_step, 16'd2, 2'd0));
-      for (int i = 0; i < snapshot_atoms; i++) begin
+      for (int i = 0; i < snapshot_atoms && !snapshot_cut; i++) begin
         atom = {KIND_ATOM, 106'({$urandom, $urandom, $urandom, $urandom})};
         snapshot_sent.push_back(atom);
         stream_record(atom);
       end
-      stream_record(control_record(KIND_END, snapshot_step, 16'(snapshot_atoms), 2'(snapshot_outcome)));
+      // An rgmii_tx reset ends the stream without its end record, as the
+      // snapshot unit does.
+      if (!snapshot_cut)
+        stream_record(control_record(KIND_END, snapshot_step, 16'(snapshot_atoms), 2'(snapshot_outcome)));
       snapshot_busy = 1'b0;
     end
   end
@@ -1212,6 +1216,73 @@ module tb_host;
     expect_executed++;
     check_counters("transmit reset");
     $display("tb_host: receive, ctrl and transmit resets during frames checked");
+
+    // transmit reset alone during a snapshot stream
+    snapshot_atoms    = 600;
+    snapshot_outcome  = 0;
+    snapshot_delay_us = 2;
+    snapshot_stall    = 0;
+    cut_frames        = 0;
+    send_request(8'h02, 16'h0E01, 16'd1, 32'h0000_0080, '{32'h0000_0055});
+    wait_reply(payload, "tx_snapshot");
+    check_header(payload, 8'h02, 8'd0, 16'h0E01, 16'd1, 32'h80, "snapshot before a transmit reset");
+    wait (datagrams.size() >= 2 && rgmii_tx_ctl);
+    #2us;
+    @(posedge rgmii_tx_clk);
+    #1ns;
+    tx_cut       = 1'b1;
+    snapshot_cut = 1'b1;
+    rgmii_tx_rst = 1'b1;
+    repeat (10) @(posedge rgmii_tx_clk);
+    #1ns;
+    rgmii_tx_rst = 1'b0;
+    repeat (4) @(posedge rgmii_tx_clk);
+    tx_cut = 1'b0;
+    #100us;
+    begin
+      int records, sequence_number, ends;
+      bit in_order;
+      records         = 0;
+      sequence_number = 0;
+      ends            = 0;
+      in_order        = 1'b1;
+      while (datagrams.size() != 0) begin
+        frame = datagrams.pop_front();
+        check_ip_frame(frame, "datagram");
+        if (plant == "tx_snapshot" && frame[42] == 8'h91) frame[43] = 8'd1;
+        in_order &= get16(frame, 44) == 16'h0E01 && get16(frame, 48) == 16'(sequence_number) && ends == 0;
+        if (frame[42] == 8'h91) begin
+          ends++;
+          check((frame[43] == 8'd2 && get32(frame, 54) == 32'(records))
+                || (frame[43] == 8'd0 && records == snapshot_atoms), "tx_snapshot",
+                $sformatf("end datagram after a transmit reset has outcome %0d and total %0d after %0d records",
+                          frame[43], get32(frame, 54), records));
+        end else begin
+          for (int i = 0; i < int'(get16(frame, 46)); i++) begin
+            record_t seen;
+            seen = '0;
+            for (int b = 0; b < 14; b++) seen = {seen[REC_W-9:0], frame[58 + 14 * i + b]};
+            in_order &= records < snapshot_sent.size() && seen == snapshot_sent[records];
+            records++;
+          end
+        end
+        sequence_number++;
+      end
+      check(ends == 1, "tx_snapshot", $sformatf("%0d end datagrams for the snapshot cut by a transmit reset", ends));
+      check(in_order, "tx_snapshot", "datagrams of the cut snapshot out of order, misaddressed or with wrong records");
+      check(cut_frames >= 1, "tx_snapshot", "the transmit reset cut no frame");
+      $display("tb_host: transmit reset during a snapshot checked, %0d records in %0d datagrams before the end",
+               records, sequence_number - 1);
+    end
+    snapshot_cut      = 1'b0;
+    snapshot_atoms    = 33;
+    send_request(8'h02, 16'h0E02, 16'd1, 32'h0000_0080, '{32'h0000_0066});
+    wait_reply(payload, "tx_snapshot");
+    check_header(payload, 8'h02, 8'd0, 16'h0E02, 16'd1, 32'h80, "snapshot after a transmit reset");
+    check_snapshot(16'h0E02, 33, 0, "snapshot after a transmit reset");
+    expect_received += 2;
+    expect_executed += 2;
+    check_counters("transmit reset during a snapshot");
 
     // MDIO
     mdio_access(1'b0, 5'd9, 16'hA5C3);
