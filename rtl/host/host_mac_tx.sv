@@ -75,6 +75,7 @@ module host_mac_tx #(
   logic [31:0] target_ip, source_ip;
   logic [15:0] target_port;
   logic [10:0] payload_length, pad_length, phase_left;
+  logic        phase_last, has_payload, has_pad, payload_single, pad_single;
   logic [15:0] identification, ip_length, udp_length;
   logic [19:0] checksum_sum;
   logic [15:0] checksum_term;
@@ -124,7 +125,7 @@ module host_mac_tx #(
       case (phase)
         PHASE_PREAMBLE: begin
           entry      = ENTRY_RAW;
-          entry_byte = phase_left == 11'd1 ? 8'hD5 : 8'h55;
+          entry_byte = phase_last ? 8'hD5 : 8'h55;
         end
         PHASE_HEADER: begin
           entry      = ENTRY_DATA;
@@ -147,6 +148,11 @@ module host_mac_tx #(
       state             <= IDLE;
       phase             <= PHASE_PREAMBLE;
       phase_left        <= '0;
+      phase_last        <= 1'b0;
+      has_payload       <= 1'b0;
+      has_pad           <= 1'b0;
+      payload_single    <= 1'b0;
+      pad_single        <= 1'b0;
       reply_acknowledge <= 1'b0;
       datagram_done     <= 1'b0;
       arp               <= 1'b0;
@@ -205,6 +211,10 @@ module host_mac_tx #(
           ip_length    <= 16'd28 + 16'(payload_length);
           udp_length   <= 16'd8 + 16'(payload_length);
           pad_length   <= payload_length < 11'd18 ? 11'd18 - payload_length : 11'd0;
+          has_payload  <= payload_length != 11'd0;
+          has_pad      <= pad_length != 11'd0;
+          payload_single <= payload_length == 11'd1;
+          pad_single   <= pad_length == 11'd1;
           checksum_term <= checksum_word;
           if (prepare_step <= 4'd10)
             checksum_sum <= checksum_sum + 20'(checksum_term);
@@ -216,53 +226,65 @@ module host_mac_tx #(
             header_shift <= header_load;
             phase        <= PHASE_PREAMBLE;
             phase_left   <= 11'd8;
+            phase_last   <= 1'b0;
             state        <= SEND;
           end
         end
 
+        // Each phase ends on phase_last, a flag set a cycle ahead, so the
+        // phase change does not wait for an 11-bit compare of the count.
         SEND: begin
           phase_left <= phase_left - 1'b1;
+          phase_last <= phase_left == 11'd2;
           case (phase)
             PHASE_PREAMBLE:
-              if (phase_left == 11'd1) begin
+              if (phase_last) begin
                 phase      <= PHASE_HEADER;
                 phase_left <= 11'(HEADER_BYTES);
+                phase_last <= 1'b0;
               end
             PHASE_HEADER: begin
               header_shift <= header_shift << 8;
-              if (phase_left == 11'd1) begin
-                if (payload_length != 11'd0) begin
+              if (phase_last) begin
+                if (has_payload) begin
                   phase      <= PHASE_BODY;
                   phase_left <= payload_length;
-                end else if (pad_length != 11'd0) begin
+                  phase_last <= payload_single;
+                end else if (has_pad) begin
                   phase      <= PHASE_PAD;
                   phase_left <= pad_length;
+                  phase_last <= pad_single;
                 end else begin
                   phase      <= PHASE_FCS;
                   phase_left <= 11'd4;
+                  phase_last <= 1'b0;
                 end
               end
             end
             PHASE_BODY: begin
               body_address <= body_address + 1'b1;
-              if (phase_left == 11'd1) begin
-                if (pad_length != 11'd0) begin
+              if (phase_last) begin
+                if (has_pad) begin
                   phase      <= PHASE_PAD;
                   phase_left <= pad_length;
+                  phase_last <= pad_single;
                 end else begin
                   phase      <= PHASE_FCS;
                   phase_left <= 11'd4;
+                  phase_last <= 1'b0;
                 end
               end
             end
             PHASE_PAD:
-              if (phase_left == 11'd1) begin
+              if (phase_last) begin
                 phase      <= PHASE_FCS;
                 phase_left <= 11'd4;
+                phase_last <= 1'b0;
               end
             default:
-              if (phase_left == 11'd1) begin
+              if (phase_last) begin
                 phase_left <= 11'(GAP_BYTES);
+                phase_last <= 1'b0;
                 state      <= GAP;
                 if (from_snapshot) datagram_done <= 1'b1;
                 else reply_acknowledge <= 1'b1;
@@ -274,7 +296,8 @@ module host_mac_tx #(
         // inter-frame gap
         GAP: begin
           phase_left <= phase_left - 1'b1;
-          if (phase_left == 11'd1) state <= IDLE;
+          phase_last <= phase_left == 11'd2;
+          if (phase_last) state <= IDLE;
         end
 
         default: state <= IDLE;
