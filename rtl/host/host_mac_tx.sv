@@ -305,26 +305,32 @@ module host_mac_tx #(
     end
 
   // Memory byte, two cycles after its address
-  // Both memories have their output register on, so their words need no
-  // further register before the byte select.
-  entry_t      read_entry, memory_entry, fcs_entry;
-  logic [7:0]  read_byte, held_byte, data_byte;
-  logic        read_memory, held_memory;
-  logic [1:0]  read_lane, held_lane, read_fcs, held_fcs;
+  // Both memories have their output register on. Their word is chosen and
+  // registered once more before the byte select, because the block RAM
+  // output and both selects did not fit one rgmii_tx cycle with margin.
+  entry_t      read_entry, memory_entry, word_entry, fcs_entry;
+  logic [7:0]  read_byte, held_byte, word_byte, data_byte;
+  logic        read_memory, held_memory, word_memory;
+  logic [1:0]  read_lane, held_lane, word_lane, read_fcs, held_fcs, word_fcs;
   logic [31:0] memory_word;
 
   always_ff @(posedge clk)
     if (rst) begin
       read_entry   <= ENTRY_IDLE;
       memory_entry <= ENTRY_IDLE;
+      word_entry   <= ENTRY_IDLE;
       read_byte    <= '0;
       held_byte    <= '0;
+      word_byte    <= '0;
       read_memory  <= 1'b0;
       held_memory  <= 1'b0;
+      word_memory  <= 1'b0;
       read_lane    <= '0;
       held_lane    <= '0;
+      word_lane    <= '0;
       read_fcs     <= '0;
       held_fcs     <= '0;
+      word_fcs     <= '0;
     end else begin
       read_entry   <= entry;
       read_byte    <= entry_byte;
@@ -336,15 +342,21 @@ module host_mac_tx #(
       held_memory  <= read_memory;
       held_lane    <= read_lane;
       held_fcs     <= read_fcs;
+      word_entry   <= memory_entry;
+      word_byte    <= held_byte;
+      word_memory  <= held_memory;
+      word_lane    <= held_lane;
+      word_fcs     <= held_fcs;
     end
 
-  assign memory_word = from_snapshot ? datagram_read_data : reply_read_data;
+  always_ff @(posedge clk)
+    memory_word <= from_snapshot ? datagram_read_data : reply_read_data;
 
   always_comb
-    if (!held_memory)
-      data_byte = held_byte;
+    if (!word_memory)
+      data_byte = word_byte;
     else
-      case (held_lane)
+      case (word_lane)
         2'd0:    data_byte = memory_word[31:24];
         2'd1:    data_byte = memory_word[23:16];
         2'd2:    data_byte = memory_word[15:8];
@@ -365,9 +377,9 @@ module host_mac_tx #(
       stage_byte <= '0;
       stage_fcs  <= '0;
     end else begin
-      fcs_entry  <= memory_entry;
+      fcs_entry  <= word_entry;
       stage_byte <= data_byte;
-      stage_fcs  <= held_fcs;
+      stage_fcs  <= word_fcs;
     end
 
   always_ff @(posedge clk)

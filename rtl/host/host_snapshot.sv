@@ -231,8 +231,6 @@ module host_snapshot
       copy_pending <= take && held_begin;
       if (copy_pending) begin
         open               <= 1'b1;
-        sent_total         <= '0;
-        sent_sequence      <= '0;
         datagram_mac       <= pending_mac;
         datagram_ip        <= pending_ip;
         datagram_port      <= pending_port;
@@ -253,11 +251,18 @@ module host_snapshot
       end
 
       // free the send slot and count what has left whole
+      // The counts start again after each end datagram, because the next
+      // begin record waits for it to leave.
       if (datagram_done) begin
         datagram_valid <= 1'b0;
-        sent_total     <= sent_total + 32'(send_fill);
-        sent_sequence  <= sent_sequence + 1'b1;
-        if (end_sent) open <= 1'b0;
+        if (end_sent) begin
+          open          <= 1'b0;
+          sent_total    <= '0;
+          sent_sequence <= '0;
+        end else begin
+          sent_total    <= sent_total + 32'(send_fill);
+          sent_sequence <= sent_sequence + 1'b1;
+        end
       end
 
       // An end record taken with no records waiting gives the end
@@ -328,7 +333,7 @@ module host_snapshot
           if (!datagram_valid) begin
             datagram_valid  <= 1'b1;
             datagram_length <= record_address;
-            send_fill       <= end_datagram ? 7'd0 : fill;
+            send_fill       <= fill;
             end_sent        <= end_datagram;
             send_select     <= fill_select;
             fill_select     <= !fill_select;
