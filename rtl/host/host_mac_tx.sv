@@ -81,6 +81,7 @@ module host_mac_tx #(
   logic [15:0] checksum_term;
   logic [15:0] checksum;
   logic [3:0]  prepare_step;
+  logic        prepare_last;
   logic [335:0] header_shift, header_load;
 
   // checksum words, one a cycle
@@ -170,6 +171,7 @@ module host_mac_tx #(
       checksum_term     <= '0;
       checksum          <= '0;
       prepare_step      <= '0;
+      prepare_last      <= 1'b0;
       header_shift      <= '0;
       body_address      <= '0;
     end else begin
@@ -180,6 +182,7 @@ module host_mac_tx #(
         // replies go ahead of snapshot datagrams
         IDLE: begin
           prepare_step  <= '0;
+          prepare_last  <= 1'b0;
           checksum_sum  <= '0;
           checksum_term <= '0;
           if (reply_seen && !reply_acknowledge) begin
@@ -205,9 +208,11 @@ module host_mac_tx #(
           end
         end
 
-        // size the frame, sum the IPv4 header, then load it
+        // Size the frame, sum the IPv4 header, then load it. The load is
+        // timed by its own flag, because it enables all 336 header flops.
         PREPARE: begin
           prepare_step <= prepare_step + 1'b1;
+          prepare_last <= prepare_step == 4'd12;
           ip_length    <= 16'd28 + 16'(payload_length);
           udp_length   <= 16'd8 + 16'(payload_length);
           pad_length   <= payload_length < 11'd18 ? 11'd18 - payload_length : 11'd0;
@@ -222,7 +227,7 @@ module host_mac_tx #(
             checksum_sum <= 20'(checksum_sum[15:0]) + 20'(checksum_sum[19:16]);
           else if (prepare_step == 4'd12)
             checksum <= ~(checksum_sum[15:0] + 16'(checksum_sum[16]));
-          else begin
+          if (prepare_last) begin
             header_shift <= header_load;
             phase        <= PHASE_PREAMBLE;
             phase_left   <= 11'd8;
