@@ -55,9 +55,12 @@ Faults and fixes
        trailer, and a host snapshot fails.
      - Core, ctrl and the host port run from the local oscillator's PLL.
      - Top-level case reference_loss removes the reference mid-write-back,
-       and every trailer arrives within the watchdog time. The host snapshot
-       and register reads are not tested yet, because the host port is not
-       built.
+       every trailer arrives within the watchdog time, and the host reads
+       ctrl and core registers and takes a snapshot while the reference is
+       missing. Top-level case core_reset_host holds core in reset while the
+       host reads registers: core registers and a snapshot request answer
+       with the bus error status after the bridge's time-out, and ctrl
+       registers answer at once.
    * - DR-4
      - medium
      - A link-to-core FIFO whose write side alone is reset shows phantom
@@ -107,9 +110,11 @@ Faults and fixes
        the width, and a mismatch marks the face incomplete.
      - Reference-model case with a width that differs between nodes. Home
        store unit test of the staging at the armed step, and filter unit test
-       of a source width that differs from the step's. A top-level case that
-       writes the width during a step is not built yet, because the host port
-       is not built.
+       of a source width that differs from the step's. Top-level case
+       width_change, where the host arms a new width for one step on every
+       node, one node at a time while steps run, and also writes the width
+       during an open step without arming it, which must not change that
+       step. The reference model applies each node's width per step.
    * - R-2
      - high
      - A bit flip on the compute bus moves a home atom out of a face's slab.
@@ -144,9 +149,13 @@ Faults and fixes
      - A snapshot starts when its bank's step closes, its reply carries the
        step number, and it ends with an error if the bank reopens before the
        read finishes.
-     - Not built yet, because the snapshot path is part of the host port.
-       The rule is in :doc:`interface` and the case is in the test plan of
-       :doc:`verification`.
+     - Top-level case snapshot_reopen, where a later step reopens the banks
+       of a whole-halo snapshot before the host port has taken its records,
+       so the stream ends with outcome 1 and holds only records of its own
+       step. Case snapshot_halo and the dense full-size cases compare a
+       whole-halo snapshot with the model record by record, and in the dense
+       cases a whole-halo snapshot taken while steps run 250 µs apart must
+       end complete. Snapshot unit tests of every kind with a reopened bank.
 
 Checks that found no fault
 --------------------------
