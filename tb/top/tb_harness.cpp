@@ -229,11 +229,11 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
     fault.status = halo::HOME_ECC;
     ecc_plants_.push_back({event.node, event.step, chosen, false, false, false});
   } else if (event.fault == HomeFault::ECC_DATA) {
-    // two index bits of the stored word, inverted after the write, which the
-    // broadcast must pass on as stored
+    // two index bits of the stored word, inverted after the write. The atom
+    // goes out intact, so the bus count and checksum still hold, and the
+    // broadcast passes it on as stored, index bits 0 and 1 inverted.
     chosen = int(written.size() / 2);
     original = written[chosen];
-    written[chosen].index ^= 3u;
     fault.status = halo::HOME_ECC;
     ecc_plants_.push_back({event.node, event.step, chosen, true, false, false});
   } else if (event.fault == HomeFault::ALIGN) {
@@ -253,6 +253,7 @@ void Harness::plant_home_fault(StepPlan& plan, const Event& event) {
     fault.status = halo::HOME_COUNT;
   }
   plan.stored[event.node] = written;
+  if (event.fault == HomeFault::ECC_DATA) plan.stored[event.node][chosen].index ^= 3u;
   plan.faults.home.push_back(fault);
   plan.faces_checked = true;
   static const char* actions[] = {"flips x bit 21 of", "drops", "has two check bits flipped in the store of",
