@@ -107,7 +107,7 @@ module host_snapshot
   logic [15:0]  tag, step, sequence_number;
   logic [31:0]  total;
   logic [1:0]   outcome;
-  logic         active, end_datagram, end_sent, fill_empty, copy_pending, cut;
+  logic         active, end_datagram, end_sent, fill_empty, copy_pending, resume;
   logic [6:0]   send_fill;
 
   // Snapshot kept through a reset
@@ -119,8 +119,6 @@ module host_snapshot
   logic [31:0]  sent_total = '0;
   logic [15:0]  sent_sequence = '0;
   /* verilator lint_on PROCASSINIT */
-
-  assign cut = open && !active;
 
   // Input register
   // A record waits here with its kind decoded, so the stream's ready is a
@@ -137,7 +135,7 @@ module host_snapshot
   // because the destination registers feed the transmitter directly.
   always_comb begin
     take = 1'b0;
-    if (state == IDLE && held_valid && !cut) begin
+    if (state == IDLE && held_valid) begin
       if (held_begin)     take = armed && !datagram_valid;
       else if (held_end)  take = fill_empty;
       else                take = 1'b1;
@@ -221,6 +219,7 @@ module host_snapshot
       end_datagram       <= 1'b0;
       end_sent           <= 1'b0;
       send_fill          <= '0;
+      resume             <= 1'b1;
     end else begin
       // Load the record outside SERIAL, so the load needs no decision
       if (state == SERIAL) record_shift <= record_shift << 8;
@@ -274,18 +273,8 @@ module host_snapshot
       if (state == FLUSH) header_index <= '0;
 
       case (state)
-        // end a snapshot cut by a reset
         IDLE:
-          if (cut) begin
-            if (!datagram_valid) begin
-              end_datagram    <= 1'b1;
-              outcome         <= 2'd2;
-              total           <= sent_total;
-              sequence_number <= sent_sequence;
-              active          <= 1'b1;
-              state           <= FLUSH;
-            end
-          end else if (take) begin
+          if (take) begin
             if (held_begin) begin
               armed              <= 1'b0;
               step               <= rec_step(held_record);
@@ -347,6 +336,17 @@ module host_snapshot
 
         default: state <= IDLE;
       endcase
+
+      // End a snapshot cut by a reset. Nothing is taken in the first cycle
+      // after a reset, because the input register is empty.
+      resume <= 1'b0;
+      if (resume && open) begin
+        end_datagram    <= 1'b1;
+        outcome         <= 2'd2;
+        total           <= sent_total;
+        sequence_number <= sent_sequence;
+        state           <= FLUSH;
+      end
     end
 
 endmodule
