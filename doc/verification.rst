@@ -265,15 +265,34 @@ register can be never. The ctrl, rgmii_rx and rgmii_tx taps report the
 release time to the host model, which can put a request's first byte into
 the first receive cycle after it.
 
-The home store tap plants an uncorrectable error in one stored word. On the
-falling clock edge before the home store writes the chosen atom
-(``write_enable`` with ``write_address`` equal to the bank and index) it
-forces two of the seven check bits of the word being written
-(``write_check``) inverted for exactly that write. The stored word then has
-a double error, and the broadcast reader must flag it and pass the atom on
-unchanged. Inverting two data bits after the write was tried first, but a
-corruption placed after the write can race the broadcast reader, which
-follows the write pointer, so the tap changes the word as it is written.
+The home store tap plants an uncorrectable error in one stored word, the
+atom in the middle of the step's write-back. It has two forms, and the case
+event chooses one:
+
+* ``fault=ecc`` waits for the falling clock edge before the home store writes
+  the atom (``write_enable`` with ``write_address`` equal to the bank and
+  index) and forces two of the seven check bits of the word being written
+  (``write_check``, bits 0 and 6) inverted for exactly that write,
+* ``fault=ecc_data`` lets the write land and, on the next falling edge,
+  inverts data bits 12 and 13 (atom index bits 0 and 1) of that word in
+  ``memory_even`` or ``memory_odd``, the memory that both the broadcast and
+  the snapshot port read. The compute device sends the atom intact, so the
+  bus count and checksum still match.
+
+Both bit pairs lie in the one 116-bit word that holds the whole record with
+its seven check bits and overall parity, so the stored word has a double
+error. The broadcast reader must flag it and pass the atom on as stored. The
+reader issues an atom at the earliest in the cycle after its write, so its
+memory read falls on the rising edge after the data tap's falling edge and
+sees the inverted bits. The data tap reports the plant to the harness only
+when the stored word changed by exactly its mask before the reader passed
+that index, and a plant that is never reported fails the case.
+
+The tap takes its target from the harness by polling every 20 ns. Each poll
+writes into spare variables, which are copied into the tap's address and
+mask only when a target is handed over. A poll that wrote the mask directly
+cleared it during the data tap's wait for the write, so the tap inverted
+nothing (see the record of the home store ECC runs).
 
 Link probes watch the handshake at the core side of each link port
 (``rx_valid``, ``rx_ready``, ``rx_record`` of ``g_face[f].u_link``). They time
@@ -662,8 +681,7 @@ write-back), and ``fault=align`` sends an idle slot with its last bit
 inverted after that atom, followed by four idle slots. The model gets home
 status bits 3 or 4. ``fault=ecc_data`` inverts two data bits (atom index bits
 0 and 1) of that stored word on the falling edge after its write, and the
-model relays the atom with those bits inverted. It is not used by a case
-(see the results below).
+model relays the atom with those bits inverted. home_ecc_data uses it.
 
 Results
 -------
