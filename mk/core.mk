@@ -9,11 +9,11 @@ CORE_MODELS := sim/ecp5/IFS1P3BX.v sim/ecp5/ODDRX1F.v
 tb_async_fifo_SOURCES     :=
 tb_pulse_sync_SOURCES     :=
 tb_home_store_SOURCES     := rtl/core/store_secded.sv rtl/core/home_store.sv
-tb_snapshot_unit_SOURCES  := rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
+tb_snapshot_unit_SOURCES  := rtl/core/snapshot_port_slice.sv rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
 tb_snapshot_home_SOURCES  := rtl/core/store_secded.sv rtl/core/home_store.sv \
-                             rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
+                             rtl/core/snapshot_port_slice.sv rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
 tb_snapshot_receive_SOURCES := rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv \
-                               rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
+                               rtl/core/snapshot_port_slice.sv rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv
 tb_receive_buffer_SOURCES := rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv
 tb_output_port_SOURCES    := rtl/core/output_port.sv
 tb_cbus_SOURCES           := $(CORE_MODELS) rtl/core/cbus_rx_port.sv rtl/core/cbus_tx_port.sv
@@ -33,7 +33,7 @@ endef
 # Lint every unit in each configuration the top level uses, and elaborate
 # it with slang, which the synthesis flow reads it with.
 CORE_LINT := home_store:store_secded.sv,home_store.sv output_port:output_port.sv \
-             snapshot_unit:snapshot_stream.sv,snapshot_unit.sv \
+             snapshot_unit:snapshot_port_slice.sv,snapshot_stream.sv,snapshot_unit.sv \
              cbus_rx_port:cbus_rx_port.sv cbus_tx_port:cbus_tx_port.sv \
              receive_buffer/1:rxbuf_bins.sv,receive_buffer.sv receive_buffer/3:rxbuf_bins.sv,receive_buffer.sv \
              receive_buffer/5:rxbuf_bins.sv,receive_buffer.sv
@@ -171,7 +171,7 @@ snapshot-cost:
 SNAP_SEED ?= 1
 SNAP_OOC  := $(CORE_BUILD)/ooc-snapshot
 snapshot_unit_ooc_ports_FILES := rtl/lib/async_fifo.sv rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv \
-                                 rtl/lib/pulse_sync.sv rtl/core/snapshot_stream.sv \
+                                 rtl/lib/pulse_sync.sv rtl/core/snapshot_port_slice.sv rtl/core/snapshot_stream.sv \
                                  rtl/core/snapshot_unit.sv tb/unit/core/snapshot_unit_ooc_ports.sv
 
 ooc-snapshot:

@@ -123,8 +123,19 @@ module snapshot_unit
   assign busy = phase != IDLE;
 
   // Step events
+  // Register the events where they enter, so that no path runs from the
+  // output port or the home store into the engine.
+  logic                trailer_seen, begin_seen;
+  logic [STEP_W-1:0]   trailer_seen_step, begin_seen_step;
   logic                closed_valid, begun_valid;
   logic [STEP_W-1:0]   closed_step, begun_step;
+
+  always_ff @(posedge clk) begin
+    trailer_seen      <= trailer_sent && !rst;
+    begin_seen        <= step_begin && !rst;
+    trailer_seen_step <= trailer_step;
+    begin_seen_step   <= step_number;
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -133,13 +144,13 @@ module snapshot_unit
       closed_step  <= '0;
       begun_step   <= '0;
     end else begin
-      if (trailer_sent) begin
+      if (trailer_seen) begin
         closed_valid <= 1'b1;
-        closed_step  <= trailer_step;
+        closed_step  <= trailer_seen_step;
       end
-      if (step_begin) begin
+      if (begin_seen) begin
         begun_valid <= 1'b1;
-        begun_step  <= step_number;
+        begun_step  <= begin_seen_step;
       end
     end
 
@@ -211,24 +222,139 @@ module snapshot_unit
     end
   end
 
+  // Port stages
+  // Every request and answer between the engine and a source passes two
+  // registers, so the engine sees answers and bank state two cycles late.
+  // Reads are pushed without a handshake and queued beside the source.
+  logic                read_valid;
+  logic [10:0]         read_address;
+  logic                lookup_valid;
+  logic                lookup_walk;
+  logic [10:0]         lookup_address;
+  logic                bank;
+  logic [2:0]          source;
+
+  logic [FACES-1:0]    face_data_valid, face_answer_valid;
+  record_t             face_data_record [FACES];
+  logic [9:0]          face_answer_pointer [FACES];
+  logic [10:0]         face_answer_count [FACES];
+  logic [1:0]          face_complete [FACES];
+  logic [STEP_W-1:0]   face_step [FACES][2];
+  logic [10:0]         face_fill [FACES][2];
+  logic [1:0]          face_closed [FACES];
+  logic [1:0]          face_opened [FACES];
+
+  for (genvar face = 0; face < FACES; face++) begin : g_face_port
+    snapshot_port_slice #(.ADDRESS_W(10)) port (
+      .clk, .rst,
+      .read_push            (read_valid && source == 3'(face)),
+      .read_bank            (bank),
+      .read_address         (read_address[9:0]),
+      .lookup_push          (lookup_valid && source == 3'(face)),
+      .lookup_walk          (lookup_walk),
+      .lookup_bank          (bank),
+      .lookup_address       (lookup_address[9:0]),
+      .data_valid           (face_data_valid[face]),
+      .data_record          (face_data_record[face]),
+      .answer_valid         (face_answer_valid[face]),
+      .answer_pointer       (face_answer_pointer[face]),
+      .answer_count         (face_answer_count[face]),
+      .answer_complete      (face_complete[face]),
+      .bank_step            (face_step[face]),
+      .bank_fill            (face_fill[face]),
+      .bank_closed          (face_closed[face]),
+      .bank_opened          (face_opened[face]),
+      .port_read_valid      (rx_read_valid[face]),
+      .port_read_bank       (rx_read_bank[face]),
+      .port_read_address    (rx_read_address[face]),
+      .port_read_ready      (rx_read_ready[face]),
+      .port_data_valid      (rx_data_valid[face]),
+      .port_data_record     (rx_data_record[face]),
+      .port_lookup_request  (rx_bin_request[face]),
+      .port_lookup_walk     (rx_bin_walk[face]),
+      .port_lookup_bank     (rx_bin_bank[face]),
+      .port_lookup_address  (rx_bin_address[face]),
+      .port_lookup_ready    (1'b1),
+      .port_answer_valid    (rx_bin_valid[face]),
+      .port_answer_pointer  (rx_bin_pointer[face]),
+      .port_answer_count    (rx_bin_count[face]),
+      .port_answer_complete (rx_bin_complete[face]),
+      .port_bank_step       (rx_bank_step[face]),
+      .port_bank_fill       (rx_bank_fill[face]),
+      .port_bank_closed     (rx_bank_closed[face]),
+      .port_bank_opened     (rx_bank_opened[face])
+    );
+  end
+
+  logic                home_port_data_valid, home_port_answer_valid;
+  record_t             home_port_data_record;
+  logic [10:0]         home_port_answer_pointer;
+  logic [11:0]         home_port_answer_count;
+  logic [1:0]          home_port_complete;
+  logic [STEP_W-1:0]   home_port_step [2];
+  logic [11:0]         home_port_fill [2];
+  logic [1:0]          home_port_closed, home_port_opened;
+
+  snapshot_port_slice #(.ADDRESS_W(11)) home_port (
+    .clk, .rst,
+    .read_push            (read_valid && source == 3'(HOME)),
+    .read_bank            (bank),
+    .read_address         (read_address),
+    .lookup_push          (lookup_valid && source == 3'(HOME)),
+    .lookup_walk          (lookup_walk),
+    .lookup_bank          (bank),
+    .lookup_address       (lookup_address),
+    .data_valid           (home_port_data_valid),
+    .data_record          (home_port_data_record),
+    .answer_valid         (home_port_answer_valid),
+    .answer_pointer       (home_port_answer_pointer),
+    .answer_count         (home_port_answer_count),
+    .answer_complete      (home_port_complete),
+    .bank_step            (home_port_step),
+    .bank_fill            (home_port_fill),
+    .bank_closed          (home_port_closed),
+    .bank_opened          (home_port_opened),
+    .port_read_valid      (home_read_valid),
+    .port_read_bank       (home_read_bank),
+    .port_read_address    (home_read_address),
+    .port_read_ready      (home_read_ready),
+    .port_data_valid      (home_data_valid),
+    .port_data_record     (home_data_record),
+    .port_lookup_request  (home_cell_request),
+    .port_lookup_walk     (home_cell_walk),
+    .port_lookup_bank     (home_cell_bank),
+    .port_lookup_address  (home_cell_address),
+    .port_lookup_ready    (home_cell_ready),
+    .port_answer_valid    (home_cell_valid),
+    .port_answer_pointer  (home_cell_pointer),
+    .port_answer_count    (home_cell_count),
+    .port_answer_complete (2'b00),
+    .port_bank_step       (home_bank_step),
+    .port_bank_fill       (home_bank_fill),
+    .port_bank_closed     (home_bank_closed),
+    .port_bank_opened     (home_bank_opened)
+  );
+
+  logic unused_home_complete;
+  assign unused_home_complete = ^home_port_complete;
+
   // Source views, the home store as source 6
   logic [STEP_W-1:0]   source_step   [SOURCES];
   logic [11:0]         source_fill   [SOURCES];
   logic [SOURCES-1:0]  source_closed;
   logic [SOURCES-1:0]  source_opened;
-  logic                bank;
 
   always_comb begin
     for (int f = 0; f < FACES; f++) begin
-      source_step[f]   = rx_bank_step[f][bank];
-      source_fill[f]   = 12'(rx_bank_fill[f][bank]);
-      source_closed[f] = rx_bank_closed[f][bank];
-      source_opened[f] = rx_bank_opened[f][bank];
+      source_step[f]   = face_step[f][bank];
+      source_fill[f]   = 12'(face_fill[f][bank]);
+      source_closed[f] = face_closed[f][bank];
+      source_opened[f] = face_opened[f][bank];
     end
-    source_step[HOME]   = home_bank_step[bank];
-    source_fill[HOME]   = home_bank_fill[bank];
-    source_closed[HOME] = home_bank_closed[bank];
-    source_opened[HOME] = home_bank_opened[bank];
+    source_step[HOME]   = home_port_step[bank];
+    source_fill[HOME]   = home_port_fill[bank];
+    source_closed[HOME] = home_port_closed[bank];
+    source_opened[HOME] = home_port_opened[bank];
   end
 
   // Bins are used only once complete. They stay readable after the bank
@@ -240,17 +366,17 @@ module snapshot_unit
       if (rst)
         bins_ready[f] <= '0;
       else
-        bins_ready[f] <= (bins_ready[f] | rx_bin_complete[f]) & ~rx_bank_opened[f];
+        bins_ready[f] <= (bins_ready[f] | face_complete[f]) & ~face_opened[f];
 
   // Cell extent of each source along each axis, in cells of L/8 counted
   // from -L/2, so the home box holds cells 4 to 11
-  function automatic logic [7:0] extent(input logic [2:0] source, input int axis);
+  function automatic logic [7:0] extent(input logic [2:0] origin, input int axis);
     int source_axis;
-    source_axis = int'(source) / 2;
-    if (source == 3'(HOME))
+    source_axis = int'(origin) / 2;
+    if (origin == 3'(HOME))
       return {4'd4, 4'd11};
     else if (axis == source_axis)
-      return source[0] ? {4'd12, 4'd15} : {4'd0, 4'd3};
+      return origin[0] ? {4'd12, 4'd15} : {4'd0, 4'd3};
     else if (axis < source_axis)
       return {4'd0, 4'd15};
     else
@@ -259,7 +385,6 @@ module snapshot_unit
 
   // Engine state
   logic [SOURCES-1:0]  pending;
-  logic [2:0]          source;
   logic                filter;
   logic [1:0]          outcome;
   logic                stop;
@@ -268,7 +393,12 @@ module snapshot_unit
   logic [11:0]         fill;
   logic [3:0]          cell_low  [3];
   logic [3:0]          cell_high [3];
-  logic [3:0]          walk_cell [3];
+  // The walk cell is packed, in the index order of the unpacked arrays,
+  // because Icarus refuses a whole unpacked copy, and a copy by element makes
+  // read_slang infer a memory that maps to more LUTs and a slower clock.
+  /* verilator lint_off ASCRANGE */
+  logic [0:2][3:0]     walk_cell;
+  /* verilator lint_on ASCRANGE */
   logic [3:0]          filter_low  [3];
   logic [3:0]          filter_high [3];
   logic [3:0]          extent_low [3];
@@ -276,13 +406,7 @@ module snapshot_unit
   logic [11:0]         work_low, work_high;
   logic [10:0]         pointer;
   logic [11:0]         remaining;
-  logic                read_valid;
-  logic [10:0]         read_address;
   logic                read_taken;
-  logic                lookup_valid;
-  logic                lookup_walk;
-  logic [10:0]         lookup_address;
-  logic                lookup_taken;
   logic                answer_valid;
   logic [10:0]         answer_pointer;
   logic [11:0]         answer_count;
@@ -296,64 +420,47 @@ module snapshot_unit
   logic                tx_lost;
   logic                atom_push;
 
-  // Request ports
-  always_comb begin
-    home_read_valid   = read_valid && source == 3'(HOME);
-    home_read_bank    = bank;
-    home_read_address = read_address;
-    home_cell_request = lookup_valid && source == 3'(HOME);
-    home_cell_walk    = lookup_walk;
-    home_cell_bank    = bank;
-    home_cell_address = lookup_address;
-    for (int f = 0; f < FACES; f++) begin
-      rx_read_valid[f]   = read_valid && source == 3'(f);
-      rx_read_bank[f]    = bank;
-      rx_read_address[f] = read_address[9:0];
-      rx_bin_request[f]  = lookup_valid && source == 3'(f);
-      rx_bin_walk[f]     = lookup_walk;
-      rx_bin_bank[f]     = bank;
-      rx_bin_address[f]  = lookup_address[9:0];
-    end
+  // Answers of the current source
+  assign read_taken = read_valid;
+
+  always_comb
     if (source == 3'(HOME)) begin
-      read_taken     = read_valid && home_read_ready;
-      lookup_taken   = lookup_valid && home_cell_ready;
-      answer_valid   = home_cell_valid;
-      answer_pointer = home_cell_pointer;
-      answer_count   = home_cell_count;
+      answer_valid   = home_port_answer_valid;
+      answer_pointer = home_port_answer_pointer;
+      answer_count   = home_port_answer_count;
     end else begin
-      read_taken     = read_valid && rx_read_ready[source];
-      lookup_taken   = lookup_valid;
-      answer_valid   = rx_bin_valid[source];
-      answer_pointer = 11'(rx_bin_pointer[source]);
-      answer_count   = 12'(rx_bin_count[source]);
+      answer_valid   = face_answer_valid[source];
+      answer_pointer = 11'(face_answer_pointer[source]);
+      answer_count   = 12'(face_answer_count[source]);
     end
-  end
 
   // Room for the request being made and every record still to come back
   assign credit = 5'(queue_count) + 5'(in_flight) + 5'(read_valid) < 5'(QUEUE);
 
   // Cell number of the walk position, laid out as the source numbers its cells
+  // The number is registered, so a lookup waits one cycle after each move
+  // of the walk (walk_moved) to keep the multiplexer off the address load.
   logic [10:0] cell_number;
+  logic        walk_moved;
 
-  always_comb
+  always_ff @(posedge clk)
     if (source == 3'(HOME))
-      cell_number = 11'({walk_cell[0][2:0], walk_cell[1][2:0], walk_cell[2][2:0]});
+      cell_number <= 11'({walk_cell[0][2:0], walk_cell[1][2:0], walk_cell[2][2:0]});
     else
       case (source[2:1])
-        2'd0:    cell_number = 11'({walk_cell[0][1:0], walk_cell[1][2:0], walk_cell[2][2:0]});
-        2'd1:    cell_number = 11'({walk_cell[0][3:0], walk_cell[1][1:0], walk_cell[2][2:0]});
-        default: cell_number = 11'({walk_cell[0][3:0], walk_cell[1][3:0], walk_cell[2][1:0]});
+        2'd0:    cell_number <= 11'({walk_cell[0][1:0], walk_cell[1][2:0], walk_cell[2][2:0]});
+        2'd1:    cell_number <= 11'({walk_cell[0][3:0], walk_cell[1][1:0], walk_cell[2][2:0]});
+        default: cell_number <= 11'({walk_cell[0][3:0], walk_cell[1][3:0], walk_cell[2][1:0]});
       endcase
 
   // Next cell of the walk, z fastest
-  // The cell arrays are copied element by element, because Icarus refuses
-  // an assignment of a whole unpacked array.
-  logic        cell_last;
-  logic [3:0]  cell_step [3];
+  logic             cell_last;
+  /* verilator lint_off ASCRANGE */
+  logic [0:2][3:0]  cell_step;
+  /* verilator lint_on ASCRANGE */
 
   always_comb begin
-    for (int a = 0; a < 3; a++)
-      cell_step[a] = walk_cell[a];
+    cell_step = walk_cell;
     cell_last = 1'b0;
     if (walk_cell[2] != cell_high[2])
       cell_step[2] = walk_cell[2] + 4'd1;
@@ -412,6 +519,7 @@ module snapshot_unit
   // are then discarded, and the end is not waited for.
   always_ff @(posedge clk) begin
     control_push <= 1'b0;
+    walk_moved   <= 1'b0;
     if (rst) begin
       phase        <= IDLE;
       pending      <= '0;
@@ -425,10 +533,8 @@ module snapshot_unit
       step         <= '0;
       bank         <= 1'b0;
     end else begin
-      if (read_taken)
-        read_valid <= 1'b0;
-      if (lookup_taken)
-        lookup_valid <= 1'b0;
+      read_valid   <= 1'b0;
+      lookup_valid <= 1'b0;
       if (tx_down && busy)
         tx_lost <= 1'b1;
 
@@ -467,9 +573,9 @@ module snapshot_unit
               phase <= WAIT_STEP;
             end else begin
               phase <= SEND_BEGIN;
-              if (trailer_sent || closed_valid) begin
-                step <= trailer_sent ? trailer_step : closed_step;
-                bank <= trailer_sent ? trailer_step[0] : closed_step[0];
+              if (trailer_seen || closed_valid) begin
+                step <= trailer_seen ? trailer_seen_step : closed_step;
+                bank <= trailer_seen ? trailer_seen_step[0] : closed_step[0];
               end else begin
                 step    <= '0;
                 pending <= '0;
@@ -479,9 +585,9 @@ module snapshot_unit
           end
 
         WAIT_STEP:
-          if (trailer_sent) begin
-            step  <= trailer_step;
-            bank  <= trailer_step[0];
+          if (trailer_seen) begin
+            step  <= trailer_seen_step;
+            bank  <= trailer_seen_step[0];
             phase <= SEND_BEGIN;
           end
 
@@ -518,7 +624,8 @@ module snapshot_unit
             filter_high[a] <= work_high[4*a +: 4];
             {extent_low[a], extent_high[a]} <= extent(source, a);
           end
-          phase <= CHOOSE;
+          walk_moved <= 1'b1;
+          phase      <= CHOOSE;
         end
 
         CHOOSE:
@@ -551,7 +658,7 @@ module snapshot_unit
           if (stop) begin
             phase <= DRAIN;
           end else if (!index_end) begin
-            if ((!read_valid || read_taken) && credit) begin
+            if (credit) begin
               read_valid   <= 1'b1;
               read_address <= index[10:0];
               index        <= index + 12'd1;
@@ -565,7 +672,7 @@ module snapshot_unit
         CELL_LOOKUP:
           if (stop) begin
             phase <= DRAIN;
-          end else if (!lookup_valid) begin
+          end else if (!walk_moved) begin
             lookup_valid   <= 1'b1;
             lookup_walk    <= 1'b0;
             lookup_address <= cell_number;
@@ -584,9 +691,9 @@ module snapshot_unit
             else if (cell_last)
               phase <= CELL_WALK;
             else begin
-              for (int a = 0; a < 3; a++)
-                walk_cell[a] <= cell_step[a];
-              phase <= CELL_LOOKUP;
+              walk_cell  <= cell_step;
+              walk_moved <= 1'b1;
+              phase      <= CELL_LOOKUP;
             end
           end
 
@@ -594,7 +701,7 @@ module snapshot_unit
         CELL_ATOM:
           if (stop) begin
             phase <= DRAIN;
-          end else if ((!read_valid || read_taken) && credit) begin
+          end else if (credit) begin
             read_valid   <= 1'b1;
             read_address <= pointer;
             remaining    <= remaining - 12'd1;
@@ -604,9 +711,9 @@ module snapshot_unit
               lookup_address <= pointer;
               phase          <= CELL_ANSWER;
             end else if (!cell_last) begin
-              for (int a = 0; a < 3; a++)
-                walk_cell[a] <= cell_step[a];
-              phase <= CELL_LOOKUP;
+              walk_cell  <= cell_step;
+              walk_moved <= 1'b1;
+              phase      <= CELL_LOOKUP;
             end else begin
               phase <= CELL_WALK;
             end
@@ -654,11 +761,11 @@ module snapshot_unit
 
   always_comb
     if (source == 3'(HOME)) begin
-      data_valid  = home_data_valid;
-      data_record = home_data_record;
+      data_valid  = home_port_data_valid;
+      data_record = home_port_data_record;
     end else begin
-      data_valid  = rx_data_valid[source];
-      data_record = rx_data_record[source];
+      data_valid  = face_data_valid[source];
+      data_record = face_data_record[source];
     end
 
   // An answer with no read in flight belongs to a read cut off by a reset,

@@ -66,7 +66,7 @@ for entry in snapshot_unit:rtl/core/snapshot_unit.sv \
   echo "cost: synthesizing $name"
   if ! yosys -q -l "$build/$name.log" -p "read_slang --top $top rtl/halo_pkg.sv \
        rtl/lib/async_fifo.sv rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv rtl/lib/pulse_sync.sv \
-       rtl/core/snapshot_stream.sv $unit; synth_ecp5 -top $top; \
+       rtl/core/snapshot_port_slice.sv rtl/core/snapshot_stream.sv $unit; synth_ecp5 -top $top; \
        tee -q -o $build/$name.stat stat" >/dev/null; then
     echo "cost: synthesis of $name failed"
     status=1

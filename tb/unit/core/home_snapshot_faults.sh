@@ -15,7 +15,7 @@ flags=(--binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1)
 library=(rtl/halo_pkg.sv rtl/lib/async_fifo.sv rtl/lib/pulse_sync.sv rtl/lib/reset_sync.sv
          rtl/lib/sync_bit.sv)
 home=(rtl/core/store_secded.sv rtl/core/home_store.sv)
-snapshot=(rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv)
+snapshot=(rtl/core/snapshot_port_slice.sv rtl/core/snapshot_stream.sv rtl/core/snapshot_unit.sv)
 receive=(rtl/core/rxbuf_bins.sv rtl/core/receive_buffer.sv)
 status=0
 
