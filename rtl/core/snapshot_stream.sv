@@ -31,7 +31,7 @@ module snapshot_stream
   record_t buffer_record;
   logic    buffer_ready;
 
-  async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(DEPTH_LOG2)) buffer (
+  async_fifo #(.WIDTH(REC_W), .DEPTH_LOG2(DEPTH_LOG2), .REGISTERED(1'b1)) buffer (
     .wr_clk(clk), .wr_rst(rst), .wr_valid(in_valid), .wr_data(in_record), .wr_ready(in_ready),
     .rd_clk(tx_clk), .rd_rst(tx_rst), .rd_valid(buffer_valid), .rd_data(buffer_record),
     .rd_ready(buffer_ready)
@@ -44,11 +44,11 @@ module snapshot_stream
   reset_sync tx_reset_core (.clk(clk),    .arst(tx_rst), .rst(tx_down));
 
   // Output stage
-  // The buffer word is held in a fabric register before any logic, because
-  // the block RAM output is slow. A core reset empties the buffer, so a
-  // snapshot whose begin has gone out is closed here with an aborted end
-  // that counts the atoms sent. After its own reset the stage drops records
-  // until the next begin.
+  // The buffer's output register and then the hold register stand between
+  // the block RAM and any logic, because the block RAM output is slow. A
+  // core reset empties the buffer, so a snapshot whose begin has gone out is
+  // closed here with an aborted end that counts the atoms sent. After its
+  // own reset the stage drops records until the next begin.
   logic              hold_valid;
   record_t           hold_record;
   logic              stream_open;
@@ -61,11 +61,19 @@ module snapshot_stream
   logic              end_sent;
   logic              out_end;
   kind_t             hold_kind;
+  logic              abort_ready;
+  logic              abort_send;
+  record_t           abort_record;
 
   assign hold_kind    = rec_kind(hold_record);
   assign out_free     = !snap_valid || snap_ready;
   assign buffer_ready = !hold_valid && !close_pending && !core_down;
   assign move         = hold_valid && out_free;
+
+  // The aborted end is decided a cycle ahead (abort_ready), so the output
+  // record's load select is a flop.
+  assign abort_send   = abort_ready && out_free && !core_down;
+  assign abort_record = make_control(KIND_END, open_step, sent, '0, '0, STATUS_W'(OUTCOME_ABORTED));
 
   always_ff @(posedge tx_clk) begin
     end_sent <= snap_valid && snap_ready && out_end && !tx_rst;
@@ -75,24 +83,21 @@ module snapshot_stream
       stream_open   <= 1'b0;
       skip          <= 1'b1;
       close_pending <= 1'b0;
+      abort_ready   <= 1'b0;
       sent          <= '0;
     end else begin
       if (snap_valid && snap_ready)
         snap_valid <= 1'b0;
 
-      if (buffer_valid && buffer_ready) begin
-        hold_valid  <= 1'b1;
-        hold_record <= buffer_record;
-      end
+      if (buffer_valid && buffer_ready)
+        hold_valid <= 1'b1;
 
-      if (core_down)
-        close_pending <= 1'b1;
+      abort_ready <= close_pending && !core_down && !hold_valid && !abort_send;
 
       if (move) begin
         hold_valid <= 1'b0;
         if (!skip || hold_kind == KIND_BEGIN) begin
           snap_valid  <= 1'b1;
-          snap_record <= hold_record;
           out_end     <= hold_kind == KIND_END;
           skip        <= 1'b0;
           case (hold_kind)
@@ -106,17 +111,28 @@ module snapshot_stream
             default: ;
           endcase
         end
-      end else if (close_pending && !core_down && !hold_valid && out_free) begin
+      end else if (abort_send) begin
         close_pending <= 1'b0;
         if (stream_open) begin
           stream_open <= 1'b0;
           snap_valid  <= 1'b1;
           out_end     <= 1'b0;
-          snap_record <= make_control(KIND_END, open_step, sent, '0, '0,
-                                      STATUS_W'(OUTCOME_ABORTED));
         end
       end
+
+      if (core_down)
+        close_pending <= 1'b1;
     end
+  end
+
+  // Output records, without a reset
+  // The hold register loads whenever it is empty, and the output register
+  // whenever it is free, so neither load depends on the take decision.
+  always_ff @(posedge tx_clk) begin
+    if (!hold_valid)
+      hold_record <= buffer_record;
+    if (out_free)
+      snap_record <= abort_ready ? abort_record : hold_record;
   end
 
   // Tell core when an end from the buffer has been taken

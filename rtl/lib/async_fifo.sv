@@ -2,7 +2,8 @@
 
 module async_fifo #(
   parameter int WIDTH      = 108,
-  parameter int DEPTH_LOG2 = 4
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit REGISTERED = 1'b0
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst,
@@ -87,13 +88,19 @@ module async_fifo #(
     end
 
   // Read side
-  // rd_data holds the head word and is reloaded whenever it is empty or being
-  // taken. rd_addr points one past the head while rd_valid is high and at
+  // With REGISTERED set, the memory output (mem_valid, mem_data) passes one
+  // more fabric register before rd_data, so that the block RAM's slow clock
+  // to output drives only a register input.
+  logic             mem_valid, mem_ready;
+  logic [WIDTH-1:0] mem_data;
+
+  // mem_data holds the head word and is reloaded whenever it is empty or being
+  // taken. rd_addr points one past the head while mem_valid is high and at
   // the head otherwise, so the memory is always read at a register.
-  // rd_valid is the registered not-empty flag of the word being loaded,
+  // mem_valid is the registered not-empty flag of the word being loaded,
   // from the next read pointer and the synchronized write pointer.
-  assign rd_fire = rd_valid && rd_ready;
-  assign rd_load = !rd_valid || rd_ready;
+  assign rd_fire = mem_valid && mem_ready;
+  assign rd_load = !mem_valid || mem_ready;
 
   assign present  = !rd_hold && (rd_fire ? rd_gray_step != wr_gray_rsync
                                          : rd_gray != wr_gray_rsync);
@@ -105,11 +112,11 @@ module async_fifo #(
       rd_gray       <= '0;
       rd_gray_step  <= PW'(1);
       rd_addr       <= '0;
-      rd_valid      <= 1'b0;
+      mem_valid     <= 1'b0;
       wr_gray_meta  <= '0;
       wr_gray_rsync <= '0;
     end else begin
-      rd_valid      <= present;
+      mem_valid     <= present;
       wr_gray_meta  <= wr_gray;
       wr_gray_rsync <= wr_gray_meta;
       if (rd_fire) begin
@@ -120,13 +127,31 @@ module async_fifo #(
       if (rd_fetch) rd_addr <= rd_addr + 1'b1;
     end
 
-  // Load the output register
+  // Load the memory output register
   // A word is written in the write cycle that moves the pointer over it, and
   // the pointer passes two read flops before the flag sees it, so a word
-  // loaded with rd_valid high was written two read cycles before the load.
-  // A load with rd_valid low can catch a word in mid-write, and it is never
+  // loaded with mem_valid high was written two read cycles before the load.
+  // A load with mem_valid low can catch a word in mid-write, and it is never
   // presented.
   always_ff @(posedge rd_clk)
-    if (rd_load) rd_data <= mem[rd_addr];
+    if (rd_load) mem_data <= mem[rd_addr];
+
+  // Present the head word
+  if (REGISTERED) begin : g_output_register
+    assign mem_ready = !rd_valid || rd_ready;
+
+    always_ff @(posedge rd_clk or posedge rd_clear)
+      if (rd_clear)
+        rd_valid <= 1'b0;
+      else if (mem_ready)
+        rd_valid <= mem_valid;
+
+    always_ff @(posedge rd_clk)
+      if (mem_ready) rd_data <= mem_data;
+  end else begin : g_output_direct
+    assign mem_ready = rd_ready;
+    assign rd_valid  = mem_valid;
+    assign rd_data   = mem_data;
+  end
 
 endmodule
