@@ -245,6 +245,20 @@ module snapshot_unit
   logic [1:0]          face_opened [FACES];
 
   for (genvar face = 0; face < FACES; face++) begin : g_face_port
+    // Copy the bank state of each face by element, because Icarus refuses a
+    // slice of an unpacked array on a port.
+    logic [STEP_W-1:0] port_step [2];
+    logic [10:0]       port_fill [2];
+    logic [STEP_W-1:0] slice_step [2];
+    logic [10:0]       slice_fill [2];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign port_step[b]       = rx_bank_step[face][b];
+      assign port_fill[b]       = rx_bank_fill[face][b];
+      assign face_step[face][b] = slice_step[b];
+      assign face_fill[face][b] = slice_fill[b];
+    end
+
     snapshot_port_slice #(.ADDRESS_W(10)) port (
       .clk, .rst,
       .read_push            (read_valid && source == 3'(face)),
@@ -260,8 +274,8 @@ module snapshot_unit
       .answer_pointer       (face_answer_pointer[face]),
       .answer_count         (face_answer_count[face]),
       .answer_complete      (face_complete[face]),
-      .bank_step            (face_step[face]),
-      .bank_fill            (face_fill[face]),
+      .bank_step            (slice_step),
+      .bank_fill            (slice_fill),
       .bank_closed          (face_closed[face]),
       .bank_opened          (face_opened[face]),
       .port_read_valid      (rx_read_valid[face]),
@@ -279,8 +293,8 @@ module snapshot_unit
       .port_answer_pointer  (rx_bin_pointer[face]),
       .port_answer_count    (rx_bin_count[face]),
       .port_answer_complete (rx_bin_complete[face]),
-      .port_bank_step       (rx_bank_step[face]),
-      .port_bank_fill       (rx_bank_fill[face]),
+      .port_bank_step       (port_step),
+      .port_bank_fill       (port_fill),
       .port_bank_closed     (rx_bank_closed[face]),
       .port_bank_opened     (rx_bank_opened[face])
     );
