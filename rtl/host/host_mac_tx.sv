@@ -82,6 +82,7 @@ module host_mac_tx #(
   logic [15:0] checksum;
   logic [3:0]  prepare_step;
   logic        prepare_last;
+  logic [4:0]  finish;
   logic [335:0] header_shift, header_load;
 
   // checksum words, one a cycle
@@ -172,11 +173,20 @@ module host_mac_tx #(
       checksum          <= '0;
       prepare_step      <= '0;
       prepare_last      <= 1'b0;
+      finish            <= '0;
       header_shift      <= '0;
       body_address      <= '0;
     end else begin
       datagram_done <= 1'b0;
       if (!reply_seen) reply_acknowledge <= 1'b0;
+
+      // Acknowledge a frame once its last byte is in the output register,
+      // so a reset never cuts a frame that has been acknowledged.
+      finish <= finish << 1;
+      if (finish[4]) begin
+        if (from_snapshot) datagram_done <= 1'b1;
+        else reply_acknowledge <= 1'b1;
+      end
 
       case (state)
         // replies go ahead of snapshot datagrams
@@ -291,8 +301,7 @@ module host_mac_tx #(
                 phase_left <= 11'(GAP_BYTES);
                 phase_last <= 1'b0;
                 state      <= GAP;
-                if (from_snapshot) datagram_done <= 1'b1;
-                else reply_acknowledge <= 1'b1;
+                finish[0]  <= 1'b1;
                 if (!arp) identification <= identification + 1'b1;
               end
           endcase

@@ -310,9 +310,16 @@ module tb_host;
     bytes_t frame;
     logic [31:0] fcs;
     bit preamble_ok;
+    // A frame that ends during a transmit reset is cut unless its preamble,
+    // length and FCS say that it left whole.
     if (tx_cut) begin
-      cut_frames++;
-      return;
+      frame = part(raw, 8, raw.size() - 1);
+      if (!(raw.size() >= 72 && raw[7] == 8'hD5 && frame.size() >= 64
+            && {frame[frame.size() - 1], frame[frame.size() - 2], frame[frame.size() - 3],
+                frame[frame.size() - 4]} == crc32(part(frame, 0, frame.size() - 5)))) begin
+        cut_frames++;
+        return;
+      end
     end
     if (plant == "tx_preamble" && frames_out == 2) raw[0] = 8'h54;
     if (plant == "tx_gap" && frames_out == 3) gap = 11;
@@ -1217,6 +1224,40 @@ module tb_host;
     check_counters("transmit reset");
     $display("tb_host: receive, ctrl and transmit resets during frames checked");
 
+    // transmit reset at each cycle around the end of a reply
+    for (int delay = 0; delay < 10; delay++) begin
+      int whole;
+      cut_frames = 0;
+      send_request(8'h01, 16'h0D20 + 16'(delay), 16'd1, 32'h0000_0024, none);
+      wait (dut.u_mac_tx.state == 2'd2 && !dut.u_mac_tx.from_snapshot);
+      wait (dut.u_mac_tx.state == 2'd3);
+      repeat (delay) @(posedge rgmii_tx_clk);
+      #1ns;
+      tx_cut       = 1'b1;
+      rgmii_tx_rst = plant != "tx_frame_end" || delay != 4;
+      repeat (10) @(posedge rgmii_tx_clk);
+      #1ns;
+      rgmii_tx_rst = 1'b0;
+      repeat (4) @(posedge rgmii_tx_clk);
+      tx_cut = 1'b0;
+      #20us;
+      whole = 0;
+      while (udp_replies.size() != 0) begin
+        wait_reply(payload, "tx_frame_end", 1);
+        if (payload.size() >= 16 && get16(payload, 2) == 16'h0D20 + 16'(delay) && payload[1] == 8'd0
+            && get32(payload, 12) == registers[16'h0024])
+          whole++;
+      end
+      check(whole >= 1 && whole + cut_frames <= 2 && (whole == 1 || cut_frames == 0), "tx_frame_end",
+            $sformatf("reset %0d cycles after the reply's last entry: %0d whole replies, %0d cut frames",
+                      delay, whole, cut_frames));
+      if (whole > 1) $display("tb_host: reset %0d cycles after a reply's end sent it twice", delay);
+      expect_received++;
+      expect_executed++;
+    end
+    check_counters("transmit reset around the end of a reply");
+    $display("tb_host: transmit reset at each of 10 cycles around the end of a reply checked");
+
     // transmit reset alone during a snapshot stream
     snapshot_atoms    = 600;
     snapshot_outcome  = 0;
@@ -1272,7 +1313,7 @@ module tb_host;
       check(in_order, "tx_snapshot", "datagrams of the cut snapshot out of order, misaddressed or with wrong records");
       check(cut_frames >= 1, "tx_snapshot", "the transmit reset cut no frame");
       $display("tb_host: transmit reset during a snapshot checked, %0d records in %0d datagrams before the end",
-               records, sequence_number - 1);
+               records, sequence_number - ends);
     end
     snapshot_cut      = 1'b0;
     snapshot_atoms    = 33;
