@@ -78,20 +78,27 @@ module link_train #(
     end
 
   // Find the marker at each bit offset of both data lanes
+  // The compares are taken on the history's next value into flops, so that
+  // match and its offset follow them by one LUT and keep their timing. The
+  // offset has no clear. It is read only with match, and the marker can
+  // match at one offset only, because no shift of 1 to 3 bits maps its run
+  // of ones onto itself, so an OR of the compares encodes it.
   logic [1:0][35:0] history;
+  logic [1:0][3:0]  marker_at;
   logic [1:0]       match;
   logic [1:0][1:0]  match_offset;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_marker
+    logic [35:0] history_next;
+
+    assign history_next = {history[lane][31:0], rx_word[lane]};
+
     always_ff @(posedge clk) begin
-      history[lane] <= {history[lane][31:0], rx_word[lane]};
-      match[lane] <= 1'b0;
-      match_offset[lane] <= '0;
+      history[lane] <= history_next;
       for (int b = 0; b < 4; b++)
-        if (history[lane][b +: 32] == MARKER) begin
-          match[lane] <= 1'b1;
-          match_offset[lane] <= 2'(b);
-        end
+        marker_at[lane][b] <= history_next[b +: 32] == MARKER;
+      match[lane] <= |marker_at[lane];
+      match_offset[lane] <= {marker_at[lane][3] | marker_at[lane][2], marker_at[lane][3] | marker_at[lane][1]};
     end
   end
 
@@ -267,6 +274,43 @@ module link_train #(
   end
   assign clock_lost = flat_count >= 6'(CLOCK_LOSS);
 
+  // Judge a tap in three steps, each enabled by its step flop alone. A step
+  // flop can be high in cycles where taps_ready is low or the state has
+  // left SCAN. While taps_ready is low the timer holds, so the step repeats
+  // and its last load is the one that SCAN takes with taps_ready. After a
+  // restart the values are loaded again for the first tap of the next scan
+  // before any of them is read, because every read is at a later step or
+  // at the keep step of the same tap.
+  always_ff @(posedge clk) begin
+    // hold the verdict of this tap
+    if (at_hold) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        extend[lane] <= lane_good[lane] && run_open[lane] && seen_offset[lane] == run_offset[lane];
+        held_good[lane] <= lane_good[lane];
+        held_offset[lane] <= seen_offset[lane];
+      end
+      held_class <= all_a ? 2'd1 : all_b ? 2'd2 : 2'd0;
+      candidate <= 7'((8'(last_class_tap) + 8'(scan_tap)) >> 1);
+    end
+
+    // size the run that this tap closes
+    if (at_size) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        run_width[lane] <= closing_tap[lane] - run_origin[lane];
+        run_center[lane] <= 7'((8'(run_start[lane]) + closing_tap[lane]) >> 1);
+      end
+      candidate_distance <= distance_to_middle(candidate);
+    end
+
+    // compare it with the widest run and the edge nearest the middle
+    if (at_compare) begin
+      for (int lane = 0; lane < 2; lane++)
+        wider[lane] <= (extend[lane] ? last_tap : run_open[lane]) && run_width[lane] > best_width[lane];
+      nearer <= held_class != 2'd0 && last_class != 2'd0 && last_class != held_class
+                && candidate_distance < edge_distance;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= START;
@@ -330,35 +374,6 @@ module link_train #(
             timer <= timer + 8'd1;
             if (timer == 8'(SETTLE)) observing <= 1'b1;
             if (timer == 8'(SETTLE + WINDOW)) observing <= 1'b0;
-
-            // hold the verdict of this tap
-            if (at_hold) begin
-              for (int lane = 0; lane < 2; lane++) begin
-                extend[lane] <= lane_good[lane] && run_open[lane] && seen_offset[lane] == run_offset[lane];
-                held_good[lane] <= lane_good[lane];
-                held_offset[lane] <= seen_offset[lane];
-              end
-              held_class <= all_a ? 2'd1 : all_b ? 2'd2 : 2'd0;
-              candidate <= 7'((8'(last_class_tap) + 8'(scan_tap)) >> 1);
-            end
-
-            // size the run that this tap closes
-            if (at_size) begin
-              for (int lane = 0; lane < 2; lane++) begin
-                run_width[lane] <= closing_tap[lane] - run_origin[lane];
-                run_center[lane] <= 7'((8'(run_start[lane]) + closing_tap[lane]) >> 1);
-              end
-              candidate_distance <= distance_to_middle(candidate);
-            end
-
-            // compare it with the widest run and the edge nearest the middle
-            if (at_compare) begin
-              for (int lane = 0; lane < 2; lane++)
-                wider[lane] <= (extend[lane] ? last_tap : run_open[lane]) && run_width[lane] > best_width[lane];
-              nearer <= held_class != 2'd0 && last_class != 2'd0 && last_class != held_class
-                        && candidate_distance < edge_distance;
-            end
-
           end
         end
 
@@ -505,12 +520,16 @@ module link_train #(
     end
   end
 
+  // Shift the info in every cycle, because only the last eight words are
+  // read and a 32-bit enable from the state decode is avoided
+  always_ff @(posedge clk)
+    info_in <= {info_in[27:0], lane_word[0]};
+
   always_ff @(posedge clk)
     if (state != WAIT_PEER) begin
       peer_aligned <= 1'b0;
       info_count <= '0;
     end else begin
-      info_in <= {info_in[27:0], lane_word[0]};
       if (match[0] && match_offset[0] == lane_offset[0])
         info_count <= 4'd1;
       else if (info_count != 4'd0)
@@ -579,17 +598,27 @@ module link_train #(
     end else begin
       clock_target_move <= step_up || step_down;
       if (step_up || step_down) begin
-        tracked_clock <= step_up ? tap_target[2] + 7'd1 : tap_target[2] - 7'd1;
-        tracked_data <= tap_target[1:0];
         if (step_up) begin
-          if (data_lag == 2'sd1) tracked_data <= {tap_target[1] + 7'd1, tap_target[0] + 7'd1};
-          else                   data_lag <= data_lag + 2'sd1;
+          if (data_lag != 2'sd1) data_lag <= data_lag + 2'sd1;
         end else begin
-          if (data_lag == -2'sd1) tracked_data <= {tap_target[1] - 7'd1, tap_target[0] - 7'd1};
-          else                    data_lag <= data_lag - 2'sd1;
+          if (data_lag != -2'sd1) data_lag <= data_lag - 2'sd1;
         end
         if ((step_up && near_top) || (step_down && near_bottom)) drift_out <= 1'b1;
       end
+    end
+
+  // Load the tracked taps on a step flop alone. A step that is cleared by
+  // the end of tracking loads them too, which is harmless because they are
+  // read only on clock_target_move, a cycle after a step taken while
+  // tracking, which loads them again.
+  always_ff @(posedge clk)
+    if (step_up || step_down) begin
+      tracked_clock <= step_up ? tap_target[2] + 7'd1 : tap_target[2] - 7'd1;
+      tracked_data <= tap_target[1:0];
+      if (step_up && data_lag == 2'sd1)
+        tracked_data <= {tap_target[1] + 7'd1, tap_target[0] + 7'd1};
+      if (step_down && data_lag == -2'sd1)
+        tracked_data <= {tap_target[1] - 7'd1, tap_target[0] - 7'd1};
     end
 
   // Watch the clock pair for transitions
