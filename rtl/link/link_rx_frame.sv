@@ -162,14 +162,30 @@ module link_rx_frame #(
   end
 
   // Count nibbles of the record being gathered
+  // in_body and the take flags are flops set a cycle ahead, so the count's
+  // clear and load come from flops. in_body repeats the phase's entries to
+  // and exits from BODY. A count of 26 or 25 is reached only by a step of
+  // two from 24 or 23 in BODY, and BODY lasts while aligned and before the
+  // last body beat.
   logic [4:0] nibbles;
-  logic       take_even, take_odd;
+  logic       in_body, take_even, take_odd, body_stays;
 
-  assign take_even = phase == BODY && nibbles == 5'd26;
-  assign take_odd  = phase == BODY && nibbles == 5'd25;
+  assign body_stays = in_body && aligned && body_left != 8'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_body <= 1'b0;
+      take_even <= 1'b0;
+      take_odd <= 1'b0;
+    end else begin
+      in_body <= body_stays || (phase == HEAD && aligned && byte_index == 2'd3 && header_valid
+                                && header_next[31:28] == TYPE_DATA);
+      take_even <= body_stays && nibbles == 5'd24;
+      take_odd <= body_stays && nibbles == 5'd23;
+    end
 
   always_ff @(posedge clk)
-    if (phase != BODY)  nibbles <= '0;
+    if (!in_body)       nibbles <= '0;
     else if (take_even) nibbles <= 5'd1;
     else if (take_odd)  nibbles <= 5'd0;
     else                nibbles <= nibbles + 5'd2;
