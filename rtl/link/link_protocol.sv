@@ -415,21 +415,45 @@ module link_protocol #(
   assign grant = expected + 6'(SLOTS) - 6'(occupancy);
   assign send_data_frame = state == UP && !ts1_pending && !ts2_pending && pointer != next;
 
+  // The frame's kind and its fields are loaded at frame_start into flops
+  // without a clear, and the header is put together from them. The framer
+  // reads it only in the cycle after frame_start. A header register with
+  // the zero fields of each kind would have its clear decoded from the
+  // pointer compare and the pending flags.
+  logic       kind_ts1, kind_ts2, kind_data, kind_up;
+  logic [3:0] head_count;
+  logic [5:0] head_seq, head_ack, head_grant;
+  logic       head_ready, head_nak;
+  logic [1:0] head_own, head_echo;
+
   always_ff @(posedge clk)
     if (frame_start) begin
       tx_slot <= pointer[2:0];
-      if (ts1_pending)
-        tx_header <= {TYPE_TS1, 4'd0, 20'd0, own_id, 2'd0};
-      else if (ts2_pending)
-        tx_header <= {TYPE_TS2, 4'd0, 20'd0, own_id, echo_id};
-      else if (send_data_frame)
-        tx_header <= {TYPE_DATA, slot_count[pointer[2:0]], pointer, expected, grant,
-                      !core_reset, nak == NAK_WANT, 4'd0};
-      else if (state == UP)
-        tx_header <= {TYPE_IDLE, 4'd0, 6'd0, expected, grant, !core_reset, nak == NAK_WANT, 4'd0};
-      else
-        tx_header <= {TYPE_FILL, 28'd0};
+      kind_ts1 <= ts1_pending;
+      kind_ts2 <= !ts1_pending && ts2_pending;
+      kind_data <= !ts1_pending && !ts2_pending && send_data_frame;
+      kind_up <= !ts1_pending && !ts2_pending && state == UP;
+      head_count <= slot_count[pointer[2:0]];
+      head_seq <= pointer;
+      head_ack <= expected;
+      head_grant <= grant;
+      head_ready <= !core_reset;
+      head_nak <= nak == NAK_WANT;
+      head_own <= own_id;
+      head_echo <= echo_id;
     end
+
+  always_comb begin
+    tx_header = {TYPE_FILL, 28'd0};
+    if (kind_ts1)
+      tx_header = {TYPE_TS1, 4'd0, 20'd0, head_own, 2'd0};
+    else if (kind_ts2)
+      tx_header = {TYPE_TS2, 4'd0, 20'd0, head_own, head_echo};
+    else if (kind_data)
+      tx_header = {TYPE_DATA, head_count, head_seq, head_ack, head_grant, head_ready, head_nak, 4'd0};
+    else if (kind_up)
+      tx_header = {TYPE_IDLE, 4'd0, 6'd0, head_ack, head_grant, head_ready, head_nak, 4'd0};
+  end
 
   // Link state, sender and receiver
   always_ff @(posedge clk or posedge rst)
