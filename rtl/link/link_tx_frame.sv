@@ -50,7 +50,6 @@ module link_tx_frame (
   logic [3:0]  records;
   logic [7:0]  body_left;
   logic [7:0]  beat, beat_out;
-  phase_t      phase_out;
   logic [31:0] crc, crc_next;
   logic        in_body;
 
@@ -113,11 +112,20 @@ module link_tx_frame (
     end
 
   // The header comes one cycle after frame_start
+  // The load is enabled by a flop set in SYNC0, the step before SYNC1. The
+  // record count is taken as it is, because every header other than DATA
+  // carries a count of zero.
+  logic at_sync1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) at_sync1 <= 1'b0;
+    else     at_sync1 <= frame_mode && phase == SYNC0;
+
   always_ff @(posedge clk)
-    if (phase == SYNC1) begin
+    if (at_sync1) begin
       frame_type <= header[31:28];
       slot_hold <= slot;
-      records <= (header[31:28] == TYPE_DATA) ? header[27:24] : 4'd0;
+      records <= header[27:24];
     end
 
   // Prefetch records from the replay buffer, a third at a time. A word
@@ -229,13 +237,15 @@ module link_tx_frame (
     nibble_zero <= zero_next;
     nibble_one <= one_next;
 
+    // Fill the low end with bits that are never sent rather than zeros,
+    // so the 104 low flops need no clear decoded from the count
     if (in_body) begin
       if (!nibble_zero && !nibble_one)
-        shift <= {shift[99:0], 8'h00};
+        shift <= {shift[99:0], shift[107:100]};
       else if (nibble_one)
-        shift <= {next_record[103:0], 4'h0};
+        shift <= {next_record[103:0], next_record[107:104]};
       else
-        shift <= {next_record[99:0], 8'h00};
+        shift <= {next_record[99:0], next_record[107:100]};
     end
   end
 
@@ -250,29 +260,37 @@ module link_tx_frame (
       default: beat = SYNC[15:8];
     endcase
 
+  // Rotate the header rather than fill it with zeros, which would need a
+  // clear of the low byte decoded from the phase
   always_ff @(posedge clk)
     if (phase == SYNC1)
       header_shift <= header;
     else
-      header_shift <= {header_shift[23:0], 8'h00};
+      header_shift <= {header_shift[23:0], header_shift[31:24]};
 
   // Keep the CRC a cycle behind the beats and put it in at the output
-  always_ff @(posedge clk) begin
-    phase_out <= phase;
-    beat_out <= beat;
+  // The steps are decoded from the phase into flops, a cycle behind it like
+  // the beat, so the 32 CRC flops are steered from flops.
+  logic crc_start, crc_step, crc_out;
 
-    if (phase_out == SYNC1)
+  always_ff @(posedge clk) begin
+    beat_out <= beat;
+    crc_start <= phase == SYNC1;
+    crc_step <= phase == HEAD || phase == BODY;
+    crc_out <= phase == CHECK;
+
+    if (crc_start)
       crc <= '1;
-    else if (phase_out == HEAD || phase_out == BODY)
+    else if (crc_step)
       crc <= crc_next;
-    else if (phase_out == CHECK)
-      crc <= {crc[23:0], 8'h00};
+    else if (crc_out)
+      crc <= {crc[23:0], crc[31:24]};
   end
 
   // Drive the lanes, the clock pair always sends 1010
   logic [7:0] line_beat;
 
-  assign line_beat = (phase_out == CHECK) ? ~crc[31:24] : beat_out;
+  assign line_beat = crc_out ? ~crc[31:24] : beat_out;
 
   always_ff @(posedge clk)
     if (!frame_mode)
