@@ -108,12 +108,30 @@ the floorplan trial record).
   fill, so the lead's final run should expect two seeds or fewer, or run more
   seeds.
 
+## Run at 8a6cc4d
+
+A second run on main at 8a6cc4d (which adds 33459bd and 580372f) was started
+at 21:18 with `FLOW_COMMIT=8a6cc4d make full BUILD=build/flow-s2/final`. All
+four seeds passed legalisation this time. When this record was written only
+seed 3 had finished routing, and its reports were checked by hand:
+
+| Seed | core (100) | sclk_l (150) | sclk_r (150) | ctrl (50) | cd_rx (100) | rgmii_tx (125) | rgmii_rx (125) |
+|---|---|---|---|---|---|---|---|
+| 3 | 91.97 | 147.02 | 130.87 | 108.01 | 180.54 | 141.46 | 188.18 |
+
+No hold violation, and the crossing check (6b884a1) passed 18 domain pairs.
+Its limiting paths are the snapshot unit on core (`u_snapshot.source` to
+`u_snapshot.phase`, 10.87 ns, 9.15 ns routing), face 3's receive framer on
+sclk_r (`nibbles`, 7.64 ns, 6.76 ns routing), face 2's training compare on
+sclk_l (6.80 ns) and the host engine's checksum on ctrl (9.26 ns, met).
+Seeds 1, 2 and 4 were still routing, and the run's summary will be in
+`build/flow-s2/final/flow/full/summary.txt`.
+
 ## Not checked
 
-The run is at 5b09f6e, not at the latest main. A run at 8a6cc4d (which adds
-33459bd and 580372f) was started at 21:18 with the same command and
-`BUILD=build/flow-s2/final`, and it had not finished when this record was
-written, since a seed takes 70 to 76 minutes at this fill. Seeds 1 and 4 of
+The full figures are at 5b09f6e, not at the latest main, and only one seed
+of the run at 8a6cc4d is given, since a seed takes 70 to 76 minutes at this
+fill. Seeds 1 and 4 of
 this run gave no figures. The bitstream was not packed, because the committed
 seed 1 did not route. Only the placement of seed 3 is drawn below.
 
