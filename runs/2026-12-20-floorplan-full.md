@@ -112,7 +112,8 @@ the floorplan trial record).
 
 A second run on main at 8a6cc4d (which adds 33459bd and 580372f) was started
 at 21:18 with `FLOW_COMMIT=8a6cc4d make full BUILD=build/flow-s2/final`. All
-four seeds passed legalisation this time. When this record was written only
+four seeds passed legalisation this time. Utilization: 57,467 LUT4 (69 %),
+53,243 FF (64 %), 195 EBR (94 %), 30 MULT18X18D. When this record was written only
 seed 3 had finished routing, and its reports were checked by hand:
 
 | Seed | core (100) | sclk_l (150) | sclk_r (150) | ctrl (50) | cd_rx (100) | rgmii_tx (125) | rgmii_rx (125) |
