@@ -324,31 +324,20 @@ CLKDIVF. These are related clocks and not fabric crossings. The compute bus
 output is launched by ODDRX1F on core together with its forwarded clock, so
 it has no crossing inside the FPGA.
 
-``scripts/crossing_check.py`` reads the report that ``nextpnr-ecp5 --report``
-writes for the routed top level, which holds the worst path of every pair of
-clock domains, and fails when a pair exceeds the tightest bound of its
-crossings above or is not listed at all. A pair that carries only reset
-requests (ctrl to cd_rx, sclk_l, sclk_r and the RGMII domains) is accepted
-without a bound. nextpnr reports one path per pair, so a new crossing added
-to such a pair would not be seen by the check. Run it with::
+``scripts/crossing_check.py`` reads the timing report that nextpnr writes
+with ``--report`` and ``--detailed-timing-report`` for the routed top level,
+together with the routed netlist, and checks every crossing endpoint, not
+only the worst path of each pair of domains. A path into a pair's
+destination must meet the tightest bound of the crossings of that pair in
+the table above. A pair whose crossings need no bound must end on the first
+flop of a synchronizer. The asynchronous assertion of a reset into a reset
+synchronizer is recognized from the netlist and needs no bound, while an
+asynchronous reset from another domain into any other flop fails. A pair
+that is not listed fails. Run it with::
 
-    make crossings REPORT=<report.json>
+    make crossings REPORT=<report.json> NETLIST=<routed.json>
 
-On the first routed run of the whole design (seed 1, commit a6ce7d9, read
-with ``--allow-use-before-declare``), every pair met its bound:
-
-============== ============== ==============
-Pair           Worst path     Bound
-============== ============== ==============
-cd_rx to core  2.50 ns        10 ns
-core to cd_rx  2.00 ns        10 ns
-core to ctrl   2.67 ns        20 ns
-ctrl to core   1.12 ns        10 ns
-core to sclk_l 5.70 ns        6.67 ns
-core to sclk_r 2.71 ns        6.67 ns
-sclk_l to core 4.14 ns        6.67 ns
-sclk_r to core 5.60 ns        6.67 ns
-============== ============== ==============
+The figures of the whole image are in the run records named in the README.
 
 In the handshakes the source holds the word in a register without reset,
 raises the request, and lowers it only after the acknowledge returns. The

@@ -127,7 +127,8 @@ TEST_TARGETS += supervisor
 .PHONY: crossings
 crossings:
 	@test -n "$(REPORT)" || { echo "crossings: set REPORT to the nextpnr report of the routed design"; exit 1; }
-	python3 scripts/crossing_check.py $(REPORT)
+	@test -n "$(NETLIST)" || { echo "crossings: set NETLIST to the routed netlist of the same run"; exit 1; }
+	python3 scripts/crossing_check.py $(REPORT) $(NETLIST)
 
 # Stream slice testbench in Icarus, then once more on a copy whose skid
 # register never holds a record, which must fail.
