@@ -1234,7 +1234,7 @@ module tb_host;
       repeat (delay) @(posedge rgmii_tx_clk);
       #1ns;
       tx_cut       = 1'b1;
-      rgmii_tx_rst = plant != "tx_frame_end" || delay != 4;
+      rgmii_tx_rst = 1'b1;
       repeat (10) @(posedge rgmii_tx_clk);
       #1ns;
       rgmii_tx_rst = 1'b0;
@@ -1244,6 +1244,7 @@ module tb_host;
       whole = 0;
       while (udp_replies.size() != 0) begin
         wait_reply(payload, "tx_frame_end", 1);
+        if (plant == "tx_frame_end" && delay == 2 && payload.size() >= 4) payload[3] ^= 8'h01;
         if (payload.size() >= 16 && get16(payload, 2) == 16'h0D20 + 16'(delay) && payload[1] == 8'd0
             && get32(payload, 12) == registers[16'h0024])
           whole++;
