@@ -607,11 +607,8 @@ module snapshot_unit
 
         SEND_BEGIN:
           if (queue_count != 4'(QUEUE) && !control_push) begin
-            control_push   <= 1'b1;
-            control_record <= make_control(KIND_BEGIN, step,
-                                           COUNT_W'({control_next, 1'b0, control_face, 1'b0, control_kind}),
-                                           SUM_W'({work_high, work_low}), '0, '0);
-            phase          <= PICK;
+            control_push <= 1'b1;
+            phase        <= PICK;
           end
 
         PICK:
@@ -746,11 +743,10 @@ module snapshot_unit
 
         SEND_END:
           if (queue_count != 4'(QUEUE) && !control_push) begin
-            control_push   <= 1'b1;
-            control_record <= make_control(KIND_END, step, atoms, '0, '0, STATUS_W'(outcome));
-            last_outcome   <= outcome;
-            ended          <= 1'b1;
-            phase          <= DELIVER;
+            control_push <= 1'b1;
+            last_outcome <= outcome;
+            ended        <= 1'b1;
+            phase        <= DELIVER;
           end
 
         default:
@@ -762,6 +758,17 @@ module snapshot_unit
         atoms <= atoms + COUNT_W'(1);
     end
   end
+
+  // Control records
+  // The record is loaded in every cycle, with no reset or enable, and is
+  // used only in the cycle after a send phase.
+  always_ff @(posedge clk)
+    if (phase == SEND_END)
+      control_record <= make_control(KIND_END, step, atoms, '0, '0, STATUS_W'(outcome));
+    else
+      control_record <= make_control(KIND_BEGIN, step,
+                                     COUNT_W'({control_next, 1'b0, control_face, 1'b0, control_kind}),
+                                     SUM_W'({work_high, work_low}), '0, '0);
 
   // Answers
   // Every read comes back in order from the current source. The filter of a
