@@ -10,7 +10,7 @@ LINK_TB     := tb/unit/link/pair_channel.sv tb/unit/link/tb_link.sv
 LINK_RUNS   := 1 2 3
 LINK_SCENARIOS := $(sort $(wildcard tests/cases/protocol/link_*.txt))
 
-.PHONY: link-test link-models link-fault link-stat-fault ooc-link
+.PHONY: link-test link-models link-fault link-stat-fault ooc-link link-controls
 
 # ECP5 models alone, in Icarus and in Verilator
 link-models:
@@ -141,3 +141,23 @@ ooc-link:
 	done; \
 	if [ $$status -ne 0 ]; then echo "ooc-link: FAILED, a clock missed its target or a run failed"; exit 1; fi; \
 	echo "ooc-link: every seed met 200 MHz on sclk, 133 MHz on core and 66.7 MHz on ctrl"
+
+# Flop controls of the synthesized port. A register of eight flops or more
+# must not take its CE or synchronous LSR through two or more LUT levels,
+# apart from the count of registers listed in doc/link.rst.
+LINK_CONTROL_LIMIT := 2
+
+link-controls:
+	@mkdir -p $(LINK_BUILD)/controls
+	@echo "link-controls: synthesizing link_port"
+	@TMPDIR=/tmp yosys -q -l $(LINK_BUILD)/controls/synth.log \
+	  -p "read_verilog -lib +/ecp5/cells_sim.v" \
+	  -p "read_slang --top link_port --empty-blackboxes $$(yosys-config --datdir)/ecp5/cells_bb.v $(LINK_OOC_FILES)" \
+	  -p "synth_ecp5 -top link_port -json $(LINK_BUILD)/controls/link_port.json" >/dev/null \
+	  || { grep -E "ERROR|error" $(LINK_BUILD)/controls/synth.log; exit 1; }
+	@echo "link-controls: reading the CE and LSR drivers"
+	@python3 tb/unit/link/control_drivers.py $(LINK_BUILD)/controls/link_port.json \
+	  --width 8 --depth 2 --limit $(LINK_CONTROL_LIMIT) >$(LINK_BUILD)/controls/drivers.txt 2>&1; \
+	  status=$$?; grep -v "^      " $(LINK_BUILD)/controls/drivers.txt; exit $$status
+
+TEST_TARGETS += link-controls
