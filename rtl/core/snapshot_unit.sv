@@ -154,6 +154,21 @@ module snapshot_unit
       end
     end
 
+  // Register port
+  // The request is registered where it enters, so that it keeps its cycle
+  // against the registered step events and no path runs from the core
+  // registers into the engine. A response comes two cycles after the request.
+  logic                bus_request, bus_write;
+  logic [5:0]          bus_address;
+  logic [31:0]         bus_write_data;
+
+  always_ff @(posedge clk) begin
+    bus_request    <= snap_bus_request && !rst;
+    bus_write      <= snap_bus_write;
+    bus_address    <= snap_bus_address;
+    bus_write_data <= snap_bus_write_data;
+  end
+
   // Registers
   logic [2:0]          control_kind;
   logic [2:0]          control_face;
@@ -168,14 +183,14 @@ module snapshot_unit
   logic [3:0]          word;
   logic                bad_control;
 
-  assign word        = snap_bus_address[5:2];
-  assign bad_control = snap_bus_write_data[2:0] > SNAP_HALO_CELLS
-                       || (snap_bus_write_data[2:0] == SNAP_FACE && snap_bus_write_data[6:4] >= 3'(FACES));
-  assign start       = snap_bus_request && snap_bus_write && word == REG_CONTROL && !busy && !bad_control;
-  assign abort       = snap_bus_request && snap_bus_write && word == REG_ABORT && snap_bus_write_data[0];
+  assign word        = bus_address[5:2];
+  assign bad_control = bus_write_data[2:0] > SNAP_HALO_CELLS
+                       || (bus_write_data[2:0] == SNAP_FACE && bus_write_data[6:4] >= 3'(FACES));
+  assign start       = bus_request && bus_write && word == REG_CONTROL && !busy && !bad_control;
+  assign abort       = bus_request && bus_write && word == REG_ABORT && bus_write_data[0];
 
   always_ff @(posedge clk) begin
-    snap_bus_response  <= snap_bus_request && !rst;
+    snap_bus_response  <= bus_request && !rst;
     snap_bus_read_data <= '0;
     snap_bus_error     <= 1'b0;
     if (rst) begin
@@ -184,38 +199,38 @@ module snapshot_unit
       control_next <= 1'b0;
       range_low    <= '0;
       range_high   <= '0;
-    end else if (snap_bus_request) begin
+    end else if (bus_request) begin
       case (word)
         REG_CONTROL:
-          if (snap_bus_write) begin
+          if (bus_write) begin
             if (busy || bad_control)
               snap_bus_error <= 1'b1;
             else begin
-              control_kind <= snap_bus_write_data[2:0];
-              control_face <= snap_bus_write_data[6:4];
-              control_next <= snap_bus_write_data[8];
+              control_kind <= bus_write_data[2:0];
+              control_face <= bus_write_data[6:4];
+              control_next <= bus_write_data[8];
             end
           end else
             snap_bus_read_data <= 32'({control_next, 1'b0, control_face, 1'b0, control_kind});
         REG_LOW:
-          if (snap_bus_write) range_low <= snap_bus_write_data[11:0];
+          if (bus_write) range_low <= bus_write_data[11:0];
           else snap_bus_read_data <= 32'(range_low);
         REG_HIGH:
-          if (snap_bus_write) range_high <= snap_bus_write_data[11:0];
+          if (bus_write) range_high <= bus_write_data[11:0];
           else snap_bus_read_data <= 32'(range_high);
         REG_STATUS:
-          if (snap_bus_write) snap_bus_error <= 1'b1;
+          if (bus_write) snap_bus_error <= 1'b1;
           else snap_bus_read_data <= {step, 11'd0, ended, last_outcome, phase == WAIT_STEP, busy};
         REG_COUNT:
-          if (snap_bus_write) snap_bus_error <= 1'b1;
+          if (bus_write) snap_bus_error <= 1'b1;
           else snap_bus_read_data <= 32'(atoms);
         REG_CLOSED:
-          if (snap_bus_write) snap_bus_error <= 1'b1;
+          if (bus_write) snap_bus_error <= 1'b1;
           else snap_bus_read_data <= 32'({closed_valid, closed_step});
         REG_ABORT:
-          if (!snap_bus_write) snap_bus_read_data <= '0;
+          if (!bus_write) snap_bus_read_data <= '0;
         REG_BEGUN:
-          if (snap_bus_write) snap_bus_error <= 1'b1;
+          if (bus_write) snap_bus_error <= 1'b1;
           else snap_bus_read_data <= 32'({begun_valid, begun_step});
         default: snap_bus_error <= 1'b1;
       endcase
@@ -370,6 +385,24 @@ module snapshot_unit
     source_closed[HOME] = home_port_closed[bank];
     source_opened[HOME] = home_port_opened[bank];
   end
+
+  // Step distance, fill and close of every source
+  // These are registered once more, so that the load multiplexes registers
+  // only. They are then three cycles late, which is safe because the
+  // bank_opened pulse, two cycles late, already stops a source that is
+  // pending while it is loaded.
+  logic [STEP_W-1:0]   source_gap   [SOURCES];
+  logic [11:0]         source_count [SOURCES];
+  logic [SOURCES-1:0]  source_empty;
+  logic [SOURCES-1:0]  source_done;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SOURCES; s++) begin
+      source_gap[s]   <= source_step[s] - step;
+      source_count[s] <= source_fill[s];
+      source_empty[s] <= source_fill[s] == '0;
+      source_done[s]  <= source_closed[s];
+    end
 
   // Bins are used only once complete. They stay readable after the bank
   // frees, until it opens again.
@@ -578,12 +611,12 @@ module snapshot_unit
             stop      <= 1'b0;
             tx_lost   <= 1'b0;
             outcome   <= OUTCOME_COMPLETE;
-            case (snap_bus_write_data[2:0])
+            case (bus_write_data[2:0])
               SNAP_HOME, SNAP_HOME_CELLS: pending <= SOURCES'(1 << HOME);
-              SNAP_FACE:                  pending <= SOURCES'(1 << snap_bus_write_data[6:4]);
+              SNAP_FACE:                  pending <= SOURCES'(1 << bus_write_data[6:4]);
               default:                    pending <= SOURCES'((1 << FACES) - 1);
             endcase
-            if (snap_bus_write_data[8]) begin
+            if (bus_write_data[8]) begin
               phase <= WAIT_STEP;
             end else begin
               phase <= SEND_BEGIN;
@@ -620,13 +653,13 @@ module snapshot_unit
           end
 
         LOAD: begin
-          pick_gap    <= source_step[source] - step;
-          pick_closed <= source_closed[source];
+          pick_gap    <= source_gap[source];
+          pick_closed <= source_done[source];
           pick_bins   <= source != 3'(HOME) && bins_ready[source][bank];
           pick_empty  <= load_empty;
-          fill        <= source_fill[source];
+          fill        <= source_count[source];
           index       <= '0;
-          index_end   <= source_fill[source] == '0;
+          index_end   <= source_empty[source];
           for (int a = 0; a < 3; a++) begin
             cell_low[a]    <= load_low[a];
             cell_high[a]   <= load_high[a];
@@ -858,7 +891,7 @@ module snapshot_unit
     end
 
   logic unused;
-  assign unused = ^{snap_bus_address[1:0], snap_bus_write_data[31:12]};
+  assign unused = ^{bus_address[1:0], bus_write_data[31:12]};
 
   snapshot_stream stream (
     .clk, .rst,
