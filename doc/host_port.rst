@@ -77,9 +77,10 @@ Each RGMII pin is captured by an IDDRX1F on RXC without an added delay.
 The rising edge gives RXD bits 3:0 and RX_DV, the falling edge RXD bits 7:4
 and RX_DV xor RX_ER, and the pair is registered as one byte a cycle.
 
-The receive MAC waits for RX_DV to be low before it looks for a preamble, so
-it never starts in the middle of a frame. It accepts any number of 0x55
-bytes and then 0xD5. Every byte after the SFD is counted, run through the
+After a gap (RX_DV low) the receive MAC looks for a preamble. It accepts any
+number of 0x55 bytes and then 0xD5, and any other byte makes it wait for the
+next gap, so it never starts in the middle of a frame. The first cycles
+after an rgmii_rx reset are the exception, described under Domain resets. Every byte after the SFD is counted, run through the
 CRC and written into the frame FIFO. The first six bytes are compared with
 the node's MAC address and with the broadcast address. In the cycle after
 RX_DV falls the frame is judged from registered checks, in this order:
@@ -201,8 +202,11 @@ gap             12 idle cycles, then the 13-cycle sum of the next frame
 =============== ==================================================
 
 The UDP checksum is sent as zero. The identification field counts IPv4
-frames. The byte stream passes a three-stage pipeline (address, block RAM
-output register, CRC) before the ODDRX1F registers. TXD bits 3:0 and TX_EN
+frames. The byte stream passes a four-stage pipeline (address, block RAM
+output register, word register, CRC) before the ODDRX1F registers. A frame
+is acknowledged to the engine or to the packer only when its last FCS byte
+is in the output register, five cycles after its last entry, so a reset
+never cuts a frame that has been acknowledged. TXD bits 3:0 and TX_EN
 leave on the rising half of TXC and bits 7:4 and TX_EN xor TX_ER (always
 TX_EN) on the falling half. TXC is an ODDRX1F with D0 high and D1 low, so it
 leaves edge-aligned with the data.
@@ -335,8 +339,78 @@ least two destination cycles after the synchronized request rises, so a
 bound of one destination period keeps a full cycle of margin. The engine
 starts a new handshake only after the old acknowledge has fallen. A reset
 of the transmitter alone drops its acknowledge, and the reply or
-destination still requested is taken again after the reset. rgmii_rx and
-rgmii_tx have no path between them.
+destination still requested is taken again after the reset (see Domain
+resets). rgmii_rx and rgmii_tx have no path between them.
+
+Domain resets
+-------------
+
+Each of the port's three clocks has its own reset, and a reset of one
+domain alone behaves as follows.
+
+=========== ==================================================================
+Reset       Effect
+=========== ==================================================================
+rgmii_rx    The frame arriving is lost, and a request that the engine was
+            reading from the FIFO ends without a reply. A frame whose
+            preamble starts in the first cycle after the release is received.
+rgmii_tx    The frame on the wire is cut. A reply that it cut is sent again,
+            whole, after the reset. A snapshot that was streaming ends with an
+            end datagram of outcome 2.
+ctrl        The frame being written into the FIFO is dropped and counted as a
+            FIFO drop, and a request being executed ends without a reply
+            unless all of its bytes had been read (see Frame FIFO).
+=========== ==================================================================
+
+Receive reset
+~~~~~~~~~~~~~
+
+A reset of rgmii_rx puts the MAC into a hunt in which it does not wait for
+a gap. The capture registers are not reset, so the first bytes after the
+release can still be bytes of the cut frame, and the next frame may follow
+them with RX_DV high throughout. In the hunt, the MAC skips every byte until
+it sees two 0x55 bytes in a row and then 0xD5, and a gap ends the hunt.
+
+A cut frame's tail is never committed, and the FCS is the guard. A tail is
+taken as a frame only if it holds 0x55, 0x55, 0xD5 and the bytes after them,
+which end with the cut frame's own FCS, leave the CRC residue 0xDEBB20E3.
+For a fixed byte string the CRC register moves by an invertible affine map
+of its state, so that check passes exactly when the CRC state after the
+bytes before the false SFD equals the start value 0xFFFFFFFF. For data that
+was not built for it, the chance is 2^-32 for each false SFD in a tail,
+which is the chance that any corrupted frame on the line has of passing its
+FCS. The tail must also be at least 64 bytes long and carry the node's or
+the broadcast address, and a request in it must pass the IPv4 header
+checksum. A tail that does hold a false SFD ends with the cut frame and is
+counted, normally as a bad FCS.
+
+The frame FIFO is cleared with the MAC. Its write side leaves the clear at
+most two ctrl and two rgmii_rx cycles (56 ns) after the release, and the
+first byte after the SFD of a preamble that starts in the first cycle after
+the release reaches it 11 rgmii_rx cycles (92 ns) after the release.
+
+Transmit reset
+~~~~~~~~~~~~~~
+
+The reply memory and the reply request are on the ctrl side, so they
+survive a reset of rgmii_tx. The transmitter's acknowledge is reset, and
+the engine keeps its request up until it sees an acknowledge. A reply
+whose last byte had not reached the output register is therefore sent
+again whole after the reset. A reset in the cycles between that byte and
+the engine seeing the acknowledge sends a whole reply twice, which the
+host must accept as it accepts the stored reply of a resent request.
+
+The snapshot packer keeps an open flag, the destination, tag and step, and
+the number of datagrams and atom records that have left whole. These
+registers have no reset and are zero after configuration. In the first
+cycle after an rgmii_tx reset, a packer with a snapshot open sends an end
+datagram with outcome 2, the total of records in the data datagrams that
+left whole, and the sequence number that follows them. The datagram cut on
+the wire and the one being filled are lost. The snapshot unit drops the
+rest of that snapshot at the same reset, and a record that still arrives
+without a begin record is dropped. ``snap_ready`` is low while rgmii_tx is
+in reset. A snapshot whose end datagram was cut also ends with outcome 2,
+although all its records may have arrived.
 
 RGMII timing
 ------------
@@ -387,12 +461,14 @@ delays must be enabled by its strapping or through MDIO before traffic.
 Resources
 ---------
 
-The whole port, placed out of context at commit 73880a1 (``make
-ooc-host``), takes 3,713 LUT4 (carry cells counted as two), 2,974 flip-flops
+The whole port, placed out of context at commit 1132bda (``make
+ooc-host``), takes 3,774 LUT4 (carry cells counted as two), 3,093 flip-flops
 and 4 EBR. The requirements estimate 3,500 LUT4 and 4 EBR for the port, so
-the logic is 6.1 % over its estimate. The parts below come from synthesizing
+the logic is 7.8 % over its estimate. The parts below come from synthesizing
 each module alone with ``synth_ecp5``, at commit f6f9a35 and for the
-snapshot packer at 73880a1, so they add up to slightly more than the whole.
+snapshot packer at 73880a1, so they add up to slightly more than the whole
+and leave out the transmit and reset changes since then (61 LUT4 and 119
+flip-flops for the whole port).
 
 ================================ ======= ======= =====
 Part                             LUT4    FF      EBR
@@ -421,9 +497,11 @@ between the same two commits.
 Timing
 ------
 
-At commit 73880a1, ``make ooc-host`` met every target on seeds 1 to 3:
-rgmii_rx 204.8 to 224.4 MHz and rgmii_tx 170.0 to 192.0 MHz against
-167 MHz, and ctrl 120.5 to 125.4 MHz against 67 MHz. The DDR cells are
+At commit 1132bda, ``make ooc-host`` met every target on seeds 1 to 3:
+rgmii_rx 196.7 to 219.6 MHz and rgmii_tx 196.9 to 208.3 MHz against
+167 MHz, and ctrl 122.4 to 124.6 MHz against 67 MHz. The worst rgmii_tx
+paths are in the snapshot packer's buffer write, and none is in the
+transmit MAC. The DDR cells are
 replaced by fabric flops in that run, and the RGMII pins are covered only
 by the budget above. The out-of-context timing run record gives each
 seed's worst path.
@@ -446,9 +524,14 @@ address and to another port, ten requests back to back at line rate, eight
 burst writes that overflow the FIFO, a snapshot of 251 records with six
 burst reads during it, a busy snapshot, a snapshot started by a plain
 write, a whole-halo snapshot of 3,298 records from a stream that never
-stalls, a receive reset while a burst write is read from the FIFO, a ctrl
-reset while a frame arrives, a transmit reset in the middle of a reply
-(which is then sent again whole), and MDIO write and reads. Every transmitted frame is checked for its
+stalls, a receive reset while a burst write is read from the FIFO, a
+receive reset in the middle of a frame followed by a request whose
+preamble starts in the first cycle after the release, a receive reset in a
+frame whose tail holds a false SFD, a ctrl reset while a frame arrives, a
+transmit reset in the middle of a reply (which is then sent again whole), a
+transmit reset at each of the ten cycles that follow a reply's last entry,
+a transmit reset during a snapshot of 600 records followed by a snapshot
+that must end complete, and MDIO write and reads. Every transmitted frame is checked for its
 preamble, FCS, length and gap, and every reply for its addresses, ports and
 IPv4 checksum. The counters are compared after each stage.
 
@@ -468,7 +551,11 @@ each snapshot buffer filled only after the other has been sent and requires
 the rate check to fail. The planted runs are recorded with their results
 in the host unit run record and in the snapshot rate run record.
 
-Not covered: a four-state run, a reset of rgmii_tx alone during a
-snapshot, the IDDRX1F and ODDRX1F models against the real cells (their edge and
-latency conventions are choices of the models), and the PHY side of the
-RGMII timing above.
+In the cases with a transmit reset, a frame that ends during the reset is
+taken as whole only if its preamble, length and FCS are good, and the
+snapshot stream source stops without its end record at the reset, as the
+snapshot unit does.
+
+Not covered: a four-state run, the IDDRX1F and ODDRX1F models against the
+real cells (their edge and latency conventions are choices of the models),
+and the PHY side of the RGMII timing above.
