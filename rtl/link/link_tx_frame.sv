@@ -112,9 +112,9 @@ module link_tx_frame (
     end
 
   // The header comes one cycle after frame_start
-  // The load is enabled by a flop set in SYNC0, the step before SYNC1. The
-  // record count is taken as it is, because every header other than DATA
-  // carries a count of zero.
+  // The load and the first fetch are enabled by a flop set in SYNC0, the
+  // step before SYNC1. The record count is taken as it is, because every
+  // header other than DATA carries a count of zero.
   logic at_sync1;
 
   always_ff @(posedge clk or posedge rst)
@@ -141,9 +141,9 @@ module link_tx_frame (
   logic         next_full;
   logic         take;
 
-  assign start_fetch = phase == SYNC1 && header[31:28] == TYPE_DATA;
+  assign start_fetch = at_sync1 && header[31:28] == TYPE_DATA;
   assign issue = fetching || start_fetch;
-  assign replay_address = {phase == SYNC1 ? slot : slot_hold, fetch_record[2:0], fetch_third};
+  assign replay_address = {at_sync1 ? slot : slot_hold, fetch_record[2:0], fetch_third};
 
   always_ff @(posedge clk)
     if (frame_start) begin
