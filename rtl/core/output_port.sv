@@ -146,14 +146,20 @@ module output_port
   logic [FACES-1:0]    head_steady;
   logic [FACES-1:0]    control_allowed;
 
+  // The pop is read back from the grant flops and never from face_ready, so
+  // synthesis finds no term here that the read slices could share.
+  logic [FACES-1:0]    popping;
+
+  assign popping = (grant_valid ? grant_face : '0) | (control_held ? control_held_grant : '0);
+
   always_ff @(posedge clk) begin
     logic [STEP_W-1:0] age;
     for (int f = 0; f < FACES; f++) begin
       age                 = current_step - rec_step(face_record[f]);
       head_current[f]    <= age == '0;
       head_older[f]      <= age != '0 && !age[STEP_W-1];
-      head_settled[f]    <= face_valid[f] && !face_ready[f] && !send_begin && !rst;
-      head_steady[f]     <= head_settled[f] && face_valid[f] && !face_ready[f] && !send_begin && !rst;
+      head_settled[f]    <= face_valid[f] && !popping[f] && !send_begin && !rst;
+      head_steady[f]     <= head_settled[f] && face_valid[f] && !popping[f] && !send_begin && !rst;
       control_allowed[f] <= state == OUT_RUN && !face_ended[f] && !head_send[f]
                             && !(rec_kind(face_record[f]) == KIND_BEGIN && !head_current[f]
                                  && !head_older[f]);
@@ -207,9 +213,17 @@ module output_port
     control_grant = '0;
     if (picked) send_grant[pick] = 1'b1;
     if (control_picked) control_grant[control_pick] = 1'b1;
-    face_ready = (grant_valid ? grant_face & face_valid : '0)
-               | (control_held ? control_held_grant & face_valid : '0);
   end
+
+  // Pop the granted faces straight from a flop
+  // The read slices sit beside their buffers across the die, so a pop that
+  // took any logic here could join two faces' slices in one cycle. A ready
+  // without its valid does nothing in a slice, so the valid is not gated in.
+  always_ff @(posedge clk)
+    if (rst)
+      face_ready <= '0;
+    else
+      face_ready <= send_grant | control_grant;
 
   // Trailer bits from one face's step end
   function automatic logic [41:0] face_bits(input int face, input record_t r,
