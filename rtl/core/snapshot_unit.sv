@@ -468,15 +468,17 @@ module snapshot_unit
   logic                atom_push;
 
   // Answers of the current source
-  assign read_taken = read_valid;
+  // Only the current source has requests outstanding, because a source is
+  // left only when its reads and lookup have all been answered, so the
+  // valid flags are merged without the source multiplexer.
+  assign read_taken   = read_valid;
+  assign answer_valid = home_port_answer_valid || |face_answer_valid;
 
   always_comb
     if (source == 3'(HOME)) begin
-      answer_valid   = home_port_answer_valid;
       answer_pointer = home_port_answer_pointer;
       answer_count   = home_port_answer_count;
     end else begin
-      answer_valid   = face_answer_valid[source];
       answer_pointer = 11'(face_answer_pointer[source]);
       answer_count   = 12'(face_answer_count[source]);
     end
@@ -813,14 +815,13 @@ module snapshot_unit
   record_t atom_record;
   logic    atom_keep;
 
+  assign data_valid = home_port_data_valid || |face_data_valid;
+
   always_comb
-    if (source == 3'(HOME)) begin
-      data_valid  = home_port_data_valid;
+    if (source == 3'(HOME))
       data_record = home_port_data_record;
-    end else begin
-      data_valid  = face_data_valid[source];
+    else
       data_record = face_data_record[source];
-    end
 
   // An answer with no read in flight belongs to a read cut off by a reset,
   // and is ignored.
