@@ -64,17 +64,6 @@ REWRITES = [
      r"\1\2logic found;\n\3found = 1'b0;\n\3mask = '0;\n\4for (int k = 1; k < SOURCES; k++)\n"
      r"\4  if (!found) begin if ((g + k) % SOURCES == i) found = 1'b1; else mask[(g + k) % SOURCES] = 1'b1; end",
      "internal error on break inside a function loop"),
-    ("rtl/top/halo_top.sv",
-     r"\.bank_step(\s+)\(rx_bank_step\[face\]\),\n(\s*)\.bank_fill(\s+)\(rx_bank_fill\[face\]\),",
-     r".bank_step\1(face_bank_step),\n\2.bank_fill\3(face_bank_fill),",
-     "array slice on a port"),
-    ("rtl/top/halo_top.sv",
-     r"(\n([ \t]*)receive_buffer #\(\.FACE\(face\))",
-     r"\n\2logic [STEP_W-1:0] face_bank_step [2];\n\2logic [10:0] face_bank_fill [2];\n"
-     r"\2for (genvar b = 0; b < 2; b++) begin : g_bank_copy\n"
-     r"\2  assign rx_bank_step[face][b] = face_bank_step[b];\n"
-     r"\2  assign rx_bank_fill[face][b] = face_bank_fill[b];\n\2end\n\1",
-     "array slice on a port"),
 ]
 
 
