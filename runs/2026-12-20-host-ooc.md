@@ -43,6 +43,7 @@ the 14.9 ns period.
 | 8 | 208d6e1 | 205.72 / 205.89 / 211.86 | 184.40 / 162.18 / 172.32 | snapshot header index and end choice set outside the handshake |
 | 9 | f6f9a35 | 221.98 / 204.08 / 214.64 | 195.85 / 187.65 / 189.07 | snapshot destination copied a cycle after its begin record |
 | 10 | 73880a1 | 224.42 / 206.91 / 204.79 | 187.27 / 170.01 / 192.01 | second snapshot buffer, one fills while the other is sent |
+| 11 | 1132bda | 216.50 / 219.59 / 196.70 | 198.18 / 208.33 / 196.89 | phase end and header load from flags, memory word registered before the byte select, reset handling in the packer and the transmitter |
 
 ctrl met 67 MHz in every run (117.9 to 130.7 MHz). Run 10 takes 3,713
 TRELLIS_COMB, 2,974 TRELLIS_FF and 4 DP16KD, and its worst rgmii_tx paths
@@ -52,6 +53,11 @@ rgmii_tx logic must be checked on all three seeds. Run 2 was measured on
 an uncommitted state, a9ee4f1 without the registered lengths. Runs 4 and 5
 were measured on the RTL that was then committed as 39134e9 (before a
 lint-only change in that commit) and f02c360.
+
+Run 11 and the runs between it and run 10 are recorded in the host port
+reset and rgmii_tx timing record of the same date. Its worst rgmii_tx
+paths are in the snapshot packer's buffer write, and none is in the
+transmit MAC.
 
 ## Causes and fixes
 
