@@ -549,7 +549,8 @@ host-fault`` builds the port with a resent request executed again and
 requires the testbench to fail, and ``make host-rate-fault`` builds it with
 each snapshot buffer filled only after the other has been sent and requires
 the rate check to fail. The planted runs are recorded with their results
-in the host unit run record and in the snapshot rate run record.
+in the host unit run record, the snapshot rate run record and the run
+record of the host port resets.
 
 In the cases with a transmit reset, a frame that ends during the reset is
 taken as whole only if its preamble, length and FCS are good, and the

@@ -54,8 +54,8 @@ an uncommitted state, a9ee4f1 without the registered lengths. Runs 4 and 5
 were measured on the RTL that was then committed as 39134e9 (before a
 lint-only change in that commit) and f02c360.
 
-Run 11 and the runs between it and run 10 are recorded in the host port
-reset and rgmii_tx timing record of the same date. Its worst rgmii_tx
+Run 11 and the runs between it and run 10 are recorded in "Host port
+resets of one domain, and rgmii_tx timing". Its worst rgmii_tx
 paths are in the snapshot packer's buffer write, and none is in the
 transmit MAC.
 
