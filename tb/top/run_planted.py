@@ -20,6 +20,7 @@ PLANTED = [
     ("home_checksum", "plant_close_count 1", r"FAIL node \d face \S+ step 1 .*count \d+ checksum \S+, model"),
     ("home_faults", "plant_status_clear 0x8000000", r"FAIL node 1 step 1 \(2\): .*status [0-9a-f]+, model [0-9a-f]+ under mask"),
     ("home_faults", "plant_status_clear 0x40000000", r"FAIL node 0 step 2 \(3\): .*status [0-9a-f]+, model [0-9a-f]+ under mask"),
+    ("home_ecc_data", "plant_status_clear 0x8000000", r"FAIL node 1 step 1 \(2\): .*status [0-9a-f]+, model [0-9a-f]+ under mask"),
     ("width_change", "plant_host widths", r"FAIL node \d step 4 \(5\): .*halo 0 duplicates, [1-9]\d* misses"),
     ("host_registers", "plant_host reply_data", r"FAIL host 0: reply tag 2: .*word 0 at 0000 is 48414c4e, expected 48414c4f"),
     ("host_registers", "plant_host probes", r"FAIL host 0: reply tag \d+: .*face -x counts \d+ sent and \d+ received, probes"),
