@@ -20,6 +20,7 @@ module snapshot_port_slice
   output logic                 data_valid,
   output record_t              data_record,
   output logic                 answer_valid,
+  output logic                 answer_some,
   output logic [ADDRESS_W-1:0] answer_pointer,
   output logic [ADDRESS_W:0]   answer_count,
   output logic [1:0]           answer_complete,
@@ -125,6 +126,7 @@ module snapshot_port_slice
       far_bank_opened     <= '0;
       data_valid          <= 1'b0;
       answer_valid        <= 1'b0;
+      answer_some         <= 1'b0;
       answer_complete     <= '0;
       bank_opened         <= '0;
     end else begin
@@ -134,6 +136,7 @@ module snapshot_port_slice
       far_bank_opened     <= port_bank_opened;
       data_valid          <= far_data_valid;
       answer_valid        <= far_answer_valid;
+      answer_some         <= far_answer_valid && far_answer_count != '0;
       answer_complete     <= far_answer_complete;
       bank_opened         <= far_bank_opened;
     end

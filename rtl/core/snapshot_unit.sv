@@ -249,7 +249,7 @@ module snapshot_unit
   logic                bank;
   logic [2:0]          source;
 
-  logic [FACES-1:0]    face_data_valid, face_answer_valid;
+  logic [FACES-1:0]    face_data_valid, face_answer_valid, face_answer_some;
   record_t             face_data_record [FACES];
   logic [9:0]          face_answer_pointer [FACES];
   logic [10:0]         face_answer_count [FACES];
@@ -286,6 +286,7 @@ module snapshot_unit
       .data_valid           (face_data_valid[face]),
       .data_record          (face_data_record[face]),
       .answer_valid         (face_answer_valid[face]),
+      .answer_some          (face_answer_some[face]),
       .answer_pointer       (face_answer_pointer[face]),
       .answer_count         (face_answer_count[face]),
       .answer_complete      (face_complete[face]),
@@ -315,7 +316,7 @@ module snapshot_unit
     );
   end
 
-  logic                home_port_data_valid, home_port_answer_valid;
+  logic                home_port_data_valid, home_port_answer_valid, home_port_answer_some;
   record_t             home_port_data_record;
   logic [10:0]         home_port_answer_pointer;
   logic [11:0]         home_port_answer_count;
@@ -336,6 +337,7 @@ module snapshot_unit
     .data_valid           (home_port_data_valid),
     .data_record          (home_port_data_record),
     .answer_valid         (home_port_answer_valid),
+    .answer_some          (home_port_answer_some),
     .answer_pointer       (home_port_answer_pointer),
     .answer_count         (home_port_answer_count),
     .answer_complete      (home_port_complete),
@@ -455,6 +457,7 @@ module snapshot_unit
   logic [11:0]         remaining;
   logic                read_taken;
   logic                answer_valid;
+  logic                answer_some;
   logic [10:0]         answer_pointer;
   logic [11:0]         answer_count;
   logic [3:0]          in_flight;
@@ -473,6 +476,7 @@ module snapshot_unit
   // valid flags are merged without the source multiplexer.
   assign read_taken   = read_valid;
   assign answer_valid = home_port_answer_valid || |face_answer_valid;
+  assign answer_some  = home_port_answer_some || |face_answer_some;
 
   always_comb
     if (source == 3'(HOME)) begin
@@ -732,7 +736,7 @@ module snapshot_unit
               remaining <= answer_count;
             if (stop)
               phase <= DRAIN;
-            else if (lookup_walk || answer_count != '0)
+            else if (lookup_walk || answer_some)
               phase <= CELL_ATOM;
             else if (cell_last)
               phase <= CELL_WALK;
