@@ -147,7 +147,7 @@ module home_store
   logic                    new_bank;
 
   assign take_kind = rec_kind(take_record);
-  assign new_bank  = rec_step(take_record)[0];
+  assign new_bank  = (rec_step(take_record) & STEP_W'(1)) != '0;
 
   store_secded_encode #(.DATA_W(REC_W)) encode (
     .data(take_record), .check(write_check), .parity(write_parity)
@@ -610,9 +610,10 @@ module home_store
   // The tags keep their value through a reset for the same reason.
   logic [ENTRY_W-1:0]      cell_table [2 << CELL_W];
   logic [BANK_LOG2-1:0]    cell_next  [2 * BANK_SIZE];
-  /* verilator lint_off PROCASSINIT */
-  logic [TAG_W-1:0]        index_tag  [2] = '{default: '0};
-  /* verilator lint_on PROCASSINIT */
+  logic [TAG_W-1:0]        index_tag  [2];
+
+  // Start the tags at zero, as the device does after configuration
+  initial for (int bank = 0; bank < 2; bank++) index_tag[bank] = '0;
 
   always_ff @(posedge clk)
     if (!rst && open_bank)
@@ -644,7 +645,7 @@ module home_store
       op0_kind = OP_INSERT;
       op0_key  = {write_bank, take_cell};
     end else if (cell_request && cell_ready) begin
-      op0_kind = cell_walk ? OP_WALK : OP_LOOKUP;
+      op0_kind = index_op_t'(cell_walk ? OP_WALK : OP_LOOKUP);
       op0_key  = {cell_bank, cell_address[CELL_W-1:0]};
     end
     op0_tag = index_tag[op0_key[CELL_W]];
