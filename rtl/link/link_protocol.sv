@@ -595,12 +595,14 @@ module link_protocol #(
         stage_read <= stage_read + 4'd1;
 
       // training restart, rule 12
+      // The timer counts up by one and stops at RESTART_TIME, so it never
+      // passes it, and an equality compare without a carry chain is exact.
       if (state == UP || !frame_mode) begin
         restart_timer <= '0;
-      end else if (restart_timer >= 12'(RESTART_TIME) && rx_quiet) begin
+      end else if (restart_timer == 12'(RESTART_TIME) && rx_quiet) begin
         begin_training();
         state <= TRAIN;
-      end else if (restart_timer < 12'(RESTART_TIME)) begin
+      end else if (restart_timer != 12'(RESTART_TIME)) begin
         restart_timer <= restart_timer + 12'd1;
       end
 
