@@ -572,36 +572,22 @@ module link_train #(
     near_bottom <= tap_target[2] <= 7'd2 || tap_target[1] <= 7'd1 || tap_target[0] <= 7'd1;
   end
 
-  // The vote count adds its step in every cycle and is cleared from a flop,
-  // vote_full, which is set a cycle ahead as the count reaches either limit.
-  // A count can reach a limit only by a step from one short of it.
-  logic vote_up, vote_down, vote_full;
-
-  always_comb begin
-    vote_up = 1'b0;
-    vote_down = 1'b0;
-    if (tap_settled[2] && !step_up && !step_down && !clock_target_move) begin
-      if ((clock_a && edge_low_a) || (clock_b && !edge_low_a))
-        vote_up = 1'b1;
-      else if (clock_a || clock_b)
-        vote_down = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk)
     if (!tracking) begin
       votes <= '0;
-      vote_full <= 1'b0;
       step_up <= 1'b0;
       step_down <= 1'b0;
     end else begin
       step_up <= votes == 6'(VOTES);
       step_down <= votes == -6'(VOTES);
-      vote_full <= !vote_full && ((vote_up && votes == 6'(VOTES - 1)) || (vote_down && votes == 6'(1 - VOTES)));
-      if (vote_full)
+      if (votes == 6'(VOTES) || votes == -6'(VOTES))
         votes <= '0;
-      else
-        votes <= votes + (vote_down ? -6'sd1 : 6'(vote_up));
+      else if (tap_settled[2] && !step_up && !step_down && !clock_target_move) begin
+        if ((clock_a && edge_low_a) || (clock_b && !edge_low_a))
+          votes <= votes + 6'sd1;
+        else if (clock_a || clock_b)
+          votes <= votes - 6'sd1;
+      end
     end
 
   always_ff @(posedge clk)
