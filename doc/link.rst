@@ -560,42 +560,107 @@ The gearing cells cannot be placed out of context, so a fabric stand-in
 (``tb/unit/link/link_phy_fabric.sv``) takes the place of ``link_phy``, with
 the real tap controllers.
 
+``make link-controls`` (in CI) synthesizes the port as the out-of-context
+run does and reads the driver of every flop's CE and LSR pin in the
+netlist. It lists each register whose CE or synchronous LSR comes through
+LUTs, with the depth of the LUT cone, and fails when more than two
+registers of eight flops or more have a cone of two levels or more (see
+Flop controls). It also fails on a missing or unreadable netlist or one
+without flops. You can run ``tb/unit/link/control_drivers.py`` on any
+netlist of the port, with ``--width`` and ``--depth`` to change the limits.
+
 Timing
 ------
 
-``make ooc-link`` on commit 580372f gives:
+``make ooc-link`` on commit 75c5d03 gives:
 
 ==== =========== =========== =========== ======================================
 Seed sclk        clk         ctrl_clk    Critical sclk path
 ==== =========== =========== =========== ======================================
-1    213.63 MHz  160.38 MHz  1154.73 MHz protocol training restart timer, its
-                                         12-bit compare into the restart
-2    214.13 MHz  174.79 MHz  968.99 MHz  the same
-3    213.22 MHz  167.62 MHz  1154.73 MHz the same
+1    210.08 MHz  174.03 MHz  968.99 MHz  transmit FIFO's ``present`` into the
+                                         read address enable (``async_fifo``)
+2    207.08 MHz  182.35 MHz  1154.73 MHz protocol ``pointer`` into itself
+3    191.72 MHz  165.56 MHz  968.99 MHz  training WAIT_PEER exit,
+                                         ``blocks_sent`` and ``peer_aligned``
+                                         into the state, 1.72 ns route
 ==== =========== =========== =========== ======================================
 
-Every clock meets its target (200 MHz on sclk, 133 MHz on core and
-66.7 MHz on ctrl) on every seed, and seeds 4 and 5 reach 211.82 and
-217.25 MHz on sclk. The worst seed clears 200 MHz by 6.6 %. A small
-change anywhere in the port has moved a seed by up to 25 MHz in either
-direction, so the margin should be read as a few percent. The core
-path on every seed runs from the receive FIFO's block RAM output (4.10 ns,
-no output register) through one LUT into the token push. Each port uses
-about 2,960 LUTs and 2,202 flops. Before the receive path change and the
-statistics (commit b53b982), sclk reached 211.06, 204.33 and 211.95 MHz and
-core 210.61, 190.59 and 210.35 MHz. The runs are in
-``runs/2026-12-20-link-framer-timing.md``, and the earlier ones in
-``runs/2026-12-20-ooc-link.md`` and ``runs/2026-12-20-lib-fifo-timing.md``.
+Core and ctrl meet their targets (133 MHz and 66.7 MHz) on every seed.
+sclk meets 200 MHz on seeds 1 and 2 and misses it on seed 3 by 4.1 %, on a
+data path of the training state that no change here touched. On commit
+580372f, before the flop control changes, sclk reached 213.63, 214.13 and
+213.22 MHz. A small change anywhere in the port has moved a seed by up to
+25 MHz in either direction, and the trees between these two commits gave
+seed 3 between 170.97 and 214.73 MHz. The out-of-context run keeps the
+port in one place, so it cannot show the long control routes that
+limited the whole device, which is what these changes remove. Each port
+uses about 2,980
+LUTs and 2,203 flops. The runs are in the record Link receive framer and
+out-of-context timing.
+
+Flop controls
+~~~~~~~~~~~~~
+
+In the whole image the placer can spread the cells of one port over much
+of the device, and a CE or LSR net of a wide register then becomes a long
+route behind its LUT cone. Each such net must therefore start at a flop,
+or at one LUT of flops, and its value is computed a cycle ahead where the
+logic allows. Data registers have no synchronous clear, and only valid and
+state bits are reset. The registers below were changed to follow this
+rule. The argument that each change keeps the port's order of events is
+given in a comment at the change, and the protocol models were not run
+again.
+
+====================== ============================ ===============================================
+Register               Control before               Control now
+====================== ============================ ===============================================
+match_offset           clear from the four marker   none; the marker compares go into flops
+                       compares                     (``marker_at``) from the history's next value
+info_in                enable from the state        none; shifts in every cycle
+tap verdict            enable from SCAN, taps_ready the step flop alone (``at_hold``,
+                       and the step                 ``at_size``, ``at_compare``), for ``extend``
+                                                    to ``nearer`` and ``run_width``
+tracked taps           enable from tracking and     ``step_up`` or ``step_down``, for
+                       the steps                    ``tracked_clock`` and ``tracked_data``
+nibbles (receive)      clear and enable from the    ``in_body``, ``take_even`` and ``take_odd``,
+                       phase and count compares     set a cycle ahead
+tx_header              clear from the pointer       none; put together from kind and field flops
+                       compare and pending flags    loaded at frame_start
+shift, header_shift    clear of the zero fill       none; filled with bits that are never sent
+crc (transmit)         decode of ``phase_out``      ``crc_start``, ``crc_step``, ``crc_out``
+frame_type, records    decode of the phase          ``at_sync1``, set in SYNC0, which also starts
+                                                    the first fetch
+====================== ============================ ===============================================
+
+The marker match, the nibble count of the receive framer and the
+transmit header change no cycle of the port. The training restart timer
+is compared for equality, which is exact because it stops at
+RESTART_TIME. The tap verdict, the tracked taps and the peer info
+load more often than before, in cycles whose values are never read. The
+transmit framer's fills change only bits that are never sent.
+
+Two registers of eight flops or more keep a cone of two levels.
+``u_events.seen`` is five 3-bit counts on the core clock, which the netlist
+names as one register, and ``beat_out`` of the transmit framer takes its
+clear from the three phase flops, through two to four LUT levels as
+synthesis shares the decode. Flops whose net name is lost in synthesis
+(most state and counter bits under an asynchronous reset) are listed by their first source line and not counted. Among them
+the state blocks of training, framing and the protocol still have enables
+of up to six levels. Of the smaller registers, the drift tracker's 6-bit
+``votes`` keeps an enable of four to five levels. A form that adds the vote
+in every cycle and clears the count from a flop moved the vote decode and
+a carry chain into the count's data input, which then limited sclk out of
+context on every seed, so it was set back.
 
 Known limitations
 -----------------
 
-* The link logic clears 200 MHz out of context by 6.6 % on its worst seed
+* Out of context the link logic misses 200 MHz on sclk on seed 3 by 4.1 %
   (see Timing), and a small change in the port has moved a seed by up to
   25 MHz.
-* The receive path change has not yet been placed and routed in the whole
-  device. Out of context the RAMs sit next to the port, so the run there
-  cannot show the effect of a distant RAM.
+* The flop control changes have not yet been placed and routed in the
+  whole device. Out of context the port sits in one place, so the run there
+  cannot show the effect of a long control route or a distant RAM.
 * A frame counter wraps in 286 s on an idle link, because IDLE frames are
   counted.
 * Events during a core reset are not counted, and a reset can take the

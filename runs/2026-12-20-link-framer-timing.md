@@ -201,3 +201,135 @@ and 580372f.
   write pins starts at a flop with no logic in front of the RAM.
 * nextpnr prints one path per clock, so only the worst path of each seed
   was read.
+
+## Flop controls for the whole device
+
+The whole-device run of commit 8d6a530 (`make full`, four seeds with
+`--placer static` and the block RAM floorplan) missed 150 MHz on both link
+clocks on the two seeds that finished: sclk_r 131.29 and 130.87 MHz,
+sclk_l 143.99 and 147.02 MHz (seeds 1 and 3). Out of context the port
+reaches 211 MHz or more. Every routed limiting path ends at the CE or LSR
+pin of a link register behind a LUT cone, and in the three that were read
+in full the last route to that pin crosses 28 to 39 rows:
+
+```
+seed 1 sclk_r  routing 2.97 7.33 Net g_face[3].u_link.u_train.match_offset_TRELLIS_FF_Q_LSR (121,57) -> (99,18)
+               1.76 ns logic, 5.86 ns routing
+seed 3 sclk_r  routing 3.17 3.56 Net g_face[3].u_link.u_rx_frame.nibbles[0] (72,28) -> (110,56)
+               routing 3.30 7.64 Net g_face[3].u_link.u_rx_frame.take_odd_LUT4_D_Z[1] (110,56) -> (72,28)
+               Sink g_face[3].u_link.u_rx_frame.nibbles_TRELLIS_FF_Q_4.CE
+seed 3 sclk_l  routing 2.03 6.51 Net g_face[2].u_link.u_train.match_offset_TRELLIS_FF_Q_3_DI[1] (19,62) -> (16,26)
+seed 1 sclk_l  u_protocol.pointer -> five LUT levels -> u_protocol.tx_header LSR
+```
+
+The placer spreads one port over much of the device, so a control net of a
+register becomes a long route in the same cycle as the cone in front of it.
+The fix gives every CE and synchronous LSR of a wide register a flop as its
+source, or one LUT of flops, and takes the synchronous clear off data
+registers:
+
+* db052b8: the training marker is compared on the history's next value
+  into four flops a lane, and `match` and `match_offset` follow them by one
+  LUT with no clear. The marker matches at one offset only, so the offset
+  is an OR of the compares. `info_in` shifts in every cycle. The tap
+  verdict, run size and compare registers load on their step flops alone,
+  and the tracked taps on the step flops.
+* 44979bd: the receive framer's `nibbles` count is cleared by `in_body`
+  and steered by `take_even` and `take_odd`, all flops set a cycle ahead
+  from the same conditions.
+* 3003d77: `tx_header` is put together from kind and field flops loaded at
+  frame_start. The framer reads it only in the cycle after frame_start.
+* a15a678 and a0e9fbd: the transmit shift and header registers fill with
+  bits that are never sent, the CRC steps come from flops, and the frame
+  type, count and first fetch start from a flop set in SYNC0.
+* c41fb2b: the training restart timer is compared for equality, because
+  it stops at RESTART_TIME. Its carry chain limited seed 3 of a0e9fbd.
+* 55f0160 added the vote to the drift count in every cycle and cleared the
+  count from a flop set a cycle ahead, which removed a five-level cone into
+  the count's CE (the limit of seed 1 of a15a678). The vote decode and a
+  carry chain then sat in the count's data input and limited every seed of
+  c41fb2b (170.97 MHz at worst), so 75c5d03 sets it back.
+
+### Netlist reading
+
+`tb/unit/link/control_drivers.py` (commit 85ce200) reads the synthesized
+port (`synth_ecp5` as in `scripts/ooc.sh`) and counts registers whose CE or
+synchronous LSR comes through two or more LUT levels. `make link-controls`
+runs it in CI with a limit of two registers of eight flops or more.
+
+| Tree | Registers of 8+ flops with such a cone | Registers of 4+ flops |
+|---|---|---|
+| a9b678c (link RTL of 580372f) | 10 of 32 | 26 of 84 |
+| 75c5d03 | 2 of 32 | 14 of 88 |
+
+Before, the ten were `u_tx_frame.shift` (104 flops, LSR), `tx_header`
+(32, LSR through four levels), `info_in`, the transmit `crc` and
+`header_shift` (32 each), `run_width`, `run_center`, `tracked_data`,
+`candidate_distance` and `u_events.seen`. The two left are
+`u_events.seen`, five 3-bit counts on the core clock that the netlist
+names as one register, and `beat_out` of the transmit framer, cleared from
+the three phase flops through two LUTs. `match_offset` has no LSR in the
+out-of-context netlist, although the whole-device netlist gave it one, so
+its change was judged by the whole-device path alone.
+
+The check was seen to fail on the netlist of a9b678c, with exit status 2:
+
+```
+control_drivers: 32 wide registers (at least 8 flops), 10 with a CE or LSR cone of 2 or more LUT levels
+control_drivers: FAIL, more than 2
+```
+
+and with exit status 1 on a missing netlist.
+
+### Out-of-context timing
+
+Command `make ooc-link` (seeds 1 to 3 side by side). Fmax in MHz:
+
+| Tree | sclk seeds 1 / 2 / 3 | core seeds 1 / 2 / 3 | Change |
+|---|---|---|---|
+| a9b678c | 213.63 / 214.13 / 213.22 | 160.38 / 174.79 / 167.62 | starting point, same as 580372f |
+| a15a678 | 206.95 / 210.00 / 214.73 | 197.98 / 181.59 / 198.22 | training, receive nibbles, header, transmit fills |
+| 55f0160 | 211.51 / 203.83 / 210.79 | 188.39 / 176.15 / 160.88 | vote count |
+| a0e9fbd | 213.90 / 204.46 / 196.35 | 198.37 / 190.33 / 172.29 | first fetch from the SYNC1 flop |
+| c41fb2b | 184.50 / 186.53 / 170.97 | 191.75 / 177.05 / 197.98 | restart timer equality |
+| 75c5d03 | 210.08 / 207.08 / 191.72 | 174.03 / 182.35 / 165.56 | vote count set back |
+
+ctrl_clk reached 968.99 MHz or more on every run. On 75c5d03 sclk meets
+200 MHz on seeds 1 and 2 and misses it on seed 3 by 4.1 %, on a data path
+of the training state (the WAIT_PEER exit, `blocks_sent` and
+`peer_aligned` into the state, 1.42 ns logic and 3.80 ns routing with one
+1.72 ns route). Seed 1 ends at the read address enable of the transmit
+FIFO (`async_fifo`, 1.33 ns logic, 3.43 ns routing) and seed 2 at the
+protocol's `pointer`. Seed 3 ranged from 170.97 to 214.73 MHz
+over the six trees, which is the seed spread noted above and no sign of
+the whole-device result, because out of context the port is placed in
+one piece. The port uses 2,981 TRELLIS_COMB and 2,203 TRELLIS_FF, against
+2,960 and 2,202 before.
+
+| | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| sclk before, a9b678c | 213.63 | 214.13 | 213.22 |
+| sclk after, 75c5d03 | 210.08 | 207.08 | 191.72 |
+| core before | 160.38 | 174.79 | 167.62 |
+| core after | 174.03 | 182.35 | 165.56 |
+
+### What was not checked
+
+* The whole device was not placed and routed with these changes, so the
+  sclk_l and sclk_r figures above still stand until the next full run.
+* The protocol models were not run again. The argument for each change is
+  in the comment at the change and in the Flop controls section of the
+  link chapter.
+* The check counts only flops that keep a net name. State and counter bits
+  under an asynchronous reset mostly lose theirs, and the state blocks of
+  training, framing and the protocol still have enables of up to six LUT
+  levels. These are listed by source line, which is approximate.
+* `make link-test` passed and `make link-fault` and `make link-stat-fault`
+  caught their faults on copies of the trees of a15a678, 55f0160, a0e9fbd,
+  c41fb2b and 75c5d03. The four commits up to a15a678 were tested together
+  and not one by one.
+* `make lint` was not run, because other units had uncommitted changes in
+  the shared tree. Verilator lint of `link_port` alone with the options of
+  `make lint` was clean on 75c5d03.
+* Out of context seed 3 misses 200 MHz on sclk on 75c5d03, and the path
+  was not worked on.
