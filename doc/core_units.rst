@@ -665,6 +665,18 @@ records on the faces are served by a separate round robin and never take an
 output slot. A control record is taken only after its face's head has held
 still for two cycles, so its step checks come from registers.
 
+Each face's pop (``face_ready``) is the output of a flop, loaded with the
+grants of the next cycle, atom or control. The read slices sit beside their
+receive buffers on three block RAM rows across the die. When the pop was
+decoded from the grant registers and the face's valid, synthesis merged
+terms of the pick into the slices' next-state logic, and one core cycle ran
+from one face's slice through the pick into another face's slice. The
+scheduler reads its own pops back from the grant registers and never from
+``face_ready``, because a read-back term is one that a slice could share. A
+ready without its valid does nothing in a slice, so the valid is not gated
+in. The pick still reads every slice's valid and head record in the cycle
+before the grant, which is a single crossing into the scheduler's registers.
+
 A begin record of an older step on a face is consumed with that step's
 records (flushed). A begin record of a later step waits until that step
 starts.
@@ -788,6 +800,11 @@ must get a trailer. ``make core-test`` runs it with the default seed and
 refused 78 to 182 events a seed, and every seed passed with 79 to 130
 trailers and as many log reports.
 
+``make output-ready`` synthesizes the scheduler alone and fails unless every
+``face_ready`` bit is driven by a flop output and feeds no cell inside the
+scheduler. ``make output-ready-plant`` reads the pop back from
+``face_ready`` in a copy of the RTL and requires the check to refuse it.
+
 ``make output-plant`` runs each new check on a planted bad input and
 requires the run to fail with that check's message. An RTL fault is planted
 by sed in a copy of ``output_port.sv``.
@@ -823,7 +840,12 @@ registers the log ports, took 1,757 LUT4, 2,040 FF and 13 DPR16X4 and
 reached 153.2, 136.8 and 147.8 MHz on seeds 1, 2 and 3 against 133 MHz
 (``make ooc-core CORE_OOC_UNITS=output_port_ooc_ports CORE_SEED=1``, 2 and
 3). A first version that added one to the age of a popped begin on its way
-to the step timer reached 123.6 MHz on seed 1.
+to the step timer reached 123.6 MHz on seed 1. With the pop on a flop, at
+commit d142d1b, the wrapper took 1,737 LUT4, 2,042 FF and 13 DPR16X4 and
+reached 138.5, 140.4 and 144.0 MHz on the same three seeds, against 137.5,
+140.2 and 144.6 MHz at commit b3a47e6 just before it (see the run record of
+the output port pick). The wrapper registers every port, so these figures
+do not include the path between the read slices and the scheduler.
 
 Snapshot unit
 -------------
