@@ -23,10 +23,13 @@ In the RTL the pop of face f was `face_valid[f]` and the grant registers, so
 logically it did not depend on any other face. Synthesized alone at b3a47e6,
 the cone of every `face_ready` bit holds only its own `face_valid` and
 flops, but each bit is driven by a PFUMX rather than a flop. Flattened with
-the read slices, synthesis shared the port's terms (the `face_valid` and
-`face_ready` pair that `head_settled` also uses) with the slices' next-state
-logic. The placer then put that shared logic beside the port, and one core
-cycle ran from one slice through the port into another.
+the read slices, synthesis merged LUTs of the port into the slices'
+next-state logic (the path above runs through `u_output` cells into face
+0's `out_valid`), and the placer kept them beside the port, so one core
+cycle ran from one slice through the port into another. The report does not
+show which term was shared. The port's read-back of `face_ready` in
+`head_settled` was one candidate, and the fix removes every term of the pop
+from the port's logic.
 
 ## Fix
 
