@@ -110,8 +110,11 @@ tests/cases/tb/expected_failures.txt`:
 [   155.283 us] PASS host 0: reply tag 3: status 0, 1 words, 2.8 us, data 48414c4f
 ```
 
-The two cases were then taken off the expected failures (f706785). The
-other CI cases of `make tb-test` were not run for this change.
+The two cases were then taken off the expected failures (f706785). All 29
+CI cases in `tests/cases/tb/ci` then passed on the same three-node binary
+with the new list, three at a time in 11 min 36 s. Core units changed in
+the shared tree after that build, so the run covers the host port at
+1132bda and not the newest top level.
 
 ## rgmii_tx timing
 
