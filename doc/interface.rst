@@ -525,7 +525,11 @@ Bytes   Field
 A snapshot request while another snapshot is streaming is answered with
 status 3 and does not disturb the running snapshot, although its cell range
 words are written. A reply that a reset of rgmii_tx alone cuts off is sent
-again, whole, after the reset. The records, their order and the outcome of
+again, whole, after the reset, and a reset a few cycles after a reply has
+left can send that reply twice, so a host drops a second reply with the tag
+it already has. A snapshot cut by such a reset ends with an end datagram of
+outcome 2, whose total counts the atom records of the data datagrams that
+left whole. The records, their order and the outcome of
 each snapshot kind are given in the snapshot section below.
 
 Snapshots
@@ -668,7 +672,7 @@ a snapshot whose bank reopens     a bank that already holds a later step when th
                                   unit comes to it ends the snapshot at once with
                                   outcome 1. A bank that opens while it is read,
                                   or while an earlier bank is read, stops the
-                                  read within two core cycles, the records still
+                                  read within three core cycles, the records still
                                   in flight are dropped, and the end has outcome
                                   1. A bank that reopens after its records have
                                   all been read does not matter

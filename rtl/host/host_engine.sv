@@ -452,7 +452,7 @@ module host_engine (
               else if (done + 1'b1 == total_words)
                 state <= FINISH;
               else if (bus_write)
-                state <= opcode == OP_SNAPSHOT ? WRITE_ISSUE : TAKE;
+                state <= state_t'(opcode == OP_SNAPSHOT ? WRITE_ISSUE : TAKE);
               else
                 state <= READ_ISSUE;
               take_count <= 4'd4;
@@ -474,7 +474,7 @@ module host_engine (
           end
 
         ARM_RELEASE:
-          if (!arm_done) state <= arm_then_finish ? FINISH : TAKE;
+          if (!arm_done) state <= state_t'(arm_then_finish ? FINISH : TAKE);
 
         // write the reply header, then send
         FINISH: begin
