@@ -66,17 +66,16 @@ coverage: $(COVERAGE_DIR)/nodes3/Vtb_top $(COVERAGE_UNITS)
 	  --exclude tb/release/coverage_exclusions.txt --extra $(COVERAGE_UNITS) --rtl $(RTL_FILES) \
 	  -- $(sort $(wildcard tests/cases/tb/ci/*.case))
 
-# Four-state run of the whole top level in Icarus. four-state judges the RTL
-# as written. four-state-rewritten runs the same testbench on a copy with the
-# constructs that Icarus rejects rewritten, then on that copy with the reset
-# of the LED heartbeat planted out, which must fail on led_n.
+# Four-state run of the whole top level in Icarus, then the same run with
+# the reset of the LED heartbeat planted out, which must fail on led_n
 FOUR_STATE_DIR := $(RELEASE_DIR)/four-state
 FOUR_STATE_TB  := tb/release/four_state_tb.sv
 FOUR_STATE_RUN  = vvp -n $(1) > $(2) 2>&1; status=$$?; grep -E "^four_state: (FAIL|PASS|resets|checking)" $(2) | head -12; \
                   test $$status -eq 0 && grep -q "^four_state: PASSED" $(2)
 
 four-state:
-	@mkdir -p $(FOUR_STATE_DIR)
+	@rm -rf $(FOUR_STATE_DIR)/planted
+	@mkdir -p $(FOUR_STATE_DIR)/planted
 	@echo "four-state: compiling halo_top and $(FOUR_STATE_TB) with iverilog -g2012"
 	@iverilog -g2012 -o $(FOUR_STATE_DIR)/rtl.vvp -s four_state_tb $(SIM_MODELS) $(RTL_FILES) $(FOUR_STATE_TB) \
 	  > $(FOUR_STATE_DIR)/rtl-compile.log 2>&1 || { grep -v "sorry: constant selects" $(FOUR_STATE_DIR)/rtl-compile.log; \
@@ -84,33 +83,21 @@ four-state:
 	@echo "four-state: running"
 	@$(call FOUR_STATE_RUN,$(FOUR_STATE_DIR)/rtl.vvp,$(FOUR_STATE_DIR)/rtl.log) || \
 	  { echo "four-state: failed, log $(FOUR_STATE_DIR)/rtl.log"; exit 1; }
-	@echo "four-state: passed"
-
-four-state-rewritten:
-	@rm -rf $(FOUR_STATE_DIR)/rewritten $(FOUR_STATE_DIR)/planted
-	@mkdir -p $(FOUR_STATE_DIR)/planted/rtl/top
-	python3 tb/release/icarus_rewrite.py --out $(FOUR_STATE_DIR)/rewritten $(SIM_MODELS) $(RTL_FILES)
-	@echo "four-state-rewritten: compiling the rewritten copy"
-	@cd $(FOUR_STATE_DIR)/rewritten && iverilog -g2012 -o ../rewritten.vvp -s four_state_tb $(SIM_MODELS) \
-	  $(RTL_FILES) $(CURDIR)/$(FOUR_STATE_TB) > ../rewritten-compile.log 2>&1 || \
-	  { grep -v "sorry: constant selects" ../rewritten-compile.log; exit 1; }
-	@echo "four-state-rewritten: running"
-	@$(call FOUR_STATE_RUN,$(FOUR_STATE_DIR)/rewritten.vvp,$(FOUR_STATE_DIR)/rewritten.log) || \
-	  { echo "four-state-rewritten: failed, log $(FOUR_STATE_DIR)/rewritten.log"; exit 1; }
-	@echo "four-state-rewritten: planted fault, the LED heartbeat counter loses its reset"
+	@echo "four-state: planted fault, the LED heartbeat counter loses its reset"
 	sed '/^  always_ff @(posedge ctrl_clk)$$/,/led_n     <= .1;/{/heartbeat <= .0;/d}' \
-	  $(FOUR_STATE_DIR)/rewritten/rtl/top/halo_top.sv > $(FOUR_STATE_DIR)/planted/rtl/top/halo_top.sv
-	@! cmp -s $(FOUR_STATE_DIR)/rewritten/rtl/top/halo_top.sv $(FOUR_STATE_DIR)/planted/rtl/top/halo_top.sv
-	@cd $(FOUR_STATE_DIR)/rewritten && iverilog -g2012 -o ../planted.vvp -s four_state_tb \
-	  $(filter-out rtl/top/halo_top.sv,$(SIM_MODELS) $(RTL_FILES)) ../planted/rtl/top/halo_top.sv \
-	  $(CURDIR)/$(FOUR_STATE_TB) > ../planted-compile.log 2>&1 || { grep -v "sorry: constant selects" ../planted-compile.log; exit 1; }
+	  rtl/top/halo_top.sv > $(FOUR_STATE_DIR)/planted/halo_top.sv
+	@! cmp -s rtl/top/halo_top.sv $(FOUR_STATE_DIR)/planted/halo_top.sv
+	@iverilog -g2012 -o $(FOUR_STATE_DIR)/planted.vvp -s four_state_tb \
+	  $(filter-out rtl/top/halo_top.sv,$(SIM_MODELS) $(RTL_FILES)) $(FOUR_STATE_DIR)/planted/halo_top.sv \
+	  $(FOUR_STATE_TB) > $(FOUR_STATE_DIR)/planted-compile.log 2>&1 || \
+	  { grep -v "sorry: constant selects" $(FOUR_STATE_DIR)/planted-compile.log; exit 1; }
 	@if $(call FOUR_STATE_RUN,$(FOUR_STATE_DIR)/planted.vvp,$(FOUR_STATE_DIR)/planted.log); then \
-	  echo "four-state-rewritten: the planted fault was not caught"; exit 1; fi
+	  echo "four-state: the planted fault was not caught"; exit 1; fi
 	@grep -q "^four_state: FAIL .* led_n is" $(FOUR_STATE_DIR)/planted.log || \
-	  { echo "four-state-rewritten: the planted fault failed without flagging led_n"; exit 1; }
-	@echo "four-state-rewritten: passed, and the planted fault was caught"
+	  { echo "four-state: the planted fault failed without flagging led_n"; exit 1; }
+	@echo "four-state: passed, and the planted fault was caught"
 
-TEST_TARGETS += four-state-rewritten
+TEST_TARGETS += four-state
 
 # Synthesize with the flow's own script, write the netlist as Verilog, and
 # run one looped-back case of the torus testbench on it. The ECP5 cell models
