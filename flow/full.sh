@@ -28,8 +28,8 @@ read -r -a sources <<< "$(make -s --no-print-directory flow-rtl-files)"
 constraints=constraints/halo_top.lpf
 start=$SECONDS
 
-# synthesize
-"$flow/synth.sh" "$outdir/synth" "${sources[@]}"
+# synthesize, with the commit in the build register
+SYNTH_BUILD_ID="${commit:0:8}" "$flow/synth.sh" "$outdir/synth" "${sources[@]}"
 
 # place and route every seed side by side, one core each
 echo "full: place and route on seeds ${seeds[*]} (committed seed $committed)"

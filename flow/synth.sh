@@ -12,13 +12,17 @@ shift
 sources=("$@")
 top=halo_top
 options="${SYNTH_OPTIONS:-}"
+
+# SYNTH_BUILD_ID (eight hex digits) sets the build register, 0 when unset
+build_id="${SYNTH_BUILD_ID:-00000000}"
+[[ "$build_id" =~ ^[0-9a-f]{8}$ ]] || { echo "synth: SYNTH_BUILD_ID must be eight hex digits" >&2; exit 1; }
 for tool in yosys yosys-config sha256sum; do
   command -v "$tool" >/dev/null || { echo "synth: missing tool $tool" >&2; exit 1; }
 done
 mkdir -p "$outdir"
 
 # skip when neither the sources nor the settings changed
-hash=$(inputs_hash "$0" "$(dirname "$0")/common.sh" "${sources[@]}" -- "$(yosys -V)" "$options")
+hash=$(inputs_hash "$0" "$(dirname "$0")/common.sh" "${sources[@]}" -- "$(yosys -V)" "$options" "$build_id")
 if stage_current "$outdir/synth.stamp" "$hash" "$outdir/$top.json" "$outdir/utilization.txt"; then
   echo "synth: up to date in $outdir"
   exit 0
@@ -32,7 +36,7 @@ echo "synth: yosys on ${#sources[@]} files, top $top, synth_ecp5 ${options:-with
 start=$SECONDS
 if ! yosys -q -l "$outdir/synth.log" \
     -p "read_verilog -lib +/ecp5/cells_sim.v" \
-    -p "read_slang --top $top --empty-blackboxes $primitives/cells_bb.v ${sources[*]}" \
+    -p "read_slang --top $top -G BUILD_ID=32'h$build_id --empty-blackboxes $primitives/cells_bb.v ${sources[*]}" \
     -p "synth_ecp5 -top $top $options -json $outdir/$top.json" \
     -p "tee -q -o $outdir/utilization.txt stat" >/dev/null; then
   grep -E '^ERROR|error:' "$outdir/synth.log" >&2 || true
