@@ -873,27 +873,56 @@ is read and a filter keeps the atoms whose cell lies in the range, placed as
 the bins would place them. A face's bins can miss completion when its bank
 frees before the bin engine has caught up after the clear at its open.
 
-Requests are held until taken. Answers come back in request order after a
-fixed latency, and each passes one register and the filter into an
-eight-record queue. A request is made only while the queue, the reads in
-flight and the waiting request fit in eight, so the queue never overflows
-and the reads pause while the snapshot buffer is full. An answer that comes
+Each source has its own port stage (``snapshot_port_slice``) between it
+and the engine, so that no path runs from the engine into a receive buffer
+or the home store within one cycle. The engine pushes a read into the
+stage's eight-entry queue without a handshake, and the stage holds it
+towards the source until it is taken. Lookups go through one register,
+since only one is outstanding at a time. Every answer and every bank state
+signal (``bank_step``, ``bank_fill``, ``bank_closed``, ``bank_opened``,
+``bin_complete``) passes the same two registers on its way back, so the
+engine sees them two cycles late and in their original order.
+
+Answers come back in request order after a fixed latency, and each passes
+one more register and the filter into an eight-record queue. A read is made
+only while the queue, the reads in flight and the read being pushed fit in
+eight, so neither the queue nor a port stage's read queue can overflow, and
+the reads pause while the snapshot buffer is full. An answer that comes
 with no read in flight belongs to a read cut off by a reset and is ignored.
+
+=============================== ============================================
+Path                            Core cycles
+=============================== ============================================
+read push to the source's port  2 with the source free, more while the
+                                source's readers hold its memory
+source answer to the engine     2
+``bank_opened`` to the engine   2
+engine answer to the queue      2 (the answer register and the filter)
+=============================== ============================================
+
+The step distance, fill and close of every source are registered once more
+before a source is chosen, so they are three cycles late when a source is
+loaded.
 
 The ``bank_opened`` pulses of the sources still to be read, the current one
 included, are watched from the begin record on. A pulse stops the requests
-in the next cycle and drops the answers still in flight, and the end record
-gets outcome 1. A receive buffer answers three cycles after the request and
-writes a reopened bank only after the pulse, so the answers that are kept
-were read before the bank changed.
+in the cycle after it reaches the engine and drops the answers still in
+flight, and the end record gets outcome 1. A receive buffer answers three
+cycles after it takes a request, and the home store five, and both write a
+reopened bank only after the pulse. The pulse and the answers pass the same
+two registers, so an answer read after the bank changed always reaches the
+engine after the pulse, and is dropped. Reads still in a port stage's queue
+are served after the stop and their answers are dropped as well.
 
 Snapshot buffer
 ~~~~~~~~~~~~~~~
 
 The buffer is an ``async_fifo`` of 1,024 records from core into rgmii_tx,
-held in six DP16KD as 1,024 × 18. Its output word goes into a fabric
-register before any logic, because the block RAM output is slow, and from
-there into the output register that drives ``snap_record``. The stage moves
+held in six DP16KD as 1,024 × 18. The FIFO is built with its output
+register (``REGISTERED``), so the block RAM output drives only that fabric
+register, because the block RAM output is slow. From there the word goes
+into a hold register and then into the output register that drives
+``snap_record``, which has no reset and loads whenever it is free. The stage moves
 at most one record every second rgmii_tx cycle, while the host port takes a
 record in no less than 14 byte times, so the stage never limits the stream.
 
@@ -925,8 +954,9 @@ Port                     Dir   Width        Connects to
 ======================== ===== ============ ======================================
 ``snap_bus_*``           both  bus, 6-bit   core registers, the register bus shape
                                             with addresses 0x00 to 0x3F. The
-                                            response comes one cycle after the
-                                            request
+                                            request is registered on entry and
+                                            the response comes two cycles
+                                            after the request
 ``trailer_sent``,        in    1, 16        output port, the trailer's cycle and
 ``trailer_step``                            step
 ``step_begin``,          in    1, 16        home store step events
@@ -947,32 +977,37 @@ Port                     Dir   Width        Connects to
 Cost and timing
 ~~~~~~~~~~~~~~~
 
-At commit 8f4d2c5 ``make snapshot-cost`` gives the unit 1,954 LUT4, 1,039
-FF, 6 DP16KD and 27 DPR16X4 (the eight-record queue). Of these, the buffer
-with its output stage takes 135 LUT4, 393 FF and the six DP16KD. The answer
-multiplexer over seven sources of 108 bits takes about 560 LUT4, the
-difference to a copy that takes every face's answer from the home store
-(1,391 LUT4). The rest is the engine, the cell walk, the filter and the
-registers. The product requirements estimate the register bus, counters and
+At commit f55b52b ``make snapshot-cost`` gives the unit 2,214 LUT4, 4,348
+FF, 6 DP16KD and 48 DPR16X4 (the eight-record queue and the port stages'
+read queues). Of these, the buffer with its output stage takes 159 LUT4,
+503 FF and the six DP16KD. The two registers of the seven port stages hold
+most of the flip-flops. The answer multiplexer over seven sources of 108
+bits takes about 600 LUT4, the difference to a copy that takes every
+face's answer from the home store (1,610 LUT4). The rest is the engine,
+the cell walk, the filter and the registers. The product requirements estimate the register bus, counters and
 snapshot buffer together at 2,500 LUT4 and 8 EBR.
 
 The unit is timed in a wrapper that registers every port, each in its own
 clock, with core at 133 MHz and rgmii_tx at 167 MHz, a third above the
-clocks' 100 and 125 MHz (``make ooc-snapshot SNAP_SEED=1``, 2 and 3, commit
-8f4d2c5).
+clocks' 100 and 125 MHz. The figures below come from the snapshot unit's
+command of ``make ooc-snapshot`` (``scripts/ooc.sh`` with seeds 1, 2 and
+3) at commit f55b52b.
 
 ========= ======== ======== ========
 Clock     Seed 1   Seed 2   Seed 3
 ========= ======== ======== ========
-core      149.3    144.7    145.9
-rgmii_tx  170.7    167.6    171.4
+core      140.2    140.0    142.5
+rgmii_tx  175.0    182.6    178.0
 ========= ======== ======== ========
 
-Fmax is in MHz. The rgmii_tx clock's worst path is the buffer's block RAM
-output, 4.26 ns from clock to data, into the fabric register, so its margin
-depends on how near the register is placed. At commit 73b0b9a, whose
-rgmii_tx side is the same, seeds 2 and 3 missed 167 MHz at 164.4 and
-166.9 MHz on this path.
+Fmax is in MHz. The rgmii_tx clock's worst path is now the buffer's block
+RAM output (4.26 ns from clock to data) into the FIFO's output register,
+which has no logic in front of it. The core clock's worst paths run inside
+the engine, from the answer register through the cell filter into the queue
+push, and from the phase into the step register. The wrapper's port
+registers are placed apart from the unit, so these figures do not show the
+routes between the port stages and the sources, which the whole-device run
+times.
 
 Sizes
 -----

@@ -51,7 +51,7 @@ done
 
 # The snapshot unit whole, without its answer multiplexer (every face answer
 # taken from the home store), and its buffer with the output stage alone
-sed 's/      data_record = rx_data_record\[source\];/      data_record = home_data_record;/' \
+sed 's/      data_record = face_data_record\[source\];/      data_record = home_port_data_record;/' \
   rtl/core/snapshot_unit.sv >"$build/snapshot_unit_one_answer.sv"
 if cmp -s rtl/core/snapshot_unit.sv "$build/snapshot_unit_one_answer.sv"; then
   echo "cost: the one-answer copy did not apply"

@@ -148,3 +148,116 @@ cell snapshot of such a step goes through the filter in arrival order. The top l
 tag. The halo cell read through the bins and through the filter were both
 run, but the choice between them depends on the bins having completed,
 which the models set directly.
+
+## Port stages and the whole-device core paths
+
+The whole-device run at commit 8d6a530 (`make full`, four seeds, static
+placer with the block RAM floorplan) missed core on every seed, and the
+worst core path of each started in the snapshot unit. The unit reads six
+receive buffers and the home store, which sit far apart, and its engine
+multiplexed their answers and bank state straight into its control, so the
+placer spread that logic over the die. From the last routed report of each
+seed's `route.log`:
+
+    Info:   clk-to-q  0.40  0.40 Source u_snapshot.source_TRELLIS_FF_Q.Q
+    Info:    routing  1.76  2.16 Net u_snapshot.load_high_LUT4_Z_2_D[2] (93,27) -> (75,39)
+    Info: 2.13 ns logic, 9.97 ns routing                         (seed 1, into lookup_address LSR)
+    Info:    routing  4.49  4.89 Net u_home.cell_valid_LUT4_B_D[0] (102,16) -> (68,78)
+    Info: 1.96 ns logic, 11.64 ns routing                        (seed 2)
+
+On rgmii_tx, seed 1's worst path ran from the snapshot buffer's block RAM
+output (4.26 ns clock to output) over 3.23 ns of routing into the hold
+register, and seed 3's from the hold register through the take decision
+into the reset input of the 71 constant bits of `snap_record`.
+
+Each source now has a port stage (`snapshot_port_slice`). Reads are pushed
+into an eight-entry queue beside the source without a handshake, which the
+engine's eight-record credit keeps from overflowing, and every answer and
+bank state signal comes back through the same two registers, so a
+`bank_opened` pulse keeps its order against the answers and a record read
+after a reopen still reaches the engine after the pulse. The step events
+and the register bus requests are registered where they enter, together,
+so that a trailer in the cycle of a control write still gives that
+trailer's step. Inside the engine, every source's step distance, fill and
+close are registered ahead of the choice, the walk's cell number is a
+register, the answer flags of the sources are merged without the source
+multiplexer (only the current source has requests outstanding), and the
+control record loads every cycle with no reset or enable. The snapshot
+buffer's FIFO gained an output register (`REGISTERED`, default off), and
+`snap_record` loads without a reset whenever it is free, with the aborted
+end chosen a cycle ahead.
+
+Out of context, with the snapshot unit's command of `make ooc-snapshot`
+(`scripts/ooc.sh --clock clk=133 --clock tx_clk=167`, seeds 1 to 3, run by
+hand for each seed with outputs under `build/snapt/`), Fmax in MHz:
+
+| Snapshot unit, clock | Commit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| core, before (engine unchanged since) | 8f4d2c5 | 149.3 | 144.7 | 145.9 |
+| rgmii_tx, before | 8f4d2c5 | 170.7 | 167.6 | 171.4 |
+| core, port stages and control record | 524da56 | 129.2 | 124.0 | 125.1 |
+| core, source registers and bus register | e327071 | 130.1 | 137.7 | 143.2 |
+| core, merged answer flags | 6561c53 | 131.0 | 133.3 | 129.4 |
+| core, answer flag with atoms | f55b52b | 140.2 | 140.0 | 142.5 |
+| rgmii_tx | f55b52b | 175.0 | 182.6 | 178.0 |
+
+The port stages first lowered the unit's own figure, because the extra
+registers spread the engine and its step subtraction then sat behind the
+source multiplexer (`pick_gap`, 5.6 to 6.0 ns of routing). Registering the
+step distance of every source, and then taking the answer flags and the
+count compare off the multiplexer, brought every seed above 133 MHz. At
+f55b52b the worst core paths are inside the engine (answer register through
+the cell filter into `atom_push`, 2.1 ns logic and 5.0 ns routing, and
+phase into `step`), and rgmii_tx is limited by the block RAM output into
+the FIFO's output register:
+
+    Info:   clk-to-q  4.26  4.26 Source unit.stream.buffer.mem.0.5.DOB8
+    Info: 4.26 ns logic, 1.45 ns routing
+
+The wrapper places the unit's port registers apart from it, so these runs
+do not time the routes between the port stages and the sources. The
+whole-device run is the check of that.
+
+### Tests of the port stages
+
+| Check | Command | Result at f55b52b |
+|---|---|---|
+| snapshot unit against port models | `make core-bench-tb_snapshot_unit` | PASS, every kind, reopen, moved-on bank, abort, core and rgmii_tx resets |
+| snapshot unit on the real home store | `make core-bench-tb_snapshot_home` | PASS, reopened bank with outcome 1 and a prefix of the old step |
+| snapshot unit on a real receive buffer | `make core-bench-tb_snapshot_receive` | PASS, same |
+| home store | `make core-bench-tb_home_store` | PASS at 90e13d2, the store is unchanged since |
+| clock-crossing library | `make lib-test` | PASS at 90e13d2, the FIFO is unchanged since |
+| lint | `make lint`, `make core-lint` | passed |
+| three-node top level | snapshot_halo, snapshot_reopen, core_reset_host, reference_loss with `tb/top/run_cases.py` | 4 passed (29, 8, 17 and 25 checks); also at 90e13d2 |
+| planted faults | `tb/unit/core/home_snapshot_faults.sh` with reopen-ignored, no-step, reset-end, port-queue | every one caught |
+
+The three-node testbench was built with the verilator line of the testbench
+fragment into `build/snapt/nodes3`, from the working tree at c41fb2b, which
+holds f55b52b. The new port-queue fault shrinks a port stage's read queue
+to two entries, and the stage's overflow check stops the testbench:
+
+    %Error: snapshot_port_slice.sv:93: Assertion failed in tb_snapshot_unit.dut.home_port: snapshot_port_slice: read queue overflow
+
+`lib-test` runs the FIFO with `REGISTERED` off only, because its
+testbench instantiates the FIFO with fixed parameters. A copy of that
+testbench with `REGISTERED` on (built in `build/snapt/fifo_registered`)
+found no data, order or reset error on seeds 1 to 3. It did fail its own
+two size checks, as expected for the form: the FIFO takes 17 words before
+full instead of 16, because the output register holds one more, and seed 3
+read 1,994 words against the traffic floor of 2,000.
+
+### Not checked
+
+Of the planted faults, only the four named above ran at f55b52b. The
+other ten were not run again, although their sed patterns still apply to
+the files. No whole-device place and route ran with these changes, so the core and
+rgmii_tx figures of the full image with the port stages are not known. The
+`make ooc-snapshot` target was not run as a whole, because it places the
+home store as well, which is unchanged. The registered snapshot buffer
+form is not part of `make lib-test`. `make snapshot-cost` at f55b52b gives the
+unit 2,214 LUT4, 4,348 FF, 6 DP16KD and 48 DPR16X4, against 1,954 LUT4,
+1,039 FF and 27 DPR16X4 at 8f4d2c5. Most of the 3,300 added flip-flops are
+the two registers on each of the seven 108-bit answers and on the bank
+state, and the answers and reads take two more cycles each way, which
+slows the cell walk through the bins from six to nine core
+cycles an atom. The snapshot rate is still set by the host port.
