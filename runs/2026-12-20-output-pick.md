@@ -72,8 +72,10 @@ CORE_SEED=n` with `BUILD` set to a folder of each run:
 | b3a47e6 (before) | 1,751 | 2,040 | 13 | 137.49 | 140.17 | 144.61 |
 | d142d1b (after) | 1,737 | 2,042 | 13 | 138.47 | 140.43 | 144.03 |
 
-Fmax is in MHz against 133 MHz. The wrapper registers every port, so these
-figures do not show the path between the slices and the port.
+Fmax is in MHz against 133 MHz. The before run was made on a tree taken a
+few commits after b3a47e6, whose output port, wrapper and package equal
+those of b3a47e6. The wrapper registers every port, so these figures do not
+show the path between the slices and the port.
 
 | Check at d142d1b | Result |
 |---|---|
@@ -96,10 +98,17 @@ unexpected pass reset_rgmii_rx: remove it from the expected-failure list
 29 passed, 0 failed
 ```
 
-The command still ended with status 1, because `reset_rgmii_rx` is on the
-expected-failure list for a host port fault on the first rgmii_rx cycle
-after that domain's reset, and it passed. The case does not pass through
-the output port.
+The command still ended with status 1, because the tree was taken at
+b3a47e6, whose expected-failure list still held `reset_rgmii_rx`. Commit
+f706785 took it off the list after the host port fix. The same case also
+passes on a three-node build of the RTL before this change (output port as
+at b3a47e6, `--Mdir build/outputt/nodes3-before`), together with
+`core_reset_output`:
+
+```
+PASS  reset_rgmii_rx (9 passed, 0 failed, 27 s)
+PASS  core_reset_output (6 passed, 0 failed, 167 s)
+```
 
 ## Not checked
 
