@@ -85,7 +85,8 @@ show the path between the slices and the port.
 | `make output-ready`, `make output-ready-plant` | passed, plant refused |
 | `make core-lint` | passed |
 
-The three-node testbench was built at d142d1b with the Verilator line of the
+The three-node testbench was built from the tree of b3a47e6 with the output
+port of d142d1b, using the Verilator line of the
 top-level testbench (`--Mdir build/outputt/nodes3`, three jobs, 278 s) and
 ran the CI cases with `python3 tb/top/run_cases.py --expected
 tests/cases/tb/expected_failures.txt --jobs 3 --binary
