@@ -229,6 +229,7 @@ whole-device run is the check of that.
 | clock-crossing library | `make lib-test` | PASS at 90e13d2, the FIFO is unchanged since |
 | lint | `make lint`, `make core-lint` | passed |
 | three-node top level | snapshot_halo, snapshot_reopen, core_reset_host, reference_loss with `tb/top/run_cases.py` | 4 passed (29, 8, 17 and 25 checks); also at 90e13d2 |
+| the other 25 CI cases of the three-node top level | `tb/top/run_cases.py` on the same build | 25 passed |
 | planted faults | `tb/unit/core/home_snapshot_faults.sh` with reopen-ignored, no-step, reset-end, port-queue | every one caught |
 
 The three-node testbench was built with the verilator line of the testbench
