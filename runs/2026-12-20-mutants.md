@@ -77,3 +77,55 @@ and again at 880b4fa gave 7 caught, 0 missed, 0 gone, with row 7 caught.
 |---|---|---|
 | 7 | missed | caught |
 | 1, 3, 5, 6, 8, 9 | caught | caught |
+
+## Run 5
+
+Rows 10 to 16 were drawn with seed 2012 from the host engine, the receive
+MAC, the register bridge, the core registers, the snapshot unit, the link
+event counts and the home store (`scripts/mutants.py draw --seed 2012`), and
+committed at 69030f1 before the run. The receive buffer's pipelining had
+moved the code of row 7, so its line and text were pointed at the same
+timeout match in its new form (`timeout_step == pend_step[b]` into `!=`),
+which the receive buffer testbench catches with 141 errors. A row whose
+line cannot be found now fails the run instead of being counted as gone.
+Command `python3 scripts/mutants.py run --jobs 3` in the working tree at
+69030f1, on a machine loaded by four place-and-route seeds.
+
+    mutants: 7 rtl/core/receive_buffer.sv:210 equality: timeout (check ran past 900 s)
+    mutants: 9 rtl/core/output_port.sv:124 negation: timeout (check ran past 900 s)
+    mutants: 10 rtl/host/host_engine.sv:133 constant: caught (host-test failed in 234 s)
+    mutants: 11 rtl/host/host_mac_rx.sv:138 logical: caught (host-test failed in 270 s)
+    mutants: 12 rtl/ctrl/register_bridge.sv:133 equality: caught (ctrl-test failed in 92 s)
+    mutants: 13 rtl/core/core_registers.sv:164 relational: caught (ctrl-test failed in 115 s)
+    mutants: 14 rtl/core/snapshot_unit.sv:486 equality: caught (core-test failed in 560 s)
+    mutants: 15 rtl/link/link_events.sv:63 equality: caught (link-test failed in 185 s)
+    mutants: 16 rtl/core/home_store.sv:62 constant: caught (core-test failed in 2 s)
+    mutants: 12 caught, 2 missed or timed out, 0 gone
+
+Rows 7 and 9 timed out because `core-test` now runs ten unit testbenches and
+took more than 900 s under that load, and row 9's output port testbench hung
+on a refused record instead of failing. The core rows are now judged by the
+testbench of their own unit (`make core-bench-<bench>`), and the output port
+testbench stops with an error after 200 ms of simulated time. Command
+`python3 scripts/mutants.py run --ids 7,9,14,16` at 87fe372, then row 14
+again at 3f91d10 after the snapshot unit's rework left its text on two
+lines and the row was pointed at the first:
+
+    mutants: 7 rtl/core/receive_buffer.sv:210 equality: caught (core-bench-tb_receive_buffer failed)
+    mutants: 9 rtl/core/output_port.sv:124 negation: caught (core-bench-tb_output_port failed in 81 s)
+    mutants: 14 rtl/core/snapshot_unit.sv:648 equality: caught (core-bench-tb_snapshot_unit failed in 116 s)
+    mutants: 16 rtl/core/home_store.sv:62 constant: caught (core-bench-tb_home_store failed in 80 s)
+
+Row 16 doubles the home bank size. Under `core-test` it failed in 2 s,
+before any bench ran (the core lint step), and its own bench fails it with
+3,533 errors.
+
+| Row | Unit | Check | Run 5 |
+|---|---|---|---|
+| 10 | host engine, source IP byte | host-test | caught |
+| 11 | receive MAC, address match | host-test | caught |
+| 12 | register bridge, answer gap | ctrl-test | caught |
+| 13 | core registers, address decode | ctrl-test | caught |
+| 14 | snapshot unit, queue room | core-bench-tb_snapshot_unit | caught |
+| 15 | link event counts, change test | link-test | caught |
+| 16 | home store, bank size | core-bench-tb_home_store | caught |
