@@ -117,7 +117,7 @@ lines and the row was pointed at the first:
     mutants: 16 rtl/core/home_store.sv:62 constant: caught (core-bench-tb_home_store failed in 80 s)
 
 Row 16 doubles the home bank size. Under `core-test` it failed in 2 s,
-before any bench ran (the core lint step), and its own bench fails it with
+before any unit bench ran, and its own bench fails it with
 3,533 errors.
 
 | Row | Unit | Check | Run 5 |
