@@ -1132,7 +1132,7 @@ Testbench               Cases
                         while the next step is written at one record a cycle,
                         and its bank reopened during a read held up by a full
                         buffer
-``tb_snapshot_receive``  the snapshot unit on a real +y receive buffer: one face,
+``tb_snapshot_receive`` the snapshot unit on a real +y receive buffer: one face,
                         whole halo and cell ranges of a 400-atom step whose
                         reader waits for complete bins, cell ranges of a
                         1,000-atom step freed before its bins completed, which

@@ -219,15 +219,15 @@ Out-of-context timing of a unit
    scripts/ooc.sh [-P NAME=VALUE]... [--clock NET=MHZ]... [--placer NAME]
                   [--timeout SECONDS] TOP OUTDIR MHZ SEED FILE.sv...
 
-================== =========================================================
-Option             Meaning
-================== =========================================================
-``-P NAME=VALUE``  Overrides a parameter of TOP (``read_slang -G``).
+=================== =========================================================
+Option              Meaning
+=================== =========================================================
+``-P NAME=VALUE``   Overrides a parameter of TOP (``read_slang -G``).
 ``--clock NET=MHZ`` Times the clock net NET at MHZ. A clock without this
-                   option is timed at the MHZ argument.
-``--placer NAME``  Chooses the nextpnr placer, ``heap`` by default.
-``--timeout S``    Limits each tool run, 1,800 s by default.
-================== =========================================================
+                    option is timed at the MHZ argument.
+``--placer NAME``   Chooses the nextpnr placer, ``heap`` by default.
+``--timeout S``     Limits each tool run, 1,800 s by default.
+=================== =========================================================
 
 For example, a link port with its side clock at 200 MHz and its core side at
 133 MHz is timed with:
