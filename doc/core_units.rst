@@ -30,7 +30,9 @@ Cell            Use
 ``sync_bit``    a level into another clock, ``STAGES`` flops (default 2)
 ``reset_sync``  reset asserted asynchronously, released after two clock edges
 ``pulse_sync``  single pulses by toggle, pulses closer than three destination
-                cycles merge
+                cycles merge. In simulation it stops the run with an error
+                naming its instance when a pulse comes before the destination
+                took the previous one
 =============== ================================================================
 
 ``async_fifo`` takes a word when ``wr_valid`` and ``wr_ready`` are high and
