@@ -470,6 +470,10 @@ home_faults         3 × 1 × 1 an uncorrectable home ECC error on node 1 (trail
                               node 0 (trailer bit 30), each judged by the model
                               with the close records compared, and the
                               ecc_uncorrectable and slot_errors counters
+home_ecc_data       3 × 1 × 1 two data bits of one stored home word inverted       R-2
+                              after its write: trailer bits 27 and 0 on node 1,
+                              judged by the model, and ecc_uncorrectable read
+                              by the host as 0 before and 1 after
 snapshot_halo       3 × 1 × 1 every snapshot kind against the model: the whole     \-
                               halo of a step taken with the wait bit, one face,
                               the home atoms in write-back order, a home cell
@@ -845,13 +849,15 @@ runs. After the last step of dense_random_2x2x2 node 0's whole-halo snapshot
 of step 4 (3,303 records in 35 datagrams, 791 µs) equalled the model record
 by record. Node 1's statistics matched the link probes on every face.
 
-With ``fault=ecc_data`` in place of ``fault=ecc`` in home_faults, on an
-export of commit 84e1bf7 with the testbench files of 01ae6fc, node 1's step
-ended with trailer ``00005e00001`` (bit 26, home checksum) where the model
-gives ``00009e00001`` (bit 27), and ecc_uncorrectable read 0. The store's check
-and correction modules flag every double error of two adjacent data bits
-when they are driven alone, so why the stored word's error was not seen was
-not found. The data-bit tap was kept out of the cases for that reason.
+With ``fault=ecc_data`` in an early form of the tap (commit 84e1bf7 with the
+testbench files of 01ae6fc), node 1's step ended with trailer bit 26 instead
+of 27 and ecc_uncorrectable read 0. The cause was in the testbench. The
+compute device model inverted the atom's index bits in the write-back itself,
+after the step end's count and checksum were set, so the store received a
+wrong atom with a good ECC word and rightly flagged the checksum, and a poll
+of the tap could clear its mask between the two edges of the store write.
+With both fixed (bb8ad3f), home_ecc_data gives ``00009e00001`` and an
+ecc_uncorrectable count of 1 (``runs/2026-12-20-home-ecc.md``).
 
 What was not run or is not checked:
 
