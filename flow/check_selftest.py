@@ -3,6 +3,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -176,7 +177,8 @@ def reset_into_data_flop(report, netlist):
     cells = next(module for module in netlist["modules"].values() if module["attributes"].get("top"))["cells"]
     stage = next(cell for name, cell in sorted(cells.items())
                  if name.endswith("hold_sync.chain_TRELLIS_FF_Q") and cell["type"] == "TRELLIS_FF")
-    data = next(cell for name, cell in sorted(cells.items()) if name.startswith("crossing.rd_data_TRELLIS_FF_Q"))
+    data = next(cell for name, cell in sorted(cells.items())
+                if re.match(r"crossing\.(rd|mem)_data_TRELLIS_FF_Q", name))
     port = "M" if stage["connections"].get("M") else "DI"
     stage["connections"][port] = data["connections"]["Q"]
     return report, netlist
