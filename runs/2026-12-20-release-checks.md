@@ -272,7 +272,25 @@ link_train.sv:271 and link_protocol.sv:423, which hold no state.
 
 ## Not run or unchecked
 
-- The four-state check of the RTL as written, until Icarus compiles it.
 - The smoke test of the whole netlist with the DP16KD model, and the
   netlist on any other case.
 - Toggle, branch-arm and expression coverage. Only lines were counted.
+
+## Four-state run on the RTL as written
+
+The constructs that Icarus 13 refused were rewritten in their own files
+(receive buffer, bins and snapshot unit at 00ad933, 2c6956b, 002c899, the
+home store at 3ee3341 and the host engine at the next commit), each in a
+form with the same logic. `make four-state` now compiles the RTL as written
+and is in CI, and the rewriting copy and its script were dropped. At
+9cca59b, 33 s:
+
+    four_state: resets released at 44450000 ps
+    four_state: checking from 46450000 ps
+    four_state: PASSED, no unknown output or watched signal for 5000000 ps after reset
+    four_state: FAIL 46450000 ps led_n is X (4 bits)
+    four_state: FAILED, 1 unknown values
+    four-state: passed, and the planted fault was caught
+
+The second pair of lines is the planted copy whose LED heartbeat loses its
+reset, which must fail on led_n.
