@@ -863,13 +863,44 @@ What was not run or is not checked:
 
 * a 3 × 3 × 3 torus at full size, which needs 27 instances,
 * the PHY's reset pin and MDIO in the top-level testbench,
-* a snapshot with a core reset or an rgmii_tx reset during its stream,
-* the CI target's wall time on a quiet machine after the host cases were
-  added,
-* line coverage of the RTL,
-* the testbench on the synthesized netlist.
+* a snapshot with a core reset or an rgmii_tx reset during its stream at
+  the top level (the snapshot unit and host port unit testbenches cover
+  both),
+* the testbench on the whole synthesized netlist (see Release checks).
 
 The channel drift at which the links first slip and retrain was not searched
 for. A drift of ±1,000 ps over 120 µs took every link down for more than
 50 µs, which the design allows (a slip forces a retrain), so phase_drift uses
 ±400 ps.
+
+Release checks
+--------------
+
+Three release checks run from ``mk/release.mk``, and their runs are in
+``runs/2026-12-20-release-checks.md``.
+
+``make coverage`` builds the three-node torus with ``--coverage-line``, runs
+every CI case and the unit testbenches rebuilt with coverage, and fails when
+the top-level testbench alone reaches fewer than 90 % of the RTL's lines. A
+line counts when a Verilator line or branch point that names it was hit in
+any node. Files with only assignments, instances or package functions get no
+points and are named in the report. Exclusions, with their reasons, go in
+``tb/release/coverage_exclusions.txt``, which is empty. At 2f12f10 the
+top-level testbench alone reached 93.1 % (4,067 of 4,368 lines) and 97.2 %
+with the unit testbenches. It runs outside CI, because the cases take about
+half an hour with coverage.
+
+``make four-state`` (in CI) runs ``halo_top`` in Icarus with the ``sim/ecp5``
+models, an idle compute bus and RGMII, and every link looped back. It fails
+on any unknown or floating output, domain reset, lock, link state or stream
+valid from 2 µs to 7 µs after the last reset ends, and then requires a copy
+whose LED heartbeat loses its reset to fail on ``led_n``.
+
+``make netlist-smoke`` synthesizes with ``flow/synth.sh`` and runs
+``tests/cases/release/netlist_smoke.case`` on a ports-only top. It uses
+``cells_sim.v`` and ``simcells.v`` from the yosys share folder at run time,
+behind a written ``DP16KD`` and ``MULT18X18D``, because the installed
+``DP16KD`` model drives no output. ``make bram-model-check`` (in CI) keeps the
+written ``DP16KD`` model equal to RTL memories. The smoke test of the whole
+image has not been run with that model, so it is open.
+
