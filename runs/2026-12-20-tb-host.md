@@ -108,6 +108,19 @@ probe counts in host_registers, and lose a snapshot record in snapshot_halo.
   written, which gives bit 27 alone. The data-bit tap was not run on the
   integrated top level, so whether that behaviour remains is not known.
 
+## Since these runs
+
+Each finding above was answered after this record was written, and the
+runs that show it are in their own records. The receive MAC hunts for a
+preamble at once after an rgmii_rx reset (`runs/2026-12-20-host-rx-reset.md`),
+and reset_rgmii_rx and host_port_resets pass. Snapshot data and end
+datagrams have their own opcodes, 0x90 and 0x91. The interface document
+states that a reply cut by an rgmii_tx reset is sent again. The host port
+streams snapshots at 8.3 M records/s (`runs/2026-12-20-host-snapshot-rate.md`),
+so the dense cases now expect the whole-halo snapshot during the steps to
+end complete. The data-bit ECC tap's result came from the testbench
+(`runs/2026-12-20-home-ecc.md`).
+
 ## CI target from a clean export
 
 `git archive` of commit dc722c8 (the integrated top level with every unit
