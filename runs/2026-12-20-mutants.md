@@ -129,3 +129,10 @@ before any unit bench ran, and its own bench fails it with
 | 14 | snapshot unit, queue room | core-bench-tb_snapshot_unit | caught |
 | 15 | link event counts, change test | link-test | caught |
 | 16 | home store, bank size | core-bench-tb_home_store | caught |
+
+The first `.ci/run` from a clean clone of 654cd96 failed on row 9 as gone,
+because the output port's pick change (d142d1b) now reads the pops back from
+its grant registers, so `!face_ready[f]` became `!popping[f]` on that line.
+The row was pointed at the same line in its new form (line 162) and was
+caught by its bench in 67 s.
+
