@@ -208,8 +208,24 @@ The first bank_overflow run failed the brute-force comparison and reported
 bank and so was not the whole halo. The fault-free relay now has banks
 without limit.
 
-## Not checked
+## Not checked at 67541db
 
 The home ECC error (bit 27) and the loss of compute bus alignment (bit 30)
-have no case. The host-port cases for R-1 and R-4 are in the test plan and
-not built.
+had no case, and the host-port cases for R-1 and R-4 were not built yet.
+
+## CI at ebf4bc7, with the host port and snapshot cases
+
+`.ci/run` from a clean clone of ebf4bc7 with an empty HOME, on a machine
+that was also running four place-and-route seeds and six full-size
+testbench jobs: `make test` passed every target in 19 min 31 s of wall time
+(125 min of CPU time). `make tb-test` passed 29 of 29 cases, among them
+host_registers (59 checks), width_change (47), core_reset_host (17),
+reference_loss (25), snapshot_halo (29), snapshot_reopen (8), home_faults
+(21), home_ecc_data (15), reset_rgmii_rx, reset_rgmii_tx and reset_ctrl, with
+an empty expected-failure list. The home ECC error (bit 27) and the loss of
+compute bus alignment (bit 30) now have their cases (home_faults and
+home_ecc_data). An earlier `.ci/run` of 654cd96 failed only on planted fault
+9, whose line the output port's pick change had renamed
+(`runs/2026-12-20-mutants.md`), and one of 40eb9f5 failed in the crossing
+check's self-test, which looked for the FIFO's read data flops under their
+old name.
