@@ -12,9 +12,10 @@ The device is an LFE5U-85F-8 in CABGA554. The pin and bank plan is in
 :doc:`pinout`, the clocks, resets and clock crossings in :doc:`clocks_resets`,
 the link port in :doc:`link`, the link and stage-close protocol rules in
 :doc:`protocol_models`, the filter in :doc:`filter`, the store, receive
-buffers and compute bus ports in :doc:`core_units`, the sizes and the latency
-chain in :doc:`budgets`, and the behaviour at the ports and registers in
-:doc:`interface`. The reference model is C++, as :doc:`reference_model`
+buffers, compute bus ports, registers and snapshot unit in
+:doc:`core_units`, the gigabit host port in :doc:`host_port`, the sizes and
+the latency chain in :doc:`budgets`, and the behaviour at the ports and
+registers and the host protocol in :doc:`interface`. The reference model is C++, as :doc:`reference_model`
 explains, so that the Verilator testbench links it directly.
 
 Coordinates
@@ -231,3 +232,22 @@ width, the step's broadcast begin and end records carry it, and every close
 record sent for the step carries it. A node whose active width differs from
 the width in a received close record marks that face incomplete, so a step in
 which two nodes used different widths never ends complete.
+
+Host access
+-----------
+
+The host reaches each node over its gigabit host port, by UDP datagrams to
+the node's own MAC and IP address. A request reads or writes one register or
+a burst of them, reads the per-face statistics in one reply, or starts a
+snapshot. The registers hold the settings (halo width, watchdog time, starve
+limit, link enable and forced retrain, domain resets held for tests), the
+clock, link and step status, counters of every link and of the home store,
+and a log of the last 16 steps with each trailer's status and latency. A
+snapshot copies the home atoms, one face's received atoms, the whole halo or
+the atoms of a cell range of one closed step to the host, tagged with the
+step number, and ends with an error status if the step's banks are reused
+before the copy has read them. The host port, its registers and the
+snapshots run on clocks from the local oscillator, so a node without the
+torus reference still answers, and a register in core answers with an error
+after a bounded time while core is held in reset.
+
