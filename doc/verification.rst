@@ -824,30 +824,32 @@ R-2          home_faults, 21 checks                      ``00009e00001`` (bit
                                                          (bit 30)
 ============ =========================================== =====================
 
-Full-size cases, from the same export on the eight-node build (8.5 min
-build with four jobs), six dense cases at once on the loaded machine, each
-about 46 min and dense_random_2x2x2 76 min: all passed every check, and so
-did core_reset_5x1x1 and home_checksum_5x1x1 on the same binary. Latency from the first write-back beat
-to the last trailer beat over four steps and eight nodes, against 150 µs:
+Full-size cases, ``make tb-full`` on the eight-node build of commit 40eb9f5
+(the RTL of the final place and route), six dense cases and two five-node
+cases with six jobs on a loaded machine, each dense case 36 to 49 minutes:
+all eight passed every check. Latency from the first write-back beat to the
+last trailer beat over four steps and eight nodes, against 150 µs:
 
-===================== ================= ==========================================
-Case                  Latency           Bottleneck link record rate
-===================== ================= ==========================================
-dense_random_2x2x2    96.7 to 102.8 µs  +z faces 9.8 to 10.1 M/s (node 0)
+===================== =================
+Case                  Latency
+===================== =================
+dense_random_2x2x2    96.7 to 102.8 µs
 dense_x_slowest_2x2x2 97.2 to 103.5 µs
 dense_z_slowest_2x2x2 117.0 to 125.2 µs
-dense_face_last_2x2x2 96.9 to 102.8 µs  -x faces 8.3 to 8.5 M/s (node 0)
-dense_py_last_2x2x2   102.4 to 107.3 µs +y faces 9.9 to 10.1 M/s (node 0)
-dense_pz_last_2x2x2   116.8 to 125.2 µs +z faces 10.1 M/s (node 0)
-===================== ================= ==========================================
+dense_face_last_2x2x2 96.9 to 102.8 µs
+dense_py_last_2x2x2   102.4 to 107.3 µs
+dense_pz_last_2x2x2   116.8 to 125.2 µs
+===================== =================
 
-In every dense case node 0's whole-halo snapshot of step 1 ended with outcome
-1 after 2,635 to 2,735 of 3,289 records, because the host port streams about
-4.3 M records/s and step 3 reopened the banks after about 750 µs. A whole
-halo of a uniformly dense node can therefore be read only while no step
-runs. After the last step of dense_random_2x2x2 node 0's whole-halo snapshot
-of step 4 (3,303 records in 35 datagrams, 791 µs) equalled the model record
-by record. Node 1's statistics matched the link probes on every face.
+In every dense case node 0's whole-halo snapshot of step 1, taken while the
+steps ran 250 µs apart, ended complete with all 3,289 records of the model
+in 34 datagrams, 503.5 to 521.9 µs after it was requested. After the last
+step of dense_random_2x2x2 node 0's whole-halo snapshot of step 4 (3,303
+records in 35 datagrams, 410.5 µs) equalled the model record by record.
+The link record rates that set the pace were taken from the earlier run on
+the export of dc722c8, before the link port's last timing changes, and were
+not read again from this run: 9.8 to 10.1 M records/s on the +z and +y faces
+and 8.3 to 8.5 M records/s on the -x faces of dense_face_last.
 
 With ``fault=ecc_data`` in an early form of the tap (commit 84e1bf7 with the
 testbench files of 01ae6fc), node 1's step ended with trailer bit 26 instead
