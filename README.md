@@ -180,6 +180,15 @@ Timing and implementation
   Nothing was cut or padded to match an estimate.
 - The stream slices at the unit boundaries cost about 4,000 LUT4 and 8,000
   FF and add 11 core cycles (110 ns) to the halo latency.
+- The output port's pick still reads each face's read slice valid and head
+  record directly, so one route across the die remains between a slice and
+  the port's grant registers, though no longer two.
+- The link port's receive FIFO is read on the core side straight off its
+  block RAM (4.1 ns, no output register) with a read enable from logic, so a
+  distant RAM still costs core routing there.
+- The receive buffer, bin and filter queue memories carry no read/write
+  collision logic (`no_rw_check`), so their correctness rests on the
+  read/write spacing argued in the RTL.
 
 Function and behaviour
 
@@ -215,6 +224,13 @@ Function and behaviour
   release it early.
 - A halo cell-range snapshot of a face whose bank freed before its bins
   completed is read in arrival order through a cell filter.
+- The host port's protocol engine has no bus time-out of its own and relies
+  on the register bus always answering, which the bridge does within 1,024
+  ctrl cycles. A snapshot unit answer later than 4,096 core cycles could be
+  taken for the answer to the next snapshot request.
+- The snapshot rate of 8.3 M records/s was measured without register
+  replies between the data datagrams. Each reply delays the stream by its
+  own frame time.
 - A core reset clears every core counter and the step log. Link events in
   the cycle before a core reset can be lost, a 32-bit frame counter wraps in
   about 286 s on an idle link (idle frames count), and two forced retrains
@@ -265,3 +281,10 @@ Verification gaps
   on the design, because Verilator 5.046 mis-simulated a forced register.
 - The four-state run checks the top level's outputs and chosen internal
   signals only; an unknown that stays inside a unit is not seen.
+- The home store's 12-bit cell index tag was simulated wrapping only with a
+  2-bit tag, and the snapshot unit was run against a real receive buffer of
+  the +y face only (the other faces against models, and all six in the
+  top-level cases).
+- The netlist smoke test's top level has no taps, so cases with domain
+  resets, timed drops or home faults cannot run on the netlist, and it is
+  synthesized with the default `NODE_ID` of 0.
