@@ -65,59 +65,67 @@ module snapshot_stream
   logic              abort_send;
   record_t           abort_record;
 
+  logic              emit;
+  logic              abort_emit;
+
   assign hold_kind    = rec_kind(hold_record);
   assign out_free     = !snap_valid || snap_ready;
   assign buffer_ready = !hold_valid && !close_pending && !core_down;
   assign move         = hold_valid && out_free;
+  assign emit         = move && (!skip || hold_kind == KIND_BEGIN);
 
   // The aborted end is decided a cycle ahead (abort_ready), so the output
   // record's load select is a flop.
   assign abort_send   = abort_ready && out_free && !core_down;
+  assign abort_emit   = !move && abort_send && stream_open;
   assign abort_record = make_control(KIND_END, open_step, sent, '0, '0, STATUS_W'(OUTCOME_ABORTED));
 
+  // Update the valid flags
+  // These flags are written as next-state logic under tx_rst alone. Written
+  // as a clear, synthesis made the clear condition the flop's own LSR, which
+  // gave hold_valid a control set of its own that placement could only meet
+  // far from the stream.
   always_ff @(posedge tx_clk) begin
     end_sent <= snap_valid && snap_ready && out_end && !tx_rst;
     if (tx_rst) begin
-      hold_valid    <= 1'b0;
-      snap_valid    <= 1'b0;
+      hold_valid <= 1'b0;
+      snap_valid <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid && !out_free) || (buffer_valid && buffer_ready);
+      snap_valid <= (snap_valid && !snap_ready) || emit || abort_emit;
+    end
+  end
+
+  always_ff @(posedge tx_clk)
+    if (emit || abort_emit)
+      out_end <= emit && hold_kind == KIND_END;
+
+  // Follow the stream
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst) begin
       stream_open   <= 1'b0;
       skip          <= 1'b1;
       close_pending <= 1'b0;
       abort_ready   <= 1'b0;
       sent          <= '0;
     end else begin
-      if (snap_valid && snap_ready)
-        snap_valid <= 1'b0;
-
-      if (buffer_valid && buffer_ready)
-        hold_valid <= 1'b1;
-
       abort_ready <= close_pending && !core_down && !hold_valid && !abort_send;
 
-      if (move) begin
-        hold_valid <= 1'b0;
-        if (!skip || hold_kind == KIND_BEGIN) begin
-          snap_valid  <= 1'b1;
-          out_end     <= hold_kind == KIND_END;
-          skip        <= 1'b0;
-          case (hold_kind)
-            KIND_BEGIN: begin
-              stream_open <= 1'b1;
-              open_step   <= rec_step(hold_record);
-              sent        <= '0;
-            end
-            KIND_ATOM: sent <= sent + COUNT_W'(1);
-            KIND_END: stream_open <= 1'b0;
-            default: ;
-          endcase
-        end
-      end else if (abort_send) begin
+      if (emit) begin
+        skip <= 1'b0;
+        case (hold_kind)
+          KIND_BEGIN: begin
+            stream_open <= 1'b1;
+            open_step   <= rec_step(hold_record);
+            sent        <= '0;
+          end
+          KIND_ATOM: sent <= sent + COUNT_W'(1);
+          KIND_END: stream_open <= 1'b0;
+          default: ;
+        endcase
+      end else if (!move && abort_send) begin
         close_pending <= 1'b0;
-        if (stream_open) begin
-          stream_open <= 1'b0;
-          snap_valid  <= 1'b1;
-          out_end     <= 1'b0;
-        end
+        stream_open   <= 1'b0;
       end
 
       if (core_down)
@@ -127,12 +135,15 @@ module snapshot_stream
 
   // Output records, without a reset
   // The hold register loads whenever it is empty, and the output register
-  // whenever it is free, so neither load depends on the take decision.
+  // whenever it is free, so neither load depends on the take decision. The
+  // aborted end is selected with masks rather than a multiplexer, so that
+  // its constant fields do not become a shared LSR net driven by
+  // abort_ready.
   always_ff @(posedge tx_clk) begin
     if (!hold_valid)
       hold_record <= buffer_record;
     if (out_free)
-      snap_record <= abort_ready ? abort_record : hold_record;
+      snap_record <= (abort_record & {REC_W{abort_ready}}) | (hold_record & {REC_W{!abort_ready}});
   end
 
   // Tell core when an end from the buffer has been taken
