@@ -60,7 +60,13 @@ module host_mac_rx #(
   logic        frame_end, crc_good, sfd;
   logic [1:0]  preamble_run;
 
+  logic        in_frame, count_full, address_byte;
+
   host_crc_step crc_step (.crc(crc), .data(rx_byte), .next(crc_next));
+
+  assign in_frame     = state == FRAME;
+  assign count_full   = count == 11'(MAX_FRAME);
+  assign address_byte = rx_dv && count < 11'd6;
 
   // The frame is judged in the cycle after RX_DV falls, from registered
   // checks, and a new preamble is looked for only after that.
@@ -87,12 +93,8 @@ module host_mac_rx #(
       to_node      <= 1'b1;
       to_broadcast <= 1'b1;
     end else begin
-      // count preamble bytes in a row
-      if (rx_dv && rx_byte == 8'h55) begin
-        if (preamble_run != 2'd2) preamble_run <= preamble_run + 1'b1;
-      end else begin
-        preamble_run <= '0;
-      end
+      // count preamble bytes in a row, up to two
+      preamble_run <= {preamble_run != 2'd0, preamble_run == 2'd0} & {2{rx_dv && rx_byte == 8'h55}};
 
       case (state)
         // hunt through whatever follows a reset
@@ -120,31 +122,19 @@ module host_mac_rx #(
         default: state <= WAIT_IDLE;
       endcase
 
-      // check the frame as it passes
-      if (state == FRAME && rx_dv) begin
-        crc <= crc_next;
-        if (count == 11'(MIN_FRAME - 1)) long_enough <= 1'b1;
-        if (count == 11'(MAX_FRAME)) too_long <= 1'b1;
-        else count <= count + 1'b1;
-        if (rx_er) had_error <= 1'b1;
-        if (count < 11'd6) begin
-          if (rx_byte != NODE_MAC[8 * (5 - count[2:0]) +: 8]) to_node <= 1'b0;
-          if (rx_byte != 8'hFF) to_broadcast <= 1'b0;
-        end
-      end
+      // Check the frame as it passes, and start afresh outside it
+      // Outside a frame the checks are forced with masks, not cleared in a
+      // branch, so that the state decode does not become the LSR of these
+      // 48 flops.
+      crc          <= (rx_dv ? crc_next : crc) | {32{!in_frame}};
+      count        <= (count_full || !rx_dv ? count : count + 1'b1) & {11{in_frame}};
+      long_enough  <= in_frame && (long_enough || (rx_dv && count == 11'(MIN_FRAME - 1)));
+      too_long     <= in_frame && (too_long || (rx_dv && count_full));
+      had_error    <= in_frame && (had_error || (rx_dv && rx_er));
+      to_node      <= !in_frame || (to_node && !(address_byte && rx_byte != NODE_MAC[8 * (5 - count[2:0]) +: 8]));
+      to_broadcast <= !in_frame || (to_broadcast && !(address_byte && rx_byte != 8'hFF));
 
       crc_good <= crc == 32'hDEBB20E3;
-
-      // start afresh after each frame
-      if (state != FRAME) begin
-        crc          <= '1;
-        count        <= '0;
-        too_long     <= 1'b0;
-        long_enough  <= 1'b0;
-        had_error    <= 1'b0;
-        to_node      <= 1'b1;
-        to_broadcast <= 1'b1;
-      end
     end
 
   // Write the frame into the FIFO

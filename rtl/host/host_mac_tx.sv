@@ -112,35 +112,26 @@ module host_mac_tx #(
                      UDP_PORT, target_port, udp_length, 16'h0000};
 
   // Entry generator
+  // The entry is built from masks rather than a case with constant values,
+  // because synthesis turns a constant branch into the LSR of the read
+  // registers, a control set of their own driven by the state flops.
   entry_t      entry;
   logic [7:0]  entry_byte;
   logic        entry_memory;
   logic [1:0]  entry_fcs;
   logic [10:0] body_address;
+  logic        sending, in_preamble, in_header, in_body, in_fcs;
 
-  always_comb begin
-    entry        = ENTRY_IDLE;
-    entry_byte   = 8'h00;
-    entry_memory = 1'b0;
-    entry_fcs    = 2'(3'd4 - 3'(phase_left));
-    if (state == SEND)
-      case (phase)
-        PHASE_PREAMBLE: begin
-          entry      = ENTRY_RAW;
-          entry_byte = phase_last ? 8'hD5 : 8'h55;
-        end
-        PHASE_HEADER: begin
-          entry      = ENTRY_DATA;
-          entry_byte = header_shift[335:328];
-        end
-        PHASE_BODY: begin
-          entry        = ENTRY_DATA;
-          entry_memory = 1'b1;
-        end
-        PHASE_PAD:   entry = ENTRY_DATA;
-        default:     entry = ENTRY_FCS;
-      endcase
-  end
+  assign sending      = state == SEND;
+  assign in_preamble  = sending && phase == PHASE_PREAMBLE;
+  assign in_header    = sending && phase == PHASE_HEADER;
+  assign in_body      = sending && phase == PHASE_BODY;
+  assign in_fcs       = sending && phase > PHASE_PAD;
+  assign entry        = entry_t'({sending && !in_preamble, in_preamble || in_fcs});
+  assign entry_byte   = (header_shift[335:328] & {8{in_header}})
+                        | ({phase_last, 7'h55} & {8{in_preamble}});
+  assign entry_memory = in_body;
+  assign entry_fcs    = 2'(3'd4 - 3'(phase_left));
 
   assign reply_read_address    = body_address[10:2];
   assign datagram_read_address = body_address[10:2];
@@ -177,16 +168,11 @@ module host_mac_tx #(
       header_shift      <= '0;
       body_address      <= '0;
     end else begin
-      datagram_done <= 1'b0;
-      if (!reply_seen) reply_acknowledge <= 1'b0;
-
       // Acknowledge a frame once its last byte is in the output register,
       // so a reset never cuts a frame that has been acknowledged.
-      finish <= finish << 1;
-      if (finish[4]) begin
-        if (from_snapshot) datagram_done <= 1'b1;
-        else reply_acknowledge <= 1'b1;
-      end
+      finish            <= {finish[3:0], in_fcs && phase_last};
+      datagram_done     <= finish[4] && from_snapshot;
+      reply_acknowledge <= (reply_acknowledge && reply_seen) || (finish[4] && !from_snapshot);
 
       case (state)
         // replies go ahead of snapshot datagrams
@@ -301,7 +287,6 @@ module host_mac_tx #(
                 phase_left <= 11'(GAP_BYTES);
                 phase_last <= 1'b0;
                 state      <= GAP;
-                finish[0]  <= 1'b1;
                 if (!arp) identification <= identification + 1'b1;
               end
           endcase
@@ -396,6 +381,15 @@ module host_mac_tx #(
       stage_fcs  <= word_fcs;
     end
 
+  // Load the CRC and the output byte
+  // The byte is chosen with masks, so that the idle zero does not become an
+  // LSR driven by fcs_entry.
+  logic stage_data, stage_raw, stage_fcs_byte;
+
+  assign stage_data     = fcs_entry == ENTRY_DATA;
+  assign stage_raw      = fcs_entry == ENTRY_RAW;
+  assign stage_fcs_byte = fcs_entry == ENTRY_FCS;
+
   always_ff @(posedge clk)
     if (rst) begin
       crc        <= '1;
@@ -403,18 +397,9 @@ module host_mac_tx #(
       out_enable <= 1'b0;
     end else begin
       out_enable <= fcs_entry != ENTRY_IDLE;
-      case (fcs_entry)
-        ENTRY_DATA: begin
-          crc      <= crc_next;
-          out_byte <= stage_byte;
-        end
-        ENTRY_FCS:  out_byte <= ~crc[8 * stage_fcs +: 8];
-        ENTRY_RAW: begin
-          crc      <= '1;
-          out_byte <= stage_byte;
-        end
-        default:    out_byte <= 8'h00;
-      endcase
+      if (stage_data || stage_raw)
+        crc <= crc_next | {32{stage_raw}};
+      out_byte <= (stage_byte & {8{stage_data || stage_raw}}) | (~crc[8 * stage_fcs +: 8] & {8{stage_fcs_byte}});
     end
 
   assign tx_data_rise = out_byte[3:0];

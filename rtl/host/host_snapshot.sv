@@ -107,7 +107,7 @@ module host_snapshot
   logic [15:0]  tag, step, sequence_number;
   logic [31:0]  total;
   logic [1:0]   outcome;
-  logic         active, end_datagram, end_sent, fill_empty, copy_pending, resume;
+  logic         active, end_datagram, end_sent, fill_empty, copy_pending, resume, restart;
   logic [6:0]   send_fill;
 
   // Snapshot kept through a reset
@@ -119,6 +119,9 @@ module host_snapshot
   logic [31:0]  sent_total = '0;
   logic [15:0]  sent_sequence = '0;
   /* verilator lint_on PROCASSINIT */
+
+  // Snapshot cut by a reset
+  assign restart = resume && open;
 
   // Input register
   // A record waits here with its kind decoded, so the stream's ready is a
@@ -162,14 +165,16 @@ module host_snapshot
   // Buffer writes
   // Records follow the 16-byte header without gaps, so a word is written
   // after every fourth byte and the last part word when the datagram closes.
+  // The enable is a sum of terms, not a case with constant values, so that
+  // synthesis does not make the state decode the LSR of buffer_enable.
+  assign write_enable = (state == SERIAL && record_address[1:0] == 2'd3)
+                        || (state == FLUSH && record_address[1:0] != 2'd0) || state == HEADER;
+
   always_comb begin
-    write_enable  = 1'b0;
     write_address = record_address[10:2];
     write_data    = {word_shift, record_shift[111:104]};
     case (state)
-      SERIAL: write_enable = record_address[1:0] == 2'd3;
       FLUSH: begin
-        write_enable = record_address[1:0] != 2'd0;
         case (record_address[1:0])
           2'd1:    write_data = {word_shift[7:0], 24'h0};
           2'd2:    write_data = {word_shift[15:0], 16'h0};
@@ -177,7 +182,6 @@ module host_snapshot
         endcase
       end
       HEADER: begin
-        write_enable  = 1'b1;
         write_address = 9'(header_index);
         case (header_index)
           2'd0:    write_data = {end_datagram ? 8'h91 : 8'h90, end_datagram ? 8'(outcome) : 8'h00, tag};
@@ -222,8 +226,13 @@ module host_snapshot
       resume             <= 1'b1;
     end else begin
       // Load the record outside SERIAL, so the load needs no decision
-      if (state == SERIAL) record_shift <= record_shift << 8;
-      else                 record_shift <= 112'(held_record);
+      // The register rotates instead of shifting in zeros, and its top four
+      // bits are masked, so that no constant load becomes an LSR driven by
+      // the state. A rotated byte would reach the top only after the
+      // fourteenth write.
+      record_shift[111:108] <= record_shift[103:100] & {4{state == SERIAL}};
+      if (state == SERIAL) record_shift[107:0] <= {record_shift[99:0], record_shift[111:104]};
+      else                 record_shift[107:0] <= held_record;
 
       // Take a destination, but not while a begin record is about to use
       // the pending one or is copying it, so the copy needs no decision
@@ -252,24 +261,21 @@ module host_snapshot
       // free the send slot and count what has left whole
       // The counts start again after each end datagram, because the next
       // begin record waits for it to leave.
+      // The counts are cleared with a mask, so that end_sent does not drive
+      // the LSR of all 48 count flops.
       if (datagram_done) begin
         datagram_valid <= 1'b0;
-        if (end_sent) begin
-          open          <= 1'b0;
-          sent_total    <= '0;
-          sent_sequence <= '0;
-        end else begin
-          sent_total    <= sent_total + 32'(send_fill);
-          sent_sequence <= sent_sequence + 1'b1;
-        end
+        if (end_sent) open <= 1'b0;
+        sent_total    <= (sent_total + 32'(send_fill)) & {32{!end_sent}};
+        sent_sequence <= (sent_sequence + 1'b1) & {16{!end_sent}};
       end
 
       // An end record taken with no records waiting gives the end
       // datagram, and one that waits closes the data datagram first.
-      if (state == IDLE) begin
-        outcome      <= held_record[OUTCOME_LSB +: 2];
+      if (state == IDLE)
         end_datagram <= fill_empty;
-      end
+      if (state == IDLE || restart)
+        outcome <= {held_record[OUTCOME_LSB + 1] || restart, held_record[OUTCOME_LSB] && !restart};
       if (state == FLUSH) header_index <= '0;
 
       case (state)
@@ -340,9 +346,8 @@ module host_snapshot
       // End a snapshot cut by a reset. Nothing is taken in the first cycle
       // after a reset, because the input register is empty.
       resume <= 1'b0;
-      if (resume && open) begin
+      if (restart) begin
         end_datagram    <= 1'b1;
-        outcome         <= 2'd2;
         total           <= sent_total;
         sequence_number <= sent_sequence;
         state           <= FLUSH;
