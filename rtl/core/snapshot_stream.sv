@@ -67,10 +67,11 @@ module snapshot_stream
 
   logic              emit;
   logic              abort_emit;
+  logic              hold_next;
+  logic              close_next;
 
   assign hold_kind    = rec_kind(hold_record);
   assign out_free     = !snap_valid || snap_ready;
-  assign buffer_ready = !hold_valid && !close_pending && !core_down;
   assign move         = hold_valid && out_free;
   assign emit         = move && (!skip || hold_kind == KIND_BEGIN);
 
@@ -80,19 +81,27 @@ module snapshot_stream
   assign abort_emit   = !move && abort_send && stream_open;
   assign abort_record = make_control(KIND_END, open_step, sent, '0, '0, STATUS_W'(OUTCOME_ABORTED));
 
-  // Update the valid flags
+  assign hold_next    = (hold_valid && !out_free) || (buffer_valid && buffer_ready);
+  assign close_next   = core_down || (close_pending && !(!move && abort_send));
+
+  // Update the valid flags and the buffer's ready
   // These flags are written as next-state logic under tx_rst alone. Written
   // as a clear, synthesis made the clear condition the flop's own LSR, which
   // gave hold_valid a control set of its own that placement could only meet
-  // far from the stream.
+  // far from the stream. buffer_ready is a register, loaded from the next
+  // hold and close flags, so the buffer's read logic starts at a flop. It
+  // stays high in the cycle in which core_down rises, which takes nothing,
+  // because the same core reset clears the buffer's output flags at once.
   always_ff @(posedge tx_clk) begin
     end_sent <= snap_valid && snap_ready && out_end && !tx_rst;
     if (tx_rst) begin
-      hold_valid <= 1'b0;
-      snap_valid <= 1'b0;
+      hold_valid   <= 1'b0;
+      snap_valid   <= 1'b0;
+      buffer_ready <= 1'b0;
     end else begin
-      hold_valid <= (hold_valid && !out_free) || (buffer_valid && buffer_ready);
-      snap_valid <= (snap_valid && !snap_ready) || emit || abort_emit;
+      hold_valid   <= hold_next;
+      snap_valid   <= (snap_valid && !snap_ready) || emit || abort_emit;
+      buffer_ready <= !hold_next && !close_next;
     end
   end
 
@@ -124,12 +133,10 @@ module snapshot_stream
           default: ;
         endcase
       end else if (!move && abort_send) begin
-        close_pending <= 1'b0;
-        stream_open   <= 1'b0;
+        stream_open <= 1'b0;
       end
 
-      if (core_down)
-        close_pending <= 1'b1;
+      close_pending <= close_next;
     end
   end
 
