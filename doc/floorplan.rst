@@ -3,10 +3,12 @@ Floorplan
 
 The block RAMs of each link port are placed on the block RAM sites nearest
 its bank, and those of the face's receive buffer on the next sites inward in
-the same row. nextpnr's static placer keeps every fixed cell where it is and
-pulls the logic around it to it, so each link port's receive FIFO, framer and
-protocol stay beside the link pins, and each buffer's read logic gathers
-around its own block RAMs. ``flow/floorplan.py`` does this before
+the same row. The host port's block RAMs and the snapshot buffer are placed
+on the top block RAM row below the RGMII pins. nextpnr's static placer keeps
+every fixed cell where it is and pulls the logic around it to it, so each
+link port's receive FIFO, framer and protocol stay beside the link pins, each
+buffer's read logic gathers around its own block RAMs, and the rgmii_tx and
+rgmii_rx logic stays beside bank 0. ``flow/floorplan.py`` does this before
 placement (nextpnr's ``--pre-place``) by giving each of these block RAMs a
 ``BEL`` attribute. Every other cell, including the other block RAMs, is
 placed freely.
@@ -33,13 +35,41 @@ Faces Link pins Block RAM row  Sites at commit 5b09f6e, left and right face
 A link port has five block RAMs (four in its receive FIFO and one in its
 protocol). A receive buffer had twelve at commit cc9229c and has 16 to 19 at
 5b09f6e, so the faces take 42 to 48 of the 52 sites of their row, and row 22
-and the rest take the other 60 block RAMs (filters, home store, host port
-and snapshot unit). The script takes the counts from the netlist and fills
+and the rest take the other 60 block RAMs (filters, home store, core
+registers, host port and snapshot buffer). Ten of these, the host port's and
+the snapshot buffer's, are fixed on row 22 as described below. The script takes the counts from the netlist and fills
 each row from both banks inward, the link port first. A face whose RAMs
 outgrow its half of the row goes on past the middle, and the script says so
 in its output, and it stops the run only when the row is full. Each run
 writes the sites that it used to ``floorplan.txt`` beside its report, and
 ``flow/pnr.sh`` prints them.
+
+Host port and snapshot buffer
+-----------------------------
+
+The RGMII pins are on bank 0, on the top edge from column 54 (``rgmii_txd``
+and ``rgmii_tx_ctl`` at columns 54 to 58) to column 65 (``rgmii_rxc`` and
+``rgmii_rx_ctl``), and row 22 is the block RAM row nearest them. The ten
+block RAMs that the two RGMII clocks read or write (``u_host.u_rx_fifo``,
+``u_host.u_reply_ram``, the two buffers of ``u_host.u_snapshot`` and
+``u_snapshot.stream.buffer``) take the sites of row 22 from column 42 to 62,
+in the order of the data flow:
+
+================ ===== ========= =====================
+Block RAMs       Count Columns   Write side, read side
+================ ===== ========= =====================
+frame FIFO       1     62        rgmii_rx, ctrl
+reply RAM        1     60        ctrl, rgmii_tx
+datagram buffers 2     55, 58    rgmii_tx, rgmii_tx
+snapshot buffer  6     42 to 53  core, rgmii_tx
+================ ===== ========= =====================
+
+The frame FIFO is nearest the receive pins, the transmit RAMs are next to
+the transmit pins, and the snapshot buffer, whose write side is core, is
+furthest out. The script stops the run if a group has more or fewer block
+RAMs than it has columns, so you must extend the column list when one of
+these memories grows. The other 42 sites of row 22 stay free for the home
+store, the filters' queues and the core registers.
 
 Reasons
 -------
@@ -54,6 +84,13 @@ The top-level closure runs showed two placements that the floorplan removes:
   read arbitration to the memory address, with up to 11.2 ns of routing,
   because the buffer's block RAMs and its read logic were spread over half
   the die.
+* At commit 40eb9f5 the ten host and snapshot block RAMs were placed freely
+  along row 22 from column 4 to 105, and the rgmii logic followed them. On
+  seed 3 the frame FIFO's block RAM was at column 105, 40 columns from the
+  receive pins, so the receive MAC sat between column 96 and 111 and its
+  byte register spanned the distance from the input registers at column 60.
+  On seed 1 the snapshot buffer ran from column 4 to 82 and one RAM was on
+  row 46.
 
 Rectangular regions (``ctx.createRectangularRegion`` and
 ``ctx.constrainCellToRegion``) were tried first, sized from the cell counts
