@@ -165,14 +165,15 @@ module host_snapshot
   // Buffer writes
   // Records follow the 16-byte header without gaps, so a word is written
   // after every fourth byte and the last part word when the datagram closes.
-  // The enable is a sum of terms, not a case with constant values, so that
-  // synthesis does not make the state decode the LSR of buffer_enable.
-  assign write_enable = (state == SERIAL && record_address[1:0] == 2'd3)
-                        || (state == FLUSH && record_address[1:0] != 2'd0) || state == HEADER;
+  // The enable and the address are sums of masked terms, not a case with
+  // constant values, so that synthesis does not make the state decode the
+  // LSR of buffer_enable and buffer_address.
+  assign write_enable  = (state == SERIAL && record_address[1:0] == 2'd3)
+                         || (state == FLUSH && record_address[1:0] != 2'd0) || state == HEADER;
+  assign write_address = (record_address[10:2] & {9{state != HEADER}}) | (9'(header_index) & {9{state == HEADER}});
 
   always_comb begin
-    write_address = record_address[10:2];
-    write_data    = {word_shift, record_shift[111:104]};
+    write_data = {word_shift, record_shift[111:104]};
     case (state)
       FLUSH: begin
         case (record_address[1:0])
@@ -181,15 +182,13 @@ module host_snapshot
           default: write_data = {word_shift, 8'h0};
         endcase
       end
-      HEADER: begin
-        write_address = 9'(header_index);
+      HEADER:
         case (header_index)
           2'd0:    write_data = {end_datagram ? 8'h91 : 8'h90, end_datagram ? 8'(outcome) : 8'h00, tag};
           2'd1:    write_data = {end_datagram ? 16'h0 : 16'(fill), sequence_number};
           2'd2:    write_data = {step, 16'h0};
           default: write_data = end_datagram ? total : 32'h0;
         endcase
-      end
       default: ;
     endcase
   end
