@@ -9,7 +9,7 @@ HOST_PLANTS := phy_reset arp_reply domain_reset reply_missing reply_header read_
                counters line_rate fifo snapshot interleave busy mdio tx_preamble tx_gap tx_fcs \
                tx_length tx_error reply_frame ip_checksum snapshot_rate rx_release rx_tail tx_frame_end tx_snapshot timeout
 
-.PHONY: host-lint host-test host-planted host-fault host-rate-fault ooc-host
+.PHONY: host-lint host-test host-planted host-fault host-rate-fault ooc-host host-lsr
 
 # Lint the port as the top level reads it, and elaborate it with slang
 host-lint:
@@ -36,6 +36,27 @@ host-test: host-lint $(HOST_BUILD)/tb/sim
 	  grep "^tb_host" $(HOST_BUILD)/tb.log; \
 	  test $$status -eq 0 && grep -q "^tb_host: PASS" $(HOST_BUILD)/tb.log \
 	  && ! grep -q "^tb_host: FAIL" $(HOST_BUILD)/tb.log
+
+# No rgmii flop may take an LSR decoded from other flops, because a control
+# set of its own lets placement put it far from its loads. The port and the
+# snapshot stream are synthesized alone for the check.
+HOST_LSR_STREAM := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) rtl/core/snapshot_stream.sv
+
+host-lsr:
+	@mkdir -p $(HOST_BUILD)/lsr
+	@echo "host-lsr: synthesizing host_port and snapshot_stream"
+	@yosys -q -l $(HOST_BUILD)/lsr/host_port.log \
+	  -p "read_slang --top host_port --empty-blackboxes $$(yosys-config --datdir)/ecp5/cells_bb.v $(HOST_RTL)" \
+	  -p "synth_ecp5 -top host_port -json $(HOST_BUILD)/lsr/host_port.json" >/dev/null \
+	  || { grep -E "ERROR" $(HOST_BUILD)/lsr/host_port.log; exit 1; }
+	@yosys -q -l $(HOST_BUILD)/lsr/snapshot_stream.log \
+	  -p "read_slang --top snapshot_stream $(HOST_LSR_STREAM)" \
+	  -p "synth_ecp5 -top snapshot_stream -json $(HOST_BUILD)/lsr/snapshot_stream.json" >/dev/null \
+	  || { grep -E "ERROR" $(HOST_BUILD)/lsr/snapshot_stream.log; exit 1; }
+	@python3 tb/unit/host/lsr_check.py $(HOST_BUILD)/lsr/host_port.json rgmii_rx_clk rgmii_tx_clk
+	@python3 tb/unit/host/lsr_check.py $(HOST_BUILD)/lsr/snapshot_stream.json tx_clk
+
+TEST_TARGETS += host-lsr
 
 # Every check must fail on its own planted bad input
 host-planted: $(HOST_BUILD)/tb/sim
