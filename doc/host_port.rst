@@ -497,13 +497,13 @@ between the same two commits.
 Timing
 ------
 
-At commit de777ac, ``make ooc-host`` met every target on seeds 1 to 3:
-rgmii_rx 192.5 to 206.2 MHz and rgmii_tx 194.9 to 208.3 MHz against
-167 MHz, and ctrl 119.8 to 125.4 MHz against 67 MHz. The worst rgmii_tx
-paths are in the snapshot packer (its empty flag into the begin record's
-loads, and the record address into the buffer write), and the worst
-rgmii_rx paths run from the frame checks into the frame FIFO's write
-pointer. The DDR cells are replaced by fabric flops in that run, and the
+At commit 9a3b0d3, ``make ooc-host`` met every target on seeds 1 to 3:
+rgmii_rx 221.3 to 229.1 MHz and rgmii_tx 205.6 to 209.7 MHz against
+167 MHz, and ctrl 117.0 to 120.1 MHz against 67 MHz. The worst rgmii_tx
+paths are in the snapshot packer (its input register and send slot into
+the state and the begin record's loads, and the record address into the
+buffer write), and the worst rgmii_rx paths are in the frame FIFO's write
+side and the CRC. The DDR cells are replaced by fabric flops in that run, and the
 RGMII pins are covered only by the budget above. The out-of-context timing
 run record gives the earlier runs and their paths.
 
@@ -513,7 +513,7 @@ as a mask (``value & {N{keep}}``), because synthesis turns a constant
 branch into the LSR of the flops it loads. Such an LSR gives its flops a
 control set of their own, and on the whole device the placer then puts a
 lone flop of that set wherever a slice has both flops free, up to 100 tiles
-from its loads at commit 40eb9f5. The masks cost 159 LUT4. On the whole
+from its loads at commit 40eb9f5. The masks cost about 160 LUT4. On the whole
 device the port's block RAMs are fixed beside the RGMII pins (see the
 floorplan section). The rgmii closure run record gives the flops and the
 figures.
