@@ -144,6 +144,7 @@ LSR net depends on the byte register.
 | `scripts/mutants.py run --ids 10,11,14` (the rows in these files) on the RTL of de777ac | all three caught; the run ends FAILED only because the subset has no constraints row |
 | snapshot unit benches (`tb_snapshot_unit`, `tb_snapshot_home`, `tb_snapshot_receive`) at de777ac | PASS |
 | top-level cases with the host model, 3 jobs (`tb/top/run_cases.py` on `host_registers`, `reset_rgmii`, `reset_rgmii_rx`, `reset_rgmii_tx`, `snapshot_halo`, `snapshot_reopen`, `core_reset_host`, `reference_loss`) on the RTL of 9a3b0d3 | 8 of 8 passed (169 checks) |
+| `make tb-host-port` (the host model against `host_port` alone) on the RTL of 9a3b0d3 | 2 of 2 passed (44 checks) |
 | `make ooc-host`, seeds 1 / 2 / 3, on the RTL of de777ac | rgmii_rx 206.23 / 192.53 / 204.33, rgmii_tx 208.33 / 199.16 / 194.86, ctrl 124.42 / 125.39 / 119.76 MHz, every target met |
 | `make ooc-host`, seeds 1 / 2 / 3, at 9a3b0d3 | rgmii_rx 221.29 / 229.10 / 225.17, rgmii_tx 205.59 / 206.19 / 209.73, ctrl 120.06 / 117.12 / 117.03 MHz, every target met, 4,012 TRELLIS_COMB, 3,094 TRELLIS_FF, 4 DP16KD |
 | snapshot unit out of context (`scripts/ooc.sh` as in `make ooc-snapshot`), seeds 1 / 2 / 3, at de777ac | core 138.95 / 146.16 / 136.43, rgmii_tx 179.31 / 182.18 / 173.61 MHz, every target met |
@@ -163,5 +164,5 @@ so the snapshot unit was run on its own with the target's command.
 No whole-device run of these commits had finished when this record was
 first written, so their effect on the whole device is not shown here. Of
 the top-level testbench only the eight cases above ran, not the other 21
-CI cases, and `make tb-host-port` did not run. The ctrl flops of the host
+CI cases. The ctrl flops of the host
 port with a decoded LSR (18) were neither changed nor checked.
