@@ -152,7 +152,6 @@ module link_tx_frame (
       fetching <= 1'b0;
       reading <= 1'b0;
       arrive <= 1'b0;
-      next_full <= 1'b0;
     end else begin
       reading <= issue;
       read_third <= fetch_third;
@@ -176,13 +175,17 @@ module link_tx_frame (
           2'd1:    next_record[71:36] <= replay_data;
           default: next_record[35:0] <= replay_data;
         endcase
-        if (arrive_third == 2'd2) begin
-          next_full <= 1'b1;
+        if (arrive_third == 2'd2)
           fetch_record <= fetch_record + 4'd1;
-        end
       end
-      if (take) next_full <= 1'b0;
     end
+
+  // Keep next_full a plain flop behind its own LUT. With the clear and the
+  // enable of the fetch block it had a control set of its own, shared by no
+  // other flop, and the whole-device placer put it up to 89 rows away from
+  // the framer that reads it.
+  always_ff @(posedge clk)
+    next_full <= !frame_start && !take && (next_full || (arrive && arrive_third == 2'd2));
 
   // Gear records into beats, nibble by nibble. The count's two low cases
   // are kept as flops beside it, so the 108-bit shift is steered from flops.
