@@ -184,11 +184,14 @@ module link_rx_frame #(
       take_odd <= body_stays && nibbles == 5'd23;
     end
 
-  always_ff @(posedge clk)
-    if (!in_body)       nibbles <= '0;
-    else if (take_even) nibbles <= 5'd1;
-    else if (take_odd)  nibbles <= 5'd0;
-    else                nibbles <= nibbles + 5'd2;
+  // Write the low bit as a plain flop behind its own LUT. As a branch of the
+  // count it was a lone flop with its own clear and enable, and the
+  // whole-device placer put it up to 78 rows from the take flags it feeds.
+  always_ff @(posedge clk) begin
+    if (!in_body || take_even || take_odd) nibbles[4:1] <= '0;
+    else                                   nibbles[4:1] <= nibbles[4:1] + 4'd1;
+    nibbles[0] <= in_body && (take_even || (nibbles[0] && !take_odd));
+  end
 
   // Gear beats into records
   // The record path runs a cycle behind the frame state, from flops only,
