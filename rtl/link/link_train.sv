@@ -202,6 +202,7 @@ module link_train #(
   logic [3:0]  phase;
   logic        peer_aligned;
   logic [2:0]  blocks_sent;
+  logic        blocks_done, peer_timeout;
   logic        clock_target_move;
   logic        drift_out;
   logic [5:0]  flat_count;
@@ -433,10 +434,10 @@ module link_train #(
         // send aligned blocks until the peer is aligned too
         WAIT_PEER: begin
           wait_count <= wait_count + 16'd1;
-          if ((peer_aligned || frame_good) && blocks_sent == 3'd4) begin
+          if ((peer_aligned || frame_good) && blocks_done) begin
             frame_mode <= 1'b1;
             state <= FRAME;
-          end else if (wait_count == 16'(PEER_TIMEOUT) || clock_lost || drift_out) begin
+          end else if (peer_timeout || clock_lost || drift_out) begin
             state <= START;
           end
         end
@@ -506,6 +507,18 @@ module link_train #(
     else if (block_index == 4'd15 && blocks_sent != 3'd4)
       blocks_sent <= blocks_sent + 3'd1;
 
+  // Decide the WAIT_PEER exits a cycle ahead into flops
+  // blocks_done equals blocks_sent == 4 in every cycle, because it is taken
+  // from the count's next value. peer_timeout equals wait_count ==
+  // PEER_TIMEOUT in every cycle of WAIT_PEER, because wait_count steps by
+  // one in every WAIT_PEER cycle and enters WAIT_PEER at zero, where the
+  // flop is low.
+  always_ff @(posedge clk) begin
+    blocks_done <= state == WAIT_PEER
+                   && (blocks_sent == 3'd4 || (block_index == 4'd15 && blocks_sent == 3'd3));
+    peer_timeout <= state == WAIT_PEER && wait_count == 16'(PEER_TIMEOUT - 1);
+  end
+
   // Decode the peer's info from lane 0
   logic [31:0] info_in;
   logic [3:0]  info_count;
@@ -527,16 +540,20 @@ module link_train #(
 
   always_ff @(posedge clk)
     if (state != WAIT_PEER) begin
-      peer_aligned <= 1'b0;
       info_count <= '0;
     end else begin
       if (match[0] && match_offset[0] == lane_offset[0])
         info_count <= 4'd1;
       else if (info_count != 4'd0)
         info_count <= info_count + 4'd1;
-      if (info_count == 4'd8 && info_valid && info_bits[15:4] == INFO_TAG && info_bits[0])
-        peer_aligned <= 1'b1;
     end
+
+  // Keep peer_aligned a plain flop behind its own LUT rather than a lone
+  // flop with a clear and an enable of its own
+  always_ff @(posedge clk)
+    peer_aligned <= state == WAIT_PEER
+                    && (peer_aligned
+                        || (info_count == 4'd8 && info_valid && info_bits[15:4] == INFO_TAG && info_bits[0]));
 
   // Aligned and deskewed beats
 

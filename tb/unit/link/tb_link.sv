@@ -391,6 +391,30 @@ module tb_link;
   always @(posedge sclk_b)
     if (u_b.u_protocol.occupancy > 4'd8) overflow_seen = 1;
 
+  // Check the training flops decided a cycle ahead against their compares
+  int early_errors = 0, peer_timeouts = 0;
+
+  task automatic check_early(string side, logic [2:0] state, logic [2:0] blocks_sent,
+                             logic blocks_done, logic [15:0] wait_count, logic peer_timeout);
+    if (blocks_done != (blocks_sent == 3'd4)
+        || (state == 3'd5 && peer_timeout != (wait_count == 16'(u_a.u_train.PEER_TIMEOUT)))) begin
+      if (early_errors < 5)
+        $display("tb_link: FAIL %s training flop decided ahead differs from its compare", side);
+      early_errors++;
+    end
+    if (state == 3'd5 && peer_timeout) peer_timeouts++;
+  endtask
+
+  always @(posedge sclk_a)
+    if (!sclk_rst_a)
+      check_early("A", u_a.u_train.state, u_a.u_train.blocks_sent, u_a.u_train.blocks_done,
+                  u_a.u_train.wait_count, u_a.u_train.peer_timeout);
+
+  always @(posedge sclk_b)
+    if (!sclk_rst_b)
+      check_early("B", u_b.u_train.state, u_b.u_train.blocks_sent, u_b.u_train.blocks_done,
+                  u_b.u_train.wait_count, u_b.u_train.peer_timeout);
+
   // Wait until an end has started one more frame of a kind than were passed
   int frames_passed [2][5];
 
@@ -532,6 +556,7 @@ module tb_link;
       expect_count("training restart time above the handshake", handshake_time != 0 && handshake_time < 16_000_000);
     end
     expect_count("statistics crossing", stat_errors == 0);
+    expect_count("training flops decided ahead equal their compares", early_errors == 0);
     expect_count("every record delivered when no retrain happened",
                  (got_b == sent_a && gaps_b == 0) || a_retrains != 0 || b_retrains != 0);
     if (errors != 0) $fatal(1, "tb_link: FAIL, %0d errors", errors);
@@ -542,7 +567,7 @@ module tb_link;
   // Sequence
   time took;
   int  count_before;
-  int  crc_before, retransmit_before, retrains_a, retrains_b;
+  int  crc_before, retransmit_before, retrains_a, retrains_b, timeouts_before;
   int  crc_before_a, retransmit_before_b, count_before_a;
   int  wide_jitter_ps = 150;
   real rate_ab, rate_ba;
@@ -715,14 +740,16 @@ module tb_link;
     expect_count("one core pulse for each event of the burst",
                  a_events[3] - events_before >= 3 && a_retransmits - retransmit_before == a_events[3] - events_before);
 
-    // disable A, which must stay in START with its link down
+    // disable A, which must stay in START with its link down, long enough
+    // for B to leave WAIT_PEER by its timeout at least once
     allow_gaps = 1;
+    timeouts_before = peer_timeouts;
     retrains_a = a_retrains;
     retrains_b = b_retrains;
     enable_a = 0;
     held_in_start = 1;
     saw_up = 0;
-    for (int wait_step = 0; wait_step < 120; wait_step++) begin
+    for (int wait_step = 0; wait_step < 300; wait_step++) begin
       #1_000_000;
       if (wait_step >= 2 && (u_a.u_train.state != 3'd0 || u_a.frame_mode)) held_in_start = 0;
       if (wait_step >= 2 && (a_link_up || a_peer_ready)) saw_up = 1;
@@ -731,13 +758,15 @@ module tb_link;
         @(posedge ctrl_a) retrain_a <= 1'b0;
       end
     end
-    $display("tb_link: A disabled for 120 us, held in START %0d, link up seen %0d, B link up %0d, retrains A %0d B %0d",
-             held_in_start, saw_up, b_link_up, a_retrains - retrains_a, b_retrains - retrains_b);
+    $display("tb_link: A disabled for 300 us, held in START %0d, link up seen %0d, B link up %0d, retrains A %0d B %0d, WAIT_PEER timeouts %0d",
+             held_in_start, saw_up, b_link_up, a_retrains - retrains_a, b_retrains - retrains_b,
+             peer_timeouts - timeouts_before);
     expect_count("disabled port held in START without training", held_in_start);
     expect_count("disabled port never up", !saw_up);
     expect_count("peer down while A is disabled", !b_link_up);
     expect_count("no retrain counted at A while disabled, a forced one included", a_retrains == retrains_a);
     expect_count("peer retrains when A is disabled", b_retrains != retrains_b);
+    expect_count("peer leaves WAIT_PEER by its timeout while A is disabled", peer_timeouts > timeouts_before);
     enable_a = 1;
     wait_up("relock after enable", 500_000_000, took);
     expect_count("relock after enable within 500 us", took <= 500_000_000);
@@ -802,6 +831,8 @@ module tb_link;
                  && b_stats[5] - b_stall_cycles inside {[-1:0]});
     expect_count("A's stall pulses equal the stalled cycles", a_stats[5] == a_stall_cycles);
     expect_count("statistics crossing", stat_errors == 0);
+    $display("tb_link: %0d WAIT_PEER timeouts seen", peer_timeouts);
+    expect_count("training flops decided ahead equal their compares", early_errors == 0);
 
     if (errors == 0) begin
       $display("tb_link: PASS");
