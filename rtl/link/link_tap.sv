@@ -41,6 +41,9 @@ module link_tap (
       end
     end
 
-  assign settled = loaded && !move && tap == target;
+  // Compare by XOR rather than ==. Synthesis folded the equality into the
+  // carry chain of target < tap, and the chain then sat in front of the
+  // training's keep step and taps_ready.
+  assign settled = loaded && !move && !(|(tap ^ target));
 
 endmodule
