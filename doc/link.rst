@@ -516,9 +516,10 @@ at both cores:
 * not ready at the peer while one core is held in reset, with the link up,
 * four retransmit events in four consecutive sclk cycles passed on as four
   core pulses,
-* ``enable`` low for 120 µs holding the port in START with its link down,
-  counting no retrain and ignoring a forced retrain, the peer going down,
-  and a relock within 500 µs of ``enable`` rising,
+* ``enable`` low for 300 µs holding the port in START with its link down,
+  counting no retrain and ignoring a forced retrain, the peer going down
+  and leaving WAIT_PEER at least once by its timeout, and a relock within
+  500 µs of ``enable`` rising,
 * a forced retrain taking the link down, counting exactly one retrain at
   the port, and relocking within 500 µs,
 * frames sent by one port equal to frames received with a good CRC by the
@@ -533,6 +534,14 @@ exactly, and each port's record and stall pulses must equal the
 testbench's own counts of handshakes and stalled cycles (within one for the
 port whose core was reset in mid-traffic, since a reset can take the last
 cycle's pulse with it).
+
+In every sclk cycle after reset the testbench also checks both ports'
+training flops that are decided a cycle ahead (see Flop controls):
+``blocks_done`` must equal ``blocks_sent == 4``, and in WAIT_PEER
+``peer_timeout`` must equal ``wait_count == PEER_TIMEOUT``. A copy of the
+port with the timeout decided one count early, and one with
+``blocks_done`` taken from the count alone, each made this check fail
+(``runs/2026-12-21-link-closure.md``).
 
 It then replays every ``tests/cases/protocol/link_*.txt`` scenario at port
 level. A frame that the scenario loses is corrupted on the wire as the port
@@ -572,31 +581,30 @@ netlist of the port, with ``--width`` and ``--depth`` to change the limits.
 Timing
 ------
 
-``make ooc-link`` on commit 75c5d03 gives:
+``make ooc-link`` on commit fdff16d gives:
 
 ==== =========== =========== =========== ======================================
 Seed sclk        clk         ctrl_clk    Critical sclk path
 ==== =========== =========== =========== ======================================
-1    210.08 MHz  174.03 MHz  968.99 MHz  transmit FIFO's ``present`` into the
-                                         read address enable (``async_fifo``)
-2    207.08 MHz  182.35 MHz  1154.73 MHz protocol ``pointer`` into itself
-3    191.72 MHz  165.56 MHz  968.99 MHz  training WAIT_PEER exit,
-                                         ``blocks_sent`` and ``peer_aligned``
-                                         into the state, 1.72 ns route
+1    214.96 MHz  179.69 MHz  1154.73 MHz training state block into itself,
+                                         four LUT levels
+2    232.99 MHz  184.88 MHz  968.99 MHz  protocol ``pointer`` increment into
+                                         ``pointer``
+3    222.82 MHz  174.43 MHz  1154.73 MHz transmit framer phase into the phase
+                                         block, five LUT levels
 ==== =========== =========== =========== ======================================
 
-Core and ctrl meet their targets (133 MHz and 66.7 MHz) on every seed.
-sclk meets 200 MHz on seeds 1 and 2 and misses it on seed 3 by 4.1 %, on a
-data path of the training state that no change here touched. On commit
-580372f, before the flop control changes, sclk reached 213.63, 214.13 and
-213.22 MHz. A small change anywhere in the port has moved a seed by up to
-25 MHz in either direction, and the trees between these two commits gave
-seed 3 between 170.97 and 214.73 MHz. The out-of-context run keeps the
-port in one place, so it cannot show the long control routes that
-limited the whole device, which is what these changes remove. Each port
-uses about 2,980
-LUTs and 2,203 flops. The runs are in the record Link receive framer and
-out-of-context timing.
+Every clock meets its target (200 MHz, 133 MHz and 66.7 MHz) on every
+seed, and sclk clears 200 MHz by 7.5 % at worst. Seeds 4 to 6, run with
+the same script by hand, gave 212.49, 211.37 and 210.35 MHz on sclk. The
+tap compare (see Flop controls) made the largest step. Before it, the
+same six seeds lay between 196.77 and 214.32 MHz. A small change anywhere
+in the port has moved a seed by up to 25 MHz in either direction, so the
+margin should be read as a few percent. The out-of-context run keeps the
+port in one place, so it cannot show the long routes that limit the whole
+device. Each port uses about 2,980 LUTs and 2,205 flops. The runs are in
+the records Link receive framer and out-of-context timing, and Link port
+closure.
 
 Flop controls
 ~~~~~~~~~~~~~
@@ -632,6 +640,34 @@ frame_type, records    decode of the phase          ``at_sync1``, set in SYNC0, 
                                                     the first fetch
 ====================== ============================ ===============================================
 
+Three flops had a control set that no other flop shared: the transmit
+framer's ``next_full`` (a clear from frame_start and ``take``, an enable
+from the fetch, and a constant data input), the low bit of the receive
+framer's ``nibbles`` and the training's ``peer_aligned``. Such a flop
+shares its slice with no other flop. Over the six faces and four seeds of
+the whole-device run of commit 40eb9f5, the placer put ``next_full`` 8 to
+89 tiles (median 37) and the low ``nibbles`` bit 3 to 94 tiles (median 28)
+from the middle of the cells it connects to. Each is now a plain flop whose
+next value comes from its own LUT, with the same value in every cycle as
+before.
+
+The training decides its two WAIT_PEER exits a cycle ahead.
+``blocks_done`` is taken from the next value of ``blocks_sent``, so it
+equals ``blocks_sent == 4`` in every cycle. ``peer_timeout`` compares
+``wait_count`` with PEER_TIMEOUT - 1 in WAIT_PEER. It equals
+``wait_count == PEER_TIMEOUT`` in every WAIT_PEER cycle, because the count
+steps by one in every WAIT_PEER cycle and enters WAIT_PEER at zero, where
+the flop is low. The testbench checks both in every cycle (see
+Verification). The tap controller compares the tap with its target by
+XOR. Written as an equality, synthesis folded it into the carry chain of
+the direction compare (``target < tap``), and the chain then sat in front
+of ``taps_ready`` and the keep step.
+
+None of these changes moves the cycle in which a protocol or training
+state is read or written. Sequence, acknowledge, credit, retransmission
+and retrain follow the same cycles as on commit 75c5d03, so the Murphi
+pipeline model needs no change for them.
+
 The marker match, the nibble count of the receive framer and the
 transmit header change no cycle of the port. The training restart timer
 is compared for equality, which is exact because it stops at
@@ -655,8 +691,8 @@ context on every seed, so it was set back.
 Known limitations
 -----------------
 
-* Out of context the link logic misses 200 MHz on sclk on seed 3 by 4.1 %
-  (see Timing), and a small change in the port has moved a seed by up to
+* Out of context sclk clears 200 MHz by 5 to 16 % on seeds 1 to 6 (see
+  Timing), but a small change in the port has moved a seed by up to
   25 MHz.
 * The flop control changes have not yet been placed and routed in the
   whole device. Out of context the port sits in one place, so the run there

@@ -182,7 +182,7 @@ module link_tx_frame (
 
   // Keep next_full a plain flop behind its own LUT. With the clear and the
   // enable of the fetch block it had a control set of its own, shared by no
-  // other flop, and the whole-device placer put it up to 89 rows away from
+  // other flop, and the whole-device placer put it up to 89 tiles away from
   // the framer that reads it.
   always_ff @(posedge clk)
     next_full <= !frame_start && !take && (next_full || (arrive && arrive_third == 2'd2));
