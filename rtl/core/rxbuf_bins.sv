@@ -123,18 +123,28 @@ module rxbuf_bins
     for (int b = 0; b < 2; b++)
       work[b] = phase[b] == BANK_CLEAR || (phase[b] == BANK_INSERT && pending[b]);
 
-  // Keep "atoms wait to be inserted" as a register, formed with the index
-  // after this edge. The fill only grows, so a stale fill delays an
-  // insertion by a cycle and never starts one early.
+  // Atoms wait to be inserted
+  // Compare the fill with the index and with the index plus one from
+  // registers only, and select by the registered insertion, so no adder or
+  // compare sits behind the engine's write decision. The result equals the
+  // compare with the index after the last edge. The fill only grows, so a stale fill
+  // delays an insertion by a cycle and never starts one early.
+  logic [1:0] waiting_now;
+  logic [1:0] waiting_after;
+  logic [1:0] inserted_last;
   logic [1:0] closed_before;
 
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
-      logic [10:0] index_next;
-      index_next = insert_index[b] + 11'(inserted[b]);
-      pending[b]       <= index_next != bank_fill[b];
+      waiting_now[b]   <= insert_index[b] != bank_fill[b];
+      waiting_after[b] <= insert_index[b] + 11'd1 != bank_fill[b];
+      inserted_last[b] <= inserted[b];
       closed_before[b] <= bank_closed[b];
     end
+
+  always_comb
+    for (int b = 0; b < 2; b++)
+      pending[b] = inserted_last[b] ? waiting_after[b] : waiting_now[b];
 
   // A timeout can close a bank in the cycle of its last atom, so the close
   // counts a cycle late, once the pending flag has seen that atom. Bins
