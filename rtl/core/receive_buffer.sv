@@ -609,6 +609,13 @@ module receive_buffer
     assign room        = 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
     assign from_memory = memory_valid && !memory_snap && memory_owner == READER_W'(r);
 
+    // Copy the index every cycle, so that the copy shows the place granted
+    // in the cycle before. The grant then reaches the address only as the
+    // registered issue_grant, and no enable from the grant logic goes to the
+    // address registers beside the memory.
+    always_ff @(posedge clk)
+      issue_address[r] <= {bank_now, reader_index[r][BANK_LOG2-1:0]};
+
     // Keep "index short of the fill" as a register, formed for both grant
     // outcomes before the grant is known. A write in the same cycle is seen
     // a cycle later, which is safe because the fill only grows.
@@ -688,10 +695,8 @@ module receive_buffer
               reader_index[r] <= '0;
             end
           READ_ATOMS:
-            if (grant[r]) begin
-              reader_index[r]  <= reader_index[r] + FILL_W'(1);
-              issue_address[r] <= {bank_now, reader_index[r][BANK_LOG2-1:0]};
-            end
+            if (grant[r])
+              reader_index[r] <= reader_index[r] + FILL_W'(1);
             else if (control_issue)
               reader_phase[r] <= READ_WAIT;
           default:
