@@ -132,6 +132,56 @@ module output_port
 
   assign room = !out_valid || out_ready;
 
+  // Port-side input stages
+  // Each face's head is taken into a two-entry stage of this port, which
+  // works as stream_slice does, so the pick reads only registers here and a
+  // read slice across the die is one route away. face_ready leaves from its
+  // own flop and has no load here. accept is the same value formed from
+  // other flops, because a read-back of face_ready could be shared with a
+  // read slice's logic.
+  logic [FACES-1:0] stage_valid;
+  record_t          stage_record [FACES];
+  logic [FACES-1:0] spare_valid;
+  record_t          spare_record [FACES];
+  logic [FACES-1:0] port_pop;
+  logic [FACES-1:0] accept;
+  logic [FACES-1:0] stage_take;
+  logic [FACES-1:0] stage_free;
+  logic [FACES-1:0] spare_next;
+  logic             running;
+
+  always_ff @(posedge clk)
+    running <= !rst;
+
+  always_comb
+    for (int f = 0; f < FACES; f++) begin
+      accept[f]     = !spare_valid[f] && running;
+      stage_take[f] = face_valid[f] && accept[f];
+      stage_free[f] = port_pop[f] || !stage_valid[f];
+      spare_next[f] = !stage_free[f] && (spare_valid[f] || stage_take[f]);
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      stage_valid <= '0;
+      spare_valid <= '0;
+      face_ready  <= '0;
+    end else
+      for (int f = 0; f < FACES; f++) begin
+        if (stage_free[f])
+          stage_valid[f] <= spare_valid[f] || stage_take[f];
+        spare_valid[f] <= spare_next[f];
+        face_ready[f]  <= !spare_next[f];
+      end
+
+  always_ff @(posedge clk)
+    for (int f = 0; f < FACES; f++) begin
+      if (stage_free[f])
+        stage_record[f] <= spare_valid[f] ? spare_record[f] : face_record[f];
+      if (!spare_valid[f])
+        spare_record[f] <= face_record[f];
+    end
+
   // Classify each face's head record
   // Atoms and control records have their own round robin, so consuming a
   // begin or an end never costs an output cycle. A control record is taken
@@ -155,13 +205,13 @@ module output_port
   always_ff @(posedge clk) begin
     logic [STEP_W-1:0] age;
     for (int f = 0; f < FACES; f++) begin
-      age                 = current_step - rec_step(face_record[f]);
+      age                 = current_step - rec_step(stage_record[f]);
       head_current[f]    <= age == '0;
       head_older[f]      <= age != '0 && !age[STEP_W-1];
-      head_settled[f]    <= face_valid[f] && !popping[f] && !send_begin && !rst;
-      head_steady[f]     <= head_settled[f] && face_valid[f] && !popping[f] && !send_begin && !rst;
+      head_settled[f]    <= stage_valid[f] && !popping[f] && !send_begin && !rst;
+      head_steady[f]     <= head_settled[f] && stage_valid[f] && !popping[f] && !send_begin && !rst;
       control_allowed[f] <= state == OUT_RUN && !face_ended[f] && !head_send[f]
-                            && !(rec_kind(face_record[f]) == KIND_BEGIN && !head_current[f]
+                            && !(rec_kind(stage_record[f]) == KIND_BEGIN && !head_current[f]
                                  && !head_older[f]);
     end
   end
@@ -170,10 +220,10 @@ module output_port
   // the face flags after the previous control record's effect.
   always_comb
     for (int f = 0; f < FACES; f++) begin
-      head_send[f]  = rec_kind(face_record[f]) == KIND_ATOM && face_begun[f] && !face_flush[f];
-      send_ok[f]    = state == OUT_RUN && face_valid[f] && !face_ended[f] && head_send[f]
+      head_send[f]  = rec_kind(stage_record[f]) == KIND_ATOM && face_begun[f] && !face_flush[f];
+      send_ok[f]    = state == OUT_RUN && stage_valid[f] && !face_ended[f] && head_send[f]
                       && !pick_valid && !grant_valid;
-      control_ok[f] = face_valid[f] && head_steady[f] && control_allowed[f] && !control_held;
+      control_ok[f] = stage_valid[f] && head_steady[f] && control_allowed[f] && !control_held;
     end
 
   // Serve the faces round robin
@@ -215,15 +265,14 @@ module output_port
     if (control_picked) control_grant[control_pick] = 1'b1;
   end
 
-  // Pop the granted faces straight from a flop
-  // The read slices sit beside their buffers across the die, so a pop that
-  // took any logic here could join two faces' slices in one cycle. A ready
-  // without its valid does nothing in a slice, so the valid is not gated in.
+  // Pop the granted faces' stages from a flop
+  // A pop without its valid does nothing in a stage, so the valid is not
+  // gated in.
   always_ff @(posedge clk)
     if (rst)
-      face_ready <= '0;
+      port_pop <= '0;
     else
-      face_ready <= send_grant | control_grant;
+      port_pop <= send_grant | control_grant;
 
   // Trailer bits from one face's step end
   function automatic logic [41:0] face_bits(input int face, input record_t r,
@@ -290,7 +339,7 @@ module output_port
       control_valid <= 1'b0;
     end else begin
       control_held  <= control_picked;
-      control_valid <= control_held && |(control_held_grant & face_valid);
+      control_valid <= control_held && |(control_held_grant & stage_valid);
     end
   end
 
@@ -301,8 +350,8 @@ module output_port
     picked_record  = '0;
     control_record = '0;
     for (int f = 0; f < FACES; f++) begin
-      if (grant_face[f])    picked_record  = picked_record | face_record[f];
-      if (control_held_grant[f]) control_record = control_record | face_record[f];
+      if (grant_face[f])    picked_record  = picked_record | stage_record[f];
+      if (control_held_grant[f]) control_record = control_record | stage_record[f];
     end
   end
   assign send_recover  = state == OUT_IDLE && recover_pending && room;
@@ -361,7 +410,7 @@ module output_port
   // face is never granted twice in a row. A grant whose valid has dropped
   // is let go. The bus takes a record every three cycles, which this
   // pipeline keeps up with.
-  assign grant_taken = grant_valid && |(grant_face & face_valid);
+  assign grant_taken = grant_valid && |(grant_face & stage_valid);
 
   always_ff @(posedge clk) begin
     grant_face <= send_grant;

@@ -327,7 +327,7 @@ module tb_output_port;
       bit waiting;
       waiting = 0;
       for (int f = 0; f < FACES; f++)
-        if (face_valid[f] && dut.head_send[f] && !dut.face_ended[f]) waiting = 1;
+        if (dut.stage_valid[f] && dut.head_send[f] && !dut.face_ended[f]) waiting = 1;
       if ((dut.room && dut.pick_valid && !dut.load)
           || (!dut.pick_valid && !dut.grant_valid && !dut.picked && waiting))
         idle_with_work++;
@@ -584,7 +584,7 @@ module tb_output_port;
     // once, and in the second every step's faces come with its begin, so
     // the port falls behind now and then
     storm_steps("first storm", 300, 339, 320, 6);
-    storm_steps("second storm", 340, 399, 339, 60);
+    storm_steps("second storm", 340, 399, 339, 30);
 
     // a step open longer than the log's latency field saturates it, and
     // the stale faces of the storm's lost steps are flushed before it
