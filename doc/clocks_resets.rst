@@ -255,7 +255,8 @@ No.  Signal                      From      To        Kind                       
                                                      16 records                    memory paths
 5    link receive records, ×6    sclk      core      async FIFO, Gray pointers,    6.67 ns (sclk) on pointer and
                                                      64 records, written through   memory paths
-                                                     a write register
+                                                     a write register, read into
+                                                     a landing register
 6    link receive tokens, ×6     core      sclk      async FIFO, Gray pointers,    6.67 ns (sclk) on pointer and
                                                      16 entries of one bit         memory paths
 7    core reset seen by the      core      sclk      two-flop synchronizer         none

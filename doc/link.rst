@@ -221,9 +221,17 @@ that every net on the long route starts at a flop:
   address and write enable). Only the write enable has a reset. The write
   pointer is passed to the read side in the cycle of the memory write, so a
   word is never announced before it is stored. The full flag compares the
-  pointer of the next push, so it is conservative by one cycle.
+  pointer of the next push, so it is conservative by one cycle. On the core
+  side the memory is read in every cycle at a fetch pointer into a landing
+  register and then into a two-record queue, and a fetch is decided from
+  registers only, so no core logic drives the block RAMs' read enable and
+  no core logic reads their outputs. The read pointer that crosses to the
+  link side still counts the records that core has taken.
 
-The changes add three sclk cycles (20 ns) to the receive latency. In the
+The changes add three sclk cycles (20 ns) to the receive latency, and the
+core-side landing register and queue add two core cycles (20 ns). The queue
+passes at most one record in two core cycles, against one record in about
+ten from the link. In the
 synthesized port every write-side pin of the four DP16KD of the receive
 FIFO is driven by a flop, and the flops of ``gather``, ``record`` and the
 write register have neither CE nor LSR. Before the change, all 104

@@ -48,8 +48,7 @@ module link_rx_fifo #(
 
   logic [PW-1:0]         rd_bin, rd_gray, rd_gray_step;
   logic [PW-1:0]         wr_gray_rsync, wr_gray_meta;
-  logic [DEPTH_LOG2-1:0] rd_addr;
-  logic                  present, rd_fire, rd_load, rd_fetch;
+  logic                  rd_fire;
 
   // Write side
   // full compares the pointer of the next push, which runs a cycle ahead of
@@ -106,44 +105,82 @@ module link_rx_fifo #(
   always_ff @(posedge wr_clk)
     if (write_enable) mem[write_address] <= write_data;
 
-  // Read side, as in async_fifo
-  // rd_data holds the head word and is reloaded whenever it is empty or being
-  // taken. rd_addr points one past the head while rd_valid is high and at
-  // the head otherwise, so the memory is always read at a register.
-  assign rd_fire = rd_valid && rd_ready;
-  assign rd_load = !rd_valid || rd_ready;
+  // Read side
+  // A word is fetched from the memory into a landing register and then
+  // into one of two queue registers, and rd_data selects the older of them
+  // by a flop. The memory is read in every cycle at the fetch pointer, and
+  // the fetch is decided from registers only, because the block RAMs sit
+  // beside the link pins, far from the core logic that takes the words. A
+  // fetch needs room in the queue for every word in flight, so no word is
+  // lost. The queue registers load by the write slot alone, so the
+  // consumer's ready reaches no wide enable. rd_gray still counts the words
+  // taken, so the write side reuses a slot only once core has taken its
+  // word.
+  logic [PW-1:0]    fetch_bin, fetch_gray, fetch_gray_step;
+  logic             fetch_ready, fetch;
+  logic             fetched, landed;
+  logic [WIDTH-1:0] memory_word, landing;
+  logic [WIDTH-1:0] queue [2];
+  logic [1:0]       held;
+  logic [1:0]       held_next;
+  logic             write_slot, read_slot;
 
-  assign present  = !rd_hold && (rd_fire ? rd_gray_step != wr_gray_rsync
-                                         : rd_gray != wr_gray_rsync);
-  assign rd_fetch = rd_load && present;
+  assign rd_fire = rd_valid && rd_ready;
+  assign rd_data = queue[read_slot];
+
+  assign held_next   = held + 2'(landed) - 2'(rd_fire);
+  assign fetch_ready = 3'(held) + 3'(fetched) + 3'(landed) < 3'd2;
+  assign fetch       = !rd_hold && fetch_ready && fetch_gray != wr_gray_rsync;
 
   always_ff @(posedge rd_clk or posedge rd_clear)
     if (rd_clear) begin
-      rd_bin        <= '0;
-      rd_gray       <= '0;
-      rd_gray_step  <= PW'(1);
-      rd_addr       <= '0;
-      rd_valid      <= 1'b0;
-      wr_gray_meta  <= '0;
-      wr_gray_rsync <= '0;
+      rd_bin          <= '0;
+      rd_gray         <= '0;
+      rd_gray_step    <= PW'(1);
+      fetch_bin       <= '0;
+      fetch_gray      <= '0;
+      fetch_gray_step <= PW'(1);
+      fetched         <= 1'b0;
+      landed          <= 1'b0;
+      held            <= '0;
+      rd_valid        <= 1'b0;
+      write_slot      <= 1'b0;
+      read_slot       <= 1'b0;
+      wr_gray_meta    <= '0;
+      wr_gray_rsync   <= '0;
     end else begin
-      rd_valid      <= present;
       wr_gray_meta  <= wr_gray_written;
       wr_gray_rsync <= wr_gray_meta;
       if (rd_fire) begin
         rd_bin       <= rd_bin + PW'(1);
         rd_gray      <= rd_gray_step;
         rd_gray_step <= gray(rd_bin + PW'(2));
+        read_slot    <= !read_slot;
       end
-      if (rd_fetch) rd_addr <= rd_addr + 1'b1;
+      if (fetch) begin
+        fetch_bin       <= fetch_bin + PW'(1);
+        fetch_gray      <= fetch_gray_step;
+        fetch_gray_step <= gray(fetch_bin + PW'(2));
+      end
+      fetched <= fetch;
+      landed  <= fetched;
+      if (landed)
+        write_slot <= !write_slot;
+      held     <= held_next;
+      rd_valid <= held_next != '0;
     end
 
-  // Load the output register
-  // The written pointer passes two read flops before the flag sees it, so a
-  // word loaded with rd_valid high was stored two read cycles before the
-  // load. A load with rd_valid low can catch a word in mid-write, and it is
-  // never presented.
+  // Read the memory in every cycle and land the word in a plain register
+  // The written pointer passes two read flops before a fetch sees it, so a
+  // fetched word was stored two read cycles before its read. A read that
+  // meets a write lands a word that is never queued.
+  always_ff @(posedge rd_clk) begin
+    memory_word <= mem[fetch_bin[DEPTH_LOG2-1:0]];
+    landing     <= memory_word;
+  end
+
   always_ff @(posedge rd_clk)
-    if (rd_load) rd_data <= mem[rd_addr];
+    if (landed)
+      queue[write_slot] <= landing;
 
 endmodule
