@@ -608,11 +608,11 @@ module halo_top #(
     // The slice delays every record by one cycle, so the buffer's link_up is
     // delayed by one cycle as well to keep each record on the side of a link
     // drop or rise where the link port put it. The buffer is always ready
-    // outside reset, so the slice never holds a record longer.
+    // outside reset, so the slice is a plain register without a skid.
     logic    link_valid, link_ready, buffer_link_up;
     record_t link_record;
 
-    stream_slice u_receive_slice (
+    stream_slice #(.BACKPRESSURE(0)) u_receive_slice (
       .clk       (core_clk),
       .rst       (face_rst),
       .in_valid  (receive_valid[face]),
