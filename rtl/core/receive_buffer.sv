@@ -483,16 +483,15 @@ module receive_buffer
   read_phase_t             reader_phase [READERS];
   logic                    reader_bank  [READERS];
   logic [FILL_W-1:0]       reader_index [READERS];
-  logic [BANK_LOG2:0]      issue_address [READERS];
   logic [1:0]              queue_count  [READERS];
   logic [1:0]              in_flight    [READERS];
   record_t                 queue_head   [READERS];
   record_t                 queue_next   [READERS];
 
   logic [READERS-1:0]      request;
-  logic [READERS-1:0]      grant;
-  logic [READER_W-1:0]     grant_index;
-  logic                    granted;
+  logic [READERS-1:0]      choice;
+  logic [READER_W-1:0]     choice_index;
+  logic                    chosen;
   logic [READERS-1:0]      more;
   logic                    hold_readers;
   logic [READERS-1:0]      issue_grant;
@@ -512,8 +511,12 @@ module receive_buffer
   logic [READER_W-1:0]     memory_owner;
   record_t                 memory_word;
 
-  // pick one reader a cycle for the memory port
-  // The readers after the last grant are kept as a mask, and a hold for
+  // Choose one reader a cycle for the memory port
+  // The choice is registered as issue_grant, and only the registered grant
+  // moves a reader's index, credit and fill flag, so no reader register
+  // waits on the round robin across all readers. A reader granted in this
+  // cycle has not yet moved, so it does not request again until the next.
+  // The readers after the last choice are kept as a mask, and a hold for
   // the snapshot port masks the result, so both stay off the request terms.
   logic [READERS-1:0] after_last;
 
@@ -524,22 +527,23 @@ module receive_buffer
     for (int r = 0; r < READERS; r++)
       request[r] = reader_phase[r] == READ_ATOMS
                    && more[r]
+                   && !issue_grant[r]
                    && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
 
-    // first requester after the last grant, else the first of all
-    first_after = request & after_last & ~((request & after_last) - 1'b1);
-    first_any   = request & ~(request - 1'b1);
-    grant       = hold_readers ? '0 : |(request & after_last) ? first_after : first_any;
-    granted     = |grant;
-    grant_index = '0;
+    // first requester after the last choice, else the first of all
+    first_after  = request & after_last & ~((request & after_last) - 1'b1);
+    first_any    = request & ~(request - 1'b1);
+    choice       = hold_readers ? '0 : |(request & after_last) ? first_after : first_any;
+    chosen       = |choice;
+    choice_index = '0;
     for (int r = 0; r < READERS; r++)
-      if (grant[r])
-        grant_index = READER_W'(r);
+      if (choice[r])
+        choice_index = READER_W'(r);
   end
 
   // Leave the memory to the snapshot port after it has waited five cycles,
   // so that it gets a read in every eight cycles at least. The hold comes
-  // from registers, so the port stays off the grant path.
+  // from registers, so the port stays off the choice.
   logic [2:0] snap_wait;
 
   always_ff @(posedge clk)
@@ -553,20 +557,21 @@ module receive_buffer
 
   // Read in four stages: register the grant, the address, the word as it
   // leaves the memory, and the word again ahead of the reader queues. The
-  // address is chosen from registers only, because the memory's block RAMs
-  // spread over a large part of the die and the grant logic cannot reach
-  // them in the same cycle.
+  // address is chosen from registers only, the registered grant and the
+  // granted reader's index, which moves only at the end of the grant cycle.
+  // The memory's block RAMs spread over a large part of the die, so the
+  // round robin cannot reach them in the same cycle.
   assign snap_read_ready = !issue_valid && !rst;
   assign snap_take       = snap_read_valid && snap_read_ready;
 
   always_ff @(posedge clk) begin
-    issue_grant <= grant;
-    issue_owner <= grant_index;
-    issue_valid <= granted && !rst;
+    issue_grant <= rst ? '0 : choice;
+    issue_owner <= choice_index;
+    issue_valid <= chosen && !rst;
     if (rst)
       after_last <= '1 << 1;
-    else if (granted)
-      after_last <= ~((grant << 1) - 1'b1);
+    else if (chosen)
+      after_last <= ~((choice << 1) - 1'b1);
   end
 
   always_ff @(posedge clk) begin
@@ -574,7 +579,8 @@ module receive_buffer
 
     issued = '0;
     for (int r = 0; r < READERS; r++)
-      issued = issued | ({(BANK_LOG2 + 1){issue_grant[r]}} & issue_address[r]);
+      issued = issued | ({(BANK_LOG2 + 1){issue_grant[r]}}
+                         & {reader_bank[r], reader_index[r][BANK_LOG2-1:0]});
     address       <= issue_valid ? issued : {snap_read_bank, snap_read_address};
     address_owner <= issue_owner;
     address_snap  <= !issue_valid;
@@ -609,15 +615,8 @@ module receive_buffer
     assign room        = 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
     assign from_memory = memory_valid && !memory_snap && memory_owner == READER_W'(r);
 
-    // Copy the index every cycle, so that the copy shows the place granted
-    // in the cycle before. The grant then reaches the address only as the
-    // registered issue_grant, and no enable from the grant logic goes to the
-    // address registers beside the memory.
-    always_ff @(posedge clk)
-      issue_address[r] <= {bank_now, reader_index[r][BANK_LOG2-1:0]};
-
     // Keep "index short of the fill" as a register, formed for both grant
-    // outcomes before the grant is known. A write in the same cycle is seen
+    // outcomes. A write in the same cycle is seen
     // a cycle later, which is safe because the fill only grows.
     logic more_granted, more_held;
 
@@ -626,7 +625,7 @@ module receive_buffer
                                                         : reader_index[r] != bank_fill[bank_now];
 
     always_ff @(posedge clk)
-      more[r] <= grant[r] ? more_granted : more_held;
+      more[r] <= issue_grant[r] ? more_granted : more_held;
 
     // take the oldest bank this reader has not finished
     always_comb begin
@@ -695,7 +694,7 @@ module receive_buffer
               reader_index[r] <= '0;
             end
           READ_ATOMS:
-            if (grant[r])
+            if (issue_grant[r])
               reader_index[r] <= reader_index[r] + FILL_W'(1);
             else if (control_issue)
               reader_phase[r] <= READ_WAIT;
@@ -705,7 +704,7 @@ module receive_buffer
         endcase
 
         queue_count[r] <= queue_count[r] - 2'(take) + 2'(push);
-        in_flight[r]   <= in_flight[r] + 2'(grant[r]) + 2'(control_issue) - 2'(push);
+        in_flight[r]   <= in_flight[r] + 2'(issue_grant[r]) + 2'(control_issue) - 2'(push);
       end
 
       // shift the two-entry queue
