@@ -335,9 +335,35 @@ module home_store
   logic                    lost_flagged;
 
   assign bank_ready  = order_count != 3'd0 && (read_lost || bank_busy[read_bank]);
-  assign credit      = 4'(queue_count) + 4'(in_flight) < 4'(QUEUE);
   assign begin_width = width_step_armed && width_step == read_step ? width_next : active_width;
   assign lost_flagged = order_break[0] && lost_index >= order_break_at[0];
+
+  // Credit and waiting atoms
+  // Both are formed in registers for either outcome of this cycle's issue
+  // and selected by the registered issue, so the issue decision starts from
+  // flops. The credit leaves out a take of the same cycle, which delays an
+  // issue by a cycle at most. The waiting flag sees the fill a cycle late.
+  // The fill only grows, and a bank's end is taken at least a cycle after
+  // its last atom, so a late fill never ends a bank early, and an atom is
+  // read two cycles after its write.
+  logic credit_now, credit_after;
+  logic waiting_begin, waiting_now, waiting_after;
+  logic began_last, atom_last, issued_last;
+  logic atoms_waiting;
+
+  always_ff @(posedge clk) begin
+    credit_now    <= 4'(queue_count) + 4'(in_flight) < 4'(QUEUE);
+    credit_after  <= 4'(queue_count) + 4'(in_flight) < 4'(QUEUE - 1);
+    waiting_begin <= bank_fill[read_bank] != '0;
+    waiting_now   <= read_index != bank_fill[read_bank];
+    waiting_after <= read_index + FILL_W'(1) != bank_fill[read_bank];
+    began_last    <= read_phase == READ_BEGIN;
+    atom_last     <= issue_atom;
+    issued_last   <= issue && !rst;
+  end
+
+  assign credit        = issued_last ? credit_after : credit_now;
+  assign atoms_waiting = began_last ? waiting_begin : atom_last ? waiting_after : waiting_now;
 
   always_comb begin
     issue        = 1'b0;
@@ -356,7 +382,7 @@ module home_store
             issue_record = make_control(KIND_END, read_step, '0, '0, active_width,
                                         STATUS_W'((1 << HS_INCOMPLETE) | (1 << HS_COUNT)
                                                   | (int'(lost_flagged) << HS_PROTOCOL)));
-          end else if (read_index != bank_fill[read_bank]) begin
+          end else if (atoms_waiting) begin
             issue      = 1'b1;
             issue_atom = 1'b1;
           end else if (bank_written[read_bank]) begin
