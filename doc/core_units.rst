@@ -507,12 +507,22 @@ reordered. A reader alone gets one atom in three cycles at best. The link
 brings about one record in ten cycles and the compute bus takes one record
 in three cycles from all six faces, so this rate is ample.
 
-The grant is registered before the memory address is chosen. The block RAMs
-of a buffer spread over a large part of the die, so the address register is
-placed among them, and the round robin, which reads every reader's queue and
-credit, sits with the readers. The address then comes from the registered
-grant and from a copy of each reader's index taken at its grant, through one
-multiplexer.
+The round robin's choice is registered as the grant, and only the
+registered grant moves a reader's index, credit and fill flag. The round
+robin reads every reader's queue and credit, and the readers' registers sit
+near their consumers across a large part of the die, so no reader register
+waits on the whole round robin in one cycle. A reader granted in one cycle
+does not request in the next, because its index and credit have not moved
+yet. The address comes from the registered grant and the granted reader's
+index through one multiplexer, into an address register that is placed
+among the block RAMs.
+
+Synthesis puts no collision logic on the record memory. The memory is
+written at the end of the cycle after the decision to store an atom, and
+the fill counts the atom a cycle earlier. A reader can be chosen for that
+place in the cycle after the write at the earliest, and the memory reads the
+place at the end of the third cycle after the write, so a read never meets
+the write of its own place.
 
 Cell bins
 ~~~~~~~~~
@@ -660,24 +670,28 @@ begin event in the cycle that the trailer leaves. A compute device that
 keeps the bus rule below never fills the queue, and one that does not gets
 a flagged trailer instead of a missing one (see Lost steps).
 
-Atoms move in a four-cycle pipeline (grant, take, hold, output register).
-The bus takes one record every three cycles, and the pipeline can supply one
-every second cycle, so the bus never idles while an atom waits. Begin and end
+Each face's head record is first taken into a two-entry stage of the
+scheduler, which works as ``stream_slice`` does. Atoms then move in a
+four-cycle pipeline (grant, take, hold, output register). The bus takes one
+record every three cycles, and the pipeline can supply one every second
+cycle, so the bus never idles while an atom waits in a stage. Begin and end
 records on the faces are served by a separate round robin and never take an
-output slot. A control record is taken only after its face's head has held
+output slot. A control record is taken only after its stage's head has held
 still for two cycles, so its step checks come from registers.
 
-Each face's pop (``face_ready``) is the output of a flop, loaded with the
-grants of the next cycle, atom or control. The read slices sit beside their
-receive buffers on three block RAM rows across the die. When the pop was
-decoded from the grant registers and the face's valid, synthesis merged
-terms of the pick into the slices' next-state logic, and one core cycle ran
-from one face's slice through the pick into another face's slice. The
-scheduler reads its own pops back from the grant registers and never from
-``face_ready``, because a read-back term is one that a slice could share. A
-ready without its valid does nothing in a slice, so the valid is not gated
-in. The pick still reads every slice's valid and head record in the cycle
-before the grant, which is a single crossing into the scheduler's registers.
+The read slices sit beside their receive buffers on three block RAM rows
+across the die. The stages keep them one route away from the pick: the pick
+reads only the stages' registers, and each face's ``face_ready`` is the
+output of a flop of its stage with no load inside the scheduler. The stage
+uses a copy of the same value formed from its other flops, because a
+read-back of ``face_ready`` is a term that synthesis could share with a
+slice's next-state logic, and an earlier form of the scheduler ran one core
+cycle from one face's slice through the pick into another face's slice that
+way (``make output-ready`` checks the flop). The pop of a stage is a flop
+loaded with the grants of the next cycle, atom or control, and it is read
+back from the grant registers. A pop without its valid does nothing in a
+stage, so the valid is not gated in. The stage adds one cycle between a
+read slice and the pick.
 
 A begin record of an older step on a face is consumed with that step's
 records (flushed). A begin record of a later step waits until that step

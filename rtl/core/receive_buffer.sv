@@ -81,9 +81,11 @@ module receive_buffer
   logic [1:0]              pend_timeout;
   logic [STEP_W-1:0]       pend_step   [2];
 
-  // Synthesis adds no collision logic on this memory. A reader or a
-  // snapshot read of a place below the fill comes cycles after its write,
-  // and a read that meets a write is of an undefined place anyway.
+  // Synthesis adds no collision logic on this memory. A reader reads a
+  // place at the earliest three cycles after its write (fill flag, choice,
+  // grant and address registers), a snapshot read of a place below the
+  // fill at the earliest one cycle after, and a read that meets a write is
+  // of an undefined place anyway.
   (* no_rw_check *)
   logic [REC_W-1:0]        memory [2 * BANK_SIZE];
 

@@ -80,9 +80,11 @@ module rxbuf_bins
 
   // Memories: the cell of every stored atom, the next record in its bin,
   // and per cell the newest record and the count. Synthesis adds no
-  // collision logic on them. The engine reads every place cycles after its
-  // write, and a lookup or walk that meets a write concerns a bank whose
-  // bins are not complete.
+  // collision logic on them. The engine reads an atom's cell at the earliest
+  // three cycles after its write (fill, pending flag, pick and address
+  // registers), it reads a cell's entry only after its own write of that
+  // entry has ended the previous insertion, and a lookup or walk that meets
+  // a write concerns a bank whose bins are not complete.
   (* no_rw_check *) logic [CELL_W-1:0]  cell_memory  [2048];
   (* no_rw_check *) logic [9:0]         next_memory  [2048];
   (* no_rw_check *) logic [ENTRY_W-1:0] table_memory [2 * CELLS];
