@@ -133,21 +133,21 @@ module output_port
   assign room = !out_valid || out_ready;
 
   // Port-side input stages
-  // Each face's head is taken into a two-entry stage of this port, which
-  // works as stream_slice does, so the pick reads only registers here and a
-  // read slice across the die is one route away. face_ready leaves from its
-  // own flop and has no load here. accept is the same value formed from
-  // other flops, because a read-back of face_ready could be shared with a
-  // read slice's logic.
+  // Each face's head is taken into a register of this port, so the pick
+  // reads only registers here and a read slice across the die is one route
+  // away. A stage takes a record when it is empty or popped in the same
+  // cycle, which the registered grants tell a cycle ahead, so face_ready is
+  // a flop and a face still moves one record every second cycle. face_ready
+  // has no load here. accept is the same value formed from other flops,
+  // because a read-back of face_ready could be shared with a read slice's
+  // logic.
   logic [FACES-1:0] stage_valid;
   record_t          stage_record [FACES];
-  logic [FACES-1:0] spare_valid;
-  record_t          spare_record [FACES];
   logic [FACES-1:0] port_pop;
+  logic [FACES-1:0] pop_next;
   logic [FACES-1:0] accept;
   logic [FACES-1:0] stage_take;
-  logic [FACES-1:0] stage_free;
-  logic [FACES-1:0] spare_next;
+  logic [FACES-1:0] stage_next;
   logic             running;
 
   always_ff @(posedge clk)
@@ -155,32 +155,24 @@ module output_port
 
   always_comb
     for (int f = 0; f < FACES; f++) begin
-      accept[f]     = !spare_valid[f] && running;
+      accept[f]     = running && (!stage_valid[f] || port_pop[f]);
       stage_take[f] = face_valid[f] && accept[f];
-      stage_free[f] = port_pop[f] || !stage_valid[f];
-      spare_next[f] = !stage_free[f] && (spare_valid[f] || stage_take[f]);
+      stage_next[f] = stage_valid[f] && !port_pop[f] || stage_take[f];
     end
 
   always_ff @(posedge clk)
     if (rst) begin
       stage_valid <= '0;
-      spare_valid <= '0;
       face_ready  <= '0;
-    end else
-      for (int f = 0; f < FACES; f++) begin
-        if (stage_free[f])
-          stage_valid[f] <= spare_valid[f] || stage_take[f];
-        spare_valid[f] <= spare_next[f];
-        face_ready[f]  <= !spare_next[f];
-      end
+    end else begin
+      stage_valid <= stage_next;
+      face_ready  <= ~stage_next | pop_next;
+    end
 
   always_ff @(posedge clk)
-    for (int f = 0; f < FACES; f++) begin
-      if (stage_free[f])
-        stage_record[f] <= spare_valid[f] ? spare_record[f] : face_record[f];
-      if (!spare_valid[f])
-        spare_record[f] <= face_record[f];
-    end
+    for (int f = 0; f < FACES; f++)
+      if (stage_take[f])
+        stage_record[f] <= face_record[f];
 
   // Classify each face's head record
   // Atoms and control records have their own round robin, so consuming a
@@ -266,13 +258,14 @@ module output_port
   end
 
   // Pop the granted faces' stages from a flop
-  // A pop without its valid does nothing in a stage, so the valid is not
-  // gated in.
+  // A granted stage is full, so the valid is not gated in.
+  assign pop_next = send_grant | control_grant;
+
   always_ff @(posedge clk)
     if (rst)
       port_pop <= '0;
     else
-      port_pop <= send_grant | control_grant;
+      port_pop <= pop_next;
 
   // Trailer bits from one face's step end
   function automatic logic [41:0] face_bits(input int face, input record_t r,
