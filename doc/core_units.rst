@@ -670,8 +670,8 @@ begin event in the cycle that the trailer leaves. A compute device that
 keeps the bus rule below never fills the queue, and one that does not gets
 a flagged trailer instead of a missing one (see Lost steps).
 
-Each face's head record is first taken into a two-entry stage of the
-scheduler, which works as ``stream_slice`` does. Atoms then move in a
+Each face's head record is first taken into a one-record stage of the
+scheduler. Atoms then move in a
 four-cycle pipeline (grant, take, hold, output register). The bus takes one
 record every three cycles, and the pipeline can supply one every second
 cycle, so the bus never idles while an atom waits in a stage. Begin and end
@@ -689,9 +689,11 @@ slice's next-state logic, and an earlier form of the scheduler ran one core
 cycle from one face's slice through the pick into another face's slice that
 way (``make output-ready`` checks the flop). The pop of a stage is a flop
 loaded with the grants of the next cycle, atom or control, and it is read
-back from the grant registers. A pop without its valid does nothing in a
-stage, so the valid is not gated in. The stage adds one cycle between a
-read slice and the pick.
+back from the grant registers. A stage takes a record when it is empty or
+popped in the same cycle. The grants tell that a cycle ahead, so
+``face_ready`` can be a flop and a face still moves one record every second
+cycle, the rate at which the pick can grant it. The stage adds one cycle
+between a read slice and the pick.
 
 A begin record of an older step on a face is consumed with that step's
 records (flushed). A begin record of a later step waits until that step
