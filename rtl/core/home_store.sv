@@ -103,9 +103,13 @@ module home_store
   assign read_step = read_lost ? lost_step : order_step[0];
 
   // Storage, one array a bank, so each bank's block RAM output is
-  // registered before the banks are selected
-  logic [WORD_W-1:0]       memory_even [BANK_SIZE];
-  logic [WORD_W-1:0]       memory_odd  [BANK_SIZE];
+  // registered before the banks are selected. Synthesis adds no collision
+  // logic on them. The broadcast reader issues a place at the earliest two
+  // cycles after its write, and a snapshot reads only a free bank, which
+  // takes no write before the cycle after its open. A read that meets a
+  // write is one that nothing issued.
+  (* no_rw_check *) logic [WORD_W-1:0] memory_even [BANK_SIZE];
+  (* no_rw_check *) logic [WORD_W-1:0] memory_odd  [BANK_SIZE];
 
   // Register the input
   logic                    take_valid;
