@@ -4,27 +4,29 @@ const
   SEQ_MOD:   4;
   WINDOW:    2;   -- replay slots, indexed by sequence modulo WINDOW
   FIFO:      3;   -- peer's receive FIFO slots, more than the window so that it binds
-  WORDS:     3;   -- replay buffer reads per frame
-  INDEX_MOD: 8;   -- frame index, for the checks only
+  WORDS:     3;   -- replay buffer reads per frame, also the shortest frame less one cycle
+  INDEX_MOD: 4;   -- frame index, for the checks only, equal to the sequence space to fit five minutes
   WIRE_CAP:  2;
 
-  SELECT_STALL: 0;   -- 1 holds the select while the receive side writes pointer, also safe
-  APPLY_DELAY:  0;   -- 2 applies a header two cycles after its compare, one header at a time
-
-  -- planted faults, 0 for the pipeline as specified
-  FAULT_TX_WINS_POINTER:   0;   -- the select's increment overrides the receive side's write
-  FAULT_WINDOW_OFF_BY_ONE: 0;   -- append allowed with WINDOW frames unacknowledged
+  -- planted faults, 0 for the pipeline as built
+  FAULT_TX_WINS_POINTER:      0;   -- the delayed increment overrides the rewind
+  FAULT_WINDOW_OFF_BY_ONE:    0;   -- build allowed with WINDOW frames unacknowledged
+  FAULT_TIMEOUT_UNSEEN:       0;   -- behind ignores a timeout in the frame end cycle
+  FAULT_SELECT_NOT_CANCELLED: 0;   -- a rewind in the start cycle keeps the increment
 
 type
-  seq_t:   0..SEQ_MOD-1;
-  slot_t:  0..WINDOW-1;
-  word_t:  0..WORDS-1;
-  index_t: 0..INDEX_MOD-1;
-  nak_t:   enum { NAK_NONE, NAK_WANT, NAK_SENT };
+  seq_t:     0..SEQ_MOD-1;
+  slot_t:    0..WINDOW-1;
+  word_t:    0..WORDS-1;
+  index_t:   0..INDEX_MOD-1;
+  content_t: 0..INDEX_MOD;   -- INDEX_MOD marks a word read in the cycle it was written
+  nak_t:     enum { NAK_NONE, NAK_WANT, NAK_SENT };
+  build_t:   enum { BUILD_IDLE, BUILD, BUILD_CLOSE };
 
   frame_t: record
-    seq:  seq_t;
-    word: array [word_t] of index_t;
+    seq:   seq_t;
+    count: content_t;   -- the header's record count, from the slot count table
+    word:  array [word_t] of content_t;
   end;
 
   wire_t: record
@@ -38,43 +40,61 @@ type
     retx:  boolean;
   end;
 
-  pending_t: record
-    valid:  boolean;
-    ack:    seq_t;
-    limit:  seq_t;
-    retx:   boolean;
-    behind: boolean;   -- pointer was behind ack at the compare
-  end;
-
   back_wire_t: record
     count: 0..WIRE_CAP;
     slot:  array [0..WIRE_CAP-1] of header_t;
   end;
 
+  -- a peer header in the receive stages, fields undefined once read
+  stage_t: record
+    ack:           seq_t;
+    limit:         seq_t;
+    retx:          boolean;
+    ack_ahead:     seq_t;     -- taken in the frame end cycle
+    window_ahead:  seq_t;
+    pointer_ahead: seq_t;
+    timed_out:     boolean;
+    behind:        boolean;   -- compare
+    rewind:        boolean;   -- decide
+  end;
+
 var
-  -- sender state, one register each
-  base:       seq_t;
-  next:       seq_t;
-  pointer:    seq_t;
-  limit:      seq_t;
-  base_index: index_t;
-  pending:    array [1..2] of pending_t;   -- receive stages, used when APPLY_DELAY is 2
+  -- sender registers
+  base:           seq_t;
+  next:           seq_t;
+  pointer:        seq_t;
+  limit:          seq_t;
+  base_index:     index_t;
+  may_append:     boolean;
+  select_pending: boolean;
+  timeout_clear:  boolean;
 
-  -- replay buffer, frame index of every word
-  replay:     array [slot_t] of array [word_t] of index_t;
+  -- replay buffer and slot count table, frame index of every entry
+  replay:     array [slot_t] of array [word_t] of content_t;
+  slot_count: array [slot_t] of content_t;
 
-  -- frame being read and sent
-  busy:       boolean;
-  sending:    frame_t;
-  word:       word_t;
+  -- build of the next frame
+  build:      build_t;
+  build_word: word_t;
+
+  -- transmit framer
+  frame_start: boolean;
+  busy:        boolean;
+  data:        boolean;
+  step:        word_t;
+  sending:     frame_t;
+
+  -- receive stages, 0 empty, 1 compare, 2 decide, 3 apply
+  rx_step: 0..3;
+  stage:   stage_t;
 
   -- peer
-  wire:       wire_t;
-  back:       back_wire_t;
-  expected:   seq_t;
+  wire:           wire_t;
+  back:           back_wire_t;
+  expected:       seq_t;
   expected_index: index_t;
-  occupancy:  0..FIFO;
-  nak:        nak_t;
+  occupancy:      0..FIFO;
+  nak:            nak_t;
 
 function distance(low: seq_t; high: seq_t): seq_t;
 begin
@@ -93,17 +113,20 @@ begin
   pointer := 0;
   limit := 0;
   base_index := 0;
-  for i := 1 to 2 do
-    pending[i].valid := false;
-    undefine pending[i].ack;
-    undefine pending[i].limit;
-    undefine pending[i].retx;
-    undefine pending[i].behind;
-  end;
+  may_append := false;
+  select_pending := false;
+  timeout_clear := false;
   undefine replay;
+  undefine slot_count;
+  build := BUILD_IDLE;
+  undefine build_word;
+  frame_start := false;
   busy := false;
+  undefine data;
+  undefine step;
   undefine sending;
-  undefine word;
+  rx_step := 0;
+  undefine stage;
   wire.count := 0;
   undefine wire.slot;
   back.count := 0;
@@ -114,163 +137,252 @@ begin
   nak := NAK_NONE;
 end;
 
--- one sclk cycle of the sender, with the peer's frame header and the core's offer as inputs
-ruleset header: boolean; offer: boolean; timeout: boolean do
+-- One sclk cycle of the sender. Inputs: a peer header passes its CRC
+-- (frame_end), the core has a word ready (held_valid), the replay timer
+-- fires, and the framer ends its frame so that frame_start follows
+-- (frame_start_soon). Frames are at least WORDS + 1 cycles apart each way,
+-- against 10 in the port.
+ruleset header: boolean; offer: boolean; timeout: boolean; soon: boolean do
   rule "cycle"
-    (!timeout | base != next) & (!header | back.count > 0)
-    & (APPLY_DELAY = 0 | !(header | timeout) | !pending[1].valid & !pending[2].valid)
+    (!header | back.count > 0 & rx_step = 0)
+    & (!offer | build = BUILD | build = BUILD_IDLE & may_append)
+    & (!timeout | timeout_clear & pointer != base)
+    & (!soon | !frame_start & (!busy | step = WORDS-1))
   ==>
   var
-    new_base:    seq_t;
-    new_pointer: seq_t;
-    new_limit:   seq_t;
-    new_next:    seq_t;
-    new_busy:    boolean;
-    new_word:    word_t;
-    new_sending: frame_t;
-    new_index:   index_t;
-    receive_writes_pointer: boolean;
-    frame_done:  boolean;
-    done_frame:  frame_t;
-    ack:         seq_t;
-    retx:        boolean;
-    written:     boolean;
+    apply:           boolean;
+    append:          boolean;
+    written:         boolean;
+    written_slot:    slot_t;
+    written_word:    word_t;
+    frame_index:     index_t;
+    value:           content_t;
+    new_base:        seq_t;
+    new_pointer:     seq_t;
+    new_limit:       seq_t;
+    new_next:        seq_t;
+    new_index:       index_t;
+    new_select:      boolean;
+    new_build:       build_t;
+    new_build_word:  word_t;
+    new_busy:        boolean;
+    new_step:        word_t;
+    new_data:        boolean;
+    new_sending:     frame_t;
+    new_stage:       stage_t;
+    new_rx_step:     0..3;
+    h:               header_t;
   begin
+    apply := rx_step = 3;
+    append := false;
+    written := false;
+    undefine written_slot;
+    undefine written_word;
+    frame_index := (base_index + distance(base, next)) % INDEX_MOD;
     new_base := base;
     new_pointer := pointer;
     new_limit := limit;
     new_next := next;
+    new_index := base_index;
+    new_build := build;
+    undefine new_build_word;
+    if build = BUILD then
+      new_build_word := build_word;
+    end;
     new_busy := busy;
-    undefine new_word;
+    undefine new_step;
+    undefine new_data;
     undefine new_sending;
     if busy then
-      new_word := word;
-      new_sending := sending;
-    end;
-    new_index := base_index;
-    receive_writes_pointer := false;
-    frame_done := false;
-    undefine done_frame;
-    written := false;
-
-    -- receive side, delayed: apply the header compared two cycles ago
-    if APPLY_DELAY = 2 & pending[2].valid then
-      new_index := (base_index + distance(base, pending[2].ack)) % INDEX_MOD;
-      new_base := pending[2].ack;
-      new_limit := pending[2].limit;
-      if pending[2].behind | pending[2].retx then
-        new_pointer := pending[2].ack;
-        receive_writes_pointer := true;
+      new_step := step;
+      new_data := data;
+      if data then
+        new_sending := sending;
       end;
     end;
-    if APPLY_DELAY = 2 then
-      pending[2] := pending[1];
-      pending[1].valid := false;
-      undefine pending[1].ack;
-      undefine pending[1].limit;
-      undefine pending[1].retx;
-      undefine pending[1].behind;
+    undefine new_stage;
+    if rx_step != 0 then
+      new_stage := stage;
     end;
+    new_rx_step := rx_step;
 
-    -- receive side applies the header that completed its CRC this cycle
-    if header & APPLY_DELAY = 2 then
-      ack := back.slot[0].ack;
-      pending[1].valid := true;
-      pending[1].ack := ack;
-      pending[1].limit := back.slot[0].limit;
-      pending[1].retx := back.slot[0].retx;
-      pending[1].behind := distance(base, pointer) < distance(base, ack);
-      assert distance(base, ack) <= distance(base, next) "acknowledge beyond next";
-      assert distance(next, back.slot[0].limit) <= FIFO "limit out of range";
-      for i := 0 to WIRE_CAP-2 do
-        if i + 1 < back.count then
-          back.slot[i] := back.slot[i+1];
+    assert !(frame_start & busy) "frame start while a frame is read";
+    assert !(timeout & apply) "replay timeout in an apply cycle";
+
+    -- build: write the next frame's words into its slot, then append
+    switch build
+    case BUILD_IDLE:
+      if may_append & offer then
+        new_build := BUILD;
+        new_build_word := 0;
+      end;
+    case BUILD:
+      if offer then
+        written := true;
+        written_slot := next % WINDOW;
+        written_word := build_word;
+        if build_word = WORDS-1 then
+          new_build := BUILD_CLOSE;
+          undefine new_build_word;
+        else
+          new_build_word := build_word + 1;
         end;
       end;
-      back.count := back.count - 1;
-      undefine back.slot[back.count];
-    elsif header then
-      ack := back.slot[0].ack;
-      retx := back.slot[0].retx;
-      new_limit := back.slot[0].limit;
-      for i := 0 to WIRE_CAP-2 do
-        if i + 1 < back.count then
-          back.slot[i] := back.slot[i+1];
-        end;
-      end;
-      back.count := back.count - 1;
-      undefine back.slot[back.count];
-      assert distance(base, ack) <= distance(base, next) "acknowledge beyond next";
-      assert distance(next, new_limit) <= FIFO "limit out of range";
-      new_index := (base_index + distance(base, ack)) % INDEX_MOD;
-      new_base := ack;
-      if distance(base, pointer) < distance(base, ack) then
-        new_pointer := ack;
-        receive_writes_pointer := true;
-      end;
-      if retx then
-        new_pointer := ack;
-        receive_writes_pointer := true;
-      end;
-    elsif timeout then
-      new_pointer := base;
-      receive_writes_pointer := true;
-    end;
-
-    -- transmit: read the next word of the frame in progress
-    if busy then
-      new_sending.word[word] := replay[sending.seq % WINDOW][word];
-      if word = WORDS-1 then
-        frame_done := true;
-        done_frame := new_sending;
-        new_busy := false;
-        undefine new_word;
-      else
-        new_word := word + 1;
+    case BUILD_CLOSE:
+      if may_append then
+        append := true;
+        new_next := (next + 1) % SEQ_MOD;
+        new_build := BUILD_IDLE;
       end;
     end;
 
-    -- transmit: select the next frame once the current one ends
-    if (!busy | frame_done) & pointer != next
-       & (!receive_writes_pointer | SELECT_STALL = 0) then
+    -- frame start: load the header from pointer and the slot count table
+    new_select := false;
+    if frame_start then
       new_busy := true;
-      new_word := 0;
-      new_sending.seq := pointer;
-      undefine new_sending.word;
-      if !receive_writes_pointer | FAULT_TX_WINS_POINTER = 1 then
-        new_pointer := (pointer + 1) % SEQ_MOD;
+      new_step := 0;
+      new_data := pointer != next;
+      if pointer != next then
+        new_sending.seq := pointer;
+        new_sending.count := slot_count[pointer % WINDOW];
+        undefine new_sending.word;
+      else
+        undefine new_sending;
+      end;
+      new_select := pointer != next;
+      if apply & FAULT_SELECT_NOT_CANCELLED = 0 then
+        if stage.rewind then
+          new_select := false;
+        end;
       end;
     end;
 
-    -- append a new frame from the core
-    if offer
-       & distance(base, next) < WINDOW + FAULT_WINDOW_OFF_BY_ONE & next != limit then
-      for w: word_t do
-        replay[next % WINDOW][w] := (base_index + distance(base, next)) % INDEX_MOD;
+    -- read one replay word, which a write to it in this cycle makes unknown
+    if busy then
+      if data then
+        value := replay[sending.seq % WINDOW][step];
+        if written then
+          if written_slot = sending.seq % WINDOW & written_word = step then
+            value := INDEX_MOD;
+          end;
+        end;
+        new_sending.word[step] := value;
       end;
-      new_next := (next + 1) % SEQ_MOD;
-      written := true;
+      if step = WORDS-1 then
+        if data & wire.count < WIRE_CAP then
+          wire.slot[wire.count] := new_sending;
+          wire.count := wire.count + 1;
+        end;
+        new_busy := false;
+        undefine new_step;
+        undefine new_data;
+        undefine new_sending;
+      else
+        new_step := step + 1;
+      end;
     end;
 
-    -- a completed frame goes on the wire, or is lost when the wire is full
-    if frame_done & wire.count < WIRE_CAP then
-      wire.slot[wire.count] := done_frame;
-      wire.count := wire.count + 1;
+    -- pointer: the select's increment, then the rewind, then the timeout
+    if select_pending & FAULT_TX_WINS_POINTER = 0 then
+      new_pointer := (pointer + 1) % SEQ_MOD;
     end;
+    if apply then
+      new_base := stage.ack;
+      new_limit := stage.limit;
+      new_index := (base_index + distance(base, stage.ack)) % INDEX_MOD;
+      if stage.rewind then
+        new_pointer := stage.ack;
+      end;
+    end;
+    if select_pending & FAULT_TX_WINS_POINTER = 1 then
+      new_pointer := (pointer + 1) % SEQ_MOD;
+    end;
+    if timeout then
+      new_pointer := base;
+    end;
+
+    -- receive stages
+    switch rx_step
+    case 1:
+      assert stage.ack_ahead <= stage.window_ahead "acknowledge refused";
+      assert distance(next, stage.limit) <= FIFO "credit limit refused";
+      if stage.timed_out & FAULT_TIMEOUT_UNSEEN = 0 then
+        new_stage.behind := stage.ack_ahead != 0;
+      else
+        new_stage.behind := stage.pointer_ahead < stage.ack_ahead;
+      end;
+      undefine new_stage.ack_ahead;
+      undefine new_stage.window_ahead;
+      undefine new_stage.pointer_ahead;
+      undefine new_stage.timed_out;
+      new_rx_step := 2;
+    case 2:
+      new_stage.rewind := stage.behind | stage.retx;
+      undefine new_stage.behind;
+      undefine new_stage.retx;
+      new_rx_step := 3;
+    case 3:
+      undefine new_stage;
+      new_rx_step := 0;
+    end;
+    if header then
+      h := back.slot[0];
+      for i := 0 to WIRE_CAP-2 do
+        if i + 1 < back.count then
+          back.slot[i] := back.slot[i+1];
+        end;
+      end;
+      back.count := back.count - 1;
+      undefine back.slot[back.count];
+      assert distance(base, h.ack) <= distance(base, next) "acknowledge beyond next";
+      undefine new_stage;
+      new_stage.ack := h.ack;
+      new_stage.limit := h.limit;
+      new_stage.retx := h.retx;
+      new_stage.ack_ahead := distance(base, h.ack);
+      new_stage.window_ahead := distance(base, next);
+      new_stage.pointer_ahead := distance(base, pointer);
+      new_stage.timed_out := timeout;
+      new_rx_step := 1;
+    end;
+
+    -- the build's word, written at the end of the cycle
+    if written then
+      replay[written_slot][written_word] := frame_index;
+    end;
+    if append then
+      slot_count[next % WINDOW] := frame_index;
+    end;
+
+    -- registers a cycle ahead
+    may_append := distance(base, next) < WINDOW + FAULT_WINDOW_OFF_BY_ONE & next != limit & !append;
+    timeout_clear := !header & rx_step != 1 & rx_step != 2 & !frame_start & !soon;
+    select_pending := new_select;
+    frame_start := soon;
 
     base := new_base;
     pointer := new_pointer;
     limit := new_limit;
     next := new_next;
     base_index := new_index;
+    build := new_build;
+    if new_build = BUILD then
+      build_word := new_build_word;
+    else
+      undefine build_word;
+    end;
     busy := new_busy;
     if new_busy then
-      word := new_word;
+      step := new_step;
+      data := new_data;
       sending := new_sending;
     else
-      undefine word;
+      undefine step;
+      undefine data;
       undefine sending;
     end;
+    stage := new_stage;
+    rx_step := new_rx_step;
   end;
 end;
 
@@ -290,6 +402,7 @@ begin
   undefine wire.slot[wire.count];
 
   if f.seq = expected then
+    assert f.count = expected_index "accepted frame with a wrong record count";
     for w: word_t do
       assert f.word[w] = expected_index "accepted frame with wrong or torn contents";
     end;

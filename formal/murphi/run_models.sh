@@ -7,6 +7,7 @@ build="$1"
 model="$2"
 shift 2
 limit="${MODEL_TIME_LIMIT:-300}"
+threads="${MODEL_THREADS:-0}"
 
 command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not installed (apt-get install rumur)" >&2; exit 1; }
 command -v cc >/dev/null 2>&1 || { echo "model: no C compiler" >&2; exit 1; }
@@ -31,12 +32,12 @@ if (($#)); then
 fi
 
 echo "model $name: generating the verifier"
-rumur --deadlock-detection "${MODEL_DEADLOCK:-stuck}" --output "$build/$name.c" "$source" || { echo "model $name: rumur failed" >&2; exit 1; }
+rumur --deadlock-detection "${MODEL_DEADLOCK:-stuck}" --threads "$threads" --output "$build/$name.c" "$source" || { echo "model $name: rumur failed" >&2; exit 1; }
 
 echo "model $name: compiling"
 cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || { echo "model $name: compile failed" >&2; exit 1; }
 
-echo "model $name: checking (limit ${limit} s)"
+echo "model $name: checking (limit ${limit} s, threads ${threads})"
 start=$(date +%s)
 timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
 status=$?
