@@ -21,7 +21,7 @@ type
   index_t:   0..INDEX_MOD-1;
   content_t: 0..INDEX_MOD;   -- INDEX_MOD marks a word read in the cycle it was written
   nak_t:     enum { NAK_NONE, NAK_WANT, NAK_SENT };
-  build_t:   enum { BUILD_IDLE, BUILD, BUILD_CLOSE };
+  build_t:   enum { BUILD_IDLE, BUILD, BUILD_WAIT, BUILD_CLOSE };
 
   frame_t: record
     seq:   seq_t;
@@ -138,14 +138,16 @@ begin
 end;
 
 -- One sclk cycle of the sender. Inputs: a peer header passes its CRC
--- (frame_end), the core has a word ready (held_valid), the replay timer
--- fires, and the framer ends its frame so that frame_start follows
+-- (frame_end), a record is held for the build (held_valid), the build may
+-- close its frame (caught_up and frame_near_end), the replay timer fires,
+-- and the framer ends its frame so that frame_start follows
 -- (frame_start_soon). Frames are at least WORDS + 1 cycles apart each way,
 -- against 10 in the port.
-ruleset header: boolean; offer: boolean; timeout: boolean; soon: boolean do
+ruleset header: boolean; offer: boolean; close: boolean; timeout: boolean; soon: boolean do
   rule "cycle"
     (!header | back.count > 0 & rx_step = 0)
-    & (!offer | build = BUILD | build = BUILD_IDLE & may_append)
+    & (!offer | build = BUILD_IDLE & may_append)
+    & (!close | build = BUILD_WAIT)
     & (!timeout | timeout_clear & pointer != base)
     & (!soon | !frame_start & (!busy | step = WORDS-1))
   ==>
@@ -209,24 +211,27 @@ ruleset header: boolean; offer: boolean; timeout: boolean; soon: boolean do
     assert !(frame_start & busy) "frame start while a frame is read";
     assert !(timeout & apply) "replay timeout in an apply cycle";
 
-    -- build: write the next frame's words into its slot, then append
+    -- build: write a record's words into the slot in consecutive cycles,
+    -- wait for the close, then append
     switch build
     case BUILD_IDLE:
-      if may_append & offer then
+      if offer then
         new_build := BUILD;
         new_build_word := 0;
       end;
     case BUILD:
-      if offer then
-        written := true;
-        written_slot := next % WINDOW;
-        written_word := build_word;
-        if build_word = WORDS-1 then
-          new_build := BUILD_CLOSE;
-          undefine new_build_word;
-        else
-          new_build_word := build_word + 1;
-        end;
+      written := true;
+      written_slot := next % WINDOW;
+      written_word := build_word;
+      if build_word = WORDS-1 then
+        new_build := BUILD_WAIT;
+        undefine new_build_word;
+      else
+        new_build_word := build_word + 1;
+      end;
+    case BUILD_WAIT:
+      if close then
+        new_build := BUILD_CLOSE;
       end;
     case BUILD_CLOSE:
       if may_append then
