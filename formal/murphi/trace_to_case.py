@@ -143,10 +143,16 @@ PIPELINE_EVENTS = {
 
 def pipeline_lines(steps):
     lines = []
-    for name, params, after in steps[1:]:
+    for index, (name, params, after) in enumerate(steps[1:], 1):
         if name == 'cycle':
-            lines.append('cycle header=%d offer=%d timeout=%d' % tuple(
-                params[key] == 'true' for key in ('header', 'offer', 'timeout')))
+            before = steps[index - 1][2]
+            if before.get('frame_start') == 'true':
+                if after.get('data') == 'true':
+                    lines.append('# A starts DATA seq=%s' % after.get('sending.seq'))
+                else:
+                    lines.append('# A starts IDLE')
+            lines.append('cycle header=%d offer=%d timeout=%d close=%d soon=%d' % tuple(
+                params.get(key) == 'true' for key in ('header', 'offer', 'timeout', 'close', 'soon')))
         else:
             lines.append(PIPELINE_EVENTS[name])
     return lines
