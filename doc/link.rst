@@ -288,34 +288,36 @@ lowers ``occupancy``.
 Pipeline
 ~~~~~~~~
 
-The transmit side follows the four steps of the link port pipeline in
-:doc:`protocol_models`. The select takes the frame at ``pointer`` when the
-previous frame ends, a receive-side write to ``pointer`` in the same cycle
-wins over the increment, and the append sees an acknowledge one cycle late.
-For timing, the increment itself lands one cycle after the select. A
-receive-side write in the select's cycle cancels it and one in the next
-cycle overrides it, so the write still wins. A replay timeout is taken only
-in a cycle with no frame start, no increment and no frame in the receive
-stages, which a flop decides a cycle ahead from the framer's next state.
-A timeout that waits is still a timeout of the pipeline, only later. The
+The sender state is read and written by the pipeline that
+:doc:`protocol_models` gives cycle by cycle. A peer frame's acknowledge,
+credit and retransmit request are applied three cycles after its CRC
+completes, to meet timing. The distances of ``ack``, ``next`` and
+``pointer`` from ``base`` are taken in the frame end cycle, the compares run
+in the next cycle, the effect is decided in the one after, and the
+acknowledge is applied in the third. Only a select (pointer plus one) and an
+append (next plus one) can fall between, and neither can make a flag false.
+A replay timeout in the frame end cycle is passed to the compare, which then
+takes the pointer as equal to ``base``. The select's increment lands one
+cycle after the frame start, and a receive-side write in the start cycle
+cancels it while one in the next cycle overrides it. A replay timeout is
+taken only in a cycle with no frame start, no increment and no frame in the
+compare or decide stages, which a flop decides a cycle ahead from the
+framer's next state, and a training restart waits for the stages in the
+same way. The append reads the window and the credit from a flop computed a
+cycle ahead, so it sees an acknowledge two cycles after its apply. The
 append does not wait for a frame on the wire that shares its slot, as the
 pipeline allows. The replay buffer's two-cycle read is inside the
 transmitter's word fetch, which asks for each word two cycles before it
 needs it, so the order of selects, reads and appends is unchanged.
 
-The receive side differs in one point. A frame's acknowledge, credit and
-retransmit request are applied three cycles after its CRC completes instead
-of in the same cycle, to meet timing. In the first cycle its ``ack`` and
-``limit`` are compared with ``base``, ``next`` and ``pointer``, in the second
-the effect is decided, and in the third it is applied. Only a select (pointer
-plus one) and an append (next plus one) can fall between, and neither can
-make a flag false: a pointer that was behind the acknowledge is then at most
-equal to it, and a larger next only widens both ranges. A replay timeout and
-a training restart wait until no frame is in these stages. The Murphi
-pipeline model checks this form with ``APPLY_DELAY`` 2, which applies a
-header two cycles after its compare (:doc:`protocol_models`). It was run
-again with no error on the model file of commit 45b172d
-(``runs/2026-12-20-ooc-link.md``).
+The Murphi pipeline model follows this RTL at commit 021408e, and ``make
+model`` passes with it (``runs/2026-12-21-murphi-models.md``). Its three
+counterexamples from planted faults are replayed cycle by cycle on
+``link_protocol`` by ``make link-pipeline-cases``, and each fails on a copy
+of the RTL with the same fault (``make link-pipeline-plant``), see
+Verification. A change in the cycle in which the pipeline reads or writes
+``base``, ``next``, ``pointer``, ``limit``, the replay buffer or the slot
+count table needs the model and the replay bench changed with it.
 
 Link states and retrain
 -----------------------
@@ -542,6 +544,26 @@ the window, restart time above the handshake) are checked. The port's
 timing differs from the model's, so a replay reaches the same kind of
 situation but not necessarily the same interleaving.
 
+``make link-pipeline-cases`` (in CI) replays the pipeline scenarios whose
+cycle lines carry all five inputs on ``link_protocol`` alone
+(``tb/unit/link/tb_link_pipeline.sv``), with the window set to the model's 2
+frames and a peer of 3 credit slots. After bringing the block to UP with a
+TS1, TS2 exchange, the bench drives ``frame_end``, ``frame_start_soon`` and
+``frame_start`` in the scenario's cycles, hands each build its record in the
+cycle before the build starts, holds ``caught_up`` high and drives
+``frame_near_end`` with the close input, and forces the replay timeout in
+the scenario's cycles, failing if ``timeout_clear`` does not allow it. It
+reads each frame's words from the replay RAM in the model's cycles and marks
+a word written in the same cycle as unknown. In every cycle it requires UP,
+no retrain request and ``pointer`` inside the window, and its peer checks
+every accepted frame's record count and words. On the three cases at
+commit 021408e, ``base``, ``next``, ``pointer`` and ``limit`` in the bench's
+log equal the model's trace modulo 4 in every cycle up to the step that the
+planted fault changes (``runs/2026-12-21-murphi-models.md``). The bench
+does not compare them itself. ``make link-pipeline-plant`` (in CI)
+plants each model fault in a copy of ``link_protocol.sv`` and requires its
+case to fail.
+
 ``make link-test`` also elaborates ``link_port`` with ``read_slang``, as
 synthesis reads it, because Verilator accepts some code that slang refuses,
 and runs one port looped back on itself in Icarus, where every control
@@ -608,8 +630,9 @@ or at one LUT of flops, and its value is computed a cycle ahead where the
 logic allows. Data registers have no synchronous clear, and only valid and
 state bits are reset. The registers below were changed to follow this
 rule. The argument that each change keeps the port's order of events is
-given in a comment at the change, and the protocol models were not run
-again.
+given in a comment at the change. The transmit header and the first replay
+fetch keep the cycles of the pipeline model, which was run again on the RTL
+of 021408e (``runs/2026-12-21-murphi-models.md``).
 
 ====================== ============================ ===============================================
 Register               Control before               Control now

@@ -190,69 +190,163 @@ result.
 Link port pipeline
 ------------------
 
-The transmit side of the link port reads ``base``, ``next``, ``pointer`` and
-``limit`` in the cycle in which it selects or appends a frame, while the
-receive side writes them when a frame from the peer passes its CRC. The
-pipeline below, in the port's sclk domain, is the one that the RTL
-implements, with no other stall or bypass.
+The transmit side of the link port and the receive stages that take the
+peer's headers share the sender state, all in the port's sclk domain. The
+transmit side reads it when a frame starts and when the build of a frame
+begins, and the receive side writes it three cycles after it has read it.
+This section gives the pipeline as the RTL of commit 021408e has it, with
+no stall or bypass other than those listed.
 
-=============== =========================================================
-Table           Contents
-=============== =========================================================
-Replay buffer   8 frame slots, slot = sequence number modulo 8, read one
-                word a cycle while a frame is sent
-``base``        6-bit register, written by the receive side
-``next``        6-bit register, written by the append
-``pointer``     6-bit register, written by the receive side, the replay
-                timer and the select
-``limit``       6-bit register, written by the receive side
-=============== =========================================================
+=================== ============================== ==========================================
+Table or register   Written by                     Read by
+=================== ============================== ==========================================
+Replay buffer       build, one word a cycle, into  framer, from the cycle after the frame
+                    slot ``next`` modulo 8         start, two cycles ahead of each word
+Slot count table    append, for slot ``next``      frame start, for slot ``pointer``
+``base``            apply                          header compare (frame end cycle),
+                                                   ``may_append``, timeout
+``next``            append                         frame start, ``may_append``, header
+                                                   compare (frame end cycle for the
+                                                   acknowledge, one cycle later for the limit)
+``pointer``         select increment, apply,       frame start, header compare (frame end
+                    timeout                        cycle)
+``limit``           apply                          ``may_append``
+``may_append``      every cycle, from the above    build start, append
+``select_pending``  frame start                    the cycle after the frame start
+``timeout_clear``   every cycle                    timeout
+=================== ============================== ==========================================
 
-In every cycle, all four steps read the registers as they were at the start
-of the cycle, and the writes take effect at its end.
+A frame whose CRC completes in cycle t0 goes through these steps. Every
+register is read as it was at the start of its cycle, and every write takes
+effect at the end of it.
 
-1. Receive side. When a peer frame completes its CRC in the cycle, its
-   ``ack``, ``limit`` and ``retx`` are applied as rule 5 states. A replay
-   timeout in a cycle with no such frame sets ``pointer = base``.
-2. Frame read. While a frame is in progress, one word is read from its slot.
-   A frame is never cut short by an acknowledge, a retransmit request or a
-   timeout, and its words are read from the slot as it is in that cycle.
-3. Select. When no frame is in progress, or its last word was read in this
-   cycle, and ``pointer != next``, the frame at ``pointer`` starts and
-   ``pointer`` increments. When the receive side or the replay timer writes
-   ``pointer`` in the same cycle, that write wins over the increment, and the
-   selected frame is still sent.
-4. Append. When the core offers a frame, ``next - base < 8`` and ``next !=
-   limit``, the frame is written to slot ``next`` modulo 8 and ``next``
-   increments. An acknowledge or credit applied in the same cycle is seen
-   only in the next cycle. A frame appended in cycle t can be selected from
-   cycle t + 1.
+1. t0, frame end. ``ack - base``, ``next - base`` and ``pointer - base`` are
+   registered, and so is whether a replay timeout is taken in t0.
+2. t1, compare. The acknowledge is valid when ``ack - base`` is at most
+   ``next - base`` (both from t0) and the limit when ``limit - next`` is at
+   most 8 (``next`` of t1). The pointer is behind the acknowledge when
+   ``pointer - base`` of t0 is below ``ack - base``, or, when a timeout was
+   taken in t0, when ``ack`` differs from ``base``.
+3. t2, decide. A rewind is wanted when the pointer is behind or ``retx`` is
+   set, and a failed compare is a protocol error.
+4. t3, apply. ``base = ack`` and ``limit`` are written, and ``pointer = ack``
+   on a rewind.
 
-A slot is reused only after its frame is acknowledged, but a frame that is
-acknowledged while it is being read can have its slot rewritten before its
-last word. It then leaves with mixed contents and a good CRC. This is safe,
-because its sequence number is behind the peer's ``expected`` and the peer
-drops it. The window must divide the sequence space, so that the slot of a
-sequence number never holds another unacknowledged frame.
+The transmit side runs alongside:
 
-``formal/murphi/link_pipeline.m`` models these four steps cycle by cycle at a
-sequence space of 4, a window of 2 slots, frames of 3 words and a peer FIFO of
-3 slots (more than the window, so that both the window and the credit bind).
-The peer is modelled at the message level, and frames and headers can be lost
-in either direction. Each replay word carries the index of its frame, and the
-peer checks that every frame it accepts has the right contents in every word.
-The model also checks that ``pointer`` stays between ``base`` and ``next``.
-Holding the select in a cycle in which ``pointer`` is written (constant
-``SELECT_STALL``) is also safe, but it is not needed.
+* Frame start, cycle s. The header is loaded from ``pointer``, the slot
+  count table, ``expected`` and the grant. The frame is DATA when ``pointer
+  != next`` and IDLE otherwise, so a select can only happen at a frame
+  boundary.
+* Select increment, cycle s + 1. ``pointer`` increments a cycle after the
+  start. A rewind applied in cycle s cancels the increment and one applied
+  in s + 1 overrides it, so the receive side's write wins.
+* Replay timeout. It sets ``pointer = base`` and is taken only when the
+  ``timeout_clear`` flop, set from the previous cycle, shows no frame end,
+  no frame in t1 or t2, no frame start and no ``frame_start_soon``. A timeout
+  is therefore never taken in a frame start, in the increment after it, or
+  in t1 to t3, but it can be taken in t0, which step 2 covers. When several
+  writes of ``pointer`` fall in one cycle, the increment loses to the
+  rewind, and a timeout never meets a rewind.
+* Build and append. A build starts when a record is held and ``may_append``
+  is set. ``may_append`` is a flop computed from the previous cycle's
+  ``next - base < 8``, ``next != limit``, peer ready and no append. The
+  record's three words are written into slot ``next`` modulo 8 in three
+  consecutive cycles. The frame takes further records or waits for its
+  close, and is appended in a cycle in which ``may_append`` is set, which
+  writes the slot count and increments ``next``. An acknowledge or credit
+  applied in cycle a is first seen by the append in a + 2.
 
-The link port may apply a header two cycles after it compares the header's
-``ack`` with ``base``, ``next`` and ``pointer``, as long as only one header is
-in those stages and a replay timeout waits until they are empty. The
-comparison result (``pointer`` behind ``ack``) is then used as it was at the
-compare. The model checks this form too (constant ``APPLY_DELAY`` 2), and
-``make model`` runs both forms. With the delay, the planted fault in which
-the select's increment overrides the receive side's write is not caught, so
-that priority is checked only by the undelayed form.
+Only one header can be in the stages, because frames are at least 10 cycles
+apart, and between t0 and t3 ``pointer`` moves by at most one increment, so a
+pointer that was behind the acknowledge is at most equal to it at the apply.
+A slot is rebuilt only after its frame is acknowledged, but a frame
+acknowledged while it is being read can have its slot rewritten under it. It
+then leaves with mixed contents and a good CRC, which is safe because its
+sequence number is behind the peer's ``expected`` and the peer drops it. The
+window must divide the sequence space, so that the slot of a sequence number
+never holds another unacknowledged frame.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``formal/murphi/link_pipeline.m`` models the steps above cycle by cycle, one
+rule firing per sclk cycle, with the peer at the message level. Its inputs
+in each cycle are the ones the port gets: a header passes its CRC
+(``frame_end``), a record is held for the build, the build may close its
+frame, the replay timer fires, and the framer asks for the next frame start
+(``frame_start_soon``). The registers ``may_append``, ``select_pending``,
+``timeout_clear`` and ``frame_start`` are kept as flops, and the three
+receive stages hold exactly what the RTL holds.
+
+================= ======= ====================================================
+Model parameter   Value   Purpose
+================= ======= ====================================================
+Sequence space    4       with the window, the smallest size at which slots
+                          are reused while frames are in flight
+Window            2       slots, equal to the window
+Peer FIFO slots   3       more than the window, so that window and credit
+                          both bind
+Frame             3 words one record, read in the three cycles after the
+                          start
+Shortest frame    4       cycles between frame starts and between frame ends,
+                          against 10 in the port
+Wire              2 + 2   frames and headers in flight, any of them lost
+Frame index       4       equal to the sequence space, see below
+================= ======= ====================================================
+
+The model checks in every reachable state that:
+
+* ``pointer`` stays between ``base`` and ``next``,
+* no header that the peer sends is refused by the delayed compares, which
+  would take the link down,
+* every frame that the peer accepts has the right record in every word and
+  the right slot count, where a word read in the cycle in which it is written
+  counts as unknown, because the EBR gives no defined value then,
+* the peer's FIFO never overflows,
+* no frame starts while the last one is read, and no timeout falls in an
+  apply cycle.
+
+The model leaves these out. Frames carry one record, so a build writes three
+words, and longer frames only write more words into the same slot before the
+append. The session drop and retrain are left to the link model, and the
+pipeline model stays in UP with the peer ready. The replay limit, the timer
+and ``at_limit`` are left out, and a timeout may fire in any cycle that the
+gate allows while ``pointer != base``. Data from the peer, and so the
+receive stages' sequence compare, ``expected``, the staging RAM and the
+credit count, are not modelled. The sequence compare in t1 and the accept in
+t3 of one frame cannot overlap the next frame, so the receiver acts once per
+frame, as the link model has it.
+
+Its writer had to decide these points:
+
+* A frame's index is kept modulo 4, equal to the sequence space, to fit five
+  minutes, so the contents check compares each word with the frame's
+  sequence number. A slot is written in full before its append, so a stale
+  word can only come from the frame two sequence numbers earlier, which the
+  check sees. An earlier form of this model, with an index modulo 8 and the
+  build's words as free inputs, was stopped at 300 s after 81 million
+  states.
+* Frames may be shorter than in the port (4 cycles against 10), which only
+  adds interleavings, and the framer may pause between frames.
+* The close of a frame is a free input after its record, which stands for
+  ``caught_up`` and ``frame_near_end``.
+* A timeout is free in every cycle the gate allows, rather than following
+  the 8 µs timer.
+* A read that meets a write of the same word is unknown, although the
+  project's RAM model returns the old word.
+
+A failing run of ``make model`` leaves its trace in ``build/murphi/``, and
+``formal/murphi/trace_to_case.py --model pipeline`` turns it into a scenario
+whose cycle lines carry the five inputs. ``make link-pipeline-cases`` replays
+each such scenario cycle by cycle on ``link_protocol`` alone
+(``tb/unit/link/tb_link_pipeline.sv``): it drives ``frame_end``,
+``frame_start_soon`` and ``frame_start``, hands the build its record a cycle
+ahead, holds ``caught_up`` high and drives ``frame_near_end`` with the close
+input, forces the timeout in the model's cycles, and runs its own peer. It
+checks the properties above in every cycle. ``make link-pipeline-plant``
+plants each model fault in a copy of ``link_protocol.sv`` and requires its
+case to fail.
 
 Stage-close protocol
 --------------------
@@ -351,38 +445,46 @@ draft that produced it can be run again with the constant named in the table,
 for example ``formal/murphi/run_models.sh build/murphi formal/murphi/link.m
 FAULT_ACCEPT_ANY_SEQ=1`` with the model file of the case.
 
-=================================== ============================================== ====================================
-Case                                Draft and counterexample                       Decision
-=================================== ============================================== ====================================
-``link_ts1_lost``                   A TS2 that echoes the end's own id arrives in  Rule 14, TRAIN goes to UP on it
-                                    TRAIN after the peer's TS1 was lost            (``FAULT_TS2_IN_TRAIN_IS_ERROR``)
-``link_ts2_lost``                   The peer's TS2 is lost and its first IDLE      Rule 15, a frame in SYNC means UP
-                                    frame reaches an end in SYNC                   (``FAULT_FRAME_IN_SYNC_IS_ERROR``)
-``link_restart_in_flight``          An end restarts training twice while its old   Rule 17, the restart time exceeds a
-                                    TS1 is in flight, a 1-bit id wraps, and the    handshake round trip
-                                    answer pairs two sessions that never met       (``FAULT_RESTART_ANY_TIME``)
-``link_credit_after_retrain``       The receiver grants the whole FIFO at a        Rule 8, old records stay counted
-                                    retrain while old records are still in it,     (``FAULT_FULL_CREDIT_AT_RETRAIN``)
-                                    and the FIFO overflows
-``link_duplicate_accepted``         Planted fault, a receiver that takes any       Caught as a frame delivered twice
-                                    sequence number                                (``FAULT_ACCEPT_ANY_SEQ``)
-``link_pipeline_pointer_race``      The select's increment overrides the           Step 3, the receive write wins
-                                    receive side's write of ``pointer``            (``FAULT_TX_WINS_POINTER``)
-``link_pipeline_window_overrun``    Append with 2 frames unacknowledged in 2       Step 4, ``next - base < 8``
-                                    slots overwrites an unacknowledged frame       (``FAULT_WINDOW_OFF_BY_ONE``)
-``link_pipeline_slot_alias``        Window 3 in a sequence space of 8 puts two     The window divides the sequence
-                                    unacknowledged frames in one slot              space (``WINDOW=3 SEQ_MOD=8``)
-``close_next_step_not_broken``      A down breaks only the current step. N0 drops  Rule 6 breaks c and c + 1 and every
-                                    its close of the next step while down, and N1  bank that opens while down
-                                    waits for it forever                           (``FAULT_BREAK_OPEN_ONLY``)
-``close_later_stage_early``         Planted fault, a y filter that closes before   Caught as a record after the close
-                                    its x sources                                  (``FAULT_EARLY_LATER_CLOSE``)
-``close_two_ahead_accepted``        Planted fault, a record two steps ahead is     Caught, that step ends complete
-                                    stored in the other bank                       (``FAULT_ACCEPT_TWO_AHEAD``)
-``close_two_ahead_needs_watchdog``  After a watchdog close, a neighbor runs two    Rule 9, the watchdog runs on every
-                                    steps ahead. Its record is dropped by rule 4,  step, not once
-                                    so only the watchdog can close that step
-=================================== ============================================== ====================================
+======================================== ============================================== ====================================
+Case                                     Draft and counterexample                       Decision
+======================================== ============================================== ====================================
+``link_ts1_lost``                        A TS2 that echoes the end's own id arrives in  Rule 14, TRAIN goes to UP on it
+                                         TRAIN after the peer's TS1 was lost            (``FAULT_TS2_IN_TRAIN_IS_ERROR``)
+``link_ts2_lost``                        The peer's TS2 is lost and its first IDLE      Rule 15, a frame in SYNC means UP
+                                         frame reaches an end in SYNC                   (``FAULT_FRAME_IN_SYNC_IS_ERROR``)
+``link_restart_in_flight``               An end restarts training twice while its old   Rule 17, the restart time exceeds a
+                                         TS1 is in flight, a 1-bit id wraps, and the    handshake round trip
+                                         answer pairs two sessions that never met       (``FAULT_RESTART_ANY_TIME``)
+``link_credit_after_retrain``            The receiver grants the whole FIFO at a        Rule 8, old records stay counted
+                                         retrain while old records are still in it,     (``FAULT_FULL_CREDIT_AT_RETRAIN``)
+                                         and the FIFO overflows
+``link_duplicate_accepted``              Planted fault, a receiver that takes any       Caught as a frame delivered twice
+                                         sequence number                                (``FAULT_ACCEPT_ANY_SEQ``)
+``link_pipeline_pointer_race``           The select's increment overrides the           The receive write wins
+                                         receive side's write of ``pointer`` (earlier   (``FAULT_TX_WINS_POINTER``)
+                                         form of the model, increment in the select)
+``link_pipeline_window_overrun``         Append with 2 frames unacknowledged in 2       ``next - base < 8``
+                                         slots overwrites an unacknowledged frame       (``FAULT_WINDOW_OFF_BY_ONE``)
+                                         (earlier form of the model)
+``link_pipeline_timeout_at_frame_end``   Planted fault, the compare uses the pointer    Caught as a pointer behind ``base``
+                                         of the frame end cycle after a timeout in it   (``FAULT_TIMEOUT_UNSEEN``)
+``link_pipeline_rewind_at_start``        Planted fault, a rewind in the frame start     Caught as a pointer past ``next``
+                                         cycle leaves the increment pending             (``FAULT_SELECT_NOT_CANCELLED``)
+``link_pipeline_rewind_at_increment``    Planted fault, the delayed increment wins      Caught as a pointer behind ``base``
+                                         over a rewind in its cycle                     (``FAULT_TX_WINS_POINTER``)
+``link_pipeline_slot_alias``             Window 3 in a sequence space of 8 puts two     The window divides the sequence
+                                         unacknowledged frames in one slot              space (``WINDOW=3 SEQ_MOD=8``)
+``close_next_step_not_broken``           A down breaks only the current step. N0 drops  Rule 6 breaks c and c + 1 and every
+                                         its close of the next step while down, and N1  bank that opens while down
+                                         waits for it forever                           (``FAULT_BREAK_OPEN_ONLY``)
+``close_later_stage_early``              Planted fault, a y filter that closes before   Caught as a record after the close
+                                         its x sources                                  (``FAULT_EARLY_LATER_CLOSE``)
+``close_two_ahead_accepted``             Planted fault, a record two steps ahead is     Caught, that step ends complete
+                                         stored in the other bank                       (``FAULT_ACCEPT_TWO_AHEAD``)
+``close_two_ahead_needs_watchdog``       After a watchdog close, a neighbor runs two    Rule 9, the watchdog runs on every
+                                         steps ahead. Its record is dropped by rule 4,  step, not once
+                                         so only the watchdog can close that step
+======================================== ============================================== ====================================
 
 These decisions were also needed, without a counterexample behind them:
 
@@ -433,21 +535,23 @@ Line                     Meaning
 Both ends start in TRAIN with a TS1 (id 0) on each wire.
 
 Pipeline events (``model pipeline``). Each ``cycle`` line is one sclk cycle
-of A's transmit side, with its inputs.
+of A's transmit side, with its inputs. The scenarios of the earlier form of
+the model carry only the first three inputs.
 
-============================================== ===================================
-Line                                           Meaning
-============================================== ===================================
-``cycle header=H offer=O timeout=T``           H: the oldest peer header completes
-                                               its CRC this cycle, O: the core
-                                               offers a frame, T: the replay timer
-                                               expires
-``peer-header``                                B sends a header with its current
-                                               ``ack``, ``limit`` and ``retx``
-``peer-receive``                               the oldest frame from A reaches B
-``lose A``, ``lose B``                         the oldest frame or header is lost
-``read B``                                     B's core reads one FIFO slot
-============================================== ===================================
+==================================================== ==================================================
+Line                                                 Meaning
+==================================================== ==================================================
+``cycle header=H offer=O timeout=T close=C soon=S``  H: the oldest peer header completes its CRC this
+                                                     cycle, O: a record is held and the build starts,
+                                                     T: the replay timer fires, C: the build closes
+                                                     its frame, S: the framer starts a frame in the
+                                                     next cycle
+``peer-header``                                      B sends a header with its current ``ack``,
+                                                     ``limit`` and ``retx``
+``peer-receive``                                     the oldest frame from A reaches B
+``lose A``, ``lose B``                               the oldest frame or header is lost
+``read B``                                           B's core reads one FIFO slot
+==================================================== ==================================================
 
 Stage-close events (``model close``). Nodes are N0, N1 and N2, the link that
 drops is N0's +x link into N1's -x face, and the step is the node's current
@@ -494,10 +598,14 @@ Line                               Meaning
 Running the models
 ------------------
 
-``make model`` runs the models in turn (the pipeline model in both forms) and fails when rumur is missing,
-a model does not compile, an invariant or assertion fails, a deadlock is found
-or a model runs past five minutes. It is not part of ``make test``. The
-verifiers are generated into ``build/murphi/``, compiled with ``cc -O2
--mcx16`` and use every core of the machine. A failing run leaves its trace in
-``build/murphi/NAME.log``, and ``formal/murphi/trace_to_case.py`` turns it
-into a scenario. The run records are in ``runs/``.
+``make model`` runs the three models in turn and fails when rumur is
+missing, a model does not compile, an invariant or assertion fails, a
+deadlock is found or a model runs past five minutes. It is not part of
+``make test``. The verifiers are generated into ``build/murphi/`` and
+compiled with ``cc -O2 -mcx16``. Each uses ``MODEL_THREADS`` threads, or
+every core of the machine when it is unset, and on a shared machine you
+should set it (``make model MODEL_THREADS=3``). A failing run leaves its
+trace in ``build/murphi/NAME.log``, and ``formal/murphi/trace_to_case.py``
+turns it into a scenario. ``make link-pipeline-cases`` and ``make
+link-pipeline-plant`` replay the pipeline scenarios on the RTL and run in
+CI. The run records are in ``runs/``.

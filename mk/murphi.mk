@@ -1,25 +1,22 @@
-# Protocol models in Murphi, run outside CI
+# Protocol models in Murphi, run outside CI, and their cases on the RTL
 
 MURPHI_BUILD := $(BUILD)/murphi
 MURPHI_RUN   := formal/murphi/run_models.sh $(MURPHI_BUILD)
 
-# each verifier uses every core, so the models run one after another even under -j
-.PHONY: model model-link model-link_pipeline model-link_pipeline_delay model-close
+# Each verifier uses MODEL_THREADS threads, every core when it is 0 or
+# unset, so the models run one after another even under -j.
+.PHONY: model model-link model-link_pipeline model-close
 model:
 	$(MURPHI_RUN) formal/murphi/link.m
 	$(MURPHI_RUN) formal/murphi/link_pipeline.m
-	$(MURPHI_RUN) formal/murphi/link_pipeline.m APPLY_DELAY=2
 	$(MURPHI_RUN) formal/murphi/close.m
-	@echo "make model: all protocol models passed (link, link_pipeline, link_pipeline_delay, close)"
+	@echo "make model: all protocol models passed (link, link_pipeline, close)"
 
 model-link:
 	$(MURPHI_RUN) formal/murphi/link.m
 
 model-link_pipeline:
 	$(MURPHI_RUN) formal/murphi/link_pipeline.m
-
-model-link_pipeline_delay:
-	$(MURPHI_RUN) formal/murphi/link_pipeline.m APPLY_DELAY=2
 
 model-close:
 	$(MURPHI_RUN) formal/murphi/close.m
@@ -42,6 +39,7 @@ define pipeline_bench
 endef
 
 # plant one fault by a text change and expect the case to fail: name, case, from, to
+comma := ,
 define pipeline_plant
 	@echo "link-pipeline-plant: $(1) on $(notdir $(2))"
 	@mkdir -p $(PIPELINE_BUILD)/$(1)
@@ -70,6 +68,7 @@ link-pipeline-plant:
 	$(call pipeline_plant,timeout_unseen,tests/cases/protocol/link_pipeline_timeout_at_frame_end.txt,timed_out ? rx_ack_ahead != 6'\''d0 : pointer_ahead < rx_ack_ahead,pointer_ahead < rx_ack_ahead)
 	$(call pipeline_plant,select_not_cancelled,tests/cases/protocol/link_pipeline_rewind_at_start.txt,send_data_frame \&\& !(apply \&\& rewind),send_data_frame)
 	$(call pipeline_plant,increment_wins,tests/cases/protocol/link_pipeline_rewind_at_increment.txt,if (apply \&\& rewind) pointer,if (apply \&\& rewind \&\& !select_pending) pointer)
+	$(call pipeline_plant,slot_shift,tests/cases/protocol/link_pipeline_timeout_at_frame_end.txt,{next\[2:0\]$(comma),{3'\''(next[2:0] + 3'\''d1)$(comma))
 	@echo "link-pipeline-plant: every planted fault caught"
 
 TEST_TARGETS += link-pipeline-cases link-pipeline-plant

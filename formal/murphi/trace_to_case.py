@@ -141,8 +141,9 @@ PIPELINE_EVENTS = {
 }
 
 
-def pipeline_lines(steps):
+def pipeline_lines(steps, failed):
     lines = []
+    last = len(steps) - 1
     for index, (name, params, after) in enumerate(steps[1:], 1):
         if name == 'cycle':
             before = steps[index - 1][2]
@@ -153,6 +154,10 @@ def pipeline_lines(steps):
                     lines.append('# A starts IDLE')
             lines.append('cycle header=%d offer=%d timeout=%d close=%d soon=%d' % tuple(
                 params.get(key) == 'true' for key in ('header', 'offer', 'timeout', 'close', 'soon')))
+            # the sender registers after the cycle, except after the step that failed
+            if not (failed and index == last):
+                lines.append('# model base=%s next=%s pointer=%s limit=%s' % tuple(
+                    after.get(key) for key in ('base', 'next', 'pointer', 'limit')))
         else:
             lines.append(PIPELINE_EVENTS[name])
     return lines
@@ -178,7 +183,7 @@ def main():
     if args.model == 'link':
         body = link_lines(steps, args.id_mod)
     elif args.model == 'pipeline':
-        body = pipeline_lines(steps)
+        body = pipeline_lines(steps, failure is not None)
     else:
         body = close_lines(steps)
     for line in body:

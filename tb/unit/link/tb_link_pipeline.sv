@@ -5,6 +5,7 @@ module tb_link_pipeline;
   localparam int PEER_SLOTS = 3;
   localparam int WIRE_CAP   = 2;
   localparam int WORDS      = 3;
+  localparam int MODEL_SEQ  = 4;
 
   logic clk = 1'b0, rst = 1'b1;
 
@@ -149,10 +150,10 @@ module tb_link_pipeline;
       if (f.seq == expected) begin
         if (f.count != 4'd1) fail($sformatf("accepted frame %0d carries %0d records", f.seq, f.count));
         for (int w = 0; w < WORDS; w++)
-          if (f.torn[w] || f.word[w] != 36'(next_record))
+          if (f.torn[w] || f.word[w] != 36'(next_record + 1))
             fail($sformatf("accepted frame %0d has word %0d %s, record %0d expected", f.seq, w,
                            f.torn[w] ? "read while written" : $sformatf("of record %0d", f.word[w]),
-                           next_record));
+                           next_record + 1));
         if (occupancy >= PEER_SLOTS) fail("receive FIFO overflow");
         occupancy++;
         expected++;
@@ -201,9 +202,10 @@ module tb_link_pipeline;
       rx_header = {4'h5, 4'd0, 6'd0, h.ack, h.limit, 1'b1, h.retx, 4'd0};
     end
 
-    // a record is held for the build from the cycle after its handshake
+    // a record is held for the build from the cycle after its handshake,
+    // and records count from 1 because the replay RAM starts at zero
     send_valid = offer_next;
-    send_record = {3{36'(records_offered)}};
+    send_record = {3{36'(records_offered + 1)}};
     if (offer_next) begin
       if (!send_ready) fail("the port does not take the record that the build starts on");
       records_offered++;
@@ -258,6 +260,21 @@ module tb_link_pipeline;
              u_dut.base, u_dut.next, u_dut.pointer, u_dut.limit);
   endtask
 
+  // Compare the sender registers with the model's after the cycle
+  int followed = 0;
+
+  task automatic follow(string line);
+    int base, next, pointer, limit;
+
+    if ($sscanf(line, "# model base=%d next=%d pointer=%d limit=%d", base, next, pointer, limit) != 4)
+      $fatal(1, "tb_link_pipeline: FAIL cannot read the model line %s", line);
+    if (int'(u_dut.base) % MODEL_SEQ != base || int'(u_dut.next) % MODEL_SEQ != next
+        || int'(u_dut.pointer) % MODEL_SEQ != pointer || int'(u_dut.limit) % MODEL_SEQ != limit)
+      fail($sformatf("the port leaves the model's trace, base %0d next %0d pointer %0d limit %0d against %0d %0d %0d %0d",
+                     u_dut.base, u_dut.next, u_dut.pointer, u_dut.limit, base, next, pointer, limit));
+    followed++;
+  endtask
+
   initial begin
     string word, who;
     bit    offer_next;
@@ -290,6 +307,8 @@ module tb_link_pipeline;
             break;
           end
         run_cycle(lines[i], offer_next);
+      end else if (word == "#" && who == "model") begin
+        follow(lines[i]);
       end else if (word != "" && word.substr(0, 0) != "#" && word != "model" && word != "expect") begin
         peer_event(word, who);
       end
@@ -297,8 +316,8 @@ module tb_link_pipeline;
 
     // finish the frame in progress
     while (reading) run_cycle("cycle header=0 offer=0 timeout=0 close=0 soon=0", 1'b0);
-    $display("tb_link_pipeline: %0d cycles, %0d records offered, %0d accepted by the peer", cycles,
-             records_offered, next_record);
+    $display("tb_link_pipeline: %0d cycles, %0d of them compared with the model, %0d records offered, %0d accepted by the peer",
+             cycles, followed, records_offered, next_record);
     if (errors != 0) $fatal(1, "tb_link_pipeline: FAIL, %0d errors", errors);
     $display("tb_link_pipeline: PASS");
     $finish;
