@@ -324,9 +324,8 @@ Its writer had to decide these points:
   minutes, so the contents check compares each word with the frame's
   sequence number. A slot is written in full before its append, so a stale
   word can only come from the frame two sequence numbers earlier, which the
-  check sees. An earlier form of this model, with an index modulo 8 and the
-  build's words as free inputs, was stopped at 300 s after 81 million
-  states.
+  check sees. With an index modulo 8 the run was stopped at 300 s after
+  18.8 million states, with three threads on a loaded machine.
 * Frames may be shorter than in the port (4 cycles against 10), which only
   adds interleavings, and the framer may pause between frames.
 * The close of a frame is a free input after its record, which stands for
@@ -515,7 +514,11 @@ that the model caught with it. The ``model`` line names the event set, and
 ``expect`` lines at the end give what a correct implementation must show.
 Comments of the form ``# A sends ...`` record the frames that the model sent,
 to help the reader. They are not stimulus, because frame timing is the
-implementation's own.
+implementation's own. In pipeline scenarios, ``# A starts ...`` gives the
+kind and sequence number of each frame that starts, and ``# model base=B
+next=N pointer=P limit=L`` after a cycle line gives the model's registers at
+the end of that cycle. The cycle replay bench compares the block with these
+lines, and the failing step of a counterexample has none.
 
 Link events (``model link``). End A sends data, and end B receives it.
 

@@ -906,3 +906,28 @@ behind a written ``DP16KD`` and ``MULT18X18D``, because the installed
 written ``DP16KD`` model equal to RTL memories. The smoke test of the whole
 image has not been run with that model, so it is open.
 
+
+Protocol models
+---------------
+
+The link protocol, the link port's pipeline and the stage-close protocol
+are checked in Murphi by ``make model``, outside CI, and
+:doc:`protocol_models` gives what each model covers and leaves out. The link
+and stage-close models work at the level of messages. The pipeline model
+follows ``link_protocol`` of commit 021408e cycle by cycle, with its receive
+stages, its delayed select increment, its timeout gate, its build and its
+slot count table. At e700dca the three models passed with three verifier
+threads on a loaded machine: link 18,312,104 states in 209 s, pipeline
+19,175,648 states in 256 s and stage close 9,460,031 states in 265 s
+(``runs/2026-12-21-murphi-models.md``). None found a fault in the RTL.
+
+Each counterexample is kept as a scenario in ``tests/cases/protocol/``.
+The link unit testbench replays the ``link_*`` scenarios at port level,
+which reaches the same kind of situation but not the same cycles. The
+pipeline scenarios that carry all five inputs are also replayed cycle by
+cycle on ``link_protocol`` alone by ``make link-pipeline-cases`` (in CI),
+which requires the block's ``base``, ``next``, ``pointer`` and ``limit`` to
+follow the model's trace up to the failing step. ``make link-pipeline-plant``
+(in CI) plants each model fault in a copy of the RTL and requires its case to
+fail at the model's cycle (``runs/2026-12-21-murphi-planted-fault.md``).
+The top-level testbench does not use the models.
