@@ -53,7 +53,7 @@ module tb_link_pipeline;
     logic       retx;
   } header_t;
 
-  // peer, at the message level
+  // Model the peer at the message level
   frame_t     on_wire [$];
   header_t    back [$];
   logic [5:0] expected = '0;
@@ -99,7 +99,7 @@ module tb_link_pipeline;
     return -1;
   endfunction
 
-  // Bring the link to UP: TS1 out, the peer's TS2 in, TS2 out
+  // Bring the link to UP with TS1 out, the peer's TS2 in and TS2 out
   task automatic idle(int count);
     repeat (count) begin
       @(negedge clk);
@@ -130,7 +130,7 @@ module tb_link_pipeline;
     $display("tb_link_pipeline: link up, replay starts");
   endtask
 
-  // Peer events between cycles
+  // Apply a peer event between cycles
   task automatic peer_event(string word, string who);
     header_t h;
     frame_t  f;
@@ -172,7 +172,7 @@ module tb_link_pipeline;
     end
   endtask
 
-  // One scenario cycle of the port
+  // Run one scenario cycle of the port
   frame_t sending;
   bit     reading = 1'b0;
   int     step = 0;
@@ -202,8 +202,8 @@ module tb_link_pipeline;
       rx_header = {4'h5, 4'd0, 6'd0, h.ack, h.limit, 1'b1, h.retx, 4'd0};
     end
 
-    // a record is held for the build from the cycle after its handshake,
-    // and records count from 1 because the replay RAM starts at zero
+    // Hand over the record a cycle before its build starts. Records count
+    // from 1 because the replay RAM starts at zero.
     send_valid = offer_next;
     send_record = {3{36'(records_offered + 1)}};
     if (offer_next) begin
@@ -216,7 +216,7 @@ module tb_link_pipeline;
       force u_dut.timeout_pending = 1'b1;
     end
 
-    // read one replay word as the RAM holds it at the start of the cycle
+    // read one replay word as the RAM holds it before this edge
     if (reading && sending.data) begin
       address = {tx_slot, 3'd0, 2'(step)};
       replay_address = address;
@@ -286,7 +286,7 @@ module tb_link_pipeline;
     bring_up();
     force u_dut.caught_up = 1'b1;
 
-    // a cycle whose build starts needs the record handed over in the cycle before
+    // add a cycle in front when the first cycle starts a build
     offer_next = 1'b0;
     foreach (lines[i])
       if (is_cycle(lines[i])) begin
