@@ -277,14 +277,15 @@ in each cycle are the ones the port gets: a header passes its CRC
 frame, the replay timer fires, and the framer asks for the next frame start
 (``frame_start_soon``). The registers ``may_append``, ``select_pending``,
 ``timeout_clear`` and ``frame_start`` are kept as flops, and the three
-receive stages hold exactly what the RTL holds.
+receive stages hold the values that the RTL reads from them in each stage.
 
 ================= ======= ====================================================
 Model parameter   Value   Purpose
 ================= ======= ====================================================
 Sequence space    4       with the window, the smallest size at which slots
                           are reused while frames are in flight
-Window            2       slots, equal to the window
+Window            2       frames in 2 replay slots, which divides the
+                          sequence space
 Peer FIFO slots   3       more than the window, so that window and credit
                           both bind
 Frame             3 words one record, read in the three cycles after the
