@@ -107,8 +107,10 @@ them modulo 4.
     link-pipeline-cases: all cases passed
 
 The cycles not compared are the failing step and the cycles that finish the
-frame in progress. `make link-test` (2 min 30 s) also replays the three
-files at port level with the earlier ones and passed.
+frame in progress. `make link-test` at d0ae8a1 (2 min 0 s) also replays
+the three files at port level with the earlier ones, and its three runs and
+eleven scenarios passed. `make link-pipeline-cases link-pipeline-plant` also
+passed from a fresh clone of 9d6a738 in 65 s.
 
 ## Not run or not checked
 
