@@ -6,7 +6,8 @@ const
   FIFO:      3;   -- peer's receive FIFO slots, more than the window so that it binds
   WORDS:     3;   -- replay buffer reads per frame, also the shortest frame less one cycle
   INDEX_MOD: 4;   -- frame index, for the checks only, equal to the sequence space to fit five minutes
-  WIRE_CAP:  2;
+  WIRE_CAP:  2;   -- frames in flight to the peer
+  BACK_CAP:  1;   -- headers in flight back, one is enough because the peer can wait to send
 
   -- planted faults, 0 for the pipeline as built
   FAULT_TX_WINS_POINTER:      0;   -- the delayed increment overrides the rewind
@@ -41,8 +42,8 @@ type
   end;
 
   back_wire_t: record
-    count: 0..WIRE_CAP;
-    slot:  array [0..WIRE_CAP-1] of header_t;
+    count: 0..BACK_CAP;
+    slot:  array [0..BACK_CAP-1] of header_t;
   end;
 
   -- a peer header in the receive stages, fields undefined once read
@@ -332,7 +333,7 @@ ruleset header: boolean; offer: boolean; close: boolean; timeout: boolean; soon:
     end;
     if header then
       h := back.slot[0];
-      for i := 0 to WIRE_CAP-2 do
+      for i := 0 to BACK_CAP-1 do
         if i + 1 < back.count then
           back.slot[i] := back.slot[i+1];
         end;
@@ -422,7 +423,7 @@ begin
 end;
 
 rule "peer sends a header"
-  back.count < WIRE_CAP
+  back.count < BACK_CAP
 ==>
 begin
   back.slot[back.count].ack := expected;
@@ -438,7 +439,7 @@ rule "back wire loses a header"
   back.count > 0
 ==>
 begin
-  for i := 0 to WIRE_CAP-2 do
+  for i := 0 to BACK_CAP-1 do
     if i + 1 < back.count then
       back.slot[i] := back.slot[i+1];
     end;
