@@ -292,7 +292,8 @@ Frame             3 words one record, read in the three cycles after the
                           start
 Shortest frame    4       cycles between frame starts and between frame ends,
                           against 10 in the port
-Wire              2 + 2   frames and headers in flight, any of them lost
+Wire              2 + 1   frames in flight to the peer and headers back,
+                          any of them lost
 Frame index       4       equal to the sequence space, see below
 ================= ======= ====================================================
 
@@ -325,8 +326,14 @@ Its writer had to decide these points:
   minutes, so the contents check compares each word with the frame's
   sequence number. A slot is written in full before its append, so a stale
   word can only come from the frame two sequence numbers earlier, which the
-  check sees. With an index modulo 8 the run was stopped at 300 s after
-  18.8 million states, with three threads on a loaded machine.
+  check sees. With an index modulo 8 and two headers in flight, the run
+  was stopped at 300 s after 18.8 million states, with three threads on a
+  loaded machine.
+* One header is in flight back to the sender. The peer may send its next
+  header in any cycle after the sender has taken the last one, and its
+  state changes only by its own steps, so the sequences of headers that two
+  in flight give are reached with one. With two, the model passes with
+  19,175,648 states in 239 s, against 6,082,064 with one.
 * Frames may be shorter than in the port (4 cycles against 10), which only
   adds interleavings, and the framer may pause between frames.
 * The close of a frame is a free input after its record, which stands for

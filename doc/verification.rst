@@ -916,9 +916,9 @@ are checked in Murphi by ``make model``, outside CI, and
 and stage-close models work at the level of messages. The pipeline model
 follows ``link_protocol`` of commit 021408e cycle by cycle, with its receive
 stages, its delayed select increment, its timeout gate, its build and its
-slot count table. At e700dca the three models passed with three verifier
-threads on a loaded machine: link 18,312,104 states in 209 s, pipeline
-19,175,648 states in 256 s and stage close 9,460,031 states in 265 s
+slot count table. At b4c5e53 the three models passed with three verifier
+threads on a loaded machine: link 18,312,104 states in 148 s, pipeline
+6,082,064 states in 64 s and stage close 9,460,031 states in 198 s
 (``runs/2026-12-21-murphi-models.md``). None found a fault in the RTL.
 
 Each counterexample is kept as a scenario in ``tests/cases/protocol/``.

@@ -2,11 +2,12 @@
 
 The protocol models were last run at d6d297d, before the link port's timing
 changes. The link pipeline model was rewritten to follow the RTL of commit
-021408e cycle by cycle (model commits faee5cc and c0993ae), and `make model`
-was run on commit e700dca, whose link RTL is that of 021408e. rumur
+021408e cycle by cycle (model commits faee5cc, c0993ae and b4c5e53), and
+`make model` was run on commit e700dca and again on b4c5e53, whose link RTL
+is that of 021408e. rumur
 v2025.02.02-1, gcc 12.4 with `-O2 -mcx16`, three verifier threads each
 (`MODEL_THREADS=3`, new in `run_models.sh`), on a machine shared by other
-jobs with a load average of 28 to 45 during the run.
+jobs with a load average of 21 to 45 during the runs.
 
 ## Where the RTL had left the model
 
@@ -56,33 +57,39 @@ A first form that took a word write as a free input in every cycle and kept
 the frame index modulo 8 was stopped by the five-minute limit with 27
 million states explored (`MODEL_THREADS=3`). Cutting the index to the
 sequence space (4) gave 19,374,757 states in 273 s, and building frames as
-the RTL does gave the committed model. The committed model with the index
-modulo 8 (`INDEX_MOD=8`) was stopped by the limit after 18.8 million states
-with 273,624 states still queued.
+the RTL does gave 19,175,648 states in 256 s at e700dca. That model with the
+index modulo 8 (`INDEX_MOD=8`) was stopped by the limit after 18.8 million
+states with 273,624 states still queued. A second run of the e700dca model,
+with a preallocated state set (`--set-capacity 1073741824`), took 296 s, so
+that model had no margin on a loaded machine.
+b4c5e53 keeps one header in flight back to the sender instead of two. The
+peer can send its next header in any cycle after the sender has taken the
+last, so the header sequences stay the same, and the run with `BACK_CAP=2`
+on the new loops gives the earlier 19,175,648 states exactly (239 s).
 
 ## Results
 
-    make model MODEL_THREADS=3
+    make model MODEL_THREADS=3          (b4c5e53)
 
-    model link: passed, 18312104 states in 209 s
-    model link_pipeline: passed, 19175648 states in 256 s
-    model close: passed, 9460031 states in 265 s
+    model link: passed, 18312104 states in 148 s
+    model link_pipeline: passed, 6082064 states in 64 s
+    model close: passed, 9460031 states in 198 s
     make model: all protocol models passed (link, link_pipeline, close)
-    real 12m40.682s
+    real 7m15.516s
 
-| Model | States before (d6d297d) | States now | Rules fired now | Time now | Result |
-|---|---|---|---|---|---|
-| link | 18,312,104 | 18,312,104 | 119,305,256 | 209 s | no error, no deadlock |
-| link_pipeline | 2,544,599, and 12,140,893 with `APPLY_DELAY=2` | 19,175,648 | 103,752,519 | 256 s | no error |
-| close | 9,460,031 | 9,460,031 | 69,525,539 | 265 s | no error, no deadlock |
+| Model | States at d6d297d | States at e700dca | States at b4c5e53 | Rules fired at b4c5e53 | Time at e700dca / b4c5e53 | Result |
+|---|---|---|---|---|---|---|
+| link | 18,312,104 | 18,312,104 | 18,312,104 | 119,305,256 | 209 s / 148 s | no error, no deadlock |
+| link_pipeline | 2,544,599, and 12,140,893 with `APPLY_DELAY=2` | 19,175,648 | 6,082,064 | 31,053,977 | 256 s / 64 s | no error |
+| close | 9,460,031 | 9,460,031 | 9,460,031 | 69,525,539 | 265 s / 198 s | no error, no deadlock |
 
-The times are with three threads on a loaded machine. Before the run, on
-the same machine with a load near 20, link took 106 s and close 160 s with
-three threads, and the old record gives 53 s and 84 s with fifteen. The
-pipeline model and close are within 50 s of the five-minute limit at the
-loads seen here. The pipeline model fires its cycle rule in every state, so
-its deadlock check finds nothing by construction, and progress is left to
-the link model.
+The times are with three threads on a loaded machine. Before these runs,
+with a load near 20, link took 106 s and close 160 s with three threads,
+and the old record gives 53 s and 84 s with fifteen. Close, which did not
+change, comes within about 100 s of the five-minute limit at the loads seen
+here. The pipeline model fires its cycle rule in every state, so its
+deadlock check finds nothing by construction, and progress is left to the
+link model.
 
 No model found a fault in the RTL. The planted faults of the new model, their
 counterexamples and their replays on the RTL are in

@@ -1,23 +1,26 @@
 # Planted faults in the pipeline model and their cases on the RTL
 
-Commit e700dca, the pipeline model that follows the link RTL of 021408e.
+Commit b4c5e53, the pipeline model that follows the link RTL of 021408e.
 Each fault is a constant of `formal/murphi/link_pipeline.m`, set in a copy of
 the model by the run script, so the repository copy is unchanged:
 
     MODEL_THREADS=1 formal/murphi/run_models.sh build/murphi-fault formal/murphi/link_pipeline.m FAULT_TIMEOUT_UNSEEN=1
 
-    model link_pipeline-FAULT_TIMEOUT_UNSEEN1: FAILED after 0 s, 6337 states, trace in build/murphi-fault/link_pipeline-FAULT_TIMEOUT_UNSEEN1.log
+    model link_pipeline-FAULT_TIMEOUT_UNSEEN1: FAILED after 0 s, 4480 states, trace in build/murphi-fault/link_pipeline-FAULT_TIMEOUT_UNSEEN1.log
 
 | Fault | What it changes | States | Trace | Result |
 |---|---|---|---|---|
-| none | | 19,175,648 | | passed |
-| `FAULT_TIMEOUT_UNSEEN` | the behind compare ignores a timeout taken in the frame end cycle | 6,337 | 19 cycles | pointer outside the window |
-| `FAULT_SELECT_NOT_CANCELLED` | a rewind in the frame start cycle leaves the increment pending | 9,163 | 20 cycles | pointer outside the window |
-| `FAULT_TX_WINS_POINTER` | the delayed increment overrides a rewind in its cycle | 92,380 | 26 cycles | pointer outside the window |
-| `FAULT_WINDOW_OFF_BY_ONE` | a build may start with 2 of 2 frames unacknowledged | 20,618 | 23 cycles | accepted frame with wrong or torn contents |
+| none | | 6,082,064 | | passed |
+| `FAULT_TIMEOUT_UNSEEN` | the behind compare ignores a timeout taken in the frame end cycle | 4,480 | 19 cycles | pointer outside the window |
+| `FAULT_SELECT_NOT_CANCELLED` | a rewind in the frame start cycle leaves the increment pending | 6,112 | 20 cycles | pointer outside the window |
+| `FAULT_TX_WINS_POINTER` | the delayed increment overrides a rewind in its cycle | 54,082 | 26 cycles | pointer outside the window |
+| `FAULT_WINDOW_OFF_BY_ONE` | a build may start with 2 of 2 frames unacknowledged | 13,953 | 23 cycles | accepted frame with wrong or torn contents |
 
 Every run exits with status 1. The state counts change from run to run when
-more than one thread searches.
+more than one thread searches. The same four faults failed at e700dca,
+when the model kept two headers in flight back (6,337, 9,163, 92,380 and
+20,618 states), and the three cases were generated from those traces.
+Generated again from the traces of b4c5e53, the three cases are unchanged.
 
 In the first trace A sends frame 0, the peer accepts it, and its header with
 `ack` 1 completes its CRC in the cycle in which a replay timeout sets
