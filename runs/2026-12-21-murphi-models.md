@@ -127,9 +127,11 @@ passed from a fresh clone of 9d6a738 in 65 s.
   trace early, and the bench's block has 8 replay slots, in which a third
   frame of a window of 2 overwrites nothing. The case of the earlier form
   stays in the port-level replays.
-- The slot alias draft (`WINDOW=3 SEQ_MOD=8`) was not found again: the new
-  model with one thread stopped at the limit after 13.2 million states
-  without an error. The earlier form's case stays.
+- The slot alias draft (`WINDOW=3 SEQ_MOD=8`) was found again at b4c5e53
+  (accepted frame with wrong or torn contents, 20,809,156 states in 234 s
+  with three threads), but not at e700dca, where one thread stopped at the
+  limit after 13.2 million states. Its trace was not made a bench case, for
+  the reason given for the window fault, and the earlier form's case stays.
 - The session drop, not ready, the replay limit, multi-record frames, data
   from the peer and the receive stages' sequence side are not in the
   pipeline model (see `doc/protocol_models.rst`).

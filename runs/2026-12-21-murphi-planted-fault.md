@@ -15,6 +15,7 @@ the model by the run script, so the repository copy is unchanged:
 | `FAULT_SELECT_NOT_CANCELLED` | a rewind in the frame start cycle leaves the increment pending | 6,112 | 20 cycles | pointer outside the window |
 | `FAULT_TX_WINS_POINTER` | the delayed increment overrides a rewind in its cycle | 54,082 | 26 cycles | pointer outside the window |
 | `FAULT_WINDOW_OFF_BY_ONE` | a build may start with 2 of 2 frames unacknowledged | 13,953 | 23 cycles | accepted frame with wrong or torn contents |
+| `WINDOW=3 SEQ_MOD=8` | the slot alias draft, a window that does not divide the sequence space (three threads) | 20,809,156 | 76 cycles | accepted frame with wrong or torn contents, after 234 s |
 
 Every run exits with status 1. The state counts change from run to run when
 more than one thread searches. The same four faults failed at e700dca,
