@@ -42,7 +42,7 @@ and `make link-pipeline-plant` plants the same fault in a copy of
 writes each frame into the next replay slot, checks the bench's contents
 check on the first case.
 
-    make link-pipeline-plant
+    make link-pipeline-plant            (f4b7bff, and from a fresh clone of 9d6a738)
 
     link-pipeline-plant: timeout_unseen on link_pipeline_timeout_at_frame_end.txt
     tb_link_pipeline: FAIL at cycle 19, pointer 0 outside the window, base 1, next 1
