@@ -691,12 +691,14 @@ context on every seed, so it was set back.
 Known limitations
 -----------------
 
-* Out of context sclk clears 200 MHz by 5 to 16 % on seeds 1 to 6 (see
+* Out of context sclk clears 200 MHz by 5 to 16.5 % on seeds 1 to 6 (see
   Timing), but a small change in the port has moved a seed by up to
   25 MHz.
-* The flop control changes have not yet been placed and routed in the
-  whole device. Out of context the port sits in one place, so the run there
-  cannot show the effect of a long control route or a distant RAM.
+* The whole device has been placed and routed with the framer changes of
+  commit 77fb1f3 on seed 3 only, where sclk_l and sclk_r reached 159.72 and
+  159.44 MHz, and not yet with the training and tap changes. Out of context
+  the port sits in one place, so the run there cannot show the effect of a
+  long route or a distant RAM.
 * A frame counter wraps in 286 s on an idle link, because IDLE frames are
   counted.
 * Events during a core reset are not counted, and a reset can take the

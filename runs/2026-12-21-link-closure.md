@@ -42,9 +42,14 @@ The low bit of the receive framer's `nibbles` had the same form: the count
 steps by two, so synthesis gave bit 0 the data `take_even`, an enable of
 `take_even || take_odd` and a clear from `in_body`, all its own. On seed 4
 face 4 it was at (31,14), 78 rows from the take flags at y 92. A scan of the
-synthesized port for control sets with one flop found these two and
-`peer_aligned` in training (constant data, own clear and enable), which
-stayed within 4 tiles on every seed. The flops of the beat output cone
+synthesized port for flops that share their CE and LSR with no other flop
+and take their data from a constant or a flop found these two and five in
+training: `peer_aligned`, `all_a`, `all_b`, `seen_bad` and `drift_out`.
+The training ones stayed within 5 tiles of their cells on every face and
+seed, so the form does not always pull a flop away, but the two framer
+flops were the only link flops of their kind that were pulled on every
+seed. `peer_aligned` was changed with the WAIT_PEER exit, and the other
+four were left as they are. The flops of the beat output cone
 were all read the same way. Apart from `next_full`, only `frame_mode`
 (39 sinks across the framers and the protocol, 13 to 24 tiles on every
 seed) and one `next_record` bit (16 tiles, once) lay more than 12 tiles
@@ -122,25 +127,75 @@ seed of six. The worst of the six rose from 196.77 to 210.35 MHz.
 
 ## Whole device
 
-Seed 3 of the whole image was started on 77fb1f3 (`flow/full.sh` with
-seed 3 alone, `PNR_TIMEOUT=5400`), which has the `next_full` and `nibbles`
-changes but not the training and tap changes. It had not finished when
-this record was first written, and its result is added below when it has.
+Seed 3 of the whole image was placed and routed on 77fb1f3, which has the
+`next_full` and `nibbles` changes but not the training and tap changes:
+`flow/full.sh` with seed 3 alone and `PNR_TIMEOUT=5400`, 63 min 47 s, route
+time 3,266 s. The report check, hold and the crossing check passed, and
+the bitstream packed. `full.sh` ended with `FAILED (committed seed check 0,
+0 other seeds passed, ecppack 0)` only because no other seed was run.
+
+```
+check: clocks (MHz)
+  core           100.17  target  100.00  constraint  100.00  met
+  sclk_l         159.72  target  150.00  constraint  150.01  met
+  sclk_r         159.44  target  150.00  constraint  150.01  met
+check: critical path of each clock (ns total, ns routing, from, to)
+  sclk_r         6.27   5.23  g_face[3].link_rst_TRELLIS_FF_Q  ->  g_face[3].u_link.u_token_fifo.rd_hold_sync.chain_TRELLIS_FF_Q
+  sclk_l         6.26   4.77  g_face[2].u_link.u_phy.g_pair[2].u_tap.move_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1  ->  g_face[2].u_link.u_retrain_sync.dst_last_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q
+```
+
+The flop names are those that synthesis gave the nets. By their source
+lines, the sclk_l path runs from face 2's training state block
+(`link_train.sv` line 314 of that commit) through five LUT levels into
+`keep_step` (line 262), and the sclk_r path from the top level's
+`link_rst` of face 3 through two LUTs into the LSR of the receive FIFO's
+`wr_hold_sync` (`rtl/lib/reset_sync.sv`), with routes of 2.57 and 2.31 ns.
+
+| Clock | Target | Seed 3 at 40eb9f5 | Seed 3 at 77fb1f3 |
+|---|---|---|---|
+| core | 100 | **97.12** | 100.17 |
+| sclk_l | 150 | **133.85** | 159.72 |
+| sclk_r | 150 | 153.00 | 159.44 |
+| rgmii_tx | 125 | 138.48 | 167.67 |
+| rgmii_rx | 125 | **104.64** | 193.01 |
+| cd_rx | 100 | 183.45 | 160.13 |
+| ctrl | 50 | 95.81 | 104.89 |
+
+Every `next_full` now sits 0 to 2 tiles from the middle of its cells, in
+the same slice as its LUT, and every low `nibbles` bit 0 to 2 tiles. The
+link clocks are no longer limited by a framer path. No RTL or constraint
+outside `rtl/link` changed between the two runs, so the moves of core,
+rgmii_tx and rgmii_rx come from a different placement of the same logic,
+not from a fix. One seed says little about the others (see the spread of
+`runs/2026-12-21-final-full.md`).
+
+The link flops still placed far from their cells on this seed are the
+event flops that feed `link_events` (`retransmit`, `crc_error`,
+`frame_received`, `retrain_event`, 38 to 56 tiles), which sit between the
+protocol and the event counts, and reset and level synchronizers of
+`rtl/lib` and the ctrl register `enable` outside the port.
 
 ## Checks
 
 | Check | Commit | Result |
 |---|---|---|
 | `make link-test` | 82a8df9, 77fb1f3, 9baaaa0, fdff16d | passed |
-| `make link-controls` | every commit | passed, 2 of 32 wide registers with a cone as before |
+| `make link-controls` | 82a8df9, 9baaaa0, fdff16d, bff7cbf | passed, 2 of 32 wide registers with a cone as before |
 | `make lint` | 9baaaa0, fdff16d | passed |
-| `scripts/mutants.py run --ids 8,15` | 9baaaa0 | both caught (link-test failed in 92 s and 133 s) |
-| `make link-fault`, `make link-stat-fault` | fdff16d | not yet run |
-| `make tb-test` | fdff16d | running |
+| `scripts/mutants.py run --ids 8,15` (the rows in `rtl/link`) | 9baaaa0, bff7cbf | both caught each time; the script's closing FAILED line only says that a run of two rows has fewer than three and none in the constraints |
+| `make link-fault`, `make link-stat-fault` | bff7cbf | both faults caught |
+| `make tb-test` (`TB_JOBS=3`) | fdff16d | 29 passed, 0 failed |
+| `make ooc-link` | bff7cbf | 214.96, 232.99 and 222.82 MHz, as on fdff16d |
 
 ## What was not checked
 
 * The Murphi models were not run again, because no change moves a protocol
   state by a cycle.
 * The whole device has not been placed and routed with the training and
-  tap changes.
+  tap changes, and only seed 3 was run with the framer changes.
+* nextpnr reports one path per clock, so only the worst sclk path of each
+  run was read.
+* The 300 µs disabled window adds 180 µs of simulated time to each of the
+  three runs of `make link-test`. One run takes 24.6 s on this machine
+  under load, and the CI time of 94 to 113 s given in the link chapter was
+  not measured again.
