@@ -144,13 +144,13 @@ Bank  Side    VCCIO  Pins  Used  Free
 ====  ======  =====  ====  ====  ====
 0     top     1.8 V  32    32    0
 1     top     1.8 V  40    40    0
-2     right   2.5 V  32    3     29
+2     right   2.5 V  32    8     24
 3     right   2.5 V  48    37    11
 4     bottom  1.8 V  14    14    0
 6     left    2.5 V  48    37    11
-7     left    2.5 V  32    8     24
+7     left    2.5 V  32    14    18
 8     bottom  1.8 V  13    3     10
-all                  259   174   85
+all                  259   185   74
 ====  ======  =====  ====  ====  ====
 
 Pins
@@ -287,6 +287,17 @@ rgmii_txd[0]        C10           0     LVCMOS18  R0C56A
 rgmii_txd[1]        B10           0     LVCMOS18  R0C56B
 rgmii_txd[2]        E10           0     LVCMOS18  R0C54A
 rgmii_txd[3]        D10           0     LVCMOS18  R0C54B
+node_strap[0]       F5            7     LVCMOS25  R35C0A    LDQ41
+node_strap[1]       F4            7     LVCMOS25  R35C0B    LDQ41
+node_strap[2]       H6            7     LVCMOS25  R35C0D    LDQ41
+node_strap[3]       J6            7     LVCMOS25  R38C0A    LDQ41
+node_strap[4]       K6            7     LVCMOS25  R38C0B    LDQ41
+node_strap[5]       H4            7     LVCMOS25  R38C0C    LDQ41
+node_strap[6]       F22           2     LVCMOS25  R35C126A  RDQ41
+node_strap[7]       F23           2     LVCMOS25  R35C126B  RDQ41
+node_strap[8]       H21           2     LVCMOS25  R35C126D  RDQ41
+node_strap[9]       J21           2     LVCMOS25  R38C126A  RDQ41
+node_strap[10]      K21           2     LVCMOS25  R38C126B  RDQ41
 cable_present_n[0]  C4            7     LVCMOS25  R11C0C    LDQ17
 cable_present_n[1]  C23           2     LVCMOS25  R11C126C  RDQ17
 cable_present_n[2]  C3            7     LVCMOS25  R11C0D    LDQ17

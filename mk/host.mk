@@ -5,7 +5,7 @@ HOST_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O
 HOST_MODELS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/PDPW16KD.v
 HOST_RTL    := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/host/*.sv))
 HOST_TB     := tb/unit/host/tb_host.sv
-HOST_PLANTS := phy_reset arp_reply domain_reset reply_missing reply_header read_data bus resend dropped_frame \
+HOST_PLANTS := phy_reset arp_reply node_number domain_reset reply_missing reply_header read_data bus resend dropped_frame \
                counters line_rate fifo snapshot interleave busy mdio tx_preamble tx_gap tx_fcs \
                tx_length tx_error reply_frame ip_checksum snapshot_rate rx_release rx_tail tx_frame_end tx_snapshot timeout
 

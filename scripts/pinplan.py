@@ -35,6 +35,10 @@ EXPECTED_BANKS = {(0, 1): 72, (4,): 14, (8,): 13, (0,): 32, (1,): 40,
 FREQUENCIES = {"torus_ref_l": 25.0, "torus_ref_r": 25.0, "local_osc": 25.0,
                "cd_rx_clk": 100.0, "rgmii_rxc": 125.0}
 
+# node number straps: bank and bits, on plain pins outside the DQS group of the bank's PLL input
+STRAP_BANKS = {7: range(0, 6), 2: range(6, 11)}
+STRAP_PLL_INPUTS = {7: "ULC_GPLL0T_IN", 2: "URC_GPLL0T_IN"}
+
 # bank 8 functions left free for the quad SPI configuration flash
 FLASH_FUNCTIONS = ("D0/", "D1/", "D2/", "D3/", "SN/CSN", "HOLDN", "DOUT", "CS1N")
 
@@ -174,6 +178,19 @@ def link_side(plan, bank, faces, reference_function):
     return reference
 
 
+def strap_pin_problem(pins, ball, bank):
+    """Why a ball cannot take a strap of this bank, or None."""
+    pin = pins[ball]
+    if pin["bank"] != bank:
+        return f"is on bank {pin['bank']}, not bank {bank}"
+    if pin["function"]:
+        return f"has the function {pin['function']}"
+    pll_group = pins[by_function(pins, STRAP_PLL_INPUTS[bank])]["dqs"]
+    if re.sub(r"\D", "", pin["dqs"]) == re.sub(r"\D", "", pll_group):
+        return f"shares DQS group {pin['dqs']} with the PLL input"
+    return None
+
+
 def derive(pins):
     plan = Plan(pins)
 
@@ -197,6 +214,14 @@ def derive(pins):
     free = plan.free(2)
     for face in (1, 3, 5):
         plan.place(f"cable_present_n[{face}]", free.pop(0), "LVCMOS25", "PULLMODE=UP")
+
+    # Node number straps on the lower DQS group of banks 7 and 2, clear of the PLL and clock pins
+    for bank, bits in STRAP_BANKS.items():
+        candidates = [ball for ball in plan.free(bank) if strap_pin_problem(pins, ball, bank) is None]
+        if len(candidates) < len(bits):
+            raise PlanError(f"bank {bank} has {len(candidates)} plain pins for {len(bits)} straps")
+        for bit in bits:
+            plan.place(f"node_strap[{bit}]", candidates.pop(0), "LVCMOS25", "PULLMODE=UP")
 
     # RGMII on bank 0, grouped around the receive clock
     rxc = by_function(pins, "PCLKT0_0")
@@ -318,6 +343,19 @@ def check(pins, ports, assign):
             if not pins[assign[port][0]]["function"].startswith(function):
                 errors.append(f"{port}: ball {assign[port][0]} is not a {function} pin")
 
+    # node straps on plain pins of their banks, pulled up
+    for bank, bits in STRAP_BANKS.items():
+        for bit in bits:
+            port = f"node_strap[{bit}]"
+            if port not in assign or assign[port][0] not in pins:
+                continue
+            ball, io_type, attributes = assign[port]
+            problem = strap_pin_problem(pins, ball, bank)
+            if problem:
+                errors.append(f"{port}: ball {ball} {problem}")
+            if io_type != "LVCMOS25" or "PULLMODE=UP" not in attributes.split():
+                errors.append(f"{port}: needs IO_TYPE=LVCMOS25 with PULLMODE=UP, has {io_type} {attributes}".rstrip())
+
     return errors
 
 
@@ -369,11 +407,13 @@ def group_of(port):
         return "Compute bus output"
     if name.startswith(("rgmii", "phy")):
         return "Host PHY"
+    if name == "node_strap":
+        return "Node number straps"
     return "Board status"
 
 
 GROUP_ORDER = ["Reference clocks", "Torus links", "Compute bus input",
-               "Compute bus output", "Host PHY", "Board status"]
+               "Compute bus output", "Host PHY", "Node number straps", "Board status"]
 
 
 def write_lpf(path, pins, assign):

@@ -4,8 +4,7 @@ module register_block
   import halo_pkg::*;
   import ctrl_pkg::*;
 #(
-  parameter logic [31:0] BUILD_ID = 32'd0,
-  parameter int          NODE_ID  = 0
+  parameter logic [31:0] BUILD_ID = 32'd0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -52,6 +51,7 @@ module register_block
 
   // status from other domains and pins
   input  logic [FACES-1:0]    cable_present_n,
+  input  logic [10:0]         node_strap,
   input  logic [FACES-1:0]    link_up,
   input  logic [FACES-1:0]    peer_ready,
   output logic                all_links_up,
@@ -76,7 +76,8 @@ module register_block
   input  logic                mdio_busy,
   input  logic [15:0]         mdio_read_data,
   output logic                phy_reset_request,
-  output logic [31:0]         node_ip
+  output logic [31:0]         node_ip,
+  output logic [10:0]         node_number
 );
 
   // register map, byte addresses
@@ -103,14 +104,15 @@ module register_block
   localparam logic [15:0] ADDR_MAC_HIGH      = 16'h00F0;
   localparam logic [15:0] ADDR_MAC_LOW       = 16'h00F4;
   localparam logic [15:0] ADDR_NODE_IP       = 16'h00F8;
+  localparam logic [15:0] ADDR_NODE_NUMBER   = 16'h00FC;
 
   // the core's own counter clear, which counter_clear passes on
   localparam logic [15:0] ADDR_CORE_CLEAR    = 16'h0104;
 
   localparam logic [31:0] IDENTITY = 32'h4841_4C4F;
   localparam logic [31:0] MAC_HIGH = 32'h0000_0242;
-  localparam logic [31:0] MAC_LOW  = {24'h4841_00, 8'(NODE_ID)};
-  localparam logic [31:0] IP_RESET = {8'd10, 8'd66, 8'd0, 8'(NODE_ID + 10)};
+  localparam logic [31:0] MAC_LOW  = 32'h4841_0000;
+  localparam logic [31:0] IP_BASE  = {8'd10, 8'd66, 8'd1, 8'd0};
 
   localparam int HOST_COUNTERS = 9;
 
@@ -128,6 +130,29 @@ module register_block
 
   assign all_links_up = &link_up_seen;
 
+  // Node number straps
+  // A fitted strap pulls its pin low and sets its bit. The strap and reset
+  // synchronizers both take two ctrl cycles, so the first cycle out of reset
+  // already sees the straps.
+  logic [10:0] strap_seen;
+  logic        node_captured;
+
+  for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_strap
+    sync_bit strap_sync (.clk(clk), .d(!node_strap[bit_index]), .q(strap_seen[bit_index]));
+  end
+
+  // Capture the node number once after configuration
+  // node_number and node_captured have no reset, so a later reset of ctrl
+  // alone keeps them and never disturbs the host port's RGMII domains, which
+  // use node_number as a static value (see reset_hold below).
+  initial node_captured = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst && !node_captured) begin
+      node_number   <= strap_seen;
+      node_captured <= 1'b1;
+    end
+
   // Decode the request
   logic write, remote, clear_request;
 
@@ -142,9 +167,10 @@ module register_block
   assign clear_request = write && bus_address == ADDR_COUNTER_CLEAR && bus_write_data[0];
 
   // Settings
-  logic [31:0] command_word;
-  logic        phy_reset_bit;
-  logic        mdio_started;
+  logic [31:0]      command_word;
+  logic [HOLDS-1:0] hold_setting;
+  logic             phy_reset_bit;
+  logic             mdio_started;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -153,10 +179,10 @@ module register_block
       width_armed         <= 1'b0;
       watchdog_time       <= 16'(WATCHDOG_US_DEFAULT);
       starve_limit        <= STARVE_W'(STARVE_LIMIT_DEFAULT);
-      reset_hold          <= '0;
+      hold_setting        <= '0;
       link_enable_setting <= '1;
       phy_reset_bit       <= 1'b0;
-      node_ip             <= IP_RESET;
+      node_ip             <= IP_BASE + 32'(node_number);
     end else begin
       if (width_applied)
         width_armed <= 1'b0;
@@ -167,15 +193,28 @@ module register_block
           ADDR_WIDTH_ARMED: width_armed         <= bus_write_data[0];
           ADDR_WATCHDOG:    watchdog_time       <= bus_write_data[15:0];
           ADDR_STARVE:      starve_limit        <= bus_write_data[STARVE_W-1:0];
-          ADDR_RESET_HOLD:  reset_hold          <= bus_write_data[HOLDS-1:0];
+          ADDR_RESET_HOLD:  hold_setting        <= bus_write_data[HOLDS-1:0];
           ADDR_LINK_ENABLE: link_enable_setting <= bus_write_data[FACES-1:0];
           ADDR_PHY_CONTROL: phy_reset_bit       <= bus_write_data[0];
           ADDR_NODE_IP:     node_ip             <= bus_write_data;
           default: ;
         endcase
+
+      // the first reset ends before node_number is captured
+      if (!node_captured)
+        node_ip <= IP_BASE + 32'(strap_seen);
     end
 
   assign phy_reset_request = phy_reset_bit;
+
+  // Hold the RGMII domains until the node number is captured
+  // The host port copies node_number into each RGMII domain while that
+  // domain is in reset. Holding both in reset until the capture makes the
+  // last load of each copy come at least one rgmii period after node_number
+  // settles, which is the crossing's bound. After the capture the output
+  // equals the register, and the OR cannot glitch because node_captured
+  // only ever rises, in a cycle that no host write can reach.
+  assign reset_hold = hold_setting | (HOLDS'(!node_captured) << HOLD_RGMII);
 
   always_ff @(posedge clk)
     if (rst)
@@ -262,7 +301,7 @@ module register_block
       ADDR_WIDTH_ACTIVE: begin read_word = 32'(width_active); writable = 1'b0; end
       ADDR_WATCHDOG:     read_word = 32'(watchdog_time);
       ADDR_STARVE:       read_word = 32'(starve_limit);
-      ADDR_RESET_HOLD:   read_word = 32'(reset_hold);
+      ADDR_RESET_HOLD:   read_word = 32'(hold_setting);
       ADDR_LINK_ENABLE:  read_word = 32'(link_enable_setting);
       ADDR_LINK_RETRAIN: read_word = '0;
       ADDR_CLOCK_STATUS: begin
@@ -291,8 +330,9 @@ module register_block
         writable  = 1'b0;
       end
       ADDR_MAC_HIGH:      begin read_word = MAC_HIGH; writable = 1'b0; end
-      ADDR_MAC_LOW:       begin read_word = MAC_LOW;  writable = 1'b0; end
+      ADDR_MAC_LOW:       begin read_word = MAC_LOW | 32'(node_number); writable = 1'b0; end
       ADDR_NODE_IP:       read_word = node_ip;
+      ADDR_NODE_NUMBER:   begin read_word = 32'(node_number); writable = 1'b0; end
       default: begin
         known    = 1'b0;
         writable = 1'b0;

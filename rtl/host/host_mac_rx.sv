@@ -1,10 +1,9 @@
 // RGMII receive MAC
 
-module host_mac_rx #(
-  parameter logic [47:0] NODE_MAC = 48'h0242_4841_0000
-) (
+module host_mac_rx (
   input  logic        clk,
   input  logic        rst,
+  input  logic [47:0] node_mac,
 
   // pins as captured on both edges
   input  logic [3:0]  rise_data,
@@ -128,7 +127,7 @@ module host_mac_rx #(
         else count <= count + 1'b1;
         if (rx_er) had_error <= 1'b1;
         if (count < 11'd6) begin
-          if (rx_byte != NODE_MAC[8 * (5 - count[2:0]) +: 8]) to_node <= 1'b0;
+          if (rx_byte != node_mac[8 * (5 - count[2:0]) +: 8]) to_node <= 1'b0;
           if (rx_byte != 8'hFF) to_broadcast <= 1'b0;
         end
       end

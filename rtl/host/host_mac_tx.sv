@@ -1,10 +1,9 @@
 // RGMII transmit MAC
 
-module host_mac_tx #(
-  parameter logic [47:0] NODE_MAC = 48'h0242_4841_0000
-) (
+module host_mac_tx (
   input  logic        clk,
   input  logic        rst,
+  input  logic [47:0] node_mac,
 
   // reply from ctrl, held while reply_request is high
   input  logic        reply_request,
@@ -104,10 +103,10 @@ module host_mac_tx #(
 
   always_comb
     if (arp)
-      header_load = {target_mac, NODE_MAC, 16'h0806, 16'h0001, 16'h0800, 8'h06, 8'h04,
-                     16'h0002, NODE_MAC, source_ip, target_mac, target_ip};
+      header_load = {target_mac, node_mac, 16'h0806, 16'h0001, 16'h0800, 8'h06, 8'h04,
+                     16'h0002, node_mac, source_ip, target_mac, target_ip};
     else
-      header_load = {target_mac, NODE_MAC, 16'h0800, 8'h45, 8'h00, ip_length, identification,
+      header_load = {target_mac, node_mac, 16'h0800, 8'h45, 8'h00, ip_length, identification,
                      16'h4000, 8'h40, 8'h11, checksum, source_ip, target_ip,
                      UDP_PORT, target_port, udp_length, 16'h0000};
 

@@ -3,7 +3,6 @@
 module host_port
   import halo_pkg::*;
 #(
-  parameter int NODE_ID          = 0,
   parameter int PHY_RESET_CYCLES = 500_000,
   parameter int MDC_HALF_PERIOD  = 12
 ) (
@@ -38,7 +37,7 @@ module host_port
   output logic [15:0] mdio_read_data,
   input  logic        phy_reset_request,
   input  logic [31:0] node_ip,
-  output logic [47:0] node_mac,
+  input  logic [10:0] node_number,
 
   // register bus master (ctrl)
   output logic        bus_request,
@@ -66,9 +65,24 @@ module host_port
   output logic        host_stat_request_resent
 );
 
-  localparam logic [47:0] NODE_MAC = {40'h02_42_48_41_00, 8'(NODE_ID)};
+  localparam logic [47:0] MAC_BASE = 48'h02_42_48_41_00_00;
 
-  assign node_mac = NODE_MAC;
+  // Copy the node number into both MAC domains
+  // node_number is static once ctrl has captured it, and the register block
+  // holds both RGMII domains in reset until then. Each copy loads only while
+  // its domain is in reset, so its last load comes at least one rgmii period
+  // after node_number settled (8 ns bound in the clock crossing list).
+  logic [10:0] rx_node_number, tx_node_number;
+  logic [47:0] rx_node_mac, tx_node_mac;
+
+  always_ff @(posedge rgmii_rx_clk)
+    if (rgmii_rx_rst) rx_node_number <= node_number;
+
+  always_ff @(posedge rgmii_tx_clk)
+    if (rgmii_tx_rst) tx_node_number <= node_number;
+
+  assign rx_node_mac = MAC_BASE | 48'(rx_node_number);
+  assign tx_node_mac = MAC_BASE | 48'(tx_node_number);
 
   // I/O registers
   logic [3:0] rise_data, fall_data, tx_data_rise, tx_data_fall;
@@ -99,9 +113,10 @@ module host_port
   logic        rx_valid, rx_ready, rx_flush;
   logic [7:0]  rx_data;
 
-  host_mac_rx #(.NODE_MAC(NODE_MAC)) u_mac_rx (
+  host_mac_rx u_mac_rx (
     .clk             (rgmii_rx_clk),
     .rst             (rgmii_rx_rst),
+    .node_mac        (rx_node_mac),
     .rise_data       (rise_data),
     .fall_data       (fall_data),
     .rise_ctl        (rise_ctl),
@@ -245,9 +260,10 @@ module host_port
     .read_data          (datagram_read_data)
   );
 
-  host_mac_tx #(.NODE_MAC(NODE_MAC)) u_mac_tx (
+  host_mac_tx u_mac_tx (
     .clk                   (rgmii_tx_clk),
     .rst                   (rgmii_tx_rst),
+    .node_mac              (tx_node_mac),
     .reply_request         (reply_request),
     .reply_acknowledge     (reply_acknowledge),
     .reply_arp             (reply_arp),

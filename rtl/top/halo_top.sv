@@ -1,8 +1,7 @@
 // Halo relay top level
 
 module halo_top #(
-  parameter logic [31:0] BUILD_ID = 32'd0,
-  parameter int          NODE_ID  = 0
+  parameter logic [31:0] BUILD_ID = 32'd0
 ) (
   // reference clocks
   input  logic        torus_ref_l,
@@ -34,6 +33,7 @@ module halo_top #(
   output logic        phy_reset_n,
 
   // board status
+  input  logic [10:0] node_strap,
   output logic [3:0]  led_n
 );
 
@@ -176,9 +176,9 @@ module halo_top #(
   logic [4:0]        mdio_phy, mdio_register;
   logic [15:0]       mdio_write_data, mdio_read_data;
   logic [31:0]       node_ip;
-  logic [47:0]       node_mac;
+  logic [10:0]       node_number;
 
-  register_block #(.BUILD_ID(BUILD_ID), .NODE_ID(NODE_ID)) u_registers (
+  register_block #(.BUILD_ID(BUILD_ID)) u_registers (
     .clk                        (ctrl_clk),
     .rst                        (ctrl_rst),
     .bus_request                (bus_request),
@@ -214,6 +214,7 @@ module halo_top #(
     .trailer_pending            (trailer_pending),
     .timeout_count              (timeout_count),
     .cable_present_n            (cable_present_n),
+    .node_strap                 (node_strap),
     .link_up                    (link_up),
     .peer_ready                 (peer_ready),
     .all_links_up               (all_links_up),
@@ -234,7 +235,8 @@ module halo_top #(
     .mdio_busy                  (mdio_busy),
     .mdio_read_data             (mdio_read_data),
     .phy_reset_request          (phy_reset_request),
-    .node_ip                    (node_ip)
+    .node_ip                    (node_ip),
+    .node_number                (node_number)
   );
 
   // Register bridge into core
@@ -268,7 +270,7 @@ module halo_top #(
   logic    snap_valid, snap_ready;
   record_t snap_record;
 
-  host_port #(.NODE_ID(NODE_ID)) u_host (
+  host_port u_host (
     .ctrl_clk                   (ctrl_clk),
     .ctrl_rst                   (ctrl_rst),
     .rgmii_rx_clk               (rgmii_rxc),
@@ -294,7 +296,7 @@ module halo_top #(
     .mdio_read_data             (mdio_read_data),
     .phy_reset_request          (phy_reset_request),
     .node_ip                    (node_ip),
-    .node_mac                   (node_mac),
+    .node_number                (node_number),
     .bus_request                (bus_request),
     .bus_write                  (bus_write),
     .bus_address                (bus_address),
@@ -889,10 +891,5 @@ module halo_top #(
     .snap_record         (snap_record),
     .snap_ready          (snap_ready)
   );
-
-  // Node MAC is read back from the host port only in simulation
-  logic unused_node_mac;
-
-  assign unused_node_mac = ^node_mac;
 
 endmodule

@@ -36,6 +36,9 @@ faults=(
   "snap-address#rtl/core/core_registers.sv#s/snap_bus_address    <= request_address\[5:0\];/snap_bus_address    <= {1'b0, request_address[4:0]};/#tb_registers#last snapshot address forwarded"
   "armed-write-loses#rtl/ctrl/register_block.sv#s/ADDR_WIDTH_ARMED: width_armed         <= bus_write_data\[0\];/ADDR_WIDTH_ARMED: width_armed         <= bus_write_data[0] \&\& !width_applied;/#tb_registers#wins over the hardware clear"
   "mdio-busy-gap#rtl/ctrl/register_block.sv#s/assign mdio_started = mdio_busy || start_shift != '0;/assign mdio_started = mdio_busy;/#tb_registers#mdio_status busy right after the command"
+  "straps-followed#rtl/ctrl/register_block.sv#s/if (!rst \&\& !node_captured) begin/if (!rst) begin/#tb_registers#straps changed after the capture"
+  "rgmii-not-held#rtl/ctrl/register_block.sv#s/assign reset_hold = hold_setting | .*;/assign reset_hold = hold_setting;/#tb_registers#the RGMII domains are held before the node number is captured"
+  "mac-low-byte#rtl/ctrl/register_block.sv#s/read_word = MAC_LOW | 32'(node_number);/read_word = MAC_LOW | 32'(node_number[7:0]);/#tb_registers#node_mac_low 48410[0-9a-f]* for node 1,234"
   "retrain-disabled#rtl/ctrl/supervisor.sv#s/link_retrain <= link_retrain_request \& link_enable_setting;/link_retrain <= link_retrain_request;/#tb_supervisor#a retrain write pulses each enabled face once"
   "width-requested#rtl/ctrl/supervisor.sv#s/width_active <= begin_seen_width;/width_active <= width_next;/#tb_supervisor#width_active keeps the width in use"
 )

@@ -42,6 +42,7 @@ module register_path_ooc_ports
   input  logic                trailer_pending,
   input  logic [15:0]         timeout_count,
   input  logic [FACES-1:0]    cable_present_n,
+  input  logic [10:0]         node_strap,
   input  logic [FACES-1:0]    link_up,
   input  logic [FACES-1:0]    peer_ready,
   output logic                all_links_up,
@@ -54,7 +55,8 @@ module register_path_ooc_ports
   input  logic                mdio_busy,
   input  logic [15:0]         mdio_read_data,
   output logic                phy_reset_request,
-  output logic [31:0]         node_ip
+  output logic [31:0]         node_ip,
+  output logic [10:0]         node_number
 );
 
   // ctrl inputs
@@ -98,6 +100,7 @@ module register_path_ooc_ports
   logic [FACES-1:0]    link_enable_setting_d, link_retrain_request_d;
   logic                mdio_start_d, mdio_read_d, phy_reset_request_d;
   logic [4:0]          mdio_phy_d, mdio_register_d;
+  logic [10:0]         node_number_d;
 
   always_ff @(posedge ctrl_clk) begin
     bus_response         <= bus_response_d;
@@ -119,6 +122,7 @@ module register_path_ooc_ports
     mdio_write_data      <= mdio_write_data_d;
     phy_reset_request    <= phy_reset_request_d;
     node_ip              <= node_ip_d;
+    node_number          <= node_number_d;
   end
 
   // core side
@@ -142,7 +146,7 @@ module register_path_ooc_ports
   logic [15:0] bridge_address;
   logic [31:0] bridge_write_data, bridge_read_data;
 
-  register_block #(.BUILD_ID(32'h1234_5678), .NODE_ID(3)) registers (
+  register_block #(.BUILD_ID(32'h1234_5678)) registers (
     .clk(ctrl_clk), .rst(ctrl_rst),
     .bus_request(bus_request_q), .bus_write(bus_write_q), .bus_address(bus_address_q),
     .bus_write_data(bus_write_data_q), .bus_response(bus_response_d), .bus_read_data(bus_read_data_d),
@@ -157,7 +161,7 @@ module register_path_ooc_ports
     .reference_present_r(reference_present_r_q), .link_clocks_up_l(link_clocks_up_l_q),
     .link_clocks_up_r(link_clocks_up_r_q), .open_step(open_step_q), .trailer_pending(trailer_pending_q),
     .timeout_count(timeout_count_q),
-    .cable_present_n, .link_up, .peer_ready, .all_links_up(all_links_up_d),
+    .cable_present_n, .node_strap, .link_up, .peer_ready, .all_links_up(all_links_up_d),
     .host_stat_frame_received(host_stat_q[0]), .host_stat_bad_fcs(host_stat_q[1]),
     .host_stat_runt(host_stat_q[2]), .host_stat_long(host_stat_q[3]),
     .host_stat_fifo_drop(host_stat_q[4]), .host_stat_ip_error(host_stat_q[5]),
@@ -166,7 +170,7 @@ module register_path_ooc_ports
     .mdio_start(mdio_start_d), .mdio_read(mdio_read_d), .mdio_phy(mdio_phy_d),
     .mdio_register(mdio_register_d), .mdio_write_data(mdio_write_data_d),
     .mdio_busy(mdio_busy_q), .mdio_read_data(mdio_read_data_q),
-    .phy_reset_request(phy_reset_request_d), .node_ip(node_ip_d)
+    .phy_reset_request(phy_reset_request_d), .node_ip(node_ip_d), .node_number(node_number_d)
   );
 
   register_bridge bridge (

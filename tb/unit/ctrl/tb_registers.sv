@@ -45,9 +45,43 @@ module tb_registers;
   logic [4:0]  mdio_phy, mdio_register;
   logic [15:0] mdio_write_data, mdio_read_data = '0;
   logic [31:0] node_ip;
+  logic [10:0] node_number;
 
-  register_block #(.BUILD_ID(32'hC0DE_0042), .NODE_ID(7)) registers (
+  // node 1,234 (h = 4), straps fitted where the number has a one
+  logic [10:0] node_strap = ~11'd1234;
+
+  register_block #(.BUILD_ID(32'hC0DE_0042)) registers (
     .clk(ctrl_clk), .rst(ctrl_rst), .*
+  );
+
+  // Two more register blocks on the same bus, no strap fitted (node 0) and
+  // every strap fitted (node 2,047). Only their ctrl registers are read.
+  logic [31:0]      other_read_data [2], other_node_ip [2];
+  logic [10:0]      other_node_number [2];
+  logic [HOLDS-1:0] other_reset_hold [2];
+
+  register_block #(.BUILD_ID(32'hC0DE_0042)) first_node (
+    .clk(ctrl_clk), .rst(ctrl_rst), .*,
+    .node_strap(11'h7FF),
+    .bus_response(), .bus_read_data(other_read_data[0]), .bus_error(),
+    .bridge_request(), .bridge_write(), .bridge_address(), .bridge_write_data(),
+    .width_next(), .width_step(), .width_armed(), .watchdog_time(), .starve_limit(),
+    .reset_hold(other_reset_hold[0]), .link_enable_setting(), .link_retrain_request(),
+    .all_links_up(), .mdio_start(), .mdio_read(), .mdio_phy(), .mdio_register(),
+    .mdio_write_data(), .phy_reset_request(), .node_ip(other_node_ip[0]),
+    .node_number(other_node_number[0])
+  );
+
+  register_block #(.BUILD_ID(32'hC0DE_0042)) last_node (
+    .clk(ctrl_clk), .rst(ctrl_rst), .*,
+    .node_strap(11'h000),
+    .bus_response(), .bus_read_data(other_read_data[1]), .bus_error(),
+    .bridge_request(), .bridge_write(), .bridge_address(), .bridge_write_data(),
+    .width_next(), .width_step(), .width_armed(), .watchdog_time(), .starve_limit(),
+    .reset_hold(other_reset_hold[1]), .link_enable_setting(), .link_retrain_request(),
+    .all_links_up(), .mdio_start(), .mdio_read(), .mdio_phy(), .mdio_register(),
+    .mdio_write_data(), .phy_reset_request(), .node_ip(other_node_ip[1]),
+    .node_number(other_node_number[1])
   );
 
   // Bridge
@@ -375,17 +409,25 @@ module tb_registers;
     core_rst = 1'b0;
   endtask
 
-  logic [15:0] bad_address [9] = '{16'h004C, 16'h007C, 16'h00E4, 16'h00FC, 16'h0400, 16'h0FFC,
+  logic [15:0] bad_address [9] = '{16'h004C, 16'h007C, 16'h00E4, 16'h00EC, 16'h0400, 16'h0FFC,
                                    16'h2000, 16'hFFFC, 16'h0002};
   logic [15:0] bad_core [6]    = '{16'h0124, 16'h01FC, 16'h1180, 16'h1FFC, 16'h0202, 16'h1001};
   logic [31:0] word, high, low;
   logic        error;
   int          writes_before, mismatches, slowest;
+  logic        rgmii_held = 1'b0;
 
   initial begin
     $display("tb_registers: reset");
     repeat (4) @(negedge ctrl_clk);
+    check(reset_hold[HOLD_RGMII] && other_reset_hold[0][HOLD_RGMII],
+          "the RGMII domains are held before the node number is captured");
     ctrl_rst = 1'b0;
+    @(negedge ctrl_clk);
+    check(reset_hold == '0 && other_reset_hold[0] == '0 && other_reset_hold[1] == '0,
+          "the RGMII hold ends with the capture, one cycle after the reset");
+    check(node_number == 11'd1234 && node_ip == 32'h0A42_05D2, "node 1,234 captured, node_ip 10.66.5.210");
+    node_strap = ~11'd5;
     repeat (3) @(negedge core_clk);
     core_rst = 1'b0;
     repeat (8) @(negedge ctrl_clk);
@@ -417,9 +459,23 @@ module tb_registers;
     read(16'h00F0, word, error);
     check(word == 32'h0000_0242 && !error, "node_mac_high");
     read(16'h00F4, word, error);
-    check(word == 32'h4841_0007 && !error, "node_mac_low carries NODE_ID");
+    check(word == 32'h4841_04D2 && !error, $sformatf("node_mac_low %h for node 1,234", word));
+    check(other_read_data[0] == 32'h4841_0000 && other_read_data[1] == 32'h4841_07FF,
+          $sformatf("node_mac_low %h for node 0, %h for node 2,047", other_read_data[0], other_read_data[1]));
     read(16'h00F8, word, error);
-    check(word == 32'h0A42_0011 && node_ip == 32'h0A42_0011, "node_ip resets to 10.66.0.17");
+    check(word == 32'h0A42_05D2 && node_ip == 32'h0A42_05D2, "node_ip resets to 10.66.5.210");
+    check(other_read_data[0] == 32'h0A42_0100 && other_node_ip[0] == 32'h0A42_0100,
+          "node_ip of node 0 resets to 10.66.1.0");
+    check(other_read_data[1] == 32'h0A42_08FF && other_node_ip[1] == 32'h0A42_08FF,
+          "node_ip of node 2,047 resets to 10.66.8.255");
+    read(16'h00FC, word, error);
+    check(word == 32'd1234 && !error, $sformatf("node_number reads %0d, straps changed after the capture", word));
+    check(other_read_data[0] == 32'd0 && other_read_data[1] == 32'd2047 && other_node_number[1] == 11'd2047,
+          "node_number reads 0 and 2,047 on the other blocks");
+    write(16'h00FC, 32'd7, error);
+    check(error, "a write to node_number fails");
+    read(16'h00FC, word, error);
+    check(word == 32'd1234, "node_number keeps its value after the write");
     write(16'h00F8, 32'h0A42_0063, error);
     check(!error && node_ip == 32'h0A42_0063, "node_ip write");
     mismatches = 0;
@@ -666,6 +722,25 @@ module tb_registers;
     send_log(3);
     read(16'h020C, word, error);
     check(word == log_word(log_sent[21], 3, 0), "the step log restarts at entry 0 after a core reset");
+
+    // A reset of ctrl alone keeps the node number and never holds the RGMII domains
+    $display("tb_registers: ctrl reset keeps the node number");
+    @(negedge ctrl_clk);
+    ctrl_rst = 1'b1;
+    repeat (4) begin
+      @(negedge ctrl_clk);
+      if (reset_hold[HOLD_RGMII]) rgmii_held = 1'b1;
+    end
+    ctrl_rst = 1'b0;
+    repeat (3) begin
+      @(negedge ctrl_clk);
+      if (reset_hold[HOLD_RGMII]) rgmii_held = 1'b1;
+    end
+    check(!rgmii_held, "the RGMII domains are not held by a reset of ctrl alone");
+    read(16'h00FC, word, error);
+    check(word == 32'd1234 && node_number == 11'd1234, "node_number is kept through the ctrl reset");
+    read(16'h00F8, word, error);
+    check(word == 32'h0A42_05D2, "node_ip returns to 10.66.5.210 after the ctrl reset");
 
     if (errors == 0) begin
       $display("tb_registers: PASSED (%0d checks)", checks);

@@ -78,6 +78,7 @@ module tb_supervisor;
   logic [4:0]        mdio_phy, mdio_register;
   logic [15:0]       mdio_write_data, mdio_read_data = '0;
   logic [31:0]       node_ip;
+  logic [10:0]       node_strap = '1, node_number;
 
   register_block registers (.clk(ctrl_clk), .rst(ctrl_rst), .*);
 

@@ -5,9 +5,6 @@
 module tb_host;
   import halo_pkg::*;
 
-  localparam int          NODE_ID   = 5;
-  localparam logic [47:0] NODE_MAC  = 48'h02_42_48_41_00_05;
-  localparam logic [31:0] NODE_IP   = 32'h0A42_000F;
   localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_01;
   localparam logic [31:0] HOST_IP   = 32'h0A42_0001;
   localparam logic [15:0] HOST_PORT = 16'd40000;
@@ -46,7 +43,11 @@ module tb_host;
   logic [4:0]  mdio_phy = '0, mdio_register = '0;
   logic [15:0] mdio_write_data = '0, mdio_read_data;
   logic        phy_reset_request = 1'b0;
-  logic [47:0] node_mac;
+
+  // node 1,234 (h = 4), moved to node 2,047 near the end
+  logic [10:0] node_number = 11'd1234;
+  logic [47:0] node_mac    = 48'h02_42_48_41_04_D2;
+  logic [31:0] node_ip     = 32'h0A42_05D2;
   logic        bus_request, bus_write, bus_response = 1'b0, bus_error = 1'b0;
   logic [15:0] bus_address;
   logic [31:0] bus_write_data, bus_read_data = '0;
@@ -55,7 +56,7 @@ module tb_host;
   logic        stat_received, stat_bad_fcs, stat_runt, stat_long, stat_fifo_drop;
   logic        stat_ipv4_error, stat_arp, stat_executed, stat_resent;
 
-  host_port #(.NODE_ID(NODE_ID), .PHY_RESET_CYCLES(PHY_HOLD)) dut (
+  host_port #(.PHY_RESET_CYCLES(PHY_HOLD)) dut (
     .ctrl_clk                   (ctrl_clk),
     .ctrl_rst                   (ctrl_rst),
     .rgmii_rx_clk               (rgmii_rx_clk),
@@ -80,8 +81,8 @@ module tb_host;
     .mdio_busy                  (mdio_busy),
     .mdio_read_data             (mdio_read_data),
     .phy_reset_request          (phy_reset_request),
-    .node_ip                    (NODE_IP),
-    .node_mac                   (node_mac),
+    .node_ip                    (node_ip),
+    .node_number                (node_number),
     .bus_request                (bus_request),
     .bus_write                  (bus_write),
     .bus_address                (bus_address),
@@ -338,7 +339,7 @@ module tb_host;
            frame[frame.size() - 4]} == fcs, "tx_fcs",
           $sformatf("frame %0d has a bad FCS", frames_out));
     frame = part(frame, 0, frame.size() - 5);
-    check(get48(frame, 6) == NODE_MAC, "reply_frame", "source MAC is not the node's");
+    check(get48(frame, 6) == node_mac, "reply_frame", "source MAC is not the node's");
     if (get16(frame, 12) == 16'h0806) begin
       arp_replies.push_back(frame);
     end else if (get16(frame, 12) == 16'h0800 && frame.size() > 42
@@ -395,7 +396,7 @@ module tb_host;
           {what, ": bad IPv4 header or checksum"});
     total = get16(frame, 16);
     check(get16(frame, 20) == 16'h4000 && frame[23] == 8'd17, "reply_frame", {what, ": flags or protocol"});
-    check(get32(frame, 26) == NODE_IP && get32(frame, 30) == HOST_IP, "reply_frame", {what, ": addresses"});
+    check(get32(frame, 26) == node_ip && get32(frame, 30) == HOST_IP, "reply_frame", {what, ": addresses"});
     check(get16(frame, 34) == UDP_PORT && get16(frame, 36) == HOST_PORT, "reply_frame", {what, ": ports"});
     check(get16(frame, 38) == total - 16'd20 && get16(frame, 40) == 16'h0000, "reply_frame",
           {what, ": UDP length or checksum"});
@@ -749,7 +750,7 @@ module tb_host;
   // Request helpers
   task automatic send_request(input logic [7:0] opcode, input logic [15:0] tag, input logic [15:0] count,
                               input logic [31:0] address, input logic [31:0] words[$], input int gap = 12);
-    send_frame(udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(opcode, tag, count, address, words)), gap);
+    send_frame(udp_frame(node_mac, node_ip, UDP_PORT, request_payload(opcode, tag, count, address, words)), gap);
   endtask
 
   function automatic bit reply_word_ok(input bytes_t payload, input int index, input logic [31:0] expected);
@@ -787,12 +788,11 @@ module tb_host;
     phy_reset_request = 1'b0;
     repeat (3) @(posedge ctrl_clk);
     check(phy_reset_n, "phy_reset", "PHY stays in reset after the request");
-    check(node_mac == NODE_MAC, "phy_reset", "node MAC");
     $display("tb_host: PHY reset hold and request checked");
 
     // ARP
-    send_frame(arp_frame(NODE_IP));
-    send_frame(arp_frame(NODE_IP + 1));
+    send_frame(arp_frame(node_ip));
+    send_frame(arp_frame(node_ip + 1));
     expect_arp++;
     expect_received += 2;
     #20us;
@@ -802,7 +802,7 @@ module tb_host;
       if (plant == "arp_reply") frame[41] ^= 8'h01;
       check(get48(frame, 0) == HOST_MAC && get16(frame, 14) == 16'h0001 && get16(frame, 16) == 16'h0800
             && frame[18] == 8'd6 && frame[19] == 8'd4 && get16(frame, 20) == 16'h0002
-            && get48(frame, 22) == NODE_MAC && get32(frame, 28) == NODE_IP
+            && get48(frame, 22) == node_mac && get32(frame, 28) == node_ip
             && get48(frame, 32) == HOST_MAC && get32(frame, 38) == HOST_IP, "arp_reply", "ARP reply fields");
     end
     arp_replies.delete();
@@ -811,7 +811,7 @@ module tb_host;
 
     // single write and read
     if (plant == "reply_missing")
-      send_frame(udp_frame(NODE_MAC, NODE_IP, UDP_PORT + 1,
+      send_frame(udp_frame(node_mac, node_ip, UDP_PORT + 1,
                            request_payload(8'h02, 16'h0101, 16'd1, 32'h24, '{32'hCAFE_0024})));
     else
       send_request(8'h02, 16'h0101, 16'd1, 32'h0000_0024, '{32'hCAFE_0024});
@@ -925,37 +925,37 @@ module tb_host;
 
     // frames that are dropped
     accesses = bus_accesses;
-    frame = udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(8'h01, 16'h0601, 16'd1, 32'h24, none));
+    frame = udp_frame(node_mac, node_ip, UDP_PORT, request_payload(8'h01, 16'h0601, 16'd1, 32'h24, none));
     send_frame(frame, 12, plant == "dropped_frame");
     expect_no_reply("dropped_frame");
     expect_bad_fcs++;
     send_frame(frame, 12, 1'b1, 30);
     expect_no_reply("dropped_frame");
     expect_bad_fcs++;
-    frame = udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(8'h01, 16'h0602, 16'd1, 32'h24, none));
+    frame = udp_frame(node_mac, node_ip, UDP_PORT, request_payload(8'h01, 16'h0602, 16'd1, 32'h24, none));
     frame = frame[0:45];
     send_frame(frame);
     expect_no_reply("dropped_frame");
     expect_runt++;
     words.delete();
     for (int i = 0; i < 370; i++) words.push_back(32'h0);
-    frame = udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(8'h04, 16'h0603, 16'd256, 32'h800, words));
+    frame = udp_frame(node_mac, node_ip, UDP_PORT, request_payload(8'h04, 16'h0603, 16'd256, 32'h800, words));
     check(frame.size() + 4 > 1518, "dropped_frame", "long frame is not long");
     send_frame(frame);
     expect_no_reply("dropped_frame");
     expect_long++;
-    frame = udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(8'h01, 16'h0604, 16'd1, 32'h24, none));
+    frame = udp_frame(node_mac, node_ip, UDP_PORT, request_payload(8'h01, 16'h0604, 16'd1, 32'h24, none));
     frame[24] ^= 8'h01;
     send_frame(frame);
     expect_no_reply("dropped_frame");
     expect_ipv4_error++;
     expect_received++;
-    frame = udp_frame(48'h02_42_48_41_00_06, NODE_IP, UDP_PORT, request_payload(8'h01, 16'h0605, 16'd1, 32'h24, none));
+    frame = udp_frame(48'h02_42_48_41_00_D2, node_ip, UDP_PORT, request_payload(8'h01, 16'h0605, 16'd1, 32'h24, none));
     send_frame(frame);
     expect_no_reply("dropped_frame");
-    frame = udp_frame(NODE_MAC, NODE_IP + 1, UDP_PORT, request_payload(8'h01, 16'h0606, 16'd1, 32'h24, none));
+    frame = udp_frame(node_mac, node_ip + 1, UDP_PORT, request_payload(8'h01, 16'h0606, 16'd1, 32'h24, none));
     send_frame(frame);
-    frame = udp_frame(NODE_MAC, NODE_IP, UDP_PORT + 1, request_payload(8'h01, 16'h0607, 16'd1, 32'h24, none));
+    frame = udp_frame(node_mac, node_ip, UDP_PORT + 1, request_payload(8'h01, 16'h0607, 16'd1, 32'h24, none));
     send_frame(frame);
     expect_no_reply("dropped_frame");
     expect_received += 2;
@@ -1127,7 +1127,7 @@ module tb_host;
     @(negedge rgmii_rx_clk);
     rgmii_rx_rst = 1'b0;
     rx_symbols.delete();
-    send_frame(udp_frame(NODE_MAC, NODE_IP, UDP_PORT, request_payload(8'h01, 16'h0B12, 16'd1, 32'h24, none)),
+    send_frame(udp_frame(node_mac, node_ip, UDP_PORT, request_payload(8'h01, 16'h0B12, 16'd1, 32'h24, none)),
                12, plant != "rx_release");
     wait_reply(payload, "rx_release");
     check(payload.size() >= 12 && get16(payload, 2) == 16'h0B12, "rx_release",
@@ -1325,6 +1325,46 @@ module tb_host;
     expect_received += 2;
     expect_executed += 2;
     check_counters("transmit reset during a snapshot");
+
+    // Node number change
+    // The MAC domains copy node_number only while they are in reset, so a
+    // change outside reset keeps the old MAC until both domains are reset.
+    node_number = 11'd2047;
+    #2us;
+    send_request(8'h01, 16'h0F01, 16'd1, 32'h0000_0024, none);
+    wait_reply(payload, "node_number");
+    check_header(payload, 8'h01, 8'd0, 16'h0F01, 16'd1, 32'h24, "node 1,234 before the MAC domains reset");
+    @(posedge rgmii_rx_clk);
+    #1ns;
+    rgmii_rx_rst = plant != "node_number";
+    rgmii_tx_rst = plant != "node_number";
+    repeat (10) @(posedge rgmii_rx_clk);
+    #1ns;
+    node_mac     = 48'h02_42_48_41_07_FF;
+    node_ip      = 32'h0A42_08FF;
+    rgmii_rx_rst = 1'b0;
+    rgmii_tx_rst = 1'b0;
+    #2us;
+    send_frame(arp_frame(node_ip));
+    #20us;
+    check(arp_replies.size() == 1, "node_number", $sformatf("%0d ARP replies for node 2,047", arp_replies.size()));
+    if (arp_replies.size() != 0) begin
+      frame = arp_replies.pop_front();
+      check(get48(frame, 22) == 48'h02_42_48_41_07_FF && get32(frame, 28) == 32'h0A42_08FF, "node_number",
+            $sformatf("ARP reply for node 2,047 gives %h at %h", get48(frame, 22), get32(frame, 28)));
+    end
+    arp_replies.delete();
+    send_request(8'h01, 16'h0F02, 16'd1, 32'h0000_0024, none);
+    wait_reply(payload, "node_number");
+    check_header(payload, 8'h01, 8'd0, 16'h0F02, 16'd1, 32'h24, "node 2,047");
+    frame = udp_frame(48'h02_42_48_41_04_D2, node_ip, UDP_PORT, request_payload(8'h01, 16'h0F03, 16'd1, 32'h24, none));
+    send_frame(frame);
+    expect_no_reply("node_number");
+    expect_arp++;
+    expect_received += 3;
+    expect_executed += 2;
+    check_counters("node number change");
+    $display("tb_host: node number change to 2,047 checked");
 
     // MDIO
     mdio_access(1'b0, 5'd9, 16'hA5C3);

@@ -274,6 +274,30 @@ IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS18 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[3]" SITE "D10";
 IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS18 SLEWRATE=FAST;
 
+# node number straps
+LOCATE COMP "node_strap[0]" SITE "F5";
+IOBUF PORT "node_strap[0]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[1]" SITE "F4";
+IOBUF PORT "node_strap[1]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[2]" SITE "H6";
+IOBUF PORT "node_strap[2]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[3]" SITE "J6";
+IOBUF PORT "node_strap[3]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[4]" SITE "K6";
+IOBUF PORT "node_strap[4]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[5]" SITE "H4";
+IOBUF PORT "node_strap[5]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[6]" SITE "F22";
+IOBUF PORT "node_strap[6]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[7]" SITE "F23";
+IOBUF PORT "node_strap[7]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[8]" SITE "H21";
+IOBUF PORT "node_strap[8]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[9]" SITE "J21";
+IOBUF PORT "node_strap[9]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+LOCATE COMP "node_strap[10]" SITE "K21";
+IOBUF PORT "node_strap[10]" IO_TYPE=LVCMOS25 PULLMODE=UP;
+
 # board status
 LOCATE COMP "cable_present_n[0]" SITE "C4";
 IOBUF PORT "cable_present_n[0]" IO_TYPE=LVCMOS25 PULLMODE=UP;

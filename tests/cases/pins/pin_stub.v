@@ -26,6 +26,7 @@ module halo_top (
   output        phy_mdc,
   inout         phy_mdio,
   output        phy_reset_n,
+  input  [10:0] node_strap,
   output [3:0]  led_n
 );
 
@@ -78,7 +79,7 @@ module halo_top (
   // fold every other input into a shift register
   reg [15:0] history;
   always @(posedge core)
-    history <= {history[14:0], ^{rx_words, cable_present_n, cd_rx_data,
+    history <= {history[14:0], ^{rx_words, cable_present_n, node_strap, cd_rx_data,
                                  rgmii_rxd, rgmii_rx_ctl, phy_mdio, cd_rx_clk, rgmii_rxc}};
 
   reg [3:0] tx_count, ctrl_count;
