@@ -61,8 +61,11 @@ listed with the edge clock sites in :doc:`pinout`.
 Start-up
 --------
 
-At power-up every domain is in reset. When PLL_C locks, ctrl, core, cd_rx
-and both RGMII domains leave reset, each on its own clock. The reference
+At power-up every domain is in reset. When PLL_C locks, ctrl, core and cd_rx
+leave reset, each on its own clock. In its first cycle out of reset ctrl
+captures the node number from the straps (see :doc:`interface`), and both
+RGMII domains are held in reset until that cycle, so they leave reset one
+ctrl cycle after ctrl. The reference
 monitors then watch the two torus references. A monitor divides its reference
 by 8 in the reference's own domain and counts the toggles of that level in
 ctrl over windows of 1,024 ctrl cycles (20.48 µs). It expects 128 toggles
@@ -100,8 +103,10 @@ core      PLL_C not locked, hold bit                    0
 cd_rx     PLL_C not locked, hold bit                    1
 sclk_l    left link clocks not running, hold bit        2
 sclk_r    right link clocks not running, hold bit       3
-rgmii_tx  PLL_C not locked, hold bit                    4
-rgmii_rx  PLL_C not locked, hold bit                    4
+rgmii_tx  PLL_C not locked, hold bit, node number not   4
+          yet captured
+rgmii_rx  PLL_C not locked, hold bit, node number not   4
+          yet captured
 ========= ============================================= ==========================
 
 The left link clocks are not running while the left reference is missing,
@@ -124,7 +129,8 @@ core
 ctrl
   The registers return to their reset values, the open step and its watchdog
   are forgotten, and both sides' link clocks restart, which resets sclk_l and
-  sclk_r and retrains all six links. Core keeps running and still sends the
+  sclk_r and retrains all six links. The node number is kept, so the RGMII
+  domains are not held and the MAC address does not change. Core keeps running and still sends the
   trailer of the open step once its faces close. A reset of ctrl alone has
   no register bit, because the bit would reset itself. In silicon ctrl is only
   reset together with every local domain when PLL_C loses lock, and a
@@ -300,6 +306,8 @@ No.  Signal                      From      To        Kind                       
 29   snapshot delivered          rgmii_tx  core      pulse synchronizer            none
 30   link enable, ×6             ctrl      sclk      two-flop synchronizer         none
 31   forced retrain, ×6          ctrl      sclk      pulse synchronizer            none
+32   node number, 11 bits, ×2    ctrl      rgmii_rx, static value, copied while  8 ns (rgmii_rx, rgmii_tx) on
+                                           rgmii_tx  the destination is in reset   every bit
 ==== =========================== ========= ========= ============================= =================================
 
 Each crossing FIFO also carries its read pointer back to the write side,
@@ -338,6 +346,19 @@ that is not listed fails. Run it with::
     make crossings REPORT=<report.json> NETLIST=<routed.json>
 
 The figures of the whole image are in the run records named in the README.
+
+The node number (32) needs no synchronizer because it never changes while
+either RGMII domain runs. ctrl captures it once after configuration into
+flops that no later reset clears, and the same flop that marks the capture
+holds both RGMII domains in reset through their reset synchronizers until
+then. Each domain's copy loads node_number on every cycle while its reset is
+asserted and holds it afterwards. The synchronizer releases the reset on
+the second destination edge after the hold falls, and the hold falls at the
+same ctrl edge as node_number changes, so the last load comes at least one
+destination period after the change. A routed delay under 8 ns on every bit
+therefore gives a settled copy. The testbenches check the hold before the
+capture, the copy's refusal to follow a change outside reset, and that a
+reset of ctrl alone neither changes the number nor holds the RGMII domains.
 
 In the handshakes the source holds the word in a register without reset,
 raises the request, and lowers it only after the acknowledge returns. The

@@ -40,7 +40,7 @@ mdio_busy                    out    ctrl       high from mdio_start to the frame
 mdio_read_data[15:0]         out    ctrl       data of the last read, valid when not busy
 phy_reset_request            in     ctrl       level, holds the PHY in reset
 node_ip[31:0]                in     ctrl       node IPv4 address, from the registers
-node_mac[47:0]               out    (constant) 02:42:48:41:00:NODE_ID, for the registers
+node_number[10:0]            in     ctrl       node number, static once captured
 bus_request, bus_write       out    ctrl       register bus master, one request at a time
 bus_address[15:0]            out    ctrl       byte address
 bus_write_data[31:0]         out    ctrl       write data
@@ -51,9 +51,17 @@ snap_record                  in     rgmii_tx   108-bit record
 host_stat_*                  out    ctrl       counter events, one cycle each (see Counters)
 ============================ ====== ========== =============================================
 
-The parameters are ``NODE_ID`` (0 to 239), ``PHY_RESET_CYCLES`` (ctrl
-cycles of the power-on PHY reset, 500,000 for 10 ms) and ``MDC_HALF_PERIOD``
-(ctrl cycles of each MDC half, 12).
+The parameters are ``PHY_RESET_CYCLES`` (ctrl cycles of the power-on PHY
+reset, 500,000 for 10 ms) and ``MDC_HALF_PERIOD`` (ctrl cycles of each MDC
+half, 12). Every node runs the same image.
+
+The MAC address is 02:42:48:41 followed by node_number in the last 11 bits.
+The receive and transmit MACs each keep their own copy of node_number, which
+is loaded on every cycle while that domain is in reset and held otherwise.
+The register block holds both RGMII domains in reset until it has captured
+node_number and never changes it afterwards, so the copies always equal it
+once the MACs run. The crossing and its bound are listed in
+:doc:`clocks_resets` (crossing 32).
 
 ================ ============== ======================================================================
 Module           Clock          Function
@@ -332,6 +340,9 @@ reply acknowledge                     rgmii_tx  ctrl      two flops             
 snapshot destination and request      ctrl      rgmii_tx  four-phase handshake    8 ns (rgmii_tx) on
                                                           with held word          the held word
 snapshot acknowledge                  rgmii_tx  ctrl      two flops               none
+node number, ×2                       ctrl      rgmii_rx, static value, copied    8 ns (rgmii_rx,
+                                                rgmii_tx  while the MAC is in     rgmii_tx)
+                                                          reset
 ===================================== ========= ========= ======================= ======================
 
 The held words are written before their request rises and are taken at
@@ -359,7 +370,8 @@ rgmii_tx    The frame on the wire is cut. A reply that it cut is sent again,
             end datagram of outcome 2.
 ctrl        The frame being written into the FIFO is dropped and counted as a
             FIFO drop, and a request being executed ends without a reply
-            unless all of its bytes had been read (see Frame FIFO).
+            unless all of its bytes had been read (see Frame FIFO). The
+            node number is kept, so the MACs keep their address.
 =========== ==================================================================
 
 Receive reset
@@ -531,7 +543,11 @@ frame whose tail holds a false SFD, a ctrl reset while a frame arrives, a
 transmit reset in the middle of a reply (which is then sent again whole), a
 transmit reset at each of the ten cycles that follow a reply's last entry,
 a transmit reset during a snapshot of 600 records followed by a snapshot
-that must end complete, and MDIO write and reads. Every transmitted frame is checked for its
+that must end complete, a change of node_number from 1,234 to 2,047 that
+must not move the MAC address until both MAC domains are reset and must
+move it after, and MDIO write and reads. The node is node 1,234 (MAC
+02:42:48:41:04:D2), and the frame to another MAC differs from it only in
+the byte that holds node_number[10:8]. Every transmitted frame is checked for its
 preamble, FCS, length and gap, and every reply for its addresses, ports and
 IPv4 checksum. The counters are compared after each stage.
 

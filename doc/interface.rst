@@ -33,10 +33,40 @@ rgmii_tx_ctl      out   1      RGMII transmit control
 phy_mdc           out   1      PHY management clock
 phy_mdio          inout 1      PHY management data
 phy_reset_n       out   1      PHY reset, low active
+node_strap        in    11     node number straps, low where a strap is fitted
 led_n             out   4      status LEDs, low active
 ================= ===== ====== ==================================================
 
 Faces are numbered 0 to 5 for -x, +x, -y, +y, -z and +z.
+
+Node number
+-----------
+
+Every node runs the same image and takes its node number from the board.
+Bit n of the number is 1 when a resistor to ground is fitted on
+node_strap[n], and each strap pin has the FPGA's internal pull-up, so a
+board without straps is node 0. Eleven bits give nodes 0 to 2,047, the
+largest system that the 22-bit atom index allows at 2,048 atoms a node.
+
+ctrl samples the straps through a two-flop synchronizer and captures them
+into ``node_number`` in its first cycle out of reset after configuration.
+The value is kept through later resets of ctrl, and the straps are not
+sampled again until the FPGA is configured again. The host port's RGMII
+domains are held in reset until the capture, so the port never answers on
+an address that is not yet the node's own. The node's addresses follow from
+the number, with h = node_number[10:8] and ll = node_number[7:0]:
+
+============= ===================== ============================================
+Address       Value                 Example, node 1,234 (h = 4, ll = 0xD2)
+============= ===================== ============================================
+MAC           02:42:48:41:0h:ll     02:42:48:41:04:D2
+IPv4 at reset 10.66.(1 + h).ll      10.66.5.210
+============= ===================== ============================================
+
+Node 0 is at 10.66.1.0 and node 2,047 at 10.66.8.255, so the host can use
+10.66.0.1 to 10.66.0.254. The host can change the IPv4 address through
+``node_ip``, and a reset of ctrl restores the address derived from the
+number. The MAC address cannot be changed.
 
 Compute bus behaviour
 ---------------------
@@ -171,34 +201,38 @@ These are in the ctrl domain. Each counter is 32 bits wide, wraps, and counts
 a one-cycle pulse of the host port (the pulse name is given for each). They
 are reset with ctrl and cleared by counter_clear.
 
-======= ======================= ====== ============= ========================================
-Address Register                Access Reset         Function
-======= ======================= ====== ============= ========================================
-0x00C0  host_frames_received    RO     0             frames with a good FCS
-                                                     (host_stat_frame_received)
-0x00C4  host_bad_fcs            RO     0             frames dropped for a bad FCS or RX_ER
-                                                     (host_stat_bad_fcs)
-0x00C8  host_runts              RO     0             frames under 64 bytes with the FCS
-                                                     (host_stat_runt)
-0x00CC  host_long_frames        RO     0             frames over 1,518 bytes with the FCS
-                                                     (host_stat_long)
-0x00D0  host_fifo_drops         RO     0             frames dropped for a full receive FIFO
-                                                     (host_stat_fifo_drop)
-0x00D4  host_ip_errors          RO     0             IPv4 header errors
-                                                     (host_stat_ip_error)
-0x00D8  host_arp_replies        RO     0             ARP requests answered
-                                                     (host_stat_arp_reply)
-0x00DC  host_requests_executed  RO     0             register requests executed
-                                                     (host_stat_request_executed)
-0x00E0  host_requests_resent    RO     0             requests answered from the stored reply
-                                                     (host_stat_request_resent)
-0x00F0  node_mac_high           RO     0x00000242    bits 15:0, MAC bytes 0 and 1
-0x00F4  node_mac_low            RO     0x484100nn    MAC bytes 2 to 5, nn is NODE_ID
-0x00F8  node_ip                 RW     10.66.0.m     IPv4 address, m is NODE_ID + 10
-                                       (0x0A4200mm)
-======= ======================= ====== ============= ========================================
+======= ======================= ====== =============== ========================================
+Address Register                Access Reset           Function
+======= ======================= ====== =============== ========================================
+0x00C0  host_frames_received    RO     0               frames with a good FCS
+                                                       (host_stat_frame_received)
+0x00C4  host_bad_fcs            RO     0               frames dropped for a bad FCS or RX_ER
+                                                       (host_stat_bad_fcs)
+0x00C8  host_runts              RO     0               frames under 64 bytes with the FCS
+                                                       (host_stat_runt)
+0x00CC  host_long_frames        RO     0               frames over 1,518 bytes with the FCS
+                                                       (host_stat_long)
+0x00D0  host_fifo_drops         RO     0               frames dropped for a full receive FIFO
+                                                       (host_stat_fifo_drop)
+0x00D4  host_ip_errors          RO     0               IPv4 header errors
+                                                       (host_stat_ip_error)
+0x00D8  host_arp_replies        RO     0               ARP requests answered
+                                                       (host_stat_arp_reply)
+0x00DC  host_requests_executed  RO     0               register requests executed
+                                                       (host_stat_request_executed)
+0x00E0  host_requests_resent    RO     0               requests answered from the stored reply
+                                                       (host_stat_request_resent)
+0x00F0  node_mac_high           RO     0x00000242      bits 15:0, MAC bytes 0 and 1
+0x00F4  node_mac_low            RO     0x48410hll      MAC bytes 2 to 5, h and ll are bits 10:8
+                                                       and 7:0 of node_number
+0x00F8  node_ip                 RW     10.66.(1+h).ll  IPv4 address, 0x0A420100 plus node_number
+                                                       at reset
+0x00FC  node_number             RO     straps          bits 10:0, the node number captured from
+                                                       node_strap, bits 31:11 read 0
+======= ======================= ====== =============== ========================================
 
-Addresses 0x00E4 to 0x00EC and 0x00FC are not listed and fail.
+Addresses 0x00E4 to 0x00EC are not listed and fail. node_number and
+node_mac_low keep their values through a reset of ctrl (see Node number).
 
 Core status and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,10 +450,10 @@ Host protocol
 -------------
 
 The host reaches the registers and the snapshots over UDP on the gigabit
-host port. Each node answers on its own MAC and IPv4 address. A node built
-with ``NODE_ID`` n (0 to 239) has the MAC address 02:42:48:41:00:n and, after
-reset, the IPv4 address 10.66.0.(n + 10), which the host can change through
-the ``node_ip`` register. The port answers ARP requests for that address and
+host port. Each node answers on its own MAC and IPv4 address, which follow
+from its node number as given under Node number. The host can change the
+IPv4 address through the ``node_ip`` register. The port answers ARP requests
+for that address and
 takes UDP datagrams to port 18498 (0x4842). Replies go to the MAC, IP and UDP
 port that the request came from, from port 18498.
 

@@ -33,9 +33,9 @@ the database and stops when it differs from the figures below.
 Bank   Side         VCCIO  Pins  Use
 ====== ============ ====== ===== =============================================
 6      left, lower  2.5 V  48    links -x, -y, -z, torus_ref_l
-7      left, upper  2.5 V  32    local_osc, cable sense -x -y -z, LEDs
+7      left, upper  2.5 V  32    local_osc, cable sense -x -y -z, LEDs, straps 5:0
 3      right, lower 2.5 V  48    links +x, +y, +z, torus_ref_r
-2      right, upper 2.5 V  32    cable sense +x +y +z
+2      right, upper 2.5 V  32    cable sense +x +y +z, straps 10:6
 0      top, left    1.8 V  32    RGMII, compute bus output clock and 19 bits
 1      top, right   1.8 V  40    compute bus input, 3 output bits
 4      bottom       1.8 V  14    14 compute bus output bits
@@ -130,6 +130,17 @@ The PHY management pins sit on bank 8 pins that quad SPI configuration leaves
 free (D7, D6 and WRITEN). The FPGA drives them only once it is configured,
 so the board must hold ``phy_reset_n`` low with a pull-down until then. The cable sense inputs and MDIO use the internal
 pull-up.
+
+The node number is set on the board, so that every node runs the same image.
+Each of the eleven ``node_strap`` pins has the internal pull-up, and bit n of
+the node number is 1 when node_strap[n] is tied to ground through a 0 Ω
+strap resistor. A board with no strap fitted is node 0. The straps sit on plain pins of the lower DQS group of banks 7
+(node_strap[5:0], balls F5, F4, H6, J6, K6 and H4) and 2 (node_strap[10:6],
+balls F22, F23, H21, J21 and K21). The script picks them away from the PLL
+input's DQS group and skips the VREF, PCLK and GR_PCLK pins, and the check
+refuses a strap on such a pin, outside its bank or without the pull-up. The
+straps are read once, when ctrl first leaves reset after configuration, so
+a change of strap takes effect only after the FPGA is configured again.
 
 Pin table
 ---------

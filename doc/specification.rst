@@ -236,18 +236,21 @@ which two nodes used different widths never ends complete.
 Host access
 -----------
 
-The host reaches each node over its gigabit host port, by UDP datagrams to
-the node's own MAC and IP address. A request reads or writes one register or
-a burst of them, reads the per-face statistics in one reply, or starts a
+The host reaches each node over its gigabit host port, by UDP datagrams to the
+node's own MAC and IP address. Both follow from the node number (0 to 2,047),
+which the board sets with resistors on eleven strap pins and ctrl reads once
+after configuration, so every node of a system runs the same image
+(:doc:`interface`, Node number). A request reads or writes one register or a
+burst of them, reads the per-face statistics in one reply, or starts a
 snapshot. The registers hold the settings (halo width, watchdog time, starve
 limit, link enable and forced retrain, domain resets held for tests), the
-clock, link and step status, counters of every link and of the home store,
-and a log of the last 16 steps with each trailer's status and latency. A
-snapshot copies the home atoms, one face's received atoms, the whole halo or
-the atoms of a cell range of one closed step to the host, tagged with the
-step number, and ends with an error status if the step's banks are reused
-before the copy has read them. The host port, its registers and the
-snapshots run on clocks from the local oscillator, so a node without the
-torus reference still answers, and a register in core answers with an error
-after a bounded time while core is held in reset.
+clock, link and step status, counters of every link and of the home store, and
+a log of the last 16 steps with each trailer's status and latency. A snapshot
+copies the home atoms, one face's received atoms, the whole halo or the atoms
+of a cell range of one closed step to the host, tagged with the step number,
+and ends with an error status if the step's banks are reused before the copy
+has read them. The host port, its registers and the snapshots run on clocks
+from the local oscillator, so a node without the torus reference still
+answers, and a register in core answers with an error after a bounded time
+while core is held in reset.
 

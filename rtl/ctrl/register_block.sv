@@ -131,9 +131,9 @@ module register_block
   assign all_links_up = &link_up_seen;
 
   // Node number straps
-  // A fitted strap pulls its pin low and sets its bit. The strap and reset
-  // synchronizers both take two ctrl cycles, so the first cycle out of reset
-  // already sees the straps.
+  // A fitted strap pulls its pin low. The strap synchronizer has as many
+  // stages as the ctrl reset synchronizer, so the straps are valid in the
+  // first cycle out of reset.
   logic [10:0] strap_seen;
   logic        node_captured;
 
@@ -142,9 +142,8 @@ module register_block
   end
 
   // Capture the node number once after configuration
-  // node_number and node_captured have no reset, so a later reset of ctrl
-  // alone keeps them and never disturbs the host port's RGMII domains, which
-  // use node_number as a static value (see reset_hold below).
+  // node_number and node_captured have no reset, so that a reset of ctrl
+  // alone never changes the number that the RGMII domains hold.
   initial node_captured = 1'b0;
 
   always_ff @(posedge clk)
@@ -207,13 +206,11 @@ module register_block
 
   assign phy_reset_request = phy_reset_bit;
 
-  // Hold the RGMII domains until the node number is captured
-  // The host port copies node_number into each RGMII domain while that
-  // domain is in reset. Holding both in reset until the capture makes the
-  // last load of each copy come at least one rgmii period after node_number
-  // settles, which is the crossing's bound. After the capture the output
-  // equals the register, and the OR cannot glitch because node_captured
-  // only ever rises, in a cycle that no host write can reach.
+  // Hold the RGMII domains until the capture
+  // Each RGMII domain copies node_number while it is in reset, so this hold
+  // puts the last load of each copy at least one rgmii period after
+  // node_number settles. node_captured only rises, in a cycle in which no
+  // host write can change hold_setting, so the OR cannot glitch.
   assign reset_hold = hold_setting | (HOLDS'(!node_captured) << HOLD_RGMII);
 
   always_ff @(posedge clk)

@@ -68,10 +68,9 @@ module host_port
   localparam logic [47:0] MAC_BASE = 48'h02_42_48_41_00_00;
 
   // Copy the node number into both MAC domains
-  // node_number is static once ctrl has captured it, and the register block
-  // holds both RGMII domains in reset until then. Each copy loads only while
-  // its domain is in reset, so its last load comes at least one rgmii period
-  // after node_number settled (8 ns bound in the clock crossing list).
+  // Each copy loads only while its domain is in reset. The register block
+  // holds both domains in reset until node_number is captured and never
+  // changes it afterwards, so the copy is settled when the MAC starts.
   logic [10:0] rx_node_number, tx_node_number;
   logic [47:0] rx_node_mac, tx_node_mac;
 
