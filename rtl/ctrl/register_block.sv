@@ -130,16 +130,24 @@ module register_block
 
   assign all_links_up = &link_up_seen;
 
-  // Node number straps
-  // A fitted strap pulls its pin low. The strap synchronizer has as many
-  // stages as the ctrl reset synchronizer, so the straps are valid in the
-  // first cycle out of reset.
+  // Node number straps, a fitted strap pulls its pin low
   logic [10:0] strap_seen;
-  logic        node_captured;
+  logic [1:0]  strap_age;
+  logic        straps_valid, node_captured;
 
   for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_strap
     sync_bit strap_sync (.clk(clk), .d(!node_strap[bit_index]), .q(strap_seen[bit_index]));
   end
+
+  // Wait until the synchronizer has been clocked twice since configuration.
+  // A reset synchronizer that comes up released for its first cycle, as in a
+  // two-state simulation, would otherwise capture the power-up zeros.
+  initial strap_age = '0;
+
+  always_ff @(posedge clk)
+    strap_age <= {strap_age[0], 1'b1};
+
+  assign straps_valid = strap_age[1];
 
   // Capture the node number once after configuration
   // node_number and node_captured have no reset, so that a reset of ctrl
@@ -147,7 +155,7 @@ module register_block
   initial node_captured = 1'b0;
 
   always_ff @(posedge clk)
-    if (!rst && !node_captured) begin
+    if (!rst && straps_valid && !node_captured) begin
       node_number   <= strap_seen;
       node_captured <= 1'b1;
     end
@@ -200,7 +208,7 @@ module register_block
         endcase
 
       // the first reset ends before node_number is captured
-      if (!node_captured)
+      if (straps_valid && !node_captured)
         node_ip <= IP_BASE + 32'(strap_seen);
     end
 

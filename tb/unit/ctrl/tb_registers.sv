@@ -72,8 +72,14 @@ module tb_registers;
     .node_number(other_node_number[0])
   );
 
+  // Node 2,047 sees the reset only from its first clock edge, as a reset
+  // synchronizer without a power-up value does in a two-state simulator.
+  logic reset_seen = 1'b0;
+
+  always @(posedge ctrl_clk) reset_seen <= 1'b1;
+
   register_block #(.BUILD_ID(32'hC0DE_0042)) last_node (
-    .clk(ctrl_clk), .rst(ctrl_rst), .*,
+    .clk(ctrl_clk), .*, .rst(ctrl_rst && reset_seen),
     .node_strap(11'h000),
     .bus_response(), .bus_read_data(other_read_data[1]), .bus_error(),
     .bridge_request(), .bridge_write(), .bridge_address(), .bridge_write_data(),
