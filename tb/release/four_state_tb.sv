@@ -51,6 +51,7 @@ module four_state_tb;
     .phy_mdc         (phy_mdc),
     .phy_mdio        (phy_mdio),
     .phy_reset_n     (phy_reset_n),
+    .node_strap      (~11'd1234),
     .led_n           (led_n)
   );
 
@@ -148,6 +149,10 @@ module four_state_tb;
   `WATCH(dut.bus_response)
   `WATCH(dut.bridge_request)
   `WATCH(dut.bridge_response)
+  `WATCH(dut.node_number)
+  `WATCH(dut.node_ip)
+  `WATCH(dut.u_host.rx_node_number)
+  `WATCH(dut.u_host.tx_node_number)
 
   for (genvar face = 0; face < 6; face++) begin : g_watch
     `WATCH(dut.g_face[face].face_rst)
@@ -185,6 +190,12 @@ module four_state_tb;
     #(SETTLE);
     $display("four_state: checking from %0t ps", $time);
     checking = 1'b1;
+    if (dut.node_number !== 11'd1234 || dut.u_host.rx_node_number !== 11'd1234
+        || dut.u_host.tx_node_number !== 11'd1234) begin
+      $display("four_state: FAIL node number %0d, %0d and %0d in ctrl, rgmii_rx and rgmii_tx, strapped 1234",
+               dut.node_number, dut.u_host.rx_node_number, dut.u_host.tx_node_number);
+      unknown_signals++;
+    end
     for (int step = 1; step <= 5; step++) begin
       #(WINDOW / 5);
       $display("four_state: %0t ps, %0d unknown so far", $time, unknown_signals);

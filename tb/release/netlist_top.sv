@@ -94,7 +94,7 @@ module netlist_top #(
       .enable(node_active[n]), .clk(phy_clk));
     assign torus_ref = torus_reference & reference_enable[n];
 
-    // synthesized node, built for NODE_ID 0
+    // synthesized node, strapped to its own number
     halo_top dut (
       .torus_ref_l     (torus_ref),
       .torus_ref_r     (torus_ref),
@@ -117,6 +117,7 @@ module netlist_top #(
       .phy_mdc         (phy_mdc),
       .phy_mdio        (phy_mdio),
       .phy_reset_n     (phy_reset_n),
+      .node_strap      (~11'(n)),
       .led_n           (led_n)
     );
 

@@ -12,9 +12,11 @@ namespace tb {
 
 namespace net {
 
-Mac node_mac(int node_id) { return {0x02, 0x42, 0x48, 0x41, 0x00, uint8_t(node_id)}; }
+Mac node_mac(int node_id) {
+  return {0x02, 0x42, 0x48, 0x41, uint8_t((node_id >> 8) & 7), uint8_t(node_id & 0xFF)};
+}
 
-uint32_t node_ip(int node_id) { return 0x0A420000u | uint32_t(node_id + 10); }
+uint32_t node_ip(int node_id) { return 0x0A420100u + uint32_t(node_id); }
 
 uint32_t crc32(const uint8_t* data, std::size_t size) {
   uint32_t crc = 0xFFFFFFFFu;
@@ -274,6 +276,7 @@ long long register_address(const std::string& name) {
       {"node_mac_high", 0x00F0},
       {"node_mac_low", 0x00F4},
       {"node_ip", 0x00F8},
+      {"node_number", 0x00FC},
       {"core_status", 0x0100},
       {"core_clear", 0x0104},
       {"width_in_use", 0x0108},

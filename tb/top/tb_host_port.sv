@@ -100,10 +100,9 @@ module tb_host_port;
   logic [8:0]  host_stat;
   logic        phy_mdc, mdio_out, mdio_enable, phy_reset_n, mdio_busy;
   logic [15:0] mdio_read_data;
-  logic [47:0] node_mac;
   logic        snap_ready;
 
-  host_port #(.NODE_ID(0), .PHY_RESET_CYCLES(100)) dut (
+  host_port #(.PHY_RESET_CYCLES(100)) dut (
     .ctrl_clk                   (ctrl_clk),
     .ctrl_rst                   (ctrl_rst),
     .rgmii_rx_clk               (rgmii_rxc),
@@ -128,8 +127,8 @@ module tb_host_port;
     .mdio_busy                  (mdio_busy),
     .mdio_read_data             (mdio_read_data),
     .phy_reset_request          (1'b0),
-    .node_ip                    (32'h0A42000A),
-    .node_mac                   (node_mac),
+    .node_ip                    (32'h0A42_0100),
+    .node_number                (11'd0),
     .bus_request                (bus_request),
     .bus_write                  (bus_write),
     .bus_address                (bus_address),

@@ -111,8 +111,8 @@ module tb_top #(
       .enable(node_active[n]), .clk(phy_clk));
     assign torus_ref = torus_reference & reference_enable[n];
 
-    // node under test
-    halo_top #(.NODE_ID(n)) dut (
+    // node under test, strapped to its own number
+    halo_top dut (
       .torus_ref_l     (torus_ref),
       .torus_ref_r     (torus_ref),
       .local_osc       (local_osc),
@@ -134,6 +134,7 @@ module tb_top #(
       .phy_mdc         (phy_mdc),
       .phy_mdio        (phy_mdio),
       .phy_reset_n     (phy_reset_n),
+      .node_strap      (~11'(n)),
       .led_n           (led_n)
     );
 
