@@ -49,9 +49,10 @@ board without straps is node 0. Eleven bits give nodes 0 to 2,047, the
 largest system that the 22-bit atom index allows at 2,048 atoms a node.
 
 ctrl samples the straps through a two-flop synchronizer and captures them
-into ``node_number`` in its first cycle out of reset after configuration.
-The value is kept through later resets of ctrl, and the straps are not
-sampled again until the FPGA is configured again. The host port's RGMII
+into ``node_number`` in its first cycle out of reset after configuration, and
+in no cycle before the synchronizer has been clocked twice. The value is
+kept through later resets of ctrl, and the straps are not sampled again
+until the FPGA is configured again. The host port's RGMII
 domains are held in reset until the capture, so the port never answers on
 an address that is not yet the node's own. The node's addresses follow from
 the number, with h = node_number[10:8] and ll = node_number[7:0]:
