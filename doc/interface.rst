@@ -48,14 +48,14 @@ node_strap[n], and each strap pin has the FPGA's internal pull-up, so a
 board without straps is node 0. Eleven bits give nodes 0 to 2,047, the
 largest system that the 22-bit atom index allows at 2,048 atoms a node.
 
-ctrl samples the straps through a two-flop synchronizer and captures them
-into ``node_number`` in its first cycle out of reset after configuration, and
-in no cycle before the synchronizer has been clocked twice. The value is
-kept through later resets of ctrl, and the straps are not sampled again
-until the FPGA is configured again. The host port's RGMII
-domains are held in reset until the capture, so the port never answers on
-an address that is not yet the node's own. The node's addresses follow from
-the number, with h = node_number[10:8] and ll = node_number[7:0]:
+ctrl samples the straps through a two-flop synchronizer and captures them into
+``node_number`` in its first cycle out of reset after configuration, and in no
+cycle before the synchronizer has been clocked twice. The value is kept
+through later resets of ctrl, and the straps are not sampled again until the
+FPGA is configured again. The host port's RGMII domains are held in reset
+until the capture, so the port never answers on an address that is not yet the
+node's own. The node's addresses follow from the number, with h =
+node_number[10:8] and ll = node_number[7:0]:
 
 ============= ===================== ============================================
 Address       Value                 Example, node 1,234 (h = 4, ll = 0xD2)
@@ -64,10 +64,10 @@ MAC           02:42:48:41:0h:ll     02:42:48:41:04:D2
 IPv4 at reset 10.66.(1 + h).ll      10.66.5.210
 ============= ===================== ============================================
 
-Node 0 is at 10.66.1.0 and node 2,047 at 10.66.8.255, so the host can use
-10.66.0.1 to 10.66.0.254. The host can change the IPv4 address through
-``node_ip``, and a reset of ctrl restores the address derived from the
-number. The MAC address cannot be changed.
+Node 0 is at 10.66.1.0 and node 2,047 at 10.66.8.255, so you can give the host
+any address from 10.66.0.1 to 10.66.0.254. The host can change the IPv4
+address through ``node_ip``, and a reset of ctrl restores the address derived
+from the number. The MAC address cannot be changed.
 
 Compute bus behaviour
 ---------------------

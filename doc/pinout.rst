@@ -133,14 +133,15 @@ pull-up.
 
 The node number is set on the board, so that every node runs the same image.
 Each of the eleven ``node_strap`` pins has the internal pull-up, and bit n of
-the node number is 1 when node_strap[n] is tied to ground through a 0 Ω
-strap resistor. A board with no strap fitted is node 0. The straps sit on plain pins of the lower DQS group of banks 7
-(node_strap[5:0], balls F5, F4, H6, J6, K6 and H4) and 2 (node_strap[10:6],
-balls F22, F23, H21, J21 and K21). The script picks them away from the PLL
-input's DQS group and skips the VREF, PCLK and GR_PCLK pins, and the check
-refuses a strap on such a pin, outside its bank or without the pull-up. The
-straps are read once, when ctrl first leaves reset after configuration, so
-a change of strap takes effect only after the FPGA is configured again.
+the node number is 1 when node_strap[n] is tied to ground through a 0 Ω strap
+resistor. A board with no strap fitted is node 0. The straps sit on plain pins
+of the lower DQS group of banks 7 (node_strap[5:0], balls F5, F4, H6, J6, K6
+and H4) and 2 (node_strap[10:6], balls F22, F23, H21, J21 and K21). The script
+picks them away from the PLL input's DQS group and skips the VREF, PCLK and
+GR_PCLK pins, and the check refuses a strap on such a pin, outside its bank or
+without the pull-up. The straps are read once, when ctrl first leaves reset
+after configuration, so a change of strap takes effect only after the FPGA is
+configured again.
 
 Pin table
 ---------
