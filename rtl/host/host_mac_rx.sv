@@ -1,10 +1,9 @@
 // RGMII receive MAC
 
-module host_mac_rx #(
-  parameter logic [47:0] NODE_MAC = 48'h0242_4841_0000
-) (
+module host_mac_rx (
   input  logic        clk,
   input  logic        rst,
+  input  logic [47:0] node_mac,
 
   // pins as captured on both edges
   input  logic [3:0]  rise_data,
@@ -131,7 +130,7 @@ module host_mac_rx #(
       long_enough  <= in_frame && (long_enough || (rx_dv && count == 11'(MIN_FRAME - 1)));
       too_long     <= in_frame && (too_long || (rx_dv && count_full));
       had_error    <= in_frame && (had_error || (rx_dv && rx_er));
-      to_node      <= !in_frame || (to_node && !(address_byte && rx_byte != NODE_MAC[8 * (5 - count[2:0]) +: 8]));
+      to_node      <= !in_frame || (to_node && !(address_byte && rx_byte != node_mac[8 * (5 - count[2:0]) +: 8]));
       to_broadcast <= !in_frame || (to_broadcast && !(address_byte && rx_byte != 8'hFF));
 
       crc_good <= crc == 32'hDEBB20E3;
