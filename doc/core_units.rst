@@ -1202,35 +1202,34 @@ the scheduler are timed inside wrappers in ``tb/unit/core`` that register
 every port, because nextpnr does not time paths from or to unregistered
 ports out of context. The bus ports are timed bare with their I/O cells read
 as simulation models, so their pin timing is not covered here. The figures
-below are from commit 32f1cd7 (``make ooc-core CORE_SEED=1``, 2 and 3),
-except those of the receive buffer, which are from commit 33459bd (``make
-ooc-rxbuf``, seeds 1, 2 and 3 side by side).
+below are from commit b828868 (``make ooc-core CORE_SEED=1``, 2 and 3). The
+receive buffer row is the x buffer with its bins and five readers, which
+``make ooc-rxbuf`` times on the same RTL with the same figures.
 
 ======================= ======== ====== ====== ======= ======= ======= =======
 Unit                    LUT4     FF     DP16KD DPR16X4 Seed 1  Seed 2  Seed 3
 ======================= ======== ====== ====== ======= ======= ======= =======
-home store              2,512    2,285  31     39      143.7   141.4   136.8
-receive buffer, 5       2,948    3,576  16     0       141.7   141.6   147.5
+home store              2,723    2,606  31     39      140.3   135.7   143.1
+receive buffer, 5       2,935    3,525  16     0       136.3   149.2   148.7
 readers, face 0
-output scheduler        1,429    1,406  0      13      142.2   147.6   146.0
-bus input port, bus     127      428    0      27      193.8   205.0   198.0
+output scheduler        1,716    2,703  0      13      140.9   147.8   146.0
+bus input port, bus     116      387    0      27      215.3   219.3   217.3
 clock
-bus input port, core    (same)                         188.3   193.1   176.7
+bus input port, core    (same)                         295.9   328.6   326.8
 clock
 bus output port         109      150    0      0       326.3   383.4   358.0
 ======================= ======== ====== ====== ======= ======= ======= =======
 
 Fmax is in MHz, and every unit meets 133 MHz on all three seeds. The
-flip-flop counts of the wrapped units include the wrapper's port registers,
-except those of the home store, which are of the store alone. The store's
-row is from ``make ooc-snapshot SNAP_SEED=1``, 2 and 3 at commit 73b0b9a and
-``make snapshot-cost`` at commit 8f4d2c5, which hold the same store. The
-snapshot unit's timing is in its own section.
+flip-flop counts include the wrapper's port registers. The snapshot unit's
+timing is in its own section.
 The receive buffer's cost is derived under `Resources`_ above. Its worst paths
-out of context run from a reader's queue count through the read grant into
-the "index short of fill" flag, inside the bin engine, and from
-``bank_closed`` into a reader's end record (6.8 to 7.1 ns, four fifths of
-it routing). No path of the read grant or the link decode reaches a block
-RAM pin, which on the whole device were the paths that missed. The history
-of these figures is in the run records of the core out-of-context timing
-and of the receive buffer timing.
+out of context run inside the bin engine, from the pending flags through the
+bank pick into the bank phase, and from the link decode into the bank
+registers (6.7 to 7.3 ns, about three quarters of it routing). No path of
+the read grant or the link decode reaches a block RAM pin, and the round
+robin reaches no reader register. The store's worst paths run on its write
+side, from the taken record through the open decision into the step order,
+and from the bank state into a memory address. The history of these figures
+is in the run records of the core out-of-context timing, of the receive
+buffer timing and of the core closure.
