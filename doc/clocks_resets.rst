@@ -195,8 +195,10 @@ ready and counts it as taken at once, so the six broadcast slices always
 load the same record in the same cycle. Each filter's ready now reaches the
 home store through its slice's ready flop.
 
-The receive buffer is always ready outside reset, so its slice never holds
-a record for more than one cycle. The buffer's ``link_up`` is delayed by one
+The receive buffer is always ready outside reset, so its slice is built
+without the skid register (``BACKPRESSURE`` 0) as a plain register with the
+same ready behaviour, and a simulation check stops if the buffer ever
+stalls it. The buffer's ``link_up`` is delayed by one
 cycle through a flop to match, and every record reaches the buffer on the
 same side of a link drop or rise as the link port put it. The filters and
 the registers see the undelayed ``link_up``.
