@@ -253,8 +253,19 @@ module core_registers
   // A host read waits while the scanner has taken the same counter's count
   // but not yet written its sum, which it does two cycles later.
   assign host_issue = scan_phase && host_wait && !(op1_valid && op1_scan && op1_slot == host_slot);
-  assign port_slot  = scan_phase ? host_slot : {scan_group, scan_event};
   assign port_valid = scan_phase ? host_issue : 1'b1;
+
+  // Form the next cycle's slot in a flop, so the counter multiplexers select
+  // from a register. A host cycle follows every scan cycle, and the scan
+  // position moves only in scan cycles, so the flop equals the scan position
+  // in a scan cycle and the host slot in a host cycle.
+  always_ff @(posedge clk)
+    if (rst)
+      port_slot <= '0;
+    else if (!scan_phase)
+      port_slot <= request_valid && !request_write && counter_read ? counter_slot : host_slot;
+    else
+      port_slot <= {scan_group, scan_event};
 
   assign counter_sum   = (op2_stale ? 48'd0 : op2_word) + 48'(op2_count);
   assign counter_write = op2_valid && op2_scan && !clear_now;
