@@ -813,10 +813,12 @@ close late, so the queue fills at once. In the second (60 steps) every
 step's faces come with its begin, so the port drains and refuses in turn.
 In both, every step must have its own trailer or a drop pulse for its
 begin, every dropped end must follow a dropped begin, and the newest step
-must get a trailer. ``make core-test`` runs it with the default seed and
-``make output-test`` with seeds 2, 3 and 4. In the run at commit 61c6ee5 named above, the storms
-refused 78 to 182 events a seed, and every seed passed with 79 to 130
-trailers and as many log reports.
+must get a trailer. The second storm leaves a gap of up to 30 cycles
+between home events, so that the queue still fills while the scheduler's
+input stages drain the control records quickly. ``make core-test`` runs it
+with the default seed and ``make output-test`` with seeds 2, 3 and 4. At
+commit a15cbc9 the storms refused 155 to 163 events a seed, and every seed
+passed with 91 to 95 trailers and as many log reports.
 
 ``make output-ready`` synthesizes the scheduler alone and fails unless every
 ``face_ready`` bit is driven by a flop output and feeds no cell inside the
