@@ -107,12 +107,12 @@ module link_rx_fifo #(
 
   // Read side
   // A word is fetched from the memory into a landing register and then
-  // into one of two queue registers, and rd_data selects the older of them
-  // by a flop. The memory is read in every cycle at the fetch pointer, and
+  // into one of two queue entries, and rd_data selects the older of them
+  // by a flop. Synthesis builds the entries as distributed RAM. The memory is read in every cycle at the fetch pointer, and
   // the fetch is decided from registers only, because the block RAMs sit
   // beside the link pins, far from the core logic that takes the words. A
   // fetch needs room in the queue for every word in flight, so no word is
-  // lost. The queue registers load by the write slot alone, so the
+  // lost. The queue entries load by the write slot alone, so the
   // consumer's ready reaches no wide enable. rd_gray still counts the words
   // taken, so the write side reuses a slot only once core has taken its
   // word.
@@ -179,6 +179,7 @@ module link_rx_fifo #(
     landing     <= memory_word;
   end
 
+  // Queue the landed word
   always_ff @(posedge rd_clk)
     if (landed)
       queue[write_slot] <= landing;
