@@ -212,7 +212,8 @@ module tb_supervisor;
     // power up
     `WAIT_UNTIL(!ctrl_rst, 5_000_000, "ctrl leaves reset after the core PLL locks");
     `WAIT_UNTIL(!core_rst, 1_000_000, "core leaves reset");
-    check(!cd_rx_rst && !rgmii_tx_rst && !rgmii_rx_rst, "cd_rx and rgmii leave reset");
+    check(!cd_rx_rst, "cd_rx leaves reset");
+    `WAIT_UNTIL(!rgmii_tx_rst && !rgmii_rx_rst, 1_000_000, "rgmii leaves reset once the node number is captured");
     `WAIT_UNTIL(reference_present_l, 100_000_000, "left reference seen");
     `WAIT_UNTIL(reference_present_r, 1_000_000, "right reference seen");
     `WAIT_UNTIL(!sclk_l_rst, 20_000_000, "sclk_l leaves reset after the link clocks start");
