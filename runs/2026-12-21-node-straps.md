@@ -132,16 +132,43 @@ README gives 164.1 / 158.3 / 153.4 for the earlier block) and 281.77 /
 276.01 / 250.25 MHz on core (target 133), with 1,641 LUT4 and 1,257 FF. The
 core registers are unchanged at 146.91 / 146.58 / 146.41 MHz.
 
-## What was not run or not checked
+## Whole image, seed 1
 
-- The whole image was not placed and routed to the end. A run of
-  `make full FLOW_OTHER_SEEDS=` on 9e4a3bf (seed 1 only, before the capture
-  wait) synthesized in 15 min 21 s and was then stopped by a SIGTERM from
-  outside this work after 75 min of place and route. A second route of the
-  same netlist with `flow/pnr.sh route` had not finished when this record
-  was written. The crossing check on a routed netlist, and so the routed
-  delay of crossing 32, and the whole-image clock figures with the straps
-  are therefore not known.
+A run of `make full FLOW_OTHER_SEEDS=` on 9e4a3bf (seed 1 only, before the
+capture wait, which adds two flops) synthesized in 15 min 21 s and was then
+stopped by a SIGTERM from outside this work after 75 min of place and route.
+The same netlist was routed again with `flow/pnr.sh route` (2,879 s), and
+`scripts/crossing_check.py` and `flow/check_reports.py` were run on it by
+hand. The crossing check passed on all 18 domain pairs. The node number
+copies are the worst ctrl to rgmii_rx endpoints, 11 of them within 2.97 ns
+against 8 ns, and the 11 rgmii_tx copies are within 2.06 ns. The capture
+hold reaches the RGMII reset synchronizers and is taken as a reset assertion:
+
+    crossing_check: ok ctrl -> rgmii_rx 23 endpoints, worst 2.97 ns within 8.00 ns, at u_host.rx_node_number_TRELLIS_FF_Q_5.M
+    crossing_check: ok ctrl -> rgmii_tx 2 reset assertions into synchronizers, worst 2.07 ns at u_supervisor.rgmii_tx_reset.chain_TRELLIS_FF_Q.LSR, no bound
+    crossing_check: passed, 18 domain pairs with data crossings
+
+The seed missed core and sclk_r, with hold clean:
+
+    check: summary core 77.00 ctrl 101.78 rgmii_tx 136.44 rgmii_rx 189.72 cd_rx 173.13 sclk_l 167.56 sclk_r 145.52 eclk_l none eclk_r none torus_ref_l 737.46 torus_ref_r 503.52, hold clean, FAILED
+      core          12.99  10.61  g_face[1].u_buffer.bank_opened_TRELLIS_FF_Q  ->  g_face[1].u_buffer.binning.pending_TRELLIS_FF_Q
+
+| Clock (target) | 40eb9f5 seed 1, README | 9e4a3bf seed 1 |
+|---|---|---|
+| core (100) | 97.82 | 77.00 |
+| sclk_l (150) | 168.35 | 167.56 |
+| sclk_r (150) | 154.30 | 145.52 |
+| rgmii_tx (125) | 110.96 | 136.44 |
+| rgmii_rx (125) | 168.44 | 189.72 |
+| cd_rx (100) | 169.29 | 173.13 |
+| ctrl (50) | 100.35 | 101.78 |
+
+The core path is the receive buffer's bins path that already limits core in
+the README, and no core logic changed, so the loss is placement of a
+different netlist on the same seed. Only one seed was run, so this says
+nothing about the committed seed and one other meeting every clock.
+
+## What was not run or not checked
 
 - The crossing check reads bounds only. It cannot see that each RGMII copy
   loads only while its domain is in reset, and that rule rests on the
@@ -150,8 +177,9 @@ core registers are unchanged at 146.91 / 146.58 / 146.41 MHz.
   configuration loading each flop's REGSET value (yosys maps the `initial`
   zero to REGSET=RESET with GSR disabled), as the synchronizer chains already
   assume. No board was run.
-- `make netlist-smoke`, `make coverage`, `make tb-full` and the rest of
-  `make test` were not run.
+- `make netlist-smoke`, `make coverage`, `make tb-full`, seeds 2 to 4 of
+  `make full`, the whole-image route of 7b5404f and the rest of `make test`
+  were not run.
 - No new top-level strap case was written. The torus cases strap each node
   to its own number, so nodes 0 to 2 are covered at the top level, and node
   numbers with bits 10:8 set only in the unit benches.
