@@ -2,7 +2,7 @@
 
 HOST_BUILD  := $(BUILD)/host
 HOST_VFLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1
-HOST_MODELS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/PDPW16KD.v
+HOST_MODELS := sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v sim/ecp5/PDPW16KD.v
 HOST_RTL    := rtl/halo_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/host/*.sv))
 HOST_TB     := tb/unit/host/tb_host.sv
 HOST_PLANTS := phy_reset arp_reply domain_reset reply_missing reply_header read_data bus resend dropped_frame \

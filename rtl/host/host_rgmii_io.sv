@@ -18,14 +18,30 @@ module host_rgmii_io (
   output logic       rgmii_tx_ctl
 );
 
+  // Delay the receive data
+  // RXC reaches the IDDRX1F through the primary clock network, about 1.1 ns
+  // later than the data through the pad alone, and the PHY centres the data
+  // on RXC at the pins. The factory centred mode (39 taps) delays the data
+  // back under the clock, so the IDDRX1F samples near the middle of the
+  // PHY's window instead of past its hold time.
+  localparam string RX_DELAY_MODE = "SCLK_CENTERED";
+
+  logic [3:0] rxd_delayed;
+  logic       rx_ctl_delayed;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_rxd_delay
+    DELAYG #(.DEL_MODE(RX_DELAY_MODE)) rxd_delay (.A(rgmii_rxd[bit_index]), .Z(rxd_delayed[bit_index]));
+  end
+
+  DELAYG #(.DEL_MODE(RX_DELAY_MODE)) rx_ctl_delay (.A(rgmii_rx_ctl), .Z(rx_ctl_delayed));
+
   // Capture receive on both edges
-  // No delay is added, because the PHY delays RXC by its own RGMII-ID delay.
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_rxd
-    IDDRX1F rxd_ddr (.D(rgmii_rxd[bit_index]), .SCLK(rx_clk), .RST(1'b0),
+    IDDRX1F rxd_ddr (.D(rxd_delayed[bit_index]), .SCLK(rx_clk), .RST(1'b0),
                      .Q0(rise_data[bit_index]), .Q1(fall_data[bit_index]));
   end
 
-  IDDRX1F rx_ctl_ddr (.D(rgmii_rx_ctl), .SCLK(rx_clk), .RST(1'b0),
+  IDDRX1F rx_ctl_ddr (.D(rx_ctl_delayed), .SCLK(rx_clk), .RST(1'b0),
                       .Q0(rise_ctl), .Q1(fall_ctl));
 
   // Launch transmit on both edges

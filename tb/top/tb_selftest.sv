@@ -120,17 +120,26 @@ module tb_selftest;
     .tx_ctl (rgmii_tx_ctl)
   );
 
+  // delay the receive pins by the 39 taps of the RGMII input delay
+  logic [3:0] rxd_delayed = 4'h0;
+  logic       rx_ctl_delayed = 1'b0;
+
+  always @(rgmii_rxd, rgmii_rx_ctl) begin
+    rxd_delayed    <= #975 rgmii_rxd;
+    rx_ctl_delayed <= #975 rgmii_rx_ctl;
+  end
+
   // capture both edges of the receive clock, as IDDRX1F does
   logic [3:0] node_low = 4'h0;
   logic       node_valid = 1'b0;
 
   always @(posedge rgmii_rxc) begin
-    node_low   = rgmii_rxd;
-    node_valid = rgmii_rx_ctl;
+    node_low   = rxd_delayed;
+    node_valid = rx_ctl_delayed;
   end
 
   always @(negedge rgmii_rxc)
-    tb_selftest_node_receive({22'd0, rgmii_rx_ctl ^ node_valid, node_valid, rgmii_rxd, node_low});
+    tb_selftest_node_receive({22'd0, rx_ctl_delayed ^ node_valid, node_valid, rxd_delayed, node_low});
 
   // launch data and clock together, as ODDRX1F does
   int node_symbol = 0;
