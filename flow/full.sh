@@ -80,6 +80,19 @@ for seed in "${seeds[@]}"; do
   check_status[$seed]=$status
 done
 
+# compute the external interface budgets of the committed seed
+budget_status=0
+if [[ -s "$outdir/seed$committed/routed.sdf" && -s "$outdir/seed$committed/routed.json" ]]; then
+  echo "full: interface timing budgets of seed $committed"
+  python3 scripts/io_budget.py --sdf "$outdir/seed$committed/routed.sdf" \
+    --netlist "$outdir/seed$committed/routed.json" --label "commit ${commit:0:8}, seed $committed" \
+    --out "$outdir/seed$committed/io_budget.md" > "$outdir/seed$committed/io_budget.txt" 2>&1 || budget_status=$?
+  grep "^io_budget:" "$outdir/seed$committed/io_budget.txt" | sed 's/^/  /'
+else
+  echo "full: seed $committed has no routed SDF or netlist for the interface budgets" >&2
+  budget_status=1
+fi
+
 # draw the committed seed's placement
 if [[ -f "$outdir/seed$committed/routed.json" ]]; then
   floorplan_option=()
@@ -97,13 +110,14 @@ summary="$outdir/summary.txt"
     grep -h "^check: summary" "$outdir/seed$seed/check.txt" 2>/dev/null | sed "s/^check: summary/full: seed $seed/" || true
   done
   echo "full: ecppack status $bitstream_status"
+  echo "full: interface budget status $budget_status"
 } | tee "$summary"
 others_passed=0
 for seed in "${seeds[@]:1}"; do
   ((check_status[$seed] == 0)) && others_passed=$((others_passed + 1))
 done
-if ((check_status[$committed] != 0 || others_passed == 0 || bitstream_status != 0)); then
-  echo "full: FAILED (committed seed check ${check_status[$committed]}, $others_passed other seeds passed, ecppack $bitstream_status)" | tee -a "$summary"
+if ((check_status[$committed] != 0 || others_passed == 0 || bitstream_status != 0 || budget_status != 0)); then
+  echo "full: FAILED (committed seed check ${check_status[$committed]}, $others_passed other seeds passed, ecppack $bitstream_status, interface budgets $budget_status)" | tee -a "$summary"
   exit 1
 fi
 echo "full: passed" | tee -a "$summary"

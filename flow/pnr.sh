@@ -31,8 +31,9 @@ case "$mode" in
     ;;
   route)
     read -r -a options <<< "${PNR_OPTIONS:---placer static}"
-    options+=(--seed "$seed" --detailed-timing-report --write "$outdir/routed.json" --textcfg "$outdir/halo_top.config")
-    outputs=("$outdir/report.json" "$outdir/routed.json" "$outdir/halo_top.config")
+    options+=(--seed "$seed" --detailed-timing-report --write "$outdir/routed.json" --textcfg "$outdir/halo_top.config"
+              --sdf "$outdir/routed.sdf")
+    outputs=("$outdir/report.json" "$outdir/routed.json" "$outdir/halo_top.config" "$outdir/routed.sdf")
     floorplan="${PNR_FLOORPLAN-$(dirname "$0")/floorplan.py}"
     if [[ -n "$floorplan" ]]; then
       [[ -f "$floorplan" ]] || { echo "route: missing floorplan $floorplan" >&2; exit 1; }
