@@ -21,19 +21,23 @@ module host_rgmii_io (
   // Delay the receive data
   // RXC reaches the IDDRX1F through the primary clock network, about 1.1 ns
   // later than the data through the pad alone, and the PHY centres the data
-  // on RXC at the pins. The factory centred mode (39 taps) delays the data
-  // back under the clock, so the IDDRX1F samples near the middle of the
-  // PHY's window instead of past its hold time.
-  localparam string RX_DELAY_MODE = "SCLK_CENTERED";
+  // on RXC at the pins. 39 taps, the count of the factory centred mode,
+  // delay the data back under the clock, so the IDDRX1F samples near the
+  // middle of the PHY's window instead of past its hold time. The taps are
+  // given as a user value because read_slang writes DEL_VALUE on every
+  // DELAYG and nextpnr then takes it over the factory mode's count.
+  localparam int RX_DELAY_TAPS = 39;
 
   logic [3:0] rxd_delayed;
   logic       rx_ctl_delayed;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_rxd_delay
-    DELAYG #(.DEL_MODE(RX_DELAY_MODE)) rxd_delay (.A(rgmii_rxd[bit_index]), .Z(rxd_delayed[bit_index]));
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rxd_delay (
+      .A(rgmii_rxd[bit_index]), .Z(rxd_delayed[bit_index]));
   end
 
-  DELAYG #(.DEL_MODE(RX_DELAY_MODE)) rx_ctl_delay (.A(rgmii_rx_ctl), .Z(rx_ctl_delayed));
+  DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(RX_DELAY_TAPS)) rx_ctl_delay (
+    .A(rgmii_rx_ctl), .Z(rx_ctl_delayed));
 
   // Capture receive on both edges
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_rxd
