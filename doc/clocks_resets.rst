@@ -320,7 +320,8 @@ Crossings 4 to 9 belong to the link port and were read from its RTL
 (``rtl/link/link_port.sv``). The link
 ports' received data reach the edge clock through IDDRX2F and the trained
 DELAYF, and the gearing between eclk and sclk is done by IDDRX2F, ODDRX2F and
-CLKDIVF. These are related clocks and not fabric crossings. The compute bus
+CLKDIVF. These are related clocks and not fabric crossings, and nextpnr
+does not time the transfer between them. Its budget is in :doc:`io_timing`. The compute bus
 output is launched by ODDRX1F on core together with its forwarded clock, so
 it has no crossing inside the FPGA.
 

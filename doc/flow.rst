@@ -82,11 +82,16 @@ result. It then runs these stages:
    ``scripts/crossing_check.py`` on each seed's report and routed netlist,
    which compares the routed delay into every capturing flop of a clock
    crossing with the bound of the listed crossings.
+#. ``scripts/io_budget.py`` on the committed seed's SDF (``routed.sdf``,
+   which ``flow/pnr.sh route`` has nextpnr write with ``--sdf``) and routed
+   netlist, which computes the external interface budgets of
+   :doc:`io_timing` into ``io_budget.md``.
 #. ``scripts/placement_png.py`` on the committed seed's routed netlist, with
    the fixed block RAMs of the floorplan outlined.
 
 The target passes only when the committed seed and at least one other seed
-pass both checks and the bitstream packs. ``build/flow/full/summary.txt``
+pass both checks, the bitstream packs and every interface budget of the
+committed seed has a positive margin. ``build/flow/full/summary.txt``
 lists the status, the routing time, the Fmax of every clock and the hold
 result of every seed, and each seed's ``excerpt.md`` holds the tables that a
 run record needs. ``PNR_FLOORPLAN=`` (empty) routes without the floorplan,

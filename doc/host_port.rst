@@ -58,7 +58,7 @@ cycles of the power-on PHY reset, 500,000 for 10 ms) and ``MDC_HALF_PERIOD``
 ================ ============== ======================================================================
 Module           Clock          Function
 ================ ============== ======================================================================
-host_rgmii_io    both RGMII     IDDRX1F and ODDRX1F of the eleven RGMII pins
+host_rgmii_io    both RGMII     DELAYG, IDDRX1F and ODDRX1F of the eleven RGMII pins
 host_mac_rx      rgmii_rx       byte assembly, preamble and SFD, FCS and length checks, address filter
 host_rx_fifo     rgmii_rx, ctrl frame FIFO of 2,048 bytes with commit and discard
 host_engine      ctrl           ARP, IPv4 and UDP checks, requests, bus master, stored reply
@@ -73,8 +73,8 @@ host_crc_step    none           CRC-32 of one byte
 Receive
 -------
 
-Each RGMII pin is captured by an IDDRX1F on RXC without an added delay.
-The rising edge gives RXD bits 3:0 and RX_DV, the falling edge RXD bits 7:4
+Each RGMII pin passes a DELAYG and is captured by an IDDRX1F on RXC (see
+`RGMII timing`_). The rising edge gives RXD bits 3:0 and RX_DV, the falling edge RXD bits 7:4
 and RX_DV xor RX_ER, and the pair is registered as one byte a cycle.
 
 After a gap (RX_DV low) the receive MAC looks for a preamble. It accepts any
@@ -415,48 +415,13 @@ although all its records may have arrived.
 RGMII timing
 ------------
 
-Both directions rely on the PHY's internal delays (RGMII-ID). The PHY
-delays RXC against RXD and RX_CTL so that the data is centered on RXC at
-its pins, and it delays TXC inside itself, so the FPGA sends TXC and TXD
-edge-aligned. Neither the FPGA nor the board adds a delay. Every PHY figure
-below is assumed from the RGMII v2.0 integrated-delay figures, because no
-PHY data sheet has been chosen. The FPGA figures are also assumed, because
-the device data sheet's DDR I/O tables are not on this machine, and they
-must be replaced by the GDDRX1 rows of the data sheet for the -8 grade. The
-board figure is a layout rule to be met.
-
-Receive, each half period of 4.0 ns:
-
-=========================================== ========== =========================
-Item                                        Value      Source
-=========================================== ========== =========================
-PHY data valid before RXC at its pins       1.2 ns     assumed (PHY, RGMII v2.0)
-PHY data valid after RXC at its pins        1.2 ns     assumed (PHY, RGMII v2.0)
-board skew between RXC and RXD, RX_CTL      ±0.1 ns    assumed (layout rule)
-IDDRX1F setup at the pins, RXC on a PCLK    0.5 ns     assumed (FPGA)
-pin and primary clock
-IDDRX1F hold at the pins                    0.5 ns     assumed (FPGA)
-setup margin, 1.2 - 0.1 - 0.5               0.6 ns
-hold margin, 1.2 - 0.1 - 0.5                0.6 ns
-=========================================== ========== =========================
-
-Transmit, each half period of 4.0 ns:
-
-=========================================== ========== =========================
-Item                                        Value      Source
-=========================================== ========== =========================
-skew the PHY accepts between TXC and TXD    ±0.5 ns    assumed (PHY, RGMII v2.0
-at its pins, internal delay on                         TskewT)
-ODDRX1F skew between TXC and TXD pins,      ±0.2 ns    assumed (FPGA)
-same bank and clock
-board skew between TXC and TXD, TX_CTL      ±0.1 ns    assumed (layout rule)
-margin, 0.5 - 0.2 - 0.1                     ±0.2 ns
-=========================================== ========== =========================
-
-The receive capture depends on the clock insertion delay from the PCLK
-ball to the IDDRX1F being inside the data sheet's centered-interface
-figures, which nextpnr does not check for these pins. The PHY's internal
-delays must be enabled by its strapping or through MDIO before traffic.
+Both directions rely on the PHY's internal delays (RGMII-ID), which must be
+enabled by its strapping or through MDIO before traffic. The FPGA sends TXC
+edge-aligned with TXD, and it delays each receive pin by a DELAYG of 39
+taps because RXC reaches the IDDRX1F through the primary clock network and
+the data through the pad alone. The budgets of
+both directions, with every PHY, board and device figure that they assume,
+are in :doc:`io_timing`.
 
 Resources
 ---------
@@ -503,14 +468,14 @@ rgmii_rx 196.7 to 219.6 MHz and rgmii_tx 196.9 to 208.3 MHz against
 paths are in the snapshot packer's buffer write, and none is in the
 transmit MAC. The DDR cells are
 replaced by fabric flops in that run, and the RGMII pins are covered only
-by the budget above. The out-of-context timing run record gives each
+by the budget in :doc:`io_timing`. The out-of-context timing run record gives each
 seed's worst path.
 
 Verification
 ------------
 
 ``make host-test`` runs ``tb/unit/host/tb_host.sv`` in Verilator with the
-IDDRX1F, ODDRX1F and PDPW16KD models. The testbench drives RGMII as a PHY
+DELAYG, IDDRX1F, ODDRX1F and PDPW16KD models. The testbench drives RGMII as a PHY
 with its own delay would, monitors the transmit pins, and has its own frame
 builder and checker, a register bus responder with random latency, a
 snapshot stream source with random stalls and an MDIO PHY model. It runs,
@@ -559,4 +524,7 @@ snapshot unit does.
 
 Not covered: a four-state run, the IDDRX1F and ODDRX1F models against the
 real cells (their edge and latency conventions are choices of the models),
-and the PHY side of the RGMII timing above.
+and the PHY side of the RGMII timing, which rests on the assumed figures of
+:doc:`io_timing`. The unit testbench changes the data 2 ns from each RXC
+edge and applies no clock insertion, so it does not check the input delay;
+the top-level PHY model does (see :doc:`io_timing`).

@@ -18,6 +18,7 @@ the design and how it is tested.
    protocol_models
    clocks_resets
    pinout
+   io_timing
    budgets
    reference_model
    verification

@@ -396,7 +396,7 @@ def input_capture(design, table, data_ports, clock_port, mode, valid_key, board_
     return nominal
 
 
-def output_pins(design, ports, mode):
+def pins_in_mode(design, ports, mode):
     pins = [design.pin(port) for port in ports]
     for pin in pins:
         pin.expect(mode)
@@ -437,7 +437,7 @@ def rgmii_receive(design):
 def rgmii_transmit(design):
     table = Table("RGMII transmit, ODDRX1F on rgmii_tx, TXC edge-aligned")
     ports = [f"rgmii_txd[{index}]" for index in range(4)] + ["rgmii_tx_ctl"]
-    pins = output_pins(design, ports + ["rgmii_txc"], "ODDRX1F")
+    pins = pins_in_mode(design, ports + ["rgmii_txc"], "ODDRX1F")
     launch, paths = launch_paths(design, pins, "CLK", ("ODDRX1F", "CLK"))
     banks = sorted({pin.bank for pin in pins})
     routed_skew = skew_of(paths, ports, ["rgmii_txc"])
@@ -462,7 +462,7 @@ def compute_input(design):
 def compute_output(design):
     table = Table("Compute bus output, ODDRX1F on core, clock rising at the middle of each bit")
     data_ports = [f"cd_tx_data[{index}]" for index in range(36)]
-    pins = output_pins(design, data_ports + ["cd_tx_clk"], "ODDRX1F")
+    pins = pins_in_mode(design, data_ports + ["cd_tx_clk"], "ODDRX1F")
     launch, paths = launch_paths(design, pins, "CLK", ("ODDRX1F", "CLK"))
     by_bank = {}
     for pin in pins[:-1]:
@@ -509,7 +509,7 @@ def torus_transmit(design):
     launch = None
     for face in range(6):
         ports = [f"link_tx_data[{2 * face}]", f"link_tx_data[{2 * face + 1}]", f"link_tx_clk[{face}]"]
-        pins = output_pins(design, ports, "ODDRX2F")
+        pins = pins_in_mode(design, ports, "ODDRX2F")
         launch, paths = launch_paths(design, pins, "ECLK", ("ODDRX2F", "ECLK"))
         skew = skew_of(paths, ports[:2], ports[2:])
         table.row(f"face {FACES[face]} lane to clock skew, routed edge clock and database", skew,
@@ -530,7 +530,7 @@ def torus_receive(design):
     database = design.database
     unit = 1000.0 / 600.0
     ports = [f"link_rx_data[{index}]" for index in range(12)] + [f"link_rx_clk[{face}]" for face in range(6)]
-    pins = output_pins(design, ports, "IDDRX2F")
+    pins = pins_in_mode(design, ports, "IDDRX2F")
     for pin in pins:
         design.pad_in(pin)
         design.clock_tree(pin.logic_name, "ECLK")
