@@ -222,7 +222,8 @@ outside the window in which the IDDRX1F samples correctly, 0.795 ns before
 to 0.903 ns after each RXC edge at the pins. The DELAYG model applies the 39
 taps, so every sample lands 0.125 ns after the RXC edge at the pins, inside
 that window. With the delay removed the samples land 1.1 ns after the edge,
-in the noise, and the host cases fail.
+in the noise, and the host port bench (``make tb-host-port``) fails 26 of
+the 30 checks of its ``host_port`` case.
 
 Running the budgets
 -------------------
