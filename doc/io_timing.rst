@@ -36,14 +36,16 @@ nextpnr 0.11 gives the I/O paths fixed delays: 50 ps from a pad to its I/O
 logic, 250 ps from a clock pad to its DCCA, 100 ps through an input delay
 (INDD to DI), 100 ps from the I/O logic to its pad and 100 ps from an edge
 clock synchronizer to its buffer. It counts the DCCA and every primary clock
-and edge clock net as zero. The insertion delay of the primary clock network
-is therefore not a routed figure, and the budgets carry it as an assumed
+and edge clock net as zero, so the insertion delay of the primary clock
+network is not a routed figure, and the budgets carry it as an assumed
 range of 0.5 to 1.5 ns. The middle of that range, 1.0 ns, follows from the
 59 taps that nextpnr writes for the factory zero-hold mode of the input
-delay. At the assumed 25 ps a tap that is 1.475 ns, which makes the hold time
-at the pins zero when the clock path exceeds the data path by 1.475 ns less
-the 0.258 ns IREG hold time. The routed pad delays account for 0.2 ns of the
-remaining 1.217 ns.
+delay. At the assumed 25 ps a tap that is 1.475 ns, which makes the hold
+time at the pins zero when the clock path exceeds the data path by 1.475 ns
+less the 0.258 ns IREG hold time. The routed pad delays account for 0.2 ns
+of the remaining 1.217 ns. nextpnr also writes its own placeholder timing
+for the I/O logic cells (100 ps setup, 500 ps clock to output), which the
+budgets do not use.
 
 Pads of one die share a process corner, so the script takes the database's
 minimum figures together and its maximum figures together, and it takes each
