@@ -87,7 +87,8 @@ if [[ -s "$outdir/seed$committed/routed.sdf" && -s "$outdir/seed$committed/route
   python3 scripts/io_budget.py --sdf "$outdir/seed$committed/routed.sdf" \
     --netlist "$outdir/seed$committed/routed.json" --label "commit ${commit:0:8}, seed $committed" \
     --out "$outdir/seed$committed/io_budget.md" > "$outdir/seed$committed/io_budget.txt" 2>&1 || budget_status=$?
-  grep "^io_budget:" "$outdir/seed$committed/io_budget.txt" | sed 's/^/  /'
+  sed -n 's/^io_budget:/  io_budget:/p' "$outdir/seed$committed/io_budget.txt"
+  ((budget_status == 0)) || tail -n 5 "$outdir/seed$committed/io_budget.txt"
 else
   echo "full: seed $committed has no routed SDF or netlist for the interface budgets" >&2
   budget_status=1
