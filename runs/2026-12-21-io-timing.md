@@ -61,13 +61,29 @@ node delays the received pins by the same 39 taps.
 
 ## Results
 
-The routing of 9df062a was run on the synthesized netlist of 69a7091 with
-the five DELAYG cells given `DEL_MODE` `USER_DEFINED` and `DEL_VALUE` 39,
-to save a synthesis. A synthesis of 9df062a (`flow/synth.sh`) gave the same
-111,400 cells with the same types, parameters, attributes other than `src`
-and connections, and the same nets. The same seed then met core (101.02
-MHz) and rgmii_tx (132.98 MHz) and missed sclk_r (138.99 MHz against 150),
-which is placement noise of the fabric and no concern of these budgets.
+The routing of 9df062a (seed 1, `flow/pnr.sh route` with `--sdf`, 60 min
+16 s) was run on the synthesized netlist of 69a7091 with the five DELAYG
+cells given `DEL_MODE` `USER_DEFINED` and `DEL_VALUE` 39, to save a
+synthesis. A synthesis of 9df062a (`flow/synth.sh`) gave the same 111,400
+cells with the same types, parameters, attributes other than `src` and
+connections, and the same nets. The routed netlist carries 39 taps on the
+five RGMII receive I/O logic cells and an INDD to DI arc of 100 ps on each.
+Its clock figures equal those of the 69a7091 routing: core 101.02 MHz,
+rgmii_tx 132.98 MHz, rgmii_rx 178.83 MHz, cd_rx 157.36 MHz, sclk_l 151.19
+MHz and sclk_r 138.99 MHz against 150, a miss of the fabric that these
+budgets do not touch. `scripts/io_budget.py` on it:
+
+```
+| input delay, 39 taps of 25 ps | 0.975 | routed netlist, step assumed (device) |
+| clock path less data path without the delay taps, nominal | 1.100 | derived |
+| setup margin | 0.420 | derived |
+| hold margin | 0.278 | derived |
+io_budget: smallest margin 0.200 ns (Gearing transfer between eclk and sclk inside IDDRX2F and ODDRX2F: margin after the edge)
+io_budget: passed
+```
+
+Its excerpt is the CI input in `tests/cases/io_budget/`, and `make
+io-budget-check` passes on it in under 2 s.
 
 | Budget (ns) | 40eb9f5 | 9df062a |
 |---|---|---|
@@ -122,5 +138,6 @@ io-budget-check: netlist_port refused: io_budget: ERROR the routed netlist has n
   margins. No data sheet, PHY or compute device figure was available.
 * `make tb-test` was not run in full, only the host cases above, and
   `make core-test` was not run because the compute bus ports did not change.
-* `make full` was not run with the budget step; the step ran by hand on
-  the seed 1 routings above.
+* `make full` was not run with the budget step. Its block of
+  `flow/full.sh` ran alone on the seed 1 routings above and set the budget
+  status to 0 on the routing of 9df062a and to 1 on that of 69a7091.

@@ -6,12 +6,8 @@ netlist and SDF of one seed of the whole image. They hold only the I/O
 cells, pads and clock buffers and the routed arcs that the budgets read.
 Never edit them by hand; route a seed and write them again.
 
-Source: seed 1 of commit 69a7091, routed by `flow/pnr.sh route` with
-`--sdf`, with `DELAY.DEL_VALUE` of the five RGMII receive I/O logic cells
-set to 39 in the routed netlist before the excerpt was written. That is the
-only difference that the synthesized netlist of 9df062a has (see
-`runs/2026-12-21-io-timing.md`). Replace it with the excerpt of a routing
-of 9df062a or later.
+Source: seed 1 of commit 9df062a, routed by `flow/pnr.sh route` with
+`--sdf` (`runs/2026-12-21-io-timing.md`).
 
 `make io-budget-check` runs the budgets on them, which must pass, and on
 broken copies written into `build/io_budget/`, each of which must fail for
