@@ -31,7 +31,7 @@ faults=(
   "stale-request#rtl/ctrl/register_bridge.sv#0,/request_seen        <= request_level;/s//request_seen        <= 1'b0;/#tb_registers#the failed write is not done after the reset"
   "clear-loses-event#rtl/core/core_registers.sv#s/pending\[group\]\[event_index\] <= 8'(group_event\[group\]\[event_index\]);/pending[group][event_index] <= take ? 8'(group_event[group][event_index]) : 8'd0;/#tb_registers#after a clear while every input counts"
   "live-high-word#rtl/core/core_registers.sv#s/else if (op2_valid \&\& !op2_scan \&\& op2_low \&\& op2_slot/else if (op2_valid \&\& (op2_low || op2_scan) \&\& op2_slot/#tb_registers#high word is the latched 0"
-  "scanner-race#rtl/core/core_registers.sv#s/ \&\& !(op1_valid \&\& op1_scan \&\& op1_slot == host_slot);/;/#tb_registers#reads of a counting counter rise every time"
+  "scanner-race#rtl/core/core_registers.sv#s/ \&\& !(op1_valid \&\& op1_scan \&\& op1_slot == host_slot);/;/#tb_registers#every aimed read lies between the model"
   "log-ring-of-8#rtl/core/core_registers.sv#s/log_memory\[log_head\[3:0\]\] <= /log_memory[{1'b0, log_head[2:0]}] <= /#tb_registers#the ring holds the last 16 reports"
   "snap-address#rtl/core/core_registers.sv#s/snap_bus_address    <= request_address\[5:0\];/snap_bus_address    <= {1'b0, request_address[4:0]};/#tb_registers#last snapshot address forwarded"
   "armed-write-loses#rtl/ctrl/register_block.sv#s/ADDR_WIDTH_ARMED: width_armed         <= bus_write_data\[0\];/ADDR_WIDTH_ARMED: width_armed         <= bus_write_data[0] \&\& !width_applied;/#tb_registers#wins over the hardware clear"

@@ -10,8 +10,13 @@ module tb_registers;
   logic ctrl_clk = 1'b0, core_clk = 1'b0;
   logic ctrl_rst = 1'b1, core_rst = 1'b1;
 
+  // +core_half_ps moves the core clock to try other phases against ctrl
+  int core_half_ps = 4993;
+
+  initial void'($value$plusargs("core_half_ps=%d", core_half_ps));
+
   always #10000 ctrl_clk = ~ctrl_clk;
-  always #4993  core_clk = ~core_clk;
+  always #(core_half_ps) core_clk = ~core_clk;
 
   // Register block
   logic              bus_request = 1'b0, bus_write = 1'b0;
@@ -331,6 +336,52 @@ module tb_registers;
     check(mismatches == 0, $sformatf("every counter matches the model %s (%0d mismatches)", when, mismatches));
   endtask
 
+  // Scanner meetings
+  // A read meets the scanner when its first chance to issue falls in the
+  // cycle after the scanner took the same counter. The monitor sees that on
+  // the fixed design, where the read waits, and on one whose read does not.
+  longint core_cycle = 0;
+  longint arrival_cycle = -1;
+  int     meetings = 0;
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  always @(negedge core_clk) begin
+    if (core.request_valid && !core.request_write)
+      arrival_cycle = core_cycle;
+    if (core.scan_phase && core.host_wait && core.op1_valid && core.op1_scan && core.op1_slot == core.host_slot)
+      meetings++;
+  end
+
+  // scanner order: faces 0 to 5 with 12 counters each, then 5 core counters
+  localparam int SCAN_SLOTS = FACES * FACE_EVENTS + 5;
+
+  function automatic int scan_index(input logic [2:0] group, input logic [3:0] event_index);
+    return int'(group) * FACE_EVENTS + int'(event_index);
+  endfunction
+
+  function automatic logic [15:0] counter_address(input int index);
+    if (index < FACES * FACE_EVENTS)
+      return 16'h1000 + 16'((index / FACE_EVENTS) * 'h40) + 16'(face_offset(index % FACE_EVENTS));
+    return 16'h0110 + 16'((index - FACES * FACE_EVENTS) * 4);
+  endfunction
+
+  function automatic logic [31:0] counter_model(input int index);
+    if (index < FACES * FACE_EVENTS)
+      return model_face[index / FACE_EVENTS][index % FACE_EVENTS][31:0];
+    return model_core[index - FACES * FACE_EVENTS];
+  endfunction
+
+  // Hold every statistics input high, or low again
+  task automatic every_event(input logic level);
+    @(negedge core_clk);
+    {stat_frame_sent, stat_frame_received, stat_crc_error, stat_retransmit, stat_retrain,
+     stat_credit_stall, stat_record_sent, stat_record_received, stat_filter_dropped,
+     stat_overflow_drop, stat_broken, stat_protocol_error} = {12{{FACES{level}}}};
+    {stat_corrected, stat_uncorrectable, stat_home_dropped, stat_slot_error, stat_event_drop} = {5{level}};
+  endtask
+
   // Step log reference
   // Each report is kept as {halo count, step, latency, status, face counts}.
   localparam int REPORT_W = 16 + STEP_W + 20 + TRAILER_STATUS_W + FACES * 16;
@@ -381,6 +432,8 @@ module tb_registers;
   logic [31:0] word, high, low;
   logic        error;
   int          writes_before, mismatches, slowest;
+  int          crossing, aimed_meetings;
+  longint      sample_cycle;
 
   initial begin
     $display("tb_registers: reset");
@@ -565,6 +618,43 @@ module tb_registers;
     @(negedge core_clk);
     stat_credit_stall[1] = 1'b0;
     compare_counters("after reads while counting");
+
+    // Reads aimed at the scanner. Every counter counts every cycle, and each
+    // read names the counter that the scanner takes as the read reaches
+    // core, predicted from the crossing time of the read before. A read that
+    // meets the scanner and does not wait misses the count of a whole scan,
+    // about 150, and falls below the model's value from before the read.
+    $display("tb_registers: reads aimed at the scanner");
+    every_event(1'b1);
+    repeat (400) @(negedge core_clk);
+    crossing       = 10;
+    aimed_meetings = 0;
+    mismatches     = 0;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      int          takes, index, met_before;
+      logic [31:0] model_before, model_after;
+      @(negedge ctrl_clk);
+      sample_cycle = core_cycle;
+      takes = core.scan_phase ? crossing / 2 : (crossing + 1) / 2;
+      index = (scan_index(core.scan_group, core.scan_event) + takes) % SCAN_SLOTS;
+      model_before = counter_model(index);
+      met_before = meetings;
+      arrival_cycle = -1;
+      read(counter_address(index), word, error);
+      model_after = counter_model(index);
+      if (meetings > met_before) aimed_meetings++;
+      if (error || word < model_before || word > model_after) begin
+        mismatches++;
+        $display("tb_registers: counter %0d at %h read %0d, the model went from %0d to %0d", index,
+                 counter_address(index), word, model_before, model_after);
+      end
+      if (arrival_cycle >= 0) crossing = int'(arrival_cycle - sample_cycle);
+    end
+    check(aimed_meetings >= 48, $sformatf("64 reads aimed at the scanner meet it (%0d did)", aimed_meetings));
+    check(mismatches == 0, $sformatf("every aimed read lies between the model's values before and after it (%0d did not)",
+                                     mismatches));
+    every_event(1'b0);
+    compare_counters("after the aimed reads");
 
     // 64-bit latch: the high word read returns what the low word read latched
     $display("tb_registers: 48-bit counters");
