@@ -2,9 +2,10 @@
 
 TB_DIR       := $(BUILD)/testbench
 TB_JOBS      ?= 6
-TB_SV        := tb/top/tb_clock.sv tb/top/link_channel.sv tb/top/cd_device.sv tb/top/host_phy.sv
+TB_SV        := tb/top/tb_clock.sv tb/top/link_channel.sv tb/top/cd_device.sv tb/top/host_phy.sv \
+                tb/top/phy_management.sv
 TB_CPP        = $(addprefix $(CURDIR)/,tb/top/tb_main.cpp tb/top/tb_harness.cpp tb/top/tb_case.cpp \
-                  tb/top/tb_host.cpp tb/top/tb_loopback_node.cpp $(MODEL_SOURCES))
+                  tb/top/tb_host.cpp tb/top/tb_phy.cpp tb/top/tb_loopback_node.cpp $(MODEL_SOURCES))
 TB_HEADERS    = tb/top/tb_harness.hpp tb/top/tb_case.hpp tb/top/tb_host.hpp tb/top/tb_loopback_node.hpp \
                 $(MODEL_HEADERS)
 TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
@@ -60,8 +61,13 @@ $(TB_DIR)/nodes%/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES) $(SI
 
 tb-build: $(TB_DIR)/nodes3/Vtb_top
 
+# phy_management simulates the 10 ms PHY power-on hold, the longest case by
+# far, so it starts first and has a longer time limit
+TB_CI_CASES := tests/cases/tb/ci/phy_management.case \
+               $(filter-out tests/cases/tb/ci/phy_management.case,$(sort $(wildcard tests/cases/tb/ci/*.case)))
+
 tb-test: $(TB_DIR)/nodes3/Vtb_top
-	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/ci-logs tests/cases/tb/ci/*.case
+	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/ci-logs --timeout 1800 $(TB_CI_CASES)
 
 # every check of the fault cases must fail on its planted bad input
 tb-planted: $(TB_DIR)/nodes3/Vtb_top

@@ -25,6 +25,15 @@ PLANTED = [
     ("host_registers", "plant_host reply_data", r"FAIL host 0: reply tag 2: .*word 0 at 0000 is 48414c4e, expected 48414c4f"),
     ("host_registers", "plant_host probes", r"FAIL host 0: reply tag \d+: .*face -x counts \d+ sent and \d+ received, probes"),
     ("snapshot_halo", "plant_host snapshot_drop", r"FAIL host \d: snapshot tag \d+ of step \d+: .*records 0 duplicates, 1 misses"),
+    ("phy_management", "plant_phy hold", r"FAIL node 0: power-on hold of 501\d\d\d ctrl cycles"),
+    ("phy_management", "plant_phy contention", r"FAIL node 0: MDIO: data bit \d+ reads"),
+    ("phy_management", "plant_phy frame\nlimit_us 400", r"FAIL node 0: MDIO frame read PHY 1 register 2 .*commanded read PHY 1 register 3"),
+    ("phy_management", "plant_phy timing\nlimit_us 400", r"FAIL node 0: MDC over .*period not 480 ns"),
+    ("phy_management", "plant_phy level\nlimit_us 400", r"FAIL host 0: reply tag 1: .*phy_reset_n should be low"),
+    ("phy_management", "plant_phy preamble\nlimit_us 400", r"FAIL node 0: MDIO: a frame starts after 9 preamble ones"),
+    ("phy_management", "plant_phy start\nlimit_us 400", r"FAIL node 0: MDIO: start field 00"),
+    ("phy_management", "plant_phy opcode\nlimit_us 400", r"FAIL node 0: MDIO: opcode"),
+    ("phy_management", "plant_phy turnaround\nlimit_us 400", r"FAIL node 0: MDIO: MDIO low in the first turnaround bit"),
 ]
 
 # host model checks against the self-test's node model
@@ -43,7 +52,7 @@ def run(binary, case_dir, work_dir, index, case, line, pattern):
     log_path = os.path.join(work_dir, name + ".log")
     with open(log_path, "w") as log:
         code = subprocess.run([binary, "--case", path], stdout=log, stderr=subprocess.STDOUT,
-                              timeout=900).returncode
+                              timeout=1800).returncode
     text = open(log_path, errors="replace").read()
     caught = code == 1 and re.search(pattern, text) is not None
     return case, line, caught, code, log_path
@@ -71,7 +80,8 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             case, line, caught, code, log_path = future.result()
             verdict = "caught" if caught else "MISSED"
-            print(f"{verdict:6} {case} with '{line}' (exit {code}), log {log_path}", flush=True)
+            shown = line.replace("\n", "; ")
+            print(f"{verdict:6} {case} with '{shown}' (exit {code}), log {log_path}", flush=True)
             missed += not caught
     print(f"{len(planted) - missed} caught, {missed} missed")
     sys.exit(1 if missed else 0)

@@ -2,6 +2,7 @@
 
 #include "tb_case.hpp"
 
+#include <algorithm>
 #include <fstream>
 #include <map>
 #include <sstream>
@@ -240,6 +241,8 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       action.expect_silence = to_integer(line, value) != 0;
     else if (key == "probes")
       action.probes = to_integer(line, value) != 0;
+    else if (key == "phy_reset")
+      action.phy_reset = int(to_integer(line, value));
     else if (key == "nowait")
       action.no_wait = to_integer(line, value) != 0;
     else if (key == "within")
@@ -358,6 +361,13 @@ Case load_case(const std::string& path) {
           words[1] != "widths")
         line.fail("plant_host must be reply_data, snapshot_drop, probes or widths");
       result.plant_host = words[1];
+    } else if (key == "plant_phy") {
+      need(1);
+      static const std::vector<std::string> kinds = {"hold", "frame", "timing", "level", "contention",
+                                                     "preamble", "start", "opcode", "turnaround"};
+      if (std::find(kinds.begin(), kinds.end(), words[1]) == kinds.end())
+        line.fail("plant_phy must be hold, frame, timing, level, contention, preamble, start, opcode or turnaround");
+      result.plant_phy = words[1];
     } else if (key == "plant_close_clear") {
       need(1);
       result.plant_close_clear = uint32_t(to_integer(line, words[1]));
@@ -418,6 +428,9 @@ Case load_case(const std::string& path) {
     } else if (key == "link_rates") {
       need(1);
       result.link_rates = to_integer(line, words[1]) != 0;
+    } else if (key == "phy_checks") {
+      need(1);
+      result.phy_checks = to_integer(line, words[1]) != 0;
     } else {
       static const std::map<std::string, double Case::*> reals = {
           {"begin_us", &Case::begin_us},         {"period_us", &Case::period_us},

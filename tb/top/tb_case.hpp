@@ -74,6 +74,7 @@ struct Case {
   double flip_from_us = -1.0;      // default: the first step begin
   double latency_limit_us = 0.0;   // 0: reported, not checked
   bool link_rates = false;
+  bool phy_checks = false;          // power-on hold, MDIO frames and MDC timing of every node
   bool expect_retransmits = false;
   bool loopback = false;            // self-test: the device reads its own write-back
   int plant_flip = -1;              // self-test: corrupt this atom of the first step
@@ -83,6 +84,7 @@ struct Case {
   int plant_close_count = 0;        // must fail: added to every close record's count
   std::string plant_node;           // self-test: fcs, silent or data, a fault of the node model
   std::string plant_host;           // must fail: reply_data, snapshot_drop, probes or widths
+  std::string plant_phy;            // must fail: a bad input to one PHY management check
   std::vector<Event> events;
   std::vector<ClusterSpec> clusters;
   std::vector<HostAction> host_actions;

@@ -79,6 +79,7 @@ void Harness::load(const std::string& path, std::optional<uint64_t> seed) {
   reset_.assign(nodes, {});
   events_.assign(case_.events.size(), EventState{});
   hosts_.assign(nodes, HostNode{});
+  phys_.assign(nodes, PhyState{});
   loopback_node_.plant(case_.plant_node == "fcs", case_.plant_node == "silent", case_.plant_node == "data");
   for (int i = 0; i < int(case_.host_actions.size()); ++i)
     hosts_[case_.host_actions[i].node].actions.push_back(i);
@@ -983,6 +984,7 @@ int Harness::finish(bool finished) {
   }
 
   host_finish();
+  phy_finish();
   for (const EccPlant& plant : ecc_plants_)
     if (!plant.done) fail(format("node %d step %d: the store corruption was never placed", plant.node, plant.step));
 

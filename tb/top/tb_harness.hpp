@@ -70,6 +70,33 @@ struct FaceProbe {
   std::vector<int64_t> close_ps;
 };
 
+// PHY management pins of one node, from the PHY management model
+struct PhyFrame {
+  bool read = false;
+  int phy = 0;
+  int register_address = 0;
+  uint32_t data = 0;
+};
+
+struct PhyTiming {
+  int rising_edges = 0;
+  int64_t period_min = 0, period_max = 0;
+  int64_t high_min = 0, high_max = 0;
+  int64_t low_min = 0, low_max = 0;
+  int64_t setup_min = 0, hold_min = 0;
+  int high_min_bit = -1;  // frame bit with the shortest high time, 63 the last
+};
+
+struct PhyState {
+  int level = -1;               // phy_reset_n, -1 before the first report
+  int64_t first_rise_ps = -1;
+  int64_t hold_cycles = -1;     // ctrl cycles from the ctrl reset to the first rise
+  std::deque<PhyFrame> expected;  // from the mdio_command writes that succeeded
+  int frames = 0;
+  bool timing_seen = false;
+  PhyTiming timing;
+};
+
 struct EventState {
   bool started = false;
   bool ended = false;
@@ -110,6 +137,13 @@ class Harness {
   void ecc_planted(int node, int64_t now_ps, int address);
   LoopbackNode& loopback_node() { return loopback_node_; }
 
+  // PHY management model, in tb_phy.cpp
+  void phy_reset(int node, int64_t now_ps, int level, int64_t ctrl_cycles);
+  void phy_frame(int node, int64_t now_ps, const PhyFrame& frame, bool answered);
+  void phy_error(int node, int64_t now_ps, const std::string& text);
+  void phy_timing(int node, const PhyTiming& timing);
+  int phy_plant() const;
+
  private:
   void plan_steps();
   void check_relay_once(StepPlan& plan);
@@ -143,6 +177,9 @@ class Harness {
   void host_poll(int64_t now_ps);
   bool host_done() const;
   void host_finish();
+  void phy_expect(int node, uint32_t command);
+  int phy_level(int node) const;
+  void phy_finish();
   void pass(const std::string& text);
   void fail(const std::string& text);
   void note(const std::string& text) const;
@@ -180,6 +217,7 @@ class Harness {
   };
   std::vector<EccPlant> ecc_plants_;
   LoopbackNode loopback_node_;
+  std::vector<PhyState> phys_;
 };
 
 Harness& harness();

@@ -742,6 +742,13 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
     text += ", stream expected";
   }
 
+  // the PHY reset pin as the reply arrives
+  if (sent.phy_reset >= 0) {
+    text += format(", phy_reset_n %s", phy_level(node) == 1 ? "high" : phy_level(node) == 0 ? "low" : "unknown");
+    if (phy_level(node) != sent.phy_reset)
+      errors.push_back(format("phy_reset_n should be %s", sent.phy_reset ? "high" : "low"));
+  }
+
   if (errors.empty()) {
     pass(text);
   } else {
@@ -755,6 +762,7 @@ void Harness::host_reply(int node, int64_t now_ps, const Bytes& payload) {
 void Harness::host_written(int node, uint32_t address, uint32_t value, int64_t now_ps) {
   HostNode& host = hosts_[node];
   host.written[address] = value;
+  if (address == REGISTER_MDIO_COMMAND) phy_expect(node, value);
   if (address != REGISTER_WIDTH_ARMED || !(value & 1u)) return;
   WidthArm arm;
   arm.node = node;

@@ -86,6 +86,7 @@ constexpr uint32_t REGISTER_IDENTITY = 0x0000;
 constexpr uint32_t REGISTER_WIDTH_NEXT = 0x0008;
 constexpr uint32_t REGISTER_WIDTH_STEP = 0x000C;
 constexpr uint32_t REGISTER_WIDTH_ARMED = 0x0010;
+constexpr uint32_t REGISTER_MDIO_COMMAND = 0x0044;
 constexpr uint32_t REGISTER_SNAPSHOT_CONTROL = 0x0080;
 
 // address of a named register, -1 when the name is unknown
@@ -121,6 +122,7 @@ struct HostAction {
   bool expect_silence = false;   // the frame must not be answered
   bool no_wait = false;          // the next action follows at once, and no reply may come
   bool probes = false;           // statistics: record counters against the link probes
+  int phy_reset = -1;            // phy_reset_n level when the reply arrives, -1 unchecked
   double within_us = 150.0;
   double quiet_us = 20.0;
 

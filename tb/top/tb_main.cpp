@@ -103,6 +103,41 @@ void tb_ecc_planted(int node, long long now_ps, int address) {
   tb::harness().ecc_planted(node, now_ps, address);
 }
 
+void tb_phy_reset(int node, long long now_ps, int level, long long ctrl_cycles) {
+  tb::harness().phy_reset(node, now_ps, level, ctrl_cycles);
+}
+
+void tb_phy_frame(int node, long long now_ps, int read, int phy, int register_address, int data,
+                  int answered) {
+  tb::PhyFrame frame;
+  frame.read = read != 0;
+  frame.phy = phy;
+  frame.register_address = register_address;
+  frame.data = uint32_t(data) & 0xFFFFu;
+  tb::harness().phy_frame(node, now_ps, frame, answered != 0);
+}
+
+int tb_phy_plant(int node) { return node == 0 ? tb::harness().phy_plant() : 0; }
+
+void tb_phy_error(int node, long long now_ps, const char* text) { tb::harness().phy_error(node, now_ps, text); }
+
+void tb_phy_timing(int node, int rising_edges, long long period_min, long long period_max,
+                   long long high_min, long long high_max, long long low_min, long long low_max,
+                   long long setup_min, long long hold_min, int high_min_bit) {
+  tb::PhyTiming timing;
+  timing.rising_edges = rising_edges;
+  timing.period_min = period_min;
+  timing.period_max = period_max;
+  timing.high_min = high_min;
+  timing.high_max = high_max;
+  timing.low_min = low_min;
+  timing.low_max = low_max;
+  timing.setup_min = setup_min;
+  timing.hold_min = hold_min;
+  timing.high_min_bit = high_min_bit;
+  tb::harness().phy_timing(node, timing);
+}
+
 void tb_selftest_node_receive(int symbol) { tb::harness().loopback_node().receive(uint16_t(symbol)); }
 
 int tb_selftest_node_send() { return tb::harness().loopback_node().send(); }

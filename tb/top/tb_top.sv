@@ -159,6 +159,16 @@ module tb_top #(
       .tx_ctl (rgmii_tx_ctl)
     );
 
+    // PHY management pins
+    phy_management #(.NODE(n)) management (
+      .active   (node_active[n]),
+      .mdc      (phy_mdc),
+      .mdio     (phy_mdio),
+      .reset_n  (phy_reset_n),
+      .ctrl_clk (dut.ctrl_clk),
+      .ctrl_rst (dut.ctrl_rst)
+    );
+
     // links from the neighbors
     for (genvar f = 0; f < FACES; f++) begin : face
       logic [2:0] channel_in;
