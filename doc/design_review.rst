@@ -32,10 +32,14 @@ Faults and fixes
        for every write-back order.
      - Event model latency runs on a 3 × 3 × 3 torus for random, x-slowest,
        z-slowest and every face-slab-last order, worst 128.1 µs
-       (:doc:`budgets`). Full-size testbench runs on a 2 × 2 × 2 torus of
-       real top levels for random, x-slowest, z-slowest and -x slab last
-       order, worst 125.0 µs (:doc:`verification`). The other faces' slabs
-       written last and a 3 × 3 × 3 testbench run were not run.
+       (:doc:`budgets`). Full-size testbench runs (``make tb-full``) at
+       commit 40eb9f5 on a 2 × 2 × 2 torus of real top levels, 2,048 atoms
+       a node and four steps 250 µs apart: random order 96.7 to 102.8 µs,
+       x-slowest 97.2 to 103.5 µs, z-slowest 117.0 to 125.2 µs, and the -x,
+       +y and +z slabs written last 96.9 to 102.8, 102.4 to 107.3 and 116.8
+       to 125.2 µs (:doc:`verification`). The +x, -y and -z slabs written
+       last were not run at full size, and neither was a 3 × 3 × 3
+       testbench torus.
    * - DR-2
      - high
      - A link that is down, a peer whose core is in reset, or a face without
@@ -69,10 +73,14 @@ Faults and fixes
      - Every crossing FIFO is reset as a unit. A received count or checksum
        that differs from the close record marks the face incomplete, and that
        propagates.
-     - Crossing FIFO unit test with each side reset alone. Top-level cases
-       reset_ctrl, reset_sclk_l, reset_sclk_r, reset_cd_rx, reset_rgmii and
+     - Crossing FIFO unit test with each side reset alone, in traffic and
+       idle. Top-level cases reset_ctrl, reset_sclk_l, reset_sclk_r,
+       reset_cd_rx, reset_rgmii, reset_rgmii_rx, reset_rgmii_tx and
        core_reset reset each clock domain alone in mid-traffic, with an
-       access in the first cycle after the reset ends.
+       access in the first cycle after the reset ends. Every top-level
+       domain reset starts during a step's traffic or inside a host frame,
+       so a reset that starts in the idle gap between steps is covered by
+       the crossing FIFO unit test only.
    * - DR-5
      - medium
      - A link dropped after its faces had closed normally, relocking 100 µs
@@ -88,8 +96,13 @@ Faults and fixes
      - The receive crossing FIFO holds at least one credit round trip
        (64 records or the byte equivalent).
      - Link unit test, 10.08 M records/s each way. Full-size testbench runs
-       report 10.0 to 10.3 M records/s on the links that set the pace. A
-       rate over a saturated window was not measured.
+       at commit 551e6c2 gave 9.85 to 10.31 M records/s on the links that
+       set the pace, and a later run, before the link port's last timing
+       changes, 9.8 to 10.1 M records/s on the +z and +y faces and 8.3 to
+       8.5 M records/s on the -x faces of the -x slab last case. Each figure is records over the span from the first to the last
+       record, which can include gaps in supply. The rates were not read
+       from the runs at 40eb9f5, and a rate over a saturated window was not
+       measured.
    * - DR-7
      - medium
      - The +x filter wired to the -x port is invisible on tori one or two
@@ -97,7 +110,7 @@ Faults and fixes
      - Tori three nodes wide along each dimension are part of the test plan.
      - CI runs 3 × 1 × 1, 1 × 3 × 1 and 1 × 1 × 3. A run with the +x filter
        wired to the -x port fails on 3 × 1 × 1 with 34 to 88 misses a node
-       (``make tb-faceswap``). Only the x swap was planted.
+       (``make tb-faceswap``, outside CI). Only the x swap was planted.
    * - R-1
      - high
      - The host changes R from L/10 to L/5 halfway through a write-back. The
@@ -127,7 +140,12 @@ Faults and fixes
        reports it.
      - Reference-model case with a home checksum mismatch. Home store unit
        test of the count and checksum checks. Top-level cases home_checksum
-       (a flipped bit on the bus) and home_count (a dropped atom).
+       (a flipped bit on the bus), home_count (a dropped atom), home_faults
+       (an uncorrectable ECC error in a stored word and a loss of bus
+       alignment) and home_ecc_data (two data bits of a stored word
+       inverted after its write), and at full size home_checksum_5x1x1,
+       where the nodes that draw nothing from the faulty node end the step
+       complete.
    * - R-3
      - high
      - A reset of core alone after the write-back loses the open step. The

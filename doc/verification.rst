@@ -28,11 +28,13 @@ tb/top/tb_clock.sv          oscillator with a fixed offset and a slow wander
 tb/top/link_channel.sv      channel model of one link direction
 tb/top/cd_device.sv         compute bus pins of the compute device model
 tb/top/host_phy.sv          RGMII pins of the host's PHY
+tb/top/phy_management.sv    the PHY's MDIO, MDC and reset pins
 tb/top/reset_taps.svh       per-domain reset taps into ``halo_top``
 tb/top/link_probes.svh      link receive probes and link state reports
 tb/top/home_taps.svh        home store tap that plants a double ECC error
 tb/top/tb_harness.cpp       compute device model, event script, checking
 tb/top/tb_host.cpp          host model: frames, register protocol, snapshots
+tb/top/tb_phy.cpp           PHY management checks
 tb/top/tb_case.cpp          case file parser
 tb/top/tb_main.cpp          Verilator main loop and DPI functions
 tb/top/run_cases.py         case runner and expected-failure handling
@@ -105,8 +107,9 @@ period (2 ns) later, so the FPGA samples the middle of each half cycle. On
 the transmit side the PHY samples TXD and TX_CTL 2 ns after each edge of
 RGMII_TXC, which the FPGA launches edge-aligned with the data. Bits 3:0 and
 the valid bit travel on the rising half, bits 7:4 and valid xor error on the
-falling half. The PHY's reset pin (``phy_reset_n``) is not modelled, because
-the 10 ms power-on hold is far longer than any case.
+falling half. The RGMII side of the PHY ignores ``phy_reset_n`` and passes
+frames during the 10 ms power-on hold, because nearly every case ends
+before the hold does. Only the management side below obeys the reset.
 
 The host has the MAC address 02:10:20:30:40:01, the IPv4 address 10.66.0.1
 and UDP port 0xC000 + n towards node n. Node n answers on
@@ -165,6 +168,57 @@ same width is judged with that width. A step whose widths differ between
 nodes is judged by the model, which marks the faces between them incomplete
 with trailer bit 31. The close records of every step with a width other than
 L/5 are compared with the model, width included.
+
+PHY management model
+~~~~~~~~~~~~~~~~~~~~
+
+Every node's ``phy_mdc``, ``phy_mdio`` and ``phy_reset_n`` pins go to a PHY
+management model, a clause 22 MDIO slave at PHY address 1 with a pull-up on
+MDIO. It takes each bit on the rising edge of MDC and checks the frame: at
+least 32 preamble ones, start 01, opcode 01 or 10, the write turnaround 10,
+and in a read a released line (high) in the first turnaround bit. In a read
+to address 1 it drives 0 in the second turnaround bit and then the 16 data
+bits, each 300 ns after MDC rises, the latest that clause 22 allows, and
+releases the line 300 ns after the last rising edge. While it drives, the
+line must carry its own bit. Other addresses are not answered, so a read of
+them gives 0xFFFF from the pull-up.
+
+============ ============ ====== ==========================================
+Register     Reset value  Access Use in the cases
+============ ============ ====== ==========================================
+0            0x1140       RW
+1            0x796D       RO
+2            0x4248       RO     read-only value to read back
+3            0x4D10       RO
+4            0x01E1       RW     written and read back, restored by a reset
+9            0x0300       RW
+others       0x0000       RO
+============ ============ ====== ==========================================
+
+While ``phy_reset_n`` is low the model answers nothing and its registers
+return to their reset values. It reports every level of the pin to the
+harness, with the ctrl cycles since ctrl left reset (taken from
+``ctrl_clk`` and ``ctrl_rst`` inside ``halo_top``), and every frame with its
+fields.
+
+The harness checks the following, the last three only in a case with
+``phy_checks 1``:
+
+* every successful write to ``mdio_command`` gives exactly one frame with
+  its opcode, PHY address, register and, for a write, data, and no other
+  frame appears, so a refused command must not start one,
+* the pin is low at the start,
+* a host line with ``phy_reset`` finds the pin at that level when its reply
+  arrives,
+* the pin first rises 500,000 to 500,003 ctrl cycles after ctrl leaves
+  reset, which is the power-on hold of ``PHY_RESET_CYCLES`` (10 ms) with
+  three cycles for its registers,
+* MDC has a period of 480 ns and high and low times of 240 ns, each within
+  0.1 %, and every change of MDIO that the model did not make comes at least
+  220 ns before the next rising edge of MDC and at least 220 ns after the
+  last. The master changes MDIO as MDC falls, so both margins are an MDC
+  half period, and a ctrl cycle is allowed for the registers,
+* every commanded frame was seen by the end of the case.
 
 Checking
 ~~~~~~~~
@@ -489,6 +543,18 @@ snapshot_reopen     1 × 1 × 1 a whole halo of about 1,600 records read with th
                               the records beyond the 1,024-record buffer, so
                               the stream must end with outcome 1 and hold only
                               records of step 2
+phy_management      1 × 1 × 1 one step, then the torus reference is removed to the \-
+                              end, which stops the link clocks for the 10 ms
+                              power-on hold. During the hold phy_reset_n stays
+                              low through phy_control writes of 1 and 0, and an
+                              MDIO read gives 0xFFFF. After it the pin is high,
+                              the host writes PHY register 4 and reads it back
+                              and reads register 2, an MDIO read command while a
+                              transaction runs gets status 1 and starts no
+                              frame, an absent PHY reads 0xFFFF, and phy_control
+                              holds the PHY in reset (pin low, a read gives
+                              0xFFFF) and releases it (register 4 back at its
+                              reset value)
 =================== ========= ==================================================== ==========
 
 reference_loss and core_reset_host also request a snapshot, during the
@@ -541,13 +607,15 @@ tb-selftest      builds the harness without the design, loops the compute device
                  reply, a wrong read word) to fail its check
 tb-test          builds the three-node torus and runs every CI case, six at a
                  time (``TB_JOBS``, default 6, sets both the build jobs and the
-                 cases run at once)
-tb-planted       runs 14 CI fault and host cases with a planted bad input
-                 each (a trailer or close record bit cleared, a close count
-                 changed, a delivered record lost, a read word flipped, a
-                 snapshot record lost, a probe count changed, the width
-                 arming ignored), and requires each to fail with its own
-                 check's message. Not part of CI (8 min on a loaded machine)
+                 cases run at once). phy_management starts first because it
+                 simulates 10.7 ms, and every case may take 1,800 s
+tb-planted       runs 23 CI fault, host and PHY management cases with a
+                 planted bad input each (a trailer or close record bit
+                 cleared, a close count changed, a delivered record lost, a
+                 read word flipped, a snapshot record lost, a probe count
+                 changed, the width arming ignored, and one bad input for each
+                 PHY management check), and requires each to fail with its
+                 own check's message. Not part of CI
 tb-full          builds the eight-node torus and runs the full-size cases
 tb-host-port     builds the host model against ``host_port`` alone and runs
                  ``host_port`` and ``host_port_resets`` (part of CI, about 25 s)
@@ -609,6 +677,17 @@ plant_host           must fail: flip bit 0 of each node's first read  none
                      arming (widths)
 plant_node           self-test only: the node model sends a bad FCS,  none
                      loses its first reply, or flips a read word
+phy_checks           1 checks the power-on hold and the MDC timing     0
+                     of every node and requires a frame
+plant_phy            must fail: add 1,000 cycles to the power-on      none
+                     hold (hold), change the first commanded
+                     register (frame), add 1 ns to the longest MDC
+                     period (timing), invert the reset pin seen at
+                     replies (level), or make the PHY management
+                     model misjudge its own drive (contention), the
+                     tenth preamble bit (preamble), the start
+                     (start), the opcode (opcode) or the first
+                     turnaround bit (turnaround) of the first frame
 ==================== ================================================ ==========
 
 An event line reads ``event <drop|reference|reset> key=value ...`` with the
@@ -666,6 +745,7 @@ release          the number of a reset event. The frame goes out so that its
 release_gap      idle bytes before that frame
 probes           a statistics read compares every face's 48-bit record counts
                  (low words) with the records the link probes saw
+phy_reset        the level (0 or 1) of ``phy_reset_n`` when the reply arrives
 snapshot         ``none`` leaves the stream's records unjudged. By default
                  they are judged by the kind in the control word
 outcome          expected outcome of the end datagram (default 0), ``any``
