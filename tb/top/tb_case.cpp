@@ -243,6 +243,10 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       action.probes = to_integer(line, value) != 0;
     else if (key == "phy_reset")
       action.phy_reset = int(to_integer(line, value));
+    else if (key == "mac_of")
+      action.mac_of = int(to_integer(line, value));
+    else if (key == "ip_of")
+      action.ip_of = int(to_integer(line, value));
     else if (key == "nowait")
       action.no_wait = to_integer(line, value) != 0;
     else if (key == "within")
@@ -460,6 +464,8 @@ Case load_case(const std::string& path) {
   for (const HostAction& action : result.host_actions) {
     if (action.node < 0 || action.node >= result.torus.nodes())
       throw std::runtime_error(path + ": host node out of range: " + action.text);
+    if (action.mac_of >= result.torus.nodes() || action.ip_of >= result.torus.nodes())
+      throw std::runtime_error(path + ": mac_of or ip_of names a node outside the torus: " + action.text);
     if (action.step < 0 || action.step >= result.steps)
       throw std::runtime_error(path + ": host step out of range: " + action.text);
     if (action.release_event >= int(result.events.size()) ||

@@ -160,6 +160,8 @@ class Harness {
   Bytes host_request(const HostAction& action, uint16_t tag) const;
   Bytes host_frame(const HostAction& action, uint16_t tag) const;
   uint16_t host_port(int node) const;
+  Mac node_mac(int node) const;
+  uint32_t node_ip(int node) const;
   void host_queue(HostNode& host, const Bytes& frame, int error_at, int owner);
   int64_t host_action_time(const HostAction& action) const;
   void host_start(int node, int64_t now_ps, bool at_release);

@@ -312,12 +312,14 @@ Bytes Harness::host_request(const HostAction& action, uint16_t tag) const {
 // frame of an action, with its planted fault
 Bytes Harness::host_frame(const HostAction& action, uint16_t tag) const {
   const int node = action.node;
+  const int mac_node = action.mac_of >= 0 ? action.mac_of : node;
+  const int ip_node = action.ip_of >= 0 ? action.ip_of : node;
   if (action.op == HostOp::ARP) {
-    Bytes packet = net::arp(1, net::HOST_MAC, net::HOST_IP, Mac{}, net::node_ip(node));
+    Bytes packet = net::arp(1, net::HOST_MAC, net::HOST_IP, Mac{}, node_ip(ip_node));
     return net::ethernet(net::BROADCAST, net::HOST_MAC, net::ETHERTYPE_ARP, packet);
   }
   Bytes payload = host_request(action, tag);
-  Bytes packet = net::ipv4_udp(net::HOST_IP, net::node_ip(node), host_port(node), net::PORT,
+  Bytes packet = net::ipv4_udp(net::HOST_IP, node_ip(ip_node), host_port(node), net::PORT,
                                payload, action.udp_checksum);
   if (action.fault == FrameFault::IP_CHECKSUM) packet[11] ^= 0x01;
   if (action.fault == FrameFault::IP_OPTIONS) {
@@ -332,7 +334,7 @@ Bytes Harness::host_frame(const HostAction& action, uint16_t tag) const {
     packet[10] = uint8_t(sum >> 8);
     packet[11] = uint8_t(sum);
   }
-  Mac destination = action.fault == FrameFault::OTHER_MAC ? net::node_mac(node ^ 0x80) : net::node_mac(node);
+  Mac destination = action.fault == FrameFault::OTHER_MAC ? net::node_mac(node ^ 0x80) : node_mac(mac_node);
   if (action.fault == FrameFault::LONG)
     while (packet.size() < net::MAX_FRAME - 18 + 4) packet.push_back(0xA5);
   Bytes frame = net::ethernet(destination, net::HOST_MAC, net::ETHERTYPE_IPV4, packet,
@@ -348,6 +350,11 @@ Bytes Harness::host_frame(const HostAction& action, uint16_t tag) const {
 }
 
 uint16_t Harness::host_port(int node) const { return uint16_t(0xC000 + node); }
+
+// addresses that a node answers on
+Mac Harness::node_mac(int node) const { return net::node_mac(node); }
+
+uint32_t Harness::node_ip(int node) const { return net::node_ip(node); }
 
 void Harness::host_queue(HostNode& host, const Bytes& frame, int error_at, int owner) {
   host.frame_owners.push_back(owner);
@@ -530,9 +537,9 @@ void Harness::host_frame_received(int node, int64_t now_ps, const std::vector<ui
   Mac source{};
   std::copy(frame.bytes.begin(), frame.bytes.begin() + 6, destination.begin());
   std::copy(frame.bytes.begin() + 6, frame.bytes.begin() + 12, source.begin());
-  if (source != net::node_mac(node)) {
+  if (source != node_mac(node)) {
     fail(format("host %d: frame from MAC %s, node MAC is %s", node, net::mac_text(source).c_str(),
-                net::mac_text(net::node_mac(node)).c_str()));
+                net::mac_text(node_mac(node)).c_str()));
     return;
   }
   if (destination != net::HOST_MAC) {
@@ -553,7 +560,7 @@ void Harness::host_frame_received(int node, int64_t now_ps, const std::vector<ui
   }
   std::vector<std::string> errors;
   if (!datagram->problem.empty()) errors.push_back(datagram->problem);
-  if (datagram->source_ip != net::node_ip(node))
+  if (datagram->source_ip != node_ip(node))
     errors.push_back("source IP " + net::ip_text(datagram->source_ip));
   if (datagram->destination_ip != net::HOST_IP)
     errors.push_back("destination IP " + net::ip_text(datagram->destination_ip));
@@ -579,13 +586,18 @@ void Harness::host_frame_received(int node, int64_t now_ps, const std::vector<ui
 void Harness::host_arp_reply(int node, int64_t now_ps, const Bytes& frame) {
   HostNode& host = hosts_[node];
   Bytes packet(frame.begin() + 14, frame.end() - 4);
-  Bytes expected = net::arp(2, net::node_mac(node), net::node_ip(node), net::HOST_MAC, net::HOST_IP);
+  Bytes expected = net::arp(2, node_mac(node), node_ip(node), net::HOST_MAC, net::HOST_IP);
   bool current = host.awaiting && case_.host_actions[host.current].op == HostOp::ARP;
   std::string text = format("host %d: ARP reply %s is at %s", node,
                             net::ip_text(net::get32(packet, 14)).c_str(),
-                            net::mac_text(net::node_mac(node)).c_str());
+                            net::mac_text(node_mac(node)).c_str());
   if (!current) {
     fail(text + ", not asked for");
+    return;
+  }
+  if (case_.host_actions[host.current].expect_silence) {
+    fail(text + ", to a request that must get no reply");
+    host_complete(node, now_ps);
     return;
   }
   if (packet.size() < expected.size() || !std::equal(expected.begin(), expected.end(), packet.begin()))

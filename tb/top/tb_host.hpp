@@ -123,6 +123,8 @@ struct HostAction {
   bool no_wait = false;          // the next action follows at once, and no reply may come
   bool probes = false;           // statistics: record counters against the link probes
   int phy_reset = -1;            // phy_reset_n level when the reply arrives, -1 unchecked
+  int mac_of = -1;               // send to this node's MAC address instead, -1 the node's own
+  int ip_of = -1;                // send to, or ask ARP for, this node's IPv4 address instead
   double within_us = 150.0;
   double quiet_us = 20.0;
 
