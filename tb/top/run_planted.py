@@ -65,8 +65,13 @@ def main():
     parser.add_argument("--work-dir", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--selftest", action="store_true", help="plant faults in the self-test's node model")
+    parser.add_argument("--only", default="", help="run only the planted inputs of this case")
     args = parser.parse_args()
     planted = PLANTED_SELFTEST if args.selftest else PLANTED
+    if args.only:
+        planted = [entry for entry in planted if entry[0] == args.only]
+        if not planted:
+            sys.exit(f"no planted input for case {args.only}")
 
     if not os.access(args.binary, os.X_OK):
         sys.exit(f"testbench binary missing: {args.binary}")
