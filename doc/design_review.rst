@@ -64,7 +64,9 @@ Faults and fixes
        missing. Top-level case core_reset_host holds core in reset while the
        host reads registers: core registers and a snapshot request answer
        with the bus error status after the bridge's time-out, and ctrl
-       registers answer at once.
+       registers answer at once. In phy_management the reference is missing for the
+       last 10.5 ms of the case while the host reaches the ctrl registers
+       and the PHY through MDIO.
    * - DR-4
      - medium
      - A link-to-core FIFO whose write side alone is reset shows phantom

@@ -574,8 +574,15 @@ prints each listed failure with its reason and does not fail the target for
 it. A listed case that passes fails the target until it is taken off the
 list.
 
-The list is empty at commit 67541db. Two cases were on it earlier, and each
-left it when a run of a later commit passed:
+The list holds one case. phy_management fails one check of its 38: MDC is
+high for 220 ns in the last bit of every MDIO frame, where the host port
+section gives every bit a high half of 240 ns. The shortest high time is
+still above the 160 ns of clause 22, and every other check of the case
+passes (see the run record of the release cases).
+
+The list was empty from commit 67541db until phy_management was added. Two
+cases were on it earlier, and each left it when a run of a later commit
+passed:
 
 ================== ============== ==============================================
 Case               Passes since   Failure
@@ -944,7 +951,6 @@ ecc_uncorrectable count of 1 (``runs/2026-12-20-home-ecc.md``).
 What was not run or is not checked:
 
 * a 3 × 3 × 3 torus at full size, which needs 27 instances,
-* the PHY's reset pin and MDIO in the top-level testbench,
 * a snapshot with a core reset or an rgmii_tx reset during its stream at
   the top level (the snapshot unit and host port unit testbenches cover
   both),
@@ -969,7 +975,11 @@ any node. Files with only assignments, instances or package functions get no
 points and are named in the report. Exclusions, with their reasons, go in
 ``tb/release/coverage_exclusions.txt``, which is empty. At 2f12f10 the
 top-level testbench alone reached 93.1 % (4,067 of 4,368 lines) and 97.2 %
-with the unit testbenches. It runs outside CI, because the cases take about
+with the unit testbenches. With phy_management, on the RTL of 40eb9f5
+(testbench of 87c1d1f, ``make coverage RELEASE_JOBS=3
+COVERAGE_OPTIONS="--timeout 3600"``), it reached 94.1 % (4,275 of 4,543
+lines) alone and 97.3 % with the unit testbenches, and ``host_mdio`` went
+from 35.9 % to 100 % (39 lines). It runs outside CI, because the cases take about
 half an hour with coverage.
 
 ``make four-state`` (in CI) runs ``halo_top`` in Icarus with the ``sim/ecp5``
