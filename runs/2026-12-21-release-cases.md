@@ -86,8 +86,16 @@ the others stop at 400 µs. All nine were caught by their own check.
 
 The check of every bit's high half needed no plant, because it fails on
 the design. The ARP check now fails an ARP reply to a request that must go
-unanswered, which it passed before. That change was compiled but not yet
-seen to fail on a planted input.
+unanswered, which it passed before. On the build of d5e5702, a one-line case
+that asks node 0 for its own address with `silent=1` failed as it must:
+
+    FAIL host 0: ARP reply 10.66.0.10 is at 02:42:48:41:00:00, to a request that must get no reply
+
+On the same build a two-node case sent node 0 an ARP request for node 1's
+address, a read to node 0's MAC with node 1's IPv4 address and a read to
+node 1's MAC and address (`ip_of`, `mac_of`). None was answered, and
+host_frames_received counted 4, the ARP requests, the first read and the
+read of the counter itself, so the frame to the other MAC was not counted.
 
 ## Line coverage
 
