@@ -112,8 +112,10 @@ frames during the 10 ms power-on hold, because nearly every case ends
 before the hold does. Only the management side below obeys the reset.
 
 The host has the MAC address 02:10:20:30:40:01, the IPv4 address 10.66.0.1
-and UDP port 0xC000 + n towards node n. Node n answers on
-02:42:48:41:00:n and 10.66.0.(n + 10). The host builds every frame itself:
+and UDP port 0xC000 + n towards node n. Node n is strapped to node number
+n unless the case gives it another (``node_number``), and it answers on the
+MAC and IPv4 address that follow from its number (see "Node number" in
+:doc:`interface`). The host builds every frame itself:
 preamble and SFD, Ethernet II header, IPv4 header with its checksum, UDP
 header with a zero checksum, the request of :doc:`interface`, padding to 60
 bytes and the FCS, then a gap of 12 bytes. The CRC-32 (of "123456789") and
@@ -555,6 +557,16 @@ phy_management      1 × 1 × 1 one step, then the torus reference is removed to
                               holds the PHY in reset (pin low, a read gives
                               0xFFFF) and releases it (register 4 back at its
                               reset value)
+node_straps         2 × 1 × 1 node 0 strapped as node 1,234 and node 1 as 2,047.   \-
+                              Each answers ARP and reads of node_number,
+                              node_mac_high, node_mac_low and node_ip on its own
+                              MAC and IPv4 address (02:42:48:41:04:D2 at
+                              10.66.5.210, 02:42:48:41:07:FF at 10.66.8.255).
+                              Neither answers an ARP request for the other's
+                              address, a read to its own MAC with the other's
+                              IPv4 address or a read to the other's MAC and
+                              address, and host_frames_received leaves the
+                              frame to the other's MAC uncounted
 =================== ========= ==================================================== ==========
 
 reference_loss and core_reset_host also request a snapshot, during the
@@ -684,6 +696,8 @@ plant_host           must fail: flip bit 0 of each node's first read  none
                      arming (widths)
 plant_node           self-test only: the node model sends a bad FCS,  none
                      loses its first reply, or flips a read word
+node_number          a node and the number its straps give, 0 to      the node
+                     2,047
 phy_checks           1 checks the power-on hold and the MDC timing     0
                      of every node and requires a frame
 plant_phy            must fail: add 1,000 cycles to the power-on      none
@@ -753,6 +767,8 @@ release_gap      idle bytes before that frame
 probes           a statistics read compares every face's 48-bit record counts
                  (low words) with the records the link probes saw
 phy_reset        the level (0 or 1) of ``phy_reset_n`` when the reply arrives
+mac_of, ip_of    send to that node's MAC address, or to (or ask ARP for) that
+                 node's IPv4 address, instead of this node's own
 snapshot         ``none`` leaves the stream's records unjudged. By default
                  they are judged by the kind in the control word
 outcome          expected outcome of the end datagram (default 0), ``any``

@@ -432,6 +432,13 @@ Case load_case(const std::string& path) {
     } else if (key == "link_rates") {
       need(1);
       result.link_rates = to_integer(line, words[1]) != 0;
+    } else if (key == "node_number") {
+      need(2);
+      int node = int(to_integer(line, words[1]));
+      long long number = to_integer(line, words[2]);
+      if (node < 0 || number < 0 || number > 2047) line.fail("node_number takes a node and a number of 0 to 2,047");
+      if (int(result.node_numbers.size()) <= node) result.node_numbers.resize(node + 1, -1);
+      result.node_numbers[node] = int(number);
     } else if (key == "phy_checks") {
       need(1);
       result.phy_checks = to_integer(line, words[1]) != 0;
@@ -478,6 +485,8 @@ Case load_case(const std::string& path) {
     if (cluster.step < 0 || cluster.step >= result.steps)
       throw std::runtime_error(path + ": cluster step out of range: " + cluster.text);
   }
+  if (int(result.node_numbers.size()) > result.torus.nodes())
+    throw std::runtime_error(path + ": node_number names a node outside the torus");
   if (result.flip_from_us < 0.0) result.flip_from_us = result.begin_us;
   return result;
 }

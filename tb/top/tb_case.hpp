@@ -75,6 +75,7 @@ struct Case {
   double latency_limit_us = 0.0;   // 0: reported, not checked
   bool link_rates = false;
   bool phy_checks = false;          // power-on hold, MDIO frames and MDC timing of every node
+  std::vector<int> node_numbers;    // strapped node number of each node, by default its index
   bool expect_retransmits = false;
   bool loopback = false;            // self-test: the device reads its own write-back
   int plant_flip = -1;              // self-test: corrupt this atom of the first step

@@ -143,6 +143,7 @@ class Harness {
   void phy_error(int node, int64_t now_ps, const std::string& text);
   void phy_timing(int node, const PhyTiming& timing);
   int phy_plant() const;
+  int node_number(int node) const;
 
  private:
   void plan_steps();

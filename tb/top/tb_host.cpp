@@ -354,10 +354,15 @@ Bytes Harness::host_frame(const HostAction& action, uint16_t tag) const {
 
 uint16_t Harness::host_port(int node) const { return uint16_t(0xC000 + node); }
 
-// addresses that a node answers on
-Mac Harness::node_mac(int node) const { return net::node_mac(node); }
+// number that a node's straps give, and the addresses that follow from it
+int Harness::node_number(int node) const {
+  if (node < int(case_.node_numbers.size()) && case_.node_numbers[node] >= 0) return case_.node_numbers[node];
+  return node;
+}
 
-uint32_t Harness::node_ip(int node) const { return net::node_ip(node); }
+Mac Harness::node_mac(int node) const { return net::node_mac(node_number(node)); }
+
+uint32_t Harness::node_ip(int node) const { return net::node_ip(node_number(node)); }
 
 void Harness::host_queue(HostNode& host, const Bytes& frame, int error_at, int owner) {
   host.frame_owners.push_back(owner);

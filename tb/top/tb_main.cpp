@@ -117,6 +117,9 @@ void tb_phy_frame(int node, long long now_ps, int read, int phy, int register_ad
   tb::harness().phy_frame(node, now_ps, frame, answered != 0);
 }
 
+// strap pins of a node, low where the number has a one
+int tb_node_strap(int node) { return ~tb::harness().node_number(node) & 0x7FF; }
+
 int tb_phy_plant(int node) { return node == 0 ? tb::harness().phy_plant() : 0; }
 
 void tb_phy_error(int node, long long now_ps, const char* text) { tb::harness().phy_error(node, now_ps, text); }

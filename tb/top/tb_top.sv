@@ -4,6 +4,7 @@ module tb_top #(
   parameter int NODES = 3
 );
   import "DPI-C" function int tb_nodes();
+  import "DPI-C" function int tb_node_strap(input int node);
   import "DPI-C" function int tb_neighbor(input int node, input int face);
   import "DPI-C" function int tb_control(input longint now_ps);
   import "DPI-C" function int tb_reference_enabled(input int node);
@@ -111,7 +112,12 @@ module tb_top #(
       .enable(node_active[n]), .clk(phy_clk));
     assign torus_ref = torus_reference & reference_enable[n];
 
-    // node under test, strapped to its own number
+    // straps, the node's own number unless the case gives another
+    logic [10:0] node_strap;
+
+    initial node_strap = 11'(tb_node_strap(n));
+
+    // node under test
     halo_top dut (
       .torus_ref_l     (torus_ref),
       .torus_ref_r     (torus_ref),
@@ -134,7 +140,7 @@ module tb_top #(
       .phy_mdc         (phy_mdc),
       .phy_mdio        (phy_mdio),
       .phy_reset_n     (phy_reset_n),
-      .node_strap      (~11'(n)),
+      .node_strap      (node_strap),
       .led_n           (led_n)
     );
 
