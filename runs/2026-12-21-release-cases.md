@@ -164,3 +164,63 @@ three caught rows with one in the constraints.
 
     tb_registers: ok   64 reads aimed at the scanner meet it (64 did)
     plant: scanner-race:   tb_registers: FAIL every aimed read lies between the model's values before and after it (64 did not) at 207180000 ps
+
+## Node number straps
+
+After the straps reached the main line (merged here as e96a5a8), each
+testbench node takes its straps from the case through `tb_node_strap`, the
+node's own number unless a `node_number` line gives another, and the host
+model addresses each node by the MAC and IPv4 address that follow from that
+number. `node_straps` (2 × 1 × 1) straps node 0 as node 1,234 and node 1 as
+node 2,047 in one build. Command `tb/top/run_cases.py --jobs 4 ...
+node_straps.case host_registers.case loop_1x1x1.case` on the three-node
+build of 9c88f27's sources: all three passed, node_straps with 28 checks in
+49 s.
+
+    PASS host 1: ARP reply 10.66.8.255 is at 02:42:48:41:07:ff
+    PASS host 0: ARP reply 10.66.5.210 is at 02:42:48:41:04:d2
+    PASS host 0: reply tag 4: status 0, 1 words, 2.8 us, data 484104d2
+    PASS host 1: reply tag 5: status 0, 1 words, 2.8 us, data 0a4208ff
+    PASS host 0: no reply to tag 8 within 20 us, as required: host node=0 step=0 at=20 read address=identity mac_of=1 ip_of=1 silent=1
+
+| Node | Strapped as | node_number | node_mac_low | node_ip | Requests to the other's addresses |
+|---|---|---|---|---|---|
+| 0 | 1,234 | 0x4D2 | 0x484104D2 | 0x0A4205D2 | none of three answered |
+| 1 | 2,047 | 0x7FF | 0x484107FF | 0x0A4208FF | none of three answered |
+
+Both nodes counted 8 frames received, so the frame to the other node's MAC
+was not counted. With node 1 strapped as 2,046 instead (one line added to a
+copy of the case) the case failed its three register reads of node 1, for
+example
+
+    FAIL host 1: reply tag 2: status 0, 1 words, 2.8 us, data 000007fe; word 0 at 00fc is 000007fe, expected 000007ff
+
+while ARP still passed, because the host model then asks for the address
+of 2,046. The expected register words of the case are written out by hand
+for that reason.
+
+On the merged tree `make ctrl-test` passed with 77 checks in Verilator and
+Icarus, the aimed reads again meeting the scanner 64 times of 64.
+
+## Not run or not checked
+
+- `make tb-test` as a whole was not run on the branch. All 30 CI cases
+  passed in the coverage run of 87c1d1f's testbench on the RTL before the
+  merge, and after the merge only node_straps, host_registers, loop_1x1x1
+  and phy_management (see below) were run.
+- The coverage figure is for the RTL before the merge of the straps and
+  the closure changes, and was not measured again.
+- `make tb-planted` was run for phy_management only (`--only`), and the
+  other planted inputs were not run again.
+- The RGMII side of the host's PHY model passes frames while the PHY is
+  held in reset. The management model answers at PHY address 1 only, with
+  six registers and clause 22 frames, and the PHY's internal delay setting
+  through MDIO is not modelled.
+- The pin's level at the start is checked in a two-state simulation, where
+  an unknown cannot be seen. The four-state run covers the top level's
+  outputs after reset.
+- The power-on hold is counted from `ctrl_rst` and `ctrl_clk` inside
+  `halo_top`, which the testbench reads by name.
+- The aimed register reads use internal names of `core_registers`
+  (`scan_phase`, `host_wait`, `op1_*`, `request_valid`), so renaming them
+  breaks the register testbench's build.
