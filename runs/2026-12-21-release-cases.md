@@ -200,14 +200,20 @@ of 2,046. The expected register words of the case are written out by hand
 for that reason.
 
 On the merged tree `make ctrl-test` passed with 77 checks in Verilator and
-Icarus, the aimed reads again meeting the scanner 64 times of 64.
+Icarus, the aimed reads again meeting the scanner 64 times of 64. On the same
+three-node build phy_management gave the result it gave before the merge,
+37 checks passed and the listed MDC high half failed, in 8 min 20 s of wall
+time:
+
+    PASS node 0: power-on hold of 500002 ctrl cycles, phy_reset_n rose at 10000.745 us
+    FAIL node 0: MDC high for 220.0 to 240.0 ns of each bit, the shortest in frame bit 63, expected 240 ns
 
 ## Not run or not checked
 
 - `make tb-test` as a whole was not run on the branch. All 30 CI cases
   passed in the coverage run of 87c1d1f's testbench on the RTL before the
   merge, and after the merge only node_straps, host_registers, loop_1x1x1
-  and phy_management (see below) were run.
+  and phy_management (see above) were run.
 - The coverage figure is for the RTL before the merge of the straps and
   the closure changes, and was not measured again.
 - `make tb-planted` was run for phy_management only (`--only`), and the
