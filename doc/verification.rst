@@ -28,11 +28,13 @@ tb/top/tb_clock.sv          oscillator with a fixed offset and a slow wander
 tb/top/link_channel.sv      channel model of one link direction
 tb/top/cd_device.sv         compute bus pins of the compute device model
 tb/top/host_phy.sv          RGMII pins of the host's PHY
+tb/top/phy_management.sv    the PHY's MDIO, MDC and reset pins
 tb/top/reset_taps.svh       per-domain reset taps into ``halo_top``
 tb/top/link_probes.svh      link receive probes and link state reports
 tb/top/home_taps.svh        home store tap that plants a double ECC error
 tb/top/tb_harness.cpp       compute device model, event script, checking
 tb/top/tb_host.cpp          host model: frames, register protocol, snapshots
+tb/top/tb_phy.cpp           PHY management checks
 tb/top/tb_case.cpp          case file parser
 tb/top/tb_main.cpp          Verilator main loop and DPI functions
 tb/top/run_cases.py         case runner and expected-failure handling
@@ -105,12 +107,15 @@ period (2 ns) later, so the FPGA samples the middle of each half cycle. On
 the transmit side the PHY samples TXD and TX_CTL 2 ns after each edge of
 RGMII_TXC, which the FPGA launches edge-aligned with the data. Bits 3:0 and
 the valid bit travel on the rising half, bits 7:4 and valid xor error on the
-falling half. The PHY's reset pin (``phy_reset_n``) is not modelled, because
-the 10 ms power-on hold is far longer than any case.
+falling half. The RGMII side of the PHY ignores ``phy_reset_n`` and passes
+frames during the 10 ms power-on hold, because nearly every case ends
+before the hold does. Only the management side below obeys the reset.
 
 The host has the MAC address 02:10:20:30:40:01, the IPv4 address 10.66.0.1
-and UDP port 0xC000 + n towards node n. Node n answers on
-02:42:48:41:00:n and 10.66.0.(n + 10). The host builds every frame itself:
+and UDP port 0xC000 + n towards node n. Node n is strapped to node number
+n unless the case gives it another (``node_number``), and it answers on the
+MAC and IPv4 address that follow from its number (see "Node number" in
+:doc:`interface`). The host builds every frame itself:
 preamble and SFD, Ethernet II header, IPv4 header with its checksum, UDP
 header with a zero checksum, the request of :doc:`interface`, padding to 60
 bytes and the FCS, then a gap of 12 bytes. The CRC-32 (of "123456789") and
@@ -165,6 +170,57 @@ same width is judged with that width. A step whose widths differ between
 nodes is judged by the model, which marks the faces between them incomplete
 with trailer bit 31. The close records of every step with a width other than
 L/5 are compared with the model, width included.
+
+PHY management model
+~~~~~~~~~~~~~~~~~~~~
+
+Every node's ``phy_mdc``, ``phy_mdio`` and ``phy_reset_n`` pins go to a PHY
+management model, a clause 22 MDIO slave at PHY address 1 with a pull-up on
+MDIO. It takes each bit on the rising edge of MDC and checks the frame: at
+least 32 preamble ones, start 01, opcode 01 or 10, the write turnaround 10,
+and in a read a released line (high) in the first turnaround bit. In a read
+to address 1 it drives 0 in the second turnaround bit and then the 16 data
+bits, each 300 ns after MDC rises, the latest that clause 22 allows, and
+releases the line 300 ns after the last rising edge. While it drives, the
+line must carry its own bit. Other addresses are not answered, so a read of
+them gives 0xFFFF from the pull-up.
+
+============ ============ ====== ==========================================
+Register     Reset value  Access Use in the cases
+============ ============ ====== ==========================================
+0            0x1140       RW
+1            0x796D       RO
+2            0x4248       RO     read-only value to read back
+3            0x4D10       RO
+4            0x01E1       RW     written and read back, restored by a reset
+9            0x0300       RW
+others       0x0000       RO
+============ ============ ====== ==========================================
+
+While ``phy_reset_n`` is low the model answers nothing and its registers
+return to their reset values. It reports every level of the pin to the
+harness, with the ctrl cycles since ctrl left reset (taken from
+``ctrl_clk`` and ``ctrl_rst`` inside ``halo_top``), and every frame with its
+fields.
+
+The harness checks the following, the last three only in a case with
+``phy_checks 1``:
+
+* every successful write to ``mdio_command`` gives exactly one frame with
+  its opcode, PHY address, register and, for a write, data, and no other
+  frame appears, so a refused command must not start one,
+* the pin is low at the start,
+* a host line with ``phy_reset`` finds the pin at that level when its reply
+  arrives,
+* the pin first rises 500,000 to 500,003 ctrl cycles after ctrl leaves
+  reset, which is the power-on hold of ``PHY_RESET_CYCLES`` (10 ms) with
+  three cycles for its registers,
+* MDC has a period of 480 ns and high and low times of 240 ns, each within
+  0.1 %, and every change of MDIO that the model did not make comes at least
+  220 ns before the next rising edge of MDC and at least 220 ns after the
+  last. The master changes MDIO as MDC falls, so both margins are an MDC
+  half period, and a ctrl cycle is allowed for the registers,
+* every commanded frame was seen by the end of the case.
 
 Checking
 ~~~~~~~~
@@ -489,6 +545,28 @@ snapshot_reopen     1 × 1 × 1 a whole halo of about 1,600 records read with th
                               the records beyond the 1,024-record buffer, so
                               the stream must end with outcome 1 and hold only
                               records of step 2
+phy_management      1 × 1 × 1 one step, then the torus reference is removed to the \-
+                              end, which stops the link clocks for the 10 ms
+                              power-on hold. During the hold phy_reset_n stays
+                              low through phy_control writes of 1 and 0, and an
+                              MDIO read gives 0xFFFF. After it the pin is high,
+                              the host writes PHY register 4 and reads it back
+                              and reads register 2, an MDIO read command while a
+                              transaction runs gets status 1 and starts no
+                              frame, an absent PHY reads 0xFFFF, and phy_control
+                              holds the PHY in reset (pin low, a read gives
+                              0xFFFF) and releases it (register 4 back at its
+                              reset value)
+node_straps         2 × 1 × 1 node 0 strapped as node 1,234 and node 1 as 2,047.   \-
+                              Each answers ARP and reads of node_number,
+                              node_mac_high, node_mac_low and node_ip on its own
+                              MAC and IPv4 address (02:42:48:41:04:D2 at
+                              10.66.5.210, 02:42:48:41:07:FF at 10.66.8.255).
+                              Neither answers an ARP request for the other's
+                              address, a read to its own MAC with the other's
+                              IPv4 address or a read to the other's MAC and
+                              address, and host_frames_received leaves the
+                              frame to the other's MAC uncounted
 =================== ========= ==================================================== ==========
 
 reference_loss and core_reset_host also request a snapshot, during the
@@ -508,8 +586,15 @@ prints each listed failure with its reason and does not fail the target for
 it. A listed case that passes fails the target until it is taken off the
 list.
 
-The list is empty at commit 67541db. Two cases were on it earlier, and each
-left it when a run of a later commit passed:
+The list holds one case. phy_management fails one check of its 38: MDC is
+high for 220 ns in the last bit of every MDIO frame, where the host port
+section gives every bit a high half of 240 ns. The shortest high time is
+still above the 160 ns of clause 22, and every other check of the case
+passes (see the run record of the release cases).
+
+The list was empty from commit 67541db until phy_management was added. Two
+cases were on it earlier, and each left it when a run of a later commit
+passed:
 
 ================== ============== ==============================================
 Case               Passes since   Failure
@@ -541,13 +626,15 @@ tb-selftest      builds the harness without the design, loops the compute device
                  reply, a wrong read word) to fail its check
 tb-test          builds the three-node torus and runs every CI case, six at a
                  time (``TB_JOBS``, default 6, sets both the build jobs and the
-                 cases run at once)
-tb-planted       runs 14 CI fault and host cases with a planted bad input
-                 each (a trailer or close record bit cleared, a close count
-                 changed, a delivered record lost, a read word flipped, a
-                 snapshot record lost, a probe count changed, the width
-                 arming ignored), and requires each to fail with its own
-                 check's message. Not part of CI (8 min on a loaded machine)
+                 cases run at once). phy_management starts first because it
+                 simulates 10.7 ms, and every case may take 1,800 s
+tb-planted       runs 23 CI fault, host and PHY management cases with a
+                 planted bad input each (a trailer or close record bit
+                 cleared, a close count changed, a delivered record lost, a
+                 read word flipped, a snapshot record lost, a probe count
+                 changed, the width arming ignored, and one bad input for each
+                 PHY management check), and requires each to fail with its
+                 own check's message. Not part of CI
 tb-full          builds the eight-node torus and runs the full-size cases
 tb-host-port     builds the host model against ``host_port`` alone and runs
                  ``host_port`` and ``host_port_resets`` (part of CI, about 25 s)
@@ -609,6 +696,19 @@ plant_host           must fail: flip bit 0 of each node's first read  none
                      arming (widths)
 plant_node           self-test only: the node model sends a bad FCS,  none
                      loses its first reply, or flips a read word
+node_number          a node and the number its straps give, 0 to      the node
+                     2,047
+phy_checks           1 checks the power-on hold and the MDC timing     0
+                     of every node and requires a frame
+plant_phy            must fail: add 1,000 cycles to the power-on      none
+                     hold (hold), change the first commanded
+                     register (frame), add 1 ns to the longest MDC
+                     period (timing), invert the reset pin seen at
+                     replies (level), or make the PHY management
+                     model misjudge its own drive (contention), the
+                     tenth preamble bit (preamble), the start
+                     (start), the opcode (opcode) or the first
+                     turnaround bit (turnaround) of the first frame
 ==================== ================================================ ==========
 
 An event line reads ``event <drop|reference|reset> key=value ...`` with the
@@ -666,6 +766,9 @@ release          the number of a reset event. The frame goes out so that its
 release_gap      idle bytes before that frame
 probes           a statistics read compares every face's 48-bit record counts
                  (low words) with the records the link probes saw
+phy_reset        the level (0 or 1) of ``phy_reset_n`` when the reply arrives
+mac_of, ip_of    send to that node's MAC address, or to (or ask ARP for) that
+                 node's IPv4 address, instead of this node's own
 snapshot         ``none`` leaves the stream's records unjudged. By default
                  they are judged by the kind in the control word
 outcome          expected outcome of the end datagram (default 0), ``any``
@@ -864,7 +967,6 @@ ecc_uncorrectable count of 1 (``runs/2026-12-20-home-ecc.md``).
 What was not run or is not checked:
 
 * a 3 × 3 × 3 torus at full size, which needs 27 instances,
-* the PHY's reset pin and MDIO in the top-level testbench,
 * a snapshot with a core reset or an rgmii_tx reset during its stream at
   the top level (the snapshot unit and host port unit testbenches cover
   both),
@@ -889,7 +991,11 @@ any node. Files with only assignments, instances or package functions get no
 points and are named in the report. Exclusions, with their reasons, go in
 ``tb/release/coverage_exclusions.txt``, which is empty. At 2f12f10 the
 top-level testbench alone reached 93.1 % (4,067 of 4,368 lines) and 97.2 %
-with the unit testbenches. It runs outside CI, because the cases take about
+with the unit testbenches. With phy_management, on the RTL of 40eb9f5
+(testbench of 87c1d1f, ``make coverage RELEASE_JOBS=3
+COVERAGE_OPTIONS="--timeout 3600"``), it reached 94.1 % (4,275 of 4,543
+lines) alone and 97.3 % with the unit testbenches, and ``host_mdio`` went
+from 35.9 % to 100 % (39 lines). It runs outside CI, because the cases take about
 half an hour with coverage.
 
 ``make four-state`` (in CI) runs ``halo_top`` in Icarus with the ``sim/ecp5``

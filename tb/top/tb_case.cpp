@@ -2,6 +2,7 @@
 
 #include "tb_case.hpp"
 
+#include <algorithm>
 #include <fstream>
 #include <map>
 #include <sstream>
@@ -240,6 +241,12 @@ HostAction to_host(const Line& line, const std::vector<std::string>& words) {
       action.expect_silence = to_integer(line, value) != 0;
     else if (key == "probes")
       action.probes = to_integer(line, value) != 0;
+    else if (key == "phy_reset")
+      action.phy_reset = int(to_integer(line, value));
+    else if (key == "mac_of")
+      action.mac_of = int(to_integer(line, value));
+    else if (key == "ip_of")
+      action.ip_of = int(to_integer(line, value));
     else if (key == "nowait")
       action.no_wait = to_integer(line, value) != 0;
     else if (key == "within")
@@ -358,6 +365,13 @@ Case load_case(const std::string& path) {
           words[1] != "widths")
         line.fail("plant_host must be reply_data, snapshot_drop, probes or widths");
       result.plant_host = words[1];
+    } else if (key == "plant_phy") {
+      need(1);
+      static const std::vector<std::string> kinds = {"hold", "frame", "timing", "level", "contention",
+                                                     "preamble", "start", "opcode", "turnaround"};
+      if (std::find(kinds.begin(), kinds.end(), words[1]) == kinds.end())
+        line.fail("plant_phy must be hold, frame, timing, level, contention, preamble, start, opcode or turnaround");
+      result.plant_phy = words[1];
     } else if (key == "plant_close_clear") {
       need(1);
       result.plant_close_clear = uint32_t(to_integer(line, words[1]));
@@ -418,6 +432,16 @@ Case load_case(const std::string& path) {
     } else if (key == "link_rates") {
       need(1);
       result.link_rates = to_integer(line, words[1]) != 0;
+    } else if (key == "node_number") {
+      need(2);
+      int node = int(to_integer(line, words[1]));
+      long long number = to_integer(line, words[2]);
+      if (node < 0 || number < 0 || number > 2047) line.fail("node_number takes a node and a number of 0 to 2,047");
+      if (int(result.node_numbers.size()) <= node) result.node_numbers.resize(node + 1, -1);
+      result.node_numbers[node] = int(number);
+    } else if (key == "phy_checks") {
+      need(1);
+      result.phy_checks = to_integer(line, words[1]) != 0;
     } else {
       static const std::map<std::string, double Case::*> reals = {
           {"begin_us", &Case::begin_us},         {"period_us", &Case::period_us},
@@ -447,6 +471,8 @@ Case load_case(const std::string& path) {
   for (const HostAction& action : result.host_actions) {
     if (action.node < 0 || action.node >= result.torus.nodes())
       throw std::runtime_error(path + ": host node out of range: " + action.text);
+    if (action.mac_of >= result.torus.nodes() || action.ip_of >= result.torus.nodes())
+      throw std::runtime_error(path + ": mac_of or ip_of names a node outside the torus: " + action.text);
     if (action.step < 0 || action.step >= result.steps)
       throw std::runtime_error(path + ": host step out of range: " + action.text);
     if (action.release_event >= int(result.events.size()) ||
@@ -459,6 +485,8 @@ Case load_case(const std::string& path) {
     if (cluster.step < 0 || cluster.step >= result.steps)
       throw std::runtime_error(path + ": cluster step out of range: " + cluster.text);
   }
+  if (int(result.node_numbers.size()) > result.torus.nodes())
+    throw std::runtime_error(path + ": node_number names a node outside the torus");
   if (result.flip_from_us < 0.0) result.flip_from_us = result.begin_us;
   return result;
 }
