@@ -77,9 +77,9 @@ module host_mdio #(
       if (phase == PHASE_W'(2 * HALF_PERIOD - 1)) begin
         phase     <= '0;
         bit_index <= bit_index + 1'b1;
+        // end the frame; MDC falls in the next cycle, as at every bit
         if (bit_index == 7'(FRAME_BITS - 1)) begin
           busy        <= 1'b0;
-          mdc         <= 1'b0;
           mdio_enable <= 1'b0;
         end
       end
