@@ -12,7 +12,8 @@ TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
                 -Itb/top -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -I$(CURDIR)/tb/top"
 TB_RUN        = python3 tb/top/run_cases.py --expected tests/cases/tb/expected_failures.txt --jobs $(TB_JOBS)
 
-.PHONY: tb-selftest tb-host-port tb-build tb-test tb-planted tb-full tb-full-build tb-faceswap
+.PHONY: tb-selftest tb-host-port tb-build tb-test tb-planted tb-full tb-full-8 tb-full-27 tb-full-build \
+        tb-faceswap
 
 # harness pieces without the design
 $(TB_DIR)/selftest/Vtb_top: $(TB_SV) tb/top/tb_selftest.sv $(TB_CPP) $(TB_HEADERS)
@@ -48,7 +49,7 @@ tb-host-port: $(TB_DIR)/host_port/Vtb_top
 	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/host-port-logs tests/cases/tb/selftest/host_port.case \
 	  tests/cases/tb/selftest/host_port_resets.case
 
-# torus of real top levels, three nodes for CI and eight for full size
+# torus of real top levels, three nodes for CI, eight and 27 for full size
 TB_TOP_SV := $(TB_SV) tb/top/tb_top.sv tb/top/reset_taps.svh tb/top/link_probes.svh tb/top/home_taps.svh
 
 $(TB_DIR)/nodes%/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES) $(SIM_MODELS)
@@ -67,10 +68,21 @@ tb-test: $(TB_DIR)/nodes3/Vtb_top
 tb-planted: $(TB_DIR)/nodes3/Vtb_top
 	python3 tb/top/run_planted.py --binary $< --work-dir $(TB_DIR)/planted --jobs $(TB_JOBS)
 
-tb-full-build: $(TB_DIR)/nodes8/Vtb_top
+tb-full-build: $(TB_DIR)/nodes8/Vtb_top $(TB_DIR)/nodes27/Vtb_top
 
-tb-full: $(TB_DIR)/nodes8/Vtb_top
+tb-full-8: $(TB_DIR)/nodes8/Vtb_top
 	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/full-logs --timeout 14400 tests/cases/tb/full/*.case
+
+# 27 nodes, one process a case, a progress report every five minutes
+TB_FULL_27_CASES   ?= $(sort $(wildcard tests/cases/tb/full_3x3x3/*.case))
+TB_FULL_27_TIMEOUT ?= 21600
+TB_FULL_27_LOGS    ?= $(TB_DIR)/full-27-logs
+
+tb-full-27: $(TB_DIR)/nodes27/Vtb_top
+	$(TB_RUN) --binary $< --log-dir $(TB_FULL_27_LOGS) --timeout $(TB_FULL_27_TIMEOUT) \
+	  --progress 300 --summary $(TB_FULL_27_LOGS)/summary.txt $(TB_FULL_27_CASES)
+
+tb-full: tb-full-8 tb-full-27
 
 # the +x filter wired to the -x port must fail the 3 x 1 x 1 case
 $(TB_DIR)/faceswap/halo_top.sv: rtl/top/halo_top.sv tb/top/plant_face_swap.py

@@ -7,9 +7,12 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 SUMMARY = re.compile(r"^(\S+): (\d+) passed, (\d+) failed$")
+LATENCY = re.compile(r"latency range: (.*)$")
+PROGRESS = re.compile(r"^\[\s*([\d.]+) us\] progress: (.*)$")
 
 
 def load_expected(path):
@@ -55,7 +58,35 @@ def run_case(binary, case, log_dir, timeout):
         note = f"exit {code} without a summary line"
     ok = code == 0 and passed is not None and failed == 0 and passed > 0
     first_failures = [line for line in lines if line.startswith("failed: ")][:3]
-    return name, ok, passed, failed, elapsed, note, log_path, first_failures
+    latency = ""
+    for line in lines:
+        match = LATENCY.search(line)
+        if match:
+            latency = match.group(1)
+    return name, ok, passed, failed, elapsed, note, log_path, first_failures, latency
+
+
+# print the newest progress line of every case still running
+def report_progress(log_dir, cases, interval, stop):
+    start = time.time()
+    while not stop.wait(interval):
+        for case in cases:
+            name = os.path.splitext(os.path.basename(case))[0]
+            log_path = os.path.join(log_dir, name + ".log")
+            try:
+                if os.path.getmtime(log_path) < start:
+                    continue
+                lines = open(log_path, errors="replace").read().splitlines()
+            except OSError:
+                continue
+            if any(SUMMARY.match(line) for line in lines[-3:]):
+                continue
+            for line in reversed(lines):
+                match = PROGRESS.match(line)
+                if match:
+                    print(f"      {name}: {float(match.group(1)):.0f} us simulated, {match.group(2)}",
+                          flush=True)
+                    break
 
 
 def main():
@@ -65,6 +96,9 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=900, help="wall seconds a case")
+    parser.add_argument("--progress", type=int, default=0,
+                        help="wall seconds between progress reports of running cases, 0 for none")
+    parser.add_argument("--summary", default="", help="file that gets one line a case")
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
@@ -75,11 +109,16 @@ def main():
     print(f"running {len(args.cases)} cases with {args.jobs} jobs, logs in {args.log_dir}", flush=True)
 
     results = []
+    summary_lines = []
+    stop = threading.Event()
+    if args.progress > 0:
+        threading.Thread(target=report_progress, daemon=True,
+                         args=(args.log_dir, args.cases, args.progress, stop)).start()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_case, args.binary, case, args.log_dir, args.timeout)
                    for case in args.cases]
         for future in concurrent.futures.as_completed(futures):
-            name, ok, passed, failed, elapsed, note, log_path, first = future.result()
+            name, ok, passed, failed, elapsed, note, log_path, first, latency = future.result()
             results.append((name, ok))
             if ok:
                 verdict = "XPASS" if name in expected else "PASS"
@@ -87,10 +126,20 @@ def main():
                 verdict = "XFAIL" if name in expected else "FAIL"
             detail = f"{passed} passed, {failed} failed" if passed is not None else note
             print(f"{verdict:5} {name} ({detail}, {elapsed:.0f} s)", flush=True)
+            if latency:
+                print(f"      latency {latency}", flush=True)
+            summary_lines.append(f"{verdict} {name}: {detail}, {elapsed / 60:.1f} min"
+                                 + (f", latency {latency}" if latency else ""))
             if verdict in ("FAIL", "XPASS") or (verdict == "XFAIL" and first):
                 for line in first:
                     print(f"      {line}", flush=True)
                 print(f"      log: {log_path}", flush=True)
+
+    stop.set()
+    if args.summary:
+        with open(args.summary, "w") as summary:
+            summary.write("".join(line + "\n" for line in sorted(summary_lines)))
+        print(f"summary in {args.summary}", flush=True)
 
     # an expected failure that passes must leave the list
     unexpected = [name for name, ok in results if not ok and name not in expected]

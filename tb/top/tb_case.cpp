@@ -418,6 +418,10 @@ Case load_case(const std::string& path) {
     } else if (key == "link_rates") {
       need(1);
       result.link_rates = to_integer(line, words[1]) != 0;
+    } else if (key == "clock_groups") {
+      need(1);
+      result.clock_groups = int(to_integer(line, words[1]));
+      if (result.clock_groups < 0) line.fail("clock_groups must not be negative");
     } else {
       static const std::map<std::string, double Case::*> reals = {
           {"begin_us", &Case::begin_us},         {"period_us", &Case::period_us},

@@ -64,6 +64,7 @@ struct Case {
   int stall_max = 4;
   uint64_t seed = 1;
   double osc_ppm = 50.0;
+  int clock_groups = 0;  // 0: every node draws its own oscillators
   double wander_ppm = 5.0;
   double wander_period_us = 200.0;
   double cable_ns = 3.0;

@@ -275,9 +275,19 @@ halo::Words broken_idle_slot() {
 int Harness::neighbor(int node, int face) const { return case_.torus.neighbor(node, face); }
 
 // clocks and channels
+// Nodes of one clock group share their oscillators, so their edges share
+// time steps. Verilator evaluates every trigger of every node in each time
+// step, so on 27 nodes the run time grows with the number of distinct edges.
+// The group is the sum of the torus coordinates, so that with three groups
+// on a torus three nodes wide the two ends of every link differ.
 void Harness::clock_config(int node, int role, double* ppm, double* wander_ppm,
                            double* wander_period_us, double* phase_ps) {
-  std::mt19937_64 random(mix(case_.seed ^ 0x434C4Bull ^ (uint64_t(node + 1) << 8) ^ uint64_t(role)));
+  int source = node;
+  if (node >= 0 && case_.clock_groups > 0) {
+    std::array<int, 3> position = case_.torus.position(node);
+    source = (position[0] + position[1] + position[2]) % case_.clock_groups;
+  }
+  std::mt19937_64 random(mix(case_.seed ^ 0x434C4Bull ^ (uint64_t(source + 1) << 8) ^ uint64_t(role)));
   if (node < 0) {
     *ppm = 0.0;
     *wander_ppm = 0.0;
@@ -291,7 +301,8 @@ void Harness::clock_config(int node, int role, double* ppm, double* wander_ppm,
   *phase_ps = uniform(random, 0.0, 8000.0);
   static const char* roles[] = {"local oscillator", "compute device", "PHY", "self-test",
                                 "self-test node"};
-  note(format("node %d %s clock offset %+.1f ppm", node, roles[std::min(role, 4)], *ppm));
+  note(format("node %d %s clock offset %+.1f ppm%s", node, roles[std::min(role, 4)], *ppm,
+              case_.clock_groups > 0 ? format(", group %d", source).c_str() : ""));
 }
 
 void Harness::channel_config(int node, int face, double* delay_ps, double* skew0, double* skew1,
@@ -938,12 +949,27 @@ int Harness::finish(bool finished) {
     if (rx.in_step) note(format("a step was still open at the end: %u", rx.number));
 
   // halo latency
+  double fastest = 0.0, slowest = 0.0;
+  int trailers = 0;
   for (int node = 0; node < nodes; ++node) {
     std::string line = format("latency node %d:", node);
-    for (int step = 0; step < case_.steps; ++step)
-      line += format(" %.1f", rx_[node].latency_us[step]);
+    for (int step = 0; step < case_.steps; ++step) {
+      double latency = rx_[node].latency_us[step];
+      line += format(" %.1f", latency);
+      if (latency < 0.0) continue;
+      fastest = trailers ? std::min(fastest, latency) : latency;
+      slowest = trailers ? std::max(slowest, latency) : latency;
+      ++trailers;
+    }
     note(line + " us");
   }
+  std::string bound = case_.latency_limit_us > 0.0 ? format(", bound %.1f us", case_.latency_limit_us) : "";
+  if (trailers)
+    note(format("latency range: %.1f to %.1f us over %d of %d trailers (%d nodes, %d steps)%s", fastest,
+                slowest, trailers, nodes * case_.steps, nodes, case_.steps, bound.c_str()));
+  else
+    note(format("latency range: no trailer of %d (%d nodes, %d steps)%s", nodes * case_.steps, nodes,
+                case_.steps, bound.c_str()));
 
   // link record rates
   if (case_.link_rates) {
