@@ -221,9 +221,17 @@ that every net on the long route starts at a flop:
   address and write enable). Only the write enable has a reset. The write
   pointer is passed to the read side in the cycle of the memory write, so a
   word is never announced before it is stored. The full flag compares the
-  pointer of the next push, so it is conservative by one cycle.
+  pointer of the next push, so it is conservative by one cycle. On the core
+  side the memory is read in every cycle at a fetch pointer into a landing
+  register and then into a two-record queue, and a fetch is decided from
+  registers only, so no core logic drives the block RAMs' read enable and
+  no core logic reads their outputs. The read pointer that crosses to the
+  link side still counts the records that core has taken.
 
-The changes add three sclk cycles (20 ns) to the receive latency. In the
+The changes add three sclk cycles (20 ns) to the receive latency, and the
+core-side landing register and queue add two core cycles (20 ns). The queue
+passes at most one record in two core cycles, against one record in about
+ten from the link. In the
 synthesized port every write-side pin of the four DP16KD of the receive
 FIFO is driven by a flop, and the flops of ``gather``, ``record`` and the
 write register have neither CE nor LSR. Before the change, all 104
@@ -288,34 +296,36 @@ lowers ``occupancy``.
 Pipeline
 ~~~~~~~~
 
-The transmit side follows the four steps of the link port pipeline in
-:doc:`protocol_models`. The select takes the frame at ``pointer`` when the
-previous frame ends, a receive-side write to ``pointer`` in the same cycle
-wins over the increment, and the append sees an acknowledge one cycle late.
-For timing, the increment itself lands one cycle after the select. A
-receive-side write in the select's cycle cancels it and one in the next
-cycle overrides it, so the write still wins. A replay timeout is taken only
-in a cycle with no frame start, no increment and no frame in the receive
-stages, which a flop decides a cycle ahead from the framer's next state.
-A timeout that waits is still a timeout of the pipeline, only later. The
+The sender state is read and written by the pipeline that
+:doc:`protocol_models` gives cycle by cycle. A peer frame's acknowledge,
+credit and retransmit request are applied three cycles after its CRC
+completes, to meet timing. The distances of ``ack``, ``next`` and
+``pointer`` from ``base`` are taken in the frame end cycle, the compares run
+in the next cycle, the effect is decided in the one after, and the
+acknowledge is applied in the third. Only a select (pointer plus one) and an
+append (next plus one) can fall between, and neither can make a flag false.
+A replay timeout in the frame end cycle is passed to the compare, which then
+takes the pointer as equal to ``base``. The select's increment lands one
+cycle after the frame start, and a receive-side write in the start cycle
+cancels it while one in the next cycle overrides it. A replay timeout is
+taken only in a cycle with no frame start, no increment and no frame in the
+compare or decide stages, which a flop decides a cycle ahead from the
+framer's next state, and a training restart waits for the stages in the
+same way. The append reads the window and the credit from a flop computed a
+cycle ahead, so it sees an acknowledge two cycles after its apply. The
 append does not wait for a frame on the wire that shares its slot, as the
 pipeline allows. The replay buffer's two-cycle read is inside the
 transmitter's word fetch, which asks for each word two cycles before it
 needs it, so the order of selects, reads and appends is unchanged.
 
-The receive side differs in one point. A frame's acknowledge, credit and
-retransmit request are applied three cycles after its CRC completes instead
-of in the same cycle, to meet timing. In the first cycle its ``ack`` and
-``limit`` are compared with ``base``, ``next`` and ``pointer``, in the second
-the effect is decided, and in the third it is applied. Only a select (pointer
-plus one) and an append (next plus one) can fall between, and neither can
-make a flag false: a pointer that was behind the acknowledge is then at most
-equal to it, and a larger next only widens both ranges. A replay timeout and
-a training restart wait until no frame is in these stages. The Murphi
-pipeline model checks this form with ``APPLY_DELAY`` 2, which applies a
-header two cycles after its compare (:doc:`protocol_models`). It was run
-again with no error on the model file of commit 45b172d
-(``runs/2026-12-20-ooc-link.md``).
+The Murphi pipeline model follows this RTL at commit 021408e, and ``make
+model`` passes with it (``runs/2026-12-21-murphi-models.md``). Its three
+counterexamples from planted faults are replayed cycle by cycle on
+``link_protocol`` by ``make link-pipeline-cases``, and each fails on a copy
+of the RTL with the same fault (``make link-pipeline-plant``), see
+Verification. A change in the cycle in which the pipeline reads or writes
+``base``, ``next``, ``pointer``, ``limit``, the replay buffer or the slot
+count table needs the model and the replay bench changed with it.
 
 Link states and retrain
 -----------------------
@@ -516,9 +526,10 @@ at both cores:
 * not ready at the peer while one core is held in reset, with the link up,
 * four retransmit events in four consecutive sclk cycles passed on as four
   core pulses,
-* ``enable`` low for 120 µs holding the port in START with its link down,
-  counting no retrain and ignoring a forced retrain, the peer going down,
-  and a relock within 500 µs of ``enable`` rising,
+* ``enable`` low for 300 µs holding the port in START with its link down,
+  counting no retrain and ignoring a forced retrain, the peer going down
+  and leaving WAIT_PEER at least once by its timeout, and a relock within
+  500 µs of ``enable`` rising,
 * a forced retrain taking the link down, counting exactly one retrain at
   the port, and relocking within 500 µs,
 * frames sent by one port equal to frames received with a good CRC by the
@@ -534,6 +545,14 @@ testbench's own counts of handshakes and stalled cycles (within one for the
 port whose core was reset in mid-traffic, since a reset can take the last
 cycle's pulse with it).
 
+In every sclk cycle after reset the testbench also checks both ports'
+training flops that are decided a cycle ahead (see Flop controls):
+``blocks_done`` must equal ``blocks_sent == 4``, and in WAIT_PEER
+``peer_timeout`` must equal ``wait_count == PEER_TIMEOUT``. A copy of the
+port with the timeout decided one count early, and one with
+``blocks_done`` taken from the count alone, each made this check fail
+(``runs/2026-12-21-link-closure.md``).
+
 It then replays every ``tests/cases/protocol/link_*.txt`` scenario at port
 level. A frame that the scenario loses is corrupted on the wire as the port
 sends it, timeouts and link downs are forced for one cycle, and the
@@ -541,6 +560,26 @@ scenario's expectations (link up, order, no FIFO overflow, pointer inside
 the window, restart time above the handshake) are checked. The port's
 timing differs from the model's, so a replay reaches the same kind of
 situation but not necessarily the same interleaving.
+
+``make link-pipeline-cases`` (in CI) replays the pipeline scenarios whose
+cycle lines carry all five inputs on ``link_protocol`` alone
+(``tb/unit/link/tb_link_pipeline.sv``), with the window set to the model's 2
+frames and a peer of 3 credit slots. After bringing the block to UP with a
+TS1, TS2 exchange, the bench drives ``frame_end``, ``frame_start_soon`` and
+``frame_start`` in the scenario's cycles, hands each build its record in the
+cycle before the build starts, holds ``caught_up`` high and drives
+``frame_near_end`` with the close input, and forces the replay timeout in
+the scenario's cycles, failing if ``timeout_clear`` does not allow it. It
+reads each frame's words from the replay RAM in the model's cycles and marks
+a word written in the same cycle as unknown. In every cycle it requires UP,
+no retrain request and ``pointer`` inside the window, and its peer checks
+every accepted frame's record count and words. On the three cases at
+commit 021408e, ``base``, ``next``, ``pointer`` and ``limit`` in the bench's
+log equal the model's trace modulo 4 in every cycle up to the step that the
+planted fault changes (``runs/2026-12-21-murphi-models.md``). The bench
+does not compare them itself. ``make link-pipeline-plant`` (in CI)
+plants each model fault in a copy of ``link_protocol.sv`` and requires its
+case to fail.
 
 ``make link-test`` also elaborates ``link_port`` with ``read_slang``, as
 synthesis reads it, because Verilator accepts some code that slang refuses,
@@ -572,31 +611,30 @@ netlist of the port, with ``--width`` and ``--depth`` to change the limits.
 Timing
 ------
 
-``make ooc-link`` on commit 75c5d03 gives:
+``make ooc-link`` on commit fdff16d gives:
 
 ==== =========== =========== =========== ======================================
 Seed sclk        clk         ctrl_clk    Critical sclk path
 ==== =========== =========== =========== ======================================
-1    210.08 MHz  174.03 MHz  968.99 MHz  transmit FIFO's ``present`` into the
-                                         read address enable (``async_fifo``)
-2    207.08 MHz  182.35 MHz  1154.73 MHz protocol ``pointer`` into itself
-3    191.72 MHz  165.56 MHz  968.99 MHz  training WAIT_PEER exit,
-                                         ``blocks_sent`` and ``peer_aligned``
-                                         into the state, 1.72 ns route
+1    214.96 MHz  179.69 MHz  1154.73 MHz training state block into itself,
+                                         four LUT levels
+2    232.99 MHz  184.88 MHz  968.99 MHz  protocol ``pointer`` increment into
+                                         ``pointer``
+3    222.82 MHz  174.43 MHz  1154.73 MHz transmit framer phase into the phase
+                                         block, five LUT levels
 ==== =========== =========== =========== ======================================
 
-Core and ctrl meet their targets (133 MHz and 66.7 MHz) on every seed.
-sclk meets 200 MHz on seeds 1 and 2 and misses it on seed 3 by 4.1 %, on a
-data path of the training state that no change here touched. On commit
-580372f, before the flop control changes, sclk reached 213.63, 214.13 and
-213.22 MHz. A small change anywhere in the port has moved a seed by up to
-25 MHz in either direction, and the trees between these two commits gave
-seed 3 between 170.97 and 214.73 MHz. The out-of-context run keeps the
-port in one place, so it cannot show the long control routes that
-limited the whole device, which is what these changes remove. Each port
-uses about 2,980
-LUTs and 2,203 flops. The runs are in the record Link receive framer and
-out-of-context timing.
+Every clock meets its target (200 MHz, 133 MHz and 66.7 MHz) on every
+seed, and sclk clears 200 MHz by 7.5 % at worst. Seeds 4 to 6, run with
+the same script by hand, gave 212.49, 211.37 and 210.35 MHz on sclk. The
+tap compare (see Flop controls) made the largest step. Before it, the
+same six seeds lay between 196.77 and 214.32 MHz. A small change anywhere
+in the port has moved a seed by up to 25 MHz in either direction, so the
+margin should be read as a few percent. The out-of-context run keeps the
+port in one place, so it cannot show the long routes that limit the whole
+device. Each port uses about 2,980 LUTs and 2,205 flops. The runs are in
+the records Link receive framer and out-of-context timing, and Link port
+closure.
 
 Flop controls
 ~~~~~~~~~~~~~
@@ -608,8 +646,9 @@ or at one LUT of flops, and its value is computed a cycle ahead where the
 logic allows. Data registers have no synchronous clear, and only valid and
 state bits are reset. The registers below were changed to follow this
 rule. The argument that each change keeps the port's order of events is
-given in a comment at the change, and the protocol models were not run
-again.
+given in a comment at the change. The transmit header and the first replay
+fetch keep the cycles of the pipeline model, which was run again on the RTL
+of 021408e (``runs/2026-12-21-murphi-models.md``).
 
 ====================== ============================ ===============================================
 Register               Control before               Control now
@@ -631,6 +670,34 @@ crc (transmit)         decode of ``phase_out``      ``crc_start``, ``crc_step``,
 frame_type, records    decode of the phase          ``at_sync1``, set in SYNC0, which also starts
                                                     the first fetch
 ====================== ============================ ===============================================
+
+Three flops had a control set that no other flop shared: the transmit
+framer's ``next_full`` (a clear from frame_start and ``take``, an enable
+from the fetch, and a constant data input), the low bit of the receive
+framer's ``nibbles`` and the training's ``peer_aligned``. Such a flop
+shares its slice with no other flop. Over the six faces and four seeds of
+the whole-device run of commit 40eb9f5, the placer put ``next_full`` 8 to
+89 tiles (median 37) and the low ``nibbles`` bit 3 to 94 tiles (median 28)
+from the middle of the cells it connects to. Each is now a plain flop whose
+next value comes from its own LUT, with the same value in every cycle as
+before.
+
+The training decides its two WAIT_PEER exits a cycle ahead.
+``blocks_done`` is taken from the next value of ``blocks_sent``, so it
+equals ``blocks_sent == 4`` in every cycle. ``peer_timeout`` compares
+``wait_count`` with PEER_TIMEOUT - 1 in WAIT_PEER. It equals
+``wait_count == PEER_TIMEOUT`` in every WAIT_PEER cycle, because the count
+steps by one in every WAIT_PEER cycle and enters WAIT_PEER at zero, where
+the flop is low. The testbench checks both in every cycle (see
+Verification). The tap controller compares the tap with its target by
+XOR. Written as an equality, synthesis folded it into the carry chain of
+the direction compare (``target < tap``), and the chain then sat in front
+of ``taps_ready`` and the keep step.
+
+None of these changes moves the cycle in which a protocol or training
+state is read or written. Sequence, acknowledge, credit, retransmission
+and retrain follow the same cycles as on commit 75c5d03, so the Murphi
+pipeline model needs no change for them.
 
 The marker match, the nibble count of the receive framer and the
 transmit header change no cycle of the port. The training restart timer
@@ -655,12 +722,14 @@ context on every seed, so it was set back.
 Known limitations
 -----------------
 
-* Out of context the link logic misses 200 MHz on sclk on seed 3 by 4.1 %
-  (see Timing), and a small change in the port has moved a seed by up to
+* Out of context sclk clears 200 MHz by 5 to 16.5 % on seeds 1 to 6 (see
+  Timing), but a small change in the port has moved a seed by up to
   25 MHz.
-* The flop control changes have not yet been placed and routed in the
-  whole device. Out of context the port sits in one place, so the run there
-  cannot show the effect of a long control route or a distant RAM.
+* The whole device has been placed and routed with the framer changes of
+  commit 77fb1f3 on seed 3 only, where sclk_l and sclk_r reached 159.72 and
+  159.44 MHz, and not yet with the training and tap changes. Out of context
+  the port sits in one place, so the run there cannot show the effect of a
+  long route or a distant RAM.
 * A frame counter wraps in 286 s on an idle link, because IDLE frames are
   counted.
 * Events during a core reset are not counted, and a reset can take the

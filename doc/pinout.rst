@@ -33,9 +33,9 @@ the database and stops when it differs from the figures below.
 Bank   Side         VCCIO  Pins  Use
 ====== ============ ====== ===== =============================================
 6      left, lower  2.5 V  48    links -x, -y, -z, torus_ref_l
-7      left, upper  2.5 V  32    local_osc, cable sense -x -y -z, LEDs
+7      left, upper  2.5 V  32    local_osc, cable sense -x -y -z, LEDs, straps 5:0
 3      right, lower 2.5 V  48    links +x, +y, +z, torus_ref_r
-2      right, upper 2.5 V  32    cable sense +x +y +z
+2      right, upper 2.5 V  32    cable sense +x +y +z, straps 10:6
 0      top, left    1.8 V  32    RGMII, compute bus output clock and 19 bits
 1      top, right   1.8 V  40    compute bus input, 3 output bits
 4      bottom       1.8 V  14    14 compute bus output bits
@@ -131,6 +131,18 @@ free (D7, D6 and WRITEN). The FPGA drives them only once it is configured,
 so the board must hold ``phy_reset_n`` low with a pull-down until then. The cable sense inputs and MDIO use the internal
 pull-up.
 
+The node number is set on the board, so that every node runs the same image.
+Each of the eleven ``node_strap`` pins has the internal pull-up, and bit n of
+the node number is 1 when node_strap[n] is tied to ground through a 0 Ω strap
+resistor. A board with no strap fitted is node 0. The straps sit on plain pins
+of the lower DQS group of banks 7 (node_strap[5:0], balls F5, F4, H6, J6, K6
+and H4) and 2 (node_strap[10:6], balls F22, F23, H21, J21 and K21). The script
+picks them away from the PLL input's DQS group and skips the VREF, PCLK and
+GR_PCLK pins, and the check refuses a strap on such a pin, outside its bank or
+without the pull-up. The straps are read once, when ctrl first leaves reset
+after configuration, so a change of strap takes effect only after the FPGA is
+configured again.
+
 Pin table
 ---------
 
@@ -144,13 +156,13 @@ Bank  Side    VCCIO  Pins  Used  Free
 ====  ======  =====  ====  ====  ====
 0     top     1.8 V  32    32    0
 1     top     1.8 V  40    40    0
-2     right   2.5 V  32    3     29
+2     right   2.5 V  32    8     24
 3     right   2.5 V  48    37    11
 4     bottom  1.8 V  14    14    0
 6     left    2.5 V  48    37    11
-7     left    2.5 V  32    8     24
+7     left    2.5 V  32    14    18
 8     bottom  1.8 V  13    3     10
-all                  259   174   85
+all                  259   185   74
 ====  ======  =====  ====  ====  ====
 
 Pins
@@ -287,6 +299,17 @@ rgmii_txd[0]        C10           0     LVCMOS18  R0C56A
 rgmii_txd[1]        B10           0     LVCMOS18  R0C56B
 rgmii_txd[2]        E10           0     LVCMOS18  R0C54A
 rgmii_txd[3]        D10           0     LVCMOS18  R0C54B
+node_strap[0]       F5            7     LVCMOS25  R35C0A    LDQ41
+node_strap[1]       F4            7     LVCMOS25  R35C0B    LDQ41
+node_strap[2]       H6            7     LVCMOS25  R35C0D    LDQ41
+node_strap[3]       J6            7     LVCMOS25  R38C0A    LDQ41
+node_strap[4]       K6            7     LVCMOS25  R38C0B    LDQ41
+node_strap[5]       H4            7     LVCMOS25  R38C0C    LDQ41
+node_strap[6]       F22           2     LVCMOS25  R35C126A  RDQ41
+node_strap[7]       F23           2     LVCMOS25  R35C126B  RDQ41
+node_strap[8]       H21           2     LVCMOS25  R35C126D  RDQ41
+node_strap[9]       J21           2     LVCMOS25  R38C126A  RDQ41
+node_strap[10]      K21           2     LVCMOS25  R38C126B  RDQ41
 cable_present_n[0]  C4            7     LVCMOS25  R11C0C    LDQ17
 cable_present_n[1]  C23           2     LVCMOS25  R11C126C  RDQ17
 cable_present_n[2]  C3            7     LVCMOS25  R11C0D    LDQ17
