@@ -13,12 +13,12 @@ Structure
 ---------
 
 The SystemVerilog top ``tb_top`` holds ``NODES`` instances of ``halo_top``
-(three for CI, eight for full-size runs). The torus shape is read from the
-case file at run time, so one three-node build runs 1 × 1 × 1, 3 × 1 × 1,
-1 × 3 × 1 and 1 × 1 × 3. Nodes that the shape does not use get no clocks and
-cost almost no simulation time. The C++ harness parses the case, generates the home
-atoms, runs the compute device models, judges every trailer and reports.
-The two halves talk through DPI functions.
+(three for CI, eight and 27 for full-size runs). The torus shape is read
+from the case file at run time, so one three-node build runs 1 × 1 × 1,
+3 × 1 × 1, 1 × 3 × 1 and 1 × 1 × 3. Nodes that the shape does not use get
+no clocks and cost almost no simulation time. The C++ harness parses the
+case, generates the home atoms, runs the compute device models, judges every
+trailer and reports. The two halves talk through DPI functions.
 
 =========================== ==================================================
 File                        Contents
@@ -308,12 +308,13 @@ counts are printed next to the flips its channel delivered.
 Cases
 -----
 
-The case files are in ``tests/cases/tb/ci/`` (``make tb-test``) and
-``tests/cases/tb/full/`` (``make tb-full``). R is the register's reset value
-(L/5) unless a case's host arms another width. The CI cases write 40 to
-120 atoms a node a step with random stalls and start their first step at
-120 µs, after every link of the three-node torus is up (101.4 µs at commit
-20e5374). Their step period is 25 to 60 µs, except in core_reset and
+The case files are in ``tests/cases/tb/ci/`` (``make tb-test``),
+``tests/cases/tb/full/`` (``make tb-full-8``) and
+``tests/cases/tb/full_3x3x3/`` (``make tb-full-27``). R is the register's
+reset value (L/5) unless a case's host arms another width. The CI cases
+write 40 to 120 atoms a node a step with random stalls and start their
+first step at 120 µs, after every link of the three-node torus is up
+(101.4 µs at commit 20e5374). Their step period is 25 to 60 µs, except in core_reset and
 core_reset_output, whose period of 205 µs exceeds the 200 µs watchdog time
 as in the product, in core_reset_host, whose host sets the watchdog to
 50 µs for a period of 70 µs, and in bank_overflow, whose 1,100 records take
@@ -403,6 +404,11 @@ core_reset_5x1x1    5 × 1 × 1 core of node 2 held in reset mid-step, nodes 0 a
                               complete
 home_checksum\_     5 × 1 × 1 home_checksum on node 2, nodes 0 and 4 must end the  R-2
 5x1x1                         step complete with the exact halo
+dense_random\_      3 × 3 × 3 2,048 atoms a node in random order, no stalls, two   DR-1, DR-7
+3x3x3                         steps 250 µs apart, latency against 150 µs, link
+                              record rates, three clock groups
+dense_z_slowest\_   3 × 3 × 3 the same with z-slowest cell order                   DR-1, DR-7
+3x3x3
 =================== ========= ==================================================== ==========
 
 In a torus three nodes wide every node neighbors both others, so in the CI
@@ -548,7 +554,11 @@ tb-planted       runs 14 CI fault and host cases with a planted bad input
                  snapshot record lost, a probe count changed, the width
                  arming ignored), and requires each to fail with its own
                  check's message. Not part of CI (8 min on a loaded machine)
-tb-full          builds the eight-node torus and runs the full-size cases
+tb-full-8        builds the eight-node torus and runs the full-size cases in
+                 ``tests/cases/tb/full/``
+tb-full-27       builds the 27-node torus and runs the cases in
+                 ``tests/cases/tb/full_3x3x3/`` (see `The 27-node torus`_)
+tb-full          runs tb-full-8 and tb-full-27
 tb-host-port     builds the host model against ``host_port`` alone and runs
                  ``host_port`` and ``host_port_resets`` (part of CI, about 25 s)
 tb-faceswap      builds the three-node torus on a copy of ``halo_top`` whose -x
@@ -561,8 +571,57 @@ To run one case by hand, with a different seed if you want one::
     make tb-build
     build/testbench/nodes3/Vtb_top --case tests/cases/tb/ci/torus_3x1x1.case --seed 5
 
-Logs of the runner go to ``build/testbench/ci-logs/`` and
-``build/testbench/full-logs/``.
+Logs of the runner go to ``build/testbench/ci-logs/``,
+``build/testbench/full-logs/`` and ``build/testbench/full-27-logs/``.
+
+The 27-node torus
+~~~~~~~~~~~~~~~~~
+
+Only a torus three nodes wide on every axis gives every node six distinct
+neighbors and brings its corner atoms over three hops from three different
+nodes. ``make tb-full-27`` builds ``tb_top`` with ``NODES=27`` and runs the
+cases of ``tests/cases/tb/full_3x3x3/``, each in its own process and
+``TB_JOBS`` at once. ``TB_JOBS`` also sets the Verilator build jobs and the
+number of C++ units, so run both cases with::
+
+    make tb-full-27 TB_JOBS=5
+
+The runner prints the newest progress line of every running case every five
+minutes. When a case ends it prints the latency range over every node and
+step, and ``summary.txt`` in the log folder gets one line a case, such as::
+
+    PASS dense_random_3x3x3: 55 passed, 0 failed, 93.9 min, latency 95.9 to 103.5 us over 54 of 54 trailers (27 nodes, 2 steps), bound 150.0 us
+
+``TB_FULL_27_LOGS`` moves the log folder, ``TB_FULL_27_CASES`` picks other
+cases, and a case is stopped after ``TB_FULL_27_TIMEOUT`` seconds (21,600 by
+default).
+
+Verilator evaluates the triggers of every node in each time step in which
+any edge falls. The 27 nodes have 13,824 trigger bits (clocks, asynchronous
+resets, the testbench's event controls), a time step takes about four passes
+over them, and it costs about 1 ms of CPU time however little happens in it.
+With every node on its own oscillators the nodes put about 36,000 distinct
+time steps into each simulated microsecond. A case then took about 19 s of
+CPU time a simulated microsecond, or about 2.6 hours for the 500 µs of two
+steps. perf gave 58 % of the samples to trigger evaluation and the act
+region and 10 % to the NBA region, and none of the compute device, channel
+or host models or the checks reached 1 %.
+
+The 27-node cases therefore set ``clock_groups 3``. Nodes whose torus
+coordinates have the same sum modulo 3 share their local oscillator, compute
+device clock and PHY clock (offset, wander and phase), so the edges of a
+group fall in the same time steps. This cuts the time steps before the links
+train to about 4,200 a microsecond, and the CPU time of a whole case to
+about 8 s a simulated microsecond (64 minutes a case), because the links add
+about 5,600 time steps a microsecond that all groups share. Every check is
+unchanged, but the stimulus is narrower. The 27 nodes see three sets of
+clock phases instead of 27, while every node's own domains still drift
+against each other and against the torus reference, and the two ends of
+every link belong to different groups.
+
+A case process holds about 85 MB. The build holds up to 12 GB with its C++
+compilers and took 36 to 78 minutes on a loaded machine (see the run record
+of the 3 × 3 × 3 torus).
 
 Case files
 ~~~~~~~~~~
@@ -590,6 +649,8 @@ skew_ps, cable_ns    pair skew bound and cable delay                  150, 3
 osc_ppm              oscillator offset bound                          50
 wander_ppm           wander amplitude and period (µs)                 5, 200
 latency_limit_us     bound on every trailer latency, 0 for none       0
+clock_groups         nodes share oscillators by the sum of their      0
+                     coordinates modulo this, 0 for none
 link_rates           1 reports each link's record rate                0
 seed                 random seed                                      1
 loopback, plant_flip self-test only: read back the write-back, and    0, none
@@ -851,6 +912,20 @@ the export of dc722c8, before the link port's last timing changes, and were
 not read again from this run: 9.8 to 10.1 M records/s on the +z and +y faces
 and 8.3 to 8.5 M records/s on the -x faces of dense_face_last.
 
+The 27-node cases, ``make tb-full-27 TB_JOBS=2`` on commit e3f6e1b (the RTL
+of the final place and route with the ``NODE_ID`` parameter), on a shared
+machine: both passed all 55 checks. The relay equalled the brute-force
+search on all 27 nodes, and all 54 trailers of each case were complete with
+the exact halo (3,171 to 3,428 records a node). All links were up with their
+peers ready at 102.3 µs.
+
+===================== ================== ========= =========================
+Case                  Latency            Wall time z-face record rate
+===================== ================== ========= =========================
+dense_random_3x3x3    95.9 to 103.5 µs   93.9 min  9.83 to 10.17 M/s
+dense_z_slowest_3x3x3 114.4 to 124.1 µs  97.0 min  10.03 to 10.27 M/s
+===================== ================== ========= =========================
+
 With ``fault=ecc_data`` in an early form of the tap (commit 84e1bf7 with the
 testbench files of 01ae6fc), node 1's step ended with trailer bit 26 instead
 of 27 and ecc_uncorrectable read 0. The cause was in the testbench. The
@@ -863,7 +938,9 @@ ecc_uncorrectable count of 1 (``runs/2026-12-20-home-ecc.md``).
 
 What was not run or is not checked:
 
-* a 3 × 3 × 3 torus at full size, which needs 27 instances,
+* the x-slowest and face-slab-last orders, host snapshots and planted
+  faults on the 27-node build, and the 27-node cases after the node number
+  straps replaced ``NODE_ID``,
 * the PHY's reset pin and MDIO in the top-level testbench,
 * a snapshot with a core reset or an rgmii_tx reset during its stream at
   the top level (the snapshot unit and host port unit testbenches cover

@@ -69,6 +69,7 @@ def run_case(binary, case, log_dir, timeout):
 # print the newest progress line of every case still running
 def report_progress(log_dir, cases, interval, stop):
     start = time.time()
+    reported = {}
     while not stop.wait(interval):
         for case in cases:
             name = os.path.splitext(os.path.basename(case))[0]
@@ -83,10 +84,13 @@ def report_progress(log_dir, cases, interval, stop):
                 continue
             for line in reversed(lines):
                 match = PROGRESS.match(line)
-                if match:
+                if not match:
+                    continue
+                if reported.get(name) != line:
+                    reported[name] = line
                     print(f"      {name}: {float(match.group(1)):.0f} us simulated, {match.group(2)}",
                           flush=True)
-                    break
+                break
 
 
 def main():
