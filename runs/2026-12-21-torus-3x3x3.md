@@ -106,7 +106,10 @@ module serves all 27 nodes there, but Verilator still wrote 234 MB of C++
 in 2,207 files, and its C++ compilation on three jobs took 70 minutes.
 After main was merged (977de6e), a lint-only Verilator run of the 27-node
 testbench passed in 3.6 minutes and 5.3 GB. The merged tree was not
-built or run, and the straps build was not tried with five jobs.
+built or run on 27 nodes, and the straps build was not tried with five jobs.
+The three-node build of eb402ae (4.5 minutes with five jobs) passed
+loop_1x1x1, torus_3x1x1, torus_1x3x1 and torus_1x1x3 with the changed
+harness. The other CI cases were not run on it.
 
 ## Not run or not checked
 
