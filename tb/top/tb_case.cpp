@@ -442,6 +442,10 @@ Case load_case(const std::string& path) {
     } else if (key == "phy_checks") {
       need(1);
       result.phy_checks = to_integer(line, words[1]) != 0;
+    } else if (key == "clock_groups") {
+      need(1);
+      result.clock_groups = int(to_integer(line, words[1]));
+      if (result.clock_groups < 0) line.fail("clock_groups must not be negative");
     } else {
       static const std::map<std::string, double Case::*> reals = {
           {"begin_us", &Case::begin_us},         {"period_us", &Case::period_us},
