@@ -28,8 +28,11 @@ coverage-build: $(COVERAGE_DIR)/nodes3/Vtb_top
 # Unit testbenches rebuilt with line coverage, from the sources and run
 # arguments that their own fragments give: bench name, top module, sources
 # and options, run arguments
+# Keep each C++ function whole, because Verilator 5.046 with line coverage
+# splits a fork of the host port bench away from its sync variable and the
+# C++ does not compile.
 COVERAGE_UNIT_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-                       -Wno-PINCONNECTEMPTY -CFLAGS -O1 --coverage-line
+                       -Wno-PINCONNECTEMPTY -CFLAGS -O1 --coverage-line --output-split-cfuncs 0
 COVERAGE_UNITS :=
 
 define unit_coverage
