@@ -110,10 +110,12 @@ Placement
    :alt: Placement of the image with the fixed block RAM runs outlined
 
 The picture is a generated file, drawn by ``scripts/placement_png.py`` with
-``--floorplan`` from the routed netlist of seed 3 of the floorplan trial on
-the netlist of commit cc9229c, routed at flow commit 8877eea. Each tile is
-four by four pixels, row 0 at the top, and the white outlines mark the fixed
-block RAM runs of each face.
+``--floorplan`` from the routed netlist of seed 2 of the release run at
+commit 47618b4 (``make full``, ``runs/2026-12-21-release-full.md``). Each
+tile is four by four pixels, row 0 at the top, and the white outlines mark
+the fixed block RAM runs: the host port and snapshot buffer on row 22 below
+the RGMII pins, and each face's link and receive buffer RAMs beside its
+bank.
 
 Results
 -------
@@ -136,3 +138,13 @@ die. That path must be registered in the output port.
 The other two seeds stalled in the static placer's legalisation, and so did
 the same two seeds without the floorplan, so at this fill you should expect
 some seeds of a full run to be stopped by ``PNR_TIMEOUT``.
+
+With the host port and snapshot buffer RAMs fixed on row 22 (commit
+1fd1b4b), the rgmii clocks met on every seed with at least 43 % margin and
+the link clocks with at least 3 %, while core missed on every seed (83.47
+to 96.35 MHz, ``runs/2026-12-21-closure-merge.md``). At the release commit
+47618b4 only seed 2 legalised (core 82.04 MHz, every other clock met), and
+seeds 1, 3 and 4 stalled (``runs/2026-12-21-release-full.md``). The core
+paths of both runs cross the die between a unit and the one that reads its
+decision, which the next floorplan should shorten by fixing the filter queue
+RAMs beside their filters.
