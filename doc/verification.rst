@@ -1047,7 +1047,8 @@ What was not run or is not checked:
 * a snapshot with a core reset or an rgmii_tx reset during its stream at
   the top level (the snapshot unit and host port unit testbenches cover
   both),
-* the testbench on the whole synthesized netlist (see Release checks).
+* the full-size cases on the whole synthesized netlist, which runs only the
+  smoke case (see Release checks).
 
 The channel drift at which the links first slip and retrain was not searched
 for. A drift of ±1,000 ps over 120 µs took every link down for more than
@@ -1058,7 +1059,8 @@ Release checks
 --------------
 
 Three release checks run from ``mk/release.mk``, and their runs are in
-``runs/2026-12-20-release-checks.md``.
+``runs/2026-12-20-release-checks.md`` and, at the release,
+``runs/2026-12-21-release-checks.md``.
 
 ``make coverage`` builds the three-node torus with ``--coverage-line``, runs
 every CI case and the unit testbenches rebuilt with coverage, and fails when
@@ -1072,8 +1074,13 @@ with the unit testbenches. With phy_management, on the RTL of 40eb9f5
 (testbench of 87c1d1f, ``make coverage RELEASE_JOBS=3
 COVERAGE_OPTIONS="--timeout 3600"``), it reached 94.1 % (4,275 of 4,543
 lines) alone and 97.3 % with the unit testbenches, and ``host_mdio`` went
-from 35.9 % to 100 % (39 lines). It runs outside CI, because the cases take about
-half an hour with coverage.
+from 35.9 % to 100 % (39 lines). On the release testbench of 8d434f2, with
+the unit benches built by b9bb2a3 (``--output-split-cfuncs 0``, because
+Verilator 5.046 did not compile the host port bench's coverage build
+without it), all 31 cases passed and the top-level testbench alone reached
+94.1 % (4,304 of 4,572 lines), 97.3 % with the unit testbenches
+(``runs/2026-12-21-release-checks.md``). It runs outside CI, because the
+cases take about half an hour with coverage.
 
 ``make four-state`` (in CI) runs ``halo_top`` in Icarus with the ``sim/ecp5``
 models, an idle compute bus and RGMII, and every link looped back. It fails
@@ -1086,8 +1093,10 @@ whose LED heartbeat loses its reset to fail on ``led_n``.
 ``cells_sim.v`` and ``simcells.v`` from the yosys share folder at run time,
 behind a written ``DP16KD`` and ``MULT18X18D``, because the installed
 ``DP16KD`` model drives no output. ``make bram-model-check`` (in CI) keeps the
-written ``DP16KD`` model equal to RTL memories. The smoke test of the whole
-image has not been run with that model, so it is open.
+written ``DP16KD`` model equal to RTL memories. At the release RTL of
+47618b4 the whole image's netlist passed the case's three checks (two
+complete trailers with the exact halo), after a 48-minute build
+(``runs/2026-12-21-release-checks.md``).
 
 
 Protocol models
