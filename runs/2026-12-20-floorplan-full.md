@@ -105,7 +105,7 @@ the floorplan trial record).
 * Link port: the training's `history` to `match_offset` compare on sclk_l,
   and face 3's side reset copy into the training on sclk_r.
 * Flow: the static placer's legalisation stalls on half the seeds at this
-  fill, so the lead's final run should expect two seeds or fewer, or run more
+  fill, so a final run should expect two seeds or fewer, or run more
   seeds.
 
 ## Run at 8a6cc4d
