@@ -4,7 +4,7 @@ Commit 1fd1b4b (the link, rgmii and core closure fixes together, before the
 node-number straps and the RGMII receive delay), command
 `make full FLOW_BUILD=build/flow-A`, `--placer static`, the block RAM
 floorplan with the host port and snapshot buffer RAMs on row 22. Run time
-90 min on a machine loaded with four other engineers' runs (load 34 to 40).
+90 min on a machine loaded with other runs (load 34 to 40).
 Seed 1 is the committed seed.
 
 ## Result

@@ -9,7 +9,7 @@ node with its own compute device model, host PHY and six channel models.
 Every node writes back 2,048 uniformly placed home atoms a step without
 stalls, R = L/5 (838,861), two steps 250 µs apart from 120 µs, in random
 order (dense_random_3x3x3) and in cell order with z slowest
-(dense_z_slowest_3x3x3). The machine ran other engineers' place and route,
+(dense_z_slowest_3x3x3). The machine ran other place and route,
 coverage and CI jobs throughout, at a load average of 21 to 64 on 15 cores,
 so the wall times below are those of a shared machine.
 
