@@ -20,7 +20,16 @@ floorplan run (`runs/2026-12-20-floorplan-full.md`), now on three seeds of
 four. The run of the closure fixes at 1fd1b4b, whose netlist differs by the
 straps, the RGMII delay, the core registers' slot register and the MDIO
 end of frame, legalised all four seeds (`runs/2026-12-21-closure-merge.md`).
-@@HEAP@@
+
+Two probes looked for a way past the stall on the same netlist. nextpnr's
+heap placer (`PNR_OPTIONS="--placer heap"`, with the floorplan) on seeds 1,
+3 and 4 finished its initial placement in a few minutes and then did not
+finish the first iteration of its main placer in 68 minutes, when it was
+stopped. The static placer on seed 1 without the floorplan
+(`PNR_FLOORPLAN=`) reached the same strict legalisation after eight minutes
+and stayed there for 24 minutes, when it was stopped, so the floorplan is
+not what stalls it.
+
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
