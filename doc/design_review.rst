@@ -37,9 +37,10 @@ Faults and fixes
        a node and four steps 250 µs apart: random order 96.7 to 102.8 µs,
        x-slowest 97.2 to 103.5 µs, z-slowest 117.0 to 125.2 µs, and the -x,
        +y and +z slabs written last 96.9 to 102.8, 102.4 to 107.3 and 116.8
-       to 125.2 µs (:doc:`verification`). The +x, -y and -z slabs written
-       last were not run at full size, and neither was a 3 × 3 × 3
-       testbench torus.
+       to 125.2 µs (:doc:`verification`). On the release RTL (47618b4) a
+       3 × 3 × 3 torus of real top levels gave 95.9 to 103.5 µs for random
+       and 114.6 to 124.0 µs for z-slowest order (``make tb-full-27``). The
+       +x, -y and -z slabs written last were not run at full size.
    * - DR-2
      - high
      - A link that is down, a peer whose core is in reset, or a face without
@@ -113,6 +114,10 @@ Faults and fixes
      - CI runs 3 × 1 × 1, 1 × 3 × 1 and 1 × 1 × 3. A run with the +x filter
        wired to the -x port fails on 3 × 1 × 1 with 34 to 88 misses a node
        (``make tb-faceswap``, outside CI). Only the x swap was planted.
+       The full-length runs include a 3 × 3 × 3 torus of 27 real top
+       levels (``make tb-full-27`` at 8d434f2, RTL of 47618b4): random and
+       z-slowest order, two steps each, every node's halo equal to the
+       model's with no duplicate, miss or extra, 95.9 to 124.0 µs.
    * - R-1
      - high
      - The host changes R from L/10 to L/5 halfway through a write-back. The

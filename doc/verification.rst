@@ -1029,6 +1029,19 @@ dense_random_3x3x3    95.9 to 103.5 µs   93.9 min  9.83 to 10.17 M/s
 dense_z_slowest_3x3x3 114.4 to 124.1 µs  97.0 min  10.03 to 10.27 M/s
 ===================== ================== ========= =========================
 
+On the release RTL (commit 8d434f2, RTL of 47618b4, every node one build
+strapped to its own number, ``make tb-full-27 TB_JOBS=4``), both cases
+passed all 55 checks again, with every trailer complete and every halo
+exact, and no CRC error, retransmission or retrain on any link
+(``runs/2026-12-21-release-torus.md``):
+
+===================== ================== ========= =========================
+Case                  Latency            Wall time z-face record rate
+===================== ================== ========= =========================
+dense_random_3x3x3    95.9 to 103.5 µs   71.0 min  9.82 to 10.15 M/s
+dense_z_slowest_3x3x3 114.6 to 124.0 µs  73.5 min  10.01 to 10.26 M/s
+===================== ================== ========= =========================
+
 With ``fault=ecc_data`` in an early form of the tap (commit 84e1bf7 with the
 testbench files of 01ae6fc), node 1's step ended with trailer bit 26 instead
 of 27 and ecc_uncorrectable read 0. The cause was in the testbench. The
@@ -1042,8 +1055,8 @@ ecc_uncorrectable count of 1 (``runs/2026-12-20-home-ecc.md``).
 What was not run or is not checked:
 
 * the x-slowest and face-slab-last orders, host snapshots and planted
-  faults on the 27-node build, and the 27-node cases after the node number
-  straps replaced ``NODE_ID``,
+  faults on the 27-node build,
+* the +x, -y and -z slabs written last at full size,
 * a snapshot with a core reset or an rgmii_tx reset during its stream at
   the top level (the snapshot unit and host port unit testbenches cover
   both),
