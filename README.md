@@ -38,7 +38,8 @@ The test command is
 `.ci/run` installs what is missing (`scripts/install_deps.sh`) and calls it.
 It lints the RTL, runs the reference-model tests and the latency event
 model, every unit testbench with its planted faults, the pin plan checks,
-the top-level torus testbench cases with the host model, the four-state run
+the top-level torus testbench cases with the host and PHY management models,
+the interface budget script's check, the four-state run
 of the whole top level in Icarus, the planted-fault table, synthesis of the
 whole image with `synth_ecp5`, and packing for the device. Outputs go to
 `build/`.
@@ -48,72 +49,81 @@ The runs outside CI are separate targets:
 | Target | What it runs |
 |---|---|
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
-| `make full` | synthesis, floorplan, place and route on four seeds, `ecppack`, report and crossing checks |
-| `make tb-full` | the full-size torus cases (eight nodes, 2,048 atoms a node, four steps, snapshots) |
+| `make full` | synthesis, floorplan, place and route on four seeds, `ecppack`, report and crossing checks, and the interface timing budgets of the committed seed |
+| `make tb-full` | the full-size torus cases: `tb-full-8` (eight nodes, 2,048 atoms a node, four steps, snapshots) and `tb-full-27` (a 3 × 3 × 3 torus of 27 nodes, two steps) |
 | `make ooc-filter`, `ooc-core`, `ooc-rxbuf`, `ooc-snapshot`, `ooc-link`, `ooc-host`, `ooc-ctrl` | out-of-context timing of each unit on seeds 1 to 3 |
 | `make latency-model` | the record-level latency model on a 3 × 3 × 3 torus |
 | `make coverage` | line coverage of the RTL by the top-level testbench |
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make results` | all of the above, one after another |
 
-## Status
+## Release 1.0
 
-The figures below come from the runs named with them, and each run record in
-`runs/` gives its commit and command. The RTL of the newest runs is commit
-40eb9f5: `make full` and `make tb-full` ran on it, and no RTL file changed
-after it. `.ci/run` passed from a clean clone of ebf4bc7 with an empty HOME
-in 19 min 31 s on a machine that was running both of those at the same time
-(`runs/2026-12-20-tb-ci.md`).
+Release 1.0 is the commit that carries this README. Its RTL, constraints and
+flow are those of commit 47618b4, and its testbench that of commit 8d434f2;
+the commits after them change documents, run records and the coverage build
+options only. The release runs below were taken on those commits in one
+session on a shared machine, and each run record in `runs/` gives its
+commit, command and figures. `.ci/run` passed from a clean clone of
+35e3789 with an empty HOME in 21 min 12 s (`runs/2026-12-21-release-ci.md`).
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | Reference model equals brute force, no duplicates or misses | 51 relay cases on tori 1 × 1 × 1 to 3 × 3 × 3, R from 1 to L/2 - 1, uniform, clustered, empty and boundary populations; every fault case flagged as the rules say | `make model-test`, in CI |
-| Protocols model-checked before their RTL | link, link pipeline (two forms) and stage close pass, no deadlock | `make model`, `runs/2026-12-20-murphi-models.md` |
-| Halo latency of a uniformly dense node within 150 µs | 96.7 to 125.2 µs on a 2 × 2 × 2 torus of real top levels, four steps 250 µs apart on every node, for random, x-slowest and z-slowest order and the -x, +y and +z slabs written last, with a whole-halo snapshot streaming during the steps; event model on 3 × 3 × 3 worst 128.1 µs | `make tb-full` at 40eb9f5, `doc/verification.rst`; `make latency-model`, `runs/2026-12-20-latency-model.md` |
-| Link payload at least 10.0 M records/s | 10.08 M records/s each way in the link unit test, 9.8 to 10.1 M records/s on the links that set the pace at full size | `runs/2026-12-20-link-unit-test.md`, `doc/verification.rst` |
-| Relock within two timesteps without host action | bring-up 57 µs, relock 37 to 65 µs, retrain budget 116 µs against 500 µs | `make link-test`, `doc/link.rst` |
-| Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst read and write, statistics read, resent requests answered from the stored reply, snapshots at 8.3 M records/s; a dense whole halo (3,289 records) read during running steps ended complete in 504 to 522 µs | `make host-test` (CI), `runs/2026-12-20-host-unit.md`, `runs/2026-12-20-host-snapshot-rate.md`, `make tb-full` at 40eb9f5 |
-| Register bus, counters and step log | 16-bit register map with the ctrl to core bridge, per-face link counters, ECC and bus counters, a 16-entry step log; a core access answers with an error after 1,024 ctrl cycles while core is in reset | `make ctrl-test` (CI), `runs/2026-12-20-registers-unit.md` |
+| Protocols model-checked before their RTL, and again on the RTL | link (18.3 M states), link pipeline cycle by cycle as the link RTL now has it (6.1 M states) and stage close (9.5 M states) pass, no deadlock; each pipeline counterexample of a planted fault replays on `link_protocol` in CI | `make model` at b4c5e53, `runs/2026-12-21-murphi-models.md`; `make link-pipeline-cases` in CI |
+| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 95.9 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2 at 40eb9f5: 96.7 to 125.2 µs for random, x-slowest and z-slowest order and the -x, +y and +z slabs written last | `make tb-full-27` at 8d434f2, `runs/2026-12-21-release-torus.md`; `make tb-full-8` at 40eb9f5, `doc/verification.rst` |
+| Link payload at least 10.0 M records/s | 10.08 M records/s each way in the link unit test; on the 3 × 3 × 3 torus the z links, which set the pace, carried 9.82 to 10.26 M records/s over each step, counted with the gaps in supply | `make link-test` (CI), `runs/2026-12-21-release-torus.md` |
+| Relock within two timesteps without host action | bring-up 58 µs, relock 38 to 66 µs, retrain budget 116 µs against 500 µs | `make link-test` (CI), `runs/2026-12-21-link-closure.md` |
+| Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst access, statistics read, resent requests answered from the stored reply, MDIO and PHY reset, snapshots at 8.3 M records/s | `make host-test` and `make tb-test` (CI), `runs/2026-12-21-rgmii-closure.md`, `runs/2026-12-21-release-cases.md` |
+| One image for every node | node number from eleven board straps, MAC and reset IP address from it; two nodes of one build strapped as 1,234 and 2,047 each answer ARP and register reads on their own addresses only | node_straps in `make tb-test` (CI), `runs/2026-12-21-node-straps.md` |
 | Node reachable when the torus reference is missing | reference_loss: trailers within the watchdog time, ctrl and core registers read and a snapshot taken while the reference is missing; core_reset_host: ctrl registers answer at once while core is held in reset | `make tb-test` (CI) |
-| Top-level testbench against the reference model | 29 CI cases pass, with stalls, errors, resets and drifting clocks, among them the host cases (register access, resent request, bad FCS, ARP, width armed on every node one node at a time, snapshots of every kind, a snapshot whose bank reopens, resets of rgmii_rx, rgmii_tx and ctrl alone in mid-frame with an access in the first cycle after) and the home ECC and bus alignment faults | `.ci/run` at ebf4bc7, `runs/2026-12-20-tb-ci.md` |
+| Top-level testbench against the reference model | 31 CI cases pass, with stalls, errors, resets of every domain alone and drifting clocks, the host, snapshot, PHY management and strap cases | `.ci/run` at 35e3789 |
 | Testbench fails on a +x filter wired to the -x port | 34 to 88 misses a node on 3 × 1 × 1 | `make tb-faceswap`, `runs/2026-12-20-tb-faceswap.md` |
-| Every port on its ball with its I/O standard | 138 port bits placed, every PLL, ECLKSYNCB and CLKDIVF on its site, checked against the package database | `make pins pins-pnr`, `runs/2026-12-20-pins.md` |
-| Line coverage of the RTL by the testbench at least 90 % | 93.1 % by the top-level testbench alone, 97.2 % with the unit testbenches | `make coverage` at 2f12f10, `runs/2026-12-20-release-checks.md` |
-| No unknown control output after reset in a four-state run | Icarus run of the whole top level, every output and the domain resets, locks and stream valids known from 2 µs after the last reset | `make four-state` (CI), `runs/2026-12-20-release-checks.md` |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 31 crossings in `doc/clocks_resets.rst`; the check reads every endpoint of the routed netlist | passed on all four seeds of `make full` at 40eb9f5, `runs/2026-12-21-final-full.md` |
-| Hold met | no hold violation after routing on any of the four seeds | `make full` at 40eb9f5, `runs/2026-12-21-final-full.md` |
-| CI plants faults and fails unless its checks catch them | 14 live rows of the planted-fault table from the design, the model and the constraints, all caught; the new unit checks of this round have their planted-input runs in the unit records | `make mutants`, `runs/2026-12-20-mutants.md` |
+| Every port on its ball with its I/O standard | 149 port bits placed, the strap pins with their pull-ups, every PLL, ECLKSYNCB and CLKDIVF on its site, checked against the package database | `make pins pins-pnr` (CI), `runs/2026-12-21-node-straps.md` |
+| Timing budget for each external interface, assumed figures marked | RGMII receive and transmit, compute bus input and output and the torus links, from the speed 8 tables and the routed SDF; smallest margin 0.200 ns (the eclk to sclk transfer inside the gearing), RGMII receive setup 0.420 ns and hold 0.278 ns with the 39-tap input delay | `make full` at 47618b4 (`scripts/io_budget.py`), `doc/io_timing.rst` |
+| Line coverage of the RTL by the testbench at least 90 % | 94.1 % of 4,572 lines by the top-level testbench alone, 97.3 % with the unit testbenches; `host_mdio` 100 % from the top level | `make coverage` at 8d434f2 and b9bb2a3, `runs/2026-12-21-release-checks.md` |
+| Smoke test passes on the synthesized netlist | the whole image's netlist (44,573 LUT4, 195 block RAMs) with the project's block RAM and multiplier models: two steps on a looped-back node, both trailers complete with the exact halo | `make netlist-smoke` at 47618b4, `runs/2026-12-21-release-checks.md` |
+| No unknown control output after reset in a four-state run | Icarus run of the whole top level, every output and the domain resets, locks and stream valids known from 2 µs after the last reset | `make four-state` (CI) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 32 crossings in `doc/clocks_resets.rst`, the node number copies among them; the check reads every endpoint of the routed netlist | passed on seed 2 of `make full` at 47618b4 (18 domain pairs), and on all four seeds at 1fd1b4b, `runs/2026-12-21-release-full.md`, `runs/2026-12-21-closure-merge.md` |
+| Hold met | no hold violation after routing on seed 2 at 47618b4 and on all four seeds at 1fd1b4b | `make full` at 47618b4, `runs/2026-12-21-release-full.md` |
+| Bitstream packs | the bitstream of seed 2 packs (`ecppack`, 2,379,735 bytes); the committed seed left no configuration to pack | `make full` at 47618b4 |
+| CI plants faults and fails unless its checks catch them | 14 live rows of the planted-fault table from the design, the model and the constraints, all caught, and each unit check's own planted inputs | `make mutants` (CI), `runs/2026-12-20-mutants.md` |
 
 ### Open
 
 | Requirement | Best figure | What limits it |
 |---|---|---|
-| Every clock met on the whole device, hold too, on the committed seed and one other | seed 2 meets every clock, hold and every crossing bound (core 101.15, sclk_l 156.27, sclk_r 158.88, rgmii_tx 152.63, rgmii_rx 189.72 MHz); the committed seed 1 misses core (97.82 MHz) and rgmii_tx (110.96 MHz), seed 3 core, sclk_l and rgmii_rx, seed 4 core (96.68 MHz) | flops placed far from the logic around them: the snapshot stream's `hold_valid` (rgmii_tx), the receive MAC's `rx_byte` (rgmii_rx), a framer flop (sclk_l), and the bins' pending count and receive buffer grant spread along a face's block RAM row (core). `make full` at 40eb9f5, `runs/2026-12-21-final-full.md`; earlier attempts in `runs/2026-12-20-closure.md`, `runs/2026-12-20-floorplan-full.md` and `runs/2026-12-20-all-units-full.md` |
-| Smoke test on the synthesized netlist | the host port's netlist passes 30 of 30 checks with the project's block RAM model; the whole image has not been run with it | the installed yosys DP16KD simulation model drives no output, and the whole-image netlist run with the written model takes about an hour (`make netlist-smoke`) |
-| External interface timing budgets | the RGMII budget is written with every PHY and device figure marked as assumed (`doc/host_port.rst`); the compute bus and LVDS gearing budgets are not written | no PHY is chosen and the ECP5 I/O timing tables are not on this machine |
+| Every clock met on the whole device, hold too, on the committed seed and one other | at the release commit 47618b4 only seed 2 routed, with core at 82.04 MHz and every other clock and hold met; the committed seed 1 and seeds 3 and 4 stalled in the static placer's legalisation. At 1fd1b4b every clock but core met on all four seeds, with core at 83.47 to 96.35 MHz. The best core figure of any run is 101.15 MHz (seed 2 of 40eb9f5) | core: decisions computed at one end of the die and used at the other (a receive buffer's `bank_status` enable, a filter queue's block RAM read enable, the output port's record load and control pick), a different one on each seed; and the legaliser stall. `runs/2026-12-21-release-full.md`, `runs/2026-12-21-closure-merge.md`; earlier attempts in `runs/2026-12-21-final-full.md`, `runs/2026-12-20-closure.md`, `runs/2026-12-20-floorplan-full.md` and `runs/2026-12-20-all-units-full.md` |
 
 ### Clocks on the whole device
 
-The final run placed and routed commit 40eb9f5 on four seeds (MHz, missed
-figures in bold). Seed 1 is the committed seed.
+The release run placed and routed commit 47618b4 on four seeds (MHz, missed
+figures in bold, `runs/2026-12-21-release-full.md`). Seed 1 is the committed
+seed. Seeds 1, 3 and 4 stalled in the static placer's strict legalisation
+and gave no figures (the heap placer, tried on the same three seeds as a
+fallback, did not finish its first placement iteration in 68 minutes). The
+run of the closure fixes at 1fd1b4b, whose netlist lacks only the straps,
+the RGMII receive delay, the core registers' slot register and the MDIO
+end-of-frame fix, placed and routed all four seeds
+(`runs/2026-12-21-closure-merge.md`).
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| core | 100 | **97.82** | 101.15 | **97.12** | **96.68** |
-| sclk_l | 150 | 168.35 | 156.27 | **133.85** | 161.63 |
-| sclk_r | 150 | 154.30 | 158.88 | 153.00 | 166.33 |
-| rgmii_tx | 125 | **110.96** | 152.63 | 138.48 | 154.20 |
-| rgmii_rx | 125 | 168.44 | 189.72 | **104.64** | 187.48 |
-| cd_rx | 100 | 169.29 | 155.28 | 183.45 | 171.20 |
-| ctrl | 50 | 100.35 | 103.06 | 95.81 | 99.64 |
-| hold | | clean | clean | clean | clean |
+| Clock | Target | 47618b4 seed 1 | seed 2 | seed 3 | seed 4 | 1fd1b4b seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core | 100 | stalled | **82.04** | stalled | stalled | **83.47** | **96.30** | **96.35** | **86.53** |
+| sclk_l | 150 | stalled | 168.92 | stalled | stalled | 173.91 | 175.96 | 163.21 | 173.22 |
+| sclk_r | 150 | stalled | 154.99 | stalled | stalled | 155.11 | 166.50 | 160.51 | 166.28 |
+| rgmii_tx | 125 | stalled | 180.54 | stalled | stalled | 178.70 | 187.93 | 182.12 | 183.86 |
+| rgmii_rx | 125 | stalled | 194.40 | stalled | stalled | 208.90 | 182.18 | 215.94 | 206.61 |
+| cd_rx | 100 | stalled | 172.41 | stalled | stalled | 159.87 | 164.45 | 160.44 | 145.14 |
+| ctrl | 50 | stalled | 104.36 | stalled | stalled | 111.12 | 113.92 | 111.99 | 110.25 |
+| hold | | | clean | | | clean | clean | clean | clean |
 
-Seed 1 used 58,085 LUT4 (69 %), 56,712 FF (68 %), 195 of 208 EBR (94 %), 30
-of 156 MULT18X18D and 138 I/O, and its bitstream packed. The placement
-picture with a legend of each unit's colour is
-`runs/2026-12-21-final-full-placement.png`.
+Seed 2 of the release used 58,919 LUT4 (70 %), 57,173 FF (68 %), 195 of 208
+EBR (94 %), 30 of 156 MULT18X18D and 149 I/O, and its bitstream packed. The
+placement picture with a legend of each unit's colour is
+`runs/2026-12-21-release-full-placement.png`.
 
 Out of context, seeds 1 to 3, each unit against a third above its clock
 (133 MHz core, 200 MHz sclk, 167 MHz RGMII, 67 MHz ctrl):
@@ -121,15 +131,23 @@ Out of context, seeds 1 to 3, each unit against a third above its clock
 | Unit | Fmax (MHz) | Commit, record |
 |---|---|---|
 | z filter, registered ports | 164.3 / 172.2 / 168.5 | 33459bd, `runs/2026-12-20-filter-merge.md` |
-| x receive buffer, five readers, bins | 141.7 / 141.6 / 147.5 | 33459bd, `runs/2026-12-20-rxbuf-ooc.md` |
-| home store | 143.7 / 141.4 / 136.8 | 73b0b9a, `runs/2026-12-20-snapshot-unit.md` |
-| output port | 138.5 / 140.4 / 144.0 | d142d1b, `runs/2026-12-20-output-pick.md` |
-| snapshot unit, core / rgmii_tx | 140.2 / 140.0 / 142.5, 175.0 / 182.6 / 178.0 | f55b52b, `runs/2026-12-20-snapshot-unit.md` |
-| core registers | 146.9 / 146.6 / 146.4 | 0a1f2bf, `runs/2026-12-20-registers-unit.md` |
-| register block and bridge, ctrl / core | 164.1 / 158.3 / 153.4, 250.5 / 244.0 / 240.4 | `make ooc-ctrl`, `runs/2026-12-20-registers-unit.md` |
-| host port, rgmii_tx / rgmii_rx / ctrl | 198.2 / 208.3 / 196.9, 216.5 / 219.6 / 196.7, 122.4 / 122.9 / 124.6 | 1132bda, `runs/2026-12-20-host-ooc.md` |
-| link port, sclk / core | **210.1 / 207.1 / 191.7**, 174.0 / 182.4 / 165.6 | 75c5d03, `runs/2026-12-20-link-framer-timing.md` |
+| x receive buffer, five readers, bins | 136.3 / 149.2 / 148.7 | b828868, `runs/2026-12-21-core-closure.md` |
+| home store | 140.3 / 135.7 / 143.1 | b828868, `runs/2026-12-21-core-closure.md` |
+| output port | 140.9 / 147.8 / 146.0 | b828868, `runs/2026-12-21-core-closure.md` |
+| snapshot unit, core / rgmii_tx | 139.0 / 146.2 / 136.4, 179.3 / 182.2 / 173.6 | de777ac, `runs/2026-12-21-rgmii-closure.md` |
+| core registers | 157.1 / 163.8 / 156.9 | 96d1cbf, `runs/2026-12-21-core-closure.md` |
+| register block and bridge, ctrl / core | 142.45 / 147.99 / 154.54, 281.77 / 276.01 / 250.25 | 477cbab, `runs/2026-12-21-node-straps.md` |
+| host port, rgmii_tx / rgmii_rx / ctrl | 205.6 / 206.2 / 209.7, 221.3 / 229.1 / 225.2, 120.1 / 117.1 / 117.0 | 9a3b0d3, `runs/2026-12-21-rgmii-closure.md` |
+| link port, sclk / core | 214.96 / 232.99 / 222.82, 179.69 / 184.88 / 174.43 | fdff16d, `runs/2026-12-21-link-closure.md` |
 
+The link port figures are those of its timing branch, before the receive
+FIFO's registered core-side read joined it; with that read alone the port
+gave 205.5 / 210.0 / 205.3 MHz on sclk and 192.6 / 168.0 / 172.1 MHz on
+core. The merged port was not run out of context. The host port with the
+node-number straps but without the rgmii closure changes (477cbab) gave at
+least 198.85 MHz on rgmii_tx, 201.05 MHz on rgmii_rx and 122.35 MHz on
+ctrl (`runs/2026-12-21-node-straps.md`). The merged host port was not run
+out of context either.
 
 ## Known issues
 
@@ -138,63 +156,100 @@ figure until they are closed.
 
 Timing and implementation
 
-- The whole image meets every clock, hold and every crossing bound on seed
-  2 of the final run, but not on the committed seed 1 (core 97.82 MHz,
-  rgmii_tx 110.96 MHz), nor on seeds 3 and 4 (see the clock table). Four
-  whole-device attempts missed it: the closure runs at cc9229c, the
-  floorplan runs at 5b09f6e, the first run with every unit (8d6a530) and the
-  final run (40eb9f5). Each fix moved the limit, and what limits it now is
-  placement: single flops placed far from their logic (the snapshot stream's
-  `hold_valid`, the receive MAC's `rx_byte`, a transmit framer flop) and the
-  bins and reader grant of a receive buffer spread along its block RAM row.
-  The next fixes are in `runs/2026-12-21-final-full.md`.
-- Core varies by several MHz between seeds of one netlist (96.7 to 101.2
-  MHz in the final run), so one seed that meets 100 MHz says little.
-- nextpnr gives the edge clocks eclk_l and eclk_r no Fmax, because they drive
-  only the DDR gearing, and it does not time the RGMII or compute bus pins.
-  The gearing and pin timing rest on budgets whose device and PHY figures
-  are assumed (`doc/host_port.rst` for RGMII), because no data-sheet tables
-  are on this machine.
-- At about 70 % LUT and 94 % EBR the static placer stalled in legalisation
-  on two of four seeds of one run (`runs/2026-12-20-floorplan-full.md`), and a
-  seed takes 70 to 85 minutes on a loaded machine. `flow/pnr.sh` stops a run
-  after `PNR_TIMEOUT` (5,400 s) so that `make full` cannot hang.
+- Core does not meet 100 MHz on the whole device, so the release target
+  (every clock and hold on the committed seed and one other) is not met.
+  Six whole-device attempts missed it: the closure runs at cc9229c, the
+  floorplan runs at 5b09f6e, the first run with every unit (8d6a530), the
+  final run of the previous round (40eb9f5, core 96.68 to 101.15 MHz), the
+  run of the closure fixes (1fd1b4b, 83.47 to 96.35 MHz) and the release
+  run (47618b4, 82.04 MHz on the only seed that routed). The closure fixes
+  of this release removed every lone flop that limited a link or RGMII
+  clock, and those clocks now meet on every routed seed with at least 3 %
+  margin. What limits core is a decision computed at one end of the die and
+  used at the other, in a different unit on each seed: a receive buffer's
+  `bank_status` enable, read by the output port at the top of the die, a
+  filter queue's block RAM read enable 60 columns from its filter, and the
+  output port's record load and control pick. The next fixes are a
+  registered copy of `bank_status` on the output port's side, the filter
+  queue RAMs fixed beside their filters, and the output port's decisions
+  taken from registers a cycle ahead.
+- Core varies by several MHz between seeds of one netlist, and by more
+  between netlists that differ in a few hundred cells (83.5 to 96.4 MHz in
+  the run of the closure fixes, `runs/2026-12-21-closure-merge.md`), so one
+  seed that meets 100 MHz says little.
+- The static placer's strict legaliser stalls on some seeds at this fill
+  (about 70 % LUT, 94 % EBR). It stalled on two of four seeds of the
+  floorplan run (`runs/2026-12-20-floorplan-full.md`) and on the committed
+  seed and two others of the release run at 47618b4
+  (`runs/2026-12-21-release-full.md`), while all four seeds of 1fd1b4b
+  legalised. On the release netlist seed 1 stalled without the floorplan as
+  well, and the heap placer did not finish its first iteration on seeds 1,
+  3 and 4 in 68 minutes. `flow/pnr.sh` stops a nextpnr run after
+  `PNR_TIMEOUT` seconds (5,400 by default), so a stalled seed fails instead
+  of holding `make full` up.
 - Rectangular placement regions could not be used, because the static
-  placer's legaliser did not finish with them. The floorplan fixes each
-  face's link and buffer block RAMs on the row beside its pins instead
-  (`doc/floorplan.rst`).
+  placer's legaliser did not finish with them. The floorplan fixes the
+  block RAMs of each face's link port and receive buffer, and of the host
+  port and snapshot buffer, on the rows beside their pins instead
+  (`doc/floorplan.rst`). The filter queue RAMs are not fixed, and on one
+  seed a queue RAM placed 60 columns from its filter limited core.
 - Out-of-context runs register every port in a wrapper, so they cannot show
-  the cross-die routes that limit the whole device. The link port misses its
-  own 200 MHz out-of-context target on seed 3 (191.7 MHz at 75c5d03, limited
-  by a training state path) after its control cones were cut for the whole
-  device.
+  the cross-die routes that limit the whole device, and a small change
+  moves one seed by up to 25 MHz.
+- nextpnr gives the edge clocks eclk_l and eclk_r no Fmax, because they
+  drive only the DDR gearing, and it does not time the pins. The pin and
+  gearing timing rests on the budgets of `doc/io_timing.rst`. nextpnr counts
+  the DCCA and the primary and edge clock nets as zero delay, so the
+  primary clock insertion is an assumed 0.5 to 1.5 ns, and the RGMII receive
+  margins (0.420 ns setup, 0.278 ns hold) rest on it. Every PHY, compute
+  device, board and cable figure is assumed, as are the clock skews, PLL
+  jitter, CLKDIVF delay and edge clock insertion, which neither the Trellis
+  database nor the routed netlist gives. nextpnr's I/O arcs are fixed
+  constants, so the budgets do not change from seed to seed, and no
+  pin-to-pin variation is counted beyond the assumed skews.
+- The RGMII receive delay is 39 taps, the count of the factory centred mode,
+  written as a user-defined value because read_slang writes `DEL_VALUE` on
+  every DELAYG and nextpnr then takes it over the mode. About 42 taps would
+  balance setup and hold. The host port unit testbench passes with or
+  without the delay; only the top-level PHY model, at nominal delays,
+  detects its absence.
 - nextpnr 0.11 prints hold only when it finds a violation, so the report
   check reads the post-route timing report and fails on a missing report,
   on any violation line, or on a count that disagrees with the lines. No
   positive hold slack figure exists.
+- Flops whose clear or constant load synthesis turns into an LSR of their
+  own get a control set that no other flop shares, and the placer can put
+  such a lone flop far from its loads. The rgmii flops of the host port and
+  snapshot stream and the lone link framer flops were rewritten so that
+  their LSR is their reset alone, and `make host-lsr` checks the rgmii
+  domains. Eighteen ctrl flops of the host port and many core flops still
+  have the pattern, and no check covers them.
 - The receive buffers hold 12,960 LUT4 and 104 EBR with their cell bins
   (`make rxbuf-cost`), against the requirements' estimate of 5,400 LUT4 for
   the six. The 18 readers take about 6,790 LUT4 and the bins 992 LUT4 and 32
   EBR. The register units (about 5,000 LUT4), the home store (2,512 LUT4, 31
-  EBR) and the host port (3,774 LUT4) are over their estimates as well.
-  Nothing was cut or padded to match an estimate.
+  EBR) and the host port (3,774 LUT4, about 160 more for the rgmii masks)
+  are over their estimates as well. Nothing was cut or padded to match an
+  estimate.
 - The stream slices at the unit boundaries cost about 4,000 LUT4 and 8,000
-  FF and add 11 core cycles (110 ns) to the halo latency.
-- The output port's pick still reads each face's read slice valid and head
-  record directly, so one route across the die remains between a slice and
-  the port's grant registers, though no longer two.
-- The link port's receive FIFO is read on the core side straight off its
-  block RAM (4.1 ns, no output register) with a read enable from logic, so a
-  distant RAM still costs core routing there.
-- The receive buffer, bin and filter queue memories carry no read/write
-  collision logic (`no_rw_check`), so their correctness rests on the
-  read/write spacing argued in the RTL.
+  FF and add 11 core cycles (110 ns) to the halo latency. The timing work
+  of this release added at most 8 more core cycles (the output port's input
+  stage, the link receive FIFO's landing register and queue, and the home
+  store's registered issue), a figure worked out from the RTL.
+- The receive buffer, bin, filter queue and home store bank memories carry
+  no read/write collision logic (`no_rw_check`), so their correctness rests
+  on the read/write spacing argued in the RTL (three cycles for the receive
+  buffer and bins, two for the home store).
 
 Function and behaviour
 
-- Each node's MAC and reset IP address come from the `NODE_ID` parameter,
-  so every node needs its own build, because the pin plan has no straps
-  for a node number. The IP address can be changed through `node_ip`.
+- The straps are read once, when ctrl first leaves reset after
+  configuration, so changing a node's number needs the FPGA reconfigured.
+  `node_number` and its capture flag have no reset and rely on the
+  configuration's initial values. The rgmii domains copy the number only
+  while they are held in reset, which the crossing check cannot see (it
+  checks the delay bound only), and their reset hold is an OR of two ctrl
+  flops into an asynchronous reset, argued glitch-free but not proved.
 - The watchdog counts from the step begin as seen in ctrl, at most 10 core
   cycles after the home store's begin, not from the first write-back beat.
 - A neighbor of a node whose core is reset waits for the 200 µs watchdog
@@ -248,35 +303,56 @@ Function and behaviour
 
 Verification gaps
 
-- The smoke test on the whole synthesized netlist has not been run with the
-  project's block RAM model, so it is open (see Open above).
-- Timing budgets of the external interfaces are written for RGMII only, with
-  every PHY and device figure assumed. The compute bus and the LVDS gearing
-  have no written budget.
-- The Murphi link model tags sessions with a 1-bit retrain id, so it cannot
-  see two sessions whose ids alias, and it sends data in one direction only.
-  The stage-close model runs two steps without the watchdog. The link
-  protocol's timing changes of this round were argued in the RTL and
-  `doc/link.rst`, and the models were not run again.
+- The 3 × 3 × 3 torus runs two write-back orders (random and z slowest) with
+  two steps a case. Its nodes share their clocks in three groups (nodes
+  whose coordinates sum to the same value mod 3), so that the simulation
+  fits in the time, and both ends of every link still differ. The
+  x-slowest and face-slab-last orders, snapshots and planted faults run on
+  the eight-node build only, and the eight-node cases were last run at
+  40eb9f5, before the timing work of this release.
+- The +x, -y and -z slabs written last were not run at full size.
+- The Murphi pipeline model counts frames modulo 4 and keeps one header in
+  flight back to the sender, to fit five minutes. It leaves out the session
+  drop and retrain, not ready, the replay limit and timer, frames of more
+  than one record, and the receiver's sequence side, staging RAM and credit
+  count. Its cycle rule fires in every state, so its deadlock check finds
+  nothing by construction. The link model tags sessions with a 1-bit
+  retrain id and sends data one way, and the stage-close model runs two
+  steps without the watchdog and takes up to 265 s under load. The window
+  fault and slot alias traces are not bench cases.
+- The PHY management model has one address, six registers and clause 22
+  only, and its RGMII side still passes frames while the PHY is held in
+  reset. The check that the reset pin is low from the start is weak in a
+  two-state simulation. phy_management simulates 10.7 ms and takes 8 to 13
+  minutes, the longest CI case, and a hung case takes up to 1,800 s to be
+  detected.
 - The testbench channel gives every link the same cable delay and drift, and
   pair skews take five values, to keep the simulation fast. Its jitter case
-  has no intersymbol interference.
-- No 3 × 3 × 3 torus was run at full size, which needs 27 node instances;
-  the event model covers that size.
-- The top-level testbench drives neither the PHY reset pin nor MDIO; MDIO is
-  tested in the host port unit testbench only, so `host_mdio` has 35.9 %
-  line coverage from the top level.
+  has no intersymbol interference, and the RGMII PHY model runs at nominal
+  delays only.
 - The ECP5 primitive models are behavioural and were written here. The edge
   order of IDDRX1F and ODDRX1F was not checked against the real cells, and
-  the ALIGNWD and factory delay modes are modelled as read.
+  the ALIGNWD and factory delay modes are modelled as read. nextpnr ignores
+  a DELAYF or DELAYG factory mode when `DEL_VALUE` is given, and the models
+  follow `DEL_VALUE` as nextpnr does.
 - The yosys simulation library's DP16KD drives no output, so the netlist
   smoke test needs the project's own block RAM model
   (`tb/release/bram_model.py`, checked in CI by `make bram-model-check`).
-- Several testbenches read internal signal names (reset taps, link probes,
-  the link events and training timers, four filter signals), so renaming
-  them breaks their build.
-- One planted fault of the register tests (a read that meets the counter
-  scanner) is caught by chance, about 5 times in 400 reads.
+  The netlist smoke test's top level has no taps, so cases with domain
+  resets, timed drops or home faults cannot run on the netlist.
+- Several testbenches read or force internal signal names (reset taps, link
+  probes, the link events and training timers, four filter signals, the
+  link protocol's `caught_up` and `timeout_pending`, ctrl and core register
+  internals), so renaming them breaks their build.
+- In Verilator every `reset_sync` starts released for one cycle, which hid a
+  capture of node 0 on every node until the strap capture waited for its
+  synchronizer. Other start-up faults of that kind could be hidden.
+- Node numbers with bits 10:8 set run at the top level only in the
+  node_straps case (nodes 1,234 and 2,047) and in the unit benches.
+- The scanner-race planted fault of the register tests lives in the register
+  bench's own plant script, not in the planted-fault table, because none of
+  the table's operators can express it. No table row was drawn for the code
+  of this release.
 - The testbench plants of the receive buffer act on what its checks see, not
   on the design, because Verilator 5.046 mis-simulated a forced register.
 - The four-state run checks the top level's outputs and chosen internal
@@ -285,6 +361,6 @@ Verification gaps
   2-bit tag, and the snapshot unit was run against a real receive buffer of
   the +y face only (the other faces against models, and all six in the
   top-level cases).
-- The netlist smoke test's top level has no taps, so cases with domain
-  resets, timed drops or home faults cannot run on the netlist, and it is
-  synthesized with the default `NODE_ID` of 0.
+- Verilator 5.046 splits a fork of the host port bench from its sync
+  variable under line coverage, so the unit coverage builds keep each C++
+  function whole (`--output-split-cfuncs 0`).
