@@ -167,10 +167,11 @@ Timing and implementation
   clock, and those clocks now meet on every routed seed with at least 3 %
   margin. What limits core is a decision computed at one end of the die and
   used at the other, in a different unit on each seed: a receive buffer's
-  `bank_status` enable, read by the output port at the top of the die, a
+  `bank_status` enable, whose flops sit near the top of the die with the
+  readers that copy it into their close records, a
   filter queue's block RAM read enable 60 columns from its filter, and the
   output port's record load and control pick. The next fixes are a
-  registered copy of `bank_status` on the output port's side, the filter
+  registered copy of `bank_status` for the readers, the filter
   queue RAMs fixed beside their filters, and the output port's decisions
   taken from registers a cycle ahead.
 - Core varies by several MHz between seeds of one netlist, and by more

@@ -33,9 +33,10 @@ more. Core did not improve: its worst seed fell from 96.68 to 83.47 MHz.
 - Seeds 1 and 4: inside face 4's and face 5's receive buffer, from
   `buffer_link_up` through `home_fresh` and the bins' `bank_open` into the
   clock enable of `bank_status`, with 10.3 to 10.7 ns of routing. The
-  `bank_status` flops were placed at rows 4 to 9, beside the output port
-  that reads them, while their enable logic sits at rows 84 to 90 beside the
-  face's block RAM run, so one net crosses the die (5.3 and 5.9 ns).
+  `bank_status` flops, which every reader of the bank reads into its close
+  record, were placed at rows 4 to 9 near the top of the die, while their
+  enable logic sits at rows 84 to 90 beside the face's block RAM run, so one
+  net crosses the die (5.3 and 5.9 ns).
 - Seed 2: face 5's filter queue, from its head register through
   `peer_ready` and `head_pop` into the read enable of a queue block RAM
   placed 60 columns away (4.5 ns on that net). The filter queue RAMs are
@@ -49,7 +50,7 @@ more. Core did not improve: its worst seed fell from 96.68 to 83.47 MHz.
 No further RTL change was made for the release, because the release checks
 (the 27-node torus, the netlist smoke test and coverage) had to run on the
 release RTL in the same session. The next fixes for core are to give
-`bank_status` a registered copy on the output port's side, so that its
-enable logic and its flops stay beside the face's RAM run, to fix the filter
+the readers a registered copy of `bank_status`, so that its enable logic
+and its flops stay beside the face's RAM run, to fix the filter
 queue RAMs in the floorplan beside their filters, and to register the
 output port's load decision a cycle ahead.

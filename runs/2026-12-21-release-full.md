@@ -84,8 +84,8 @@ a different unit: a receive buffer's `bank_status` enable (seeds 1 and 4 of
 1fd1b4b), a filter queue's RAM read enable (seed 2 of 1fd1b4b), the output
 port's record load (seed 3 of 1fd1b4b) and its control pick (seed 2 here).
 Each is a decision computed at one end of the die and used at the other.
-The next fixes are a registered copy of `bank_status` on the output port's
-side, the filter queue RAMs fixed beside their filters, and the output
+The next fixes are a registered copy of `bank_status` for the bank's
+readers, the filter queue RAMs fixed beside their filters, and the output
 port's control pick and record load taken from registers a cycle ahead.
 The legaliser stall needs either a lower fill in the crowded rows or a
 placer that finishes at this fill.
