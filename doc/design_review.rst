@@ -39,8 +39,10 @@ Faults and fixes
        +y and +z slabs written last 96.9 to 102.8, 102.4 to 107.3 and 116.8
        to 125.2 µs (:doc:`verification`). On the release RTL (47618b4) a
        3 × 3 × 3 torus of real top levels gave 95.9 to 103.5 µs for random
-       and 114.6 to 124.0 µs for z-slowest order (``make tb-full-27``). The
-       +x, -y and -z slabs written last were not run at full size.
+       and 114.6 to 124.0 µs for z-slowest order (``make tb-full-27``), and
+       the eight-node torus 97.3 to 103.5 µs for x-slowest order and 96.9
+       to 125.1 µs for the -x, +y and +z slabs written last. The +x, -y and
+       -z slabs written last were not run at full size.
    * - DR-2
      - high
      - A link that is down, a peer whose core is in reset, or a face without

@@ -1029,6 +1029,12 @@ dense_random_3x3x3    95.9 to 103.5 µs   93.9 min  9.83 to 10.17 M/s
 dense_z_slowest_3x3x3 114.4 to 124.1 µs  97.0 min  10.03 to 10.27 M/s
 ===================== ================== ========= =========================
 
+On the release RTL the eight-node build ran the four dense cases whose
+orders the 27-node torus does not run (commit 8d434f2, RTL of 47618b4):
+x-slowest 97.3 to 103.5 µs, -x slab last 96.9 to 102.9 µs, +y slab last
+102.4 to 107.4 µs and +z slab last 116.9 to 125.1 µs, every check passed
+and node 0's snapshot complete in each (``runs/2026-12-21-release-eight-node.md``).
+
 On the release RTL (commit 8d434f2, RTL of 47618b4, every node one build
 strapped to its own number, ``make tb-full-27 TB_JOBS=4``), both cases
 passed all 55 checks again, with every trailer complete and every halo

@@ -73,7 +73,7 @@ commit, command and figures. `.ci/run` passed from a clean clone of
 |---|---|---|
 | Reference model equals brute force, no duplicates or misses | 51 relay cases on tori 1 × 1 × 1 to 3 × 3 × 3, R from 1 to L/2 - 1, uniform, clustered, empty and boundary populations; every fault case flagged as the rules say | `make model-test`, in CI |
 | Protocols model-checked before their RTL, and again on the RTL | link (18.3 M states), link pipeline cycle by cycle as the link RTL now has it (6.1 M states) and stage close (9.5 M states) pass, no deadlock; each pipeline counterexample of a planted fault replays on `link_protocol` in CI | `make model` at b4c5e53, `runs/2026-12-21-murphi-models.md`; `make link-pipeline-cases` in CI |
-| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 95.9 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2 at 40eb9f5: 96.7 to 125.2 µs for random, x-slowest and z-slowest order and the -x, +y and +z slabs written last | `make tb-full-27` at 8d434f2, `runs/2026-12-21-release-torus.md`; `make tb-full-8` at 40eb9f5, `doc/verification.rst` |
+| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 95.9 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2, four steps, with a whole-halo snapshot streaming: 96.9 to 125.1 µs for x-slowest order and the -x, +y and +z slabs written last, every snapshot complete | `make tb-full-27` at 8d434f2, `runs/2026-12-21-release-torus.md`; the dense cases of `make tb-full-8` at 8d434f2, `runs/2026-12-21-release-eight-node.md` |
 | Link payload at least 10.0 M records/s | 10.08 M records/s each way in the link unit test; on the 3 × 3 × 3 torus the z links, which set the pace, carried 9.82 to 10.26 M records/s over each step, counted with the gaps in supply | `make link-test` (CI), `runs/2026-12-21-release-torus.md` |
 | Relock within two timesteps without host action | bring-up 58 µs, relock 38 to 66 µs, retrain budget 116 µs against 500 µs | `make link-test` (CI), `runs/2026-12-21-link-closure.md` |
 | Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst access, statistics read, resent requests answered from the stored reply, MDIO and PHY reset, snapshots at 8.3 M records/s | `make host-test` and `make tb-test` (CI), `runs/2026-12-21-rgmii-closure.md`, `runs/2026-12-21-release-cases.md` |
@@ -309,8 +309,9 @@ Verification gaps
   whose coordinates sum to the same value mod 3), so that the simulation
   fits in the time, and both ends of every link still differ. The
   x-slowest and face-slab-last orders, snapshots and planted faults run on
-  the eight-node build only, and the eight-node cases were last run at
-  40eb9f5, before the timing work of this release.
+  the eight-node build only. At the release the eight-node build ran the
+  x-slowest and three slab-last cases; its random, z-slowest and five-node
+  cases were last run at 40eb9f5.
 - The +x, -y and -z slabs written last were not run at full size.
 - The Murphi pipeline model counts frames modulo 4 and keeps one header in
   flight back to the sender, to fit five minutes. It leaves out the session
