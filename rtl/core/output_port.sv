@@ -129,8 +129,18 @@ module output_port
   logic                grant_taken;
   logic [FACES-1:0]    grant_face;
   record_t             pick_record;
+  logic                next_valid;
+  record_t             next_record;
+  logic                out_room;
+  logic                out_trailer;
 
-  assign room = !out_valid || out_ready;
+  // Decide each record into the choice register and only move it to the
+  // output register on out_ready, so the bus handshake gates a register and
+  // none of the decisions. A new step waits while a trailer is still in the
+  // output register, because its begin clears what the step log reads.
+  assign out_room    = !out_valid || out_ready;
+  assign out_trailer = out_valid && rec_kind(out_record) == KIND_END;
+  assign room        = !next_valid && !out_trailer;
 
   // Port-side input stages
   // Each face's head is taken into a register of this port, so the pick
@@ -315,18 +325,18 @@ module output_port
   logic [2:0]          control_face;
   record_t             control_taken;
   logic                control_current, control_older;
-  logic                held_current, held_older;
   logic [2:0]          held_index;
 
+  // The step checks are selected by the registered grant, a cycle after the
+  // pick. The granted head holds still until then, and no begin is sent in
+  // the cycle before a grant, so they equal the checks of the pick cycle.
   always_ff @(posedge clk) begin
     control_held_grant <= control_grant;
     held_index         <= control_pick;
-    held_current       <= head_current[control_pick];
-    held_older         <= head_older[control_pick];
     control_face       <= held_index;
     control_taken      <= control_record;
-    control_current    <= held_current;
-    control_older      <= held_older;
+    control_current    <= |(control_held_grant & head_current);
+    control_older      <= |(control_held_grant & head_older);
     if (rst) begin
       control_held  <= 1'b0;
       control_valid <= 1'b0;
@@ -355,9 +365,12 @@ module output_port
   assign send_trailer  = state == OUT_RUN && home_ended && &face_ended && room && sum_busy == '0
                          && !control_valid && !control_held && !pick_valid && !grant_valid;
 
+  // An atom is held only in OUT_RUN and the trailer waits for an empty hold,
+  // so the atom needs no term of the other choices.
+  assign load_atom = pick_valid && room;
+
   always_comb begin
-    load        = 1'b0;
-    load_atom   = 1'b0;
+    load        = load_atom;
     load_record = pick_record;
     if (send_recover) begin
       load        = 1'b1;
@@ -373,10 +386,6 @@ module output_port
     end else if (send_trailer) begin
       load        = 1'b1;
       load_record = make_trailer(current_step, sent_count, sent_sum, trailer_status);
-    end else if (pick_valid && room) begin
-      load        = 1'b1;
-      load_atom   = 1'b1;
-      load_record = pick_record;
     end
   end
 
@@ -398,7 +407,7 @@ module output_port
   end
 
   // Pick a face one cycle and take its atom the next, then hold the atom
-  // ahead of the output register. Only this port takes from its reader
+  // ahead of the choice register. Only this port takes from its reader
   // ports, so a granted head stays in place for the second cycle, and a
   // face is never granted twice in a row. A grant whose valid has dropped
   // is let go. The bus takes a record every three cycles, which this
@@ -421,20 +430,46 @@ module output_port
     end
   end
 
+  // Choice register
+  always_ff @(posedge clk)
+    if (rst)
+      next_valid <= 1'b0;
+    else if (load)
+      next_valid <= 1'b1;
+    else if (out_room)
+      next_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (load)
+      next_record <= load_record;
+
   // Output register
   always_ff @(posedge clk)
     if (rst)
       out_valid <= 1'b0;
-    else if (room) begin
-      out_valid  <= load;
-      out_record <= load_record;
+    else if (out_room) begin
+      out_valid  <= next_valid;
+      out_record <= next_record;
     end
+
+  // Flag each trailer as it enters the output register
+  logic trailer_entering;
+
+  assign trailer_entering = next_valid && out_room && rec_kind(next_record) == KIND_END;
+
+  always_ff @(posedge clk) begin
+    trailer_sent <= trailer_entering && !rst;
+    if (rst)
+      trailer_step <= '0;
+    else if (trailer_entering)
+      trailer_step <= rec_step(next_record);
+  end
 
   // Sum the delivered atoms two cycles behind the load
   logic [SUM_W-1:0] sent_term;
 
   always_ff @(posedge clk) begin
-    sent_term <= rec_sum_term(out_record);
+    sent_term <= rec_sum_term(next_record);
     if (rst) begin
       sum_busy <= '0;
     end else begin
@@ -450,7 +485,6 @@ module output_port
 
   // Track the step
   always_ff @(posedge clk) begin
-    trailer_sent <= 1'b0;
     if (rst) begin
       state           <= OUT_IDLE;
       recover_pending <= 1'b0;
@@ -461,7 +495,6 @@ module output_port
       face_begun      <= '0;
       face_ended      <= '0;
       face_flush      <= '0;
-      trailer_step    <= '0;
       current_step    <= '0;
     end else begin
       if (recover) begin
@@ -474,15 +507,11 @@ module output_port
 
       if (send_recover) begin
         recover_pending <= 1'b0;
-        trailer_sent    <= 1'b1;
-        trailer_step    <= recover_number;
         face_count      <= '0;
       end
 
       if (send_lost) begin
         lost_pending <= 1'b0;
-        trailer_sent <= 1'b1;
-        trailer_step <= lost_step;
         face_count   <= '0;
       end
 
@@ -537,11 +566,8 @@ module output_port
         if (load_atom)
           sent_count <= sent_count + COUNT_W'(1);
 
-        if (send_trailer) begin
-          state        <= OUT_IDLE;
-          trailer_sent <= 1'b1;
-          trailer_step <= current_step;
-        end
+        if (send_trailer)
+          state <= OUT_IDLE;
       end
     end
   end
