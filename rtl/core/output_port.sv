@@ -357,50 +357,70 @@ module output_port
       if (control_held_grant[f]) control_record = control_record | stage_record[f];
     end
   end
+  // Register the begin, lost and trailer conditions
+  // Each holds until its own record is chosen, so a register a cycle late
+  // gives the same choice. The state and room terms stop a second choice in
+  // the cycle after.
+  logic begin_due, lost_due, trailer_due;
+
+  always_ff @(posedge clk) begin
+    begin_due   <= !rst && event_count != '0 && !event_is_end;
+    lost_due    <= !rst && event_count == '0 && lost_pending;
+    trailer_due <= !rst && state == OUT_RUN && home_ended && &face_ended && room && sum_busy == '0
+                   && !control_valid && !control_held && !pick_valid && !grant_valid;
+  end
+
   assign send_recover  = state == OUT_IDLE && recover_pending && room;
-  assign send_begin    = state == OUT_IDLE && !recover_pending && room && event_count != '0
-                         && !event_is_end;
-  assign send_lost     = state == OUT_IDLE && !recover_pending && room && event_count == '0
+  assign send_begin    = state == OUT_IDLE && !recover_pending && room && begin_due;
+  assign send_lost     = state == OUT_IDLE && !recover_pending && room && lost_due
                          && lost_pending;
-  assign send_trailer  = state == OUT_RUN && home_ended && &face_ended && room && sum_busy == '0
-                         && !control_valid && !control_held && !pick_valid && !grant_valid;
+  assign send_trailer  = state == OUT_RUN && trailer_due;
 
   // An atom is held only in OUT_RUN and the trailer waits for an empty hold,
   // so the atom needs no term of the other choices.
   assign load_atom = pick_valid && room;
+  assign load      = load_atom || send_recover || send_lost || send_begin || send_trailer;
 
-  always_comb begin
-    load        = load_atom;
-    load_record = pick_record;
-    if (send_recover) begin
-      load        = 1'b1;
+  // Select the record from registers alone
+  // The choice register takes it whenever it is empty, and only load marks
+  // it valid.
+  always_comb
+    if (pick_valid)
+      load_record = pick_record;
+    else if (state == OUT_RUN)
+      load_record = make_trailer(current_step, sent_count, sent_sum, trailer_status);
+    else if (recover_pending)
       load_record = make_trailer(recover_number, '0, '0,
                                  42'((1 << TS_CORE_RESET) | (1 << TS_INCOMPLETE)));
-    end else if (send_lost) begin
-      load        = 1'b1;
+    else if (lost_due)
       load_record = make_trailer(lost_step, '0, '0,
                                  42'((1 << TS_PROTOCOL) | (1 << TS_INCOMPLETE)));
-    end else if (send_begin) begin
-      load        = 1'b1;
+    else
       load_record = make_control(KIND_BEGIN, event_step, '0, '0, event_width, '0);
-    end else if (send_trailer) begin
-      load        = 1'b1;
-      load_record = make_trailer(current_step, sent_count, sent_sum, trailer_status);
-    end
-  end
 
   // drop stray home ends, and take the current step's end
+  logic             home_end_taken;
+  logic [41:0]      home_end_bits;
+
   assign event_pop = event_count != '0
                      && (send_begin || (event_is_end && (state == OUT_IDLE
-                         || (state == OUT_RUN && !home_ended))));
+                         || (state == OUT_RUN && !home_ended && !home_end_taken))));
+
+  // Apply the current step's home end a cycle after its pop, so the queue
+  // read and the step compare end at a register
+  always_ff @(posedge clk) begin
+    home_end_taken <= !rst && state == OUT_RUN && event_pop && event_is_end
+                      && event_step == current_step;
+    home_end_bits  <= home_bits(event_status);
+  end
 
   // Collect the trailer bits of this cycle
   logic [41:0] status_update;
 
   always_comb begin
     status_update = '0;
-    if (state == OUT_RUN && event_pop && event_is_end && event_step == current_step)
-      status_update = home_bits(event_status);
+    if (home_end_taken)
+      status_update = home_end_bits;
     if (control_valid && rec_kind(control_taken) == KIND_END && !face_flush[control_face]
         && face_begun[control_face] && control_current)
       status_update = status_update | face_bits(int'(control_face), control_taken, current_width);
@@ -440,7 +460,7 @@ module output_port
       next_valid <= 1'b0;
 
   always_ff @(posedge clk)
-    if (load)
+    if (room)
       next_record <= load_record;
 
   // Output register
@@ -536,7 +556,7 @@ module output_port
       end
 
       if (state == OUT_RUN) begin
-        if (event_pop && event_is_end && event_step == current_step)
+        if (home_end_taken)
           home_ended <= 1'b1;
         trailer_status <= trailer_status | status_update;
 
