@@ -325,11 +325,14 @@ module output_port
   logic [2:0]          control_face;
   record_t             control_taken;
   logic                control_current, control_older;
+  logic                control_flush, control_begun;
   logic [2:0]          held_index;
 
   // The step checks are selected by the registered grant, a cycle after the
   // pick. The granted head holds still until then, and no begin is sent in
   // the cycle before a grant, so they equal the checks of the pick cycle.
+  // The face flags change only when a control record is applied, which never
+  // falls in the cycle between, so they are selected here as well.
   always_ff @(posedge clk) begin
     control_held_grant <= control_grant;
     held_index         <= control_pick;
@@ -337,6 +340,8 @@ module output_port
     control_taken      <= control_record;
     control_current    <= |(control_held_grant & head_current);
     control_older      <= |(control_held_grant & head_older);
+    control_flush      <= |(control_held_grant & face_flush);
+    control_begun      <= |(control_held_grant & face_begun);
     if (rst) begin
       control_held  <= 1'b0;
       control_valid <= 1'b0;
@@ -421,8 +426,8 @@ module output_port
     status_update = '0;
     if (home_end_taken)
       status_update = home_end_bits;
-    if (control_valid && rec_kind(control_taken) == KIND_END && !face_flush[control_face]
-        && face_begun[control_face] && control_current)
+    if (control_valid && rec_kind(control_taken) == KIND_END && !control_flush && control_begun
+        && control_current)
       status_update = status_update | face_bits(int'(control_face), control_taken, current_width);
   end
 
@@ -574,9 +579,9 @@ module output_port
               else if (control_older)
                 face_flush[control_face] <= 1'b1;
             KIND_END:
-              if (face_flush[control_face])
+              if (control_flush)
                 face_flush[control_face] <= 1'b0;
-              else if (face_begun[control_face] && control_current) begin
+              else if (control_begun && control_current) begin
                 face_ended[control_face] <= 1'b1;
                 face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
               end
