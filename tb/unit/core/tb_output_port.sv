@@ -333,6 +333,63 @@ module tb_output_port;
         idle_with_work++;
     end
 
+  // Check that the registered choices equal the live conditions they stand
+  // for, and that at most one record is chosen in a cycle
+  always @(posedge clk)
+    if (!rst) begin
+      if (!$onehot0({dut.load_atom, dut.send_recover, dut.send_lost, dut.send_begin,
+                     dut.send_trailer})) begin
+        $display("ERROR: two records chosen in one cycle at %t", $time);
+        errors++;
+      end
+      if (dut.send_begin && (dut.event_count == '0 || dut.event_is_end)) begin
+        $display("ERROR: begin chosen without a begin event at the queue head at %t", $time);
+        errors++;
+      end
+      if (dut.send_lost && dut.event_count != '0) begin
+        $display("ERROR: lost-step trailer chosen with events queued at %t", $time);
+        errors++;
+      end
+      if (dut.send_trailer && !(dut.state == dut.OUT_RUN && dut.home_ended && &dut.face_ended
+                                && dut.sum_busy == '0
+                                && !dut.control_valid && !dut.control_held && !dut.pick_valid
+                                && !dut.grant_valid)) begin
+        $display("ERROR: trailer chosen before its step is done at %t", $time);
+        errors++;
+      end
+    end
+
+  // The control step checks are selected a cycle after the pick, and must
+  // equal the checks of the granted head in the pick cycle. The face flags
+  // selected with them must equal the flags when the record is applied.
+  bit   control_pick_made [2];
+  logic control_pick_current [2], control_pick_older [2];
+
+  always @(posedge clk) begin
+    if (!rst && control_pick_made[1]
+        && (dut.control_current !== control_pick_current[1]
+            || dut.control_older !== control_pick_older[1])) begin
+      $display("ERROR: control step checks %b%b, the pick cycle had %b%b at %t",
+               dut.control_current, dut.control_older, control_pick_current[1],
+               control_pick_older[1], $time);
+      errors++;
+    end
+    if (!rst && dut.control_valid
+        && (dut.control_flush !== dut.face_flush[dut.control_face]
+            || dut.control_begun !== dut.face_begun[dut.control_face])) begin
+      $display("ERROR: face %0d flags flush %b begun %b, selected as %b %b at %t",
+               dut.control_face, dut.face_flush[dut.control_face],
+               dut.face_begun[dut.control_face], dut.control_flush, dut.control_begun, $time);
+      errors++;
+    end
+    control_pick_made[1]    = control_pick_made[0];
+    control_pick_current[1] = control_pick_current[0];
+    control_pick_older[1]   = control_pick_older[0];
+    control_pick_made[0]    = dut.control_picked && !rst;
+    control_pick_current[0] = dut.head_current[dut.control_pick];
+    control_pick_older[0]   = dut.head_older[dut.control_pick];
+  end
+
   function automatic record_t trailer(input int step, input logic [41:0] status);
     record_t r;
     r = make_control(KIND_END, STEP_W'(step), '0, '0, '0, '0);
