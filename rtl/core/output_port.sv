@@ -136,8 +136,9 @@ module output_port
 
   // Decide each record into the choice register and only move it to the
   // output register on out_ready, so the bus handshake gates a register and
-  // none of the decisions. A new step waits while a trailer is still in the
-  // output register, because its begin clears what the step log reads.
+  // none of the decisions. Nothing is chosen while a trailer is still in the
+  // output register, because the next begin or lost-step trailer changes the
+  // face counts and the age that the step log reads as the trailer leaves.
   assign out_room    = !out_valid || out_ready;
   assign out_trailer = out_valid && rec_kind(out_record) == KIND_END;
   assign room        = !next_valid && !out_trailer;
@@ -362,6 +363,7 @@ module output_port
       if (control_held_grant[f]) control_record = control_record | stage_record[f];
     end
   end
+
   // Register the begin, lost and trailer conditions
   // Each holds until its own record is chosen, so a register a cycle late
   // gives the same choice. The state and room terms stop a second choice in

@@ -351,7 +351,7 @@ module tb_output_port;
         errors++;
       end
       if (dut.send_trailer && !(dut.state == dut.OUT_RUN && dut.home_ended && &dut.face_ended
-                                && dut.sum_busy == '0
+                                && dut.room && dut.sum_busy == '0
                                 && !dut.control_valid && !dut.control_held && !dut.pick_valid
                                 && !dut.grant_valid)) begin
         $display("ERROR: trailer chosen before its step is done at %t", $time);
