@@ -129,8 +129,19 @@ module output_port
   logic                grant_taken;
   logic [FACES-1:0]    grant_face;
   record_t             pick_record;
+  logic                next_valid;
+  record_t             next_record;
+  logic                out_room;
+  logic                out_trailer;
 
-  assign room = !out_valid || out_ready;
+  // Decide each record into the choice register and only move it to the
+  // output register on out_ready, so the bus handshake gates a register and
+  // none of the decisions. Nothing is chosen while a trailer is still in the
+  // output register, because the next begin or lost-step trailer changes the
+  // face counts and the age that the step log reads as the trailer leaves.
+  assign out_room    = !out_valid || out_ready;
+  assign out_trailer = out_valid && rec_kind(out_record) == KIND_END;
+  assign room        = !next_valid && !out_trailer;
 
   // Port-side input stages
   // Each face's head is taken into a register of this port, so the pick
@@ -315,18 +326,23 @@ module output_port
   logic [2:0]          control_face;
   record_t             control_taken;
   logic                control_current, control_older;
-  logic                held_current, held_older;
+  logic                control_flush, control_begun;
   logic [2:0]          held_index;
 
+  // The step checks are selected by the registered grant, a cycle after the
+  // pick. The granted head holds still until then, and no begin is sent in
+  // the cycle before a grant, so they equal the checks of the pick cycle.
+  // The face flags change only when a control record is applied, which never
+  // falls in the cycle between, so they are selected here as well.
   always_ff @(posedge clk) begin
     control_held_grant <= control_grant;
     held_index         <= control_pick;
-    held_current       <= head_current[control_pick];
-    held_older         <= head_older[control_pick];
     control_face       <= held_index;
     control_taken      <= control_record;
-    control_current    <= held_current;
-    control_older      <= held_older;
+    control_current    <= |(control_held_grant & head_current);
+    control_older      <= |(control_held_grant & head_older);
+    control_flush      <= |(control_held_grant & face_flush);
+    control_begun      <= |(control_held_grant & face_begun);
     if (rst) begin
       control_held  <= 1'b0;
       control_valid <= 1'b0;
@@ -347,58 +363,78 @@ module output_port
       if (control_held_grant[f]) control_record = control_record | stage_record[f];
     end
   end
-  assign send_recover  = state == OUT_IDLE && recover_pending && room;
-  assign send_begin    = state == OUT_IDLE && !recover_pending && room && event_count != '0
-                         && !event_is_end;
-  assign send_lost     = state == OUT_IDLE && !recover_pending && room && event_count == '0
-                         && lost_pending;
-  assign send_trailer  = state == OUT_RUN && home_ended && &face_ended && room && sum_busy == '0
-                         && !control_valid && !control_held && !pick_valid && !grant_valid;
 
-  always_comb begin
-    load        = 1'b0;
-    load_atom   = 1'b0;
-    load_record = pick_record;
-    if (send_recover) begin
-      load        = 1'b1;
-      load_record = make_trailer(recover_number, '0, '0,
-                                 42'((1 << TS_CORE_RESET) | (1 << TS_INCOMPLETE)));
-    end else if (send_lost) begin
-      load        = 1'b1;
-      load_record = make_trailer(lost_step, '0, '0,
-                                 42'((1 << TS_PROTOCOL) | (1 << TS_INCOMPLETE)));
-    end else if (send_begin) begin
-      load        = 1'b1;
-      load_record = make_control(KIND_BEGIN, event_step, '0, '0, event_width, '0);
-    end else if (send_trailer) begin
-      load        = 1'b1;
-      load_record = make_trailer(current_step, sent_count, sent_sum, trailer_status);
-    end else if (pick_valid && room) begin
-      load        = 1'b1;
-      load_atom   = 1'b1;
-      load_record = pick_record;
-    end
+  // Register the begin, lost and trailer conditions
+  // Each holds until its own record is chosen, so a register a cycle late
+  // gives the same choice. The state and room terms stop a second choice in
+  // the cycle after.
+  logic begin_due, lost_due, trailer_due;
+
+  always_ff @(posedge clk) begin
+    begin_due   <= !rst && event_count != '0 && !event_is_end;
+    lost_due    <= !rst && event_count == '0 && lost_pending;
+    trailer_due <= !rst && state == OUT_RUN && home_ended && &face_ended && room && sum_busy == '0
+                   && !control_valid && !control_held && !pick_valid && !grant_valid;
   end
 
+  assign send_recover  = state == OUT_IDLE && recover_pending && room;
+  assign send_begin    = state == OUT_IDLE && !recover_pending && room && begin_due;
+  assign send_lost     = state == OUT_IDLE && !recover_pending && room && lost_due
+                         && lost_pending;
+  assign send_trailer  = state == OUT_RUN && trailer_due;
+
+  // An atom is held only in OUT_RUN and the trailer waits for an empty hold,
+  // so the atom needs no term of the other choices.
+  assign load_atom = pick_valid && room;
+  assign load      = load_atom || send_recover || send_lost || send_begin || send_trailer;
+
+  // Select the record from registers alone
+  // The choice register takes it whenever it is empty, and only load marks
+  // it valid.
+  always_comb
+    if (pick_valid)
+      load_record = pick_record;
+    else if (state == OUT_RUN)
+      load_record = make_trailer(current_step, sent_count, sent_sum, trailer_status);
+    else if (recover_pending)
+      load_record = make_trailer(recover_number, '0, '0,
+                                 42'((1 << TS_CORE_RESET) | (1 << TS_INCOMPLETE)));
+    else if (lost_due)
+      load_record = make_trailer(lost_step, '0, '0,
+                                 42'((1 << TS_PROTOCOL) | (1 << TS_INCOMPLETE)));
+    else
+      load_record = make_control(KIND_BEGIN, event_step, '0, '0, event_width, '0);
+
   // drop stray home ends, and take the current step's end
+  logic             home_end_taken;
+  logic [41:0]      home_end_bits;
+
   assign event_pop = event_count != '0
                      && (send_begin || (event_is_end && (state == OUT_IDLE
-                         || (state == OUT_RUN && !home_ended))));
+                         || (state == OUT_RUN && !home_ended && !home_end_taken))));
+
+  // Apply the current step's home end a cycle after its pop, so the queue
+  // read and the step compare end at a register
+  always_ff @(posedge clk) begin
+    home_end_taken <= !rst && state == OUT_RUN && event_pop && event_is_end
+                      && event_step == current_step;
+    home_end_bits  <= home_bits(event_status);
+  end
 
   // Collect the trailer bits of this cycle
   logic [41:0] status_update;
 
   always_comb begin
     status_update = '0;
-    if (state == OUT_RUN && event_pop && event_is_end && event_step == current_step)
-      status_update = home_bits(event_status);
-    if (control_valid && rec_kind(control_taken) == KIND_END && !face_flush[control_face]
-        && face_begun[control_face] && control_current)
+    if (home_end_taken)
+      status_update = home_end_bits;
+    if (control_valid && rec_kind(control_taken) == KIND_END && !control_flush && control_begun
+        && control_current)
       status_update = status_update | face_bits(int'(control_face), control_taken, current_width);
   end
 
   // Pick a face one cycle and take its atom the next, then hold the atom
-  // ahead of the output register. Only this port takes from its reader
+  // ahead of the choice register. Only this port takes from its reader
   // ports, so a granted head stays in place for the second cycle, and a
   // face is never granted twice in a row. A grant whose valid has dropped
   // is let go. The bus takes a record every three cycles, which this
@@ -421,20 +457,46 @@ module output_port
     end
   end
 
+  // Choice register
+  always_ff @(posedge clk)
+    if (rst)
+      next_valid <= 1'b0;
+    else if (load)
+      next_valid <= 1'b1;
+    else if (out_room)
+      next_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (room)
+      next_record <= load_record;
+
   // Output register
   always_ff @(posedge clk)
     if (rst)
       out_valid <= 1'b0;
-    else if (room) begin
-      out_valid  <= load;
-      out_record <= load_record;
+    else if (out_room) begin
+      out_valid  <= next_valid;
+      out_record <= next_record;
     end
+
+  // Flag each trailer as it enters the output register
+  logic trailer_entering;
+
+  assign trailer_entering = next_valid && out_room && rec_kind(next_record) == KIND_END;
+
+  always_ff @(posedge clk) begin
+    trailer_sent <= trailer_entering && !rst;
+    if (rst)
+      trailer_step <= '0;
+    else if (trailer_entering)
+      trailer_step <= rec_step(next_record);
+  end
 
   // Sum the delivered atoms two cycles behind the load
   logic [SUM_W-1:0] sent_term;
 
   always_ff @(posedge clk) begin
-    sent_term <= rec_sum_term(out_record);
+    sent_term <= rec_sum_term(next_record);
     if (rst) begin
       sum_busy <= '0;
     end else begin
@@ -450,7 +512,6 @@ module output_port
 
   // Track the step
   always_ff @(posedge clk) begin
-    trailer_sent <= 1'b0;
     if (rst) begin
       state           <= OUT_IDLE;
       recover_pending <= 1'b0;
@@ -461,7 +522,6 @@ module output_port
       face_begun      <= '0;
       face_ended      <= '0;
       face_flush      <= '0;
-      trailer_step    <= '0;
       current_step    <= '0;
     end else begin
       if (recover) begin
@@ -474,15 +534,11 @@ module output_port
 
       if (send_recover) begin
         recover_pending <= 1'b0;
-        trailer_sent    <= 1'b1;
-        trailer_step    <= recover_number;
         face_count      <= '0;
       end
 
       if (send_lost) begin
         lost_pending <= 1'b0;
-        trailer_sent <= 1'b1;
-        trailer_step <= lost_step;
         face_count   <= '0;
       end
 
@@ -507,7 +563,7 @@ module output_port
       end
 
       if (state == OUT_RUN) begin
-        if (event_pop && event_is_end && event_step == current_step)
+        if (home_end_taken)
           home_ended <= 1'b1;
         trailer_status <= trailer_status | status_update;
 
@@ -525,9 +581,9 @@ module output_port
               else if (control_older)
                 face_flush[control_face] <= 1'b1;
             KIND_END:
-              if (face_flush[control_face])
+              if (control_flush)
                 face_flush[control_face] <= 1'b0;
-              else if (face_begun[control_face] && control_current) begin
+              else if (control_begun && control_current) begin
                 face_ended[control_face] <= 1'b1;
                 face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
               end
@@ -537,11 +593,8 @@ module output_port
         if (load_atom)
           sent_count <= sent_count + COUNT_W'(1);
 
-        if (send_trailer) begin
-          state        <= OUT_IDLE;
-          trailer_sent <= 1'b1;
-          trailer_step <= current_step;
-        end
+        if (send_trailer)
+          state <= OUT_IDLE;
       end
     end
   end
