@@ -401,6 +401,26 @@ module receive_buffer
     end
   end
 
+  // Copy the close state for the readers
+  // The readers see the close, the status, the sum and the width a cycle
+  // after the bank does, all from these copies. The bank registers and their
+  // enables then stay at the link decode and only the copies travel to the
+  // readers. Nothing copied changes while a bank shows closed, so a reader
+  // that sees the copied close also sees the final status. A timeout can
+  // close a bank in the cycle of its last write, and the late close also
+  // gives the readers' more flag the cycle it needs to count that atom.
+  logic [1:0]              view_closed;
+  logic [6:1]              view_status [2];
+  logic [SUM_W-1:0]        view_sum    [2];
+  logic [COORD_W-1:0]      view_width  [2];
+
+  always_ff @(posedge clk) begin
+    view_closed <= rst ? '0 : bank_closed;
+    view_status <= bank_status;
+    view_sum    <= bank_sum;
+    view_width  <= bank_width;
+  end
+
   // Store atoms
   // The write goes to the memory a cycle after the decision, from
   // registers, because the memory's block RAMs spread over the die. The
@@ -654,11 +674,11 @@ module receive_buffer
       if (reader_phase[r] == READ_BEGIN && room) begin
         control_issue = 1'b1;
       end else if (reader_phase[r] == READ_ATOMS && room && in_flight[r] == '0
-                   && !more[r] && bank_closed[bank_now]) begin
+                   && !more[r] && view_closed[bank_now]) begin
         control_issue = 1'b1;
         control_next  = make_control(KIND_END, bank_step[bank_now], COUNT_W'(bank_fill[bank_now]),
-                                     bank_sum[bank_now], bank_width[bank_now],
-                                     STATUS_W'({bank_status[bank_now], |bank_status[bank_now]}));
+                                     view_sum[bank_now], view_width[bank_now],
+                                     STATUS_W'({view_status[bank_now], |view_status[bank_now]}));
       end
     end
 

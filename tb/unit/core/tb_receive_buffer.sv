@@ -42,6 +42,7 @@ module tb_receive_buffer;
   int unsigned errors = 0, checked = 0, protocol_errors = 0;
   int unsigned density [READERS];
   int unsigned ends_checked = 0;
+  int unsigned close_checks = 0, close_status_checks = 0;
   int width = 838861;
   logic [31:0] last_stored_sum;
 
@@ -188,6 +189,29 @@ module tb_receive_buffer;
       end
       read_ready[r] <= nudge[r] || $urandom_range(99) < density[r];
     end
+
+    // Check each close record as its reader decides it against the bank
+    // itself, because the readers take the status, sum and width from
+    // copies a cycle behind the bank.
+    always @(posedge clk)
+      if (!rst && dut.g_reader[r].control_issue && rec_kind(dut.g_reader[r].control_next) == KIND_END) begin
+        int b;
+        logic [STATUS_W-1:0] status;
+        b = int'(dut.reader_bank[r]);
+        status = STATUS_W'({dut.bank_status[b], |dut.bank_status[b]});
+        close_checks++;
+        if (status != 0) close_status_checks++;
+        if (rec_status(dut.g_reader[r].control_next) != status
+            || rec_sum(dut.g_reader[r].control_next) != dut.bank_sum[b]
+            || rec_width(dut.g_reader[r].control_next) != dut.bank_width[b]
+            || !dut.bank_closed[b]) begin
+          $display("ERROR: reader %0d closed bank %0d with status %h, sum %h, width %0d, the bank has %h, %h, %0d, closed %b at %t",
+                   r, b, rec_status(dut.g_reader[r].control_next), rec_sum(dut.g_reader[r].control_next),
+                   rec_width(dut.g_reader[r].control_next), status, dut.bank_sum[b], dut.bank_width[b],
+                   dut.bank_closed[b], $time);
+          errors++;
+        end
+      end
   end
 
   // bin_complete falls only in the cycle after bank_opened, and always then
@@ -881,6 +905,14 @@ module tb_receive_buffer;
     end
     if (snap_head != snap_tail) begin
       $display("ERROR: %0d snapshot reads never answered", snap_tail - snap_head);
+      errors++;
+    end
+
+    // the close check saw closes with a status bit set
+    $display("receive-buffer: %0d close records checked against the bank, %0d with a status bit",
+             close_checks, close_status_checks);
+    if (close_status_checks == 0) begin
+      $display("ERROR: no close record with a status bit was checked against the bank");
       errors++;
     end
 
