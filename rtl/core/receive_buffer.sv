@@ -91,6 +91,7 @@ module receive_buffer
 
   // Register the link record and the step controls
   logic                    take_begin, take_atom, take_end;
+  logic                    take_link_up;
   logic                    take_timeout_match;
   logic                    open_timeout_match;
   record_t                 take_record;
@@ -110,12 +111,17 @@ module receive_buffer
 
   assign link_ready = !rst;
 
+  // Take link_up with the record that arrives beside it, so that it reaches
+  // the decode from a flop of its own and not from the link side. A drop or
+  // a rise then takes effect a cycle later than before, which the two-flop
+  // crossing of link_up already allows for.
   always_ff @(posedge clk) begin
-    take_record <= link_record;
-    take_term   <= rec_sum_term(link_record);
-    take_begin  <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN;
-    take_atom   <= link_valid && !rst && rec_kind(link_record) == KIND_ATOM;
-    take_end    <= link_valid && !rst && rec_kind(link_record) == KIND_END;
+    take_record  <= link_record;
+    take_term    <= rec_sum_term(link_record);
+    take_link_up <= link_up;
+    take_begin   <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_BEGIN;
+    take_atom    <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_ATOM;
+    take_end     <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_END;
     take_timeout_match <= rec_step(link_record) == timeout_step;
   end
 
@@ -169,9 +175,9 @@ module receive_buffer
 
   assign take_step = rec_step(take_record);
   assign take_bank = take_step[0];
-  assign is_begin  = take_begin && link_up;
-  assign is_atom   = take_atom && link_up;
-  assign is_end    = take_end && link_up;
+  assign is_begin  = take_begin;
+  assign is_atom   = take_atom;
+  assign is_end    = take_end;
   // A begin two or more ahead of any busy bank is two ahead of the oldest.
   // The comparison is made as the record is registered, against every step
   // the bank can hold after that edge, so no subtraction sits on the path
@@ -226,7 +232,7 @@ module receive_buffer
                                 : last_valid[b] && rec_step(link_record) == last_step[b];
       home_recent = free_now[b] ? step_open_number == bank_step[b]
                                 : last_valid[b] && step_open_number == last_step[b];
-      begin_fresh[b] <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN
+      begin_fresh[b] <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_BEGIN
                         && (rec_step(link_record) & STEP_W'(1)) == STEP_W'(b[0]) && !link_recent;
       home_fresh[b]  <= step_open && !rst && step_open_number[0] == b[0] && !home_recent;
     end
@@ -290,7 +296,7 @@ module receive_buffer
     for (int b = 0; b < 2; b++) begin
       // open from the link, from the home store, or hold the home open
       // until the bank frees
-      link_open[b] = begin_fresh[b] && link_up && !bank_busy[b] && !(|(bank_busy & far_ahead));
+      link_open[b] = begin_fresh[b] && !bank_busy[b] && !(|(bank_busy & far_ahead));
       home_open[b] = home_fresh[b] && !bank_busy[b] && !link_open[b];
       home_pend[b] = open_valid && open_number[0] == b[0] && bank_busy[b] && bank_step[b] != open_number;
       pend_open[b] = pend_valid[b] && !bank_busy[b] && !link_open[b] && !home_open[b];
@@ -315,7 +321,7 @@ module receive_buffer
         open_timeout[b] = timeout_pend[b] || pend_timeout[b];
 
       // a face that has closed stays complete when the link drops
-      broken_close[b] = !link_up && bank_busy[b] && !bank_closed[b] && !link_close[b];
+      broken_close[b] = !take_link_up && bank_busy[b] && !bank_closed[b] && !link_close[b];
 
       // free a cycle after the last reader took its end, so that the
       // consumers' ready stays off the bank registers
@@ -450,7 +456,7 @@ module receive_buffer
 
   // Follow the link stream
   always_ff @(posedge clk) begin
-    if (rst || !link_up) begin
+    if (rst || !take_link_up) begin
       stream      <= STREAM_NONE;
       link_synced <= 1'b0;
     end else begin
