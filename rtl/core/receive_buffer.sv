@@ -448,8 +448,8 @@ module receive_buffer
   rxbuf_bins #(.FACE(FACE)) binning (
     .clk, .rst,
     .bank_open(open_now), .bank_free(free_now), .bank_closed, .bank_fill,
-    .write_enable(|link_write), .write_bank(stream_bank),
-    .write_index(bank_fill[stream_bank][BANK_LOG2-1:0]), .write_position(take_record[X_LSB + COORD_W - 1 : Z_LSB]),
+    .write_enable(store_valid), .write_bank(store_address[BANK_LOG2]),
+    .write_index(store_address[BANK_LOG2-1:0]), .write_position(store_record[X_LSB + COORD_W - 1 : Z_LSB]),
     .bin_request, .bin_walk, .bin_bank, .bin_address,
     .bin_valid, .bin_pointer, .bin_count, .bin_complete
   );

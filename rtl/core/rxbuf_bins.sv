@@ -81,10 +81,10 @@ module rxbuf_bins
   // Memories: the cell of every stored atom, the next record in its bin,
   // and per cell the newest record and the count. Synthesis adds no
   // collision logic on them. The engine reads an atom's cell at the earliest
-  // three cycles after its write (fill, pending flag, pick and address
-  // registers), it reads a cell's entry only after its own write of that
-  // entry has ended the previous insertion, and a lookup or walk that meets
-  // a write concerns a bank whose bins are not complete.
+  // two cycles after its write (pending flag, pick and address registers),
+  // it reads a cell's entry four cycles after the registered write of the
+  // previous insertion, and a lookup or walk that meets a write concerns a
+  // bank whose bins are not complete.
   (* no_rw_check *) logic [CELL_W-1:0]  cell_memory  [2048];
   (* no_rw_check *) logic [9:0]         next_memory  [2048];
   (* no_rw_check *) logic [ENTRY_W-1:0] table_memory [2 * CELLS];
@@ -218,11 +218,29 @@ module rxbuf_bins
     end
   end
 
+  // Write the table and the links a cycle after the decision, from
+  // registers, so that the pick stays off the block RAM pins. A lookup
+  // answered as complete reads the table two cycles after the last write
+  // lands, and a bank that reopens clears every cell after the last write
+  // into it.
+  logic               table_store;
+  logic [CELL_W:0]    table_store_address;
+  logic [ENTRY_W-1:0] table_store_data;
+  logic               next_store;
+  logic [10:0]        next_store_address;
+  logic [9:0]         next_store_data;
+
   always_ff @(posedge clk) begin
-    if (table_write)
-      table_memory[table_write_address] <= table_write_data;
-    if (next_write)
-      next_memory[{engine_bank, insert_index[engine_bank][9:0]}] <= entry_head;
+    table_store         <= table_write;
+    table_store_address <= table_write_address;
+    table_store_data    <= table_write_data;
+    next_store          <= next_write;
+    next_store_address  <= {engine_bank, insert_index[engine_bank][9:0]};
+    next_store_data     <= entry_head;
+    if (table_store)
+      table_memory[table_store_address] <= table_store_data;
+    if (next_store)
+      next_memory[next_store_address] <= next_store_data;
   end
 
   // Read the memories, the cell table for the engine or a lookup
