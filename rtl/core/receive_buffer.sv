@@ -521,6 +521,7 @@ module receive_buffer
   logic [READER_W-1:0]     choice_index;
   logic                    chosen;
   logic [READERS-1:0]      more;
+  logic [READERS-1:0]      atoms_room;
   logic                    hold_readers;
   logic [READERS-1:0]      issue_grant;
   logic                    issue_valid;
@@ -551,12 +552,7 @@ module receive_buffer
   always_comb begin
     logic [READERS-1:0] first_after, first_any;
 
-    request = '0;
-    for (int r = 0; r < READERS; r++)
-      request[r] = reader_phase[r] == READ_ATOMS
-                   && more[r]
-                   && !issue_grant[r]
-                   && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
+    request = atoms_room & more & ~issue_grant;
 
     // first requester after the last choice, else the first of all
     first_after  = request & after_last & ~((request & after_last) - 1'b1);
@@ -692,6 +688,21 @@ module receive_buffer
       control_record <= control_next;
       control_valid  <= control_issue && !rst;
     end
+
+    // Keep "reading atoms with room for another read" as a register, formed
+    // from the next phase and the next queue and flight counts, so that the
+    // round robin sees three flops of each reader. A push leaves the sum of
+    // the two counts unchanged.
+    logic [2:0] load_next;
+    logic       atoms_next;
+
+    assign load_next  = 3'(queue_count[r]) + 3'(in_flight[r]) + 3'(issue_grant[r])
+                        + 3'(control_issue) - 3'(take);
+    assign atoms_next = reader_phase[r] == READ_BEGIN ? room
+                      : reader_phase[r] == READ_ATOMS && (issue_grant[r] || !control_issue);
+
+    always_ff @(posedge clk)
+      atoms_room[r] <= !rst && atoms_next && load_next < 3'd2;
 
     assign push        = from_memory || control_valid;
     assign push_record = control_valid ? control_record : memory_word;
