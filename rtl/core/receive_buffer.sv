@@ -407,24 +407,30 @@ module receive_buffer
     end
   end
 
-  // Copy the close state for the readers
-  // The readers see the close, the status, the sum and the width a cycle
-  // after the bank does, all from these copies. The bank registers and their
-  // enables then stay at the link decode and only the copies travel to the
-  // readers. Nothing copied changes while a bank shows closed, so a reader
-  // that sees the copied close also sees the final status. A timeout can
-  // close a bank in the cycle of its last write, and the late close also
-  // gives the readers' more flag the cycle it needs to count that atom.
+  // Copy the bank state for the readers
+  // The readers take the step, status, sum and width a cycle after the bank
+  // and the fill a cycle after it in copies of their own, so the bank
+  // registers and their enables stay at the link decode and only plain
+  // flops travel to the readers. A reader starts on a bank two cycles after
+  // its open, when the copies already show it. The close reaches the
+  // readers two cycles after the bank, after the fill that their more flag
+  // compares. Nothing copied changes while a bank shows closed, so a reader
+  // that sees the close also sees the final status and count, even when a
+  // timeout closes the bank in the cycle of its last write.
+  logic [1:0]              closed_early;
   logic [1:0]              view_closed;
+  logic [STEP_W-1:0]       view_step   [2];
   logic [6:1]              view_status [2];
   logic [SUM_W-1:0]        view_sum    [2];
   logic [COORD_W-1:0]      view_width  [2];
 
   always_ff @(posedge clk) begin
-    view_closed <= rst ? '0 : bank_closed;
-    view_status <= bank_status;
-    view_sum    <= bank_sum;
-    view_width  <= bank_width;
+    closed_early <= rst ? '0 : bank_closed;
+    view_closed  <= rst ? '0 : closed_early;
+    view_step    <= bank_step;
+    view_status  <= bank_status;
+    view_sum     <= bank_sum;
+    view_width   <= bank_width;
   end
 
   // Store atoms
@@ -640,13 +646,17 @@ module receive_buffer
     assign from_memory = memory_valid && !memory_snap && memory_owner == READER_W'(r);
 
     // Keep "index short of the fill" as a register, formed for both grant
-    // outcomes. A write in the same cycle is seen
-    // a cycle later, which is safe because the fill only grows.
-    logic more_granted, more_held;
+    // outcomes from this reader's copy of the fills. A write is seen two
+    // cycles later, which is safe because the fill only grows.
+    logic [FILL_W-1:0] fill_copy [2];
+    logic              more_granted, more_held;
 
-    assign more_granted = reader_index[r] + FILL_W'(1) != bank_fill[bank_now];
-    assign more_held    = reader_phase[r] == READ_BEGIN ? bank_fill[bank_now] != '0
-                                                        : reader_index[r] != bank_fill[bank_now];
+    always_ff @(posedge clk)
+      fill_copy <= bank_fill;
+
+    assign more_granted = reader_index[r] + FILL_W'(1) != fill_copy[bank_now];
+    assign more_held    = reader_phase[r] == READ_BEGIN ? fill_copy[bank_now] != '0
+                                                        : reader_index[r] != fill_copy[bank_now];
 
     always_ff @(posedge clk)
       more[r] <= issue_grant[r] ? more_granted : more_held;
@@ -672,13 +682,13 @@ module receive_buffer
 
     always_comb begin
       control_issue = 1'b0;
-      control_next  = make_control(KIND_BEGIN, bank_step[bank_now], '0, '0, '0, '0);
+      control_next  = make_control(KIND_BEGIN, view_step[bank_now], '0, '0, '0, '0);
       if (reader_phase[r] == READ_BEGIN && room) begin
         control_issue = 1'b1;
       end else if (reader_phase[r] == READ_ATOMS && room && in_flight[r] == '0
                    && !more[r] && view_closed[bank_now]) begin
         control_issue = 1'b1;
-        control_next  = make_control(KIND_END, bank_step[bank_now], COUNT_W'(bank_fill[bank_now]),
+        control_next  = make_control(KIND_END, view_step[bank_now], COUNT_W'(fill_copy[bank_now]),
                                      view_sum[bank_now], view_width[bank_now],
                                      STATUS_W'({view_status[bank_now], |view_status[bank_now]}));
       end

@@ -191,8 +191,8 @@ module tb_receive_buffer;
     end
 
     // Check each close record as its reader decides it against the bank
-    // itself, because the readers take the status, sum and width from
-    // copies a cycle behind the bank.
+    // itself, because the readers take the step, fill, status, sum and
+    // width from copies behind the bank.
     always @(posedge clk)
       if (!rst && dut.g_reader[r].control_issue && rec_kind(dut.g_reader[r].control_next) == KIND_END) begin
         int b;
@@ -202,13 +202,16 @@ module tb_receive_buffer;
         close_checks++;
         if (status != 0) close_status_checks++;
         if (rec_status(dut.g_reader[r].control_next) != status
+            || rec_step(dut.g_reader[r].control_next) != dut.bank_step[b]
+            || 11'(rec_count(dut.g_reader[r].control_next)) != dut.bank_fill[b]
             || rec_sum(dut.g_reader[r].control_next) != dut.bank_sum[b]
             || rec_width(dut.g_reader[r].control_next) != dut.bank_width[b]
             || !dut.bank_closed[b]) begin
-          $display("ERROR: reader %0d closed bank %0d with status %h, sum %h, width %0d, the bank has %h, %h, %0d, closed %b at %t",
-                   r, b, rec_status(dut.g_reader[r].control_next), rec_sum(dut.g_reader[r].control_next),
-                   rec_width(dut.g_reader[r].control_next), status, dut.bank_sum[b], dut.bank_width[b],
-                   dut.bank_closed[b], $time);
+          $display("ERROR: reader %0d closed bank %0d with step %0d, count %0d, status %h, sum %h, width %0d, the bank has %0d, %0d, %h, %h, %0d, closed %b at %t",
+                   r, b, rec_step(dut.g_reader[r].control_next), rec_count(dut.g_reader[r].control_next),
+                   rec_status(dut.g_reader[r].control_next), rec_sum(dut.g_reader[r].control_next),
+                   rec_width(dut.g_reader[r].control_next), dut.bank_step[b], dut.bank_fill[b], status,
+                   dut.bank_sum[b], dut.bank_width[b], dut.bank_closed[b], $time);
           errors++;
         end
       end
