@@ -647,10 +647,13 @@ module receive_buffer
 
     // Keep "index short of the fill" as a register, formed for both grant
     // outcomes from this reader's copy of the fills. A write is seen two
-    // cycles later, which is safe because the fill only grows.
+    // cycles later, which is safe because the fill only grows. The copies
+    // are kept, because merged into one they would sit between the readers
+    // and still leave the compare a net across the die.
     logic [FILL_W-1:0] fill_copy [2];
     logic              more_granted, more_held;
 
+    (* keep *)
     always_ff @(posedge clk)
       fill_copy <= bank_fill;
 
