@@ -427,10 +427,12 @@ module receive_buffer
   always_ff @(posedge clk) begin
     closed_early <= rst ? '0 : bank_closed;
     view_closed  <= rst ? '0 : closed_early;
-    view_step    <= bank_step;
-    view_status  <= bank_status;
-    view_sum     <= bank_sum;
-    view_width   <= bank_width;
+    for (int b = 0; b < 2; b++) begin
+      view_step[b]   <= bank_step[b];
+      view_status[b] <= bank_status[b];
+      view_sum[b]    <= bank_sum[b];
+      view_width[b]  <= bank_width[b];
+    end
   end
 
   // Store atoms
@@ -650,12 +652,12 @@ module receive_buffer
     // cycles later, which is safe because the fill only grows. The copies
     // are kept, because merged into one they would sit between the readers
     // and still leave the compare a net across the die.
-    logic [FILL_W-1:0] fill_copy [2];
-    logic              more_granted, more_held;
+    logic [1:0][FILL_W-1:0] fill_copy;
+    logic                   more_granted, more_held;
 
     (* keep *)
     always_ff @(posedge clk)
-      fill_copy <= bank_fill;
+      fill_copy <= {bank_fill[1], bank_fill[0]};
 
     assign more_granted = reader_index[r] + FILL_W'(1) != fill_copy[bank_now];
     assign more_held    = reader_phase[r] == READ_BEGIN ? fill_copy[bank_now] != '0
