@@ -220,9 +220,9 @@ module rxbuf_bins
 
   // Write the table and the links a cycle after the decision, from
   // registers, so that the pick stays off the block RAM pins. A lookup
-  // answered as complete reads the table two cycles after the last write
-  // lands, and a bank that reopens clears every cell after the last write
-  // into it.
+  // made as soon as the bins show complete reads the table a cycle after
+  // the last write lands, and a bank that reopens clears every cell after
+  // the last write into it.
   logic               table_store;
   logic [CELL_W:0]    table_store_address;
   logic [ENTRY_W-1:0] table_store_data;
