@@ -91,6 +91,7 @@ module receive_buffer
 
   // Register the link record and the step controls
   logic                    take_begin, take_atom, take_end;
+  logic                    take_link_up;
   logic                    take_timeout_match;
   logic                    open_timeout_match;
   record_t                 take_record;
@@ -110,12 +111,17 @@ module receive_buffer
 
   assign link_ready = !rst;
 
+  // Take link_up with the record that arrives beside it, so that it reaches
+  // the decode from a flop of its own and not from the link side. A drop or
+  // a rise then takes effect a cycle later than before, which the two-flop
+  // crossing of link_up already allows for.
   always_ff @(posedge clk) begin
-    take_record <= link_record;
-    take_term   <= rec_sum_term(link_record);
-    take_begin  <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN;
-    take_atom   <= link_valid && !rst && rec_kind(link_record) == KIND_ATOM;
-    take_end    <= link_valid && !rst && rec_kind(link_record) == KIND_END;
+    take_record  <= link_record;
+    take_term    <= rec_sum_term(link_record);
+    take_link_up <= link_up;
+    take_begin   <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_BEGIN;
+    take_atom    <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_ATOM;
+    take_end     <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_END;
     take_timeout_match <= rec_step(link_record) == timeout_step;
   end
 
@@ -169,9 +175,9 @@ module receive_buffer
 
   assign take_step = rec_step(take_record);
   assign take_bank = take_step[0];
-  assign is_begin  = take_begin && link_up;
-  assign is_atom   = take_atom && link_up;
-  assign is_end    = take_end && link_up;
+  assign is_begin  = take_begin;
+  assign is_atom   = take_atom;
+  assign is_end    = take_end;
   // A begin two or more ahead of any busy bank is two ahead of the oldest.
   // The comparison is made as the record is registered, against every step
   // the bank can hold after that edge, so no subtraction sits on the path
@@ -226,7 +232,7 @@ module receive_buffer
                                 : last_valid[b] && rec_step(link_record) == last_step[b];
       home_recent = free_now[b] ? step_open_number == bank_step[b]
                                 : last_valid[b] && step_open_number == last_step[b];
-      begin_fresh[b] <= link_valid && !rst && rec_kind(link_record) == KIND_BEGIN
+      begin_fresh[b] <= link_valid && link_up && !rst && rec_kind(link_record) == KIND_BEGIN
                         && (rec_step(link_record) & STEP_W'(1)) == STEP_W'(b[0]) && !link_recent;
       home_fresh[b]  <= step_open && !rst && step_open_number[0] == b[0] && !home_recent;
     end
@@ -290,7 +296,7 @@ module receive_buffer
     for (int b = 0; b < 2; b++) begin
       // open from the link, from the home store, or hold the home open
       // until the bank frees
-      link_open[b] = begin_fresh[b] && link_up && !bank_busy[b] && !(|(bank_busy & far_ahead));
+      link_open[b] = begin_fresh[b] && !bank_busy[b] && !(|(bank_busy & far_ahead));
       home_open[b] = home_fresh[b] && !bank_busy[b] && !link_open[b];
       home_pend[b] = open_valid && open_number[0] == b[0] && bank_busy[b] && bank_step[b] != open_number;
       pend_open[b] = pend_valid[b] && !bank_busy[b] && !link_open[b] && !home_open[b];
@@ -315,7 +321,7 @@ module receive_buffer
         open_timeout[b] = timeout_pend[b] || pend_timeout[b];
 
       // a face that has closed stays complete when the link drops
-      broken_close[b] = !link_up && bank_busy[b] && !bank_closed[b] && !link_close[b];
+      broken_close[b] = !take_link_up && bank_busy[b] && !bank_closed[b] && !link_close[b];
 
       // free a cycle after the last reader took its end, so that the
       // consumers' ready stays off the bank registers
@@ -401,6 +407,34 @@ module receive_buffer
     end
   end
 
+  // Copy the bank state for the readers
+  // The readers take the step, status, sum and width a cycle after the bank
+  // and the fill a cycle after it in copies of their own, so the bank
+  // registers and their enables stay at the link decode and only plain
+  // flops travel to the readers. A reader starts on a bank two cycles after
+  // its open, when the copies already show it. The close reaches the
+  // readers two cycles after the bank, after the fill that their more flag
+  // compares. Nothing copied changes while a bank shows closed, so a reader
+  // that sees the close also sees the final status and count, even when a
+  // timeout closes the bank in the cycle of its last write.
+  logic [1:0]              closed_early;
+  logic [1:0]              view_closed;
+  logic [STEP_W-1:0]       view_step   [2];
+  logic [6:1]              view_status [2];
+  logic [SUM_W-1:0]        view_sum    [2];
+  logic [COORD_W-1:0]      view_width  [2];
+
+  always_ff @(posedge clk) begin
+    closed_early <= rst ? '0 : bank_closed;
+    view_closed  <= rst ? '0 : closed_early;
+    for (int b = 0; b < 2; b++) begin
+      view_step[b]   <= bank_step[b];
+      view_status[b] <= bank_status[b];
+      view_sum[b]    <= bank_sum[b];
+      view_width[b]  <= bank_width[b];
+    end
+  end
+
   // Store atoms
   // The write goes to the memory a cycle after the decision, from
   // registers, because the memory's block RAMs spread over the die. The
@@ -422,15 +456,15 @@ module receive_buffer
   rxbuf_bins #(.FACE(FACE)) binning (
     .clk, .rst,
     .bank_open(open_now), .bank_free(free_now), .bank_closed, .bank_fill,
-    .write_enable(|link_write), .write_bank(stream_bank),
-    .write_index(bank_fill[stream_bank][BANK_LOG2-1:0]), .write_position(take_record[X_LSB + COORD_W - 1 : Z_LSB]),
+    .write_enable(store_valid), .write_bank(store_address[BANK_LOG2]),
+    .write_index(store_address[BANK_LOG2-1:0]), .write_position(store_record[X_LSB + COORD_W - 1 : Z_LSB]),
     .bin_request, .bin_walk, .bin_bank, .bin_address,
     .bin_valid, .bin_pointer, .bin_count, .bin_complete
   );
 
   // Follow the link stream
   always_ff @(posedge clk) begin
-    if (rst || !link_up) begin
+    if (rst || !take_link_up) begin
       stream      <= STREAM_NONE;
       link_synced <= 1'b0;
     end else begin
@@ -495,6 +529,7 @@ module receive_buffer
   logic [READER_W-1:0]     choice_index;
   logic                    chosen;
   logic [READERS-1:0]      more;
+  logic [READERS-1:0]      atoms_room;
   logic                    hold_readers;
   logic [READERS-1:0]      issue_grant;
   logic                    issue_valid;
@@ -525,12 +560,7 @@ module receive_buffer
   always_comb begin
     logic [READERS-1:0] first_after, first_any;
 
-    request = '0;
-    for (int r = 0; r < READERS; r++)
-      request[r] = reader_phase[r] == READ_ATOMS
-                   && more[r]
-                   && !issue_grant[r]
-                   && 3'(queue_count[r]) + 3'(in_flight[r]) < 3'd2;
+    request = atoms_room & more & ~issue_grant;
 
     // first requester after the last choice, else the first of all
     first_after  = request & after_last & ~((request & after_last) - 1'b1);
@@ -618,13 +648,20 @@ module receive_buffer
     assign from_memory = memory_valid && !memory_snap && memory_owner == READER_W'(r);
 
     // Keep "index short of the fill" as a register, formed for both grant
-    // outcomes. A write in the same cycle is seen
-    // a cycle later, which is safe because the fill only grows.
-    logic more_granted, more_held;
+    // outcomes from this reader's copy of the fills. A write is seen two
+    // cycles later, which is safe because the fill only grows. The copies
+    // are kept, because merged into one they would sit between the readers
+    // and still leave the compare a net across the die.
+    logic [1:0][FILL_W-1:0] fill_copy;
+    logic                   more_granted, more_held;
 
-    assign more_granted = reader_index[r] + FILL_W'(1) != bank_fill[bank_now];
-    assign more_held    = reader_phase[r] == READ_BEGIN ? bank_fill[bank_now] != '0
-                                                        : reader_index[r] != bank_fill[bank_now];
+    (* keep *)
+    always_ff @(posedge clk)
+      fill_copy <= {bank_fill[1], bank_fill[0]};
+
+    assign more_granted = reader_index[r] + FILL_W'(1) != fill_copy[bank_now];
+    assign more_held    = reader_phase[r] == READ_BEGIN ? fill_copy[bank_now] != '0
+                                                        : reader_index[r] != fill_copy[bank_now];
 
     always_ff @(posedge clk)
       more[r] <= issue_grant[r] ? more_granted : more_held;
@@ -650,15 +687,15 @@ module receive_buffer
 
     always_comb begin
       control_issue = 1'b0;
-      control_next  = make_control(KIND_BEGIN, bank_step[bank_now], '0, '0, '0, '0);
+      control_next  = make_control(KIND_BEGIN, view_step[bank_now], '0, '0, '0, '0);
       if (reader_phase[r] == READ_BEGIN && room) begin
         control_issue = 1'b1;
       end else if (reader_phase[r] == READ_ATOMS && room && in_flight[r] == '0
-                   && !more[r] && bank_closed[bank_now]) begin
+                   && !more[r] && view_closed[bank_now]) begin
         control_issue = 1'b1;
-        control_next  = make_control(KIND_END, bank_step[bank_now], COUNT_W'(bank_fill[bank_now]),
-                                     bank_sum[bank_now], bank_width[bank_now],
-                                     STATUS_W'({bank_status[bank_now], |bank_status[bank_now]}));
+        control_next  = make_control(KIND_END, view_step[bank_now], COUNT_W'(fill_copy[bank_now]),
+                                     view_sum[bank_now], view_width[bank_now],
+                                     STATUS_W'({view_status[bank_now], |view_status[bank_now]}));
       end
     end
 
@@ -666,6 +703,21 @@ module receive_buffer
       control_record <= control_next;
       control_valid  <= control_issue && !rst;
     end
+
+    // Keep "reading atoms with room for another read" as a register, formed
+    // from the next phase and the next queue and flight counts, so that the
+    // round robin sees three flops of each reader. A push leaves the sum of
+    // the two counts unchanged.
+    logic [2:0] load_next;
+    logic       atoms_next;
+
+    assign load_next  = 3'(queue_count[r]) + 3'(in_flight[r]) + 3'(issue_grant[r])
+                        + 3'(control_issue) - 3'(take);
+    assign atoms_next = reader_phase[r] == READ_BEGIN ? room
+                      : reader_phase[r] == READ_ATOMS && (issue_grant[r] || !control_issue);
+
+    always_ff @(posedge clk)
+      atoms_room[r] <= !rst && atoms_next && load_next < 3'd2;
 
     assign push        = from_memory || control_valid;
     assign push_record = control_valid ? control_record : memory_word;
