@@ -177,6 +177,11 @@ module tb_output_port;
     log_expect.push_back(e);
   endtask
 
+  // Refused begins in order, and the cycle in which the last record left
+  int refused_step [$];
+  longint unsigned refused_cycle [$];
+  longint unsigned last_leave = 0;
+
   // Classify each home event by the drop pulse of the next cycle, and assert
   // that under the bus protocol no event finds the queue full
   bit prev_event = 0, prev_is_end = 0;
@@ -191,7 +196,11 @@ module tb_output_port;
       if (stat_event_drop) begin
         drops++;
         if (prev_is_end) end_dropped[prev_step] = 1;
-        else             begin_dropped[prev_step] = 1;
+        else begin
+          begin_dropped[prev_step] = 1;
+          refused_step.push_back(prev_step);
+          refused_cycle.push_back(cycle);
+        end
       end else if (!prev_is_end) begin
         begin_accepted[prev_step] = 1;
       end
@@ -222,6 +231,32 @@ module tb_output_port;
            && begin_dropped.exists(expect_step[face][expect_head[face] % RING]);
   endfunction
 
+  // A lost-step trailer carries the newest begin refused before it was
+  // chosen, which is after the previous record left, and covers every
+  // older refused begin
+  task automatic check_lost_number(input int step);
+    int found;
+    found = -1;
+    foreach (refused_step[i])
+      if (found < 0 && refused_step[i] == step) found = i;
+    if (found < 0) begin
+      $display("ERROR: storm: lost-step trailer of step %0d, which no refused begin awaits", step);
+      errors++;
+      return;
+    end
+    for (int i = found + 1; i < refused_step.size(); i++)
+      if (refused_cycle[i] <= last_leave) begin
+        $display("ERROR: storm: lost-step trailer of step %0d, but step %0d was refused before it",
+                 step, refused_step[i]);
+        errors++;
+        break;
+      end
+    repeat (found + 1) begin
+      void'(refused_step.pop_front());
+      void'(refused_cycle.pop_front());
+    end
+  endtask
+
   task automatic check_storm_control();
     int step;
     step = int'(rec_step(out_record));
@@ -248,6 +283,7 @@ module tb_output_port;
                  out_record);
         errors++;
       end
+      check_lost_number(step);
       log_trailer(out_record, 1, 1);
       lost_trailers++;
     end
@@ -315,7 +351,22 @@ module tb_output_port;
           seen_sum = '0;
         end
       end
+      last_leave = cycle;
     end
+  end
+
+  // The step log ports hold their values between reports
+  logic [189:0] log_last;
+  bit           log_seen = 0;
+
+  always @(posedge clk) begin
+    if (!rst && log_seen && !log_valid
+        && {log_step, log_status, log_face_count, log_halo_count, log_latency} !== log_last) begin
+      $display("ERROR: step log ports changed without log_valid at %t", $time);
+      errors++;
+    end
+    log_last = {log_step, log_status, log_face_count, log_halo_count, log_latency};
+    log_seen = log_seen || log_valid;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -409,24 +460,34 @@ module tb_output_port;
     step_end   = 0;
   endtask
 
-  // One face's stream for a step
-  task automatic face_step(input int face, input int step, input int atoms, input int end_width,
-                           input int status);
+  // Push a face's atoms of a step and expect them in order
+  task automatic face_atoms(input int face, input int step, input int first, input int atoms);
     record_t atom;
-    face_push(face, make_control(KIND_BEGIN, STEP_W'(step), '0, '0, '0, '0));
     if (!step_atoms.exists(step)) step_atoms[step] = 0;
     step_atoms[step] += atoms;
-    // a face closed as broken or timed out logs no count
-    face_close_count[step * FACES + face] = (status & 'h0A) != 0 ? 0 : atoms;
-    for (int i = 0; i < atoms; i++) begin
+    for (int i = first; i < first + atoms; i++) begin
       atom = make_atom(face, i);
       face_push(face, atom);
       face_expect[face][expect_tail[face] % RING] = atom;
       expect_step[face][expect_tail[face] % RING] = step;
       expect_tail[face]++;
     end
+  endtask
+
+  task automatic face_close(input int face, input int step, input int atoms, input int end_width,
+                            input int status);
+    // a face closed as broken or timed out logs no count
+    face_close_count[step * FACES + face] = (status & 'h0A) != 0 ? 0 : atoms;
     face_push(face, make_control(KIND_END, STEP_W'(step), COUNT_W'(atoms), '0,
                                  COORD_W'(end_width), STATUS_W'(status)));
+  endtask
+
+  // One face's stream for a step
+  task automatic face_step(input int face, input int step, input int atoms, input int end_width,
+                           input int status);
+    face_push(face, make_control(KIND_BEGIN, STEP_W'(step), '0, '0, '0, '0));
+    face_atoms(face, step, 0, atoms);
+    face_close(face, step, atoms, end_width, status);
   endtask
 
   task automatic wait_trailers(input string name, input int count, input int limit = 50000);
@@ -517,6 +578,13 @@ module tb_output_port;
         $display("ERROR: %s: end of step %0d dropped after its begin was queued", name, s);
         errors++;
       end
+    if (refused_step.size() != 0) begin
+      $display("ERROR: %s: %0d refused begins, from step %0d, share no lost-step trailer", name,
+               refused_step.size(), refused_step[0]);
+      errors++;
+      refused_step.delete();
+      refused_cycle.delete();
+    end
     if (drops == base_drops || lost_trailers == base_lost) begin
       $display("ERROR: %s: %0d drops and %0d lost trailers, the queue never filled", name,
                drops - base_drops, lost_trailers - base_lost);
@@ -525,6 +593,166 @@ module tb_output_port;
     $display("output-port: %s of %0d steps done, %0d events dropped, %0d trailers, %0d of them for lost steps, %0d errors",
              name, last - first + 1, drops - base_drops, trailers - base_trailers,
              lost_trailers - base_lost, errors);
+  endtask
+
+  // Wait for a number of atoms or trailers, with a limit
+  task automatic wait_atoms(input string name, input int count, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (atoms_seen < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (atoms_seen < count) begin
+      $display("ERROR: %s: %0d atoms, expected %0d", name, atoms_seen, count);
+      errors++;
+    end
+  endtask
+
+  // Stall the bus before the last atoms of a step, so that with late atoms
+  // the last one waits in the hold register while every face closes. The
+  // trailer must still follow it with the step's count and sum.
+  int unsigned held_cases = 0;
+
+  task automatic held_atom_step(input int step, input int late);
+    int unsigned base_atoms, base_trailers;
+    string name, place;
+    name = $sformatf("held last atom, %0d late", late);
+    base_atoms    = atoms_seen;
+    base_trailers = trailers;
+    out_density  = 100;
+    face_density = 100;
+    control_expect.push_back(make_control(KIND_BEGIN, STEP_W'(step), '0, '0, COORD_W'(W), '0));
+    control_expect.push_back(trailer(step, '0));
+    for (int f = 0; f < FACES; f++) begin
+      face_push(f, make_control(KIND_BEGIN, STEP_W'(step), '0, '0, '0, '0));
+      face_atoms(f, step, 0, 4);
+    end
+    home_event(0, step, W, 0);
+    wait_atoms(name, base_atoms + 4 * FACES);
+
+    // stop the bus, then send the late atoms and every close
+    out_density = 0;
+    repeat (3) @(posedge clk);
+    for (int i = 0; i < late; i++) face_atoms((step + i) % FACES, step, 4 + i, 1);
+    for (int f = 0; f < FACES; f++) begin
+      int atoms;
+      atoms = 4;
+      for (int i = 0; i < late; i++) if ((step + i) % FACES == f) atoms++;
+      face_close(f, step, atoms, W, 0);
+    end
+    home_event(1, step, W, 0);
+    repeat (300) @(posedge clk);
+
+    // see where the last atom waits
+    place = dut.pick_valid ? "hold register"
+          : dut.next_valid && rec_kind(dut.next_record) == KIND_ATOM ? "choice register"
+          : dut.out_valid && rec_kind(dut.out_record) == KIND_ATOM ? "output register" : "nowhere";
+    if (!(&dut.face_ended) || !dut.home_ended || trailers != base_trailers) begin
+      $display("ERROR: %s: step %0d not closed behind the stalled bus", name, step);
+      errors++;
+    end
+    if (dut.pick_valid) held_cases++;
+    $display("output-port: %s: every face closed, the last atom waits in the %s", name, place);
+
+    out_density = 100;
+    wait_trailers(name, base_trailers + 1, 5000);
+    if (atoms_seen != base_atoms + 4 * FACES + late) begin
+      $display("ERROR: %s: %0d atoms delivered, expected %0d", name, atoms_seen - base_atoms,
+               4 * FACES + late);
+      errors++;
+    end
+  endtask
+
+  // Trailer status from the home status and the faces' end records, bit
+  // for bit as the trailer status table gives it
+  function automatic logic [41:0] expected_status(input int home, input int face_status [FACES],
+                                                  input int face_width [FACES], input int width);
+    logic [41:0] s;
+    s = '0;
+    s[25] = home[1];
+    s[26] = home[2];
+    s[27] = home[3];
+    s[30] = home[4];
+    s[29] = home[5];
+    for (int f = 0; f < FACES; f++) begin
+      bit differs;
+      differs = !face_status[f][1] && !face_status[f][3] && face_width[f] != width;
+      s[1 + f]  = face_status[f][1];
+      s[7 + f]  = face_status[f][2];
+      s[13 + f] = face_status[f][3];
+      s[19 + f] = |face_status[f][6:4] || differs;
+      s[29]     = s[29] | face_status[f][6];
+      s[31]     = s[31] | differs;
+    end
+    s[0] = |s[41:1] || home[0];
+    return s;
+  endfunction
+
+  // One step of the status walk, sent after the previous trailer
+  task automatic status_step(input int step, input int width, input int home,
+                             input int face_status [FACES], input int face_width [FACES]);
+    int unsigned target;
+    int waited;
+    target = trailers + 1;
+    control_expect.push_back(make_control(KIND_BEGIN, STEP_W'(step), '0, '0, COORD_W'(width), '0));
+    control_expect.push_back(trailer(step, expected_status(home, face_status, face_width, width)));
+    home_event(0, step, width, 0);
+    for (int f = 0; f < FACES; f++)
+      face_step(f, step, $urandom_range(0, 2), face_width[f], face_status[f]);
+    home_event(1, step, width, home);
+    waited = 0;
+    while (trailers < target && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (trailers < target) begin
+      $display("ERROR: status walk: no trailer for step %0d", step);
+      errors++;
+      control_expect.delete();
+    end
+  endtask
+
+  // Each home status bit alone, each reader status bit on each face, and a
+  // close width that differs on each face, every step with its own width
+  task automatic status_walk(input int first);
+    int step, width, previous;
+    int face_status [FACES], face_width [FACES];
+    int unsigned base_errors;
+    base_errors = errors;
+    step  = first;
+    width = W;
+    for (int bit_index = 0; bit_index <= 5; bit_index++) begin
+      width    = W - 4096 * (step - first + 1);
+      foreach (face_status[f]) begin face_status[f] = 0; face_width[f] = width; end
+      status_step(step++, width, 1 << bit_index, face_status, face_width);
+    end
+
+    // broken and timed-out faces have no close record, so no width
+    for (int f = 0; f < FACES; f++)
+      for (int reader_bit = 1; reader_bit <= 6; reader_bit++) begin
+          width    = W - 4096 * (step - first + 1);
+        foreach (face_status[g]) begin face_status[g] = 0; face_width[g] = width; end
+        face_status[f] = (1 << reader_bit) | 1;
+        if (reader_bit == 1 || reader_bit == 3) face_width[f] = 0;
+        status_step(step++, width, 0, face_status, face_width);
+      end
+
+    // a face closed with the previous step's width, and an overflowed one
+    // with another width
+    for (int f = 0; f < FACES; f++) begin
+      previous = width;
+      width    = W - 4096 * (step - first + 1);
+      foreach (face_status[g]) begin face_status[g] = 0; face_width[g] = width; end
+      face_width[f] = previous;
+      face_status[(f + 3) % FACES] = 'h05;
+      face_width[(f + 3) % FACES]  = width + 1;
+      status_step(step++, width, 0, face_status, face_width);
+    end
+    if (errors != base_errors)
+      $display("ERROR: status walk: %0d errors", errors - base_errors);
+    $display("output-port: status walk of %0d steps done, %0d trailers, %0d errors",
+             step - first, trailers, errors - base_errors);
   endtask
 
   initial begin
@@ -653,6 +881,34 @@ module tb_output_port;
     repeat (LATENCY_MAX + 100) @(posedge clk);
     face_step(2, 400, 4, W, 'h09);
     wait_trailers("saturated latency", trailers + 1);
+
+    // the trailer waits for a home end that comes after every face closed
+    out_density = 100;
+    face_density = 100;
+    control_expect.push_back(make_control(KIND_BEGIN, 16'd410, '0, '0, COORD_W'(W), '0));
+    control_expect.push_back(trailer(410, '0));
+    home_event(0, 410, W, 0);
+    for (int f = 0; f < FACES; f++) face_step(f, 410, 3, W, 0);
+    begin
+      int unsigned base;
+      base = trailers;
+      repeat (300) @(posedge clk);
+      if (trailers != base) begin
+        $display("ERROR: trailer of step 410 sent before its home end");
+        errors++;
+      end
+      home_event(1, 410, W, 0);
+      wait_trailers("late home end", base + 1);
+    end
+
+    // the last atom of a step still held behind a stalled bus
+    for (int count = 1; count <= 3; count++) held_atom_step(420 + count, count);
+    if (held_cases == 0) begin
+      $display("ERROR: no held-atom case held the last atom with every face closed");
+      errors++;
+    end
+
+    status_walk(500);
 
     repeat (10) @(posedge clk);
     if (trailer_pulses != trailers || logs != trailers || log_expect.size() != 0) begin
