@@ -24,6 +24,12 @@ plants=(
   "log-face-count|tb_output_port|rtl/core/output_port.sv|s/face_count\[control_face\] <= supervisor_close ? '0 : rec_count(control_taken);/face_count[control_face] <= rec_count(control_taken);/||ERROR: log face 1 count of step 2 is 10"
   "silent-drop|tb_output_port|rtl/core/output_port.sv|s/stat_event_drop <= event_drop \&\& !rst;/stat_event_drop <= 1'b0;/||got no trailer and no drop was flagged"
   "no-lost-trailer|tb_output_port|rtl/core/output_port.sv|s/\&\& lost_pending;/\&\& 1'b0;/||is still without a trailer"
+  "trailer-hold|tb_output_port|rtl/core/output_port.sv|s/!control_held \&\& !pick_valid \&\& /!control_held \&\& /||ERROR: held last atom"
+  "late-home-end|tb_output_port|rtl/core/output_port.sv|s/state == OUT_RUN \&\& home_ended \&\& \&face_ended/state == OUT_RUN \&\& \&face_ended/||ERROR: trailer of step 410 sent before its home end"
+  "lost-number|tb_output_port|rtl/core/output_port.sv|s/if (event_drop \&\& !step_end) begin/if (event_drop \&\& !step_end \&\& !lost_pending) begin/||ERROR: storm: lost-step trailer of step"
+  "home-protocol-bit|tb_output_port|rtl/core/output_port.sv|s/bits\[TS_PROTOCOL\]   = status\[HS_PROTOCOL\];/bits[TS_PROTOCOL]   = 1'b0;/||ERROR: status walk"
+  "fixed-width|tb_output_port|rtl/core/output_port.sv|s/control_taken, current_width)/control_taken, COORD_W'(838861))/||ERROR: status walk"
+  "log-hold|tb_output_port|rtl/core/output_port.sv|s/    if (trailer_leaving) begin/    if (out_valid \&\& out_ready) begin/||ERROR: step log ports changed without log_valid"
   "protocol-burst|tb_output_port|||+burst_protocol|ERROR: bound broken"
   "close-pulses|tb_pulse_sync|||+close_pulses|ERROR: tb_pulse_sync.dut: pulse sent before the destination took the previous one"
 )
