@@ -910,6 +910,28 @@ module tb_output_port;
 
     status_walk(500);
 
+    // the same waits and flushes across the step number's wrap: face 0
+    // holds step 0 behind step 65535, and stale steps 65534 and 65533 on
+    // faces 0 and 2 are flushed
+    control_expect.push_back(make_control(KIND_BEGIN, 16'd65535, '0, '0, COORD_W'(W), '0));
+    control_expect.push_back(trailer(65535, '0));
+    control_expect.push_back(make_control(KIND_BEGIN, 16'd0, '0, '0, COORD_W'(W), '0));
+    control_expect.push_back(trailer(0, '0));
+    face_push(0, make_control(KIND_BEGIN, 16'd65534, '0, '0, '0, '0));
+    face_push(0, make_atom(7, 2));
+    face_push(0, make_control(KIND_END, 16'd65534, '0, '0, '0, '0));
+    for (int f = 0; f < FACES; f++) face_step(f, 65535, 5, W, 0);
+    face_step(0, 0, 5, W, 0);
+    face_push(2, make_control(KIND_BEGIN, 16'd65533, '0, '0, '0, '0));
+    face_push(2, make_atom(7, 3));
+    face_push(2, make_control(KIND_END, 16'd65533, '0, '0, '0, '0));
+    home_event(0, 65535, W, 0);
+    home_event(1, 65535, W, 0);
+    home_event(0, 0, W, 0);
+    home_event(1, 0, W, 0);
+    for (int f = 1; f < FACES; f++) face_step(f, 0, 5, W, 0);
+    wait_trailers("step number wrap", trailers + 2);
+
     repeat (10) @(posedge clk);
     if (trailer_pulses != trailers || logs != trailers || log_expect.size() != 0) begin
       $display("ERROR: %0d trailers, %0d trailer_sent pulses, %0d logs", trailers,
