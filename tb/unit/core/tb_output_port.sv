@@ -664,6 +664,52 @@ module tb_output_port;
     end
   endtask
 
+  // One face alone at full rate should move an atom every second cycle.
+  // Listed miss: a pick waits for an empty hold register, so an atom leaves
+  // every third cycle, which is still the bus rate. Fail on anything slower,
+  // and on the second-cycle rate, so that the listing goes with the fix.
+  localparam int RATE_SPECIFIED = 2, RATE_LISTED = 3;
+
+  task automatic single_face_rate(input int step, input int face, input int atoms);
+    int unsigned base;
+    int waited;
+    longint unsigned first, last;
+    out_density  = 100;
+    face_density = 100;
+    base = atoms_seen;
+    control_expect.push_back(make_control(KIND_BEGIN, STEP_W'(step), '0, '0, COORD_W'(W), '0));
+    control_expect.push_back(trailer(step, '0));
+    for (int f = 0; f < FACES; f++) face_step(f, step, f == face ? atoms : 0, W, 0);
+    home_event(0, step, W, 0);
+    home_event(1, step, W, 0);
+    waited = 0;
+    while (atoms_seen == base && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    first = cycle;
+    while (atoms_seen < base + atoms && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    last = cycle;
+    $display("output-port: face %0d alone sent %0d atoms in %0d cycles", face, atoms,
+             last - first + 1);
+    if (last - first > RATE_LISTED * (atoms - 1)) begin
+      $display("ERROR: face %0d alone took %0d cycles for %0d atoms, more than %0d an atom", face,
+               last - first + 1, atoms, RATE_LISTED);
+      errors++;
+    end else if (last - first <= RATE_SPECIFIED * (atoms - 1)) begin
+      $display("ERROR: face %0d alone now meets %0d cycles an atom, remove the listed miss", face,
+               RATE_SPECIFIED);
+      errors++;
+    end else begin
+      $display("output-port: listed miss, face %0d alone needs %0d cycles an atom, not %0d", face,
+               RATE_LISTED, RATE_SPECIFIED);
+    end
+    wait_trailers($sformatf("face %0d alone", face), trailers + 1);
+  endtask
+
   // Trailer status from the home status and the faces' end records, bit
   // for bit as the trailer status table gives it
   function automatic logic [41:0] expected_status(input int home, input int face_status [FACES],
@@ -900,6 +946,8 @@ module tb_output_port;
       home_event(1, 410, W, 0);
       wait_trailers("late home end", base + 1);
     end
+
+    single_face_rate(411, 4, 60);
 
     // the last atom of a step still held behind a stalled bus
     for (int count = 1; count <= 3; count++) held_atom_step(420 + count, count);
