@@ -30,6 +30,7 @@ plants=(
   "home-protocol-bit|tb_output_port|rtl/core/output_port.sv|s/bits\[TS_PROTOCOL\]   = status\[HS_PROTOCOL\];/bits[TS_PROTOCOL]   = 1'b0;/||ERROR: status walk"
   "fixed-width|tb_output_port|rtl/core/output_port.sv|s/control_taken, current_width)/control_taken, COORD_W'(838861))/||ERROR: status walk"
   "step-wrap|tb_output_port|rtl/core/output_port.sv|s/head_older\[f\]      <= age != '0 \&\& !age\[STEP_W-1\];/head_older[f]      <= rec_step(stage_record[f]) < current_step;/||ERROR: step number wrap"
+  "same-face|tb_output_port|rtl/core/output_port.sv|s/if (!picked \&\& send_ok\[f\] \&\& 3'(f) > last_face) begin/if (!picked \&\& send_ok[f] \&\& 3'(f) >= last_face) begin/||served twice while face"
   "slow-pick|tb_output_port|rtl/core/output_port.sv|s/^\( *\)\&\& !pick_valid \&\& !grant_valid;/\1\&\& !pick_valid \&\& !grant_valid \&\& !sum_busy[0];/||ERROR: face 4 alone took"
   "log-hold|tb_output_port|rtl/core/output_port.sv|s/    if (trailer_leaving) begin/    if (out_valid \&\& out_ready) begin/||ERROR: step log ports changed without log_valid"
   "protocol-burst|tb_output_port|||+burst_protocol|ERROR: bound broken"

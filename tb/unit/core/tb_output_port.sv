@@ -289,12 +289,34 @@ module tb_output_port;
     end
   endtask
 
+  // With every face stuffed, a face with atoms left is passed over at most
+  // once by each other face. The first two rounds are not judged, because
+  // the faces' begin records are taken one after another.
+  bit fair_check = 0;
+  int unsigned fair_from = 0;
+  int unsigned passed [FACES][FACES];
+
+  task automatic check_round_robin(input int face);
+    if (face >= FACES) return;
+    for (int other = 0; other < FACES; other++) begin
+      passed[other][face] = 0;
+      if (other != face && atoms_seen >= fair_from && expect_head[other] != expect_tail[other]) begin
+        passed[face][other]++;
+        if (passed[face][other] > 1) begin
+          $display("ERROR: face %0d served twice while face %0d waited", face, other);
+          errors++;
+        end
+      end
+    end
+  endtask
+
   always @(posedge clk) begin
     if (log_valid) check_log();
     if (!rst && out_valid && out_ready) begin
       if (rec_kind(out_record) == KIND_ATOM) begin
         int face;
         face = int'(out_record[INDEX_LSB + 16 +: 3]);
+        if (fair_check) check_round_robin(face);
         // atoms of a step whose begin was dropped are flushed, never sent
         while (face < FACES && atom_lost(face)) expect_head[face]++;
         if (face >= FACES || expect_head[face] == expect_tail[face]) begin
@@ -809,12 +831,15 @@ module tb_output_port;
 
     // a complete step at full rate, faces stuffed before the begin
     face_density = 100;
+    fair_check = 1;
+    fair_from  = atoms_seen + 2 * FACES;
     for (int f = 0; f < FACES; f++) face_step(f, 1, 50 + 30 * f, W, 0);
     control_expect.push_back(make_control(KIND_BEGIN, 16'd1, '0, '0, COORD_W'(W), '0));
     control_expect.push_back(trailer(1, '0));
     home_event(0, 1, W, 0);
     home_event(1, 1, W, 0);
     wait_trailers("complete step", 1);
+    fair_check = 0;
 
     // every kind of face fault and a home count mismatch, with slow sides
     face_density = 60;
