@@ -146,12 +146,13 @@ module output_port
   // Port-side input stages
   // Each face's head is taken into a register of this port, so the pick
   // reads only registers here and a read slice across the die is one route
-  // away. A stage takes a record when it is empty or popped in the same
-  // cycle, which the registered grants tell a cycle ahead, so face_ready is
-  // a flop and a face still moves one record every second cycle. face_ready
-  // has no load here. accept is the same value formed from other flops,
-  // because a read-back of face_ready could be shared with a read slice's
-  // logic.
+  // away. A stage takes a record only when it is empty, and face_ready is
+  // the registered empty state of the next cycle. Its input is then one LUT
+  // of the stage flops, the pop flop and face_valid, so the flop can be
+  // placed beside the read slice it drives. A face moves one record every
+  // third cycle, which is the rate of the atom pick. face_ready has no load
+  // here. accept is the same value formed from other flops, because a
+  // read-back of face_ready could be shared with a read slice's logic.
   logic [FACES-1:0] stage_valid;
   record_t          stage_record [FACES];
   logic [FACES-1:0] port_pop;
@@ -166,7 +167,7 @@ module output_port
 
   always_comb
     for (int f = 0; f < FACES; f++) begin
-      accept[f]     = running && (!stage_valid[f] || port_pop[f]);
+      accept[f]     = running && !stage_valid[f];
       stage_take[f] = face_valid[f] && accept[f];
       stage_next[f] = stage_valid[f] && !port_pop[f] || stage_take[f];
     end
@@ -177,7 +178,7 @@ module output_port
       face_ready  <= '0;
     end else begin
       stage_valid <= stage_next;
-      face_ready  <= ~stage_next | pop_next;
+      face_ready  <= ~stage_next;
     end
 
   always_ff @(posedge clk)
