@@ -195,6 +195,7 @@ module output_port
   logic [FACES-1:0]    control_ok;
   logic [FACES-1:0]    head_send;
   logic [FACES-1:0]    head_current;
+  logic [FACES-1:0]    head_width_same;
   logic [FACES-1:0]    head_older;
   logic [FACES-1:0]    head_settled;
   logic [FACES-1:0]    head_steady;
@@ -211,6 +212,7 @@ module output_port
     for (int f = 0; f < FACES; f++) begin
       age                 = current_step - rec_step(stage_record[f]);
       head_current[f]    <= age == '0;
+      head_width_same[f] <= rec_width(stage_record[f]) == current_width;
       head_older[f]      <= age != '0 && !age[STEP_W-1];
       head_settled[f]    <= stage_valid[f] && !popping[f] && !send_begin && !rst;
       head_steady[f]     <= head_settled[f] && stage_valid[f] && !popping[f] && !send_begin && !rst;
@@ -280,22 +282,22 @@ module output_port
       port_pop <= pop_next;
 
   // Trailer bits from one face's step end
-  function automatic logic [41:0] face_bits(input int face, input record_t r,
-                                            input logic [COORD_W-1:0] width);
+  function automatic logic [41:0] face_bits(input logic [FACES-1:0] face, input record_t r,
+                                            input logic width_same);
     logic [41:0] bits;
     logic [6:1]  status;
     logic        width_differs;
 
     // shift rather than select bits, which Icarus does not take on a call
     status        = 6'(rec_status(r) >> 1);
-    width_differs = !status[1] && !status[3] && rec_width(r) != width;
+    width_differs = !status[1] && !status[3] && !width_same;
     bits = '0;
-    bits[TS_BROKEN_LSB + face]   = status[1];
-    bits[TS_OVERFLOW_LSB + face] = status[2];
-    bits[TS_TIMEOUT_LSB + face]  = status[3];
-    bits[TS_FACE_BAD_LSB + face] = |status[6:4] || width_differs;
-    bits[TS_PROTOCOL]            = status[6];
-    bits[TS_WIDTH_CHANGE]        = width_differs;
+    bits[TS_BROKEN_LSB +: FACES]   = status[1] ? face : '0;
+    bits[TS_OVERFLOW_LSB +: FACES] = status[2] ? face : '0;
+    bits[TS_TIMEOUT_LSB +: FACES]  = status[3] ? face : '0;
+    bits[TS_FACE_BAD_LSB +: FACES] = (|status[6:4] || width_differs) ? face : '0;
+    bits[TS_PROTOCOL]              = status[6];
+    bits[TS_WIDTH_CHANGE]          = width_differs;
     return bits;
   endfunction
 
@@ -325,6 +327,8 @@ module output_port
   // cycle after, like the atoms
   logic                control_valid;
   logic [2:0]          control_face;
+  logic [FACES-1:0]    control_face_mask;
+  logic                control_width_same;
   record_t             control_taken;
   logic                control_current, control_older;
   logic                control_flush, control_begun;
@@ -339,8 +343,10 @@ module output_port
     control_held_grant <= control_grant;
     held_index         <= control_pick;
     control_face       <= held_index;
+    control_face_mask  <= control_held_grant;
     control_taken      <= control_record;
     control_current    <= |(control_held_grant & head_current);
+    control_width_same <= |(control_held_grant & head_width_same);
     control_older      <= |(control_held_grant & head_older);
     control_flush      <= |(control_held_grant & face_flush);
     control_begun      <= |(control_held_grant & face_begun);
@@ -423,7 +429,11 @@ module output_port
   end
 
   // Collect the trailer bits of this cycle
+  // They reach trailer_status a cycle later through status_pending. The
+  // trailer waits for home_ended and every face_ended, which are set with
+  // the bits, so it is chosen two cycles after them at the earliest.
   logic [41:0] status_update;
+  logic [41:0] status_pending;
 
   always_comb begin
     status_update = '0;
@@ -431,8 +441,32 @@ module output_port
       status_update = home_end_bits;
     if (control_valid && rec_kind(control_taken) == KIND_END && !control_flush && control_begun
         && control_current)
-      status_update = status_update | face_bits(int'(control_face), control_taken, current_width);
+      status_update = status_update | face_bits(control_face_mask, control_taken,
+                                                control_width_same);
   end
+
+  always_ff @(posedge clk)
+    if (rst || state != OUT_RUN)
+      status_pending <= '0;
+    else
+      status_pending <= status_update;
+
+`ifndef SYNTHESIS
+  // Stop on trailer bits that would miss their trailer, and on a registered
+  // width check that differs from the compare it replaces
+  always @(posedge clk)
+    if (!rst) begin
+      if (send_trailer && (status_pending != '0 || status_update != '0)) begin
+        $display("ERROR: %m: trailer of step %0d chosen with status bits on their way",
+                 current_step);
+        $fatal(1, "output_port: trailer bits late");
+      end
+      if (control_valid && control_width_same != (rec_width(control_taken) == current_width)) begin
+        $display("ERROR: %m: face %0d width check differs from its record", control_face);
+        $fatal(1, "output_port: registered width check stale");
+      end
+    end
+`endif
 
   // Pick a face one cycle and take its atom the next, then hold the atom
   // ahead of the choice register. Only this port takes from its reader
@@ -566,7 +600,7 @@ module output_port
       if (state == OUT_RUN) begin
         if (home_end_taken)
           home_ended <= 1'b1;
-        trailer_status <= trailer_status | status_update;
+        trailer_status <= trailer_status | status_pending;
 
         if (picked)
           last_face <= pick;
