@@ -567,15 +567,11 @@ module output_port
       if (sum_busy[1])
         sent_sum <= sent_sum + sent_term;
 
-      if (send_recover) begin
+      if (send_recover)
         recover_pending <= 1'b0;
-        face_count      <= '0;
-      end
 
-      if (send_lost) begin
+      if (send_lost)
         lost_pending <= 1'b0;
-        face_count   <= '0;
-      end
 
       // a begin dropped as the lost trailer goes out starts the next one
       if (event_drop && !step_end) begin
@@ -591,7 +587,6 @@ module output_port
         face_begun     <= '0;
         face_ended     <= '0;
         face_flush     <= '0;
-        face_count     <= '0;
         trailer_status <= '0;
         sent_count     <= '0;
         sent_sum       <= '0;
@@ -639,6 +634,7 @@ module output_port
   // waited behind another one is timed from its own step_begin.
   logic [LATENCY_W-1:0] step_age;
   logic                 step_timed;
+  logic                 step_counted;
   logic                 trailer_leaving;
 
   always_ff @(posedge clk) begin
@@ -659,6 +655,14 @@ module output_port
       step_timed <= 1'b0;
     else if (send_begin || send_lost)
       step_timed <= 1'b1;
+
+    // The face counts are not cleared at a begin. A step's trailer waits for
+    // every face end of that step, and each one writes its count, so only a
+    // lost or recovered step needs its zeros from this flag.
+    if (rst || send_recover || send_lost)
+      step_counted <= 1'b0;
+    else if (send_begin)
+      step_counted <= 1'b1;
   end
 
   // Report each trailer as it leaves
@@ -670,7 +674,7 @@ module output_port
     if (trailer_leaving) begin
       log_step       <= rec_step(out_record);
       log_status     <= out_record[TRAILER_STATUS_W-1:0];
-      log_face_count <= face_count;
+      log_face_count <= step_counted ? face_count : '0;
       log_halo_count <= rec_count(out_record);
       log_latency    <= step_timed ? step_age : '0;
     end
