@@ -434,13 +434,16 @@ module output_port
   // the bits, so it is chosen two cycles after them at the earliest.
   logic [41:0] status_update;
   logic [41:0] status_pending;
+  logic        face_end_taken;
+
+  assign face_end_taken = control_valid && rec_kind(control_taken) == KIND_END && !control_flush
+                          && control_begun && control_current;
 
   always_comb begin
     status_update = '0;
     if (home_end_taken)
       status_update = home_end_bits;
-    if (control_valid && rec_kind(control_taken) == KIND_END && !control_flush && control_begun
-        && control_current)
+    if (face_end_taken)
       status_update = status_update | face_bits(control_face_mask, control_taken,
                                                 control_width_same);
   end
@@ -451,11 +454,29 @@ module output_port
     else
       status_pending <= status_update;
 
+  // Gather the step's trailer bits
+  // They are cleared as the trailer is chosen rather than at the next begin,
+  // so the clear needs none of the begin's choice logic.
+  always_ff @(posedge clk)
+    if (rst || send_trailer)
+      trailer_status <= '0;
+    else if (state == OUT_RUN)
+      trailer_status <= trailer_status | status_pending;
+
 `ifndef SYNTHESIS
-  // Stop on trailer bits that would miss their trailer, and on a registered
-  // width check that differs from the compare it replaces
+  // Stop on trailer bits that would miss their trailer or leak into the next
+  // step, on a registered width check that differs from the compare it
+  // replaces, and on a control record applied outside a step
   always @(posedge clk)
     if (!rst) begin
+      if (send_begin && trailer_status != '0) begin
+        $display("ERROR: %m: step %0d begins with trailer bits %h", event_step, trailer_status);
+        $fatal(1, "output_port: trailer bits not cleared");
+      end
+      if (control_valid && state != OUT_RUN) begin
+        $display("ERROR: %m: face %0d control record applied outside a step", control_face);
+        $fatal(1, "output_port: control record outside a step");
+      end
       if (send_trailer && (status_pending != '0 || status_update != '0)) begin
         $display("ERROR: %m: trailer of step %0d chosen with status bits on their way",
                  current_step);
@@ -545,6 +566,13 @@ module output_port
 
   assign supervisor_close = (rec_status(control_taken) & STATUS_W'('b1010)) != '0;
 
+  // Count each face's close
+  // A control record is applied only in OUT_RUN, so neither the step state
+  // nor the reset gates the load.
+  always_ff @(posedge clk)
+    if (face_end_taken)
+      face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
+
   // Track the step
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -587,7 +615,6 @@ module output_port
         face_begun     <= '0;
         face_ended     <= '0;
         face_flush     <= '0;
-        trailer_status <= '0;
         sent_count     <= '0;
         sent_sum       <= '0;
       end
@@ -595,7 +622,6 @@ module output_port
       if (state == OUT_RUN) begin
         if (home_end_taken)
           home_ended <= 1'b1;
-        trailer_status <= trailer_status | status_pending;
 
         if (picked)
           last_face <= pick;
@@ -613,10 +639,8 @@ module output_port
             KIND_END:
               if (control_flush)
                 face_flush[control_face] <= 1'b0;
-              else if (control_begun && control_current) begin
+              else if (control_begun && control_current)
                 face_ended[control_face] <= 1'b1;
-                face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
-              end
             default: ;
           endcase
 
