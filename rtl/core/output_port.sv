@@ -138,7 +138,7 @@ module output_port
   // output register on out_ready, so the bus handshake gates a register and
   // none of the decisions. Nothing is chosen while a trailer is still in the
   // output register, because the next begin or lost-step trailer changes the
-  // face counts and the age that the step log reads as the trailer leaves.
+  // count flag and the age that the step log reads as the trailer leaves.
   assign out_room    = !out_valid || out_ready;
   assign out_trailer = out_valid && rec_kind(out_record) == KIND_END;
   assign room        = !next_valid && !out_trailer;
@@ -147,12 +147,13 @@ module output_port
   // Each face's head is taken into a register of this port, so the pick
   // reads only registers here and a read slice across the die is one route
   // away. A stage takes a record only when it is empty, and face_ready is
-  // the registered empty state of the next cycle. Its input is then one LUT
-  // of the stage flops, the pop flop and face_valid, so the flop can be
-  // placed beside the read slice it drives. A face moves one record every
-  // third cycle, which is the rate of the atom pick. face_ready has no load
-  // here. accept is the same value formed from other flops, because a
-  // read-back of face_ready could be shared with a read slice's logic.
+  // the registered empty state of the next cycle. Its input is formed from
+  // the stage and pop flops and face_valid alone, never from the round
+  // robins, so the flop can be placed beside the read slice it drives. A
+  // face moves one record every third cycle, which is the rate of the atom
+  // pick. face_ready has no load here. accept is the same value formed from
+  // other flops, because a read-back of face_ready could be shared with a
+  // read slice's logic.
   logic [FACES-1:0] stage_valid;
   record_t          stage_record [FACES];
   logic [FACES-1:0] port_pop;
@@ -334,9 +335,10 @@ module output_port
   logic                control_flush, control_begun;
   logic [2:0]          held_index;
 
-  // The step checks are selected by the registered grant, a cycle after the
-  // pick. The granted head holds still until then, and no begin is sent in
-  // the cycle before a grant, so they equal the checks of the pick cycle.
+  // The step and width checks are selected by the registered grant, a cycle
+  // after the pick. The granted head holds still until then, and no begin is
+  // sent in the cycle before a grant, so they equal the checks of the pick
+  // cycle.
   // The face flags change only when a control record is applied, which never
   // falls in the cycle between, so they are selected here as well.
   always_ff @(posedge clk) begin
