@@ -138,7 +138,7 @@ module output_port
   // output register on out_ready, so the bus handshake gates a register and
   // none of the decisions. Nothing is chosen while a trailer is still in the
   // output register, because the next begin or lost-step trailer changes the
-  // face counts and the age that the step log reads as the trailer leaves.
+  // count flag and the age that the step log reads as the trailer leaves.
   assign out_room    = !out_valid || out_ready;
   assign out_trailer = out_valid && rec_kind(out_record) == KIND_END;
   assign room        = !next_valid && !out_trailer;
@@ -146,12 +146,14 @@ module output_port
   // Port-side input stages
   // Each face's head is taken into a register of this port, so the pick
   // reads only registers here and a read slice across the die is one route
-  // away. A stage takes a record when it is empty or popped in the same
-  // cycle, which the registered grants tell a cycle ahead, so face_ready is
-  // a flop and a face still moves one record every second cycle. face_ready
-  // has no load here. accept is the same value formed from other flops,
-  // because a read-back of face_ready could be shared with a read slice's
-  // logic.
+  // away. A stage takes a record only when it is empty, and face_ready is
+  // the registered empty state of the next cycle. Its input is formed from
+  // the stage and pop flops and face_valid alone, never from the round
+  // robins, so the flop can be placed beside the read slice it drives. A
+  // face moves one record every third cycle, which is the rate of the atom
+  // pick. face_ready has no load here. accept is the same value formed from
+  // other flops, because a read-back of face_ready could be shared with a
+  // read slice's logic.
   logic [FACES-1:0] stage_valid;
   record_t          stage_record [FACES];
   logic [FACES-1:0] port_pop;
@@ -166,7 +168,7 @@ module output_port
 
   always_comb
     for (int f = 0; f < FACES; f++) begin
-      accept[f]     = running && (!stage_valid[f] || port_pop[f]);
+      accept[f]     = running && !stage_valid[f];
       stage_take[f] = face_valid[f] && accept[f];
       stage_next[f] = stage_valid[f] && !port_pop[f] || stage_take[f];
     end
@@ -177,7 +179,7 @@ module output_port
       face_ready  <= '0;
     end else begin
       stage_valid <= stage_next;
-      face_ready  <= ~stage_next | pop_next;
+      face_ready  <= ~stage_next;
     end
 
   always_ff @(posedge clk)
@@ -194,6 +196,7 @@ module output_port
   logic [FACES-1:0]    control_ok;
   logic [FACES-1:0]    head_send;
   logic [FACES-1:0]    head_current;
+  logic [FACES-1:0]    head_width_same;
   logic [FACES-1:0]    head_older;
   logic [FACES-1:0]    head_settled;
   logic [FACES-1:0]    head_steady;
@@ -210,6 +213,7 @@ module output_port
     for (int f = 0; f < FACES; f++) begin
       age                 = current_step - rec_step(stage_record[f]);
       head_current[f]    <= age == '0;
+      head_width_same[f] <= rec_width(stage_record[f]) == current_width;
       head_older[f]      <= age != '0 && !age[STEP_W-1];
       head_settled[f]    <= stage_valid[f] && !popping[f] && !send_begin && !rst;
       head_steady[f]     <= head_settled[f] && stage_valid[f] && !popping[f] && !send_begin && !rst;
@@ -279,22 +283,22 @@ module output_port
       port_pop <= pop_next;
 
   // Trailer bits from one face's step end
-  function automatic logic [41:0] face_bits(input int face, input record_t r,
-                                            input logic [COORD_W-1:0] width);
+  function automatic logic [41:0] face_bits(input logic [FACES-1:0] face, input record_t r,
+                                            input logic width_same);
     logic [41:0] bits;
     logic [6:1]  status;
     logic        width_differs;
 
     // shift rather than select bits, which Icarus does not take on a call
     status        = 6'(rec_status(r) >> 1);
-    width_differs = !status[1] && !status[3] && rec_width(r) != width;
+    width_differs = !status[1] && !status[3] && !width_same;
     bits = '0;
-    bits[TS_BROKEN_LSB + face]   = status[1];
-    bits[TS_OVERFLOW_LSB + face] = status[2];
-    bits[TS_TIMEOUT_LSB + face]  = status[3];
-    bits[TS_FACE_BAD_LSB + face] = |status[6:4] || width_differs;
-    bits[TS_PROTOCOL]            = status[6];
-    bits[TS_WIDTH_CHANGE]        = width_differs;
+    bits[TS_BROKEN_LSB +: FACES]   = status[1] ? face : '0;
+    bits[TS_OVERFLOW_LSB +: FACES] = status[2] ? face : '0;
+    bits[TS_TIMEOUT_LSB +: FACES]  = status[3] ? face : '0;
+    bits[TS_FACE_BAD_LSB +: FACES] = (|status[6:4] || width_differs) ? face : '0;
+    bits[TS_PROTOCOL]              = status[6];
+    bits[TS_WIDTH_CHANGE]          = width_differs;
     return bits;
   endfunction
 
@@ -324,22 +328,27 @@ module output_port
   // cycle after, like the atoms
   logic                control_valid;
   logic [2:0]          control_face;
+  logic [FACES-1:0]    control_face_mask;
+  logic                control_width_same;
   record_t             control_taken;
   logic                control_current, control_older;
   logic                control_flush, control_begun;
   logic [2:0]          held_index;
 
-  // The step checks are selected by the registered grant, a cycle after the
-  // pick. The granted head holds still until then, and no begin is sent in
-  // the cycle before a grant, so they equal the checks of the pick cycle.
+  // The step and width checks are selected by the registered grant, a cycle
+  // after the pick. The granted head holds still until then, and no begin is
+  // sent in the cycle before a grant, so they equal the checks of the pick
+  // cycle.
   // The face flags change only when a control record is applied, which never
   // falls in the cycle between, so they are selected here as well.
   always_ff @(posedge clk) begin
     control_held_grant <= control_grant;
     held_index         <= control_pick;
     control_face       <= held_index;
+    control_face_mask  <= control_held_grant;
     control_taken      <= control_record;
     control_current    <= |(control_held_grant & head_current);
+    control_width_same <= |(control_held_grant & head_width_same);
     control_older      <= |(control_held_grant & head_older);
     control_flush      <= |(control_held_grant & face_flush);
     control_begun      <= |(control_held_grant & face_begun);
@@ -422,16 +431,65 @@ module output_port
   end
 
   // Collect the trailer bits of this cycle
+  // They reach trailer_status a cycle later through status_pending. The
+  // trailer waits for home_ended and every face_ended, which are set with
+  // the bits, so it is chosen two cycles after them at the earliest.
   logic [41:0] status_update;
+  logic [41:0] status_pending;
+  logic        face_end_taken;
+
+  assign face_end_taken = control_valid && rec_kind(control_taken) == KIND_END && !control_flush
+                          && control_begun && control_current;
 
   always_comb begin
     status_update = '0;
     if (home_end_taken)
       status_update = home_end_bits;
-    if (control_valid && rec_kind(control_taken) == KIND_END && !control_flush && control_begun
-        && control_current)
-      status_update = status_update | face_bits(int'(control_face), control_taken, current_width);
+    if (face_end_taken)
+      status_update = status_update | face_bits(control_face_mask, control_taken,
+                                                control_width_same);
   end
+
+  always_ff @(posedge clk)
+    if (rst || state != OUT_RUN)
+      status_pending <= '0;
+    else
+      status_pending <= status_update;
+
+  // Gather the step's trailer bits
+  // They are cleared as the trailer is chosen rather than at the next begin,
+  // so the clear needs none of the begin's choice logic.
+  always_ff @(posedge clk)
+    if (rst || send_trailer)
+      trailer_status <= '0;
+    else if (state == OUT_RUN)
+      trailer_status <= trailer_status | status_pending;
+
+`ifndef SYNTHESIS
+  // Stop on trailer bits that would miss their trailer or leak into the next
+  // step, on a registered width check that differs from the compare it
+  // replaces, and on a control record applied outside a step
+  always @(posedge clk)
+    if (!rst) begin
+      if (send_begin && trailer_status != '0) begin
+        $display("ERROR: %m: step %0d begins with trailer bits %h", event_step, trailer_status);
+        $fatal(1, "output_port: trailer bits not cleared");
+      end
+      if (control_valid && state != OUT_RUN) begin
+        $display("ERROR: %m: face %0d control record applied outside a step", control_face);
+        $fatal(1, "output_port: control record outside a step");
+      end
+      if (send_trailer && (status_pending != '0 || status_update != '0)) begin
+        $display("ERROR: %m: trailer of step %0d chosen with status bits on their way",
+                 current_step);
+        $fatal(1, "output_port: trailer bits late");
+      end
+      if (control_valid && control_width_same != (rec_width(control_taken) == current_width)) begin
+        $display("ERROR: %m: face %0d width check differs from its record", control_face);
+        $fatal(1, "output_port: registered width check stale");
+      end
+    end
+`endif
 
   // Pick a face one cycle and take its atom the next, then hold the atom
   // ahead of the choice register. Only this port takes from its reader
@@ -510,6 +568,13 @@ module output_port
 
   assign supervisor_close = (rec_status(control_taken) & STATUS_W'('b1010)) != '0;
 
+  // Count each face's close
+  // A control record is applied only in OUT_RUN, so neither the step state
+  // nor the reset gates the load.
+  always_ff @(posedge clk)
+    if (face_end_taken)
+      face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
+
   // Track the step
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -532,15 +597,11 @@ module output_port
       if (sum_busy[1])
         sent_sum <= sent_sum + sent_term;
 
-      if (send_recover) begin
+      if (send_recover)
         recover_pending <= 1'b0;
-        face_count      <= '0;
-      end
 
-      if (send_lost) begin
+      if (send_lost)
         lost_pending <= 1'b0;
-        face_count   <= '0;
-      end
 
       // a begin dropped as the lost trailer goes out starts the next one
       if (event_drop && !step_end) begin
@@ -556,8 +617,6 @@ module output_port
         face_begun     <= '0;
         face_ended     <= '0;
         face_flush     <= '0;
-        face_count     <= '0;
-        trailer_status <= '0;
         sent_count     <= '0;
         sent_sum       <= '0;
       end
@@ -565,7 +624,6 @@ module output_port
       if (state == OUT_RUN) begin
         if (home_end_taken)
           home_ended <= 1'b1;
-        trailer_status <= trailer_status | status_update;
 
         if (picked)
           last_face <= pick;
@@ -583,10 +641,8 @@ module output_port
             KIND_END:
               if (control_flush)
                 face_flush[control_face] <= 1'b0;
-              else if (control_begun && control_current) begin
+              else if (control_begun && control_current)
                 face_ended[control_face] <= 1'b1;
-                face_count[control_face] <= supervisor_close ? '0 : rec_count(control_taken);
-              end
             default: ;
           endcase
 
@@ -604,6 +660,7 @@ module output_port
   // waited behind another one is timed from its own step_begin.
   logic [LATENCY_W-1:0] step_age;
   logic                 step_timed;
+  logic                 step_counted;
   logic                 trailer_leaving;
 
   always_ff @(posedge clk) begin
@@ -624,6 +681,14 @@ module output_port
       step_timed <= 1'b0;
     else if (send_begin || send_lost)
       step_timed <= 1'b1;
+
+    // The face counts are not cleared at a begin. A step's trailer waits for
+    // every face end of that step, and each one writes its count, so only a
+    // lost or recovered step needs its zeros from this flag.
+    if (rst || send_recover || send_lost)
+      step_counted <= 1'b0;
+    else if (send_begin)
+      step_counted <= 1'b1;
   end
 
   // Report each trailer as it leaves
@@ -635,7 +700,7 @@ module output_port
     if (trailer_leaving) begin
       log_step       <= rec_step(out_record);
       log_status     <= out_record[TRAILER_STATUS_W-1:0];
-      log_face_count <= face_count;
+      log_face_count <= step_counted ? face_count : '0;
       log_halo_count <= rec_count(out_record);
       log_latency    <= step_timed ? step_age : '0;
     end
