@@ -16,7 +16,7 @@ status=0
 
 # name | file | sed expression | testbench | other sources, with no "|" in any field
 faults=(
-  "late-drop|rtl/core/receive_buffer.sv|s/broken_close\[b\] = !link_up \&\& bank_busy\[b\] \&\& !bank_closed\[b\] \&\& /broken_close[b] = !link_up \&\& bank_busy[b] \&\& /|tb_receive_buffer|rtl/core/rxbuf_bins.sv"
+  "late-drop|rtl/core/receive_buffer.sv|s/broken_close\[b\] = !take_link_up \&\& bank_busy\[b\] \&\& !bank_closed\[b\] \&\& /broken_close[b] = !take_link_up \&\& bank_busy[b] \&\& /|tb_receive_buffer|rtl/core/rxbuf_bins.sv"
   "ecc-status|rtl/core/home_store.sv|s/queue_record\[HS_ECC\]        = 1'b1;/queue_record[HS_ECC]        = 1'b0;/|tb_home_store|rtl/core/store_secded.sv"
   "early-trailer|rtl/core/output_port.sv|s/home_ended \&\& \&face_ended \&\& room/home_ended \&\& face_ended[0] \&\& room/|tb_output_port|"
   "no-realign|rtl/core/cbus_rx_port.sv|s/if (locked \&\& idle_now \&\& idle_seen\[2\] \&\& phase != 2'd2) begin/if (1'b0) begin/|tb_cbus|sim/ecp5/IFS1P3BX.v sim/ecp5/ODDRX1F.v rtl/core/cbus_tx_port.sv"
