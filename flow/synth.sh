@@ -3,6 +3,7 @@
 #
 # usage: flow/synth.sh OUTDIR FILE.sv...
 # SYNTH_OPTIONS adds options to synth_ecp5 (for example -nowidelut).
+# SYNTH_TOP names another top module, for the self-test's small unit.
 set -euo pipefail
 source "$(dirname "$0")/common.sh"
 export TMPDIR=/tmp
@@ -10,7 +11,7 @@ export TMPDIR=/tmp
 outdir="$1"
 shift
 sources=("$@")
-top=halo_top
+top="${SYNTH_TOP:-halo_top}"
 options="${SYNTH_OPTIONS:-}"
 
 # SYNTH_BUILD_ID (eight hex digits) sets the build register, 0 when unset
@@ -22,7 +23,7 @@ done
 mkdir -p "$outdir"
 
 # skip when neither the sources nor the settings changed
-hash=$(inputs_hash "$0" "$(dirname "$0")/common.sh" "$(dirname "$0")/../scripts/control_sets.py" "${sources[@]}" -- "$(yosys -V)" "$options" "$build_id")
+hash=$(inputs_hash "$0" "$(dirname "$0")/common.sh" "$(dirname "$0")/../scripts/control_sets.py" "${sources[@]}" -- "$(yosys -V)" "$top" "$options" "$build_id")
 if stage_current "$outdir/synth.stamp" "$hash" "$outdir/$top.json" "$outdir/utilization.txt" "$outdir/control_sets.txt"; then
   echo "synth: up to date in $outdir"
   exit 0

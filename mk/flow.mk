@@ -62,3 +62,33 @@ ooc-selftest:
 	@echo "ooc-selftest: passed"
 
 TEST_TARGETS += ooc-selftest
+
+# Run the control set check on a small unit synthesized by the flow, which
+# must pass, then on the same unit from plain synth_ecp5, with its decoded
+# LSR nets, and on broken netlists and tight limits, each of which must fail
+CONTROL_SETS_CASE := tests/cases/flow/control_set_unit.sv
+CONTROL_SETS_DIR := $(FLOW_BUILD)/control-sets-selftest
+
+.PHONY: control-sets-selftest
+control-sets-selftest:
+	rm -rf $(CONTROL_SETS_DIR)
+	mkdir -p $(CONTROL_SETS_DIR)
+	SYNTH_TOP=control_set_unit flow/synth.sh $(CONTROL_SETS_DIR)/flow $(CONTROL_SETS_CASE)
+	yosys -q -l $(CONTROL_SETS_DIR)/plain.log -p "read_slang --top control_set_unit $(CONTROL_SETS_CASE)" \
+	  -p "synth_ecp5 -top control_set_unit -json $(CONTROL_SETS_DIR)/plain.json" > /dev/null
+	head -c 2000 $(CONTROL_SETS_DIR)/flow/control_set_unit.json > $(CONTROL_SETS_DIR)/truncated.json
+	sed 's/"LSR_OVER_CE"/"LSR_FIRST"/' $(CONTROL_SETS_DIR)/flow/control_set_unit.json > $(CONTROL_SETS_DIR)/srmode.json
+	@dir=$(CONTROL_SETS_DIR); good=$$dir/flow/control_set_unit.json; \
+	for case in "$$dir/plain.json|is not a reset net" "$$dir/truncated.json|cannot read" \
+	    "$$dir/srmode.json|unknown SRMODE" "$$good --max-groups 1|2 groups, more than 1" \
+	    "$$good --small 9 --max-small-groups 0|1 groups of fewer than 9 flops"; do \
+	  arguments=$${case%%|*}; expected=$${case#*|}; \
+	  echo "control-sets-selftest: control_sets.py $$arguments must fail with '$$expected'"; \
+	  if python3 scripts/control_sets.py $$arguments > $$dir/case.out 2>&1; then \
+	    cat $$dir/case.out; echo "control-sets-selftest: accepted"; exit 1; fi; \
+	  grep -F "$$expected" $$dir/case.out || { cat $$dir/case.out; \
+	    echo "control-sets-selftest: failed for another reason"; exit 1; }; \
+	done
+	@echo "control-sets-selftest: passed"
+
+TEST_TARGETS += control-sets-selftest
