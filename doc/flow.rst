@@ -10,24 +10,30 @@ plan is ``constraints/halo_top.lpf``.
 Targets
 -------
 
-============== ===== ========================================================
-Target         CI    What it does
-============== ===== ========================================================
-synth          yes   Synthesizes ``halo_top`` from the RTL file set and lists
-                     its cells.
-pack           yes   Packs the synthesized netlist against the pin plan.
-check-selftest yes   Runs the report check on a good report and a good
-                     variant, and on thirteen broken copies, each of which
-                     must be refused for its own reason. It then routes two
-                     small units, one with a hold violation, which the report
-                     check must refuse, and one with a crossing FIFO, which
-                     the crossing check must accept, and five broken copies
-                     of the latter, which it must refuse.
-ooc-selftest   yes   Runs ``scripts/ooc.sh`` on a two-clock test unit, then
-                     with a clock name that the unit lacks, which must fail.
-full           no    Synthesizes a commit, places and routes it on four
-                     seeds, packs the bitstream and checks every report.
-============== ===== ========================================================
+====================== ===== ========================================================
+Target                 CI    What it does
+====================== ===== ========================================================
+synth                  yes   Synthesizes ``halo_top`` from the RTL file set and lists
+                             its cells.
+pack                   yes   Packs the synthesized netlist against the pin plan.
+check-selftest         yes   Runs the report check on a good report and a good
+                             variant, and on thirteen broken copies, each of which
+                             must be refused for its own reason. It then routes two
+                             small units, one with a hold violation, which the report
+                             check must refuse, and one with a crossing FIFO, which
+                             the crossing check must accept, and five broken copies
+                             of the latter, which it must refuse.
+ooc-selftest           yes   Runs ``scripts/ooc.sh`` on a two-clock test unit, then
+                             with a clock name that the unit lacks, which must fail.
+control-sets-selftest  yes   Synthesizes a small unit with ``flow/synth.sh``
+                             (``SYNTH_TOP``), whose control sets must pass, then runs
+                             the control set check on the same unit from plain
+                             ``synth_ecp5``, on a truncated netlist, on an unknown
+                             LSR mode and with two limits set too low, each of which
+                             must fail for its own reason.
+full                   no    Synthesizes a commit, places and routes it on four
+                             seeds, packs the bitstream and checks every report.
+====================== ===== ========================================================
 
 You run a stage with ``make synth``, ``make pack`` or ``make full``. The
 figures for the run time of each target are in `Run times`_.
@@ -36,10 +42,11 @@ Synthesis
 ---------
 
 ``flow/synth.sh`` reads the files of ``RTL_FILES`` (from ``mk/rtl.mk``) with
-``read_slang --top halo_top`` and runs ``synth_ecp5 -top halo_top -json``.
-The log, the netlist and the output of ``stat`` go to ``build/flow/synth/``.
-The stage fails on a yosys error, on an ``ERROR`` line in the log and when
-the netlist has no LUT4.
+``read_slang --top halo_top`` and runs ``synth_ecp5 -top halo_top -json``,
+with the reset rule of `Reset nets and control sets`_. The log, the netlist, the output of ``stat`` and the control
+set report go to ``build/flow/synth/``. The stage fails on a yosys error, on
+an ``ERROR`` line in the log, when the netlist has no LUT4 and when the
+control set check fails.
 
 The vendor primitives need care. ``read_slang`` passes parameter overrides
 only to modules that it parses itself, so the flow gives it yosys's
@@ -51,6 +58,60 @@ behavioural models under ``sim/ecp5/`` are never synthesized.
 ``synth_ecp5`` runs with its default options. ``SYNTH_OPTIONS`` adds options
 for a trial (for example ``SYNTH_OPTIONS=-nowidelut make synth``). The
 result of that trial is in `Settings and their reasons`_.
+
+Reset nets and control sets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every flop of an ECP5 logic tile (eight flops in four slices) must share its
+clock net, its LSR net, the inversion of both and the LSR mode, and the two
+flops of a slice must also share their CE net. yosys maps any synchronous
+set or clear onto the LSR pin, so a decoded clear, or a clear that an enable
+gates, gives its flops a (clock, LSR) group that no other flop shares, and
+that group needs logic tiles of its own. nextpnr's static placer legalises
+one cell at a time and searches without a limit until the cell finds a
+legal site. Once every logic tile holds flops of another group, a flop of a
+small group can search for ever, which is how the placer stalled in strict
+legalisation on the release netlist (601 groups, 384 of them under eight
+flops).
+
+The flow therefore keeps the LSR pin for the reset nets alone, and you must
+name a synchronous reset ``*_rst`` if its flops are to keep it.
+``flow/synth.sh`` runs ``synth_ecp5`` up to its flop mapping (``-run
+begin:map_ffs``), converts the sets and clears below with ``dfflegalize``
+into logic in front of D (and of CE where an enable is involved), and then
+runs the rest of ``synth_ecp5``. A net counts as a reset net when it or one
+of its aliases (a port of a lower module, for example) matches ``*_rst``.
+
+========================== ================= ================================
+yosys cell                 Set or clear from Mapped to
+========================== ================= ================================
+``$_SDFF_``, ``$_SDFFE_``  a reset net       synchronous LSR
+``$_SDFF_``, ``$_SDFFE_``  any other net     LUT logic in front of D, and CE
+                                             ORed with the clear
+``$_SDFFCE_``              any net           LUT logic in front of D
+asynchronous reset         any net           asynchronous LSR, unchanged
+========================== ================= ================================
+
+A clear under an enable (``$_SDFFCE_``) goes to logic even from a reset net,
+because the LSR pin would otherwise carry the AND of the reset and the
+enable, a group of its own. The two-flop reset synchronizers keep small
+groups, since each has its own asynchronous reset.
+
+After synthesis, ``flow/synth.sh`` runs ``scripts/control_sets.py`` on the
+netlist. It writes ``control_sets.txt`` beside the netlist with every
+(clock, LSR, LSR mode, inversion) group and its flop count, and the stage
+fails when any of these holds:
+
+* a synchronous LSR net has no name that matches ``*_rst``,
+* the netlist has more than 128 groups,
+* more than 64 groups have fewer than eight flops (one logic tile),
+* the netlist cannot be read, holds no ``TRELLIS_FF`` or has a flop with an
+  unknown LSR mode or without a clock net.
+
+The limits lie about a quarter above the figures of the release RTL with
+this rule (99 groups, 50 of them small), so that a few new crossings fit.
+The cost of the rule and its effect on placement are in the run record of
+the control sets (``runs/2026-12-21-control-sets.md``).
 
 Packing
 -------
@@ -283,6 +344,9 @@ Stage     Setting                           Reason
 synth     ``synth_ecp5`` defaults           -nowidelut saved only 0.8 % of the
                                             LUT4 (first full place and route
                                             record, wide LUTs).
+synth     LSR for ``*_rst`` nets only       Small (clock, LSR) groups stalled
+                                            the static placer's legalisation
+                                            (control sets record).
 pack      no ``--lpf-allow-unconstrained``  Every port must have its pin.
 route     ``--placer static``               16 % less wire than heap in 62 %
                                             of its time (flow trials on the
@@ -306,16 +370,20 @@ jobs shared the machine, except the self-test's, which is from commit
 99874d2. The run record of the first full place and route holds the figures
 of each seed.
 
-=================== ======================================================
-Target              Time on the image with every unit except the host MAC
-=================== ======================================================
-synth               4 min 37 s to 5 min 20 s, one core
-pack                about 15 s for each of its two packs, one core
-check-selftest      about 22 s, one core (two small units are routed)
-ooc-selftest        about 9 s
-full                synthesis, then 22 to 50 minutes of place and route
-                    per seed with four seeds side by side
-=================== ======================================================
+====================== ======================================================
+Target                 Time on the image with every unit except the host MAC
+====================== ======================================================
+synth                  4 min 37 s to 5 min 20 s, one core
+pack                   about 15 s for each of its two packs, one core
+check-selftest         about 22 s, one core (two small units are routed)
+ooc-selftest           about 9 s
+control-sets-selftest  about 7 s (commit 90f1a72)
+full                   synthesis, then 22 to 50 minutes of place and route
+                       per seed with four seeds side by side
+====================== ======================================================
+
+With the reset rule, synthesis of the whole image at commit f04cf99 took
+6 min 40 s on a machine with a load average of about 20.
 
 In CI, ``pack`` waits for ``synth``, so the flow adds about six minutes to
 the longest chain of ``make test``.
