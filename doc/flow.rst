@@ -26,11 +26,13 @@ check-selftest         yes   Runs the report check on a good report and a good
 ooc-selftest           yes   Runs ``scripts/ooc.sh`` on a two-clock test unit, then
                              with a clock name that the unit lacks, which must fail.
 control-sets-selftest  yes   Synthesizes a small unit with ``flow/synth.sh``
-                             (``SYNTH_TOP``), whose control sets must pass, then runs
-                             the control set check on the same unit from plain
-                             ``synth_ecp5``, on a truncated netlist, on an unknown
-                             LSR mode and with two limits set too low, each of which
-                             must fail for its own reason.
+                             (``SYNTH_TOP``), whose control sets must pass and whose
+                             netlist yosys must prove equivalent (``equiv_induct``)
+                             to the unit from plain ``synth_ecp5``, while a planted
+                             change of the unit must not be. It then runs the
+                             control set check on the plain netlist, on a truncated
+                             one, on an unknown LSR mode and with two limits set too
+                             low, each of which must fail for its own reason.
 full                   no    Synthesizes a commit, places and routes it on four
                              seeds, packs the bitstream and checks every report.
 ====================== ===== ========================================================
@@ -377,7 +379,7 @@ synth                  4 min 37 s to 5 min 20 s, one core
 pack                   about 15 s for each of its two packs, one core
 check-selftest         about 22 s, one core (two small units are routed)
 ooc-selftest           about 9 s
-control-sets-selftest  about 7 s (commit 90f1a72)
+control-sets-selftest  about 12 s
 full                   synthesis, then 22 to 50 minutes of place and route
                        per seed with four seeds side by side
 ====================== ======================================================

@@ -65,9 +65,20 @@ TEST_TARGETS += ooc-selftest
 
 # Run the control set check on a small unit synthesized by the flow, which
 # must pass, then on the same unit from plain synth_ecp5, with its decoded
-# LSR nets, and on broken netlists and tight limits, each of which must fail
+# LSR nets, and on broken netlists and tight limits, each of which must fail.
+# The flow's netlist must be equivalent to the plain one, and a planted change
+# of the unit must not be.
 CONTROL_SETS_CASE := tests/cases/flow/control_set_unit.sv
 CONTROL_SETS_DIR := $(FLOW_BUILD)/control-sets-selftest
+
+# prove a netlist of the unit (argument 1) equivalent to the plain one
+control_sets_equiv = yosys -q -l $(CONTROL_SETS_DIR)/equiv-$(1).log \
+	-p "read_verilog -D NO_INCLUDES +/ecp5/cells_sim.v" \
+	-p "read_verilog $(CONTROL_SETS_DIR)/plain.v" -p "rename control_set_unit gold" \
+	-p "read_verilog $(CONTROL_SETS_DIR)/$(1).v" -p "rename control_set_unit gate" \
+	-p "hierarchy -check" -p "proc" -p "flatten" -p "rename -hide w:* i:* %d o:* %d" -p "opt_clean" \
+	-p "async2sync" -p "equiv_make gold gate equiv" -p "hierarchy -top equiv" \
+	-p "equiv_simple -seq 5" -p "equiv_induct -seq 5" -p "equiv_status -assert" > /dev/null
 
 .PHONY: control-sets-selftest
 control-sets-selftest:
@@ -76,6 +87,17 @@ control-sets-selftest:
 	SYNTH_TOP=control_set_unit flow/synth.sh $(CONTROL_SETS_DIR)/flow $(CONTROL_SETS_CASE)
 	yosys -q -l $(CONTROL_SETS_DIR)/plain.log -p "read_slang --top control_set_unit $(CONTROL_SETS_CASE)" \
 	  -p "synth_ecp5 -top control_set_unit -json $(CONTROL_SETS_DIR)/plain.json" > /dev/null
+	sed 's/if (clear \&\& load)/if (clear)/' $(CONTROL_SETS_CASE) > $(CONTROL_SETS_DIR)/planted.sv
+	yosys -q -l $(CONTROL_SETS_DIR)/planted.log -p "read_slang --top control_set_unit $(CONTROL_SETS_DIR)/planted.sv" \
+	  -p "synth_ecp5 -top control_set_unit -json $(CONTROL_SETS_DIR)/planted.json" > /dev/null
+	for netlist in flow/control_set_unit plain planted; do \
+	  yosys -q -p "read_json $(CONTROL_SETS_DIR)/$$netlist.json" \
+	    -p "write_verilog -noattr $(CONTROL_SETS_DIR)/$$(basename $$netlist).v" || exit 1; done
+	@echo "control-sets-selftest: the flow's netlist must equal plain synth_ecp5"
+	$(call control_sets_equiv,control_set_unit)
+	@echo "control-sets-selftest: a planted clear must not equal it"
+	@if $(call control_sets_equiv,planted); then echo "control-sets-selftest: planted netlist proved equal"; exit 1; fi
+	grep "unproven \$$equiv cells" $(CONTROL_SETS_DIR)/equiv-planted.log | head -n 1
 	head -c 2000 $(CONTROL_SETS_DIR)/flow/control_set_unit.json > $(CONTROL_SETS_DIR)/truncated.json
 	sed 's/"LSR_OVER_CE"/"LSR_FIRST"/' $(CONTROL_SETS_DIR)/flow/control_set_unit.json > $(CONTROL_SETS_DIR)/srmode.json
 	@dir=$(CONTROL_SETS_DIR); good=$$dir/flow/control_set_unit.json; \
