@@ -155,11 +155,48 @@ module tb_receive_buffer;
     end
   endtask
 
+  // Close race
+  // The watchdog's timeout for a bank's step is swept across the cycle in
+  // which the step's last atom is written. Whether that atom is stored is
+  // read from bank_fill, and the readers' records are captured and judged
+  // after the close, because the expected list depends on it.
+  localparam int RACE_ATOMS = 6;
+  bit          race_capture = 0, race_watch = 0;
+  bit          race_bank = 0;
+  record_t     race_records [READERS][RACE_ATOMS + 4];
+  int unsigned race_count [READERS];
+  int          race_now = 0, race_sent = 0, race_fill = 0;
+  int          race_link [RACE_ATOMS];
+  int          race_written [RACE_ATOMS + 1];
+  int          race_timeout = -1, race_closed = -1;
+
+  // time the atoms, the fill, the timeout and the close of the watched bank
+  always @(posedge clk) begin
+    race_now++;
+    if (race_watch) begin
+      if (link_valid && rec_kind(link_record) == KIND_ATOM && race_sent < RACE_ATOMS)
+        race_link[race_sent++] = race_now;
+      if (timeout)
+        race_timeout = race_now;
+      if (int'(bank_fill[race_bank]) != race_fill && bank_fill[race_bank] <= 11'(RACE_ATOMS)) begin
+        race_fill = int'(bank_fill[race_bank]);
+        race_written[race_fill] = race_now;
+      end
+      if (bank_closed[race_bank] && race_closed < 0)
+        race_closed = race_now;
+    end
+  end
+
   // Check every reader
   for (genvar r = 0; r < READERS; r++) begin : g_check
     always @(posedge clk) begin
       if (!rst && read_valid[r] && read_ready[r]) begin
-        if (head[r] == tail[r]) begin
+        if (race_capture) begin
+          if (race_count[r] < RACE_ATOMS + 4)
+            race_records[r][race_count[r]] = read_record[r];
+          race_count[r]++;
+          checked++;
+        end else if (head[r] == tail[r]) begin
           $display("ERROR: reader %0d: unexpected %h", r, read_record[r]);
           errors++;
         end else begin
@@ -231,6 +268,21 @@ module tb_receive_buffer;
       end
     complete_before <= rst ? 2'b00 : seen_complete;
     opened_before   <= bank_opened;
+  end
+
+  // a closed bank stores nothing more until it reopens
+  logic [1:0]  closed_held = '0;
+  logic [10:0] fill_held [2];
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      if (!rst && closed_held[b] && bank_closed[b] && !bank_opened[b] && bank_fill[b] != fill_held[b]) begin
+        $display("ERROR: bank %0d fill moved from %0d to %0d while closed at %t", b, fill_held[b],
+                 bank_fill[b], $time);
+        errors++;
+      end
+    closed_held <= rst ? 2'b00 : bank_closed;
+    fill_held   <= bank_fill;
   end
 
   // Outputs as the checks see them, each with its planted fault
@@ -653,6 +705,127 @@ module tb_receive_buffer;
     end
   endtask
 
+  // One close race round: a step whose last atom comes alone, ten cycles
+  // after the others, and the step's timeout offset cycles after that atom
+  // is on the link. Every reader must give the begin, every stored atom in
+  // arrival order and then the timed-out end with the stored count and sum.
+  int race_distances [int];
+
+  task automatic race_round(input int offset);
+    int step, stored, latency, distance, waited;
+    record_t atoms [RACE_ATOMS];
+    logic [31:0] sum_all, sum_stored;
+    int unsigned errors_before;
+    step = round_step++;
+    errors_before = errors;
+    sum_all = 0;
+    for (int r = 0; r < READERS; r++) race_count[r] = 0;
+    announced[step] = 1;
+    open_step(step, 0);
+    send(make_control(KIND_BEGIN, STEP_W'(step), '0, '0, COORD_W'(width), '0));
+
+    // watch the bank from its open
+    for (waited = 0; waited < 20 && !(bank_step[step % 2] == STEP_W'(step) && !bank_closed[step % 2]); waited++)
+      @(negedge clk);
+    if (waited == 20) begin
+      $display("ERROR: close race step %0d: bank %0d did not open", step, step % 2);
+      errors++;
+    end
+    race_bank    = 1'(step % 2);
+    race_sent    = 0;
+    race_fill    = 0;
+    race_timeout = -1;
+    race_closed  = -1;
+    race_watch   = 1;
+
+    // send all atoms but the last
+    for (int i = 0; i < RACE_ATOMS; i++) begin
+      atoms[i] = make_atom(step * 2048 + i);
+      sum_all += rec_sum_term(atoms[i]);
+    end
+    for (int i = 0; i < RACE_ATOMS - 1; i++)
+      send(atoms[i]);
+    repeat (10) @(negedge clk);
+
+    // send the last atom and the timeout
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        link_valid  = 1;
+        link_record = atoms[RACE_ATOMS - 1];
+        @(negedge clk);
+        link_valid = 0;
+      end
+      begin
+        repeat (4 + offset) @(negedge clk);
+        timeout      = 1;
+        timeout_step = STEP_W'(step);
+        @(negedge clk);
+        timeout = 0;
+      end
+    join
+
+    // wait for every reader's end, then for anything after it
+    for (waited = 0; waited < 2000; waited++) begin
+      bit all_ended;
+      all_ended = 1;
+      for (int r = 0; r < READERS; r++)
+        if (race_count[r] == 0 || race_count[r] > RACE_ATOMS + 4
+            || rec_kind(race_records[r][race_count[r] - 1]) != KIND_END)
+          all_ended = 0;
+      if (all_ended) break;
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    race_watch = 0;
+
+    // the neighbor's close record comes after the timeout and is dropped
+    send(make_control(KIND_END, STEP_W'(step), COUNT_W'(RACE_ATOMS), sum_all, COORD_W'(width), '0));
+    repeat (20) @(posedge clk);
+
+    // place the close against the last atom's write, timed as the others
+    stored  = race_fill;
+    latency = race_written[1] - race_link[0];
+    for (int i = 1; i < RACE_ATOMS - 1; i++)
+      if (race_written[i + 1] - race_link[i] != latency) begin
+        $display("ERROR: close race step %0d: atom %0d written %0d cycles after the link, atom 0 after %0d",
+                 step, i, race_written[i + 1] - race_link[i], latency);
+        errors++;
+      end
+    distance = race_closed - (race_link[RACE_ATOMS - 1] + latency);
+    if (race_sent != RACE_ATOMS || race_closed < 0 || stored < RACE_ATOMS - 1) begin
+      $display("ERROR: close race step %0d: %0d atoms sent, closed at %0d, %0d stored", step,
+               race_sent, race_closed, stored);
+      errors++;
+    end
+
+    // judge every reader's records
+    sum_stored = 0;
+    for (int i = 0; i < stored; i++) sum_stored += rec_sum_term(atoms[i]);
+    for (int r = 0; r < READERS; r++) begin
+      bit bad;
+      bad = race_count[r] != stored + 2;
+      for (int i = 0; i < stored + 2 && i < int'(race_count[r]) && i < RACE_ATOMS + 4; i++) begin
+        record_t want;
+        want = i == 0 ? make_control(KIND_BEGIN, STEP_W'(step), '0, '0, '0, '0)
+             : i <= stored ? atoms[i - 1] : reader_end(step, stored, sum_stored, 0, TIMEOUT);
+        if (race_records[r][i] !== want) begin
+          $display("ERROR: close race step %0d: reader %0d record %0d is %h, expected %h", step, r, i,
+                   race_records[r][i], want);
+          bad = 1;
+        end
+      end
+      if (bad) begin
+        $display("ERROR: close race step %0d: reader %0d gave %0d records for %0d stored atoms", step, r,
+                 race_count[r], stored);
+        errors++;
+      end
+    end
+    race_distances[distance] = race_distances.exists(distance) ? race_distances[distance] + 1 : 1;
+    $display("receive-buffer: close race step %0d, timeout at %0d cycles from the last atom on the link, close at %0d from its write, %0d of %0d stored, %0d errors",
+             step, offset, distance, stored, RACE_ATOMS, errors - errors_before);
+  endtask
+
   initial begin
     $display("receive-buffer: start, %0d readers, face %0d", READERS, FACE);
     set_density(80);
@@ -898,6 +1071,30 @@ module tb_receive_buffer;
         errors++;
       end
       round_step = first + 2;
+    end
+
+    // A timeout in the cycle of the last atom's write, and a cycle before
+    // and after it, with the readers following the writes and at random
+    begin
+      int unsigned protocol_before;
+      protocol_before = protocol_errors;
+      race_capture = 1;
+      set_density(100);
+      for (int offset = -3; offset <= 3; offset++) race_round(offset);
+      set_density(60);
+      for (int offset = -3; offset <= 3; offset++) race_round(offset);
+      race_capture = 0;
+      set_density(80);
+      for (int distance = -1; distance <= 1; distance++)
+        if (!race_distances.exists(distance)) begin
+          $display("ERROR: close race: no round closed %0d cycles from the last atom's write", distance);
+          errors++;
+        end
+      if (protocol_errors != protocol_before) begin
+        $display("ERROR: close race: %0d protocol errors", protocol_errors - protocol_before);
+        errors++;
+      end
+      $display("receive-buffer: close race done, %0d errors", errors);
     end
 
     // every step opened its bank once, and every snapshot read was answered
