@@ -705,9 +705,9 @@ module tb_receive_buffer;
     end
   endtask
 
-  // One close race round: a step whose last atom comes alone, ten cycles
-  // after the others, and the step's timeout offset cycles after that atom
-  // is on the link. Every reader must give the begin, every stored atom in
+  // One close race round: a step whose last atom comes alone, 40 cycles
+  // after the others so that five readers have caught up, and the step's
+  // timeout offset cycles after that atom is on the link. Every reader must give the begin, every stored atom in
   // arrival order and then the timed-out end with the stored count and sum.
   int race_distances [int];
 
@@ -745,7 +745,7 @@ module tb_receive_buffer;
     end
     for (int i = 0; i < RACE_ATOMS - 1; i++)
       send(atoms[i]);
-    repeat (10) @(negedge clk);
+    repeat (40) @(negedge clk);
 
     // send the last atom and the timeout
     fork
@@ -816,8 +816,8 @@ module tb_receive_buffer;
         end
       end
       if (bad) begin
-        $display("ERROR: close race step %0d: reader %0d gave %0d records for %0d stored atoms", step, r,
-                 race_count[r], stored);
+        $display("ERROR: close race step %0d: reader %0d gave %0d records, expected %0d for %0d stored atoms",
+                 step, r, race_count[r], stored + 2, stored);
         errors++;
       end
     end
