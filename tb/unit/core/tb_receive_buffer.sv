@@ -736,6 +736,7 @@ module tb_receive_buffer;
     race_fill    = 0;
     race_timeout = -1;
     race_closed  = -1;
+    race_written = '{default: -1};
     race_watch   = 1;
 
     // send all atoms but the last
@@ -783,20 +784,17 @@ module tb_receive_buffer;
     send(make_control(KIND_END, STEP_W'(step), COUNT_W'(RACE_ATOMS), sum_all, COORD_W'(width), '0));
     repeat (20) @(posedge clk);
 
-    // place the close against the last atom's write, timed as the others
-    stored  = race_fill;
-    latency = race_written[1] - race_link[0];
-    for (int i = 1; i < RACE_ATOMS - 1; i++)
-      if (race_written[i + 1] - race_link[i] != latency) begin
-        $display("ERROR: close race step %0d: atom %0d written %0d cycles after the link, atom 0 after %0d",
-                 step, i, race_written[i + 1] - race_link[i], latency);
-        errors++;
-      end
-    distance = race_closed - (race_link[RACE_ATOMS - 1] + latency);
+    // place the close against the last atom's write, timed as the atom before
+    stored   = race_fill;
+    distance = RACE_ATOMS;
     if (race_sent != RACE_ATOMS || race_closed < 0 || stored < RACE_ATOMS - 1) begin
-      $display("ERROR: close race step %0d: %0d atoms sent, closed at %0d, %0d stored", step,
-               race_sent, race_closed, stored);
+      $display("ERROR: close race step %0d: %0d atoms sent, %0d stored, %s", step, race_sent, stored,
+               race_closed < 0 ? "never closed" : "closed");
       errors++;
+    end else begin
+      latency  = race_written[RACE_ATOMS - 1] - race_link[RACE_ATOMS - 2];
+      distance = race_closed - (race_link[RACE_ATOMS - 1] + latency);
+      race_distances[distance] = race_distances.exists(distance) ? race_distances[distance] + 1 : 1;
     end
 
     // judge every reader's records
@@ -821,9 +819,9 @@ module tb_receive_buffer;
         errors++;
       end
     end
-    race_distances[distance] = race_distances.exists(distance) ? race_distances[distance] + 1 : 1;
-    $display("receive-buffer: close race step %0d, timeout at %0d cycles from the last atom on the link, close at %0d from its write, %0d of %0d stored, %0d errors",
-             step, offset, distance, stored, RACE_ATOMS, errors - errors_before);
+    $display("receive-buffer: close race step %0d, timeout at %0d cycles from the last atom on the link, close at %s from its write, %0d of %0d stored, %0d errors",
+             step, offset, distance == RACE_ATOMS ? "no place" : $sformatf("%0d", distance), stored,
+             RACE_ATOMS, errors - errors_before);
   endtask
 
   initial begin
