@@ -168,16 +168,14 @@ module tb_receive_buffer;
   int          race_now = 0, race_sent = 0, race_fill = 0;
   int          race_link [RACE_ATOMS];
   int          race_written [RACE_ATOMS + 1];
-  int          race_timeout = -1, race_closed = -1;
+  int          race_closed = -1;
 
-  // time the atoms, the fill, the timeout and the close of the watched bank
+  // time the atoms, the fill and the close of the watched bank
   always @(posedge clk) begin
     race_now++;
     if (race_watch) begin
       if (link_valid && rec_kind(link_record) == KIND_ATOM && race_sent < RACE_ATOMS)
         race_link[race_sent++] = race_now;
-      if (timeout)
-        race_timeout = race_now;
       if (int'(bank_fill[race_bank]) != race_fill && bank_fill[race_bank] <= 11'(RACE_ATOMS)) begin
         race_fill = int'(bank_fill[race_bank]);
         race_written[race_fill] = race_now;
@@ -707,8 +705,9 @@ module tb_receive_buffer;
 
   // One close race round: a step whose last atom comes alone, 40 cycles
   // after the others so that five readers have caught up, and the step's
-  // timeout offset cycles after that atom is on the link. Every reader must give the begin, every stored atom in
-  // arrival order and then the timed-out end with the stored count and sum.
+  // timeout offset cycles after that atom is on the link. Every reader must
+  // give the begin, every stored atom in arrival order and then the
+  // timed-out end with the stored count and sum.
   int race_distances [int];
 
   task automatic race_round(input int offset);
@@ -734,7 +733,6 @@ module tb_receive_buffer;
     race_bank    = 1'(step % 2);
     race_sent    = 0;
     race_fill    = 0;
-    race_timeout = -1;
     race_closed  = -1;
     race_written = '{default: -1};
     race_watch   = 1;
