@@ -44,7 +44,7 @@ as the count, the checksum and the delivered atoms agree.
 
 `rtl/core/receive_buffer.sv` and `rtl/core/rxbuf_bins.sv` of be92c35 were
 copied into a scratch folder outside the repository, and the testbench of
-14b4916 was built against them with the package and library of the tree
+996d17c was built against them with the package and library of the tree
 (unchanged since be92c35) and the flags of `mk/core.mk`:
 
 ```
@@ -68,7 +68,7 @@ ERROR: close race step 109: reader 0 record 6 is c01b40019bd17395c0000000009, ex
 ERROR: close race step 109: reader 0 gave 7 records, expected 8 for 6 stored atoms
 receive-buffer: close race step 109, timeout at 0 cycles from the last atom on the link, close at 0 from its write, 6 of 6 stored, 3 errors
 receive-buffer: close race step 110, timeout at 1 cycles from the last atom on the link, close at 1 from its write, 6 of 6 stored, 0 errors
-[644115000] %Fatal: tb_receive_buffer.sv:1117: Assertion failed in tb_receive_buffer: receive-buffer: FAIL, 6 errors
+[644115000] %Fatal: tb_receive_buffer.sv:1115: Assertion failed in tb_receive_buffer: receive-buffer: FAIL, 6 errors
 ```
 
 The end record of step 109 carries count 6 and status 9 (timed out), and
@@ -76,13 +76,16 @@ the sixth atom never follows it.
 
 | RTL | Testbench | 1 reader | 3 readers | 5 readers |
 |---|---|---|---|---|
-| be92c35 | 14b4916 | fail, 2 rounds | fail, 2 rounds | fail, 2 rounds |
-| f975315 | 14b4916 | pass, 5,140 records | pass, 15,417 records | pass, 25,646 records |
+| be92c35 | 996d17c | fail, 2 rounds | fail, 2 rounds | fail, 2 rounds |
+| f975315 | 996d17c | pass, 5,140 records | pass, 15,417 records | pass, 25,646 records |
 
 The first form of the case (bb8c1ec) sent the last atom 10 cycles after
 the others. It failed on be92c35 with one and three readers but passed
 with five, because five readers share the memory port and had not caught
 up when the last atom arrived. The 40-cycle gap of a4cd1ef closes that.
+Commit 14b4916 times the last write from the atom before it alone and
+skips the timing of a round whose bank never opened or closed, and
+996d17c removes an unused variable.
 
 The close record check that compares each end record with the bank's own
 registers as the reader decides it did not fire on be92c35. The record the
@@ -92,7 +95,7 @@ wrong.
 ## Planted faults
 
 Each fault was made by hand in a scratch copy of `rtl/core/receive_buffer.sv`
-of f975315 and built and run as above with the testbench of 14b4916.
+of f975315 and built and run as above with the testbench of 996d17c.
 
 | Fault | 1 / 3 / 5 readers | Errors by check |
 |---|---|---|
@@ -120,13 +123,13 @@ negation and the two constraint operators), and the caught faults above
 replace a register, add one or remove a term, which none of them
 expresses. Row 7 of the table, the receive buffer's pending timeout match,
 is still caught with the new testbench (`python3 scripts/mutants.py run
---ids 7`, caught in 20 s, first by the pending-step rounds).
+--ids 7`, caught in 22 s, first by the pending-step rounds).
 
-## Checks run at 14b4916
+## Checks run at 996d17c
 
 | Check | Result |
 |---|---|
-| `make core-test` | passed, 3 min 28 s from an empty `build/core` under a load of about 11 |
+| `make core-test` | passed, 3 min 36 s from an empty `build/core` under a load of 15 to 23 |
 | `make rxbuf-planted` | passed, all nine plants caught |
 | `make core-fault` | failed, see below |
 | the three receive buffer testbenches alone | 0.07 to 0.15 s of wall time each |
