@@ -110,8 +110,9 @@ fails when any of these holds:
 * the netlist cannot be read, holds no ``TRELLIS_FF`` or has a flop with an
   unknown LSR mode or without a clock net.
 
-The limits lie about a quarter above the figures of the release RTL with
-this rule (99 groups, 50 of them small), so that a few new crossings fit.
+The limits lie about 30 % above the figures of the release RTL with this
+rule (99 groups, 50 of them small, from ``flow/synth.sh`` at commit
+f04cf99), so that a few new crossings fit.
 The cost of the rule and its effect on placement are in the run record of
 the control sets (``runs/2026-12-21-control-sets.md``).
 
