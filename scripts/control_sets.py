@@ -24,7 +24,7 @@ def bit_names(module):
     return {bit: [entry[3] for entry in sorted(entries)] for bit, entries in names.items()}
 
 
-def signal(bits, names, what, cell):
+def signal(bits, what, cell):
     if not bits:
         return None
     if len(bits) != 1:
@@ -61,11 +61,11 @@ def collect_groups(module):
         parameters = {key: str(cell["parameters"].get(key, default)) for key, default in TILE_PARAMS.items()}
         if parameters["SRMODE"] not in SRMODES:
             raise ValueError(f"{cell_name}: unknown SRMODE {parameters['SRMODE']}")
-        clock = signal(connections.get("CLK", []), names, "CLK", cell_name)
+        clock = signal(connections.get("CLK", []), "CLK", cell_name)
         if clock is None or isinstance(clock, str):
             raise ValueError(f"{cell_name}: CLK is not driven by a net")
-        lsr = signal(connections.get("LSR", []), names, "LSR", cell_name)
-        if isinstance(lsr, str) or lsr is None:
+        lsr = signal(connections.get("LSR", []), "LSR", cell_name)
+        if lsr == "const 0":
             lsr = None
         key = (clock, lsr, parameters["SRMODE"], parameters["CLKMUX"], parameters["LSRMUX"])
         groups[key].append(cell_name)
@@ -75,6 +75,8 @@ def collect_groups(module):
 def label(bit, names):
     if bit is None:
         return "none"
+    if isinstance(bit, str):
+        return bit
     return names.get(bit, [f"bit {bit}"])[0]
 
 
@@ -111,7 +113,7 @@ def main():
     small = [(key, cells) for key, cells in rows if len(cells) < args.small]
     stray = {}
     for (clock, lsr, srmode, clkmux, lsrmux), cells in rows:
-        if lsr is None or srmode != "LSR_OVER_CE":
+        if lsr is None or isinstance(lsr, str) or srmode != "LSR_OVER_CE":
             continue
         if not any(fnmatch.fnmatchcase(name, args.reset_nets) for name in names.get(lsr, [])):
             stray[lsr] = stray.get(lsr, 0) + len(cells)
