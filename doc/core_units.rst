@@ -357,9 +357,16 @@ z      1       the output port
 Per step every reader sees the begin record (step number only), the step's
 atoms in arrival order, and an end record that carries the records stored,
 their checksum, the width of the received close record (0 when none
-arrived) and the reader status. A reader follows the write pointer and
-can offer an atom eight cycles after the atom arrives on ``link_valid``. A
-bank frees in the cycle after the last reader has taken its end record.
+arrived) and the reader status. A reader follows the write pointer. With
+every reader ready, the first reader served offers an atom nine cycles after
+the atom arrives on ``link_valid``, and each further reader that wants the
+same atom offers it one cycle later than the one before. A reader that has
+taken every atom offers the end record six cycles after the close record
+arrives. These figures were measured at commit 7d2f61a with one and five
+readers, with a testbench of the buffer alone that is not kept in the
+repository, and the register chain under `Reader timing`_ gives the same
+count. A bank frees in the cycle after the last reader has taken its end
+record.
 
 Opening and closing
 ~~~~~~~~~~~~~~~~~~~
@@ -485,6 +492,9 @@ close record and timeout in one cycle        the close record wins and the
                                              face is complete
 close record and link drop in one cycle      the close record wins, because it
                                              was received before the drop
+``timeout`` and the write of the bank's      the atom is stored and counted,
+last atom in one cycle                       and every reader offers it before
+                                             the timed-out end record
 ``timeout`` for a pending step and the free  the step opens closed with bit 3
 of its bank, or the step's open, in one
 cycle
@@ -507,22 +517,42 @@ reordered. A reader alone gets one atom in three cycles at best. The link
 brings about one record in ten cycles and the compute bus takes one record
 in three cycles from all six faces, so this rate is ample.
 
+An atom reaches a reader through nine registers: the link record, the bank
+fill, the reader's copy of the fills, its fill flag, the grant, the
+address, the memory word, its fabric copy and the reader's queue. Each
+reader keeps its own copy of both fills a cycle behind the bank and forms
+its fill flag from that copy, so the compare sits beside the reader. The
+copies carry the ``keep`` attribute, because synthesis would otherwise merge
+them into one.
+
 The round robin's choice is registered as the grant, and only the
-registered grant moves a reader's index, credit and fill flag. The round
-robin reads every reader's queue and credit, and the readers' registers sit
-near their consumers across a large part of the die, so no reader register
-waits on the whole round robin in one cycle. A reader granted in one cycle
-does not request in the next, because its index and credit have not moved
-yet. The address comes from the registered grant and the granted reader's
-index through one multiplexer, into an address register that is placed
-among the block RAMs.
+registered grant moves a reader's index, credit and fill flag. Each
+reader's request into the round robin is formed from three of its flops
+(its fill flag, a flag for reading atoms with room for another read, and
+its grant), and the readers' registers sit near their consumers across a
+large part of the die, so no reader register waits on the whole round robin
+in one cycle. A reader granted in one cycle does not request in the next,
+because its index and credit have not moved yet. The address comes from
+the registered grant and the granted reader's index through one
+multiplexer, into an address register that is placed among the block RAMs.
+
+The readers build their begin and end records from copies of each bank's
+step, status, sum and width registered a cycle after the bank, so the bank
+registers and their enables stay at the link decode and only plain flops
+travel to the readers. A reader starts on a bank two cycles after its open,
+when the copies already show it. The close reaches the readers two cycles
+after the bank, after the fill copy that their fill flag compares. Nothing
+copied changes while a bank shows closed, so a reader that sees the close
+also sees the final count and status, even when the watchdog closes the
+bank in the cycle of its last atom write.
 
 Synthesis puts no collision logic on the record memory. The memory is
 written at the end of the cycle after the decision to store an atom, and
-the fill counts the atom a cycle earlier. A reader can be chosen for that
-place in the cycle after the write at the earliest, and the memory reads the
-place at the end of the third cycle after the write, so a read never meets
-the write of its own place.
+the fill counts the atom a cycle earlier. A reader sees the new fill through
+its copy, so it can be chosen for that place in the second cycle after the
+write at the earliest, and the memory reads the place at the end of the
+fourth cycle after the write. A read therefore never meets the write of its
+own place.
 
 Cell bins
 ~~~~~~~~~
@@ -1225,13 +1255,20 @@ bus output port         109      150    0      0       326.3   383.4   358.0
 Fmax is in MHz, and every unit meets 133 MHz on all three seeds. The
 flip-flop counts include the wrapper's port registers. The snapshot unit's
 timing is in its own section.
-The receive buffer's cost is derived under `Resources`_ above. Its worst paths
-out of context run inside the bin engine, from the pending flags through the
-bank pick into the bank phase, and from the link decode into the bank
-registers (6.7 to 7.3 ns, about three quarters of it routing). No path of
-the read grant or the link decode reaches a block RAM pin, and the round
-robin reaches no reader register. The store's worst paths run on its write
+The receive buffer's cost is derived under `Resources`_ above. At commit
+b828868 its worst paths out of context ran inside the bin engine, from the
+pending flags through the bank pick into the bank phase, and from the link
+decode into the bank registers (6.7 to 7.3 ns, about three quarters of it
+routing). With the readers' copies of the bank state, at commit eef4361,
+``make ooc-rxbuf`` gave 157.4, 159.3 and 163.1 MHz on seeds 1, 2 and 3, with
+3,549 TRELLIS_COMB, 3,800 FF and 16 DP16KD. Its worst paths (6.1 to 6.4 ns)
+then ran from the registered link record into the two-steps-ahead test,
+from the memory's owner register into a reader's queue head, and from the
+bank state through a reader's bank pick into its phase. No path of the read
+grant or the link decode reaches a block RAM pin, and the round robin
+reaches no reader register. The store's worst paths run on its write
 side, from the taken record through the open decision into the step order,
 and from the bank state into a memory address. The history of these figures
 is in the run records of the core out-of-context timing, of the receive
-buffer timing and of the core closure.
+buffer timing, of the core closure and of the receive buffer's reader
+copies.
