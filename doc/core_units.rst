@@ -182,8 +182,8 @@ full, and one of its cases fills it to three.
 A lost step's number is computed, so it equals the compute device's number
 only when the device numbers its steps one apart. A lost step whose number
 does not follow marks its entry, and that lost step and every later one of
-the entry get home status bit 5 on their end record. The output port is to
-carry bit 5 to trailer bit 29. The compute device then gets a trailer for
+the entry get home status bit 5 on their end record. The output port
+carries bit 5 to trailer bit 29. The compute device then gets a trailer for
 every step it began, with bits 25 and 0 set, and bit 29 where the number may
 differ from its own.
 
@@ -695,39 +695,69 @@ across faces, then the trailer. The trailer is sent only after the home
 store's step end and the end record of every face have been taken.
 
 The step events wait in a queue of four (two steps). The scheduler takes
-the current step's end event as soon as it arrives, and the next step's
-begin event in the cycle that the trailer leaves. A compute device that
-keeps the bus rule below never fills the queue, and one that does not gets
-a flagged trailer instead of a missing one (see Lost steps).
+the current step's end event as soon as it reaches the head of the queue and
+applies it a cycle later. It takes the next step's begin event in the cycle
+after the trailer leaves. A compute device that keeps the bus rule below
+never fills the queue, and one that does not gets a flagged trailer instead
+of a missing one (see Lost steps).
 
 Each face's head record is first taken into a one-record stage of the
-scheduler. Atoms then move in a
-four-cycle pipeline (grant, take, hold, output register). The bus takes one
-record every three cycles, and the pipeline can supply one every second
-cycle, so the bus never idles while an atom waits in a stage. Begin and end
-records on the faces are served by a separate round robin and never take an
-output slot. A control record is taken only after its stage's head has held
-still for two cycles, so its step checks come from registers.
+scheduler. Atoms then pass five registers (grant, take, hold, choice, output
+register). A face is picked only when the grant and hold registers are
+empty, so the pipeline supplies one atom every third cycle. The bus takes
+one record every three cycles, so it never idles while an atom waits in a
+stage, but the pipeline has no margin over the bus. Begin and end records on
+the faces are served by a separate round robin and never take an output
+slot. A control record is taken only after its stage's head has held still
+for two cycles, so its step checks come from registers.
+
+Every choice is made from registers a cycle ahead. The control pick, the
+face flags, each face head's step and width checks and the begin, lost-step
+and trailer conditions are registered, and the chosen record goes into the
+choice register, which ``out_ready`` only moves into the output register.
+Nothing is chosen while a trailer is in the output register, because the
+next begin or lost-step trailer would change the values that the step log
+reads as the trailer leaves. A face or home end reaches the trailer status
+through a pending register, so the trailer is chosen two cycles after the
+last end is applied at the earliest.
+
+With the bus always ready, a record leaves the output register (``out_valid``
+and ``out_ready`` high) in the cycles below. The figures were measured at
+commit 7d2f61a with a testbench of the port alone that is not kept in the
+repository, and checked against the register chain above.
+
+=========================================== ==================================
+Event in cycle c                            Record and the cycle it leaves
+=========================================== ==================================
+``step_begin`` with the port idle           begin record, c + 4
+atom taken into a face's stage              the atom, c + 5
+last face end taken into its stage, with    trailer, c + 9
+the home end already applied
+``step_end`` after every face end           trailer, c + 6
+a trailer leaves, the next step's begin     begin record or lost-step trailer,
+event queued or a lost step pending         c + 3
+``recover``                                 recovery trailer, c + 3
+=========================================== ==================================
 
 The read slices sit beside their receive buffers on three block RAM rows
 across the die. The stages keep them one route away from the pick: the pick
 reads only the stages' registers, and each face's ``face_ready`` is the
-output of a flop of its stage with no load inside the scheduler. The stage
-uses a copy of the same value formed from its other flops, because a
-read-back of ``face_ready`` is a term that synthesis could share with a
-slice's next-state logic, and an earlier form of the scheduler ran one core
-cycle from one face's slice through the pick into another face's slice that
-way (``make output-ready`` checks the flop). The pop of a stage is a flop
-loaded with the grants of the next cycle, atom or control, and it is read
-back from the grant registers. A stage takes a record when it is empty or
-popped in the same cycle. The grants tell that a cycle ahead, so
-``face_ready`` can be a flop and a face still moves one record every second
-cycle, the rate at which the pick can grant it. The stage adds one cycle
-between a read slice and the pick.
+output of a flop of its stage with no load inside the scheduler. A stage
+takes a record only when it is empty, so ``face_ready`` is formed from the
+stage's valid and pop flops and ``face_valid`` alone and never from the
+round robins. The stage uses a copy of the same value formed from its other
+flops, because a read-back of ``face_ready`` is a term that synthesis could
+share with a slice's next-state logic, and an earlier form of the scheduler
+ran one core cycle from one face's slice through the pick into another
+face's slice that way (``make output-ready`` checks the flop). The pop of a
+stage is a flop loaded with the grants, atom or control, and it is read
+back from the grant registers. A face therefore moves one atom every third
+cycle, the rate of the atom pick.
 
 A begin record of an older step on a face is consumed with that step's
 records (flushed). A begin record of a later step waits until that step
-starts.
+starts. Older and later are judged on the step number modulo 2^16, so both
+hold across the wrap from 65535 to 0.
 
 ============ =================================================================
 Trailer bits Source
@@ -739,7 +769,8 @@ Trailer bits Source
 19 + f       reader status bits 4 to 6 of face f, or a close width that
              differs from the step's width
 25, 26, 27   home status bits 1, 2 and 3
-29           reader status bit 6 of any face, or a lost step
+29           reader status bit 6 of any face, home status bit 5, or a
+             lost-step trailer of the scheduler
 30           home status bit 4
 31           a close width differs from the step's width
 ============ =================================================================
@@ -763,7 +794,7 @@ While the scheduler sends step n, the device has therefore begun at most
 step n + 1, so the queue holds the begin and end events of step n + 1 and,
 for one cycle before the scheduler takes it, the end event of step n. That
 is three entries of four. The begin event of step n + 1 leaves the queue in
-the cycle that the trailer of step n leaves the port, which is before the
+the cycle after the trailer of step n leaves the port, which is before the
 device can receive that trailer, so a begin of step n + 2 never meets it.
 The home store gives one begin and one end event for every step begin on
 the bus, in order, and no event can precede the record that caused it, so
@@ -847,8 +878,39 @@ must get a trailer. The second storm leaves a gap of up to 30 cycles
 between home events, so that the queue still fills while the scheduler's
 input stages drain the control records quickly. ``make core-test`` runs it
 with the default seed and ``make output-test`` with seeds 2, 3 and 4. At
-commit a15cbc9 the storms refused 155 to 163 events a seed, and every seed
-passed with 91 to 95 trailers and as many log reports.
+commit 7d2f61a ``make output-test`` passed every seed with 151 to 160
+trailers and as many log reports, and the storms refused 134 to 153 events
+a seed.
+
+Further cases check the rules of this section one at a time.
+
+* Three steps stall the bus so that the step's last atom waits in the
+  output, choice or hold register while every face end and the home end are
+  taken. The trailer must follow that atom with the step's count and
+  checksum.
+* A step whose home end comes 300 cycles after every face has closed must
+  get no trailer before it.
+* A walk of 48 steps sets each home status bit 0 to 5 alone, each reader
+  status bit 1 to 6 on each face and a close width that differs on each
+  face, every step with a width of its own, and compares each trailer with
+  the trailer bits table.
+* Steps 65535 and 0 run with step 0 waiting behind 65535 on face 0 and
+  stale steps 65534 and 65533 flushed on faces 0 and 2.
+* Every lost-step trailer of the storms must carry the newest begin refused
+  before it, and the step log ports must hold between reports.
+* After the first two rounds of the full-rate step, no face may be served
+  twice while another face with atoms left waits.
+* Sixty atoms on face 4 alone at full rate must take no more than three
+  cycles an atom. They took 178 cycles on every seed at commit 7d2f61a.
+
+The rate case also fails once the face reaches two cycles an atom, and
+until then it prints its result as a listed miss against that rate, which
+an earlier description of the scheduler gave. The bus takes one record in
+three cycles, so the design does not need two. The port itself stops a
+simulation on trailer bits left at a begin or still on their way when the
+trailer is chosen, on a registered width check that differs from the
+record, and on a control record applied outside a step. The testbench
+asserts that each registered choice equals the condition it replaces.
 
 ``make output-ready`` synthesizes the scheduler alone and fails unless every
 ``face_ready`` bit is driven by a flop output and feeds no cell inside the
@@ -859,31 +921,53 @@ scheduler. ``make output-ready-plant`` reads the pop back from
 requires the run to fail with that check's message. An RTL fault is planted
 by sed in a copy of ``output_port.sv``.
 
-=================== =================================== ========================
-Plant               Bad input                           Check that must fail
-=================== =================================== ========================
-``log-latency``     each step timed from its queue pop  log latency
-``log-face-count``  faces closed as broken or timed     log face counts
-                    out log their count
-``silent-drop``     ``stat_event_drop`` held low        a drop pulse for every
-                                                        step without a trailer
-``no-lost-trailer`` the lost-step trailer never sent    the newest step's
-                                                        trailer
-``protocol-burst``  ``+burst_protocol``, steps begun    the queue bound
-                    without waiting for trailers
-``close-pulses``    ``tb_pulse_sync +close_pulses``,    the crossing's own
-                    two pulses one source cycle apart   simulation check
-=================== =================================== ========================
+===================== =================================== ========================
+Plant                 Bad input                           Check that must fail
+===================== =================================== ========================
+``log-latency``       each step timed from its queue pop  log latency
+``log-face-count``    faces closed as broken or timed     log face counts
+                      out log their count
+``silent-drop``       ``stat_event_drop`` held low        a drop pulse for every
+                                                          step without a trailer
+``no-lost-trailer``   the lost-step trailer never sent    the newest step's
+                                                          trailer
+``trailer-hold``      the trailer chosen without waiting  the held last atom
+                      for an empty hold register
+``late-home-end``     the trailer chosen without the      the late home end
+                      home end
+``lost-number``       the lost step's number kept from    the lost-step number
+                      the first refusal
+``home-protocol-bit`` home status bit 5 not carried to    the status walk
+                      trailer bit 29
+``step-wrap``         an older step tested by ``<``       the step number wrap
+                      without the wrap
+``same-face``         the face served last may be picked  the round robin
+                      again
+``log-hold``          the step log ports loaded by every  the log ports hold
+                      record                              between reports
+``protocol-burst``    ``+burst_protocol``, steps begun    the queue bound
+                      without waiting for trailers
+``close-pulses``      ``tb_pulse_sync +close_pulses``,    the crossing's own
+                      two pulses one source cycle apart   simulation check
+===================== =================================== ========================
 
-At commit 61c6ee5 (``make output-plant``) every plant was caught, for
-example:
+At commit 7d2f61a ``make -j3 output-plant`` caught all 13 plants in 3 min
+44 s (9 min 29 s of CPU time), for example:
 
 .. code-block:: text
 
-   output-plant:   ERROR: log latency of step 1 is 2261, expected 2262
-   output-plant:   ERROR: first storm: step 303 got no trailer and no drop was flagged
+   output-plant:   ERROR: log latency of step 1 is 2264, expected 2266
+   output-plant:   ERROR: held last atom, 3 late: 99 trailers, expected 100
+   output-plant:   ERROR: trailer of step 410 sent before its home end
+   output-plant:   ERROR: storm: lost-step trailer of step 303, but step 304 was refused before it
+   output-plant:   ERROR: face 1 served twice while face 0 waited
    output-plant:   ERROR: bound broken, home event of step 203 found the event queue full
-   output-plant:   ERROR: tb_pulse_sync.dut: pulse sent before the destination took the previous one
+
+Two more plants were run once and left out of the target, because the
+status walk and the idle-cycle check each have a plant in it: close widths
+compared with the default width, which the walk catches, and a pick that
+waits one cycle more, which the idle-cycle and rate checks catch. Their runs
+are in the run record of the output port cases.
 
 Out of context at commit 61c6ee5 the scheduler's wrapper, which now also
 registers the log ports, took 1,757 LUT4, 2,040 FF and 13 DPR16X4 and
@@ -1159,11 +1243,21 @@ Testbench               Cases
                         state at every end a reader takes and at every
                         ``bank_opened`` pulse, the statistics pulses, bins
                         kept after the free, every bin walked again with
-                        each atom fetched through the snapshot port, and a
-                        link drop that breaks both banks in one cycle
-``tb_output_port``      a full-rate step with an idle-cycle check, every face
-                        fault and a home fault in one trailer, a late face, a
-                        face one step ahead, a stale step, the recovery trailer
+                        each atom fetched through the snapshot port, a
+                        link drop that breaks both banks in one cycle, and
+                        every end record checked, as its reader decides it,
+                        against the bank's own step, fill, status, sum,
+                        width and close
+``tb_output_port``      a full-rate step with an idle-cycle and a round robin
+                        check, every face fault and a home fault in one
+                        trailer, a late face, a face one step ahead, a stale
+                        step, the recovery trailer, the last atom held in the
+                        output, choice and hold registers behind a stalled
+                        bus, a late home end, a walk of every home and reader
+                        status bit and of differing close widths, steps across
+                        the number's wrap, the lost-step numbers and the log
+                        ports' hold (see Checks under `Output scheduler`_),
+                        and one face alone at full rate
 ``tb_cbus``             records before lock, a bad idle slot, a sender restarted
                         one beat late, each side reset alone, the output
                         port looped back into the input port, and the output
