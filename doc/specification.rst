@@ -144,6 +144,8 @@ Bit   Meaning
 2     step checksum differs from the compute device's step end checksum
 3     uncorrectable ECC error in the home store during the step
 4     compute bus slot alignment was lost during the step
+5     the step was lost in the home store and its number, counted on
+      from the step before, may differ from the compute device's
 ===== ===============================================================
 
 Close status, on the step end record a filter sends on its link:
@@ -189,7 +191,8 @@ Bits    Meaning
 26      home checksum mismatch
 27      uncorrectable home ECC error
 28      core was reset while the step was open
-29      protocol error
+29      protocol error: reader status bit 6 of any face, home status
+        bit 5, or a step lost in the output port's event queue
 30      compute bus slot alignment lost during the step
 31      halo width differs from a neighbor's
 41:32   zero
