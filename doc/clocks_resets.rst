@@ -205,9 +205,12 @@ The receive buffer is always ready outside reset, so its slice is built
 without the skid register (``BACKPRESSURE`` 0) as a plain register with the
 same ready behaviour, and a simulation check stops if the buffer ever
 stalls it. The buffer's ``link_up`` is delayed by one
-cycle through a flop to match, and every record reaches the buffer on the
-same side of a link drop or rise as the link port put it. The filters and
-the registers see the undelayed ``link_up``.
+cycle through a flop to match, and the buffer registers it again with each
+record it takes, so every record reaches the buffer's decode on the same
+side of a link drop or rise as the link port put it. A drop or a rise
+reaches the buffer's bank decode two core cycles after the link port's
+``link_up`` changes, a cycle later than at the release. The filters and the
+registers see the undelayed ``link_up``.
 
 Each slice adds one core cycle to its stream. A z-stage record that a
 neighbor relays through all three stages passes eleven slices on its way
@@ -218,6 +221,20 @@ reader and compute bus output). That adds 110 ns against the
 specification's 150 µs halo latency. The output port raises trailer_sent when it loads the trailer into its output register, so
 the pulse now leads the trailer's arrival at the compute bus output port by
 one more cycle.
+
+The registered decisions of the receive buffers and the output port add a
+few cycles more. A receive buffer passes an atom one cycle later and a close
+two cycles later than the release RTL (commit be92c35), and a step's close
+passes at most three buffers on its way to the trailer. The output port
+takes one cycle more for an atom, two more for a begin or a trailer, and
+three more for a trailer whose home end comes last. The trailer of a step
+therefore reaches the compute bus at most about a dozen core cycles
+(120 ns) later than at the release. The differences were measured on each
+unit alone at commits be92c35 and 7d2f61a, with testbenches that are not
+kept in the repository, and the sum is derived. No full-length run in the
+run records includes these changes, so the halo latencies there are those
+of the release RTL, and the event model of :doc:`budgets` works in whole
+records, not core cycles.
 
 Watchdog and recovery
 ---------------------
