@@ -80,10 +80,10 @@ output direction sends, for each step in step order, the step begin record,
 the halo atom records and the trailer.
 
 The compute device begins step n + 2 only after it has received the trailer
-of step n. With that rule the output port never holds more than three steps'
-events, and every step gets its own trailer. A device that breaks the rule
-still gets a trailer for every step it waits on, but not one per step, as the
-last row below says.
+of step n. With that rule the output port's queue of home step events never
+holds more than three of its four entries, and every step gets its own
+trailer. A device that breaks the rule still gets a trailer for every step
+it waits on, but not one per step, as the last row below says.
 
 ============================== ================================================
 Situation                      Outcome
@@ -98,8 +98,8 @@ being written                  mismatch) and the new step opens
 write-back after a core reset  dropped until the next step begin, the open
                                step's trailer has bits 28 and 0 set
 step begin while the output    the step is refused and counted in event_drops.
-port already holds three       Steps queued before it are delivered normally.
-steps' events                  Then one lost-step trailer is sent for the
+port's event queue is full     Steps queued before it are delivered normally.
+(four events)                  Then one lost-step trailer is sent for the
                                newest refused step, with bits 29 and 0 set,
                                count and checksum 0 and no begin record. Every
                                step refused before that trailer shares it
