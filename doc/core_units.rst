@@ -901,7 +901,8 @@ Further cases check the rules of this section one at a time.
 * After the first two rounds of the full-rate step, no face may be served
   twice while another face with atoms left waits.
 * Sixty atoms on face 4 alone at full rate must take no more than three
-  cycles an atom. They took 178 cycles on every seed at commit 7d2f61a.
+  cycles an atom. They took 178 cycles on seeds 2, 3 and 4 at commit
+  7d2f61a.
 
 The rate case also fails once the face reaches two cycles an atom, and
 until then it prints its result as a listed miss against that rate, which
@@ -910,7 +911,8 @@ three cycles, so the design does not need two. The port itself stops a
 simulation on trailer bits left at a begin or still on their way when the
 trailer is chosen, on a registered width check that differs from the
 record, and on a control record applied outside a step. The testbench
-asserts that each registered choice equals the condition it replaces.
+asserts that at most one record is chosen a cycle and that each registered
+choice and control check equals the live condition it stands for.
 
 ``make output-ready`` synthesizes the scheduler alone and fails unless every
 ``face_ready`` bit is driven by a flop output and feeds no cell inside the
