@@ -108,7 +108,10 @@ between columns 17 and 68.
 Seed 1, the committed seed, missed two clocks. Core reached 95.24 MHz on
 another home store path (`take_valid` into `order_lost[0]`, 10.50 ns with
 8.83 ns of routing), and sclk_r 143.93 MHz on face 3's link training, from
-`near_bottom` into `votes` (6.95 ns with 5.45 ns of routing). The same
+`near_bottom` into `votes` (6.95 ns with 5.45 ns of routing). The flop
+that the report names after `near_bottom` holds a `tap_target` bit, and the
+path runs through the tap controller's compare of `tap_target` with `tap`
+and comes back as `tap_settled`. The same
 training logic (`near_bottom` into `taps_ready`) limits sclk_l and sclk_r
 on seeds 3 and 4 as well, with 8 to 17 % margin there. The `votes` flop
 at the end of the seed 1 path had a decoded LSR (`tracking_LUT4_C_Z`) and a
