@@ -32,7 +32,7 @@ faults=(
   "no-step|rtl/core/snapshot_unit.sv|s/if (trailer_seen .. closed_valid) begin/if (1'b1) begin/|tb_snapshot_unit||"
   "busy-start|rtl/core/snapshot_unit.sv|s/            if (busy .. bad_control)$/            if (bad_control)/|tb_snapshot_unit||"
   "cell-filter|rtl/core/snapshot_unit.sv|s/if (filter \&\& (number_cell/if (1'b0 \&\& (number_cell/|tb_snapshot_unit||"
-  "reset-end|rtl/core/snapshot_stream.sv|s/        if (stream_open) begin/        if (1'b0) begin/|tb_snapshot_unit||"
+  "reset-end|rtl/core/snapshot_stream.sv|s/assign abort_emit   = !move \&\& abort_send \&\& stream_open;/assign abort_emit   = 1'b0;/|tb_snapshot_unit||"
   "cell-ready|rtl/core/home_store.sv|s/assign cell_ready = !take_valid;/assign cell_ready = 1'b1;/|tb_snapshot_home||"
   "bins-unchecked|rtl/core/snapshot_unit.sv|s/pick_bins   <= source != 3'(HOME) \&\& bins_ready\[source\]\[bank\];/pick_bins   <= source != 3'(HOME);/|tb_snapshot_receive||"
   "port-queue|rtl/core/snapshot_port_slice.sv|s/parameter int DEPTH     = 8/parameter int DEPTH     = 2/|tb_snapshot_unit||"
