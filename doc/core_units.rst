@@ -1249,7 +1249,14 @@ Testbench               Cases
                         link drop that breaks both banks in one cycle, and
                         every end record checked, as its reader decides it,
                         against the bank's own step, fill, status, sum,
-                        width and close
+                        width and close; and close race rounds, a step whose
+                        last atom comes alone and whose timeout lands from
+                        three cycles before to three after that atom, at two
+                        reader densities, which together must close in the
+                        cycle of the last atom's write and in a cycle either
+                        side of it, every reader giving the begin,
+                        every stored atom in arrival order and the timed-out
+                        end with the stored count and sum
 ``tb_output_port``      a full-rate step with an idle-cycle and a round robin
                         check, every face fault and a home fault in one
                         trailer, a late face, a face one step ahead, a stale
