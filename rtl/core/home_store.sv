@@ -115,14 +115,23 @@ module home_store
   logic                    take_valid;
   record_t                 take_record;
   logic [SUM_W-1:0]        take_term;
-  logic                    take_in_range;
+  logic                    take_begin, take_atom, take_end, take_write;
+  logic                    new_bank;
 
+  // Decode the kind, the range and the bank here, so the open and write
+  // decisions start from flops of their own instead of the record register,
+  // which spans the memories.
   always_ff @(posedge clk) begin
     take_record   <= in_record;
     take_term     <= rec_sum_term(in_record);
-    take_in_range <= in_record[X_LSB+22 +: 2] == 2'b00 && in_record[Y_LSB+22 +: 2] == 2'b00
-                     && in_record[Z_LSB+22 +: 2] == 2'b00;
     take_valid    <= in_valid && !rst;
+    take_begin    <= in_valid && !rst && rec_kind(in_record) == KIND_BEGIN;
+    take_atom     <= in_valid && !rst && rec_kind(in_record) == KIND_ATOM;
+    take_end      <= in_valid && !rst && rec_kind(in_record) == KIND_END;
+    take_write    <= in_valid && !rst && rec_kind(in_record) == KIND_ATOM
+                     && in_record[X_LSB+22 +: 2] == 2'b00 && in_record[Y_LSB+22 +: 2] == 2'b00
+                     && in_record[Z_LSB+22 +: 2] == 2'b00;
+    new_bank      <= in_record[STEP_LSB];
   end
 
   // Write side
@@ -147,20 +156,15 @@ module home_store
   logic [STEP_W-1:0]       tail_lost;
   logic                    tail_break;
   logic                    drop_pulse;
-  kind_t                   take_kind;
-  logic                    new_bank;
-
-  assign take_kind = rec_kind(take_record);
-  assign new_bank  = (rec_step(take_record) & STEP_W'(1)) != '0;
+  logic                    write_ready;
 
   store_secded_encode #(.DATA_W(REC_W)) encode (
     .data(take_record), .check(write_check), .parity(write_parity)
   );
 
-  assign write_enable  = take_valid && take_kind == KIND_ATOM && writing && take_in_range
-                         && bank_fill[write_bank] != FILL_W'(BANK_SIZE);
+  assign write_enable  = take_write && write_ready;
   assign write_address = {write_bank, bank_fill[write_bank][BANK_LOG2-1:0]};
-  assign open_request  = take_valid && take_kind == KIND_BEGIN;
+  assign open_request  = take_begin;
   // The order never holds more than three entries, so the room check stays
   // off the reader's release.
   assign order_room    = order_count != 3'(ORDER);
@@ -185,6 +189,7 @@ module home_store
 
     if (rst) begin
       writing          <= 1'b0;
+      write_ready      <= 1'b0;
       write_bank       <= 1'b0;
       write_count      <= '0;
       write_sum        <= '0;
@@ -203,67 +208,61 @@ module home_store
       if (bank_release)
         bank_busy[read_bank] <= 1'b0;
 
-      if (take_valid) begin
-        case (take_kind)
-          KIND_BEGIN: begin
-            // A begin inside an open write-back ends that step short.
-            if (writing) begin
-              bank_written[write_bank] <= 1'b1;
-              bank_count[write_bank]   <= write_count;
-              bank_sum[write_bank]     <= write_sum;
-              bank_status[write_bank]  <= STATUS_W'((1 << HS_INCOMPLETE) | (1 << HS_COUNT)
-                                          | (int'(write_misaligned) << HS_BUS_ALIGN));
-            end
-            writing          <= open_bank;
-            write_bank       <= new_bank;
-            write_count      <= '0;
-            write_sum        <= '0;
-            write_dropped    <= 1'b0;
-            write_misaligned <= !bus_aligned;
-            if (open_bank) begin
-              bank_busy[new_bank]    <= 1'b1;
-              bank_written[new_bank] <= 1'b0;
-              bank_fill[new_bank]    <= '0;
-              bank_step[new_bank]    <= rec_step(take_record);
-              bank_opened[new_bank]  <= 1'b1;
-            end else begin
-              drop_pulse <= 1'b1;
-            end
-          end
-
-          KIND_ATOM: begin
-            if (writing) begin
-              write_count <= write_count + COUNT_W'(1);
-              write_sum   <= write_sum + take_term;
-            end
-            if (write_enable)
-              bank_fill[write_bank] <= bank_fill[write_bank] + FILL_W'(1);
-            else begin
-              drop_pulse <= 1'b1;
-              if (writing) write_dropped <= 1'b1;
-            end
-          end
-
-          KIND_END: begin
-            if (writing) begin
-              writing                  <= 1'b0;
-              bank_written[write_bank] <= 1'b1;
-              bank_count[write_bank]   <= write_count;
-              bank_sum[write_bank]     <= write_sum;
-              bank_status[write_bank]  <= STATUS_W'(
-                  (int'(write_count != rec_count(take_record)) << HS_COUNT)
-                | (int'(write_sum != rec_sum(take_record)) << HS_SUM)
-                | (int'(write_misaligned || !bus_aligned) << HS_BUS_ALIGN)
-                | (int'(write_dropped || write_misaligned || !bus_aligned
-                        || write_count != rec_count(take_record)
-                        || write_sum != rec_sum(take_record)) << HS_INCOMPLETE));
-            end else begin
-              drop_pulse <= 1'b1;
-            end
-          end
-
-          default: ;
-        endcase
+      if (take_begin) begin
+        // A begin inside an open write-back ends that step short.
+        if (writing) begin
+          bank_written[write_bank] <= 1'b1;
+          bank_count[write_bank]   <= write_count;
+          bank_sum[write_bank]     <= write_sum;
+          bank_status[write_bank]  <= STATUS_W'((1 << HS_INCOMPLETE) | (1 << HS_COUNT)
+                                      | (int'(write_misaligned) << HS_BUS_ALIGN));
+        end
+        writing          <= open_bank;
+        write_ready      <= open_bank && FILL_W'(0) != FILL_W'(BANK_SIZE);
+        write_bank       <= new_bank;
+        write_count      <= '0;
+        write_sum        <= '0;
+        write_dropped    <= 1'b0;
+        write_misaligned <= !bus_aligned;
+        if (open_bank) begin
+          bank_busy[new_bank]    <= 1'b1;
+          bank_written[new_bank] <= 1'b0;
+          bank_fill[new_bank]    <= '0;
+          bank_step[new_bank]    <= rec_step(take_record);
+          bank_opened[new_bank]  <= 1'b1;
+        end else begin
+          drop_pulse <= 1'b1;
+        end
+      end else if (take_atom) begin
+        if (writing) begin
+          write_count <= write_count + COUNT_W'(1);
+          write_sum   <= write_sum + take_term;
+        end
+        // keep the room of the open bank in a flop, off the memory write enables
+        if (write_enable) begin
+          bank_fill[write_bank] <= bank_fill[write_bank] + FILL_W'(1);
+          write_ready           <= bank_fill[write_bank] + FILL_W'(1) != FILL_W'(BANK_SIZE);
+        end else begin
+          drop_pulse <= 1'b1;
+          if (writing) write_dropped <= 1'b1;
+        end
+      end else if (take_end) begin
+        if (writing) begin
+          writing                  <= 1'b0;
+          write_ready              <= 1'b0;
+          bank_written[write_bank] <= 1'b1;
+          bank_count[write_bank]   <= write_count;
+          bank_sum[write_bank]     <= write_sum;
+          bank_status[write_bank]  <= STATUS_W'(
+              (int'(write_count != rec_count(take_record)) << HS_COUNT)
+            | (int'(write_sum != rec_sum(take_record)) << HS_SUM)
+            | (int'(write_misaligned || !bus_aligned) << HS_BUS_ALIGN)
+            | (int'(write_dropped || write_misaligned || !bus_aligned
+                    || write_count != rec_count(take_record)
+                    || write_sum != rec_sum(take_record)) << HS_INCOMPLETE));
+        end else begin
+          drop_pulse <= 1'b1;
+        end
       end
 
       // keep the step order, allowing a release and a begin in one cycle
@@ -372,10 +371,6 @@ module home_store
   always_comb begin
     issue        = 1'b0;
     issue_atom   = 1'b0;
-    // free the bank the cycle after its end record, from the phase alone,
-    // which keeps the write side's open check short
-    bank_release = read_phase == READ_RELEASE && !read_lost;
-    step_release = read_phase == READ_RELEASE && lost_index == order_lost[0];
     issue_record = make_control(KIND_BEGIN, read_step, '0, '0, begin_width, '0);
     if (credit && bank_ready) begin
       case (read_phase)
@@ -397,6 +392,22 @@ module home_store
         default: ;
       endcase
     end
+  end
+
+  // Register both releases on the issue of the end record, so they reach the
+  // write side and the order from flops. The release cycle's lost count is
+  // the entry's count after this cycle, which a lost begin of this cycle may
+  // still raise when the entry is the newest.
+  logic ending;
+  logic lost_raised;
+
+  assign ending      = read_phase == READ_ATOMS && issue && !issue_atom;
+  assign lost_raised = open_lost && tail_slot == 2'd0;
+
+  always_ff @(posedge clk) begin
+    bank_release <= !rst && ending && !read_lost;
+    step_release <= !rst && ending && (lost_raised ? lost_index == tail_lost + STEP_W'(1)
+                                                   : lost_index == order_lost[0]);
   end
 
   always_ff @(posedge clk)
