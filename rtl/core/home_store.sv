@@ -104,10 +104,11 @@ module home_store
 
   // Storage, one array a bank, so each bank's block RAM output is
   // registered before the banks are selected. Synthesis adds no collision
-  // logic on them. The broadcast reader issues a place at the earliest two
-  // cycles after its write, and a snapshot reads only a free bank, which
-  // takes no write before the cycle after its open. A read that meets a
-  // write is one that nothing issued.
+  // logic on them. The write lands a cycle after its take, and the broadcast
+  // reader issues the place at the earliest two cycles after the take. A
+  // snapshot reads only a free bank, and a bank stays busy from its open
+  // until after its last write has landed. A read that meets a write is one
+  // that nothing issued.
   (* no_rw_check *) logic [WORD_W-1:0] memory_even [BANK_SIZE];
   (* no_rw_check *) logic [WORD_W-1:0] memory_odd  [BANK_SIZE];
 
@@ -175,12 +176,24 @@ module home_store
   assign order_slot    = 2'(step_release ? order_count - 3'd1 : order_count);
   assign tail_slot     = order_slot - 2'd1;
 
+  // Register the memory write, so the check bits and the enable reach the
+  // block RAMs from flops.
+  logic                    store_enable;
+  logic [BANK_LOG2:0]      store_address;
+  logic [WORD_W-1:0]       store_word;
+
+  always_ff @(posedge clk) begin
+    store_enable  <= write_enable;
+    store_address <= write_address;
+    store_word    <= {write_parity, write_check, take_record};
+  end
+
   always_ff @(posedge clk)
-    if (write_enable) begin
-      if (write_address[BANK_LOG2])
-        memory_odd[write_address[BANK_LOG2-1:0]] <= {write_parity, write_check, take_record};
+    if (store_enable) begin
+      if (store_address[BANK_LOG2])
+        memory_odd[store_address[BANK_LOG2-1:0]] <= store_word;
       else
-        memory_even[write_address[BANK_LOG2-1:0]] <= {write_parity, write_check, take_record};
+        memory_even[store_address[BANK_LOG2-1:0]] <= store_word;
     end
 
   always_ff @(posedge clk) begin
