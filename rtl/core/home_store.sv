@@ -142,10 +142,10 @@ module home_store
   logic [SUM_W-1:0]        write_sum;
   logic                    write_dropped;
   logic                    write_misaligned;
-  logic                    write_enable;
-  logic [BANK_LOG2:0]      write_address;
-  logic [CHECK_W-1:0]      write_check;
-  logic                    write_parity;
+  logic                    atom_write;
+  logic [BANK_LOG2:0]      atom_address;
+  logic [CHECK_W-1:0]      atom_check;
+  logic                    atom_parity;
   logic                    open_bank;
   logic                    open_request;
   logic                    open_lost;
@@ -160,11 +160,11 @@ module home_store
   logic                    write_ready;
 
   store_secded_encode #(.DATA_W(REC_W)) encode (
-    .data(take_record), .check(write_check), .parity(write_parity)
+    .data(take_record), .check(atom_check), .parity(atom_parity)
   );
 
-  assign write_enable  = take_write && write_ready;
-  assign write_address = {write_bank, bank_fill[write_bank][BANK_LOG2-1:0]};
+  assign atom_write    = take_write && write_ready;
+  assign atom_address  = {write_bank, bank_fill[write_bank][BANK_LOG2-1:0]};
   assign open_request  = take_begin;
   // The order never holds more than three entries, so the room check stays
   // off the reader's release.
@@ -178,22 +178,26 @@ module home_store
 
   // Register the memory write, so the check bits and the enable reach the
   // block RAMs from flops.
-  logic                    store_enable;
-  logic [BANK_LOG2:0]      store_address;
-  logic [WORD_W-1:0]       store_word;
+  logic                    write_enable;
+  logic [BANK_LOG2:0]      write_address;
+  logic [CHECK_W-1:0]      write_check;
+  logic                    write_parity;
+  record_t                 write_record;
 
   always_ff @(posedge clk) begin
-    store_enable  <= write_enable;
-    store_address <= write_address;
-    store_word    <= {write_parity, write_check, take_record};
+    write_enable  <= atom_write;
+    write_address <= atom_address;
+    write_check   <= atom_check;
+    write_parity  <= atom_parity;
+    write_record  <= take_record;
   end
 
   always_ff @(posedge clk)
-    if (store_enable) begin
-      if (store_address[BANK_LOG2])
-        memory_odd[store_address[BANK_LOG2-1:0]] <= store_word;
+    if (write_enable) begin
+      if (write_address[BANK_LOG2])
+        memory_odd[write_address[BANK_LOG2-1:0]] <= {write_parity, write_check, write_record};
       else
-        memory_even[store_address[BANK_LOG2-1:0]] <= store_word;
+        memory_even[write_address[BANK_LOG2-1:0]] <= {write_parity, write_check, write_record};
     end
 
   always_ff @(posedge clk) begin
@@ -252,7 +256,7 @@ module home_store
           write_sum   <= write_sum + take_term;
         end
         // keep the room of the open bank in a flop, off the memory write enables
-        if (write_enable) begin
+        if (atom_write) begin
           bank_fill[write_bank] <= bank_fill[write_bank] + FILL_W'(1);
           write_ready           <= bank_fill[write_bank] + FILL_W'(1) != FILL_W'(BANK_SIZE);
         end else begin
@@ -695,7 +699,7 @@ module home_store
   always_comb begin
     op0_kind = OP_SCRUB;
     op0_key  = scrub_key;
-    if (write_enable) begin
+    if (atom_write) begin
       op0_kind = OP_INSERT;
       op0_key  = {write_bank, take_cell};
     end else if (cell_request && cell_ready) begin
@@ -730,7 +734,7 @@ module home_store
     op1_kind   <= op0_kind;
     op1_key    <= op0_key;
     op1_tag    <= op0_tag;
-    op1_atom   <= write_address[BANK_LOG2-1:0];
+    op1_atom   <= atom_address[BANK_LOG2-1:0];
   end
 
   // Stage 2: hold the words in fabric, and match the entry against the two
