@@ -248,10 +248,24 @@ module link_train #(
       forced <= retrain_force && enable;
     end
 
+  // Register the settled flags before any decision reads them. The tap
+  // controllers form them from a compare with tap_target, and that compare
+  // in front of the judgement was the longest sclk path. A flag is a cycle
+  // old, so it is cleared after a load or a tracking move, and hold_off
+  // covers every other target write. Only a rising flag arrives a cycle
+  // late, which adds one cycle when SCAN starts and one in SET.
+  logic taps_settled, clock_settled;
+
+  always_ff @(posedge clk) begin
+    taps_settled <= &tap_settled && !tap_load
+                    && !((state == WAIT_PEER || state == FRAME) && clock_target_move);
+    clock_settled <= tap_settled[2];
+  end
+
   // Judge the taps from a flop. A written target holds this off for three
   // cycles, which covers the flop and the first MOVE pulse.
   always_ff @(posedge clk)
-    taps_ready <= !tap_load && &tap_settled && hold_off == 2'd0 && state != CHOOSE
+    taps_ready <= !tap_load && taps_settled && hold_off == 2'd0 && state != CHOOSE
                   && !(state == SCAN && timer == STEP_KEEP);
 
   // Decide a cycle ahead that the keep step of a tap runs, which is the
@@ -263,7 +277,7 @@ module link_train #(
   always_ff @(posedge clk or posedge rst)
     if (rst) keep_step <= 1'b0;
     else     keep_step <= taps_ready && timer == STEP_KEEP - 8'd1 && state == SCAN
-                          && !tap_load && &tap_settled && hold_off == 2'd0 && !restart;
+                          && !tap_load && taps_settled && hold_off == 2'd0 && !restart;
 
   // Decode the steps from the timer's next value, so that the wide enables
   // of a step start at flops. In SCAN the timer moves only while taps_ready
@@ -589,6 +603,15 @@ module link_train #(
     near_bottom <= tap_target[2] <= 7'd2 || tap_target[1] <= 7'd1 || tap_target[0] <= 7'd1;
   end
 
+  // Decide a cycle ahead which cycles may vote. A cycle with a step, a
+  // target move or the new target is closed. The new target is closed
+  // because clock_settled still shows the old one in that cycle.
+  logic vote_open;
+
+  always_ff @(posedge clk)
+    vote_open <= !(tracking && (votes == 6'(VOTES) || votes == -6'(VOTES)))
+                 && !(tracking && (step_up || step_down)) && !clock_target_move;
+
   always_ff @(posedge clk)
     if (!tracking) begin
       votes <= '0;
@@ -599,7 +622,7 @@ module link_train #(
       step_down <= votes == -6'(VOTES);
       if (votes == 6'(VOTES) || votes == -6'(VOTES))
         votes <= '0;
-      else if (tap_settled[2] && !step_up && !step_down && !clock_target_move) begin
+      else if (clock_settled && vote_open) begin
         if ((clock_a && edge_low_a) || (clock_b && !edge_low_a))
           votes <= votes + 6'sd1;
         else if (clock_a || clock_b)
