@@ -603,32 +603,39 @@ module link_train #(
     near_bottom <= tap_target[2] <= 7'd2 || tap_target[1] <= 7'd1 || tap_target[0] <= 7'd1;
   end
 
-  // Decide a cycle ahead which cycles may vote. A cycle with a step, a
-  // target move or the new target is closed. The new target is closed
-  // because clock_settled still shows the old one in that cycle.
-  logic vote_open;
+  // Classify each vote a cycle ahead from the clock pair's word. A cycle
+  // with a step, a target move or the new target casts no vote, the last
+  // because clock_settled still shows the old target in that cycle.
+  // edge_low_a changes only in SCAN, so it is the same a cycle later.
+  logic vote_open, vote_later, vote_earlier, vote_clear;
+
+  assign vote_open = !(tracking && (votes == 6'(VOTES) || votes == -6'(VOTES)))
+                     && !(tracking && (step_up || step_down)) && !clock_target_move;
+
+  always_ff @(posedge clk) begin
+    vote_later <= vote_open && rx_word[2] == (edge_low_a ? 4'b1010 : 4'b0101);
+    vote_earlier <= vote_open && rx_word[2] == (edge_low_a ? 4'b0101 : 4'b1010);
+  end
+
+  // Clear the votes from one flop, set outside tracking and in the cycle
+  // that the count reaches a step, so that no compare sits on their D path
+  always_ff @(posedge clk)
+    vote_clear <= !(state == WAIT_PEER || state == FRAME)
+                  || (!vote_clear && clock_settled
+                      && ((vote_later && votes == 6'(VOTES - 1)) || (vote_earlier && votes == -6'(VOTES - 1))));
 
   always_ff @(posedge clk)
-    vote_open <= !(tracking && (votes == 6'(VOTES) || votes == -6'(VOTES)))
-                 && !(tracking && (step_up || step_down)) && !clock_target_move;
-
-  always_ff @(posedge clk)
-    if (!tracking) begin
+    if (vote_clear)
       votes <= '0;
-      step_up <= 1'b0;
-      step_down <= 1'b0;
-    end else begin
-      step_up <= votes == 6'(VOTES);
-      step_down <= votes == -6'(VOTES);
-      if (votes == 6'(VOTES) || votes == -6'(VOTES))
-        votes <= '0;
-      else if (clock_settled && vote_open) begin
-        if ((clock_a && edge_low_a) || (clock_b && !edge_low_a))
-          votes <= votes + 6'sd1;
-        else if (clock_a || clock_b)
-          votes <= votes - 6'sd1;
-      end
-    end
+    else if (clock_settled && vote_later)
+      votes <= votes + 6'sd1;
+    else if (clock_settled && vote_earlier)
+      votes <= votes - 6'sd1;
+
+  always_ff @(posedge clk) begin
+    step_up <= tracking && votes == 6'(VOTES);
+    step_down <= tracking && votes == -6'(VOTES);
+  end
 
   always_ff @(posedge clk)
     if (!tracking) begin
