@@ -472,20 +472,39 @@ module snapshot_unit
 
   // Answers of the current source
   // Only the current source has requests outstanding, because a source is
-  // left only when its reads and lookup have all been answered, so the
-  // valid flags are merged without the source multiplexer.
+  // left only when its reads and lookup have all been answered, so at most
+  // one port stage holds an answer in a cycle. Each answer is gated by its
+  // own stage's valid flag and the gated answers are ORed, so the source
+  // register, which sits with the engine, does not select among port stages
+  // that lie across the die.
   assign read_taken   = read_valid;
   assign answer_valid = home_port_answer_valid || |face_answer_valid;
   assign answer_some  = home_port_answer_some || |face_answer_some;
 
-  always_comb
-    if (source == 3'(HOME)) begin
-      answer_pointer = home_port_answer_pointer;
-      answer_count   = home_port_answer_count;
-    end else begin
-      answer_pointer = 11'(face_answer_pointer[source]);
-      answer_count   = 12'(face_answer_count[source]);
+  always_comb begin
+    answer_pointer = home_port_answer_valid ? home_port_answer_pointer : '0;
+    answer_count   = home_port_answer_valid ? home_port_answer_count : '0;
+    for (int f = 0; f < FACES; f++)
+      if (face_answer_valid[f]) begin
+        answer_pointer = answer_pointer | 11'(face_answer_pointer[f]);
+        answer_count   = answer_count | 12'(face_answer_count[f]);
+      end
+  end
+
+  // Check in simulation that no two port stages answer in one cycle, and
+  // that only the current source answers while a read or lookup is owed
+  // synthesis translate_off
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if ($countones({home_port_answer_valid, face_answer_valid}) > 1)
+        $error("snapshot_unit: two sources answer a lookup in one cycle");
+      if ($countones({home_port_data_valid, face_data_valid}) > 1)
+        $error("snapshot_unit: two sources answer a read in one cycle");
+      if (in_flight != '0 && (source == 3'(HOME) ? |face_data_valid
+                              : (home_port_data_valid || (face_data_valid & ~(FACES'(1) << source)) != '0)))
+        $error("snapshot_unit: a source other than the current one answers a read");
     end
+  // synthesis translate_on
 
   // Room for the request being made and every record still to come back
   assign credit = 5'(queue_count) + 5'(in_flight) + 5'(read_valid) < 5'(QUEUE);
@@ -821,11 +840,14 @@ module snapshot_unit
 
   assign data_valid = home_port_data_valid || |face_data_valid;
 
-  always_comb
-    if (source == 3'(HOME))
-      data_record = home_port_data_record;
-    else
-      data_record = face_data_record[source];
+  // The read answers are merged as the lookup answers are, each gated by
+  // its own port stage's valid flag.
+  always_comb begin
+    data_record = home_port_data_valid ? home_port_data_record : '0;
+    for (int f = 0; f < FACES; f++)
+      if (face_data_valid[f])
+        data_record = data_record | face_data_record[f];
+  end
 
   // An answer with no read in flight belongs to a read cut off by a reset,
   // and is ignored.
