@@ -1,14 +1,13 @@
-# Floorplan of the link ports, receive buffers and host port
+# Block RAM floorplan
 #
 # nextpnr-ecp5 runs this file before placement (--pre-place), with the packed
-# design in ctx. It puts the block RAMs of each link port on the sites of its
-# band's block RAM row nearest its bank, and those of the face's receive
-# buffer on the next sites inward, in one run. The host port's block RAMs and
-# the snapshot buffer go on the top row below the RGMII pins. The static
-# placer then pulls the logic of each unit to its RAMs. Region constraints
-# are not used, because the static placer spreads cells without them and its
-# legaliser then stalls on every cell placed outside its region.
+# design in ctx, and it only gives block RAMs a BEL attribute. The static
+# placer keeps every fixed cell where it is and pulls the logic around it.
+# Region constraints are not used, because the static placer spreads cells
+# without them and its legaliser then stalls on every cell placed outside its
+# region.
 
+import collections
 import os
 import re
 
@@ -20,12 +19,20 @@ LEFT_FACES = (0, 2, 4)
 MIDDLE = 64
 
 UNIT_PATTERN = re.compile(r"^g_face\[(\d)\]\.(u_link|u_buffer)\.")
+QUEUE_PATTERN = re.compile(r"^g_face\[(\d)\]\.u_filter\.queue\.")
+
+# Each send queue sits between its filter's sources and its link. A y or z
+# queue continues the run of the face one stage earlier on its own side, on
+# the row above its own link, and an x queue, whose only source is the home
+# store, goes on the end of the top row on its side.
+QUEUE_AFTER = {2: 0, 3: 1, 4: 2, 5: 3}
+TOP_ROW = 22
+X_QUEUE_COLUMNS = {0: [4, 6, 8], 1: [116, 118, 120]}
 
 # The RGMII pins are on row 0 from column 54 (transmit) to 65 (receive
 # clock), so the host group takes row 22 from column 42 to 62. The receive
 # frame FIFO is nearest the receive pins, the transmit RAMs next to the
 # transmit pins, and the snapshot buffer, written from core, furthest out.
-HOST_ROW = 22
 HOST_GROUPS = [
     ("rx_fifo", re.compile(r"^u_host\.u_rx_fifo\."), [62]),
     ("reply_ram", re.compile(r"^u_host\.u_reply_ram\."), [60]),
@@ -45,63 +52,99 @@ for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
         sites.setdefault(location.y, []).append((location.x, str(bel)))
 
-# Collect the block RAMs of each link port and receive buffer, and of the host group
+# Collect the block RAMs of each link port, receive buffer and filter queue, and of the host group
 rams = {}
+queue_rams = {}
 host_rams = {}
 cells = {}
 for name, cell in ctx.cells:
     if str(cell.type) != "DP16KD":
         continue
+    cells[name] = cell
     match = UNIT_PATTERN.match(name)
     if match:
         rams.setdefault((int(match.group(1)), match.group(2)), []).append(name)
-        cells[name] = cell
+    match = QUEUE_PATTERN.match(name)
+    if match:
+        queue_rams.setdefault(int(match.group(1)), []).append(name)
     for group, pattern, _ in HOST_GROUPS:
         if pattern.match(name):
             host_rams.setdefault(group, []).append(name)
-            cells[name] = cell
 if sorted({face for face, _ in rams}) != list(range(6)):
     raise RuntimeError(f"floorplan: expected block RAMs in the link ports and receive buffers of faces 0 to 5, "
                        f"found {sorted(rams)}")
+if sorted(queue_rams) != list(range(6)):
+    raise RuntimeError(f"floorplan: expected block RAMs in the filter queues of faces 0 to 5, found {sorted(queue_rams)}")
 
-# Put each face's RAMs on its row from its bank inward, the link port's nearest the bank
 summary = []
 taken = set()
+fixed = set()
+
+
+def place(name, bel):
+    cells[name].setAttr("BEL", bel)
+    taken.add(bel)
+    fixed.add(name)
+
+
+def place_run(label, names, row, free, side_left):
+    """Put names on the first free sites of a row, in order, and note the run."""
+    free = [site for site in free if site[1] not in taken]
+    if len(names) > len(free):
+        raise RuntimeError(f"floorplan: {label} has {len(names)} block RAMs, and row {row} has {len(free)} sites left")
+    columns = []
+    for name, (x, bel) in zip(names, free):
+        place(name, bel)
+        columns.append(x)
+    summary.append(f"{label.replace(' ', '_')} {min(columns)} {row} {max(columns)} {row} {len(names)}")
+    report(f"{label:22s} {len(names):2d} block RAMs on row {row}, x {min(columns)} to {max(columns)}")
+    crossed = [x for x in columns if (x >= MIDDLE) == side_left]
+    if crossed:
+        report(f"{label} takes {len(crossed)} sites past the middle of row {row}")
+
+
+# Put each face's RAMs on its row from its bank inward, the link port's nearest the bank
 for face in range(6):
     row = RAM_ROWS[face]
-    free = sorted(sites[row], reverse=face not in LEFT_FACES)
+    order = sorted(sites[row], reverse=face not in LEFT_FACES)
     for unit in ("u_link", "u_buffer"):
         names = sorted(rams.get((face, unit), []))
-        free = [site for site in free if site[1] not in taken]
-        if len(names) > len(free):
-            raise RuntimeError(f"floorplan: face {face} {unit} has {len(names)} block RAMs, "
-                               f"and row {row} has {len(free)} sites left")
-        columns = []
-        for name, (x, bel) in zip(names, free):
-            cells[name].setAttr("BEL", bel)
-            taken.add(bel)
-            columns.append(x)
-        if columns:
-            summary.append(f"face{face}_{unit[2:]} {min(columns)} {row} {max(columns)} {row} {len(names)}")
-            report(f"face {face} {unit:8s} {len(names):2d} block RAMs on row {row}, x {min(columns)} to {max(columns)}")
-        crossed = [x for x in columns if (x >= MIDDLE) == (face in LEFT_FACES)]
-        if crossed:
-            report(f"face {face} {unit} takes {len(crossed)} sites past the middle of row {row}")
+        if names:
+            place_run(f"face{face} {unit[2:]}", names, row, order, face in LEFT_FACES)
+
+# Continue the runs of the x and y faces with the y and z queues
+for face, earlier in QUEUE_AFTER.items():
+    row = RAM_ROWS[earlier]
+    order = sorted(sites[row], reverse=face not in LEFT_FACES)
+    place_run(f"face{face} queue", sorted(queue_rams[face]), row, order, face in LEFT_FACES)
+
+
+def place_columns(label, names, row, columns):
+    """Put names on the given columns of a row, which must be free."""
+    row_sites = {x: bel for x, bel in sites[row]}
+    if len(names) != len(columns):
+        raise RuntimeError(f"floorplan: {label} has {len(names)} block RAMs, and the plan has {len(columns)} sites for it")
+    for name, x in zip(names, columns):
+        bel = row_sites.get(x)
+        if bel is None or bel in taken:
+            raise RuntimeError(f"floorplan: {label} needs the block RAM site at x {x} on row {row}, which is missing or taken")
+        place(name, bel)
+    summary.append(f"{label.replace(' ', '_')} {min(columns)} {row} {max(columns)} {row} {len(names)}")
+    report(f"{label:22s} {len(names):2d} block RAMs on row {row}, x {min(columns)} to {max(columns)}")
+
+
+# Put the x queues on the ends of the top row
+for face, columns in X_QUEUE_COLUMNS.items():
+    place_columns(f"face{face} queue", sorted(queue_rams[face]), TOP_ROW, columns)
 
 # Put the host group's RAMs on their columns of the top row
-host_sites = {location_x: bel for location_x, bel in sites[HOST_ROW]}
 for group, _, columns in HOST_GROUPS:
-    names = sorted(host_rams.get(group, []))
-    if len(names) != len(columns):
-        raise RuntimeError(f"floorplan: {group} has {len(names)} block RAMs, and the plan has {len(columns)} sites for it")
-    for name, x in zip(names, columns):
-        bel = host_sites.get(x)
-        if bel is None or bel in taken:
-            raise RuntimeError(f"floorplan: {group} needs the block RAM site at x {x} on row {HOST_ROW}, which is missing or taken")
-        cells[name].setAttr("BEL", bel)
-        taken.add(bel)
-    summary.append(f"host_{group} {min(columns)} {HOST_ROW} {max(columns)} {HOST_ROW} {len(names)}")
-    report(f"host {group:18s} {len(names):2d} block RAMs on row {HOST_ROW}, x {min(columns)} to {max(columns)}")
+    place_columns(f"host {group}", sorted(host_rams.get(group, [])), TOP_ROW, columns)
+
+# List what is left to the placer
+free_groups = collections.Counter(re.sub(r"(\.\d+)+$", "", name) for name in cells if name not in fixed)
+report(f"{len(fixed)} block RAMs fixed, {sum(free_groups.values())} left to the placer: "
+       + ", ".join(f"{group} {count}" for group, count in sorted(free_groups.items())))
 
 # Keep the plan beside the run's reports
 path = os.environ.get("FLOORPLAN_SUMMARY")
