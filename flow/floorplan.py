@@ -21,11 +21,12 @@ MIDDLE = 64
 UNIT_PATTERN = re.compile(r"^g_face\[(\d)\]\.(u_link|u_buffer)\.")
 QUEUE_PATTERN = re.compile(r"^g_face\[(\d)\]\.u_filter\.queue\.")
 
-# Each send queue sits between its filter's sources and its link. A y or z
-# queue continues the run of the face one stage earlier on its own side, on
-# the row above its own link, and an x queue, whose only source is the home
-# store, goes on the end of the top row on its side.
-QUEUE_AFTER = {2: 0, 3: 1, 4: 2, 5: 3}
+# Each send queue sits beside its head register, which the placer puts with
+# the send slice next to the link's transmit FIFO, some rows above the link
+# pins. A y or z queue therefore goes between the link port and the receive
+# buffer of the face one stage earlier on its side, on the row above its own
+# link, and an x queue on the end of row 22 on its side.
+LATER_QUEUE = {0: 2, 1: 3, 2: 4, 3: 5}
 TOP_ROW = 22
 X_QUEUE_COLUMNS = {0: [4, 6, 8], 1: [116, 118, 120]}
 
@@ -39,6 +40,17 @@ HOST_GROUPS = [
     ("snapshot_datagrams", re.compile(r"^u_host\.u_snapshot\."), [58, 55]),
     ("snapshot_buffer", re.compile(r"^u_snapshot\.stream\.buffer\."), [53, 51, 49, 46, 44, 42]),
 ]
+
+# The home store takes the rest of row 22, its cell index and slices 9 to 12
+# of both step banks left of the host group and slices 0 to 8 right of it.
+# Each slice of the even bank sits beside the same slice of the odd bank,
+# because both take the same write data and their outputs meet in one
+# multiplexer. The core registers' counter memory goes right of the home
+# store, below the register logic.
+HOME_SLICES = 13
+HOME_LEFT = [13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40]
+HOME_RIGHT = [64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105]
+COUNTER_COLUMNS = [107, 109]
 
 
 def report(line):
@@ -103,20 +115,16 @@ def place_run(label, names, row, free, side_left):
         report(f"{label} takes {len(crossed)} sites past the middle of row {row}")
 
 
-# Put each face's RAMs on its row from its bank inward, the link port's nearest the bank
+# Put each face's RAMs on its row from its bank inward, the link port's
+# nearest the bank, then the queue of the face one stage later, then the buffer
 for face in range(6):
     row = RAM_ROWS[face]
     order = sorted(sites[row], reverse=face not in LEFT_FACES)
-    for unit in ("u_link", "u_buffer"):
-        names = sorted(rams.get((face, unit), []))
-        if names:
-            place_run(f"face{face} {unit[2:]}", names, row, order, face in LEFT_FACES)
-
-# Continue the runs of the x and y faces with the y and z queues
-for face, earlier in QUEUE_AFTER.items():
-    row = RAM_ROWS[earlier]
-    order = sorted(sites[row], reverse=face not in LEFT_FACES)
-    place_run(f"face{face} queue", sorted(queue_rams[face]), row, order, face in LEFT_FACES)
+    place_run(f"face{face} link", sorted(rams.get((face, "u_link"), [])), row, order, face in LEFT_FACES)
+    if face in LATER_QUEUE:
+        later = LATER_QUEUE[face]
+        place_run(f"face{later} queue", sorted(queue_rams[later]), row, order, face in LEFT_FACES)
+    place_run(f"face{face} buffer", sorted(rams.get((face, "u_buffer"), [])), row, order, face in LEFT_FACES)
 
 
 def place_columns(label, names, row, columns):
@@ -141,10 +149,29 @@ for face, columns in X_QUEUE_COLUMNS.items():
 for group, _, columns in HOST_GROUPS:
     place_columns(f"host {group}", sorted(host_rams.get(group, [])), TOP_ROW, columns)
 
+# Put the home store's slices in even and odd pairs on the rest of row 22
+home = {}
+for name in cells:
+    match = re.match(r"^u_home\.(memory_even|memory_odd|cell_next|cell_table)\.0\.(\d+)$", name)
+    if match:
+        home[(match.group(1), int(match.group(2)))] = name
+slices = [[home.get((bank, index)) for bank in ("memory_even", "memory_odd")] for index in range(HOME_SLICES)]
+index_rams = sorted(name for (group, _), name in home.items() if group.startswith("cell_"))
+if None in sum(slices, []) or len(index_rams) != 5:
+    raise RuntimeError(f"floorplan: expected {HOME_SLICES} slices in each home store bank and five cell index "
+                       f"block RAMs, found {sorted(home)}")
+place_columns("home index", index_rams, TOP_ROW, HOME_LEFT[:5])
+place_columns("home slices 9 to 12", sum(slices[9:], []), TOP_ROW, HOME_LEFT[5:])
+place_columns("home slices 0 to 8", sum(slices[:9], []), TOP_ROW, HOME_RIGHT)
+
+# Put the counter memory beside the home store
+counters = sorted(name for name in cells if name.startswith("u_core_registers.counter_memory."))
+place_columns("core counters", counters, TOP_ROW, COUNTER_COLUMNS)
+
 # List what is left to the placer
 free_groups = collections.Counter(re.sub(r"(\.\d+)+$", "", name) for name in cells if name not in fixed)
-report(f"{len(fixed)} block RAMs fixed, {sum(free_groups.values())} left to the placer: "
-       + ", ".join(f"{group} {count}" for group, count in sorted(free_groups.items())))
+left = ", ".join(f"{group} {count}" for group, count in sorted(free_groups.items()))
+report(f"{len(fixed)} block RAMs fixed, {sum(free_groups.values())} left to the placer" + (f": {left}" if left else ""))
 
 # Keep the plan beside the run's reports
 path = os.environ.get("FLOORPLAN_SUMMARY")
