@@ -1,15 +1,14 @@
 # Block RAM floorplan
-#
-# nextpnr-ecp5 runs this file before placement (--pre-place), with the packed
-# design in ctx, and it only gives block RAMs a BEL attribute. The static
-# placer keeps every fixed cell where it is and pulls the logic around it.
-# Region constraints are not used, because the static placer spreads cells
-# without them and its legaliser then stalls on every cell placed outside its
-# region.
 
 import collections
 import os
 import re
+
+# nextpnr-ecp5 runs this file with --pre-place on the packed design (ctx),
+# and it only gives block RAMs a BEL attribute, which the static placer
+# keeps. Rectangular regions are not used, because the static placer
+# spreads cells without them and its legaliser then stalls on every cell
+# placed outside its region.
 
 # Block RAM row of each face's band, beside the face's link pins
 RAM_ROWS = {0: 46, 1: 46, 2: 70, 3: 70, 4: 82, 5: 82}
