@@ -146,8 +146,11 @@ PLL_C loses lock.
 Address Register       Access Reset        Function
 ======= ============== ====== ============ ================================================
 0x0000  identity       RO     0x48414C4F   reads "HALO"
-0x0004  build          RO     BUILD_ID     the top level's BUILD_ID parameter, the short
-                                           commit hash of a flow build and 0 in simulation
+0x0004  build          RO     BUILD_ID     the top level's BUILD_ID parameter: in a flow
+                                           build the first eight hex digits of the git
+                                           hash of the commit's rtl, constraints and flow
+                                           tree entries (``flow/full.sh``), 0 in
+                                           simulation
 0x0008  width_next     RW     838,861      bits 23:0, halo width R for step width_step,
                                            1 to L/2 - 1
 0x000C  width_step     RW     0            bits 15:0, step at whose begin width_next is

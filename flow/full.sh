@@ -17,6 +17,10 @@ done
 
 # export the commit
 commit=$(git rev-parse --verify "${FLOW_COMMIT:-HEAD}^{commit}")
+# The build register holds a hash of the trees that make the image (rtl,
+# constraints and flow), so a commit that changes only tests, documents or run
+# records builds the same netlist as the commit before it.
+build_id=$(git ls-tree "$commit" rtl constraints flow | git hash-object --stdin | cut -c1-8)
 echo "full: exporting $commit into $outdir/tree"
 rm -rf "$outdir/tree"
 mkdir -p "$outdir/tree"
@@ -28,8 +32,9 @@ read -r -a sources <<< "$(make -s --no-print-directory flow-rtl-files)"
 constraints=constraints/halo_top.lpf
 start=$SECONDS
 
-# synthesize, with the commit in the build register
-SYNTH_BUILD_ID="${commit:0:8}" "$flow/synth.sh" "$outdir/synth" "${sources[@]}"
+# synthesize, with the source hash in the build register
+echo "full: build register $build_id, the hash of the rtl, constraints and flow trees"
+SYNTH_BUILD_ID="$build_id" "$flow/synth.sh" "$outdir/synth" "${sources[@]}"
 
 # place and route every seed side by side, one core each
 echo "full: place and route on seeds ${seeds[*]} (committed seed $committed)"
