@@ -21,7 +21,8 @@ Block RAM rows
 The die has block RAM rows 22, 46, 70 and 82, each with 52 sites from column
 4 to column 120, and multiplier rows 10, 34 and 58. Faces 0, 2 and 4 (-x,
 -y, -z) are on bank 6 (left edge) and faces 1, 3 and 5 (+x, +y, +z) on bank 3
-(right edge). The block RAMs of the netlist at commit be92c35 are placed as
+(right edge). The block RAMs of the netlists at commit be92c35 and at the
+release commit 413b357 are placed alike, as
 follows (columns in parentheses):
 
 === ============================= ============= =============================
@@ -194,12 +195,13 @@ Placement
    :alt: Placement of the image with the fixed block RAM runs outlined
 
 The picture is a generated file, drawn by ``scripts/placement_png.py`` with
-``--floorplan`` from the routed netlist of seed 2 of the release run at
-commit 47618b4 (``make full``, ``runs/2026-12-21-release-full.md``), before
-the filter queues were fixed. Each tile is four by four pixels, row 0 at
-the top, and the white outlines mark the fixed block RAM runs: the host
-port and snapshot buffer on row 22 below the RGMII pins, and each face's
-link and receive buffer RAMs beside its bank.
+``--floorplan`` from the routed netlist of seed 1 of the final run at
+commit 413b357 (``make full``, ``runs/2026-12-21-final-closure-full.md``,
+which gives the legend of each unit's colour). Each tile is four by four
+pixels, row 0 at the top, and the white outlines mark the 26 fixed block
+RAM runs: the host port, snapshot buffer, home store, core counters and x
+queues on row 22, and each face's link, receive buffer and queue RAMs beside
+its bank.
 
 Results
 -------
@@ -217,11 +219,13 @@ sclk_r 142.94 and 140.49), and the full run record with the floorplan gives
 their paths. The worst core path of seed 3 crosses the die twice through the
 output port's pick, which is combinational between the read slices of all
 faces, because the read slices of faces 4 and 5 now sit at the bottom of the
-die. That path must be registered in the output port.
+die. The output port has since taken that pick from registers
+(``runs/2026-12-21-output-port-registered.md``).
 
 The other two seeds stalled in the static placer's legalisation, and so did
-the same two seeds without the floorplan, so at this fill you should expect
-some seeds of a full run to be stopped by ``PNR_TIMEOUT``.
+the same two seeds without the floorplan. The cause was the count of small
+(clock, LSR) groups, not the floorplan, and the synthesis rule that keeps
+the LSR pin for reset nets only removed it (``runs/2026-12-21-control-sets.md``).
 
 With the host port and snapshot buffer RAMs fixed on row 22 (commit
 1fd1b4b), the rgmii clocks met on every seed with at least 43 % margin and
@@ -310,3 +314,13 @@ synchronizers also feed the core registers, so the placer can still put
 them far from the queue that uses them in the same cycle, as on seed 3 of
 the first plan. Removing that distance needs a change in the filter, which
 a floorplan cannot make.
+
+The second plan went into the release with the snapshot unit's answer
+merge, which takes the stretched answer path off the snapshot unit's source
+register. On the RTL of commit bd2300d with only the link port, receive
+buffer, host and snapshot buffer RAMs fixed, the home store's 31 block RAMs
+spread over rows 22, 46 and 70, its step order limited core on every seed,
+and seed 4 missed (95.06 to 104.82 MHz). With the second plan on the same
+RTL (commit 413b357) every clock met on all four seeds with hold clean,
+core at 112.32 to 116.77 MHz, and no queue, home store or snapshot answer
+path was left among the core paths (``runs/2026-12-21-final-closure-full.md``).

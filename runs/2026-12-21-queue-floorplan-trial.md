@@ -1,15 +1,14 @@
-# Filter queue floorplan trial (not merged)
+# Filter queue floorplan trial
 
 Two block RAM plans that fix the filter queue RAMs were tried on the whole
 device, to remove the core paths of earlier runs that ran from a queue's
 block RAM to its filter 60 columns away (seed 2 of 1fd1b4b,
-`runs/2026-12-21-closure-merge.md`). Neither went into the release: the
-second plan did what it was meant to do on every routed seed, but core fell
-on one of them and another seed did not finish routing, while the release
-netlist with the unchanged floorplan met every clock on all four seeds
-(`runs/2026-12-21-closure-full.md`). The plans' `flow/floorplan.py` lived on
-a trial branch that was not merged, so neither plan is in the repository;
-they are described here in full.
+`runs/2026-12-21-closure-merge.md`). The second plan did what it was meant
+to do on every routed seed, but core fell on one of them and another seed
+did not finish routing, so it was first held back. It went into release 1.1
+later, with the snapshot unit change that removed the path that had fallen
+(see Decision). The first plan's `flow/floorplan.py` is that of commit
+07abc74, the second's that of 3d7c297 (d8f2417 changed only a comment).
 
 ## Plans
 
@@ -91,10 +90,11 @@ enable (the `CEB` pins of its block RAMs, from the detailed net timings):
 
 ## Decision
 
-The release keeps the unchanged floorplan. After the output port's
+At first the release kept the unchanged floorplan: after the output port's
 registered decisions and the receive buffer's reader copies, that netlist
-met every clock on all four seeds (`runs/2026-12-21-closure-full.md`), with
-a queue RAM's read into its head register as the core path of seed 4,
-inside the target. Fixing the queue RAMs stays a candidate for a later
-netlist, together with a snapshot unit answer path that does not span the
-home store and the bins; both are in the README's known issues.
+met every clock on all four seeds of 7d2f61a
+(`runs/2026-12-21-closure-full.md`). A later run of the same RTL with
+another build register constant missed core on all four seeds, limited by
+the home store, and the runs that followed put the second plan in with the
+snapshot unit's answers merged by valid flag; the final run met every clock
+on all four seeds (`runs/2026-12-21-final-closure-full.md`).
