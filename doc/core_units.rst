@@ -339,6 +339,26 @@ and 3, commit 73b0b9a), against 145.7, 153.9 and 149.9 MHz before the index
 and the port. The broadcast path is unchanged apart from a two-input select
 on each bank's read address.
 
+On the whole device the store's open decision limited core on every seed of
+a run of the release 1.0 RTL, from the record register through the open
+request and the bank state into the step order
+(``runs/2026-12-21-final-closure-full.md``). The store therefore decodes the
+record kind, the coordinate range and the bank at its input register
+(``take_begin``, ``take_atom``, ``take_end``, ``take_write``, ``new_bank``),
+keeps the open bank's room in a flop (``write_ready``), registers the bank
+and step releases on the issue of the end record, and registers its memory
+write (``write_enable``, ``write_address``, ``write_check``,
+``write_record``), so the SECDED check bits and the enable reach the block
+RAMs from flops. The write lands a cycle after its take, and the reader
+issues the place at the earliest two cycles after the take, a cycle after
+the write. No step cycle is added. Out of context the store then reaches
+148.85, 150.11 and 148.48 MHz (commit 413b357). Its step order, from
+``order_count`` and the reader's bank into ``order_lost``,
+``order_break_at`` and ``tail_break``, is still a cone of five levels, which
+limited every seed of the whole device while the store's 31 block RAMs were
+left to the placer; the floorplan now keeps them on row 22
+(``doc/floorplan.rst``).
+
 Receive buffer
 --------------
 
@@ -1020,7 +1040,16 @@ signal (``bank_step``, ``bank_fill``, ``bank_closed``, ``bank_opened``,
 engine sees them two cycles late and in their original order.
 
 Answers come back in request order after a fixed latency, and each passes
-one more register and the filter into an eight-record queue. A read is made
+one more register and the filter into an eight-record queue. Only the
+current source has reads or a lookup outstanding, because the engine leaves
+a source only when all of them are answered, so at most one port stage
+holds an answer in a cycle. Each stage's record, pointer and count are
+therefore gated by that stage's own registered valid flag and ORed, and the
+engine's ``source`` register selects none of them; on the whole device the
+select over seven stages across the die had limited core on every seed
+(``runs/2026-12-21-final-closure-full.md``). Simulation checks stop the run
+when two stages answer in one cycle, or when a stage other than the current
+source answers while a read is owed. A read is made
 only while the queue, the reads in flight and the read being pushed fit in
 eight, so neither the queue nor a port stage's read queue can overflow, and
 the reads pause while the snapshot buffer is full. An answer that comes
@@ -1118,7 +1147,7 @@ FF, 6 DP16KD and 48 DPR16X4 (the eight-record queue and the port stages'
 read queues). Of these, the buffer with its output stage takes 159 LUT4,
 503 FF and the six DP16KD. The two registers of the seven port stages hold
 most of the flip-flops. The answer multiplexer over seven sources of 108
-bits takes about 600 LUT4, the difference to a copy that takes every
+bits took about 600 LUT4 at that commit, before it became a gated OR, the difference to a copy that takes every
 face's answer from the home store (1,610 LUT4). The rest is the engine,
 the cell walk, the filter and the registers. The product requirements estimate the register bus, counters and
 snapshot buffer together at 2,500 LUT4 and 8 EBR.
@@ -1127,20 +1156,20 @@ The unit is timed in a wrapper that registers every port, each in its own
 clock, with core at 133 MHz and rgmii_tx at 167 MHz, a third above the
 clocks' 100 and 125 MHz. The figures below come from the snapshot unit's
 command of ``make ooc-snapshot`` (``scripts/ooc.sh`` with seeds 1, 2 and
-3) at commit f55b52b.
+3) at commit f55b52b and at the release commit 413b357, with the gated OR.
 
-========= ======== ======== ========
-Clock     Seed 1   Seed 2   Seed 3
-========= ======== ======== ========
-core      140.2    140.0    142.5
-rgmii_tx  175.0    182.6    178.0
-========= ======== ======== ========
+========= ========== ========== ========== ========== ========== ==========
+Clock     f55b52b, 1 f55b52b, 2 f55b52b, 3 413b357, 1 413b357, 2 413b357, 3
+========= ========== ========== ========== ========== ========== ==========
+core      140.2      140.0      142.5      150.15     153.26     143.51
+rgmii_tx  175.0      182.6      178.0      184.84     178.83     184.09
+========= ========== ========== ========== ========== ========== ==========
 
 Fmax is in MHz. The rgmii_tx clock's worst path is now the buffer's block
 RAM output (4.26 ns from clock to data) into the FIFO's output register,
-which has no logic in front of it. The core clock's worst paths run inside
-the engine, from the answer register through the cell filter into the queue
-push, and from the phase into the step register. The wrapper's port
+which has no logic in front of it. At f55b52b the core clock's worst paths ran
+inside the engine, from the answer register through the cell filter into the
+queue push, and from the phase into the step register. The wrapper's port
 registers are placed apart from the unit, so these figures do not show the
 routes between the port stages and the sources, which the whole-device run
 times.

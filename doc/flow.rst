@@ -134,7 +134,10 @@ unset) with ``git archive`` into ``build/flow/full/tree/`` and runs every
 stage there, so that uncommitted edits in the working tree never reach a
 result. It then runs these stages:
 
-#. Synthesis as above.
+#. Synthesis as above, with the build register (``BUILD_ID``) set to the
+   first eight hex digits of the git hash of the commit's ``rtl``,
+   ``constraints`` and ``flow`` tree entries, so that two commits with the
+   same design and flow files synthesize the same netlist.
 #. ``flow/pnr.sh route`` on the committed seed (1) and on seeds 2, 3 and 4,
    side by side, one nextpnr process and one core each. nextpnr runs
    ``flow/floorplan.py`` before placement (see :doc:`floorplan`), which

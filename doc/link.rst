@@ -713,23 +713,35 @@ clear from the three phase flops, through two to four LUT levels as
 synthesis shares the decode. Flops whose net name is lost in synthesis
 (most state and counter bits under an asynchronous reset) are listed by their first source line and not counted. Among them
 the state blocks of training, framing and the protocol still have enables
-of up to six levels. Of the smaller registers, the drift tracker's 6-bit
-``votes`` keeps an enable of four to five levels. A form that adds the vote
-in every cycle and clears the count from a flop moved the vote decode and
-a carry chain into the count's data input, which then limited sclk out of
-context on every seed, so it was set back.
+of up to six levels. The training registers the tap controllers' settled flags
+(``taps_settled``, ``clock_settled``) before ``taps_ready``, the keep step
+and the clock votes read them, so the compare of each tap with its target
+no longer sits in front of those decisions. A flag is a cycle old, so it is
+cleared after a tap load or a tracking move, and ``hold_off`` covers every
+other target write; only a rising flag arrives a cycle late, which adds one
+sclk cycle when SCAN starts and one in SET. The drift tracker classifies
+each vote a cycle ahead from the clock pair's word (``vote_later``,
+``vote_earlier``), and clears its 6-bit ``votes`` from one flop
+(``vote_clear``) set outside tracking and in the cycle that the count
+reaches a step, so the count's data input holds no compare, step or
+tracking decode. A cycle with a step, a target move or the new target casts
+no vote, as before. ``make link-test`` at 413b357 gives bring-up in 57.7
+to 57.9 µs and relock in 37.7 to 65.8 µs (58 µs and 38 to 66 µs before the
+change, ``runs/2026-12-21-link-closure.md``). An earlier form that added the vote in every cycle
+moved the vote decode and a carry chain into the count's data input and
+limited sclk out of context on every seed, so it was set back.
 
 Known limitations
 -----------------
 
-* Out of context sclk clears 200 MHz by 5 to 16.5 % on seeds 1 to 6 (see
-  Timing), but a small change in the port has moved a seed by up to
-  25 MHz.
-* The whole device has been placed and routed with the framer changes of
-  commit 77fb1f3 on seed 3 only, where sclk_l and sclk_r reached 159.72 and
-  159.44 MHz, and not yet with the training and tap changes. Out of context
-  the port sits in one place, so the run there cannot show the effect of a
-  long route or a distant RAM.
+* Out of context sclk clears 200 MHz by 4.1 to 10.3 % on seeds 1 to 3 at
+  the release RTL (220.56, 216.08 and 208.25 MHz, ``make ooc-link`` at
+  413b357), but a small change in the port has moved a seed by up to
+  25 MHz. Out of context the port sits in one place, so the run there
+  cannot show the effect of a long route or a distant RAM.
+* On the whole device sclk_l and sclk_r met 150 MHz on all four seeds of
+  the final run with 8.3 to 17.4 % margin (162.44 to 176.15 MHz,
+  ``runs/2026-12-21-final-closure-full.md``).
 * A frame counter wraps in 286 s on an idle link, because IDLE frames are
   counted.
 * Events during a core reset are not counted, and a reset can take the
