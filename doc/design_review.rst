@@ -41,8 +41,11 @@ Faults and fixes
        3 × 3 × 3 torus of real top levels gave 95.9 to 103.5 µs for random
        and 114.6 to 124.0 µs for z-slowest order (``make tb-full-27``), and
        the eight-node torus 97.3 to 103.5 µs for x-slowest order and 96.9
-       to 125.1 µs for the -x, +y and +z slabs written last. The +x, -y and
-       -z slabs written last were not run at full size.
+       to 125.1 µs for the -x, +y and +z slabs written last. At release
+       1.1 (RTL of 413b357) the 3 × 3 × 3 torus gave 96.0 to 103.5 µs and
+       114.6 to 124.0 µs, and the eight-node torus 96.7 to 125.1 µs over
+       all six of its orders (``runs/2026-12-21-release-1.1-torus.md``).
+       The +x, -y and -z slabs written last were not run at full size.
    * - DR-2
      - high
      - A link that is down, a peer whose core is in reset, or a face without

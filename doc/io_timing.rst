@@ -58,8 +58,10 @@ The figures below come from ``scripts/io_budget.py`` on seed 1 of the whole
 image at commit 9df062a, placed and routed by ``flow/pnr.sh route`` with
 ``--sdf`` (``runs/2026-12-21-io-timing.md``). All values are in ns. The
 release run at commit 47618b4 gave the same figures on seed 2, the only
-seed that routed (``runs/2026-12-21-release-full.md``), because nextpnr's
-I/O arcs are fixed figures.
+seed that routed (``runs/2026-12-21-release-full.md``), and so did seed 1
+of the release 1.1 run at commit 413b357
+(``runs/2026-12-21-final-closure-full.md``), because nextpnr's I/O arcs are
+fixed figures.
 
 RGMII receive
 ~~~~~~~~~~~~~

@@ -1048,6 +1048,25 @@ dense_random_3x3x3    95.9 to 103.5 µs   71.0 min  9.82 to 10.15 M/s
 dense_z_slowest_3x3x3 114.6 to 124.0 µs  73.5 min  10.01 to 10.26 M/s
 ===================== ================== ========= =========================
 
+At release 1.1 (commit bd2300d, the rtl, testbench and model trees of the
+release commit 413b357, ``make tb-full-27 TB_JOBS=2`` and ``make tb-full-8
+TB_JOBS=4``) both 27-node cases and all eight cases of the eight-node build
+passed every check, with every dense halo exact and no CRC error,
+retransmission or retrain on any of the 162 links
+(``runs/2026-12-21-release-1.1-torus.md``):
+
+===================== ================== ========= =========================
+Case                  Latency            Wall time z-face record rate
+===================== ================== ========= =========================
+dense_random_3x3x3    96.0 to 103.5 µs   62.1 min  9.83 to 10.15 M/s
+dense_z_slowest_3x3x3 114.6 to 124.0 µs  64.6 min  10.04 to 10.25 M/s
+===================== ================== ========= =========================
+
+The eight-node cases gave 96.7 to 102.9 µs (random), 97.2 to 103.5 µs
+(x slowest), 117.0 to 125.1 µs (z slowest), 97.0 to 102.9 µs (-x slab
+last), 102.5 to 107.4 µs (+y slab last) and 116.9 to 125.1 µs (+z slab
+last), with node 0's snapshot complete in each.
+
 With ``fault=ecc_data`` in an early form of the tap (commit 84e1bf7 with the
 testbench files of 01ae6fc), node 1's step ended with trailer bit 26 instead
 of 27 and ecc_uncorrectable read 0. The cause was in the testbench. The
@@ -1098,8 +1117,10 @@ the unit benches built by b9bb2a3 (``--output-split-cfuncs 0``, because
 Verilator 5.046 did not compile the host port bench's coverage build
 without it), all 31 cases passed and the top-level testbench alone reached
 94.1 % (4,304 of 4,572 lines), 97.3 % with the unit testbenches
-(``runs/2026-12-21-release-checks.md``). It runs outside CI, because the
-cases take about half an hour with coverage.
+(``runs/2026-12-21-release-checks.md``). At release 1.1 (commit 413b357)
+it reached 94.3 % (4,369 of 4,632 lines) alone and 97.4 % with the unit
+testbenches (``runs/2026-12-21-release-1.1-checks.md``). It runs outside
+CI, because the cases take about half an hour with coverage.
 
 ``make four-state`` (in CI) runs ``halo_top`` in Icarus with the ``sim/ecp5``
 models, an idle compute bus and RGMII, and every link looped back. It fails
@@ -1115,7 +1136,9 @@ behind a written ``DP16KD`` and ``MULT18X18D``, because the installed
 written ``DP16KD`` model equal to RTL memories. At the release RTL of
 47618b4 the whole image's netlist passed the case's three checks (two
 complete trailers with the exact halo), after a 48-minute build
-(``runs/2026-12-21-release-checks.md``).
+(``runs/2026-12-21-release-checks.md``), and at release 1.1 (commit
+413b357, 49,698 LUT4 with the reset rule) it passed them again
+(``runs/2026-12-21-release-1.1-checks.md``).
 
 
 Protocol models

@@ -57,97 +57,121 @@ The runs outside CI are separate targets:
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make results` | all of the above, one after another |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that carries this README. Its RTL, constraints and
-flow are those of commit 47618b4, and its testbench that of commit 8d434f2;
-the commits after them change documents, run records and the coverage build
-options only. The release runs below were taken on those commits in one
-session on a shared machine, and each run record in `runs/` gives its
-commit, command and figures. `.ci/run` passed from a clean clone of
-35e3789 with an empty HOME in 21 min 12 s (`runs/2026-12-21-release-ci.md`).
+Release 1.1 is the commit that carries this README. Its rtl, constraints
+and flow trees are those of commit 413b357, and so is its build register
+(`24127eae`, a hash of those three trees, `flow/full.sh`), so it
+synthesizes the netlist of the final place and route run; the commits after
+413b357 change documents and run records only. Its testbenches, model and
+planted faults are those of 413b357 too. The final place and route ran on
+413b357, the out-of-context runs on 413b357 (the host port's on ee0b09d,
+whose host port RTL is the release's), the full-size cases on bd2300d (the
+same rtl, testbench and model trees), coverage and the netlist smoke test
+on 413b357, and `.ci/run` on a fresh clone of ec84376 with an empty HOME
+(passed in 17 min). Each run record in
+`runs/` gives its commit, command and figures. Release 1.0 was marked at
+be92c35 with the target for every clock open; this release closes it.
+
+Since release 1.0, synthesis keeps the LSR pin for the reset nets only,
+which ended the static placer's legaliser stall
+(`runs/2026-12-21-control-sets.md`); the receive buffer's readers take the
+bank state from registered copies, which also fixed a watchdog close race
+of release 1.0 (`runs/2026-12-21-rxbuf-reader-copies.md`,
+`runs/2026-12-21-rxbuf-close-race.md`); the output port takes its control
+pick, record choice and `face_ready` from registers
+(`runs/2026-12-21-output-port-registered.md`,
+`runs/2026-12-21-output-port-cases.md`); the home store takes its open and
+write decisions from flops and registers its memory write; the link
+training registers its settled flags and clock votes a cycle ahead; the
+snapshot unit merges its sources' answers by their own valid flags; and the
+floorplan fixes the filter queue, home store and core counter block RAMs
+(`runs/2026-12-21-final-closure-full.md`,
+`runs/2026-12-21-queue-floorplan-trial.md`). These add about a dozen core
+cycles to a step.
 
 ### Met
 
 | Requirement | Result | Run |
 |---|---|---|
 | Reference model equals brute force, no duplicates or misses | 51 relay cases on tori 1 × 1 × 1 to 3 × 3 × 3, R from 1 to L/2 - 1, uniform, clustered, empty and boundary populations; every fault case flagged as the rules say | `make model-test`, in CI |
-| Protocols model-checked before their RTL, and again on the RTL | link (18.3 M states), link pipeline cycle by cycle as the link RTL now has it (6.1 M states) and stage close (9.5 M states) pass, no deadlock; each pipeline counterexample of a planted fault replays on `link_protocol` in CI | `make model` at b4c5e53, `runs/2026-12-21-murphi-models.md`; `make link-pipeline-cases` in CI |
-| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 95.9 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2, four steps, with a whole-halo snapshot streaming: 96.9 to 125.1 µs for x-slowest order and the -x, +y and +z slabs written last, every snapshot complete | `make tb-full-27` at 8d434f2, `runs/2026-12-21-release-torus.md`; the dense cases of `make tb-full-8` at 8d434f2, `runs/2026-12-21-release-eight-node.md` |
-| Link payload at least 10.0 M records/s | 10.08 M records/s each way in the link unit test; on the 3 × 3 × 3 torus the z links, which set the pace, carried 9.82 to 10.26 M records/s over each step, counted with the gaps in supply | `make link-test` (CI), `runs/2026-12-21-release-torus.md` |
-| Relock within two timesteps without host action | bring-up 58 µs, relock 38 to 66 µs, retrain budget 116 µs against 500 µs | `make link-test` (CI), `runs/2026-12-21-link-closure.md` |
+| Protocols model-checked before their RTL, and again on the RTL | link (18.3 M states), link pipeline cycle by cycle as the link RTL has it (6.1 M states) and stage close (9.5 M states) pass, no deadlock; each pipeline counterexample of a planted fault replays on `link_protocol` in CI | `make model` at b4c5e53, `runs/2026-12-21-murphi-models.md` (no link protocol or model file changed since); `make link-pipeline-cases` in CI |
+| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 96.0 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2, four steps, with a whole-halo snapshot streaming: 96.7 to 125.1 µs over six write-back orders, every snapshot complete | `make tb-full-27` and `make tb-full-8` at bd2300d, `runs/2026-12-21-release-1.1-torus.md` |
+| Link payload at least 10.0 M records/s | 10.08 to 10.12 M records/s each way in the link unit test; on the 3 × 3 × 3 torus the z links, which set the pace, carried 9.83 to 10.25 M records/s over each step, counted with the gaps in supply | `make link-test` (CI), `runs/2026-12-21-release-1.1-torus.md` |
+| Relock within two timesteps without host action | bring-up 57.7 to 57.9 µs, relock 37.7 to 65.8 µs, retrain budget 116 µs against 500 µs (`doc/link.rst`) | `make link-test` in `make test` at 413b357; `runs/2026-12-21-link-closure.md` |
 | Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst access, statistics read, resent requests answered from the stored reply, MDIO and PHY reset, snapshots at 8.3 M records/s | `make host-test` and `make tb-test` (CI), `runs/2026-12-21-rgmii-closure.md`, `runs/2026-12-21-release-cases.md` |
 | One image for every node | node number from eleven board straps, MAC and reset IP address from it; two nodes of one build strapped as 1,234 and 2,047 each answer ARP and register reads on their own addresses only | node_straps in `make tb-test` (CI), `runs/2026-12-21-node-straps.md` |
 | Node reachable when the torus reference is missing | reference_loss: trailers within the watchdog time, ctrl and core registers read and a snapshot taken while the reference is missing; core_reset_host: ctrl registers answer at once while core is held in reset | `make tb-test` (CI) |
-| Top-level testbench against the reference model | 31 CI cases pass, with stalls, errors, resets of every domain alone and drifting clocks, the host, snapshot, PHY management and strap cases | `.ci/run` at 35e3789 |
+| Top-level testbench against the reference model | 31 CI cases pass, with stalls, errors, resets of every domain alone and drifting clocks, the host, snapshot, PHY management and strap cases | `make test` at 413b357; `.ci/run` at ec84376, `runs/2026-12-21-release-1.1-checks.md` |
 | Testbench fails on a +x filter wired to the -x port | 34 to 88 misses a node on 3 × 1 × 1 | `make tb-faceswap`, `runs/2026-12-20-tb-faceswap.md` |
+| Every clock met on the whole device, hold too, on the committed seed and one other | every clock and hold met on all four seeds, the committed seed 1 included; core 112.32 to 116.77 MHz, sclk 162.44 to 176.15 MHz (table below) | `make full` at 413b357, `runs/2026-12-21-final-closure-full.md` |
 | Every port on its ball with its I/O standard | 149 port bits placed, the strap pins with their pull-ups, every PLL, ECLKSYNCB and CLKDIVF on its site, checked against the package database | `make pins pins-pnr` (CI), `runs/2026-12-21-node-straps.md` |
-| Timing budget for each external interface, assumed figures marked | RGMII receive and transmit, compute bus input and output and the torus links, from the speed 8 tables and the routed SDF; smallest margin 0.200 ns (the eclk to sclk transfer inside the gearing), RGMII receive setup 0.420 ns and hold 0.278 ns with the 39-tap input delay | `make full` at 47618b4 (`scripts/io_budget.py`), `doc/io_timing.rst` |
-| Line coverage of the RTL by the testbench at least 90 % | 94.1 % of 4,572 lines by the top-level testbench alone, 97.3 % with the unit testbenches; `host_mdio` 100 % from the top level | `make coverage` at 8d434f2 and b9bb2a3, `runs/2026-12-21-release-checks.md` |
-| Smoke test passes on the synthesized netlist | the whole image's netlist (44,573 LUT4, 195 block RAMs) with the project's block RAM and multiplier models: two steps on a looped-back node, both trailers complete with the exact halo | `make netlist-smoke` at 47618b4, `runs/2026-12-21-release-checks.md` |
+| Timing budget for each external interface, assumed figures marked | RGMII receive and transmit, compute bus input and output and the torus links, from the speed 8 tables and the routed SDF; smallest margin 0.200 ns (the eclk to sclk transfer inside the gearing), RGMII receive setup 0.420 ns and hold 0.278 ns with the 39-tap input delay | `make full` at 413b357 (`scripts/io_budget.py`), `doc/io_timing.rst` |
+| Line coverage of the RTL by the testbench at least 90 % | 94.3 % of 4,632 lines by the top-level testbench alone, 97.4 % with the unit testbenches | `make coverage` at 413b357, `runs/2026-12-21-release-1.1-checks.md` |
+| Smoke test passes on the synthesized netlist | the whole image's netlist with the reset rule (49,698 LUT4, 195 block RAMs) with the project's block RAM and multiplier models: two steps on a looped-back node, both trailers complete with the exact halo | `make netlist-smoke` at 413b357, `runs/2026-12-21-release-1.1-checks.md` |
 | No unknown control output after reset in a four-state run | Icarus run of the whole top level, every output and the domain resets, locks and stream valids known from 2 µs after the last reset | `make four-state` (CI) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 32 crossings in `doc/clocks_resets.rst`, the node number copies among them; the check reads every endpoint of the routed netlist | passed on seed 2 of `make full` at 47618b4 (18 domain pairs), and on all four seeds at 1fd1b4b, `runs/2026-12-21-release-full.md`, `runs/2026-12-21-closure-merge.md` |
-| Hold met | no hold violation after routing on seed 2 at 47618b4 and on all four seeds at 1fd1b4b | `make full` at 47618b4, `runs/2026-12-21-release-full.md` |
-| Bitstream packs | the bitstream of seed 2 packs (`ecppack`, 2,379,735 bytes); the committed seed left no configuration to pack | `make full` at 47618b4 |
-| CI plants faults and fails unless its checks catch them | 14 live rows of the planted-fault table from the design, the model and the constraints, all caught, and each unit check's own planted inputs | `make mutants` (CI), `runs/2026-12-20-mutants.md` |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 32 crossings in `doc/clocks_resets.rst`; the check reads every endpoint of the routed netlist | passed on all four seeds of `make full` at 413b357 (18 domain pairs) |
+| Hold met | no hold violation after routing on any of the four seeds | `make full` at 413b357 |
+| Bitstream packs | the committed seed's bitstream packs (`ecppack`, 2,379,735 bytes) | `make full` at 413b357 |
+| CI plants faults and fails unless its checks catch them | 14 live rows of the planted-fault table from the design, the model and the constraints, all caught, and each unit check's own planted inputs (13 for the output port) | `make mutants` and `make output-plant` (CI), in `make test` at 413b357 |
 
 ### Open
 
-| Requirement | Best figure | What limits it |
-|---|---|---|
-| Every clock met on the whole device, hold too, on the committed seed and one other | at the release commit 47618b4 only seed 2 routed, with core at 82.04 MHz and every other clock and hold met; the committed seed 1 and seeds 3 and 4 stalled in the static placer's legalisation. At 1fd1b4b every clock but core met on all four seeds, with core at 83.47 to 96.35 MHz. The best core figure of any run is 101.15 MHz (seed 2 of 40eb9f5) | core: decisions computed at one end of the die and used at the other (a receive buffer's `bank_status` enable, a filter queue's block RAM read enable, the output port's record load and control pick), a different one on each seed; and the legaliser stall. `runs/2026-12-21-release-full.md`, `runs/2026-12-21-closure-merge.md`; earlier attempts in `runs/2026-12-21-final-full.md`, `runs/2026-12-20-closure.md`, `runs/2026-12-20-floorplan-full.md` and `runs/2026-12-20-all-units-full.md` |
+No requirement is open. The weaknesses that remain are in the known issues
+below.
 
 ### Clocks on the whole device
 
-The release run placed and routed commit 47618b4 on four seeds (MHz, missed
-figures in bold, `runs/2026-12-21-release-full.md`). Seed 1 is the committed
-seed. Seeds 1, 3 and 4 stalled in the static placer's strict legalisation
-and gave no figures (the heap placer, tried on the same three seeds as a
-fallback, did not finish its first placement iteration in 68 minutes). The
-run of the closure fixes at 1fd1b4b, whose netlist lacks only the straps,
-the RGMII receive delay, the core registers' slot register and the MDIO
-end-of-frame fix, placed and routed all four seeds
-(`runs/2026-12-21-closure-merge.md`).
+The final run placed and routed commit 413b357 on four seeds (MHz,
+`PNR_TIMEOUT=7800 make full`, `runs/2026-12-21-final-closure-full.md`).
+Seed 1 is the committed seed, as the build files had it before the run.
 
-| Clock | Target | 47618b4 seed 1 | seed 2 | seed 3 | seed 4 | 1fd1b4b seed 1 | seed 2 | seed 3 | seed 4 |
-|---|---|---|---|---|---|---|---|---|---|
-| core | 100 | stalled | **82.04** | stalled | stalled | **83.47** | **96.30** | **96.35** | **86.53** |
-| sclk_l | 150 | stalled | 168.92 | stalled | stalled | 173.91 | 175.96 | 163.21 | 173.22 |
-| sclk_r | 150 | stalled | 154.99 | stalled | stalled | 155.11 | 166.50 | 160.51 | 166.28 |
-| rgmii_tx | 125 | stalled | 180.54 | stalled | stalled | 178.70 | 187.93 | 182.12 | 183.86 |
-| rgmii_rx | 125 | stalled | 194.40 | stalled | stalled | 208.90 | 182.18 | 215.94 | 206.61 |
-| cd_rx | 100 | stalled | 172.41 | stalled | stalled | 159.87 | 164.45 | 160.44 | 145.14 |
-| ctrl | 50 | stalled | 104.36 | stalled | stalled | 111.12 | 113.92 | 111.99 | 110.25 |
-| hold | | | clean | | | clean | clean | clean | clean |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core | 100 | 112.32 | 112.36 | 115.39 | 116.77 |
+| sclk_l | 150 | 174.83 | 176.15 | 175.01 | 173.64 |
+| sclk_r | 150 | 162.44 | 166.00 | 173.13 | 167.34 |
+| rgmii_tx | 125 | 193.95 | 183.28 | 180.67 | 190.40 |
+| rgmii_rx | 125 | 218.44 | 208.07 | 219.01 | 219.68 |
+| cd_rx | 100 | 178.38 | 189.43 | 206.40 | 172.92 |
+| ctrl | 50 | 93.69 | 105.59 | 89.78 | 91.68 |
+| hold | | clean | clean | clean | clean |
 
-Seed 2 of the release used 58,919 LUT4 (70 %), 57,173 FF (68 %), 195 of 208
-EBR (94 %), 30 of 156 MULT18X18D and 149 I/O, and its bitstream packed. The
+Seed 1 used 64,082 LUT4 (77 %), 67,459 TRELLIS_COMB (81 %), 58,846 FF
+(70 %), 195 of 208 EBR (94 %), 30 of 156 MULT18X18D and 149 I/O. The
 placement picture with a legend of each unit's colour is
-`runs/2026-12-21-release-full-placement.png`.
+`runs/2026-12-21-final-closure-full-placement.png`.
+
+The same record gives the three runs before it in this round, each with
+the fix that followed. Core on seeds 1 to 4 (MHz, missed in bold):
+
+| Run | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Limiting core path |
+|---|---|---|---|---|---|---|
+| A | ee0b09d, release RTL of 7d2f61a | **94.23** | **92.58** | **90.83** | **97.17** | home store open decision into the step order |
+| B | 6398dd6, home store and training registered | **96.29** | 109.45 | 112.20 | 105.74 | snapshot unit `source` into the answer multiplexers |
+| C | bd2300d, snapshot answers merged by valid | 104.82 | 102.06 | 102.69 | **95.06** | home store step order, its block RAMs on three rows |
+| D | 413b357, queue and home store RAMs fixed | 112.32 | 112.36 | 115.39 | 116.77 | home broadcast join, output port pop, snapshot bus write |
 
 Out of context, seeds 1 to 3, each unit against a third above its clock
-(133 MHz core, 200 MHz sclk, 167 MHz RGMII, 67 MHz ctrl):
+(133 MHz core, 200 MHz sclk, 167 MHz RGMII, 67 MHz ctrl). `scripts/ooc.sh`
+synthesizes with plain `synth_ecp5`, without the reset rule of the whole
+image.
 
 | Unit | Fmax (MHz) | Commit, record |
 |---|---|---|
 | z filter, registered ports | 164.3 / 172.2 / 168.5 | 33459bd, `runs/2026-12-20-filter-merge.md` |
-| x receive buffer, five readers, bins | 136.3 / 149.2 / 148.7 | b828868, `runs/2026-12-21-core-closure.md` |
-| home store | 140.3 / 135.7 / 143.1 | b828868, `runs/2026-12-21-core-closure.md` |
-| output port | 140.9 / 147.8 / 146.0 | b828868, `runs/2026-12-21-core-closure.md` |
-| snapshot unit, core / rgmii_tx | 139.0 / 146.2 / 136.4, 179.3 / 182.2 / 173.6 | de777ac, `runs/2026-12-21-rgmii-closure.md` |
+| x receive buffer, five readers, bins | 157.4 / 159.3 / 163.1 | eef4361, `runs/2026-12-21-rxbuf-reader-copies.md` |
+| home store | 148.85 / 150.11 / 148.48 | 413b357, `runs/2026-12-21-final-closure-full.md` |
+| output port | 162.0 / 169.2 / 168.8 | 22b54cb, `runs/2026-12-21-output-port-registered.md` |
+| snapshot unit, core / rgmii_tx | 150.15 / 153.26 / 143.51, 184.84 / 178.83 / 184.09 | 413b357, `runs/2026-12-21-final-closure-full.md` |
 | core registers | 157.1 / 163.8 / 156.9 | 96d1cbf, `runs/2026-12-21-core-closure.md` |
 | register block and bridge, ctrl / core | 142.45 / 147.99 / 154.54, 281.77 / 276.01 / 250.25 | 477cbab, `runs/2026-12-21-node-straps.md` |
-| host port, rgmii_tx / rgmii_rx / ctrl | 205.6 / 206.2 / 209.7, 221.3 / 229.1 / 225.2, 120.1 / 117.1 / 117.0 | 9a3b0d3, `runs/2026-12-21-rgmii-closure.md` |
-| link port, sclk / core | 214.96 / 232.99 / 222.82, 179.69 / 184.88 / 174.43 | fdff16d, `runs/2026-12-21-link-closure.md` |
+| host port, rgmii_tx / rgmii_rx / ctrl | 197.20 / 177.71 / 175.41, 211.28 / 224.77 / 220.60, 126.37 / 122.44 / 124.81 | ee0b09d (the release host port), `runs/2026-12-21-final-closure-full.md` |
+| link port, sclk / core | 220.56 / 216.08 / 208.25, 194.93 / 195.69 / 192.49 | 413b357, `runs/2026-12-21-final-closure-full.md` |
 
-The link port figures are those of its timing branch, before the receive
-FIFO's registered core-side read joined it; with that read alone the port
-gave 205.5 / 210.0 / 205.3 MHz on sclk and 192.6 / 168.0 / 172.1 MHz on
-core. The merged port was not run out of context. The host port with the
-node-number straps but without the rgmii closure changes (477cbab) gave at
-least 198.85 MHz on rgmii_tx, 201.05 MHz on rgmii_rx and 122.35 MHz on
-ctrl (`runs/2026-12-21-node-straps.md`). The merged host port was not run
-out of context either.
+The receive buffer, output port, filter and register rows were taken at the
+commits named. The release keeps those units' RTL unchanged since then (one
+comment of the bins excepted), and they were not run again at the release.
 
 ## Known issues
 
@@ -156,44 +180,58 @@ figure until they are closed.
 
 Timing and implementation
 
-- Core does not meet 100 MHz on the whole device, so the release target
-  (every clock and hold on the committed seed and one other) is not met.
-  Six whole-device attempts missed it: the closure runs at cc9229c, the
-  floorplan runs at 5b09f6e, the first run with every unit (8d6a530), the
-  final run of the previous round (40eb9f5, core 96.68 to 101.15 MHz), the
-  run of the closure fixes (1fd1b4b, 83.47 to 96.35 MHz) and the release
-  run (47618b4, 82.04 MHz on the only seed that routed). The closure fixes
-  of this release removed every lone flop that limited a link or RGMII
-  clock, and those clocks now meet on every routed seed with at least 3 %
-  margin. What limits core is a decision computed at one end of the die and
-  used at the other, in a different unit on each seed: a receive buffer's
-  `bank_status` enable, whose flops sit near the top of the die with the
-  readers that copy it into their close records, a
-  filter queue's block RAM read enable 60 columns from its filter, and the
-  output port's record load and control pick. The next fixes are a
-  registered copy of `bank_status` for the readers, the filter
-  queue RAMs fixed beside their filters, and the output port's decisions
-  taken from registers a cycle ahead.
-- Core varies by several MHz between seeds of one netlist, and by more
-  between netlists that differ in a few hundred cells (83.5 to 96.4 MHz in
-  the run of the closure fixes, `runs/2026-12-21-closure-merge.md`), so one
-  seed that meets 100 MHz says little.
-- The static placer's strict legaliser stalls on some seeds at this fill
-  (about 70 % LUT, 94 % EBR). It stalled on two of four seeds of the
-  floorplan run (`runs/2026-12-20-floorplan-full.md`) and on the committed
-  seed and two others of the release run at 47618b4
-  (`runs/2026-12-21-release-full.md`), while all four seeds of 1fd1b4b
-  legalised. On the release netlist seed 1 stalled without the floorplan as
-  well, and the heap placer did not finish its first iteration on seeds 1,
-  3 and 4 in 68 minutes. `flow/pnr.sh` stops a nextpnr run after
-  `PNR_TIMEOUT` seconds (5,400 by default), so a stalled seed fails instead
-  of holding `make full` up.
+- Core meets 100 MHz on the whole device with 12.3 to 16.8 % margin on
+  the four seeds of the final run (`runs/2026-12-21-final-closure-full.md`),
+  after attempts that missed it at cc9229c, 5b09f6e, 8d6a530, 40eb9f5,
+  1fd1b4b, 47618b4 and, in this round, ee0b09d, 6398dd6 and bd2300d. Its
+  limiting paths are now the home broadcast join (`bcast_valid`, the home
+  stream's valid ANDed with the six faces' home slice `in_ready`, across
+  the die, 8.90 ns with 7.61 ns of routing on seeds 1 and 2), the output
+  port's `stage_valid` into `port_pop` and the snapshot unit's bus write
+  into `pending`. The next fix is a registered broadcast join or a tree of
+  slices for the home broadcast. The home store's step order (from
+  `order_count` and `read_bank` into `order_lost`, `order_break_at` and
+  `tail_break`) limited every seed of bd2300d while its block RAMs were
+  left to the placer, and is still a deep cone that only the floorplan
+  keeps short.
+- Core varies by several MHz between seeds of one netlist, and by much
+  more between netlists that differ in a few cells: the release RTL of
+  7d2f61a gave 107.1 to 115.3 MHz with one build register constant and
+  90.8 to 97.2 MHz with another (run A of the final record). One run that
+  meets says little about a netlist with any change. The build register
+  now holds a hash of the rtl, constraints and flow trees, so commits that
+  change only tests, documents or run records keep the netlist of the run
+  before them; any change to those trees needs a new `make full`.
+- The static placer's strict legaliser stalled on three or four seeds of
+  the release 1.0 netlist, because synthesis put every synchronous clear
+  on the LSR pin, which made 601 (clock, LSR) groups, and nextpnr allows
+  one group per logic tile. Flops of a small group found no legal tile and
+  the legaliser looped on them (`runs/2026-12-21-control-sets.md`).
+  Synthesis now keeps the LSR pin for nets named `*_rst` only and turns
+  every other synchronous set or clear into LUT logic, which leaves 99
+  groups and costs about 4,900 LUT4 (TRELLIS_COMB 74 to 80 %). The rule
+  rests on the naming of reset nets: a decoded net named `*_rst` would
+  keep its LSR, which `scripts/control_sets.py` cannot tell. The 50 groups
+  of fewer than eight flops that remain are reset synchronizers and could
+  meet the same dead end at a higher fill (the check allows 64). A rule
+  that keeps the LSR for large decoded groups would cost fewer LUTs and was
+  not tried. The rule is proved equivalent to plain `synth_ecp5` on the
+  self-test's unit only; the whole image rests on the netlist smoke test
+  and the top-level cases. `scripts/ooc.sh` does not apply the rule, so
+  out-of-context runs do not show the clears and enables that it moves
+  into D logic. `flow/pnr.sh` still stops a nextpnr run after
+  `PNR_TIMEOUT` seconds (5,400 by default).
 - Rectangular placement regions could not be used, because the static
-  placer's legaliser did not finish with them. The floorplan fixes the
-  block RAMs of each face's link port and receive buffer, and of the host
-  port and snapshot buffer, on the rows beside their pins instead
-  (`doc/floorplan.rst`). The filter queue RAMs are not fixed, and on one
-  seed a queue RAM placed 60 columns from its filter limited core.
+  placer's legaliser did not finish with them. The floorplan fixes block
+  RAMs instead: each face's link port and receive buffer beside its bank,
+  each filter queue on the row above its link's transmit side, and the host
+  port, snapshot buffer, home store and core counter RAMs on row 22
+  (`doc/floorplan.rst`). The logic is left to the placer, which can still
+  pull a flop that several units read, such as a filter's `dropping` flop
+  or a link's `link_up` synchronizer, far from one of them. With the queue
+  plan alone on an earlier netlist, one seed fell by 10.4 MHz and another
+  did not finish routing (`runs/2026-12-21-queue-floorplan-trial.md`);
+  nextpnr finished each seed of the final run in 32 to 36 minutes.
 - Out-of-context runs register every port in a wrapper, so they cannot show
   the cross-die routes that limit the whole device, and a small change
   moves one seed by up to 25 MHz.
@@ -218,13 +256,6 @@ Timing and implementation
   check reads the post-route timing report and fails on a missing report,
   on any violation line, or on a count that disagrees with the lines. No
   positive hold slack figure exists.
-- Flops whose clear or constant load synthesis turns into an LSR of their
-  own get a control set that no other flop shares, and the placer can put
-  such a lone flop far from its loads. The rgmii flops of the host port and
-  snapshot stream and the lone link framer flops were rewritten so that
-  their LSR is their reset alone, and `make host-lsr` checks the rgmii
-  domains. Eighteen ctrl flops of the host port and many core flops still
-  have the pattern, and no check covers them.
 - The receive buffers hold 12,960 LUT4 and 104 EBR with their cell bins
   (`make rxbuf-cost`), against the requirements' estimate of 5,400 LUT4 for
   the six. The 18 readers take about 6,790 LUT4 and the bins 992 LUT4 and 32
@@ -234,13 +265,34 @@ Timing and implementation
   estimate.
 - The stream slices at the unit boundaries cost about 4,000 LUT4 and 8,000
   FF and add 11 core cycles (110 ns) to the halo latency. The timing work
-  of this release added at most 8 more core cycles (the output port's input
+  of release 1.0 added at most 8 more core cycles (the output port's input
   stage, the link receive FIFO's landing register and queue, and the home
-  store's registered issue), a figure worked out from the RTL.
+  store's registered issue), and the registered decisions of this release
+  about 12 more (the output port up to 3 a step, each receive buffer 2 on
+  its close, `doc/clocks_resets.rst`), figures worked out from the RTL and
+  scratch benches that are not in the repository. The full-size runs of
+  this release measure the whole: their latencies are within 0.1 µs of
+  release 1.0's (`runs/2026-12-21-release-1.1-torus.md`).
+- The output port supplies one atom every third core cycle, the rate at
+  which the output bus takes them, so the bus never idles while records
+  wait, with no margin. The unit's description once gave one atom every
+  second cycle; the unit bench keeps a one-face rate check that prints this
+  as a listed miss (`runs/2026-12-21-output-port-cases.md`).
+- The output port's registered choices rest on simulation-only checks in the
+  RTL and assertions in the unit bench (the registered width check equals
+  the live compare, trailer bits always reach their trailer, control
+  records apply in a step only), not on a proof. The snapshot unit's
+  answers are ORed over its seven port stages on the argument that only the
+  current source answers; a simulation check stops the run when two answer
+  in one cycle (seen to fail on a planted copy,
+  `runs/2026-12-21-final-closure-full.md`), and no proof covers it. The receive buffer's five
+  per-reader fill copies stay apart in synthesis only in their packed form
+  with `keep`; written another way, yosys merged them silently.
 - The receive buffer, bin, filter queue and home store bank memories carry
   no read/write collision logic (`no_rw_check`), so their correctness rests
   on the read/write spacing argued in the RTL (three cycles for the receive
-  buffer and bins, two for the home store).
+  buffer and bins; for the home store, whose write now lands a cycle after
+  its take, one cycle between the write and the reader's earliest read).
 
 Function and behaviour
 
@@ -309,9 +361,8 @@ Verification gaps
   whose coordinates sum to the same value mod 3), so that the simulation
   fits in the time, and both ends of every link still differ. The
   x-slowest and face-slab-last orders, snapshots and planted faults run on
-  the eight-node build only. At the release the eight-node build ran the
-  x-slowest and three slab-last cases; its random, z-slowest and five-node
-  cases were last run at 40eb9f5.
+  the eight-node build only. At this release the eight-node build ran all
+  eight of its cases (`runs/2026-12-21-release-1.1-torus.md`).
 - The +x, -y and -z slabs written last were not run at full size.
 - The Murphi pipeline model counts frames modulo 4 and keeps one header in
   flight back to the sender, to fit five minutes. It leaves out the session
@@ -345,7 +396,17 @@ Verification gaps
 - Several testbenches read or force internal signal names (reset taps, link
   probes, the link events and training timers, four filter signals, the
   link protocol's `caught_up` and `timeout_pending`, ctrl and core register
-  internals), so renaming them breaks their build.
+  internals, the output port's `pick_valid`, `next_valid`, `face_ended` and
+  `home_ended`), so renaming them breaks their build. The planted faults
+  are sed edits of the RTL's text, so a rewritten line makes its plant
+  report that it did not apply, which fails the target.
+- The receive buffer's close-record check compares what a reader decides
+  with the bank's registers, not the order of the records, so only the
+  close race case guards the order at a close, and no CI plant covers a
+  close that reaches the readers a cycle late. A close record whose status
+  or count is one cycle old is equivalent in this RTL, because the close
+  reaches the readers two cycles after the bank; that was argued and run,
+  not proved. The close race case assumes a constant atom write latency.
 - In Verilator every `reset_sync` starts released for one cycle, which hid a
   capture of node 0 on every node until the strap capture waited for its
   synchronizer. Other start-up faults of that kind could be hidden.

@@ -132,9 +132,12 @@ which change documents and run records only, synthesize the same netlist.
 ## Run D: the final run (413b357)
 
 Commit 413b357, `PNR_TIMEOUT=7800 make full FLOW_BUILD=build/flow/next3`,
-44 min 21 s. The release commit has the same rtl, constraints and flow trees
-and so the same build register and netlist. `make full` ended with
-`full: passed`.
+44 min 21 s. `make full` ended with `full: passed`. The commits after it
+have the same rtl, constraints and flow trees and so the same build
+register. `flow/synth.sh` on a `git archive` of ec84376 with
+`SYNTH_BUILD_ID=24127eae` wrote a netlist whose SHA-256 (104e3fee...)
+equals that of run D's netlist, so the release commit synthesizes the
+netlist that run D placed and routed.
 
 | Clock | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
