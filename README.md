@@ -262,7 +262,10 @@ Timing and implementation
   EBR. The register units (about 5,000 LUT4), the home store (2,512 LUT4, 31
   EBR) and the host port (3,774 LUT4, about 160 more for the rgmii masks)
   are over their estimates as well. Nothing was cut or padded to match an
-  estimate.
+  estimate. These unit figures come from earlier cost runs; `make
+  snapshot-cost` and `make rxbuf-cost` were not run again at the release
+  RTL, whose home store gained flops for its registered decisions and
+  write port. The whole image's figures are those of the final run.
 - The stream slices at the unit boundaries cost about 4,000 LUT4 and 8,000
   FF and add 11 core cycles (110 ns) to the halo latency. The timing work
   of release 1.0 added at most 8 more core cycles (the output port's input
@@ -392,7 +395,9 @@ Verification gaps
   smoke test needs the project's own block RAM model
   (`tb/release/bram_model.py`, checked in CI by `make bram-model-check`).
   The netlist smoke test's top level has no taps, so cases with domain
-  resets, timed drops or home faults cannot run on the netlist.
+  resets, timed drops or home faults cannot run on the netlist. It
+  synthesizes with the build register at 0, so its netlist differs from the
+  flow build's in the register block's constant.
 - Several testbenches read or force internal signal names (reset taps, link
   probes, the link events and training timers, four filter signals, the
   link protocol's `caught_up` and `timeout_pending`, ctrl and core register
