@@ -78,6 +78,10 @@ module EHXPLLL (
   // longest one only slows a simulation down.
   parameter SIM_LOCK_EDGES = 16;
 
+  // Set by a testbench to model a PLL that does not lock again without its
+  // reset. It stops the outputs and holds LOCK low until an RST pulse.
+  reg needs_reset;
+
   // RST acts only with PLLRST_ENA set, as in the device
   localparam RESET_ENABLED = PLLRST_ENA == "ENABLED";
 
@@ -120,6 +124,7 @@ module EHXPLLL (
     has_run      = 1'b0;
     reset_start  = 0.0;
     level        = 4'b0;
+    needs_reset  = 1'b0;
   end
 
   // check the settings once
@@ -140,11 +145,12 @@ module EHXPLLL (
 
   // measure the input and start the outputs
   always @(posedge CLKI or posedge reset) begin
-    if (reset) begin
+    if (reset || needs_reset) begin
       last_rise    = -1.0;
       steady_edges = 0;
       running      = 1'b0;
       locked       = 1'b0;
+      if (reset) needs_reset = 1'b0;
     end else begin
       if (last_rise >= 0.0) begin
         measured = $realtime - last_rise;
