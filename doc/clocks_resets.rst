@@ -92,9 +92,8 @@ ctrl cycles (1.28 µs, eight times the expected gap).
 Each side's link clocks then start in this order:
 
 #. The link PLL leaves reset, with the edge clock stopped and the divider in
-   reset. Its reset has then lasted at least 51,000 ctrl cycles (1.02 ms),
-   except at the first release after configuration, when the PLL has not
-   run yet.
+   reset. After configuration the PLL is held in reset until its reference is
+   present, and it is released at once, because it has not run yet.
 #. LOCK must stay high for 64 ctrl cycles. A PLL that has not locked within
    760,000 ctrl cycles (15.2 ms) is reset and tried again.
 #. The divider leaves reset while the edge clock is still stopped.
@@ -102,46 +101,73 @@ Each side's link clocks then start in this order:
    together and sclk keeps a fixed phase to eclk for the X2 gearing.
 #. The side's sclk reset is released on sclk.
 
-If the reference goes missing or LOCK drops, the side goes back to the first
-step with its PLL held in reset, and the sclk reset is asserted at once. A
-reset of ctrl does the same, and the reset pulse that follows it is the
-full 1.02 ms, because the PLL has run.
+If the reference goes missing or LOCK drops, the side stops its edge clock,
+resets its divider and asserts its sclk reset at once, but it does not reset
+its PLL. Once the reference is present again, the side waits up to 15,000 ctrl
+cycles (300 µs) for 64 cycles of steady LOCK and then releases its clocks as
+in steps 3 to 5. Only a PLL that has not locked within that wait is reset. Its
+RST is then held for 51,000 ctrl cycles (1.02 ms), and longer while the
+reference is missing, and the lock attempt that follows lasts up to 15.2 ms
+as in step 2.
+
+A reset of ctrl stops both sides' clocks in the same way and never raises a
+PLL's RST. After it, each side waits for steady LOCK as above, so a PLL that
+kept its lock is back without a reset. A reset pulse that was under way when
+ctrl was reset is held for the full 51,000 cycles again from the release of
+ctrl's reset, so no pulse is cut short.
 
 Relock time
 ~~~~~~~~~~~
 
-The reset and the lock attempt are sized for the PLL's shortest RST pulse
-of 1 ms and its longest lock time of 15 ms. Both figures are assumed. They
-should come from the sysCLOCK PLL timing table of the ECP5 and ECP5-5G
-Family Data Sheet, which was not at hand to confirm them. With these
-figures a side that must relock its PLL, after a reference loss shorter
-than 1 ms, a drop of LOCK or a reset of ctrl, is back in the worst case
-after:
+A side whose PLL keeps its lock, or regains it by itself within the wait,
+has its links up again within two timesteps (500 µs at 4,000 steps a
+second) of its reference's return:
 
 ================================= =========== =================================
 Step                              Time        Derivation
 ================================= =========== =================================
-PLL reset                         1.02 ms     51,000 ctrl cycles from the
-                                              loss, which include the 41 µs
-                                              check of a returning reference
-lock                              15 ms       longest lock time (assumed)
-steady lock, divider, edge clock  1.6 µs      64 + 8 + 8 ctrl cycles and the
-                                              LOCK synchronizer
+reference check                   61.4 µs     two good windows of 20.48 µs
+                                              after a window that the return
+                                              cut short
+hold                              0.3 µs      16 ctrl cycles
+wait for steady lock              300 µs      15,000 ctrl cycles at most
+divider, edge clock, sclk reset   0.4 µs      8 + 8 ctrl cycles, the flops
+                                              between and the sclk reset
+                                              synchronizer
 link training                     116 µs      retrain budget in :doc:`link`
-total                             16.1 ms     against 500 µs
+total                             478 µs      against 500 µs
 ================================= =========== =================================
 
-This misses the two timesteps (500 µs at 4,000 steps a second) that the
-requirements allow for a relock by a factor of 32. The reset pulse alone
-exceeds them, so even a PLL that locks at once brings its side back only
-after about 1.14 ms. A link that loses its clock pair or its framing
-retrains without a PLL reset and stays within the 116 µs of :doc:`link`.
+After a reset of ctrl whose link PLLs kept their lock, the reference check
+is two windows (41.0 µs) from the release of ctrl's reset, and steady LOCK
+takes 1.3 µs, so the links are up within 159 µs of the release.
+
+Two cases remain outside the two timesteps, both because of figures that are
+assumed. The reset and the lock attempt are sized for the PLL's shortest RST
+pulse of 1 ms and its longest lock time of 15 ms, which should come from the
+sysCLOCK PLL timing table of the ECP5 and ECP5-5G Family Data Sheet, and that
+table was not at hand to confirm them.
+
+* A link PLL that does not lock again without its reset brings its side back
+  after the reference check, the 300 µs wait, the 1.02 ms reset, its lock
+  time and the link training. That is about 1.5 ms when the PLL locks at
+  once after its reset and 16.5 ms with the longest lock time.
+* When the local oscillator stops, ctrl and core stay in reset until PLL_C
+  locks again, so the 159 µs above count from PLL_C's lock. With the longest
+  lock time of 15 ms the links are up about 15.2 ms after the oscillator
+  restarts.
+
+A link that loses its clock pair or its framing retrains without touching
+its side's clocks and stays within the 116 µs of :doc:`link`.
 
 The PLL model (``sim/ecp5/EHXPLLL.v``) takes RST only when PLLRST_ENA is
 ENABLED, and it stops the simulation on an RST pulse shorter than 1 ms on a
 PLL that has run. It locks after 16 steady reference edges, which is within
 the device's range and keeps simulations short, or after the full 15 ms
-when its SIM_LOCK_EDGES parameter is 0.
+when its SIM_LOCK_EDGES parameter is 0. It locks again by itself when its
+input returns after a loss. A testbench can set its needs_reset register to
+model a PLL that does not, which stops its outputs and holds LOCK low until
+the next RST pulse.
 
 Resets
 ------
