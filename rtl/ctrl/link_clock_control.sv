@@ -48,6 +48,7 @@ module link_clock_control (
   // attempt, which needs no reset pulse before it because the PLL has not
   // run yet. has_run is set then and no reset of ctrl clears it.
   initial begin
+    state       = IDLE;
     has_run     = 1'b0;
     after_reset = 1'b1;
   end
@@ -81,7 +82,7 @@ module link_clock_control (
   // for the X2 gearing.
   always_ff @(posedge clk)
     if (rst) begin
-      state <= has_run && pll_reset ? RESET : IDLE;
+      state <= state_t'(has_run && pll_reset ? RESET : IDLE);
       count <= '0;
     end else begin
       count <= count + 1'b1;
