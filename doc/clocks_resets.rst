@@ -518,19 +518,44 @@ What was run
 four-state, in Icarus, with the PLL, ECLKSYNCB and CLKDIVF models: power-up
 with no unknown control output after reset, the register reset values,
 width staging, the watchdog at 10 µs, a step whose trailer comes in time, a
-core reset with a trailer owed, each reset_hold bit alone, and the loss and
-return of the left reference. After the return the left PLL reset must have
-lasted at least 1.02 ms, and sclk_l must leave reset within 1.025 ms of the
-return. That bound is the reset counted from the loss, the model's lock
-after 18 reference edges (0.72 µs) and the 1.6 µs of steady count, divider
-and edge clock, with 2.7 µs to spare. No link trains in this testbench.
+core reset with a trailer owed, each reset_hold bit alone, and four
+restarts of the link clocks. No link trains in this testbench, so each
+bound ends at the release of the side's sclk reset. The bounds are built
+from the reference check (at most 62 µs), the hold, steady count, divider
+and edge clock steps (96 ctrl cycles, 1.92 µs), 1 µs for the synchronizers
+and the model's lock after 18 reference edges (0.72 µs).
+
+================================= ======================================== ====================
+Restart                           Checks                                   sclk back within
+================================= ======================================== ====================
+left reference stopped for 40 µs  no RST on either PLL, core, ctrl and the 64.92 µs of the
+                                  right side keep running                  return
+left reference stopped, the PLL   RST 300 to 301.32 µs after the reference 3.32 µs of RST's
+needs its reset                   is present, pulse 1,020 to 1,021 µs      fall
+reset of ctrl alone, both link    no RST and no LOCK drop on either PLL    43.88 µs of ctrl's
+PLLs locked                                                                release
+left PLL needs its reset, PLL_C   the pulse is not cut, and RST falls      3.32 µs of RST's
+lost 200 µs into the pulse        1,020 to 1,021 µs after ctrl's release   fall (left), 43.88 µs
+                                                                           of ctrl's release
+                                                                           (right)
+================================= ======================================== ====================
+
+Every RST pulse after the first start is also checked at its fall to last
+at least 1.02 ms. ``make ctrl-fault`` plants seven faults in copies of
+``rtl/ctrl/link_clock_control.sv`` (a wait four times too long or far too
+short, a reset on every return of the reference, a reset while the side
+waits for its reference, a reset of ctrl that cuts, starts or shortens a
+pulse), and each must fail its own check.
 
 ``make pll-model`` checks the PLL model's output rates, lock and loss of
 input in Icarus and Verilator. It then holds RST for 1.02 ms on a PLL with
 PLLRST_ENA DISABLED, which must stay locked with its outputs running, and
-on one with PLLRST_ENA ENABLED, which must lose lock and lock again. A
-wrong divider, a disabled reset on the second PLL and a pulse of 500 µs
-are each planted once, and each must fail. ``make pll-reset`` runs
+on one with PLLRST_ENA ENABLED, which must lose lock and lock again. With
+needs_reset set, LOCK must drop and the outputs stop while the input runs,
+the PLL with its reset enabled must lock again within 2 µs of a 1.02 ms
+pulse, and the one with its reset disabled must stay unlocked. A wrong
+divider, a disabled reset on the second PLL, an enabled reset on the first
+and a pulse of 500 µs are each planted once, and each must fail. ``make pll-reset`` runs
 ``tb/unit/ctrl/tb_pll_reset.sv`` on two PLLs with the link settings, one
 with the reset disabled and one with it enabled, and requires the second
 to lock again within the 760,000 ctrl cycles (15.2 ms) of a lock attempt.

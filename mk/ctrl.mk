@@ -57,7 +57,7 @@ ctrl-test: ctrl-lint $(CTRL_BUILD)/tb_registers/sim
 
 TEST_TARGETS += ctrl-test
 
-# Plant sixteen faults in copies of the register and supervisor RTL and require
+# Plant 23 faults in copies of the register and supervisor RTL and require
 # the testbench to fail on the check that each one breaks
 ctrl-fault:
 	tb/unit/ctrl/plant_faults.sh $(CTRL_BUILD)/plant

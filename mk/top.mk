@@ -62,8 +62,8 @@ pins-pnr:
 TEST_TARGETS += pins-pnr
 
 # Run the PLL model testbench in Icarus and Verilator, then with a planted
-# wrong divider, a disabled link PLL reset and an RST pulse under RESET_MIN,
-# each of which must fail.
+# wrong divider, a disabled link PLL reset, an enabled reset on the plain PLL
+# and an RST pulse under RESET_MIN, each of which must fail.
 .PHONY: pll-model
 pll-model:
 	@mkdir -p $(TOP_BUILD)/pll
@@ -86,6 +86,12 @@ pll-model:
 	@if vvp -n $(TOP_BUILD)/pll/reset_disabled.vvp > $(TOP_BUILD)/pll/reset_disabled.log 2>&1; then \
 	  echo "pll-model: the disabled reset was not caught"; exit 1; fi
 	@grep "FAIL RST drops the lock" $(TOP_BUILD)/pll/reset_disabled.log
+	@grep "FAIL link PLL with needs_reset locks again" $(TOP_BUILD)/pll/reset_disabled.log
+	@echo "pll-model: planted enabled reset on the plain PLL"
+	iverilog -g2012 -DPLANT_PLAIN_RESET_ENABLED -o $(TOP_BUILD)/pll/plain_enabled.vvp sim/ecp5/tb/pll_tb.sv sim/ecp5/EHXPLLL.v
+	@if vvp -n $(TOP_BUILD)/pll/plain_enabled.vvp > $(TOP_BUILD)/pll/plain_enabled.log 2>&1; then \
+	  echo "pll-model: the enabled reset on the plain PLL was not caught"; exit 1; fi
+	@grep "FAIL PLLRST_ENA DISABLED with needs_reset stays unlocked" $(TOP_BUILD)/pll/plain_enabled.log
 	@echo "pll-model: planted RST pulse under RESET_MIN"
 	iverilog -g2012 -DPLANT_SHORT_RESET -o $(TOP_BUILD)/pll/short_reset.vvp sim/ecp5/tb/pll_tb.sv sim/ecp5/EHXPLLL.v
 	@if vvp -n $(TOP_BUILD)/pll/short_reset.vvp > $(TOP_BUILD)/pll/short_reset.log 2>&1; then \

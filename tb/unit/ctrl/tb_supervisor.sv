@@ -19,9 +19,9 @@ module tb_supervisor;
   // Board clocks, the references 100 ppm apart from the oscillator
   logic local_osc = 1'b0, torus_ref_l = 1'b0, torus_ref_r = 1'b0;
   logic cd_rx_clk = 1'b0, rgmii_rxc = 1'b0;
-  logic ref_l_run = 1'b1, ref_r_run = 1'b1;
+  logic osc_run = 1'b1, ref_l_run = 1'b1, ref_r_run = 1'b1;
 
-  always #20000 local_osc = ~local_osc;
+  always #20000 local_osc = osc_run ? ~local_osc : 1'b0;
   always #19998 torus_ref_l = ref_l_run ? ~torus_ref_l : 1'b0;
   always #20002 torus_ref_r = ref_r_run ? ~torus_ref_r : 1'b0;
   always #5001  cd_rx_clk = ~cd_rx_clk;
@@ -182,13 +182,142 @@ module tb_supervisor;
   end
 
   // sclk rate over 10 us
-  int sclk_l_edges = 0;
+  int sclk_l_edges = 0, sclk_r_edges = 0;
   always @(posedge sclk_l) sclk_l_edges++;
+  always @(posedge sclk_r) sclk_r_edges++;
 
-  // left link PLL reset pulse
-  time pll_reset_rise_l = 0, pll_reset_fall_l = 0;
-  always @(posedge link_pll_reset_l) pll_reset_rise_l = $time;
-  always @(negedge link_pll_reset_l) pll_reset_fall_l = $time;
+  // Link clock restart figures, in ctrl cycles of 20 ns
+  localparam time CTRL_CYCLE = 20_000;
+  localparam time MONITOR_WINDOW = 1_024 * CTRL_CYCLE;
+  localparam time LOCK_WAIT = 15_000 * CTRL_CYCLE;
+  localparam time PLL_RESET_HOLD = 51_000 * CTRL_CYCLE;
+
+  // Bounds on a restart. The reference is present after two good windows,
+  // or three when the return cuts a window short, so 39.7 to 62 us after it
+  // returns. The first good window can begin up to 1.28 us before the
+  // return, because it still counts 120 toggles. The hold, the steady count
+  // of LOCK and the divider and edge clock steps add 16 + 64 + 8 + 8 cycles
+  // (1.92 us). One microsecond covers the LOCK, reference and sclk reset
+  // synchronizers and the output flops, so sclk is back 40.96 to 64.92 us
+  // after the return.
+  localparam time REFERENCE_CHECK_MAX = 62_000_000;
+  localparam time RESTART_STEPS = (16 + 64 + 8 + 8) * CTRL_CYCLE;
+  localparam time SYNC_MARGIN = 1_000_000;
+  localparam time SHORT_LOSS_BOUND = REFERENCE_CHECK_MAX + RESTART_STEPS + SYNC_MARGIN;
+
+  // After a reset of ctrl the monitor starts afresh, and the reference is
+  // present two windows after the release, so sclk is back within 43.88 us.
+  localparam time CTRL_RESTART_MIN = 2 * MONITOR_WINDOW;
+  localparam time CTRL_RESTART_BOUND = 2 * MONITOR_WINDOW + RESTART_STEPS + SYNC_MARGIN;
+
+  // A PLL that does not lock is reset when the 300 us wait, counted from
+  // present or a drop of LOCK plus 16 cycles, runs out, so RST rises 300 to
+  // 301.32 us after either.
+  localparam time RESET_AFTER_WAIT_BOUND = LOCK_WAIT + 16 * CTRL_CYCLE + SYNC_MARGIN;
+
+  // After RST falls the model locks after 18 reference edges (0.72 us), and
+  // the steady count, divider and edge clock steps add 64 + 8 + 8 cycles
+  // (1.6 us), so sclk is back within 3.32 us.
+  localparam time MODEL_LOCK = 18 * 40_000;
+  localparam time BACK_AFTER_RESET_BOUND = MODEL_LOCK + (64 + 8 + 8) * CTRL_CYCLE + SYNC_MARGIN;
+
+  // Event times of each side
+  time pll_reset_rise_l = 0, pll_reset_fall_l = 0, pll_reset_rise_r = 0, pll_reset_fall_r = 0;
+  time present_rise_l = 0, present_rise_r = 0, lock_fall_l = 0;
+  time sclk_l_release = 0, sclk_r_release = 0, ctrl_release = 0;
+  int  pll_resets_l = 0, pll_resets_r = 0, lock_drops_l = 0, lock_drops_r = 0;
+  int  sclk_l_releases = 0;
+
+  always @(posedge link_pll_reset_l) begin
+    pll_reset_rise_l = $time;
+    pll_resets_l++;
+  end
+  always @(posedge link_pll_reset_r) begin
+    pll_reset_rise_r = $time;
+    pll_resets_r++;
+  end
+  always @(posedge reference_present_l) present_rise_l = $time;
+  always @(posedge reference_present_r) present_rise_r = $time;
+  always @(negedge link_lock_l) begin
+    lock_fall_l = $time;
+    lock_drops_l++;
+  end
+  always @(negedge link_lock_r) lock_drops_r++;
+  always @(negedge sclk_l_rst) begin
+    sclk_l_release = $time;
+    sclk_l_releases++;
+  end
+  always @(negedge sclk_r_rst) sclk_r_release = $time;
+  always @(negedge ctrl_rst) ctrl_release = $time;
+
+  // An event counts only when it came at or after its origin
+  function automatic bit in_window(input time event_time, input time origin, input time low, input time high);
+    return event_time >= origin && event_time - origin >= low && event_time - origin <= high;
+  endfunction
+
+  function automatic string after(input time event_time, input time origin);
+    if (event_time < origin) return "none yet";
+    return $sformatf("%0.2f us", (event_time - origin) / 1.0e6);
+  endfunction
+
+  // Watch RST from configuration to the first release, which must come 16
+  // cycles after the reference is present. The check runs at the falling
+  // edge itself, ahead of the PLL model's own pulse check.
+  bit  pll_reset_from_start_l = 1'b1, pll_reset_from_start_r = 1'b1;
+  time first_release_l = 0, first_release_r = 0;
+
+  initial begin
+    #1;
+    while (link_pll_reset_l !== 1'b0) begin
+      if (link_pll_reset_l !== 1'b1) pll_reset_from_start_l = 1'b0;
+      @(link_pll_reset_l);
+    end
+    first_release_l = $time;
+    check(pll_reset_from_start_l, "left link PLL in reset from configuration until its first release");
+    check(in_window(first_release_l, present_rise_l, 16 * CTRL_CYCLE, 16 * CTRL_CYCLE + SYNC_MARGIN),
+          $sformatf("left link PLL released 16 ctrl cycles after its reference is present (%s)",
+                    after(first_release_l, present_rise_l)));
+  end
+
+  initial begin
+    #1;
+    while (link_pll_reset_r !== 1'b0) begin
+      if (link_pll_reset_r !== 1'b1) pll_reset_from_start_r = 1'b0;
+      @(link_pll_reset_r);
+    end
+    first_release_r = $time;
+    check(pll_reset_from_start_r, "right link PLL in reset from configuration until its first release");
+    check(in_window(first_release_r, present_rise_r, 16 * CTRL_CYCLE, 16 * CTRL_CYCLE + SYNC_MARGIN),
+          $sformatf("right link PLL released 16 ctrl cycles after its reference is present (%s)",
+                    after(first_release_r, present_rise_r)));
+  end
+
+  // Check every RST pulse after the first start as it ends, and say whether
+  // ctrl was reset during it. The PLL model stops the run on a pulse under
+  // 1 ms at the same edge, so the check reports it first.
+  bit links_started = 1'b0;
+  int ctrl_resets_at_rise_l = 0, ctrl_resets_at_rise_r = 0;
+
+  always @(posedge link_pll_reset_l) ctrl_resets_at_rise_l = ctrl_resets;
+  always @(posedge link_pll_reset_r) ctrl_resets_at_rise_r = ctrl_resets;
+
+  task automatic check_pulse(input string side, input time rise, input int ctrl_resets_at_rise);
+    string during;
+    if (ctrl_resets != ctrl_resets_at_rise) during = " through a reset of ctrl";
+    else during = "";
+    check($time - rise >= PLL_RESET_HOLD,
+          $sformatf("%s link PLL RST pulse at least 1.02 ms%s (%0.2f us)", side, during, ($time - rise) / 1.0e6));
+  endtask
+
+  always @(negedge link_pll_reset_l) begin
+    pll_reset_fall_l = $time;
+    if (links_started) check_pulse("left", pll_reset_rise_l, ctrl_resets_at_rise_l);
+  end
+
+  always @(negedge link_pll_reset_r) begin
+    pll_reset_fall_r = $time;
+    if (links_started) check_pulse("right", pll_reset_rise_r, ctrl_resets_at_rise_r);
+  end
 
   // Each hold bit resets exactly its own domain
   task automatic hold_alone(input int bit_index, input string name);
@@ -212,7 +341,11 @@ module tb_supervisor;
   logic        error;
   logic [15:0] timeouts_before;
   int          edges_start;
-  time         start_time;
+  time         start_time, loss_time, return_time;
+  int          resets_before [5];
+  int          drops_before [2];
+  int          releases_before;
+  bit          clocks_held;
 
   initial begin
     $display("tb_supervisor: power up");
@@ -226,6 +359,8 @@ module tb_supervisor;
     `WAIT_UNTIL(reference_present_r, 1_000_000, "right reference seen");
     `WAIT_UNTIL(!sclk_l_rst, 20_000_000, "sclk_l leaves reset after the link clocks start");
     `WAIT_UNTIL(!sclk_r_rst, 20_000_000, "sclk_r leaves reset");
+    check(first_release_l != 0 && first_release_r != 0, "both link PLLs released after configuration");
+    links_started = 1'b1;
     // Icarus 13 reports a known vector wider than 32 bits as unknown, so the
     // check reduces the vector to one bit first.
     check((^{core_rst, cd_rx_rst, sclk_l_rst, sclk_r_rst, rgmii_tx_rst, rgmii_rx_rst,
@@ -370,29 +505,142 @@ module tb_supervisor;
     hold_alone(HOLD_RGMII,  "rgmii");
     check(recovers_seen == 1, "no recover when no trailer is owed");
 
-    // lose the left reference
+    // short loss of the left reference
+    $display("tb_supervisor: left reference stopped for 40 us");
+    resets_before = '{core_resets, ctrl_resets, sclk_r_resets, pll_resets_l, pll_resets_r};
+    edges_start = sclk_r_edges;
     ref_l_run = 1'b0;
+    loss_time = $time;
     `WAIT_UNTIL(!reference_present_l, 3_000_000, "left reference loss seen within 3 us");
-    `WAIT_UNTIL(link_pll_reset_l, 1_000_000, "left link PLL held in reset");
-    check(sclk_l_rst, "sclk_l in reset while the reference is missing");
-    check(!core_rst && !ctrl_rst && !sclk_r_rst && reference_present_r, "core, ctrl and the right side keep running");
+    `WAIT_UNTIL(sclk_l_rst && eclk_stop_l && divider_reset_l, 1_000_000,
+                "left edge clock stopped, divider and sclk_l in reset at once");
     begin_step(16'd8, 24'd500_000);
     #1_000_000;
     check(step_open, "core still opens steps without the reference");
     send_trailer(16'd8);
 
-    // The PLL reset lasts 51,000 ctrl cycles (1.02 ms) from the loss, and the
-    // model then locks after 18 reference edges (0.72 us), followed by 1.6 us
-    // of steady count, divider release and edge clock start. Counted from the
-    // return, which comes after the loss, 1.025 ms leaves 2.7 us to spare.
-    // No link trains here, so the training time is not part of the bound.
+    // watch the left clocks until the reference returns
+    clocks_held = 1'b1;
+    while ($time - loss_time < 40_000_000) begin
+      @(posedge ctrl_clk);
+      clocks_held &= sclk_l_rst === 1'b1 && eclk_stop_l === 1'b1 && divider_reset_l === 1'b1;
+    end
+    check(clocks_held, "sclk_l in reset while the reference is missing");
+    check(!core_rst && !ctrl_rst && !sclk_r_rst && reference_present_r
+          && core_resets == resets_before[0] && ctrl_resets == resets_before[1]
+          && sclk_r_resets == resets_before[2] && sclk_r_edges - edges_start > 5_000,
+          "core, ctrl and the right side keep running");
+
+    // return of the reference
     ref_l_run = 1'b1;
-    `WAIT_UNTIL(!sclk_l_rst, 1_025_000_000,
-                $sformatf("left side back within 1.025 ms of the reference returning (%0.2f us)",
-                          ($time - wait_start) / 1.0e6));
-    check(!link_pll_reset_l && pll_reset_fall_l - pll_reset_rise_l >= 1_020_000_000,
-          $sformatf("left link PLL reset lasts at least 1.02 ms (%0.2f us)",
-                    ((link_pll_reset_l ? $time : pll_reset_fall_l) - pll_reset_rise_l) / 1.0e6));
+    return_time = $time;
+    `WAIT_UNTIL(!sclk_l_rst, 500_000_000, "left side back after the short reference loss");
+    check(in_window(sclk_l_release, return_time, 2 * MONITOR_WINDOW, SHORT_LOSS_BOUND),
+          $sformatf("sclk_l back 40.96 to %0.2f us after the reference returns (%s)",
+                    SHORT_LOSS_BOUND / 1.0e6, after(sclk_l_release, return_time)));
+    edges_start = sclk_l_edges;
+    #10_000_000;
+    check(sclk_l_edges - edges_start >= 1499 && sclk_l_edges - edges_start <= 1501,
+          $sformatf("sclk_l runs at 150 MHz after the return (%0d edges in 10 us)", sclk_l_edges - edges_start));
+    check(pll_resets_l == resets_before[3] && pll_resets_r == resets_before[4],
+          "no link PLL RST for a short reference loss");
+
+    // A left PLL that locks again only after its reset, set at the loss
+    $display("tb_supervisor: left reference stopped, and its PLL needs a reset to lock");
+    resets_before = '{core_resets, ctrl_resets, sclk_r_resets, pll_resets_l, pll_resets_r};
+    releases_before = sclk_l_releases;
+    ref_l_run = 1'b0;
+    clocks.pll_left.needs_reset = 1'b1;
+    loss_time = $time;
+    `WAIT_UNTIL(!reference_present_l && sclk_l_rst, 3_000_000, "left reference loss seen again");
+    while ($time - loss_time < 40_000_000) @(posedge ctrl_clk);
+    ref_l_run = 1'b1;
+    return_time = $time;
+    `WAIT_UNTIL(reference_present_l, REFERENCE_CHECK_MAX + SYNC_MARGIN,
+                $sformatf("left reference present within 62 us of its return (%0.2f us)",
+                          ($time - return_time) / 1.0e6));
+
+    // no reset within the wait, then one
+    `WAIT_UNTIL(link_pll_reset_l, 2_000_000_000, "left link PLL reset once the wait runs out");
+    check(pll_resets_l - resets_before[3] == 1 && in_window(pll_reset_rise_l, present_rise_l, LOCK_WAIT, '1),
+          $sformatf("no left link PLL RST within the 300 us wait (RST %s after present)",
+                    after(pll_reset_rise_l, present_rise_l)));
+    check(in_window(pll_reset_rise_l, present_rise_l, 0, RESET_AFTER_WAIT_BOUND),
+          $sformatf("left link PLL RST by %0.2f us after present (%s)",
+                    RESET_AFTER_WAIT_BOUND / 1.0e6, after(pll_reset_rise_l, present_rise_l)));
+    check(!link_lock_l && sclk_l_releases == releases_before,
+          "left PLL unlocked and sclk_l held in reset through the wait");
+    `WAIT_UNTIL(!link_pll_reset_l, 2_000_000_000, "left link PLL reset released");
+    check(in_window(pll_reset_fall_l, pll_reset_rise_l, PLL_RESET_HOLD, PLL_RESET_HOLD + SYNC_MARGIN),
+          $sformatf("left link PLL RST held 1.02 ms with the reference present (%s)",
+                    after(pll_reset_fall_l, pll_reset_rise_l)));
+    `WAIT_UNTIL(!sclk_l_rst, 100_000_000, "left side back after its PLL reset");
+    check(in_window(sclk_l_release, pll_reset_fall_l, 0, BACK_AFTER_RESET_BOUND),
+          $sformatf("sclk_l back within %0.2f us of RST falling (%s, %s after the reference returned)",
+                    BACK_AFTER_RESET_BOUND / 1.0e6, after(sclk_l_release, pll_reset_fall_l),
+                    after(sclk_l_release, return_time)));
+    check(pll_resets_r == resets_before[4] && !sclk_r_rst && core_resets == resets_before[0]
+          && ctrl_resets == resets_before[1] && sclk_r_resets == resets_before[2],
+          "the right side, core and ctrl untouched by the left PLL reset");
+
+    // reset of ctrl alone with both link PLLs locked
+    $display("tb_supervisor: reset of ctrl alone, both link PLLs locked");
+    #10_000_000;
+    resets_before = '{core_resets, ctrl_resets, sclk_r_resets, pll_resets_l, pll_resets_r};
+    drops_before = '{lock_drops_l, lock_drops_r};
+    force dut.ctrl_reset.arst = 1'b1;
+    #2_000_000;
+    check(ctrl_rst && sclk_l_rst && sclk_r_rst && !link_clocks_up_l && !link_clocks_up_r,
+          "a reset of ctrl stops both sides' clocks");
+    release dut.ctrl_reset.arst;
+    `WAIT_UNTIL(!ctrl_rst, 1_000_000, "ctrl leaves reset");
+    `WAIT_UNTIL(!sclk_l_rst && !sclk_r_rst, 500_000_000, "both sides back after the reset of ctrl");
+    check(in_window(sclk_l_release, ctrl_release, CTRL_RESTART_MIN, CTRL_RESTART_BOUND),
+          $sformatf("sclk_l back 40.96 to %0.2f us after ctrl leaves reset (%s)",
+                    CTRL_RESTART_BOUND / 1.0e6, after(sclk_l_release, ctrl_release)));
+    check(in_window(sclk_r_release, ctrl_release, CTRL_RESTART_MIN, CTRL_RESTART_BOUND),
+          $sformatf("sclk_r back 40.96 to %0.2f us after ctrl leaves reset (%s)",
+                    CTRL_RESTART_BOUND / 1.0e6, after(sclk_r_release, ctrl_release)));
+    #10_000_000;
+    check(pll_resets_l == resets_before[3] && pll_resets_r == resets_before[4],
+          "no link PLL RST at a reset of ctrl");
+    check(lock_drops_l == drops_before[0] && lock_drops_r == drops_before[1] && core_resets == resets_before[0],
+          "both link PLLs keep their lock and core keeps running through the reset of ctrl");
+
+    // PLL_C loss in the middle of a left PLL reset
+    $display("tb_supervisor: left PLL loses lock and needs a reset, PLL_C lost during the RST pulse");
+    resets_before = '{core_resets, ctrl_resets, sclk_r_resets, pll_resets_l, pll_resets_r};
+    clocks.pll_left.needs_reset = 1'b1;
+    `WAIT_UNTIL(!link_lock_l, 1_000_000, "left PLL loses lock");
+    `WAIT_UNTIL(sclk_l_rst && eclk_stop_l && divider_reset_l, 1_000_000,
+                "left clocks stop at once when LOCK drops");
+    `WAIT_UNTIL(link_pll_reset_l, 2_000_000_000, "left link PLL reset after the LOCK drop");
+    check(in_window(pll_reset_rise_l, lock_fall_l, LOCK_WAIT, RESET_AFTER_WAIT_BOUND),
+          $sformatf("left link PLL RST 300 to %0.2f us after LOCK drops (%s)",
+                    RESET_AFTER_WAIT_BOUND / 1.0e6, after(pll_reset_rise_l, lock_fall_l)));
+    #200_000_000;
+
+    // stop the oscillator for 5 us
+    osc_run = 1'b0;
+    #5_000_000;
+    check(ctrl_rst && core_rst && link_pll_reset_l && !link_pll_reset_r,
+          "PLL_C loss resets ctrl, and the left RST pulse carries on");
+    osc_run = 1'b1;
+    `WAIT_UNTIL(!ctrl_rst, 5_000_000, "ctrl leaves reset once PLL_C locks again");
+    `WAIT_UNTIL(!sclk_r_rst, 500_000_000, "right side back after the PLL_C loss");
+    check(in_window(sclk_r_release, ctrl_release, CTRL_RESTART_MIN, CTRL_RESTART_BOUND),
+          $sformatf("sclk_r back 40.96 to %0.2f us after ctrl leaves reset at the end of the PLL_C loss (%s)",
+                    CTRL_RESTART_BOUND / 1.0e6, after(sclk_r_release, ctrl_release)));
+    `WAIT_UNTIL(!link_pll_reset_l, 2_000_000_000, "left link PLL reset released after the PLL_C loss");
+    check(in_window(pll_reset_fall_l, ctrl_release, PLL_RESET_HOLD, PLL_RESET_HOLD + SYNC_MARGIN),
+          $sformatf("left RST held 1.02 ms from the release of ctrl's reset (%s, pulse %s)",
+                    after(pll_reset_fall_l, ctrl_release), after(pll_reset_fall_l, pll_reset_rise_l)));
+    check(pll_resets_l - resets_before[3] == 1 && pll_resets_r == resets_before[4],
+          "the reset of ctrl neither cuts nor starts a link PLL RST pulse");
+    `WAIT_UNTIL(!sclk_l_rst, 100_000_000, "left side back after the PLL reset that ctrl's reset met");
+    check(in_window(sclk_l_release, pll_reset_fall_l, 0, BACK_AFTER_RESET_BOUND),
+          $sformatf("sclk_l back within %0.2f us of RST falling after the PLL_C loss (%s)",
+                    BACK_AFTER_RESET_BOUND / 1.0e6, after(sclk_l_release, pll_reset_fall_l)));
 
     if (errors == 0) begin
       $display("tb_supervisor: PASSED");
@@ -405,7 +653,7 @@ module tb_supervisor;
 
   // stop a hung run
   initial begin
-    #3_000_000_000;
+    #6_000_000_000;
     $display("tb_supervisor: FAILED, time limit");
     $fatal(1, "time limit");
   end
