@@ -60,14 +60,15 @@ $(eval $(call unit_coverage,tb_supervisor,tb_supervisor,-Wno-INITIALDLY -Wno-IMP
 $(eval $(call unit_coverage,tb_link,tb_link,$$(LINK_MODELS) $$(LINK_RAM) $$(LINK_RTL) $$(LINK_TB),+verilator+seed+1 +skew_seed=1))
 
 # Run the CI cases, merge them with the unit testbenches, and judge the RTL
-# lines that the top-level testbench alone reaches against 90 %
+# lines that the top-level testbench alone reaches against 90 %. The
+# 2 x 2 x 2 cases need the eight-node build and are left out.
 # COVERAGE_OPTIONS=--reuse keeps the case results of an earlier run.
 COVERAGE_OPTIONS ?=
 
 coverage: $(COVERAGE_DIR)/nodes3/Vtb_top $(COVERAGE_UNITS)
 	python3 tb/release/coverage_run.py --binary $< --out-dir $(COVERAGE_DIR)/ci --jobs $(RELEASE_JOBS) $(COVERAGE_OPTIONS) \
 	  --exclude tb/release/coverage_exclusions.txt --extra $(COVERAGE_UNITS) --rtl $(RTL_FILES) \
-	  -- $(sort $(wildcard tests/cases/tb/ci/*.case))
+	  -- $(filter-out %_2x2x2.case,$(sort $(wildcard tests/cases/tb/ci/*.case)))
 
 # Four-state run of the whole top level in Icarus, then the same run with
 # the reset of the LED heartbeat planted out, which must fail on led_n

@@ -13,8 +13,8 @@ TB_VERILATOR := verilator --cc --exe --build --timing --timescale 1ps/1ps \
                 -Itb/top -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model -I$(CURDIR)/tb/top"
 TB_RUN        = python3 tb/top/run_cases.py --expected tests/cases/tb/expected_failures.txt --jobs $(TB_JOBS)
 
-.PHONY: tb-selftest tb-host-port tb-build tb-test tb-planted tb-full tb-full-8 tb-full-27 tb-full-build \
-        tb-faceswap
+.PHONY: tb-selftest tb-host-port tb-build tb-test tb-test-8 tb-planted tb-full tb-full-8 tb-full-27 \
+        tb-full-build tb-faceswap
 
 # harness pieces without the design
 $(TB_DIR)/selftest/Vtb_top: $(TB_SV) tb/top/tb_selftest.sv $(TB_CPP) $(TB_HEADERS)
@@ -52,7 +52,7 @@ tb-host-port: $(TB_DIR)/host_port/Vtb_top
 
 # torus of real top levels, three nodes for CI, eight and 27 for full size
 TB_TOP_SV := $(TB_SV) tb/top/tb_top.sv tb/top/reset_taps.svh tb/top/link_probes.svh tb/top/home_taps.svh
-TB_TOP_SV += tb/top/training_taps.svh tb/top/oscillator_taps.svh
+TB_TOP_SV += tb/top/training_taps.svh tb/top/oscillator_taps.svh tb/top/pll_taps.svh
 
 $(TB_DIR)/nodes%/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES) $(SIM_MODELS)
 	@echo "tb: building the $* node testbench"
@@ -64,12 +64,18 @@ $(TB_DIR)/nodes%/Vtb_top: $(TB_TOP_SV) $(TB_CPP) $(TB_HEADERS) $(RTL_FILES) $(SI
 tb-build: $(TB_DIR)/nodes3/Vtb_top
 
 # phy_management simulates the 10 ms PHY power-on hold, the longest case by
-# far, so it starts first and has a longer time limit
+# far, so it starts first and has a longer time limit. The 2 x 2 x 2 cases
+# need the eight-node build and run in tb-test-8, so the three-node cases do
+# not wait for that build.
+TB_CI_WIDE  := $(sort $(wildcard tests/cases/tb/ci/*_2x2x2.case))
 TB_CI_CASES := tests/cases/tb/ci/phy_management.case \
-               $(filter-out tests/cases/tb/ci/phy_management.case,$(sort $(wildcard tests/cases/tb/ci/*.case)))
+               $(filter-out tests/cases/tb/ci/phy_management.case $(TB_CI_WIDE),$(sort $(wildcard tests/cases/tb/ci/*.case)))
 
 tb-test: $(TB_DIR)/nodes3/Vtb_top
 	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/ci-logs --timeout 1800 $(TB_CI_CASES)
+
+tb-test-8: $(TB_DIR)/nodes8/Vtb_top
+	$(TB_RUN) --binary $< --log-dir $(TB_DIR)/ci-logs-8 --timeout 1800 $(TB_CI_WIDE)
 
 # every check of the fault cases must fail on its planted bad input
 tb-planted: $(TB_DIR)/nodes3/Vtb_top
@@ -110,4 +116,4 @@ tb-faceswap: $(TB_DIR)/faceswap/Vtb_top
 	  then echo "tb-faceswap: the planted face swap was caught"; \
 	  else echo "tb-faceswap: the planted face swap was not caught (exit $$status)"; exit 1; fi
 
-TEST_TARGETS += tb-selftest tb-host-port tb-test
+TEST_TARGETS += tb-selftest tb-host-port tb-test tb-test-8

@@ -38,6 +38,11 @@ PLANTED = [
      r"FAIL node 0 face \+x: link up at [\d.]+ us, down again"),
     ("reset_hold_rgmii", "event reset node=0 domain=rgmii step=0 at=16 for=200",
      r"FAIL host 0: no reply to tag 3 within 95 us"),
+    ("oscillator_relock", "relock oscillator=0 within=20",
+     r"FAIL relock of node 0 both sides: node 0 face -x and node 0 face \+x: down since [\d.]+ us, not up within 20\.0 us"),
+    ("oscillator_relock", "relock oscillator=0 within=500 pll_reset=yes", r"FAIL node 0 PLL_L: no RST pulse after"),
+    ("pll_needs_reset", "limit_us 1000",
+     r"FAIL relock of node 0 left side: .*the case ended at 1000\.\d+ us, .* before the bound of 1550\.0 us"),
 ]
 
 # host model checks against the self-test's node model

@@ -17,6 +17,11 @@ const char* domain_name(int domain) {
   return domain >= 0 && domain < DOMAINS ? names[domain] : "unknown";
 }
 
+const char* side_name(int side) {
+  static const char* names[] = {"left", "right", "both"};
+  return side >= LEFT && side <= BOTH ? names[side] : "unknown";
+}
+
 namespace {
 
 struct Line {
@@ -78,6 +83,12 @@ int to_domain(const Line& line, const std::string& text) {
   line.fail("unknown domain: " + text);
 }
 
+int to_side(const Line& line, const std::string& text) {
+  for (int side = LEFT; side <= BOTH; ++side)
+    if (text == side_name(side)) return side;
+  line.fail("side must be left, right or both: " + text);
+}
+
 Event to_event(const Line& line, const std::vector<std::string>& words) {
   Event event;
   if (words.size() < 2) line.fail("event needs a kind");
@@ -89,6 +100,8 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
     event.kind = EventKind::RESET;
   else if (words[1] == "home")
     event.kind = EventKind::HOME;
+  else if (words[1] == "needs_reset")
+    event.kind = EventKind::NEEDS_RESET;
   else
     line.fail("unknown event: " + words[1]);
 
@@ -103,6 +116,8 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
       event.face = int(to_integer(line, value));
     else if (key == "domain")
       event.domain = to_domain(line, value);
+    else if (key == "side")
+      event.side = to_side(line, value);
     else if (key == "step")
       event.step = int(to_integer(line, value));
     else if (key == "action")
@@ -149,6 +164,10 @@ Event to_event(const Line& line, const std::vector<std::string>& words) {
   if (event.for_us <= 0.0) line.fail("event duration must be positive");
   if (event.kind == EventKind::HOME && (!event.model || event.anchor != Anchor::BEGIN))
     line.fail("a home fault needs model=1 and no anchor");
+  if (event.side != BOTH && event.kind != EventKind::REFERENCE && event.kind != EventKind::NEEDS_RESET)
+    line.fail("only a reference or needs_reset event takes a side");
+  if (event.kind == EventKind::NEEDS_RESET && (event.model || event.anchor != Anchor::BEGIN))
+    line.fail("a needs_reset event has no model fault and no anchor");
   if ((event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) &&
       (event.kind != EventKind::RESET || event.action < 0))
     line.fail("only a reset can be timed from a host frame, and it needs action=");
@@ -358,6 +377,35 @@ OscillatorStop to_oscillator_stop(const Line& line, const std::vector<std::strin
   return stop;
 }
 
+// relock event=I | oscillator=I within=T [node=N] [side=S] [pll_reset=yes|no]
+RelockSpec to_relock(const Line& line, const std::vector<std::string>& words) {
+  RelockSpec relock;
+  for (std::size_t i = 1; i < words.size(); ++i) {
+    std::size_t equals = words[i].find('=');
+    if (equals == std::string::npos) line.fail("relock option needs key=value: " + words[i]);
+    std::string key = words[i].substr(0, equals);
+    std::string value = words[i].substr(equals + 1);
+    if (key == "event")
+      relock.event = int(to_integer(line, value));
+    else if (key == "oscillator")
+      relock.oscillator = int(to_integer(line, value));
+    else if (key == "node")
+      relock.node = int(to_integer(line, value));
+    else if (key == "side")
+      relock.side = to_side(line, value);
+    else if (key == "within")
+      relock.within_us = to_real(line, value);
+    else if (key == "pll_reset" && (value == "yes" || value == "no"))
+      relock.pll_reset = value == "yes" ? 1 : 0;
+    else if (key == "pll_reset")
+      line.fail("pll_reset must be yes or no");
+    else
+      line.fail("unknown relock option: " + key);
+  }
+  if ((relock.event < 0) == (relock.oscillator < 0)) line.fail("relock needs one of event= and oscillator=");
+  if (relock.within_us <= 0.0) line.fail("relock bound must be positive");
+  return relock;
+}
 
 // Pacing, step plans, write-back pauses and slow credit. Each takes
 // key=value options and returns false for any other line.
@@ -533,6 +581,10 @@ Case load_case(const std::string& path) {
       OscillatorStop stop = to_oscillator_stop(line, words);
       stop.text = text;
       result.oscillator_stops.push_back(stop);
+    } else if (key == "relock") {
+      RelockSpec relock = to_relock(line, words);
+      relock.text = text;
+      result.relocks.push_back(relock);
     } else if (key == "record_widths") {
       need(1);
       result.record_widths = to_integer(line, words[1]) != 0;
@@ -671,6 +723,22 @@ Case load_case(const std::string& path) {
   for (const PaceSpec& pace : result.paces)
     if (pace.node >= result.torus.nodes())
       throw std::runtime_error(path + ": pace node out of range: " + pace.text);
+  // a relock check is anchored on an event or oscillator stop that ends
+  for (RelockSpec& relock : result.relocks) {
+    if (relock.event >= int(result.events.size()) || relock.oscillator >= int(result.oscillator_stops.size()))
+      throw std::runtime_error(path + ": relock names no such event or oscillator stop: " + relock.text);
+    if (relock.event >= 0 && result.events[relock.event].kind == EventKind::HOME)
+      throw std::runtime_error(path + ": a home fault has no end to anchor a relock: " + relock.text);
+    int anchor_node = relock.event >= 0 ? result.events[relock.event].node
+                                        : result.oscillator_stops[relock.oscillator].node;
+    if (relock.node < 0) relock.node = anchor_node;
+    if (relock.side < 0)
+      relock.side = relock.event >= 0 && result.events[relock.event].kind == EventKind::REFERENCE
+                        ? result.events[relock.event].side
+                        : BOTH;
+    if (relock.node >= result.torus.nodes())
+      throw std::runtime_error(path + ": relock node out of range: " + relock.text);
+  }
   if (int(result.node_numbers.size()) > result.torus.nodes())
     throw std::runtime_error(path + ": node_number names a node outside the torus");
   if (result.flip_from_us < 0.0) result.flip_from_us = result.begin_us;

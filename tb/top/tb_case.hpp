@@ -11,7 +11,7 @@
 
 namespace tb {
 
-enum class EventKind { DROP, REFERENCE, RESET, HOME };
+enum class EventKind { DROP, REFERENCE, RESET, HOME, NEEDS_RESET };
 enum class HomeFault { FLIP, DROP, ECC, ALIGN, ECC_DATA };
 enum class Anchor { BEGIN, CLOSE, TRAILERS, RX_FRAME, TX_FRAME };
 
@@ -19,11 +19,16 @@ enum class Anchor { BEGIN, CLOSE, TRAILERS, RX_FRAME, TX_FRAME };
 enum Domain { CORE, CTRL, SCLK_L, SCLK_R, CD_RX, RGMII, RGMII_RX, RGMII_TX, DOMAINS };
 const char* domain_name(int domain);
 
+// link clock sides: left has faces 0, 2 and 4 on PLL_L, right faces 1, 3 and 5 on PLL_R
+enum Side { LEFT, RIGHT, BOTH };
+const char* side_name(int side);
+
 struct Event {
   EventKind kind = EventKind::DROP;
   int node = 0;
   int face = 0;
   int domain = CORE;
+  int side = BOTH;           // reference and needs_reset: the link clock side
   int step = 0;              // step index the time counts from
   int action = -1;           // host line whose frame a frame anchor names
   Anchor anchor = Anchor::BEGIN;
@@ -61,6 +66,18 @@ struct OscillatorStop {
   int step = 0;
   double at_us = 0.0;   // after the scheduled begin of the step
   double for_us = 10.0;
+  std::string text;
+};
+
+// links of a node's side, and their far ends, up again within a bound after
+// the end of an event or an oscillator stop
+struct RelockSpec {
+  int event = -1;          // index of the anchor event, or
+  int oscillator = -1;     // index of the anchor oscillator stop
+  int node = -1;           // default: the anchor's node
+  int side = -1;           // default: the reference event's side, else both
+  double within_us = 500.0;
+  int pll_reset = -1;      // 0: no RST pulse on the side's PLL, 1: one of at least 1 ms, -1: either
   std::string text;
 };
 
@@ -151,6 +168,7 @@ struct Case {
   std::string plant_phy;            // must fail: a bad input to one PHY management check
   std::vector<TrainingLoss> training_losses;   // every link must come up once and stay up
   std::vector<OscillatorStop> oscillator_stops;
+  std::vector<RelockSpec> relocks;
   bool record_widths = false;       // every link begin and close record carries the step's width
   std::vector<Event> events;
   std::vector<ClusterSpec> clusters;

@@ -10,6 +10,7 @@
 #include <ctime>
 #include <map>
 #include <sstream>
+#include <tuple>
 
 namespace tb {
 
@@ -74,7 +75,7 @@ void Harness::load(const std::string& path, std::optional<uint64_t> seed) {
   tx_.assign(nodes, DeviceTx{});
   rx_.assign(nodes, DeviceRx{});
   probes_.assign(nodes, {});
-  reference_.assign(nodes, true);
+  reference_.assign(nodes, {true, true});
   dropped_.assign(nodes, {});
   reset_.assign(nodes, {});
   events_.assign(case_.events.size(), EventState{});
@@ -181,7 +182,8 @@ void Harness::plan_steps() {
           plan.faults.drops.push_back({event.node, event.face, false, 0});
         } else if (event.kind == EventKind::REFERENCE) {
           for (int face = 0; face < halo::FACES; ++face)
-            plan.faults.drops.push_back({event.node, face, false, 0});
+            if (event.side == BOTH || face % 2 == event.side)
+              plan.faults.drops.push_back({event.node, face, false, 0});
         } else if (event.domain == CORE) {
           plan.faults.resets.push_back({event.node, false, 0});
         } else {
@@ -384,6 +386,8 @@ bool Harness::control(int64_t now_ps) {
       state.started = true;
       state.start_ps = double(now_ps);
       note("event starts:" + event.text.substr(5));
+      if (event.kind == EventKind::NEEDS_RESET)
+        pll_pending_[event.node] |= event.side == BOTH ? 3 : 1 << event.side;
 
       // a reset timed from a host frame must hit that frame
       if (event.anchor == Anchor::RX_FRAME || event.anchor == Anchor::TX_FRAME) {
@@ -407,24 +411,28 @@ bool Harness::control(int64_t now_ps) {
     }
     if (!state.ended && double(now_ps) >= state.start_ps + event.for_us * PS_PER_US) {
       state.ended = true;
+      state.end_ps = double(now_ps);
       note("event ends:" + event.text.substr(5));
     }
   }
 
   // apply the active events
   for (int node = 0; node < nodes; ++node) {
-    reference_[node] = true;
+    reference_[node] = {true, true};
     dropped_[node].fill(false);
     reset_[node].fill(false);
   }
   for (std::size_t i = 0; i < case_.events.size(); ++i) {
     const Event& event = case_.events[i];
-    if (!events_[i].started || events_[i].ended || event.kind == EventKind::HOME) continue;
+    if (!events_[i].started || events_[i].ended || event.kind == EventKind::HOME ||
+        event.kind == EventKind::NEEDS_RESET)
+      continue;
     if (event.kind == EventKind::DROP) {
       dropped_[event.node][event.face] = true;
       dropped_[neighbor(event.node, event.face)][halo::face_opposite(event.face)] = true;
     } else if (event.kind == EventKind::REFERENCE) {
-      reference_[event.node] = false;
+      if (event.side != RIGHT) reference_[event.node][LEFT] = false;
+      if (event.side != LEFT) reference_[event.node][RIGHT] = false;
     } else {
       reset_[event.node][event.domain] = true;
     }
@@ -1030,6 +1038,7 @@ int Harness::finish(bool finished) {
   }
 
   training_finish();
+  relock_finish();
   host_finish();
   phy_finish();
   for (const EccPlant& plant : ecc_plants_)
@@ -1085,8 +1094,11 @@ void Harness::setup_link_and_clock_faults() {
   link_history_.assign(nodes, {{0, 0u}});
   oscillator_.assign(case_.oscillator_stops.size(), EventState{});
   oscillator_stopped_.assign(nodes, false);
+  pll_pending_.assign(nodes, 0);
+  pll_history_.assign(nodes, {});
   for (const TrainingLoss& loss : case_.training_losses) note("training loss:" + loss.text.substr(13));
   for (const OscillatorStop& stop : case_.oscillator_stops) note("oscillator stop:" + stop.text.substr(10));
+  for (const RelockSpec& relock : case_.relocks) note("relock check:" + relock.text.substr(6));
 }
 
 double Harness::training_loss_us(int node, int face) const {
@@ -1153,6 +1165,7 @@ void Harness::oscillator_control(int64_t now_ps) {
     }
     if (state.started && !state.ended && double(now_ps) >= state.start_ps + stop.for_us * PS_PER_US) {
       state.ended = true;
+      state.end_ps = double(now_ps);
       note("oscillator runs again:" + stop.text.substr(10));
     }
     if (state.started && !state.ended) oscillator_stopped_[stop.node] = true;
@@ -1255,6 +1268,183 @@ void Harness::training_finish() {
       else
         pass(text + ", stayed up, no retrain");
     }
+}
+
+// link PLL taps: the sides that must need their reset, once each
+int Harness::pll_needs_reset(int node) {
+  int sides = pll_pending_[node];
+  pll_pending_[node] = 0;
+  for (int side = LEFT; side <= RIGHT; ++side)
+    if (sides & (1 << side))
+      note(format("node %d: PLL_%c needs its reset to lock again", node, side == LEFT ? 'L' : 'R'));
+  return sides;
+}
+
+void Harness::pll_state(int node, int side, int64_t now_ps, bool reset, bool lock) {
+  now_ps_ = std::max(now_ps_, now_ps);
+  if (node >= int(pll_history_.size())) return;
+  note(format("node %d: PLL_%c RST %d, LOCK %d", node, side == LEFT ? 'L' : 'R', int(reset), int(lock)));
+  pll_history_[node][side].push_back({now_ps, reset, lock});
+}
+
+// Each link of the named side counts as up when link_up is high at both of
+// its ends. It must go down after the anchor event starts and be up again
+// within the bound of the anchor's end. Faces on one side of a node that
+// meet on one link (a node one wide) count once.
+void Harness::relock_finish() {
+  for (const RelockSpec& relock : case_.relocks) {
+    const EventState& state = relock.event >= 0 ? events_[relock.event] : oscillator_[relock.oscillator];
+    std::string anchor = "the oscillator's restart";
+    if (relock.event >= 0) {
+      const Event& event = case_.events[relock.event];
+      if (event.kind == EventKind::REFERENCE)
+        anchor = "the reference's return";
+      else if (event.kind == EventKind::RESET)
+        anchor = std::string("the release of ") + domain_name(event.domain);
+      else
+        anchor = format("the end of event %d", relock.event);
+    }
+    std::string where = format("relock of node %d %s", relock.node,
+                               relock.side == BOTH ? "both sides" : format("%s side", side_name(relock.side)).c_str());
+    if (!state.ended) {
+      fail(where + ": " + anchor + " never came");
+      continue;
+    }
+    anchor += format(" at %.3f us", state.end_ps / PS_PER_US);
+    const double start_ps = state.start_ps;
+    const double anchor_ps = state.end_ps;
+    const double bound_ps = anchor_ps + relock.within_us * PS_PER_US;
+
+    std::vector<std::pair<int, int>> links;
+    for (int face = 0; face < halo::FACES; ++face) {
+      if (relock.side != BOTH && face % 2 != relock.side) continue;
+      std::pair<int, int> near{relock.node, face};
+      std::pair<int, int> far{neighbor(relock.node, face), halo::face_opposite(face)};
+      std::pair<int, int> key = std::min(near, far);
+      bool seen = false;
+      for (std::size_t i = 0; i < links.size(); i += 2) seen = seen || std::min(links[i], links[i + 1]) == key;
+      if (!seen) {
+        links.push_back(near);
+        links.push_back(far);
+      }
+    }
+
+    double slowest = 0.0;
+    int up_in_time = 0;
+    for (std::size_t i = 0; i < links.size(); i += 2) {
+      // merge the two ends' link_up histories in time order
+      std::vector<std::tuple<int64_t, int, bool>> changes;
+      for (int end = 0; end < 2; ++end) {
+        auto [node, face] = links[i + end];
+        for (const auto& [time, mask] : link_history_[node]) changes.push_back({time, end, ((mask >> face) & 1u) != 0});
+      }
+      std::stable_sort(changes.begin(), changes.end(),
+                       [](const auto& a, const auto& b) { return std::get<0>(a) < std::get<0>(b); });
+      std::array<bool, 2> level{false, false};
+      auto both = [&]() { return level[0] && level[1]; };
+      double down_ps = -1.0, up_ps = -1.0;
+      bool start_seen = false;
+      for (std::size_t k = 0; k < changes.size(); ++k) {
+        auto [time, end, up] = changes[k];
+        if (!start_seen && double(time) >= start_ps) {
+          start_seen = true;
+          if (!both()) down_ps = start_ps;
+        }
+        level[end] = up;
+        if (k + 1 < changes.size() && std::get<0>(changes[k + 1]) == time) continue;
+        if (double(time) < start_ps) continue;
+        if (!both() && down_ps < 0.0)
+          down_ps = double(time);
+        else if (both() && down_ps >= 0.0 && up_ps < 0.0)
+          up_ps = double(time);
+      }
+      if (!start_seen && !both()) down_ps = start_ps;
+
+      std::string link = format("node %d face %s and node %d face %s", links[i].first,
+                                halo::face_name(links[i].second), links[i + 1].first,
+                                halo::face_name(links[i + 1].second));
+      if (down_ps < 0.0) {
+        fail(format("%s: %s: the link never went down after %.3f us", where.c_str(), link.c_str(),
+                    start_ps / PS_PER_US));
+        continue;
+      }
+      double measured = (up_ps - anchor_ps) / PS_PER_US;
+      if (up_ps < 0.0 && double(now_ps_) < bound_ps)
+        fail(format("%s: %s: down since %.3f us, and the case ended at %.3f us, %.1f us after %s, before the "
+                    "bound of %.1f us", where.c_str(), link.c_str(), down_ps / PS_PER_US, now_us(),
+                    (double(now_ps_) - anchor_ps) / PS_PER_US, anchor.c_str(), relock.within_us));
+      else if (up_ps < 0.0 || up_ps > bound_ps)
+        fail(format("%s: %s: down since %.3f us, not up within %.1f us of %s (%s)", where.c_str(),
+                    link.c_str(), down_ps / PS_PER_US, relock.within_us, anchor.c_str(),
+                    up_ps < 0.0 ? format("still down at %.3f us", now_us()).c_str()
+                                : format("up %.1f us after it", measured).c_str()));
+      else {
+        ++up_in_time;
+        slowest = std::max(slowest, measured);
+        pass(format("%s: %s: down at %.3f us, up again %.1f us after %s (bound %.1f us)", where.c_str(),
+                    link.c_str(), down_ps / PS_PER_US, measured, anchor.c_str(), relock.within_us));
+      }
+    }
+    note(format("%s: %d of %zu links up within %.1f us of %s, slowest %.1f us", where.c_str(), up_in_time,
+                links.size() / 2, relock.within_us, anchor.c_str(), slowest));
+
+    for (int side = LEFT; side <= RIGHT; ++side)
+      if (relock.pll_reset >= 0 && (relock.side == BOTH || relock.side == side))
+        relock_pll(relock, side, start_ps, anchor_ps, anchor);
+  }
+}
+
+// No RST pulse on the side's PLL after the anchor event starts, or one that
+// lasts at least 1 ms. The wait of 300 us for lock comes after the event's
+// start, so the pulse must not rise before it.
+void Harness::relock_pll(const RelockSpec& relock, int side, double start_ps, double anchor_ps,
+                         const std::string& anchor) {
+  constexpr double WAIT_US = 300.0;
+  constexpr double RESET_MIN_US = 1000.0;
+  const std::vector<PllChange>& history = pll_history_[relock.node][side];
+  std::string where = format("node %d PLL_%c", relock.node, side == LEFT ? 'L' : 'R');
+  bool reset = true;
+  bool lock = false;
+  int lock_drops = 0;
+  double rise_ps = -1.0, fall_ps = -1.0;
+  for (const PllChange& change : history) {
+    bool after = double(change.time_ps) >= start_ps;
+    if (after && change.reset && !reset && rise_ps < 0.0) rise_ps = double(change.time_ps);
+    if (after && !change.reset && reset && rise_ps >= 0.0 && fall_ps < 0.0) fall_ps = double(change.time_ps);
+    if (after && lock && !change.lock) ++lock_drops;
+    reset = change.reset;
+    lock = change.lock;
+  }
+  std::string locks = format("LOCK fell %d time%s after %.3f us", lock_drops, lock_drops == 1 ? "" : "s",
+                             start_ps / PS_PER_US);
+  if (relock.pll_reset == 0) {
+    if (rise_ps < 0.0)
+      pass(format("%s: no RST pulse after %.3f us, %s", where.c_str(), start_ps / PS_PER_US, locks.c_str()));
+    else
+      fail(format("%s: RST raised at %.3f us, %.1f us after %s, where no PLL reset may follow", where.c_str(),
+                  rise_ps / PS_PER_US, (rise_ps - anchor_ps) / PS_PER_US, anchor.c_str()));
+    return;
+  }
+  if (rise_ps < 0.0) {
+    fail(format("%s: no RST pulse after %.3f us, %s", where.c_str(), start_ps / PS_PER_US, locks.c_str()));
+    return;
+  }
+  if (fall_ps < 0.0) {
+    fail(format("%s: RST raised at %.3f us and still high at the end, %.3f us", where.c_str(),
+                rise_ps / PS_PER_US, now_us()));
+    return;
+  }
+  double width = (fall_ps - rise_ps) / PS_PER_US;
+  double wait = (rise_ps - start_ps) / PS_PER_US;
+  std::string text = format("%s: RST pulse from %.3f to %.3f us, %.1f us long, raised %.1f us after the event's "
+                            "start and %.1f us after %s", where.c_str(), rise_ps / PS_PER_US, fall_ps / PS_PER_US,
+                            width, wait, (rise_ps - anchor_ps) / PS_PER_US, anchor.c_str());
+  if (width < RESET_MIN_US)
+    fail(text + format(", shorter than %.0f us", RESET_MIN_US));
+  else if (wait < WAIT_US)
+    fail(text + format(", before the %.0f us wait for lock", WAIT_US));
+  else
+    pass(text);
 }
 
 }  // namespace tb

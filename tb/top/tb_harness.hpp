@@ -102,6 +102,14 @@ struct EventState {
   bool started = false;
   bool ended = false;
   double start_ps = 0.0;
+  double end_ps = 0.0;
+};
+
+// a change of a link PLL's RST or LOCK
+struct PllChange {
+  int64_t time_ps = 0;
+  bool reset = false;
+  bool lock = false;
 };
 
 // per node state of pacing, pauses and renumbered or lost steps
@@ -127,7 +135,8 @@ class Harness {
                       double* skew2, double* drift_ps, double* drift_period_us, double* phase);
   int64_t channel_flip(int node, int face, int64_t now_ps, int* lane);
   bool control(int64_t now_ps);
-  bool reference_enabled(int node) const { return reference_[node]; }
+  bool reference_enabled(int node) const { return reference_[node][LEFT] && reference_[node][RIGHT]; }
+  bool reference_side(int node, int side) const { return reference_[node][side]; }
   bool link_dropped(int node, int face) const { return dropped_[node][face]; }
   bool reset_held(int node, int domain) const { return reset_[node][domain]; }
   bool device_next(int node, int64_t now_ps, halo::Words& slot);
@@ -156,6 +165,10 @@ class Harness {
   void training_violation(int node, int face, int64_t now_ps, int kind, int64_t cycles, int64_t progress_ps);
   void training_restarts(int node, int face, int restarts);
 
+  // link PLL taps
+  int pll_needs_reset(int node);
+  void pll_state(int node, int side, int64_t now_ps, bool reset, bool lock);
+
   // PHY management model, in tb_phy.cpp
   void phy_reset(int node, int64_t now_ps, int level, int64_t ctrl_cycles);
   void phy_frame(int node, int64_t now_ps, const PhyFrame& frame, bool answered);
@@ -183,6 +196,8 @@ class Harness {
   void record_width(int node, int face, int step, const halo::Control& control);
   void link_history(int node, int64_t now_ps, uint32_t up);
   void training_finish();
+  void relock_finish();
+  void relock_pll(const RelockSpec& relock, int side, double start_ps, double anchor_ps, const std::string& anchor);
   void host_retry(int64_t now_ps);
   bool host_reply_cut(int node, int64_t now_ps, const std::string& text);
   void host_reply_missing(int node, int64_t now_ps);
@@ -239,7 +254,7 @@ class Harness {
   std::vector<DeviceRx> rx_;
   std::vector<std::array<FaceProbe, halo::FACES>> probes_;
   std::vector<EventState> events_;
-  std::vector<bool> reference_;
+  std::vector<std::array<bool, 2>> reference_;  // per node, left and right
   std::vector<std::array<bool, halo::FACES>> dropped_;
   std::vector<std::array<bool, DOMAINS>> reset_;
   std::vector<double> alignment_loss_ps_;
@@ -279,6 +294,8 @@ class Harness {
   int training_violations_ = 0;
   std::vector<EventState> oscillator_;
   std::vector<bool> oscillator_stopped_;
+  std::vector<int> pll_pending_;                                  // per node, sides to set needs_reset on
+  std::vector<std::array<std::vector<PllChange>, 2>> pll_history_;  // per node and side
   int record_widths_checked_ = 0;
   int record_widths_wrong_ = 0;
   std::map<int, int64_t> retry_due_ps_;  // by node, the next resend of the current request

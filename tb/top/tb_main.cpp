@@ -34,6 +34,8 @@ int tb_control(long long now_ps) {
 
 int tb_reference_enabled(int node) { return tb::harness().reference_enabled(node) ? 1 : 0; }
 
+int tb_reference_side(int node, int side) { return tb::harness().reference_side(node, side) ? 1 : 0; }
+
 int tb_link_dropped(int node, int face) { return tb::harness().link_dropped(node, face) ? 1 : 0; }
 
 int tb_reset_held(int node, int domain) { return tb::harness().reset_held(node, domain) ? 1 : 0; }
@@ -160,6 +162,12 @@ void tb_training_restarts(int node, int face, int restarts) {
 }
 
 int tb_oscillator_stopped(int node) { return tb::harness().oscillator_stopped(node) ? 1 : 0; }
+
+int tb_pll_needs_reset(int node) { return tb::harness().pll_needs_reset(node); }
+
+void tb_pll_state(int node, int side, long long now_ps, int reset, int lock) {
+  tb::harness().pll_state(node, side, now_ps, reset != 0, lock != 0);
+}
 
 void tb_selftest_node_receive(int symbol) { tb::harness().loopback_node().receive(uint16_t(symbol)); }
 

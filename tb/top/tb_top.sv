@@ -7,7 +7,7 @@ module tb_top #(
   import "DPI-C" function int tb_node_strap(input int node);
   import "DPI-C" function int tb_neighbor(input int node, input int face);
   import "DPI-C" function int tb_control(input longint now_ps);
-  import "DPI-C" function int tb_reference_enabled(input int node);
+  import "DPI-C" function int tb_reference_side(input int node, input int side);
   import "DPI-C" function int tb_link_dropped(input int node, input int face);
   import "DPI-C" function int tb_reset_held(input int node, input int domain);
   import "DPI-C" function void tb_link_record(input int node, input int face, input longint now_ps,
@@ -42,7 +42,7 @@ module tb_top #(
   // run state
   int   active_nodes = 0;
   logic node_active [NODES];
-  logic reference_enable [NODES];
+  logic reference_enable [NODES][2];
   logic link_drop [NODES][FACES];
   logic reset_hold [NODES][DOMAINS];
   int   source_node [NODES][FACES];
@@ -58,7 +58,8 @@ module tb_top #(
     end
     for (int n = 0; n < NODES; n++) begin
       node_active[n] = n < active_nodes;
-      reference_enable[n] = n < active_nodes;
+      reference_enable[n][0] = n < active_nodes;
+      reference_enable[n][1] = n < active_nodes;
       for (int f = 0; f < FACES; f++) begin
         link_drop[n][f] = 1'b0;
         source_node[n][f] = (n < active_nodes) ? tb_neighbor(n, f) : n;
@@ -76,7 +77,8 @@ module tb_top #(
       if (tb_control($time) != 0)
         $finish;
       for (int n = 0; n < active_nodes; n++) begin
-        reference_enable[n] = tb_reference_enabled(n) != 0;
+        reference_enable[n][0] = tb_reference_side(n, 0) != 0;
+        reference_enable[n][1] = tb_reference_side(n, 1) != 0;
         for (int f = 0; f < FACES; f++)
           link_drop[n][f] = tb_link_dropped(n, f) != 0;
         for (int d = 0; d < DOMAINS; d++)
@@ -94,7 +96,8 @@ module tb_top #(
     logic        local_osc;
     logic        device_clk;
     logic        phy_clk;
-    logic        torus_ref;
+    logic        torus_ref_l;
+    logic        torus_ref_r;
     logic [11:0] link_tx_data;
     logic [5:0]  link_tx_clk;
     logic [11:0] link_rx_data;
@@ -121,7 +124,8 @@ module tb_top #(
       .enable(node_active[n]), .clk(device_clk));
     tb_clock #(.NODE(n), .ROLE(2), .FREQ_HZ(125.0e6)) phy_oscillator (
       .enable(node_active[n]), .clk(phy_clk));
-    assign torus_ref = torus_reference & reference_enable[n];
+    assign torus_ref_l = torus_reference & reference_enable[n][0];
+    assign torus_ref_r = torus_reference & reference_enable[n][1];
 
     // straps, the node's own number unless the case gives another
     logic [10:0] node_strap;
@@ -130,8 +134,8 @@ module tb_top #(
 
     // node under test
     halo_top dut (
-      .torus_ref_l     (torus_ref),
-      .torus_ref_r     (torus_ref),
+      .torus_ref_l     (torus_ref_l),
+      .torus_ref_r     (torus_ref_r),
       .local_osc       (local_osc),
       .link_tx_data    (link_tx_data),
       .link_tx_clk     (link_tx_clk),
@@ -227,5 +231,6 @@ module tb_top #(
     `include "home_taps.svh"
     `include "training_taps.svh"
     `include "oscillator_taps.svh"
+    `include "pll_taps.svh"
   end
 endmodule
