@@ -569,12 +569,16 @@ refuse it. The crossing figures of the image's final routed run, on all
 four seeds, are in the run record named in the README.
 
 ``make tb-test`` runs a reset of ctrl alone in mid-traffic (``reset_ctrl``),
-a loss of the torus reference (``reference_loss``) and a loss of PLL_C
-lock (``pll_core_loss`` and ``pll_core_loss_long``). In each of them the
-link PLLs relock after the full 1.02 ms reset, and the links come up again
-about 1.08 ms after the reset of ctrl, the loss of the reference or the
-restart of the oscillator. The step times of these cases are in
-:doc:`verification`.
+a loss of the torus reference (``reference_loss``), a loss of PLL_C lock
+(``pll_core_loss``, ``pll_core_loss_long`` and ``oscillator_relock``) and a
+link PLL that needs its reset to lock again (``pll_needs_reset``), and
+``make tb-test-8`` a loss of one side's reference on a 2 × 2 × 2 torus
+(``reference_side_2x2x2``). Each of them requires the side's links up
+within a bound, 500 µs where the PLL keeps or regains its lock and no RST
+may reach it, and 1,550 µs where it needs its reset. The links came up 101
+to 129 µs after the reference's return, ctrl's release or the oscillator's
+restart, and 1,436 µs after the return for the PLL that needed its reset.
+The step times of these cases are in :doc:`verification`.
 
 ``make stream-slice`` runs ``tb/unit/ctrl/tb_stream_slice.sv`` on the stream
 slice in Icarus, in order, with random stalls on both sides and a reset in

@@ -403,7 +403,8 @@ releases it when the oscillator runs again.
 Cases
 -----
 
-The case files are in ``tests/cases/tb/ci/`` (``make tb-test``),
+The case files are in ``tests/cases/tb/ci/`` (``make tb-test``, and
+``make tb-test-8`` for the cases named ``*_2x2x2``),
 ``tests/cases/tb/full/`` (``make tb-full-8``) and
 ``tests/cases/tb/full_3x3x3/`` (``make tb-full-27``). R is the register's
 reset value (L/5) unless a case's host arms another width. The CI cases
@@ -421,26 +422,38 @@ training_loss cases start their first step at 200 µs, after the lost
 training frames.
 
 A loss of the torus reference, a reset of ctrl and a loss of PLL_C lock
-each hold the link PLLs in reset for 1.02 ms (see "Relock time" in
-:doc:`clocks_resets`), and the links come up again about 1.08 ms after the
-loss, the reset or the restart of the oscillator. reference_loss and
-reset_ctrl therefore run on until the first exact step after the relock,
-and their steps in between are judged exact or flagged. pll_core_loss and
-pll_core_loss_long put 1,140 and 1,150 µs between steps, so that step 1
-begins about 32 µs after the links are up again. These four are the
-longest CI cases after phy_management. Their wall times are from
-``make -j3 tb-test TB_JOBS=3`` with other jobs on the machine.
+stop the link clocks without a PLL reset when the link PLL keeps or
+regains its lock (see "Relock time" in :doc:`clocks_resets`), and the links
+come up again about 100 to 130 µs after the reference's return, ctrl's
+release or the oscillator's restart. The first step that must be exact
+begins at least 180 µs after that point (62 µs of reference check, 1.6 µs
+of steady count and release, and the 116 µs retrain budget), and the steps
+in between are judged exact or flagged. A ``relock`` line of a case names
+the event or oscillator stop, a side and a bound. Each link of the side
+must go down after the event starts and be up at both ends within the
+bound of its end, and ``pll_reset=no`` or ``pll_reset=yes`` requires the
+side's PLL to see no RST, or one pulse of at least 1 ms that rises no
+earlier than the 300 µs wait allows. The figures below are from
+``make tb-test tb-test-8 TB_DIR=build/relock-tb TB_JOBS=6`` on the RTL of
+3eb0a79 (Verilator behaves the same on d2b0ec6, whose change only adds a
+cast and an initial value), with a place and route run on the machine.
 
-================== ===== ========== ============ ============ =========
-Case               Steps Links up   First exact  Simulated    Wall time
-                                    step after
-                                    the relock
-================== ===== ========== ============ ============ =========
-reference_loss     21    1,262 µs   20, 1,320 µs 1,328 µs     297 s
-reset_ctrl         34    1,237 µs   33, 1,275 µs 1,282 µs     299 s
-pll_core_loss      3     1,218 µs   1, 1,250 µs  2,403 µs     226 s
-pll_core_loss_long 3     1,227 µs   1, 1,260 µs  2,423 µs     241 s
-================== ===== ========== ============ ============ =========
+====================== ===== ================== ============ ========== =========
+Case                   Steps Links up after the First exact  Simulated  Wall time
+                             return, release or step after
+                             restart            the relock
+====================== ===== ================== ============ ========== =========
+reference_loss         6     105.2 µs           5, 420 µs    426.9 µs   112 s
+reset_ctrl             8     112.8 µs           7, 365 µs    372.7 µs   98 s
+pll_core_loss          3     238.4 µs [#]_      1, 320 µs    538.0 µs   63 s
+pll_core_loss_long     3     247.4 µs [#]_      1, 330 µs    556.2 µs   80 s
+reference_side_2x2x2   6     128.9 to 129.0 µs  5            \-         458 s
+oscillator_relock      5     101.2 µs           4            \-         50 s
+pll_needs_reset        4     1,435.9 µs         3            \-         227 s
+====================== ===== ================== ============ ========== =========
+
+.. [#] pll_core_loss and pll_core_loss_long give the time of the links'
+   return from the start of the run, not from the oscillator's restart.
 
 =================== ========= ==================================================== ==========
 Case                Torus     What it checks                                       Review row
@@ -473,7 +486,8 @@ owed_trailer        3 × 1 × 1 core of node 1 reset with steps 40 µs apart, th
 reference_loss      3 × 1 × 1 torus reference of node 1 stopped for 40 µs during   DR-3
                               the write-back, every trailer within the 200 µs
                               watchdog time and flagged as the model gives it,
-                              exact again from step 20, after the relock. The
+                              exact again from step 5, after the relock, with
+                              no PLL reset and the links up within 500 µs. The
                               host reads ctrl and core registers of node 1 and
                               its statistics while the reference is gone
                               (clock_status bits 1 to 4 low) and after the
@@ -509,8 +523,10 @@ watchdog                      every 200 µs, starve_limit 1,000,000 and a watchd
                               record delivered after it, and node 0's held steps
                               are incomplete
 reset_ctrl          3 × 1 × 1 ctrl reset alone on node 0 while a host request      DR-4
-                              arrives, which retrains all six links, later steps
-                              exact or flagged, last step exact. The cut
+                              arrives, which retrains all six links with no PLL
+                              reset, every link up within 500 µs of ctrl's
+                              release, later steps exact or flagged, last step
+                              exact. The cut
                               request gets no reply, the request behind it is
                               answered from reset values
 reset_sclk_l,       3 × 1 × 1 one side's link domain reset alone on node 0         DR-4
@@ -553,6 +569,23 @@ pll_core_loss       1 × 1 × 1 the host writes width_next = 12,345 without     
                               width_active read 838,861, 0 and 838,861
 pll_core_loss\_     1 × 1 × 1 the same with the oscillator stopped for 24 µs       \-
 long
+oscillator\_        1 × 1 × 1 local oscillator stopped for 20 µs between steps,    \-
+relock                        references running. Every link up within 500 µs of
+                              the restart, no RST on either link PLL, step 4
+                              exact. Fails on the controller of release 1.2,
+                              whose links came up after 1,081 µs
+pll_needs\_         1 × 1 × 1 left reference lost for 10 µs and PLL_L left         \-
+reset                         needing its reset. One RST pulse of at least 1 ms
+                              on PLL_L after the 300 µs wait, none on PLL_R,
+                              every link up within 1,550 µs of the return, step
+                              2 incomplete, step 3 exact
+reference\_side\_    2 × 2 × 2 node 3's right reference lost for 40 µs in a step.  \-
+2x2x2                         Its +x, +y and +z links and their far ends on
+                              nodes 2, 1 and 7 up within 500 µs of the return,
+                              no RST on PLL_R, step 5 exact. Runs on the
+                              eight-node build (``make tb-test-8``). Fails on
+                              the controller of release 1.2, whose links came
+                              up after 1,040 µs
 dense_random_2x2x2  2 × 2 × 2 2,048 atoms a node in random order, no stalls,       DR-1, DR-6,
                               four steps 250 µs apart, latency against 150 µs,     R-4
                               link record rates. Node 0 takes a whole-halo
@@ -755,15 +788,19 @@ tb-selftest      builds the harness without the design, loops the compute device
 tb-test          builds the three-node torus and runs every CI case, six at a
                  time (``TB_JOBS``, default 6, sets both the build jobs and the
                  cases run at once). phy_management starts first because it
-                 simulates 10.7 ms, and every case may take 1,800 s
-tb-planted       runs 26 CI fault, host and PHY management cases with a
+                 simulates 10.7 ms, and every case may take 1,800 s. The
+                 cases named ``*_2x2x2`` are left to tb-test-8
+tb-test-8        builds the eight-node torus and runs the 2 × 2 × 2 CI cases
+tb-planted       runs 29 CI fault, host and PHY management cases with a
                  planted bad input each (a trailer or close record bit
                  cleared, a close count changed, a delivered record lost, a
                  read word flipped, a snapshot record lost, a probe count
                  changed, the width arming ignored, one bad input for each
                  PHY management check, a link dropped after a training loss
                  and the RGMII domains held past the reply bound of
-                 reset_hold_rgmii), and requires each to fail with its own
+                 reset_hold_rgmii, and for the relock check a bound of
+                 20 µs, a PLL reset required where none follows and a case
+                 that ends before its bound), and requires each to fail with its own
                  check's message. Not part of CI
 tb-full-8        builds the eight-node torus and runs the full-size cases in
                  ``tests/cases/tb/full/``
