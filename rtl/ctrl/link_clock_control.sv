@@ -82,7 +82,7 @@ module link_clock_control (
   // for the X2 gearing.
   always_ff @(posedge clk)
     if (rst) begin
-      state <= state_t'(has_run && pll_reset ? RESET : IDLE);
+      if (state != RESET) state <= IDLE;
       count <= '0;
     end else begin
       count <= count + 1'b1;

@@ -46,8 +46,8 @@ faults=(
   "lock-wait-short#rtl/ctrl/link_clock_control.sv#s/WAIT_CYCLES    = 14_999;/WAIT_CYCLES    = 999;/#tb_supervisor#no left link PLL RST within the 300 us wait"
   "reset-every-return#rtl/ctrl/link_clock_control.sv#0,/state       <= LOCKING;/s//if (has_run) state <= RESET; else state <= LOCKING;/#tb_supervisor#no link PLL RST for a short reference loss"
   "reset-while-idle#rtl/ctrl/link_clock_control.sv#s/pll_reset     <= state == RESET || (state == IDLE \&\& !has_run);/pll_reset     <= state == RESET || state == IDLE;/#tb_supervisor#left link PLL RST pulse at least 1.02 ms ("
-  "ctrl-reset-cuts-pulse#rtl/ctrl/link_clock_control.sv#s/state <= .*has_run \&\& pll_reset ? RESET : IDLE.*;/state <= IDLE;/#tb_supervisor#left link PLL RST pulse at least 1.02 ms through a reset of ctrl"
-  "ctrl-reset-starts-pulse#rtl/ctrl/link_clock_control.sv#s/state <= .*has_run \&\& pll_reset ? RESET : IDLE.*;/if (has_run) state <= RESET; else state <= IDLE;/#tb_supervisor#no link PLL RST at a reset of ctrl"
+  "ctrl-reset-cuts-pulse#rtl/ctrl/link_clock_control.sv#s/if (state != RESET) state <= IDLE;/state <= IDLE;/#tb_supervisor#left link PLL RST pulse at least 1.02 ms through a reset of ctrl"
+  "ctrl-reset-starts-pulse#rtl/ctrl/link_clock_control.sv#s/if (state != RESET) state <= IDLE;/if (has_run) state <= RESET; else state <= IDLE;/#tb_supervisor#no link PLL RST at a reset of ctrl"
   "ctrl-reset-keeps-count#rtl/ctrl/link_clock_control.sv#s/if (rst || state != RESET)/if (state != RESET)/#tb_supervisor#left RST held 1.02 ms from the release of ctrl's reset"
 )
 
