@@ -142,6 +142,20 @@ passed: tb_supervisor in Verilator and in Icarus, its planted core-reset
 fault caught, `plant: every fault caught` for all 23 faults, and every
 pll-model plant caught.
 
+The top-level lint then refused d2b0ec6, because the controller read its
+own PLL reset output back as a synchronous input while the PLL model takes
+it as an asynchronous reset (Verilator's SYNCASYNCNET). Commit c6c94b6
+decides a ctrl reset's restart from the state instead (RESET stays, any
+other state goes to IDLE), and the two planted faults on that line follow
+its new form. On c6c94b6,
+
+    make supervisor ctrl-fault four-state TOP_BUILD=build/lead-top \
+      CTRL_BUILD=build/lead-ctrl RELEASE_DIR=build/lead-release
+
+passed: tb_supervisor in Verilator and in Icarus, `plant: every fault
+caught`, and the four-state run of the whole top level with its planted
+fault caught.
+
 ## Not exercised
 
 The right side's RST pulse, a reference loss during an RST pulse and a LOCK
