@@ -434,26 +434,22 @@ must go down after the event starts and be up at both ends within the
 bound of its end, and ``pll_reset=no`` or ``pll_reset=yes`` requires the
 side's PLL to see no RST, or one pulse of at least 1 ms that rises no
 earlier than the 300 µs wait allows. The figures below are from
-``make tb-test tb-test-8 TB_DIR=build/relock-tb TB_JOBS=6`` on the RTL of
-3eb0a79 (Verilator behaves the same on d2b0ec6, whose change only adds a
-cast and an initial value), with a place and route run on the machine.
+``.ci/run`` on a fresh clone of d21061a (the RTL of c6c94b6), with other
+runs on the machine.
 
 ====================== ===== ================== ============ ========== =========
 Case                   Steps Links up after the First exact  Simulated  Wall time
                              return, release or step after
                              restart            the relock
 ====================== ===== ================== ============ ========== =========
-reference_loss         6     105.2 µs           5, 420 µs    426.9 µs   112 s
-reset_ctrl             8     112.8 µs           7, 365 µs    372.7 µs   98 s
-pll_core_loss          3     238.4 µs [#]_      1, 320 µs    538.0 µs   63 s
-pll_core_loss_long     3     247.4 µs [#]_      1, 330 µs    556.2 µs   80 s
-reference_side_2x2x2   6     128.9 to 129.0 µs  5            \-         458 s
-oscillator_relock      5     101.2 µs           4            \-         50 s
-pll_needs_reset        4     1,435.9 µs         3            \-         227 s
+reference_loss         6     105.2 µs           5, 420 µs    426.9 µs   120 s
+reset_ctrl             8     112.8 µs           7, 365 µs    372.7 µs   95 s
+pll_core_loss          3     101.4 µs           1, 320 µs    538.0 µs   83 s
+pll_core_loss_long     3     101.4 µs           1, 330 µs    556.2 µs   87 s
+reference_side_2x2x2   6     128.9 to 129.0 µs  5            341.3 µs   494 s
+oscillator_relock      5     101.2 µs           4            364.9 µs   60 s
+pll_needs_reset        4     1,435.9 µs         3            1,805.6 µs 207 s
 ====================== ===== ================== ============ ========== =========
-
-.. [#] pll_core_loss and pll_core_loss_long give the time of the links'
-   return from the start of the run, not from the oscillator's restart.
 
 =================== ========= ==================================================== ==========
 Case                Torus     What it checks                                       Review row

@@ -86,7 +86,7 @@ record in `runs/` gives its commit, command and figures.
 | Protocols model-checked before their RTL, and again on the RTL | link (18.3 M states), link pipeline cycle by cycle as the link RTL has it (6.1 M states) and stage close (9.5 M states) pass, no deadlock; each pipeline counterexample of a planted fault replays on `link_protocol` in CI | `make model` at b4c5e53, `runs/2026-12-21-murphi-models.md` (no link protocol or model file changed since); `make link-pipeline-cases` in CI |
 | Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 96.0 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2, four steps, with a whole-halo snapshot streaming: 96.7 to 125.1 µs over six write-back orders, every snapshot complete | `make tb-full-27` and `make tb-full-8` at e018801, `runs/2026-12-22-release-1.2-torus.md` |
 | Link payload at least 10.0 M records/s | 10.08 to 10.12 M records/s each way in the link unit test (1bbf6cc); on the 3 × 3 × 3 torus the z links, which set the pace, carried 9.83 to 10.25 M records/s over each step, counted with the gaps in supply | `make link-test` (CI), `runs/2026-12-21-release-1.1-torus.md` |
-| A link that loses its clock or framing relocks within two timesteps without host action | bring-up 57.7 to 58.0 µs, relock 37.7 to 65.8 µs, retrain budget 116 µs against 500 µs (`doc/link.rst`). A relock of the side's PLL is open (below) | `make link-test` in `make test` at 1bbf6cc (the RTL of e018801); `runs/2026-12-21-link-closure.md` |
+| A link that loses its clock or framing relocks within two timesteps without host action | bring-up 57.7 to 58.0 µs, relock 37.7 to 65.8 µs, retrain budget 116 µs against 500 µs (`doc/link.rst`). A side whose reference is lost, whose LOCK drops or whose ctrl is reset restarts its clocks without a PLL reset where the PLL keeps or regains its lock: links up 101 to 129 µs after the reference's return, ctrl's release or the oscillator's restart, bound 478 µs (`doc/clocks_resets.rst`, Relock time). A PLL that needs its reset is open (below) | `make link-test`; reference_side_2x2x2, oscillator_relock, reference_loss, reset_ctrl and pll_needs_reset in `make test` (CI); `runs/2026-12-22-relock-cases.md`, `runs/2026-12-22-relock-unit.md` |
 | Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst access, statistics read, resent requests answered from the stored reply, MDIO and PHY reset, snapshots at 8.3 M records/s | `make host-test` and `make tb-test` (CI), `runs/2026-12-21-rgmii-closure.md`, `runs/2026-12-21-release-cases.md` |
 | One image for every node | node number from eleven board straps, MAC and reset IP address from it; two nodes of one build strapped as 1,234 and 2,047 each answer ARP and register reads on their own addresses only | node_straps in `make tb-test` (CI), `runs/2026-12-21-node-straps.md` |
 | Node reachable when the torus reference is missing | reference_loss: trailers within the watchdog time, ctrl and core registers read and a snapshot taken while the reference is missing; core_reset_host: ctrl registers answer at once while core is held in reset | `make tb-test` (CI) |
@@ -109,46 +109,47 @@ record in `runs/` gives its commit, command and figures.
   requirements ask for after the first release, is not built. The atom
   record's flag bit 0 marks such an atom, and every filter passes it
   through with the one width.
-- A side whose link PLL must relock, after a loss of the torus reference, a
-  drop of the PLL's lock or a reset of ctrl, is not back within two
-  timesteps (500 µs). The PLL reset is held for 1.02 ms and the lock
-  attempt lasts up to 15.2 ms, sized for a shortest RST pulse of 1 ms and a
-  longest lock time of 15 ms, both assumed because the data sheet's PLL
-  timing table was not at hand. The worst case is 16.1 ms; in simulation,
-  with the model's lock after 18 reference edges, the links are up again
-  1.08 ms after the loss (reference_loss, reset_ctrl, pll_core_loss). A
-  link that loses its own clock pair or its framing retrains without a PLL
-  reset and is back within 116 µs. What limits the relock is the assumed
-  reset pulse, which alone exceeds the two timesteps
-  (`doc/clocks_resets.rst`, Relock time).
+- Two relocks of a side's link clocks rest on PLL figures that are assumed
+  (a shortest RST pulse of 1 ms and a longest lock time of 15 ms), because
+  the data sheet's PLL timing table was not at hand, and with those figures
+  they miss two timesteps (500 µs). A link PLL that does not lock again
+  without its reset brings its side back after the 300 µs wait, the
+  1.02 ms reset, its lock time and the link training, about 1.5 ms when it
+  locks at once (1,436 µs in pll_needs_reset) and 16.5 ms with the longest
+  lock time. After the local oscillator stops, the links are up within
+  159 µs of PLL_C's lock, but PLL_C's own lock time comes first, up to
+  15 ms with the assumed figure (`doc/clocks_resets.rst`, Relock time).
+  A side whose PLL keeps or regains its lock within the wait is back within
+  478 µs of its reference's return, as the requirement asks.
 
 Every other requirement is met. The weaknesses that remain are in the
 known issues below.
 
 ### Clocks on the whole device
 
-The release run placed and routed commit e018801 on four seeds (MHz,
-`PNR_TIMEOUT=7800 make full`, `runs/2026-12-22-mends-full.md`). Seed 1 is
-the committed seed. `make full` passed: the committed seed and seeds 3 and
-4 met every clock, and seed 2 missed sclk_r (bold).
+The release run placed and routed commit c6c94b6 on four seeds (MHz,
+`PNR_TIMEOUT=7800 make full`, run B of `runs/2026-12-22-relock-full.md`).
+Seed 1 is the committed seed. `make full` passed: the committed seed and
+seeds 2 and 4 met every clock, and seed 3 missed sclk_r (bold).
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| core | 100 | 113.86 | 108.05 | 109.96 | 112.06 |
-| sclk_l | 150 | 157.70 | 172.74 | 166.94 | 168.12 |
-| sclk_r | 150 | 165.76 | **146.24** | 164.66 | 152.21 |
-| rgmii_tx | 125 | 184.20 | 176.03 | 188.18 | 190.55 |
-| rgmii_rx | 125 | 200.64 | 215.05 | 198.97 | 224.42 |
-| cd_rx | 100 | 183.86 | 184.37 | 172.18 | 176.55 |
-| ctrl | 50 | 113.19 | 111.63 | 109.72 | 106.43 |
+| core | 100 | 114.93 | 112.50 | 113.60 | 111.45 |
+| sclk_l | 150 | 164.39 | 164.15 | 168.83 | 155.11 |
+| sclk_r | 150 | 169.78 | 153.92 | **143.47** | 165.40 |
+| rgmii_tx | 125 | 156.25 | 190.40 | 170.56 | 170.10 |
+| rgmii_rx | 125 | 198.77 | 217.11 | 183.08 | 201.13 |
+| cd_rx | 100 | 190.33 | 179.60 | 172.86 | 185.49 |
+| ctrl | 50 | 87.01 | 99.30 | 110.67 | 106.88 |
 | hold | | clean | clean | clean | clean |
 
-Seed 1 used 66,052 LUT4 (79 %), 69,953 TRELLIS_COMB (84 %), 59,283 FF
+Seed 1 used 66,134 LUT4 (79 %), 70,035 TRELLIS_COMB (84 %), 59,285 FF
 (71 %), 195 of 208 EBR (94 %), 30 of 156 MULT18X18D and 149 I/O. The
-placement picture is `runs/2026-12-22-mends-full-placement.png`. Release
-1.1's run of 413b357 met every clock on all four seeds, with core 112.32 to
-116.77 MHz (`runs/2026-12-21-final-closure-full.md`, which also gives the
-three runs before it and the fix that followed each).
+placement picture is `runs/2026-12-22-relock-full-placement.png`. Run A of
+the same record, on d2b0ec6, whose controller differs in one line, met
+every clock on all four seeds. Release 1.2's run of e018801 met every
+clock on seeds 1, 3 and 4 and missed sclk_r on seed 2 (146.24 MHz)
+(`runs/2026-12-22-mends-full.md`).
 
 Out of context, seeds 1 to 3, each unit against a third above its clock
 (133 MHz core, 200 MHz sclk, 167 MHz RGMII, 67 MHz ctrl). `scripts/ooc.sh`
@@ -167,9 +168,11 @@ image.
 | register block and bridge, ctrl / core | 154.39 / 159.52 / 156.37, 275.33 / 263.44 / 252.40 | e018801, `make ooc-ctrl` |
 | host port, rgmii_tx / rgmii_rx / ctrl | 197.20 / 177.71 / 175.41, 211.28 / 224.77 / 220.60, 126.37 / 122.44 / 124.81 | ee0b09d (the release host port), `runs/2026-12-21-final-closure-full.md` |
 | link port, sclk / core | **199.52** / 208.03 / 214.09, 196.23 / 190.11 / 189.25 | e018801, `make ooc-link` (seed 1 misses 200 MHz) |
+| link clock controller, ctrl | 190.26 / 201.49 / 200.24 | c6c94b6, `scripts/ooc.sh --clock clk=67`, `runs/2026-12-22-relock-full.md` |
 
 The snapshot unit and host port RTL are unchanged since the commits named,
-and they were not run again. At release 1.1 the x receive buffer reached
+and they were not run again, nor were the other units, whose RTL is that of
+e018801. At release 1.1 the x receive buffer reached
 157.4 / 159.3 / 163.1 MHz; the second pending step, the ordered opens and
 the step compares of the forced close and of a stale begin cost it 5 to
 14 MHz. The z filter reached 164.3 / 172.2 / 168.5 MHz; the drop mode of the
@@ -183,25 +186,30 @@ figure until they are closed.
 
 Timing and implementation
 
-- sclk_r missed 150 MHz on seed 2 of the release run (146.24 MHz), and
-  met it with 1.5 % margin on seed 4 (152.21 MHz). Seed 2's limiting path
-  is face 1's transmit FIFO read address (`rd_load` into `rd_addr`, 6.84 ns
-  with 5.54 ns of routing), and seed 4's the link protocol's `own_id` into
-  `rewind`. Neither logic changed since release 1.1, whose run met sclk_r
-  at 162.44 to 173.13 MHz on the same seeds; the larger receive buffers
-  moved the placement (`runs/2026-12-22-mends-full.md`). Out of context the
-  link port's sclk reaches 199.52 / 208.03 / 214.09 MHz at e018801, so
-  seed 1 misses the 200 MHz unit target by 0.48 MHz. No fix was tried.
-- Core meets 100 MHz on the whole device with 8.1 to 13.9 % margin on the
-  four seeds of the release run (`runs/2026-12-22-mends-full.md`), after
+- sclk_r missed 150 MHz on seed 3 of the release run (143.47 MHz, face 3's
+  training `observing` flop into its retrain synchronizer, 6.97 ns with
+  5.13 ns of routing) and met it with 2.6 % margin on seed 2 (153.92 MHz).
+  Run A, whose netlist differs in one line of the link clock controller,
+  met sclk_r on every seed, and release 1.2's run missed it on seed 2
+  (146.24 MHz), so a small change anywhere moves sclk_r by up to 15 MHz on
+  one seed (`runs/2026-12-22-relock-full.md`). The limiting sclk_r paths
+  are link training, FIFO and protocol paths with 74 to 87 % of
+  their delay in routing, in logic that has not changed since release 1.1.
+  Out of context the link port's sclk reaches 199.52 / 208.03 / 214.09 MHz
+  at e018801, so seed 1 misses the 200 MHz unit target by 0.48 MHz. No
+  fix was tried.
+- Core meets 100 MHz on the whole device with 11.5 to 14.9 % margin on the
+  four seeds of the release run (`runs/2026-12-22-relock-full.md`), after
   attempts that missed it at cc9229c, 5b09f6e, 8d6a530, 40eb9f5, 1fd1b4b,
   47618b4, ee0b09d, 6398dd6 and bd2300d. Its limiting paths are now the
-  home store's snapshot read pipeline (`snap3_word` into
-  `snap4_parity_error`, 8.78 and 9.26 ns with about 7 ns of routing on
-  seeds 1 and 2), the home broadcast join (a face's home slice `in_ready`,
-  seed 3) and the snapshot unit's answer into `walk_cell` (seed 4). At
-  release 1.1 they were the home broadcast join, the output port's
-  `stage_valid` into `port_pop` and the snapshot unit's bus write. A
+  home broadcast join (a face's home slice `in_ready`, 8.89 and 8.97 ns
+  with about 7.6 ns of routing on seeds 2 and 4), a filter's `room` into a
+  receive buffer's read slice (8.70 ns, seed 1) and the snapshot unit's
+  answer into `walk_cell` (8.80 ns, seed 3). At release 1.2 they were the
+  home store's snapshot read pipeline, the home broadcast join and the same
+  `walk_cell` path, and at release 1.1 the home broadcast join,
+  the output port's `stage_valid` into `port_pop` and the snapshot unit's
+  bus write. A
   registered broadcast join or a tree of slices for the home broadcast was
   the next fix named then and was not tried. The home store's step order
   (from `order_count` and `read_bank` into `order_lost`, `order_break_at`
@@ -381,6 +389,14 @@ Function and behaviour
   The other four bits hold their domains until they are written back.
 - ctrl has no reset bit of its own. It is reset only with every local domain
   when PLL_C loses lock, and the testbench forces it.
+- A side's relock within two timesteps holds where its PLL has steady LOCK
+  within 300 µs of the reference's return. A PLL that locks later goes
+  through its 1.02 ms reset and a new lock attempt, so it is back only
+  after 1.3 ms or more. A reset of ctrl during the 15.2 ms lock attempt that
+  follows a PLL reset restarts the side with the 300 µs wait, so a PLL that
+  locks slowly is reset again.
+- The link clocks stop during every reset of ctrl, even when both link PLLs
+  keep their lock, so a reset of ctrl always retrains all six links.
 
 Verification gaps
 
@@ -455,9 +471,25 @@ Verification gaps
   broke rule 12 without reaching a second matching TS2, which the fault
   gave in about a quarter of random draws.
 - The PLL model locks after 16 steady reference edges and takes the 1 ms
-  shortest RST pulse and 15 ms lock time as parameters, both assumed. No
-  simulation shows the device's own lock time or the jitter of the loop
+  shortest RST pulse and 15 ms lock time as parameters, both assumed. It
+  locks again by itself when its input returns, and its `needs_reset`
+  register models a PLL that does not. No simulation shows the device's own
+  lock time, whether it relocks without a reset, or the jitter of the loop
   settings.
+- The supervisor testbench does not exercise the right side's RST pulse, a
+  reference loss during an RST pulse or a LOCK drop during the lock attempt
+  after a reset. The top-level cases cover a reference loss, a reset of
+  ctrl, a PLL_C loss and a PLL that needs its reset, each on one side or
+  both.
+- The testbench's link state is the core-side copy of `link_up`, which keeps
+  its last value while PLL_C is stopped. The relock check therefore
+  requires each link to go down after its event starts before it times the
+  return. Event and oscillator times count from a step's scheduled begin
+  and ignore a step plan's own begin time, and an oscillator stop does not
+  loosen the judging of the steps around it, so such a case must mark them
+  exact or flagged itself.
+- The 2 × 2 × 2 relock case needs the eight-node build in CI, which adds
+  about seven minutes of build time beside the three-node build.
 - The four-state run checks the top level's outputs and chosen internal
   signals only; an unknown that stays inside a unit is not seen.
 - The home store's 12-bit cell index tag was simulated wrapping only with a
