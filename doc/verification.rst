@@ -1366,7 +1366,10 @@ it reached 94.3 % (4,369 of 4,632 lines) alone and 97.4 % with the unit
 testbenches (``runs/2026-12-21-release-1.1-checks.md``). At release 1.2
 (commit e018801, 43 cases) it reached 95.7 % (4,522 of 4,726 lines) alone
 and 97.4 % with the unit testbenches
-(``runs/2026-12-22-release-1.2-checks.md``). It runs outside CI, because
+(``runs/2026-12-22-release-1.2-checks.md``), and at release 1.3 (commit
+c6c94b6, the 45 cases that run on three nodes) 95.7 % (4,536 of 4,739
+lines) alone and 97.5 % with the unit testbenches
+(``runs/2026-12-22-release-1.3-checks.md``). It runs outside CI, because
 the cases take about half an hour with coverage.
 
 ``make four-state`` (in CI) runs ``halo_top`` in Icarus with the ``sim/ecp5``
@@ -1385,7 +1388,8 @@ written ``DP16KD`` model equal to RTL memories. At the release RTL of
 complete trailers with the exact halo), after a 48-minute build
 (``runs/2026-12-21-release-checks.md``), and at release 1.1 (commit
 413b357, 49,698 LUT4 with the reset rule) it passed them again
-(``runs/2026-12-21-release-1.1-checks.md``).
+(``runs/2026-12-21-release-1.1-checks.md``), as it did at release 1.3
+(commit c6c94b6, 50,051 LUT4, ``runs/2026-12-22-release-1.3-checks.md``).
 
 
 PLL checks

@@ -57,26 +57,27 @@ The runs outside CI are separate targets:
 | `make netlist-smoke` | the smoke case on the synthesized netlist |
 | `make results` | all of the above, one after another |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit that carries this README. It mends seven faults
-of release 1.1 that running the whole top level against its documents
-turned up (`runs/2026-12-22-fault-mends.md`): late records of a timed-out
-step written into a later step, a hung output when steps are begun faster
-than the bus rule allows, a training restart right after a TS1, a trailer
-that the watchdog did not bound when a filter's link took records slowly,
-a width never applied after a PLL_C loss, a reset_hold bit 4 that could not
-be released, and link PLLs whose reset was disabled in the bitstream and
-every PLL's loop settings zero. Each has a case that fails on the release
-1.1 RTL and passes now.
+Release 1.3 is the commit that carries this README. It restarts a side's
+link clocks without resetting its PLL where the PLL keeps or regains its
+lock. In release 1.2 every loss of a torus reference, drop of LOCK or reset
+of ctrl held the side's PLL in reset for 1.02 ms, so its links came back
+after about 1.04 to 1.08 ms even when the PLL had kept its lock. A side now
+waits up to 300 µs for steady LOCK once its reference is present, and only
+a PLL that does not lock within that wait is reset
+(`doc/clocks_resets.rst`, Start-up and Relock time). The new cases
+reference_side_2x2x2 and oscillator_relock fail on release 1.2's
+controller and pass now (`runs/2026-12-22-relock-cases.md`).
 
-Its rtl, constraints and flow trees are those of commit e018801, and so is
-its build register (`90b7aad9`, a hash of those three trees,
-`flow/full.sh`); the commits after e018801 change documents, tests and run
-records only. The place and route run, the out-of-context runs, the
-full-size cases, coverage and the netlist smoke test ran on e018801, and
-`.ci/run` on a fresh clone of commit 13f144d, the merge of this release, whose trees other than this README and the checks record are the release's (passed in 1,701 s; an earlier run on ceae43f passed in 2,380 s on a loaded machine). Each run
-record in `runs/` gives its commit, command and figures.
+Its rtl, constraints and flow trees are those of commit c6c94b6, and so is
+its build register (`63ddd4b5`, a hash of those three trees,
+`flow/full.sh`); the commits after c6c94b6 change documents, tests and run
+records only. The place and route run, the out-of-context run of the
+controller, the full-size cases, coverage and the netlist smoke test ran on
+c6c94b6's trees, and `.ci/run` on a fresh clone of d21061a (passed in
+1,405 s, `runs/2026-12-22-release-1.3-checks.md`). Each run record in
+`runs/` gives its commit, command and figures.
 
 ### Met
 
@@ -90,18 +91,18 @@ record in `runs/` gives its commit, command and figures.
 | Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst access, statistics read, resent requests answered from the stored reply, MDIO and PHY reset, snapshots at 8.3 M records/s | `make host-test` and `make tb-test` (CI), `runs/2026-12-21-rgmii-closure.md`, `runs/2026-12-21-release-cases.md` |
 | One image for every node | node number from eleven board straps, MAC and reset IP address from it; two nodes of one build strapped as 1,234 and 2,047 each answer ARP and register reads on their own addresses only | node_straps in `make tb-test` (CI), `runs/2026-12-21-node-straps.md` |
 | Node reachable when the torus reference is missing | reference_loss: trailers within the watchdog time, ctrl and core registers read and a snapshot taken while the reference is missing; core_reset_host: ctrl registers answer at once while core is held in reset | `make tb-test` (CI) |
-| Top-level testbench against the reference model | 43 CI cases pass, with stalls, errors, resets of every domain alone and drifting clocks, the host, snapshot, PHY management and strap cases, late records of a timed-out step, steps begun against the bus rule, slow credit, lost training frames, a PLL_C loss and a reset_hold of the RGMII domains | `make test` at 1bbf6cc; `.ci/run` on a fresh clone of ceae43f, `runs/2026-12-22-release-1.2-checks.md` |
+| Top-level testbench against the reference model | 46 CI cases pass (45 on three nodes, one on 2 × 2 × 2), with stalls, errors, resets of every domain alone and drifting clocks, the host, snapshot, PHY management and strap cases, late records of a timed-out step, steps begun against the bus rule, slow credit, lost training frames, PLL_C losses, a loss of one side's reference, a link PLL that needs its reset and a reset_hold of the RGMII domains | `.ci/run` on a fresh clone of d21061a, `runs/2026-12-22-release-1.3-checks.md` |
 | Testbench fails on a +x filter wired to the -x port | 34 to 88 misses a node on 3 × 1 × 1 | `make tb-faceswap`, `runs/2026-12-20-tb-faceswap.md` |
-| Every clock met on the whole device, hold too, on the committed seed and one other | every clock met on the committed seed 1 and on seeds 3 and 4, hold on all four; core 108.05 to 113.86 MHz, sclk 152.21 to 172.74 MHz where met; seed 2 missed sclk_r at 146.24 MHz (table below) | `make full` at e018801, `runs/2026-12-22-mends-full.md` |
+| Every clock met on the whole device, hold too, on the committed seed and one other | every clock met on the committed seed 1 and on seeds 2 and 4, hold on all four; core 111.45 to 114.93 MHz, sclk 153.92 to 169.78 MHz where met; seed 3 missed sclk_r at 143.47 MHz (table below) | `make full` at c6c94b6, run B of `runs/2026-12-22-relock-full.md` |
 | Every port on its ball with its I/O standard | 149 port bits placed, the strap pins with their pull-ups, every PLL, ECLKSYNCB and CLKDIVF on its site, checked against the package database; every PLL with its loop settings and the link PLLs with their reset enabled | `make pins pins-pnr pll-attributes` (CI), `runs/2026-12-21-node-straps.md` |
-| Timing budget for each external interface, assumed figures marked | RGMII receive and transmit, compute bus input and output and the torus links, from the speed 8 tables and the routed SDF; smallest margin 0.200 ns (the eclk to sclk transfer inside the gearing), RGMII receive setup 0.420 ns and hold 0.278 ns with the 39-tap input delay | `make full` at e018801 (`scripts/io_budget.py`), `doc/io_timing.rst` |
-| Line coverage of the RTL by the testbench at least 90 % | 95.7 % of 4,726 lines by the top-level testbench alone, 97.4 % with the unit testbenches | `make coverage` at e018801, `runs/2026-12-22-release-1.2-checks.md` |
-| Smoke test passes on the synthesized netlist | the whole image's netlist with the reset rule (49,966 LUT4, 195 block RAMs) with the project's block RAM and multiplier models: two steps on a looped-back node, both trailers complete with the exact halo | `make netlist-smoke` at e018801, `runs/2026-12-22-release-1.2-checks.md` |
+| Timing budget for each external interface, assumed figures marked | RGMII receive and transmit, compute bus input and output and the torus links, from the speed 8 tables and the routed SDF; smallest margin 0.200 ns (the eclk to sclk transfer inside the gearing), RGMII receive setup 0.420 ns and hold 0.278 ns with the 39-tap input delay | `make full` at c6c94b6 (`scripts/io_budget.py`), `doc/io_timing.rst` |
+| Line coverage of the RTL by the testbench at least 90 % | 95.7 % of 4,739 lines by the top-level testbench alone, 97.5 % with the unit testbenches | `make coverage` at c6c94b6, `runs/2026-12-22-release-1.3-checks.md` |
+| Smoke test passes on the synthesized netlist | the whole image's netlist with the reset rule (50,051 LUT4, 195 block RAMs) with the project's block RAM and multiplier models: two steps on a looped-back node, both trailers complete with the exact halo | `make netlist-smoke` at c6c94b6, `runs/2026-12-22-release-1.3-checks.md` |
 | No unknown control output after reset in a four-state run | Icarus run of the whole top level, every output and the domain resets, locks and stream valids known from 2 µs after the last reset | `make four-state` (CI) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 32 crossings in `doc/clocks_resets.rst`; the check reads every endpoint of the routed netlist | passed on all four seeds of `make full` at e018801 (18 domain pairs) |
-| Hold met | no hold violation after routing on any of the four seeds | `make full` at e018801 |
-| Bitstream packs | the committed seed's bitstream packs (`ecppack`, 2,379,735 bytes) | `make full` at e018801 |
-| CI plants faults and fails unless its checks catch them | 14 live rows of the planted-fault table from the design, the model and the constraints, all caught, and each unit check's own planted inputs (13 for the output port) | `make mutants` and `make output-plant` (CI), in `make test` at 1bbf6cc |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 32 crossings in `doc/clocks_resets.rst`; the check reads every endpoint of the routed netlist | passed on all four seeds of `make full` at c6c94b6 (18 domain pairs) |
+| Hold met | no hold violation after routing on any of the four seeds | `make full` at c6c94b6 |
+| Bitstream packs | the committed seed's bitstream packs (`ecppack`, 2,379,735 bytes) | `make full` at c6c94b6 |
+| CI plants faults and fails unless its checks catch them | 14 live rows of the planted-fault table from the design, the model and the constraints, all caught, and each unit check's own planted inputs (13 for the output port, 23 for the register and supervisor units) | `make mutants`, `make output-plant` and `make ctrl-fault` (CI), in `.ci/run` on d21061a |
 
 ### Open
 
