@@ -85,7 +85,7 @@ c6c94b6's trees, and `.ci/run` on a fresh clone of d21061a (passed in
 |---|---|---|
 | Reference model equals brute force, no duplicates or misses | 51 relay cases on tori 1 × 1 × 1 to 3 × 3 × 3, R from 1 to L/2 - 1, uniform, clustered, empty and boundary populations; every fault case flagged as the rules say | `make model-test`, in CI |
 | Protocols model-checked before their RTL, and again on the RTL | link (18.3 M states), link pipeline cycle by cycle as the link RTL has it (6.1 M states) and stage close (9.5 M states) pass, no deadlock; each pipeline counterexample of a planted fault replays on `link_protocol` in CI | `make model` at b4c5e53, `runs/2026-12-21-murphi-models.md` (no link protocol or model file changed since); `make link-pipeline-cases` in CI |
-| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 96.0 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2, four steps, with a whole-halo snapshot streaming: 96.7 to 125.1 µs over six write-back orders, every snapshot complete | `make tb-full-27` and `make tb-full-8` at e018801, `runs/2026-12-22-release-1.2-torus.md` |
+| Halo latency of a uniformly dense node within 150 µs | 3 × 3 × 3 torus of 27 real top levels, 2,048 atoms a node, R = L/5, two steps 250 µs apart: 96.0 to 103.5 µs for random and 114.6 to 124.0 µs for z-slowest order on every node and step, every halo exact. On 2 × 2 × 2, four steps, with a whole-halo snapshot streaming: 96.7 to 125.1 µs over six write-back orders, every snapshot complete | `make tb-full-27` and `make tb-full-8` at c6c94b6, `runs/2026-12-22-release-1.3-torus.md` |
 | Link payload at least 10.0 M records/s | 10.08 to 10.12 M records/s each way in the link unit test (1bbf6cc); on the 3 × 3 × 3 torus the z links, which set the pace, carried 9.83 to 10.25 M records/s over each step, counted with the gaps in supply | `make link-test` (CI), `runs/2026-12-21-release-1.1-torus.md` |
 | A link that loses its clock or framing relocks within two timesteps without host action | bring-up 57.7 to 58.0 µs, relock 37.7 to 65.8 µs, retrain budget 116 µs against 500 µs (`doc/link.rst`). A side whose reference is lost, whose LOCK drops or whose ctrl is reset restarts its clocks without a PLL reset where the PLL keeps or regains its lock: links up 101 to 129 µs after the reference's return, ctrl's release or the oscillator's restart, bound 478 µs (`doc/clocks_resets.rst`, Relock time). A PLL that needs its reset is open (below) | `make link-test`; reference_side_2x2x2, oscillator_relock, reference_loss, reset_ctrl and pll_needs_reset in `make test` (CI); `runs/2026-12-22-relock-cases.md`, `runs/2026-12-22-relock-unit.md` |
 | Gigabit host port with register protocol, statistics and snapshots | RGMII MAC with FCS, ARP, IPv4 and UDP, single and burst access, statistics read, resent requests answered from the stored reply, MDIO and PHY reset, snapshots at 8.3 M records/s | `make host-test` and `make tb-test` (CI), `runs/2026-12-21-rgmii-closure.md`, `runs/2026-12-21-release-cases.md` |
@@ -407,7 +407,7 @@ Verification gaps
   fits in the time, and both ends of every link still differ. The
   x-slowest and face-slab-last orders, snapshots and planted faults run on
   the eight-node build only. At this release the eight-node build ran all
-  eight of its cases (`runs/2026-12-22-release-1.2-torus.md`).
+  eight of its cases (`runs/2026-12-22-release-1.3-torus.md`).
 - The +x, -y and -z slabs written last were not run at full size.
 - The Murphi pipeline model counts frames modulo 4 and keeps one header in
   flight back to the sender, to fit five minutes. It leaves out the session
