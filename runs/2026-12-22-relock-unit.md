@@ -134,9 +134,9 @@ the same line.
 
 Commit d2b0ec6 adds the cast and powers `state` up in IDLE. On it,
 
-    make supervisor TOP_BUILD=build/lead-top
-    make ctrl-fault CTRL_BUILD=build/lead-ctrl
-    make pll-model TOP_BUILD=build/lead-top
+    make supervisor TOP_BUILD=<folder>
+    make ctrl-fault CTRL_BUILD=<folder>
+    make pll-model TOP_BUILD=<folder>
 
 passed: tb_supervisor in Verilator and in Icarus, its planted core-reset
 fault caught, `plant: every fault caught` for all 23 faults, and every
@@ -149,8 +149,8 @@ decides a ctrl reset's restart from the state instead (RESET stays, any
 other state goes to IDLE), and the two planted faults on that line follow
 its new form. On c6c94b6,
 
-    make supervisor ctrl-fault four-state TOP_BUILD=build/lead-top \
-      CTRL_BUILD=build/lead-ctrl RELEASE_DIR=build/lead-release
+    make supervisor ctrl-fault four-state TOP_BUILD=<folder> \
+      CTRL_BUILD=<folder> RELEASE_DIR=<folder>
 
 passed: tb_supervisor in Verilator and in Icarus, `plant: every fault
 caught`, and the four-state run of the whole top level with its planted
