@@ -92,9 +92,8 @@ ctrl cycles (1.28 µs, eight times the expected gap).
 Each side's link clocks then start in this order:
 
 #. The link PLL leaves reset, with the edge clock stopped and the divider in
-   reset. Its reset has then lasted at least 51,000 ctrl cycles (1.02 ms),
-   except at the first release after configuration, when the PLL has not
-   run yet.
+   reset. After configuration the PLL is held in reset until its reference is
+   present, and it is released at once, because it has not run yet.
 #. LOCK must stay high for 64 ctrl cycles. A PLL that has not locked within
    760,000 ctrl cycles (15.2 ms) is reset and tried again.
 #. The divider leaves reset while the edge clock is still stopped.
@@ -102,46 +101,73 @@ Each side's link clocks then start in this order:
    together and sclk keeps a fixed phase to eclk for the X2 gearing.
 #. The side's sclk reset is released on sclk.
 
-If the reference goes missing or LOCK drops, the side goes back to the first
-step with its PLL held in reset, and the sclk reset is asserted at once. A
-reset of ctrl does the same, and the reset pulse that follows it is the
-full 1.02 ms, because the PLL has run.
+If the reference goes missing or LOCK drops, the side stops its edge clock,
+resets its divider and asserts its sclk reset at once, but it does not reset
+its PLL. Once the reference is present again, the side waits up to 15,000 ctrl
+cycles (300 µs) for 64 cycles of steady LOCK and then releases its clocks as
+in steps 3 to 5. Only a PLL that has not locked within that wait is reset. Its
+RST is then held for 51,000 ctrl cycles (1.02 ms), and longer while the
+reference is missing, and the lock attempt that follows lasts up to 15.2 ms
+as in step 2.
+
+A reset of ctrl stops both sides' clocks in the same way and never raises a
+PLL's RST. After it, each side waits for steady LOCK as above, so a PLL that
+kept its lock is back without a reset. A reset pulse that was under way when
+ctrl was reset is held for the full 51,000 cycles again from the release of
+ctrl's reset, so no pulse is cut short.
 
 Relock time
 ~~~~~~~~~~~
 
-The reset and the lock attempt are sized for the PLL's shortest RST pulse
-of 1 ms and its longest lock time of 15 ms. Both figures are assumed. They
-should come from the sysCLOCK PLL timing table of the ECP5 and ECP5-5G
-Family Data Sheet, which was not at hand to confirm them. With these
-figures a side that must relock its PLL, after a reference loss shorter
-than 1 ms, a drop of LOCK or a reset of ctrl, is back in the worst case
-after:
+A side whose PLL keeps its lock, or regains it by itself within the wait,
+has its links up again within two timesteps (500 µs at 4,000 steps a
+second) of its reference's return:
 
 ================================= =========== =================================
 Step                              Time        Derivation
 ================================= =========== =================================
-PLL reset                         1.02 ms     51,000 ctrl cycles from the
-                                              loss, which include the 41 µs
-                                              check of a returning reference
-lock                              15 ms       longest lock time (assumed)
-steady lock, divider, edge clock  1.6 µs      64 + 8 + 8 ctrl cycles and the
-                                              LOCK synchronizer
+reference check                   61.4 µs     two good windows of 20.48 µs
+                                              after a window that the return
+                                              cut short
+hold                              0.3 µs      16 ctrl cycles
+wait for steady lock              300 µs      15,000 ctrl cycles at most
+divider, edge clock, sclk reset   0.4 µs      8 + 8 ctrl cycles, the flops
+                                              between and the sclk reset
+                                              synchronizer
 link training                     116 µs      retrain budget in :doc:`link`
-total                             16.1 ms     against 500 µs
+total                             478 µs      against 500 µs
 ================================= =========== =================================
 
-This misses the two timesteps (500 µs at 4,000 steps a second) that the
-requirements allow for a relock by a factor of 32. The reset pulse alone
-exceeds them, so even a PLL that locks at once brings its side back only
-after about 1.14 ms. A link that loses its clock pair or its framing
-retrains without a PLL reset and stays within the 116 µs of :doc:`link`.
+After a reset of ctrl whose link PLLs kept their lock, the reference check
+is two windows (41.0 µs) from the release of ctrl's reset, and steady LOCK
+takes 1.3 µs, so the links are up within 159 µs of the release.
+
+Two cases remain outside the two timesteps, both because of figures that are
+assumed. The reset and the lock attempt are sized for the PLL's shortest RST
+pulse of 1 ms and its longest lock time of 15 ms, which should come from the
+sysCLOCK PLL timing table of the ECP5 and ECP5-5G Family Data Sheet, and that
+table was not at hand to confirm them.
+
+* A link PLL that does not lock again without its reset brings its side back
+  after the reference check, the 300 µs wait, the 1.02 ms reset, its lock
+  time and the link training. That is about 1.5 ms when the PLL locks at
+  once after its reset and 16.5 ms with the longest lock time.
+* When the local oscillator stops, ctrl and core stay in reset until PLL_C
+  locks again, so the 159 µs above count from PLL_C's lock. With the longest
+  lock time of 15 ms the links are up about 15.2 ms after the oscillator
+  restarts.
+
+A link that loses its clock pair or its framing retrains without touching
+its side's clocks and stays within the 116 µs of :doc:`link`.
 
 The PLL model (``sim/ecp5/EHXPLLL.v``) takes RST only when PLLRST_ENA is
 ENABLED, and it stops the simulation on an RST pulse shorter than 1 ms on a
 PLL that has run. It locks after 16 steady reference edges, which is within
 the device's range and keeps simulations short, or after the full 15 ms
-when its SIM_LOCK_EDGES parameter is 0.
+when its SIM_LOCK_EDGES parameter is 0. It locks again by itself when its
+input returns after a loss. A testbench can set its needs_reset register to
+model a PLL that does not, which stops its outputs and holds LOCK low until
+the next RST pulse.
 
 Resets
 ------
@@ -492,19 +518,44 @@ What was run
 four-state, in Icarus, with the PLL, ECLKSYNCB and CLKDIVF models: power-up
 with no unknown control output after reset, the register reset values,
 width staging, the watchdog at 10 µs, a step whose trailer comes in time, a
-core reset with a trailer owed, each reset_hold bit alone, and the loss and
-return of the left reference. After the return the left PLL reset must have
-lasted at least 1.02 ms, and sclk_l must leave reset within 1.025 ms of the
-return. That bound is the reset counted from the loss, the model's lock
-after 18 reference edges (0.72 µs) and the 1.6 µs of steady count, divider
-and edge clock, with 2.7 µs to spare. No link trains in this testbench.
+core reset with a trailer owed, each reset_hold bit alone, and four
+restarts of the link clocks. No link trains in this testbench, so each
+bound ends at the release of the side's sclk reset. The bounds are built
+from the reference check (at most 62 µs), the hold, steady count, divider
+and edge clock steps (96 ctrl cycles, 1.92 µs), 1 µs for the synchronizers
+and the model's lock after 18 reference edges (0.72 µs).
+
+================================= ======================================== ====================
+Restart                           Checks                                   sclk back within
+================================= ======================================== ====================
+left reference stopped for 40 µs  no RST on either PLL, core, ctrl and the 64.92 µs of the
+                                  right side keep running                  return
+left reference stopped, the PLL   RST 300 to 301.32 µs after the reference 3.32 µs of RST's
+needs its reset                   is present, pulse 1,020 to 1,021 µs      fall
+reset of ctrl alone, both link    no RST and no LOCK drop on either PLL    43.88 µs of ctrl's
+PLLs locked                                                                release
+left PLL needs its reset, PLL_C   the pulse is not cut, and RST falls      3.32 µs of RST's
+lost 200 µs into the pulse        1,020 to 1,021 µs after ctrl's release   fall (left), 43.88 µs
+                                                                           of ctrl's release
+                                                                           (right)
+================================= ======================================== ====================
+
+Every RST pulse after the first start is also checked at its fall to last
+at least 1.02 ms. ``make ctrl-fault`` plants seven faults in copies of
+``rtl/ctrl/link_clock_control.sv`` (a wait four times too long or far too
+short, a reset on every return of the reference, a reset while the side
+waits for its reference, a reset of ctrl that cuts, starts or shortens a
+pulse), and each must fail its own check.
 
 ``make pll-model`` checks the PLL model's output rates, lock and loss of
 input in Icarus and Verilator. It then holds RST for 1.02 ms on a PLL with
 PLLRST_ENA DISABLED, which must stay locked with its outputs running, and
-on one with PLLRST_ENA ENABLED, which must lose lock and lock again. A
-wrong divider, a disabled reset on the second PLL and a pulse of 500 µs
-are each planted once, and each must fail. ``make pll-reset`` runs
+on one with PLLRST_ENA ENABLED, which must lose lock and lock again. With
+needs_reset set, LOCK must drop and the outputs stop while the input runs,
+the PLL with its reset enabled must lock again within 2 µs of a 1.02 ms
+pulse, and the one with its reset disabled must stay unlocked. A wrong
+divider, a disabled reset on the second PLL, an enabled reset on the first
+and a pulse of 500 µs are each planted once, and each must fail. ``make pll-reset`` runs
 ``tb/unit/ctrl/tb_pll_reset.sv`` on two PLLs with the link settings, one
 with the reset disabled and one with it enabled, and requires the second
 to lock again within the 760,000 ctrl cycles (15.2 ms) of a lock attempt.
@@ -518,12 +569,16 @@ refuse it. The crossing figures of the image's final routed run, on all
 four seeds, are in the run record named in the README.
 
 ``make tb-test`` runs a reset of ctrl alone in mid-traffic (``reset_ctrl``),
-a loss of the torus reference (``reference_loss``) and a loss of PLL_C
-lock (``pll_core_loss`` and ``pll_core_loss_long``). In each of them the
-link PLLs relock after the full 1.02 ms reset, and the links come up again
-about 1.08 ms after the reset of ctrl, the loss of the reference or the
-restart of the oscillator. The step times of these cases are in
-:doc:`verification`.
+a loss of the torus reference (``reference_loss``), a loss of PLL_C lock
+(``pll_core_loss``, ``pll_core_loss_long`` and ``oscillator_relock``) and a
+link PLL that needs its reset to lock again (``pll_needs_reset``), and
+``make tb-test-8`` a loss of one side's reference on a 2 × 2 × 2 torus
+(``reference_side_2x2x2``). Each of them requires the side's links up
+within a bound, 500 µs where the PLL keeps or regains its lock and no RST
+may reach it, and 1,550 µs where it needs its reset. The links came up 101
+to 129 µs after the reference's return, ctrl's release or the oscillator's
+restart, and 1,436 µs after the return for the PLL that needed its reset.
+The step times of these cases are in :doc:`verification`.
 
 ``make stream-slice`` runs ``tb/unit/ctrl/tb_stream_slice.sv`` on the stream
 slice in Icarus, in order, with random stalls on both sides and a reset in
