@@ -76,8 +76,11 @@ its build register (`63ddd4b5`, a hash of those three trees,
 records only. The place and route run, the out-of-context run of the
 controller, the full-size cases, coverage and the netlist smoke test ran on
 c6c94b6's trees, and `.ci/run` on a fresh clone of d21061a (passed in
-1,405 s, `runs/2026-12-22-release-1.3-checks.md`). Each run record in
-`runs/` gives its commit, command and figures.
+1,405 s on a loaded machine) and of commit 1f99917, the merge of this
+release, whose trees other than this README and the checks record are the
+release's (passed in 1,085 s with no other job on the machine,
+`runs/2026-12-22-release-1.3-checks.md`). Each run record in `runs/` gives
+its commit, command and figures.
 
 ### Met
 

@@ -26,6 +26,10 @@ The controller read its own PLL reset output back in its reset branch, while
 the PLL takes that net as an asynchronous reset. Commit c6c94b6 decides the
 restart from the controller's state instead, and the lint passes.
 
+After the merge, `.ci/run` on a fresh clone of 1f99917 with an empty HOME
+passed in 1,085 s with no other job on the machine, with all 45 three-node
+cases, the 2 × 2 × 2 case and the self-test and host port cases passing.
+
 ## Line coverage
 
 Command `make coverage RELEASE_JOBS=3` at c6c94b6's trees in a separate work
